@@ -1,0 +1,335 @@
+Interface
+=========
+
+The slice ``prs_slice`` has two clocks, a core clock ``clk`` (900 MHz) and a
+register-ring clock ``ring_clk`` (100 MHz) that is asynchronous to it. Every
+port but the ring ports and ``ring_rst_n`` belongs to ``clk``. Every port is
+registered inside the block, and no ``ready`` depends combinationally on a
+``valid``. A transfer takes place at a rising edge of the port's clock at which
+both ``valid`` and ``ready`` are high. A source holds ``valid`` and its data
+until the transfer.
+
+Ports
+-----
+
+========================== ===== ===== ==========================================
+port                       dir   width function
+========================== ===== ===== ==========================================
+``clk``                    in    1     core clock
+``rst_n``                  in    1     core reset, active low, asynchronous at the pin
+``ring_clk``               in    1     register-ring clock
+``ring_rst_n``             in    1     ring reset, active low, asynchronous at the pin
+``req0_valid``             in    1     request port 0 flit valid
+``req0_ready``             out   1     request port 0 ready
+``req0_flit``              in    80    request flit
+``req1_valid``             in    1     request port 1 flit valid
+``req1_ready``             out   1     request port 1 ready
+``req1_flit``              in    80    request flit
+``rsp0_valid``             out   1     response port 0 flit valid
+``rsp0_ready``             in    1     response port 0 ready
+``rsp0_flit``              out   72    response flit
+``rsp1_valid``             out   1     response port 1 flit valid
+``rsp1_ready``             in    1     response port 1 ready
+``rsp1_flit``              out   72    response flit
+``psn_valid``              out   1     poison write valid
+``psn_ready``              in    1     poison write ready
+``psn_data``               out   64    poison record
+``rstc_req_valid``         in    1     domain reset request valid
+``rstc_req_ready``         out   1     domain reset request ready
+``rstc_req_domain``        in    3     domain to reset
+``rstc_done_valid``        out   1     domain reset done valid
+``rstc_done_ready``        in    1     domain reset done ready
+``rstc_done_domain``       out   3     domain whose reset is done
+``ring_in_valid``          in    1     ring packet from the previous node
+``ring_in_data``           in    46    ring packet
+``ring_out_valid``         out   1     ring packet to the next node
+``ring_out_data``          out   46    ring packet
+``scan_en``                in    1     scan shift enable
+``scan_in``                in    9     scan chain inputs (0 to 7 on ``clk``, 8 on ``ring_clk``)
+``scan_out``               out   9     scan chain outputs
+========================== ===== ===== ==========================================
+
+In the RTL ``scan_in`` is unused and ``scan_out`` is driven low. The chains are
+stitched after placement. ``scan_en`` reaches the test enable of every clock
+gate. In functional operation ``scan_en`` is low.
+
+Addresses
+---------
+
+A request carries a 37-bit slice-local line address. Bits [2:0] select the
+bank, bits [10:3] the set in that bank, and bits [36:11] are the tag.
+
+Request flit
+------------
+
+======= ======== ===========================================
+bits    field    meaning
+======= ======== ===========================================
+79:76   opcode   request opcode
+75:71   agent    requesting agent (0 to 31)
+70:61   tag      transaction tag, returned in the grant or retry
+60:24   address  line address
+23:0    route    return route, returned unchanged in the grant or retry
+======= ======== ===========================================
+
+====== ============== ==================================================
+opcode name           meaning
+====== ============== ==================================================
+1      read shared    read the line for a shared copy
+2      read unique    read the line for a writable copy
+3      evict          the agent drops its copy (dirty data is already written back)
+4      ack            snoop acknowledge, no data written back
+5      ack dirty      snoop acknowledge, modified data written back
+others reserved       accepted, dropped and counted
+====== ============== ==================================================
+
+Response flit
+-------------
+
+The first three bits give the opcode. A snoop uses the rest as an agent vector
+and the line address. A grant or retry uses it as follows.
+
+======= =============== ============================================
+bits    snoop           grant, retry
+======= =============== ============================================
+71:69   opcode          opcode
+68:64   agent vector    agent of the request
+63:54   agent vector    transaction tag of the request
+53:37   agent vector    return route [23:7]
+36:30   address [36:30] return route [6:0]
+29      address [29]    poisoned
+28:25   address [28:25] request opcode
+24:0    address [24:0]  line address [24:0]
+======= =============== ============================================
+
+A snoop carries the agent vector in bits [68:37] (bit 37 is agent 0) and the
+line address in bits [36:0].
+
+====== ================ ====================================================
+opcode name             meaning
+====== ================ ====================================================
+1      snoop invalidate every agent in the vector drops its copy and acknowledges
+2      snoop downgrade  the owner keeps a shared copy, writes back modified data and acknowledges
+3      grant shared     the requester may hold a shared copy
+4      grant exclusive  the requester holds the only copy, clean
+5      grant modified   the requester holds the only copy and may write it
+6      retry            the request was not executed and must be sent again
+====== ================ ====================================================
+
+Opcodes 0 and 7 are never sent. An agent that holds a line exclusive must send
+read unique before it writes it, and is then granted modified at once.
+
+Poison record
+-------------
+
+======= ====================================================================
+bits    field
+======= ====================================================================
+63:61   domain under reset
+60:56   agent that held the line modified
+55:52   source: 0 to 7 is the bank walker or lookup of that bank, 8 is the tracker
+51:37   sequence number, counted from 0 in each domain reset
+36:0    line address
+======= ====================================================================
+
+A poison record is written for every line whose modified data was lost with a
+reset domain. Records of one domain reset leave in sequence order, with no gap.
+The poison queue holds 512 records.
+
+Directory entry
+---------------
+
+Each bank set is one 128-bit SRAM word of two 64-bit ways, way 0 in bits
+[63:0] and way 1 in bits [127:64].
+
+======= ================================================================
+bits    field
+======= ================================================================
+63:38   tag
+37:36   state: 0 invalid, 1 shared, 2 exclusive, 3 modified
+35:33   owning domain (exclusive and modified)
+32:1    sharer vector, bit 1 is agent 0 (the owner alone for exclusive and modified)
+0       parity: the 64 bits have even parity
+======= ================================================================
+
+A way whose parity is wrong is counted, its bank, set and way are kept in the
+status registers, and the way is used as read. An invalid way has all 64 bits
+zero.
+
+Transactions
+------------
+
+The slice is a blocking directory. One transaction can be open for each bank
+and set. A read allocates a tracker entry, which stays open until a response
+port has accepted the read's grant. A read or evict is answered with a retry,
+and is not executed, when
+
+* its set has an open transaction,
+* it is a read and every tracker entry is in use, or
+* the other port presents a read or evict to the same bank and set in the same
+  cycle and port 1 is the one that loses (port 0 always wins).
+
+Acknowledges need no entry and are never retried.
+
+============================= =================================================================
+request and directory state   outcome
+============================= =================================================================
+read shared, invalid (miss)   grant exclusive at once, the way becomes exclusive for the requester
+read shared, shared           the requester joins the sharers, grant shared at once
+read shared, exclusive or     snoop downgrade to the owner, the way becomes shared by owner and
+modified by another agent     requester, grant shared after the owner's acknowledge
+read unique, invalid (miss)   grant modified at once, the way becomes modified by the requester
+read unique, shared           snoop invalidate to every other sharer, the way becomes modified by
+                              the requester, grant modified after all acknowledges (at once if
+                              the requester was the only sharer)
+read unique, exclusive or     snoop invalidate to the owner, the way becomes modified by the
+modified by another agent     requester, grant modified after the acknowledge
+read of a line the requester  grant of the state the directory holds for it (shared, exclusive or
+already holds                 modified), at once and with no change, except read unique on a
+                              shared or exclusive line, above
+evict by a sharer or owner    the agent leaves the sharer vector, and a way with no sharer left
+                              becomes invalid, with no response
+evict by any other agent      no change and no response
+ack, ack dirty                clears the agent in the waiting entry, with no response
+============================= =================================================================
+
+A miss with both ways valid takes way 0 as the victim, unless way 0 is modified
+and way 1 is not, in which case way 1 is. The victim's sharers get one snoop
+invalidate for the victim line, and the read's grant waits for their
+acknowledges too. One lookup sends at most one snoop.
+
+An acknowledge is matched to the open entry of its bank and set. Its address
+tag decides whether it clears the agent in the requested line's vector or the
+victim's. An acknowledge that matches no entry, or an agent that the entry is
+not waiting for, is dropped and counted. The grant is sent when both vectors
+are empty.
+
+Requests of both ports that reach one bank in the same cycle are queued port 0
+first. Requests to one bank are looked up in their order in the bank's queue.
+Requests to different banks, and responses of different banks, have no order
+between them. A response can leave on either response port. Integration must
+deliver the messages to one agent in the order in which the two ports accepted
+them.
+
+A conflict-free lookup is answered within eight cycles: a flit accepted at
+clock edge 0 has its response accepted at edge 7 at the earliest, when the
+response port is ready.
+
+Domain reset
+------------
+
+The reset controller names one domain at a time on ``rstc_req_*``. While a
+domain reset is in progress ``rstc_req_ready`` is low. The dead-agent mask is
+the domain's agent mask in the core's copy of the mask registers. From the
+accept on, in this order:
+
+1. Fence. Every flit from an agent in the dead mask is accepted and dropped,
+   and counted. A read or evict of the domain accepted earlier that is still
+   queued or in a bank pipeline is executed as a scrub of its set, with no
+   response and no sharer added, and its tracker entry is freed.
+2. Mask. Every lookup clears the dead agents from the sharer vector it reads
+   before it decides anything. A live request never snoops a dead agent. A
+   way left with no sharer becomes invalid. A modified way whose owner is dead
+   produces a poison record, and a read that finds it is granted as a miss
+   with the poisoned bit set.
+3. Tracker. Dead agents are cleared in every acknowledge vector. An entry that
+   waits for a modified owner's acknowledge, whose owner is dead, queues a
+   poison record, and its grant has the poisoned bit set.
+4. Walk. A walker in each bank reads its 256 sets in SRAM cycles that live
+   requests leave free, applies the same update as a lookup, and writes back
+   only sets that change. A live request to the set being rewritten waits.
+5. Drain. When all eight walkers are done, the slice waits until no tracker
+   entry or pipeline stage holds a transaction of the domain and every poison
+   record has left on the poison port.
+6. Done. ``rstc_done_valid`` rises with ``rstc_done_domain``, and is held until
+   ``rstc_done_ready``. The fence and mask are lifted at that transfer, and
+   ``rstc_req_ready`` rises in the next cycle.
+
+When the domain holds at most 512 modified lines and both request ports carry a
+flit in every cycle, the done report is presented within 1,600 cycles of the
+accept.
+
+Clock-domain resets
+-------------------
+
+``rst_n`` and ``ring_rst_n`` each pass through a two-flop synchronizer. The
+logic behind a port is in reset from the cycle in which its synchronized reset
+is asserted, and its ``ready`` and ``valid`` outputs are low in every such
+cycle. A flit accepted before that is lost with the rest of the in-flight
+state.
+
+A core reset alone clears every core register, abandons a domain reset in
+progress (the reset controller must name it again), and starts an
+initialization of 256 cycles that writes every set invalid. On leaving reset
+the core asks the ring node for a copy of the committed masks. The request
+ports and ``rstc_req_ready`` stay low until the initialization and that copy
+have both ended.
+
+A ring reset alone returns the ring registers to their defaults. The core keeps
+its copy of the masks until software commits new ones. The ring forwarding
+register has no reset, so a node in reset still forwards packets, and never
+answers one.
+
+Register ring
+-------------
+
+A ring packet moves one node a cycle. The node registers ``ring_in_*`` and
+forwards the packet on ``ring_out_*`` one ``ring_clk`` cycle later.
+
+======= ====================================================
+bits    field
+======= ====================================================
+45      response: set by the node that answered
+44:40   hop count
+39      write
+38:32   register address
+31:0    data
+======= ====================================================
+
+A request packet (response bit low) with hop count zero is addressed to this
+node. The node executes it, sets the response bit and, for a read, puts the
+register's value into the data field. A request packet with any other hop count
+leaves with its hop count decremented by one. A response packet passes
+unchanged. A node in reset forwards every packet with the same rule but answers
+none, so a packet addressed to it comes back to the ring master as an
+unanswered request.
+
+Ring registers
+--------------
+
+======= ================= ===== ==================================================================
+address name              type  contents
+======= ================= ===== ==================================================================
+0x00    ID                RO    0x50525301
+0x01    CONTROL           RW    [0] commit, [1] parity inject, [6:4] inject bank
+0x02    STATUS            RO    snapshot of the core's state, below
+0x03    FENCE_DROPS       RO    [15:0] flits dropped by the fence, [31:16] flits with a reserved opcode
+0x04    PARITY            RO    [15:0] parity errors, [16] an error was seen, [19:17] bank, [27:20] set, [28] way of the last
+0x05    POISON            RO    [15:0] poison records sent, [31:16] acknowledges that matched nothing
+0x06    RETRIES           RO    [15:0] retry responses sent
+0x10+d  MASK_SHADOW[d]    RW    agent mask of domain d (0 to 7), written by software
+0x18+d  MASK_COMMITTED[d] RO    agent mask of domain d as last committed
+======= ================= ===== ==================================================================
+
+STATUS holds [0] a domain reset is in progress, [3:1] its domain, [4] all
+walkers are done, [5] the core is ready (initialization and mask copy ended),
+and [6] a commit is in progress. Other bits read as zero. Counters saturate at
+their maximum and are cleared by a core reset alone.
+
+Writing 1 to CONTROL[0] copies every MASK_SHADOW into MASK_COMMITTED and sends
+the committed masks to the core, where they take effect in one cycle.
+CONTROL[0] reads 1 until the core has taken them. Writing 1 to CONTROL[1]
+inverts the parity bit of the next directory write in the bank that
+CONTROL[6:4] names. CONTROL[1] reads 1 until that write has happened. A write to
+a read-only or unused address is ignored, and a read of an unused address
+returns zero.
+
+After a ring reset MASK_SHADOW[d] and MASK_COMMITTED[d] hold 0xF shifted left by
+4d (domain d holds agents 4d to 4d+3), and CONTROL is zero. The status
+registers are a snapshot that the core refreshes every few ring cycles, so a
+read can lag the core by up to about four ring cycles.
+
+Masks give each agent its domain. An agent in several masks belongs to the
+lowest-numbered of them, and an agent in none belongs to domain 0. A
+commit while a domain reset is in progress does not change that reset's dead
+mask.
