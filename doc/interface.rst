@@ -245,8 +245,13 @@ accept on, in this order:
    ``rstc_done_ready``. The fence and mask are lifted at that transfer, and
    ``rstc_req_ready`` rises in the next cycle.
 
-When the domain holds at most 512 modified lines and both request ports carry a
-flit in every cycle, the done report is presented within 1,600 cycles of the
+The fence and the mask take effect together, at most three cycles after the
+accept. A flit of the domain accepted before that is treated as accepted
+earlier (it is scrubbed, not dropped).
+
+When the domain holds at most 512 modified lines, both request ports carry a
+flit in every cycle, agents acknowledge snoops within 16 cycles and the poison
+port is ready, the done report is presented within 1,600 cycles of the
 accept.
 
 Clock-domain resets
@@ -290,9 +295,10 @@ A request packet (response bit low) with hop count zero is addressed to this
 node. The node executes it, sets the response bit and, for a read, puts the
 register's value into the data field. A request packet with any other hop count
 leaves with its hop count decremented by one. A response packet passes
-unchanged. A node in reset forwards every packet with the same rule but answers
-none, so a packet addressed to it comes back to the ring master as an
-unanswered request.
+unchanged. A node in reset answers nothing: it decrements the hop count of
+every request packet, so a request addressed to it leaves with hop count 31,
+and no later node on a ring of at most 32 nodes answers it. The ring master
+sees it come back unanswered and sends it again.
 
 Ring registers
 --------------
@@ -314,7 +320,7 @@ address name              type  contents
 STATUS holds [0] a domain reset is in progress, [3:1] its domain, [4] all
 walkers are done, [5] the core is ready (initialization and mask copy ended),
 and [6] a commit is in progress. Other bits read as zero. Counters saturate at
-their maximum and are cleared by a core reset alone.
+their maximum and are cleared by a core reset.
 
 Writing 1 to CONTROL[0] copies every MASK_SHADOW into MASK_COMMITTED and sends
 the committed masks to the core, where they take effect in one cycle.
@@ -326,10 +332,15 @@ returns zero.
 
 After a ring reset MASK_SHADOW[d] and MASK_COMMITTED[d] hold 0xF shifted left by
 4d (domain d holds agents 4d to 4d+3), and CONTROL is zero. The status
-registers are a snapshot that the core refreshes every few ring cycles, so a
-read can lag the core by up to about four ring cycles.
+registers are a snapshot that the core refreshes continuously, so a read can
+lag the core by up to 16 ring cycles. After a ring reset alone MASK_COMMITTED
+shows the defaults while the core still uses the masks it had, so software
+must commit again.
 
 Masks give each agent its domain. An agent in several masks belongs to the
-lowest-numbered of them, and an agent in none belongs to domain 0. A
+lowest-numbered of them, and an agent in none belongs to domain 0. That
+domain is only recorded in the directory entry. The fence and the dead mask of
+a domain reset are the domain's own mask, so an agent in two masks is fenced
+by a reset of either domain. A
 commit while a domain reset is in progress does not change that reset's dead
 mask.

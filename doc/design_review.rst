@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan of ``prs_slice`` was reviewed from the requirements and the plan
+alone, before any design work, by working concrete cases through it and
+recomputing its budgets. Each finding below is shown by its failing case, and
+the plan was fixed for each of them. Later changes to the architecture get the
+same review, and their findings join this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - O1
+     - A read of X misses in set s and evicts line V at its update stage. A
+       read of V accepted a few cycles earlier found no tracker entry for V,
+       misses once X has replaced V, and is granted from memory before V's
+       modified owner has written back, so two transactions are open on V.
+     - high
+     - The tracker allows one open transaction per bank and set instead of
+       per line, so nothing else in the set runs while a victim is evicted.
+       The victim's acknowledges are kept in a second vector of the same
+       entry.
+     - ``victim``, and the pipeline model in ``make model``
+   * - O2
+     - B's grant waits at a stalled response port after its entry has
+       closed. C's read of the line finds B as owner and its snoop to B
+       leaves first on the other port. B acknowledges clean, C is granted,
+       and B then installs its grant, which gives two writers.
+     - high
+     - The entry stays open until a response port has accepted the grant.
+       Integration must deliver the messages for one agent in the order in
+       which the two ports accepted them.
+     - ``grant_order``, and the message model in ``make model``
+   * - O3
+     - A live read of set s issues in cycle c and will write sharers {4, 9}.
+       The walker reads s in cycle c+1, removes a dead agent from the old
+       vector {4, 20} and writes {4}, so agent 9 is lost. This is expected
+       about six times per walk.
+     - high
+     - Each read of a set, the walker's included, waits while that set has
+       been read and not yet written back.
+     - ``walker_race``, and the pipeline model in ``make model``
+   * - O4
+     - All tracker entries wait for acknowledges and a read stands at the
+       head of each request port. The acknowledges queue behind the reads,
+       and nothing frees an entry.
+     - high
+     - The ingress never waits for the tracker. A read that finds no free
+       entry is retried, and acknowledges need no entry.
+     - ``tracker_full``, and the message model with two tracker entries in
+       ``make model``
+   * - O5
+     - With a full directory each read costs a grant and a victim snoop.
+       That loads the two response ports to 100%, and the queues before them
+       grow without bound.
+     - high
+     - The acceptance workload is defined: agents with 64-line caches that
+       evict before they read, about 45% reads, 45% evictions and 10%
+       acknowledges. It loads the response ports to about 60%.
+     - ``workload``, with ``requests_per_kcycle`` and the response-port
+       occupancy
+   * - L1
+     - The victim eviction of O1 writes a second entry for V without a
+       search. An acknowledge can then match the wrong entry and leave the
+       other one waiting for ever.
+     - high
+     - As O1.
+     - ``victim``
+   * - L2
+     - A lookup that updated before the mask arrived holds the snoop vector
+       {9, 20} in a stalled stage. The tracker has cleared its vectors on the
+       mask's arrival and then receives this one with dead agent 9, which
+       never acknowledges, so the line stays locked and the drain never ends.
+     - high
+     - The tracker keeps a mask copy aligned with the banks and ANDs it into
+       each vector when written and in each cycle while the fence holds.
+       An owner-modified flag makes the poison decision whenever the owner is
+       removed.
+     - ``grant_order`` (mask arriving while a response port stalls), and the
+       message model in ``make model``
+   * - L3
+     - One flipped bit in an acknowledge makes the ingress drop it, and its
+       tracker entry waits for ever.
+     - high
+     - Request flits carry no parity, and their 80 bits hold a 24-bit return
+       route instead. Directory parity errors are counted and reported with
+       bank, set and way, and the way is used as read.
+     - ``parity``
+   * - L4
+     - After an even number of mask commits the toggle crossing looks idle
+       after a core reset alone, so the core keeps an all-zero mask. A later
+       domain reset fences and poisons nothing, and its done report still
+       comes.
+     - high
+     - On leaving reset the core asks the ring node for a full mask refresh,
+       and the request ports and ``rstc_req_ready`` stay low until the
+       refresh and the SRAM initialization have ended. A scrub in progress at
+       a core reset is abandoned and must be named again. A ring reset alone
+       leaves the core's masks in place. Both crossings are four-phase
+       handshakes that return to idle when either side is reset.
+     - ``core_reset``, ``ring_reset``
+   * - L5
+     - The ring has no ready. A packet that arrives while the node is still
+       held in reset by its synchronizer is lost.
+     - medium
+     - The ring forwarding path has no reset, so a node in reset passes
+       packets on unanswered and the ring master sends them again. Gating the
+       core's ready outputs with the raw ``rst_n`` pin was also proposed and
+       not taken. The logic behind the ports enters reset at the
+       synchronizer's output, and the ready outputs are low from that cycle
+       on. A gate on the raw pin would put an asynchronous path from a pin
+       to a port output, which could cut a ready in the middle of a cycle,
+       and a flit accepted before the reset is lost with the rest of the
+       state in flight in any case.
+     - ``ring_reset`` (packet in the first ring cycle after ``ring_rst_n``
+       rises), ``core_reset`` (valid held across the fall and rise of
+       ``rst_n``)
+   * - B1
+     - In a queue model of 100,000 cycles with random banks, four-entry bank
+       queues accepted 1.984 requests a cycle (1.967 during a walk), six
+       entries 1.9985 and eight entries 2.000, against a target of two.
+     - high
+     - Eight-entry bank queues, with the area estimate restated.
+     - ``workload``, with ``requests_per_kcycle``
+   * - B2
+     - With the middle third of M7 reserved, the banks under it and the
+       tracker draw their current through up to 50 um of M6 to the nearest
+       M7 strap. With the stock M5 and M6 straps the macros alone drop
+       21.7 mV (3.4%) at 0.63 V.
+     - high
+     - M6 straps under the band are widened to about 0.54 um at a pitch of
+       4 um or less for each net, the grid is designed for 2%, and the drop
+       is judged at the slow corner.
+     - ``signoff run --only power,ir`` with the specification's macro powers
+   * - B3
+     - Placed side by side in the south strip, the poison macros stood under
+       the mouth of the fourth channel and left 22 um there for about 460
+       nets.
+     - medium
+     - The poison macros are stacked at the east end of the macro row with
+       their pins facing east, and the poison queue stands between them and
+       the east edge.
+     - global-route congestion at the channel mouths
+   * - B4
+     - Loading the response port register at edge 7 puts the handshake at
+       edge 8, the limit, and any conflict for a port makes it nine.
+     - medium
+     - The response goes from the update register through the crossbar into
+       the port register at edge 6. The bank's output register holds a
+       response only while the ports are busy.
+     - ``latency``, with both ports issuing in one cycle
+   * - B5
+     - Flops become SDFHx1 (0.3645 um2) after the floorplan instead of
+       DFFHQNx1 (0.2916 um2). That adds about 1,000 um2 and gives about 49.3%
+       utilization at placement against 47%.
+     - medium
+     - The outline is sized with all flops at scan-flop area, plus taps,
+       which gives a core of about 303 x 152 um.
+     - the floorplan check's utilization on the placed design
