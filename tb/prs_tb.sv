@@ -1,0 +1,1578 @@
+`timescale 1ns/1ps
+
+module prs_tb;
+  import prs_model_pkg::*;
+  import prs_bench_pkg::*;
+  import prs_ring_pkg::*;
+
+  localparam int INIT_CYCLES = 256;
+  localparam int WALK_LIMIT = 1600;
+  localparam int LATENCY_LIMIT = 8;
+  localparam int STALL_LIMIT = 6000;
+
+  // ring node states as seen from an edge
+  localparam int NODE_ACTIVE = 0;
+  localparam int NODE_EITHER = 1;
+  localparam int NODE_RESET = 2;
+
+  // clocks and resets
+  real period = 1.111;
+  real clk_high;
+  real clk_low;
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+
+  // inputs
+  logic [1:0] req_valid = 0;
+  logic [79:0] req0_flit = 0;
+  logic [79:0] req1_flit = 0;
+  logic [1:0] rsp_ready = 0;
+  logic psn_ready = 0;
+  logic rstc_req_valid = 0;
+  logic [2:0] rstc_req_domain = 0;
+  logic rstc_done_ready = 0;
+  logic ring_in_valid = 0;
+  logic [45:0] ring_in_data = 0;
+
+  // outputs
+  wire [1:0] req_ready;
+  wire [1:0] rsp_valid;
+  wire [71:0] rsp0_flit;
+  wire [71:0] rsp1_flit;
+  wire psn_valid;
+  wire [63:0] psn_data;
+  wire rstc_req_ready;
+  wire rstc_done_valid;
+  wire [2:0] rstc_done_domain;
+  wire ring_out_valid;
+  wire [45:0] ring_out_data;
+  wire [8:0] scan_out;
+
+  prs_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .req0_valid(req_valid[0]),
+    .req0_ready(req_ready[0]),
+    .req0_flit(req0_flit),
+    .req1_valid(req_valid[1]),
+    .req1_ready(req_ready[1]),
+    .req1_flit(req1_flit),
+    .rsp0_valid(rsp_valid[0]),
+    .rsp0_ready(rsp_ready[0]),
+    .rsp0_flit(rsp0_flit),
+    .rsp1_valid(rsp_valid[1]),
+    .rsp1_ready(rsp_ready[1]),
+    .rsp1_flit(rsp1_flit),
+    .psn_valid(psn_valid),
+    .psn_ready(psn_ready),
+    .psn_data(psn_data),
+    .rstc_req_valid(rstc_req_valid),
+    .rstc_req_ready(rstc_req_ready),
+    .rstc_req_domain(rstc_req_domain),
+    .rstc_done_valid(rstc_done_valid),
+    .rstc_done_ready(rstc_done_ready),
+    .rstc_done_domain(rstc_done_domain),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(1'b0),
+    .scan_in(9'h000),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  prs_model model;
+  traffic source;
+  ring_registers registers;
+  string test = "";
+  int seed = 1;
+  longint cycle = 0;
+  longint run_limit = 60000;
+  bit finished = 0;
+  bit trace = 0;
+
+  // request port slots
+  bit [1:0] slot_full = 0;
+  txn slot[2];
+  txn directed_queue[$];
+  bit feed = 0;
+  int extra_per_thousand = 0;
+  int chatter_per_thousand = 0;
+
+  // response side
+  int rsp_ready_rate[2] = '{1000, 1000};
+  bit [1:0] rsp_stall = 0;
+  int psn_ready_rate = 1000;
+  bit psn_stall = 0;
+  int done_ready_rate = 1000;
+  bit done_stall = 0;
+
+  // domain reset
+  bit reset_wanted = 0;
+  int reset_wanted_domain = 0;
+  bit reset_busy = 0;
+  int reset_domain_now = 0;
+  longint reset_accept_edge = -1;
+  bit done_presented = 0;
+  longint done_transfer_edge = -1;
+  int resets_finished = 0;
+  int walk_cycles = 0;
+  int poison_this_reset = 0;
+  bit [31:0] core_masks[8];
+
+  // clock-domain resets
+  int core_low = 0;
+  int core_high = 0;
+  int core_low_length = 0;
+  bit core_reset_acted = 0;
+  longint core_ready_edge = -1;
+  bit watch_first_access = 0;
+  int ring_low = 0;
+  int ring_high = 0;
+  int ring_low_length = 0;
+  int ring_high_length = 0;
+  longint ring_cycle = 0;
+
+  // handshake memory for the source rules
+  bit [1:0] rsp_waiting = 0;
+  logic [71:0] rsp_waiting_flit[2];
+  bit psn_waiting = 0;
+  logic [63:0] psn_waiting_data = 0;
+  bit done_waiting = 0;
+  logic [2:0] done_waiting_domain = 0;
+
+  // figures
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_flits = 0;
+  longint window_responses[2] = '{0, 0};
+  longint accepted_flits = 0;
+  longint responses_seen = 0;
+  longint last_progress = 0;
+  longint window_ops[int];
+  int ack_seen_agent = -1;
+  int psn_burst = 0;
+  int psn_burst_longest = 0;
+  bit measure_latency = 0;
+  int latency_max = 0;
+  int latency_count = 0;
+
+  // ring master
+  packet_t ring_queue[$];
+  bit ring_taken_valid = 0;
+  packet_t ring_taken;
+  int ring_taken_state = NODE_RESET;
+  int ring_results = 0;
+  packet_t ring_result;
+  bit ring_result_answered = 0;
+  int ring_unanswered = 0;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.111;
+    clk_high = $floor(period * 500.0 + 0.5) / 1000.0;
+    clk_low = period - clk_high;
+    forever begin
+      #(clk_low) clk = 1;
+      #(clk_high) clk = 0;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      ring_clk = 1;
+      #5.0;
+      ring_clk = 0;
+      #5.0;
+    end
+  end
+
+  function automatic void fail(string rule, string text);
+    bench_log::fail(rule, text);
+  endfunction
+
+  function automatic int pick_rate(int per_thousand);
+    return source.random.below(1000) < per_thousand;
+  endfunction
+
+  // core reset: counted in clk edges from the pin
+  function automatic bit outputs_held_low();
+    return core_low >= 3 || (rst_n && core_high <= 2 && core_low_length >= 3);
+  endfunction
+
+  function automatic bit ready_held_low();
+    return outputs_held_low() || (rst_n && core_high <= INIT_CYCLES && core_low_length >= 3);
+  endfunction
+
+  function automatic void on_core_reset();
+    model.clear();
+    source.forget_all();
+    directed_queue.delete();
+    for (int p = 0; p < 2; p++)
+      if (slot_full[p]) begin
+        if (slot[p].op == OP_ACK || slot[p].op == OP_ACK_DIRTY)
+          slot[p].answers_snoop = 0;
+        else if (slot[p].op == OP_EVICT) begin
+          source.agents[slot[p].agent].evicting[slot[p].line] = 1;
+          source.agents[slot[p].agent].pending[slot[p].line] = slot[p];
+        end else if (slot[p].op == OP_READ_SHARED || slot[p].op == OP_READ_UNIQUE) begin
+          source.agents[slot[p].agent].pending[slot[p].line] = slot[p];
+          source.agents[slot[p].agent].reads_out++;
+        end
+      end
+    reset_busy = 0;
+    done_presented = 0;
+    source.revive();
+    rsp_waiting = 0;
+    psn_waiting = 0;
+    done_waiting = 0;
+    for (int d = 0; d < 8; d++)
+      core_masks[d] = registers.committed[d];
+    core_ready_edge = -1;
+    bench_log::note("core reset has taken effect");
+  endfunction
+
+  // the node sees ring_rst_n two ring edges late, through its synchronizer
+  function automatic int node_state();
+    if (!ring_rst_n) begin
+      if (ring_low >= 3)
+        return NODE_RESET;
+      if (ring_low == 2 || ring_high_length < 4)
+        return NODE_EITHER;
+      return NODE_ACTIVE;
+    end
+    if (ring_low_length == 0)
+      return NODE_ACTIVE;
+    if (ring_high <= 2)
+      return ring_low_length >= 2 ? NODE_RESET : NODE_EITHER;
+    if (ring_high == 3)
+      return NODE_EITHER;
+    return NODE_ACTIVE;
+  endfunction
+
+  // choose the next flit of a port
+  function automatic txn pick(int p);
+    txn chosen;
+    chosen = source.next_ack(cycle);
+    if (chosen != null)
+      return chosen;
+    foreach (directed_queue[k])
+      if (directed_queue[k].port < 0 || directed_queue[k].port == p) begin
+        chosen = directed_queue[k];
+        directed_queue.delete(k);
+        return chosen;
+      end
+    chosen = source.next_retry(cycle);
+    if (chosen != null)
+      return chosen;
+    if (!feed)
+      return null;
+    if (reset_busy && chatter_per_thousand > 0 && source.random.chance(chatter_per_thousand))
+      return chatter();
+    if (extra_per_thousand > 0 && source.random.chance(extra_per_thousand))
+      return extra_flit();
+    return source.next_request();
+  endfunction
+
+  // a flit of an agent being reset: the fence must drop it
+  function automatic txn chatter();
+    int agents[$];
+    int agent_id;
+    for (int a = 0; a < AGENTS; a++)
+      if (source.dead[a])
+        agents.push_back(a);
+    if (agents.size() == 0)
+      return source.next_request();
+    agent_id = agents[source.random.below(agents.size())];
+    return source.make(source.random.between(OP_READ_SHARED, OP_ACK_DIRTY), agent_id,
+                       source.pool[source.random.below(source.pool.size())]);
+  endfunction
+
+  // a reserved opcode, or an acknowledge that answers nothing
+  function automatic txn extra_flit();
+    int agent_id = source.random.below(AGENTS);
+    line_t line = make_line(source.random.below(8), source.random.below(256), 26'h3ffff00 + source.random.below(64));
+    if (source.dead[agent_id])
+      return source.next_request();
+    if (source.random.chance(500))
+      return source.make(source.random.chance(500) ? 0 : source.random.between(6, 15), agent_id, line);
+    if (model.sets[line[10:0]].ops.size() > 0 || model.sets[line[10:0]].last_read != null
+        && !model.sets[line[10:0]].last_read.grant_seen)
+      return source.next_request();
+    return source.make(OP_ACK, agent_id, line);
+  endfunction
+
+  // every clk edge: sample, check, feed the model, drive
+  task automatic core_edge();
+    bit [1:0] accepted;
+    response_t response;
+    record_t record;
+    logic [71:0] flits[2];
+
+    cycle++;
+    bench_log::cycle = cycle;
+    flits[0] = rsp0_flit;
+    flits[1] = rsp1_flit;
+
+    // reset of the core domain
+    if (!rst_n) begin
+      core_low++;
+      core_high = 0;
+      if (core_low == 3) begin
+        core_reset_acted = 1;
+        on_core_reset();
+      end
+    end else begin
+      if (core_low > 0)
+        core_low_length = core_low;
+      core_low = 0;
+      core_high++;
+    end
+
+    if (core_reset_acted) begin
+      if ($isunknown({req_ready, rsp_valid, psn_valid, rstc_req_ready, rstc_done_valid}))
+        fail("x", $sformatf("a control output is unknown: req_ready %b rsp_valid %b psn_valid %b rstc_req_ready %b rstc_done_valid %b",
+                             req_ready, rsp_valid, psn_valid, rstc_req_ready, rstc_done_valid));
+      if (rsp_valid[0] === 1'b1 && $isunknown(rsp0_flit) || rsp_valid[1] === 1'b1 && $isunknown(rsp1_flit))
+        fail("x", "a valid response flit has unknown bits");
+      if (psn_valid === 1'b1 && $isunknown(psn_data))
+        fail("x", "a valid poison record has unknown bits");
+      if (rstc_done_valid === 1'b1 && $isunknown(rstc_done_domain))
+        fail("x", "a valid done report has an unknown domain");
+    end
+    if (outputs_held_low() && (req_ready !== 2'b00 || rsp_valid !== 2'b00 || psn_valid !== 1'b0
+                               || rstc_req_ready !== 1'b0 || rstc_done_valid !== 1'b0))
+      fail("reset", $sformatf("core in reset, but req_ready %b rsp_valid %b psn_valid %b rstc_req_ready %b rstc_done_valid %b",
+                              req_ready, rsp_valid, psn_valid, rstc_req_ready, rstc_done_valid));
+    else if (ready_held_low() && (req_ready !== 2'b00 || rstc_req_ready !== 1'b0))
+      fail("reset", $sformatf("ready rose %0d cycles after the core reset ended, before the %0d-cycle initialization",
+                              core_high, INIT_CYCLES));
+    if (!core_reset_acted)
+      return;
+
+    if (rst_n && core_ready_edge < 0 && req_ready === 2'b11) begin
+      core_ready_edge = cycle;
+      if (watch_first_access && req_valid != 2'b11)
+        fail("reset", "the held flits were not presented when the ports became ready");
+    end
+
+    // request ports
+    accepted = req_valid & req_ready;
+    for (int p = 0; p < 2; p++)
+      if (accepted[p]) begin
+        txn request = slot[p];
+        request.port = p;
+        if (trace)
+          $display("%0d: port %0d accepts txn %0d %s agent %0d line %s", cycle, p, request.id, op_name(request.op),
+                   request.agent, line_text(request.line));
+        model.accept(request, cycle);
+        accepted_flits++;
+        last_progress = cycle;
+        if (window_start >= 0 && cycle > window_start && (window_end < 0 || cycle <= window_end)) begin
+          int group = request.op == OP_READ_SHARED || request.op == OP_READ_UNIQUE ? 0
+                      : request.op == OP_EVICT ? 1 : request.op == OP_ACK || request.op == OP_ACK_DIRTY ? 2 : 3;
+          window_flits++;
+          if (!window_ops.exists(group))
+            window_ops[group] = 0;
+          window_ops[group]++;
+        end
+        if (request.op == OP_ACK || request.op == OP_ACK_DIRTY)
+          ack_seen_agent = request.agent;
+        if (watch_first_access) begin
+          if (cycle != core_ready_edge)
+            fail("reset", $sformatf("the flit held across the core reset was accepted at %0d, the ports became ready at %0d",
+                                    cycle, core_ready_edge));
+          watch_first_access = 0;
+        end
+      end
+
+    // response ports
+    for (int p = 0; p < 2; p++) begin
+      bit taken = rsp_valid[p] && rsp_ready[p];
+      if (rsp_waiting[p] && !outputs_held_low() && (rsp_valid[p] !== 1'b1 || flits[p] !== rsp_waiting_flit[p]))
+        fail("handshake", $sformatf("response port %0d dropped or changed a flit before the transfer", p));
+      rsp_waiting[p] = rsp_valid[p] && !rsp_ready[p];
+      rsp_waiting_flit[p] = flits[p];
+      if (!taken)
+        continue;
+      responses_seen++;
+      last_progress = cycle;
+      if (window_start >= 0 && cycle > window_start && (window_end < 0 || cycle <= window_end))
+        window_responses[p]++;
+      response = decode_response(flits[p]);
+      if (trace)
+        $display("%0d: response port %0d %s vector %08h line %s route %06h poisoned %0d", cycle, p,
+                 response_name(response.op), response.vector, line_text(response.line), response.route, response.poisoned);
+      case (response.op)
+        RSP_SNOOP_INVALIDATE, RSP_SNOOP_DOWNGRADE: begin
+          if (response.vector == 0)
+            fail("response", $sformatf("snoop with an empty agent vector for line %s", line_text(response.line)));
+          model.snoop(response.op, response.vector, response.line, cycle);
+          source.deliver_snoop(response.op, response.vector, response.line, cycle);
+        end
+        RSP_GRANT_SHARED, RSP_GRANT_EXCLUSIVE, RSP_GRANT_MODIFIED, RSP_RETRY: begin
+          txn request = model.grant_or_retry(response.op, response.agent, response.tag, response.route, response.poisoned,
+                                             response.request_op, response.line_low, cycle);
+          if (request != null) begin
+            if (measure_latency && response.op != RSP_RETRY) begin
+              int latency = int'(cycle - request.accept);
+              latency_count++;
+              if (latency > latency_max)
+                latency_max = latency;
+            end
+            if (response.op == RSP_RETRY)
+              source.deliver_retry(request, cycle);
+            else
+              source.deliver_grant(request, response.op);
+          end
+        end
+        default:
+          fail("response", $sformatf("response opcode %0d is never sent", response.op));
+      endcase
+    end
+
+    // poison port
+    if (psn_waiting && !outputs_held_low() && (psn_valid !== 1'b1 || psn_data !== psn_waiting_data))
+      fail("handshake", "the poison port dropped or changed a record before the transfer");
+    psn_waiting = psn_valid && !psn_ready;
+    psn_waiting_data = psn_data;
+    psn_burst = psn_valid && psn_ready ? psn_burst + 1 : 0;
+    if (psn_burst > psn_burst_longest)
+      psn_burst_longest = psn_burst;
+    if (psn_valid && psn_ready) begin
+      record = psn_data;
+      if (trace)
+        $display("%0d: poison record domain %0d agent %0d source %0d number %0d line %s", cycle, record.domain,
+                 record.agent, record.source, record.number, line_text(record.line));
+      model.poison(record.domain, record.agent, record.source, record.number, record.line, cycle);
+      poison_this_reset++;
+      last_progress = cycle;
+    end
+
+    // domain reset handshake
+    if (reset_busy && cycle > reset_accept_edge && rstc_req_ready)
+      fail("domain reset", "rstc_req_ready is high while a domain reset is in progress");
+    if (done_transfer_edge >= 0 && cycle == done_transfer_edge + 1 && !rstc_req_ready && !outputs_held_low())
+      fail("domain reset", "rstc_req_ready did not rise in the cycle after the done transfer");
+    if (rstc_req_valid && rstc_req_ready) begin
+      reset_busy = 1;
+      reset_wanted = 0;
+      reset_domain_now = rstc_req_domain;
+      reset_accept_edge = cycle;
+      done_presented = 0;
+      poison_this_reset = 0;
+      bench_log::note($sformatf("domain reset of domain %0d accepted, dead agents %08h, %0d modified lines held",
+                                rstc_req_domain, core_masks[rstc_req_domain], source.modified_lines(core_masks[rstc_req_domain])));
+      model.open_reset(rstc_req_domain, core_masks[rstc_req_domain], cycle);
+      source.kill(core_masks[rstc_req_domain]);
+    end
+    if (done_waiting && !outputs_held_low() && (rstc_done_valid !== 1'b1 || rstc_done_domain !== done_waiting_domain))
+      fail("handshake", "the done report dropped or changed before the transfer");
+    done_waiting = rstc_done_valid && !rstc_done_ready;
+    done_waiting_domain = rstc_done_domain;
+    if (rstc_done_valid) begin
+      if (!reset_busy)
+        fail("domain reset", "a done report with no domain reset in progress");
+      else if (!done_presented) begin
+        done_presented = 1;
+        walk_cycles = int'(cycle - reset_accept_edge);
+        if (rstc_done_domain != reset_domain_now)
+          fail("domain reset", $sformatf("done report for domain %0d, the reset was of domain %0d",
+                                         rstc_done_domain, reset_domain_now));
+        if (walk_cycles < 256)
+          fail("domain reset", $sformatf("done report %0d cycles after the accept, before the walkers could read 256 sets",
+                                         walk_cycles));
+        model.close_reset(cycle);
+        bench_log::note($sformatf("done report for domain %0d after %0d cycles, %0d poison records",
+                                  rstc_done_domain, walk_cycles, poison_this_reset));
+      end
+      if (reset_busy && rstc_done_ready) begin
+        reset_busy = 0;
+        done_transfer_edge = cycle;
+        resets_finished++;
+        model.finish_reset(cycle);
+        source.revive();
+      end
+    end
+
+    // settle and watch
+    if (cycle % 16 == 0) begin
+      model.tick(cycle);
+      source.settle_evicts();
+    end
+    if (cycle > run_limit)
+      finish_with("watchdog", $sformatf("the run passed its limit of %0d cycles", run_limit));
+    if (source.outstanding() > 0 && cycle - last_progress > STALL_LIMIT)
+      finish_with("deadlock", $sformatf("no transfer for %0d cycles with %0d requests outstanding",
+                                        STALL_LIMIT, source.outstanding()));
+    if (bench_log::errors >= 20)
+      finish_with("errors", "too many errors");
+
+    // drive the request ports
+    for (int p = 0; p < 2; p++) begin
+      if (accepted[p])
+        slot_full[p] = 0;
+      if (!slot_full[p]) begin
+        txn next = pick(p);
+        if (next != null) begin
+          slot[p] = next;
+          slot_full[p] = 1;
+        end
+      end
+    end
+    req_valid <= slot_full;
+    if (slot_full[0])
+      req0_flit <= source.flit_of(slot[0]);
+    if (slot_full[1])
+      req1_flit <= source.flit_of(slot[1]);
+
+    // drive the ready inputs
+    for (int p = 0; p < 2; p++)
+      rsp_ready[p] <= !rsp_stall[p] && pick_rate(rsp_ready_rate[p]);
+    psn_ready <= !psn_stall && pick_rate(psn_ready_rate);
+    rstc_done_ready <= !done_stall && pick_rate(done_ready_rate);
+    rstc_req_valid <= reset_wanted;
+    rstc_req_domain <= reset_wanted_domain[2:0];
+  endtask
+
+  always @(posedge clk)
+    if (!finished)
+      core_edge();
+
+  // every ring_clk edge: check what the node forwarded, and send the next packet
+  task automatic ring_edge();
+    packet_t out;
+    packet_t forwarded;
+    bit [31:0] value;
+    bit [31:0] known;
+
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      if (ring_high > 0)
+        ring_high_length = ring_high;
+      ring_low++;
+      ring_high = 0;
+      if (ring_low == 3)
+        registers.clear();
+    end else begin
+      if (ring_low > 0)
+        ring_low_length = ring_low;
+      ring_low = 0;
+      ring_high++;
+    end
+
+    if (ring_cycle > 2) begin
+      if ($isunknown(ring_out_valid))
+        fail("x", "ring_out_valid is unknown");
+      else if (ring_out_valid !== ring_taken_valid)
+        fail("ring", $sformatf("ring_out_valid is %b one ring cycle after ring_in_valid was %b",
+                               ring_out_valid, ring_taken_valid));
+      else if (ring_taken_valid) begin
+        out = ring_out_data;
+        forwarded = ring_taken;
+        if (!ring_taken.response && ring_taken.hops != 0)
+          forwarded.hops = ring_taken.hops - 1;
+        if (ring_taken.response || ring_taken.hops != 0) begin
+          if (out !== forwarded)
+            fail("ring", $sformatf("packet %012h was forwarded as %012h, expected %012h", ring_taken, out, forwarded));
+        // A node in reset passes a packet addressed to it on unanswered. Its hop
+        // count may stay at zero or wrap to 31; the specification allows both.
+        end else if (ring_taken_state != NODE_ACTIVE && !out.response && (out.hops == 0 || out.hops == 31)
+                     && out.write == ring_taken.write && out.address == ring_taken.address && out.data === ring_taken.data) begin
+          ring_result = out;
+          ring_result_answered = 0;
+          ring_unanswered++;
+          ring_results++;
+        end else if (ring_taken_state != NODE_RESET && out.response && out.hops == 0 && out.write == ring_taken.write
+                     && out.address == ring_taken.address && (!ring_taken.write || out.data === ring_taken.data)) begin
+          if (ring_taken.write)
+            registers.write(ring_taken.address, ring_taken.data);
+          else begin
+            registers.expected(ring_taken.address, value, known);
+            if (((out.data ^ value) & known) != 0)
+              fail("ring register", $sformatf("register %02h reads %08h, expected %08h in bits %08h",
+                                              ring_taken.address, out.data, value, known));
+          end
+          ring_result = out;
+          ring_result_answered = 1;
+          ring_results++;
+        end else
+          fail("ring", $sformatf("request %012h to this node came back as %012h with the node %s",
+                                 ring_taken, out, ring_taken_state == NODE_RESET ? "in reset" : "out of reset"));
+      end
+    end
+
+    ring_taken_valid = ring_in_valid;
+    ring_taken = ring_in_data;
+    ring_taken_state = node_state();
+
+    if (ring_queue.size() > 0) begin
+      ring_in_valid <= 1;
+      ring_in_data <= ring_queue.pop_front();
+    end else begin
+      ring_in_valid <= 0;
+      ring_in_data <= 0;
+    end
+  endtask
+
+  always @(posedge ring_clk)
+    if (!finished)
+      ring_edge();
+
+  // ring access from the test: sends again until the node answers
+  task automatic ring_access(bit write, int address, bit [31:0] data, output bit [31:0] result);
+    packet_t packet;
+    int count;
+    packet.response = 0;
+    packet.hops = 0;
+    packet.write = write;
+    packet.address = address[6:0];
+    packet.data = data;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      count = ring_results;
+      ring_queue.push_back(packet);
+      for (int wait_cycles = 0; wait_cycles < 20 && ring_results == count; wait_cycles++)
+        @(posedge ring_clk);
+      if (ring_results == count) begin
+        fail("ring", $sformatf("no packet came back for the access to register %02h", address));
+        result = 0;
+        return;
+      end
+      if (ring_result_answered) begin
+        result = ring_result.data;
+        return;
+      end
+      repeat (4)
+        @(posedge ring_clk);
+    end
+    fail("ring", $sformatf("register %02h was never answered", address));
+    result = 0;
+  endtask
+
+  task automatic ring_write(int address, bit [31:0] data);
+    bit [31:0] ignored;
+    ring_access(1, address, data, ignored);
+  endtask
+
+  task automatic ring_read(int address, output bit [31:0] data);
+    ring_access(0, address, data, data);
+  endtask
+
+  // masks: write the shadows, commit, and wait until the core has them
+  task automatic commit_masks(bit [31:0] masks[8]);
+    bit [31:0] control;
+    for (int d = 0; d < 8; d++)
+      ring_write(ADDRESS_MASK_SHADOW + d, masks[d]);
+    ring_write(ADDRESS_CONTROL, 32'h1);
+    for (int poll = 0; poll < 100; poll++) begin
+      ring_read(ADDRESS_CONTROL, control);
+      if (!control[0])
+        break;
+      if (poll == 99)
+        fail("ring register", "CONTROL[0] still reads 1 long after a commit");
+    end
+    registers.commit_pending = 0;
+    for (int d = 0; d < 8; d++) begin
+      bit [31:0] value;
+      ring_read(ADDRESS_MASK_COMMITTED + d, value);
+      core_masks[d] = masks[d];
+    end
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  // power-on: both resets from time zero, then the core waits for its masks
+  task automatic power_on();
+    ring_rst_n = 0;
+    rst_n = 0;
+    cycles(60);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    wait_ready(4000);
+  endtask
+
+  task automatic wait_ready(int limit);
+    for (int n = 0; n < limit; n++) begin
+      @(posedge clk);
+      if (rst_n && req_ready === 2'b11 && rstc_req_ready === 1'b1 && !reset_busy)
+        return;
+    end
+    finish_with("reset", $sformatf("the core did not become ready within %0d cycles", limit));
+  endtask
+
+  task automatic core_reset_pulse(int low_cycles);
+    @(negedge clk);
+    rst_n = 0;
+    cycles(low_cycles);
+    @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset_pulse(int low_cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (low_cycles)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+  endtask
+
+  // a directed request; port -1 lets either port take it
+  function automatic txn issue(int op, int agent_id, line_t line, int port = -1);
+    txn request = source.directed(op, agent_id, line);
+    request.port = port;
+    directed_queue.push_back(request);
+    if (op == OP_EVICT)
+      source.evicts_sent++;
+    else
+      source.reads_sent++;
+    return request;
+  endfunction
+
+  function automatic bit line_busy(int agent_id, line_t line);
+    return source.agents[agent_id].pending.exists(line);
+  endfunction
+
+  task automatic wait_line(int agent_id, line_t line, int limit = 3000);
+    for (int n = 0; n < limit; n++) begin
+      if (!line_busy(agent_id, line))
+        return;
+      @(posedge clk);
+    end
+    fail("bench", $sformatf("agent %0d still waits for line %s", agent_id, line_text(line)));
+  endtask
+
+  task automatic request_reset(int domain);
+    reset_wanted_domain = domain;
+    reset_wanted = 1;
+    for (int n = 0; n < 4000 && reset_wanted; n++)
+      @(posedge clk);
+    if (reset_wanted)
+      finish_with("domain reset", "the domain reset request was never accepted");
+  endtask
+
+  task automatic wait_reset_done(int limit);
+    for (int n = 0; n < limit && reset_busy; n++)
+      @(posedge clk);
+    if (reset_busy)
+      finish_with("domain reset", $sformatf("no done report within %0d cycles of the request", limit));
+  endtask
+
+  // stop issuing and wait until every request has its answer
+  task automatic quiesce(int limit);
+    feed = 0;
+    for (int n = 0; n < limit; n++) begin
+      @(posedge clk);
+      if (slot_full == 0 && directed_queue.size() == 0 && source.outstanding() == 0 && !reset_busy && !reset_wanted)
+        break;
+      if (n == limit - 1)
+        fail("drain", $sformatf("requests still outstanding %0d cycles after the traffic stopped: %0d",
+                                limit, source.outstanding()));
+    end
+    cycles(64);
+    model.tick(cycle);
+    source.settle_evicts();
+  endtask
+
+  // the counters the ring shows, against what the ports carried
+  task automatic check_counters();
+    bit [31:0] value;
+    repeat (8)
+      @(posedge ring_clk);
+    ring_read(ADDRESS_FENCE_DROPS, value);
+    if (value[15:0] < saturate(model.fence_drops_low) || value[15:0] > saturate(model.fence_drops_high))
+      fail("counter", $sformatf("FENCE_DROPS[15:0] reads %0d, expected %0d to %0d",
+                                value[15:0], model.fence_drops_low, model.fence_drops_high));
+    if (value[31:16] != saturate(model.reserved))
+      fail("counter", $sformatf("FENCE_DROPS[31:16] reads %0d, expected %0d reserved flits", value[31:16], model.reserved));
+    ring_read(ADDRESS_POISON, value);
+    if (value[15:0] != saturate(model.records))
+      fail("counter", $sformatf("POISON[15:0] reads %0d, %0d records were sent", value[15:0], model.records));
+    if (value[31:16] < saturate(model.unmatched_low) || value[31:16] > saturate(model.unmatched_high))
+      fail("counter", $sformatf("POISON[31:16] reads %0d, expected %0d to %0d unmatched acknowledges",
+                                value[31:16], model.unmatched_low, model.unmatched_high));
+    ring_read(ADDRESS_RETRIES, value);
+    if (value[15:0] != saturate(model.retries))
+      fail("counter", $sformatf("RETRIES reads %0d, %0d retries were sent", value[15:0], model.retries));
+    ring_read(ADDRESS_STATUS, value);
+    if (value[0] || !value[5] || value[6] || value[31:7] != 0)
+      fail("ring register", $sformatf("STATUS reads %08h at rest", value));
+  endtask
+
+  function automatic int saturate(int count);
+    return count > 65535 ? 65535 : count;
+  endfunction
+
+  task automatic finish_with(string rule, string text);
+    if (finished)
+      return;
+    fail(rule, text);
+    close_run();
+  endtask
+
+  task automatic close_run();
+    finished = 1;
+    $display("FIGURE cycles %0d", cycle);
+    $display("model: %0d combinations replayed", set_track::replays);
+    $display("summary: %0d flits accepted, %0d responses, %0d reads, %0d evicts, %0d acknowledges, %0d retries, %0d poison records, %0d domain resets",
+             accepted_flits, responses_seen, source.reads_sent, source.evicts_sent, source.acks_sent,
+             model.retries, model.records, resets_finished);
+    if (bench_log::errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", bench_log::errors, test);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  function automatic void default_masks();
+    for (int d = 0; d < 8; d++)
+      core_masks[d] = default_mask(d);
+  endfunction
+
+  // pools of lines spread evenly over the banks and their sets
+  function automatic void fill_pool(int tags, int first_tag, bit skip_fourth);
+    source.pool.delete();
+    for (int t = 0; t < tags; t++)
+      for (int s = 0; s < 256; s++)
+        for (int b = 0; b < 8; b++)
+          if (!skip_fourth || s % 4 != 0)
+            source.pool.push_back(make_line(b, s, first_tag + t));
+  endfunction
+
+  // runs
+
+  function automatic void set_agents(int capacity, int max_reads);
+    for (int a = 0; a < AGENTS; a++) begin
+      source.agents[a].capacity = capacity;
+      source.agents[a].max_reads = max_reads;
+      source.agents[a].always_unique = 0;
+      source.agents[a].keep_full = 0;
+      source.agents[a].lines.delete();
+    end
+  endfunction
+
+  // lines of one agent alone, one in each of the given sets
+  function automatic void own_lines(int agent_id, int first, int count, int stride, int tag);
+    source.agents[agent_id].lines.delete();
+    for (int n = 0; n < count; n++) begin
+      int position = first + n * stride;
+      source.agents[agent_id].lines.push_back(make_line(position % 8, (position / 8) % 256, tag + position / 2048));
+    end
+  endfunction
+
+  task automatic read_and_wait(int op, int agent_id, line_t line);
+    void'(issue(op, agent_id, line));
+    wait_line(agent_id, line);
+  endtask
+
+  task automatic wait_all(int limit);
+    for (int n = 0; n < limit; n++) begin
+      @(posedge clk);
+      if (slot_full == 0 && directed_queue.size() == 0 && source.outstanding() == 0)
+        return;
+    end
+    fail("bench", $sformatf("directed requests still open after %0d cycles", limit));
+  endtask
+
+  task automatic print_figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  // acceptance workload with a domain reset in mid-stream
+  task automatic run_workload();
+    bit [31:0] masks[8];
+    longint length;
+    int held;
+    run_limit = 30000;
+    power_on();
+    for (int d = 0; d < 8; d++)
+      masks[d] = default_mask(d);
+    masks[1] = 32'h00000ff0;
+    masks[2] = 32'h0;
+    commit_masks(masks);
+
+    set_agents(64, 4);
+    fill_pool(3, 1000, 1);
+    for (int a = 4; a < 12; a++) begin
+      source.agents[a].lines.delete();
+      for (int n = 0; n < 64; n++) begin
+        int place = (a - 4) * 64 + n;
+        source.agents[a].lines.push_back(make_line(place % 8, place / 8 * 4, 500));
+      end
+      source.agents[a].always_unique = 1;
+      source.agents[a].keep_full = 1;
+    end
+    // every live agent has lines of its own, and shares a quarter of them with one other
+    for (int k = 0; k < source.pool.size(); k++) begin
+      int first = k % 24;
+      int second = (k / 24 + k) % 24;
+      source.agents[first < 4 ? first : first + 8].lines.push_back(source.pool[k]);
+      if (k % 4 == 0 && second != first)
+        source.agents[second < 4 ? second : second + 8].lines.push_back(source.pool[k]);
+    end
+    source.active = 32'hffffffff;
+    source.unique_per_thousand = 300;
+    source.upgrade_per_thousand = 30;
+    source.repeat_per_thousand = 0;
+    source.ack_delay_low = 1;
+    source.ack_delay_high = 16;
+    feed = 1;
+
+    // fill every cache
+    for (int n = 0; n < 200; n++) begin
+      cycles(32);
+      held = 0;
+      for (int a = 0; a < AGENTS; a++)
+        held += source.agents[a].held.size();
+      if (held >= AGENTS * 56 && source.modified_lines(32'h00000ff0) == 512)
+        break;
+    end
+    bench_log::note($sformatf("caches filled with %0d lines, domain 1 holds %0d modified lines",
+                              held, source.modified_lines(32'h00000ff0)));
+
+    // sustained window with the reset in its middle
+    window_start = cycle;
+    window_flits = 0;
+    window_ops.delete();
+    cycles(600);
+    request_reset(1);
+    wait_reset_done(4000);
+    for (int a = 4; a < 12; a++)
+      source.agents[a].keep_full = 0;
+    cycles(600);
+    window_end = cycle;
+    length = window_end - window_start;
+
+    print_figure("requests_per_kcycle", window_flits * 1000 / length);
+    print_figure("walk_cycles", walk_cycles);
+    print_figure("response_occupancy_pct", (window_responses[0] + window_responses[1]) * 100 / (2 * length));
+    $display("workload: window of %0d cycles, %0d flits accepted, response ports %0d and %0d flits, reads %0d%% evicts %0d%% acknowledges %0d%% others %0d%%",
+             length, window_flits, window_responses[0], window_responses[1],
+             share(0), share(1), share(2), share(3));
+    if (walk_cycles > WALK_LIMIT)
+      fail("walk time", $sformatf("done report %0d cycles after the accept, the specification's limit is %0d", walk_cycles, WALK_LIMIT));
+  endtask
+
+  function automatic int share(int group);
+    longint total = 0;
+    foreach (window_ops[k])
+      total += window_ops[k];
+    if (total == 0 || !window_ops.exists(group))
+      return 0;
+    return int'(window_ops[group] * 100 / total);
+  endfunction
+
+  // conflict-free lookups, one and two in a cycle
+  task automatic run_latency();
+    run_limit = 20000;
+    power_on();
+    set_agents(64, 8);
+
+    // misses, both ports in one cycle, different banks
+    measure_latency = 1;
+    for (int i = 0; i < 64; i++) begin
+      void'(issue(i % 2 ? OP_READ_UNIQUE : OP_READ_SHARED, i % 16, make_line(i % 8, i, 100), 0));
+      void'(issue(OP_READ_SHARED, 16 + i % 16, make_line((i + 4) % 8, i, 101), 1));
+      cycles(12);
+    end
+    wait_all(2000);
+
+    // shared lines: a third reader is granted at once
+    measure_latency = 0;
+    for (int i = 0; i < 16; i++)
+      read_and_wait(OP_READ_SHARED, 2, make_line(i % 8, 128 + i, 200));
+    for (int i = 0; i < 16; i++)
+      read_and_wait(OP_READ_SHARED, 3, make_line(i % 8, 128 + i, 200));
+    measure_latency = 1;
+    for (int i = 0; i < 16; i++) begin
+      void'(issue(OP_READ_SHARED, 4, make_line(i % 8, 128 + i, 200), i % 2));
+      cycles(10);
+    end
+    wait_all(2000);
+
+    // the owner reads again, and a burst over all banks on both ports
+    for (int i = 0; i < 16; i++) begin
+      void'(issue(OP_READ_SHARED, i % 16, make_line(i % 8, i, 100), 0));
+      cycles(10);
+    end
+    for (int i = 0; i < 32; i++) begin
+      void'(issue(OP_READ_SHARED, 20 + i % 4, make_line(i % 4, 160 + i, 300), 0));
+      void'(issue(OP_READ_UNIQUE, 24 + i % 4, make_line(4 + i % 4, 160 + i, 300), 1));
+    end
+    wait_all(2000);
+    measure_latency = 0;
+
+    print_figure("lookup_latency_cycles", latency_max);
+    $display("latency: %0d grants measured, longest %0d cycles from accept to response handshake", latency_count, latency_max);
+    if (latency_count < 100)
+      fail("bench", "too few lookups were measured");
+    if (latency_max > LATENCY_LIMIT)
+      fail("latency", $sformatf("a conflict-free lookup took %0d cycles, the specification's limit is %0d", latency_max, LATENCY_LIMIT));
+  endtask
+
+  // random traffic over a pool, with every agent taking part
+  task automatic start_random(int tags, int first_tag);
+    set_agents(24, 3);
+    fill_pool(tags, first_tag, 0);
+    source.active = 32'hffffffff;
+    source.unique_per_thousand = 350;
+    source.upgrade_per_thousand = 40;
+    source.repeat_per_thousand = 20;
+    source.evict_per_thousand = 50;
+    source.ack_delay_low = 1;
+    source.ack_delay_high = 16;
+    feed = 1;
+  endtask
+
+  // core reset alone in mid-traffic, the mask refresh after two commits,
+  // and a domain reset abandoned by a core reset
+  task automatic run_core_reset();
+    bit [31:0] masks[8];
+    run_limit = 30000;
+    power_on();
+    for (int d = 0; d < 8; d++)
+      masks[d] = default_mask(d);
+    masks[1] = 32'h00000ff0;
+    masks[2] = 32'h0;
+    commit_masks(masks);
+    commit_masks(masks);
+
+    start_random(2, 700);
+    cycles(1200);
+
+    // the held flits must wait out the reset and go in at the first ready cycle
+    @(negedge clk);
+    feed = 0;
+    for (int n = 0; n < 4; n++) begin
+      void'(issue(OP_READ_SHARED, n, make_line(n, 11, 900), 0));
+      void'(issue(OP_READ_SHARED, 4 + n, make_line(4 + n, 12, 900), 1));
+    end
+    @(negedge clk);
+    rst_n = 0;
+    cycles(3);
+    if (slot_full != 2'b11)
+      fail("bench", "the request ports were not both presenting at the core reset");
+    cycles(30);
+    watch_first_access = 1;
+    @(negedge clk);
+    rst_n = 1;
+    wait_ready(4000);
+    cycles(20);
+    if (watch_first_access)
+      fail("reset", "the held flits were never accepted");
+
+    // masks came back from the ring: domain 1 is agents 4 to 11
+    feed = 1;
+    cycles(1000);
+    request_reset(1);
+    wait_reset_done(6000);
+    cycles(500);
+
+    // a core reset in the middle of a walk abandons it
+    request_reset(3);
+    cycles(300);
+    core_reset_pulse(12);
+    wait_ready(4000);
+    cycles(400);
+    if (resets_finished != 1)
+      fail("domain reset", "the abandoned domain reset reported done");
+    request_reset(3);
+    wait_reset_done(6000);
+    cycles(500);
+  endtask
+
+  // ring reset alone in mid-traffic
+  task automatic run_ring_reset();
+    bit [31:0] masks[8];
+    bit [31:0] value;
+    packet_t packet;
+    int unanswered_before;
+    run_limit = 30000;
+    power_on();
+    for (int d = 0; d < 8; d++)
+      masks[d] = default_mask(d);
+    masks[1] = 32'h00000ff0;
+    masks[2] = 32'h0;
+    commit_masks(masks);
+    start_random(2, 600);
+    cycles(600);
+
+    // a packet taken at the first edge after the fall still finds the node out of reset
+    @(negedge ring_clk);
+    packet = '0;
+    packet.address = ADDRESS_ID;
+    ring_queue.push_back(packet);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+
+    // packets of every kind while the node is held in reset
+    for (int n = 0; n < 10; n++) begin
+      @(negedge ring_clk);
+      packet = '0;
+      packet.hops = n % 3;
+      packet.response = n % 4 == 3;
+      packet.address = ADDRESS_ID;
+      packet.data = 32'h1000 + n;
+      ring_queue.push_back(packet);
+    end
+
+    // the packets taken at the first two edges after the release find it still in reset
+    unanswered_before = ring_unanswered;
+    @(negedge ring_clk);
+    packet = '0;
+    packet.address = ADDRESS_MASK_COMMITTED + 1;
+    repeat (5)
+      ring_queue.push_back(packet);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (8)
+      @(posedge ring_clk);
+    if (ring_unanswered < unanswered_before + 2)
+      fail("ring", "the packets of the first two ring cycles after the release were answered");
+
+    // registers at their defaults, reads and writes
+    ring_read(ADDRESS_ID, value);
+    for (int d = 0; d < 8; d++) begin
+      ring_read(ADDRESS_MASK_SHADOW + d, value);
+      ring_read(ADDRESS_MASK_COMMITTED + d, value);
+    end
+    ring_read(ADDRESS_CONTROL, value);
+    if (value != 0)
+      fail("ring register", $sformatf("CONTROL reads %08h after the ring reset", value));
+    ring_write(ADDRESS_MASK_SHADOW + 5, 32'h12345678);
+    ring_read(ADDRESS_MASK_SHADOW + 5, value);
+    ring_write(ADDRESS_ID, 32'hdeadbeef);
+    ring_read(ADDRESS_ID, value);
+    ring_write(ADDRESS_MASK_COMMITTED + 2, 32'h5);
+    ring_read(ADDRESS_MASK_COMMITTED + 2, value);
+    ring_read(7'h0a, value);
+    ring_read(7'h7f, value);
+    ring_write(ADDRESS_MASK_SHADOW + 5, default_mask(5));
+    for (int n = 0; n < 6; n++) begin
+      packet = '0;
+      packet.hops = 1 + n;
+      packet.write = n % 2;
+      packet.address = ADDRESS_CONTROL;
+      packet.data = 32'h3;
+      ring_queue.push_back(packet);
+    end
+    ring_read(ADDRESS_STATUS, value);
+    if (!value[5])
+      fail("ring register", $sformatf("STATUS reads %08h: the core is not ready after a ring reset alone", value));
+    cycles(300);
+
+    // the core kept its masks: domain 1 is still agents 4 to 11
+    request_reset(1);
+    wait_reset_done(6000);
+    cycles(300);
+
+    // new masks after the ring reset
+    for (int d = 0; d < 8; d++)
+      masks[d] = default_mask(d);
+    commit_masks(masks);
+    request_reset(2);
+    wait_reset_done(6000);
+    cycles(300);
+  endtask
+
+  // the victim race, and one open transaction per set
+  task automatic victim_case(int number, int first_state, int second_state, int offset);
+    int bank = number % 8;
+    int set = 16 + number;
+    line_t first = make_line(bank, set, 40);
+    line_t second = make_line(bank, set, 41);
+    line_t missing = make_line(bank, set, 42);
+    line_t racing;
+    int victim_way;
+    int reader = 10 + number % 6;
+
+    // way 0, then way 1, in the states asked for
+    read_and_wait(first_state == STATE_MODIFIED ? OP_READ_UNIQUE : OP_READ_SHARED, 1, first);
+    if (first_state == STATE_SHARED)
+      read_and_wait(OP_READ_SHARED, 2, first);
+    read_and_wait(second_state == STATE_MODIFIED ? OP_READ_UNIQUE : OP_READ_SHARED, 3, second);
+    if (second_state == STATE_SHARED)
+      read_and_wait(OP_READ_SHARED, 4, second);
+
+    victim_way = first_state == STATE_MODIFIED && second_state != STATE_MODIFIED ? 1 : 0;
+    racing = victim_way == 0 ? first : second;
+    if (offset < 0) begin
+      void'(issue(OP_READ_SHARED, 6, racing, 1));
+      cycles(-offset);
+      void'(issue(OP_READ_UNIQUE, reader, missing, 0));
+    end else begin
+      void'(issue(OP_READ_UNIQUE, reader, missing, 0));
+      cycles(offset);
+      void'(issue(number % 2 ? OP_READ_UNIQUE : OP_READ_SHARED, 6, racing, 1));
+    end
+    wait_all(3000);
+  endtask
+
+  task automatic run_victim();
+    int states[4][2] = '{'{STATE_MODIFIED, STATE_SHARED}, '{STATE_SHARED, STATE_MODIFIED},
+                         '{STATE_MODIFIED, STATE_MODIFIED}, '{STATE_EXCLUSIVE, STATE_EXCLUSIVE}};
+    int number = 0;
+    run_limit = 40000;
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 12;
+    source.ack_delay_high = 24;
+    for (int c = 0; c < 4; c++)
+      for (int offset = -3; offset <= 5; offset++) begin
+        victim_case(number, states[c][0], states[c][1], offset);
+        number++;
+      end
+
+    // many agents and both ports on one set
+    source.ack_delay_low = 1;
+    source.ack_delay_high = 16;
+    set_agents(8, 2);
+    source.pool.delete();
+    for (int t = 0; t < 6; t++)
+      source.pool.push_back(make_line(3, 77, 60 + t));
+    source.active = 32'h000000ff;
+    source.unique_per_thousand = 400;
+    source.evict_per_thousand = 0;
+    feed = 1;
+    cycles(1000);
+    quiesce(4000);
+  endtask
+
+  // live reads that race the walker, and no sharer lost
+  task automatic run_walker_race();
+    int next_set[4];
+    longint due[4];
+    int pace[4] = '{2, 3, 4, 5};
+    run_limit = 40000;
+    power_on();
+    set_agents(2048, 64);
+    source.ack_delay_low = 1;
+    source.ack_delay_high = 4;
+
+    // every line of banks 0 to 3 shared by a live agent and an agent of domain 7
+    for (int s = 0; s < 256; s++)
+      for (int b = 0; b < 4; b++)
+        void'(issue(OP_READ_SHARED, 28 + s % 4, make_line(b, s, 2000)));
+    wait_all(6000);
+    for (int s = 0; s < 256; s++)
+      for (int b = 0; b < 4; b++)
+        void'(issue(OP_READ_SHARED, b, make_line(b, s, 2000)));
+    for (int n = 0; n < 96; n++)
+      void'(issue(OP_READ_UNIQUE, 29 + n % 3, make_line(4 + n % 4, n, 2001)));
+    wait_all(6000);
+
+    // sweeps at several paces from the accept on
+    reset_wanted_domain = 7;
+    reset_wanted = 1;
+    while (reset_wanted)
+      @(posedge clk);
+    foreach (next_set[b]) begin
+      next_set[b] = 0;
+      due[b] = cycle;
+    end
+    while (next_set[0] < 256 || next_set[1] < 256 || next_set[2] < 256 || next_set[3] < 256) begin
+      @(posedge clk);
+      for (int b = 0; b < 4; b++)
+        if (next_set[b] < 256 && cycle >= due[b]) begin
+          void'(issue(OP_READ_SHARED, 8 + b, make_line(b, next_set[b], 2000), b % 2));
+          next_set[b]++;
+          due[b] = cycle + pace[b];
+        end
+    end
+    wait_reset_done(6000);
+    wait_all(4000);
+
+    // a writer must snoop exactly the live sharers
+    for (int s = 0; s < 256; s++)
+      for (int b = 0; b < 4; b++)
+        void'(issue(OP_READ_UNIQUE, 16 + b, make_line(b, s, 2000)));
+    wait_all(8000);
+  endtask
+
+  // hold both response ports after the last acknowledge, then read from another agent
+  task automatic run_grant_order();
+    line_t line;
+    txn reader;
+    run_limit = 40000;
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 2;
+    source.ack_delay_high = 3;
+
+    for (int n = 0; n < 8; n++) begin
+      line = make_line(n, 40 + n, 77);
+      read_and_wait(OP_READ_UNIQUE, 1, line);
+      ack_seen_agent = -1;
+      void'(issue(n < 4 ? OP_READ_SHARED : OP_READ_UNIQUE, 2, line));
+      while (ack_seen_agent != 1)
+        @(posedge clk);
+      cycles(n % 4);
+      rsp_stall = 2'b11;
+      void'(issue(OP_READ_UNIQUE, 3, line));
+      cycles(40);
+      rsp_stall = 2'b00;
+      wait_all(3000);
+    end
+
+    // the mask arrives while the snoop waits at a stalled port
+    read_and_wait(OP_READ_SHARED, 24, make_line(5, 90, 78));
+    read_and_wait(OP_READ_SHARED, 5, make_line(5, 90, 78));
+    read_and_wait(OP_READ_UNIQUE, 25, make_line(6, 91, 78));
+    read_and_wait(OP_READ_UNIQUE, 26, make_line(7, 92, 78));
+    read_and_wait(OP_READ_SHARED, 27, make_line(7, 92, 79));
+    reader = issue(OP_READ_UNIQUE, 9, make_line(5, 90, 78), 0);
+    void'(issue(OP_READ_SHARED, 10, make_line(6, 91, 78), 1));
+    void'(issue(OP_READ_SHARED, 11, make_line(7, 92, 80), 1));
+    while (reader.accept < 0)
+      @(posedge clk);
+    cycles(2);
+    rsp_stall = 2'b11;
+    request_reset(6);
+    cycles(30);
+    rsp_stall = 2'b00;
+    wait_reset_done(6000);
+    wait_all(3000);
+
+    // random stalls on both response ports
+    start_random(1, 800);
+    for (int n = 0; n < 40; n++) begin
+      rsp_stall = source.random.below(4);
+      cycles(source.random.between(1, 60));
+    end
+    rsp_stall = 0;
+  endtask
+
+  // fill the tracker while acknowledges take 50 cycles
+  task automatic run_tracker_full();
+    run_limit = 30000;
+    power_on();
+    set_agents(512, 64);
+    source.ack_delay_low = 50;
+    source.ack_delay_high = 50;
+    for (int n = 0; n < 160; n++)
+      void'(issue(OP_READ_UNIQUE, 20 + n % 4, make_line(n % 8, n / 8, 88)));
+    wait_all(4000);
+
+    for (int n = 0; n < 160; n++) begin
+      void'(issue(OP_READ_SHARED, n % 16, make_line(n % 8, n / 8, 88)));
+      if (n % 3 == 0)
+        void'(issue(OP_READ_SHARED, 16 + n % 4, make_line(n % 8, 100 + n / 8, 89)));
+      if (n % 5 == 0)
+        void'(issue(OP_EVICT, 20 + n % 4, make_line(n % 8, 60 + n / 8, 88)));
+    end
+    wait_all(8000);
+    $display("tracker: %0d retries while every entry could be in use", model.full_retries);
+    if (model.full_retries == 0)
+      fail("bench", "the tracker never filled, so the run shows nothing");
+  endtask
+
+  // directory parity injection through the ring
+  task automatic parity_case(int bank, int set, int tag, ref bit [15:0] count);
+    bit [31:0] value;
+    line_t line = make_line(bank, set, tag);
+    ring_write(ADDRESS_CONTROL, (bank << 4) | 32'h2);
+    ring_read(ADDRESS_CONTROL, value);
+    if (value[6:4] != bank)
+      fail("ring register", $sformatf("CONTROL[6:4] reads %0d, %0d was written", value[6:4], bank));
+    read_and_wait(OP_READ_SHARED, 1, line);
+    for (int poll = 0; poll < 50; poll++) begin
+      ring_read(ADDRESS_CONTROL, value);
+      if (!value[1])
+        break;
+      if (poll == 49)
+        fail("parity", "CONTROL[1] still reads 1 after a directory write in the injected bank");
+    end
+    registers.inject_pending = 0;
+    read_and_wait(OP_READ_SHARED, 2, line);
+    read_and_wait(OP_READ_SHARED, 3, line);
+    repeat (8)
+      @(posedge ring_clk);
+    ring_read(ADDRESS_PARITY, value);
+    $display("parity: injected in bank %0d set %0d, PARITY reads %08h", bank, set, value);
+    if (value[15:0] <= count || !value[16] || value[19:17] != bank || value[27:20] != set)
+      fail("parity", $sformatf("PARITY reads %08h after an error in bank %0d set %0d, with %0d errors before",
+                               value, bank, set, count));
+    count = value[15:0];
+  endtask
+
+  task automatic run_parity();
+    bit [15:0] count = 0;
+    bit [31:0] value;
+    run_limit = 20000;
+    power_on();
+    set_agents(64, 4);
+    ring_read(ADDRESS_PARITY, value);
+    if (value != 0)
+      fail("parity", $sformatf("PARITY reads %08h before any error", value));
+    parity_case(3, 200, 50, count);
+    parity_case(6, 17, 51, count);
+    parity_case(0, 255, 52, count);
+
+    // the damaged sets keep working
+    for (int t = 50; t <= 52; t++) begin
+      read_and_wait(OP_READ_UNIQUE, 4, make_line(t == 50 ? 3 : t == 51 ? 6 : 0, t == 50 ? 200 : t == 51 ? 17 : 255, t));
+      read_and_wait(OP_READ_SHARED, 5, make_line(t == 50 ? 3 : t == 51 ? 6 : 0, t == 50 ? 200 : t == 51 ? 17 : 255, t + 10));
+    end
+    start_random(1, 50);
+    cycles(1500);
+  endtask
+
+  // back-pressure on every output, and the poison queue filled
+  task automatic run_backpressure();
+    int released;
+    run_limit = 40000;
+    power_on();
+    start_random(2, 400);
+    set_agents(24, 3);
+    for (int a = 12; a < 16; a++) begin
+      own_lines(a, (a - 12) * 150, 150, 1, 3000);
+      source.agents[a].capacity = 150;
+      source.agents[a].always_unique = 1;
+      source.agents[a].keep_full = 1;
+      source.agents[a].max_reads = 8;
+    end
+    rsp_ready_rate = '{600, 700};
+    psn_ready_rate = 500;
+    done_ready_rate = 300;
+    for (int n = 0; n < 250; n++) begin
+      cycles(32);
+      if (source.modified_lines(32'h0000f000) == 600)
+        break;
+    end
+    bench_log::note($sformatf("domain 3 holds %0d modified lines", source.modified_lines(32'h0000f000)));
+
+    // the queue fills while the poison port is held
+    psn_stall = 1;
+    done_stall = 1;
+    request_reset(3);
+    cycles(3000);
+    if (done_presented)
+      fail("domain reset", "done report while poison records could not leave");
+    psn_ready_rate = 1000;
+    psn_burst_longest = 0;
+    psn_stall = 0;
+    released = model.records;
+    cycles(600);
+    released = model.records - released;
+    for (int n = 0; n < 4000 && !done_presented; n++)
+      @(posedge clk);
+    cycles(40);
+    done_stall = 0;
+    wait_reset_done(2000);
+    $display("backpressure: %0d poison records left in the 600 cycles after the port was released, the longest burst was %0d",
+             released, psn_burst_longest);
+    if (released < 512)
+      fail("poison", $sformatf("only %0d records left in the 600 cycles after the release: the queue did not hold 512", released));
+
+    // more random back-pressure and a second reset
+    psn_ready_rate = 400;
+    for (int a = 12; a < 16; a++)
+      source.agents[a].keep_full = 0;
+    cycles(1000);
+    request_reset(5);
+    wait_reset_done(8000);
+    cycles(500);
+    rsp_ready_rate = '{1000, 1000};
+    psn_ready_rate = 1000;
+    done_ready_rate = 1000;
+  endtask
+
+  // constrained-random traffic with domain resets
+  task automatic run_random();
+    bit [31:0] masks[8];
+    int domain;
+    run_limit = 40000;
+    power_on();
+    if (seed % 2 == 0) begin
+      for (int d = 0; d < 8; d++)
+        masks[d] = 0;
+      for (int a = 0; a < AGENTS; a++)
+        masks[(a * 5 + seed) % 8][a] = 1;
+      commit_masks(masks);
+    end
+    start_random(2, 100 + seed);
+    for (int n = 0; n < 16; n++)
+      source.pool.push_back(make_line(n % 2, 33 + n / 8, 90 + n % 4));
+    extra_per_thousand = 5;
+    chatter_per_thousand = 60;
+    rsp_ready_rate = '{850, 950};
+    psn_ready_rate = 800;
+    done_ready_rate = 700;
+    source.ack_delay_high = 30;
+    for (int r = 0; r < 3; r++) begin
+      cycles(1200 + source.random.below(600));
+      domain = source.random.below(8);
+      while (core_masks[domain] == 0)
+        domain = (domain + 1) % 8;
+      request_reset(domain);
+
+      // a commit in the middle of a reset moves two agents to other domains
+      if (r == 1) begin
+        int first = source.random.below(AGENTS);
+        int second = (first + 5) % AGENTS;
+        masks = core_masks;
+        for (int d = 0; d < 8; d++) begin
+          bit first_in = masks[d][first];
+          masks[d][first] = masks[d][second];
+          masks[d][second] = first_in;
+        end
+        cycles(200);
+        commit_masks(masks);
+      end
+      wait_reset_done(8000);
+    end
+    cycles(800);
+    rsp_ready_rate = '{1000, 1000};
+    psn_ready_rate = 1000;
+    done_ready_rate = 1000;
+  endtask
+
+
+  initial begin
+    model = new();
+    registers = new();
+    default_masks();
+    if (!$value$plusargs("test=%s", test))
+      test = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    source = new(seed * 7919 + test.len());
+    $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period);
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "victim": run_victim();
+      "walker_race": run_walker_race();
+      "grant_order": run_grant_order();
+      "tracker_full": run_tracker_full();
+      "parity": run_parity();
+      "backpressure": run_backpressure();
+      "random": run_random();
+      default: finish_with("bench", $sformatf("no run is named %s", test));
+    endcase
+    if (!finished) begin
+      quiesce(8000);
+      model.final_check(cycle);
+      check_counters();
+      close_run();
+    end
+  end
+
+endmodule
