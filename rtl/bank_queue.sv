@@ -1,0 +1,66 @@
+module bank_queue
+  import prs_pkg::*;
+(
+  input  logic          clk,
+  input  logic          core_rst,
+  input  logic          scan_en,
+  input  logic          write0,
+  input  bank_request_t data0,
+  input  logic          write1,
+  input  bank_request_t data1,
+  input  logic          pop,
+  output logic          head_valid,
+  output bank_request_t head,
+  output logic [3:0]    count
+);
+
+  bank_request_t entries [QUEUE_DEPTH];
+  logic [2:0]    head_index;
+  logic [2:0]    tail;
+  logic [2:0]    second;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
+
+  assign tail = head_index + count[2:0];
+  assign second = tail + {2'b0, write0};
+  assign head_valid = count != 4'd0;
+  assign head = entries[head_index];
+
+  // entries, port 0 first
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
+    logic          take0;
+    logic          take1;
+    bank_request_t stored;
+
+    assign take0 = write0 & (tail == 3'(k));
+    assign take1 = write1 & (second == 3'(k));
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (take0 | take1),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k]) begin
+      if (take0)
+        stored <= data0;
+      else
+        stored <= data1;
+    end
+
+    assign entries[k] = stored;
+  end
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      head_index <= '0;
+      count <= '0;
+    end else begin
+      count <= count + {3'b0, write0} + {3'b0, write1} - {3'b0, pop};
+      if (pop)
+        head_index <= head_index + 3'd1;
+    end
+  end
+
+endmodule

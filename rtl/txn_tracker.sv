@@ -1,0 +1,649 @@
+module txn_tracker
+  import prs_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     core_rst,
+  input  logic                     scan_en,
+  input  logic [31:0]              dead_mask_central,
+  input  logic                     mask_load_central,
+  input  logic [1:0]               ack_valid,
+  input  logic [1:0]               read_search,
+  input  logic [1:0][2:0]          search_bank,
+  input  logic [1:0][7:0]          search_set,
+  input  logic [1:0][25:0]         search_tag,
+  input  logic [1:0][4:0]          search_agent,
+  input  logic [1:0][9:0]          search_txn_tag,
+  input  logic [1:0][23:0]         search_route,
+  input  logic [1:0]               search_unique,
+  output logic [1:0]               open_hit,
+  output logic [1:0]               free_ok,
+  output logic [1:0][5:0]          alloc_entry,
+  input  logic [1:0]               alloc,
+  output logic [1:0]               unmatched_ack,
+  input  logic [7:0]               result_valid,
+  input  bank_result_t [7:0]       results,
+  output logic [7:0]               result_taken,
+  output logic                     grant_valid,
+  output logic [71:0]              grant_flit,
+  output logic [5:0]               grant_entry,
+  input  logic                     grant_taken,
+  output logic                     snoop_valid,
+  output logic [71:0]              snoop_flit,
+  input  logic                     snoop_taken,
+  input  logic [1:0]               free_valid,
+  input  logic [1:0][5:0]          free_entry,
+  output logic                     poison_valid,
+  output poison_entry_t            poison_record,
+  input  logic                     poison_taken,
+  output logic                     domain_busy,
+  output logic                     poison_busy
+);
+
+  localparam int N = TRACKER_ENTRIES;
+
+  // lowest set bit through a prefix OR, so the search stays logarithmic
+  function automatic logic [N-1:0] lowest_set(input logic [N-1:0] bits);
+    logic [N-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < N; step = step * 2)
+      below = below | (below << step);
+    return bits & ~below;
+  endfunction
+
+  // local mask copy
+  logic [31:0] dead_mask;
+  logic        fence;
+  logic        mask_clk;
+
+  clock_gate u_gate_mask (
+    .clk       (clk),
+    .enable    (mask_load_central | core_rst),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (core_rst) begin
+      dead_mask <= '0;
+      fence <= 1'b0;
+    end else begin
+      dead_mask <= dead_mask_central;
+      fence <= |dead_mask_central;
+    end
+  end
+
+  // a lookup sends one snoop at most, so an entry keeps one acknowledge vector and the snooped line's tag
+  logic [N-1:0] valid;
+  logic [N-1:0] waiting;
+  logic [N-1:0] sent;
+  logic [N-1:0] poison_pending;
+  logic [N-1:0] owner_modified;
+  logic [N-1:0] poisoned;
+  logic [N-1:0] dead_requester;
+  logic [N-1:0] entry_unique;
+  logic [N-1:0] entry_victim;
+  logic [2:0]   entry_bank [N];
+  logic [7:0]   entry_set [N];
+  logic [13:0]  entry_tag_low [N];
+  logic [4:0]   entry_agent [N];
+  logic [9:0]   entry_txn_tag [N];
+  logic [23:0]  entry_route [N];
+  logic [25:0]  snoop_tag [N];
+  logic [2:0]   grant_opcode [N];
+  logic [4:0]   owner [N];
+  logic [31:0]  vector [N];
+
+  // search by bank and set
+  logic [1:0][N-1:0] set_match;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < N; i++)
+        set_match[p][i] = valid[i] & (entry_bank[i] == search_bank[p]) & (entry_set[i] == search_set[p]);
+      open_hit[p] = |set_match[p];
+    end
+  end
+
+  // the entry open on an acknowledged set is found in the search cycle and the line checked in the next
+  logic [1:0]        ack_present;
+  logic [1:0][N-1:0] ack_entry;
+  logic [1:0][25:0]  ack_tag;
+  logic [1:0][4:0]   ack_agent;
+
+  for (genvar p = 0; p < 2; p++) begin : g_ack
+    logic        ack_clk;
+    logic [25:0] stored_tag;
+    logic [4:0]  stored_agent;
+
+    clock_gate u_gate_ack (
+      .clk       (clk),
+      .enable    (ack_valid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (ack_clk)
+    );
+
+    always_ff @(posedge ack_clk) begin
+      stored_tag <= search_tag[p];
+      stored_agent <= search_agent[p];
+    end
+
+    assign ack_tag[p] = stored_tag;
+    assign ack_agent[p] = stored_agent;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ack_present <= '0;
+      ack_entry <= '0;
+    end else begin
+      ack_present <= ack_valid;
+      for (int p = 0; p < 2; p++)
+        ack_entry[p] <= set_match[p] & waiting & {N{ack_valid[p]}};
+    end
+  end
+
+  // acknowledge matching
+  logic [1:0][N-1:0] ack_hit;
+  logic [1:0][N-1:0] ack_clear;
+  logic [1:0][25:0]  hit_tag;
+  logic [1:0][31:0]  hit_vector;
+  logic [1:0][31:0]  agent_bit;
+  logic [1:0]        same_line;
+  logic [1:0]        matched;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      agent_bit[p] = 32'd1 << ack_agent[p];
+      hit_tag[p] = '0;
+      hit_vector[p] = '0;
+      for (int i = 0; i < N; i++) begin
+        ack_hit[p][i] = ack_entry[p][i] & valid[i] & waiting[i];
+        hit_tag[p] = hit_tag[p] | ({26{ack_hit[p][i]}} & snoop_tag[i]);
+        hit_vector[p] = hit_vector[p] | ({32{ack_hit[p][i]}} & vector[i]);
+      end
+      same_line[p] = hit_tag[p] == ack_tag[p];
+      ack_clear[p] = ack_hit[p] & {N{same_line[p]}};
+      matched[p] = (|ack_hit[p]) & same_line[p] & hit_vector[p][ack_agent[p]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      unmatched_ack <= '0;
+    else
+      unmatched_ack <= ack_present & ~matched;
+  end
+
+  // free entries, the lowest for port 0 and the highest for port 1
+  logic [N-1:0] free;
+  logic [N-1:0] free_reversed;
+  logic [N-1:0] lowest_free;
+  logic [N-1:0] highest_reversed;
+  logic [N-1:0] highest_free;
+  logic         any_free;
+  logic         several_free;
+
+  assign free = ~valid;
+  assign lowest_free = lowest_set(free);
+  assign any_free = |free;
+  assign several_free = lowest_free != highest_free;
+
+  always_comb begin
+    for (int i = 0; i < N; i++)
+      free_reversed[i] = free[N-1-i];
+  end
+
+  assign highest_reversed = lowest_set(free_reversed);
+
+  always_comb begin
+    for (int i = 0; i < N; i++)
+      highest_free[i] = highest_reversed[N-1-i];
+  end
+
+  always_comb begin
+    alloc_entry = '0;
+    for (int i = 0; i < N; i++) begin
+      if (lowest_free[i])
+        alloc_entry[0] = alloc_entry[0] | 6'(i);
+      if (highest_free[i])
+        alloc_entry[1] = alloc_entry[1] | 6'(i);
+    end
+  end
+
+  assign free_ok[0] = any_free;
+  assign free_ok[1] = several_free | (any_free & ~alloc[0]);
+
+  // bank results, round robin, through one register stage
+  logic [2:0]   result_pointer;
+  logic [2:0]   result_bank;
+  logic         result_any;
+  logic         result_pull;
+  logic         staged_valid;
+  logic [2:0]   staged_bank;
+  bank_result_t taken_result;
+  logic         result_accept;
+  logic [31:0]  result_vector;
+  logic         result_owner_lost;
+  logic [1:0]   snoop_count;
+  logic         staged_clk;
+
+  logic [7:0] result_upper;
+  logic [7:0] result_scan;
+  logic [7:0] result_pick;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      result_upper[b] = result_valid[b] & (3'(b) >= result_pointer);
+  end
+
+  assign result_scan = (|result_upper) ? result_upper : result_valid;
+  assign result_any = |result_valid;
+
+  always_comb begin
+    result_pick = '0;
+    result_bank = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (result_scan[b]) begin
+        result_pick = 8'd1 << b;
+        result_bank = 3'(b);
+      end
+    end
+  end
+
+  assign result_vector = taken_result.vector & ~dead_mask;
+  assign result_owner_lost = taken_result.owner_modified & (|(taken_result.vector & dead_mask));
+  assign result_accept = staged_valid & ((snoop_count != 2'd2) | taken_result.free | ~(|result_vector));
+  assign result_pull = result_any & (~staged_valid | result_accept);
+
+  assign result_taken = result_pick & {8{result_pull}};
+
+  clock_gate u_gate_staged (
+    .clk       (clk),
+    .enable    (result_pull),
+    .scan_en   (scan_en),
+    .gated_clk (staged_clk)
+  );
+
+  bank_result_t picked_result;
+
+  always_comb begin
+    picked_result = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (result_pick[b])
+        picked_result = picked_result | results[b];
+    end
+  end
+
+  always_ff @(posedge staged_clk) begin
+    taken_result <= picked_result;
+    staged_bank <= result_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      result_pointer <= '0;
+      staged_valid <= 1'b0;
+    end else begin
+      if (result_pull)
+        result_pointer <= result_bank + 3'd1;
+      if (result_pull)
+        staged_valid <= 1'b1;
+      else if (result_accept)
+        staged_valid <= 1'b0;
+    end
+  end
+
+  // snoop buffer
+  logic [71:0] snoop_slot [2];
+  logic        snoop_head;
+  logic        snoop_tail;
+  logic        snoop_push;
+  logic        snoop_pop;
+  logic [71:0] snoop_new;
+  logic [1:0]  snoop_clk;
+
+  assign snoop_push = result_accept & ~taken_result.free & (|result_vector);
+  assign snoop_pop = snoop_taken & (snoop_count != 2'd0);
+  assign snoop_tail = snoop_head ^ snoop_count[0];
+  assign snoop_valid = snoop_count != 2'd0;
+  assign snoop_flit = snoop_slot[snoop_head];
+  assign snoop_new = {taken_result.downgrade ? RSP_SNOOP_DOWNGRADE : RSP_SNOOP_INVALIDATE,
+                      result_vector, taken_result.tag, taken_result.set, staged_bank};
+
+  for (genvar k = 0; k < 2; k++) begin : g_snoop
+    logic [71:0] stored;
+
+    clock_gate u_gate_snoop (
+      .clk       (clk),
+      .enable    (snoop_push & (snoop_tail == 1'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (snoop_clk[k])
+    );
+
+    always_ff @(posedge snoop_clk[k]) begin
+      stored <= snoop_new;
+    end
+
+    assign snoop_slot[k] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      snoop_count <= '0;
+      snoop_head <= 1'b0;
+    end else begin
+      snoop_count <= snoop_count + {1'b0, snoop_push} - {1'b0, snoop_pop};
+      if (snoop_pop)
+        snoop_head <= ~snoop_head;
+    end
+  end
+
+  // owner of a modified line, for its poison record
+  logic [4:0] result_owner;
+
+  always_comb begin
+    result_owner = '0;
+    for (int a = 0; a < AGENTS; a++) begin
+      if (taken_result.vector[a])
+        result_owner = result_owner | 5'(a);
+    end
+  end
+
+  // dead requesters are found by a scan of one entry a cycle after each mask change
+  logic [5:0] scan_index;
+  logic       scanning;
+  logic [4:0] scan_agent;
+
+  always_comb begin
+    scan_agent = '0;
+    for (int i = 0; i < N; i++) begin
+      if (scan_index == 6'(i))
+        scan_agent = entry_agent[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      scan_index <= '0;
+      scanning <= 1'b0;
+    end else if (mask_load_central) begin
+      scan_index <= '0;
+      scanning <= 1'b1;
+    end else if (scanning) begin
+      scan_index <= scan_index + 6'd1;
+      if (scan_index == 6'(N - 1))
+        scanning <= 1'b0;
+    end
+  end
+
+  // grant and poison selection
+  logic [N-1:0] grant_ready;
+  logic [N-1:0] grant_pick;
+  logic [N-1:0] poison_pick;
+  logic         grant_load;
+  logic         poison_load;
+
+  always_comb begin
+    for (int i = 0; i < N; i++)
+      grant_ready[i] = valid[i] & waiting[i] & ~sent[i] & ~poison_pending[i] & ~(|vector[i]);
+  end
+
+  assign grant_pick = lowest_set(grant_ready & ~dead_requester);
+  assign poison_pick = lowest_set(poison_pending);
+  assign grant_load = (~grant_valid | grant_taken) & (|grant_pick);
+  assign poison_load = (~poison_valid | poison_taken) & (|poison_pick);
+
+  // entry state
+  logic [N-1:0] alloc0_write;
+  logic [N-1:0] alloc1_write;
+  logic [N-1:0] fields_write;
+  logic [N-1:0] result_write;
+  logic [N-1:0] port_free;
+
+  // the request fields of a free entry are written before the retry decision is known
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      alloc0_write[i] = alloc[0] & lowest_free[i];
+      alloc1_write[i] = alloc[1] & highest_free[i];
+      fields_write[i] = (read_search[0] & lowest_free[i]) | (read_search[1] & highest_free[i]);
+      result_write[i] = result_accept & (taken_result.entry == 6'(i));
+      port_free[i] = (free_valid[0] & (free_entry[0] == 6'(i))) | (free_valid[1] & (free_entry[1] == 6'(i)));
+    end
+  end
+
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    logic        alloc_clk;
+    logic        vector_clk;
+    logic        result_clk;
+    logic [31:0] clear;
+    logic        owner_lost;
+    logic [2:0]  stored_bank;
+    logic [7:0]  stored_set;
+    logic [13:0] stored_tag_low;
+    logic [4:0]  stored_agent;
+    logic [9:0]  stored_txn_tag;
+    logic [23:0] stored_route;
+    logic        stored_unique;
+    logic [25:0] stored_snoop_tag;
+    logic [2:0]  stored_grant_opcode;
+    logic [4:0]  stored_owner;
+    logic        stored_victim;
+    logic [31:0] stored_vector;
+
+    assign entry_bank[i] = stored_bank;
+    assign entry_set[i] = stored_set;
+    assign entry_tag_low[i] = stored_tag_low;
+    assign entry_agent[i] = stored_agent;
+    assign entry_txn_tag[i] = stored_txn_tag;
+    assign entry_route[i] = stored_route;
+    assign entry_unique[i] = stored_unique;
+    assign snoop_tag[i] = stored_snoop_tag;
+    assign grant_opcode[i] = stored_grant_opcode;
+    assign owner[i] = stored_owner;
+    assign entry_victim[i] = stored_victim;
+    assign vector[i] = stored_vector;
+
+    assign clear = ({32{ack_clear[0][i]}} & agent_bit[0]) | ({32{ack_clear[1][i]}} & agent_bit[1]);
+    assign owner_lost = waiting[i] & owner_modified[i] & (|(stored_vector & dead_mask));
+
+    // request fields, written at allocation
+    clock_gate u_gate_alloc (
+      .clk       (clk),
+      .enable    (fields_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (alloc_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      if (alloc0_write[i]) begin
+        stored_bank <= search_bank[0];
+        stored_set <= search_set[0];
+        stored_tag_low <= search_tag[0][13:0];
+        stored_agent <= search_agent[0];
+        stored_txn_tag <= search_txn_tag[0];
+        stored_route <= search_route[0];
+        stored_unique <= search_unique[0];
+      end else begin
+        stored_bank <= search_bank[1];
+        stored_set <= search_set[1];
+        stored_tag_low <= search_tag[1][13:0];
+        stored_agent <= search_agent[1];
+        stored_txn_tag <= search_txn_tag[1];
+        stored_route <= search_route[1];
+        stored_unique <= search_unique[1];
+      end
+    end
+
+    // lookup outcome
+    clock_gate u_gate_result (
+      .clk       (clk),
+      .enable    (result_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      stored_snoop_tag <= taken_result.tag;
+      stored_grant_opcode <= taken_result.grant_opcode;
+      stored_owner <= result_owner;
+      stored_victim <= taken_result.victim;
+    end
+
+    // acknowledge vector, masked when written and while the fence holds
+    clock_gate u_gate_vector (
+      .clk       (clk),
+      .enable    (result_write[i] | ack_entry[0][i] | ack_entry[1][i] | fence),
+      .scan_en   (scan_en),
+      .gated_clk (vector_clk)
+    );
+
+    always_ff @(posedge vector_clk) begin
+      if (result_write[i])
+        stored_vector <= result_vector;
+      else
+        stored_vector <= stored_vector & ~clear & ~dead_mask;
+    end
+
+    // occupancy; an allocation only finds free entries, so it meets no other update
+    logic entry_free;
+
+    assign entry_free = (result_write[i] & taken_result.free) | port_free[i] | (grant_ready[i] & dead_requester[i]);
+
+    always_ff @(posedge clk) begin
+      if (core_rst)
+        valid[i] <= 1'b0;
+      else if (alloc0_write[i] | alloc1_write[i])
+        valid[i] <= 1'b1;
+      else if (entry_free)
+        valid[i] <= 1'b0;
+    end
+
+    // control, left clear by the free
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        waiting[i] <= 1'b0;
+        sent[i] <= 1'b0;
+        poison_pending[i] <= 1'b0;
+        owner_modified[i] <= 1'b0;
+        poisoned[i] <= 1'b0;
+      end else if (result_write[i]) begin
+        if (~taken_result.free) begin
+          waiting[i] <= 1'b1;
+          owner_modified[i] <= taken_result.owner_modified & ~result_owner_lost;
+          poison_pending[i] <= result_owner_lost;
+          poisoned[i] <= taken_result.poisoned | (result_owner_lost & ~taken_result.victim);
+        end
+      end else begin
+        if (entry_free) begin
+          waiting[i] <= 1'b0;
+          sent[i] <= 1'b0;
+          owner_modified[i] <= 1'b0;
+        end
+        if (grant_load & grant_pick[i])
+          sent[i] <= 1'b1;
+        if (owner_lost) begin
+          poison_pending[i] <= 1'b1;
+          owner_modified[i] <= 1'b0;
+          if (~entry_victim[i])
+            poisoned[i] <= 1'b1;
+        end
+        if (poison_load & poison_pick[i])
+          poison_pending[i] <= 1'b0;
+      end
+    end
+
+    // requester of the domain under reset
+    always_ff @(posedge clk) begin
+      if (core_rst | ~fence | alloc0_write[i] | alloc1_write[i])
+        dead_requester[i] <= 1'b0;
+      else if (scanning & (scan_index == 6'(i)))
+        dead_requester[i] <= dead_mask[scan_agent];
+    end
+  end
+
+  // grant register
+  logic [71:0] grant_next;
+  logic [5:0]  grant_entry_next;
+  logic        grant_clk;
+
+  always_comb begin
+    grant_next = '0;
+    grant_entry_next = '0;
+    for (int i = 0; i < N; i++) begin
+      if (grant_pick[i]) begin
+        grant_next = grant_next
+                   | {grant_opcode[i], entry_agent[i], entry_txn_tag[i], entry_route[i], poisoned[i],
+                      entry_unique[i] ? OP_READ_UNIQUE : OP_READ_SHARED,
+                      entry_tag_low[i], entry_set[i], entry_bank[i]};
+        grant_entry_next = grant_entry_next | 6'(i);
+      end
+    end
+  end
+
+  clock_gate u_gate_grant (
+    .clk       (clk),
+    .enable    (grant_load),
+    .scan_en   (scan_en),
+    .gated_clk (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    grant_flit <= grant_next;
+    grant_entry <= grant_entry_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      grant_valid <= 1'b0;
+    else if (grant_load)
+      grant_valid <= 1'b1;
+    else if (grant_taken)
+      grant_valid <= 1'b0;
+  end
+
+  // poison register
+  poison_entry_t poison_next;
+  logic          poison_clk;
+
+  always_comb begin
+    poison_next = '0;
+    for (int i = 0; i < N; i++) begin
+      if (poison_pick[i]) begin
+        poison_next.agent = poison_next.agent | owner[i];
+        poison_next.address = poison_next.address | {snoop_tag[i], entry_set[i], entry_bank[i]};
+      end
+    end
+  end
+
+  clock_gate u_gate_poison (
+    .clk       (clk),
+    .enable    (poison_load),
+    .scan_en   (scan_en),
+    .gated_clk (poison_clk)
+  );
+
+  always_ff @(posedge poison_clk) begin
+    poison_record <= poison_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      poison_valid <= 1'b0;
+    else if (poison_load)
+      poison_valid <= 1'b1;
+    else if (poison_taken)
+      poison_valid <= 1'b0;
+  end
+
+  // drain status
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      domain_busy <= 1'b0;
+      poison_busy <= 1'b0;
+    end else begin
+      domain_busy <= scanning | (|(valid & dead_requester));
+      poison_busy <= (|poison_pending) | poison_valid;
+    end
+  end
+
+endmodule
