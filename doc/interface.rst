@@ -198,11 +198,15 @@ and way 1 is not, in which case way 1 is. The victim's sharers get one snoop
 invalidate for the victim line, and the read's grant waits for their
 acknowledges too. One lookup sends at most one snoop.
 
-An acknowledge is matched to the open entry of its bank and set. Its address
-tag decides whether it clears the agent in the requested line's vector or the
-victim's. An acknowledge that matches no entry, or an agent that the entry is
-not waiting for, is dropped and counted. The grant is sent when both vectors
-are empty.
+An acknowledge is matched to the open entry of its bank and set, and to the
+line that the entry snooped (the requested line or the victim). An
+acknowledge that matches no entry, names another line, or comes from an agent
+that the entry is not waiting for, is dropped and counted as unmatched. The
+grant is sent when every snooped agent has acknowledged.
+
+A miss into a set with both ways invalid fills way 0. A lookup, like the
+walker, writes nothing back when the set is unchanged. A flit that the fence
+drops does not take part in the same-set rule between the ports.
 
 Requests of both ports that reach one bank in the same cycle are queued port 0
 first. Requests to one bank are looked up in their order in the bank's queue.
@@ -219,12 +223,14 @@ Domain reset
 ------------
 
 The reset controller names one domain at a time on ``rstc_req_*``. While a
-domain reset is in progress ``rstc_req_ready`` is low. The dead-agent mask is
-the domain's agent mask in the core's copy of the mask registers. From the
-accept on, in this order:
+domain reset is in progress ``rstc_req_ready`` is low. The dead-agent mask
+holds every agent that belongs to the named domain (see "Ring registers" for
+how a mask gives an agent its domain), taken from the core's copy of the
+masks at the accept. From the accept on, in this order:
 
 1. Fence. Every flit from an agent in the dead mask is accepted and dropped,
-   and counted. A read or evict of the domain accepted earlier that is still
+   and counted, a flit with a reserved opcode included. A read or evict of the
+   domain accepted earlier that is still
    queued or in a bank pipeline is executed as a scrub of its set, with no
    response and no sharer added, and its tracker entry is freed.
 2. Mask. Every lookup clears the dead agents from the sharer vector it reads
@@ -234,7 +240,12 @@ accept on, in this order:
    with the poisoned bit set.
 3. Tracker. Dead agents are cleared in every acknowledge vector. An entry that
    waits for a modified owner's acknowledge, whose owner is dead, queues a
-   poison record, and its grant has the poisoned bit set.
+   poison record, and its grant has the poisoned bit set. When the dead
+   modified owner held the victim line, the record is queued and the grant is
+   not poisoned, since the requested line's data is not affected. An entry of
+   a dead requester is freed without a grant once no acknowledge is awaited.
+   A line can get two records in one domain reset, one for each dead agent
+   that held it modified, never two for the same agent.
 4. Walk. A walker in each bank reads its 256 sets in SRAM cycles that live
    requests leave free, applies the same update as a lookup, and writes back
    only sets that change. A live request to the set being rewritten waits.
@@ -317,16 +328,20 @@ address name              type  contents
 0x18+d  MASK_COMMITTED[d] RO    agent mask of domain d as last committed
 ======= ================= ===== ==================================================================
 
-STATUS holds [0] a domain reset is in progress, [3:1] its domain, [4] all
-walkers are done, [5] the core is ready (initialization and mask copy ended),
+STATUS holds [0] a domain reset is in progress, [3:1] its domain (zero when
+none is), [4] all walkers of the reset in progress are done, [5] the core is ready (initialization and mask copy ended),
 and [6] a commit is in progress. Other bits read as zero. Counters saturate at
 their maximum and are cleared by a core reset.
 
 Writing 1 to CONTROL[0] copies every MASK_SHADOW into MASK_COMMITTED and sends
 the committed masks to the core, where they take effect in one cycle.
 CONTROL[0] reads 1 until the core has taken them. Writing 1 to CONTROL[1]
-inverts the parity bit of the next directory write in the bank that
-CONTROL[6:4] names. CONTROL[1] reads 1 until that write has happened. A write to
+inverts the parity bit of the first way that the next lookup or walker write
+changes in the bank that CONTROL[6:4] names (the initialization writes never
+take it). CONTROL[1] reads 1 until that write has happened, and a second
+inject written meanwhile is ignored. Every lookup or walker read of a way with
+bad parity counts once, and the way is not rewritten only to mend its
+parity. A write to
 a read-only or unused address is ignored, and a read of an unused address
 returns zero.
 
@@ -338,9 +353,8 @@ shows the defaults while the core still uses the masks it had, so software
 must commit again.
 
 Masks give each agent its domain. An agent in several masks belongs to the
-lowest-numbered of them, and an agent in none belongs to domain 0. That
-domain is only recorded in the directory entry. The fence and the dead mask of
-a domain reset are the domain's own mask, so an agent in two masks is fenced
-by a reset of either domain. A
+lowest-numbered of them, and an agent in none belongs to domain 0. The
+dead mask of a domain reset holds the agents that belong to that domain in
+this sense. A
 commit while a domain reset is in progress does not change that reset's dead
 mask.
