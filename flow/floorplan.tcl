@@ -93,10 +93,12 @@ foreach {west east} $banks {
   set x [snap [expr {$x + $back_gap}]]
 }
 # the poison SRAMs back onto bank 7 and face their queue at the east edge
+# Stacked flush, the lower SRAM's M4 obstruction came within 0.048 um of the
+# upper one's rd_out[0] pin, so they stand a back gap apart.
 set y [expr {$core_top - $poison_height}]
 foreach inst $poison {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
-  set y [expr {$y - $poison_height}]
+  set y [expr {$y - $poison_height - $back_gap}]
 }
 set poison_east [expr {$x + $poison_width}]
 foreach inst [concat $banks $poison] {

@@ -36,12 +36,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # the thin M1 and M2 rails, which is most of the drop inside the cell area.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 1.0
 # Current drawn under the M7 band runs along M6 for up to half the band's width
-# to the nearest M7 strap, so M6 carries 0.288 um straps at 1.5 um per net,
-# about 40 % more metal than 0.544 um at 4 um. Wider straps would need bar vias
-# to M5 and M7 that the kit's via rules make for 0.288 um only.
+# to the nearest M7 strap, and that run sets the worst drop, in the middle of
+# the band. Straps of 0.288 um at 1.2 um per net keep it under 2 % and leave
+# two fifths of the M6 tracks to signals. Wider straps would need bar vias to
+# M5 and M7 that the kit's via rules make for 0.288 um only.
 # The straps keep clear of the macro edges, so none is cut short where the
 # macro grids begin.
-set m6_pitch 1.5
+set m6_pitch 1.2
 set m6_offset [expr {fmod($macro_bottom - $core_bottom + $m6_pitch / 4, $m6_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $m6_pitch -offset $m6_offset
 

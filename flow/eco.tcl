@@ -1,0 +1,106 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] stage_setup.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] final_reports.tcl]
+
+set block [ord::get_db_block]
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_spef $::env(ROUTED_SPEF)
+
+# violations left after routing
+set scenes {func_ss func_ff shift_ss shift_ff}
+set setup_misses [tcl::mathop::+ {*}[lmap scene $scenes { expr {[sta::worst_slack -max -scene $scene] < 0} }]]
+set hold_misses [tcl::mathop::+ {*}[lmap scene $scenes { expr {[sta::worst_slack -min -scene $scene] < 0} }]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: setup missed in $setup_misses scenes, hold in $hold_misses, $electrical slew and capacitance violations"
+
+set rounds 0
+if {$setup_misses || $hold_misses || $electrical} {
+  incr rounds
+
+  # cells and connections before the edits
+  proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0
+
+  # Cells that the repair left alone are locked while the new and resized
+  # ones are legalized, so that only those move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of every net whose pins changed or moved
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set key [$inst getName]
+        if {![dict exists $before $key] || [dict get $before $key] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "eco: wires of $touched nets taken up"
+  global_route -end_incremental
+
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  check_placement
+  global_connect
+}
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+set drc [drc_count $reports/drc_final.rpt]
+
+set cells_out {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+write_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
+write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
+write_verilog -remove_cells $cells_out $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
+write_scan_chains $::env(RESULTS_DIR)/scan_chains.txt 9
+
+if {$rounds} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+  read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+} else {
+  file copy -force $::env(ROUTED_SPEF) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+}
+
+stage_report eco [concat [list eco_rounds $rounds drc $drc antennas $antennas] [final_figures $reports]]
