@@ -1,18 +1,25 @@
 PNR := laypnr -threads 4 -no_init -exit
+PNR_ROUTE := laypnr -threads 8 -no_init -exit
 PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PDN_DIR := $(BUILD)/pdn
 PLACE_DIR := $(BUILD)/place
+SCAN_DIR := $(BUILD)/scan
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
 PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 OUTLINE_FILE ?= $(FLOORPLAN_DIR)/outline.tcl
 
 PNR_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 PNR_LIBS := $(LIBS_SS) $(MACRO_LIBS)
 PNR_ENV = DESIGN_NAME=$(TOP) TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEFS)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
   LIB_FILES='$(PNR_LIBS)' SET_RC_TCL=$(SET_RC) SDC_FILE=$(PNR_SDC) DONT_USE_CELLS='$(KIT_DONT_USE)' \
-  SYNTH_NETLIST_FILES=$(PNR_NETLIST) OUTLINE_FILE=$(OUTLINE_FILE)
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) OUTLINE_FILE=$(OUTLINE_FILE) FAST_LIB_FILES='$(LIBS_FF) $(MACRO_LIBS)' \
+  SHIFT_SDC_FILE=$(SHIFT_SDC)
 
 # A stage runs again only when the checksum of its inputs changes, and the
 # command line counts as an input.
@@ -22,13 +29,13 @@ define pnr_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# run_stage script folder name [environment]
+# run_stage script folder name [environment] [command]
 # A stage that fails drops its input checksums, so that it runs again.
 define run_stage
 	@echo "$(notdir $(1)) > $(2)/$(3).log"
 	@start=$$(date +%s); \
 	$(PNR_ENV) RESULTS_DIR=$(2) FLOORPLAN_DB=$(FLOORPLAN_DIR)/$(TOP).odb PDN_DB=$(PDN_DIR)/$(TOP).odb $(4) \
-	  $(PNR) $(1) > $(2)/$(3).log 2>&1 || { tail -n 30 $(2)/$(3).log; rm -f $<; exit 1; }; \
+	  $(or $(5),$(PNR)) $(1) > $(2)/$(3).log 2>&1 || { tail -n 30 $(2)/$(3).log; rm -f $<; exit 1; }; \
 	echo "$(3): $$(( $$(date +%s) - start )) s"
 endef
 
@@ -69,10 +76,94 @@ $(PLACE_DIR)/layout.png: $(PLACE_DIR)/picture.inputs
 	  $(PICTURE_TOOL) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -n 20 $(PLACE_DIR)/picture.log; exit 1; }
 	@test -s $@
 
+STAGE_SCRIPTS := flow/stage_setup.tcl flow/stage_report.tcl
+
+$(SCAN_DIR)/scan.inputs: flow/scan_stitch.tcl flow/scan_chains.tcl $(STAGE_SCRIPTS) $(PLACE_DIR)/$(TOP).odb \
+  $(PNR_SDC) $(SHIFT_SDC) $(PNR_LIBS) $(LIBS_FF) $(SET_RC) pnr-force
+	$(pnr_inputs)
+
+$(SCAN_DIR)/$(TOP).odb $(SCAN_DIR)/scan_chains.txt &: $(SCAN_DIR)/scan.inputs
+	$(call run_stage,flow/scan_stitch.tcl,$(SCAN_DIR),scan,STAGE_DB=$(PLACE_DIR)/$(TOP).odb)
+	@cat $(SCAN_DIR)/reports/summary.rpt
+
+$(CTS_DIR)/cts.inputs: flow/cts.tcl flow/scan_chains.tcl $(STAGE_SCRIPTS) $(SCAN_DIR)/$(TOP).odb \
+  $(PNR_SDC) $(SHIFT_SDC) $(PNR_LIBS) $(LIBS_FF) $(SET_RC) pnr-force
+	$(pnr_inputs)
+
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/cts.inputs
+	$(call run_stage,flow/cts.tcl,$(CTS_DIR),cts,STAGE_DB=$(SCAN_DIR)/$(TOP).odb)
+	@cat $(CTS_DIR)/reports/summary.rpt
+
+RCX_RULES := $(KIT_DIR)/rcx_patterns.rules
+FINAL_STAGE_SCRIPTS := $(STAGE_SCRIPTS) flow/scan_chains.tcl flow/final_reports.tcl
+
+$(ROUTE_DIR)/route.inputs: flow/route.tcl $(FINAL_STAGE_SCRIPTS) $(CTS_DIR)/$(TOP).odb \
+  $(PNR_SDC) $(SHIFT_SDC) $(PNR_LIBS) $(LIBS_FF) $(SET_RC) $(RCX_RULES) pnr-force
+	$(pnr_inputs)
+
+# Detailed routing takes eight threads, and nothing else of this size should
+# run beside it.
+$(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef &: $(ROUTE_DIR)/route.inputs
+	$(call run_stage,flow/route.tcl,$(ROUTE_DIR),route,STAGE_DB=$(CTS_DIR)/$(TOP).odb FINAL_DIR=$(FINAL_DIR) RCX_RULES=$(RCX_RULES),$(PNR_ROUTE))
+	@cat $(ROUTE_DIR)/reports/summary.rpt
+
+$(FINAL_DIR)/eco.inputs: flow/eco.tcl $(FINAL_STAGE_SCRIPTS) $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef \
+  $(PNR_SDC) $(SHIFT_SDC) $(PNR_LIBS) $(LIBS_FF) $(SET_RC) $(RCX_RULES) pnr-force
+	$(pnr_inputs)
+
+$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v &: $(FINAL_DIR)/eco.inputs
+	$(call run_stage,flow/eco.tcl,$(FINAL_DIR),eco,STAGE_DB=$(ROUTE_DIR)/$(TOP).odb ROUTED_SPEF=$(ROUTE_DIR)/$(TOP).spef RCX_RULES=$(RCX_RULES),$(PNR_ROUTE))
+	@cat $(FINAL_DIR)/reports/summary.rpt
+
+# GDS, drop maps and picture of the final layout
+PYTHON_EXE ?= python3
+KIT_LAYER_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+
+$(FINAL_DIR)/$(TOP).gds: flow/gds.py $(FINAL_DIR)/$(TOP).def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
+	@echo "gds.py > $(FINAL_DIR)/gds.log"
+	@$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) --technology $(KIT_LAYER_TECH) \
+	  --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) --macro-lefs $(MACRO_LEFS) --cell-gds $(CELL_GDS) \
+	  --macro-gds $(FINAL_DIR)/macros.gds --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep '^gds:' $(FINAL_DIR)/gds.log
+
+$(FINAL_DIR)/ir_%.png: flow/ir_map.py $(FINAL_DIR)/$(TOP).odb
+	@$(PYTHON_EXE) flow/ir_map.py --voltages $(FINAL_DIR)/reports/ir_$*.csv \
+	  --supply $(if $(filter vdd,$*),0.63,0.0) --def $(FINAL_DIR)/$(TOP).def --out $@
+
+$(FINAL_DIR)/layout.png: flow/picture.tcl $(FINAL_DIR)/$(TOP).def $(PNR_VIEWS)
+	@echo "picture.tcl > $(FINAL_DIR)/picture.log"
+	@$(PNR_ENV) PLACED_DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$@ \
+	  $(PICTURE_TOOL) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+	@test -s $@
+
+gds: $(FINAL_DIR)/$(TOP).gds
+final-pictures: $(FINAL_DIR)/layout.png $(FINAL_DIR)/ir_vdd.png $(FINAL_DIR)/ir_vss.png
+
+GDS_CHECK = $(PYTHON_EXE) flow/checks/gds_check.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP)
+
+check-gds: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(FINAL_DIR)/checks
+	@$(GDS_CHECK) --gds $< > $(FINAL_DIR)/checks/gds_check.log 2>&1; status=$$?; cat $(FINAL_DIR)/checks/gds_check.log; exit $$status
+
+# The damaged copy must fail on the reserved band, and the check must have run
+# to its end.
+check-gds-fault: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(FINAL_DIR)/checks; log=$(FINAL_DIR)/checks/gds_fault.log; \
+	$(PYTHON_EXE) flow/checks/gds_fault.py $< $(FINAL_DIR)/checks/fault_band.gds $(TOP) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	$(GDS_CHECK) --gds $(FINAL_DIR)/checks/fault_band.gds >> $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then cat $$log; echo "fault band: the check passed a damaged layout"; exit 1; fi; \
+	if ! grep -q '^FAIL m7_band:' $$log || ! grep -Eq '^gds: [0-9]+ passed, [1-9][0-9]* failed$$' $$log; then \
+	  cat $$log; echo "fault band: the check did not fail on m7_band"; exit 1; fi; \
+	grep -E '^(gds fault|FAIL)' $$log; echo "fault band: the check fails on m7_band, as it must"
+
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 pdn: $(PDN_DIR)/$(TOP).odb
 place: $(PLACE_DIR)/$(TOP).odb
 picture: $(PLACE_DIR)/layout.png
+scan: $(SCAN_DIR)/$(TOP).odb
+cts: $(CTS_DIR)/$(TOP).odb
+route: $(ROUTE_DIR)/$(TOP).odb
+eco: $(FINAL_DIR)/$(TOP).odb
 
 # floorplan and scan targets on the placed design
 FLOORPLAN_CHECK_ENV = OUTLINE_FILE=$(OUTLINE_FILE) FABRIC_PINS=$(FLOORPLAN_DIR)/fabric_pins.csv
@@ -100,4 +191,4 @@ check-floorplan-fault: $(PLACE_DIR)/$(TOP).odb
 
 pnr-force:
 
-.PHONY: floorplan pdn place picture check-floorplan check-floorplan-fault pnr-force
+.PHONY: floorplan pdn place picture scan cts route eco gds final-pictures check-gds check-gds-fault check-floorplan check-floorplan-fault pnr-force
