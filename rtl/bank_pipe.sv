@@ -20,7 +20,7 @@ module bank_pipe
   input  logic [127:0]  ram_read_data,
   output logic          response_valid,
   output logic [71:0]   response_flit,
-  output logic [5:0]    response_entry,
+  output logic [ENTRY_WIDTH-1:0] response_entry,
   input  logic          response_taken,
   output logic          result_valid,
   output bank_result_t  result,
@@ -150,6 +150,7 @@ module bank_pipe
   bank_walker u_walker (
     .clk         (clk),
     .core_rst    (core_rst),
+    .scan_en     (scan_en),
     .start       (walk_start),
     .issue       (walk_issue),
     .retire      (walk_retire),
@@ -207,6 +208,7 @@ module bank_pipe
   logic head_blocked;
   logic walk_blocked;
   logic walk_room;
+  logic head_ready;
   logic live_issue;
 
   assign write_back = s3_valid & s3_fresh & (|s3_changed);
@@ -217,7 +219,8 @@ module bank_pipe
   assign walk_blocked = (s1_valid & (s1_request.set == walk_set)) | (s2_valid & (s2_request.set == walk_set));
   // the walker leaves two poison buffer slots to lookups
   assign walk_room = pbuf_count <= 3'd1;
-  assign live_issue = issue_allowed & head_valid & ~head_blocked;
+  assign head_ready = head_valid & ~head_blocked;
+  assign live_issue = issue_allowed & head_ready;
   assign walk_issue = issue_allowed & ~live_issue & walk_request & ~walk_blocked & walk_room;
   assign pop = live_issue;
 
@@ -259,7 +262,7 @@ module bank_pipe
       ram_address = s3_request.set;
     end else if (s1_valid & s1_replay) begin
       ram_address = s1_request.set;
-    end else if (head_valid & ~head_blocked) begin
+    end else if (head_ready) begin
       ram_address = head.set;
     end else begin
       ram_address = walk_set;
@@ -267,6 +270,8 @@ module bank_pipe
   end
 
   // access stage
+  // The load picks its source by the head alone, which is the choice that the issue makes whenever the stage loads,
+  // so the stage-advance chain reaches only the gate.
   logic s1_clk;
 
   clock_gate u_gate_s1 (
@@ -277,7 +282,7 @@ module bank_pipe
   );
 
   always_ff @(posedge s1_clk) begin
-    if (live_issue)
+    if (head_ready)
       s1_request <= head;
     else
       s1_request <= walk_op;
@@ -324,14 +329,34 @@ module bank_pipe
   end
 
   // update register
+  // The outcome flags load on the gated clock like the data beside them, so the stage-advance chain meets the end of
+  // the update function at the gate and not at a hold mux.
   logic s3_clk;
 
   clock_gate u_gate_s3 (
     .clk       (clk),
-    .enable    (s2_advance),
+    .enable    (s2_advance | core_rst),
     .scan_en   (scan_en),
     .gated_clk (s3_clk)
   );
+
+  always_ff @(posedge s3_clk) begin
+    if (core_rst) begin
+      s3_changed <= '0;
+      s3_grant_now <= 1'b0;
+      s3_result_wait <= 1'b0;
+      s3_result_free <= 1'b0;
+      s3_poison <= '0;
+      s3_parity_error <= '0;
+    end else begin
+      s3_changed <= update_changed;
+      s3_grant_now <= update_grant_now;
+      s3_result_wait <= update_result_wait;
+      s3_result_free <= update_result_free;
+      s3_poison <= update_poison;
+      s3_parity_error <= update_parity_error;
+    end
+  end
 
   always_ff @(posedge s3_clk) begin
     s3_request <= s2_request;
@@ -354,21 +379,9 @@ module bank_pipe
     if (core_rst) begin
       s3_valid <= 1'b0;
       s3_fresh <= 1'b0;
-      s3_changed <= '0;
-      s3_grant_now <= 1'b0;
-      s3_result_wait <= 1'b0;
-      s3_result_free <= 1'b0;
-      s3_poison <= '0;
-      s3_parity_error <= '0;
     end else if (s2_advance) begin
       s3_valid <= 1'b1;
       s3_fresh <= 1'b1;
-      s3_changed <= update_changed;
-      s3_grant_now <= update_grant_now;
-      s3_result_wait <= update_result_wait;
-      s3_result_free <= update_result_free;
-      s3_poison <= update_poison;
-      s3_parity_error <= update_parity_error;
     end else begin
       s3_fresh <= 1'b0;
       if (s3_retire)
@@ -409,7 +422,7 @@ module bank_pipe
 
   // output buffer
   logic [71:0] obuf_flit [2];
-  logic [5:0]  obuf_entry [2];
+  logic [ENTRY_WIDTH-1:0] obuf_entry [2];
   logic [1:0]  obuf_count;
   logic        obuf_head;
   logic        obuf_tail;
@@ -429,7 +442,7 @@ module bank_pipe
 
   for (genvar k = 0; k < 2; k++) begin : g_obuf
     logic [71:0] stored_flit;
-    logic [5:0]  stored_entry;
+    logic [ENTRY_WIDTH-1:0] stored_entry;
 
     clock_gate u_gate_obuf (
       .clk       (clk),

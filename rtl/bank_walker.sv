@@ -3,6 +3,7 @@ module bank_walker
 (
   input  logic       clk,
   input  logic       core_rst,
+  input  logic       scan_en,
   input  logic       start,
   input  logic       issue,
   input  logic       retire,
@@ -20,22 +21,30 @@ module bank_walker
   assign set = count[7:0];
   assign request = walking & ~count[8];
 
-  // set counter for initialization and walks
+  // set counter for initialization and walks, with the issue at its gate
+  logic count_clk;
+
+  clock_gate u_gate_count (
+    .clk       (clk),
+    .enable    (core_rst | init_active | start | issue),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (core_rst | (start & ~init_active))
+      count <= '0;
+    else
+      count <= count + 9'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      count <= '0;
       init_active <= 1'b1;
       init_done <= 1'b0;
-    end else if (init_active) begin
-      count <= count + 9'd1;
-      if (count[7:0] == 8'(INIT_CYCLES - 1)) begin
-        init_active <= 1'b0;
-        init_done <= 1'b1;
-      end
-    end else if (start) begin
-      count <= '0;
-    end else if (issue) begin
-      count <= count + 9'd1;
+    end else if (init_active & (count[7:0] == 8'(INIT_CYCLES - 1))) begin
+      init_active <= 1'b0;
+      init_done <= 1'b1;
     end
   end
 

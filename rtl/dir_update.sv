@@ -41,6 +41,9 @@ module dir_update
   logic [1:0]  tag_match;
   logic [1:0]  hit;
   logic [1:0]  found_poison;
+  logic [1:0]  holds_way;
+  logic [31:0] others_way [2];
+  logic [1:0]  others_any;
 
   logic        live;
   logic        is_read;
@@ -57,7 +60,6 @@ module dir_update
   logic        target_way;
   logic [63:1] new_target;
   logic        target_changed;
-  logic [31:0] remaining;
 
   // way decode and dead mask
   always_comb begin
@@ -98,13 +100,21 @@ module dir_update
   assign is_shared_read = kind == KIND_READ_SHARED;
   assign requester = 32'd1 << agent;
 
+  // the requester's place in each way is found beside the tag compare, and the hit only selects it
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      holds_way[w] = live_sharers[w][agent];
+      others_way[w] = live_sharers[w] & ~requester;
+      others_any[w] = |others_way[w];
+    end
+  end
+
   assign any_hit = hit[0] | hit[1];
   assign hit_way = ~hit[0];
   assign hit_state = way_state[hit_way];
   assign hit_sharers = live_sharers[hit_way];
-  assign holds = |(hit_sharers & requester);
-  assign others = hit_sharers & ~requester;
-  assign remaining = hit_sharers & ~requester;
+  assign holds = holds_way[hit_way];
+  assign others = others_way[hit_way];
 
   // miss way, an invalid one first
   assign victim_present = valid_live[0] & valid_live[1];
@@ -149,7 +159,7 @@ module dir_update
           grant_opcode = RSP_GRANT_MODIFIED;
           new_target = {tag, ST_MODIFIED, domain, requester};
           target_changed = 1'b1;
-          if (|others) begin
+          if (others_any[hit_way]) begin
             result_wait = 1'b1;
             snoop_vector = others;
           end else begin
@@ -201,8 +211,8 @@ module dir_update
       end
     end else if (any_hit & holds) begin
       target_changed = 1'b1;
-      if (|remaining)
-        new_target = {tag, hit_state, way_domain[hit_way], remaining};
+      if (others_any[hit_way])
+        new_target = {tag, hit_state, way_domain[hit_way], others};
       else
         new_target = '0;
     end

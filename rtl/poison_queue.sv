@@ -197,8 +197,9 @@ module poison_queue
       .gated_clk (out_clk[k])
     );
 
+    // a slot that loads while the one above it is full can only be shifting, so the port's ready reaches the gate alone
     always_ff @(posedge out_clk[k]) begin
-      if (shift_in)
+      if ((k < 2) & out_valid[(k + 1) % 3])
         stored <= out_data[(k + 1) % 3];
       else
         stored <= read_record;

@@ -155,7 +155,7 @@ module prs_slice
   logic [1:0]                search_unique;
   logic [1:0]                open_hit;
   logic [1:0]                free_ok;
-  logic [1:0][5:0]           alloc_entry;
+  logic [1:0][ENTRY_WIDTH-1:0] alloc_entry;
   logic [1:0]                alloc;
   logic [1:0]                retry_valid;
   logic [1:0][71:0]          retry_flit;
@@ -215,13 +215,13 @@ module prs_slice
   logic [7:0]           result_taken;
   logic                 grant_valid;
   logic [71:0]          grant_flit;
-  logic [5:0]           grant_entry;
+  logic [ENTRY_WIDTH-1:0] grant_entry;
   logic                 grant_taken;
   logic                 snoop_valid;
   logic [71:0]          snoop_flit;
   logic                 snoop_taken;
   logic [1:0]           free_valid;
-  logic [1:0][5:0]      free_entry;
+  logic [1:0][ENTRY_WIDTH-1:0] free_entry;
   logic                 tracker_poison_valid;
   poison_entry_t        tracker_poison_record;
   logic                 tracker_poison_taken;
@@ -268,7 +268,7 @@ module prs_slice
   // bank channels
   logic [7:0]           response_valid;
   logic [7:0][71:0]     response_flit;
-  logic [7:0][5:0]      response_entry;
+  logic [7:0][ENTRY_WIDTH-1:0] response_entry;
   logic [7:0]           response_taken;
   logic [7:0]           bank_poison_valid;
   poison_entry_t [7:0]  bank_poison_record;

@@ -32,7 +32,7 @@ module req_ingress
   output logic          search_unique,
   input  logic          open_hit,
   input  logic          free_ok,
-  input  logic [5:0]    alloc_entry,
+  input  logic [ENTRY_WIDTH-1:0] alloc_entry,
   output logic          alloc,
   output logic          retry_valid,
   output logic [71:0]   retry_flit,
@@ -59,97 +59,141 @@ module req_ingress
       dead_mask <= dead_mask_central;
   end
 
-  // port register with a second entry, so ready is a register
-  logic        main_valid;
-  logic        spare_valid;
-  logic [79:0] main_flit;
-  logic [79:0] spare_flit;
+  // port register, decoded on the way in
   logic        ready;
   logic        accept;
-  logic        take;
-  logic        main_load;
-  logic        spare_load;
-  logic        main_clk;
-  logic        spare_clk;
-  logic        main_valid_next;
-  logic        spare_valid_next;
+  logic [31:0] mask_next;
+  logic [3:0]  accept_opcode;
+  logic [4:0]  accept_agent;
+  logic        new_valid;
+  logic [79:0] new_flit;
+  logic        new_dead;
+  logic        new_read;
+  logic        new_unique;
+  logic        new_evict;
+  logic        new_ack;
+  logic        new_clk;
 
   assign req_ready = ready & ~core_rst;
   assign accept = req_valid & req_ready;
-  assign main_load = (accept & (~main_valid | (take & ~spare_valid))) | (take & spare_valid);
-  assign spare_load = accept & main_valid & ~take;
+  // The fence bit comes from the mask that the local copy holds after this edge, so every flit is judged by the
+  // mask of its accept cycle, however long it waits afterwards.
+  assign mask_next = mask_load_central ? dead_mask_central : dead_mask;
+  assign accept_opcode = req_flit[REQ_OPCODE_LSB +: 4];
+  assign accept_agent = req_flit[REQ_AGENT_LSB +: 5];
 
-  always_comb begin
-    main_valid_next = main_valid;
-    spare_valid_next = spare_valid;
-    if (take) begin
-      main_valid_next = spare_valid | accept;
-      spare_valid_next = spare_valid & accept;
-    end else if (accept) begin
-      main_valid_next = 1'b1;
-      spare_valid_next = main_valid;
-    end
-  end
-
-  clock_gate u_gate_main (
+  clock_gate u_gate_new (
     .clk       (clk),
-    .enable    (main_load),
+    .enable    (accept),
     .scan_en   (scan_en),
-    .gated_clk (main_clk)
+    .gated_clk (new_clk)
   );
 
-  clock_gate u_gate_spare (
-    .clk       (clk),
-    .enable    (spare_load),
-    .scan_en   (scan_en),
-    .gated_clk (spare_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    if (take & spare_valid)
-      main_flit <= spare_flit;
-    else
-      main_flit <= req_flit;
-  end
-
-  always_ff @(posedge spare_clk) begin
-    spare_flit <= req_flit;
+  always_ff @(posedge new_clk) begin
+    new_flit <= req_flit;
+    new_dead <= mask_next[accept_agent];
+    new_read <= (accept_opcode == OP_READ_SHARED) | (accept_opcode == OP_READ_UNIQUE);
+    new_unique <= accept_opcode == OP_READ_UNIQUE;
+    new_evict <= accept_opcode == OP_EVICT;
+    new_ack <= (accept_opcode == OP_ACK) | (accept_opcode == OP_ACK_DIRTY);
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      main_valid <= 1'b0;
-      spare_valid <= 1'b0;
-      ready <= 1'b0;
-    end else begin
-      main_valid <= main_valid_next;
-      spare_valid <= spare_valid_next;
-      ready <= core_ready & ~spare_valid_next;
-    end
+    if (core_rst)
+      new_valid <= 1'b0;
+    else
+      new_valid <= accept;
   end
 
-  // decode and fence
-  logic [3:0]  opcode;
-  logic [4:0]  agent;
+  // decision, in the cycle after the accept
   logic [36:0] address;
   logic [2:0]  bank;
   logic [7:0]  set;
-  logic        is_read;
-  logic        is_evict;
-  logic        is_ack;
-  logic        dead;
+  logic        live;
   logic        needs_bank;
+  logic        collide;
+  logic        retry;
 
-  assign opcode = main_flit[REQ_OPCODE_LSB +: 4];
-  assign agent = main_flit[REQ_AGENT_LSB +: 5];
-  assign address = main_flit[REQ_ADDRESS_LSB +: ADDRESS_WIDTH];
+  assign address = new_flit[REQ_ADDRESS_LSB +: ADDRESS_WIDTH];
   assign bank = address[2:0];
   assign set = address[SET_LSB +: 8];
-  assign is_read = (opcode == OP_READ_SHARED) | (opcode == OP_READ_UNIQUE);
-  assign is_evict = opcode == OP_EVICT;
-  assign is_ack = (opcode == OP_ACK) | (opcode == OP_ACK_DIRTY);
-  assign dead = dead_mask[agent];
-  assign needs_bank = (is_read | is_evict) & ~dead;
+  assign live = new_valid & ~new_dead;
+  assign needs_bank = live & (new_read | new_evict);
+
+  assign present = needs_bank;
+  assign present_index = {set, bank};
+  assign collide = other_present & (other_index == present_index);
+  assign retry = needs_bank & (open_hit | collide | (new_read & ~free_ok));
+  assign alloc = read_search & ~retry;
+
+  // tracker search
+  assign ack_valid = live & new_ack;
+  assign read_search = needs_bank & new_read;
+  assign search_bank = bank;
+  assign search_set = set;
+  assign search_tag = address[TAG_LSB +: TAG_WIDTH];
+  assign search_agent = new_flit[REQ_AGENT_LSB +: 5];
+  assign search_txn_tag = new_flit[REQ_TAG_LSB +: TXN_TAG_WIDTH];
+  assign search_route = new_flit[REQ_ROUTE_LSB +: ROUTE_WIDTH];
+  assign search_unique = new_unique;
+
+  // decided flits that wait for queue or retry room, in order
+  logic [79:0]            hold_flit [2];
+  logic [1:0]             hold_retry;
+  logic [ENTRY_WIDTH-1:0] hold_entry [2];
+  logic [1:0]             hold_count;
+  logic                   hold_head;
+  logic                   hold_tail;
+  logic                   hold_empty;
+  logic                   push_bound;
+  logic [1:0]             hold_clk;
+
+  assign hold_empty = hold_count == 2'd0;
+  assign hold_tail = hold_head ^ hold_count[0];
+
+  // A flit in the port register finds the hold at most half full, so its tail slot is written whenever the flit
+  // may have to wait, before the decision is known.
+  for (genvar k = 0; k < 2; k++) begin : g_hold
+    logic [79:0]            stored_flit;
+    logic                   stored_retry;
+    logic [ENTRY_WIDTH-1:0] stored_entry;
+
+    clock_gate u_gate_hold (
+      .clk       (clk),
+      .enable    (push_bound & (hold_tail == 1'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clk[k])
+    );
+
+    always_ff @(posedge hold_clk[k]) begin
+      stored_flit <= new_flit;
+      stored_retry <= retry;
+      stored_entry <= alloc_entry;
+    end
+
+    assign hold_flit[k] = stored_flit;
+    assign hold_retry[k] = stored_retry;
+    assign hold_entry[k] = stored_entry;
+  end
+
+  // the oldest decided flit, from the hold or straight from the port register
+  logic                   candidate_valid;
+  logic [79:0]            candidate_flit;
+  logic                   candidate_retry;
+  logic [ENTRY_WIDTH-1:0] candidate_entry;
+  logic [3:0]             candidate_opcode;
+  logic [4:0]             candidate_agent;
+  logic [36:0]            candidate_address;
+  logic [2:0]             candidate_bank;
+
+  assign candidate_valid = ~hold_empty | needs_bank;
+  assign candidate_flit = hold_empty ? new_flit : hold_flit[hold_head];
+  assign candidate_retry = hold_empty ? retry : hold_retry[hold_head];
+  assign candidate_entry = hold_empty ? alloc_entry : hold_entry[hold_head];
+  assign candidate_opcode = candidate_flit[REQ_OPCODE_LSB +: 4];
+  assign candidate_agent = candidate_flit[REQ_AGENT_LSB +: 5];
+  assign candidate_address = candidate_flit[REQ_ADDRESS_LSB +: ADDRESS_WIDTH];
+  assign candidate_bank = candidate_address[2:0];
 
   // bank queue space, counted without the pops in flight so a queue never overruns
   logic [3:0] queued;
@@ -160,57 +204,65 @@ module req_ingress
   logic [1:0] retry_count;
   logic       retry_full;
 
-  assign queued = queue_counts[4*bank +: 4];
-  assign staged = {1'b0, stage_banks[bank]} + {1'b0, other_stage_banks[bank]};
-  assign ahead = other_new_banks[bank];
+  assign queued = queue_counts[4*candidate_bank +: 4];
+  assign staged = {1'b0, stage_banks[candidate_bank]} + {1'b0, other_stage_banks[candidate_bank]};
+  assign ahead = other_new_banks[candidate_bank];
   assign used = {1'b0, queued} + {3'b0, staged} + {4'b0, ahead};
   assign room = used < 5'(QUEUE_DEPTH);
   assign retry_full = retry_count == 2'd2;
-  assign take = main_valid & ~(needs_bank & (~room | retry_full));
+  assign new_banks = candidate_valid ? (8'd1 << candidate_bank) : 8'd0;
 
-  assign present = take & needs_bank;
-  assign present_index = {set, bank};
-  assign new_banks = (main_valid & needs_bank) ? (8'd1 << bank) : 8'd0;
-
-  // tracker search
-  assign ack_valid = take & is_ack & ~dead;
-  assign read_search = present & is_read;
-  assign search_bank = bank;
-  assign search_set = set;
-  assign search_tag = address[TAG_LSB +: TAG_WIDTH];
-  assign search_agent = agent;
-  assign search_txn_tag = main_flit[REQ_TAG_LSB +: TXN_TAG_WIDTH];
-  assign search_route = main_flit[REQ_ROUTE_LSB +: ROUTE_WIDTH];
-  assign search_unique = opcode == OP_READ_UNIQUE;
-
-  // retry decision
-  logic collide;
-  logic retry;
+  // hold advance
+  logic fire;
   logic enqueue;
+  logic retry_push;
+  logic hold_push;
+  logic hold_pop;
+  logic [1:0] hold_bound;
 
-  assign collide = other_present & (other_index == present_index);
-  assign retry = present & (open_hit | collide | (is_read & ~free_ok));
-  assign alloc = present & is_read & ~retry;
-  assign enqueue = present & ~retry;
+  assign fire = candidate_valid & (candidate_retry ? ~retry_full : room);
+  assign enqueue = fire & ~candidate_retry;
+  assign retry_push = fire & candidate_retry;
+  assign hold_push = needs_bank & ~(hold_empty & fire);
+  assign hold_pop = ~hold_empty & fire;
+
+  // Ready leaves a hold slot for the flit now in the port register and one for a flit accepted in this cycle. The
+  // push is bounded without the search result, which keeps the tracker out of the ready path.
+  assign push_bound = needs_bank & ~(hold_empty & room & ~retry_full);
+  assign hold_bound = hold_count - {1'b0, hold_pop} + {1'b0, push_bound};
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      hold_count <= '0;
+      hold_head <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      hold_count <= hold_count + {1'b0, hold_push} - {1'b0, hold_pop};
+      if (hold_pop)
+        hold_head <= ~hold_head;
+      ready <= core_ready & ((hold_bound == 2'd0) | ((hold_bound == 2'd1) & ~accept));
+    end
+  end
 
   // ingress stage register
   logic          stage_clk;
   bank_request_t request;
 
   always_comb begin
-    request.kind = is_evict ? KIND_EVICT : (search_unique ? KIND_READ_UNIQUE : KIND_READ_SHARED);
-    request.agent = agent;
-    request.domain = agent_domains[3*agent +: 3];
-    request.txn_tag = search_txn_tag;
-    request.route = search_route;
-    request.tag = search_tag;
-    request.set = set;
-    request.entry = alloc_entry;
+    request.kind = (candidate_opcode == OP_EVICT) ? KIND_EVICT
+                 : ((candidate_opcode == OP_READ_UNIQUE) ? KIND_READ_UNIQUE : KIND_READ_SHARED);
+    request.agent = candidate_agent;
+    request.domain = agent_domains[3*candidate_agent +: 3];
+    request.txn_tag = candidate_flit[REQ_TAG_LSB +: TXN_TAG_WIDTH];
+    request.route = candidate_flit[REQ_ROUTE_LSB +: ROUTE_WIDTH];
+    request.tag = candidate_address[TAG_LSB +: TAG_WIDTH];
+    request.set = candidate_address[SET_LSB +: 8];
+    request.entry = candidate_entry;
   end
 
   clock_gate u_gate_stage (
     .clk       (clk),
-    .enable    (present),
+    .enable    (candidate_valid),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)
   );
@@ -223,7 +275,7 @@ module req_ingress
     if (core_rst)
       stage_banks <= '0;
     else
-      stage_banks <= enqueue ? (8'd1 << bank) : 8'd0;
+      stage_banks <= enqueue ? (8'd1 << candidate_bank) : 8'd0;
   end
 
   // retry buffer
@@ -238,14 +290,15 @@ module req_ingress
   assign retry_pop = retry_taken & (retry_count != 2'd0);
   assign retry_valid = retry_count != 2'd0;
   assign retry_flit = retry_slot[retry_head];
-  assign retry_new = {RSP_RETRY, agent, search_txn_tag, search_route, 1'b0, opcode, address[24:0]};
+  assign retry_new = {RSP_RETRY, candidate_agent, candidate_flit[REQ_TAG_LSB +: TXN_TAG_WIDTH],
+                      candidate_flit[REQ_ROUTE_LSB +: ROUTE_WIDTH], 1'b0, candidate_opcode, candidate_address[24:0]};
 
   for (genvar k = 0; k < 2; k++) begin : g_retry
     logic [71:0] stored;
 
     clock_gate u_gate_retry (
       .clk       (clk),
-      .enable    (present & (retry_tail == 1'(k))),
+      .enable    (candidate_valid & ~retry_full & (retry_tail == 1'(k))),
       .scan_en   (scan_en),
       .gated_clk (retry_clk[k])
     );
@@ -262,7 +315,7 @@ module req_ingress
       retry_count <= '0;
       retry_head <= 1'b0;
     end else begin
-      retry_count <= retry_count + {1'b0, retry} - {1'b0, retry_pop};
+      retry_count <= retry_count + {1'b0, retry_push} - {1'b0, retry_pop};
       if (retry_pop)
         retry_head <= ~retry_head;
     end
@@ -274,8 +327,8 @@ module req_ingress
       fence_drop <= 1'b0;
       reserved_drop <= 1'b0;
     end else begin
-      fence_drop <= take & dead;
-      reserved_drop <= take & ~dead & ~is_read & ~is_evict & ~is_ack;
+      fence_drop <= new_valid & new_dead;
+      reserved_drop <= live & ~new_read & ~new_evict & ~new_ack;
     end
   end
 

@@ -6,11 +6,11 @@ module rsp_xbar
   input  logic                scan_en,
   input  logic [7:0]          bank_valid,
   input  logic [7:0][71:0]    bank_flit,
-  input  logic [7:0][5:0]     bank_entry,
+  input  logic [7:0][ENTRY_WIDTH-1:0] bank_entry,
   output logic [7:0]          bank_taken,
   input  logic                grant_valid,
   input  logic [71:0]         grant_flit,
-  input  logic [5:0]          grant_entry,
+  input  logic [ENTRY_WIDTH-1:0] grant_entry,
   output logic                grant_taken,
   input  logic                snoop_valid,
   input  logic [71:0]         snoop_flit,
@@ -25,7 +25,7 @@ module rsp_xbar
   input  logic                rsp1_ready,
   output logic [71:0]         rsp1_flit,
   output logic [1:0]          free_valid,
-  output logic [1:0][5:0]     free_entry,
+  output logic [1:0][ENTRY_WIDTH-1:0] free_entry,
   output logic [1:0]          retry_sent
 );
 
@@ -42,7 +42,7 @@ module rsp_xbar
   // sources
   logic [SOURCES-1:0]       request;
   logic [SOURCES-1:0][71:0] source_flit;
-  logic [SOURCES-1:0][5:0]  source_entry;
+  logic [SOURCES-1:0][ENTRY_WIDTH-1:0] source_entry;
   logic [SOURCES-1:0]       source_grant;
   logic [SOURCES-1:0]       source_retry;
 
@@ -140,7 +140,7 @@ module rsp_xbar
 
   // selected flits
   logic [1:0][71:0] new_flit;
-  logic [1:0][5:0]  new_entry;
+  logic [1:0][ENTRY_WIDTH-1:0] new_entry;
   logic [1:0]       new_grant;
   logic [1:0]       new_retry;
   logic [1:0]       push;
@@ -174,7 +174,7 @@ module rsp_xbar
   logic [1:0]       main_valid;
   logic [1:0]       spare_valid;
   logic [1:0][71:0] main_flit;
-  logic [1:0][7:0]  main_tag;
+  logic [1:0][ENTRY_WIDTH+1:0] main_tag;
   logic [1:0]       handshake;
 
   assign ready = {rsp1_ready, rsp0_ready};
@@ -188,11 +188,11 @@ module rsp_xbar
     logic       spare_load;
     logic       main_clk;
     logic       spare_clk;
-    logic [7:0]  new_tag;
+    logic [ENTRY_WIDTH+1:0] new_tag;
     logic [71:0] stored_main_flit;
-    logic [7:0]  stored_main_tag;
+    logic [ENTRY_WIDTH+1:0] stored_main_tag;
     logic [71:0] stored_spare_flit;
-    logic [7:0]  stored_spare_tag;
+    logic [ENTRY_WIDTH+1:0] stored_spare_tag;
 
     assign main_flit[p] = stored_main_flit;
     assign main_tag[p] = stored_main_tag;
@@ -258,13 +258,13 @@ module rsp_xbar
         free_valid[p] <= 1'b0;
         retry_sent[p] <= 1'b0;
       end else begin
-        free_valid[p] <= handshake[p] & main_tag[p][6];
-        retry_sent[p] <= handshake[p] & main_tag[p][7];
+        free_valid[p] <= handshake[p] & main_tag[p][ENTRY_WIDTH];
+        retry_sent[p] <= handshake[p] & main_tag[p][ENTRY_WIDTH+1];
       end
     end
 
     always_ff @(posedge clk) begin
-      free_entry[p] <= main_tag[p][5:0];
+      free_entry[p] <= main_tag[p][ENTRY_WIDTH-1:0];
     end
   end
 

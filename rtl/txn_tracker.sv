@@ -17,7 +17,7 @@ module txn_tracker
   input  logic [1:0]               search_unique,
   output logic [1:0]               open_hit,
   output logic [1:0]               free_ok,
-  output logic [1:0][5:0]          alloc_entry,
+  output logic [1:0][ENTRY_WIDTH-1:0] alloc_entry,
   input  logic [1:0]               alloc,
   output logic [1:0]               unmatched_ack,
   input  logic [7:0]               result_valid,
@@ -25,13 +25,13 @@ module txn_tracker
   output logic [7:0]               result_taken,
   output logic                     grant_valid,
   output logic [71:0]              grant_flit,
-  output logic [5:0]               grant_entry,
+  output logic [ENTRY_WIDTH-1:0]   grant_entry,
   input  logic                     grant_taken,
   output logic                     snoop_valid,
   output logic [71:0]              snoop_flit,
   input  logic                     snoop_taken,
   input  logic [1:0]               free_valid,
-  input  logic [1:0][5:0]          free_entry,
+  input  logic [1:0][ENTRY_WIDTH-1:0] free_entry,
   output logic                     poison_valid,
   output poison_entry_t            poison_record,
   input  logic                     poison_taken,
@@ -204,9 +204,9 @@ module txn_tracker
     alloc_entry = '0;
     for (int i = 0; i < N; i++) begin
       if (lowest_free[i])
-        alloc_entry[0] = alloc_entry[0] | 6'(i);
+        alloc_entry[0] = alloc_entry[0] | ENTRY_WIDTH'(i);
       if (highest_free[i])
-        alloc_entry[1] = alloc_entry[1] | 6'(i);
+        alloc_entry[1] = alloc_entry[1] | ENTRY_WIDTH'(i);
     end
   end
 
@@ -223,7 +223,8 @@ module txn_tracker
   bank_result_t taken_result;
   logic         result_accept;
   logic [31:0]  result_vector;
-  logic         result_owner_lost;
+  logic         staged_live;
+  logic         staged_lost;
   logic [1:0]   snoop_count;
   logic         staged_clk;
 
@@ -239,20 +240,18 @@ module txn_tracker
   assign result_scan = (|result_upper) ? result_upper : result_valid;
   assign result_any = |result_valid;
 
+  assign result_pick = 8'(lowest_set(N'(result_scan)));
+
   always_comb begin
-    result_pick = '0;
     result_bank = '0;
-    for (int b = BANKS - 1; b >= 0; b--) begin
-      if (result_scan[b]) begin
-        result_pick = 8'd1 << b;
-        result_bank = 3'(b);
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      if (result_pick[b])
+        result_bank = result_bank | 3'(b);
     end
   end
 
   assign result_vector = taken_result.vector & ~dead_mask;
-  assign result_owner_lost = taken_result.owner_modified & (|(taken_result.vector & dead_mask));
-  assign result_accept = staged_valid & ((snoop_count != 2'd2) | taken_result.free | ~(|result_vector));
+  assign result_accept = staged_valid & ((snoop_count != 2'd2) | taken_result.free | ~staged_live);
   assign result_pull = result_any & (~staged_valid | result_accept);
 
   assign result_taken = result_pick & {8{result_pull}};
@@ -274,10 +273,44 @@ module txn_tracker
     end
   end
 
+  // The staged vector is judged against the mask ahead of time, so the accept and the entry writes after it do not
+  // wait for the mask. The judgement is made again when the mask changes under a staged result.
+  logic [31:0] mask_next;
+  logic        pick_live;
+  logic        pick_lost;
+  logic        pulled_live;
+  logic        pulled_lost;
+  logic        rejudged;
+  logic        rejudged_live;
+  logic        rejudged_lost;
+  logic        judge_clk;
+
+  assign mask_next = mask_load_central ? dead_mask_central : dead_mask;
+  assign pick_live = |(picked_result.vector & ~mask_next);
+  assign pick_lost = picked_result.owner_modified & (|(picked_result.vector & mask_next));
+
   always_ff @(posedge staged_clk) begin
     taken_result <= picked_result;
     staged_bank <= result_bank;
+    pulled_live <= pick_live;
+    pulled_lost <= pick_lost;
   end
+
+  clock_gate u_gate_judge (
+    .clk       (clk),
+    .enable    (result_pull | mask_load_central),
+    .scan_en   (scan_en),
+    .gated_clk (judge_clk)
+  );
+
+  always_ff @(posedge judge_clk) begin
+    rejudged <= ~result_pull;
+    rejudged_live <= |(taken_result.vector & ~mask_next);
+    rejudged_lost <= taken_result.owner_modified & (|(taken_result.vector & mask_next));
+  end
+
+  assign staged_live = rejudged ? rejudged_live : pulled_live;
+  assign staged_lost = rejudged ? rejudged_lost : pulled_lost;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -302,7 +335,7 @@ module txn_tracker
   logic [71:0] snoop_new;
   logic [1:0]  snoop_clk;
 
-  assign snoop_push = result_accept & ~taken_result.free & (|result_vector);
+  assign snoop_push = result_accept & ~taken_result.free & staged_live;
   assign snoop_pop = snoop_taken & (snoop_count != 2'd0);
   assign snoop_tail = snoop_head ^ snoop_count[0];
   assign snoop_valid = snoop_count != 2'd0;
@@ -350,14 +383,14 @@ module txn_tracker
   end
 
   // dead requesters are found by a scan of one entry a cycle after each mask change
-  logic [5:0] scan_index;
+  logic [ENTRY_WIDTH-1:0] scan_index;
   logic       scanning;
   logic [4:0] scan_agent;
 
   always_comb begin
     scan_agent = '0;
     for (int i = 0; i < N; i++) begin
-      if (scan_index == 6'(i))
+      if (scan_index == ENTRY_WIDTH'(i))
         scan_agent = entry_agent[i];
     end
   end
@@ -370,8 +403,8 @@ module txn_tracker
       scan_index <= '0;
       scanning <= 1'b1;
     end else if (scanning) begin
-      scan_index <= scan_index + 6'd1;
-      if (scan_index == 6'(N - 1))
+      scan_index <= scan_index + 1'b1;
+      if (scan_index == ENTRY_WIDTH'(N - 1))
         scanning <= 1'b0;
     end
   end
@@ -406,8 +439,8 @@ module txn_tracker
       alloc0_write[i] = alloc[0] & lowest_free[i];
       alloc1_write[i] = alloc[1] & highest_free[i];
       fields_write[i] = (read_search[0] & lowest_free[i]) | (read_search[1] & highest_free[i]);
-      result_write[i] = result_accept & (taken_result.entry == 6'(i));
-      port_free[i] = (free_valid[0] & (free_entry[0] == 6'(i))) | (free_valid[1] & (free_entry[1] == 6'(i)));
+      result_write[i] = result_accept & (taken_result.entry == ENTRY_WIDTH'(i));
+      port_free[i] = (free_valid[0] & (free_entry[0] == ENTRY_WIDTH'(i))) | (free_valid[1] & (free_entry[1] == ENTRY_WIDTH'(i)));
     end
   end
 
@@ -529,9 +562,9 @@ module txn_tracker
       end else if (result_write[i]) begin
         if (~taken_result.free) begin
           waiting[i] <= 1'b1;
-          owner_modified[i] <= taken_result.owner_modified & ~result_owner_lost;
-          poison_pending[i] <= result_owner_lost;
-          poisoned[i] <= taken_result.poisoned | (result_owner_lost & ~taken_result.victim);
+          owner_modified[i] <= taken_result.owner_modified & ~staged_lost;
+          poison_pending[i] <= staged_lost;
+          poisoned[i] <= taken_result.poisoned | (staged_lost & ~taken_result.victim);
         end
       end else begin
         if (entry_free) begin
@@ -552,18 +585,18 @@ module txn_tracker
       end
     end
 
-    // requester of the domain under reset
+    // requester of the domain under reset, cleared while the entry is free so that no allocation inherits it
     always_ff @(posedge clk) begin
-      if (core_rst | ~fence | alloc0_write[i] | alloc1_write[i])
+      if (core_rst | ~fence | ~valid[i])
         dead_requester[i] <= 1'b0;
-      else if (scanning & (scan_index == 6'(i)))
+      else if (scanning & (scan_index == ENTRY_WIDTH'(i)))
         dead_requester[i] <= dead_mask[scan_agent];
     end
   end
 
   // grant register
   logic [71:0] grant_next;
-  logic [5:0]  grant_entry_next;
+  logic [ENTRY_WIDTH-1:0] grant_entry_next;
   logic        grant_clk;
 
   always_comb begin
@@ -575,7 +608,7 @@ module txn_tracker
                    | {grant_opcode[i], entry_agent[i], entry_txn_tag[i], entry_route[i], poisoned[i],
                       entry_unique[i] ? OP_READ_UNIQUE : OP_READ_SHARED,
                       entry_tag_low[i], entry_set[i], entry_bank[i]};
-        grant_entry_next = grant_entry_next | 6'(i);
+        grant_entry_next = grant_entry_next | ENTRY_WIDTH'(i);
       end
     end
   end
