@@ -94,11 +94,13 @@ foreach {west east} $banks {
 }
 # the poison SRAMs back onto bank 7 and face their queue at the east edge
 # Stacked flush, the lower SRAM's M4 obstruction came within 0.048 um of the
-# upper one's rd_out[0] pin, so they stand a back gap apart.
+# upper one's rd_out[0] pin. They stand 2.16 um apart, a multiple of the rows
+# and of the M4 pitch, so the lower one's pins stay on M4 tracks.
+set poison_gap 2.16
 set y [expr {$core_top - $poison_height}]
 foreach inst $poison {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
-  set y [expr {$y - $poison_height - $back_gap}]
+  set y [expr {$y - $poison_height - $poison_gap}]
 }
 set poison_east [expr {$x + $poison_width}]
 foreach inst [concat $banks $poison] {

@@ -122,7 +122,7 @@ if {[lindex $upper 3] < [lindex $lower 3]} {
 # stacked one above the other with a clearance for the pins at their meeting edges
 set stack_gap [expr {[lindex $upper 1] - [lindex $lower 3]}]
 set stacked [expr {abs([lindex $upper 0] - [lindex $lower 0]) < 0.001 &&
-  $stack_gap >= 0.5 && $stack_gap <= 2.0 && abs([lindex $upper 3] - $core_top) < 0.001}]
+  $stack_gap >= 0.5 && $stack_gap <= 2.5 && abs([lindex $upper 3] - $core_top) < 0.001}]
 set east_facing [expr {[lsearch -not -exact [lmap inst $poison { pin_side $inst }] east] < 0 &&
   [lsearch -not -exact [lmap inst $poison { $inst getOrient }] MY] < 0}]
 set east_strip [expr {$core_right - [lindex $upper 2]}]
