@@ -41,6 +41,52 @@ Every measured figure comes from a run recorded in `runs/`.
 
 CI runs `.ci/run`. Build outputs go to `build/`, which is not committed.
 
+## Continuous integration
+
+The test command is `.ci/run`. It installs GNU make, Tcl and the shell
+utilities that the makefiles call from Debian's packages where they are
+missing, and then runs `make ci` with a fresh `HOME`, the system's `PATH`, and
+`FLOW_HOME` and `PDK_ROOT` (by default `/opt/orfs/flow` and `/opt/pdk`). The
+steps run in the order of the table, and the first one that fails stops the
+run. `make ci-STEP` runs one step alone, and `make ci BUILD=FOLDER` builds in
+another folder.
+
+| step | command | fails on |
+|---|---|---|
+| `function` | `signoff run signoff/prs_slice.toml --only lock,design,bench,mutants` | a FAIL or ERROR verdict, such as a changed locked file, a failing bench run or too few mutants caught |
+| `flow` | `make tech synth floorplan pdn place` | a stage that stops with an error |
+| `gate` | `make place-gate check-place-gate-fault` | an item of the placement gate, or a damaged input that the gate passes |
+| `floorplan` | `make check-floorplan check-floorplan-fault` | an item of the floorplan check, or a damaged layout that the check passes |
+| `equiv` | `make equiv NETLIST=build/place/prs_slice.v` | any result of the equivalence check other than a proof |
+| `early` | `signoff run signoff/prs_slice.toml --early build/place/prs_slice.def` | a FAIL or ERROR verdict on the constraints of both modes or on the taps |
+
+A check that `signoff/pending` lists leaves the sign-off verdict OPEN or
+PARTIAL, and the step passes. The sign-off runs write to
+`build/signoff/ci-function` and `build/signoff/ci-early`, and the gate to
+`build/ci_gate`. A run from an empty build folder takes about 21 minutes on
+four threads, most of them in the mutants and the early sign-off.
+
+The placement gate, `flow/checks/place_gate.tcl`, reads the placed database,
+reads `constraints/func.sdc` and `constraints/shift.sdc` again, each in its own
+mode, and fails on:
+
+- a warning of the timer while the constraints are read, such as a port, pin,
+  cell, net or clock that is not found, or an exception with an empty list
+- an input without an input delay, an output without an output delay, or an
+  unconstrained endpoint in either mode, where an asynchronous reset input
+  counts as constrained when a `set_max_delay` bounds its paths
+- a fault that `check_placement` reports
+- a macro that is not placed, lies outside the core, is off the manufacturing
+  grid or the site columns of the rows, or overlaps another macro
+- a supply pin of any instance that is not on VDD or VSS, or a shape of VDD or
+  VSS that `check_power_grid` finds unconnected
+
+`check-place-gate-fault` runs the gate on damaged copies of its inputs. These
+are an SDC line naming a port that does not exist, an input and an output left
+without a delay, a macro moved onto another, out of the core and off the site
+columns, and a cell with its VDD pin disconnected. It fails unless the gate
+fails on the item that each copy breaks.
+
 ## Tools
 
 - `signoff`, the project's sign-off command. Only a run that ends in
