@@ -1,0 +1,116 @@
+Verification
+============
+
+Own checks
+----------
+
+Two checks stand beside the sign-off. The scan check shifts data through all
+chains of the routed netlist, and the reset check
+runs the RTL from an unknown state through both resets. Each has a second
+target that runs it on a damaged input and passes only when the check fails
+there. They run in the simulator on two threads and write to
+``build/checks``.
+
+======================= ========================================== ==========
+target                  input                                      run time
+======================= ========================================== ==========
+``check-scan``          ``build/final/prs_slice.v`` and its chains about 17 s
+``check-scan-fault``    two damaged copies of that netlist         about 32 s
+``check-reset-x``       the RTL                                    under 1 s
+``check-reset-x-fault`` the RTL with one reset removed             under 1 s
+======================= ========================================== ==========
+
+The scan check takes about 11 s of simulation and 0.5 GB. The rest of its time
+goes to copying the netlist and writing the cell models.
+
+Scan shift
+~~~~~~~~~~
+
+The netlist and ``build/final/scan_chains.txt`` are copied first, because the
+flow can write new ones while the check runs. The netlist is simulated without
+delays, with the PDK's cell models and the project's memory and clock-gate
+models. The PDK ships typical RVT models only, so each LVT and SLVT cell is
+given a copy of its RVT function under its LVT or SLVT name, written to the
+build folder at run time.
+
+``scan_en`` is held high and all other inputs low, and both clocks run, each
+chain shifting on its clock. Every chain first receives zeros until it is full,
+then a lone one, then an alternating run, each part longer than the chain, and
+is shifted until all of it has come back. Each bit at ``scan_out`` must equal
+the bit that entered exactly the chain's length of shifts earlier. Each scan
+flop drives the chain from its inverting output, so the bit comes back
+inverted when the length is odd. The lengths are taken from the chain list,
+which must hold every scan flop of the netlist in consecutive positions.
+
+One line is printed for each chain with its length and result. The check fails
+when a chain is missing from the list, returns its data after any other number
+of shifts, or gives a wrong or unknown bit. A failing line gives the first
+wrong shift and, where the lone one came back, after how many shifts it did.
+
+``check-scan-fault`` damages two copies of the netlist. In the first, the scan
+inputs of two flops of chain 3 that stand 40 places apart are exchanged, so
+the chain loses 40 flops and the flops between them close into a loop. In the
+second, the scan input of one flop of chain 8 is left open. Each copy must
+fail on the damaged chain alone.
+
+Reset from an unknown state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check-reset-x`` runs the testbench ``tests/reset_x_tb.sv``, which is separate
+from the sign-off testbench. The RTL is simulated in four states, so all
+registers and memory words start unknown. ``rst_n`` and ``ring_rst_n`` are held
+low for eight ``ring_clk`` cycles with both clocks running, and each is
+released at a falling edge of its clock. The block then idles for 400 ``clk``
+cycles and must become ready. A little traffic follows: two ring reads and a
+mask commit, seven reads on both request ports with a downgrade and an
+invalidate that the testbench acknowledges, an evict, and a reset of domain 1
+that poisons the line its agent held modified.
+
+From the third edge of each clock after the resets are asserted, the outputs
+are checked at each falling edge of their clock:
+
+==================== ================================= ============
+output               checked                           clock
+==================== ================================= ============
+``req0_ready``       each cycle                        ``clk``
+``req1_ready``       each cycle                        ``clk``
+``rsp0_valid``       each cycle                        ``clk``
+``rsp1_valid``       each cycle                        ``clk``
+``psn_valid``        each cycle                        ``clk``
+``rstc_req_ready``   each cycle                        ``clk``
+``rstc_done_valid``  each cycle                        ``clk``
+``scan_out``         each cycle                        ``clk``
+``ring_out_valid``   each cycle                        ``ring_clk``
+``rsp0_flit``        while ``rsp0_valid`` is high      ``clk``
+``rsp1_flit``        while ``rsp1_valid`` is high      ``clk``
+``psn_data``         while ``psn_valid`` is high       ``clk``
+``rstc_done_domain`` while ``rstc_done_valid`` is high ``clk``
+``ring_out_data``    while ``ring_out_valid`` is high  ``ring_clk``
+==================== ================================= ============
+
+An output that is unknown or floating in a checked cycle fails the check, and
+the message names the output and the cycle. The check also fails when the
+traffic yields no grant, snoop, poison record, done report or ring answer, so
+that it cannot pass on a block that never leaves reset.
+
+``check-reset-x-fault`` copies the RTL to the build folder and removes the
+reset of the response valid registers of the response crossbar with
+``tests/reset_x_fault.patch``. The check must then fail on ``rsp0_valid``.
+
+What the checks leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan check simulates shift alone. Capture through the functional inputs of
+the flops, the change of ``scan_en`` between shift and capture, and fault
+coverage are not checked. The simulation is untimed, so shift timing, hold on
+the chains included, is left to the sign-off timing of the shift mode. The
+order of the flops inside a chain is not compared with the chain list, and a
+chain whose flops are reordered but still whole passes.
+
+The reset check runs on the RTL only, so a netlist whose unknown values behave
+differently is not covered. Four-state simulation can also hide an unknown,
+because an ``if`` on an unknown condition takes its ``else`` branch. An
+unknown register that does not reach an output during this traffic goes
+unseen, since no internal state is inspected. Only the power-on case with both
+resets together is run. A core reset or a ring reset alone, and a reset during
+a domain reset, are left to the sign-off testbench, as are the output values.
