@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -9,12 +10,14 @@ def reader_options(technology, lefs, macro_geometry):
     kit.load(technology)
     load = kit.load_layout_options
     config = load.lefdef_config
-    # The technology file names its LEF relative to the DEF's folder, which
-    # loses every via of a DEF read from elsewhere, so the LEFs are given in
-    # full and nothing beside the DEF is read.
-    config.lef_files = lefs
+    # LEF paths count from the DEF's folder, and a LEF that is not found costs
+    # every via with only a warning, so the LEFs are given as absolute paths
+    # and nothing beside the DEF is read.
+    config.lef_files = [os.path.abspath(lef) for lef in lefs]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 1 if macro_geometry else 0
+    # lefdef_config hands back a copy, which takes effect only once assigned
+    load.lefdef_config = config
     return load
 
 

@@ -31,3 +31,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement, so the synthesized netlist has none"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_sync_core.first"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and reaches only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_sync_ring.first"]
+modes = ["func"]
+reason = "the ring reset pin is asynchronous and reaches only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_refresh_req", "u_ring_cdc.inject_ack", "u_ring_cdc.inject_req", "u_ring_cdc.mask_ack", "u_ring_cdc.mask_req", "u_ring_cdc.status_ack", "u_ring_cdc.status_req"]
+reason = "requests and acknowledges of the four-phase handshakes between clk and ring_clk, each through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.mask_committed"]
+to = ["u_ring_cdc.core_masks"]
+reason = "committed masks are held while the mask request is high and taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_inject_bank"]
+to = ["u_ring_cdc.core_inject_bank"]
+reason = "the inject bank is held while the inject request is high and taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.status_hold"]
+to = ["u_ring_cdc.ring_status"]
+reason = "the status snapshot is held while the status request is high and taken under the synchronized request"
