@@ -12,7 +12,9 @@ FINAL_DIR := $(BUILD)/final
 PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
-OUTLINE_FILE ?= $(FLOORPLAN_DIR)/outline.tcl
+# The outline was frozen at RTL freeze; `make outline` recounts the current
+# netlist into the build folder for comparison.
+OUTLINE_FILE ?= flow/outline_frozen.tcl
 
 PNR_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 PNR_LIBS := $(LIBS_SS) $(MACRO_LIBS)
@@ -45,6 +47,8 @@ $(FLOORPLAN_DIR)/outline.inputs: flow/outline.tcl $(PNR_NETLIST) $(PNR_VIEWS) $(
 $(FLOORPLAN_DIR)/outline.tcl: $(FLOORPLAN_DIR)/outline.inputs
 	$(call run_stage,flow/outline.tcl,$(FLOORPLAN_DIR),outline,OUTLINE_FILE=$@)
 	@grep '^outline:' $(FLOORPLAN_DIR)/outline.log
+
+outline: $(FLOORPLAN_DIR)/outline.tcl
 
 $(FLOORPLAN_DIR)/floorplan.inputs: flow/floorplan.tcl $(OUTLINE_FILE) $(PNR_NETLIST) $(PNR_SDC) $(PNR_VIEWS) $(PNR_LIBS) pnr-force
 	$(pnr_inputs)
@@ -191,4 +195,4 @@ check-floorplan-fault: $(PLACE_DIR)/$(TOP).odb
 
 pnr-force:
 
-.PHONY: floorplan pdn place picture scan cts route eco gds final-pictures check-gds check-gds-fault check-floorplan check-floorplan-fault pnr-force
+.PHONY: outline floorplan pdn place picture scan cts route eco gds final-pictures check-gds check-gds-fault check-floorplan check-floorplan-fault pnr-force
