@@ -107,25 +107,88 @@ must leave the block its 3%.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database that signed off,
-into ``build/handoff/``.
+``make handoff`` writes the views of the block into ``build/handoff/``. They
+are made from a copy of the final layout in ``build/final/``. The copy is
+refused while the GDS is older than the DEF, the DEF or netlist is older than
+the database, or a file changes during the copy. The router writes the
+abstract, the parasitics, the constraints and the fabric pin list in one
+session, and each timing model in a session of its own.
 
-=================== ================================================ ===============================================
-view                file                                             contents
-=================== ================================================ ===============================================
-layout              ``prs_slice.gds``                                merged GDS of the block, M1 to M7
-abstract            ``prs_slice.lef``                                outline, pins, M1 to M7 obstructions, with the
-                                                                     M7 band open
-timing model        ``prs_slice_ss.lib``, ``prs_slice_tt.lib``,      SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-                    ``prs_slice_ff.lib``                             (0.77 V, 0 C), with the clock insertion delay
-netlist             ``prs_slice.v``                                  routed netlist with scan chains
-parasitics          ``prs_slice.spef``                               extracted from the routed database
-constraints         ``prs_slice_func.sdc``, ``prs_slice_shift.sdc``  clocks, port budgets and exceptions by mode
-fabric pin order    ``fabric_pins.csv``                              the south-edge order as placed
-=================== ================================================ ===============================================
+================ ====================== ==============================================
+view             file                   contents
+================ ====================== ==============================================
+layout           ``prs_slice.gds``      merged GDS of the final layout, with
+                                        ``prs_slice`` as its top cell
+netlist          ``prs_slice.v``        final netlist with the scan chains, without
+                                        tap and fill cells or supply ports
+abstract         ``prs_slice.lef``      outline, pins, and obstructions on M1 to M7
+                                        with the reserved M7 band open
+timing models    ``prs_slice_ss.lib``   SS, 0.63 V, 100 C
+\                ``prs_slice_tt.lib``   TT, 0.7 V, 25 C
+\                ``prs_slice_ff.lib``   FF, 0.77 V, 0 C
+parasitics       ``prs_slice.spef``     extracted from the final layout
+constraints      ``prs_slice.sdc``      functional mode: clocks, port budgets and
+                                        exceptions
+fabric pin order ``fabric_pins.csv``    south-edge pins as placed, west to east
+================ ====================== ==============================================
 
-The timing models are estimates on paths through the SRAM macros, since the
-macros have a typical view only.
+The abstract blocks M1 to M6 over the whole block. Its pins are the shapes of
+the final layout, the signal pins on M4 and M5 at the edges and ``VDD`` and
+``VSS`` on the M7 straps. The router's abstract blocks all of M7, the reserved
+band included, so the band is cut out of the M7 obstruction afterwards. The
+cut reaches 16 nm, half the M7 spacing, past each edge of the band, so that the
+top can route on the outermost tracks of the band. Every M7 shape of the GDS
+lies under the obstruction that remains. The abstract carries no antenna
+figures.
+
+Each timing model is written with the cell libraries of its own corner alone,
+the SRAMs' typical view, ``prs_slice.sdc`` and ``prs_slice.spef``. It gives
+setup and hold at the inputs and clock-to-output at the outputs against
+``clk`` or ``ring_clk``, the clock insertion delay, the minimum period and the
+minimum pulse width. The block's own derates are part of the arcs, so a top
+that derates the block's instance as well counts them twice on the delay arcs.
+The exceptions between the two clocks are left out of the models, and
+``rst_n`` and ``ring_rst_n`` keep a setup check against their clock in place of
+the delay bound. Arcs through the SRAMs are estimates, because the macros have
+a typical view only. The models carry no power figures, and their area is that
+of the cells and macros, not of the outline.
+
+The parasitics are extracted by the router from the final database with the
+kit's extraction rules. ASAP7 has one set of rules, so the same file serves the
+slow and the fast corner.
+
+``prs_slice.sdc`` is written by script from ``constraints/func.sdc``, so that
+a plain timer reads it on the routed block. It differs in three points:
+
+- The ``set_driving_cell`` line is left out. It names a cell of the slow
+  library, and the timing models would count it into every arc.
+- The clocks are propagated without a condition, since the tree is built.
+- The procedure for the mean clock arrival is not sourced. The budgets of each
+  clock count from one register clock pin, named in the file, which is the
+  register nearest the mean clock arrival at SS, TT and FF in the final layout.
+
+The constraints of the shift mode are not part of the hand-off, and
+``scan_en`` has no arc in the models, since the functional mode holds it low.
+
+``fabric_pins.csv`` is written from the final layout, in the format of the
+floorplan's list, and the hand-off build reports whether the two agree.
+
+``make check-handoff`` reads the views back and fails on any of these:
+
+- OpenROAD does not read the abstract or one of the models cleanly.
+- The pins of the abstract, of each model and of the netlist differ in name or
+  direction, or the abstract's pins stand elsewhere than in the final DEF.
+- M1 to M6 are not blocked over the whole block, M7 is blocked inside the band
+  or open beside it, or an M7 shape of the GDS lies outside the obstruction.
+- A model is not at the kit's voltage and temperature for its corner, or the
+  clock insertion delay does not fall from SS to TT to FF.
+- The constraints do not read on the netlist without a warning.
+- The fabric list differs from the south-edge pins of the final layout or from
+  the fabric's order given under "Fabric pins".
+- The GDS has a top cell other than ``prs_slice``.
+
+``make check-handoff-fault`` renames one pin in a copy of the abstract and
+passes only if the check fails on the pin lists.
 
 Clock and port budgets
 ----------------------
