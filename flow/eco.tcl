@@ -14,6 +14,13 @@ read_spef $::env(ROUTED_SPEF)
 set scenes {func_ss func_ff shift_ss shift_ff}
 set setup_misses [tcl::mathop::+ {*}[lmap scene $scenes { expr {[sta::worst_slack -max -scene $scene] < 0} }]]
 set hold_misses [tcl::mathop::+ {*}[lmap scene $scenes { expr {[sta::worst_slack -min -scene $scene] < 0} }]]
+# Case analysis holds scan_en constant in both modes, which hides the slew of
+# its buffer tree from the count and the repair, while sign-off still judges
+# it; the case analysis is lifted until the electrical repair is done.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: setup missed in $setup_misses scenes, hold in $hold_misses, $electrical slew and capacitance violations"
 
@@ -38,6 +45,10 @@ if {$setup_misses || $hold_misses || $electrical} {
   remove_fillers
   global_route -start_incremental
   repair_design
+  foreach {mode level} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $level [get_ports scan_en]
+  }
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 0
 
@@ -85,6 +96,10 @@ if {$setup_misses || $hold_misses || $electrical} {
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   check_placement
   global_connect
+}
+foreach {mode level} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $level [get_ports scan_en]
 }
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 set drc [drc_count $reports/drc_final.rpt]
