@@ -6,7 +6,7 @@ THREADS ?= 4
 .DEFAULT_GOAL := help
 
 help:
-	@echo "targets: model bench synth floorplan place checks equiv early signoff ci"
+	@echo "targets: tech synth floorplan pdn place scan cts route eco gds handoff bench model equiv ci signoff"
 
 include $(sort $(wildcard mk/*.mk))
 include $(sort $(wildcard tools/*.mk))
