@@ -1,0 +1,335 @@
+Protocol models
+===============
+
+The coherence protocol and the domain-reset scrub of ``prs_slice`` are checked
+in two Murphi models with the explicit-state model checker rumur. The message
+model (``model/murphi/messages.m``) holds the agents, the directory set, the
+tracker and the messages between them, and checks ownership, data and deadlock.
+The pipeline model (``model/murphi/pipeline.m``) holds one bank cycle by cycle,
+with the set interlock, the walker, the tracker handoff and the response path,
+and checks that no read-modify-write of a set is lost. Both are kept at the
+smallest size at which requests collide on one set.
+
+Each model has a fault switch, the constant ``Fault``. Any value other than
+``NoFault`` brings back one fault found in the design review, and the model must
+then fail.
+
+Message model
+-------------
+
+Three agents share one directory set of two ways, and three line addresses map
+to that set, so a miss with both ways valid evicts a victim. The tracker has two
+entries. One agent, chosen by the model when the reset controller names its
+domain, is in the domain that is reset. The reset controller can also name a
+domain with no agent in the model.
+
+Each agent keeps a state per line (invalid, shared, exclusive or modified) and
+at most one outstanding read. Its requests, evicts and acknowledges travel on
+its own ordered channel to the ingress. The ingress takes the head of a channel,
+applies the fence, searches and allocates the tracker, retries or queues the
+request. The bank looks up the queue head with the outcomes of Interface,
+section Transactions, writes the set and hands the snoop vectors to the tracker. Snoops and
+grants then wait at the response ports, which accept them in any order, and an
+agent acts on a response in the order the ports accepted it. Memory holds a data
+state per line (current, dirty, lost with the domain, poisoned), so the model
+can tell whether a grant reads data that a cache still holds modified.
+
+A domain reset can start in any state. The named agent loses its cache, and its
+modified lines become lost. The fence, the dead mask at every lookup, the
+tracker mask, the walk of the set, the drain and the done report follow the
+order of Interface, section Domain reset. Poison records wait in a queue until the poison port
+takes them.
+
+=========================== ======================================================
+item                        size
+=========================== ======================================================
+agents                      3, one of them in the reset domain
+directory                   one set of two ways, three line addresses
+tracker                     2 entries
+bank queue                  1 request
+request channel             5 flits per agent, ordered
+response ports              2 snoops and one grant per agent waiting, any order
+poison queue                one record per line
+=========================== ======================================================
+
+Properties
+~~~~~~~~~~
+
+=================================================== =====================================
+property                                            checked as
+=================================================== =====================================
+single writer                                       invariant: an agent in exclusive or
+                                                    modified excludes every other copy
+no grant before the modified copy is written back   assertion at every grant: memory is
+(or poisoned)                                       current or poisoned
+at most one open transaction per set                invariant
+every copy is listed in the directory               invariant: a copy is in its way or
+                                                    is being invalidated by an open entry
+a message a state does not expect is an error       assertions on every response and
+                                                    acknowledge
+done never early                                    assertions at the done report: no
+                                                    sharer or awaited acknowledge of the
+                                                    domain, no lost line without a record
+every entry freed, done never lost, no deadlock     stuttering deadlock detection, below
+=================================================== =====================================
+
+Agents start no request after the reset request, and a read retried after it is
+dropped, so every run that follows must drain. The only state in which a run may
+end is the quiet one after the done report, with every channel empty and every
+entry free. Any other state with no transition that changes it is reported as a
+deadlock. A reset that names a domain with no agent gives the same drain for
+every state without removing an agent.
+
+Ten cover properties make sure that the run reaches the collision cases: a
+victim invalidation outstanding, a downgrade waiting at a port, an upgrade of a
+shared copy, a snoop crossing an evict, a grant waiting while another read is
+presented, modified data lost with the domain, a poisoned grant, a read of the
+domain queued at the reset, an acknowledge of the domain in flight and a lookup
+held across the arrival of the mask. A cover that is never reached fails the
+run.
+
+What the message model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without these cuts the model had not finished after fifteen minutes and more
+than 50 million states, so it was cut to the following:
+
+* At most two agents have a read outstanding at a time. The third still holds
+  lines, evicts and acknowledges.
+* An agent sends one request at a time, except that a read may follow its own
+  evict of the same line.
+* Agents send no new request after the reset request, and the reset happens once
+  in a run.
+* The bank queue holds one request, and the bank output stage holds a lookup
+  only across the arrival of the mask, the one event that can tell a held stage
+  from a later port.
+* A retry reaches the agent at once, and an agent acts on a response when the
+  port accepts it.
+* Reads of other sets take tracker entries only in the run with the tracker-wait
+  fault. With one set a full tracker always comes with an open entry in that set,
+  so without the fault the read is retried for that reason anyway.
+
+The model has no data values, parity, reserved opcodes, same-cycle collision of
+the two request ports, core or ring reset, or poison sequence numbers. It checks
+that the drain and done are always reachable, not that a retried read is
+eventually granted.
+
+Pipeline model
+--------------
+
+The pipeline model holds one bank with two sets, three agents (agent 2 is in the
+reset domain), a tracker of two entries and the stages of the lookup pipeline.
+Each rule is one clock edge.
+
+===== ================================== =========================================
+edge  register                           work in the cycle before
+===== ================================== =========================================
+0     ingress register                   accept
+1     ingress stage                      fence, tracker search and allocate
+2     bank queue (2 requests)            transport
+3     SRAM address                       arbitration: write-back, live, walker, and
+                                         the set interlock
+4     read register                      SRAM read
+5     update register                    update function with the dead mask
+6     SRAM write, bank output register   write-back, response to the port or held
+===== ================================== =========================================
+
+The SRAM takes one read or one write at an edge, and the write-back wins. A read
+of a set waits while that set sits in the read or the update register, and this
+holds for the walker too. There is no bypass. The only stalls are the set
+interlock, a full bank poison buffer (one record) and a busy response path, when
+the bank output register already holds a response. The tracker receives a snoop
+vector when the port accepts the snoop, and a grant at once frees its entry when
+the port accepts it.
+
+The reset controller can be accepted at any edge. The dead mask takes effect at
+the next edge in the ingress, the bank and the tracker together, and the walker
+starts there. It reads set 0 and then set 1 in SRAM cycles that live requests
+leave free. Done follows when the walker is done and no stage, entry or held
+response belongs to the domain, and the poison records have left.
+
+A run starts from any contents of the two sets and presents at most two
+requests (read shared, read unique or evict from any agent to any set). A cycle
+brings at most one of a request, an acknowledge, the reset request and a poison
+transfer, and the response port may take one response in any cycle.
+
+Properties
+~~~~~~~~~~
+
+====================================================== ===================================
+property                                               checked as
+====================================================== ===================================
+no read of a set between its read and write-back       invariant: the sets in the address,
+                                                       read and update registers differ
+no lost sharer                                         invariant: every sharer of a
+                                                       reference directory, updated in
+                                                       commit order, is in the SRAM
+at most one open transaction per set                   invariant
+walker visits every set                                assertion when the walker finishes
+no grant before the modified owner's acknowledge       assertion at every grant
+done never early                                       assertions at the done report
+deadlock freedom                                       stuttering deadlock detection
+====================================================== ===================================
+
+Nine covers make sure that the run reaches the walker and a live request held by
+the interlock, an update held by the response path and by a full poison buffer,
+a snoop to the domain held across the mask, a scrub, poison from the walker and
+from the tracker, and both sets open at once.
+
+What the pipeline model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each set holds one line in one way, so victims are left to the message model.
+A run has at most two requests, and one event besides the port in each cycle.
+The second request port, the tracker's search port for acknowledges and the
+retry responses are not modeled, and the bank queue holds two requests.
+
+Running the models
+------------------
+
+``make model`` generates each verifier with rumur, compiles it with ``-O2
+-mcx16`` and runs it on two threads under ``build/model/``. The target fails
+when rumur is missing, when a property fails, a cover is not reached or a
+deadlock is found, and when a run has no verdict within 300 s, the limit for one
+model. ``make model-faults`` sets each fault switch in a copy of the model, runs
+it on one thread so that the search order and the first failure stay the same,
+and fails unless the run reports the failure listed for that fault. Neither
+target runs in CI. The times below depend on the load of the machine.
+
+========== ============ ============== ======== ========
+model      states       rules fired    time (s) verdict
+========== ============ ============== ======== ========
+messages   5,102,462    19,182,782     171      no error
+pipeline   3,790,832    9,667,934      94       no error
+========== ============ ============== ======== ========
+
+======================== ========== ================================================ ========== ========
+fault                    review     failure reported                                 states     time (s)
+======================== ========== ================================================ ========== ========
+VictimRace               O1, L1     one open transaction per set                     201        0
+EarlyClose               O2         directory lists every copy                       4,278      1
+TrackerWait              O4         deadlock                                         2,736      0
+StaleVector              L2         done with an acknowledge of the domain awaited   12,231     0
+EvictRetried             (none)     directory lists every copy                       237,596    10
+RequestsUnordered        (none)     directory lists every copy                       19,894     1
+WalkerIgnoresInterlock   O3         no read of a set between its read and write-back 491,068    9
+TrackerMasksOnce         L2         done with an acknowledge of the domain awaited   3,711,110  174
+======================== ========== ================================================ ========== ========
+
+The last two faults are in the pipeline model, the others in the message model.
+EvictRetried and RequestsUnordered bring back the interface as it stood before
+the first two decisions below.
+
+Decisions for the specification
+-------------------------------
+
+The models needed the following rules, which the interface did not give or gave
+otherwise.
+
+1. An evict is never retried. It is queued like a read but needs no tracker
+   entry, and its lookup runs even when its set has an open transaction, because
+   that transaction has already written the final state of the set. With evicts
+   retried, an agent's read can be executed before its own evict of the same
+   line (counterexample 6).
+2. Integration must deliver the requests of one agent to the slice in the order
+   the agent sent them, through one request port. Otherwise a read can overtake
+   the agent's evict of the same line (counterexample 7).
+3. The drain waits until no bank pipeline stage or output register holds a
+   request of the domain or a snoop vector that names one of its agents. The
+   poison decision for a dead modified owner is made when the tracker receives
+   the vector, so a done report before that handoff can come without the record
+   (counterexample 5).
+4. The tracker masks a vector when it receives it and in every cycle while the
+   fence holds, not only when the mask arrives (counterexamples 4 and 9).
+5. The grant of a read carries the poisoned bit only when the modified owner of
+   the requested line is dead. A dead owner of the victim line produces a
+   poison record and leaves the grant clean.
+6. The agents of a domain send nothing new from the accept of its reset on, and
+   the reset controller takes the done report only after the fabric has
+   delivered every flit that those agents sent before. A flit that arrives
+   after the fence is lifted would otherwise be executed for an agent in reset.
+7. An agent accepts every snoop and grant without waiting for its own requests
+   to be accepted. A snoop for a line the agent no longer holds is answered with
+   an acknowledge, and a downgrade never reaches an agent that holds the line
+   shared.
+8. A line counts as poisoned from the cycle its record is queued. A line that a
+   dead agent was being granted modified is poisoned even when the previous
+   owner writes it back.
+
+Counterexamples
+---------------
+
+The sequences use the default masks, so agents 1, 2 and 3 are in domain 0 and
+agent 4 is in domain 1, the domain that is reset. Lines X, Y and Z are in bank 0,
+set 16 (addresses ``0x880``, ``0x1080`` and ``0x1880``). Each sequence states
+what the slice must do. The failure describes what the model found with the
+fault switch set.
+
+1. Victim of a line with an open read (VictimRace, O1 and L1). Agent 1 reads X
+   unique and takes its grant modified. With both response ports not ready,
+   agent 2 reads Y shared, and its grant exclusive waits at a port. Agent 3 then
+   reads Z shared. The slice must retry Z until the grant of Y has been
+   accepted. Failure: with one entry per line, Z opens a second transaction in
+   the set. With that invariant set aside, Z misses, way 1 (exclusive Y) is the
+   victim, the snoop invalidate for Y leaves before the grant of Y, and agent 2
+   ends with Y exclusive and no directory entry.
+2. Snoop ahead of a grant (EarlyClose, O2). With both response ports not ready,
+   agent 1 reads X shared and its grant exclusive waits. Agent 2 reads X unique.
+   The slice must retry agent 2 until agent 1's grant has been accepted, and
+   then snoop agent 1. Failure: the entry closes when the grant is issued, the
+   snoop invalidate to agent 1 is accepted first, agent 1 acknowledges with no
+   copy, agent 2 is granted modified, and agent 1 then installs X exclusive.
+3. Acknowledges behind reads (TrackerWait, O4). Every tracker entry waits for an
+   acknowledge of agent 1 or 2. Agent 1 presents a read on ``req0`` followed by
+   its acknowledges, and agent 2 does the same on ``req1``. Both reads must be
+   retried in the cycles that follow, the acknowledges accepted, and the entries
+   freed. Failure: the ingress waits for a free entry and both ports stop for
+   good.
+4. Snoop vector held across the mask (StaleVector, L2). Agent 4 reads X shared
+   and takes its grant exclusive. With both response ports not ready, agent 1
+   reads X shared, and the downgrade for agent 4 waits in the bank output
+   register. The reset controller names domain 1 while it waits. When the ports
+   are ready, the downgrade leaves, agent 1 is granted X shared at once without
+   the poisoned bit, and done follows. Failure: the tracker keeps agent 4 in the
+   vector, agent 1 is not granted, and done is reported with the entry
+   waiting.
+5. Poison decided after the walk (drain, decision 3). Agent 4 reads X unique and
+   takes its grant modified. With both response ports not ready, agent 1 reads X
+   shared and the downgrade for agent 4 waits. Domain 1 is named and the walker
+   passes set 16 (shared by 4 and 1, so no record). When the ports are ready,
+   agent 1 is granted X shared with the poisoned bit, one poison record for X
+   with agent 4 and source 8 leaves, and done follows it. Failure: done before
+   the handoff, with no record for X.
+6. Evict retried (EvictRetried, decision 1). Agent 1 reads X shared and is
+   granted exclusive. Agent 2 reads X shared, and then agent 1 sends an evict of
+   X and a read shared of X on its port. The evict must be executed in its turn
+   even though agent 2's transaction is open, and agent 1's read must be granted
+   from a directory without agent 1. Failure: the evict is retried, agent 1's
+   read finds agent 1 still listed and is granted with no change, the resent
+   evict then removes agent 1, and agent 1 holds X without an entry.
+7. Read ahead of evict (RequestsUnordered, decision 2). Agent 1 holds X
+   exclusive and sends an evict of X and then a read shared of X on one port. A
+   read unique of X by agent 2 afterwards must send a snoop invalidate to
+   agent 1. Failure: the read is looked up first and granted exclusive with no
+   change, and the evict then invalidates the way, so agent 1 holds X with no
+   entry and a later read unique by agent 2 is granted with no snoop.
+8. Walker against a live read (WalkerIgnoresInterlock, O3). Agent 4 reads X
+   shared and takes its grant exclusive. Agent 1's read shared of X is accepted
+   at edge 0 and the reset request for domain 1 at edge 2, so the mask takes
+   effect at edge 3, the live read issues to the SRAM at edge 3 and the walker
+   is ready for set 16 at edge 4. The walker must wait until the live
+   write-back at edge 6. Agent 1 is granted exclusive, and after done a read
+   unique of X by agent 2 must snoop agent 1. Failure: the walker reads set 16
+   at edge 4, the live update writes exclusive for agent 1 at edge 6, and the
+   walker writes the set invalid at edge 7 from its stale copy, so agent 1 is
+   lost. With the interlock property set aside, the run reports no lost sharer
+   at that write.
+9. Tracker masks once (TrackerMasksOnce, L2). Agent 4 reads Y shared and takes
+   its grant exclusive. With both response ports not ready, agent 1's read
+   unique of Y is accepted at edge 0, and the reset request for domain 1 at edge
+   5, when the update register is loaded without the mask. The snoop invalidate
+   for agent 4 waits in the bank output register until the walker is done
+   (``STATUS[4]``). When the ports are ready, agent 1 must be granted Y modified
+   right after the snoop, with no acknowledge, and done must follow. Failure:
+   the vector reaches the tracker after its one clear, and the entry waits for
+   agent 4 for good.

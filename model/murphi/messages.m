@@ -1,0 +1,1090 @@
+type
+  FaultKind : enum {
+    NoFault,
+    VictimRace,
+    EarlyClose,
+    TrackerWait,
+    StaleVector,
+    EvictRetried,
+    RequestsUnordered
+  };
+
+-- any value but NoFault brings back one reviewed fault, and the check must then fail
+const
+  Fault : NoFault;
+
+const
+  AgentCount : 3;
+  LineCount : 3;
+  EntryCount : 2;
+  QueueDepth : 1;
+  ChannelDepth : 5;
+  SnoopSlots : 2;
+  ReaderLimit : 2;
+
+type
+  Agent : scalarset(AgentCount);
+  Line : scalarset(LineCount);
+  EntryIndex : scalarset(EntryCount);
+  Way : 0..1;
+  WaySearch : 0..2;
+  Vector : array [Agent] of boolean;
+
+  State : enum {Invalid, Shared, Exclusive, Modified};
+  Opcode : enum {ReadShared, ReadUnique, Evict, Ack, AckDirty, OtherAck};
+  Message : enum {
+    SnoopInvalidate,
+    SnoopDowngrade,
+    GrantShared,
+    GrantExclusive,
+    GrantModified,
+    RetryRead,
+    RetryEvict
+  };
+  Data : enum {Current, Dirty, Lost, Poisoned};
+  Phase : enum {Free, Queued, Held, Waiting, Granted, OtherSet};
+  ResetPhase : enum {Idle, Active, Finished};
+
+  Request : record
+    opcode : Opcode;
+    line : Line;
+  end;
+
+  Pending : record
+    line : Line;
+    unique : boolean;
+  end;
+
+  DirectoryWay : record
+    state : State;
+    line : Line;
+    sharers : Vector;
+  end;
+
+  -- the snoop fields hold the lookup result while it waits in the bank output stage
+  Entry : record
+    phase : Phase;
+    agent : Agent;
+    line : Line;
+    unique : boolean;
+    grant : Message;
+    poisoned : boolean;
+    waiting : Vector;
+    ownerModified : boolean;
+    owner : Agent;
+    hasVictim : boolean;
+    victim : Line;
+    victimWaiting : Vector;
+    victimModified : boolean;
+    victimOwner : Agent;
+    snoop : Message;
+    snoopLine : Line;
+    snoopVector : Vector;
+  end;
+
+  QueueSlot : record
+    agent : Agent;
+    opcode : Opcode;
+    line : Line;
+    entry : EntryIndex;
+  end;
+
+  Snoop : record
+    message : Message;
+    line : Line;
+    vector : Vector;
+  end;
+
+  Grant : record
+    message : Message;
+    line : Line;
+    poisoned : boolean;
+    entry : EntryIndex;
+  end;
+
+var
+  Cache : array [Agent] of array [Line] of State;
+  Outstanding : array [Agent] of Pending;
+  Requests : array [Agent] of record
+    count : 0..ChannelDepth;
+    slot : array [0..ChannelDepth-1] of Request;
+  end;
+
+  Directory : array [Way] of DirectoryWay;
+  Tracker : array [EntryIndex] of Entry;
+  Queue : record
+    count : 0..QueueDepth;
+    slot : array [0..QueueDepth-1] of QueueSlot;
+  end;
+  OutputStage : EntryIndex;
+
+  Snoops : array [0..SnoopSlots-1] of Snoop;
+  Grants : array [Agent] of Grant;
+
+  Memory : array [Line] of Data;
+  PoisonQueued : array [Line] of boolean;
+  Reset : ResetPhase;
+  Dead : Agent;
+  Walked : boolean;
+  Rest : boolean;
+
+-- domain
+
+function Fenced(a : Agent) : boolean;
+begin
+  return Reset = Active & !isundefined(Dead) & a = Dead;
+end;
+
+function Gone(a : Agent) : boolean;
+begin
+  return Reset != Idle & !isundefined(Dead) & a = Dead;
+end;
+
+-- agents start no request after the reset request, so every run after it must drain
+function Traffic() : boolean;
+begin
+  return Reset = Idle;
+end;
+
+function Empty(v : Vector) : boolean;
+begin
+  return forall a : Agent do !v[a] endforall;
+end;
+
+function NamesDead(v : Vector) : boolean;
+begin
+  return exists a : Agent do v[a] & Fenced(a) endexists;
+end;
+
+function Owner(v : Vector) : Agent;
+var
+  owner : Agent;
+begin
+  for a : Agent do
+    if v[a] then
+      owner := a;
+    endif;
+  endfor;
+  return owner;
+end;
+
+-- request channels
+
+procedure Send(a : Agent; opcode : Opcode; x : Line);
+begin
+  assert Requests[a].count < ChannelDepth "request channel overflow";
+  Requests[a].slot[Requests[a].count].opcode := opcode;
+  Requests[a].slot[Requests[a].count].line := x;
+  Requests[a].count := Requests[a].count + 1;
+end;
+
+procedure TakeRequest(a : Agent; i : 0..ChannelDepth-1);
+begin
+  for j := 0 to ChannelDepth-2 do
+    if j >= i then
+      Requests[a].slot[j] := Requests[a].slot[j+1];
+    endif;
+  endfor;
+  undefine Requests[a].slot[ChannelDepth-1];
+  Requests[a].count := Requests[a].count - 1;
+end;
+
+-- agent response handling
+
+procedure Receive(a : Agent; message : Message; x : Line);
+begin
+  switch message
+  case SnoopInvalidate:
+    if Cache[a][x] = Modified then
+      Memory[x] := Current;
+      Send(a, AckDirty, x);
+    else
+      Send(a, Ack, x);
+    endif;
+    Cache[a][x] := Invalid;
+
+  case SnoopDowngrade:
+    assert Cache[a][x] != Shared "downgrade of a shared copy";
+    if Cache[a][x] = Modified then
+      Memory[x] := Current;
+      Send(a, AckDirty, x);
+    else
+      Send(a, Ack, x);
+    endif;
+    if Cache[a][x] != Invalid then
+      Cache[a][x] := Shared;
+    endif;
+
+  case GrantShared, GrantExclusive, GrantModified:
+    assert !isundefined(Outstanding[a].line) "grant without a read";
+    assert Outstanding[a].line = x "grant of another line";
+    assert !Outstanding[a].unique | message = GrantModified "read unique granted without write permission";
+    switch message
+    case GrantShared:
+      Cache[a][x] := Shared;
+    case GrantExclusive:
+      Cache[a][x] := Exclusive;
+    else
+      Cache[a][x] := Modified;
+      Memory[x] := Dirty;
+    endswitch;
+    undefine Outstanding[a];
+
+  case RetryRead:
+    assert !isundefined(Outstanding[a].line) "retry without a read";
+    assert Outstanding[a].line = x "retry of another line";
+    if !Traffic() then
+      undefine Outstanding[a];
+    elsif Outstanding[a].unique then
+      Send(a, ReadUnique, x);
+    else
+      Send(a, ReadShared, x);
+    endif;
+
+  case RetryEvict:
+    assert Fault = EvictRetried "evict retried";
+    Send(a, Evict, x);
+  endswitch;
+end;
+
+-- responses reach each agent in the order the ports accept them
+procedure Deliver(a : Agent; message : Message; x : Line);
+begin
+  if !Gone(a) then
+    Receive(a, message, x);
+  endif;
+end;
+
+-- tracker
+
+procedure FreeEntry(e : EntryIndex);
+begin
+  undefine Tracker[e];
+  Tracker[e].phase := Free;
+end;
+
+function Open(e : EntryIndex) : boolean;
+begin
+  return Tracker[e].phase != Free & Tracker[e].phase != OtherSet;
+end;
+
+function OpenEntries() : 0..EntryCount;
+var
+  count : 0..EntryCount;
+begin
+  count := 0;
+  for e : EntryIndex do
+    if Open(e) then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+function SetBusy(x : Line) : boolean;
+begin
+  if Fault = VictimRace then
+    return exists e : EntryIndex do Open(e) & Tracker[e].line = x endexists;
+  endif;
+  return OpenEntries() > 0;
+end;
+
+function TrackerFull() : boolean;
+begin
+  return forall e : EntryIndex do Tracker[e].phase != Free endforall;
+end;
+
+-- poison and dead mask
+
+procedure QueuePoison(x : Line);
+begin
+  PoisonQueued[x] := true;
+  Memory[x] := Poisoned;
+end;
+
+procedure InvalidateWay(w : Way);
+begin
+  undefine Directory[w];
+  Directory[w].state := Invalid;
+end;
+
+procedure MaskSet();
+begin
+  for w : Way do
+    if Directory[w].state != Invalid then
+      for a : Agent do
+        if Fenced(a) & Directory[w].sharers[a] then
+          Directory[w].sharers[a] := false;
+          if Directory[w].state = Modified then
+            QueuePoison(Directory[w].line);
+          endif;
+        endif;
+      endfor;
+      if Empty(Directory[w].sharers) then
+        InvalidateWay(w);
+      endif;
+    endif;
+  endfor;
+end;
+
+procedure MaskEntry(e : EntryIndex);
+begin
+  for a : Agent do
+    if Fenced(a) then
+      Tracker[e].waiting[a] := false;
+      if Tracker[e].hasVictim then
+        Tracker[e].victimWaiting[a] := false;
+      endif;
+    endif;
+  endfor;
+  if Tracker[e].ownerModified then
+    if Fenced(Tracker[e].owner) then
+      QueuePoison(Tracker[e].line);
+      Tracker[e].poisoned := true;
+      Tracker[e].ownerModified := false;
+      undefine Tracker[e].owner;
+    endif;
+  endif;
+  if Tracker[e].hasVictim then
+    if Tracker[e].victimModified then
+      if Fenced(Tracker[e].victimOwner) then
+        QueuePoison(Tracker[e].victim);
+        Tracker[e].victimModified := false;
+        undefine Tracker[e].victimOwner;
+      endif;
+    endif;
+  endif;
+end;
+
+-- lookup
+
+function FindWay(x : Line) : WaySearch;
+var
+  found : WaySearch;
+begin
+  found := 2;
+  for w : Way do
+    if Directory[w].state != Invalid then
+      if Directory[w].line = x then
+        found := w;
+      endif;
+    endif;
+  endfor;
+  return found;
+end;
+
+procedure Install(w : Way; x : Line; state : State; a : Agent);
+begin
+  Directory[w].state := state;
+  Directory[w].line := x;
+  for b : Agent do
+    Directory[w].sharers[b] := b = a;
+  endfor;
+end;
+
+procedure LookupRead(e : EntryIndex);
+var
+  r : Agent;
+  x : Line;
+  found : WaySearch;
+  w : Way;
+  owner : Agent;
+  others : Vector;
+begin
+  r := Tracker[e].agent;
+  x := Tracker[e].line;
+  Tracker[e].poisoned := false;
+  Tracker[e].ownerModified := false;
+  Tracker[e].hasVictim := false;
+  for a : Agent do
+    Tracker[e].waiting[a] := false;
+  endfor;
+
+  found := FindWay(x);
+  if found != 2 then
+    if Directory[found].state = Modified then
+      Tracker[e].poisoned := Fenced(Owner(Directory[found].sharers));
+    endif;
+  endif;
+  MaskSet();
+  found := FindWay(x);
+
+  if found != 2 then
+    w := found;
+    if Directory[w].state = Shared then
+      if Tracker[e].unique then
+        others := Directory[w].sharers;
+        others[r] := false;
+        Install(w, x, Modified, r);
+        Tracker[e].grant := GrantModified;
+        if !Empty(others) then
+          Tracker[e].waiting := others;
+          Tracker[e].snoop := SnoopInvalidate;
+          Tracker[e].snoopLine := x;
+          Tracker[e].snoopVector := others;
+        endif;
+      else
+        Directory[w].sharers[r] := true;
+        Tracker[e].grant := GrantShared;
+      endif;
+    else
+      owner := Owner(Directory[w].sharers);
+      if owner = r then
+        if Tracker[e].unique | Directory[w].state = Modified then
+          Directory[w].state := Modified;
+          Tracker[e].grant := GrantModified;
+        else
+          Tracker[e].grant := GrantExclusive;
+        endif;
+      else
+        Tracker[e].waiting[owner] := true;
+        Tracker[e].snoopVector := Tracker[e].waiting;
+        Tracker[e].snoopLine := x;
+        Tracker[e].ownerModified := Directory[w].state = Modified;
+        if Tracker[e].ownerModified then
+          Tracker[e].owner := owner;
+        endif;
+        if Tracker[e].unique then
+          Install(w, x, Modified, r);
+          Tracker[e].snoop := SnoopInvalidate;
+          Tracker[e].grant := GrantModified;
+        else
+          Directory[w].state := Shared;
+          Directory[w].sharers[r] := true;
+          Tracker[e].snoop := SnoopDowngrade;
+          Tracker[e].grant := GrantShared;
+        endif;
+      endif;
+    endif;
+  else
+    if Directory[0].state = Invalid then
+      w := 0;
+    elsif Directory[1].state = Invalid then
+      w := 1;
+    elsif Directory[0].state = Modified & Directory[1].state != Modified then
+      w := 1;
+    else
+      w := 0;
+    endif;
+
+    if Directory[w].state != Invalid then
+      Tracker[e].hasVictim := true;
+      Tracker[e].victim := Directory[w].line;
+      Tracker[e].victimWaiting := Directory[w].sharers;
+      Tracker[e].victimModified := Directory[w].state = Modified;
+      if Tracker[e].victimModified then
+        Tracker[e].victimOwner := Owner(Directory[w].sharers);
+      endif;
+      Tracker[e].snoop := SnoopInvalidate;
+      Tracker[e].snoopLine := Directory[w].line;
+      Tracker[e].snoopVector := Directory[w].sharers;
+    endif;
+
+    if Tracker[e].unique then
+      Install(w, x, Modified, r);
+      Tracker[e].grant := GrantModified;
+    else
+      Install(w, x, Exclusive, r);
+      Tracker[e].grant := GrantExclusive;
+    endif;
+  endif;
+
+  undefine Tracker[e].unique;
+  Tracker[e].phase := Held;
+end;
+
+procedure LookupEvict(a : Agent; x : Line);
+var
+  found : WaySearch;
+begin
+  MaskSet();
+  found := FindWay(x);
+  if found != 2 then
+    if Directory[found].sharers[a] then
+      Directory[found].sharers[a] := false;
+      if Empty(Directory[found].sharers) then
+        InvalidateWay(found);
+      endif;
+    endif;
+  endif;
+end;
+
+-- tracker grant
+
+procedure SendGrant(e : EntryIndex);
+var
+  a : Agent;
+  x : Line;
+begin
+  if Tracker[e].phase = Waiting then
+    if Tracker[e].hasVictim then
+      if Empty(Tracker[e].victimWaiting) then
+        Tracker[e].hasVictim := false;
+        undefine Tracker[e].victim;
+        undefine Tracker[e].victimWaiting;
+        undefine Tracker[e].victimModified;
+        undefine Tracker[e].victimOwner;
+      endif;
+    endif;
+    if Empty(Tracker[e].waiting) & !Tracker[e].hasVictim then
+      a := Tracker[e].agent;
+      x := Tracker[e].line;
+      assert Memory[x] = Current | Memory[x] = Poisoned "grant before the modified copy is written back";
+      assert isundefined(Grants[a].message) "second grant to one agent";
+      Grants[a].message := Tracker[e].grant;
+      Grants[a].line := x;
+      Grants[a].poisoned := Tracker[e].poisoned;
+      if Fault = EarlyClose then
+        FreeEntry(e);
+      else
+        Grants[a].entry := e;
+        undefine Tracker[e];
+        Tracker[e].phase := Granted;
+        Tracker[e].agent := a;
+        Tracker[e].line := x;
+      endif;
+    endif;
+  endif;
+end;
+
+procedure HandOff(e : EntryIndex);
+var
+  placed : boolean;
+begin
+  if !isundefined(Tracker[e].snoop) then
+    placed := false;
+    for s : 0..SnoopSlots-1 do
+      if !placed & isundefined(Snoops[s].message) then
+        Snoops[s].message := Tracker[e].snoop;
+        Snoops[s].line := Tracker[e].snoopLine;
+        Snoops[s].vector := Tracker[e].snoopVector;
+        placed := true;
+      endif;
+    endfor;
+  endif;
+  undefine Tracker[e].snoop;
+  undefine Tracker[e].snoopLine;
+  undefine Tracker[e].snoopVector;
+  Tracker[e].phase := Waiting;
+  if Fault != StaleVector then
+    MaskEntry(e);
+  endif;
+  SendGrant(e);
+end;
+
+-- agents
+
+function Sending(a : Agent) : boolean;
+begin
+  return exists j : 0..ChannelDepth-1 do
+    j < Requests[a].count
+    & (Requests[a].slot[j].opcode = Evict
+       | Requests[a].slot[j].opcode = ReadShared
+       | Requests[a].slot[j].opcode = ReadUnique)
+  endexists;
+end;
+
+function Readers() : 0..AgentCount;
+var
+  count : 0..AgentCount;
+begin
+  count := 0;
+  for a : Agent do
+    if !isundefined(Outstanding[a].line) then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- a read may follow the same agent's evict of that line, else one request at a time
+function MaySend(a : Agent; x : Line) : boolean;
+begin
+  return !Sending(a)
+    | (Requests[a].count = 1 & Requests[a].slot[0].opcode = Evict & Requests[a].slot[0].line = x);
+end;
+
+ruleset a : Agent; x : Line do
+
+  rule "agent reads shared"
+    Traffic() & !Gone(a) & isundefined(Outstanding[a].line) & Readers() < ReaderLimit
+    & Cache[a][x] = Invalid & MaySend(a, x)
+  ==>
+  begin
+    Outstanding[a].line := x;
+    Outstanding[a].unique := false;
+    Send(a, ReadShared, x);
+  end;
+
+  rule "agent reads unique"
+    Traffic() & !Gone(a) & isundefined(Outstanding[a].line) & Readers() < ReaderLimit
+    & Cache[a][x] != Modified & MaySend(a, x)
+  ==>
+  begin
+    Outstanding[a].line := x;
+    Outstanding[a].unique := true;
+    Send(a, ReadUnique, x);
+  end;
+
+  rule "agent evicts"
+    Traffic() & !Gone(a) & Cache[a][x] != Invalid
+    & !Sending(a)
+    & (isundefined(Outstanding[a].line) | Outstanding[a].line != x)
+  ==>
+  begin
+    if Cache[a][x] = Modified then
+      Memory[x] := Current;
+    endif;
+    Cache[a][x] := Invalid;
+    Send(a, Evict, x);
+  end;
+
+end;
+
+-- a read of another set takes an entry and waits for an acknowledge queued behind a read of
+-- this set, which runs only with the tracker-wait fault, because without it a full tracker
+-- retries no read that the open set would not retry anyway
+ruleset e : EntryIndex; a : Agent do
+  rule "read of another set takes an entry"
+    Fault = TrackerWait & Traffic() & Tracker[e].phase = Free
+    & Requests[a].count = 1
+    & (Requests[a].slot[0].opcode = ReadShared | Requests[a].slot[0].opcode = ReadUnique)
+  ==>
+  begin
+    undefine Tracker[e];
+    Tracker[e].phase := OtherSet;
+    Tracker[e].agent := a;
+    Requests[a].slot[Requests[a].count].opcode := OtherAck;
+    Requests[a].count := Requests[a].count + 1;
+  end;
+end;
+
+-- ingress
+
+function IngressWaits(a : Agent; request : Request) : boolean;
+begin
+  if Fenced(a) then
+    return false;
+  endif;
+  switch request.opcode
+  case ReadShared, ReadUnique:
+    if SetBusy(request.line) then
+      return false;
+    endif;
+    if TrackerFull() then
+      return Fault = TrackerWait;
+    endif;
+    return Queue.count = QueueDepth;
+  case Evict:
+    if Fault = EvictRetried & SetBusy(request.line) then
+      return false;
+    endif;
+    return Queue.count = QueueDepth;
+  else
+    return false;
+  endswitch;
+end;
+
+procedure Enqueue(a : Agent; opcode : Opcode; x : Line);
+begin
+  Queue.slot[Queue.count].agent := a;
+  Queue.slot[Queue.count].opcode := opcode;
+  Queue.slot[Queue.count].line := x;
+  Queue.count := Queue.count + 1;
+end;
+
+procedure Acknowledge(a : Agent; x : Line);
+var
+  matched : boolean;
+begin
+  matched := false;
+  for f : EntryIndex do
+    if !matched & Tracker[f].phase = Waiting then
+      if Tracker[f].line = x & Tracker[f].waiting[a] then
+        Tracker[f].waiting[a] := false;
+        if Tracker[f].ownerModified then
+          if Tracker[f].owner = a then
+            Tracker[f].ownerModified := false;
+            undefine Tracker[f].owner;
+          endif;
+        endif;
+        matched := true;
+      elsif Tracker[f].hasVictim then
+        if Tracker[f].victim = x & Tracker[f].victimWaiting[a] then
+          Tracker[f].victimWaiting[a] := false;
+          if Tracker[f].victimModified then
+            if Tracker[f].victimOwner = a then
+              Tracker[f].victimModified := false;
+              undefine Tracker[f].victimOwner;
+            endif;
+          endif;
+          matched := true;
+        endif;
+      endif;
+      SendGrant(f);
+    endif;
+  endfor;
+  assert matched "acknowledge that matches no entry";
+end;
+
+ruleset a : Agent; i : 0..ChannelDepth-1 do
+  rule "ingress accepts a request"
+    i < Requests[a].count & (i = 0 | Fault = RequestsUnordered)
+    & !IngressWaits(a, Requests[a].slot[i])
+  ==>
+  var
+    request : Request;
+    placed : boolean;
+  begin
+    request := Requests[a].slot[i];
+    TakeRequest(a, i);
+
+    if !Fenced(a) then
+      switch request.opcode
+      case Ack, AckDirty:
+        Acknowledge(a, request.line);
+
+      case OtherAck:
+        placed := false;
+        for f : EntryIndex do
+          if !placed & Tracker[f].phase = OtherSet & Tracker[f].agent = a then
+            FreeEntry(f);
+            placed := true;
+          endif;
+        endfor;
+        assert placed "acknowledge of another set without an entry";
+
+      case ReadShared, ReadUnique:
+        if SetBusy(request.line) | TrackerFull() then
+          Deliver(a, RetryRead, request.line);
+        else
+          placed := false;
+          for e : EntryIndex do
+            if !placed & Tracker[e].phase = Free then
+              Tracker[e].phase := Queued;
+              Tracker[e].agent := a;
+              Tracker[e].line := request.line;
+              Tracker[e].unique := request.opcode = ReadUnique;
+              Enqueue(a, request.opcode, request.line);
+              Queue.slot[Queue.count-1].entry := e;
+              placed := true;
+            endif;
+          endfor;
+        endif;
+
+      case Evict:
+        if Fault = EvictRetried & SetBusy(request.line) then
+          Deliver(a, RetryEvict, request.line);
+        else
+          Enqueue(a, Evict, request.line);
+        endif;
+      endswitch;
+    endif;
+  end;
+end;
+
+-- bank pipeline
+
+function SnoopSlotFree() : boolean;
+begin
+  return exists s : 0..SnoopSlots-1 do isundefined(Snoops[s].message) endexists;
+end;
+
+procedure TakeQueueHead(var head : QueueSlot);
+begin
+  head := Queue.slot[0];
+  for j := 0 to QueueDepth-1 do
+    if j < QueueDepth-1 then
+      Queue.slot[j] := Queue.slot[j+1];
+    endif;
+  endfor;
+  undefine Queue.slot[QueueDepth-1];
+  Queue.count := Queue.count - 1;
+end;
+
+rule "bank looks up the queue head"
+  Queue.count > 0
+  & (Queue.slot[0].opcode = Evict | Fenced(Queue.slot[0].agent)
+     | (isundefined(OutputStage) & SnoopSlotFree()))
+==>
+var
+  head : QueueSlot;
+begin
+  TakeQueueHead(head);
+  if Fenced(head.agent) then
+    MaskSet();
+    if head.opcode != Evict then
+      FreeEntry(head.entry);
+    endif;
+  elsif head.opcode = Evict then
+    LookupEvict(head.agent, head.line);
+  else
+    LookupRead(head.entry);
+    HandOff(head.entry);
+  endif;
+end;
+
+-- a held output stage only shows when the dead mask arrives while it is held
+rule "bank looks up and its output stage is held"
+  Reset = Idle & Queue.count > 0 & Queue.slot[0].opcode != Evict
+  & isundefined(OutputStage)
+==>
+var
+  head : QueueSlot;
+begin
+  TakeQueueHead(head);
+  LookupRead(head.entry);
+  OutputStage := head.entry;
+end;
+
+rule "bank output stage hands off to the tracker"
+  !isundefined(OutputStage)
+  & (isundefined(Tracker[OutputStage].snoop) | SnoopSlotFree())
+==>
+var
+  e : EntryIndex;
+begin
+  e := OutputStage;
+  undefine OutputStage;
+  HandOff(e);
+end;
+
+-- response ports
+
+ruleset a : Agent do
+  rule "response port accepts a grant"
+    !isundefined(Grants[a].message)
+  ==>
+  var
+    grant : Grant;
+  begin
+    grant := Grants[a];
+    undefine Grants[a];
+    if Fault != EarlyClose then
+      FreeEntry(grant.entry);
+    endif;
+    Deliver(a, grant.message, grant.line);
+  end;
+end;
+
+ruleset s : 0..SnoopSlots-1 do
+  rule "response port accepts a snoop"
+    !isundefined(Snoops[s].message)
+  ==>
+  var
+    snoop : Snoop;
+  begin
+    snoop := Snoops[s];
+    for t := 0 to SnoopSlots-2 do
+      if t >= s then
+        Snoops[t] := Snoops[t+1];
+      endif;
+    endfor;
+    undefine Snoops[SnoopSlots-1];
+    for a : Agent do
+      if snoop.vector[a] then
+        Deliver(a, snoop.message, snoop.line);
+      endif;
+    endfor;
+  end;
+end;
+
+ruleset x : Line do
+  rule "poison port accepts a record"
+    PoisonQueued[x]
+  ==>
+  begin
+    PoisonQueued[x] := false;
+  end;
+end;
+
+-- domain reset
+
+ruleset d : Agent do
+  rule "reset controller names the domain"
+    Reset = Idle
+  ==>
+  begin
+    for x : Line do
+      if Cache[d][x] = Modified then
+        Memory[x] := Lost;
+      endif;
+      Cache[d][x] := Invalid;
+    endfor;
+    undefine Outstanding[d];
+    Reset := Active;
+    Dead := d;
+    Walked := false;
+    for e : EntryIndex do
+      if Tracker[e].phase = Waiting then
+        MaskEntry(e);
+        SendGrant(e);
+      endif;
+      -- the other set's entry is masked and granted
+      if Tracker[e].phase = OtherSet then
+        if Tracker[e].agent = d then
+          FreeEntry(e);
+        endif;
+      endif;
+    endfor;
+  end;
+end;
+
+rule "reset controller names a domain with no agent here"
+  Reset = Idle
+==>
+begin
+  Reset := Active;
+  Walked := false;
+end;
+
+rule "walker scrubs the set"
+  Reset = Active & !Walked
+==>
+begin
+  MaskSet();
+  Walked := true;
+end;
+
+-- the transfer also waits until the fabric has delivered every flit the domain sent
+rule "slice reports done"
+  Reset = Active & Walked
+  & !(exists e : EntryIndex do
+        (Open(e) & Fenced(Tracker[e].agent))
+        | (Tracker[e].phase = Held & !isundefined(Tracker[e].snoop) & NamesDead(Tracker[e].snoopVector))
+      endexists)
+  & !(exists j : 0..QueueDepth-1 do j < Queue.count & Fenced(Queue.slot[j].agent) endexists)
+  & !(exists x : Line do PoisonQueued[x] endexists)
+  & (isundefined(Dead) | Requests[Dead].count = 0)
+==>
+begin
+  assert forall w : Way do
+    Directory[w].state = Invalid | !NamesDead(Directory[w].sharers)
+  endforall "done with a sharer of the domain left";
+  assert forall e : EntryIndex do
+    Tracker[e].phase != Waiting
+    | (!NamesDead(Tracker[e].waiting) & (!Tracker[e].hasVictim | !NamesDead(Tracker[e].victimWaiting)))
+  endforall "done with an acknowledge of the domain awaited";
+  assert forall x : Line do Memory[x] != Lost endforall "done with lost data not poisoned";
+  Reset := Finished;
+  Walked := false;
+end;
+
+-- the one state a run may stop in, so that any other end is reported as a deadlock
+rule "slice is quiet"
+  Reset = Finished & Queue.count = 0
+  & forall a : Agent do Requests[a].count = 0 & isundefined(Outstanding[a].line) endforall
+  & forall e : EntryIndex do Tracker[e].phase = Free endforall
+==>
+begin
+  Rest := !Rest;
+end;
+
+startstate
+begin
+  for a : Agent do
+    for x : Line do
+      Cache[a][x] := Invalid;
+    endfor;
+    undefine Outstanding[a];
+    undefine Requests[a];
+    Requests[a].count := 0;
+    undefine Grants[a];
+  endfor;
+  for w : Way do
+    InvalidateWay(w);
+  endfor;
+  for e : EntryIndex do
+    FreeEntry(e);
+  endfor;
+  undefine Queue;
+  Queue.count := 0;
+  undefine OutputStage;
+  undefine Snoops;
+  for x : Line do
+    Memory[x] := Current;
+    PoisonQueued[x] := false;
+  endfor;
+  Reset := Idle;
+  undefine Dead;
+  Walked := false;
+  Rest := false;
+end;
+
+-- properties
+
+invariant "single writer"
+  forall x : Line do
+    forall a : Agent do
+      (Cache[a][x] = Exclusive | Cache[a][x] = Modified)
+      -> forall b : Agent do b = a | Cache[b][x] = Invalid endforall
+    endforall
+  endforall;
+
+invariant "one open transaction per set"
+  OpenEntries() <= 1;
+
+-- a copy is listed in its way or is being invalidated by an open entry
+invariant "directory lists every copy"
+  forall a : Agent do
+    forall x : Line do
+      Cache[a][x] = Invalid
+      | exists w : Way do
+          Directory[w].state != Invalid & Directory[w].line = x & Directory[w].sharers[a]
+        endexists
+      | exists e : EntryIndex do
+          (Tracker[e].phase = Held | Tracker[e].phase = Waiting)
+          & ((Tracker[e].line = x & Tracker[e].waiting[a])
+             | (Tracker[e].hasVictim & Tracker[e].victim = x & Tracker[e].victimWaiting[a]))
+        endexists
+    endforall
+  endforall;
+
+-- collision cases the run must reach
+cover "victim invalidation outstanding"
+  exists e : EntryIndex do Tracker[e].phase = Waiting & Tracker[e].hasVictim endexists;
+
+cover "downgrade held at a port"
+  exists s : 0..SnoopSlots-1 do
+    !isundefined(Snoops[s].message) & Snoops[s].message = SnoopDowngrade
+  endexists;
+
+cover "upgrade of a shared copy outstanding"
+  exists a : Agent do
+    !isundefined(Outstanding[a].line) & Outstanding[a].unique
+    & Cache[a][Outstanding[a].line] = Shared
+  endexists;
+
+cover "snoop crossing an evict"
+  exists a : Agent do exists s : 0..SnoopSlots-1 do
+    !isundefined(Snoops[s].message) & Snoops[s].vector[a]
+    & exists j : 0..ChannelDepth-1 do
+        j < Requests[a].count & Requests[a].slot[j].opcode = Evict
+        & Requests[a].slot[j].line = Snoops[s].line
+      endexists
+  endexists endexists;
+
+cover "grant held while a read waits"
+  exists a : Agent do exists b : Agent do
+    !isundefined(Grants[a].message) & a != b
+    & Requests[b].count > 0 & Requests[b].slot[0].opcode = ReadUnique
+  endexists endexists;
+
+cover "modified data lost"
+  exists x : Line do Memory[x] = Lost endexists;
+
+cover "poisoned grant at a port"
+  exists a : Agent do !isundefined(Grants[a].message) & Grants[a].poisoned endexists;
+
+cover "read of the domain queued at the reset"
+  Queue.count > 0 & Fenced(Queue.slot[0].agent);
+
+cover "acknowledge of the domain in flight"
+  exists a : Agent do
+    Fenced(a) & Requests[a].count > 0
+    & (Requests[a].slot[0].opcode = Ack | Requests[a].slot[0].opcode = AckDirty)
+  endexists;
+
+cover "lookup held across the mask"
+  !isundefined(OutputStage) & Reset = Active
+  & !isundefined(Tracker[OutputStage].snoop) & NamesDead(Tracker[OutputStage].snoopVector);
