@@ -10,6 +10,10 @@ module prs_tb;
   localparam int LATENCY_LIMIT = 8;
   localparam int STALL_LIMIT = 6000;
 
+  // ring cycles for a register write to reach the core, or for the status
+  // snapshot to catch up with it
+  localparam int RING_SETTLE = 20;
+
   // ring node states as seen from an edge
   localparam int NODE_ACTIVE = 0;
   localparam int NODE_EITHER = 1;
@@ -1381,54 +1385,213 @@ module prs_tb;
   endtask
 
   // directory parity injection through the ring
-  task automatic parity_case(int bank, int set, int tag, ref bit [15:0] count);
+  task automatic parity_inject(int bank, bit twice);
     bit [31:0] value;
-    line_t line = make_line(bank, set, tag);
     ring_write(ADDRESS_CONTROL, (bank << 4) | 32'h2);
+    if (twice)
+      ring_write(ADDRESS_CONTROL, (bank << 4) | 32'h2);
+    repeat (RING_SETTLE)
+      @(posedge ring_clk);
     ring_read(ADDRESS_CONTROL, value);
-    if (value[6:4] != bank)
-      fail("ring register", $sformatf("CONTROL[6:4] reads %0d, %0d was written", value[6:4], bank));
-    read_and_wait(OP_READ_SHARED, 1, line);
+    if (value[6:4] != bank || !value[1])
+      fail("parity", $sformatf("CONTROL reads %08h before any directory write in bank %0d, the inject written into it",
+                               value, bank));
+  endtask
+
+  task automatic parity_taken(int bank);
+    bit [31:0] value;
     for (int poll = 0; poll < 50; poll++) begin
       ring_read(ADDRESS_CONTROL, value);
       if (!value[1])
         break;
       if (poll == 49)
-        fail("parity", "CONTROL[1] still reads 1 after a directory write in the injected bank");
+        fail("parity", $sformatf("CONTROL[1] still reads 1 after directory writes in bank %0d", bank));
     end
     registers.inject_pending = 0;
-    read_and_wait(OP_READ_SHARED, 2, line);
-    read_and_wait(OP_READ_SHARED, 3, line);
-    repeat (8)
+  endtask
+
+  task automatic parity_expect(int errors, int bank, int set, int way);
+    bit [31:0] value;
+    repeat (RING_SETTLE)
       @(posedge ring_clk);
     ring_read(ADDRESS_PARITY, value);
-    $display("parity: injected in bank %0d set %0d, PARITY reads %08h", bank, set, value);
-    if (value[15:0] <= count || !value[16] || value[19:17] != bank || value[27:20] != set)
-      fail("parity", $sformatf("PARITY reads %08h after an error in bank %0d set %0d, with %0d errors before",
-                               value, bank, set, count));
-    count = value[15:0];
+    $display("parity: %0d errors expected%s, PARITY reads %08h", errors,
+             set < 0 ? "" : $sformatf(", the last in bank %0d set %0d way %0d", bank, set, way), value);
+    if (errors == 0 ? value != 0
+        : value[15:0] != errors || !value[16] || set >= 0 && (value[19:17] != bank || value[27:20] != set || value[28] != way))
+      fail("parity", $sformatf("PARITY reads %08h: %0d errors, the last in bank %0d set %0d way %0d; expected %0d errors%s",
+                               value, value[15:0], value[19:17], value[27:20], value[28], errors,
+                               set < 0 ? "" : $sformatf(", the last in bank %0d set %0d way %0d", bank, set, way)));
+  endtask
+
+  // one inject, then misses into eight sets of the bank: exactly one bad way
+  task automatic parity_case(int bank, int way, bit twice, ref int errors);
+    int sets[8];
+    int fills[8];
+    for (int k = 0; k < 8; k++) begin
+      sets[k] = 128 * way + 16 * k + 5;
+      fills[k] = k % 2 ? 1 - way : way;
+    end
+
+    // way 0 taken beforehand where the burst fills way 1
+    for (int k = 0; k < 8; k++)
+      if (fills[k] == 1)
+        void'(issue(OP_READ_SHARED, 1, make_line(bank, sets[k], 60)));
+    wait_all(2000);
+
+    // the first miss fills the given way, the others both ways
+    parity_inject(bank, twice);
+    for (int k = 0; k < 8; k++)
+      void'(issue(OP_READ_SHARED, 2, make_line(bank, sets[k], 61), 0));
+    wait_all(2000);
+    parity_taken(bank);
+
+    // read again without a change, the bad set last
+    for (int k = 7; k >= 0; k--)
+      void'(issue(OP_READ_SHARED, 2, make_line(bank, sets[k], 61), 0));
+    wait_all(2000);
+    errors++;
+    parity_expect(errors, bank, sets[0], way);
   endtask
 
   task automatic run_parity();
-    bit [15:0] count = 0;
+    int errors = 0;
     bit [31:0] value;
-    run_limit = 20000;
+    int stream_sets[$];
+    run_limit = 40000;
     power_on();
     set_agents(64, 4);
     ring_read(ADDRESS_PARITY, value);
     if (value != 0)
       fail("parity", $sformatf("PARITY reads %08h before any error", value));
-    parity_case(3, 200, 50, count);
-    parity_case(6, 17, 51, count);
-    parity_case(0, 255, 52, count);
 
-    // the damaged sets keep working
-    for (int t = 50; t <= 52; t++) begin
-      read_and_wait(OP_READ_UNIQUE, 4, make_line(t == 50 ? 3 : t == 51 ? 6 : 0, t == 50 ? 200 : t == 51 ? 17 : 255, t));
-      read_and_wait(OP_READ_SHARED, 5, make_line(t == 50 ? 3 : t == 51 ? 6 : 0, t == 50 ? 200 : t == 51 ? 17 : 255, t + 10));
+    // every bank and way, some injected twice
+    for (int bank = 0; bank < 8; bank++)
+      for (int way = 0; way < 2; way++)
+        parity_case(bank, way, (bank + way) % 2, errors);
+
+    // A walker write takes the inject. Eight sets of bank 5 hold an agent of
+    // domain 6, in way 0 or way 1, and the walker changes all of them.
+    for (int set = 70; set < 78; set++) begin
+      if (set >= 74)
+        read_and_wait(OP_READ_SHARED, 1, make_line(5, set, 66));
+      read_and_wait(OP_READ_SHARED, 3, make_line(5, set, 62));
+      read_and_wait(OP_READ_SHARED, 24 + set % 4, make_line(5, set, 62));
     end
+    wait_all(2000);
+    parity_inject(5, 0);
+    request_reset(6);
+    wait_reset_done(6000);
+    parity_taken(5);
+
+    // the walkers read every bad way once
+    errors += 16;
+    parity_expect(errors, 0, -1, 0);
+    for (int set = 70; set < 78; set++)
+      void'(issue(OP_READ_SHARED, 3, make_line(5, set, 62), 0));
+    wait_all(2000);
+    errors++;
+    repeat (RING_SETTLE)
+      @(posedge ring_clk);
+    ring_read(ADDRESS_PARITY, value);
+    $display("parity: %0d errors expected, the last in bank 5 set 70 to 77, PARITY reads %08h", errors, value);
+    if (value[15:0] != errors || value[19:17] != 5 || value[27:20] < 70 || value[27:20] > 77 || value[28] != (value[27:20] >= 74))
+      fail("parity", $sformatf("PARITY reads %08h: %0d errors, the last in bank %0d set %0d way %0d; expected %0d errors, the last in a set that the walker changed",
+                               value, value[15:0], value[19:17], value[27:20], value[28], errors));
+
+    // back-to-back injects under a stream of misses
+    stream_sets.delete();
+    for (int set = 0; set < 128; set++)
+      if (set % 16 != 5)
+        stream_sets.push_back(set);
+    fork
+      foreach (stream_sets[k]) begin
+        void'(issue(OP_READ_SHARED, 6, make_line(2, stream_sets[k], 65), 0));
+        cycles(6);
+      end
+      for (int n = 0; n < 3; n++) begin
+        ring_write(ADDRESS_CONTROL, (2 << 4) | 32'h2);
+        parity_taken(2);
+      end
+    join
+    wait_all(2000);
+    foreach (stream_sets[k])
+      void'(issue(OP_READ_SHARED, 6, make_line(2, stream_sets[k], 65), 0));
+    wait_all(2000);
+    errors += 3;
+    parity_expect(errors, 0, -1, 0);
+
+    // the damaged ways keep working
+    for (int bank = 0; bank < 8; bank++) begin
+      read_and_wait(OP_READ_UNIQUE, 4, make_line(bank, 5 + 128 * (bank % 2), 61));
+      read_and_wait(OP_READ_SHARED, 5, make_line(bank, 5 + 128 * (bank % 2), 63));
+    end
+    wait_all(2000);
+
+    // initialization writes leave the inject alone
+    core_reset_pulse(12);
+    parity_inject(3, 0);
+    wait_ready(4000);
+    cycles(100);
+    ring_read(ADDRESS_CONTROL, value);
+    if (!value[1])
+      fail("parity", $sformatf("CONTROL reads %08h after the initialization, with an inject pending and no lookup since", value));
+    errors = 0;
+    parity_expect(errors, 0, -1, 0);
+    read_and_wait(OP_READ_SHARED, 2, make_line(3, 9, 64));
+    parity_taken(3);
+    read_and_wait(OP_READ_SHARED, 2, make_line(3, 9, 64));
+    errors++;
+    parity_expect(errors, 3, 9, 0);
+
     start_random(1, 50);
     cycles(1500);
+    quiesce(8000);
+    repeat (RING_SETTLE)
+      @(posedge ring_clk);
+    ring_read(ADDRESS_PARITY, value);
+    if (value[15:0] < errors)
+      fail("parity", $sformatf("PARITY[15:0] fell from %0d to %0d", errors, value[15:0]));
+  endtask
+
+  // Both ways of every bank 7 set, and 64 sets of every other bank, are
+  // modified by domain 7, almost twice the poison queue. The poison port is
+  // held while the walkers and live lookups of bank 7 find those lines.
+  task automatic poison_flood();
+    int expected;
+    int poisoned = 0;
+    txn live_reads[$];
+    set_agents(1024, 64);
+    for (int tag = 3100; tag < 3102; tag++)
+      for (int set = 0; set < 256; set++)
+        void'(issue(OP_READ_UNIQUE, 28 + (set + tag) % 4, make_line(7, set, tag)));
+    for (int bank = 0; bank < 7; bank++)
+      for (int set = 0; set < 64; set++)
+        void'(issue(OP_READ_UNIQUE, 28 + (bank + set) % 4, make_line(bank, 4 * set, 3100)));
+    wait_all(8000);
+    expected = source.modified_lines(core_masks[7]);
+    if (expected != 960)
+      fail("bench", $sformatf("domain 7 holds %0d modified lines, 960 were read", expected));
+
+    psn_stall = 1;
+    request_reset(7);
+    for (int set = 128; set < 256; set += 2)
+      live_reads.push_back(issue(OP_READ_SHARED, set % 4, make_line(7, set, 3100 + set / 2 % 2)));
+    cycles(3000);
+    if (done_presented)
+      fail("domain reset", "done report while poison records could not leave");
+    if (poison_this_reset != 0)
+      fail("poison", $sformatf("%0d poison records left while psn_ready was low", poison_this_reset));
+    psn_stall = 0;
+    wait_reset_done(6000);
+    wait_all(4000);
+    foreach (live_reads[k])
+      poisoned += live_reads[k].grant_poisoned;
+    $display("backpressure: %0d poison records for %0d lost modified lines, %0d of %0d live reads of bank 7 granted poisoned at the first try",
+             poison_this_reset, expected, poisoned, live_reads.size());
+    if (poison_this_reset != expected)
+      fail("poison", $sformatf("%0d poison records in the reset of domain 7, which lost %0d modified lines",
+                               poison_this_reset, expected));
   endtask
 
   // back-pressure on every output, and the poison queue filled
@@ -1436,6 +1599,7 @@ module prs_tb;
     int released;
     run_limit = 40000;
     power_on();
+    poison_flood();
     start_random(2, 400);
     set_agents(24, 3);
     for (int a = 12; a < 16; a++) begin
