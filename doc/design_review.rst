@@ -7,15 +7,20 @@ recomputing its budgets. Each finding below is shown by its failing case, and
 the plan was fixed for each of them. Later changes to the architecture get the
 same review, and their findings join this table.
 
+The result column gives the outcome of the covering test or run, with the
+run that measured it. The runs are recorded in ``runs/``. The Murphi models
+run outside CI and are described with the models.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 7 34 20
+   :widths: 5 28 7 28 16 16
 
    * - Finding
      - Failing case
      - Severity
      - Fix, or the reason for none
      - Covered by
+     - Result
    * - O1
      - A read of X misses in set s and evicts line V at its update stage. A
        read of V accepted a few cycles earlier found no tracker entry for V,
@@ -27,6 +32,8 @@ same review, and their findings join this table.
        The victim's acknowledges are kept in a second vector of the same
        entry.
      - ``victim``, and the pipeline model in ``make model``
+     - pass: ``victim`` (runs bench-1, full-1). As built, the entry keeps one
+       vector and the snooped tag, since a lookup sends at most one snoop
    * - O2
      - B's grant waits at a stalled response port after its entry has
        closed. C's read of the line finds B as owner and its snoop to B
@@ -37,6 +44,7 @@ same review, and their findings join this table.
        Integration must deliver the messages for one agent in the order in
        which the two ports accepted them.
      - ``grant_order``, and the message model in ``make model``
+     - pass: ``grant_order`` (runs bench-1, full-1)
    * - O3
      - A live read of set s issues in cycle c and will write sharers {4, 9}.
        The walker reads s in cycle c+1, removes a dead agent from the old
@@ -46,6 +54,7 @@ same review, and their findings join this table.
      - Each read of a set, the walker's included, waits while that set has
        been read and not yet written back.
      - ``walker_race``, and the pipeline model in ``make model``
+     - pass: ``walker_race`` (runs bench-1, full-1)
    * - O4
      - All tracker entries wait for acknowledges and a read stands at the
        head of each request port. The acknowledges queue behind the reads,
@@ -55,6 +64,7 @@ same review, and their findings join this table.
        entry is retried, and acknowledges need no entry.
      - ``tracker_full``, and the message model with two tracker entries in
        ``make model``
+     - pass: ``tracker_full`` (runs bench-1, full-1)
    * - O5
      - With a full directory each read costs a grant and a victim snoop.
        That loads the two response ports to 100%, and the queues before them
@@ -65,6 +75,8 @@ same review, and their findings join this table.
        acknowledges. It loads the response ports to about 60%.
      - ``workload``, with ``requests_per_kcycle`` and the response-port
        occupancy
+     - pass: 2,000 flits per 1,000 cycles, response ports 61% busy (run
+       bench-1)
    * - L1
      - The victim eviction of O1 writes a second entry for V without a
        search. An acknowledge can then match the wrong entry and leave the
@@ -72,6 +84,7 @@ same review, and their findings join this table.
      - high
      - As O1.
      - ``victim``
+     - pass: ``victim`` (runs bench-1, full-1)
    * - L2
      - A lookup that updated before the mask arrived holds the snoop vector
        {9, 20} in a stalled stage. The tracker has cleared its vectors on the
@@ -84,6 +97,7 @@ same review, and their findings join this table.
        removed.
      - ``grant_order`` (mask arriving while a response port stalls), and the
        message model in ``make model``
+     - pass: ``grant_order`` (runs bench-1, full-1)
    * - L3
      - One flipped bit in an acknowledge makes the ingress drop it, and its
        tracker entry waits for ever.
@@ -92,6 +106,7 @@ same review, and their findings join this table.
        route instead. Directory parity errors are counted and reported with
        bank, set and way, and the way is used as read.
      - ``parity``
+     - pass: ``parity`` (runs bench-1, full-1)
    * - L4
      - After an even number of mask commits the toggle crossing looks idle
        after a core reset alone, so the core keeps an all-zero mask. A later
@@ -105,6 +120,7 @@ same review, and their findings join this table.
        leaves the core's masks in place. Both crossings are four-phase
        handshakes that return to idle when either side is reset.
      - ``core_reset``, ``ring_reset``
+     - pass: ``core_reset``, ``ring_reset`` (runs bench-1, full-1)
    * - L5
      - The ring has no ready. A packet that arrives while the node is still
        held in reset by its synchronizer is lost.
@@ -121,6 +137,7 @@ same review, and their findings join this table.
      - ``ring_reset`` (packet in the first ring cycle after ``ring_rst_n``
        rises), ``core_reset`` (valid held across the fall and rise of
        ``rst_n``)
+     - pass: ``ring_reset``, ``core_reset`` (runs bench-1, full-1)
    * - B1
      - In a queue model of 100,000 cycles with random banks, four-entry bank
        queues accepted 1.984 requests a cycle (1.967 during a walk), six
@@ -128,6 +145,8 @@ same review, and their findings join this table.
      - high
      - Eight-entry bank queues, with the area estimate restated.
      - ``workload``, with ``requests_per_kcycle``
+     - pass: 2,000 flits per 1,000 cycles, also during the walk of 1,226 cycles
+       (run bench-1)
    * - B2
      - With the middle third of M7 reserved, the banks under it and the
        tracker draw their current through up to 50 um of M6 to the nearest
@@ -138,6 +157,10 @@ same review, and their findings join this table.
        4 um or less for each net, the grid is designed for 2%, and the drop
        is judged at the slow corner.
      - ``signoff run --only power,ir`` with the specification's macro powers
+     - pass: 1.57% on VDD and 1.64% on VSS in the sign-off IR check (run
+       full-1), after a miss of 3.07% and 3.20% on the first floorplan (run
+       place-1). The M6 straps are built 0.288 um wide at 1.2 um per net, since
+       the kit has bar vias for that width only
    * - B3
      - Placed side by side in the south strip, the poison macros stood under
        the mouth of the fourth channel and left 22 um there for about 460
@@ -147,6 +170,8 @@ same review, and their findings join this table.
        their pins facing east, and the poison queue stands between them and
        the east edge.
      - global-route congestion at the channel mouths
+     - pass: no overflow after global routing, at most 71% of M4 used at a
+       channel mouth (run final-1)
    * - B4
      - Loading the response port register at edge 7 puts the handshake at
        edge 8, the limit, and any conflict for a port makes it nine.
@@ -155,6 +180,7 @@ same review, and their findings join this table.
        the port register at edge 6. The bank's output register holds a
        response only while the ports are busy.
      - ``latency``, with both ports issuing in one cycle
+     - pass: 7 cycles (runs bench-1, full-1)
    * - B5
      - Flops become SDFHx1 (0.3645 um2) after the floorplan instead of
        DFFHQNx1 (0.2916 um2). That adds about 1,000 um2 and gives about 49.3%
@@ -163,3 +189,5 @@ same review, and their findings join this table.
      - The outline is sized with all flops at scan-flop area, plus taps,
        which gives a core of about 303 x 152 um.
      - the floorplan check's utilization on the placed design
+     - pass: the outline was sized again from the synthesized netlist, 334.8 x
+       167.4 um, 47.05% at the floorplan and 48.05% placed (run final-1)

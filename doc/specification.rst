@@ -28,19 +28,24 @@ sequence to the directory entries of one domain. A line that the domain held
 in the modified state has lost its data, and the slice sends a poison write
 toward memory for it.
 
-The slice is built in the ASAP7 PDK as one flat level of about 48,000
-standard-cell instances and ten SRAM macros, and runs at 900 MHz at the slow
-corner (SS, 0.63 V, 100 C). M8 and M9 have been removed from the die's metal
-stack, so the block routes signals and supplies on M1 to M7. ``make tech``
+The slice is built in the ASAP7 PDK as one flat level of standard cells and
+ten SRAM macros, and runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
+Synthesis gives 72,266 standard-cell instances (run synth-2, commit 08268d4),
+and the routed layout holds 87,939 cells with its buffers, clock trees and
+hold repair (run final-1, commit 09c75f1). The planned size of 48,000
+instances is corrected to the synthesized count (see "Units"). M8 and M9 have
+been removed from the die's metal stack, so the block routes signals and
+supplies on M1 to M7. ``make tech``
 derives the technology LEF and the RC set-up from those of the kit by deleting
 M8, M9 and their vias, and changes nothing else. The top level also reserves a
 band of M7 over the block for the node's coherence ring.
 
 Ports, flit layouts, opcodes, outcomes and ring registers are specified in
-*Interface*. This document describes how the slice meets them. Sizes and
-margins derived below are estimates, marked as such, until a run replaces
-them. Measured figures are kept in ``runs/``, as a table of the runs and a
-short record of each run that decided something.
+*Interface*. This document describes how the slice meets them. A figure that
+a run has measured names that run and its commit, and the other sizes and
+margins derived below are estimates, marked as such. The runs are kept in
+``runs/``, as a table of the runs and a short record of each run that decided
+something.
 
 Address and directory entry
 ---------------------------
@@ -84,16 +89,29 @@ The ingress answers a read or an eviction with a retry when
 
 The ingress does not wait for the tracker, and acknowledges are not retried.
 An acknowledge can therefore always reach the tracker, and each entry can
-close.
+close. Each flit is decided in the cycle after its accept, against the mask
+and the tracker contents of that cycle. A flit whose bank queue or retry
+buffer is full waits in the ingress with its decision made, in order behind
+the flits before it.
 
 A lookup brings the directory entry to its final state at once. It either
-grants at once, when there is nothing to snoop, or it sends one multicast
-snoop and hands the tracker the vector of agents that must acknowledge. A miss
-with both ways valid evicts a victim way. The victim's sharers get an
-invalidating snoop in the same transaction, and the tracker entry then holds a
-second vector for them. An acknowledge is matched to its entry by bank and
-set, and its line tag decides which of the two vectors it clears. The grant
-leaves when both vectors are empty.
+grants at once, when there is nothing to snoop, or it hands the tracker its
+outcome: the vector of agents that must acknowledge, the tag of the line to
+snoop and the grant to send afterwards. A miss with both ways valid evicts a
+victim way, and its snoop invalidates the victim's sharers. A lookup sends at
+most one snoop, because a hit evicts nothing and a miss finds no holder of the
+requested line. A tracker entry therefore keeps one acknowledge vector and the
+tag of the snooped line, which is the requested line or the victim.
+
+Bank outcomes reach the tracker through a register stage, taken from the
+eight banks in round-robin order. The tracker writes the entry first and then
+sends the snoop from its own snoop buffer, so an acknowledge can never arrive
+before the entry that waits for it. An acknowledge finds its entry by bank
+and set in the cycle of its tracker search. The entry found, the line tag and
+the agent are registered, and in the next cycle the acknowledge clears its
+agent from the vector if the tag is that of the snooped line and the entry
+waits for that agent. Any other acknowledge is dropped and counted as
+unmatched. The grant leaves when the vector is empty.
 
 Requests to one bank are looked up in the order of the bank queue, and two
 requests that reach one bank in the same cycle are queued port 0 first.
@@ -142,25 +160,39 @@ follows.
    tracker ANDs its copy of the mask into each acknowledge vector when the
    vector is written, and again in each cycle while the fence holds. This
    also catches a vector that was still in a stalled pipeline stage when the
-   mask arrived. An entry records whether it waits for a modified owner. When
-   the mask removes that owner, the tracker queues a poison record for the
-   line and the grant is marked poisoned.
-4. Walk. A walker in each bank steps through the 256 sets in the SRAM cycles
+   mask arrived. An outcome waiting in the tracker's register stage is judged
+   against the mask before it is written, and judged again when the mask
+   changes under it. An entry records whether it waits for a modified owner.
+   When the mask removes that owner, the tracker queues a poison record for
+   the line and the grant is marked poisoned, unless the owner held the
+   victim line.
+4. Dead requesters. After each change of the mask the tracker steps through
+   its 32 entries, one a cycle, and marks every entry whose requester is
+   dead. A marked entry is freed without a grant once it waits for no
+   acknowledge.
+5. Walk. A walker in each bank steps through the 256 sets in the SRAM cycles
    that live traffic leaves free. The walker and the lookups share one update
    function. A way left with no sharer becomes invalid, and a modified way
    whose owner is dead produces a poison record. A set that does not change is
    not written back.
-5. Drain. When all eight walkers are done, the slice waits until no tracker
-   entry or pipeline stage holds a transaction of the domain and the bank
-   poison buffers and the poison queue are empty.
-6. Done. The report carries the domain. The fence and the mask are lifted when
+6. Drain. When all eight walkers are done, the slice waits until the
+   tracker has finished its scan of the entries, no tracker entry or pipeline
+   stage holds a transaction of the domain, and the bank poison buffers and
+   the poison queue are empty.
+7. Done. The report carries the domain. The fence and the mask are lifted when
    the report is taken.
 
 The SRAM port of a bank is granted in a fixed order: the write-back of a
 lookup, then a live request, then the walker. Each read of a set, the
 walker's included, waits while that set has been read and not yet written
 back. There is no bypass. This set interlock is the only stall inside a bank
-pipeline besides full poison buffers and a busy response path.
+pipeline besides full poison buffers and a busy response path. A read whose
+data cannot enter the read register, because the stage after it is stalled,
+is issued again, since the macro holds its read data for one cycle only.
+
+Each bank has four poison buffer slots. The walker issues a set only while at
+most one of them is in use, so a lookup always finds room for the records of
+both its ways, and the walker pauses while two or more are occupied.
 
 Poison records from the eight banks and the tracker are gathered by the
 poison queue, which numbers them as they enter and sends them on the poison
@@ -209,15 +241,20 @@ Units
 ===================== ============================== ===== ===============================================================
 module                instance                       count function
 ===================== ============================== ===== ===============================================================
-``req_ingress``       ``u_ingress[0..1]``            2     port register, decode, fence, tracker search, retry, steering
-``txn_tracker``       ``u_tracker``                  1     CAM on bank and set, two search ports, acknowledge vectors,
-                                                           grant issue, drain status
+``req_ingress``       ``u_ingress[0..1]``            2     port register, decode, fence, tracker search, retry buffer,
+                                                           steering
+``txn_tracker``       ``u_tracker``                  1     CAM on bank and set, two search ports, outcome register
+                                                           stage, acknowledge vector and snooped tag per entry, snoop
+                                                           buffer, dead-requester scan, grant issue, drain status
 ``bank_queue``        ``u_bank[i].u_queue``          8     request FIFO of eight entries, two writes a cycle
-``bank_pipe``         ``u_bank[i].u_pipe``           8     SRAM arbitration, read-modify-write, set interlock
+``bank_pipe``         ``u_bank[i].u_pipe``           8     SRAM arbitration, read-modify-write, set interlock, output,
+                                                           outcome and poison buffers
 ``dir_update``        ``u_bank[i].u_pipe.u_update``  8     hit way, dead mask, sharer update, victim, new state, parity,
                                                            poison decision
 ``bank_walker``       ``u_bank[i].u_pipe.u_walker``  8     set counter and scrub issue
-``rsp_xbar``          ``u_xbar``                     1     eight banks and the tracker onto two response ports, round robin
+``rsp_xbar``          ``u_xbar``                     1     eight banks, the tracker's grants and snoops and the two retry
+                                                           buffers onto two response ports, round robin, each port
+                                                           register with a second entry
 ``poison_queue``      ``u_poison``                   1     record gathering and numbering, 512-entry FIFO, poison port
 ``domain_reset_ctrl`` ``u_reset_ctrl``               1     reset handshake, mask broadcast, walk start, drain and done
 ``ring_node``         ``u_ring``                     1     ring protocol, mask shadow and commit, status registers
@@ -231,9 +268,46 @@ module                instance                       count function
 ``clock_gate``        in all units                         ICG cell wrapper
 ===================== ============================== ===== ===============================================================
 
+The buffers between the units are short, since each only has to cover the
+cycles that a busy response port or poison queue takes to accept:
+
+======================== ============ ======= ================================================
+buffer                   where        entries holds
+======================== ============ ======= ================================================
+output buffer            each bank    2       responses answered at once, while both response
+                                              ports are busy
+outcome register         each bank    1       the lookup outcome handed to the tracker
+poison buffer            each bank    4       poison records on their way to the poison queue
+retry buffer             each ingress 2       retries waiting for a response port
+outcome stage            tracker      1       the bank outcome being written into its entry
+snoop buffer             tracker      2       snoops waiting for a response port
+======================== ============ ======= ================================================
+
 The tracker depth ``TRACKER_ENTRIES`` is the sizing parameter of the design.
-It is 48 until the first synthesis, which sets it between 32 and 64 to bring
-the instance count nearest 48,000.
+It is 32. The first synthesis (run synth-1, commit 715472e) swept it over one
+frozen copy of the RTL:
+
+=============== ========= =======
+tracker entries instances flops
+=============== ========= =======
+32              71,496    22,199
+40              76,722    23,327
+48              81,760    24,455
+56              88,124    25,583
+64              91,832    26,711
+=============== ========= =======
+
+Each entry costs about 630 instances and 141 flops, and the units other than
+the tracker come to about 54,000 instances, so no depth of the range reaches
+the planned 48,000. The depth takes the end of the range nearest that size,
+and the planned size is corrected to the synthesized count. After the fixes
+of commit 08268d4, synthesis gives 72,266 instances and 22,279 flops at 32
+entries (run synth-2).
+
+The flops exceed the plan's 14,000 because each bank channel holds about
+1,780 of them, about 700 in its queue and about 1,075 in its pipeline, which
+carries each request through three stages besides its output, outcome and
+poison buffers. The tracker holds 4,978 (run synth-2).
 
 Lookup pipeline
 ---------------
@@ -257,12 +331,15 @@ edge register loaded                        work in the cycle before the edge
 ==== ====================================== =================================================================
 
 A conflict-free lookup is answered at edge 7, one cycle inside the limit of
-eight cycles. A bank's output register holds a response only while both
-response ports are busy.
+eight cycles, and the ``latency`` run measures 7 cycles (run bench-1, commit
+08268d4). A bank's output buffer holds a response only while both response
+ports are busy. A lookup that must snoop hands its outcome to the tracker
+instead, and its snoop leaves from the tracker's snoop buffer some cycles
+later.
 
-Cycle 5 is fixed to one cycle and is the critical path of the design. Its
-budget at the slow corner, with the kit's LVT scan flop at both ends, is as
-follows (estimate).
+Cycle 5 is fixed to one cycle and was planned as the critical path of the
+design. Its budget at the slow corner, with the kit's LVT scan flop at both
+ends, is as follows (estimate).
 
 ============================================ ===========
 item                                         ps
@@ -289,6 +366,13 @@ Cycle 6 carries the response from the update register in a channel to a port
 register on the south edge. The longest such route is about 340 um, which
 with repeaters and the round-robin selection takes about half the cycle
 (estimate).
+
+In the routed design the worst setup paths at SS are not in cycle 5. They run
+from a bank's poison buffer into the poison queue (+70.2 ps) and from the
+tracker's snoop buffer through the crossbar into a response port register
+(+79.9 ps) (run final-1, commit 09c75f1). SLVT cells make up 2.7% of the
+instances after synthesis (run synth-2) and 1.0% after placement (run
+final-1).
 
 Memories
 --------
@@ -317,7 +401,17 @@ ring         ``ring_clk`` 10 ns (100 MHz), asynchronous to clk    10 ns     ring
 ============ ============ ======================================= ========= ==========================================
 
 Both clocks have 30 ps of setup and 8 ps of hold uncertainty. Hold is also
-met at the fast corner. The paths between the clocks are the handshakes in
+met at the fast corner. The routed design meets setup and hold at both
+corners in both modes (run final-1, commit 09c75f1):
+
+====== ============= ============= ========== ==========
+mode   setup SS (ps) setup FF (ps) hold SS    hold FF
+====== ============= ============= ========== ==========
+func   +70.2         +317.5        +14.7      +8.2
+shift  +815.0        +902.0        +14.7      +8.2
+====== ============= ============= ========== ==========
+
+The paths between the clocks are the handshakes in
 ``ring_cdc``. They are bounded by a maximum delay of 1.0 ns with no hold
 check, as are the wires from ``rst_n`` and ``ring_rst_n`` to their
 synchronizers. The port budgets are listed in *Integration notes*, section
@@ -330,7 +424,50 @@ eight on ``clk`` and one on ``ring_clk`` (``scan_in[8:0]``,
 ``scan_out[8:0]``, ``scan_en``). Clock gates are ICG cells behind
 ``clock_gate`` with their test enable on ``scan_en``. Pipeline registers are
 gated by stage valid, queue and tracker entries by their write enable, and
-ring registers by their write strobe.
+ring registers by their write strobe. Synthesis keeps 311 clock gates (run
+synth-2).
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock has its own tree from its pin, built after scan stitching with a
+skew target of 25 ps, BUFx4 to BUFx12f buffers and clock wires on M4 to M7.
+The ``clk`` tree enters in the middle of the south edge and ``ring_clk`` on
+the west edge. The SRAM clock pins stay sinks of the tree builder's own net
+for ``clk``, which balances them against the flops around them. Hanging them
+on the register tree instead clocked them about 100 ps late, left -144 ps of
+hold at the SRAM data pins and took about 18,800 cells of hold repair (run
+route-1).
+
+After the clock-tree stage, with placement parasitics (run final-1):
+
+============== ======= ================ ============== =========== ==================
+clock          corner  insertion (ps)   range (ps)     skew (ps)   port registers
+============== ======= ================ ============== =========== ==================
+``clk``        SS      318.6            309.1 to 329.0  19.9        8.9
+``clk``        FF      188.7            181.1 to 199.2  18.1        9.9
+``ring_clk``   SS      210.9            209.8 to 213.0  3.1         2.1
+``ring_clk``   FF      124.2            122.5 to 128.5  5.9         4.2
+============== ======= ================ ============== =========== ==================
+
+Insertion is the mean over the registers. The last column is the largest
+distance of a port register from that mean, which the port budgets count
+from. The SRAM clock pins lie within 10.4 ps of the register mean at SS.
+
+Scan chains
+~~~~~~~~~~~
+
+The nine chains hold all 22,279 flops (run final-1). Chains 0 to 7 on ``clk``
+hold 2,698 or 2,697 flops each, and chain 8 holds the 699 flops on
+``ring_clk``. The ``clk`` flops are cut by height into eight strips of equal
+count, one for each chain, in the order of the ``scan_in`` pins on the west
+edge. Each chain runs east through the upper half of its strip in tiles 20 um
+wide and comes back west through the lower half, so that both of its ends
+lie near the scan pins. Inside a tile the flops behind one clock gate follow
+each other. Neighbours in a chain then share most of their clock path, which
+brought shift hold repair from about 18,800 to about 5,100 cells (run
+route-1). No chain ends on a synchronizer flop. ``scan_en`` drives a buffer
+tree of 502 buffers, 21 levels deep.
 
 Floorplan
 ---------
@@ -338,27 +475,29 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle of about 2:1 with its long edge on the south, sized
-for 47% utilization with the macros counted. Flops are counted at the area
-of their scan twin, because the swap comes after the floorplan (*Design review*,
-B5).
+The outline is a rectangle of 2:1 with its long edge on the south, sized for
+47% utilization with the macros counted. Flops are counted at the area of
+their scan twin, because the swap comes after the floorplan (*Design review*,
+B5). The outline was frozen at RTL freeze (commit 73c7281) from the
+synthesized netlist of commit 08268d4 (run synth-2):
 
 =============================================== ======= ===========
 item                                            count   area (um2)
 =============================================== ======= ===========
-flops at SDFHx1 area (0.3645 um2)               14,000  5,103
-other cells at about 0.11 um2 (estimate)        34,000  3,740
-tap and end-cap cells (estimate)                8,500   250
-fakeram_256x128, 16.72 x 84.0 um                8       11,236
-fakeram_256x64, 16.72 x 42.0 um                 2       1,404
-total                                                   21,733
+flops at SDFHx1 area (0.3645 um2)               22,279  8,120.7
+other cells, about 0.108 um2 each               49,987  5,398.0
+tap and end-cap cells (estimate)                6,200   180.8
+fakeram_256x128, 16.72 x 84.0 um                8       11,235.8
+fakeram_256x64, 16.72 x 42.0 um                 2       1,404.5
+total                                                   26,339.8
 =============================================== ======= ===========
 
-At 47% the core needs 46,240 um2, which is 304 x 152 um at 2:1. The core is
-303 x 152 um (563 rows), which gives 47.2%. Each further 1,000 flops adds
-about 365 um2, or 0.8 points of utilization, and each further 1,000 other
-cells about 0.25 points. The outline is fixed at RTL freeze from the
-synthesized netlist, counted the same way.
+At 47% the core needs 56,042 um2, which is 334.8 x 167.4 um at 2:1 (620 rows
+of 0.27 um), and the outline gives 47.00%. The plan's estimate of 14,000
+flops and 34,000 other cells had given 303 x 152 um. On the final layout the
+floorplan check counts 47.05% at the floorplan with the taps as inserted,
+48.05% after placement, and the routed design fills 49.74% after its buffers,
+clock trees and hold repair (run final-1).
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -372,59 +511,79 @@ cycle 5 short. Pairs stand back to back. Any sliver between them, set by the
 placement grid, is covered by a placement blockage, because rows narrower than
 14 um beside a macro get no tap cells.
 
-The channel width follows from the width of the core. Of its 303 um, the west
-corner takes 30 um and the nine macro widths across the row (eight banks and
-the poison stack) take 150.5 um. The east strip needs at least 14 um and is
-given 14.5 um. That leaves 108 um, or 27.0 um for each of the four channels.
-Each micrometre of gap between macros takes a quarter micrometre from each
-channel.
+The channel width follows from the width of the core. Of its 334.8 um, the
+west corner takes 30.0 um and the nine macro widths across the row (eight
+banks and the poison stack) take 150.48 um. The four back gaps, between the
+pairs and between bank 7 and the poison stack, take 1.08 um each. The east
+strip needs 14 um of rows beyond a 2 um halo and 0.5 um of margin, 16.5 um in
+all. That leaves 133.5 um, or 33.37 um for each of the four channels once
+rounded down to the 0.108 um grid. Each micrometre of gap between macros takes
+a quarter micrometre from each channel.
+
+After the positions are snapped to the grid, the final layout has channels
+of 33.39 um, back gaps of 1.10 um and an east strip of 16.33 um (run
+final-1). In the table the west edge of each macro is measured from the west
+edge of the core. FN is the orientation that the floorplan script names MY,
+and N is R0.
 
 ===================== ======== ============== ===========
 instance              x (um)   orientation    pins face
 ===================== ======== ============== ===========
-``u_bank[0].u_ram``   30.00    FN             east
-``u_bank[1].u_ram``   73.72    N              west
-``u_bank[2].u_ram``   90.44    FN             east
-``u_bank[3].u_ram``   134.16   N              west
-``u_bank[4].u_ram``   150.88   FN             east
-``u_bank[5].u_ram``   194.60   N              west
-``u_bank[6].u_ram``   211.32   FN             east
-``u_bank[7].u_ram``   255.04   N              west
-``u_poison.u_ram[j]`` 271.76   FN             east
+``u_bank[0].u_ram``   30.02    FN             east
+``u_bank[1].u_ram``   80.14    N              west
+``u_bank[2].u_ram``   97.96    FN             east
+``u_bank[3].u_ram``   148.07   N              west
+``u_bank[4].u_ram``   165.89   FN             east
+``u_bank[5].u_ram``   216.00   N              west
+``u_bank[6].u_ram``   233.82   FN             east
+``u_bank[7].u_ram``   283.93   N              west
+``u_poison.u_ram[j]`` 301.75   FN             east
 ===================== ======== ============== ===========
 
-The positions are nominal, with the west edge of each macro measured from the
-west edge of the core, and the floorplan script snaps them to the placement
-grid.
+A channel offers 33.4 x 84 um, or 2,805 um2, to two banks. Each bank channel
+holds 1,779 flops and about 980 um2 of cells at scan-flop area (run synth-2),
+so the two banks would fill the channel to 70%. The placement density is
+held at 55%, and part of each bank's logic therefore stands in the south
+strip below the mouth of its channel. About 460 nets pass the mouth of each
+channel (the two request buses in, two banks' responses and tracker hand-off
+out), and the poison records add about 90 (estimate). The channels of banks 2
+and 3 and of banks 4 and 5 lie wholly under the band and have no M7.
 
-A channel offers 27 x 84 um, or 2,268 um2, to two banks. The queue and the
-pipeline registers of one bank come to about 1,100 flops, so the two banks'
-registers take about 800 um2 at scan-flop area. With their update logic the
-channel is nearly 60% full, against 27% for the cell area of the core as a
-whole (estimate). About 460 nets pass the mouth of each channel (the two
-request buses in, two banks' responses and tracker hand-off out), and the
-poison records add about 90. The mouth offers about 750 tracks on M3 and 560
-on M5, and 420 more on M7 where the channel lies outside the reserved band.
-The channels of banks 2 and 3 and of banks 4 and 5 lie wholly under the band
-and have M3 and M5 alone.
+The routing stage reports the use of the gcells 10 um either side of each
+mouth after global routing (run final-1):
+
+======= ============= ======= ======= ======= ======= =======
+channel banks         M3      M4      M5      M6      M7
+======= ============= ======= ======= ======= ======= =======
+0       0 and 1       36%     49%     41%     78%     38%
+1       2 and 3       53%     71%     55%     82%     blocked
+2       4 and 5       53%     67%     54%     80%     blocked
+3       6 and 7       42%     56%     43%     78%     40%
+======= ============= ======= ======= ======= ======= =======
+
+The two channels under the band are the most used, and the global route of
+the whole block ends with no overflow.
 
 South strip
 ~~~~~~~~~~~
 
-Below the macro row a strip of 303 x 68 um holds the two request ingresses,
-the tracker in the middle between them and the response crossbar. Each
-ingress stands above its request pins and each response port register above
-its response pins. The request and response buses run east and west along the
-strip and turn north into the four channel mouths, so no signal has to cross
-a macro. A wire over a macro would need M5 to M7, which carry the power grid
+Below the macro row a strip of 334.8 x 83.4 um holds the two request
+ingresses, the tracker in the middle between them and the response crossbar.
+Each ingress stands above its request pins and each response port register
+above its response pins. The request and response buses run east and west
+along the strip and turn north into the four channel mouths, so no signal has
+to cross a macro. A wire over a macro would need M5 to M7, which carry the power grid
 and lose a third of M7 to the top level.
 
 East poison corner
 ~~~~~~~~~~~~~~~~~~
 
 The two poison macros are stacked at the east end of the macro row, back to
-back with bank 7 and flipped (FN) so that their pins face east. The poison
-queue and the poison port registers stand in the 14.5 um strip between them
+back with bank 7 and flipped (FN) so that their pins face east. The upper one
+is flush with the north edge, and the lower one stands 2.16 um below it. That
+gap is a multiple of both the row height and the M4 pitch, so the pins of the
+lower macro also lie on M4 tracks (runs route-1 and route-2). The poison queue
+and the poison port registers stand in the 16.33 um strip between the macros
 and the east edge, next to the ``psn_*`` pins. Records from the banks reach
 the corner along the south strip. This arrangement keeps the poison macros
 out of the mouth of the fourth channel (*Design review*, B3).
@@ -458,21 +617,44 @@ Reserved M7 band
 
 The top level reserves one third of the M7 tracks over the block for the
 node's coherence ring. This is the contiguous band of M7 tracks over the
-middle third of the die's width, 1,578 of the 4,734 tracks, from about 101 um
-to 202 um. The floorplan holds it as a routing blockage on M7 for all nets,
-supply nets included, so no shape of the block lies in it. M8 and M9 do not
-exist in the derived technology.
+middle third of the die's width, 1,755 of the 5,265 tracks (tracks 1755 to
+3509), from 112.304 um to 224.624 um measured from the die's west edge. It
+covers banks 3 and 4, 3.5 um of bank 2 and 7.5 um of bank 5. The floorplan
+holds it as a routing blockage on M7 for all nets, supply nets included, so
+no shape of the block lies in it. M8 and M9 do not exist in the derived
+technology. The GDS of the final layout has no shape on M8, M9, V7 or V8 and
+no M7 shape in the band (run final-1).
 
 Power grid
 ----------
 
-The grid is on M1 to M7. The standard-cell rails are on M1 and M2. Straps run
-on M5 (vertical) and M6 (horizontal) over the whole core, and M5 straps over
-each macro tie its M4 supply pins. M7 straps outside the reserved band carry
-the block's supply pins. Under the band there is no M7, so the current of the
-middle third flows along M6 to the nearest M7 strap outside it, up to 50 um
-away. The M6 straps are therefore about 0.54 um wide at a pitch of 4 um or
-less for each net, at least under the band.
+The grid is on M1 to M7. Under the reserved band there is no M7, so the
+current drawn in the middle third of the block flows along M6 to the nearest
+M7 strap outside the band, up to 56 um away. M6 is therefore the layer that
+sets the drop, and it carries dense straps over the whole core.
+
+============ =========== =========== ====================== =====================================
+layer        direction   width (um)  pitch                  use
+============ =========== =========== ====================== =====================================
+M1, M2       horizontal  0.018       every row              standard-cell rails
+M5           vertical    0.12        1.8 um for each net    over the core, VDD and VSS 0.072 um
+                                                            apart
+M5           vertical    0.12        2.16 um                over each macro, tied to its M4
+                                                            supply pins
+M6           horizontal  0.288       1.2 um for each net    over the whole core
+M7           vertical    0.288       4.0 um for each net    west and east of the band only, the
+                                                            block's supply pins
+============ =========== =========== ====================== =====================================
+
+The M5 straps at a third of the usual pitch shorten the run of current along
+the thin M1 and M2 rails. The M6 straps are 0.288 um wide because the kit's
+via rules give bar vias to M5 and M7 for that width only. Straps of 0.54 um
+were measured worse, and straps of 0.288 um at 1.2 um per net took the routed
+drop from about 2.2% to 1.9% against 1.5 um (run route-1, commit 008f1dc).
+They leave two fifths of the M6 tracks to signals. The M6 straps keep clear
+of the macro edges, so that none is cut short where a macro grid begins. The
+vias from M6 to M7 are bars of cuts at an 80 nm pitch, which keeps the kit's
+45 nm cut spacing. The M7 straps stay clear of the band edges.
 
 The specification's limit is a static drop of 3% per rail at the slow corner,
 18.9 mV of 0.63 V, with 5 mW for each fakeram_256x128 and 3 mW for each
@@ -481,17 +663,30 @@ designed for 2%, or 12.6 mV, and the rest is margin.
 
 The band covers banks 3 and 4 and parts of banks 2 and 5, about 14 mW of macro
 power. The lateral M6 drop under the band can be estimated from the kit's M6
-resistance of about 0.38 ohm per square (estimate). With 38 straps of 0.54 um
-per net across the 152 um height, the M6 of one net has about 1.87 ohm over
-the 101 um of the band. With the macro current placed where the macros stand,
-and fed from both sides of the band, the drop in the middle is 6.4 mV (1.0%).
-The stock straps (0.288 um at 5.4 um) would give 16.3 mV (2.6%) for this term
-alone. The remaining 6.2 mV of the 2% target must cover the cell current under
-the band, the M5 straps and vias over the macros and the rails. Each further
-mW drawn in the middle of the band adds up to about 0.7 mV, so the 2% target
-is tight. The first static IR run decides whether the M6 pitch under the band
-must fall below 4 um. The straps take about a third of the M6 tracks where
-they stand.
+resistance of about 0.38 ohm per square (estimate). With about 139 straps of
+0.288 um per net across the 167.4 um height, the M6 of one net has about
+1.07 ohm over the 112.3 um of the band. With the macro current placed where
+the macros stand, and fed from both sides of the band, the drop in the middle
+is about 3.7 mV (0.6%) (estimate). The rest comes from the cells under the
+band, and the measured drops show that this is the larger part. The worst
+drop of the final layout lies in the middle of the band over the south strip,
+where the tracker and the crossbar stand, not under the macros.
+
+================================ ============== ========== ========== ==========
+run                              stage          power      VDD        VSS
+================================ ============== ========== ========== ==========
+place-1 (M6 at 1.5 um, 3298a0b)  placed         130 mW     3.07%      3.20%
+route-1 (M6 at 1.2 um, 008f1dc)  routed         107 mW     1.91%      1.95%
+final-1 (09c75f1)                placed         105 mW     2.07%      2.04%
+final-1 (09c75f1)                after ECO      121 mW     2.33%      2.34%
+================================ ============== ========== ========== ==========
+
+These are the flow's own analyses, with the specification's SRAM powers and a
+default toggle rate for the cells. They are estimates, because the SRAMs have
+no power model beyond those figures. The sign-off IR check takes its activity
+from the ``workload`` run instead and measures 1.57% on VDD and 1.64% on VSS
+at 83.1 mW (run full-1, commit 09c75f1), also an estimate for the same
+reason.
 
 The block's 3% is measured from its supply pins. The drop in the top
 level's grid adds to it (*Integration notes*, "Metal stack and supply").
@@ -529,6 +724,11 @@ since the drain waits for the last record to leave.
 The targets are at least 2,000 request flits accepted per 1,000 cycles over
 the sustained window, which allows no cycle with a request port not ready,
 and at most 1,600 cycles for the walk.
+
+The ``workload`` run measures 2,000 flits per 1,000 cycles, a walk of 1,226
+cycles and a response-port occupancy of 61% (run bench-1, commit 08268d4).
+The walk, counted from the accept to the done report and so with its drain,
+is about 130 cycles longer than estimated and 374 cycles inside the limit.
 
 Sign-off names
 --------------

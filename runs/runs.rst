@@ -1,0 +1,130 @@
+Runs
+====
+
+Each run that measured a figure of the documents is listed here, in the order
+in which it ran. A run reads the RTL and the scripts of the commit named, and
+a layout run names the commit of its layout scripts and of its RTL. Slacks are
+in ps, for the ``func`` mode at SS and the worst of both clocks, and hold is
+the worst of SS and FF. Synthesis slacks are the synthesizer's estimate of the
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 8 7 6 8 12 23
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells or area
+   * - synth-1
+     - 715472e
+     - synthesis
+     - -107.2
+     - -11,419
+     -
+     -
+     -
+     - 81,760 instances, 13,294 um2
+   * - place-1
+     - 3298a0b
+     - placement
+     - +9.2
+     - 0
+     -
+     - 1 track
+     -
+     - 103,534 instances
+   * - route-1
+     - 008f1dc, RTL 715472e
+     - ECO stage
+     - +97.0
+     - 0
+     - +3.7
+     - 0
+     - 1
+     - 100,658 cells, 16,824.5 um2
+   * - synth-2
+     - 08268d4
+     - synthesis
+     - +55.4
+     - 0
+     -
+     -
+     -
+     - 72,266 instances, 11,895 um2
+   * - bench-1
+     - 08268d4
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass
+   * - route-2
+     - 008f1dc, RTL 08268d4
+     - detailed routing, stopped
+     - +128.0 placed
+     - 0
+     -
+     -
+     - 139 pins without access
+     - 78,061 cells placed
+   * - final-1
+     - 09c75f1, RTL 08268d4
+     - ECO stage and GDS
+     - +70.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 87,939 cells, 15,026.8 um2
+   * - ci-1
+     - c307ea1
+     - placement and early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass in 21.0 min
+   * - full-1
+     - 09c75f1, layout of final-1
+     - sign-off, ended after ``ir``
+     - +89.2
+     - 0
+     - +3.8
+     -
+     - failed, GDS without wires
+     - no verdict, 4 of 22 checks failed
+
+The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
+and its hold is repaired only after the clock trees. The cell counts after
+placement include the buffers that placement adds. The cell areas leave out
+the macros.
+
+Records
+-------
+
+Each run that decided something has a short record:
+
+* `synth-1 <synth-1.rst>`_, the tracker depth and the planned size
+* `place-1 <place-1.rst>`_, the static drop under the reserved M7 band
+* `route-1 <route-1.rst>`_, the first routed layout, its M6 straps, SRAM
+  clock pins and scan order
+* `route-2 <route-2.rst>`_, the gap between the stacked poison SRAMs
+* `final-1 <final-1.rst>`_, the routed layout of the frozen RTL
+* `ci-1 <ci-1.rst>`_, continuous integration from an empty build folder
+* `full-1 <full-1.rst>`_, the first whole sign-off run
+
+Run synth-2 is described with synth-1, and run bench-1 ran the twelve
+testbench runs of commit 08268d4 in Verilator and in the simulator, and the
+random run with seeds 1 to 30, all of which passed.
+
+The pictures ``layout.png`` and ``ir_vss.png`` show the routed layout of run
+final-1 after its ECO and the static drop on VSS.

@@ -6,40 +6,69 @@ directory of its share of memory in eight SRAM banks, serves coherent requests
 on two request ports and two response ports, and removes a domain's agents
 from the directory when the domain is reset, reporting lost modified lines as
 poison writes. It is built in the ASAP7 PDK at 900 MHz on a metal stack cut to
-M1 to M7, and it is not signed off yet.
+M1 to M7, as one flat block with a core of 334.8 x 167.4 um and ten SRAM
+macros.
 
-![prs_slice layout, not yet recorded](runs/layout.png)
+![Routed layout of prs_slice, run final-1](runs/layout.png)
+
+The block is not signed off. It is signed off only when one whole run of the
+sign-off command on the final layout gives SIGNOFF PASS. The last one, run
+full-1, failed four checks and ended without a verdict (see below).
 
 ## Targets and results
 
+Each figure names the run that measured it, recorded in `runs/`, and the
+commit of that run. Slacks are the worst of both clocks.
+
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 900 MHz (1.111 ns), slack at least 0 | not yet measured | | |
-| hold at SS and FF | slack at least 0 | not yet measured | | |
-| ring clock | 100 MHz (10 ns) | not yet measured | | |
-| throughput, `workload` run | at least 2,000 request flits per 1,000 cycles | not yet measured | | |
-| walk time, `workload` run | at most 1,600 cycles | not yet measured | | |
-| lookup latency, `latency` run | at most 8 cycles | not yet measured | | |
-| static IR drop at SS | at most 3% per rail | not yet measured | | |
-| utilization at the floorplan | 47%, outline about 2:1 | not yet measured | | |
-| SLVT share | at most 35% of instances | not yet measured | | |
-| shapes on M8, M9 and the reserved M7 band | none | not yet measured | | |
-| standard-cell instances | about 48,000 | not yet measured | | |
-| sign-off verdict | SIGNOFF PASS | not yet measured | | |
+| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +70.2 ps at SS, +317.5 ps at FF | final-1 | 09c75f1 |
+| hold | slack at least 0 at SS and FF | +14.7 ps at SS, +8.2 ps at FF | final-1 | 09c75f1 |
+| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +815.0 ps at SS and +902.0 ps at FF | final-1 | 09c75f1 |
+| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-1 | 09c75f1 |
+| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met, port registers within 8.9 ps of the `clk` mean at SS | final-1, full-1 | 09c75f1 |
+| SLVT share | at most 35% of instances | 2.7% after synthesis, 1.0% placed | synth-2, final-1 | 08268d4, 09c75f1 |
+| outline | about 2:1, 47% utilization | 334.8 x 167.4 um, 47.05% at the floorplan | final-1 | 09c75f1 |
+| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | final-1 | 09c75f1 |
+| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (112.304 to 224.624 um) | final-1 | 09c75f1, dfeacbf |
+| static IR drop at SS | at most 3% per rail | 1.57% VDD, 1.64% VSS at 83.1 mW with the workload activity | full-1 | 09c75f1 |
+| lookup latency, `latency` run | at most 8 cycles | 7 cycles | bench-1 | 08268d4 |
+| throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | bench-1 | 08268d4 |
+| walk time, `workload` run | at most 1,600 cycles | 1,226 cycles | bench-1 | 08268d4 |
+| cell count | planned 48,000 instances | 72,266 after synthesis (planned size corrected to this count), 87,939 cells routed | synth-2, final-1 | 08268d4, 09c75f1 |
+| sign-off verdict | SIGNOFF PASS | no verdict: 18 checks pass, crossings, lvs, drc and electrical fail, 9 without a result | full-1 | 09c75f1 |
 
-Every measured figure comes from a run recorded in `runs/`.
+Closed on the layout of run final-1: setup and hold at SS and FF in both modes, the
+outline, pins, macro placement and reserved M7 band, the static IR drop, the
+testbench goals, the scan chains and the four-state reset check.
+
+Open:
+
+- The sign-off run full-1 failed four checks and gave no verdict. The
+  crossings lacked their `[[crossing]]` entries, the GDS merge lost every wire
+  and via (which failed LVS and DRC), and 76 scan enable pins exceeded the slew
+  limit. Commits dfeacbf and f9fcbb5 address these, and the whole sign-off
+  must be run again on the rebuilt layout.
+- The planned size: the specification's 48,000 instances is corrected to the
+  72,266 that synthesis gives at the smallest tracker, and `signoff/pending`
+  lists the locked count against which the size check judges.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `make bench` | every testbench run on the RTL, each selected with `+test=NAME` |
-| `make model` | the Murphi protocol models (outside CI) |
+| `make bench` | every testbench run on the RTL in the simulator, each selected with `+test=NAME` |
+| `make bench-verilator` | the same runs in Verilator, as the sign-off runs them |
 | `make synth` | synthesis of the RTL into a netlist under `build/` |
-| `make place` | floorplan, power grid and placement up to the placed database |
-| `make signoff` | a clean rebuild of every stage to GDS, then the sign-off command |
+| `make place` | derived technology, floorplan, power grid and placement |
+| `make scan cts route eco` | scan stitching, clock trees, routing and the ECO stage into `build/final` |
+| `make gds final-pictures` | merged GDS, layout picture and IR drop maps of the final layout |
+| `make check-floorplan check-gds check-scan check-reset-x` | the project's own checks, each with a `-fault` target |
+| `make handoff check-handoff` | the hand-off views and their read-back check |
+| `make signoff` | the layout to GDS and the hand-off views, the project's own checks, then the whole sign-off |
+| `make model` | the Murphi protocol models (outside CI) |
 
-CI runs `.ci/run`. Build outputs go to `build/`, which is not committed.
+Build outputs go to `build/`, which is not committed.
 
 ## Continuous integration
 
@@ -89,15 +118,15 @@ fails on the item that each copy breaks.
 
 ## Tools
 
-- `signoff`, the project's sign-off command. Only a run that ends in
-  SIGNOFF PASS is signed off.
+- `signoff`, the project's sign-off command, which the project needs
+  installed. Only a run that ends in SIGNOFF PASS signs the block off.
 - The EDA tools for synthesis, placement and routing, simulation and
   equivalence, with their versions and the step each one runs, are described
   in `tools/README.rst`.
-- OpenROAD and KLayout for pictures and the GDS merge, Verilator, and the
-  ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
-- rumur (Debian package) for `make model`.
-- GNU make, Tcl and Python 3.
+- OpenROAD for the layout pictures, KLayout's Python module for the GDS merge
+  and check, Verilator, and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
+- rumur, from Debian's packages, for the Murphi models.
+- GNU make, Tcl and Python 3 with NumPy.
 
 ## Repository
 
@@ -107,10 +136,10 @@ fails on the item that each copy breaks.
 | `tb/` | self-checking testbench and its models of the kit cells |
 | `model/` | transaction-level reference model and the Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | derived technology, floorplan, power grid, placement and later stages, and the floorplan check |
-| `mk/` | make includes for the kit and the flow |
+| `flow/` | derived technology, floorplan to ECO scripts, GDS merge, hand-off views and the project's checks |
+| `mk/` | make includes for the kit, CI, the models and the whole sign-off |
 | `tools/` | everything specific to the EDA tools |
-| `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, integration notes, design review and protocol models |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `doc/` | specification, interface, integration notes, verification, protocol models and design review |
 | `runs/` | table of runs and a record of each run that decided something |
-| `tests/cases/` | test inputs written by the project |
+| `tests/` | testbenches of the scan shift and four-state reset checks, and the fault patch |
