@@ -191,3 +191,32 @@ run outside CI and are described with the models.
      - the floorplan check's utilization on the placed design
      - pass: the outline was sized again from the synthesized netlist, 334.8 x
        167.4 um, 47.05% at the floorplan and 48.05% placed (run final-1)
+   * - M1
+     - Found by the message model. Agent A holds X and evicts it while B's
+       read of X holds the set open, so the evict is retried. A then reads X
+       again and is granted before it sends the evict once more. The resent
+       evict removes A from the directory while A holds X, and a later read
+       unique never snoops A.
+     - high
+     - An evict is never retried and runs even when its set has an open
+       transaction, and integration delivers one agent's requests in order
+       through one request port. The RTL and the interface still retry an
+       evict on an open set, so this fix is not built yet.
+     - message model with the fault switch ``EvictRetried`` (fails as it
+       must), counterexamples 6 and 7 of the models' description
+     - open: not built, listed in ``signoff/pending`` as
+       ``model_evict_retry``. The testbench's agents do not resend a read of
+       a line whose evict may still be retried, so no run shows it
+   * - M2
+     - Found by the message model. A lookup for a live requester leaves a
+       downgrade for a dead modified owner in a bank output stage while the
+       fence comes up. The walk ends and the tracker has no entry of the
+       domain, so done can be reported before the tracker queues the poison
+       record for that owner.
+     - high
+     - The drain also waits for every bank output stage that holds a snoop
+       vector naming a dead agent.
+     - message model (decision 3 of the models' description); testbench
+       ``grant_order`` holds the response ports across the mask's arrival
+     - open: ``grant_order`` passes, but counterexample 5 is not yet a case
+       of its own, so the RTL's drain is not shown to cover this order

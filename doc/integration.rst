@@ -3,7 +3,7 @@ Integration notes
 
 ``prs_slice`` is delivered as a hardened block of the node controller, one
 instance for each of the sixteen directory slices. It is a flat block of
-303 x 152 um in ASAP7 on the M1 to M7 stack. These notes give what the chip
+336.96 x 169.56 um (core 334.8 x 167.4 um) in ASAP7 on the M1 to M7 stack. These notes give what the chip
 team must provide around it. The ports and messages are specified in
 *Interface*, and the block itself in *Specification*.
 
@@ -29,6 +29,14 @@ and is the one to route the fabric to.
 The poison port (``psn_*``) is on the east edge. The reset handshake, the
 ring port, ``ring_clk`` and ``ring_rst_n`` are on the upper part of the west
 edge, and the scan pins on its lower part. Pins are on M4 and M5.
+
+Request order
+-------------
+
+The fabric must deliver the requests of one agent in the order in which the
+agent sent them, through one request port. The protocol model shows that a
+read overtaking the same agent's evict of that line leaves a copy that the
+directory does not list (*Design review*, M1).
 
 Response order
 --------------
@@ -90,9 +98,10 @@ Metal stack and supply
 ----------------------
 
 The block has shapes on M1 to M7 only. M8 and M9 do not exist in the die's
-stack. Over the middle third of the block's width, about 101 um to 202 um from
-its west edge, the block has no shape on M7, supplies included. These 1,578 M7
-tracks are left for the node's coherence ring. The rest of M7 over the block
+stack. Over the middle third of the block's width, from 112.304 um to
+224.624 um from its west edge, the block has no shape on M7, supplies
+included. These 1,755 of the 5,265 M7 tracks are left for the node's
+coherence ring. The rest of M7 over the block
 carries the block's supply straps and signals, and the top level must not
 route there.
 

@@ -105,7 +105,7 @@ var
   Budget : 0..RequestBudget;
   Rest : boolean;
 
--- helpers
+-- functions
 
 function MaskActive() : boolean;
 begin
