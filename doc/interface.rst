@@ -215,6 +215,17 @@ between them. A response can leave on either response port. Integration must
 deliver the messages to one agent in the order in which the two ports accepted
 them.
 
+The protocol assumes the following of the agents and the fabric, which the
+protocol models check it against:
+
+* one agent's requests reach the slice in the order it sent them, through one
+  request port;
+* an agent takes snoops and grants without waiting for its own requests, and
+  answers a snoop for a line it no longer holds with an ack;
+* the agents of a domain under reset send nothing from the accept on, and the
+  reset controller names the domain only after the fabric has delivered all
+  that they sent before.
+
 A conflict-free lookup is answered within eight cycles: a flit accepted at
 clock edge 0 has its response accepted at edge 7 at the earliest, when the
 response port is ready.
