@@ -53,6 +53,17 @@ Open:
   72,266 that synthesis gives at the smallest tracker, and `signoff/pending`
   lists the locked count against which the size check judges.
 
+## RTL freeze
+
+The RTL was frozen at commit 08268d4, with `TRACKER_ENTRIES` = 32. Its
+synthesized netlist holds 72,276 instances and 22,279 flops (run synth-2).
+Counted with every flop at scan-flop area and with the taps, it gives the
+frozen outline of commit 73c7281: a core of 334.8 x 167.4 um (56,045 um2) in
+a die of 336.96 x 169.56 um (57,135 um2), 2:1, at 47.0% starting
+utilization. Since then an RTL change needs a reason from a report, a review
+or a failing test; the open protocol findings M1 and M2 of the review are such
+reasons.
+
 ## Building
 
 | command | what it does |
