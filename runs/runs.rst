@@ -102,6 +102,15 @@ layout.
      -
      - failed, GDS without wires
      - no verdict, 4 of 22 checks failed
+   * - full-2
+     - f9fcbb5, layout of final-1 after the scan enable ECO
+     - sign-off, 25 checks reported at landing
+     - +89.4
+     - 0
+     - +5.0
+     -
+     - 156 M4.S.2 markers
+     - no verdict, 1 of 25 checks failed (drc)
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -121,6 +130,7 @@ Each run that decided something has a short record:
 * `final-1 <final-1.rst>`_, the routed layout of the frozen RTL
 * `ci-1 <ci-1.rst>`_, continuous integration from an empty build folder
 * `full-1 <full-1.rst>`_, the first whole sign-off run
+* `full-2 <full-2.rst>`_, the second whole sign-off run
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the

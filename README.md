@@ -13,7 +13,8 @@ macros.
 
 The block is not signed off. It is signed off only when one whole run of the
 sign-off command on the final layout gives SIGNOFF PASS. The last one, run
-full-1, failed four checks and ended without a verdict (see below).
+full-2, passed 24 of the 25 checks it had reported when the project landed,
+failed DRC on one rule, and had given no verdict yet (see below).
 
 ## Targets and results
 
@@ -22,33 +23,42 @@ commit of that run. Slacks are the worst of both clocks.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +70.2 ps at SS, +317.5 ps at FF | final-1 | 09c75f1 |
-| hold | slack at least 0 at SS and FF | +14.7 ps at SS, +8.2 ps at FF | final-1 | 09c75f1 |
-| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +815.0 ps at SS and +902.0 ps at FF | final-1 | 09c75f1 |
-| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-1 | 09c75f1 |
+| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +89.4 ps at SS, +327.2 ps at FF (sign-off) | full-2 | f9fcbb5 |
+| hold | slack at least 0 at SS and FF | +15.9 ps at SS, +5.0 ps at FF (sign-off) | full-2 | f9fcbb5 |
+| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +820.2 ps at SS and +904.7 ps at FF | full-2 | f9fcbb5 |
+| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-2 | f9fcbb5 |
 | port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met, port registers within 8.9 ps of the `clk` mean at SS | final-1, full-1 | 09c75f1 |
 | SLVT share | at most 35% of instances | 2.7% after synthesis, 1.0% placed | synth-2, final-1 | 08268d4, 09c75f1 |
 | outline | about 2:1, 47% utilization | 334.8 x 167.4 um, 47.05% at the floorplan | final-1 | 09c75f1 |
 | pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | final-1 | 09c75f1 |
 | layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (112.304 to 224.624 um) | final-1 | 09c75f1, dfeacbf |
-| static IR drop at SS | at most 3% per rail | 1.57% VDD, 1.64% VSS at 83.1 mW with the workload activity | full-1 | 09c75f1 |
+| static IR drop at SS | at most 3% per rail | 1.57% VDD, 1.64% VSS at 83.1 mW with the workload activity (estimate, typical-only SRAM views); full-2 gave 1.57% on VDD | full-1, full-2 | 09c75f1, f9fcbb5 |
 | lookup latency, `latency` run | at most 8 cycles | 7 cycles | bench-1 | 08268d4 |
 | throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | bench-1 | 08268d4 |
 | walk time, `workload` run | at most 1,600 cycles | 1,226 cycles | bench-1 | 08268d4 |
 | cell count | planned 48,000 instances | 72,266 after synthesis (planned size corrected to this count), 87,939 cells routed | synth-2, final-1 | 08268d4, 09c75f1 |
-| sign-off verdict | SIGNOFF PASS | no verdict: 18 checks pass, crossings, lvs, drc and electrical fail, 9 without a result | full-1 | 09c75f1 |
+| sign-off verdict | SIGNOFF PASS | no verdict yet: 24 of 25 reported checks pass, drc fails on 156 M4 spacing markers at the SRAM pin edges, and the timing audits, routing and goals had not reported at landing | full-2 | f9fcbb5 |
 
-Closed on the layout of run final-1: setup and hold at SS and FF in both modes, the
-outline, pins, macro placement and reserved M7 band, the static IR drop, the
-testbench goals, the scan chains and the four-state reset check.
+Closed on the layout after the ECO of commit f9fcbb5, by run full-2: setup and
+hold at SS, TT and FF in both modes, slew and capacitance, crossings, LVS as
+far as the kit allows (metal traced to the cells' pins), equivalence, gate
+simulation, coverage and mutants. By the project's own checks: the outline,
+pins, macro placement and reserved M7 band, the scan chains and the
+four-state reset check. By the testbench: latency, throughput and walk time.
 
 Open:
 
-- The sign-off run full-1 failed four checks and gave no verdict. The
-  crossings lacked their `[[crossing]]` entries, the GDS merge lost every wire
-  and via (which failed LVS and DRC), and 76 scan enable pins exceeded the slew
-  limit. Commits dfeacbf and f9fcbb5 address these, and the whole sign-off
-  must be run again on the rebuilt layout.
+- DRC: 156 markers of rule M4.S.2 in the sampled windows, each a 24 nm gap
+  between a router M4 wire end and an SRAM's M4 shapes at its pin edge (run
+  full-2, `signoff/pending`).
+- Run full-2 had not reported `sdc`, `constrained`, `exceptions`, `clocks`,
+  `routing`, the VSS drop, `goals` and `record` when the project landed, so
+  there is no verdict. The early sign-off in CI passes `sdc`, `constrained`
+  and `exceptions` on the placed design, and the flow's own reports give
+  port-register skew within 10 ps, but that is no sign-off.
+- Two findings of the protocol models are not built yet: an evict is still
+  retried on an open set (review M1), and the drain is not shown to wait for a
+  downgrade of a dead modified owner in a bank output stage (review M2).
 - The planned size: the specification's 48,000 instances is corrected to the
   72,266 that synthesis gives at the smallest tracker, and `signoff/pending`
   lists the locked count against which the size check judges.
