@@ -4,10 +4,10 @@ full-2: second whole sign-off run
 The whole sign-off ran again on the layout after the ECO stage of commit
 f9fcbb5 (scan enable slew), with the GDS merged by the corrected script and
 the crossings listed (commit dfeacbf), on eight threads. It started at 02:59
-and had reported 25 checks when the project landed, 3,253 s in. The timing
+and had reported 26 checks when the project landed, 3,812 s in. The timing
 audits behind ``sdc``, ``constrained``, ``exceptions`` and ``clocks``, and the
-checks ``routing``, ``ir`` (VSS), ``goals``, ``levels``, ``faults`` and
-``record``, had not reported by then, so the run gave no verdict and is not a
+checks ``routing``, ``goals``, ``levels``, ``faults`` and ``record``, had not
+reported by then, so the run gave no verdict and is not a
 sign-off. The verdict lines it printed are kept in ``full-2/verdict.txt``.
 
 ============ ========= ============================================================
@@ -34,6 +34,7 @@ electrical   pass      13 of 13
 parasitics   pass      3 of 3
 slack        pass      36 of 36
 corners      pass      11 of 11
+ir           pass      2 of 2, 1.57% on VDD and 1.64% on VSS
 ============ ========= ============================================================
 
 Slack from the command's own reports, in ps:
@@ -49,8 +50,8 @@ shift  TT     +875.0   +11.8
 shift  FF     +904.7   +5.0
 ====== ====== ======== ======
 
-The static drop on VDD at the workload's power was 9.9 mV, 1.57% of 0.63 V;
-VSS had not reported. Paths through the SRAMs and the SRAM power rest on
+The static drop at the workload's power was 9.9 mV on VDD and 10.3 mV on VSS,
+1.57% and 1.64% of 0.63 V. Paths through the SRAMs and the SRAM power rest on
 their typical view, so these figures are estimates there.
 
 Against run full-1

@@ -104,13 +104,13 @@ layout.
      - no verdict, 4 of 22 checks failed
    * - full-2
      - f9fcbb5, layout of final-1 after the scan enable ECO
-     - sign-off, 25 checks reported at landing
+     - sign-off, 26 checks reported at landing
      - +89.4
      - 0
      - +5.0
      -
      - 156 M4.S.2 markers
-     - no verdict, 1 of 25 checks failed (drc)
+     - no verdict, 1 of 26 checks failed (drc)
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after

@@ -13,7 +13,7 @@ macros.
 
 The block is not signed off. It is signed off only when one whole run of the
 sign-off command on the final layout gives SIGNOFF PASS. The last one, run
-full-2, passed 24 of the 25 checks it had reported when the project landed,
+full-2, passed 25 of the 26 checks it had reported when the project landed,
 failed DRC on one rule, and had given no verdict yet (see below).
 
 ## Targets and results
@@ -32,12 +32,12 @@ commit of that run. Slacks are the worst of both clocks.
 | outline | about 2:1, 47% utilization | 334.8 x 167.4 um, 47.05% at the floorplan | final-1 | 09c75f1 |
 | pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | final-1 | 09c75f1 |
 | layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (112.304 to 224.624 um) | final-1 | 09c75f1, dfeacbf |
-| static IR drop at SS | at most 3% per rail | 1.57% VDD, 1.64% VSS at 83.1 mW with the workload activity (estimate, typical-only SRAM views); full-2 gave 1.57% on VDD | full-1, full-2 | 09c75f1, f9fcbb5 |
+| static IR drop at SS | at most 3% per rail | 1.57% VDD, 1.64% VSS at 83.1 mW with the workload activity (estimate, typical-only SRAM views), the same in full-2 | full-1, full-2 | 09c75f1, f9fcbb5 |
 | lookup latency, `latency` run | at most 8 cycles | 7 cycles | bench-1 | 08268d4 |
 | throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | bench-1 | 08268d4 |
 | walk time, `workload` run | at most 1,600 cycles | 1,226 cycles | bench-1 | 08268d4 |
 | cell count | planned 48,000 instances | 72,266 after synthesis (planned size corrected to this count), 87,939 cells routed | synth-2, final-1 | 08268d4, 09c75f1 |
-| sign-off verdict | SIGNOFF PASS | no verdict yet: 24 of 25 reported checks pass, drc fails on 156 M4 spacing markers at the SRAM pin edges, and the timing audits, routing and goals had not reported at landing | full-2 | f9fcbb5 |
+| sign-off verdict | SIGNOFF PASS | no verdict yet: 25 of 26 reported checks pass, drc fails on 156 M4 spacing markers at the SRAM pin edges, and the timing audits, routing and goals had not reported at landing | full-2 | f9fcbb5 |
 
 Closed on the layout after the ECO of commit f9fcbb5, by run full-2: setup and
 hold at SS, TT and FF in both modes, slew and capacitance, crossings, LVS as
@@ -52,7 +52,7 @@ Open:
   between a router M4 wire end and an SRAM's M4 shapes at its pin edge (run
   full-2, `signoff/pending`).
 - Run full-2 had not reported `sdc`, `constrained`, `exceptions`, `clocks`,
-  `routing`, the VSS drop, `goals` and `record` when the project landed, so
+  `routing`, `goals` and `record` when the project landed, so
   there is no verdict. The early sign-off in CI passes `sdc`, `constrained`
   and `exceptions` on the placed design, and the flow's own reports give
   port-register skew within 10 ps, but that is no sign-off.
