@@ -67,7 +67,13 @@
       "+test=parity",
       "+test=backpressure",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=c1_stalled_poison",
+      "+test=c2_ungranted",
+      "+test=c3_evict_retry",
+      "+test=c4_hot_bank",
+      "+test=c5_ack_buffer",
+      "+test=c6_exclusive_clean"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,13 +48,22 @@ package prs_model_pkg;
   localparam int CHOICE_RETRIED = 0;
   localparam int CHOICE_EXECUTED = 1;
   localparam int CHOICE_SCRUBBED = 2;
+  localparam int CHOICE_LATE = 3;
+  localparam int CHOICE_SLIP = 4;
+
+  // A bank learns of an accepted poison record some cycles after the
+  // handshake, so a lookup shortly after it may still find the way pending.
+  localparam int POISON_NOTICE = 16;
 
   typedef bit [36:0] line_t;
 
+  // A poison-pending way is modified with no sharer, and names the domain
+  // reset whose record it waits for.
   typedef struct packed {
     bit [25:0] tag;
     bit [1:0] state;
     bit [31:0] sharers;
+    bit [15:0] pending_epoch;
   } way_t;
 
   typedef struct packed {
@@ -63,6 +72,7 @@ package prs_model_pkg;
   } set_t;
 
   typedef struct packed {
+    bit retry;
     bit [2:0] grant;
     bit snoop;
     bit [2:0] snoop_op;
@@ -135,15 +145,24 @@ package prs_model_pkg;
     return -1;
   endfunction
 
-  // one lookup of a live read or evict on the directory set
-  function automatic set_t lookup(set_t s, int op, int agent, line_t line, output outcome_t result);
+  function automatic bit pending_way(way_t w);
+    return w.pending_epoch != 0;
+  endfunction
+
+  // One lookup of a live read or evict on the directory set. A pending way
+  // whose bit in left is set has had its record accepted and counts as invalid.
+  function automatic set_t lookup(set_t s, int op, int agent, line_t line, output outcome_t result, input bit [1:0] left = 2'b00);
     bit [31:0] me = 32'h1 << agent;
     bit [25:0] tag = line[36:11];
     int hit = -1;
     way_t w;
-    set_t r = s;
+    set_t r;
 
     result = '0;
+    for (int i = 0; i < 2; i++)
+      if (pending_way(get_way(s, i)) && left[i])
+        s = put_way(s, i, '0);
+    r = s;
     for (int i = 0; i < 2; i++) begin
       w = get_way(s, i);
       if (w.state != STATE_INVALID && w.tag == tag)
@@ -164,7 +183,13 @@ package prs_model_pkg;
       return r;
     end
 
-    // miss
+    // a read of a pending line waits for its record
+    if (hit >= 0 && pending_way(get_way(s, hit))) begin
+      result.retry = 1;
+      return s;
+    end
+
+    // miss: an invalid way, else a valid way that is not pending
     if (hit < 0) begin
       int target;
       way_t w0 = s.way0;
@@ -173,8 +198,16 @@ package prs_model_pkg;
         target = 0;
       else if (w1.state == STATE_INVALID)
         target = 1;
-      else begin
-        target = (w0.state == STATE_MODIFIED && w1.state != STATE_MODIFIED) ? 1 : 0;
+      else if (pending_way(w0) && pending_way(w1)) begin
+        result.retry = 1;
+        return s;
+      end else begin
+        if (pending_way(w0))
+          target = 1;
+        else if (pending_way(w1))
+          target = 0;
+        else
+          target = (w0.state == STATE_MODIFIED && w1.state != STATE_MODIFIED) ? 1 : 0;
         w = get_way(s, target);
         result.snoop = 1;
         result.snoop_op = RSP_SNOOP_INVALIDATE;
@@ -186,6 +219,7 @@ package prs_model_pkg;
           result.owner = lowest_agent(w.sharers);
         end
       end
+      w = '0;
       w.tag = tag;
       w.state = op == OP_READ_SHARED ? STATE_EXCLUSIVE : STATE_MODIFIED;
       w.sharers = me;
@@ -361,6 +395,7 @@ package prs_model_pkg;
     snoop_seen snoops[$];
     snoop_seen history[$];
     poison_seen poisons[$];
+    poison_seen bank_records[$];
     poison_expect expected[$];
     bit broken;
     string reason;
@@ -375,6 +410,67 @@ package prs_model_pkg;
       return op == OP_READ_SHARED || op == OP_READ_UNIQUE;
     endfunction
 
+    // edge at which the bank's record for a line left the poison port, or -1
+    function longint record_edge(line_t line, int epoch);
+      foreach (bank_records[k])
+        if (bank_records[k].line == line && bank_records[k].epoch == epoch)
+          return bank_records[k].stamp;
+      return -1;
+    endfunction
+
+    function longint tracker_record_edge(line_t line, int agent, int epoch);
+      foreach (poisons[k])
+        if (poisons[k].line == line && poisons[k].agent == agent && poisons[k].source == 8 && poisons[k].epoch == epoch)
+          return poisons[k].stamp;
+      return -1;
+    endfunction
+
+    // edge that bounds the lookup of a request: its response, or now
+    function longint response_bound(txn request, longint now);
+      if (request.grant_seen)
+        return request.grant_edge;
+      if (request.retry_seen)
+        return request.retry_edge;
+      return now + 1;
+    endfunction
+
+    // Which pending ways a lookup counts as invalid. The early view takes the
+    // lookup at the accept and a late notice, the late view takes it just
+    // before the response.
+    function bit [1:0] left_view(set_t state, txn request, bit late, longint now);
+      bit [1:0] left = 0;
+      for (int w = 0; w < 2; w++) begin
+        way_t entry = get_way(state, w);
+        longint accepted_at;
+        if (!pending_way(entry))
+          continue;
+        accepted_at = record_edge({entry.tag, index[10:0]}, entry.pending_epoch);
+        if (accepted_at < 0)
+          continue;
+        left[w] = late ? accepted_at < response_bound(request, now) : accepted_at < request.accept - POISON_NOTICE;
+      end
+      return left;
+    endfunction
+
+    // a record accepted around the lookup of a read leaves two views of its way
+    function bit record_near(txn request, longint now);
+      longint bound = response_bound(request, now);
+      foreach (bank_records[k])
+        if (bank_records[k].stamp >= request.accept - POISON_NOTICE && bank_records[k].stamp < bound)
+          return 1;
+      return 0;
+    endfunction
+
+    // pending ways whose record has left compare as invalid
+    function set_t settled(set_t state);
+      for (int w = 0; w < 2; w++) begin
+        way_t entry = get_way(state, w);
+        if (pending_way(entry) && record_edge({entry.tag, index[10:0]}, entry.pending_epoch) >= 0)
+          state = put_way(state, w, '0);
+      end
+      return state;
+    endfunction
+
     // whether the read before held the set open when a request was accepted:
     // 0 closed, 1 open, 2 either
     function int openness(txn previous, longint accept, longint now);
@@ -384,6 +480,14 @@ package prs_model_pkg;
         if (previous.grant_edge < accept - FREE_EARLY)
           return 0;
         if (previous.grant_edge > accept + FREE_LATE)
+          return 1;
+        return 2;
+      end
+      // a read that its bank retried holds its entry until a response port has taken the retry
+      if (previous.retry_seen) begin
+        if (previous.retry_edge < accept - FREE_EARLY)
+          return 0;
+        if (previous.retry_edge > accept + FREE_LATE)
           return 1;
         return 2;
       end
@@ -416,8 +520,6 @@ package prs_model_pkg;
       set_t state = base;
       txn last = last_read;
       int used = 0;
-      bit mask_just_applied = 0;
-      line_t mask_poisoned[$];
       int order[$];
       mask_step after[$];
       outcome_t result;
@@ -428,6 +530,8 @@ package prs_model_pkg;
       outcome_t outcome_of[txn];
       bit claimed[txn];
       bit needs_claim[txn];
+
+      int reached = -1;
 
       expected.delete();
       replays++;
@@ -441,6 +545,17 @@ package prs_model_pkg;
         if (ops[i].op != OP_MASK)
           order.push_back(i);
       end
+
+      // a request that waited at its port is looked up after the next one of the other port
+      for (int i = 0; i < ops.size(); i++)
+        if (choice[i] == CHOICE_SLIP) begin
+          int passed = next_other_port(i);
+          int from[$] = order.find_first_index(x) with (x == i);
+          int to[$];
+          order.delete(from[0]);
+          to = order.find_first_index(x) with (x == passed);
+          order.insert(to[0] + 1, i);
+        end
       current_mask = null;
       for (int k = order.size() - 1; k >= 0; k--) begin
         after.push_front(current_mask);
@@ -454,27 +569,54 @@ package prs_model_pkg;
         int c = choice[i];
         mask_step later_mask = after[k];
 
+        if (request.op != OP_MASK && i > reached)
+          reached = i;
         if (request.op != OP_MASK)
-          fail_at = i;
+          fail_at = reached;
 
         // mask: dead agents leave every way of the set
         if (request.op == OP_MASK) begin
+          bit scrub = 0;
+          line_t ungranted = '0;
           void'($cast(mask, request));
-          mask_poisoned.delete();
+
+          // a read of a dead requester that no response port granted
+          if (last != null && last.kind == KIND_DEAD && last.epoch == mask.epoch
+              && (outcome_of.exists(last) || last.has_outcome)
+              && !(last.grant_seen && last.grant_edge <= mask.accept)) begin
+            ungranted = last.line;
+            scrub = !(last.grant_seen && last.grant_edge <= mask.accept + 3 && record_edge(last.line, mask.epoch) >= 0);
+          end
+
           for (int w = 0; w < 2; w++) begin
             way_t entry = get_way(state, w);
+            line_t way_line = {entry.tag, index[10:0]};
+
+            // a pending way of an earlier reset has had its record accepted
+            if (pending_way(entry)) begin
+              state = put_way(state, w, '0);
+              continue;
+            end
             if (entry.state == STATE_INVALID)
               continue;
+            if (scrub && (entry.state == STATE_MODIFIED || entry.state == STATE_EXCLUSIVE) && way_line == ungranted
+                && entry.sharers == (32'h1 << last.agent)) begin
+              state = put_way(state, w, '0);
+              continue;
+            end
             if (entry.state == STATE_MODIFIED && (entry.sharers & mask.dead) != 0) begin
               wanted = new();
-              wanted.line = {entry.tag, index[10:0]};
+              wanted.line = way_line;
               wanted.agent = lowest_agent(entry.sharers);
               wanted.source = index[2:0];
               wanted.epoch = mask.epoch;
               wanted.finished = mask.finished;
               wanted.required = 1;
               expected.push_back(wanted);
-              mask_poisoned.push_back(wanted.line);
+              entry.sharers = 0;
+              entry.pending_epoch = mask.epoch[15:0];
+              state = put_way(state, w, entry);
+              continue;
             end
             entry.sharers = entry.sharers & ~mask.dead;
             if (entry.sharers == 0)
@@ -520,12 +662,21 @@ package prs_model_pkg;
                     return 0;
                   end
                 end
+                if (wanted != null && last.grant_seen) begin
+                  longint left = tracker_record_edge(wanted.line, wanted.agent, mask.epoch);
+                  if (left >= 0 ? left >= last.grant_edge : wanted.required) begin
+                    if (verbose)
+                      reason = $sformatf("txn %0d (%s by agent %0d, line %s) was granted at %0d, before the poison record for line %s of its dead owner %0d left%s",
+                                         last.id, op_name(last.op), last.agent, line_text(last.line), last.grant_edge,
+                                         line_text(wanted.line), wanted.agent, left >= 0 ? $sformatf(" at %0d", left) : "");
+                    return 0;
+                  end
+                end
                 if (wanted != null)
                   expected.push_back(wanted);
               end
             end
           end
-          mask_just_applied = 1;
           keep_step(keep, i, state, last, used);
           continue;
         end
@@ -536,9 +687,15 @@ package prs_model_pkg;
             bit allowed = request.loses_same_cycle || request.maybe_same_cycle
                           || (read_op(request.op) && request.may_full)
                           || openness(last, request.accept, now) != 0;
+            if (!allowed && read_op(request.op)) begin
+              void'(lookup(state, request.op, request.agent, request.line, result, left_view(state, request, 0, now)));
+              allowed = result.retry;
+              if (allowed)
+                last = request;
+            end
             if (!allowed) begin
               if (verbose)
-                reason = $sformatf("txn %0d (%s by agent %0d, line %s, accepted at %0d) was retried, but its set had no open transaction and the tracker was not full",
+                reason = $sformatf("txn %0d (%s by agent %0d, line %s, accepted at %0d) was retried, but its set had no open transaction, no poison-pending way in its path and the tracker was not full",
                                    request.id, op_name(request.op), request.agent, line_text(request.line), request.accept);
               return 0;
             end
@@ -573,7 +730,14 @@ package prs_model_pkg;
                                  request.id, op_name(request.op), request.agent, line_text(request.line));
             return 0;
           end
-          if (openness(last, request.accept, now) == 1) begin
+          if (c == CHOICE_SLIP && read_op(request.op) && request.grant_seen && last != null
+              && (!last.grant_seen || last.grant_edge >= request.grant_edge)) begin
+            if (verbose)
+              reason = $sformatf("txn %0d (%s by agent %0d, line %s) was granted at %0d while txn %0d held its set open",
+                                 request.id, op_name(request.op), request.agent, line_text(request.line), request.grant_edge, last.id);
+            return 0;
+          end
+          if (c != CHOICE_SLIP && openness(last, request.accept, now) == 1) begin
             if (verbose)
               reason = $sformatf("txn %0d (%s by agent %0d, line %s, accepted at %0d) was executed while txn %0d (%s by agent %0d, accepted at %0d, %s) held its set open",
                                  request.id, op_name(request.op), request.agent, line_text(request.line), request.accept, last.id,
@@ -582,7 +746,21 @@ package prs_model_pkg;
             return 0;
           end
         end
-        state = lookup(state, request.op, request.agent, request.line, result);
+        begin
+          set_t prior = state;
+          string cause = "its line waited for its poison record";
+          if (pending_way(prior.way0) && pending_way(prior.way1))
+            cause = "both ways of its set waited for their poison records";
+          state = lookup(state, request.op, request.agent, request.line, result,
+                         left_view(state, request, c == CHOICE_LATE || c == CHOICE_SLIP, now));
+          if (result.retry) begin
+            if (verbose)
+              reason = $sformatf("txn %0d (%s by agent %0d, line %s, accepted at %0d) was %s, though %s",
+                                 request.id, op_name(request.op), request.agent, line_text(request.line), request.accept,
+                                 request.grant_seen ? $sformatf("granted at %0d", request.grant_edge) : "executed", cause);
+            return 0;
+          end
+        end
 
         if (read_op(request.op)) begin
           outcome_of[request] = result;
@@ -624,7 +802,6 @@ package prs_model_pkg;
           end
 
           if (request.grant_seen) begin
-            bit found_by_lookup = 0;
             if (request.grant_op != result.grant) begin
               if (verbose)
                 reason = $sformatf("txn %0d (%s by agent %0d, line %s) got %s, expected %s",
@@ -632,11 +809,7 @@ package prs_model_pkg;
                                    response_name(request.grant_op), response_name(result.grant));
               return 0;
             end
-            if (mask_just_applied)
-              foreach (mask_poisoned[m])
-                if (mask_poisoned[m] == request.line)
-                  found_by_lookup = 1;
-            if (request.grant_poisoned && !found_by_lookup) begin
+            if (request.grant_poisoned) begin
               if (result.snoop && result.owner_modified)
                 needs_claim[request] = 1;
               else begin
@@ -648,11 +821,9 @@ package prs_model_pkg;
             end
           end
           last = request;
-          mask_just_applied = 0;
           keep_step(keep, i, state, last, used, result, snoop_of.exists(request) ? snoop_of[request] : null);
           continue;
         end
-        mask_just_applied = 0;
         keep_step(keep, i, state, last, used);
       end
       fail_at = ops.size();
@@ -698,7 +869,7 @@ package prs_model_pkg;
       return 1;
     endfunction
 
-    function void choices_of(txn request, ref int list[$]);
+    function void choices_of(txn request, int index_in_ops, longint now, ref int list[$]);
       list.delete();
       if (request.op == OP_MASK) begin
         list.push_back(CHOICE_EXECUTED);
@@ -710,12 +881,43 @@ package prs_model_pkg;
       end
       if (request.grant_seen) begin
         list.push_back(CHOICE_EXECUTED);
+        if (read_op(request.op) && record_near(request, now))
+          list.push_back(CHOICE_LATE);
+        if (index_in_ops >= 0 && next_other_port(index_in_ops) >= 0)
+          list.push_back(CHOICE_SLIP);
         return;
       end
       list.push_back(CHOICE_RETRIED);
       list.push_back(CHOICE_EXECUTED);
+      if (read_op(request.op) && record_near(request, now))
+        list.push_back(CHOICE_LATE);
       if (request.kind == KIND_DEAD)
         list.push_back(CHOICE_SCRUBBED);
+      if (index_in_ops >= 0 && next_other_port(index_in_ops) >= 0)
+        list.push_back(CHOICE_SLIP);
+    endfunction
+
+    function bit executed_choice(int c);
+      return c == CHOICE_EXECUTED || c == CHOICE_LATE || c == CHOICE_SLIP;
+    endfunction
+
+    // The next request of the set, from the other port, that a request may
+    // be looked up after: a flit held at one port can reach its bank after
+    // later flits of the other. A request answered before that one was
+    // accepted cannot, and one of the same port keeps its place.
+    function int next_other_port(int i);
+      txn request = ops[i];
+      for (int j = i + 1; j < ops.size(); j++) begin
+        if (ops[j].op == OP_MASK)
+          continue;
+        if (ops[j].port == request.port || ops[j].accept <= request.accept)
+          return -1;
+        if (request.grant_seen && request.grant_edge <= ops[j].accept
+            || request.retry_seen && request.retry_edge <= ops[j].accept)
+          return -1;
+        return j;
+      end
+      return -1;
     endfunction
 
     function bit complete(txn request, int c, longint now);
@@ -756,6 +958,9 @@ package prs_model_pkg;
       replay_result results[$];
       replay_result scratch = new();
       int commit;
+      int furthest = -1;
+      int furthest_choice[];
+      int furthest_position[$];
 
       if (broken)
         return 0;
@@ -775,7 +980,7 @@ package prs_model_pkg;
       masks = mask_list.size();
       foreach (ops[i]) begin
         int list[$];
-        choices_of(ops[i], list);
+        choices_of(ops[i], i, now, list);
         lists.push_back(list);
         radix.push_back(list.size());
       end
@@ -797,8 +1002,14 @@ package prs_model_pkg;
             scratch.choice.push_back(choice[i]);
           results.push_back(scratch.copy());
           bump = digits.size() - 1;
-        end else
+        end else begin
           bump = masks + fail_at < digits.size() ? masks + fail_at : digits.size() - 1;
+          if (fail_at > furthest) begin
+            furthest = fail_at;
+            furthest_choice = choice;
+            furthest_position = position;
+          end
+        end
         if (results.size() > 512 || explored > 100000) begin
           bench_log::fail("model", $sformatf("set %0d of bank %0d has more open combinations than the model follows (%0d requests)",
                                              index[10:3], index[2:0], ops.size()));
@@ -824,8 +1035,15 @@ package prs_model_pkg;
         end
       end
 
+      // reasons of the combination that explains the most requests, and of
+      // those that execute every open request
       if (results.size() == 0) begin
         string reasons = "";
+        string closest = "";
+        reason = "";
+        if (furthest >= 0 && furthest < ops.size())
+          void'(replay(furthest_choice, mask_list, furthest_position, now, final_pass, 1, null));
+        closest = reason;
         foreach (ops[i])
           choice[i] = lists[i][lists[i].size() > 1 ? 1 : 0];
         position = mask_list;
@@ -837,6 +1055,8 @@ package prs_model_pkg;
           if (reason != "")
             reasons = {reasons, j == masks ? "" : "; or, with a mask earlier: ", reason};
         end
+        if (closest != "" && closest != reasons)
+          reasons = reasons == "" ? closest : {closest, "; or, executing every open request: ", reasons};
         if (reasons == "")
           reasons = "no handling of the open requests explains what the ports showed";
         bench_log::fail("directory", $sformatf("set %0d of bank %0d: %s", index[10:3], index[2:0], reasons));
@@ -860,7 +1080,7 @@ package prs_model_pkg;
               highest = results[r].order[step];
           if (highest != k - 1)
             agree = 0;
-          else if (results[r].state[k - 1] != results[0].state[k - 1]
+          else if (settled(results[r].state[k - 1]) != settled(results[0].state[k - 1])
                    || !alike(results[r].last[k - 1], results[0].last[k - 1], horizon, now)
                    || results[r].snoops_used[k - 1] != results[0].snoops_used[k - 1])
             agree = 0;
@@ -875,7 +1095,7 @@ package prs_model_pkg;
         base = results[0].state[commit - 1];
         last_read = results[0].last[commit - 1];
         for (int step = 0; step < commit; step++)
-          if (results[0].choice[results[0].order[step]] == CHOICE_EXECUTED && read_op(ops[results[0].order[step]].op)) begin
+          if (executed_choice(results[0].choice[results[0].order[step]]) && read_op(ops[results[0].order[step]].op)) begin
             txn request = ops[results[0].order[step]];
             request.has_outcome = 1;
             request.outcome = results[0].outcomes[step];
@@ -884,7 +1104,7 @@ package prs_model_pkg;
         for (int k = 0; k < commit; k++) begin
           txn request = ops.pop_front();
           request.committed = 1;
-          request.executed = results[0].choice[k] == CHOICE_EXECUTED;
+          request.executed = executed_choice(results[0].choice[k]);
           if (request.op == OP_MASK)
             for (int p = poisons.size() - 1; p >= 0; p--)
               if (poisons[p].epoch == request.epoch)
@@ -998,6 +1218,7 @@ package prs_model_pkg;
         sets[i].snoops.delete();
         sets[i].history.delete();
         sets[i].poisons.delete();
+        sets[i].bank_records.delete();
         sets[i].broken = 0;
         wake_at[i] = -1;
       end
@@ -1156,6 +1377,14 @@ package prs_model_pkg;
           end
         sets[i].ops.push_back(mask);
       end
+
+      // reads of the domain that still wait for their grant are not granted
+      foreach (by_route[route])
+        if (dead_mask[by_route[route].agent] && by_route[route].kind == KIND_LIVE && is_read(by_route[route].op)
+            && !by_route[route].grant_seen && !by_route[route].retry_seen) begin
+          by_route[route].kind = KIND_DEAD;
+          by_route[route].epoch = epoch;
+        end
       foreach (recent_acks[i])
         if (dead_mask[recent_acks[i].agent] && recent_acks[i].accept >= stamp - 4)
           unmatched_high++;
@@ -1330,6 +1559,12 @@ package prs_model_pkg;
       seen.epoch = epoch;
       seen.stamp = stamp;
       track.poisons.push_back(seen);
+      if (source < 8) begin
+        for (int k = track.bank_records.size() - 1; k >= 0; k--)
+          if (track.bank_records[k].epoch < epoch - 1)
+            track.bank_records.delete(k);
+        track.bank_records.push_back(seen);
+      end
       void'(track.evaluate(now, 0));
     endfunction
 

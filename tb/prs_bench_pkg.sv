@@ -48,6 +48,20 @@ package prs_bench_pkg;
     line_t line;
   } record_t;
 
+  function automatic string state_name(int state);
+    case (state)
+      STATE_SHARED: return "shared";
+      STATE_EXCLUSIVE: return "exclusive";
+      STATE_MODIFIED: return "modified";
+      default: return "invalid";
+    endcase
+  endfunction
+
+  // every agent sends all its requests through one port, so that they keep their order
+  function automatic int port_of(int agent);
+    return agent % 2;
+  endfunction
+
   function automatic line_t make_line(int bank, int set, int tag);
     line_t line;
     line[2:0] = bank[2:0];
@@ -99,7 +113,10 @@ package prs_bench_pkg;
     bit [1:0] state_of[line_t];
     txn pending[line_t];
     bit evicting[line_t];
+    txn evict_sent[line_t];
+    bit read_since_evict[line_t];
     int reads_out;
+    int acks_owed;
     bit always_unique;
     bit keep_full;
     line_t lines[$];
@@ -130,7 +147,10 @@ package prs_bench_pkg;
       state_of.delete();
       pending.delete();
       evicting.delete();
+      evict_sent.delete();
+      read_since_evict.delete();
       reads_out = 0;
+      acks_owed = 0;
     endfunction
   endclass
 
@@ -172,6 +192,12 @@ package prs_bench_pkg;
     int ack_delay_high = 16;
     int retry_delay_low = 2;
     int retry_delay_high = 8;
+    int evict_retry_delay = 0;
+
+    // deliberate breaches of the agent rules, to show what each rule prevents
+    bit break_evict_retry;
+    bit break_exclusive_write;
+    int discarded_evict_retries;
 
     // figures
     int reads_sent;
@@ -209,10 +235,13 @@ package prs_bench_pkg;
       if (op == OP_READ_SHARED || op == OP_READ_UNIQUE) begin
         a.pending[line] = request;
         a.reads_out++;
+        if (a.evicting.exists(line))
+          a.read_since_evict[line] = 1;
       end else if (op == OP_EVICT) begin
         release_line(agent_id, line);
         a.evicting[line] = 1;
-        a.pending[line] = request;
+        a.evict_sent[line] = request;
+        a.read_since_evict.delete(line);
       end
       return request;
     endfunction
@@ -237,7 +266,7 @@ package prs_bench_pkg;
       others = holders[line] & ~(32'h1 << agent_id);
       if (state != STATE_SHARED && others != 0)
         bench_log::fail("single writer", $sformatf("agent %0d is granted line %s %s while agents %08h hold copies",
-                                                   agent_id, line_text(line), state == STATE_MODIFIED ? "modified" : "exclusive", others));
+                                                   agent_id, line_text(line), state_name(state), others));
       if (state == STATE_SHARED && writer.exists(line) && writer[line] != agent_id)
         bench_log::fail("single writer", $sformatf("agent %0d is granted line %s shared while agent %0d holds it writable",
                                                    agent_id, line_text(line), writer[line]));
@@ -262,25 +291,56 @@ package prs_bench_pkg;
       hold(request.agent, request.line, state);
     endfunction
 
+    // An evict is dropped instead of sent again when the agent has read the
+    // line since, because a late evict would remove the copy that the read
+    // brought. The agent decides when the evict would go out again.
+    function bit drop_evict(int agent_id, line_t line, bit sending);
+      cache_agent a = agents[agent_id];
+      if (!a.read_since_evict.exists(line))
+        return 0;
+      if (break_evict_retry) begin
+        if (sending)
+          bench_log::fail("agent evict retry", $sformatf("agent %0d sends its evict of line %s again, though it has read the line since",
+                                                         agent_id, line_text(line)));
+        return 0;
+      end
+      a.evict_sent.delete(line);
+      a.evicting.delete(line);
+      a.read_since_evict.delete(line);
+      discarded_evict_retries++;
+      return 1;
+    endfunction
+
     // the request goes out again after a pause; until then it stays pending
     function void deliver_retry(txn request, longint now);
       cache_agent a = agents[request.agent];
       retry_due again;
-      if (!a.pending.exists(request.line) || a.pending[request.line] != request)
-        return;
-      if (dead[request.agent]) begin
-        a.pending.delete(request.line);
-        if (request.op == OP_EVICT)
+      if (request.op == OP_EVICT) begin
+        if (!a.evict_sent.exists(request.line) || a.evict_sent[request.line] != request)
+          return;
+        if (dead[request.agent]) begin
+          a.evict_sent.delete(request.line);
           a.evicting.delete(request.line);
-        else
+          return;
+        end
+        if (drop_evict(request.agent, request.line, 0))
+          return;
+      end else begin
+        if (!a.pending.exists(request.line) || a.pending[request.line] != request)
+          return;
+        if (dead[request.agent]) begin
+          a.pending.delete(request.line);
           a.reads_out--;
-        return;
+          return;
+        end
       end
       again = new();
       again.agent = request.agent;
       again.op = request.op;
       again.line = request.line;
       again.due = now + random.between(retry_delay_low, retry_delay_high);
+      if (request.op == OP_EVICT && evict_retry_delay > 0)
+        again.due = now + evict_retry_delay;
       retries.push_back(again);
     endfunction
 
@@ -307,6 +367,7 @@ package prs_bench_pkg;
         answer.dirty = dirty;
         answer.due = now + random.between(ack_delay_low, ack_delay_high);
         acks.push_back(answer);
+        a.acks_owed++;
       end
     endfunction
 
@@ -347,9 +408,9 @@ package prs_bench_pkg;
     endfunction
 
     // an acknowledge that is due, oldest first
-    function txn next_ack(longint now);
+    function txn next_ack(longint now, int port);
       foreach (acks[k])
-        if (acks[k].due <= now) begin
+        if (acks[k].due <= now && port_of(acks[k].agent) == port) begin
           ack_due answer = acks[k];
           txn request = make(answer.dirty ? OP_ACK_DIRTY : OP_ACK, answer.agent, answer.line);
           request.answers_snoop = 1;
@@ -360,12 +421,19 @@ package prs_bench_pkg;
       return null;
     endfunction
 
-    function txn next_retry(longint now);
+    function txn next_retry(longint now, int port);
+      for (int k = retries.size() - 1; k >= 0; k--)
+        if (retries[k].due <= now && port_of(retries[k].agent) == port && retries[k].op == OP_EVICT
+            && drop_evict(retries[k].agent, retries[k].line, 1))
+          retries.delete(k);
       foreach (retries[k])
-        if (retries[k].due <= now) begin
+        if (retries[k].due <= now && port_of(retries[k].agent) == port) begin
           retry_due again = retries[k];
           txn request = make(again.op, again.agent, again.line);
-          agents[again.agent].pending[again.line] = request;
+          if (again.op == OP_EVICT)
+            agents[again.agent].evict_sent[again.line] = request;
+          else
+            agents[again.agent].pending[again.line] = request;
           retries.delete(k);
           if (again.op == OP_EVICT)
             evicts_sent++;
@@ -385,12 +453,12 @@ package prs_bench_pkg;
     endfunction
 
     // one request of the agent whose turn it is
-    function txn next_request();
+    function txn next_request(int port);
       for (int tries = 0; tries < AGENTS; tries++) begin
         cache_agent a;
         turn = (turn + 1) % AGENTS;
         a = agents[turn];
-        if (!active[turn] || dead[turn])
+        if (!active[turn] || dead[turn] || port_of(turn) != port)
           continue;
         if (a.reads_out >= a.max_reads)
           continue;
@@ -436,15 +504,30 @@ package prs_bench_pkg;
       for (int i = 0; i < AGENTS; i++) begin
         line_t done_lines[$];
         foreach (agents[i].evicting[line])
-          if (!agents[i].pending.exists(line)
-              || agents[i].pending[line].committed && !agents[i].pending[line].retry_seen)
+          if (!agents[i].evict_sent.exists(line)
+              || agents[i].evict_sent[line].committed && !agents[i].evict_sent[line].retry_seen)
             done_lines.push_back(line);
         foreach (done_lines[k]) begin
           agents[i].evicting.delete(done_lines[k]);
-          if (agents[i].pending.exists(done_lines[k]) && agents[i].pending[done_lines[k]].op == OP_EVICT)
-            agents[i].pending.delete(done_lines[k]);
+          agents[i].evict_sent.delete(done_lines[k]);
+          agents[i].read_since_evict.delete(done_lines[k]);
         end
       end
+    endfunction
+
+    // An agent writes only a line it holds modified. One that holds it
+    // exclusive sends read unique first, since an exclusive copy is clean.
+    function bit write(int agent_id, line_t line);
+      cache_agent a = agents[agent_id];
+      if (!a.state_of.exists(line) || dead[agent_id])
+        return 0;
+      if (a.state_of[line] == STATE_MODIFIED)
+        return 1;
+      if (!break_exclusive_write || a.state_of[line] != STATE_EXCLUSIVE)
+        return 0;
+      bench_log::fail("agent exclusive write", $sformatf("agent %0d writes line %s, which it holds exclusive", agent_id, line_text(line)));
+      a.state_of[line] = STATE_MODIFIED;
+      return 1;
     endfunction
 
     function int outstanding();

@@ -8,7 +8,12 @@ module prs_tb;
   localparam int INIT_CYCLES = 256;
   localparam int WALK_LIMIT = 1600;
   localparam int LATENCY_LIMIT = 8;
-  localparam int STALL_LIMIT = 6000;
+
+  // at most one snoop per agent for each tracker entry
+  localparam int ACK_BUFFER = 32;
+
+  // a walk under any traffic: 256 sets of about 40 cycles, and the drain
+  localparam int HOT_WALK_LIMIT = 256 * 40 + 2000;
 
   // ring cycles for a register write to reach the core, or for the status
   // snapshot to catch up with it
@@ -32,7 +37,8 @@ module prs_tb;
   logic [1:0] req_valid = 0;
   logic [79:0] req0_flit = 0;
   logic [79:0] req1_flit = 0;
-  logic [1:0] rsp_ready = 0;
+  logic [1:0] rsp_drive = 0;
+  wire [1:0] rsp_ready;
   logic psn_ready = 0;
   logic rstc_req_valid = 0;
   logic [2:0] rstc_req_domain = 0;
@@ -97,8 +103,11 @@ module prs_tb;
   int seed = 1;
   longint cycle = 0;
   longint run_limit = 60000;
+  int stall_limit = 6000;
   bit finished = 0;
   bit trace = 0;
+  bit break_c5 = 0;
+  bit break_c6 = 0;
 
   // request port slots
   bit [1:0] slot_full = 0;
@@ -109,6 +118,15 @@ module prs_tb;
   int chatter_per_thousand = 0;
 
   // response side
+  int ack_buffer = 0;
+  logic [31:0] ack_full = 0;
+  int refused_snoops = 0;
+  int most_acks_owed = 0;
+
+  // request port load while it is measured
+  bit measure_ports = 0;
+  longint both_presented = 0;
+  longint port_carried[2] = '{0, 0};
   int rsp_ready_rate[2] = '{1000, 1000};
   bit [1:0] rsp_stall = 0;
   int psn_ready_rate = 1000;
@@ -126,8 +144,25 @@ module prs_tb;
   longint done_transfer_edge = -1;
   int resets_finished = 0;
   int walk_cycles = 0;
+  longint done_edge = -1;
   int poison_this_reset = 0;
   bit [31:0] core_masks[8];
+
+  // poison invariants of the reset in progress
+  longint live_grant_edge[line_t];
+  bit lost_surely[bit [41:0]];
+  bit lost_maybe[bit [41:0]];
+  bit recorded[bit [41:0]];
+  txn recent_dirty_acks[$];
+
+  // what the ports showed of each line, for the directed runs
+  longint grant_log[line_t];
+  int grant_op_log[line_t];
+  bit grant_poisoned_log[line_t];
+  int retry_log[line_t];
+  bit [31:0] snoop_log[line_t];
+  longint poison_log[line_t];
+  longint ack_log[bit [41:0]];
 
   // clock-domain resets
   int core_low = 0;
@@ -175,6 +210,16 @@ module prs_tb;
   packet_t ring_result;
   bit ring_result_answered = 0;
   int ring_unanswered = 0;
+
+  // An agent takes a snoop only while its acknowledge buffer has room. The
+  // port is refused in the cycle that it presents such a snoop.
+  function automatic bit refuse(logic valid, logic [71:0] flit, logic [31:0] full);
+    return valid === 1'b1 && (flit[71:69] == RSP_SNOOP_INVALIDATE || flit[71:69] == RSP_SNOOP_DOWNGRADE)
+           && (flit[68:37] & full) != 0;
+  endfunction
+
+  assign rsp_ready[0] = rsp_drive[0] && !refuse(rsp_valid[0], rsp0_flit, ack_full);
+  assign rsp_ready[1] = rsp_drive[1] && !refuse(rsp_valid[1], rsp1_flit, ack_full);
 
   // clocks
   initial begin
@@ -225,7 +270,7 @@ module prs_tb;
           slot[p].answers_snoop = 0;
         else if (slot[p].op == OP_EVICT) begin
           source.agents[slot[p].agent].evicting[slot[p].line] = 1;
-          source.agents[slot[p].agent].pending[slot[p].line] = slot[p];
+          source.agents[slot[p].agent].evict_sent[slot[p].line] = slot[p];
         end else if (slot[p].op == OP_READ_SHARED || slot[p].op == OP_READ_UNIQUE) begin
           source.agents[slot[p].agent].pending[slot[p].line] = slot[p];
           source.agents[slot[p].agent].reads_out++;
@@ -240,6 +285,10 @@ module prs_tb;
     for (int d = 0; d < 8; d++)
       core_masks[d] = registers.committed[d];
     core_ready_edge = -1;
+    lost_surely.delete();
+    lost_maybe.delete();
+    recorded.delete();
+    live_grant_edge.delete();
     bench_log::note("core reset has taken effect");
   endfunction
 
@@ -264,53 +313,121 @@ module prs_tb;
   // choose the next flit of a port
   function automatic txn pick(int p);
     txn chosen;
-    chosen = source.next_ack(cycle);
+    chosen = source.next_ack(cycle, p);
     if (chosen != null)
       return chosen;
     foreach (directed_queue[k])
-      if (directed_queue[k].port < 0 || directed_queue[k].port == p) begin
+      if ((directed_queue[k].port < 0 ? port_of(directed_queue[k].agent) : directed_queue[k].port) == p) begin
         chosen = directed_queue[k];
         directed_queue.delete(k);
         return chosen;
       end
-    chosen = source.next_retry(cycle);
+    chosen = source.next_retry(cycle, p);
     if (chosen != null)
       return chosen;
     if (!feed)
       return null;
     if (reset_busy && chatter_per_thousand > 0 && source.random.chance(chatter_per_thousand))
-      return chatter();
+      return chatter(p);
     if (extra_per_thousand > 0 && source.random.chance(extra_per_thousand))
-      return extra_flit();
-    return source.next_request();
+      return extra_flit(p);
+    return source.next_request(p);
   endfunction
 
   // a flit of an agent being reset: the fence must drop it
-  function automatic txn chatter();
+  function automatic txn chatter(int p);
     int agents[$];
     int agent_id;
     for (int a = 0; a < AGENTS; a++)
-      if (source.dead[a])
+      if (source.dead[a] && port_of(a) == p)
         agents.push_back(a);
     if (agents.size() == 0)
-      return source.next_request();
+      return source.next_request(p);
     agent_id = agents[source.random.below(agents.size())];
     return source.make(source.random.between(OP_READ_SHARED, OP_ACK_DIRTY), agent_id,
                        source.pool[source.random.below(source.pool.size())]);
   endfunction
 
   // a reserved opcode, or an acknowledge that answers nothing
-  function automatic txn extra_flit();
-    int agent_id = source.random.below(AGENTS);
+  function automatic txn extra_flit(int p);
+    int agent_id = 2 * source.random.below(AGENTS / 2) + p;
     line_t line = make_line(source.random.below(8), source.random.below(256), 26'h3ffff00 + source.random.below(64));
     if (source.dead[agent_id])
-      return source.next_request();
+      return source.next_request(p);
     if (source.random.chance(500))
       return source.make(source.random.chance(500) ? 0 : source.random.between(6, 15), agent_id, line);
     if (model.sets[line[10:0]].ops.size() > 0 || model.sets[line[10:0]].last_read != null
         && !model.sets[line[10:0]].last_read.grant_seen)
-      return source.next_request();
+      return source.next_request(p);
     return source.make(OP_ACK, agent_id, line);
+  endfunction
+
+  function automatic bit [31:0] buffers_full();
+    bit [31:0] full = 0;
+    if (ack_buffer > 0)
+      for (int a = 0; a < AGENTS; a++)
+        full[a] = source.agents[a].acks_owed >= ack_buffer;
+    return full;
+  endfunction
+
+  // Lines whose modified data the reset may lose: held modified at the
+  // accept (surely), or on the way back in an evict or dirty acknowledge.
+  function automatic void note_lost_lines(bit [31:0] mask);
+    lost_surely.delete();
+    lost_maybe.delete();
+    recorded.delete();
+    live_grant_edge.delete();
+    for (int a = 0; a < AGENTS; a++) begin
+      if (!mask[a])
+        continue;
+      foreach (source.agents[a].state_of[line])
+        if (source.agents[a].state_of[line] == STATE_MODIFIED)
+          lost_surely[{a[4:0], line}] = 1;
+      foreach (source.agents[a].evicting[line])
+        lost_maybe[{a[4:0], line}] = 1;
+    end
+    foreach (source.acks[k])
+      if (mask[source.acks[k].agent] && source.acks[k].dirty)
+        lost_maybe[{source.acks[k].agent[4:0], source.acks[k].line}] = 1;
+    for (int p = 0; p < 2; p++)
+      if (slot_full[p] && mask[slot[p].agent] && (slot[p].op == OP_ACK_DIRTY || slot[p].op == OP_EVICT))
+        lost_maybe[{slot[p].agent[4:0], slot[p].line}] = 1;
+    foreach (recent_dirty_acks[k])
+      if (mask[recent_dirty_acks[k].agent] && recent_dirty_acks[k].accept >= cycle - 4)
+        lost_maybe[{recent_dirty_acks[k].agent[4:0], recent_dirty_acks[k].line}] = 1;
+  endfunction
+
+  // a grant to a live agent during a reset, and a late grant to a dead one
+  function automatic void note_grant(txn request, int grant_op);
+    if (!reset_busy || cycle <= reset_accept_edge)
+      return;
+    if (source.dead[request.agent]) begin
+      if (grant_op == RSP_GRANT_MODIFIED && cycle <= reset_accept_edge + 3)
+        lost_maybe[{request.agent[4:0], request.line}] = 1;
+      return;
+    end
+    if (!live_grant_edge.exists(request.line))
+      live_grant_edge[request.line] = cycle;
+  endfunction
+
+  function automatic void check_record(record_t record);
+    bit [41:0] key = {record.agent, record.line};
+    if (!reset_busy)
+      return;
+    if (live_grant_edge.exists(record.line))
+      fail("poison order", $sformatf("line %s was granted to a live agent at %0d while its poison record (domain %0d, agent %0d) waited; the record left at %0d",
+                                     line_text(record.line), live_grant_edge[record.line], record.domain, record.agent, cycle));
+    if (!lost_surely.exists(key) && !lost_maybe.exists(key))
+      fail("poison cause", $sformatf("poison record for line %s names agent %0d, which did not hold the line modified when the reset of domain %0d was accepted",
+                                     line_text(record.line), record.agent, record.domain));
+    recorded[key] = 1;
+  endfunction
+
+  function automatic void check_lost_lines();
+    foreach (lost_surely[key])
+      if (!recorded.exists(key))
+        fail("poison lost", $sformatf("agent %0d held line %s modified when its domain reset was accepted, and no poison record came",
+                                      key[41:37], line_text(key[36:0])));
   endfunction
 
   // every clk edge: sample, check, feed the model, drive
@@ -369,6 +486,11 @@ module prs_tb;
 
     // request ports
     accepted = req_valid & req_ready;
+    if (measure_ports) begin
+      both_presented += req_valid == 2'b11;
+      port_carried[0] += accepted[0];
+      port_carried[1] += accepted[1];
+    end
     for (int p = 0; p < 2; p++)
       if (accepted[p]) begin
         txn request = slot[p];
@@ -387,8 +509,17 @@ module prs_tb;
             window_ops[group] = 0;
           window_ops[group]++;
         end
-        if (request.op == OP_ACK || request.op == OP_ACK_DIRTY)
+        if (request.op == OP_ACK || request.op == OP_ACK_DIRTY) begin
           ack_seen_agent = request.agent;
+          if (request.answers_snoop && source.agents[request.agent].acks_owed > 0)
+            source.agents[request.agent].acks_owed--;
+          ack_log[{request.agent[4:0], request.line}] = cycle;
+          if (request.op == OP_ACK_DIRTY) begin
+            recent_dirty_acks.push_back(request);
+            while (recent_dirty_acks.size() > 0 && recent_dirty_acks[0].accept < cycle - 4)
+              void'(recent_dirty_acks.pop_front());
+          end
+        end
         if (watch_first_access) begin
           if (cycle != core_ready_edge)
             fail("reset", $sformatf("the flit held across the core reset was accepted at %0d, the ports became ready at %0d",
@@ -400,6 +531,12 @@ module prs_tb;
     // response ports
     for (int p = 0; p < 2; p++) begin
       bit taken = rsp_valid[p] && rsp_ready[p];
+      if (rsp_drive[p] && !rsp_ready[p] && rsp_valid[p]) begin
+        refused_snoops++;
+        if (ack_buffer >= ACK_BUFFER)
+          fail("acknowledge buffer", $sformatf("response port %0d presents a snoop to agents %08h, whose buffers already hold %0d acknowledges",
+                                               p, flits[p][68:37] & ack_full, ack_buffer));
+      end
       if (rsp_waiting[p] && !outputs_held_low() && (rsp_valid[p] !== 1'b1 || flits[p] !== rsp_waiting_flit[p]))
         fail("handshake", $sformatf("response port %0d dropped or changed a flit before the transfer", p));
       rsp_waiting[p] = rsp_valid[p] && !rsp_ready[p];
@@ -420,6 +557,18 @@ module prs_tb;
             fail("response", $sformatf("snoop with an empty agent vector for line %s", line_text(response.line)));
           model.snoop(response.op, response.vector, response.line, cycle);
           source.deliver_snoop(response.op, response.vector, response.line, cycle);
+          if (!snoop_log.exists(response.line))
+            snoop_log[response.line] = 0;
+          snoop_log[response.line] |= response.vector;
+          for (int a = 0; a < AGENTS; a++) begin
+            if (!response.vector[a])
+              continue;
+            if (source.agents[a].acks_owed > most_acks_owed)
+              most_acks_owed = source.agents[a].acks_owed;
+            if (source.agents[a].acks_owed > ACK_BUFFER)
+              fail("acknowledge buffer", $sformatf("agent %0d has %0d snoops unanswered, more than the %0d that one snoop per tracker entry allows",
+                                                   a, source.agents[a].acks_owed, ACK_BUFFER));
+          end
         end
         RSP_GRANT_SHARED, RSP_GRANT_EXCLUSIVE, RSP_GRANT_MODIFIED, RSP_RETRY: begin
           txn request = model.grant_or_retry(response.op, response.agent, response.tag, response.route, response.poisoned,
@@ -431,10 +580,16 @@ module prs_tb;
               if (latency > latency_max)
                 latency_max = latency;
             end
-            if (response.op == RSP_RETRY)
+            if (response.op == RSP_RETRY) begin
+              retry_log[request.line] = retry_log.exists(request.line) ? retry_log[request.line] + 1 : 1;
               source.deliver_retry(request, cycle);
-            else
+            end else begin
+              grant_log[request.line] = cycle;
+              grant_op_log[request.line] = response.op;
+              grant_poisoned_log[request.line] = response.poisoned;
+              note_grant(request, response.op);
               source.deliver_grant(request, response.op);
+            end
           end
         end
         default:
@@ -456,6 +611,8 @@ module prs_tb;
         $display("%0d: poison record domain %0d agent %0d source %0d number %0d line %s", cycle, record.domain,
                  record.agent, record.source, record.number, line_text(record.line));
       model.poison(record.domain, record.agent, record.source, record.number, record.line, cycle);
+      check_record(record);
+      poison_log[record.line] = cycle;
       poison_this_reset++;
       last_progress = cycle;
     end
@@ -475,6 +632,7 @@ module prs_tb;
       bench_log::note($sformatf("domain reset of domain %0d accepted, dead agents %08h, %0d modified lines held",
                                 rstc_req_domain, core_masks[rstc_req_domain], source.modified_lines(core_masks[rstc_req_domain])));
       model.open_reset(rstc_req_domain, core_masks[rstc_req_domain], cycle);
+      note_lost_lines(core_masks[rstc_req_domain]);
       source.kill(core_masks[rstc_req_domain]);
     end
     if (done_waiting && !outputs_held_low() && (rstc_done_valid !== 1'b1 || rstc_done_domain !== done_waiting_domain))
@@ -486,6 +644,7 @@ module prs_tb;
         fail("domain reset", "a done report with no domain reset in progress");
       else if (!done_presented) begin
         done_presented = 1;
+        done_edge = cycle;
         walk_cycles = int'(cycle - reset_accept_edge);
         if (rstc_done_domain != reset_domain_now)
           fail("domain reset", $sformatf("done report for domain %0d, the reset was of domain %0d",
@@ -494,6 +653,7 @@ module prs_tb;
           fail("domain reset", $sformatf("done report %0d cycles after the accept, before the walkers could read 256 sets",
                                          walk_cycles));
         model.close_reset(cycle);
+        check_lost_lines();
         bench_log::note($sformatf("done report for domain %0d after %0d cycles, %0d poison records",
                                   rstc_done_domain, walk_cycles, poison_this_reset));
       end
@@ -513,9 +673,9 @@ module prs_tb;
     end
     if (cycle > run_limit)
       finish_with("watchdog", $sformatf("the run passed its limit of %0d cycles", run_limit));
-    if (source.outstanding() > 0 && cycle - last_progress > STALL_LIMIT)
-      finish_with("deadlock", $sformatf("no transfer for %0d cycles with %0d requests outstanding",
-                                        STALL_LIMIT, source.outstanding()));
+    if (source.outstanding() > 0 && cycle - last_progress > stall_limit)
+      finish_with("deadlock", $sformatf("no transfer for %0d cycles with %0d requests outstanding, %0d snoops refused for a full acknowledge buffer",
+                                        stall_limit, source.outstanding(), refused_snoops));
     if (bench_log::errors >= 20)
       finish_with("errors", "too many errors");
 
@@ -539,7 +699,8 @@ module prs_tb;
 
     // drive the ready inputs
     for (int p = 0; p < 2; p++)
-      rsp_ready[p] <= !rsp_stall[p] && pick_rate(rsp_ready_rate[p]);
+      rsp_drive[p] <= !rsp_stall[p] && pick_rate(rsp_ready_rate[p]);
+    ack_full <= buffers_full();
     psn_ready <= !psn_stall && pick_rate(psn_ready_rate);
     rstc_done_ready <= !done_stall && pick_rate(done_ready_rate);
     rstc_req_valid <= reset_wanted;
@@ -746,7 +907,7 @@ module prs_tb;
   endfunction
 
   function automatic bit line_busy(int agent_id, line_t line);
-    return source.agents[agent_id].pending.exists(line);
+    return source.agents[agent_id].pending.exists(line) || source.agents[agent_id].evicting.exists(line);
   endfunction
 
   task automatic wait_line(int agent_id, line_t line, int limit = 3000);
@@ -1706,6 +1867,365 @@ module prs_tb;
   endtask
 
 
+
+  task automatic wait_snoop(line_t line, int agent_id, int limit);
+    for (int n = 0; n < limit; n++) begin
+      if (snoop_log.exists(line) && snoop_log[line][agent_id])
+        return;
+      @(posedge clk);
+    end
+    fail("bench", $sformatf("no snoop for line %s reached agent %0d within %0d cycles", line_text(line), agent_id, limit));
+  endtask
+
+  function automatic void forget_logs();
+    grant_log.delete();
+    grant_op_log.delete();
+    grant_poisoned_log.delete();
+    retry_log.delete();
+    snoop_log.delete();
+  endfunction
+
+  function automatic void expect_no_grant(line_t line, string why);
+    if (grant_log.exists(line))
+      fail("poison order", $sformatf("line %s was granted at %0d, while %s", line_text(line), grant_log[line], why));
+  endfunction
+
+  function automatic void expect_grant_after(line_t line, line_t record_line, bit poisoned);
+    if (!grant_log.exists(line) || !poison_log.exists(record_line))
+      fail("poison order", $sformatf("line %s %s, and line %s %s", line_text(line),
+                                     grant_log.exists(line) ? "was granted" : "was never granted",
+                                     line_text(record_line), poison_log.exists(record_line) ? "was poisoned" : "got no poison record"));
+    else begin
+      if (grant_log[line] <= poison_log[record_line])
+        fail("poison order", $sformatf("line %s was granted at %0d, before the poison record for line %s left at %0d",
+                                       line_text(line), grant_log[line], line_text(record_line), poison_log[record_line]));
+      if (grant_poisoned_log[line] != poisoned)
+        fail("poison order", $sformatf("the grant of line %s %s the poisoned bit", line_text(line), poisoned ? "lacks" : "carries"));
+    end
+  endfunction
+
+  // Dead owners of lines in banks 2 to 6, with the poison port held not
+  // ready through the walk. Live reads of those lines and sets must wait
+  // for the records.
+  task automatic run_c1_stalled_poison();
+    int dead = 28;
+    int other = 5;
+    int reader = 0;
+    line_t direct = make_line(2, 10, 700);
+    line_t victim_dead = make_line(3, 20, 700);
+    line_t victim_live = make_line(3, 20, 701);
+    line_t victim_new = make_line(3, 20, 702);
+    line_t both_first = make_line(4, 30, 700);
+    line_t both_second = make_line(4, 30, 701);
+    line_t both_new = make_line(4, 30, 702);
+    line_t snooped = make_line(5, 40, 700);
+    line_t tracker_victim = make_line(6, 50, 700);
+    line_t tracker_other = make_line(6, 50, 701);
+    line_t tracker_new = make_line(6, 50, 702);
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+
+    // modified lines of domain 7, and of a live agent beside them
+    read_and_wait(OP_READ_UNIQUE, dead, direct);
+    read_and_wait(OP_READ_UNIQUE, dead, victim_dead);
+    read_and_wait(OP_READ_UNIQUE, other, victim_live);
+    read_and_wait(OP_READ_UNIQUE, dead, both_first);
+    read_and_wait(OP_READ_UNIQUE, dead + 1, both_second);
+    read_and_wait(OP_READ_UNIQUE, dead, snooped);
+    read_and_wait(OP_READ_UNIQUE, dead, tracker_victim);
+    read_and_wait(OP_READ_UNIQUE, other, tracker_other);
+
+    // snoops to the dead owner that it never answers
+    source.ack_delay_low = 100;
+    source.ack_delay_high = 100;
+    void'(issue(OP_READ_SHARED, reader, snooped));
+    void'(issue(OP_READ_SHARED, reader, tracker_new));
+    wait_snoop(snooped, dead, 200);
+    wait_snoop(tracker_victim, dead, 200);
+
+    // the reset with the poison port held
+    forget_logs();
+    psn_stall = 1;
+    request_reset(7);
+    cycles(20);
+    void'(issue(OP_READ_SHARED, reader, direct));
+    void'(issue(OP_READ_SHARED, reader + 1, victim_new));
+    void'(issue(OP_READ_SHARED, reader + 2, both_new));
+    void'(issue(OP_EVICT, reader + 3, direct));
+    cycles(1500);
+    if (poison_this_reset != 0)
+      fail("poison", $sformatf("%0d poison records left while psn_ready was low", poison_this_reset));
+    expect_no_grant(direct, "its poison record could not leave");
+    expect_no_grant(both_new, "both ways of its set waited for their poison records");
+    expect_no_grant(snooped, "the tracker record of its dead owner could not leave");
+    expect_no_grant(tracker_new, "the tracker record of its dead victim owner could not leave");
+    if (!retry_log.exists(direct) || !retry_log.exists(both_new))
+      fail("poison order", $sformatf("reads of line %s and of set %0d of bank 4 got %0d and %0d retries while their records waited",
+                                     line_text(direct), both_new[10:3], retry_log.exists(direct) ? retry_log[direct] : 0,
+                                     retry_log.exists(both_new) ? retry_log[both_new] : 0));
+    if (!grant_log.exists(victim_new))
+      fail("victim", $sformatf("the miss of line %s was not granted, though way 1 of its set held a live line", line_text(victim_new)));
+    if (!snoop_log.exists(victim_live) || !snoop_log[victim_live][other])
+      fail("victim", $sformatf("the miss of line %s took the pending way, agent %0d was never snooped for the live line %s",
+                               line_text(victim_new), other, line_text(victim_live)));
+
+    // the records leave, then the reads are granted
+    psn_stall = 0;
+    wait_reset_done(6000);
+    wait_all(4000);
+    expect_grant_after(direct, direct, 0);
+    expect_grant_after(both_new, both_first, 0);
+    expect_grant_after(both_new, both_second, 0);
+    expect_grant_after(snooped, snooped, 1);
+    expect_grant_after(tracker_new, tracker_victim, 0);
+    $display("c1: %0d poison records, %0d and %0d retries of the reads that waited for them", poison_this_reset,
+             retry_log.exists(direct) ? retry_log[direct] : 0, retry_log.exists(both_new) ? retry_log[both_new] : 0);
+    if (poison_this_reset != 6)
+      fail("poison", $sformatf("%0d poison records in the reset of domain 7, which lost 6 modified lines", poison_this_reset));
+  endtask
+
+  // requesters of domain 7 that were never granted: a read unique that
+  // waits for a live owner, and a miss whose grant waits at the ports
+  task automatic run_c2_ungranted();
+    int live = 0;
+    int dead = 28;
+    line_t owned = make_line(1, 60, 800);
+    line_t missed = make_line(2, 61, 800);
+    bit [41:0] ack_key = {5'd0, owned};
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    read_and_wait(OP_READ_UNIQUE, live, owned);
+
+    // the live owner acknowledges long after the reset
+    source.ack_delay_low = 600;
+    source.ack_delay_high = 600;
+    void'(issue(OP_READ_UNIQUE, dead, owned));
+    wait_snoop(owned, live, 200);
+    cycles(250);
+
+    rsp_stall = 2'b11;
+    void'(issue(OP_READ_UNIQUE, dead + 1, missed));
+    cycles(16);
+    request_reset(7);
+    cycles(40);
+    rsp_stall = 2'b00;
+    wait_reset_done(6000);
+
+    if (poison_log.exists(owned))
+      fail("poison cause", $sformatf("line %s was poisoned, though its requester of domain 7 was never granted it and agent %0d wrote it back",
+                                     line_text(owned), live));
+    if (poison_log.exists(missed))
+      fail("poison cause", $sformatf("line %s was poisoned, though no response port had taken its grant when the reset was accepted",
+                                     line_text(missed)));
+    if (!ack_log.exists(ack_key))
+      fail("drain", $sformatf("agent %0d never acknowledged the snoop for line %s", live, line_text(owned)));
+    else if (ack_log[ack_key] >= done_edge)
+      fail("drain", $sformatf("done report at %0d, before the acknowledge at %0d that the entry of domain 7 waited for",
+                              done_edge, ack_log[ack_key]));
+
+    // both lines are plain misses for live readers
+    forget_logs();
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    read_and_wait(OP_READ_SHARED, live + 1, owned);
+    read_and_wait(OP_READ_SHARED, live + 1, missed);
+    for (int k = 0; k < 2; k++) begin
+      line_t line = k == 0 ? owned : missed;
+      if (!grant_log.exists(line) || grant_op_log[line] != RSP_GRANT_EXCLUSIVE || grant_poisoned_log[line])
+        fail("poison cause", $sformatf("the read of line %s after the reset got %s%s, expected grant exclusive", line_text(line),
+                                       grant_log.exists(line) ? response_name(grant_op_log[line]) : "no grant",
+                                       grant_log.exists(line) && grant_poisoned_log[line] ? " poisoned" : ""));
+    end
+  endtask
+
+  // An evict retried on an open set, and a read of the line accepted before
+  // the retry arrives. The read is retried until the set closes and then
+  // executed, and only after that would the evict go out again.
+  task automatic run_c3_evict_retry();
+    int owner = 1;
+    int writer = 2;
+    int reader = 3;
+    int later = 4;
+    line_t line = make_line(3, 90, 900);
+    line_t other = make_line(3, 90, 901);
+    txn evict;
+    txn read;
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    read_and_wait(OP_READ_SHARED, owner, line);
+    read_and_wait(OP_READ_UNIQUE, writer, other);
+
+    // the set is held open by a downgrade answered after 60 cycles
+    source.ack_delay_low = 60;
+    source.ack_delay_high = 60;
+    source.evict_retry_delay = 200;
+    void'(issue(OP_READ_SHARED, reader, other));
+    wait_snoop(other, writer, 200);
+
+    evict = issue(OP_EVICT, owner, line);
+    read = issue(OP_READ_SHARED, owner, line);
+    for (int n = 0; n < 200 && !evict.retry_seen; n++)
+      @(posedge clk);
+    if (!evict.retry_seen || read.accept < 0 || read.accept >= evict.retry_edge)
+      finish_with("bench", $sformatf("the sequence was not arranged: evict %s, read accepted at %0d",
+                                     evict.retry_seen ? $sformatf("retried at %0d", evict.retry_edge) : "not retried", read.accept));
+    wait_line(owner, line, 1000);
+    if (!grant_log.exists(line) || grant_log[line] < evict.retry_edge)
+      fail("bench", $sformatf("the owner's read of line %s was not executed after the set closed", line_text(line)));
+    cycles(300);
+    $display("c3: evict retried at %0d, read accepted at %0d and granted at %0d, %0d evict retries discarded",
+             evict.retry_edge, read.accept, grant_log[line], source.discarded_evict_retries);
+
+    // a writer must find the owner listed
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    read_and_wait(OP_READ_UNIQUE, later, line);
+    if (!snoop_log.exists(line) || !snoop_log[line][owner])
+      fail("evict retry", $sformatf("agent %0d holds line %s, and agent %0d read it unique without a snoop to it",
+                                    owner, line_text(line), later));
+  endtask
+
+  // Both request ports feed one bank with reads and evicts to ever
+  // different sets while domain 7 is reset. Port 0 keeps to the even sets
+  // and port 1 to the odd ones, because a flit that waits at one port may
+  // reach the bank after later flits of the other.
+  task automatic run_c4_hot_bank();
+    longint accept_edge;
+    longint span;
+    run_limit = 40000;
+    power_on();
+    set_agents(8, 4);
+    for (int n = 0; n < 64; n++)
+      void'(issue(OP_READ_UNIQUE, 28 + n % 4, make_line(5, 4 * n, 1100)));
+    wait_all(4000);
+
+    for (int a = 0; a < 24; a++) begin
+      source.agents[a].lines.delete();
+      for (int n = 0; n < 1024; n++)
+        source.agents[a].lines.push_back(make_line(3, 2 * ((n * 37 + a * 11) % 128) + port_of(a), 1200 + 32 * (n / 128) + a));
+    end
+    source.active = 32'h00ffffff;
+    source.unique_per_thousand = 300;
+    source.upgrade_per_thousand = 0;
+    source.repeat_per_thousand = 0;
+    source.evict_per_thousand = 300;
+    source.ack_delay_low = 1;
+    source.ack_delay_high = 8;
+    feed = 1;
+    cycles(500);
+
+    request_reset(7);
+    accept_edge = reset_accept_edge;
+    measure_ports = 1;
+    while (reset_busy && !done_presented && cycle - accept_edge <= HOT_WALK_LIMIT)
+      @(posedge clk);
+    measure_ports = 0;
+    span = cycle - accept_edge;
+    feed = 0;
+    $display("c4: both ports presented a flit in %0d%% of %0d cycles, port 0 carried %0d flits and port 1 %0d",
+             both_presented * 100 / span, span, port_carried[0], port_carried[1]);
+    if (!done_presented)
+      fail("walk time", $sformatf("no done report within %0d cycles of the accept, with both request ports feeding bank 3",
+                                  HOT_WALK_LIMIT));
+    else
+      print_figure("hot_walk_cycles", walk_cycles);
+    if (both_presented * 100 < span * 95)
+      fail("bench", $sformatf("both request ports presented a flit in only %0d of %0d cycles", both_presented, span));
+    wait_reset_done(8000);
+  endtask
+
+  // heavy snoop traffic with agents that take a snoop only while their
+  // acknowledge buffer has room
+  task automatic run_c5_ack_buffer();
+    run_limit = 30000;
+    stall_limit = 2000;
+    power_on();
+    ack_buffer = break_c5 ? 1 : ACK_BUFFER;
+    set_agents(256, 8);
+
+    // one agent is snooped by every tracker entry at once
+    for (int n = 0; n < 128; n++)
+      void'(issue(OP_READ_SHARED, 0, make_line(n % 8, 210 + n / 8, 1350)));
+    wait_all(4000);
+    source.ack_delay_low = 300;
+    source.ack_delay_high = 300;
+    for (int n = 0; n < 128; n++)
+      void'(issue(OP_READ_UNIQUE, 1 + n % 15, make_line(n % 8, 210 + n / 8, 1350)));
+    wait_all(8000);
+    $display("c5: %0d unanswered snoops at one agent while every entry waited for it", most_acks_owed);
+    if (!break_c5 && most_acks_owed != ACK_BUFFER)
+      fail("bench", $sformatf("at most %0d snoops were unanswered at one agent, the run meant to reach %0d", most_acks_owed, ACK_BUFFER));
+
+    // random traffic over a few shared lines
+    set_agents(16, 4);
+    source.pool.delete();
+    for (int t = 0; t < 2; t++)
+      for (int set = 0; set < 4; set++)
+        for (int bank = 0; bank < 8; bank++)
+          source.pool.push_back(make_line(bank, 200 + set, 1300 + t));
+    source.active = 32'hffffffff;
+    source.unique_per_thousand = 500;
+    source.upgrade_per_thousand = 100;
+    source.repeat_per_thousand = 0;
+    source.evict_per_thousand = 20;
+    source.ack_delay_low = 8;
+    source.ack_delay_high = 32;
+    feed = 1;
+    cycles(4000);
+    $display("c5: buffers of %0d acknowledges, %0d snoops refused, %0d acknowledges sent, at most %0d unanswered at one agent",
+             ack_buffer, refused_snoops, source.acks_sent, most_acks_owed);
+  endtask
+
+  // an exclusive copy is clean: the writer upgrades first and is poisoned,
+  // the agent that never writes is not
+  task automatic run_c6_exclusive_clean();
+    int writer = 24;
+    int keeper = 25;
+    line_t written = make_line(4, 100, 1400);
+    line_t clean = make_line(5, 101, 1400);
+    line_t unwritten = make_line(6, 102, 1400);
+    txn upgrade;
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    read_and_wait(OP_READ_SHARED, writer, written);
+    read_and_wait(OP_READ_SHARED, keeper, clean);
+    read_and_wait(OP_READ_SHARED, writer, unwritten);
+    for (int k = 0; k < 3; k++) begin
+      line_t line = k == 0 ? written : k == 1 ? clean : unwritten;
+      if (!grant_log.exists(line) || grant_op_log[line] != RSP_GRANT_EXCLUSIVE)
+        fail("bench", $sformatf("the first read of line %s was not granted exclusive", line_text(line)));
+    end
+
+    if (break_c6)
+      void'(source.write(writer, written));
+    else begin
+      upgrade = issue(OP_READ_UNIQUE, writer, written);
+      wait_line(writer, written);
+      if (!upgrade.grant_seen || upgrade.grant_op != RSP_GRANT_MODIFIED || upgrade.grant_edge - upgrade.accept > LATENCY_LIMIT
+          || snoop_log.exists(written))
+        fail("exclusive upgrade", $sformatf("read unique of the exclusive line %s got %s %0d cycles after its accept%s",
+                                            line_text(written), upgrade.grant_seen ? response_name(upgrade.grant_op) : "no grant",
+                                            upgrade.grant_edge - upgrade.accept, snoop_log.exists(written) ? ", after a snoop" : ""));
+      if (!source.write(writer, written))
+        fail("bench", $sformatf("agent %0d may not write line %s after its upgrade", writer, line_text(written)));
+    end
+
+    request_reset(6);
+    wait_reset_done(6000);
+    if (!poison_log.exists(written))
+      fail("poison lost", $sformatf("agent %0d wrote line %s, and its reset sent no poison record for it", writer, line_text(written)));
+    if (poison_log.exists(clean) || poison_log.exists(unwritten))
+      fail("poison cause", "a line that its exclusive owner never wrote was poisoned");
+  endtask
+
   initial begin
     model = new();
     registers = new();
@@ -1715,7 +2235,11 @@ module prs_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
+    break_c5 = $test$plusargs("break_c5");
+    break_c6 = $test$plusargs("break_c6");
     source = new(seed * 7919 + test.len());
+    source.break_evict_retry = $test$plusargs("break_c3");
+    source.break_exclusive_write = break_c6;
     $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period);
     case (test)
       "workload": run_workload();
@@ -1729,6 +2253,12 @@ module prs_tb;
       "parity": run_parity();
       "backpressure": run_backpressure();
       "random": run_random();
+      "c1_stalled_poison": run_c1_stalled_poison();
+      "c2_ungranted": run_c2_ungranted();
+      "c3_evict_retry": run_c3_evict_retry();
+      "c4_hot_bank": run_c4_hot_bank();
+      "c5_ack_buffer": run_c5_ack_buffer();
+      "c6_exclusive_clean": run_c6_exclusive_clean();
       default: finish_with("bench", $sformatf("no run is named %s", test));
     endcase
     if (!finished) begin
