@@ -13,6 +13,11 @@ module bank_pipe
   input  bank_request_t head,
   output logic          pop,
   input  logic [3:0]    queue_count,
+  input  logic          scrub_valid,
+  input  bank_request_t scrub,
+  output logic          scrub_taken,
+  output logic [7:0]    walk_set,
+  input  logic          walk_open,
   output logic          ram_chip_enable,
   output logic          ram_write_enable,
   output logic [7:0]    ram_address,
@@ -25,9 +30,12 @@ module bank_pipe
   output logic          result_valid,
   output bank_result_t  result,
   input  logic          result_taken,
+  output logic          owner_kept_valid,
+  output logic [ENTRY_WIDTH-1:0] owner_kept_entry,
   output logic          poison_valid,
   output poison_entry_t poison_head,
   input  logic          poison_taken,
+  input  logic          poison_accepted,
   output logic [1:0]    parity_event,
   output logic [7:0]    parity_set,
   input  logic          inject_arm,
@@ -67,14 +75,19 @@ module bank_pipe
   logic          s1_valid;
   logic          s1_replay;
   bank_request_t s1_request;
+  logic          s1_scrub;
   logic          s2_valid;
   bank_request_t s2_request;
+  logic          s2_scrub;
   logic [127:0]  s2_data;
+  logic [1:0]    s2_left;
+  logic [1:0]    s2_match;
   logic          s3_valid;
   logic          s3_fresh;
 /* verilator lint_off UNUSEDSIGNAL */
   bank_request_t s3_request;
 /* verilator lint_on UNUSEDSIGNAL */
+  logic          s3_scrub;
   logic [62:0]   s3_way0;
   logic [62:0]   s3_way1;
   logic [1:0]    s3_changed;
@@ -86,9 +99,11 @@ module bank_pipe
   logic          s3_downgrade;
   logic          s3_victim;
   logic          s3_owner_modified;
+  logic          s3_owner_kept;
   logic [31:0]   s3_snoop_vector;
   logic [25:0]   s3_snoop_tag;
   logic [1:0]    s3_poison;
+  logic [1:0]    s3_numbered;
   logic [4:0]    s3_poison_agent0;
   logic [4:0]    s3_poison_agent1;
   logic [25:0]   s3_poison_tag0;
@@ -107,6 +122,7 @@ module bank_pipe
   logic        update_downgrade;
   logic        update_victim;
   logic        update_owner_modified;
+  logic        update_owner_kept;
   logic [31:0] update_snoop_vector;
   logic [25:0] update_snoop_tag;
   logic [1:0]  update_poison;
@@ -117,10 +133,13 @@ module bank_pipe
   dir_update u_update (
     .set_data       (s2_data),
     .kind           (s2_request.kind),
+    .scrub          (s2_scrub),
     .agent          (s2_request.agent),
     .domain         (s2_request.domain),
     .tag            (s2_request.tag),
     .dead_mask      (dead_mask),
+    .record_left    (s2_left),
+    .tag_matched    (s2_match),
     .new_way0       (update_way0),
     .new_way1       (update_way1),
     .way_changed    (update_changed),
@@ -132,6 +151,7 @@ module bank_pipe
     .downgrade      (update_downgrade),
     .victim         (update_victim),
     .owner_modified (update_owner_modified),
+    .owner_kept     (update_owner_kept),
     .snoop_vector   (update_snoop_vector),
     .snoop_tag      (update_snoop_tag),
     .poison         (update_poison),
@@ -143,7 +163,6 @@ module bank_pipe
   // walker
   logic       init_active;
   logic       walk_request;
-  logic [7:0] walk_set;
   logic       walk_issue;
   logic       walk_retire;
 
@@ -209,7 +228,12 @@ module bank_pipe
   logic walk_blocked;
   logic walk_room;
   logic head_ready;
+  logic walk_first;
+  logic head_first;
   logic live_issue;
+  logic scrub_blocked;
+  logic scrub_ready;
+  logic scrub_issue;
 
   assign write_back = s3_valid & s3_fresh & (|s3_changed);
   assign sram_busy = init_active | write_back;
@@ -220,12 +244,49 @@ module bank_pipe
   // the walker leaves two poison buffer slots to lookups
   assign walk_room = pbuf_count <= 3'd1;
   assign head_ready = head_valid & ~head_blocked;
-  assign live_issue = issue_allowed & head_ready;
-  assign walk_issue = issue_allowed & ~live_issue & walk_request & ~walk_blocked & walk_room;
+  // a scrub goes ahead of live requests, since steady traffic to the bank would otherwise hold the drain
+  assign scrub_blocked = (s1_valid & (s1_request.set == scrub.set)) | (s2_valid & (s2_request.set == scrub.set));
+  assign scrub_ready = scrub_valid & ~scrub_blocked;
+  assign scrub_issue = issue_allowed & scrub_ready;
+  assign head_first = head_ready & ~walk_first & ~scrub_ready;
+  assign live_issue = issue_allowed & head_first;
+  assign walk_issue = issue_allowed & ~live_issue & ~scrub_ready & walk_request & ~walk_blocked & ~walk_open & walk_room;
   assign pop = live_issue;
+  assign scrub_taken = scrub_issue;
+
+  // A walker that has waited WALK_PATIENCE cycles for a read takes the next slot ahead of the queue, so that steady
+  // traffic to one bank cannot hold a domain reset open.
+  logic [$clog2(WALK_PATIENCE):0] walk_wait;
+  logic                           walk_urgent;
+
+  assign walk_urgent = walk_wait[$clog2(WALK_PATIENCE)];
+  assign walk_first = walk_urgent & walk_request & ~walk_blocked & ~walk_open & walk_room;
+
+  always_ff @(posedge clk) begin
+    if (core_rst | walk_issue)
+      walk_wait <= '0;
+    else if (walk_request & ~walk_urgent)
+      walk_wait <= walk_wait + 1'b1;
+  end
 
   bank_request_t walk_op;
   assign walk_op = '{kind: KIND_WALK, set: walk_set, default: '0};
+
+  // record numbers of ways made poison-pending, taken in the order of their records
+  // A copy of the poison flags selects the numbers, so that the write data adds no load to the retire decision.
+  logic [RECORD_WIDTH-1:0] record_produced;
+  logic [RECORD_WIDTH-1:0] record_accepted;
+  logic [62:0]             write_way0;
+  logic [62:0]             write_way1;
+
+  always_comb begin
+    write_way0 = s3_way0;
+    write_way1 = s3_way1;
+    if (s3_numbered[0])
+      write_way0[RECORD_LSB - WAY_SHARERS_LSB +: RECORD_WIDTH] = record_produced;
+    if (s3_numbered[1])
+      write_way1[RECORD_LSB - WAY_SHARERS_LSB +: RECORD_WIDTH] = record_produced + RECORD_WIDTH'(s3_numbered[0]);
+  end
 
   // parity and inject on the write-back
   logic       inject_used;
@@ -237,8 +298,8 @@ module bank_pipe
   assign inject_now = write_back & inject_arm & ~inject_used;
   assign parity_flip[0] = inject_now & s3_changed[0];
   assign parity_flip[1] = inject_now & ~s3_changed[0];
-  assign parity0 = (^s3_way0) ^ parity_flip[0];
-  assign parity1 = (^s3_way1) ^ parity_flip[1];
+  assign parity0 = (^write_way0) ^ parity_flip[0];
+  assign parity1 = (^write_way1) ^ parity_flip[1];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -252,9 +313,9 @@ module bank_pipe
 
   // sram port, its address chosen ahead of the issue decision
   always_comb begin
-    ram_chip_enable = sram_busy | replay_issue | live_issue | walk_issue;
+    ram_chip_enable = sram_busy | replay_issue | scrub_issue | live_issue | walk_issue;
     ram_write_enable = sram_busy;
-    ram_write_data = {s3_way1, parity1, s3_way0, parity0};
+    ram_write_data = {write_way1, parity1, write_way0, parity0};
     if (init_active) begin
       ram_address = walk_set;
       ram_write_data = '0;
@@ -262,7 +323,9 @@ module bank_pipe
       ram_address = s3_request.set;
     end else if (s1_valid & s1_replay) begin
       ram_address = s1_request.set;
-    end else if (head_ready) begin
+    end else if (scrub_ready) begin
+      ram_address = scrub.set;
+    end else if (head_first) begin
       ram_address = head.set;
     end else begin
       ram_address = walk_set;
@@ -270,19 +333,22 @@ module bank_pipe
   end
 
   // access stage
-  // The load picks its source by the head alone, which is the choice that the issue makes whenever the stage loads,
-  // so the stage-advance chain reaches only the gate.
+  // The load picks its source by the scrub, the head and the walker alone, which is the choice that the issue makes
+  // whenever the stage loads, so the stage-advance chain reaches only the gate.
   logic s1_clk;
 
   clock_gate u_gate_s1 (
     .clk       (clk),
-    .enable    (live_issue | walk_issue),
+    .enable    (scrub_issue | live_issue | walk_issue),
     .scan_en   (scan_en),
     .gated_clk (s1_clk)
   );
 
   always_ff @(posedge s1_clk) begin
-    if (head_ready)
+    s1_scrub <= scrub_ready;
+    if (scrub_ready)
+      s1_request <= scrub;
+    else if (head_first)
       s1_request <= head;
     else
       s1_request <= walk_op;
@@ -292,7 +358,7 @@ module bank_pipe
     if (core_rst) begin
       s1_valid <= 1'b0;
       s1_replay <= 1'b0;
-    end else if (live_issue | walk_issue) begin
+    end else if (scrub_issue | live_issue | walk_issue) begin
       s1_valid <= 1'b1;
       s1_replay <= 1'b0;
     end else if (replay_issue) begin
@@ -301,6 +367,22 @@ module bank_pipe
       s1_valid <= 1'b0;
     end else if (s1_lost) begin
       s1_replay <= 1'b1;
+    end
+  end
+
+  // Tags and record numbers are compared on the macro output, so that the update starts from registered results.
+  // A pending way's record has left when its number lies in the half below the accepted count. At most 516 records
+  // of a bank are outstanding, and every walk clears the ways whose records have left, so no number drifts 2048
+  // away. A record accepted while the set waits in the read register only delays the way's release.
+  logic [1:0]              read_match;
+  logic [1:0]              read_left;
+  logic [RECORD_WIDTH-1:0] read_distance [2];
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      read_match[w] = ram_read_data[WAY_WIDTH*w + WAY_TAG_LSB +: TAG_WIDTH] == s1_request.tag;
+      read_distance[w] = ram_read_data[WAY_WIDTH*w + RECORD_LSB +: RECORD_WIDTH] - record_accepted;
+      read_left[w] = read_distance[w][RECORD_WIDTH-1];
     end
   end
 
@@ -316,7 +398,13 @@ module bank_pipe
 
   always_ff @(posedge s2_clk) begin
     s2_request <= s1_request;
+    s2_scrub <= s1_scrub;
     s2_data <= ram_read_data;
+  end
+
+  always_ff @(posedge s2_clk) begin
+    s2_match <= read_match;
+    s2_left <= read_left;
   end
 
   always_ff @(posedge clk) begin
@@ -360,6 +448,7 @@ module bank_pipe
 
   always_ff @(posedge s3_clk) begin
     s3_request <= s2_request;
+    s3_scrub <= s2_scrub;
     s3_way0 <= update_way0;
     s3_way1 <= update_way1;
     s3_grant_opcode <= update_grant_opcode;
@@ -367,11 +456,13 @@ module bank_pipe
     s3_downgrade <= update_downgrade;
     s3_victim <= update_victim;
     s3_owner_modified <= update_owner_modified;
+    s3_owner_kept <= update_owner_kept;
     s3_snoop_vector <= update_snoop_vector;
     s3_snoop_tag <= update_snoop_tag;
     s3_poison_agent0 <= update_poison_agent0;
     s3_poison_agent1 <= update_poison_agent1;
     s3_poison_tag0 <= s2_data[WAY_TAG_LSB +: TAG_WIDTH];
+    s3_numbered <= update_poison;
     s3_poison_tag1 <= s2_data[WAY_WIDTH + WAY_TAG_LSB +: TAG_WIDTH];
   end
 
@@ -389,7 +480,7 @@ module bank_pipe
     end
   end
 
-  assign walk_retire = s3_retire & (s3_request.kind == KIND_WALK);
+  assign walk_retire = s3_retire & (s3_request.kind == KIND_WALK) & ~s3_scrub;
 
   // parity events
   always_ff @(posedge clk) begin
@@ -512,6 +603,18 @@ module bank_pipe
     end
   end
 
+  // a grant at once to a requester that already held the line modified, whose line keeps its poison
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      owner_kept_valid <= 1'b0;
+    else
+      owner_kept_valid <= s3_retire & s3_owner_kept;
+  end
+
+  always_ff @(posedge clk) begin
+    owner_kept_entry <= s3_request.entry;
+  end
+
   // poison buffer
   poison_entry_t pbuf [POISON_BUFFER_DEPTH];
   logic [1:0]    pbuf_head;
@@ -567,6 +670,19 @@ module bank_pipe
       pbuf_room2 <= pbuf_count_next < 3'(POISON_BUFFER_DEPTH - 1);
       if (pbuf_pop)
         pbuf_head <= pbuf_head + 2'd1;
+    end
+  end
+
+  // record counts
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      record_produced <= '0;
+      record_accepted <= '0;
+    end else begin
+      if (s3_retire)
+        record_produced <= record_produced + RECORD_WIDTH'(poison_count);
+      if (poison_accepted)
+        record_accepted <= record_accepted + 1'b1;
     end
   end
 

@@ -3,10 +3,13 @@ module dir_update
 (
   input  logic [127:0] set_data,
   input  logic [1:0]   kind,
+  input  logic         scrub,
   input  logic [4:0]   agent,
   input  logic [2:0]   domain,
   input  logic [25:0]  tag,
   input  logic [31:0]  dead_mask,
+  input  logic [1:0]   record_left,
+  input  logic [1:0]   tag_matched,
   output logic [63:1]  new_way0,
   output logic [63:1]  new_way1,
   output logic [1:0]   way_changed,
@@ -18,6 +21,7 @@ module dir_update
   output logic         downgrade,
   output logic         victim,
   output logic         owner_modified,
+  output logic         owner_kept,
   output logic [31:0]  snoop_vector,
   output logic [25:0]  snoop_tag,
   output logic [1:0]   poison,
@@ -35,12 +39,18 @@ module dir_update
   logic [31:0] live_sharers [2];
   logic [63:1] masked_way [2];
   logic [4:0]  dead_agent [2];
+  logic [1:0]  pending_code;
+  logic [1:0]  pending;
+  logic [1:0]  gone;
+  logic [1:0]  held;
+  logic [1:0]  free;
+  logic [1:0]  tag_kept;
   logic [1:0]  valid_raw;
   logic [1:0]  valid_live;
   logic [1:0]  mask_changed;
   logic [1:0]  tag_match;
   logic [1:0]  hit;
-  logic [1:0]  found_poison;
+  logic [1:0]  scrub_hit;
   logic [1:0]  holds_way;
   logic [31:0] others_way [2];
   logic [1:0]  others_any;
@@ -72,15 +82,28 @@ module dir_update
       parity_error[w] = ^way_raw[w];
       dead_sharers[w] = way_sharers[w] & dead_mask;
       live_sharers[w] = way_sharers[w] & ~dead_mask;
-      valid_raw[w] = way_state[w] != ST_INVALID;
+      pending_code[w] = (way_state[w] == ST_MODIFIED) & (&way_sharers[w][1:0]);
+      pending[w] = pending_code[w] & ~record_left[w];
+      gone[w] = pending_code[w] & record_left[w];
+      valid_raw[w] = (way_state[w] != ST_INVALID) & ~pending_code[w];
       valid_live[w] = valid_raw[w] & (|live_sharers[w]);
-      mask_changed[w] = valid_raw[w] & ((|dead_sharers[w]) | ~(|way_sharers[w]));
-      poison[w] = (way_state[w] == ST_MODIFIED) & (|dead_sharers[w]);
-      tag_match[w] = way_tag[w] == tag;
+      mask_changed[w] = (valid_raw[w] & ((|dead_sharers[w]) | ~(|way_sharers[w]))) | (gone[w] & (kind == KIND_WALK));
+      tag_match[w] = tag_matched[w];
+      // The requester is dead while its line is scrubbed, so the mask makes the line invalid, and the scrub only holds
+      // back the poison record. The open entry keeps every other request off the set, so a modified line is still the
+      // requester's.
+      scrub_hit[w] = scrub & tag_match[w];
+      poison[w] = valid_raw[w] & (way_state[w] == ST_MODIFIED) & (|dead_sharers[w]) & ~scrub_hit[w];
+      free[w] = (way_state[w] == ST_INVALID) | gone[w] | ((way_state[w] != ST_MODIFIED) & ~(|live_sharers[w]));
+      held[w] = ~free[w] & ~valid_live[w];
       hit[w] = valid_live[w] & tag_match[w];
-      found_poison[w] = poison[w] & tag_match[w];
+      tag_kept[w] = tag_match[w] & ~free[w];
       if (valid_live[w])
         masked_way[w] = {way_tag[w], way_state[w], way_domain[w], live_sharers[w]};
+      else if (poison[w])
+        masked_way[w] = {way_tag[w], ST_MODIFIED, way_domain[w], 32'b11};
+      else if (pending[w])
+        masked_way[w] = way_raw[w][63:1];
       else
         masked_way[w] = '0;
       dead_agent[w] = '0;
@@ -115,14 +138,17 @@ module dir_update
   assign hit_sharers = live_sharers[hit_way];
   assign holds = holds_way[hit_way];
   assign others = others_way[hit_way];
+  assign owner_kept = live & is_read & any_hit & holds & (hit_state == ST_MODIFIED);
 
-  // miss way, an invalid one first
-  assign victim_present = valid_live[0] & valid_live[1];
+  // miss way, an invalid one first and a poison-pending one never
+  assign victim_present = ~free[0] & ~free[1];
   always_comb begin
-    if (~valid_live[0])
+    if (free[0])
       fill_way = 1'b0;
-    else if (~valid_live[1])
+    else if (free[1] | ~valid_live[0])
       fill_way = 1'b1;
+    else if (~valid_live[1])
+      fill_way = 1'b0;
     else
       fill_way = (way_state[0] == ST_MODIFIED) & (way_state[1] != ST_MODIFIED);
   end
@@ -144,6 +170,7 @@ module dir_update
     target_changed = 1'b0;
 
     if (kind == KIND_WALK) begin
+      result_free = scrub;
       target_changed = 1'b0;
     end else if (~live) begin
       result_free = is_read;
@@ -189,10 +216,12 @@ module dir_update
           new_target = {tag, ST_MODIFIED, domain, requester};
         end
       end
+    end else if (is_read & ((|tag_kept) | (&held))) begin
+      grant_now = 1'b1;
+      grant_opcode = RSP_RETRY;
     end else if (is_read) begin
       target_way = fill_way;
       target_changed = 1'b1;
-      poisoned = |found_poison;
       if (is_shared_read) begin
         grant_opcode = RSP_GRANT_EXCLUSIVE;
         new_target = {tag, ST_EXCLUSIVE, domain, requester};

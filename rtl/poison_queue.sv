@@ -12,6 +12,8 @@ module poison_queue
   input  logic                tracker_valid,
   input  poison_entry_t       tracker_record,
   output logic                tracker_taken,
+  output logic [7:0]          bank_sent,
+  output logic                tracker_sent,
   output logic                psn_valid,
   input  logic                psn_ready,
   output logic [63:0]         psn_data,
@@ -212,6 +214,22 @@ module poison_queue
         out_valid[k] <= 1'b0;
       else
         out_valid[k] <= (handshake ? ((k < 2) & out_valid[(k + 1) % 3]) : out_valid[k]) | fill;
+    end
+  end
+
+  // port transfers, reported to the source of each record
+  logic [3:0] out_source;
+
+  assign out_source = out_data[0][55:52];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      bank_sent <= '0;
+      tracker_sent <= 1'b0;
+    end else begin
+      for (int b = 0; b < 8; b++)
+        bank_sent[b] <= handshake & (out_source == 4'(b));
+      tracker_sent <= handshake & (out_source == POISON_SOURCE_TRACKER);
     end
   end
 

@@ -94,4 +94,12 @@ package prs_pkg;
     logic [36:0] address;
   } poison_entry_t;
 
+  // poison-pending way: modified, sharer bits 1:0 set, bank record number above them
+  localparam int RECORD_WIDTH = 12;
+  localparam int RECORD_LSB = 3;
+  localparam int TRACKER_RECORD_WIDTH = ENTRY_WIDTH;
+
+  // waits after which the walker goes ahead of a live request
+  localparam int WALK_PATIENCE = 32;
+
 endpackage

@@ -225,6 +225,17 @@ module prs_slice
   logic                 tracker_poison_valid;
   poison_entry_t        tracker_poison_record;
   logic                 tracker_poison_taken;
+  logic                 tracker_poison_accepted;
+  logic [7:0]           owner_kept_valid;
+  logic [7:0][ENTRY_WIDTH-1:0] owner_kept_entry;
+  logic                 scrub_valid;
+  logic [2:0]           scrub_bank;
+  logic [7:0]           scrub_set;
+  logic [25:0]          scrub_tag;
+  logic [ENTRY_WIDTH-1:0] scrub_entry;
+  logic [7:0]           scrub_taken;
+  logic [7:0][7:0]      walk_set;
+  logic [7:0]           walk_open;
 
   txn_tracker u_tracker (
     .clk               (clk),
@@ -258,9 +269,21 @@ module prs_slice
     .snoop_taken       (snoop_taken),
     .free_valid        (free_valid),
     .free_entry        (free_entry),
+    .response_agent    ({rsp1_flit[68:64], rsp0_flit[68:64]}),
+    .owner_kept_valid  (owner_kept_valid),
+    .owner_kept_entry  (owner_kept_entry),
+    .scrub_valid       (scrub_valid),
+    .scrub_bank        (scrub_bank),
+    .scrub_set         (scrub_set),
+    .scrub_tag         (scrub_tag),
+    .scrub_entry       (scrub_entry),
+    .scrub_taken       (|scrub_taken),
+    .walk_set          (walk_set),
+    .walk_open         (walk_open),
     .poison_valid      (tracker_poison_valid),
     .poison_record     (tracker_poison_record),
     .poison_taken      (tracker_poison_taken),
+    .poison_accepted   (tracker_poison_accepted),
     .domain_busy       (tracker_domain_busy),
     .poison_busy       (tracker_poison_busy)
   );
@@ -273,6 +296,10 @@ module prs_slice
   logic [7:0]           bank_poison_valid;
   poison_entry_t [7:0]  bank_poison_record;
   logic [7:0]           bank_poison_taken;
+  logic [7:0]           bank_poison_accepted;
+  bank_request_t        scrub_request;
+
+  assign scrub_request = '{kind: KIND_WALK, tag: scrub_tag, set: scrub_set, entry: scrub_entry, default: '0};
 
   for (genvar i = 0; i < BANKS; i++) begin : u_bank
     logic          head_valid;
@@ -311,6 +338,11 @@ module prs_slice
       .head               (head),
       .pop                (pop),
       .queue_count        (queue_count[i]),
+      .scrub_valid        (scrub_valid & (scrub_bank == 3'(i))),
+      .scrub              (scrub_request),
+      .scrub_taken        (scrub_taken[i]),
+      .walk_set           (walk_set[i]),
+      .walk_open          (walk_open[i]),
       .ram_chip_enable    (ram_chip_enable),
       .ram_write_enable   (ram_write_enable),
       .ram_address        (ram_address),
@@ -323,9 +355,12 @@ module prs_slice
       .result_valid       (result_valid[i]),
       .result             (results[i]),
       .result_taken       (result_taken[i]),
+      .owner_kept_valid   (owner_kept_valid[i]),
+      .owner_kept_entry   (owner_kept_entry[i]),
       .poison_valid       (bank_poison_valid[i]),
       .poison_head        (bank_poison_record[i]),
       .poison_taken       (bank_poison_taken[i]),
+      .poison_accepted    (bank_poison_accepted[i]),
       .parity_event       (parity_event[i]),
       .parity_set         (parity_set[i]),
       .inject_arm         (inject_arm[i]),
@@ -388,6 +423,8 @@ module prs_slice
     .tracker_valid  (tracker_poison_valid),
     .tracker_record (tracker_poison_record),
     .tracker_taken  (tracker_poison_taken),
+    .bank_sent      (bank_poison_accepted),
+    .tracker_sent   (tracker_poison_accepted),
     .psn_valid      (psn_valid),
     .psn_ready      (psn_ready),
     .psn_data       (psn_data),

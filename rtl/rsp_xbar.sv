@@ -67,7 +67,13 @@ module rsp_xbar
   end
 
   assign source_grant = 12'h1FF;
-  assign source_retry = 12'hC00;
+  // a bank answers a read of a poison-pending line with a retry of its own
+  always_comb begin
+    for (int s = 0; s < 8; s++)
+      source_retry[s] = bank_flit[s][71:69] == RSP_RETRY;
+    source_retry[9:8] = 2'b00;
+    source_retry[11:10] = 2'b11;
+  end
 
   // port 0 takes the first request from the pointer up, port 1 the last one below it
   logic [3:0]         pointer;

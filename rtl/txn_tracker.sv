@@ -32,9 +32,21 @@ module txn_tracker
   input  logic                     snoop_taken,
   input  logic [1:0]               free_valid,
   input  logic [1:0][ENTRY_WIDTH-1:0] free_entry,
+  input  logic [1:0][4:0]          response_agent,
+  input  logic [7:0]               owner_kept_valid,
+  input  logic [7:0][ENTRY_WIDTH-1:0] owner_kept_entry,
+  output logic                     scrub_valid,
+  output logic [2:0]               scrub_bank,
+  output logic [7:0]               scrub_set,
+  output logic [25:0]              scrub_tag,
+  output logic [ENTRY_WIDTH-1:0]   scrub_entry,
+  input  logic                     scrub_taken,
+  input  logic [7:0][7:0]          walk_set,
+  output logic [7:0]               walk_open,
   output logic                     poison_valid,
   output poison_entry_t            poison_record,
   input  logic                     poison_taken,
+  input  logic                     poison_accepted,
   output logic                     domain_busy,
   output logic                     poison_busy
 );
@@ -77,14 +89,19 @@ module txn_tracker
   logic [N-1:0] waiting;
   logic [N-1:0] sent;
   logic [N-1:0] poison_pending;
+  logic [N-1:0] record_wait;
   logic [N-1:0] owner_modified;
   logic [N-1:0] poisoned;
   logic [N-1:0] dead_requester;
+  logic [N-1:0] held;
+  logic [N-1:0] offered;
+  logic [N-1:0] kept;
   logic [N-1:0] entry_unique;
   logic [N-1:0] entry_victim;
   logic [2:0]   entry_bank [N];
   logic [7:0]   entry_set [N];
   logic [13:0]  entry_tag_low [N];
+  logic [11:0]  entry_tag_high [N];
   logic [4:0]   entry_agent [N];
   logic [9:0]   entry_txn_tag [N];
   logic [23:0]  entry_route [N];
@@ -101,6 +118,18 @@ module txn_tracker
       for (int i = 0; i < N; i++)
         set_match[p][i] = valid[i] & (entry_bank[i] == search_bank[p]) & (entry_set[i] == search_set[p]);
       open_hit[p] = |set_match[p];
+    end
+  end
+
+  // the walker of a bank stays off a set with an open entry, so it never poisons the line of a held entry first
+  logic [N-1:0] walk_match;
+
+  always_comb begin
+    walk_open = '0;
+    for (int i = 0; i < N; i++) begin
+      walk_match[i] = valid[i] & (entry_set[i] == walk_set[entry_bank[i]]);
+      for (int b = 0; b < BANKS; b++)
+        walk_open[b] = walk_open[b] | (walk_match[i] & (entry_bank[i] == 3'(b)));
     end
   end
 
@@ -415,16 +444,37 @@ module txn_tracker
   logic [N-1:0] poison_pick;
   logic         grant_load;
   logic         poison_load;
+  logic [N-1:0] scrub_pick;
+  logic         scrub_load;
 
   always_comb begin
     for (int i = 0; i < N; i++)
-      grant_ready[i] = valid[i] & waiting[i] & ~sent[i] & ~poison_pending[i] & ~(|vector[i]);
+      grant_ready[i] = valid[i] & waiting[i] & ~sent[i] & ~poison_pending[i] & ~record_wait[i] & ~(|vector[i]);
   end
 
   assign grant_pick = lowest_set(grant_ready & ~dead_requester);
   assign poison_pick = lowest_set(poison_pending);
   assign grant_load = (~grant_valid | grant_taken) & (|grant_pick);
   assign poison_load = (~poison_valid | poison_taken) & (|poison_pick);
+  assign scrub_pick = lowest_set(held & ~offered);
+  assign scrub_load = (~scrub_valid | scrub_taken) & (|scrub_pick);
+
+  // Records are numbered in the order they leave the poison register. An entry holds at most one record in flight,
+  // so the numbers of the records in flight differ modulo the entry count.
+  logic [TRACKER_RECORD_WIDTH-1:0] record_produced;
+  logic [TRACKER_RECORD_WIDTH-1:0] record_accepted;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      record_produced <= '0;
+      record_accepted <= '0;
+    end else begin
+      if (poison_load)
+        record_produced <= record_produced + 1'b1;
+      if (poison_accepted)
+        record_accepted <= record_accepted + 1'b1;
+    end
+  end
 
   // entry state
   logic [N-1:0] alloc0_write;
@@ -432,6 +482,9 @@ module txn_tracker
   logic [N-1:0] fields_write;
   logic [N-1:0] result_write;
   logic [N-1:0] port_free;
+  logic [N-1:0] port_hold;
+  logic [N-1:0] kept_write;
+  logic [1:0]   free_dead;
 
   // the request fields of a free entry are written before the retry decision is known
   always_comb begin
@@ -444,6 +497,24 @@ module txn_tracker
     end
   end
 
+  // A grant accepted for a dead requester holds its entry for a scrub, unless the requester already owned the line
+  // modified. The mask is read with the agent of the flit on each response port, beside the free that the transfer
+  // makes, since the scan may not have reached the entry yet.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      free_dead[p] <= dead_mask[response_agent[p]];
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      port_hold[i] = ((free_valid[0] & free_dead[0] & (free_entry[0] == ENTRY_WIDTH'(i)))
+                    | (free_valid[1] & free_dead[1] & (free_entry[1] == ENTRY_WIDTH'(i)))) & ~kept[i];
+      kept_write[i] = 1'b0;
+      for (int b = 0; b < BANKS; b++)
+        kept_write[i] = kept_write[i] | (owner_kept_valid[b] & (owner_kept_entry[b] == ENTRY_WIDTH'(i)));
+    end
+  end
+
   for (genvar i = 0; i < N; i++) begin : g_entry
     logic        alloc_clk;
     logic        vector_clk;
@@ -453,6 +524,7 @@ module txn_tracker
     logic [2:0]  stored_bank;
     logic [7:0]  stored_set;
     logic [13:0] stored_tag_low;
+    logic [11:0] stored_tag_high;
     logic [4:0]  stored_agent;
     logic [9:0]  stored_txn_tag;
     logic [23:0] stored_route;
@@ -466,6 +538,7 @@ module txn_tracker
     assign entry_bank[i] = stored_bank;
     assign entry_set[i] = stored_set;
     assign entry_tag_low[i] = stored_tag_low;
+    assign entry_tag_high[i] = stored_tag_high;
     assign entry_agent[i] = stored_agent;
     assign entry_txn_tag[i] = stored_txn_tag;
     assign entry_route[i] = stored_route;
@@ -492,6 +565,7 @@ module txn_tracker
         stored_bank <= search_bank[0];
         stored_set <= search_set[0];
         stored_tag_low <= search_tag[0][13:0];
+        stored_tag_high <= search_tag[0][25:14];
         stored_agent <= search_agent[0];
         stored_txn_tag <= search_txn_tag[0];
         stored_route <= search_route[0];
@@ -500,6 +574,7 @@ module txn_tracker
         stored_bank <= search_bank[1];
         stored_set <= search_set[1];
         stored_tag_low <= search_tag[1][13:0];
+        stored_tag_high <= search_tag[1][25:14];
         stored_agent <= search_agent[1];
         stored_txn_tag <= search_txn_tag[1];
         stored_route <= search_route[1];
@@ -540,7 +615,7 @@ module txn_tracker
     // occupancy; an allocation only finds free entries, so it meets no other update
     logic entry_free;
 
-    assign entry_free = (result_write[i] & taken_result.free) | port_free[i] | (grant_ready[i] & dead_requester[i]);
+    assign entry_free = (result_write[i] & taken_result.free) | (port_free[i] & ~port_hold[i]);
 
     always_ff @(posedge clk) begin
       if (core_rst)
@@ -565,6 +640,10 @@ module txn_tracker
           owner_modified[i] <= taken_result.owner_modified & ~staged_lost;
           poison_pending[i] <= staged_lost;
           poisoned[i] <= taken_result.poisoned | (staged_lost & ~taken_result.victim);
+        end else begin
+          waiting[i] <= 1'b0;
+          sent[i] <= 1'b0;
+          owner_modified[i] <= 1'b0;
         end
       end else begin
         if (entry_free) begin
@@ -585,12 +664,53 @@ module txn_tracker
       end
     end
 
+    // own record, from its load until the poison port has accepted it
+    logic                            record_clk;
+    logic [TRACKER_RECORD_WIDTH-1:0] stored_record;
+
+    clock_gate u_gate_record (
+      .clk       (clk),
+      .enable    (poison_load & poison_pick[i]),
+      .scan_en   (scan_en),
+      .gated_clk (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      stored_record <= record_produced;
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_rst)
+        record_wait[i] <= 1'b0;
+      else if (poison_load & poison_pick[i])
+        record_wait[i] <= 1'b1;
+      else if (poison_accepted & (stored_record == record_accepted))
+        record_wait[i] <= 1'b0;
+    end
+
     // requester of the domain under reset, cleared while the entry is free so that no allocation inherits it
     always_ff @(posedge clk) begin
       if (core_rst | ~fence | ~valid[i])
         dead_requester[i] <= 1'b0;
       else if (scanning & (scan_index == ENTRY_WIDTH'(i)))
         dead_requester[i] <= dead_mask[scan_agent];
+    end
+
+    // An entry of a dead requester that no response port has taken a grant for is held once no acknowledge is awaited,
+    // and is freed by the result of the scrub of its line.
+    always_ff @(posedge clk) begin
+      if (core_rst | ~valid[i]) begin
+        held[i] <= 1'b0;
+        offered[i] <= 1'b0;
+        kept[i] <= 1'b0;
+      end else begin
+        if ((grant_ready[i] & dead_requester[i]) | port_hold[i])
+          held[i] <= 1'b1;
+        if (scrub_load & scrub_pick[i])
+          offered[i] <= 1'b1;
+        if (kept_write[i])
+          kept[i] <= 1'b1;
+      end
     end
   end
 
@@ -666,6 +786,38 @@ module txn_tracker
       poison_valid <= 1'b1;
     else if (poison_taken)
       poison_valid <= 1'b0;
+  end
+
+  // scrub register, one held entry at a time for all banks
+  logic [41:0] scrub_next;
+  logic        scrub_clk;
+
+  always_comb begin
+    scrub_next = '0;
+    for (int i = 0; i < N; i++) begin
+      if (scrub_pick[i])
+        scrub_next = scrub_next | {entry_bank[i], entry_set[i], entry_tag_high[i], entry_tag_low[i], ENTRY_WIDTH'(i)};
+    end
+  end
+
+  clock_gate u_gate_scrub (
+    .clk       (clk),
+    .enable    (scrub_load),
+    .scan_en   (scan_en),
+    .gated_clk (scrub_clk)
+  );
+
+  always_ff @(posedge scrub_clk) begin
+    {scrub_bank, scrub_set, scrub_tag, scrub_entry} <= scrub_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      scrub_valid <= 1'b0;
+    else if (scrub_load)
+      scrub_valid <= 1'b1;
+    else if (scrub_taken)
+      scrub_valid <= 1'b0;
   end
 
   // drain status
