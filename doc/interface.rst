@@ -116,8 +116,7 @@ opcode name             meaning
 6      retry            the request was not executed and must be sent again
 ====== ================ ====================================================
 
-Opcodes 0 and 7 are never sent. An agent that holds a line exclusive must send
-read unique before it writes it, and is then granted modified at once.
+Opcodes 0 and 7 are never sent.
 
 Poison record
 -------------
@@ -135,6 +134,13 @@ bits    field
 A poison record is written for every line whose modified data was lost with a
 reset domain. Records of one domain reset leave in sequence order, with no gap.
 The poison queue holds 512 records.
+
+Each bank also numbers the records it produces, in order and modulo 4096. This
+record number is internal to the bank and is not the sequence number above.
+The poison queue tells each bank, by the record's source field, when the port
+accepts one of its records, and the bank counts these. Record n of a bank has
+left when the bank's accepted count has passed n, compared modulo 4096. At most
+516 records of one bank are outstanding at a time.
 
 Directory entry
 ---------------
@@ -156,6 +162,21 @@ A way whose parity is wrong is counted, its bank, set and way are kept in the
 status registers, and the way is used as read. An invalid way has all 64 bits
 zero.
 
+A poison-pending way (see "Domain reset") is encoded as follows:
+
+======= ================================================================
+bits    value
+======= ================================================================
+37:36   3 (modified)
+35:33   the dead domain
+14:3    the bank's record number of its poison record
+2:1     11, the sharer bits of agents 0 and 1, which no modified owner has
+======= ================================================================
+
+The other sharer bits are zero, and the tag and parity are kept as for any
+way. A way is tested for this encoding as it is read, before the dead mask is
+applied, since the mask can clear bits 2:1.
+
 Transactions
 ------------
 
@@ -165,9 +186,11 @@ port has accepted the read's grant. A read or evict is answered with a retry,
 and is not executed, when
 
 * its set has an open transaction,
-* it is a read and every tracker entry is in use, or
+* it is a read and every tracker entry is in use,
 * the other port presents a read or evict to the same bank and set in the same
-  cycle and port 1 is the one that loses (port 0 always wins).
+  cycle and port 1 is the one that loses (port 0 always wins), or
+* it is a read whose lookup finds its line poison-pending, or misses in a set
+  whose two ways are both poison-pending (see "Domain reset").
 
 Acknowledges need no entry and are never retried.
 
@@ -193,10 +216,14 @@ evict by any other agent      no change and no response
 ack, ack dirty                clears the agent in the waiting entry, with no response
 ============================= =================================================================
 
-A miss with both ways valid takes way 0 as the victim, unless way 0 is modified
-and way 1 is not, in which case way 1 is. The victim's sharers get one snoop
-invalidate for the victim line, and the read's grant waits for their
-acknowledges too. One lookup sends at most one snoop.
+A miss fills an invalid way, way 0 first. A poison-pending way whose record
+has left counts as invalid here. With both ways valid, a miss takes way 0 as
+the victim, unless way 0 is modified and way 1 is not, in which case way 1 is.
+A poison-pending way is never the victim, so a miss into a set with one pending
+way takes the other way, and a miss into a set with two pending ways is
+retried. The victim's sharers get one snoop invalidate for the victim line,
+and the read's grant waits for their acknowledges too. One lookup sends at
+most one snoop.
 
 An acknowledge is matched to the open entry of its bank and set, and to the
 line that the entry snooped (the requested line or the victim). An
@@ -204,9 +231,9 @@ acknowledge that matches no entry, names another line, or comes from an agent
 that the entry is not waiting for, is dropped and counted as unmatched. The
 grant is sent when every snooped agent has acknowledged.
 
-A miss into a set with both ways invalid fills way 0. A lookup, like the
-walker, writes nothing back when the set is unchanged. A flit that the fence
-drops does not take part in the same-set rule between the ports.
+A lookup, like the walker, writes nothing back when the set is unchanged. A
+flit that the fence drops does not take part in the same-set rule between the
+ports.
 
 Requests of both ports that reach one bank in the same cycle are queued port 0
 first. Requests to one bank are looked up in their order in the bank's queue.
@@ -220,8 +247,18 @@ protocol models check it against:
 
 * one agent's requests reach the slice in the order it sent them, through one
   request port;
-* an agent takes snoops and grants without waiting for its own requests, and
-  answers a snoop for a line it no longer holds with an ack;
+* an agent that receives a retry for an evict discards the evict if it has
+  sent a read of that line since the evict, and otherwise sends the evict
+  again;
+* an agent takes snoops and grants on the response ports without waiting for
+  any progress of its requests, and answers a snoop for a line it no longer
+  holds with an ack;
+* an agent can buffer an acknowledge for every snoop it can have outstanding,
+  which is 32, one for each tracker entry, because one lookup sends at most one
+  snoop to an agent and every snoop belongs to an open entry;
+* an exclusive copy is clean and read-only. An agent writes a line only while
+  it holds it modified, and an agent that holds a line exclusive sends read
+  unique before it writes it, and is then granted modified at once;
 * the agents of a domain under reset send nothing from the accept on, and the
   reset controller names the domain only after the fabric has delivered all
   that they sent before.
@@ -246,24 +283,47 @@ masks at the accept. From the accept on, in this order:
    response and no sharer added, and its tracker entry is freed.
 2. Mask. Every lookup clears the dead agents from the sharer vector it reads
    before it decides anything. A live request never snoops a dead agent. A
-   way left with no sharer becomes invalid. A modified way whose owner is dead
-   produces a poison record, and a read that finds it is granted as a miss
-   with the poisoned bit set.
+   way left with no sharer becomes invalid, except a modified way whose owner
+   is dead. That way produces a poison record and becomes poison-pending. It
+   keeps state modified with no real sharer until the poison port has
+   accepted its record, and counts as invalid from then on. While it is
+   pending, a read of its line is retried, an evict of it changes nothing and
+   has no response, and the way is never chosen as a victim. A walker, or a
+   lookup that changes the set, writes a pending way whose record has left
+   back as invalid.
 3. Tracker. Dead agents are cleared in every acknowledge vector. An entry that
    waits for a modified owner's acknowledge, whose owner is dead, queues a
    poison record, and its grant has the poisoned bit set. When the dead
    modified owner held the victim line, the record is queued and the grant is
-   not poisoned, since the requested line's data is not affected. An entry of
-   a dead requester is freed without a grant once no acknowledge is awaited.
-   A line can get two records in one domain reset, one for each dead agent
-   that held it modified, never two for the same agent.
-4. Walk. A walker in each bank reads its 256 sets in SRAM cycles that live
+   not poisoned, since the requested line's data is not affected. In both
+   cases the entry keeps its set open and sends its grant only after the
+   poison port has accepted that record. A line can get two records in one
+   domain reset, one for each dead agent that held it modified, never two for
+   the same agent.
+4. Dead requesters. A dead agent's data is poisoned only for lines it was
+   granted. An entry whose requester is dead, and whose grant no response port
+   has accepted, is not freed when no acknowledge is awaited. Where the
+   directory still records its requested line modified or exclusive by that
+   requester, the line is made invalid with no poison record, by a scrub of
+   that one line in its bank. The entry is freed when that scrub has retired.
+   A grant that a response port accepts after the mask has taken effect
+   counts as not accepted. A read by the line's modified owner is granted at
+   once and changes nothing, so that line keeps its poison record even when
+   the grant was not yet accepted. A scrub takes the next SRAM slot ahead of
+   live requests.
+5. Walk. A walker in each bank reads its 256 sets in SRAM cycles that live
    requests leave free, applies the same update as a lookup, and writes back
-   only sets that change. A live request to the set being rewritten waits.
-5. Drain. When all eight walkers are done, the slice waits until no tracker
+   only sets that change. A live request to the set being rewritten waits. The
+   walker does not read a set while the tracker holds an open entry of that
+   bank and set, so it never poisons the line of an entry held in step 4.
+   A walker that has waited 32 cycles in which it wanted an SRAM read and did
+   not get one takes the next issue slot ahead of a live request, which waits
+   that one slot. The count restarts when the walker issues. Write-backs keep
+   their priority.
+6. Drain. When all eight walkers are done, the slice waits until no tracker
    entry or pipeline stage holds a transaction of the domain and every poison
    record has left on the poison port.
-6. Done. ``rstc_done_valid`` rises with ``rstc_done_domain``, and is held until
+7. Done. ``rstc_done_valid`` rises with ``rstc_done_domain``, and is held until
    ``rstc_done_ready``. The fence and mask are lifted at that transfer, and
    ``rstc_req_ready`` rises in the next cycle.
 
@@ -271,10 +331,12 @@ The fence and the mask take effect together, at most three cycles after the
 accept. A flit of the domain accepted before that is treated as accepted
 earlier (it is scrubbed, not dropped).
 
-When the domain holds at most 512 modified lines, both request ports carry a
-flit in every cycle, agents acknowledge snoops within 16 cycles and the poison
-port is ready, the done report is presented within 1,600 cycles of the
-accept.
+The walker's priority bounds the walk under any traffic. A set then takes at
+most about 36 cycles, so every walker has read its 256 sets within about 9,200
+cycles of the accept, and the done report follows the drain. When the domain
+holds at most 512 modified lines, both request ports carry a flit in every
+cycle, agents acknowledge snoops within 16 cycles and the poison port is
+ready, the done report is presented within 1,600 cycles of the accept.
 
 Clock-domain resets
 -------------------

@@ -11,8 +11,8 @@ and checks that no read-modify-write of a set is lost. Both are kept at the
 smallest size at which requests collide on one set.
 
 Each model has a fault switch, the constant ``Fault``. Any value other than
-``NoFault`` brings back one fault found in the design review, and the model must
-then fail.
+``NoFault`` brings back one fault found in the design review, or a rule as it
+stood before the review settled it, and the model must then fail.
 
 Message model
 -------------
@@ -27,18 +27,41 @@ Each agent keeps a state per line (invalid, shared, exclusive or modified) and
 at most one outstanding read. Its requests, evicts and acknowledges travel on
 its own ordered channel to the ingress. The ingress takes the head of a channel,
 applies the fence, searches and allocates the tracker, retries or queues the
-request. The bank looks up the queue head with the outcomes of Interface,
-section Transactions, writes the set and hands the snoop vectors to the tracker. Snoops and
-grants then wait at the response ports, which accept them in any order, and an
+request. A read or an evict on a set with an open transaction is retried. An
+agent sends a retried evict again unless it has sent a read of the line since,
+in which case it discards it. An agent writes a line only in the modified
+state, so an exclusive copy stays clean.
+
+The bank looks up the queue head with the outcomes of Interface, section
+Transactions, writes the set and hands the snoop vectors to the tracker. Snoops
+and grants then wait at the response ports, which accept them in any order, and an
 agent acts on a response in the order the ports accepted it. Memory holds a data
 state per line (current, dirty, lost with the domain, poisoned), so the model
-can tell whether a grant reads data that a cache still holds modified.
+can tell whether a grant reads data that a cache still holds modified, or data
+that a dead agent lost and whose poison write has not yet landed. A line
+becomes poisoned when the poison port accepts its record.
 
 A domain reset can start in any state. The named agent loses its cache, and its
 modified lines become lost. The fence, the dead mask at every lookup, the
 tracker mask, the walk of the set, the drain and the done report follow the
 order of Interface, section Domain reset. Poison records wait in a queue until the poison port
 takes them.
+
+A modified way whose owner is dead becomes poison-pending. The model keeps it
+as a modified way with no sharer and writes it invalid when the port accepts
+its record, which has the same effect as counting it invalid from then on. A
+lookup retries a read of a pending line and of a miss into a set with two
+pending ways, and the victim choice passes over a pending way. A tracker entry
+that queues a record holds its grant until the port has accepted the record.
+An entry whose requester is dead and whose grant no port has accepted is held
+when it awaits no acknowledge, and its line is made invalid, with no record,
+where the way still records it modified or exclusive by that requester. The
+walker waits while the tracker has an open entry.
+
+To judge each poison record the model keeps, for each line, the agent last
+granted it modified. The slice's view of that grant ends when the agent's
+evict is looked up or its acknowledge clears it as the modified owner, and a
+record must name the agent whose grant is still in force.
 
 =========================== ======================================================
 item                        size
@@ -50,6 +73,7 @@ bank queue                  1 request
 request channel             5 flits per agent, ordered
 response ports              2 snoops and one grant per agent waiting, any order
 poison queue                one record per line
+acknowledge buffer          2 per agent, one for each tracker entry
 =========================== ======================================================
 
 Properties
@@ -67,6 +91,18 @@ every copy is listed in the directory               invariant: a copy is in its 
                                                     is being invalidated by an open entry
 a message a state does not expect is an error       assertions on every response and
                                                     acknowledge
+no live grant of a line whose poison record is      assertion at every grant
+unsent
+every poison record names a line its agent was      assertion at every record: the
+granted                                             agent's modified grant of the line
+                                                    is still in force
+no invalidation without poison loses dirty data     invariant: dirty memory data has a
+                                                    modified copy, and lost data has a
+                                                    record queued or a dead modified
+                                                    owner in a way or an entry
+an acknowledge buffer never overflows               assertion at every snoop: the agent
+                                                    has fewer acknowledges queued than
+                                                    there are tracker entries
 done never early                                    assertions at the done report: no
                                                     sharer or awaited acknowledge of the
                                                     domain, no lost line without a record
@@ -80,13 +116,15 @@ entry free. Any other state with no transition that changes it is reported as a
 deadlock. A reset that names a domain with no agent gives the same drain for
 every state without removing an agent.
 
-Ten cover properties make sure that the run reaches the collision cases: a
-victim invalidation outstanding, a downgrade waiting at a port, an upgrade of a
-shared copy, a snoop crossing an evict, a grant waiting while another read is
+Fourteen cover properties make sure that the run reaches the collision cases:
+a victim invalidation outstanding, a downgrade waiting at a port, an upgrade of
+a shared copy, a snoop crossing an evict, a grant waiting while another read is
 presented, modified data lost with the domain, a poisoned grant, a read of the
-domain queued at the reset, an acknowledge of the domain in flight and a lookup
-held across the arrival of the mask. A cover that is never reached fails the
-run.
+domain queued at the reset, an acknowledge of the domain in flight, a lookup
+held across the arrival of the mask, a poison-pending way, a grant held for its
+poison record, a line recorded modified for a dead requester that was never
+granted, and a read of a line queued behind its own evict while the set is
+open. A cover that is never reached fails the run.
 
 What the message model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,15 +142,32 @@ than 50 million states, so it was cut to the following:
   only across the arrival of the mask, the one event that can tell a held stage
   from a later port.
 * A retry reaches the agent at once, and an agent acts on a response when the
-  port accepts it.
+  port accepts it. An agent therefore decides on a retried evict while any
+  read it sent since is still outstanding.
 * Reads of other sets take tracker entries only in the run with the tracker-wait
   fault. With one set a full tracker always comes with an open entry in that set,
   so without the fault the read is retried for that reason anyway.
 
 The model has no data values, parity, reserved opcodes, same-cycle collision of
-the two request ports, core or ring reset, or poison sequence numbers. It checks
-that the drain and done are always reachable, not that a retried read is
-eventually granted.
+the two request ports, core or ring reset, or poison sequence numbers. Nor
+does it have the encoding of a pending way or the bank's record numbers, so the
+test for a pending way before the mask, and the comparison of record numbers,
+are left to the testbench. The scrub of a dead requester's line is made in the
+step that frees its entry. It checks that the drain and done are always
+reachable, not that a retried read is eventually granted.
+
+An agent takes every snoop and has room for its acknowledge, so the deadlock of
+*Design review*, R5, is out of reach. With one set at most one transaction is
+open, so an agent has at most one acknowledge queued, and a buffer of one would
+never fill. The assertion on the buffer shows that the size the interface
+gives is never exceeded, and no fault switch brings back the small buffer. A
+walker that starves (R4) needs unbounded traffic to one bank and is not
+modeled either.
+
+The run grew from 5.1 million to 7.2 million states with evicts retried,
+pending ways and the held entries of dead requesters. It stays within the
+300 s limit on two threads, so the sizes above are unchanged, but with little
+margin on a loaded machine.
 
 Pipeline model
 --------------
@@ -127,8 +182,9 @@ edge  register                           work in the cycle before
 0     ingress register                   accept
 1     ingress stage                      fence, tracker search and allocate
 2     bank queue (2 requests)            transport
-3     SRAM address                       arbitration: write-back, live, walker, and
-                                         the set interlock
+3     SRAM address                       arbitration: write-back, live, the
+                                         tracker's scrub, walker, and the set
+                                         interlock
 4     read register                      SRAM read
 5     update register                    update function with the dead mask
 6     SRAM write, bank output register   write-back, response to the port or held
@@ -140,7 +196,22 @@ holds for the walker too. There is no bypass. The only stalls are the set
 interlock, a full bank poison buffer (one record) and a busy response path, when
 the bank output register already holds a response. The tracker receives a snoop
 vector when the port accepts the snoop, and a grant at once frees its entry when
-the port accepts it.
+the port accepts it. A read or evict of a set with an open transaction is
+dropped at the ingress, which stands for its retry. An agent reads a line that
+it holds modified only after its evict (decision 11).
+
+A modified set whose owner is dead becomes poison-pending until the poison port
+has taken its record, from the bank's buffer or from the tracker. The update
+stage decides once whether the record of a pending set has left, and a stalled
+update keeps that decision. A read of a pending set frees its entry with no
+response, which stands for its retry, and an evict of it changes nothing. A
+tracker entry that queued a record holds its grant until the record has left.
+A grant that the port takes for the dead agent after the mask does not count as
+granted. Its entry is held, and the tracker sends a scrub of its set into the
+arbitration, after live requests and before the walker. The scrub makes the set
+invalid with no record where it is still recorded modified or exclusive by that
+requester, and the entry is freed when the scrub is written back. The walker
+waits before a set with an open entry.
 
 The reset controller can be accepted at any edge. The dead mask takes effect at
 the next edge in the ingress, the bank and the tracker together, and the walker
@@ -167,14 +238,19 @@ no lost sharer                                         invariant: every sharer o
 at most one open transaction per set                   invariant
 walker visits every set                                assertion when the walker finishes
 no grant before the modified owner's acknowledge       assertion at every grant
+no live grant of a line whose poison record is unsent  assertion at every grant
+every poison record names a line its agent was         assertion at every record: the dead
+granted                                                agent was granted the set modified
+                                                       before the mask
 done never early                                       assertions at the done report
 deadlock freedom                                       stuttering deadlock detection
 ====================================================== ===================================
 
-Nine covers make sure that the run reaches the walker and a live request held by
-the interlock, an update held by the response path and by a full poison buffer,
-a snoop to the domain held across the mask, a scrub, poison from the walker and
-from the tracker, and both sets open at once.
+Twelve covers make sure that the run reaches the walker and a live request held
+by the interlock, an update held by the response path and by a full poison
+buffer, a snoop to the domain held across the mask, a scrub, poison from the
+walker and from the tracker, both sets open at once, a read of a pending set, a
+grant held for its poison record and the scrub of a dead requester's line.
 
 What the pipeline model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,7 +258,11 @@ What the pipeline model leaves out
 Each set holds one line in one way, so victims are left to the message model.
 A run has at most two requests, and one event besides the port in each cycle.
 The second request port, the tracker's search port for acknowledges and the
-retry responses are not modeled, and the bank queue holds two requests.
+retry responses are not modeled, and the bank queue holds two requests. A
+pending set is kept as a modified set with no sharer, without the encoding or
+the record numbers, and the tracker holds at most one record for each set. Two
+requests cannot keep the SRAM busy long enough to starve the walker, so the
+walker's priority after 32 lost cycles is not modeled.
 
 Running the models
 ------------------
@@ -199,26 +279,35 @@ target runs in CI. The times below depend on the load of the machine.
 ========== ============ ============== ======== ========
 model      states       rules fired    time (s) verdict
 ========== ============ ============== ======== ========
-messages   5,102,462    19,182,782     171      no error
-pipeline   3,790,832    9,667,934      94       no error
+messages   7,245,661    24,148,404     256      no error
+pipeline   3,044,624    7,293,569      82       no error
 ========== ============ ============== ======== ========
 
-======================== ========== ================================================ ========== ========
-fault                    review     failure reported                                 states     time (s)
-======================== ========== ================================================ ========== ========
-VictimRace               O1, L1     one open transaction per set                     201        0
-EarlyClose               O2         directory lists every copy                       4,278      1
-TrackerWait              O4         deadlock                                         2,736      0
-StaleVector              L2         done with an acknowledge of the domain awaited   12,231     0
-EvictRetried             (none)     directory lists every copy                       237,596    10
-RequestsUnordered        (none)     directory lists every copy                       19,894     1
-WalkerIgnoresInterlock   O3         no read of a set between its read and write-back 491,068    9
-TrackerMasksOnce         L2         done with an acknowledge of the domain awaited   3,711,110  174
-======================== ========== ================================================ ========== ========
+======== ====================== ====== ==================================================== ========= ========
+model    fault                  review failure reported                                     states    time (s)
+======== ====================== ====== ==================================================== ========= ========
+messages VictimRace             O1, L1 one open transaction per set                         198       0
+messages EarlyClose             O2     poison record for a line its agent was never granted 351       0
+messages TrackerWait            O4     deadlock                                             2,511     0
+messages StaleVector            L2     deadlock                                             10,616    1
+messages EvictResent            M1, R3 directory lists every copy                           199,851   12
+messages RequestsUnordered      (none) directory lists every copy                           16,871    1
+messages SilentUpgrade          R6     no invalidation without poison loses dirty data      489       0
+messages PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   1,871     1
+messages UngrantedPoisoned      R2     poison record for a line its agent was never granted 352       0
+pipeline WalkerIgnoresInterlock O3     no read of a set between its read and write-back     436,242   9
+pipeline TrackerMasksOnce       L2     deadlock                                             2,198,533 100
+pipeline PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   1,657,899 57
+pipeline UngrantedPoisoned      R2     poison record for a line its agent was never granted 2,888,654 156
+======== ====================== ====== ==================================================== ========= ========
 
-The last two faults are in the pipeline model, the others in the message model.
-EvictRetried and RequestsUnordered bring back the interface as it stood before
-the first two decisions below.
+EvictResent sends a retried evict again regardless of a read sent since, and
+RequestsUnordered brings back the interface as it stood before decision 2.
+SilentUpgrade, PoisonNotAwaited and UngrantedPoisoned bring back the rules as
+they stood before decisions 10, 8 and 9. EarlyClose is now caught first at a
+domain reset. StaleVector and TrackerMasksOnce now end in a deadlock instead of
+an early done report, because the walker waits before a set with an open entry
+(counterexamples 2, 4 and 9).
 
 Decisions for the specification
 -------------------------------
@@ -226,11 +315,10 @@ Decisions for the specification
 The models needed the following rules, which the interface did not give or gave
 otherwise.
 
-1. An evict is never retried. It is queued like a read but needs no tracker
-   entry, and its lookup runs even when its set has an open transaction, because
-   that transaction has already written the final state of the set. With evicts
-   retried, an agent's read can be executed before its own evict of the same
-   line (counterexample 6).
+1. An evict of a set with an open transaction is retried, as a read is. An
+   agent that gets the retry discards the evict when it has sent a read of the
+   line since, and otherwise sends it again. An evict sent again after such a
+   read removes a holder from the directory (counterexample 6).
 2. Integration must deliver the requests of one agent to the slice in the order
    the agent sent them, through one request port. Otherwise a read can overtake
    the agent's evict of the same line (counterexample 7).
@@ -249,12 +337,27 @@ otherwise.
    delivered every flit that those agents sent before. A flit that arrives
    after the fence is lifted would otherwise be executed for an agent in reset.
 7. An agent accepts every snoop and grant without waiting for its own requests
-   to be accepted. A snoop for a line the agent no longer holds is answered with
+   to be accepted, and has room for an acknowledge of every snoop it can have
+   outstanding. A snoop for a line the agent no longer holds is answered with
    an acknowledge, and a downgrade never reaches an agent that holds the line
    shared.
-8. A line counts as poisoned from the cycle its record is queued. A line that a
-   dead agent was being granted modified is poisoned even when the previous
-   owner writes it back.
+8. A line counts as poisoned from the cycle the poison port accepts its
+   record. Until then its way stays poison-pending, and a tracker entry that
+   queued the record holds its grant, so no live agent reads the old data
+   (counterexample 11).
+9. A dead agent's data is poisoned only for lines it was granted. A line that a
+   dead agent was being granted, whose grant no response port has accepted, is
+   made invalid with no record, so the previous owner's written-back data stays
+   good. The walker waits before a set with an open entry
+   (counterexample 12).
+10. An exclusive copy is clean and read-only. An agent writes a line only in
+    the modified state (counterexample 10).
+11. An agent sends no read of a line it holds modified, and reads such a line
+    again only after its evict, which writes the data back. The line of a read
+    held for a dead requester is scrubbed with no record, so a read of a line
+    the requester held modified would drop its dirty data without poison. The
+    pipeline model's requests obey this rule, and the interface does not state
+    it yet.
 
 Counterexamples
 ---------------
@@ -279,6 +382,10 @@ fault switch set.
    then snoop agent 1. Failure: the entry closes when the grant is issued, the
    snoop invalidate to agent 1 is accepted first, agent 1 acknowledges with no
    copy, agent 2 is granted modified, and agent 1 then installs X exclusive.
+   With decision 9 in place the run stops earlier, at a domain reset. Agent 4
+   reads X unique and misses, and its grant waits at a port when domain 1 is
+   named. The entry has already closed, so nothing holds it, and the walker
+   poisons X as agent 4's line.
 3. Acknowledges behind reads (TrackerWait, O4). Every tracker entry waits for an
    acknowledge of agent 1 or 2. Agent 1 presents a read on ``req0`` followed by
    its acknowledges, and agent 2 does the same on ``req1``. Both reads must be
@@ -291,22 +398,23 @@ fault switch set.
    register. The reset controller names domain 1 while it waits. When the ports
    are ready, the downgrade leaves, agent 1 is granted X shared at once without
    the poisoned bit, and done follows. Failure: the tracker keeps agent 4 in the
-   vector, agent 1 is not granted, and done is reported with the entry
-   waiting.
+   vector and agent 1 is not granted. The walker waits before set 16 while the
+   entry is open, so the slice deadlocks.
 5. Poison decided after the walk (drain, decision 3). Agent 4 reads X unique and
    takes its grant modified. With both response ports not ready, agent 1 reads X
    shared and the downgrade for agent 4 waits. Domain 1 is named and the walker
    passes set 16 (shared by 4 and 1, so no record). When the ports are ready,
    agent 1 is granted X shared with the poisoned bit, one poison record for X
    with agent 4 and source 8 leaves, and done follows it. Failure: done before
-   the handoff, with no record for X.
-6. Evict retried (EvictRetried, decision 1). Agent 1 reads X shared and is
+   the handoff, with no record for X. The walker now waits before set 16 while
+   agent 1's entry is open, which also keeps done behind the handoff.
+6. Evict sent again (EvictResent, decision 1). Agent 1 reads X shared and is
    granted exclusive. Agent 2 reads X shared, and then agent 1 sends an evict of
-   X and a read shared of X on its port. The evict must be executed in its turn
-   even though agent 2's transaction is open, and agent 1's read must be granted
-   from a directory without agent 1. Failure: the evict is retried, agent 1's
-   read finds agent 1 still listed and is granted with no change, the resent
-   evict then removes agent 1, and agent 1 holds X without an entry.
+   X and a read shared of X on its port. The evict is retried while agent 2's
+   transaction is open, and agent 1 discards it, since it has sent the read.
+   Agent 1's read finds agent 1 still listed and is granted exclusive with no
+   change. Failure: agent 1 sends the evict again, the evict removes agent 1
+   after its read has been granted, and agent 1 holds X without an entry.
 7. Read ahead of evict (RequestsUnordered, decision 2). Agent 1 holds X
    exclusive and sends an evict of X and then a read shared of X on one port. A
    read unique of X by agent 2 afterwards must send a snoop invalidate to
@@ -328,8 +436,31 @@ fault switch set.
    its grant exclusive. With both response ports not ready, agent 1's read
    unique of Y is accepted at edge 0, and the reset request for domain 1 at edge
    5, when the update register is loaded without the mask. The snoop invalidate
-   for agent 4 waits in the bank output register until the walker is done
-   (``STATUS[4]``). When the ports are ready, agent 1 must be granted Y modified
-   right after the snoop, with no acknowledge, and done must follow. Failure:
-   the vector reaches the tracker after its one clear, and the entry waits for
-   agent 4 for good.
+   for agent 4 waits in the bank output register, and the walker waits before
+   Y's set while agent 1's entry is open. When the ports are ready, agent 1 must
+   be granted Y modified right after the snoop, with no acknowledge, and done
+   must follow. Failure: the vector reaches the tracker after its one clear, the
+   entry waits for agent 4 for good, the walker never passes the set, and the
+   slice deadlocks.
+10. Silent upgrade (SilentUpgrade, decision 10). Agent 4 reads X shared and is
+    granted exclusive. Before it writes X it must send read unique and be
+    granted modified, so that a reset of domain 1 finds X modified and its
+    walker queues a record. Failure: agent 4 writes X without a request and
+    domain 1 is named. The way is exclusive, so no record can follow, and the
+    data is lost at the reset.
+11. Grant ahead of its poison record (PoisonNotAwaited, decision 8). Agent 4
+    reads X unique and takes its grant modified. Agent 1 reads X shared, and its
+    lookup sends a downgrade to agent 4. Domain 1 is named before agent 4
+    acknowledges, so the tracker queues a record for X with agent 4 and source
+    8. With the poison port not ready, agent 1 must be granted X shared with the
+    poisoned bit only after the port has accepted the record. Failure: the grant
+    leaves with the record still queued. The fault also writes a walked way
+    invalid at once, as the interface had it before.
+12. Line of a requester that was never granted (UngrantedPoisoned, decision 9).
+    Agent 4 reads X unique and misses, and its grant modified waits at a
+    response port that is not ready. Domain 1 is named. The entry must be held,
+    X made invalid with no record, and the entry freed before the walker reads
+    set 16. Failure: the walker reads set 16 first and queues a record for X
+    with agent 4, which never got its grant. When agent 1 held X modified and
+    agent 4's read unique waited for its acknowledge, the same record destroys
+    the data agent 1 wrote back.

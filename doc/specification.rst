@@ -87,6 +87,10 @@ The ingress answers a read or an eviction with a retry when
 * it came on port 1 in the same cycle as a read or eviction of the same set
   on port 0.
 
+A read can also be retried after its lookup, when the line is poison-pending
+or both ways of a missing set are (see "Domain reset"). The bank then answers
+with a retry instead of a grant, and its tracker entry is freed.
+
 The ingress does not wait for the tracker, and acknowledges are not retried.
 An acknowledge can therefore always reach the tracker, and each entry can
 close. Each flit is decided in the cycle after its accept, against the mask
@@ -124,7 +128,19 @@ been accepted, this keeps a snoop from overtaking the grant it depends on.
 An agent answers each snoop with an acknowledge, also for a line that it has
 already evicted. This is needed because an eviction that meets an open
 transaction in its set is retried, so that transaction's snoop can reach an
-agent that no longer holds the line.
+agent that no longer holds the line. An agent that is told to retry an
+eviction discards it when it has sent a read of the line since, and otherwise
+sends it again. The read may already have been granted with the agent still
+listed, and a late eviction would then remove a holder from the directory
+(*Design review*, R3).
+
+Agents also take snoops and grants without waiting for their requests to move,
+and buffer one acknowledge for each snoop they can have outstanding, at most
+32. An agent that took a snoop only when it had room for the acknowledge could
+stop the response ports, and with them the banks and the requests carrying
+the acknowledges that would free them (*Design review*, R5). These and the
+other assumptions on the agents are listed in *Interface*, section
+"Transactions".
 
 The outcome of each request in each directory state, and the choice of the
 victim way, are given in *Interface*, section "Transactions".
@@ -134,7 +150,9 @@ The protocol is model-checked before the tracker and bank RTL are settled.
 collide, a message model (``model/murphi/messages.m``) and a cycle-by-cycle
 model of one bank pipeline (``model/murphi/pipeline.m``). Between them they
 check a single writer per line, no grant before a modified copy has been
-written back or poisoned, at most one open transaction per set, no lost
+written back or poisoned, no live grant of a line whose poison record has not
+left, no poison record for a line its agent was never granted, no dirty data
+dropped without a record, at most one open transaction per set, no lost
 sharer, each tracker entry freed, a done report that is neither early nor
 lost, and freedom from deadlock. Their sizes, what they leave out and each
 counterexample are described with the models.
@@ -156,7 +174,15 @@ follows.
    queued or in a bank pipeline is executed as a scrub of its set, with no
    response and no sharer added, and its tracker entry is freed.
 3. Mask. Each lookup removes the dead agents from the sharer vector it reads
-   before it decides anything, so live traffic does not snoop a dead agent. The
+   before it decides anything, so live traffic does not snoop a dead agent. A
+   modified way whose owner is dead becomes poison-pending, with its poison
+   record's bank number in the way (*Interface*, "Directory entry"). The
+   update function tests each way for the pending encoding before it applies
+   the mask, because the mask would clear the marker bits when agent 0 or 1
+   is dead. A pending way turns invalid when its record has left, which the
+   bank tells by comparing the number with its count of accepted records. A
+   lookup retries a read of the pending line, and the victim choice passes
+   over pending ways. The
    tracker ANDs its copy of the mask into each acknowledge vector when the
    vector is written, and again in each cycle while the fence holds. This
    also catches a vector that was still in a stalled pipeline stage when the
@@ -165,16 +191,27 @@ follows.
    changes under it. An entry records whether it waits for a modified owner.
    When the mask removes that owner, the tracker queues a poison record for
    the line and the grant is marked poisoned, unless the owner held the
-   victim line.
+   victim line. Either way the entry keeps its set open and holds its grant
+   until the poison queue reports that the port has accepted that record.
+   Until then no live agent can read the line from memory, where the
+   record's poison write would later land on newer data (*Design review*,
+   R1).
 4. Dead requesters. After each change of the mask the tracker steps through
    its 32 entries, one a cycle, and marks every entry whose requester is
-   dead. A marked entry is freed without a grant once it waits for no
-   acknowledge.
+   dead. A marked entry whose grant no response port has accepted is held
+   once it waits for no acknowledge. The tracker sends a scrub of its
+   requested line to the line's bank, which makes the way invalid with no
+   poison record when it still records the line modified or exclusive by
+   that requester, and the entry is freed when the scrub has retired. The
+   requester never held the line, and the previous owner may have written
+   good data back (*Design review*, R2).
 5. Walk. A walker in each bank steps through the 256 sets in the SRAM cycles
    that live traffic leaves free. The walker and the lookups share one update
-   function. A way left with no sharer becomes invalid, and a modified way
-   whose owner is dead produces a poison record. A set that does not change is
-   not written back.
+   function. A way left with no sharer becomes invalid, a modified way whose
+   owner is dead becomes poison-pending, and a pending way whose record has
+   left is written invalid. A set that does not change is not written back.
+   The walker skips no set, but waits before a set in which the tracker has
+   an open entry, so a line held in step 4 is scrubbed before it is walked.
 6. Drain. When all eight walkers are done, the slice waits until the
    tracker has finished its scan of the entries, no tracker entry or pipeline
    stage holds a transaction of the domain, and the bank poison buffers and
@@ -183,9 +220,13 @@ follows.
    the report is taken.
 
 The SRAM port of a bank is granted in a fixed order: the write-back of a
-lookup, then a live request, then the walker. Each read of a set, the
-walker's included, waits while that set has been read and not yet written
-back. There is no bypass. This set interlock is the only stall inside a bank
+lookup, then a live request, then the walker. A walker that has waited 32
+cycles in which it wanted an SRAM read and did not get one takes the next
+issue slot ahead of the live request, which waits that one slot, and its count
+restarts when it issues. Two request ports that keep one bank's SRAM busy
+would otherwise stop its walker and the domain reset with it (*Design review*,
+R4). Each read of a set, the walker's included, waits while that set has been
+read and not yet written back. There is no bypass. This set interlock is the only stall inside a bank
 pipeline besides full poison buffers and a busy response path. A read whose
 data cannot enter the read register, because the stage after it is stalled,
 is issued again, since the macro holds its read data for one cycle only.
@@ -196,7 +237,12 @@ both its ways, and the walker pauses while two or more are occupied.
 
 Poison records from the eight banks and the tracker are gathered by the
 poison queue, which numbers them as they enter and sends them on the poison
-port in that order. The queue is a 512-entry FIFO in the two fakeram_256x64
+port in that order. Each bank also numbers its own records modulo 4096, and
+the poison queue reports each record that the port accepts to its source,
+the bank or the tracker. A bank has at most 516 records outstanding, its four
+buffer slots and the 512 of the queue, so the comparison of a pending way's
+number with the bank's accepted count cannot wrap. The queue is a 512-entry
+FIFO in the two fakeram_256x64
 macros, with even entries in one and odd entries in the other.
 
 Masks committed while a scrub runs do not change its dead-agent mask. What
@@ -245,17 +291,19 @@ module                instance                       count function
                                                            steering
 ``txn_tracker``       ``u_tracker``                  1     CAM on bank and set, two search ports, outcome register
                                                            stage, acknowledge vector and snooped tag per entry, snoop
-                                                           buffer, dead-requester scan, grant issue, drain status
+                                                           buffer, dead-requester scan and scrub, poison-record wait,
+                                                           grant issue, drain status
 ``bank_queue``        ``u_bank[i].u_queue``          8     request FIFO of eight entries, two writes a cycle
 ``bank_pipe``         ``u_bank[i].u_pipe``           8     SRAM arbitration, read-modify-write, set interlock, output,
                                                            outcome and poison buffers
 ``dir_update``        ``u_bank[i].u_pipe.u_update``  8     hit way, dead mask, sharer update, victim, new state, parity,
                                                            poison decision
-``bank_walker``       ``u_bank[i].u_pipe.u_walker``  8     set counter and scrub issue
+``bank_walker``       ``u_bank[i].u_pipe.u_walker``  8     set counter, scrub issue, starvation count
 ``rsp_xbar``          ``u_xbar``                     1     eight banks, the tracker's grants and snoops and the two retry
                                                            buffers onto two response ports, round robin, each port
                                                            register with a second entry
-``poison_queue``      ``u_poison``                   1     record gathering and numbering, 512-entry FIFO, poison port
+``poison_queue``      ``u_poison``                   1     record gathering and numbering, 512-entry FIFO, poison port,
+                                                           acceptance reports to the sources
 ``domain_reset_ctrl`` ``u_reset_ctrl``               1     reset handshake, mask broadcast, walk start, drain and done
 ``ring_node``         ``u_ring``                     1     ring protocol, mask shadow and commit, status registers
                                                            (``ring_clk``)
@@ -713,7 +761,8 @@ waiting on a busy bank (*Design review*, B1).
 A walker needs at most two SRAM cycles per set, 512 for the 256 sets. In the
 55% of SRAM cycles left over that takes about 930 cycles, or about 1,000 with
 the set interlock. This is conservative, because fenced flits no longer reach
-the banks. The 512 poison records come at about one in two cycles during
+the banks. Under any traffic, the walker's priority after 32 lost cycles
+bounds a set at about 36 cycles and the walk at about 9,200. The 512 poison records come at about one in two cycles during
 the walk, against one a cycle that the poison port drains, and the 512-entry
 queue holds them all if the port stalls. The drain waits at most for the
 16-cycle acknowledges and the last poison records. The done report is

@@ -114,3 +114,35 @@ unknown register that does not reach an output during this traffic goes
 unseen, since no internal state is inspected. Only the power-on case with both
 resets together is run. A core reset or a ring reset alone, and a reset during
 a domain reset, are left to the sign-off testbench, as are the output values.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol and the domain-reset scrub apart from the
+RTL (*Protocol models*). ``make model`` runs both and fails on any property,
+unreached cover, deadlock or time-out. ``make model-faults`` runs each model
+again with one fault switch set and passes only when the run reports the
+failure listed for that switch. Neither runs in CI.
+
+=========== ============================================ =========================================
+model       covers                                       leaves out
+=========== ============================================ =========================================
+messages    single writer, written-back data, one open   data values, parity, more than one set,
+            transaction per set, retried evicts, the     the pending encoding and record
+            poison-pending way and the wait for its      numbers, a small acknowledge buffer,
+            record, lines of dead requesters that were   a starved walker, core and ring resets
+            never granted, clean exclusive copies,
+            drain, done and deadlock
+pipeline    the set interlock, the walker, the           victims, the second request port, more
+            tracker's scrub and its handoff in one bank  than two requests, the retry responses,
+            cycle by cycle, the update stage's decision  record numbers, the walker's priority
+            on a pending set, the wait for records, done
+=========== ============================================ =========================================
+
+The six cases R1 to R6 of *Design review* each have a directed testbench run,
+``c1_stalled_poison``, ``c2_ungranted``, ``c3_evict_retry``, ``c4_hot_bank``,
+``c5_ack_buffer`` and ``c6_exclusive_clean``. The models add a property and a
+fault switch for R1, R2, R3 and R6, and an assertion on the acknowledge buffer
+for R5. A starved walker (R4) and the deadlock of a small acknowledge buffer
+(R5) need more traffic than the models hold, so the testbench alone shows
+them.

@@ -12,19 +12,29 @@ MODEL_FAULTS := \
 	messages.EarlyClose \
 	messages.TrackerWait \
 	messages.StaleVector \
-	messages.EvictRetried \
+	messages.EvictResent \
 	messages.RequestsUnordered \
+	messages.SilentUpgrade \
+	messages.PoisonNotAwaited \
+	messages.UngrantedPoisoned \
 	pipeline.WalkerIgnoresInterlock \
-	pipeline.TrackerMasksOnce
+	pipeline.TrackerMasksOnce \
+	pipeline.PoisonNotAwaited \
+	pipeline.UngrantedPoisoned
 
 expect.messages.VictimRace := invariant "one open transaction per set" failed
-expect.messages.EarlyClose := invariant "directory lists every copy" failed
+expect.messages.EarlyClose := poison record for a line its agent was never granted
 expect.messages.TrackerWait := deadlock
-expect.messages.StaleVector := done with an acknowledge of the domain awaited
-expect.messages.EvictRetried := invariant "directory lists every copy" failed
+expect.messages.StaleVector := deadlock
+expect.messages.EvictResent := invariant "directory lists every copy" failed
 expect.messages.RequestsUnordered := invariant "directory lists every copy" failed
+expect.messages.SilentUpgrade := invariant "no invalidation without poison loses dirty data" failed
+expect.messages.PoisonNotAwaited := live grant of a line whose poison record is unsent
+expect.messages.UngrantedPoisoned := poison record for a line its agent was never granted
 expect.pipeline.WalkerIgnoresInterlock := invariant "no read of a set between its read and write-back" failed
-expect.pipeline.TrackerMasksOnce := done with an acknowledge of the domain awaited
+expect.pipeline.TrackerMasksOnce := deadlock
+expect.pipeline.PoisonNotAwaited := live grant of a line whose poison record is unsent
+expect.pipeline.UngrantedPoisoned := poison record for a line its agent was never granted
 
 model: $(addprefix model-run-,$(MODEL_NAMES))
 

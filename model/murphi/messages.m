@@ -5,8 +5,11 @@ type
     EarlyClose,
     TrackerWait,
     StaleVector,
-    EvictRetried,
-    RequestsUnordered
+    EvictResent,
+    RequestsUnordered,
+    SilentUpgrade,
+    PoisonNotAwaited,
+    UngrantedPoisoned
   };
 
 -- any value but NoFault brings back one reviewed fault, and the check must then fail
@@ -21,6 +24,7 @@ const
   ChannelDepth : 5;
   SnoopSlots : 2;
   ReaderLimit : 2;
+  AckBuffer : EntryCount;
 
 type
   Agent : scalarset(AgentCount);
@@ -80,6 +84,7 @@ type
     snoop : Message;
     snoopLine : Line;
     snoopVector : Vector;
+    poisonLine : Line;
   end;
 
   QueueSlot : record
@@ -123,6 +128,7 @@ var
 
   Memory : array [Line] of Data;
   PoisonQueued : array [Line] of boolean;
+  GrantedTo : array [Line] of Agent;
   Reset : ResetPhase;
   Dead : Agent;
   Walked : boolean;
@@ -168,6 +174,35 @@ begin
   return owner;
 end;
 
+-- a modified way with no sharer holds a poison record that has not left
+function PoisonPending(w : Way) : boolean;
+begin
+  return Directory[w].state = Modified & Empty(Directory[w].sharers);
+end;
+
+function DeadOwner(x : Line) : boolean;
+begin
+  return exists w : Way do
+      Directory[w].state = Modified & Directory[w].line = x
+      & exists a : Agent do Gone(a) & Directory[w].sharers[a] endexists
+    endexists
+    | exists e : EntryIndex do
+        (Tracker[e].phase = Held | Tracker[e].phase = Waiting)
+        & ((Tracker[e].ownerModified & Tracker[e].line = x & Gone(Tracker[e].owner))
+           | (Tracker[e].hasVictim & Tracker[e].victimModified & Tracker[e].victim = x
+              & Gone(Tracker[e].victimOwner)))
+      endexists;
+end;
+
+procedure Release(a : Agent; x : Line);
+begin
+  if !isundefined(GrantedTo[x]) then
+    if GrantedTo[x] = a then
+      undefine GrantedTo[x];
+    endif;
+  endif;
+end;
+
 -- request channels
 
 procedure Send(a : Agent; opcode : Opcode; x : Line);
@@ -191,8 +226,33 @@ end;
 
 -- agent response handling
 
+function AcksQueued(a : Agent) : 0..ChannelDepth;
+var
+  count : 0..ChannelDepth;
+begin
+  count := 0;
+  for j := 0 to ChannelDepth-1 do
+    if j < Requests[a].count then
+      if Requests[a].slot[j].opcode = Ack | Requests[a].slot[j].opcode = AckDirty then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- only a read sent after the evict can name the line, since the evict needs none outstanding
+function ReadSince(a : Agent; x : Line) : boolean;
+begin
+  return !isundefined(Outstanding[a].line) & Outstanding[a].line = x;
+end;
+
 procedure Receive(a : Agent; message : Message; x : Line);
 begin
+  if message = SnoopInvalidate | message = SnoopDowngrade then
+    assert AcksQueued(a) < AckBuffer "acknowledge buffer full";
+  endif;
+
   switch message
   case SnoopInvalidate:
     if Cache[a][x] = Modified then
@@ -227,6 +287,7 @@ begin
     else
       Cache[a][x] := Modified;
       Memory[x] := Dirty;
+      GrantedTo[x] := a;
     endswitch;
     undefine Outstanding[a];
 
@@ -242,8 +303,9 @@ begin
     endif;
 
   case RetryEvict:
-    assert Fault = EvictRetried "evict retried";
-    Send(a, Evict, x);
+    if Fault = EvictResent | !ReadSince(a, x) then
+      Send(a, Evict, x);
+    endif;
   endswitch;
 end;
 
@@ -296,67 +358,13 @@ end;
 
 -- poison and dead mask
 
-procedure QueuePoison(x : Line);
+procedure QueuePoison(x : Line; owner : Agent);
 begin
+  assert !isundefined(GrantedTo[x]) & GrantedTo[x] = owner
+    "poison record for a line its agent was never granted";
+  undefine GrantedTo[x];
   PoisonQueued[x] := true;
-  Memory[x] := Poisoned;
 end;
-
-procedure InvalidateWay(w : Way);
-begin
-  undefine Directory[w];
-  Directory[w].state := Invalid;
-end;
-
-procedure MaskSet();
-begin
-  for w : Way do
-    if Directory[w].state != Invalid then
-      for a : Agent do
-        if Fenced(a) & Directory[w].sharers[a] then
-          Directory[w].sharers[a] := false;
-          if Directory[w].state = Modified then
-            QueuePoison(Directory[w].line);
-          endif;
-        endif;
-      endfor;
-      if Empty(Directory[w].sharers) then
-        InvalidateWay(w);
-      endif;
-    endif;
-  endfor;
-end;
-
-procedure MaskEntry(e : EntryIndex);
-begin
-  for a : Agent do
-    if Fenced(a) then
-      Tracker[e].waiting[a] := false;
-      if Tracker[e].hasVictim then
-        Tracker[e].victimWaiting[a] := false;
-      endif;
-    endif;
-  endfor;
-  if Tracker[e].ownerModified then
-    if Fenced(Tracker[e].owner) then
-      QueuePoison(Tracker[e].line);
-      Tracker[e].poisoned := true;
-      Tracker[e].ownerModified := false;
-      undefine Tracker[e].owner;
-    endif;
-  endif;
-  if Tracker[e].hasVictim then
-    if Tracker[e].victimModified then
-      if Fenced(Tracker[e].victimOwner) then
-        QueuePoison(Tracker[e].victim);
-        Tracker[e].victimModified := false;
-        undefine Tracker[e].victimOwner;
-      endif;
-    endif;
-  endif;
-end;
-
--- lookup
 
 function FindWay(x : Line) : WaySearch;
 var
@@ -373,6 +381,85 @@ begin
   return found;
 end;
 
+procedure InvalidateWay(w : Way);
+begin
+  undefine Directory[w];
+  Directory[w].state := Invalid;
+end;
+
+-- a dead modified owner leaves the way poison-pending, with its state and no sharer
+procedure MaskSet();
+begin
+  for w : Way do
+    if Directory[w].state != Invalid & !PoisonPending(w) then
+      for a : Agent do
+        if Fenced(a) & Directory[w].sharers[a] then
+          Directory[w].sharers[a] := false;
+          if Directory[w].state = Modified then
+            QueuePoison(Directory[w].line, a);
+          endif;
+        endif;
+      endfor;
+      if Empty(Directory[w].sharers) then
+        if Directory[w].state != Modified | Fault = PoisonNotAwaited then
+          InvalidateWay(w);
+        endif;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- the requested line of a dead requester that was never granted, with no record
+procedure ScrubLine(a : Agent; x : Line);
+var
+  found : WaySearch;
+begin
+  found := FindWay(x);
+  if found != 2 then
+    if (Directory[found].state = Modified | Directory[found].state = Exclusive)
+       & Directory[found].sharers[a] then
+      InvalidateWay(found);
+    endif;
+  endif;
+end;
+
+procedure MaskEntry(e : EntryIndex);
+begin
+  for a : Agent do
+    if Fenced(a) then
+      Tracker[e].waiting[a] := false;
+      if Tracker[e].hasVictim then
+        Tracker[e].victimWaiting[a] := false;
+      endif;
+    endif;
+  endfor;
+  if Tracker[e].ownerModified then
+    if Fenced(Tracker[e].owner) then
+      QueuePoison(Tracker[e].line, Tracker[e].owner);
+      if Fault != PoisonNotAwaited then
+        Tracker[e].poisonLine := Tracker[e].line;
+      endif;
+      Tracker[e].poisoned := true;
+      Tracker[e].ownerModified := false;
+      undefine Tracker[e].owner;
+    endif;
+  endif;
+  if Tracker[e].hasVictim then
+    if Tracker[e].victimModified then
+      if Fenced(Tracker[e].victimOwner) then
+        QueuePoison(Tracker[e].victim, Tracker[e].victimOwner);
+        if Fault != PoisonNotAwaited then
+          Tracker[e].poisonLine := Tracker[e].victim;
+        endif;
+        Tracker[e].victimModified := false;
+        undefine Tracker[e].victimOwner;
+      endif;
+    endif;
+  endif;
+end;
+
+-- lookup
+
 procedure Install(w : Way; x : Line; state : State; a : Agent);
 begin
   Directory[w].state := state;
@@ -382,7 +469,7 @@ begin
   endfor;
 end;
 
-procedure LookupRead(e : EntryIndex);
+procedure LookupRead(e : EntryIndex; var retried : boolean);
 var
   r : Agent;
   x : Line;
@@ -393,6 +480,7 @@ var
 begin
   r := Tracker[e].agent;
   x := Tracker[e].line;
+  retried := false;
   Tracker[e].poisoned := false;
   Tracker[e].ownerModified := false;
   Tracker[e].hasVictim := false;
@@ -401,7 +489,7 @@ begin
   endfor;
 
   found := FindWay(x);
-  if found != 2 then
+  if Fault = PoisonNotAwaited & found != 2 then
     if Directory[found].state = Modified then
       Tracker[e].poisoned := Fenced(Owner(Directory[found].sharers));
     endif;
@@ -409,7 +497,12 @@ begin
   MaskSet();
   found := FindWay(x);
 
-  if found != 2 then
+  if found != 2 & PoisonPending(found) then
+    retried := true;
+  elsif Directory[0].state != Invalid & Directory[1].state != Invalid
+        & PoisonPending(0) & PoisonPending(1) & found = 2 then
+    retried := true;
+  elsif found != 2 then
     w := found;
     if Directory[w].state = Shared then
       if Tracker[e].unique then
@@ -461,6 +554,10 @@ begin
       w := 0;
     elsif Directory[1].state = Invalid then
       w := 1;
+    elsif PoisonPending(0) then
+      w := 1;
+    elsif PoisonPending(1) then
+      w := 0;
     elsif Directory[0].state = Modified & Directory[1].state != Modified then
       w := 1;
     else
@@ -489,8 +586,13 @@ begin
     endif;
   endif;
 
-  undefine Tracker[e].unique;
-  Tracker[e].phase := Held;
+  if retried then
+    FreeEntry(e);
+    Deliver(r, RetryRead, x);
+  else
+    undefine Tracker[e].unique;
+    Tracker[e].phase := Held;
+  endif;
 end;
 
 procedure LookupEvict(a : Agent; x : Line);
@@ -502,6 +604,7 @@ begin
   if found != 2 then
     if Directory[found].sharers[a] then
       Directory[found].sharers[a] := false;
+      Release(a, x);
       if Empty(Directory[found].sharers) then
         InvalidateWay(found);
       endif;
@@ -526,22 +629,28 @@ begin
         undefine Tracker[e].victimOwner;
       endif;
     endif;
-    if Empty(Tracker[e].waiting) & !Tracker[e].hasVictim then
+    if Empty(Tracker[e].waiting) & !Tracker[e].hasVictim & isundefined(Tracker[e].poisonLine) then
       a := Tracker[e].agent;
       x := Tracker[e].line;
-      assert Memory[x] = Current | Memory[x] = Poisoned "grant before the modified copy is written back";
-      assert isundefined(Grants[a].message) "second grant to one agent";
-      Grants[a].message := Tracker[e].grant;
-      Grants[a].line := x;
-      Grants[a].poisoned := Tracker[e].poisoned;
-      if Fault = EarlyClose then
+      if Fenced(a) & Fault != UngrantedPoisoned then
+        ScrubLine(a, x);
         FreeEntry(e);
       else
-        Grants[a].entry := e;
-        undefine Tracker[e];
-        Tracker[e].phase := Granted;
-        Tracker[e].agent := a;
-        Tracker[e].line := x;
+        assert Gone(a) | !PoisonQueued[x] "live grant of a line whose poison record is unsent";
+        assert Memory[x] = Current | Memory[x] = Poisoned "grant before the modified copy is written back";
+        assert isundefined(Grants[a].message) "second grant to one agent";
+        Grants[a].message := Tracker[e].grant;
+        Grants[a].line := x;
+        Grants[a].poisoned := Tracker[e].poisoned;
+        if Fault = EarlyClose then
+          FreeEntry(e);
+        else
+          Grants[a].entry := e;
+          undefine Tracker[e];
+          Tracker[e].phase := Granted;
+          Tracker[e].agent := a;
+          Tracker[e].line := x;
+        endif;
       endif;
     endif;
   endif;
@@ -639,6 +748,14 @@ ruleset a : Agent; x : Line do
     Send(a, Evict, x);
   end;
 
+  rule "agent writes an exclusive copy"
+    Fault = SilentUpgrade & Traffic() & !Gone(a) & Cache[a][x] = Exclusive
+  ==>
+  begin
+    Cache[a][x] := Modified;
+    Memory[x] := Dirty;
+  end;
+
 end;
 
 -- a read of another set takes an entry and waits for an acknowledge queued behind a read of
@@ -676,7 +793,7 @@ begin
     endif;
     return Queue.count = QueueDepth;
   case Evict:
-    if Fault = EvictRetried & SetBusy(request.line) then
+    if SetBusy(request.line) then
       return false;
     endif;
     return Queue.count = QueueDepth;
@@ -706,6 +823,7 @@ begin
           if Tracker[f].owner = a then
             Tracker[f].ownerModified := false;
             undefine Tracker[f].owner;
+            Release(a, x);
           endif;
         endif;
         matched := true;
@@ -716,6 +834,7 @@ begin
             if Tracker[f].victimOwner = a then
               Tracker[f].victimModified := false;
               undefine Tracker[f].victimOwner;
+              Release(a, x);
             endif;
           endif;
           matched := true;
@@ -773,7 +892,7 @@ ruleset a : Agent; i : 0..ChannelDepth-1 do
         endif;
 
       case Evict:
-        if Fault = EvictRetried & SetBusy(request.line) then
+        if SetBusy(request.line) then
           Deliver(a, RetryEvict, request.line);
         else
           Enqueue(a, Evict, request.line);
@@ -809,6 +928,7 @@ rule "bank looks up the queue head"
 ==>
 var
   head : QueueSlot;
+  retried : boolean;
 begin
   TakeQueueHead(head);
   if Fenced(head.agent) then
@@ -819,8 +939,10 @@ begin
   elsif head.opcode = Evict then
     LookupEvict(head.agent, head.line);
   else
-    LookupRead(head.entry);
-    HandOff(head.entry);
+    LookupRead(head.entry, retried);
+    if !retried then
+      HandOff(head.entry);
+    endif;
   endif;
 end;
 
@@ -831,10 +953,13 @@ rule "bank looks up and its output stage is held"
 ==>
 var
   head : QueueSlot;
+  retried : boolean;
 begin
   TakeQueueHead(head);
-  LookupRead(head.entry);
-  OutputStage := head.entry;
+  LookupRead(head.entry, retried);
+  if !retried then
+    OutputStage := head.entry;
+  endif;
 end;
 
 rule "bank output stage hands off to the tracker"
@@ -861,6 +986,9 @@ ruleset a : Agent do
     grant := Grants[a];
     undefine Grants[a];
     if Fault != EarlyClose then
+      if Fenced(a) & Fault != UngrantedPoisoned then
+        ScrubLine(a, grant.line);
+      endif;
       FreeEntry(grant.entry);
     endif;
     Deliver(a, grant.message, grant.line);
@@ -895,6 +1023,20 @@ ruleset x : Line do
   ==>
   begin
     PoisonQueued[x] := false;
+    Memory[x] := Poisoned;
+    for w : Way do
+      if PoisonPending(w) & Directory[w].line = x then
+        InvalidateWay(w);
+      endif;
+    endfor;
+    for e : EntryIndex do
+      if Tracker[e].phase = Waiting & !isundefined(Tracker[e].poisonLine) then
+        if Tracker[e].poisonLine = x then
+          undefine Tracker[e].poisonLine;
+          SendGrant(e);
+        endif;
+      endif;
+    endfor;
   end;
 end;
 
@@ -912,6 +1054,13 @@ ruleset d : Agent do
       Cache[d][x] := Invalid;
     endfor;
     undefine Outstanding[d];
+    for x : Line do
+      if !isundefined(GrantedTo[x]) then
+        if GrantedTo[x] != d then
+          undefine GrantedTo[x];
+        endif;
+      endif;
+    endfor;
     Reset := Active;
     Dead := d;
     Walked := false;
@@ -934,12 +1083,14 @@ rule "reset controller names a domain with no agent here"
   Reset = Idle
 ==>
 begin
+  undefine GrantedTo;
   Reset := Active;
   Walked := false;
 end;
 
 rule "walker scrubs the set"
   Reset = Active & !Walked
+  & (Fault = UngrantedPoisoned | !exists e : EntryIndex do Open(e) endexists)
 ==>
 begin
   MaskSet();
@@ -1004,6 +1155,7 @@ begin
   for x : Line do
     Memory[x] := Current;
     PoisonQueued[x] := false;
+    undefine GrantedTo[x];
   endfor;
   Reset := Idle;
   undefine Dead;
@@ -1038,6 +1190,12 @@ invariant "directory lists every copy"
              | (Tracker[e].hasVictim & Tracker[e].victim = x & Tracker[e].victimWaiting[a]))
         endexists
     endforall
+  endforall;
+
+invariant "no invalidation without poison loses dirty data"
+  forall x : Line do
+    (Memory[x] = Dirty -> exists a : Agent do Cache[a][x] = Modified endexists)
+    & (Memory[x] = Lost -> PoisonQueued[x] | DeadOwner(x))
   endforall;
 
 -- collision cases the run must reach
@@ -1088,3 +1246,27 @@ cover "acknowledge of the domain in flight"
 cover "lookup held across the mask"
   !isundefined(OutputStage) & Reset = Active
   & !isundefined(Tracker[OutputStage].snoop) & NamesDead(Tracker[OutputStage].snoopVector);
+
+cover "poison-pending way"
+  exists w : Way do PoisonPending(w) endexists;
+
+cover "grant held for its poison record"
+  exists e : EntryIndex do
+    Tracker[e].phase = Waiting & Empty(Tracker[e].waiting) & !isundefined(Tracker[e].poisonLine)
+  endexists;
+
+cover "line recorded for a dead requester that was never granted"
+  exists e : EntryIndex do
+    Open(e) & Fenced(Tracker[e].agent)
+    & exists w : Way do
+        Directory[w].state = Modified & Directory[w].line = Tracker[e].line
+        & Directory[w].sharers[Tracker[e].agent]
+      endexists
+  endexists;
+
+cover "read of a line behind its evict on an open set"
+  exists a : Agent do
+    Requests[a].count = 2 & Requests[a].slot[0].opcode = Evict
+    & Requests[a].slot[1].opcode != Evict & Requests[a].slot[1].line = Requests[a].slot[0].line
+    & SetBusy(Requests[a].slot[0].line)
+  endexists;

@@ -1,5 +1,5 @@
 type
-  FaultKind : enum {NoFault, WalkerIgnoresInterlock, TrackerMasksOnce};
+  FaultKind : enum {NoFault, WalkerIgnoresInterlock, TrackerMasksOnce, PoisonNotAwaited, UngrantedPoisoned};
 
 -- any value but NoFault brings back one reviewed fault, and the check must then fail
 const
@@ -21,11 +21,11 @@ type
   Vector : array [Agent] of boolean;
 
   State : enum {Invalid, Shared, Exclusive, Modified};
-  Kind : enum {ReadShared, ReadUnique, Evict, Walk};
+  Kind : enum {ReadShared, ReadUnique, Evict, Walk, Scrub};
   ResponseKind : enum {GrantShared, GrantExclusive, GrantModified, SnoopInvalidate, SnoopDowngrade};
   Port : enum {PortIdle, PortBank, PortTracker};
   ResetPhase : enum {Idle, Accepted, Active, Finished};
-  Phase : enum {Free, Allocated, Waiting};
+  Phase : enum {Free, Allocated, Waiting, Scrubbing};
 
   Content : record
     state : State;
@@ -60,6 +60,7 @@ type
   Result : record
     op : Op;
     masked : boolean;
+    unsent : boolean;
     content : Content;
     write : boolean;
     poison : boolean;
@@ -96,7 +97,10 @@ var
 
   Tracker : array [EntryIndex] of Entry;
   PoisonRecords : 0..PoisonDepth;
-  TrackerPoison : 0..EntryCount;
+  BankRecord : SetIndex;
+  TrackerRecord : array [SetIndex] of boolean;
+  DeadGranted : array [SetIndex] of boolean;
+  ScrubRequest : Op;
 
   Reset : ResetPhase;
   WalkerActive : boolean;
@@ -129,6 +133,17 @@ begin
   return owner;
 end;
 
+-- a modified way with no sharer holds a poison record that may not have left
+function Pending(c : Content) : boolean;
+begin
+  return c.state = Modified & Empty(c.sharers);
+end;
+
+function Unsent(s : SetIndex) : boolean;
+begin
+  return (PoisonRecords > 0 & BankRecord = s) | TrackerRecord[s];
+end;
+
 procedure ClearContent(var c : Content);
 begin
   undefine c;
@@ -147,19 +162,19 @@ end;
 procedure Mask(var c : Content; var poison : boolean);
 begin
   poison := false;
-  if c.state != Invalid then
+  if c.state != Invalid & !Pending(c) then
     if c.sharers[DeadAgent] then
       c.sharers[DeadAgent] := false;
       poison := c.state = Modified;
     endif;
-    if Empty(c.sharers) then
+    if Empty(c.sharers) & (!poison | Fault = PoisonNotAwaited) then
       ClearContent(c);
     endif;
   endif;
 end;
 
 -- update function, applied to the read data and to the reference alike
-procedure Apply(op : Op; masked : boolean; var c : Content; var result : Result);
+procedure Apply(op : Op; masked : boolean; unsent : boolean; var c : Content; var result : Result);
 var
   owner : Agent;
   others : Vector;
@@ -168,16 +183,30 @@ begin
   undefine result;
   result.op := op;
   result.masked := masked;
+  result.unsent := unsent;
   result.respond := false;
   result.poison := false;
   poison := false;
+
+  -- pending test on the way as read, before the mask
+  if Pending(c) & !unsent then
+    ClearContent(c);
+  endif;
+  if op.kind = Scrub then
+    if (c.state = Modified | c.state = Exclusive) & c.sharers[op.agent] then
+      ClearContent(c);
+    endif;
+  endif;
   if masked then
     Mask(c, poison);
     result.poison := poison;
   endif;
 
-  if op.kind = Walk | (masked & op.agent = DeadAgent) then
+  if op.kind = Walk | op.kind = Scrub | (masked & op.agent = DeadAgent) then
     -- walk or scrub, no response
+
+  elsif Pending(c) then
+    -- retry of a read, and an evict that changes nothing
 
   elsif op.kind = Evict then
     if c.state != Invalid then
@@ -283,7 +312,11 @@ end;
 
 procedure Grant(r : Agent; s : SetIndex; kind : ResponseKind);
 begin
+  assert !Unsent(s) "live grant of a line whose poison record is unsent";
   assert isundefined(Dirty[s]) | Dirty[s] = r "grant before the modified owner's acknowledge";
+  if kind = GrantModified & r = DeadAgent then
+    DeadGranted[s] := true;
+  endif;
   if kind = GrantModified & r != DeadAgent then
     Dirty[s] := r;
   endif;
@@ -303,11 +336,12 @@ begin
   Tracker[e].waiting[DeadAgent] := false;
   if Tracker[e].ownerModified then
     if Tracker[e].owner = DeadAgent then
+      assert DeadGranted[Tracker[e].set] "poison record for a line its agent was never granted";
       Tracker[e].ownerModified := false;
       undefine Tracker[e].owner;
       Tracker[e].poisoned := true;
       undefine Dirty[Tracker[e].set];
-      TrackerPoison := TrackerPoison + 1;
+      TrackerRecord[Tracker[e].set] := true;
     endif;
   endif;
 end;
@@ -321,8 +355,12 @@ begin
   if Granting(response.kind) then
     if response.agent != DeadAgent | !MaskActive() then
       Grant(response.agent, response.set, response.kind);
+      FreeEntry(e);
+    elsif Fault = UngrantedPoisoned then
+      FreeEntry(e);
+    else
+      Tracker[e].phase := Scrubbing;
     endif;
-    FreeEntry(e);
   else
     Tracker[e].phase := Waiting;
     Tracker[e].waiting := response.vector;
@@ -360,11 +398,19 @@ begin
   return !isundefined(op.kind) & op.kind != Walk & op.agent = DeadAgent;
 end;
 
+-- an entry whose grant may leave
+function Granted(e : EntryIndex) : boolean;
+begin
+  return Tracker[e].phase = Waiting & Empty(Tracker[e].waiting)
+    & (!TrackerRecord[Tracker[e].set] | Fault = PoisonNotAwaited)
+    & (Tracker[e].agent != DeadAgent | !MaskActive() | Fault = UngrantedPoisoned);
+end;
+
 function PortUsable(port : Port) : boolean;
 begin
   switch port
   case PortTracker:
-    return exists e : EntryIndex do Tracker[e].phase = Waiting & Empty(Tracker[e].waiting) endexists;
+    return exists e : EntryIndex do Granted(e) endexists;
   case PortBank:
     return !isundefined(BankOutput.kind)
       | (!isundefined(UpdateRegister.op.kind) & UpdateRegister.respond);
@@ -409,7 +455,9 @@ begin
     if leaves then
       s := UpdateRegister.op.set;
       if UpdateRegister.poison then
+        assert DeadGranted[s] "poison record for a line its agent was never granted";
         PoisonRecords := PoisonRecords + 1;
+        BankRecord := s;
         undefine Dirty[s];
       endif;
       if UpdateRegister.write then
@@ -418,7 +466,7 @@ begin
       endif;
 
       content := Reference[s];
-      Apply(UpdateRegister.op, UpdateRegister.masked, content, result);
+      Apply(UpdateRegister.op, UpdateRegister.masked, UpdateRegister.unsent, content, result);
       Reference[s] := content;
 
       if UpdateRegister.op.kind = Walk then
@@ -428,6 +476,9 @@ begin
         if !UpdateRegister.respond then
           FreeEntry(UpdateRegister.op.entry);
         endif;
+      endif;
+      if UpdateRegister.op.kind = Scrub then
+        FreeEntry(UpdateRegister.op.entry);
       endif;
       if UpdateRegister.respond then
         if portFree then
@@ -443,7 +494,7 @@ begin
   -- update stage
   if isundefined(UpdateRegister.op.kind) & !isundefined(ReadRegister.kind) then
     content := ReadRegister.data;
-    Apply(ReadRegister, MaskActive(), content, result);
+    Apply(ReadRegister, MaskActive(), Unsent(ReadRegister.set), content, result);
     result.content := content;
     result.write := !Same(content, ReadRegister.data);
     UpdateRegister := result;
@@ -456,7 +507,7 @@ begin
     undefine Address;
   endif;
 
-  -- arbitration: write-back, then live, then walker
+  -- arbitration: write-back, then live, then the tracker's scrub, then walker
   if isundefined(Address.kind) & !writing then
     picked := false;
     if Queue.count > 0 then
@@ -473,8 +524,17 @@ begin
         picked := true;
       endif;
     endif;
+    if !picked & !isundefined(ScrubRequest.kind) then
+      if !Busy(ScrubRequest.set) then
+        Address := ScrubRequest;
+        Address.data := Sram[Address.set];
+        undefine ScrubRequest;
+        picked := true;
+      endif;
+    endif;
     if !picked & WalkerActive & WalkerNext < SetCount then
-      if !Busy(WalkerNext) | Fault = WalkerIgnoresInterlock then
+      if (!Busy(WalkerNext) | Fault = WalkerIgnoresInterlock)
+         & (!SetOpen(WalkerNext) | Fault = UngrantedPoisoned) then
         undefine Address;
         Address.kind := Walk;
         Address.set := WalkerNext;
@@ -495,6 +555,8 @@ begin
   if !isundefined(IngressFlit.kind) & isundefined(IngressStage.kind) then
     if MaskActive() & IngressFlit.agent = DeadAgent then
       undefine IngressFlit;
+    elsif SetOpen(IngressFlit.set) then
+      undefine IngressFlit;
     elsif IngressFlit.kind = Evict then
       if !isundefined(Dirty[IngressFlit.set]) then
         if Dirty[IngressFlit.set] = IngressFlit.agent then
@@ -506,7 +568,7 @@ begin
       IngressStage.agent := IngressFlit.agent;
       IngressStage.set := IngressFlit.set;
       undefine IngressFlit;
-    elsif SetOpen(IngressFlit.set) | TrackerFull() then
+    elsif TrackerFull() then
       undefine IngressFlit;
     else
       issued := false;
@@ -562,7 +624,7 @@ begin
   if port = PortTracker then
     done := false;
     for e : EntryIndex do
-      if !done & Tracker[e].phase = Waiting & Empty(Tracker[e].waiting) then
+      if !done & Granted(e) then
         if Tracker[e].agent != DeadAgent | !MaskActive() then
           Grant(Tracker[e].agent, Tracker[e].set, Tracker[e].grant);
         endif;
@@ -572,12 +634,40 @@ begin
     endfor;
   endif;
 
+  -- entry of a dead requester that was never granted, held for the scrub of its line
+  if MaskActive() & Fault != UngrantedPoisoned then
+    for e : EntryIndex do
+      if Tracker[e].phase = Waiting & Empty(Tracker[e].waiting) & Tracker[e].agent = DeadAgent
+         & !TrackerRecord[Tracker[e].set] then
+        Tracker[e].phase := Scrubbing;
+      endif;
+    endfor;
+  endif;
+  issued := false;
+  for e : EntryIndex do
+    if !issued & Tracker[e].phase = Scrubbing & isundefined(ScrubRequest.kind) then
+      ScrubRequest.kind := Scrub;
+      ScrubRequest.agent := Tracker[e].agent;
+      ScrubRequest.set := Tracker[e].set;
+      ScrubRequest.entry := e;
+      Tracker[e].phase := Allocated;
+      issued := true;
+    endif;
+  endfor;
+
   -- poison port
   if poisonReady then
     if PoisonRecords > 0 then
       PoisonRecords := PoisonRecords - 1;
+      undefine BankRecord;
     else
-      TrackerPoison := TrackerPoison - 1;
+      done := false;
+      for t : SetIndex do
+        if !done & TrackerRecord[t] then
+          TrackerRecord[t] := false;
+          done := true;
+        endif;
+      endfor;
     endif;
   endif;
 
@@ -608,7 +698,7 @@ begin
      & !DeadRequest(UpdateRegister.op)
      & !(exists j : 0..QueueDepth-1 do j < Queue.count & DeadRequest(Queue.slot[j]) endexists)
      & (isundefined(BankOutput.kind) | Granting(BankOutput.kind) | !BankOutput.vector[DeadAgent])
-     & PoisonRecords = 0 & TrackerPoison = 0 then
+     & PoisonRecords = 0 & !(exists t : SetIndex do TrackerRecord[t] endexists) then
     assert forall t : SetIndex do
       Sram[t].state = Invalid | !Sram[t].sharers[DeadAgent]
     endforall "done with a sharer of the domain left";
@@ -640,16 +730,18 @@ ruleset port : Port do
   end;
 
   rule "cycle with a poison transfer"
-    PortUsable(port) & PoisonRecords + TrackerPoison > 0
+    PortUsable(port) & (PoisonRecords > 0 | exists t : SetIndex do TrackerRecord[t] endexists)
   ==>
   begin
     Edge(false, ReadShared, 0, 0, port, 0, false, true);
   end;
 end;
 
+-- an agent reads a line it holds modified only after its evict has written the data back
 ruleset port : Port; kind : Kind; agent : Agent; set : SetIndex do
   rule "cycle with a request"
-    PortUsable(port) & kind != Walk & Budget > 0 & isundefined(IngressFlit.kind)
+    PortUsable(port) & kind != Walk & kind != Scrub & Budget > 0 & isundefined(IngressFlit.kind)
+    & (kind = Evict | isundefined(Dirty[set]) | Dirty[set] != agent)
   ==>
   begin
     Edge(true, kind, agent, set, port, 0, false, false);
@@ -674,7 +766,8 @@ rule "slice rests"
   & isundefined(Address.kind) & isundefined(ReadRegister.kind)
   & isundefined(UpdateRegister.op.kind) & isundefined(BankOutput.kind)
   & forall e : EntryIndex do Tracker[e].phase = Free endforall
-  & PoisonRecords = 0 & TrackerPoison = 0
+  & PoisonRecords = 0 & forall t : SetIndex do !TrackerRecord[t] endforall
+  & isundefined(ScrubRequest.kind)
 ==>
 begin
   Rest := !Rest;
@@ -713,7 +806,11 @@ ruleset first : 0..13; second : 0..13 do
         Dirty[t] := Owner(Sram[t].sharers);
       endif;
       Visited[t] := false;
+      TrackerRecord[t] := false;
+      DeadGranted[t] := Sram[t].state = Modified & Sram[t].sharers[DeadAgent];
     endfor;
+    undefine BankRecord;
+    undefine ScrubRequest;
     undefine IngressFlit;
     undefine IngressStage;
     undefine Queue;
@@ -726,7 +823,6 @@ ruleset first : 0..13; second : 0..13 do
       FreeEntry(e);
     endfor;
     PoisonRecords := 0;
-    TrackerPoison := 0;
     Reset := Idle;
     WalkerActive := false;
     WalkerNext := 0;
@@ -786,7 +882,20 @@ cover "walker poisons a line"
   Holds(UpdateRegister.op, Walk) & UpdateRegister.poison;
 
 cover "tracker poisons a line"
-  TrackerPoison > 0;
+  exists t : SetIndex do TrackerRecord[t] endexists;
+
+cover "read of a poison-pending line"
+  !isundefined(UpdateRegister.op.kind)
+  & (UpdateRegister.op.kind = ReadShared | UpdateRegister.op.kind = ReadUnique)
+  & Pending(UpdateRegister.content) & !UpdateRegister.respond;
+
+cover "grant held for its poison record"
+  exists e : EntryIndex do
+    Tracker[e].phase = Waiting & Empty(Tracker[e].waiting) & TrackerRecord[Tracker[e].set]
+  endexists;
+
+cover "line of a dead requester scrubbed"
+  !isundefined(UpdateRegister.op.kind) & UpdateRegister.op.kind = Scrub;
 
 cover "both sets open"
   forall e : EntryIndex do Tracker[e].phase != Free endforall;
