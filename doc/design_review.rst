@@ -5,7 +5,9 @@ The plan of ``prs_slice`` was reviewed from the requirements and the plan
 alone, before any design work, by working concrete cases through it and
 recomputing its budgets. Each finding below is shown by its failing case, and
 the plan was fixed for each of them. Later changes to the architecture get the
-same review, and their findings join this table.
+same review, and their findings join this table. Findings R1 to R6 come from
+a second reading of the plan. R3, R5 and R6 are settled as rules on the agents,
+with no change to the RTL.
 
 The result column gives the outcome of the covering test or run, with the
 run that measured it. The runs are recorded in ``runs/``. The Murphi models
@@ -198,15 +200,13 @@ run outside CI and are described with the models.
        evict removes A from the directory while A holds X, and a later read
        unique never snoops A.
      - high
-     - An evict is never retried and runs even when its set has an open
-       transaction, and integration delivers one agent's requests in order
-       through one request port. The RTL and the interface still retry an
-       evict on an open set, so this fix is not built yet.
-     - message model with the fault switch ``EvictRetried`` (fails as it
-       must), counterexamples 6 and 7 of the models' description
-     - open: not built, listed in ``signoff/pending`` as
-       ``model_evict_retry``. The testbench's agents do not resend a read of
-       a line whose evict may still be retried, so no run shows it
+     - Settled by the agent rule of R3. An evict on an open set is still
+       retried, and the agent discards the retry when it has sent a read of
+       the line since. Integration delivers one agent's requests in order
+       through one request port.
+     - ``c3_evict_retry``, and the message model with the fault switch
+       ``EvictResent``, counterexamples 6 and 7 of the models' description
+     - pass, as R3
    * - M2
      - Found by the message model. A lookup for a live requester leaves a
        downgrade for a dead modified owner in a bank output stage while the
@@ -220,3 +220,89 @@ run outside CI and are described with the models.
        ``grant_order`` holds the response ports across the mask's arrival
      - open: ``grant_order`` passes, but counterexample 5 is not yet a case
        of its own, so the RTL's drain is not shown to cover this order
+   * - R1
+     - Dead agent D holds X modified. The walker queues X's poison record and
+       writes the way invalid while the poison port stalls. Live B reads X,
+       misses and is granted exclusive from the old memory data. When B
+       writes X back, the late poison write destroys B's data.
+     - high
+     - The way becomes poison-pending, modified with no sharer, until the
+       port has accepted its record. Reads of the line are retried, its evict
+       changes nothing and it is never a victim. A tracker entry that queues
+       a record holds its set and its grant until the record has left.
+     - ``c1_stalled_poison`` and the testbench's poison order check. Both
+       models assert that no live grant names a line whose record is unsent,
+       with the fault switch ``PoisonNotAwaited``
+     - pass: ``c1_stalled_poison`` passes in bench-2 and failed before the
+       fix; both models pass and the fault fails (model-2)
+   * - R2
+     - Live A holds X modified. D of domain 1 reads X unique, the lookup
+       writes X modified by D and snoops A. Domain 1 is reset, A writes back
+       and acknowledges, and the walker poisons X as D's line, so A's good
+       data is lost though D was never granted. A read unique that missed
+       and whose grant is still at a port does the same.
+     - high
+     - A dead agent's lines are poisoned only where it was granted. An entry
+       of a dead requester whose grant no port has accepted is held, its line
+       is scrubbed to invalid with no record, and the entry is freed after
+       that scrub. The walker waits before a set with an open entry.
+     - ``c2_ungranted`` and the testbench's poison cause check. Both models
+       assert that every record names a line its agent was granted, with the
+       fault switch ``UngrantedPoisoned``
+     - pass: ``c2_ungranted`` passes in bench-2 and failed before the fix
+       (bench-2, first part); both models pass and the fault fails (model-2)
+   * - R3
+     - A evicts X while X's set has an open transaction, and the evict is
+       retried. The transaction closes, A reads X and is granted, and A's
+       resent evict then removes A from the sharers while A holds X. This is
+       M1.
+     - high
+     - An agent that gets a retry for an evict discards it when it has sent
+       a read of the line since, and otherwise sends it again (an assumption
+       of the interface). No RTL change.
+     - ``c3_evict_retry``, and the message model with evicts retried on an
+       open set and the fault switch ``EvictResent``
+     - pass: ``c3_evict_retry`` passes and fails with ``+break_c3``
+       (bench-2); the message model passes and the fault fails (model-2)
+   * - R4
+     - Two request ports send reads and evicts to ever different sets of one
+       bank and keep each of its SRAM cycles busy. Live requests rank above
+       the walker, so the walker never issues and the domain reset never
+       ends.
+     - high
+     - A walker that has lost 32 cycles in which it wanted an SRAM read takes
+       the next issue slot ahead of a live request. The walk then ends within
+       about 256 sets of 36 cycles under any traffic, plus the drain.
+     - ``c4_hot_bank`` and the testbench's walk time check. The pipeline model
+       has too few requests to show it
+     - pass: the walk ends 8,254 to 8,417 cycles after the accept with both
+       ports on one bank, and failed to end within 12,240 before the fix
+       (bench-2)
+   * - R5
+     - Agents that take a snoop only when they have room to queue its
+       acknowledge deadlock the slice when the acknowledges wait on the
+       request ports behind reads, whose banks stall on busy response ports.
+     - high
+     - Agents take snoops and grants without waiting for their requests and
+       buffer an acknowledge for each snoop they can have outstanding, at
+       most 32 (an assumption of the interface). No RTL change.
+     - ``c5_ack_buffer`` and the testbench's acknowledge buffer check, and the
+       message model's assertion that an agent's buffer is never full when a
+       snoop arrives. No model reaches the deadlock itself
+     - pass: ``c5_ack_buffer`` reaches 32 unanswered snoops at one agent and
+       never refuses one, and with ``+break_c5`` (a buffer of one) its
+       watchdog fires (bench-2)
+   * - R6
+     - An agent that turns an exclusive copy into a modified one without a
+       request writes data that the directory holds as clean. When its domain
+       is reset the way is exclusive, no poison record is written, and the
+       data is lost without a trace.
+     - medium
+     - An exclusive copy is clean and read-only. An agent writes only in the
+       modified state and sends read unique first (an assumption of the
+       interface). No RTL change.
+     - ``c6_exclusive_clean`` and the testbench's poison lost check, and the
+       message model's invariant that no invalidation without poison loses
+       dirty data, with the fault switch ``SilentUpgrade``
+     - pass: ``c6_exclusive_clean`` passes and fails with ``+break_c6``
+       (bench-2); the fault fails in the message model (model-2)
