@@ -73,7 +73,8 @@
       "+test=c3_evict_retry",
       "+test=c4_hot_bank",
       "+test=c5_ack_buffer",
-      "+test=c6_exclusive_clean"
+      "+test=c6_exclusive_clean",
+      "+test=m2_drain_snoop"
     ]
   },
   "spec": "doc/specification.rst",

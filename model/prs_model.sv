@@ -397,6 +397,7 @@ package prs_model_pkg;
     poison_seen poisons[$];
     poison_seen bank_records[$];
     poison_expect expected[$];
+    outcome_t late_snoops[$];
     bit broken;
     string reason;
     int fail_at;
@@ -771,8 +772,10 @@ package prs_model_pkg;
             bit fits = 0;
             if (used < snoops.size()) begin
               snoop_seen seen = snoops[used];
+              // the tracker stops waiting for a dead agent, so a snoop naming only dead agents may trail the grant
               fits = seen.op == result.snoop_op && seen.line == result.snoop_line && seen.stamp > request.accept
-                     && !(request.grant_seen && seen.stamp >= request.grant_edge)
+                     && !(request.grant_seen && seen.stamp >= request.grant_edge
+                          && !(later_mask != null && filtered == 0 && later_mask.accept <= request.grant_edge))
                      && (seen.vector == result.snoop_vector
                          || later_mask != null && seen.stamp > later_mask.accept && seen.vector == filtered);
               if (fits) begin
@@ -1100,6 +1103,8 @@ package prs_model_pkg;
             request.has_outcome = 1;
             request.outcome = results[0].outcomes[step];
             request.snoop = results[0].snoop_for[step];
+            if (request.outcome.snoop && request.snoop == null && request.grant_seen)
+              late_snoops.push_back(request.outcome);
           end
         for (int k = 0; k < commit; k++) begin
           txn request = ops.pop_front();
@@ -1216,6 +1221,7 @@ package prs_model_pkg;
         sets[i].last_read = null;
         sets[i].ops.delete();
         sets[i].snoops.delete();
+        sets[i].late_snoops.delete();
         sets[i].history.delete();
         sets[i].poisons.delete();
         sets[i].bank_records.delete();
@@ -1428,6 +1434,14 @@ package prs_model_pkg;
       seen.vector = vector;
       seen.line = line;
       seen.stamp = stamp;
+      // a snoop to dead agents only, whose read was granted first, is expected and leaves no other trace
+      if (reset_active && (vector & ~dead) == 0)
+        foreach (track.late_snoops[k])
+          if (track.late_snoops[k].snoop_op == op && track.late_snoops[k].snoop_line == line
+              && track.late_snoops[k].snoop_vector == vector) begin
+            track.late_snoops.delete(k);
+            return;
+          end
       if (reset_active && (vector & dead) != 0) begin
         bit early = 0;
         foreach (track.ops[i])

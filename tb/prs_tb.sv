@@ -108,6 +108,7 @@ module prs_tb;
   bit trace = 0;
   bit break_c5 = 0;
   bit break_c6 = 0;
+  bit break_m2 = 0;
 
   // request port slots
   bit [1:0] slot_full = 0;
@@ -163,6 +164,8 @@ module prs_tb;
   bit [31:0] snoop_log[line_t];
   longint poison_log[line_t];
   longint ack_log[bit [41:0]];
+  record_t record_log[$];
+  longint record_edge_log[$];
 
   // clock-domain resets
   int core_low = 0;
@@ -613,6 +616,8 @@ module prs_tb;
       model.poison(record.domain, record.agent, record.source, record.number, record.line, cycle);
       check_record(record);
       poison_log[record.line] = cycle;
+      record_log.push_back(record);
+      record_edge_log.push_back(cycle);
       poison_this_reset++;
       last_progress = cycle;
     end
@@ -2226,6 +2231,121 @@ module prs_tb;
       fail("poison cause", "a line that its exclusive owner never wrote was poisoned");
   endtask
 
+  // One sub-case of the drain against a snoop held at the response side.
+  // Live agent B reads line X, which dead agent D holds modified, while
+  // both response ports are held, and domain 7 is named while the snoop
+  // for D waits. Fillers are misses granted ahead of the snoop, so that
+  // they take the port registers and the snoop waits in its bank.
+  task automatic m2_case(int number, int op, int dead, int reader, line_t line, line_t fillers[$], int hold,
+                         int poison_hold, bit [1:0] first_release);
+    txn request;
+    int found = 0;
+    longint record_edge = -1;
+    longint release_edge;
+
+    read_and_wait(OP_READ_UNIQUE, dead, line);
+    if (source.agents[dead].state_of[line] != STATE_MODIFIED)
+      fail("bench", $sformatf("m2 case %0d: agent %0d does not hold line %s modified", number, dead, line_text(line)));
+    forget_logs();
+    poison_log.delete();
+    record_log.delete();
+    record_edge_log.delete();
+
+    // response ports held before the lookup of B
+    rsp_stall = 2'b11;
+    cycles(2);
+    foreach (fillers[k])
+      void'(issue(OP_READ_SHARED, 8 + k, fillers[k]));
+    cycles(fillers.size() > 0 ? 16 : 1);
+    request = issue(op, reader, line);
+    while (request.accept < 0)
+      @(posedge clk);
+    cycles(12);
+    if (request.grant_seen || request.retry_seen || snoop_log.exists(line))
+      fail("bench", $sformatf("m2 case %0d: line %s was answered while the response ports were held", number, line_text(line)));
+
+    // the reset is named while the snoop waits
+    if (poison_hold > 0)
+      psn_stall = 1;
+    request_reset(7);
+    cycles(hold);
+    if (first_release != 2'b11) begin
+      rsp_stall = ~first_release;
+      cycles(150);
+    end
+    rsp_stall = 2'b00;
+    release_edge = cycle;
+    if (poison_hold > 0) begin
+      cycles(poison_hold);
+      psn_stall = 0;
+    end
+    wait_reset_done(8000);
+    wait_all(3000);
+
+    // exactly one record for the dead owner, and it leaves before done
+    foreach (record_log[k])
+      if (record_log[k].domain == 7 && record_log[k].agent == dead && record_log[k].line == line) begin
+        found++;
+        record_edge = record_edge_log[k];
+      end
+    if (found != 1 || record_log.size() != 1)
+      fail("poison", $sformatf("m2 case %0d: %0d poison records for line %s and agent %0d, %0d records in the reset, expected exactly one",
+                               number, found, line_text(line), dead, record_log.size()));
+    if (found > 0 && !break_m2 && record_edge >= done_edge)
+      fail("drain", $sformatf("m2 case %0d: done report at %0d, the poison record for line %s left at %0d",
+                              number, done_edge, line_text(line), record_edge));
+    if (found > 0 && break_m2 && record_edge <= done_edge)
+      fail("drain", $sformatf("m2 case %0d: poison record for line %s left at %0d, expected after the done report at %0d",
+                              number, line_text(line), record_edge, done_edge));
+
+    // the grant of B is poisoned and follows the record
+    if (!request.grant_seen || request.retry_seen)
+      fail("poison order", $sformatf("m2 case %0d: the read of line %s by agent %0d got %s", number, line_text(line), reader,
+                                     request.retry_seen ? "a retry" : "no grant"));
+    else begin
+      if (request.grant_op != (op == OP_READ_SHARED ? RSP_GRANT_SHARED : RSP_GRANT_MODIFIED))
+        fail("poison order", $sformatf("m2 case %0d: the read of line %s got %s", number, line_text(line), response_name(request.grant_op)));
+      if (!request.grant_poisoned)
+        fail("poison order", $sformatf("m2 case %0d: the grant of line %s lacks the poisoned bit, its modified owner %0d is dead",
+                                       number, line_text(line), dead));
+      if (found > 0 && request.grant_edge <= record_edge)
+        fail("poison order", $sformatf("m2 case %0d: line %s was granted at %0d, before its poison record left at %0d",
+                                       number, line_text(line), request.grant_edge, record_edge));
+    end
+    $display("m2 case %0d: accept %0d, response ports released at %0d, record at %0d, done at %0d, grant at %0d",
+             number, reset_accept_edge, release_edge, record_edge, done_edge, request.grant_edge);
+  endtask
+
+  // snoops to dead owners held at the response side through the walk
+  task automatic run_m2_drain_snoop();
+    line_t fillers[$];
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 2;
+    source.ack_delay_high = 6;
+
+    // snoop in a response port register
+    fillers.delete();
+    m2_case(1, OP_READ_SHARED, 28, 1, make_line(3, 120, 1600), fillers, 400, 0, 2'b11);
+    m2_case(2, OP_READ_UNIQUE, 29, 0, make_line(4, 121, 1600), fillers, 600, 0, 2'b01);
+
+    // snoop in the bank output buffer, behind grants that hold both ports
+    fillers.push_back(make_line(1, 122, 1600));
+    fillers.push_back(make_line(2, 122, 1600));
+    m2_case(3, OP_READ_UNIQUE, 28, 3, make_line(5, 122, 1600), fillers, 500, 0, 2'b11);
+    fillers.delete();
+    fillers.push_back(make_line(6, 124, 1600));
+    fillers.push_back(make_line(1, 124, 1600));
+    m2_case(4, OP_READ_SHARED, 30, 2, make_line(6, 123, 1600), fillers, 300, 0, 2'b10);
+
+    // the poison port also held past the release
+    fillers.delete();
+    fillers.push_back(make_line(0, 125, 1600));
+    fillers.push_back(make_line(7, 125, 1600));
+    m2_case(5, OP_READ_SHARED, 31, 5, make_line(7, 126, 1600), fillers, 450, 250, 2'b11);
+  endtask
+
   initial begin
     model = new();
     registers = new();
@@ -2237,6 +2357,7 @@ module prs_tb;
     trace = $test$plusargs("trace");
     break_c5 = $test$plusargs("break_c5");
     break_c6 = $test$plusargs("break_c6");
+    break_m2 = $test$plusargs("break_m2");
     source = new(seed * 7919 + test.len());
     source.break_evict_retry = $test$plusargs("break_c3");
     source.break_exclusive_write = break_c6;
@@ -2259,6 +2380,7 @@ module prs_tb;
       "c4_hot_bank": run_c4_hot_bank();
       "c5_ack_buffer": run_c5_ack_buffer();
       "c6_exclusive_clean": run_c6_exclusive_clean();
+      "m2_drain_snoop": run_m2_drain_snoop();
       default: finish_with("bench", $sformatf("no run is named %s", test));
     endcase
     if (!finished) begin
