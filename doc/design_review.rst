@@ -217,9 +217,13 @@ run outside CI and are described with the models.
      - The drain also waits for every bank output stage that holds a snoop
        vector naming a dead agent.
      - message model (decision 3 of the models' description); testbench
-       ``grant_order`` holds the response ports across the mask's arrival
-     - open: ``grant_order`` passes, but counterexample 5 is not yet a case
-       of its own, so the RTL's drain is not shown to cover this order
+       ``grant_order`` holds the response ports across the mask's arrival,
+       and ``m2_drain_snoop`` holds the snoop in a bank output stage or a
+       response port in five orders
+     - pass: in ``m2_drain_snoop`` the tracker queues the record 8 cycles
+       after the accept and it leaves before the done report in every order,
+       since the RTL decides the poison at the lookup; with ``+break_m2`` the
+       run fails (bench-3)
    * - R1
      - Dead agent D holds X modified. The walker queues X's poison record and
        writes the way invalid while the poison port stalls. Live B reads X,

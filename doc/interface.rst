@@ -299,7 +299,10 @@ masks at the accept. From the accept on, in this order:
    cases the entry keeps its set open and sends its grant only after the
    poison port has accepted that record. A line can get two records in one
    domain reset, one for each dead agent that held it modified, never two for
-   the same agent.
+   the same agent. A snoop that was sent to an agent before the mask can still
+   be waiting at a response port. The tracker no longer waits for a dead
+   agent, so when such a snoop names only dead agents, the grant of its read
+   can leave before it or in the same cycle.
 4. Dead requesters. A dead agent's data is poisoned only for lines it was
    granted. An entry whose requester is dead, and whose grant no response port
    has accepted, is not freed when no acknowledge is awaited. Where the
