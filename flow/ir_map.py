@@ -37,17 +37,24 @@ def band_edges(def_file):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--voltages", required=True)
-    parser.add_argument("--supply", type=float, required=True)
+    parser.add_argument("--report", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+
+    # the analysis can take another supply than the one asked for, so the map uses the one it reports
+    with open(arguments.report) as handle:
+        found = re.search(r"^Supply voltage\s*:\s*(\S+) V", handle.read(), re.M)
+    if found is None:
+        raise SystemExit(f"ir map: {arguments.report} gives no supply voltage")
+    supply = float(found.group(1))
 
     xs, ys, drops = [], [], []
     with open(arguments.voltages) as handle:
         for row in csv.DictReader(handle):
             xs.append(float(row["X location"]))
             ys.append(float(row["Y location"]))
-            drops.append(abs(arguments.supply - float(row["Voltage"])))
+            drops.append(abs(supply - float(row["Voltage"])))
     xs, ys, drops = np.array(xs), np.array(ys), np.array(drops)
 
     # worst drop in each pixel of 0.5 um, red at the limit of 3 % of 0.63 V
@@ -61,7 +68,7 @@ def main():
         pixels[:, min(int(edge / pixel), grid.shape[1] - 1)] = 0
     write_png(arguments.out, pixels[::-1].copy())
     print(f"ir map: {arguments.out}, worst {1000 * drops.max():.2f} mV, mean {1000 * drops.mean():.2f} mV, "
-          f"red at {1000 * limit:.1f} mV")
+          f"red at {1000 * limit:.1f} mV, supply {supply:.3f} V")
 
 
 main()
