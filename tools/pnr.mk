@@ -132,7 +132,7 @@ $(FINAL_DIR)/$(TOP).gds: flow/gds.py $(FINAL_DIR)/$(TOP).def $(TECH_LEF) $(CELL_
 
 $(FINAL_DIR)/ir_%.png: flow/ir_map.py $(FINAL_DIR)/$(TOP).odb
 	@$(PYTHON_EXE) flow/ir_map.py --voltages $(FINAL_DIR)/reports/ir_$*.csv \
-	  --supply $(if $(filter vdd,$*),0.63,0.0) --def $(FINAL_DIR)/$(TOP).def --out $@
+	  --report $(FINAL_DIR)/reports/ir_$*.rpt --def $(FINAL_DIR)/$(TOP).def --out $@
 
 $(FINAL_DIR)/layout.png: flow/picture.tcl $(FINAL_DIR)/$(TOP).def $(PNR_VIEWS)
 	@echo "picture.tcl > $(FINAL_DIR)/picture.log"
