@@ -60,20 +60,13 @@
       "+test=latency",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=victim",
-      "+test=walker_race",
-      "+test=grant_order",
       "+test=tracker_full",
       "+test=parity",
       "+test=backpressure",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=c1_stalled_poison",
       "+test=c2_ungranted",
-      "+test=c3_evict_retry",
       "+test=c4_hot_bank",
-      "+test=c5_ack_buffer",
-      "+test=c6_exclusive_clean",
       "+test=m2_drain_snoop"
     ]
   },

@@ -17,6 +17,10 @@ endef
 ci-function:
 	$(call ci_step,function,$(CI_SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out $(CI_SIGNOFF_DIR)/ci-function)
 
+# every testbench run, also those that the sign-off's bench leaves out
+ci-bench:
+	$(call ci_step,bench,$(SUBMAKE) bench-verilator)
+
 ci-flow:
 	$(call ci_step,flow,$(SUBMAKE) tech synth floorplan pdn place)
 
@@ -32,7 +36,7 @@ ci-equiv:
 ci-early:
 	$(call ci_step,early sign-off,$(CI_SIGNOFF) --early $(CI_PLACED).def --out $(CI_SIGNOFF_DIR)/ci-early)
 
-CI_STEPS := function flow gate floorplan equiv early
+CI_STEPS := function bench flow gate floorplan equiv early
 
 ci:
 	@start=$$(date +%s); passed=0; \
@@ -44,4 +48,4 @@ ci:
 	done; \
 	echo "ci: all steps in $$(( $$(date +%s) - start )) s"; echo "ci: $$passed passed, 0 failed"
 
-.PHONY: ci ci-function ci-flow ci-gate ci-floorplan ci-equiv ci-early
+.PHONY: ci ci-function ci-bench ci-flow ci-gate ci-floorplan ci-equiv ci-early
