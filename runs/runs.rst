@@ -111,6 +111,78 @@ layout.
      -
      - 156 M4.S.2 markers
      - no verdict, 1 of 26 checks failed (drc)
+   * - clean-1
+     - 9a5ca76, RTL 08268d4
+     - make signoff from a clean clone, stopped
+     -
+     -
+     -
+     -
+     -
+     - 19 of 19 reported checks pass
+   * - audit-1
+     - f9fcbb5, layout of full-2
+     - timing audits and routing
+     -
+     -
+     -
+     -
+     -
+     - sdc, constrained, exceptions, clocks, routing pass
+   * - bench-2a
+     - 79f0f7b, RTL 08268d4
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - c1, c2, c4 fail as the review cases predict
+   * - bench-2
+     - 930e108
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - 18 of 18 runs pass
+   * - model-2
+     - 850fd2c
+     - Murphi models
+     -
+     -
+     -
+     -
+     -
+     - both pass, 13 fault runs fail as required
+   * - bench-3
+     - 9ae3c1a
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - 19 of 19 runs pass
+   * - final-2
+     - b161ad6, RTL 930e108
+     - ECO stage and GDS
+     - +82.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 101,523 cells, 16,655.6 um2
+   * - func-3
+     - 5ac2516
+     - sign-off function checks
+     -
+     -
+     -
+     -
+     -
+     - mutants 24 of 30 (fails), 14 of 20
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -131,10 +203,20 @@ Each run that decided something has a short record:
 * `ci-1 <ci-1.rst>`_, continuous integration from an empty build folder
 * `full-1 <full-1.rst>`_, the first whole sign-off run
 * `full-2 <full-2.rst>`_, the second whole sign-off run
+* `clean-1 <clean-1.rst>`_, the first run from a clean checkout, and the
+  timing audits of run audit-1
+* `review-2 <review-2.rst>`_, the cases of the second plan review, runs
+  bench-2a, bench-2 and model-2
+* `final-2 <final-2.rst>`_, the routed layout of the fixed RTL
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
 random run with seeds 1 to 30, all of which passed.
 
-The pictures ``layout.png`` and ``ir_vss.png`` show the routed layout of run
-final-1 after its ECO and the static drop on VSS.
+Run bench-3 added ``m2_drain_snoop`` to the runs of bench-2. Run func-3 ran
+the sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` on the bench
+of 12 runs: coverage left two items unreached, and 6 of the 30 mutants over
+all modules survived.
+
+The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
+layout of run final-2 and the flow's static drop on each rail.

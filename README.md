@@ -6,10 +6,10 @@ directory of its share of memory in eight SRAM banks, serves coherent requests
 on two request ports and two response ports, and removes a domain's agents
 from the directory when the domain is reset, reporting lost modified lines as
 poison writes. It is built in the ASAP7 PDK at 900 MHz on a metal stack cut to
-M1 to M7, as one flat block with a core of 334.8 x 167.4 um and ten SRAM
+M1 to M7, as one flat block with a core of 342.8 x 171.5 um and ten SRAM
 macros.
 
-![Routed layout of prs_slice, run final-1](runs/layout.png)
+![Routed layout of prs_slice, run final-2](runs/layout.png)
 
 The block is not signed off. It is signed off only when one whole run of the
 sign-off command on the final layout gives SIGNOFF PASS. The last one, run
@@ -65,14 +65,19 @@ Open:
 
 ## RTL freeze
 
-The RTL was frozen at commit 08268d4, with `TRACKER_ENTRIES` = 32. Its
-synthesized netlist holds 72,276 instances and 22,279 flops (run synth-2).
-Counted with every flop at scan-flop area and with the taps, it gives the
-frozen outline of commit 73c7281: a core of 334.8 x 167.4 um (56,045 um2) in
-a die of 336.96 x 169.56 um (57,135 um2), 2:1, at 47.0% starting
-utilization. Since then an RTL change needs a reason from a report, a review
-or a failing test; the open protocol findings M1 and M2 of the review are such
-reasons.
+The RTL was frozen at commit 08268d4, with `TRACKER_ENTRIES` = 32 (72,276
+instances, 22,279 flops, run synth-2, outline of commit 73c7281). Since then
+an RTL change needs a reason from a report, a review or a failing test.
+
+One change was made under that rule. The second reading of the plan found
+three cases that failed on the frozen RTL (review R1, R2 and R4, runs
+`c1_stalled_poison`, `c2_ungranted` and `c4_hot_bank` of run bench-2a), and
+commit 930e108 fixed them (run review-2). The RTL of that commit is the frozen
+RTL now, still with `TRACKER_ENTRIES` = 32. Its synthesized netlist holds
+81,490 cells and 23,383 flops. Counted with every flop at scan-flop area and
+with the taps, it gives the outline of commit b161ad6: a core of
+342.792 x 171.450 um (58,772 um2) in a die of 344.952 x 173.880 um
+(59,980 um2), 2:1, at 47.0% starting utilization.
 
 ## Building
 
@@ -104,6 +109,7 @@ another folder.
 | step | command | fails on |
 |---|---|---|
 | `function` | `signoff run signoff/prs_slice.toml --only lock,design,bench,mutants` | a FAIL or ERROR verdict, such as a changed locked file, a failing bench run or too few mutants caught |
+| `bench` | `make bench-verilator` | any of the 19 testbench runs failing, among them the seven that the sign-off's bench of 12 runs leaves out |
 | `flow` | `make tech synth floorplan pdn place` | a stage that stops with an error |
 | `gate` | `make place-gate check-place-gate-fault` | an item of the placement gate, or a damaged input that the gate passes |
 | `floorplan` | `make check-floorplan check-floorplan-fault` | an item of the floorplan check, or a damaged layout that the check passes |
