@@ -81,6 +81,7 @@ package prs_model_pkg;
     bit victim;
     bit owner_modified;
     bit [4:0] owner;
+    bit owner_read;
   } outcome_t;
 
   class bench_log;
@@ -245,6 +246,7 @@ package prs_model_pkg;
         result.grant = RSP_GRANT_MODIFIED;
       end
     end else if ((w.sharers & me) != 0) begin
+      result.owner_read = w.state == STATE_MODIFIED;
       if (op == OP_READ_UNIQUE)
         w.state = STATE_MODIFIED;
       result.grant = w.state == STATE_EXCLUSIVE ? RSP_GRANT_EXCLUSIVE : RSP_GRANT_MODIFIED;
@@ -585,8 +587,13 @@ package prs_model_pkg;
           if (last != null && last.kind == KIND_DEAD && last.epoch == mask.epoch
               && (outcome_of.exists(last) || last.has_outcome)
               && !(last.grant_seen && last.grant_edge <= mask.accept)) begin
+            outcome_t granted = outcome_of.exists(last) ? outcome_of[last] : last.outcome;
             ungranted = last.line;
             scrub = !(last.grant_seen && last.grant_edge <= mask.accept + 3 && record_edge(last.line, mask.epoch) >= 0);
+
+            // the modified owner's own read changed nothing, so its line keeps the record
+            if (granted.owner_read)
+              scrub = 0;
           end
 
           for (int w = 0; w < 2; w++) begin

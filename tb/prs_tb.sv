@@ -1993,17 +1993,25 @@ module prs_tb;
   endtask
 
   // requesters of domain 7 that were never granted: a read unique that
-  // waits for a live owner, and a miss whose grant waits at the ports
+  // waits for a live owner, and misses whose grants wait at the ports
   task automatic run_c2_ungranted();
     int live = 0;
     int dead = 28;
+    int neighbour = 24;
+    int rereader = 30;
     line_t owned = make_line(1, 60, 800);
     line_t missed = make_line(2, 61, 800);
+    line_t kept = make_line(3, 64, 800);
+    line_t fenced = make_line(0, 63, 800);
+    line_t stalled[8];
+    txn during[$];
     bit [41:0] ack_key = {5'd0, owned};
-    run_limit = 20000;
+    run_limit = 30000;
     power_on();
     set_agents(256, 8);
     read_and_wait(OP_READ_UNIQUE, live, owned);
+    read_and_wait(OP_READ_UNIQUE, rereader, kept);
+    read_and_wait(OP_READ_UNIQUE, neighbour, fenced);
 
     // the live owner acknowledges long after the reset
     source.ack_delay_low = 600;
@@ -2012,12 +2020,38 @@ module prs_tb;
     wait_snoop(owned, live, 200);
     cycles(250);
 
+    // Misses of domain 7 take the response port registers first. The
+    // modified owner then reads its line again and is granted at once, and
+    // its grant waits behind them, so the line keeps its record.
     rsp_stall = 2'b11;
+    for (int b = 0; b < 8; b++) begin
+      stalled[b] = make_line(b, 66 + 16 * b, 810);
+      void'(issue(OP_READ_UNIQUE, dead + b % 4, stalled[b]));
+    end
+    cycles(4);
     void'(issue(OP_READ_UNIQUE, dead + 1, missed));
+    void'(issue(OP_READ_SHARED, rereader, kept));
     cycles(16);
     request_reset(7);
     cycles(40);
     rsp_stall = 2'b00;
+
+    // live reads while the reset runs, on entries that the late grants freed
+    cycles(20);
+    for (int n = 0; n < 16; n++)
+      during.push_back(issue(OP_READ_SHARED, n % 8, make_line(n % 8, 200 + n, 820)));
+    for (int n = 0; n < 300 && reset_busy; n++) begin
+      int answered = 0;
+      foreach (during[k])
+        answered += during[k].grant_seen;
+      if (answered == during.size())
+        break;
+      @(posedge clk);
+    end
+    foreach (during[k])
+      if (!during[k].grant_seen && reset_busy)
+        fail("dead requester", $sformatf("the live read of line %s by agent %0d was not granted while the reset of domain 7 ran",
+                                         line_text(during[k].line), during[k].agent));
     wait_reset_done(6000);
 
     if (poison_log.exists(owned))
@@ -2026,24 +2060,123 @@ module prs_tb;
     if (poison_log.exists(missed))
       fail("poison cause", $sformatf("line %s was poisoned, though no response port had taken its grant when the reset was accepted",
                                      line_text(missed)));
+    foreach (stalled[b])
+      if (poison_log.exists(stalled[b]))
+        fail("poison cause", $sformatf("line %s was poisoned, though its grant to domain 7 was taken only after the mask",
+                                       line_text(stalled[b])));
+    if (!poison_log.exists(kept))
+      fail("poison lost", $sformatf("agent %0d held line %s modified and read it again before the reset, and no poison record came",
+                                    rereader, line_text(kept)));
+    if (poison_log.exists(fenced))
+      fail("poison cause", $sformatf("line %s of agent %0d in domain 6 was poisoned by the reset of domain 7",
+                                     line_text(fenced), neighbour));
     if (!ack_log.exists(ack_key))
       fail("drain", $sformatf("agent %0d never acknowledged the snoop for line %s", live, line_text(owned)));
     else if (ack_log[ack_key] >= done_edge)
       fail("drain", $sformatf("done report at %0d, before the acknowledge at %0d that the entry of domain 7 waited for",
                               done_edge, ack_log[ack_key]));
 
-    // both lines are plain misses for live readers
+    // the lines of the dead requesters are plain misses for live readers
     forget_logs();
     source.ack_delay_low = 4;
     source.ack_delay_high = 8;
     read_and_wait(OP_READ_SHARED, live + 1, owned);
     read_and_wait(OP_READ_SHARED, live + 1, missed);
-    for (int k = 0; k < 2; k++) begin
-      line_t line = k == 0 ? owned : missed;
-      if (!grant_log.exists(line) || grant_op_log[line] != RSP_GRANT_EXCLUSIVE || grant_poisoned_log[line])
-        fail("poison cause", $sformatf("the read of line %s after the reset got %s%s, expected grant exclusive", line_text(line),
-                                       grant_log.exists(line) ? response_name(grant_op_log[line]) : "no grant",
-                                       grant_log.exists(line) && grant_poisoned_log[line] ? " poisoned" : ""));
+    foreach (stalled[b])
+      read_and_wait(OP_READ_SHARED, 8 + b, stalled[b]);
+    expect_miss(owned);
+    expect_miss(missed);
+    foreach (stalled[b])
+      expect_miss(stalled[b]);
+
+    c2_held_tracker();
+    c2_neighbour_domain();
+  endtask
+
+  function automatic void expect_miss(line_t line);
+    if (!grant_log.exists(line) || grant_op_log[line] != RSP_GRANT_EXCLUSIVE || grant_poisoned_log[line])
+      fail("poison cause", $sformatf("the read of line %s after the reset got %s%s, expected grant exclusive", line_text(line),
+                                     grant_log.exists(line) ? response_name(grant_op_log[line]) : "no grant",
+                                     grant_log.exists(line) && grant_poisoned_log[line] ? " poisoned" : ""));
+  endfunction
+
+  // Every tracker entry waits for a live owner when domain 7 is reset, and
+  // every requester is dead. The entries of bank 5 are in low sets, so that
+  // its walker reaches them while the other walkers still run. Entry 0 is
+  // taken last, by port 1, while the others are open.
+  task automatic c2_held_tracker();
+    line_t lines[32];
+    line_t quick = make_line(0, 100, 830);
+    line_t last = make_line(2, 241, 40 << 14 | 830);
+    int records_before;
+
+    for (int n = 0; n < 32; n++) begin
+      int bank = n % 8;
+      int set = bank == 5 ? 4 + 16 * (n / 8) : 129 + 32 * (n / 8) + 4 * bank;
+      lines[n] = make_line(bank, set, (n + 1) << 14 | 830);
+    end
+    lines[31] = last;
+    for (int n = 0; n < 32; n++)
+      void'(issue(OP_READ_UNIQUE, n % 16, lines[n]));
+    read_and_wait(OP_READ_UNIQUE, 4, quick);
+    wait_all(3000);
+
+    // a short snoop on entry 0, long ones on the rest
+    source.ack_delay_low = 80;
+    source.ack_delay_high = 80;
+    void'(issue(OP_READ_SHARED, 2, quick, 0));
+    wait_snoop(quick, 4, 200);
+    source.ack_delay_low = 900;
+    source.ack_delay_high = 900;
+    for (int n = 0; n < 31; n++)
+      void'(issue(OP_READ_UNIQUE, 28 + n % 4, lines[n]));
+    for (int n = 0; n < 31; n++)
+      wait_snoop(lines[n], n % 16, 300);
+    wait_line(2, quick, 400);
+    void'(issue(OP_READ_UNIQUE, 29, last, 1));
+    wait_snoop(last, 15, 300);
+    cycles(8);
+
+    forget_logs();
+    poison_log.delete();
+    records_before = model.records;
+    request_reset(7);
+    wait_reset_done(8000);
+    wait_all(3000);
+    foreach (lines[n])
+      if (poison_log.exists(lines[n]))
+        fail("poison cause", $sformatf("line %s was poisoned, though its requester of domain 7 waited for a live owner and was never granted it",
+                                       line_text(lines[n])));
+    $display("c2: %0d tracker entries of dead requesters held through one reset, %0d poison records",
+             $size(lines), model.records - records_before);
+
+    // each line is invalid, and every entry serves live reads again
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    for (int n = 0; n < 32; n++)
+      void'(issue(OP_READ_SHARED, 16 + n % 8, lines[n]));
+    wait_all(3000);
+    foreach (lines[n])
+      expect_miss(lines[n]);
+  endtask
+
+  // a mask in which agent 24 differs from its neighbours of domain 7
+  task automatic c2_neighbour_domain();
+    line_t lines[6];
+    int owners[6] = '{24, 25, 27, 28, 29, 23};
+    foreach (lines[k]) begin
+      lines[k] = make_line(4 + k % 2, 70 + k, 840);
+      read_and_wait(OP_READ_UNIQUE, owners[k], lines[k]);
+    end
+    poison_log.delete();
+    request_reset(6);
+    wait_reset_done(6000);
+    foreach (lines[k]) begin
+      bit dead = owners[k] >= 24 && owners[k] < 28;
+      if (poison_log.exists(lines[k]) != dead)
+        fail(dead ? "poison lost" : "poison cause",
+             $sformatf("line %s held modified by agent %0d %s a poison record in the reset of domain 6", line_text(lines[k]),
+                       owners[k], dead ? "got no" : "got"));
     end
   endtask
 
@@ -2097,7 +2230,7 @@ module prs_tb;
                                     owner, line_text(line), later));
   endtask
 
-  // Both request ports feed one bank with reads and evicts to ever
+  // Both request ports feed bank 5 with reads and evicts to ever
   // different sets while domain 7 is reset. Port 0 keeps to the even sets
   // and port 1 to the odd ones, because a flit that waits at one port may
   // reach the bank after later flits of the other.
@@ -2114,7 +2247,7 @@ module prs_tb;
     for (int a = 0; a < 24; a++) begin
       source.agents[a].lines.delete();
       for (int n = 0; n < 1024; n++)
-        source.agents[a].lines.push_back(make_line(3, 2 * ((n * 37 + a * 11) % 128) + port_of(a), 1200 + 32 * (n / 128) + a));
+        source.agents[a].lines.push_back(make_line(5, 2 * ((n * 37 + a * 11) % 128) + port_of(a), 1200 + 32 * (n / 128) + a));
     end
     source.active = 32'h00ffffff;
     source.unique_per_thousand = 300;
@@ -2137,7 +2270,7 @@ module prs_tb;
     $display("c4: both ports presented a flit in %0d%% of %0d cycles, port 0 carried %0d flits and port 1 %0d",
              both_presented * 100 / span, span, port_carried[0], port_carried[1]);
     if (!done_presented)
-      fail("walk time", $sformatf("no done report within %0d cycles of the accept, with both request ports feeding bank 3",
+      fail("walk time", $sformatf("no done report within %0d cycles of the accept, with both request ports feeding bank 5",
                                   HOT_WALK_LIMIT));
     else
       print_figure("hot_walk_cycles", walk_cycles);
