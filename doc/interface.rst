@@ -334,9 +334,10 @@ The fence and the mask take effect together, at most three cycles after the
 accept. A flit of the domain accepted before that is treated as accepted
 earlier (it is scrubbed, not dropped).
 
-The walker's priority bounds the walk under any traffic. A set then takes at
-most about 36 cycles, so every walker has read its 256 sets within about 9,200
-cycles of the accept, and the done report follows the drain. When the domain
+The walker's priority bounds the walk under any traffic. With both request
+ports carrying a flit to one bank in every cycle, agents acknowledging within
+16 cycles and the poison port ready, the done report is presented within
+12,240 cycles of the accept. When the domain
 holds at most 512 modified lines, both request ports carry a flit in every
 cycle, agents acknowledge snoops within 16 cycles and the poison port is
 ready, the done report is presented within 1,600 cycles of the accept.

@@ -762,7 +762,10 @@ A walker needs at most two SRAM cycles per set, 512 for the 256 sets. In the
 55% of SRAM cycles left over that takes about 930 cycles, or about 1,000 with
 the set interlock. This is conservative, because fenced flits no longer reach
 the banks. Under any traffic, the walker's priority after 32 lost cycles
-bounds a set at about 36 cycles and the walk at about 9,200. The 512 poison records come at about one in two cycles during
+bounds the walk. With both request ports on one bank in every cycle the done
+report came 11,407 cycles after the accept (run c4_hot_bank of bench-4),
+against the bound of 12,240 that the run checks. The 512 poison records come
+at about one in two cycles during
 the walk, against one a cycle that the poison port drains, and the 512-entry
 queue holds them all if the port stalls. The drain waits at most for the
 16-cycle acknowledges and the last poison records. The done report is
