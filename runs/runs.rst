@@ -183,6 +183,24 @@ layout.
      -
      -
      - mutants 24 of 30 (fails), 14 of 20
+   * - bench-4
+     - 3761dc8
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - 19 of 19 runs pass
+   * - mut-2
+     - 3761dc8
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30, 16 of 20 caught
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -216,7 +234,13 @@ random run with seeds 1 to 30, all of which passed.
 Run bench-3 added ``m2_drain_snoop`` to the runs of bench-2. Run func-3 ran
 the sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` on the bench
 of 12 runs: coverage left two items unreached, and 6 of the 30 mutants over
-all modules survived.
+all modules survived. Runs bench-4 and mut-2 strengthened ``c2_ungranted``
+and ``c4_hot_bank`` against the survivors. Still alive are the two mutants of
+the ring crossing's inject request, which the bank's one-shot flag masks at
+the ports, the hold of a grant accepted after the mask on response port 0
+(19 and 22 over all modules), the owner's re-read of its modified line (93),
+the bank compare of the walker's open-entry check (99) and the reset value
+of a poison buffer room flag (95).
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
 layout of run final-2 and the flow's static drop on each rail.
