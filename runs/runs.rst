@@ -201,6 +201,15 @@ layout.
      -
      -
      - 27 of 30, 16 of 20 caught
+   * - func-4
+     - 3761dc8, layout of final-2
+     - sign-off coverage and gate simulation
+     -
+     -
+     -
+     -
+     -
+     - both pass on the strengthened bench
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
