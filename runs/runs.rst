@@ -210,6 +210,15 @@ layout.
      -
      -
      - both pass on the strengthened bench
+   * - ci-2
+     - de9f9e4
+     - continuous integration
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 28.1 min
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after

@@ -119,8 +119,9 @@ another folder.
 A check that `signoff/pending` lists leaves the sign-off verdict OPEN or
 PARTIAL, and the step passes. The sign-off runs write to
 `build/signoff/ci-function` and `build/signoff/ci-early`, and the gate to
-`build/ci_gate`. A run from an empty build folder took about 21 minutes (run ci-1), and one on the landed tree 19 minutes, on
-four threads, most of them in the mutants and the early sign-off.
+`build/ci_gate`. A run from an empty build folder took 28 minutes on four threads with the
+bench step (run ci-2), most of them in the mutants, the bench's build and the
+early sign-off.
 
 The placement gate, `flow/checks/place_gate.tcl`, reads the placed database,
 reads `constraints/func.sdc` and `constraints/shift.sdc` again, each in its own
