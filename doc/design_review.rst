@@ -276,12 +276,12 @@ run outside CI and are described with the models.
      - high
      - A walker that has lost 32 cycles in which it wanted an SRAM read takes
        the next issue slot ahead of a live request. The walk then ends within
-       about 256 sets of 36 cycles under any traffic, plus the drain.
+       a bounded time under any traffic.
      - ``c4_hot_bank`` and the testbench's walk time check. The pipeline model
        has too few requests to show it
-     - pass: the walk ends 8,254 to 8,417 cycles after the accept with both
-       ports on one bank, and failed to end within 12,240 before the fix
-       (bench-2)
+     - pass: with both ports on one bank the done report comes 11,407
+       cycles after the accept, within the 12,240 that the run checks
+       (bench-4), and none came within 12,240 before the fix (bench-2a)
    * - R5
      - Agents that take a snoop only when they have room to queue its
        acknowledge deadlock the slice when the acknowledges wait on the
