@@ -6,7 +6,8 @@ of commit 5ac2516 with an empty build folder. It built the layout of run
 final-2 (the same DEF checksum) to GDS and the hand-off views in 17 minutes,
 passed the project's own checks with each of their fault runs failing as it
 must, and then ran the sign-off command, which gave a verdict after about
-2 hours (7,391 s, the routing check last). The lines it printed are kept in ``full-3/verdict.txt``.
+2 hours (7,391 s, the routing check last). The lines it printed are kept in
+``full-3/verdict.txt``.
 
 .. code-block:: text
 

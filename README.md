@@ -13,8 +13,10 @@ macros.
 
 The block is not signed off. It is signed off only when one whole run of the
 sign-off command on the final layout gives SIGNOFF PASS. The last one, run
-full-2, passed 25 of the 26 checks it had reported when the project landed,
-failed DRC on one rule, and had given no verdict yet (see below).
+full-3, ran `make signoff` from a clean checkout and gave SIGNOFF FAIL: 26
+checks passed, `mutants` and `record` failed, and `drc` stayed open on one
+rule of the SRAM abstracts (see below). Both failures were dealt with after
+the run, without a new whole run.
 
 ## Targets and results
 
@@ -23,44 +25,48 @@ commit of that run. Slacks are the worst of both clocks.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +89.4 ps at SS, +327.2 ps at FF (sign-off) | full-2 | f9fcbb5 |
-| hold | slack at least 0 at SS and FF | +15.9 ps at SS, +5.0 ps at FF (sign-off) | full-2 | f9fcbb5 |
-| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +820.2 ps at SS and +904.7 ps at FF | full-2 | f9fcbb5 |
-| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-2 | f9fcbb5 |
-| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met, port registers within 8.9 ps of the `clk` mean at SS | final-1, full-1 | 09c75f1 |
-| SLVT share | at most 35% of instances | 2.7% after synthesis, 1.0% placed | synth-2, final-1 | 08268d4, 09c75f1 |
-| outline | about 2:1, 47% utilization | 334.8 x 167.4 um, 47.05% at the floorplan | final-1 | 09c75f1 |
-| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | final-1 | 09c75f1 |
-| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (112.304 to 224.624 um) | final-1 | 09c75f1, dfeacbf |
-| static IR drop at SS | at most 3% per rail | 1.57% VDD, 1.64% VSS at 83.1 mW with the workload activity (estimate, typical-only SRAM views), the same in full-2 | full-1, full-2 | 09c75f1, f9fcbb5 |
-| lookup latency, `latency` run | at most 8 cycles | 7 cycles | bench-1 | 08268d4 |
-| throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | bench-1 | 08268d4 |
-| walk time, `workload` run | at most 1,600 cycles | 1,226 cycles | bench-1 | 08268d4 |
-| cell count | planned 48,000 instances | 72,266 after synthesis (planned size corrected to this count), 87,939 cells routed | synth-2, final-1 | 08268d4, 09c75f1 |
-| sign-off verdict | SIGNOFF PASS | no verdict yet: 25 of 26 reported checks pass, drc fails on 156 M4 spacing markers at the SRAM pin edges, and the timing audits, routing and goals had not reported at landing | full-2 | f9fcbb5 |
+| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +99.3 ps at SS, +290.0 ps at FF (sign-off) | full-3 | 5ac2516 |
+| hold | slack at least 0 at SS and FF | +21.9 ps at SS, +6.1 ps at FF (sign-off) | full-3 | 5ac2516 |
+| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +822.0 ps at SS and +906.2 ps at FF | full-3 | 5ac2516 |
+| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-3 | 5ac2516 |
+| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; port registers within 8.0 ps of the `clk` mean at SS and 10.8 ps at FF; `clocks`, `sdc` and `constrained` pass | full-3 | 5ac2516 |
+| SLVT share | at most 35% of instances | 2.6% after synthesis, 3.3% placed | full-3 | 5ac2516 |
+| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, 47.03% at the floorplan, 48.13% placed | full-3 | 5ac2516 |
+| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-3 | 5ac2516 |
+| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-3 | 5ac2516 |
+| static IR drop at SS | at most 3% per rail | 1.62% VDD, 1.66% VSS at 85.1 mW with the workload activity (estimate, typical-only SRAM views) | full-3 | 5ac2516 |
+| lookup latency, `latency` run | at most 8 cycles | 7 cycles | full-3 | 5ac2516 |
+| throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | full-3 | 5ac2516 |
+| walk time, `workload` run | at most 1,600 cycles | 1,154 cycles | full-3 | 5ac2516 |
+| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 11,407 cycles | bench-4 | 3761dc8 |
+| cell count | planned 48,000 instances | 81,480 after synthesis (planned size corrected to this count), 101,523 cells routed | full-3, final-2 | 5ac2516, b161ad6 |
+| mutants | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 (24 and 14 in full-3) | mut-2, ci-2 | 3761dc8, de9f9e4 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 pass, `mutants` and `record` fail (both dealt with since), `drc` open | full-3 | 5ac2516 |
 
-Closed on the layout after the ECO of commit f9fcbb5, by run full-2: setup and
-hold at SS, TT and FF in both modes, slew and capacitance, crossings, LVS as
-far as the kit allows (metal traced to the cells' pins), equivalence, gate
-simulation, coverage and mutants. By the project's own checks: the outline,
-pins, macro placement and reserved M7 band, the scan chains and the
-four-state reset check. By the testbench: latency, throughput and walk time.
+Closed on the layout of run final-2, by run full-3: setup and hold at SS, TT
+and FF in both modes, clocks and port skew, the constraints' audits
+(`sdc`, `constrained`, `exceptions`), routing, slew and capacitance,
+crossings, LVS as far as the kit allows (metal traced to the cells' pins),
+equivalence, gate simulation, coverage, power, IR drop and the goals. By the
+project's own checks: the outline, pins, macro placement and reserved M7
+band, the scan chains and the four-state reset check. By the testbench:
+latency, throughput, walk time and the cases of both plan reviews.
 
 Open:
 
-- DRC: 156 markers of rule M4.S.2 in the sampled windows, each a 24 nm gap
-  between a router M4 wire end and an SRAM's M4 shapes at its pin edge (run
-  full-2, `signoff/pending`).
-- Run full-2 had not reported `sdc`, `constrained`, `exceptions`, `clocks`,
-  `routing`, `goals` and `record` when the project landed, so
-  there is no verdict. The early sign-off in CI passes `sdc`, `constrained`
-  and `exceptions` on the placed design, and the flow's own reports give
-  port-register skew within 10 ps, but that is no sign-off.
-- Two findings of the protocol models are not built yet: an evict is still
-  retried on an open set (review M1), and the drain is not shown to wait for a
-  downgrade of a dead modified owner in a bank output stage (review M2).
+- DRC: rule M4.S.2, 130 markers in the sampled windows of full-3, all inside
+  the SRAM views: the kit's SRAM abstracts put each M4 signal pin 24 nm from
+  the M4 supply stripe of its track, where the deck asks 40 nm. The router
+  adds none (`signoff/pending`).
+- No whole run has been made on the landed tree. Since full-3 the bench was
+  strengthened (two runs and the reference model changed, no RTL or layout
+  change), and the mutant
+  check, coverage, gate simulation and CI passed on it; `runs/signoff.csv`
+  holds full-3's figures with the bench figures written again.
+- Six mutants survive (listed in `runs/runs.rst`), two of them known to be
+  masked at the ports.
 - The planned size: the specification's 48,000 instances is corrected to the
-  72,266 that synthesis gives at the smallest tracker, and `signoff/pending`
+  81,480 that synthesis gives at the smallest tracker, and `signoff/pending`
   lists the locked count against which the size check judges.
 
 ## RTL freeze
@@ -74,7 +80,7 @@ three cases that failed on the frozen RTL (review R1, R2 and R4, runs
 `c1_stalled_poison`, `c2_ungranted` and `c4_hot_bank` of run bench-2a), and
 commit 930e108 fixed them (run review-2). The RTL of that commit is the frozen
 RTL now, still with `TRACKER_ENTRIES` = 32. Its synthesized netlist holds
-81,490 cells and 23,383 flops. Counted with every flop at scan-flop area and
+81,480 instances besides the ten SRAMs, and 23,383 flops. Counted with every flop at scan-flop area and
 with the taps, it gives the outline of commit b161ad6: a core of
 342.792 x 171.450 um (58,772 um2) in a die of 344.952 x 173.880 um
 (59,980 um2), 2:1, at 47.0% starting utilization.
