@@ -146,3 +146,26 @@ fault switch for R1, R2, R3 and R6, and an assertion on the acknowledge buffer
 for R5. A starved walker (R4) and the deadlock of a small acknowledge buffer
 (R5) need more traffic than the models hold, so the testbench alone shows
 them.
+
+Testbench runs
+--------------
+
+``make bench`` and ``make bench-verilator`` run all 19 runs of the testbench,
+and CI runs them too. The sign-off's bench takes at most 12 runs, so
+``design.json`` lists the runs that measure the goals (``workload``,
+``latency``), the reset, tracker, parity and backpressure runs, one random
+seed, and the runs of the RTL fixes (``c1_stalled_poison``, ``c2_ungranted``,
+``c4_hot_bank`` and ``m2_drain_snoop``). The other seven, ``victim``,
+``walker_race``, ``grant_order``, the second random seed and the three runs of
+the agent rules (``c3_evict_retry``, ``c5_ack_buffer`` and
+``c6_exclusive_clean``), run only in the make targets and in CI, so the
+sign-off's coverage, mutant and gate checks do not count them.
+
+Six of the sign-off's mutants survive this bench (run mut-2). Two sit in the
+ring crossing's inject request, where the bank's one-shot flag hides them at
+the ports, and one is the reset value of a poison buffer room flag, which is
+written again in the first cycle after reset. The hold of a grant accepted on
+response port 0 after the mask (two mutants), the owner's re-read of its
+modified line and the bank compare of the walker's open-entry check were
+targeted by sub-cases of ``c2_ungranted`` that pass but do not catch them;
+why is not known yet.

@@ -80,10 +80,10 @@ three cases that failed on the frozen RTL (review R1, R2 and R4, runs
 `c1_stalled_poison`, `c2_ungranted` and `c4_hot_bank` of run bench-2a), and
 commit 930e108 fixed them (run review-2). The RTL of that commit is the frozen
 RTL now, still with `TRACKER_ENTRIES` = 32. Its synthesized netlist holds
-81,480 instances besides the ten SRAMs, and 23,383 flops. Counted with every flop at scan-flop area and
-with the taps, it gives the outline of commit b161ad6: a core of
-342.792 x 171.450 um (58,772 um2) in a die of 344.952 x 173.880 um
-(59,980 um2), 2:1, at 47.0% starting utilization.
+81,480 instances besides the ten SRAMs, and 23,383 flops. Counted with every
+flop at scan-flop area and with the taps, it gives the outline of commit
+b161ad6: a core of 342.792 x 171.450 um (58,772 um2) in a die of 344.952 x
+173.880 um (59,980 um2), 2:1, at 47.0% starting utilization.
 
 ## Building
 
