@@ -294,11 +294,12 @@ module                instance                       count function
                                                            buffer, dead-requester scan and scrub, poison-record wait,
                                                            grant issue, drain status
 ``bank_queue``        ``u_bank[i].u_queue``          8     request FIFO of eight entries, two writes a cycle
-``bank_pipe``         ``u_bank[i].u_pipe``           8     SRAM arbitration, read-modify-write, set interlock, output,
-                                                           outcome and poison buffers
+``bank_pipe``         ``u_bank[i].u_pipe``           8     SRAM arbitration with the walker's starvation count and the
+                                                           scrub issue, read-modify-write, set interlock, record
+                                                           numbers, output, outcome and poison buffers
 ``dir_update``        ``u_bank[i].u_pipe.u_update``  8     hit way, dead mask, sharer update, victim, new state, parity,
                                                            poison decision
-``bank_walker``       ``u_bank[i].u_pipe.u_walker``  8     set counter, scrub issue, starvation count
+``bank_walker``       ``u_bank[i].u_pipe.u_walker``  8     set counter for the initialization and the walk
 ``rsp_xbar``          ``u_xbar``                     1     eight banks, the tracker's grants and snoops and the two retry
                                                            buffers onto two response ports, round robin, each port
                                                            register with a second entry
