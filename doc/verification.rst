@@ -161,11 +161,11 @@ the agent rules (``c3_evict_retry``, ``c5_ack_buffer`` and
 ``c6_exclusive_clean``), run only in the make targets and in CI, so the
 sign-off's coverage, mutant and gate checks do not count them.
 
-Six of the sign-off's mutants survive this bench (run mut-2). Two sit in the
+Seven of the sign-off's mutants survive this bench (run mut-2). Two sit in the
 ring crossing's inject request, where the bank's one-shot flag hides them at
 the ports, and one is the reset value of a poison buffer room flag, which is
 written again in the first cycle after reset. The hold of a grant accepted on
 response port 0 after the mask (two mutants), the owner's re-read of its
 modified line and the bank compare of the walker's open-entry check were
-targeted by sub-cases of ``c2_ungranted`` that pass but do not catch them;
-why is not known yet.
+targeted by sub-cases of ``c2_ungranted`` that pass but do not catch them.
+Why they survive is not known yet.

@@ -63,7 +63,7 @@ Open:
   change), and the mutant
   check, coverage, gate simulation and CI passed on it; `runs/signoff.csv`
   holds full-3's figures with the bench figures written again.
-- Six mutants survive (listed in `runs/runs.rst`), two of them known to be
+- Seven mutants survive (listed in `runs/runs.rst`), three of them believed to be
   masked at the ports.
 - The planned size: the specification's 48,000 instances is corrected to the
   81,480 that synthesis gives at the smallest tracker, and `signoff/pending`
