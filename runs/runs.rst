@@ -219,6 +219,24 @@ layout.
      -
      -
      - 7 of 7 steps pass in 28.1 min
+   * - full-3
+     - 5ac2516, layout of final-2
+     - make signoff from a clean clone, verdict
+     - +99.3
+     - 0
+     - +6.1
+     - 0
+     - 130 M4.S.2 markers (open)
+     - SIGNOFF FAIL, 26 pass, mutants and record fail
+   * - rec-1
+     - 40ac1eb
+     - sign-off bench with --record
+     -
+     -
+     -
+     -
+     -
+     - bench figures of runs/signoff.csv written again
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -244,6 +262,8 @@ Each run that decided something has a short record:
 * `review-2 <review-2.rst>`_, the cases of the second plan review, runs
   bench-2a, bench-2 and model-2
 * `final-2 <final-2.rst>`_, the routed layout of the fixed RTL
+* `full-3 <full-3.rst>`_, the whole sign-off from a clean checkout, with its
+  verdict, and run rec-1
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
