@@ -237,6 +237,15 @@ layout.
      -
      -
      - bench figures of runs/signoff.csv written again
+   * - ci-3
+     - 2a5871c
+     - continuous integration
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 32.9 min
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
