@@ -91,3 +91,8 @@ max = 1600
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 8
+
+# outline frozen with the RTL: die 344.952 x 173.880 um, core 342.792 x 171.450 um, 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 59981
