@@ -127,7 +127,7 @@ $(FINAL_DIR)/$(TOP).gds: flow/gds.py $(FINAL_DIR)/$(TOP).def $(TECH_LEF) $(CELL_
 	@echo "gds.py > $(FINAL_DIR)/gds.log"
 	@$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) --technology $(KIT_LAYER_TECH) \
 	  --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) --macro-lefs $(MACRO_LEFS) --cell-gds $(CELL_GDS) \
-	  --macro-gds $(FINAL_DIR)/macros.gds --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	  --black-boxes $(MACROS) --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
 	@grep '^gds:' $(FINAL_DIR)/gds.log
 
 $(FINAL_DIR)/ir_%.png: flow/ir_map.py $(FINAL_DIR)/$(TOP).odb
@@ -143,22 +143,22 @@ $(FINAL_DIR)/layout.png: flow/picture.tcl $(FINAL_DIR)/$(TOP).def $(PNR_VIEWS)
 gds: $(FINAL_DIR)/$(TOP).gds
 final-pictures: $(FINAL_DIR)/layout.png $(FINAL_DIR)/ir_vdd.png $(FINAL_DIR)/ir_vss.png
 
-GDS_CHECK = $(PYTHON_EXE) flow/checks/gds_check.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP)
+GDS_CHECK = $(PYTHON_EXE) flow/checks/gds_check.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) --black-boxes $(MACROS)
 
 check-gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(FINAL_DIR)/checks
 	@$(GDS_CHECK) --gds $< > $(FINAL_DIR)/checks/gds_check.log 2>&1; status=$$?; cat $(FINAL_DIR)/checks/gds_check.log; exit $$status
 
-# The damaged copy must fail on the reserved band, and the check must have run
-# to its end.
+# The damaged copy must fail on the reserved band and on the filled SRAM cell,
+# and the check must have run to its end.
 check-gds-fault: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(FINAL_DIR)/checks; log=$(FINAL_DIR)/checks/gds_fault.log; \
-	$(PYTHON_EXE) flow/checks/gds_fault.py $< $(FINAL_DIR)/checks/fault_band.gds $(TOP) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	$(PYTHON_EXE) flow/checks/gds_fault.py $< $(FINAL_DIR)/checks/fault_band.gds $(TOP) $(firstword $(MACROS)) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	$(GDS_CHECK) --gds $(FINAL_DIR)/checks/fault_band.gds >> $$log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ]; then cat $$log; echo "fault band: the check passed a damaged layout"; exit 1; fi; \
-	if ! grep -q '^FAIL m7_band:' $$log || ! grep -Eq '^gds: [0-9]+ passed, [1-9][0-9]* failed$$' $$log; then \
-	  cat $$log; echo "fault band: the check did not fail on m7_band"; exit 1; fi; \
-	grep -E '^(gds fault|FAIL)' $$log; echo "fault band: the check fails on m7_band, as it must"
+	if [ $$status -eq 0 ]; then cat $$log; echo "gds fault: the check passed a damaged layout"; exit 1; fi; \
+	if ! grep -q '^FAIL m7_band:' $$log || ! grep -q '^FAIL cells:' $$log || ! grep -Eq '^gds: [0-9]+ passed, [1-9][0-9]* failed$$' $$log; then \
+	  cat $$log; echo "gds fault: the check did not fail on m7_band and cells"; exit 1; fi; \
+	grep -E '^(gds fault|FAIL)' $$log; echo "gds fault: the check fails on m7_band and cells, as it must"
 
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 pdn: $(PDN_DIR)/$(TOP).odb
