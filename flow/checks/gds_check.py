@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--black-boxes", nargs="+", required=True)
     arguments = parser.parse_args()
 
     layout = db.Layout()
@@ -102,8 +103,10 @@ def main():
     verdict("vias", not missing, f"cuts on {', '.join(name for name in VIAS.values() if name not in missing)}"
             f"{', none on ' + ', '.join(missing) if missing else ''}")
 
-    empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty()]
-    verdict("cells", not empty, f"{layout.cells()} cells, {len(empty)} without layout {' '.join(empty[:5])}")
+    # only the SRAMs, whose layout integration merges, may be empty
+    empty = sorted(cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty())
+    verdict("cells", empty == sorted(arguments.black_boxes),
+            f"{layout.cells()} cells, {len(empty)} without layout {' '.join(empty[:5])}, expected {' '.join(arguments.black_boxes)}")
 
     print(f"gds: {passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
