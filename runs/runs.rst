@@ -246,6 +246,15 @@ layout.
      -
      -
      - 7 of 7 steps pass in 32.9 min
+   * - gds-1
+     - f5f27a7, layout of final-2 built again
+     - sign-off drc, lvs and routing
+     - +82.9
+     - 0
+     - +6.9
+     - 0
+     - 0 judged, SRAM cells empty
+     - drc, lvs and routing pass
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -273,6 +282,7 @@ Each run that decided something has a short record:
 * `final-2 <final-2.rst>`_, the routed layout of the fixed RTL
 * `full-3 <full-3.rst>`_, the whole sign-off from a clean checkout, with its
   verdict, and run rec-1
+* `gds-1 <gds-1.rst>`_, the SRAMs as empty cells in the GDS and rule M4.S.2
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
