@@ -25,7 +25,7 @@ set_mode func
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 global_connect

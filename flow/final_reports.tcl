@@ -24,8 +24,10 @@ proc final_figures {reports} {
       fakeram_256x64 { set_pdnsim_inst_power -inst [$inst getName] -power 3e-3 }
     }
   }
-  set_pdnsim_net_voltage -net VDD -voltage 0.63
-  set_pdnsim_net_voltage -net VSS -voltage 0.0
+  # The supply is set for the corner, since without -corner the analysis
+  # takes the 0.7 V of the SRAM Liberty, the first library it reads.
+  set_pdnsim_net_voltage -net VDD -voltage 0.63 -corner func_ss
+  set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner func_ss
   set_pdnsim_source_settings -strap_track_pitch 2
   foreach net {VDD VSS} {
     set name [string tolower $net]
