@@ -3,9 +3,63 @@ Integration notes
 
 ``prs_slice`` is delivered as a hardened block of the node controller, one
 instance for each of the sixteen directory slices. It is a flat block of
-336.96 x 169.56 um (core 334.8 x 167.4 um) in ASAP7 on the M1 to M7 stack. These notes give what the chip
-team must provide around it. The ports and messages are specified in
+344.952 x 173.880 um (core 342.792 x 171.450 um) in ASAP7 on a metal stack cut
+to M1 to M7. These notes give what the chip team must provide around it and
+what the hand-off views contain. The ports and messages are specified in
 *Interface*, and the block itself in *Specification*.
+
+Figures marked as measured come from ``make handoff check-handoff`` on the
+layout of run gds-1, which is that of run final-2 built again. The outline,
+the pins and the M7 band follow the outline frozen at RTL freeze and do not
+move with a new layout of the same RTL interface.
+
+Metal stack and supply
+----------------------
+
+M8 and M9 do not exist in the die's stack. The block was built with a
+technology LEF and RC set-up derived from the kit's by
+``flow/tech/derive_tech.tcl``, which ``make tech`` runs into
+``build/tech/asap7_tech_m7.lef`` and ``build/tech/asap7_setRC_m7.tcl``. It
+deletes the layers V7, M8, V8, M9 and V9, the vias VIA78, VIA89 and VIA9Pad,
+the via rules M8_M7, M9_M8 and Pad_M9, and the resistance of V7 and V8, and
+changes nothing else. The top level must use the same derived technology, or
+one with the same M1 to M7 and V1 to V6, since the abstract and the
+parasitics rest on it.
+
+The pins stand on the block's M5 tracks in x and M4 tracks in y, both at a
+pitch of 0.048 um, and the band is cut along its M7 tracks at a pitch of
+0.064 um, all offset from the block's origin as the floorplan script sets
+them. Placed at an x and y that are multiples of 0.192 um, the block keeps
+these tracks on those of a top with the same offsets. The block is placed
+unflipped (N), because its pin edges and the fabric order are fixed in that
+orientation.
+
+The block has shapes on M1 to M7 only. Over the middle third of its width on
+M7 it has no shape at all, supplies included. This band runs from 114.992 um
+to 229.936 um from the block's west edge over its full height, and holds M7
+tracks 1797 to 3592 of the block's 5390, as the floorplan derives it from the
+track grid. The top level routes the node's coherence ring there. The rest of
+M7 over the block carries the block's supply straps and signals, and the top
+must not route there.
+
+The supply pins are the block's vertical M7 straps in the west and east
+thirds, 0.288 um wide at a pitch of 4.0 um for each net. Each of ``VDD`` and
+``VSS`` has 28 straps in the west third and 28 in the east third. They run from
+1.341 um above the south edge to 0.996 um below the north edge (``VSS`` to
+1.071 um below it), so the top level's M7 straps, in line with them, must be
+extended that far into the outline to meet their ends. The abstract's M7
+obstruction covers that margin, and the top's supply router must therefore be
+allowed to draw its supply wires onto the pins there.
+
+The specification's limit is a static drop of 3% per rail at SS, measured from
+these pins. The block's own drop is 1.62% on ``VDD`` and 1.66% on ``VSS`` with
+the workload's activity (run full-3, an estimate, because the SRAMs have power
+figures only from the specification). The drop in the top's grid up to the
+pins adds to it. A node budget that holds every cell of the block within 3%
+from the bumps leaves the top 1.38% (8.7 mV of 0.63 V) up to the ``VDD`` pins
+and 1.34% (8.4 mV) up to the ``VSS`` pins. If the node gives the block its
+whole 3% from its pins instead, the drop in the top's grid must be budgeted
+on top of it.
 
 Fabric pins
 -----------
@@ -20,62 +74,113 @@ from west to east:
 5. ``rsp1_valid``, ``rsp1_ready``, ``rsp1_flit[71:0]``
 
 Each bus is placed in ascending bit order from west to east, with its valid
-and ready pins beside it. The flow writes the order that it placed to
-``fabric_pins.csv`` in the floorplan's build folder
-(``build/floorplan/fabric_pins.csv``), one line for each pin with its place in
-the order, port, edge, layer and position. That file is part of the hand-off
-and is the one to route the fabric to.
+and ready pins ahead of it. The floorplan script builds this order as the list
+that places the pins and writes the same list to ``fabric_pins.csv``, one line
+for each pin with its place in the order, port, edge, layer and position. The
+hand-off takes that file unchanged once every line is found on the south edge
+of the final layout, so the order has one source. It is the file to route the
+fabric to.
 
-The poison port (``psn_*``) is on the east edge. The reset handshake, the
-ring port, ``ring_clk`` and ``ring_rst_n`` are on the upper part of the west
-edge, and the scan pins on its lower part. Pins are on M4 and M5.
+====== ======= ===== ================================================================
+edge   pins    layer ports
+====== ======= ===== ================================================================
+south  314     M5    fabric request and response ports, ``clk`` and ``rst_n``
+east   66      M4    poison port (``psn_*``)
+west   125     M4    reset handshake, ring port, ``ring_clk`` and ``ring_rst_n`` on
+                     the upper part, scan pins on the lower part
+====== ======= ===== ================================================================
 
-Request order
--------------
+Signal pins are 0.084 um deep from the edge and one track wide.
 
-The fabric must deliver the requests of one agent in the order in which the
-agent sent them, through one request port. The protocol model shows that a
-read overtaking the same agent's evict of that line leaves a copy that the
-directory does not list (*Design review*, M1).
+Clocks
+------
 
-Response order
---------------
+============ ============ ============= ========================= ========================
+clock        func period  shift period  uncertainty               relation
+============ ============ ============= ========================= ========================
+``clk``      1,111 ps     10,000 ps     30 ps setup, 8 ps hold
+``ring_clk`` 10,000 ps    10,000 ps     30 ps setup, 8 ps hold    asynchronous to ``clk``
+============ ============ ============= ========================= ========================
 
-A response can leave on either response port. The messages for one agent must
-reach that agent in the order in which the two ports accepted them, so the
-fabric must keep that order from ``rsp0`` and ``rsp1`` to the agent. Two
-messages accepted in the same cycle on both ports can be delivered in either
-order. They always concern different sets, because a set's next transaction
-looks up only after the grant of the one before has been accepted.
+The top level must treat the two clocks as asynchronous. All paths between
+them are inside the block, in its handshakes. ``clk`` enters in the middle of
+the south edge and ``ring_clk`` on the west edge, and the top balances each
+against the block's insertion delay. The insertion below is that of the
+block's registers with its own derates (measured).
 
-Agents must answer each snoop with an acknowledge, also for a line that they
-have already evicted, and must send again any request that was answered with a
-retry.
+============ ======== ========================= =========================
+clock        corner   insertion, rising edge    minimum period (func)
+============ ======== ========================= =========================
+``clk``      SS       277.7 to 384.7 ps         1,028.2 ps (estimate)
+``clk``      TT       206.2 to 292.8 ps         752.5 ps (estimate)
+``clk``      FF       166.0 to 240.9 ps         624.7 ps (estimate)
+``ring_clk`` SS       144.7 to 176.8 ps         905.2 ps
+``ring_clk`` TT       109.1 to 131.6 ps         663.0 ps
+``ring_clk`` FF       88.1 to 106.9 ps          528.1 ps
+============ ======== ========================= =========================
 
-Register ring
--------------
+The minimum period of ``clk`` includes paths through the SRAMs, whose Liberty
+has a typical view only, and is therefore an estimate at every corner.
 
-The slice is one node of the node controller's register ring, clocked by
-``ring_clk``. A packet passes through the node in one ring cycle. The node has
-no address strap. The ring master addresses it by the hop count in the packet,
-which each node passing a request on decrements, so that the node that sees
-a count of zero answers. The packet and register layouts are in *Interface*,
-sections "Register ring" and "Ring registers".
+Clock and port budgets
+----------------------
 
-While the ring side of the slice is in reset, the node still forwards packets
-but answers none. A request addressed to it comes back to the ring master with
-the response bit low, and the master must send it again. The forwarding
-register has no reset, so ``ring_out_valid`` follows ``ring_in_valid`` one
-ring cycle later from the first ``ring_clk`` edge on. The ring must therefore
-be clocked, with ``ring_in_valid`` low, before the master starts.
+The budgets below are the external delays that the top level may use before
+an input pin and after an output pin, counted from the mean clock arrival at
+the block's port registers. The hand-off constraints name the register nearest
+that mean for each clock. The rest of the period, less the uncertainty,
+belongs to the block. The minimum external delay is zero on all ports, so hold
+is met inside the block.
+
+=================== ============================================== ============ =============== ===============
+interface           ports                                          clock        outside (ps)    inside (ps)
+=================== ============================================== ============ =============== ===============
+request 0, 1        ``req0_*``, ``req1_*``                         ``clk``      500             611
+response 0, 1       ``rsp0_*``, ``rsp1_*``                         ``clk``      500             611
+poison              ``psn_*``                                      ``clk``      550             561
+reset handshake     ``rstc_req_*``, ``rstc_done_*``                ``clk``      450             661
+ring                ``ring_in_*``, ``ring_out_*``                  ``ring_clk`` 4,500           5,500
+scan                ``scan_en``, ``scan_in``, ``scan_out``         by chain     40% of period   60% of period
+=================== ============================================== ============ =============== ===============
+
+The block's own constraints take each input as driven by a BUFx2_ASAP7_75t_L
+cell and each output as loaded with 10 fF. The hand-off views leave the
+driving cell out, since the top drives the pins with its own cells.
+
+Flat timing of a top with the block inside can read hold 4 to 6 ps worse
+than the block alone, and that room must be left at the ports. The hold slack
+at the port registers under the budgets is the following (measured, ``func``
+mode).
+
+=================== =========== =========== ============ ============
+interface           inputs SS   inputs FF   outputs SS   outputs FF
+=================== =========== =========== ============ ============
+request 0           31.6 ps     11.4 ps     127.1 ps     54.0 ps
+request 1           22.0 ps     20.9 ps     135.8 ps     61.9 ps
+response 0          96.1 ps     55.2 ps     184.3 ps     98.7 ps
+response 1          70.3 ps     44.4 ps     136.4 ps     67.9 ps
+poison              64.9 ps     29.7 ps     87.4 ps      44.4 ps
+reset request       49.9 ps     23.0 ps     112.4 ps     51.9 ps
+reset done          56.5 ps     28.9 ps     98.2 ps      44.2 ps
+ring                26.9 ps     9.0 ps      113.9 ps     56.8 ps
+scan chains         27.8 ps     8.8 ps      131.0 ps     60.9 ps
+=================== =========== =========== ============ ============
+
+The smallest margin, 8.8 ps at the scan inputs and 9.0 ps at the ring inputs
+at FF, leaves room for 6 ps. Inside the block the worst hold slack is +6.1 ps
+at FF (run full-3), so internal paths read flat at the top can come near zero,
+and the block's own sign-off stays the reference for them.
 
 Reset sequencing
 ----------------
 
 The two clocks have separate resets, ``rst_n`` and ``ring_rst_n``. Both are
-active low and may change at any time relative to the clock, but each is
+active low and may change at any time relative to the clock, because each is
 sampled by a two-flop synchronizer. Its clock must run while it is asserted,
-and it must be held low for at least four cycles of that clock.
+and it must be held low for at least four cycles of that clock. Inside the
+block the path from each pin to its synchronizer is bounded to 1.0 ns, and
+with the flop's setup it takes 45 to 51 ps at SS. The top treats both pins as
+asynchronous inputs and bounds its own reset net to them as it needs.
 
 After ``rst_n`` rises, the core initializes the directory for 256 cycles and
 asks the ring side for a copy of the committed masks. The request ports and
@@ -94,143 +199,237 @@ the core's masks in place. Software must commit the masks again afterwards,
 since MASK_COMMITTED otherwise shows the defaults while the core uses the
 masks committed before.
 
-Metal stack and supply
-----------------------
+Request order
+-------------
 
-The block has shapes on M1 to M7 only. M8 and M9 do not exist in the die's
-stack. Over the middle third of the block's width, from 112.304 um to
-224.624 um from its west edge, the block has no shape on M7, supplies
-included. These 1,755 of the 5,265 M7 tracks are left for the node's
-coherence ring. The rest of M7 over the block
-carries the block's supply straps and signals, and the top level must not
-route there.
+Each agent is bound to one request port, and the fabric must deliver the
+requests of one agent in the order in which the agent sent them, through that
+port. The protocol model shows that a read overtaking the same agent's evict
+of that line leaves a copy that the directory does not list (*Design review*,
+M1). Each request port accepts its flits within a bounded wait when both ports
+load one bank, by the port-fairness rule given in *Interface*, section
+"Transactions", which states the bound and the load under which it holds.
 
-The supply pins (``VDD``, ``VSS``) are the block's vertical M7 straps in the
-west and east thirds, which run the full height of the block. Their
-positions are in the abstract. The top level continues them with its M7
-straps, in line with them, at the north and south edges. The block
-keeps its static drop within 3% per rail measured from these pins. The drop
-in the top level's grid up to the pins adds to it, so the node's IR budget
-must leave the block its 3%.
+Response order
+--------------
+
+A response can leave on either response port. The messages for one agent must
+reach that agent in the order in which the two ports accepted them, so the
+fabric must keep that order from ``rsp0`` and ``rsp1`` to the agent. Two
+messages accepted in the same cycle on both ports can be delivered in either
+order. They always concern different sets, because a set's next transaction
+looks up only after the grant of the one before has been accepted.
+
+Agents
+------
+
+The protocol rests on these rules for the agents, which *Interface*, section
+"Transactions", states in full:
+
+- An agent answers every snoop with an acknowledge, also for a line that it
+  has already evicted, and takes snoops and grants without waiting for its
+  requests to move.
+- An agent that is answered with a retry sends the request again. For a
+  retried evict it first checks whether it has sent a read of that line since,
+  and discards the evict if it has (*Design review*, R3).
+- An agent can buffer an acknowledge for every snoop it can have outstanding,
+  one for each tracker entry (*Design review*, R5).
+- An exclusive copy is clean and read-only. An agent writes a line only while
+  it holds it modified.
+- The agents of a domain under reset send nothing from the accept on, and the
+  reset controller names the domain only after the fabric has delivered all
+  that they sent before.
+
+Register ring
+-------------
+
+The slice is one node of the node controller's register ring, clocked by
+``ring_clk``. A packet passes through the node in one ring cycle. The node has
+no address strap. The ring master addresses it by the hop count in the packet,
+which each node passing a request on decrements, so that the node that sees
+a count of zero answers. The packet and register layouts are in *Interface*,
+sections "Register ring" and "Ring registers".
+
+While the ring side of the slice is in reset, the node still forwards packets
+but answers none. A request addressed to it comes back to the ring master with
+the response bit low, and the master must send it again. The forwarding
+register has no reset, so ``ring_out_valid`` follows ``ring_in_valid`` one
+ring cycle later from the first ``ring_clk`` edge on. The ring must therefore
+be clocked, with ``ring_in_valid`` low, before the master starts.
+
+SRAM layout
+-----------
+
+The kit provides abstracts and a typical Liberty view of its SRAMs but no
+layout. The block's GDS therefore holds the eight fakeram_256x128 and two
+fakeram_256x64 instances as empty cells under those names, which integration
+fills from the memory maker's layout before the chip's checks. The abstracts'
+pins, all on M4 on the macro's left edge, are what the block was routed to,
+and the merged layout must have its pins and supply stripes where the kit's
+abstracts (``fakeram_256x128.lef`` and ``fakeram_256x64.lef`` of the ASAP7
+platform) put them. Those abstracts place each M4 signal pin 24 nm from the M4
+supply stripe of its track, where the DRC deck asks 40 nm (rule M4.S.2). With
+the cells empty the block's GDS has no such marker (run gds-1), so the merged
+layout must be checked against that rule where it is filled. The SRAMs'
+timing in the views rests on their typical view with a 10% derate either
+way.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the block into ``build/handoff/``. They
-are made from a copy of the final layout in ``build/final/``. The copy is
-refused while the GDS is older than the DEF, the DEF or netlist is older than
-the database, or a file changes during the copy. The router writes the
-abstract, the parasitics, the constraints and the fabric pin list in one
-session, and each timing model in a session of its own.
+``make handoff`` writes the views into ``build/handoff/`` from a copy of the
+final layout in ``build/final/`` and of the floorplan's
+``build/floorplan/fabric_pins.csv``. The copy is refused while the GDS is
+older than the DEF, the DEF or netlist is older than the database, the
+floorplan's list is newer than the database, or a file changes during the
+copy. Every view is made from that copy by ``make``, so a new layout gives new
+views without any hand edit.
 
-================ ====================== ==============================================
-view             file                   contents
-================ ====================== ==============================================
-layout           ``prs_slice.gds``      merged GDS of the final layout, with
-                                        ``prs_slice`` as its top cell
-netlist          ``prs_slice.v``        final netlist with the scan chains, without
-                                        tap and fill cells or supply ports
-abstract         ``prs_slice.lef``      outline, pins, and obstructions on M1 to M7
-                                        with the reserved M7 band open
-timing models    ``prs_slice_ss.lib``   SS, 0.63 V, 100 C
-\                ``prs_slice_tt.lib``   TT, 0.7 V, 25 C
-\                ``prs_slice_ff.lib``   FF, 0.77 V, 0 C
-parasitics       ``prs_slice.spef``     extracted from the final layout
-constraints      ``prs_slice.sdc``      functional mode: clocks, port budgets and
-                                        exceptions
-fabric pin order ``fabric_pins.csv``    south-edge pins as placed, west to east
-================ ====================== ==============================================
+======================== ============================ ==================================================
+view                     file                         contents
+======================== ============================ ==================================================
+layout                   ``prs_slice.gds``            GDS of the final layout, top cell ``prs_slice``,
+                                                      SRAMs as empty cells
+netlist                  ``prs_slice.v``              final netlist with the scan chains, without tap
+                                                      and fill cells or supply ports
+abstract                 ``prs_slice.lef``            outline, pins, supply pins and obstructions on
+                                                      M1 to M7 with the reserved band open
+timing, ``func`` mode    ``prs_slice_func_ss.lib``    SS, 0.63 V, 100 C
+\                        ``prs_slice_func_tt.lib``    TT, 0.7 V, 25 C
+\                        ``prs_slice_func_ff.lib``    FF, 0.77 V, 0 C
+timing, ``shift`` mode   ``prs_slice_shift_ss.lib``   SS, with arcs on ``scan_en``
+\                        ``prs_slice_shift_tt.lib``   TT, with arcs on ``scan_en``
+\                        ``prs_slice_shift_ff.lib``   FF, with arcs on ``scan_en``
+parasitics               ``prs_slice.spef``           extracted from the final layout, for SS, TT and FF
+constraints              ``prs_slice_func.sdc``       ``func`` mode: clocks, budgets and exceptions
+\                        ``prs_slice_shift.sdc``      ``shift`` mode: the same at the shift period
+fabric pin order         ``fabric_pins.csv``          south-edge pins, west to east, from the floorplan
+======================== ============================ ==================================================
 
-The abstract blocks M1 to M6 over the whole block. Its pins are the shapes of
-the final layout, the signal pins on M4 and M5 at the edges and ``VDD`` and
-``VSS`` on the M7 straps. The router's abstract blocks all of M7, the reserved
-band included, so the band is cut out of the M7 obstruction afterwards. The
-cut reaches 16 nm, half the M7 spacing, past each edge of the band, so that the
-top can route on the outermost tracks of the band. Every M7 shape of the GDS
-lies under the obstruction that remains. The abstract carries no antenna
-figures.
+The abstract blocks M1 to M6 over the whole block and M7 outside the reserved
+band. Its pins are the shapes of the final layout, the signal pins on M4 and
+M5 at the edges and ``VDD`` and ``VSS`` on the M7 straps. The router's
+abstract blocks all of M7, so the band is cut out of the M7 obstruction
+afterwards. The cut reaches 16 nm, half the M7 spacing, past each edge of the
+band, so that the top can route on the outermost tracks of the band. Every M7
+shape of the GDS lies under the obstruction that remains. The abstract
+carries no antenna figures.
 
-Each timing model is written with the cell libraries of its own corner alone,
-the SRAMs' typical view, ``prs_slice.sdc`` and ``prs_slice.spef``. It gives
-setup and hold at the inputs and clock-to-output at the outputs against
-``clk`` or ``ring_clk``, the clock insertion delay, the minimum period and the
-minimum pulse width. The block's own derates are part of the arcs, so a top
-that derates the block's instance as well counts them twice on the delay arcs.
-The exceptions between the two clocks are left out of the models, and
-``rst_n`` and ``ring_rst_n`` keep a setup check against their clock in place of
-the delay bound. Arcs through the SRAMs are estimates, because the macros have
-a typical view only. The models carry no power figures, and their area is that
-of the cells and macros, not of the outline.
+ASAP7 has one set of extraction rules, so one SPEF serves all three corners.
 
-The parasitics are extracted by the router from the final database with the
-kit's extraction rules. ASAP7 has one set of rules, so the same file serves the
-slow and the fast corner.
+The constraints of each mode are written by script from
+``constraints/func.sdc`` and ``constraints/shift.sdc``, so that a plain timer
+reads them on the routed block. They differ in three points. The
+``set_driving_cell`` line is left out, because it names a cell of the slow
+library and the timing views would count it into every arc. The clocks are
+propagated without a condition, since the tree is built. The procedure for
+the mean clock arrival is not sourced, and the budgets of each clock count
+from one register clock pin named in the file, the register nearest the mean
+clock arrival at SS, TT and FF.
 
-``prs_slice.sdc`` is written by script from ``constraints/func.sdc``, so that
-a plain timer reads it on the routed block. It differs in three points:
+Each timing view is written with the cell libraries of its own corner alone,
+the SRAMs' typical view, the constraints of its mode and the SPEF. It gives
+setup and hold at every input and clock-to-output at every output against
+``clk`` or ``ring_clk``, and on each clock pin the minimum period, the minimum
+pulse width for both levels and the insertion delay. The views follow these
+conventions:
 
-- The ``set_driving_cell`` line is left out. It names a cell of the slow
-  library, and the timing models would count it into every arc.
-- The clocks are propagated without a condition, since the tree is built.
-- The procedure for the mean clock arrival is not sourced. The budgets of each
-  clock count from one register clock pin, named in the file, which is the
-  register nearest the mean clock arrival at SS, TT and FF in the final layout.
+- Setup, hold, minimum period and pulse width carry the block's own derates
+  (0.95 early and 1.05 late, 0.90 and 1.10 on the SRAMs' arcs).
+  Clock-to-output and insertion do not. The top must derate the block's
+  instance by 0.95 early and 1.05 late on cell delays, as a top with those
+  derates on every cell does, and the views then give the block's own timing.
+  Without it the late clock-to-output arcs read about 5% short and the early
+  ones about 5% long, by up to 35 ps at SS, which hides setup and hold misses
+  at the top.
+- The pulse widths leave out the clock tree's reconvergence credit and are
+  up to 33 ps above what the block needs at SS. The minimum period is the
+  block's own.
+- ``rst_n`` and ``ring_rst_n`` have a setup arc to their clock that is the
+  delay from the pin to the synchronizer with its setup, 45.2 ps and 51.3 ps
+  at SS with an ideal input edge, taken without clock latency as the 1.0 ns
+  bound of the constraints is, and no hold arc. A top that bounds its reset
+  net with ``set_max_delay -ignore_clock_latency`` to these pins gets that
+  internal delay added to its own. Timed against the clock edge as a plain
+  setup, the arc is pessimistic by the clock insertion.
+- In the ``func`` views ``scan_en`` has no arc, because the mode holds it low.
+  The ``shift`` views are written with ``scan_en`` free of its case analysis,
+  so that they time its switching. Its setup arcs are the delay of its buffer
+  tree, 2,137.5 ps to ``clk`` and 1,173.1 ps to ``ring_clk`` at SS, and
+  ``scan_en`` must be stable that long before the first edge that must see it.
+  The other scan pins have arcs in both modes.
+- The ``func`` and ``shift`` views must be loaded in separate timer sessions
+  or scenes. A timer compares every later library of a cell with the first it
+  reads, and the two modes differ in the arcs of ``scan_en``.
 
-The constraints of the shift mode are not part of the hand-off, and
-``scan_en`` has no arc in the models, since the functional mode holds it low.
+The views carry no power figures, and their area is that of the cells and
+macros, not of the outline.
 
-``fabric_pins.csv`` is written from the final layout, in the format of the
-floorplan's list, and the hand-off build reports whether the two agree.
+Read-back check
+---------------
 
-``make check-handoff`` reads the views back and fails on any of these:
+``make check-handoff`` reads every view back and compares it with the final
+layout. The structure is read in OpenROAD, and each timing view is compared
+with the routed database at its own corner and mode, with its SPEF and the
+hand-off constraints. The check ends with the count of items passed and
+failed, and fails on any failed item or on a part that did not run to its end.
 
-- OpenROAD does not read the abstract or one of the models cleanly.
-- The pins of the abstract, of each model and of the netlist differ in name or
-  direction, or the abstract's pins stand elsewhere than in the final DEF.
-- M1 to M6 are not blocked over the whole block, M7 is blocked inside the band
-  or open beside it, or an M7 shape of the GDS lies outside the obstruction.
-- A model is not at the kit's voltage and temperature for its corner, or the
-  clock insertion delay does not fall from SS to TT to FF.
-- The constraints do not read on the netlist without a warning.
-- The fabric list differs from the south-edge pins of the final layout or from
-  the fabric's order given under "Fabric pins".
-- The GDS has a top cell other than ``prs_slice``.
+==================================== ===============================================================
+item                                 fails when
+==================================== ===============================================================
+``lef``                              the abstract does not read cleanly, or its size is not the die's
+``placed_pins``, ``pin_edges``       a pin of the abstract differs from the final DEF in name, layer,
+                                     shape or edge
+``supply_pins``                      ``VDD`` or ``VSS`` is not on the M7 straps of the final DEF
+``obstructions``, ``m7_band``        M1 to M6 are open anywhere, M7 is blocked inside the band or open
+                                     beside it, or the layout's band is not the middle third of the
+                                     M7 tracks
+``liberty``, ``pins``, ``supplies``, a view does not read cleanly, its pins differ from the abstract,
+``conditions``, ``corners``          its conditions differ from the kit's corner, or the insertion
+                                     does not fall from SS to TT to FF
+``arcs``                             an input lacks setup or hold, an output lacks clock-to-output, a
+                                     clock lacks period, pulse width or insertion, or a reset input
+                                     has a hold arc
+``inputs``, ``outputs``, ``resets``  an arc at zero input slew and the 10 fF load differs by more
+                                     than 2 ps from the routed timing, or a reset's bound has negative
+                                     slack
+``bounds``, ``insertion``            the minimum period or insertion differs by more than 2 ps from
+                                     the routed timing, or a pulse width is below the routed need
+``pins/netlist``, ``sdc``, ``spef``  the netlist's ports differ from the abstract, or the constraints
+                                     or parasitics do not read on the netlist without a warning
+``fabric_pins``, ``fabric_order``    the pin order file differs from the south-edge pins of the final
+                                     DEF, or from the order under "Fabric pins"
+``gds_top``, ``gds_layers``          the GDS has another top cell, a shape on V7, M8, V8, M9 or V9, or
+                                     a layer outside the kit's layer table
+``gds_band``, ``gds_m7``             an M7 shape lies in the band or outside the abstract's M7
+                                     obstruction
+``gds_srams``                        an SRAM cell or instance is missing, or another cell is empty
+==================================== ===============================================================
 
-``make check-handoff-fault`` renames one pin in a copy of the abstract and
-passes only if the check fails on the pin lists.
+The tolerance of 2 ps is well inside the 4 to 6 ps that flat timing can lose
+at the top. The largest differences measured are 0.10 ps on the input arcs,
+0.80 ps on the output arcs and 0.01 ps on the minimum period and insertion.
+The check prints the minimum period of ``clk`` as an estimate, and prints the
+hold and setup slack of each interface under the budgets, from which the
+table in "Clock and port budgets" is taken.
 
-Clock and port budgets
-----------------------
+``make check-handoff-fault`` damages one view at a time in a folder that links
+to all the others, runs the parts of the check that read it, and passes only
+when each part ran to its end and the check failed on the item named.
 
-============ ============ ============= ========================= ========================
-clock        func period  shift period  uncertainty               relation
-============ ============ ============= ========================= ========================
-``clk``      1,111 ps     10,000 ps     30 ps setup, 8 ps hold
-``ring_clk`` 10,000 ps    10,000 ps     30 ps setup, 8 ps hold    asynchronous to ``clk``
-============ ============ ============= ========================= ========================
-
-The top level must treat the two clocks as asynchronous. All paths between
-them are inside the block, in its handshakes. The clock arrives at ``clk`` in
-the middle of the south edge, and the top balances it against the insertion
-delay in the timing model.
-
-The budgets below are the external delays that the top level may use before
-an input pin and after an output pin, counted from the mean clock arrival at
-the block's port registers. The rest of the period, less the uncertainty,
-belongs to the block. The minimum external delay is zero on all ports, so hold
-is met inside the block.
-
-=================== ============================================== ============ =============== ===============
-interface           ports                                          clock        outside (ps)    inside (ps)
-=================== ============================================== ============ =============== ===============
-request 0, 1        ``req0_*``, ``req1_*``                         ``clk``      500             611
-response 0, 1       ``rsp0_*``, ``rsp1_*``                         ``clk``      500             611
-poison              ``psn_*``                                      ``clk``      550             561
-reset handshake     ``rstc_req_*``, ``rstc_done_*``                ``clk``      450             661
-ring                ``ring_in_*``, ``ring_out_*``                  ``ring_clk`` 4,500           5,500
-scan                ``scan_en``, ``scan_in``, ``scan_out``         by chain     40% of period   60% of period
-=================== ============================================== ============ =============== ===============
-
-Each input is taken as driven by a BUFx2_ASAP7_75t_L cell and each output as
-loaded with 10 fF. ``rst_n`` and ``ring_rst_n`` are asynchronous, and inside
-the block their wires to the synchronizers are bounded to 1.0 ns.
+===================== ========================== ============================================ ==================
+fault                 view                       damage                                       item
+===================== ========================== ============================================ ==================
+``lef_pin``           ``prs_slice.lef``          ``rsp0_valid`` renamed                       ``pins``
+``lef_band``          ``prs_slice.lef``          M7 obstruction closed over the band          ``m7_band``
+``liberty_arc``       ``prs_slice_func_ss.lib``  ``rsp0_valid`` clock-to-output 10% longer    ``outputs``
+``liberty_bound``     ``prs_slice_func_tt.lib``  minimum period of ``clk`` removed            ``arcs``
+``liberty_reset``     ``prs_slice_shift_ff.lib`` ``rst_n`` setup 50% longer                   ``resets``
+``spef``              ``prs_slice.spef``         capacitance of ``rsp0_valid`` times 100      ``outputs``
+``gds_layer``         ``prs_slice.gds``          a box on M8                                  ``gds_layers``
+``gds_band``          ``prs_slice.gds``          an M7 box in the band                        ``gds_band``
+``gds_top``           ``prs_slice.gds``          top cell renamed                             ``gds_top``
+``fabric_pins``       ``fabric_pins.csv``        two pins swapped                             ``fabric_pins``
+``netlist``           ``prs_slice.v``            ``rsp0_valid`` renamed                       ``pins/netlist``
+``sdc``               ``prs_slice_shift.sdc``    a line naming a port that does not exist     ``sdc``
+===================== ========================== ============================================ ==================

@@ -1,8 +1,5 @@
-foreach lib [concat $::env(LIB_FILES) $::env(TYPICAL_LIB_FILES) $::env(FAST_LIB_FILES)] {
-  if {![info exists read($lib)]} {
-    read_liberty $lib
-    set read($lib) 1
-  }
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
 }
 read_db $::env(FINAL_DB)
 
@@ -20,8 +17,30 @@ proc microns {value} {
 }
 
 # parasitics
+# ASAP7 has one set of extraction rules, so the one file serves SS, TT and FF.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/$design.spef
+puts "handoff: $design.spef extracted with [file tail $::env(RCX_RULES)], the one rule set for SS, TT and FF"
+
+# reserved M7 band, as the floorplan derives it
+set m7 [$tech findLayer M7]
+set tracks [lsort -integer [[$block findTrackGrid $m7] getGridX]]
+set first [expr {round([llength $tracks] / 3.0)}]
+set last [expr {round(2.0 * [llength $tracks] / 3.0) - 1}]
+set half_pitch [expr {[$m7 getPitch] / 2}]
+set band_left [expr {[lindex $tracks $first] - $half_pitch}]
+set band_right [expr {[lindex $tracks $last] + $half_pitch}]
+set die [$block getDieArea]
+set held {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {$held ne [list [list $band_left [$die yMin] $band_right [$die yMax]]]} {
+  error "handoff: M7 obstructions $held in the layout, expected the band from $band_left to $band_right over the die alone"
+}
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $work/abstract.lef
@@ -30,21 +49,8 @@ write_abstract_lef -bloat_occupied_layers $work/abstract.lef
 # reserved band included, so the band is cut out of the M7 obstruction here.
 # The cut reaches half the M7 spacing past each edge of the band, so that the
 # top can use the outermost band tracks.
-set band {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M7"} {
-    lappend band [list [$box xMin] [$box xMax]]
-  }
-}
-if {[llength $band] != 1} {
-  error "handoff: [llength $band] M7 obstructions in the layout, expected the band alone"
-}
-set m7 [$tech findLayer M7]
-lassign [lindex $band 0] band_left band_right
 set cut_left [expr {$band_left - [$m7 getSpacing] / 2}]
 set cut_right [expr {$band_right + [$m7 getSpacing] / 2}]
-
 set source [open $work/abstract.lef]
 set lines [split [read $source] \n]
 close $source
@@ -86,94 +92,59 @@ if {$m7_rects == 0} {
 set target [open $views/$design.lef w]
 puts -nonewline $target [join $abstract \n]
 close $target
-puts [format "handoff: abstract with the M7 band %s to %s um open, obstruction cut from %s to %s um" \
-  [microns $band_left] [microns $band_right] [microns $cut_left] [microns $cut_right]]
+puts [format "handoff: abstract with the M7 band %s to %s um open (tracks %d to %d of %d), obstruction cut from %s to %s um" \
+  [microns $band_left] [microns $band_right] $first $last [llength $tracks] [microns $cut_left] [microns $cut_right]]
 
 # fabric pin order
-# The fabric pins are all the pins on the south edge, so the order is read
-# back from the layout, west to east.
-set south [[$block getDieArea] yMin]
-set fabric {}
+# The floorplan writes the order from the list that places the pins, so that
+# file is handed off as it is, once every row is found on the south edge of
+# the final layout, west to east, with nothing left out.
+set source [open $::env(FLOORPLAN_PINS)]
+set text [string trimright [read $source] \n]
+close $source
+set rows [split $text \n]
+if {[lindex $rows 0] ne "order,port,edge,layer,x_um,y_um"} {
+  error "handoff: $::env(FLOORPLAN_PINS) has the header '[lindex $rows 0]'"
+}
+set south [$die yMin]
+set listed {}
+set last_x ""
+set order 0
+foreach row [lrange $rows 1 end] {
+  if {![regexp {^(\d+),([^,]+),south,([^,]+),([-0-9.]+),([-0-9.]+)$} $row -> place name layer x y] || $place != $order} {
+    error "handoff: row '$row' of $::env(FLOORPLAN_PINS) is not row $order of a south pin"
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "handoff: $name of the floorplan's list is no port of the final layout"
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set center_x [format %.3f [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]]
+  set center_y [format %.3f [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  if {[$box yMin] != $south || [[$box getTechLayer] getName] ne $layer || $center_x ne $x || $center_y ne $y} {
+    error "handoff: $name stands at $center_x $center_y um on [[$box getTechLayer] getName] in the final layout, the floorplan's list gives $x $y um on $layer"
+  }
+  if {$last_x ne "" && [$box xMin] <= $last_x} {
+    error "handoff: $name is not east of the pin before it"
+  }
+  set last_x [$box xMin]
+  lappend listed $name
+  incr order
+}
+set unlisted {}
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[$box yMin] == $south} {
-        lappend fabric [list [expr {[$box xMin] + [$box xMax]}] [$bterm getName] [[$box getTechLayer] getName] \
-          [expr {[$box yMin] + [$box yMax]}]]
+      if {[$box yMin] == $south && [$bterm getName] ni $listed} {
+        lappend unlisted [$bterm getName]
       }
     }
   }
 }
-set rows [list "order,port,edge,layer,x_um,y_um"]
-set order 0
-foreach entry [lsort -integer -index 0 $fabric] {
-  lassign $entry x2 name layer y2
-  lappend rows [format "%d,%s,south,%s,%.3f,%.3f" $order $name $layer \
-    [expr {double($x2) / 2 / $dbu}] [expr {double($y2) / 2 / $dbu}]]
-  incr order
+if {[llength $unlisted]} {
+  error "handoff: [llength $unlisted] south-edge pins not in the floorplan's list, such as [lindex $unlisted 0]"
 }
-set csv [open $views/fabric_pins.csv w]
-puts $csv [join $rows \n]
-close $csv
-set floorplan_rows {}
-if {[file readable $::env(FLOORPLAN_PINS)]} {
-  set floorplan [open $::env(FLOORPLAN_PINS)]
-  set floorplan_rows [split [string trimright [read $floorplan] \n] \n]
-  close $floorplan
-}
-puts "handoff: $order fabric pins on the south edge,\
-  [expr {$floorplan_rows eq $rows ? "the same as" : "different from"}] the floorplan's list"
-
-# integrator constraints
-set source [open $::env(SDC_FILE)]
-set constraints [read $source]
-close $source
-set drivers [regsub -all -line {^[ \t]*set_driving_cell\M.*$} $constraints \
-  "# The top drives the inputs with its own cells. A driving cell here would be counted into every arc of the timing models." \
-  constraints]
-set staged [regsub {if \{\[info exists ::clock_tree_built\][^\n]*\{\n[ \t]*(set_propagated_clock[^\n]*)\n\}} \
-  $constraints {\1} constraints]
-if {$staged != 1} {
-  error "handoff: the clock tree condition of $::env(SDC_FILE) is not where it was expected"
-}
-set model [open $work/block.sdc w]
-puts -nonewline $model $constraints
-close $model
-set sourced [regsub -all -line {^[ \t]*source[ \t]+\S+[ \t]*\n} $constraints "" constraints]
-regsub -all {\n{3,}} $constraints "\n\n" constraints
-
-# reference registers
-# The constraints are read at SS, TT and FF together, so that each clock's
-# reference register is the one nearest its mean arrival at all three.
-set ::clock_tree_built 1
-read_sdc -mode func $work/block.sdc
-define_scene ss -mode func -liberty $::env(LIB_FILES)
-define_scene tt -mode func -liberty $::env(TYPICAL_LIB_FILES)
-define_scene ff -mode func -liberty $::env(FAST_LIB_FILES)
-read_spef $views/$design.spef
-
-set references {}
-foreach {call name} [regexp -all -inline {\[at_mean_arrival (\S+?)\]} $constraints] {
-  if {[dict exists $references $name]} continue
-  set words [at_mean_arrival $name]
-  set at [lsearch -exact $words -reference_pin]
-  if {$at < 0} {
-    error "handoff: no reference register for $name, so its tree is not built"
-  }
-  set pin [get_full_name [lindex $words $at+1]]
-  dict set references $name $pin
-  set comment "# Budgets on $name count from $pin, the register nearest the mean clock arrival at SS, TT and FF."
-  set words "\[list -clock $name -reference_pin \[get_pins {$pin}\]\]"
-  set escape {\\ \\\\ & \\&}
-  set pattern "^(.*)[string map {[ \\[ ] \\]} $call](.*)\$"
-  set constraints [regsub -all -line $pattern $constraints \
-    "[string map $escape $comment]\n\\1[string map $escape $words]\\2"]
-}
-if {![llength $references]} {
-  error "handoff: $::env(SDC_FILE) sets no port budget from a mean clock arrival"
-}
-set target [open $views/$design.sdc w]
-puts -nonewline $target $constraints
+set target [open $views/fabric_pins.csv w]
+puts $target $text
 close $target
-puts "handoff: constraints without $drivers driving-cell lines and $sourced sourced files,\
-  references [join [lmap {clock pin} $references { string cat $clock " " $pin }] {, }]"
+puts "handoff: fabric_pins.csv from the floorplan, $order pins found on the south edge of the final layout in its order"

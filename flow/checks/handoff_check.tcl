@@ -1,4 +1,5 @@
-foreach input {DESIGN_NAME HANDOFF_DIR HANDOFF_LEF FINAL_DEF TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES CORNER_LIBS PYTHON_EXE GDS_CHECK} {
+foreach input {DESIGN_NAME HANDOFF_DIR FINAL_DEF TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES CORNER_LIBS MODES PYTHON_EXE
+  GDS_CHECK LAYER_PROPERTIES} {
   if {![info exists ::env($input)] || $::env($input) eq ""} {
     error "handoff check: $input is not set"
   }
@@ -12,9 +13,16 @@ foreach entry $::env(CORNER_LIBS) {
   }
   dict set corners $corner $kit_lib
 }
-set models [dict map {corner kit_lib} $corners { string cat $views/${design}_$corner.lib }]
-foreach file [concat $::env(HANDOFF_LEF) $::env(FINAL_DEF) $::env(TECH_LEF) [dict values $corners] [dict values $models] \
-  $views/$design.v $views/$design.sdc $views/$design.gds $views/fabric_pins.csv] {
+set models {}
+foreach mode $::env(MODES) {
+  foreach corner [dict keys $corners] {
+    dict set models ${mode}_$corner $views/${design}_${mode}_$corner.lib
+  }
+}
+set lef $views/$design.lef
+foreach file [concat $lef $::env(FINAL_DEF) $::env(TECH_LEF) [dict values $corners] [dict values $models] \
+  $views/$design.v $views/$design.spef $views/$design.gds $views/fabric_pins.csv \
+  [lmap mode $::env(MODES) { string cat $views/${design}_$mode.sdc }]] {
   if {![file readable $file]} {
     error "handoff check: $file is missing"
   }
@@ -57,50 +65,59 @@ proc text_of {path} {
   close $handle
   return $text
 }
+proc microns {value} {
+  format %.3f [expr {double($value) / $::dbu}]
+}
 
 # final layout
+# Each PORT of a pin carries its shapes relative to its own placement.
 set def [open $::env(FINAL_DEF)]
 set def_pins {}
 set band {}
+set macros {}
 set section ""
 while {[gets $def line] >= 0} {
   if {[regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> def_units]} {
   } elseif {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> die_x0 die_y0 die_x1 die_y1]} {
-  } elseif {[regexp {^(PINS|BLOCKAGES) \d+ ;} $line -> section]} {
-  } elseif {[regexp {^END (PINS|BLOCKAGES)} $line -> ended]} {
+  } elseif {[regexp {^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER M7 ;} $line -> m7_origin m7_count m7_step]} {
+  } elseif {[regexp {^(COMPONENTS|PINS|BLOCKAGES) \d+ ;} $line -> section]} {
+  } elseif {[regexp {^END (COMPONENTS|PINS|BLOCKAGES)} $line -> ended]} {
     set section ""
     if {$ended eq "BLOCKAGES"} {
       break
     }
+  } elseif {$section eq "COMPONENTS" && [regexp {^\s*- \S+ (fakeram\S*) } $line -> master]} {
+    dict incr macros $master
   } elseif {$section eq "PINS" && [regexp {^\s*- (\S+) \+ NET \S+ .*\+ DIRECTION (\S+) \+ USE (\S+)} $line -> pin direction use]} {
     dict set def_pins $pin [dict create direction $direction use $use rects {}]
+    set port {}
+  } elseif {$section eq "PINS" && [regexp {^\s*\+ PORT\s*$} $line]} {
+    set port {}
   } elseif {$section eq "PINS" && [regexp {^\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
-    dict with def_pins $pin {
-      lappend rects [list $layer $x0 $y0 $x1 $y1]
-    }
+    lappend port [list $layer $x0 $y0 $x1 $y1]
   } elseif {$section eq "PINS" && [regexp {^\s*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
     if {$orient ne "N"} {
       error "handoff check: pin $pin of $::env(FINAL_DEF) stands $orient, which this check does not read"
     }
     dict with def_pins $pin {
-      set rects [lmap rect $rects {
+      foreach rect $port {
         lassign $rect layer x0 y0 x1 y1
-        list $layer [expr {$x0 + $x}] [expr {$y0 + $y}] [expr {$x1 + $x}] [expr {$y1 + $y}]
-      }]
+        lappend rects [list $layer [expr {$x0 + $x}] [expr {$y0 + $y}] [expr {$x1 + $x}] [expr {$y1 + $y}]]
+      }
     }
+    set port {}
   } elseif {$section eq "BLOCKAGES" && [regexp {^\s*- LAYER M7 .*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
-    lappend band [list $x0 $x1]
+    lappend band [list $x0 $y0 $x1 $y1]
   }
 }
 close $def
-if {![info exists def_units] || ![info exists die_x1] || ![dict size $def_pins] || [llength $band] != 1} {
-  error "handoff check: $::env(FINAL_DEF) gives no units, die, pins or single M7 band"
+if {![info exists def_units] || ![info exists die_x1] || ![info exists m7_count] || ![dict size $def_pins]} {
+  error "handoff check: $::env(FINAL_DEF) gives no units, die, M7 tracks or pins"
 }
-lassign [lindex $band 0] band_left band_right
 
 # abstract
 tee -quiet -variable tech_log [list read_lef $::env(TECH_LEF)]
-set lef_failed [catch {tee -variable lef_log [list read_lef $::env(HANDOFF_LEF)]} lef_error]
+set lef_failed [catch {tee -variable lef_log [list read_lef $lef]} lef_error]
 if {$lef_failed} {
   set lef_log $lef_error
 }
@@ -112,8 +129,8 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 if {$master eq ""} {
-  verdict lef 0 "no macro $design in $::env(HANDOFF_LEF)[expr {$lef_failed ? ", read failed: $lef_error" : ""}]"
-  puts "handoff: $passed passed, $failed failed"
+  verdict lef 0 "no macro $design in $lef[expr {$lef_failed ? ", read failed: $lef_error" : ""}]"
+  puts "handoff structure: $passed passed, $failed failed"
   exit 1
 }
 set tech [ord::get_db_tech]
@@ -122,22 +139,21 @@ if {$dbu != $def_units} {
   error "handoff check: the technology has $dbu units a micron and the DEF $def_units"
 }
 set lef_warnings [warnings_in $lef_log]
-set size_ok [expr {[$master getWidth] == $die_x1 - $die_x0 && [$master getHeight] == $die_y1 - $die_y0}]
+set width [$master getWidth]
+set height [$master getHeight]
+set size_ok [expr {$width == $die_x1 - $die_x0 && $height == $die_y1 - $die_y0}]
 verdict lef [expr {!$lef_failed && ![llength $lef_warnings] && [$master getType] eq "BLOCK" && $size_ok}] \
-  [format "%s is a %s of %.3f x %.3f um%s, %d warnings while reading%s" $design [$master getType] \
-    [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}] \
-    [expr {$size_ok ? "" : ", not the die of the final layout"}] [llength $lef_warnings] [first_of $lef_warnings]]
+  [format "%s is a %s of %s x %s um%s, %d warnings while reading%s" $design [$master getType] \
+    [microns $width] [microns $height] [expr {$size_ok ? "" : ", not the die of the final layout"}] \
+    [llength $lef_warnings] [first_of $lef_warnings]]
 
 set lef_signals {}
-set lef_supplies {}
 set lef_rects {}
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
-  if {[$mterm getSigType] in {POWER GROUND}} {
-    lappend lef_supplies $name
-    continue
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    lappend lef_signals [list $name [string tolower [$mterm getIoType]]]
   }
-  lappend lef_signals [list $name [string tolower [$mterm getIoType]]]
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       dict lappend lef_rects $name [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -148,8 +164,12 @@ foreach mterm [$master getMTerms] {
 # pins of the abstract where the final layout has them
 set misplaced {}
 set def_signals {}
+set def_supplies {}
 dict for {pin entry} $def_pins {
-  if {[dict get $entry use] in {POWER GROUND}} continue
+  if {[dict get $entry use] in {POWER GROUND}} {
+    lappend def_supplies $pin
+    continue
+  }
   lappend def_signals $pin
   if {![dict exists $lef_rects $pin] || [lsort [dict get $lef_rects $pin]] ne [lsort [dict get $entry rects]]} {
     lappend misplaced $pin
@@ -159,13 +179,55 @@ verdict placed_pins [expr {[llength $def_signals] > 0 && ![llength $misplaced] &
   "[llength $lef_signals] signal pins in the abstract, [llength $def_signals] in the final layout,\
   [llength $misplaced] not on the same layer and shape[first_of $misplaced]"
 
+# edge and layer of each signal pin, in the abstract and in the layout
+proc edge_of {rects} {
+  lassign [lindex $rects 0] layer x0 y0 x1 y1
+  set edges {}
+  if {$y0 == $::die_y0} { lappend edges south }
+  if {$y1 == $::die_y1} { lappend edges north }
+  if {$x0 == $::die_x0} { lappend edges west }
+  if {$x1 == $::die_x1} { lappend edges east }
+  return [list [join $edges +] $layer]
+}
+set by_edge {}
+set off_edge {}
+foreach pin $def_signals {
+  set placed [edge_of [dict get $def_pins $pin rects]]
+  set abstract [expr {[dict exists $lef_rects $pin] ? [edge_of [dict get $lef_rects $pin]] : {}}]
+  if {[llength [split [lindex $placed 0] +]] != 1 || $abstract ne $placed} {
+    lappend off_edge $pin
+  }
+  dict incr by_edge [join $placed " on "]
+}
+verdict pin_edges [expr {[llength $def_signals] > 0 && ![llength $off_edge]}] \
+  "[join [lmap {key count} [lsort -stride 2 $by_edge] { string cat $count " " $key }] {, }],\
+  [llength $off_edge] on no single edge or another edge or layer in the abstract[first_of $off_edge]"
+
+# supply pins on the M7 straps
+set supply_faults {}
+set strap_count 0
+foreach pin [lsort $def_supplies] {
+  set placed [lsort [dict get $def_pins $pin rects]]
+  set abstract [expr {[dict exists $lef_rects $pin] ? [lsort [dict get $lef_rects $pin]] : {}}]
+  set layers [lsort -unique [lmap rect $abstract { lindex $rect 0 }]]
+  incr strap_count [llength $abstract]
+  if {$abstract ne $placed || $layers ne "M7"} {
+    lappend supply_faults "$pin ([llength $abstract] shapes on [join $layers {, }] against [llength $placed])"
+  }
+}
+set lef_supplies [lsort [lmap mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  $mterm getName
+}]]
+verdict supply_pins [expr {[llength $def_supplies] == 2 && $lef_supplies eq [lsort $def_supplies] && ![llength $supply_faults]}] \
+  "[join $lef_supplies {, }] in the abstract with $strap_count M7 straps, [join [lsort $def_supplies] {, }] in the final\
+  layout[expr {[llength $supply_faults] ? ", not the same: [join $supply_faults {, }]" : ", the same shapes"}]"
+
 # obstructions
 set obstructions {}
 foreach box [$master getObstructions] {
   dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set width [$master getWidth]
-set height [$master getHeight]
 set open_layers {}
 foreach layer {M1 M2 M3 M4 M5 M6} {
   set whole 0
@@ -183,6 +245,13 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 verdict obstructions [expr {![llength $open_layers]}] \
   "M1 to M6 blocked over the whole block[expr {[llength $open_layers] ? ", not [join $open_layers {, }]" : ""}]"
 
+# The band is the middle third of the M7 tracks, as the floorplan derives it,
+# and must be the layout's only M7 blockage.
+set first [expr {round($m7_count / 3.0)}]
+set last [expr {round(2.0 * $m7_count / 3.0) - 1}]
+set band_left [expr {$m7_origin + $first * $m7_step - $m7_step / 2}]
+set band_right [expr {$m7_origin + $last * $m7_step + $m7_step / 2}]
+set held [expr {$band eq [list [list $band_left $die_y0 $band_right $die_y1]]}]
 set spacing [[$tech findLayer M7] getSpacing]
 set in_band 0
 set west 0
@@ -200,25 +269,38 @@ foreach rect $m7 {
     set east 1
   }
 }
-verdict m7_band [expr {!$in_band && $west && $east}] \
-  [format "band %.3f to %.3f um, %d M7 obstructions in it, west part %s, east part %s" \
-    [expr {double($band_left) / $dbu}] [expr {double($band_right) / $dbu}] $in_band \
+verdict m7_band [expr {$held && !$in_band && $west && $east}] \
+  [format "band %s to %s um over M7 tracks %d to %d of %d, %s the layout's blockage, %d M7 obstructions of the abstract in it, west part %s, east part %s" \
+    [microns $band_left] [microns $band_right] $first $last $m7_count [expr {$held ? "equal to" : "not"}] $in_band \
     [expr {$west ? "blocked" : "open"}] [expr {$east ? "blocked" : "open"}]]
 
 # timing models
-set kit_pvt {}
 set insertion {}
-foreach {corner model} $models {
+foreach {view model} $models {
+  regexp {^(\w+)_(\w+)$} $view -> mode corner
   set read_failed [catch {tee -variable log [list read_liberty $model]} read_error]
   if {$read_failed} {
     set log $read_error
   }
-  set warnings [warnings_in $log]
-  set library ${design}_$corner
+  # The reader compares every later library of a cell with the first one read,
+  # which is the functional SS view. Its warnings about arcs that the shift
+  # views carry and the functional ones lack compare two modes, not two corners.
+  set warnings {}
+  set across 0
+  foreach warning [warnings_in $log] {
+    set modes [join $::env(MODES) |]
+    if {[regexp "^\\\[WARNING STA-1111\\\] cell ${design}_($modes)_\\w+/$design .* not found in cell ${design}_($modes)_\\w+/$design\\.\$" \
+        $warning -> own first] && $own ne $first} {
+      incr across
+      continue
+    }
+    lappend warnings $warning
+  }
+  set library ${design}_$view
   set cells [expr {$read_failed ? {} : [get_lib_cells -quiet $library/$design]}]
-  verdict liberty/$corner [expr {!$read_failed && ![llength $warnings] && [llength $cells] == 1}] \
+  verdict liberty/$view [expr {!$read_failed && ![llength $warnings] && [llength $cells] == 1}] \
     "[file tail $model]: cell $library/$design [expr {[llength $cells] == 1 ? "read" : "not found"}],\
-    [llength $warnings] warnings[first_of $warnings][expr {$read_failed ? ", read failed: $read_error" : ""}]"
+    [llength $warnings] warnings[first_of $warnings][expr {$across ? " besides $across on arcs that the other mode lacks" : ""}][expr {$read_failed ? ", read failed: $read_error" : ""}]"
   if {[llength $cells] != 1} continue
 
   set liberty_signals {}
@@ -226,15 +308,15 @@ foreach {corner model} $models {
     if {[$port is_bus] || [$port is_bundle] || [$port is_pwr_gnd]} continue
     lappend liberty_signals [list [get_full_name $port] [get_property $port direction]]
   }
-  compare_pins pins/$corner $lef_signals $liberty_signals "Liberty pins"
+  compare_pins pins/$view $lef_signals $liberty_signals "Liberty pins"
 
   # supplies, conditions and insertion delay from the text
   set text [text_of $model]
   set kit [text_of [dict get $corners $corner]]
   set pg [lsort [regexp -all -inline {pg_pin\s*\(\s*"?[^"\s)]+} $text]]
   set pg [lsort [lmap entry $pg { regsub {^pg_pin\s*\(\s*"?} $entry "" }]]
-  verdict supplies/$corner [expr {$pg eq [lsort $lef_supplies] && [llength $pg] > 0}] \
-    "supply pins [join $pg {, }] in the model, [join [lsort $lef_supplies] {, }] in the abstract"
+  verdict supplies/$view [expr {$pg eq $lef_supplies && [llength $pg] > 0}] \
+    "supply pins [join $pg {, }] in the model, [join $lef_supplies {, }] in the abstract"
   set pvt {}
   set kit_values {}
   foreach key {nom_voltage nom_temperature} {
@@ -247,20 +329,23 @@ foreach {corner model} $models {
   set clock_pin [string first {pin("clk")} $text]
   set tree [string first max_clock_tree_path $text $clock_pin]
   if {$clock_pin >= 0 && $tree >= 0 && [regexp -start $tree {values\("([-0-9.]+)} $text -> latency]} {
-    dict set insertion $corner $latency
+    dict set insertion $mode $corner $latency
   }
-  verdict conditions/$corner [expr {[llength $pvt] == 2 && $pvt eq $kit_values && $latency ne ""}] \
+  verdict conditions/$view [expr {[llength $pvt] == 2 && $pvt eq $kit_values && $latency ne ""}] \
     "[join $pvt { V, }] C against the kit's [join $kit_values { V, }] C, clock insertion [expr {$latency eq "" ? "not found" : "$latency ps at the smallest slew"}]"
 }
-set order [lsort -real -decreasing -stride 2 -index 1 $insertion]
-verdict corners [expr {[dict size $insertion] == [dict size $models] && [dict keys $order] eq [dict keys $models] &&
-  [llength [lsort -unique [dict values $insertion]]] == [dict size $models]}] \
-  "clock insertion [join [lmap {corner latency} $insertion { string cat $corner " " $latency }] {, }] ps,\
-  which must fall from corner to corner in the order [join [dict keys $models] {, }]"
+foreach mode $::env(MODES) {
+  set found [expr {[dict exists $insertion $mode] ? [dict get $insertion $mode] : {}}]
+  set order [lsort -real -decreasing -stride 2 -index 1 $found]
+  verdict corners/$mode [expr {[dict size $found] == [dict size $corners] && [dict keys $order] eq [dict keys $corners] &&
+    [llength [lsort -unique [dict values $found]]] == [dict size $corners]}] \
+    "clock insertion [join [lmap {corner latency} $found { string cat $corner " " $latency }] {, }] ps,\
+    which must fall from corner to corner in the order [join [dict keys $corners] {, }]"
+}
 
-# netlist and constraints
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
+# netlist, constraints and parasitics
+foreach cell_lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $cell_lef
 }
 foreach lib $::env(LIB_FILES) {
   tee -quiet -variable kit_log [list read_liberty $lib]
@@ -270,18 +355,35 @@ link_design $design
 set netlist_signals [lmap port [get_ports *] { list [get_full_name $port] [get_property $port direction] }]
 compare_pins pins/netlist $lef_signals $netlist_signals "ports of the netlist"
 
-set sdc_failed [catch {tee -variable sdc_log [list read_sdc $views/$design.sdc]} sdc_error]
-if {$sdc_failed} {
-  set sdc_log $sdc_error
+foreach mode $::env(MODES) {
+  set sdc $views/${design}_$mode.sdc
+  set sdc_failed [catch {tee -variable sdc_log [list read_sdc -mode $mode $sdc]} sdc_error]
+  if {$sdc_failed} {
+    set sdc_log $sdc_error
+  }
+  set warnings [warnings_in $sdc_log]
+  set text [text_of $sdc]
+  set drivers [regexp -all -line {^[ \t]*set_driving_cell\M} $text]
+  set clocks [lsort -unique [regexp -all -inline -line {create_clock -name \S+} $text]]
+  verdict sdc/$mode [expr {!$sdc_failed && ![llength $warnings] && [llength $clocks] > 0 && !$drivers}] \
+    "[file tail $sdc]: [llength $clocks] clocks, $drivers driving-cell lines, [llength $warnings] warnings[first_of $warnings][expr {$sdc_failed ? ", read failed: $sdc_error" : ""}]"
 }
-set warnings [warnings_in $sdc_log]
-set clocks [expr {$sdc_failed ? {} : [lsort [lmap clock [all_clocks] { get_name $clock }]]}]
-verdict sdc [expr {!$sdc_failed && ![llength $warnings] && [llength $clocks] > 0}] \
-  "clocks [expr {[llength $clocks] ? [join $clocks {, }] : "none"}], [llength $warnings] warnings[first_of $warnings][expr {$sdc_failed ? ", read failed: $sdc_error" : ""}]"
+
+set spef_failed [catch {tee -variable spef_log [list read_spef $views/$design.spef]} spef_error]
+if {$spef_failed} {
+  set spef_log $spef_error
+}
+set warnings [warnings_in $spef_log]
+set head [string range [text_of $views/$design.spef] 0 2000]
+set named [regexp {\*DESIGN "([^"]+)"} $head -> spef_design]
+verdict spef [expr {!$spef_failed && ![llength $warnings] && $named && $spef_design eq $design}] \
+  "[file tail $views/$design.spef] of design [expr {$named ? $spef_design : "none"}] read on the netlist,\
+  [llength $warnings] warnings[first_of $warnings][expr {$spef_failed ? ", read failed: $spef_error" : ""}]"
 
 # fabric pin order
-# The expected order is that of the integration notes, each bus in ascending
-# bit order with its valid and ready pins ahead of it.
+# The fabric's order is kept here apart from the floorplan's list, so that the
+# list is judged against it: each bus in ascending bit order with its valid
+# and ready pins ahead of it.
 proc bus_bits {name} {
   set bits {}
   foreach port [get_ports -quiet "$name\[*\]"] {
@@ -332,7 +434,9 @@ verdict fabric_order [expr {[llength $expected] > 4 && $listed eq $expected}] \
 
 # layout
 set gds_failed [catch {exec -ignorestderr $::env(PYTHON_EXE) $::env(GDS_CHECK) --gds $views/$design.gds \
-  --lef $::env(HANDOFF_LEF) --top $design 2>@1} gds_log]
+  --lef $lef --top $design --layer-properties $::env(LAYER_PROPERTIES) \
+  --band [microns $band_left] [microns $band_right] \
+  --macros {*}[lmap {name count} $macros { string cat $name = $count }] 2>@1} gds_log]
 set gds_items 0
 foreach line [split $gds_log \n] {
   if {[regexp {^(PASS|FAIL) (\S+): (.*)$} $line -> result name detail]} {
@@ -340,9 +444,9 @@ foreach line [split $gds_log \n] {
     incr gds_items
   }
 }
-if {$gds_failed || !$gds_items} {
+if {$gds_failed || $gds_items < 5} {
   verdict gds 0 "the layout check did not finish: [lindex [split [string trim $gds_log] \n] end]"
 }
 
-puts "handoff: $passed passed, $failed failed"
+puts "handoff structure: $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
