@@ -15,6 +15,8 @@ def reader_options(technology, lefs):
     # and nothing beside the DEF is read.
     config.lef_files = [os.path.abspath(lef) for lef in lefs]
     config.read_lef_with_def = False
+    # placement blockages are a placer's keep-outs, with no layer in the kit
+    config.produce_placement_blockages = False
     # lefdef_config hands back a copy, which takes effect only once assigned
     load.lefdef_config = config
     return load
