@@ -1,4 +1,6 @@
-CI_SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
+CI_SIGNOFF := signoff run signoff/$(TOP).toml
+# cores of the sign-off's function checks, which run beside the bench and the flow
+CI_FUNCTION_JOBS := 6
 CI_SIGNOFF_DIR := $(BUILD)/signoff
 CI_FUNCTION_CHECKS := lock,design,bench,mutants
 CI_PLACED := $(BUILD)/place/$(TOP)
@@ -15,7 +17,7 @@ endef
 # A failing check ends the run, unless the pending list of the sign-off holds
 # it, which leaves the verdict OPEN or PARTIAL and the exit status 0.
 ci-function:
-	$(call ci_step,function,$(CI_SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out $(CI_SIGNOFF_DIR)/ci-function)
+	$(call ci_step,function,$(CI_SIGNOFF) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_SIGNOFF_DIR)/ci-function)
 
 # every testbench run, also those that the sign-off's bench leaves out
 ci-bench:
@@ -34,18 +36,24 @@ ci-equiv:
 	$(call ci_step,equivalence,$(SUBMAKE) equiv NETLIST=$(CI_PLACED).v)
 
 ci-early:
-	$(call ci_step,early sign-off,$(CI_SIGNOFF) --early $(CI_PLACED).def --out $(CI_SIGNOFF_DIR)/ci-early)
+	$(call ci_step,early sign-off,$(CI_SIGNOFF) -j $(THREADS) --early $(CI_PLACED).def --out $(CI_SIGNOFF_DIR)/ci-early)
 
 CI_STEPS := function bench flow gate floorplan equiv early
+CI_LOG := $(BUILD)/ci.log
+
+# The function checks, the bench and the flow share nothing, so they run side
+# by side; the four steps on the placed design follow the flow, also side by
+# side. Each step's output is printed whole when it ends.
+ci-parallel: ci-function ci-bench ci-placed
+
+ci-placed: ci-flow
+	@$(SUBMAKE) -O ci-gate ci-floorplan ci-equiv ci-early
 
 ci:
-	@start=$$(date +%s); passed=0; \
-	for step in $(CI_STEPS); do \
-	  if ! $(SUBMAKE) ci-$$step; then \
-	    echo "ci: stopped at $$step after $$(( $$(date +%s) - start )) s"; echo "ci: $$passed passed, 1 failed"; exit 1; \
-	  fi; \
-	  passed=$$((passed + 1)); \
-	done; \
-	echo "ci: all steps in $$(( $$(date +%s) - start )) s"; echo "ci: $$passed passed, 0 failed"
+	@mkdir -p $(BUILD); start=$$(date +%s); \
+	{ $(SUBMAKE) -j 4 -O ci-parallel; echo $$? > $(CI_LOG).status; } 2>&1 | tee $(CI_LOG); \
+	passed=$$(grep -c '^ci: .* passed in ' $(CI_LOG)); failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "ci: all steps in $$(( $$(date +%s) - start )) s"; echo "ci: $$passed passed, $$failed failed"; \
+	[ "$$(cat $(CI_LOG).status)" = 0 ] && [ $$failed = 0 ]
 
-.PHONY: ci ci-function ci-bench ci-flow ci-gate ci-floorplan ci-equiv ci-early
+.PHONY: ci ci-parallel ci-placed ci-function ci-bench ci-flow ci-gate ci-floorplan ci-equiv ci-early
