@@ -7,7 +7,8 @@ recomputing its budgets. Each finding below is shown by its failing case, and
 the plan was fixed for each of them. Later changes to the architecture get the
 same review, and their findings join this table. Findings R1 to R6 come from
 a second reading of the plan. R3, R5 and R6 are settled as rules on the agents,
-with no change to the RTL.
+with no change to the RTL. R7 comes from the port counts of the testbench run
+``c4_hot_bank``.
 
 The result column gives the outcome of the covering test or run, with the
 run that measured it. The runs are recorded in ``runs/``. The Murphi models
@@ -310,3 +311,28 @@ run outside CI and are described with the models.
        dirty data, with the fault switch ``SilentUpgrade``
      - pass: ``c6_exclusive_clean`` passes and fails with ``+break_c6``
        (bench-2); the fault fails in the message model (model-2)
+   * - R7
+     - Both request ports offer a flit to one bank in every cycle. Port 1
+       counts the oldest flit of port 0 as ahead of its own for a free queue
+       entry, port 0 never counts port 1's, and the queue writes port 0
+       first, so port 0 takes every entry that the bank frees. Port 1 also
+       loses every same-set collision and the last free tracker entry. In
+       ``c4_hot_bank`` port 1 carried 21 flits against 5,696 on port 0 while
+       the load lasted, and the agents bound to port 1 made almost no progress.
+     - high
+     - Each bank has a queue priority and a same-set priority, and the
+       tracker one for its last free entry. Each passes to the other port
+       whenever both contend (*Interface*, "Port priority"), so the ports
+       enter a contested queue in turn and a flit waits at most 40 cycles
+       under a one-bank load. The reference model follows the same-set
+       priority from the collisions that it sees at the ports.
+     - ``r7_port_share``: both ports load one bank, each port carries
+       between 45% and 55% of the accepted flits, and no flit waits longer
+       than the bound of *Interface*
+     - pass on the fixed RTL, in a bench run not yet recorded: in
+       ``r7_port_share`` ports 0 and 1 carried 50.1% and 49.9% of the flits
+       to the bank and no flit waited more than 4 cycles, and in
+       ``c4_hot_bank`` they carried 2,110 and 2,097 flits. The reference
+       model with the alternating same-set priority fails ``workload``,
+       ``victim``, ``backpressure``, ``random2`` and ``c5_ack_buffer`` on the
+       RTL before the fix

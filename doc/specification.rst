@@ -83,9 +83,10 @@ port has accepted the read's grant. Evictions and acknowledges need no entry.
 The ingress answers a read or an eviction with a retry when
 
 * its set already has an open transaction,
-* it is a read and no tracker entry is free, or
-* it came on port 1 in the same cycle as a read or eviction of the same set
-  on port 0.
+* it is a read and no tracker entry is free, or the last free entry goes to
+  a read of the other port in the same cycle, or
+* a read or eviction of the same set came on the other port in the same
+  cycle, and that port held the bank's same-set priority.
 
 A read can also be retried after its lookup, when the line is poison-pending
 or both ways of a missing set are (see "Domain reset"). The bank then answers
@@ -118,7 +119,8 @@ waits for that agent. Any other acknowledge is dropped and counted as
 unmatched. The grant leaves when the vector is empty.
 
 Requests to one bank are looked up in the order of the bank queue, and two
-requests that reach one bank in the same cycle are queued port 0 first.
+requests that reach one bank in the same cycle are queued in the order of the
+bank's queue priority (see "Port priority").
 Requests to different banks have no order between them. A response can leave
 on either response port. The integration must deliver the messages for one
 agent in the order in which the two ports accepted them (*Integration notes*,
@@ -156,6 +158,92 @@ dropped without a record, at most one open transaction per set, no lost
 sharer, each tracker entry freed, a done report that is neither early nor
 lost, and freedom from deadlock. Their sizes, what they leave out and each
 counterexample are described with the models.
+
+Port priority
+-------------
+
+The request ports contend for a bank queue, in the same-set rule and for the
+last free tracker entry. Each contest has a priority that alternates between
+the ports, as *Interface*, section "Port priority", specifies. With port 0
+winning every contest, two ports that both feed one bank left port 1 almost
+no queue entry, and its agents made almost no progress while the load lasted
+(*Design review*, R7).
+
+=================== ============== =============== ================================================
+priority            flops          module          passes when
+=================== ============== =============== ================================================
+queue               one per bank   ``prs_slice``   both ports have a flit for the bank, and one
+                                                   entry of its queue is free
+same-set            one per bank   ``prs_slice``   a collision in the bank
+last tracker entry  one            ``txn_tracker`` both ports search for a read while one entry is
+                                                   free
+=================== ============== =============== ================================================
+
+Each ingress receives its own view of the bits. No ready depends on the other
+port or on a valid, and the ready outputs stay registered. The port without
+the queue priority counts the other port's oldest flit whether that flit goes
+to the queue or to the retry buffer, and the queue bit passes on the count of
+free entries, whether or not the priority port's flit enters. Both keep the
+tracker search of one ingress out of the queue decision of the other and out
+of the bit, since that path would cross the south strip after the search
+within the same cycle. A queue entry can then stay unused for a cycle. Both flits enter in one cycle only when two entries or
+more are free, which leaves the bit unchanged, so the bit that the queue reads
+one cycle later, when it writes the two flits, is still the one that decided
+them.
+
+The port without the tracker priority is retried on the priority port's
+search alone. With the winner chosen by a bit, a test on the winner's
+allocation would make the free test of each port depend on the allocation of
+the other, a combinational loop through both retry decisions. The last entry
+can then stay free for a cycle.
+
+The wait bound of *Interface* follows from the ingress, the bank pipeline and
+the response crossbar. The load is the one stated there, with bank b the
+bank that both ports feed.
+
+1. Ingress. A port's ready is registered. While a flit waits at the port no
+   other flit is accepted, and ready stays low only as long as the hold of
+   two decided flits behind the port register is full. The flit therefore
+   waits for the oldest decided flit of its port to leave. When
+   that flit leaves in cycle k, ready is high in cycle k + 1 and the transfer
+   takes place at the end of it. Counted from the first edge with
+   ``valid`` high, the wait is one cycle more than the time for the oldest
+   flit to leave.
+2. Crossbar. With both response ports ready in every cycle, each port
+   register takes a flit in every cycle, and the round-robin pointer passes
+   the source that response port 0 takes. Under this load only five sources can hold a
+   flit: bank b, the tracker's grant and snoop registers and the two retry
+   buffers. A source that holds a flit is therefore taken within 5 cycles.
+3. Retry buffer. An oldest flit that is retried leaves in the cycle after its
+   full retry buffer has given a flit to the crossbar, within 6 cycles.
+4. Queue. An oldest flit bound for the queue enters in every cycle in which
+   its port holds the priority and an entry is free, or two entries are
+   free. Without the priority, the first cycle with one free entry passes the
+   priority to its port. The flit therefore enters at the latest in the cycle
+   after the second pop of bank b's queue.
+5. Bank. The queue head issues in every cycle without a write-back, a frozen
+   update stage, a re-read in the access stage or its own set in the access
+   or read stage. Up to four lookups pass the update stage before the second
+   pop, the three in the pipeline and the head of the first pop. Each takes
+   one write-back cycle, stays frozen for at most 6 cycles and makes the
+   access stage behind it read again at most once. An answer at once waits
+   at most 5 cycles for the bank's output buffer, whose head the crossbar
+   takes (step 2). An outcome for the tracker waits at most 6 cycles for the
+   bank's outcome register. The tracker takes the waiting outcome in the
+   cycle in which its own stage passes one on, which waits only for room in
+   the snoop buffer, whose head the crossbar takes within 5 cycles. One
+   re-read can already be pending, and each of the two heads is held by the
+   set interlock for at most 2 cycles, while the lookup of its set moves
+   through the access and read stages. That makes at most
+   4 x (1 + 6 + 1) + 1 + 2 x 2 = 37 cycles without a pop, and the second pop
+   comes within 38 cycles.
+
+The oldest flit thus leaves within 39 cycles, and the wait is at most 40
+cycles. The retry path of step 3 is shorter. Without waits at the response
+side a bank pops at least once in 4 cycles: three lookups of different sets
+issue in three cycles and write back in the next three, and a second lookup
+of one set issues four cycles after the first, after two cycles of interlock
+and the write-back.
 
 Domain reset
 ------------
@@ -747,8 +835,11 @@ The acceptance workload presents a flit on both request ports in each cycle,
 with addresses spread evenly over the eight banks and their sets. Each of the
 32 agents models a cache of 64 lines of this slice, so once its cache is full
 an agent evicts a line before it reads a new one. Each snoop is acknowledged
-within 16 cycles. In steady state about 45% of the flits are reads, 45%
-evictions and 10% acknowledges. The reset domain holds 8 agents, which hold
+within 16 cycles. In steady state about 48% of the flits are reads, 43%
+evictions and 9% acknowledges (run bench-5). Reads outnumber evictions because
+a copy that a snoop invalidates leaves its cache without an eviction and is
+replaced by a read, and because an upgrade of an exclusive copy is a read with
+no eviction. The reset domain holds 8 agents, which hold
 512 lines in the modified state. The masks are written and committed over the
 ring before the reset, since the default masks give each domain four agents.
 

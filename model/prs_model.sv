@@ -50,6 +50,7 @@ package prs_model_pkg;
   localparam int CHOICE_SCRUBBED = 2;
   localparam int CHOICE_LATE = 3;
   localparam int CHOICE_SLIP = 4;
+  localparam int CHOICE_HELD = 5;
 
   // A bank learns of an accepted poison record some cycles after the
   // handshake, so a lookup shortly after it may still find the way pending.
@@ -316,7 +317,6 @@ package prs_model_pkg;
     int epoch;
     bit may_full;
     bit loses_same_cycle;
-    bit maybe_same_cycle;
 
     bit retry_seen;
     longint retry_edge;
@@ -479,6 +479,12 @@ package prs_model_pkg;
     function int openness(txn previous, longint accept, longint now);
       if (previous == null)
         return 0;
+      // a dead requester's entry whose grant was taken after the mask stays held until the scrub of its line
+      if (previous.grant_seen && previous.kind == KIND_DEAD) begin
+        if (done_of_epoch.exists(previous.epoch) && accept > done_of_epoch[previous.epoch])
+          return 0;
+        return 2;
+      end
       if (previous.grant_seen) begin
         if (previous.grant_edge < accept - FREE_EARLY)
           return 0;
@@ -689,13 +695,20 @@ package prs_model_pkg;
           continue;
         end
 
-        // retried: no lookup
-        if (c == CHOICE_RETRIED) begin
+        // retried: no lookup, or for a read that the bank retried, a lookup that holds its entry until the retry
+        if (c == CHOICE_RETRIED || c == CHOICE_HELD) begin
           if (request.kind == KIND_LIVE) begin
-            bit allowed = request.loses_same_cycle || request.maybe_same_cycle
+            bit allowed = request.loses_same_cycle
                           || (read_op(request.op) && request.may_full)
                           || openness(last, request.accept, now) != 0;
-            if (!allowed && read_op(request.op)) begin
+            if (c == CHOICE_HELD) begin
+              if (request.loses_same_cycle || openness(last, request.accept, now) == 1)
+                return 0;
+              void'(lookup(state, request.op, request.agent, request.line, result, left_view(state, request, 0, now)));
+              if (!result.retry)
+                return 0;
+              last = request;
+            end else if (!allowed && read_op(request.op)) begin
               void'(lookup(state, request.op, request.agent, request.line, result, left_view(state, request, 0, now)));
               allowed = result.retry;
               if (allowed)
@@ -734,8 +747,8 @@ package prs_model_pkg;
         if (request.kind == KIND_LIVE) begin
           if (request.loses_same_cycle) begin
             if (verbose)
-              reason = $sformatf("txn %0d (%s by agent %0d on port 1, line %s) was executed, though port 0 presented the same set in the same cycle",
-                                 request.id, op_name(request.op), request.agent, line_text(request.line));
+              reason = $sformatf("txn %0d (%s by agent %0d on port %0d, line %s) was executed, though the other port presented the same set in the same cycle and held the same-set priority of the bank",
+                                 request.id, op_name(request.op), request.agent, request.port, line_text(request.line));
             return 0;
           end
           if (c == CHOICE_SLIP && read_op(request.op) && request.grant_seen && last != null
@@ -885,8 +898,11 @@ package prs_model_pkg;
         list.push_back(CHOICE_EXECUTED);
         return;
       end
+      // A read retried while the tracker may have been full may also have been retried by its bank.
       if (request.retry_seen) begin
         list.push_back(CHOICE_RETRIED);
+        if (read_op(request.op) && request.may_full && request.kind == KIND_LIVE)
+          list.push_back(CHOICE_HELD);
         return;
       end
       if (request.grant_seen) begin
@@ -898,6 +914,8 @@ package prs_model_pkg;
         return;
       end
       list.push_back(CHOICE_RETRIED);
+      if (read_op(request.op) && request.may_full && request.kind == KIND_LIVE)
+        list.push_back(CHOICE_HELD);
       list.push_back(CHOICE_EXECUTED);
       if (read_op(request.op) && record_near(request, now))
         list.push_back(CHOICE_LATE);
@@ -938,7 +956,7 @@ package prs_model_pkg;
       end
       if (request.kind == KIND_DEAD)
         return request.epoch <= finished_epoch;
-      if (c == CHOICE_RETRIED)
+      if (c == CHOICE_RETRIED || c == CHOICE_HELD)
         return request.retry_seen;
       if (read_op(request.op))
         return request.grant_seen;
@@ -1127,13 +1145,25 @@ package prs_model_pkg;
       end
 
       // A retried request changed nothing, and every combination left allows
-      // its retry, so it leaves the list wherever it stands.
+      // its retry, so it leaves the list wherever it stands. A read that its
+      // bank may have retried stays while a request can still meet its entry.
       for (int k = ops.size() - 1; k >= 0; k--)
-        if (ops[k].op != OP_MASK && ops[k].retry_seen) begin
+        if (ops[k].op != OP_MASK && ops[k].retry_seen && !may_hold(k, now)) begin
           ops[k].committed = 1;
           ops.delete(k);
         end
       return results.size();
+    endfunction
+
+    function bit may_hold(int k, longint now);
+      if (!read_op(ops[k].op))
+        return 0;
+      if (now <= ops[k].retry_edge + FREE_EARLY)
+        return 1;
+      for (int j = k + 1; j < ops.size(); j++)
+        if (ops[j].op != OP_MASK && ops[j].accept <= ops[k].retry_edge + FREE_EARLY)
+          return 1;
+      return 0;
     endfunction
 
     // the next cycle at which time alone can settle a request of this set
@@ -1191,9 +1221,10 @@ package prs_model_pkg;
     longint previous_accept = -1;
     longint previous_done = -1;
 
-    // port 0 request of the current stamp, for the same-cycle rule
+    // port 0 request of the current stamp, and the same-set priority of each bank, set while port 1 holds it
     longint port0_edge = -1;
     txn port0_request;
+    bit collide_turn[8];
 
     // acknowledges of the last few cycles
     txn recent_acks[$];
@@ -1255,6 +1286,8 @@ package prs_model_pkg;
       free_at.delete();
       port0_edge = -1;
       port0_request = null;
+      foreach (collide_turn[b])
+        collide_turn[b] = 0;
       previous_accept = -1;
       previous_done = -1;
     endfunction
@@ -1299,19 +1332,20 @@ package prs_model_pkg;
 
       by_route[request.route] = request;
 
-      // same-cycle rule
+      if (request.kind == KIND_FENCED)
+        return;
+
+      // same-set rule: the port without the bank's priority is retried, and the priority passes
       if (request.port == 0) begin
         port0_edge = stamp;
         port0_request = request;
-      end else if (port0_edge == stamp && port0_request != null && port0_request.line[10:0] == request.line[10:0]) begin
-        if (port0_request.kind == KIND_LIVE)
-          request.loses_same_cycle = 1;
+      end else if (port0_edge == stamp && port0_request.line[10:0] == request.line[10:0]) begin
+        if (collide_turn[request.line[2:0]])
+          port0_request.loses_same_cycle = 1;
         else
-          request.maybe_same_cycle = 1;
+          request.loses_same_cycle = 1;
+        collide_turn[request.line[2:0]] = !collide_turn[request.line[2:0]];
       end
-
-      if (request.kind == KIND_FENCED)
-        return;
 
       if (is_read(request.op)) begin
         while (free_at.size() > 0 && free_at[0] < stamp - FREE_EARLY) begin
@@ -1320,6 +1354,9 @@ package prs_model_pkg;
         end
         request.may_full = reads_open >= TRACKER_MIN;
         reads_open++;
+        // either read of one cycle may lose the last free entry
+        if (request.port == 1 && port0_edge == stamp && is_read(port0_request.op))
+          port0_request.may_full |= request.may_full;
       end
 
       track.ops.push_back(request);

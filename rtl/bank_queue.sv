@@ -8,6 +8,7 @@ module bank_queue
   input  bank_request_t data0,
   input  logic          write1,
   input  bank_request_t data1,
+  input  logic          write1_first,
   input  logic          pop,
   output logic          head_valid,
   output bank_request_t head,
@@ -18,21 +19,25 @@ module bank_queue
   logic [2:0]    head_index;
   logic [2:0]    tail;
   logic [2:0]    second;
+  logic [2:0]    slot0;
+  logic [2:0]    slot1;
   logic [QUEUE_DEPTH-1:0] entry_clk;
 
   assign tail = head_index + count[2:0];
-  assign second = tail + {2'b0, write0};
+  assign second = tail + {2'b0, write1_first ? write1 : write0};
+  assign slot0 = write1_first ? second : tail;
+  assign slot1 = write1_first ? tail : second;
   assign head_valid = count != 4'd0;
   assign head = entries[head_index];
 
-  // entries, port 0 first
+  // entries, the port with priority first
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
     logic          take0;
     logic          take1;
     bank_request_t stored;
 
-    assign take0 = write0 & (tail == 3'(k));
-    assign take1 = write1 & (second == 3'(k));
+    assign take0 = write0 & (slot0 == 3'(k));
+    assign take1 = write1 & (slot1 == 3'(k));
 
     clock_gate u_gate (
       .clk       (clk),

@@ -139,11 +139,9 @@ module prs_slice
   logic [1:0][79:0]          req_flit;
   logic [1:0][7:0]           stage_banks;
   bank_request_t [1:0]       stage_request;
-/* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]                present;
   logic [1:0][10:0]          present_index;
   logic [1:0][7:0]           new_banks;
-/* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]                ack_valid;
   logic [1:0]                read_search;
   logic [1:0][2:0]           search_bank;
@@ -167,7 +165,39 @@ module prs_slice
   assign req0_ready = req_ready[0];
   assign req1_ready = req_ready[1];
 
-  // port 0 wins collisions and queues first, so it sees nothing of port 1
+  // port priorities of each bank, a bit set while port 1 holds it
+  // The queue priority passes when both ports have a flit for the bank and one queue entry is left, whether or not the
+  // priority port's flit takes it, so the pass waits for no tracker search. Both flits enter only with two entries or
+  // more left, which keeps the bit for their write order one cycle later.
+  logic [7:0]      queue_turn;
+  logic [7:0]      queue_pass;
+  logic [7:0][4:0] queue_taken;
+  logic [7:0]      last_entry;
+  logic [7:0]      collide_turn;
+  logic [7:0]      collide_pass;
+  logic            collision;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      queue_taken[b] = {1'b0, queue_count[b]} + {4'b0, stage_banks[0][b]} + {4'b0, stage_banks[1][b]};
+      last_entry[b] = queue_taken[b] == 5'(QUEUE_DEPTH - 1);
+    end
+  end
+
+  assign queue_pass = new_banks[0] & new_banks[1] & last_entry;
+  assign collision = present[0] & present[1] & (present_index[0] == present_index[1]);
+  assign collide_pass = collision ? (8'd1 << present_index[0][2:0]) : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      queue_turn <= '0;
+      collide_turn <= '0;
+    end else begin
+      queue_turn <= queue_turn ^ queue_pass;
+      collide_turn <= collide_turn ^ collide_pass;
+    end
+  end
+
   req_ingress u_ingress [1:0] (
     .clk               (clk),
     .core_rst          (core_rst),
@@ -186,9 +216,11 @@ module prs_slice
     .present           (present),
     .present_index     (present_index),
     .new_banks         (new_banks),
-    .other_present     ({present[0], 1'b0}),
-    .other_index       ({present_index[0], 11'd0}),
-    .other_new_banks   ({new_banks[0], 8'd0}),
+    .other_present     ({present[0], present[1]}),
+    .other_index       ({present_index[0], present_index[1]}),
+    .other_new_banks   ({new_banks[0], new_banks[1]}),
+    .queue_first       ({queue_turn, ~queue_turn}),
+    .collide_first     ({collide_turn, ~collide_turn}),
     .ack_valid         (ack_valid),
     .read_search       (read_search),
     .search_bank       (search_bank),
@@ -312,17 +344,18 @@ module prs_slice
     logic [127:0]  ram_read_data;
 
     bank_queue u_queue (
-      .clk        (clk),
-      .core_rst   (core_rst),
-      .scan_en    (scan_en),
-      .write0     (stage_banks[0][i]),
-      .data0      (stage_request[0]),
-      .write1     (stage_banks[1][i]),
-      .data1      (stage_request[1]),
-      .pop        (pop),
-      .head_valid (head_valid),
-      .head       (head),
-      .count      (queue_count[i])
+      .clk          (clk),
+      .core_rst     (core_rst),
+      .scan_en      (scan_en),
+      .write0       (stage_banks[0][i]),
+      .data0        (stage_request[0]),
+      .write1       (stage_banks[1][i]),
+      .data1        (stage_request[1]),
+      .write1_first (queue_turn[i]),
+      .pop          (pop),
+      .head_valid   (head_valid),
+      .head         (head),
+      .count        (queue_count[i])
     );
 
     bank_pipe #(

@@ -21,6 +21,8 @@ module req_ingress
   input  logic          other_present,
   input  logic [10:0]   other_index,
   input  logic [7:0]    other_new_banks,
+  input  logic [7:0]    queue_first,
+  input  logic [7:0]    collide_first,
   output logic          ack_valid,
   output logic          read_search,
   output logic [2:0]    search_bank,
@@ -122,7 +124,7 @@ module req_ingress
 
   assign present = needs_bank;
   assign present_index = {set, bank};
-  assign collide = other_present & (other_index == present_index);
+  assign collide = other_present & (other_index == present_index) & ~collide_first[bank];
   assign retry = needs_bank & (open_hit | collide | (new_read & ~free_ok));
   assign alloc = read_search & ~retry;
 
@@ -206,7 +208,7 @@ module req_ingress
 
   assign queued = queue_counts[4*candidate_bank +: 4];
   assign staged = {1'b0, stage_banks[candidate_bank]} + {1'b0, other_stage_banks[candidate_bank]};
-  assign ahead = other_new_banks[candidate_bank];
+  assign ahead = other_new_banks[candidate_bank] & ~queue_first[candidate_bank];
   assign used = {1'b0, queued} + {3'b0, staged} + {4'b0, ahead};
   assign room = used < 5'(QUEUE_DEPTH);
   assign retry_full = retry_count == 2'd2;

@@ -239,8 +239,21 @@ module txn_tracker
     end
   end
 
-  assign free_ok[0] = any_free;
-  assign free_ok[1] = several_free | (any_free & ~alloc[0]);
+  // The last free entry goes to the port with priority when both search a read. The other port is retried on the
+  // search alone, whatever becomes of the priority port's read, so that neither free_ok waits for the other alloc.
+  logic free_turn;
+  logic last_contested;
+
+  assign last_contested = read_search[0] & read_search[1] & any_free & ~several_free;
+  assign free_ok[0] = several_free | (any_free & ~(free_turn & read_search[1]));
+  assign free_ok[1] = several_free | (any_free & ~(~free_turn & read_search[0]));
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      free_turn <= 1'b0;
+    else if (last_contested)
+      free_turn <= ~free_turn;
+  end
 
   // bank results, round robin, through one register stage
   logic [2:0]   result_pointer;
