@@ -186,13 +186,16 @@ port has accepted the read's grant. A read or evict is answered with a retry,
 and is not executed, when
 
 * its set has an open transaction,
-* it is a read and every tracker entry is in use,
+* it is a read and every tracker entry is in use, or one entry is free and
+  the other port searches for a read in the same cycle while it holds the
+  tracker priority,
 * the other port presents a read or evict to the same bank and set in the same
-  cycle and port 1 is the one that loses (port 0 always wins), or
+  cycle while it holds the same-set priority of that bank, or
 * it is a read whose lookup finds its line poison-pending, or misses in a set
   whose two ways are both poison-pending (see "Domain reset").
 
-Acknowledges need no entry and are never retried.
+Acknowledges need no entry and are never retried. The priorities between the
+ports are described in "Port priority".
 
 ============================= =================================================================
 request and directory state   outcome
@@ -235,12 +238,12 @@ A lookup, like the walker, writes nothing back when the set is unchanged. A
 flit that the fence drops does not take part in the same-set rule between the
 ports.
 
-Requests of both ports that reach one bank in the same cycle are queued port 0
-first. Requests to one bank are looked up in their order in the bank's queue.
-Requests to different banks, and responses of different banks, have no order
-between them. A response can leave on either response port. Integration must
-deliver the messages to one agent in the order in which the two ports accepted
-them.
+Requests of both ports that reach one bank in the same cycle are queued in the
+order that the bank's queue priority gives. Requests to one bank are looked up
+in their order in the bank's queue. Requests to different banks, and responses
+of different banks, have no order between them. A response can leave on either
+response port. Integration must deliver the messages to one agent in the order
+in which the two ports accepted them.
 
 The protocol assumes the following of the agents and the fabric, which the
 protocol models check it against:
@@ -256,6 +259,9 @@ protocol models check it against:
 * an agent can buffer an acknowledge for every snoop it can have outstanding,
   which is 32, one for each tracker entry, because one lookup sends at most one
   snoop to an agent and every snoop belongs to an open entry;
+* an agent never sends a read shared or read unique of a line that it holds
+  modified. It reads the line again only after it has written the data back
+  and sent its evict;
 * an exclusive copy is clean and read-only. An agent writes a line only while
   it holds it modified, and an agent that holds a line exclusive sends read
   unique before it writes it, and is then granted modified at once;
@@ -266,6 +272,57 @@ protocol models check it against:
 A conflict-free lookup is answered within eight cycles: a flit accepted at
 clock edge 0 has its response accepted at edge 7 at the earliest, when the
 response port is ready.
+
+Port priority
+-------------
+
+The two request ports meet in three places: at a bank queue, in the same-set
+rule and at the last free tracker entry. In each place a priority decides
+between them, and it passes to the other port whenever both contend, so that
+every port makes progress. After a core reset port 0 holds every priority.
+
+Each ingress keeps up to two decided reads and evicts in order behind its port
+register and passes the oldest one on, to its bank queue or, when the flit is
+retried, to the ingress's retry buffer. A queue entry counts as taken from the
+cycle in which a flit is passed to the queue. Each bank has a queue priority.
+In a cycle in which the oldest flits of both ingresses are for the same bank,
+the port without that bank's queue priority counts the other port's flit as
+one taken entry, also when that flit goes to the retry buffer. The flit of the
+priority port therefore takes the first free entry, and the other port's flit
+the next one if there is one. Two flits that enter in the same cycle are
+queued priority port first. The queue priority passes to the other port after
+every cycle in which both oldest flits are for the bank and exactly one entry
+is free, whether or not the priority port's flit takes it. It does not move
+when more entries or none are free, or when only one port has a flit for the
+bank. While the oldest flits of both ports wait for the queue of one bank,
+they therefore enter it in turn, one flit of each port.
+
+A read or evict meets the same-set rule in the cycle after its accept. Two
+flits collide when both ports accept a read or evict of the same bank and set
+at one clock edge and the fence drops neither of them. Each bank has a
+same-set priority of its own. In a collision the flit of the port that holds
+it goes on, the other flit is retried, and the priority passes to the other
+port. It is kept apart from the queue priority because the contests for a
+queue cannot be seen at the ports, while every collision can, so a reference
+model can follow the same-set priority from the accepted flits alone.
+
+A read searches the tracker in the cycle after its accept, unless the fence
+drops it. When both ports search for a read in one cycle and exactly one entry
+is free, the entry is left to the port with the tracker priority, one bit for
+the whole tracker, and the other port's read is retried. That retry is decided
+on the priority port's search alone, so it stands when the priority port's
+read is itself retried for its set or a collision and the entry stays free.
+The tracker priority passes to the other port after every such cycle.
+
+The wait at a request port is bounded under a one-bank load. Let both request
+ports present a flit in every cycle, every read and evict be for one bank, no
+other bank hold a request or a lookup outcome, both response ports be ready in
+every cycle, the initialization be over and no domain reset be in progress.
+Every flit is then transferred at most 40 cycles after the first rising edge
+at which its ``valid`` is high, where a transfer at that edge counts as 0. The
+bound holds however the agents acknowledge, because a read that finds the
+tracker full is retried and a retry needs only a response port. Its derivation
+is given in *Specification*, section "Port priority".
 
 Domain reset
 ------------

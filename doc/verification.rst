@@ -150,16 +150,17 @@ them.
 Testbench runs
 --------------
 
-``make bench`` and ``make bench-verilator`` run all 19 runs of the testbench,
+``make bench`` and ``make bench-verilator`` run all 20 runs of the testbench,
 and CI runs them too. The sign-off's bench takes at most 12 runs, so
 ``design.json`` lists the runs that measure the goals (``workload``,
 ``latency``), the reset, tracker, parity and backpressure runs, one random
 seed, and the runs of the RTL fixes (``c1_stalled_poison``, ``c2_ungranted``,
-``c4_hot_bank`` and ``m2_drain_snoop``). The other seven, ``victim``,
-``walker_race``, ``grant_order``, the second random seed and the three runs of
+``c4_hot_bank`` and ``m2_drain_snoop``). The other eight, ``victim``,
+``walker_race``, ``grant_order``, the second random seed, the three runs of
 the agent rules (``c3_evict_retry``, ``c5_ack_buffer`` and
-``c6_exclusive_clean``), run only in the make targets and in CI, so the
-sign-off's coverage, mutant and gate checks do not count them.
+``c6_exclusive_clean``) and ``r7_port_share``, run only in the make targets
+and in CI, so the sign-off's coverage, mutant and gate checks do not count
+them.
 
 Seven of the sign-off's mutants survive this bench (run mut-2). Two sit in the
 ring crossing's inject request, where the bank's one-shot flag hides them at
@@ -169,3 +170,71 @@ response port 0 after the mask (two mutants), the owner's re-read of its
 modified line and the bank compare of the walker's open-entry check were
 targeted by sub-cases of ``c2_ungranted`` that pass but do not catch them.
 Why they survive is not known yet.
+
+Agent rules
+~~~~~~~~~~~
+
+The agent models follow the agent rules of *Interface*, section
+"Transactions", and check three of them as they act. An evict sent again
+after a read of its line, a write to an exclusive copy and a read of a line
+that the agent holds modified are errors. The switches ``+break_c3``,
+``+break_c6`` and ``+break_reread`` make the agents break these rules on
+purpose. With ``+break_reread`` the agents of the random traffic also read
+lines that they hold modified again. The eight runs whose random traffic reads
+held lines again (``core_reset``, ``ring_reset``, ``victim``, ``grant_order``,
+``parity``, ``backpressure`` and both random seeds) then fail on the check.
+
+Two directed sub-cases send a read of a modified line on purpose. In
+``latency`` the owner reads its lines again to time a hit, and eight of them
+are held modified. In ``c2_ungranted`` the modified owner reads its line
+before the reset, to show that the line keeps its poison record. Each
+sub-case states how many such reads it sends. The check lets exactly that
+many pass, with a note in the log, and the run fails when the sub-case sends
+fewer.
+
+Acceptance workload
+~~~~~~~~~~~~~~~~~~~
+
+The ``workload`` run measures its figures over a window of 600 cycles before
+the reset of domain 1, the walk, and 600 cycles after the done report. The
+eight agents of domain 1 fill their caches with the 512 modified lines and
+then send nothing. They stay idle after their reset too, because the refill
+of their empty caches is no steady state, so the window carries the traffic
+of the other 24 agents.
+
+The run prints the mix of the flits accepted in the window, and the events
+that shape it. It measures 48% reads, 43% evictions and 9% acknowledges. Reads
+outnumber evictions for two reasons. A copy that a snoop invalidates (the
+victim of a miss, or a line that another agent reads unique) leaves its cache
+without an eviction, and its agent then reads a new line without evicting one
+(about 35 copies for every 1,000 flits). An upgrade of an exclusive copy is a
+read with no eviction (about 12 for every 1,000 flits). Flits sent again
+after a retry are counted again, but they are fewer than 1% of the flits. Each
+snooped agent sends one acknowledge, so the acknowledge share is the snoop
+rate of the workload, in which a quarter of the lines are shared by two
+agents.
+
+One bank from both ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``r7_port_share`` loads bank 3 from both request ports, with no domain reset.
+All 32 agents send reads and evicts of their own lines through their own
+ports, port 0 to the even sets of the bank and port 1 to the odd ones, so that
+the ports contend for the bank queue and not for a set. Caches hold 8 lines,
+the agents acknowledge within 16 cycles and the response ports are always
+ready. After 500 cycles of warm-up, 4,000 cycles are measured.
+
+In that window the run counts, at each port, the accepted read shared, read
+unique and evict flits whose line is in bank 3, flits sent again after a
+retry included and acknowledges left out. It fails when
+
+* either port carries less than 45% or more than 55% of that count,
+* a flit, acknowledges included, waits longer than the bound of *Interface*,
+  section "Port priority", from the first edge at which its ``valid`` is high
+  to its transfer (a flit still waiting at the end of the window counts with
+  its wait so far), or
+* a port did not present a flit in every cycle of the window, since the bound
+  assumes one on both ports in every cycle.
+
+The log gives each port's share, its longest wait and the cycle of it, and its
+mean wait.

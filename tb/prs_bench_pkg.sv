@@ -197,12 +197,20 @@ package prs_bench_pkg;
     // deliberate breaches of the agent rules, to show what each rule prevents
     bit break_evict_retry;
     bit break_exclusive_write;
+    bit break_modified_read;
     int discarded_evict_retries;
+
+    // reads of modified lines that a directed sub-case sends on purpose
+    int modified_reads_allowed;
 
     // figures
     int reads_sent;
     int evicts_sent;
     int acks_sent;
+    int upgrades_sent;
+    int reads_resent;
+    int evicts_resent;
+    int copies_invalidated;
 
     function new(longint seed);
       random = new(seed);
@@ -353,9 +361,10 @@ package prs_bench_pkg;
           continue;
         if (a.state_of.exists(line)) begin
           dirty = a.state_of[line] == STATE_MODIFIED;
-          if (op == RSP_SNOOP_INVALIDATE)
+          if (op == RSP_SNOOP_INVALIDATE) begin
             release_line(i, line);
-          else begin
+            copies_invalidated++;
+          end else begin
             a.state_of[line] = STATE_SHARED;
             if (writer.exists(line) && writer[line] == i)
               writer.delete(line);
@@ -435,10 +444,13 @@ package prs_bench_pkg;
           else
             agents[again.agent].pending[again.line] = request;
           retries.delete(k);
-          if (again.op == OP_EVICT)
+          if (again.op == OP_EVICT) begin
             evicts_sent++;
-          else
+            evicts_resent++;
+          end else begin
             reads_sent++;
+            reads_resent++;
+          end
           return request;
         end
       return null;
@@ -477,12 +489,14 @@ package prs_bench_pkg;
           continue;
         end
 
-        // an upgrade or a repeated read of a held line
+        // an upgrade or a repeated read of a held line, never of a modified one
         if (a.held.size() > 0 && random.chance(upgrade_per_thousand + repeat_per_thousand)) begin
           line_t line = a.held[random.below(a.held.size())];
           bit upgrade = random.below(upgrade_per_thousand + repeat_per_thousand) < upgrade_per_thousand;
-          if (!a.pending.exists(line) && !(upgrade && a.state_of[line] == STATE_MODIFIED)) begin
+          bit modified = a.state_of[line] == STATE_MODIFIED;
+          if (!a.pending.exists(line) && !(modified && (upgrade || !break_modified_read))) begin
             reads_sent++;
+            upgrades_sent += upgrade;
             return directed(upgrade ? OP_READ_UNIQUE : OP_READ_SHARED, turn, line);
           end
         end
@@ -498,6 +512,24 @@ package prs_bench_pkg;
         end
       end
       return null;
+    endfunction
+
+    // An agent that holds a line modified reads it again only after its
+    // evict has written the data back. Checked as the flit enters its port.
+    function void check_send(txn request);
+      cache_agent a = agents[request.agent];
+      if (request.op != OP_READ_SHARED && request.op != OP_READ_UNIQUE)
+        return;
+      if (!a.state_of.exists(request.line) || a.state_of[request.line] != STATE_MODIFIED)
+        return;
+      if (modified_reads_allowed > 0) begin
+        modified_reads_allowed--;
+        bench_log::note($sformatf("agent %0d reads line %s, which it holds modified, as the sub-case intends",
+                                  request.agent, line_text(request.line)));
+        return;
+      end
+      bench_log::fail("agent modified read", $sformatf("agent %0d sends %s of line %s, which it holds modified",
+                                                       request.agent, op_name(request.op), line_text(request.line)));
     endfunction
 
     function void settle_evicts();

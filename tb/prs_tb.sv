@@ -15,6 +15,9 @@ module prs_tb;
   // a walk under any traffic: 256 sets of about 40 cycles, and the drain
   localparam int HOT_WALK_LIMIT = 256 * 40 + 2000;
 
+  // cycles from a flit's first valid edge to its transfer, under one-bank load
+  localparam int PORT_WAIT_LIMIT = 40;
+
   // ring cycles for a register write to reach the core, or for the status
   // snapshot to catch up with it
   localparam int RING_SETTLE = 20;
@@ -128,6 +131,12 @@ module prs_tb;
   bit measure_ports = 0;
   longint both_presented = 0;
   longint port_carried[2] = '{0, 0};
+  int hot_bank = -1;
+  longint hot_carried[2] = '{0, 0};
+  longint presented_edge[2] = '{-1, -1};
+  longint longest_wait[2] = '{0, 0};
+  longint longest_wait_edge[2] = '{-1, -1};
+  longint wait_total[2] = '{0, 0};
   int rsp_ready_rate[2] = '{1000, 1000};
   bit [1:0] rsp_stall = 0;
   int psn_ready_rate = 1000;
@@ -313,8 +322,15 @@ module prs_tb;
     return NODE_ACTIVE;
   endfunction
 
-  // choose the next flit of a port
+  // the next flit of a port, checked against the agent rules
   function automatic txn pick(int p);
+    txn chosen = choose(p);
+    if (chosen != null)
+      source.check_send(chosen);
+    return chosen;
+  endfunction
+
+  function automatic txn choose(int p);
     txn chosen;
     chosen = source.next_ack(cycle, p);
     if (chosen != null)
@@ -398,6 +414,14 @@ module prs_tb;
     foreach (recent_dirty_acks[k])
       if (mask[recent_dirty_acks[k].agent] && recent_dirty_acks[k].accept >= cycle - 4)
         lost_maybe[{recent_dirty_acks[k].agent[4:0], recent_dirty_acks[k].line}] = 1;
+  endfunction
+
+  function automatic void note_wait(int p, longint length);
+    wait_total[p] += length;
+    if (length > longest_wait[p]) begin
+      longest_wait[p] = length;
+      longest_wait_edge[p] = cycle;
+    end
   endfunction
 
   // a grant to a live agent during a reset, and a late grant to a dead one
@@ -487,12 +511,21 @@ module prs_tb;
         fail("reset", "the held flits were not presented when the ports became ready");
     end
 
-    // request ports
+    // request ports, and how long each flit waited from its first valid cycle
     accepted = req_valid & req_ready;
     if (measure_ports) begin
       both_presented += req_valid == 2'b11;
       port_carried[0] += accepted[0];
       port_carried[1] += accepted[1];
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (req_valid[p] && presented_edge[p] < 0)
+        presented_edge[p] = cycle;
+      if (accepted[p]) begin
+        if (measure_ports)
+          note_wait(p, cycle - presented_edge[p]);
+        presented_edge[p] = -1;
+      end
     end
     for (int p = 0; p < 2; p++)
       if (accepted[p]) begin
@@ -503,6 +536,9 @@ module prs_tb;
                    request.agent, line_text(request.line));
         model.accept(request, cycle);
         accepted_flits++;
+        if (measure_ports && request.line[2:0] == hot_bank
+            && (request.op == OP_READ_SHARED || request.op == OP_READ_UNIQUE || request.op == OP_EVICT))
+          hot_carried[p]++;
         last_progress = cycle;
         if (window_start >= 0 && cycle > window_start && (window_end < 0 || cycle <= window_end)) begin
           int group = request.op == OP_READ_SHARED || request.op == OP_READ_UNIQUE ? 0
@@ -1067,6 +1103,10 @@ module prs_tb;
     bit [31:0] masks[8];
     longint length;
     int held;
+    int invalidated;
+    int upgrades;
+    int reads_resent;
+    int evicts_resent;
     run_limit = 30000;
     power_on();
     for (int d = 0; d < 8; d++)
@@ -1114,15 +1154,20 @@ module prs_tb;
     bench_log::note($sformatf("caches filled with %0d lines, domain 1 holds %0d modified lines",
                               held, source.modified_lines(32'h00000ff0)));
 
-    // sustained window with the reset in its middle
+    // Sustained window with the reset in its middle. The agents of domain 1
+    // stay idle after their reset, because the refill of their empty caches
+    // is no steady state.
     window_start = cycle;
     window_flits = 0;
     window_ops.delete();
+    invalidated = source.copies_invalidated;
+    upgrades = source.upgrades_sent;
+    reads_resent = source.reads_resent;
+    evicts_resent = source.evicts_resent;
     cycles(600);
     request_reset(1);
+    source.active &= ~32'h00000ff0;
     wait_reset_done(4000);
-    for (int a = 4; a < 12; a++)
-      source.agents[a].keep_full = 0;
     cycles(600);
     window_end = cycle;
     length = window_end - window_start;
@@ -1133,6 +1178,9 @@ module prs_tb;
     $display("workload: window of %0d cycles, %0d flits accepted, response ports %0d and %0d flits, reads %0d%% evicts %0d%% acknowledges %0d%% others %0d%%",
              length, window_flits, window_responses[0], window_responses[1],
              share(0), share(1), share(2), share(3));
+    $display("workload: in the window %0d copies invalidated by snoops, %0d upgrades, %0d reads and %0d evicts sent again after a retry",
+             source.copies_invalidated - invalidated, source.upgrades_sent - upgrades,
+             source.reads_resent - reads_resent, source.evicts_resent - evicts_resent);
     if (walk_cycles > WALK_LIMIT)
       fail("walk time", $sformatf("done report %0d cycles after the accept, the specification's limit is %0d", walk_cycles, WALK_LIMIT));
   endtask
@@ -1143,7 +1191,7 @@ module prs_tb;
       total += window_ops[k];
     if (total == 0 || !window_ops.exists(group))
       return 0;
-    return int'(window_ops[group] * 100 / total);
+    return int'((window_ops[group] * 100 + total / 2) / total);
   endfunction
 
   // conflict-free lookups, one and two in a cycle
@@ -1174,11 +1222,16 @@ module prs_tb;
     end
     wait_all(2000);
 
-    // the owner reads again, and a burst over all banks on both ports
+    // The owner reads again. It holds the odd lines modified, so those eight
+    // reads break the agent rule on purpose, to time a hit of the owner.
+    source.modified_reads_allowed = 8;
     for (int i = 0; i < 16; i++) begin
       void'(issue(OP_READ_SHARED, i % 16, make_line(i % 8, i, 100), 0));
       cycles(10);
     end
+    modified_reads_used("the owner's re-read");
+
+    // a burst over all banks on both ports
     for (int i = 0; i < 32; i++) begin
       void'(issue(OP_READ_SHARED, 20 + i % 4, make_line(i % 4, 160 + i, 300), 0));
       void'(issue(OP_READ_UNIQUE, 24 + i % 4, make_line(4 + i % 4, 160 + i, 300), 1));
@@ -2028,10 +2081,14 @@ module prs_tb;
       stalled[b] = make_line(b, 66 + 16 * b, 810);
       void'(issue(OP_READ_UNIQUE, dead + b % 4, stalled[b]));
     end
+    // The re-read breaks the agent rule on purpose, to show that a read by
+    // the modified owner leaves the line its record.
     cycles(4);
+    source.modified_reads_allowed = 1;
     void'(issue(OP_READ_UNIQUE, dead + 1, missed));
     void'(issue(OP_READ_SHARED, rereader, kept));
     cycles(16);
+    modified_reads_used("the owner's re-read");
     request_reset(7);
     cycles(40);
     rsp_stall = 2'b00;
@@ -2092,6 +2149,12 @@ module prs_tb;
     c2_held_tracker();
     c2_neighbour_domain();
   endtask
+
+  function automatic void modified_reads_used(string sub_case);
+    if (source.modified_reads_allowed != 0)
+      fail("bench", $sformatf("%s sent %0d fewer reads of modified lines than it allows", sub_case, source.modified_reads_allowed));
+    source.modified_reads_allowed = 0;
+  endfunction
 
   function automatic void expect_miss(line_t line);
     if (!grant_log.exists(line) || grant_op_log[line] != RSP_GRANT_EXCLUSIVE || grant_poisoned_log[line])
@@ -2278,6 +2341,77 @@ module prs_tb;
       fail("bench", $sformatf("both request ports presented a flit in only %0d of %0d cycles", both_presented, span));
     wait_reset_done(8000);
   endtask
+
+  // Both request ports offer reads and evicts to bank 3 in every cycle, with
+  // no domain reset. Port 0 keeps to the even sets and port 1 to the odd
+  // ones, so that the ports meet at the bank queue and nowhere else.
+  task automatic run_r7_port_share();
+    longint start_edge;
+    longint span;
+    longint hot_total;
+    run_limit = 20000;
+    power_on();
+    set_agents(8, 4);
+    for (int a = 0; a < AGENTS; a++) begin
+      source.agents[a].lines.delete();
+      for (int n = 0; n < 512; n++)
+        source.agents[a].lines.push_back(make_line(3, 2 * ((n * 37 + a * 11) % 128) + port_of(a), 1700 + 32 * (n / 128) + a));
+    end
+    source.active = 32'hffffffff;
+    source.unique_per_thousand = 300;
+    source.upgrade_per_thousand = 0;
+    source.repeat_per_thousand = 0;
+    source.evict_per_thousand = 300;
+    source.ack_delay_low = 1;
+    source.ack_delay_high = 16;
+    feed = 1;
+    cycles(500);
+
+    // measured load
+    hot_bank = 3;
+    measure_ports = 1;
+    start_edge = cycle;
+    cycles(4000);
+    measure_ports = 0;
+    span = cycle - start_edge;
+    feed = 0;
+
+    // a flit still waiting counts with the wait so far
+    for (int p = 0; p < 2; p++)
+      if (presented_edge[p] >= 0 && cycle - presented_edge[p] > longest_wait[p]) begin
+        longest_wait[p] = cycle - presented_edge[p];
+        longest_wait_edge[p] = cycle;
+      end
+
+    hot_total = hot_carried[0] + hot_carried[1];
+    $display("r7: %0d cycles, both ports presented a flit in %0d, ports accepted %0d and %0d flits",
+             span, both_presented, port_carried[0], port_carried[1]);
+    $display("r7: read and evict flits to bank 3, port 0 %0d (%0d.%0d%%), port 1 %0d (%0d.%0d%%)",
+             hot_carried[0], per_mille(hot_carried[0], hot_total) / 10, per_mille(hot_carried[0], hot_total) % 10,
+             hot_carried[1], per_mille(hot_carried[1], hot_total) / 10, per_mille(hot_carried[1], hot_total) % 10);
+    for (int p = 0; p < 2; p++)
+      $display("r7: port %0d longest wait %0d cycles (at %0d), mean %0d.%0d, bound %0d", p, longest_wait[p],
+               longest_wait_edge[p], port_carried[p] == 0 ? 0 : wait_total[p] / port_carried[p],
+               port_carried[p] == 0 ? 0 : wait_total[p] * 10 / port_carried[p] % 10, PORT_WAIT_LIMIT);
+
+    // the bound holds only with a flit on both ports in every cycle
+    if (both_presented != span)
+      fail("bench", $sformatf("both request ports presented a flit in only %0d of %0d cycles", both_presented, span));
+    if (hot_total < 1000)
+      fail("bench", $sformatf("only %0d read and evict flits reached bank 3", hot_total));
+    for (int p = 0; p < 2; p++) begin
+      if (hot_carried[p] * 100 < hot_total * 45 || hot_carried[p] * 100 > hot_total * 55)
+        fail("port share", $sformatf("port %0d carried %0d of the %0d read and evict flits to bank 3, outside 45%% to 55%%",
+                                     p, hot_carried[p], hot_total));
+      if (longest_wait[p] > PORT_WAIT_LIMIT)
+        fail("port wait", $sformatf("a flit waited %0d cycles at port %0d before its accept at %0d, the bound is %0d",
+                                    longest_wait[p], p, longest_wait_edge[p], PORT_WAIT_LIMIT));
+    end
+  endtask
+
+  function automatic longint per_mille(longint part, longint whole);
+    return whole == 0 ? 0 : (part * 1000 + whole / 2) / whole;
+  endfunction
 
   // heavy snoop traffic with agents that take a snoop only while their
   // acknowledge buffer has room
@@ -2494,6 +2628,7 @@ module prs_tb;
     source = new(seed * 7919 + test.len());
     source.break_evict_retry = $test$plusargs("break_c3");
     source.break_exclusive_write = break_c6;
+    source.break_modified_read = $test$plusargs("break_reread");
     $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period);
     case (test)
       "workload": run_workload();
@@ -2511,6 +2646,7 @@ module prs_tb;
       "c2_ungranted": run_c2_ungranted();
       "c3_evict_retry": run_c3_evict_retry();
       "c4_hot_bank": run_c4_hot_bank();
+      "r7_port_share": run_r7_port_share();
       "c5_ack_buffer": run_c5_ack_buffer();
       "c6_exclusive_clean": run_c6_exclusive_clean();
       "m2_drain_snoop": run_m2_drain_snoop();
