@@ -280,9 +280,10 @@ run outside CI and are described with the models.
        a bounded time under any traffic.
      - ``c4_hot_bank`` and the testbench's walk time check. The pipeline model
        has too few requests to show it
-     - pass: with both ports on one bank the done report comes 11,407
-       cycles after the accept, within the 12,240 that the run checks
-       (bench-4), and none came within 12,240 before the fix (bench-2a)
+     - pass: with both ports on one bank the done report comes 8,582
+       cycles after the accept (bench-5; 11,407 in bench-4 before the port
+       priorities of R7), within the 12,240 that the run checks, and none
+       came within 12,240 before the fix (bench-2a)
    * - R5
      - Agents that take a snoop only when they have room to queue its
        acknowledge deadlock the slice when the acknowledges wait on the
@@ -329,10 +330,12 @@ run outside CI and are described with the models.
      - ``r7_port_share``: both ports load one bank, each port carries
        between 45% and 55% of the accepted flits, and no flit waits longer
        than the bound of *Interface*
-     - pass on the fixed RTL, in a bench run not yet recorded: in
+     - pass on the fixed RTL (bench-5, commit 2b40a7e): in
        ``r7_port_share`` ports 0 and 1 carried 50.1% and 49.9% of the flits
        to the bank and no flit waited more than 4 cycles, and in
-       ``c4_hot_bank`` they carried 2,110 and 2,097 flits. The reference
+       ``c4_hot_bank`` they carried 2,110 and 2,097 flits. On the RTL before
+       the fix ``r7_port_share`` fails, with 99.1% of the flits on port 0 and
+       a wait of 822 cycles on port 1. The reference
        model with the alternating same-set priority fails ``workload``,
        ``victim``, ``backpressure``, ``random2`` and ``c5_ack_buffer`` on the
        RTL before the fix

@@ -855,7 +855,7 @@ A walker needs at most two SRAM cycles per set, 512 for the 256 sets. In the
 the set interlock. This is conservative, because fenced flits no longer reach
 the banks. Under any traffic, the walker's priority after 32 lost cycles
 bounds the walk. With both request ports on one bank in every cycle the done
-report came 11,407 cycles after the accept (run c4_hot_bank of bench-4),
+report came 8,582 cycles after the accept (run c4_hot_bank of bench-5),
 against the bound of 12,240 that the run checks. The 512 poison records come
 at about one in two cycles during
 the walk, against one a cycle that the poison port drains, and the 512-entry

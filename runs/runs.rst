@@ -255,6 +255,24 @@ layout.
      - 0
      - 0 judged, SRAM cells empty
      - drc, lvs and routing pass
+   * - ci-4
+     - e04a0c5
+     - continuous integration, steps side by side
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 8.3 min
+   * - bench-5
+     - 2b40a7e
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - 20 of 20 runs pass
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after

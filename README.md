@@ -38,7 +38,8 @@ commit of that run. Slacks are the worst of both clocks.
 | lookup latency, `latency` run | at most 8 cycles | 7 cycles | full-3 | 5ac2516 |
 | throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | full-3 | 5ac2516 |
 | walk time, `workload` run | at most 1,600 cycles | 1,154 cycles | full-3 | 5ac2516 |
-| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 11,407 cycles | bench-4 | 3761dc8 |
+| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,582 cycles | bench-5 | 2b40a7e |
+| port fairness, `r7_port_share` run | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 50.1% and 49.9%, longest wait 4 cycles | bench-5 | 2b40a7e |
 | cell count | planned 48,000 instances | 81,480 after synthesis (planned size corrected to this count), 101,523 cells routed | full-3, final-2 | 5ac2516, b161ad6 |
 | mutants | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 (24 and 14 in full-3) | mut-2, ci-2 | 3761dc8, de9f9e4 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 pass, `mutants` and `record` fail (both dealt with since), `drc` open | full-3 | 5ac2516 |
@@ -75,15 +76,37 @@ The RTL was frozen at commit 08268d4, with `TRACKER_ENTRIES` = 32 (72,276
 instances, 22,279 flops, run synth-2, outline of commit 73c7281). Since then
 an RTL change needs a reason from a report, a review or a failing test.
 
-One change was made under that rule. The second reading of the plan found
+Two changes were made under that rule. The second reading of the plan found
 three cases that failed on the frozen RTL (review R1, R2 and R4, runs
 `c1_stalled_poison`, `c2_ungranted` and `c4_hot_bank` of run bench-2a), and
-commit 930e108 fixed them (run review-2). The RTL of that commit is the frozen
-RTL now, still with `TRACKER_ENTRIES` = 32. Its synthesized netlist holds
-81,480 instances besides the ten SRAMs, and 23,383 flops. Counted with every
-flop at scan-flop area and with the taps, it gives the outline of commit
-b161ad6: a core of 342.792 x 171.450 um (58,772 um2) in a die of 344.952 x
-173.880 um (59,980 um2), 2:1, at 47.0% starting utilization.
+commit 930e108 fixed them (run review-2). Review finding R7 then showed that
+request port 1 starved under one-bank load, because port 0 won every bank
+queue entry, every same-set collision and the last free tracker entry.
+Commit 98c9728 gave each of the three an alternating priority (*Interface*,
+"Port priority"), checked by run `r7_port_share` (run bench-5). Its
+synthesized netlist holds 81,250 instances besides the ten SRAMs, and 23,400
+flops, against 81,480 and 23,383 before. The outline stays the one frozen at
+commit b161ad6 from the netlist of 930e108: a core of 342.792 x 171.450 um
+(58,772 um2) in a die of 344.952 x 173.880 um (59,980 um2), 2:1, at 47.0%
+starting utilization.
+
+## Deliverables
+
+Every hand-off file is built by make from the committed sources, into
+`build/`. The integration notes (*Integration notes*) describe how each is
+used.
+
+| deliverable | file | built by |
+|---|---|---|
+| derived-technology script | `flow/tech/derive_tech.tcl`, writing `build/tech/asap7_tech_m7.lef` and `asap7_setRC_m7.tcl` | `make tech` |
+| GDS, SRAM cells empty | `build/handoff/prs_slice.gds` | `make gds handoff` |
+| netlist | `build/handoff/prs_slice.v` | `make handoff` |
+| timing models, `func` and `shift`, SS, TT and FF | `build/handoff/prs_slice_MODE_CORNER.lib` | `make handoff` |
+| abstract | `build/handoff/prs_slice.lef` | `make handoff` |
+| parasitics and constraints | `build/handoff/prs_slice.spef`, `prs_slice_func.sdc`, `prs_slice_shift.sdc` | `make handoff` |
+| fabric pin order | `build/handoff/fabric_pins.csv`, written by the floorplan | `make floorplan handoff` |
+| read-back check of the views | `build/handoff_work/check.log` | `make check-handoff check-handoff-fault` |
+| run records | `runs/runs.rst` and one record a run | committed |
 
 ## Building
 
@@ -108,14 +131,16 @@ The test command is `.ci/run`. It installs GNU make, Tcl and the shell
 utilities that the makefiles call from Debian's packages where they are
 missing, and then runs `make ci` with a fresh `HOME`, the system's `PATH`, and
 `FLOW_HOME` and `PDK_ROOT` (by default `/opt/orfs/flow` and `/opt/pdk`). The
-steps run in the order of the table, and the first one that fails stops the
+`function`, `bench` and `flow` steps run side by side, and the four steps on
+the placed design follow the flow, also side by side. A failing step fails the
 run. `make ci-STEP` runs one step alone, and `make ci BUILD=FOLDER` builds in
-another folder.
+another folder. From an empty build folder the run took 8.3 minutes (run
+ci-4), most of it in the sign-off's function checks and the early sign-off.
 
 | step | command | fails on |
 |---|---|---|
 | `function` | `signoff run signoff/prs_slice.toml --only lock,design,bench,mutants` | a FAIL or ERROR verdict, such as a changed locked file, a failing bench run or too few mutants caught |
-| `bench` | `make bench-verilator` | any of the 19 testbench runs failing, among them the seven that the sign-off's bench of 12 runs leaves out |
+| `bench` | `make bench-verilator` | any of the 20 testbench runs failing, among them the eight that the sign-off's bench of 12 runs leaves out |
 | `flow` | `make tech synth floorplan pdn place` | a stage that stops with an error |
 | `gate` | `make place-gate check-place-gate-fault` | an item of the placement gate, or a damaged input that the gate passes |
 | `floorplan` | `make check-floorplan check-floorplan-fault` | an item of the floorplan check, or a damaged layout that the check passes |
@@ -125,9 +150,7 @@ another folder.
 A check that `signoff/pending` lists leaves the sign-off verdict OPEN or
 PARTIAL, and the step passes. The sign-off runs write to
 `build/signoff/ci-function` and `build/signoff/ci-early`, and the gate to
-`build/ci_gate`. A run from an empty build folder took 28 minutes on four threads with the
-bench step (run ci-2), most of them in the mutants, the bench's build and the
-early sign-off.
+`build/ci_gate`.
 
 The placement gate, `flow/checks/place_gate.tcl`, reads the placed database,
 reads `constraints/func.sdc` and `constraints/shift.sdc` again, each in its own
