@@ -816,11 +816,20 @@ place-1 (M6 at 1.5 um, 3298a0b)  placed         130 mW     3.07%      3.20%
 route-1 (M6 at 1.2 um, 008f1dc)  routed         107 mW     1.91%      1.95%
 final-1 (09c75f1)                placed         105 mW     2.07%      2.04%
 final-1 (09c75f1)                after ECO      121 mW     2.33%      2.34%
+final-3 (2b40a7e)                routed         130 mW     2.70%      2.70%
+final-3 (2b40a7e)                after ECO      110 mW     2.68%      2.69%
 ================================ ============== ========== ========== ==========
 
 These are the flow's own analyses, with the specification's SRAM powers and a
 default toggle rate for the cells. They are estimates, because the SRAMs have
-no power model beyond those figures. The sign-off IR check takes its activity
+no power model beyond those figures. Until final-2 the analysis took its
+supply from the SRAM Liberty, the first library read, and gave the drop as a
+share of 0.7 V. From final-3 on the supply is set for the slow corner, so the
+figures are shares of 0.63 V and about a tenth higher than before for the same
+drop. The worst point of final-3 lies at x = 174 um, y = 49 um, in the middle
+of the band over the south strip, beside the root buffers of the core clock
+tree. At the default toggle rate the grid therefore misses its 2% design
+target and keeps 0.3 points of the 3% limit. The sign-off IR check takes its activity
 from the ``workload`` run instead and measures 1.57% on VDD and 1.64% on VSS
 at 83.1 mW (run full-1, commit 09c75f1), also an estimate for the same
 reason.
