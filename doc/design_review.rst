@@ -8,7 +8,8 @@ the plan was fixed for each of them. Later changes to the architecture get the
 same review, and their findings join this table. Findings R1 to R6 come from
 a second reading of the plan. R3, R5 and R6 are settled as rules on the agents,
 with no change to the RTL. R7 comes from the port counts of the testbench run
-``c4_hot_bank``.
+``c4_hot_bank``, and R8 and R9 from a review of the port priorities of R7 and
+of their wait bound.
 
 The result column gives the outcome of the covering test or run, with the
 run that measured it. The runs are recorded in ``runs/``. The Murphi models
@@ -339,3 +340,39 @@ run outside CI and are described with the models.
        model with the alternating same-set priority fails ``workload``,
        ``victim``, ``backpressure``, ``random2`` and ``c5_ack_buffer`` on the
        RTL before the fix
+   * - R8
+     - 31 of the 32 tracker entries are held open. An evict collision in
+       bank 2 set 7 passes bank 2's same-set priority to port 1, and the
+       tracker priority stays with port 0. Both ports then accept a read of
+       bank 2 set 7, with different tags, at one edge while one entry is
+       free. Port 0's read loses the same-set rule, and port 1's read loses
+       the tracker contest, which was decided on port 0's search alone. Both
+       are retried, the entry stays free, and both priorities pass, to
+       opposite ports again. Agents that send their reads again in step are
+       never granted.
+     - medium
+     - A read that loses a same-set collision takes no part in the tracker
+       contest. Each port contends with its read search less a lost
+       collision, which comes from the two port registers and the registered
+       same-set bit, so it adds no path through the tracker search. When only
+       the winner of the collision searches, it can take the last entry and
+       the tracker priority does not move (*Interface*, "Port priority"). The
+       reference model leaves a read that loses a collision out of its count
+       of open reads.
+     - ``r8_tracker_collide``: 31 entries held, the priorities set apart by
+       an evict collision, then 8 rounds of colliding reads of one set with
+       one entry free, and every round grants one of the two reads
+     - pending the run
+   * - R9
+     - ``ring_rst_n`` is held low after ``rst_n`` rises. The core ends its
+       initialization but stays not ready, since the mask copy from the ring
+       node cannot end, and the request ports stay low. A flit then waits
+       longer than the 40 cycles of the wait bound, whose condition was only
+       that the initialization be over.
+     - low
+     - The bound is stated for a core that is ready (STATUS[5]), which comes
+       only when the initialization and the mask copy have both ended, and
+       the edge from which its cycles are counted is given (*Interface*,
+       "Port priority").
+     - the restated bound, with no new run
+     - no run

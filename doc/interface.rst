@@ -186,9 +186,10 @@ port has accepted the read's grant. A read or evict is answered with a retry,
 and is not executed, when
 
 * its set has an open transaction,
-* it is a read and every tracker entry is in use, or one entry is free and
-  the other port searches for a read in the same cycle while it holds the
-  tracker priority,
+* it is a read and every tracker entry is in use, or exactly one entry is
+  free and a read of the other port takes part in the tracker contest in the
+  same cycle while that port holds the tracker priority (a read that loses the
+  same-set rule takes no part),
 * the other port presents a read or evict to the same bank and set in the same
   cycle while it holds the same-set priority of that bank, or
 * it is a read whose lookup finds its line poison-pending, or misses in a set
@@ -307,19 +308,28 @@ queue cannot be seen at the ports, while every collision can, so a reference
 model can follow the same-set priority from the accepted flits alone.
 
 A read searches the tracker in the cycle after its accept, unless the fence
-drops it. When both ports search for a read in one cycle and exactly one entry
+drops it. In that cycle it takes part in the tracker contest, unless it loses
+a collision. A read that loses a collision is retried and never takes an
+entry. When reads of both ports take part in one cycle and exactly one entry
 is free, the entry is left to the port with the tracker priority, one bit for
 the whole tracker, and the other port's read is retried. That retry is decided
 on the priority port's search alone, so it stands when the priority port's
-read is itself retried for its set or a collision and the entry stays free.
-The tracker priority passes to the other port after every such cycle.
+read is itself retried because its set has an open transaction, and the entry
+then stays free. The tracker priority passes to the other port after every
+such cycle. When only one read takes part, it can take the last entry, and the
+tracker priority does not move. Two reads of one bank and set at one edge
+therefore never contend for the tracker, and the read that wins the collision
+can take the last free entry whichever port holds the tracker priority.
 
 The wait at a request port is bounded under a one-bank load. Let both request
 ports present a flit in every cycle, every read and evict be for one bank, no
 other bank hold a request or a lookup outcome, both response ports be ready in
-every cycle, the initialization be over and no domain reset be in progress.
-Every flit is then transferred at most 40 cycles after the first rising edge
-at which its ``valid`` is high, where a transfer at that edge counts as 0. The
+every cycle, the core be ready (STATUS[5], set once the initialization and the
+mask copy have both ended) and no domain reset be in progress. For a flit,
+edge 0 is the first rising edge of ``clk`` at which its ``valid`` is high,
+edge n is the nth rising edge after it, and cycle n is the clock cycle that
+ends at edge n. Every flit is then transferred at edge 40 at the latest, so a
+flit waits at most 40 cycles, and a transfer at edge 0 is a wait of 0. The
 bound holds however the agents acknowledge, because a read that finds the
 tracker full is retried and a retry needs only a response port. Its derivation
 is given in *Specification*, section "Port priority".

@@ -175,8 +175,8 @@ priority            flops          module          passes when
 queue               one per bank   ``prs_slice``   both ports have a flit for the bank, and one
                                                    entry of its queue is free
 same-set            one per bank   ``prs_slice``   a collision in the bank
-last tracker entry  one            ``txn_tracker`` both ports search for a read while one entry is
-                                                   free
+last tracker entry  one            ``txn_tracker`` both ports search for a read that loses no
+                                                   collision, while one entry is free
 =================== ============== =============== ================================================
 
 Each ingress receives its own view of the bits. No ready depends on the other
@@ -197,18 +197,29 @@ allocation would make the free test of each port depend on the allocation of
 the other, a combinational loop through both retry decisions. The last entry
 can then stay free for a cycle.
 
+Each port enters the tracker contest with its read search less a lost
+collision (``entry_search`` of ``req_ingress``). The collision is decided from
+the two port registers and the registered same-set bit of the bank, so it adds
+no path through the tracker search and no loop. When only the winner of a
+collision searches, it can take the last entry, and the tracker bit stays.
+With the loser in the contest, two reads of one set could be retried together
+in every collision, one for the same-set rule and one for the tracker, with
+the two bits passed to opposite ports each time (*Design review*, R8).
+
 The wait bound of *Interface* follows from the ingress, the bank pipeline and
 the response crossbar. The load is the one stated there, with bank b the
-bank that both ports feed.
+bank that both ports feed. Edges and cycles are numbered as there: edge 0 is
+the first rising edge with ``valid`` high, and cycle n ends at edge n. A
+decision made in cycle n takes effect at edge n, and an event within m cycles
+of cycle c comes in cycle c + m at the latest.
 
 1. Ingress. A port's ready is registered. While a flit waits at the port no
    other flit is accepted, and ready stays low only as long as the hold of
    two decided flits behind the port register is full. The flit therefore
    waits for the oldest decided flit of its port to leave. When
    that flit leaves in cycle k, ready is high in cycle k + 1 and the transfer
-   takes place at the end of it. Counted from the first edge with
-   ``valid`` high, the wait is one cycle more than the time for the oldest
-   flit to leave.
+   takes place at edge k + 1, which ends that cycle. The wait is therefore one
+   cycle more than the number of the cycle in which the oldest flit leaves.
 2. Crossbar. With both response ports ready in every cycle, each port
    register takes a flit in every cycle, and the round-robin pointer passes
    the source that response port 0 takes. Under this load only five sources can hold a
@@ -235,11 +246,12 @@ bank that both ports feed.
    re-read can already be pending, and each of the two heads is held by the
    set interlock for at most 2 cycles, while the lookup of its set moves
    through the access and read stages. That makes at most
-   4 x (1 + 6 + 1) + 1 + 2 x 2 = 37 cycles without a pop, and the second pop
-   comes within 38 cycles.
+   4 x (1 + 6 + 1) + 1 + 2 x 2 = 37 cycles without a pop from cycle 0 on,
+   and the second pop comes in cycle 38 at the latest.
 
-The oldest flit thus leaves within 39 cycles, and the wait is at most 40
-cycles. The retry path of step 3 is shorter. Without waits at the response
+The oldest flit thus leaves in cycle 39 at the latest, and the flit is
+transferred at edge 40 at the latest, a wait of at most 40 cycles. The retry
+path of step 3 is shorter. Without waits at the response
 side a bank pops at least once in 4 cycles: three lookups of different sets
 issue in three cycles and write back in the next three, and a second lookup
 of one set issues four cycles after the first, after two cycles of interlock

@@ -1340,14 +1340,18 @@ package prs_model_pkg;
         port0_edge = stamp;
         port0_request = request;
       end else if (port0_edge == stamp && port0_request.line[10:0] == request.line[10:0]) begin
-        if (collide_turn[request.line[2:0]])
+        if (collide_turn[request.line[2:0]]) begin
           port0_request.loses_same_cycle = 1;
-        else
+          if (is_read(port0_request.op))
+            reads_open--;
+        end else
           request.loses_same_cycle = 1;
         collide_turn[request.line[2:0]] = !collide_turn[request.line[2:0]];
       end
 
-      if (is_read(request.op)) begin
+      // A read that loses the same-set rule never holds an entry and takes no
+      // part in the contest for the last one, so it is left out of the count.
+      if (is_read(request.op) && !request.loses_same_cycle) begin
         while (free_at.size() > 0 && free_at[0] < stamp - FREE_EARLY) begin
           void'(free_at.pop_front());
           reads_open--;
@@ -1355,7 +1359,7 @@ package prs_model_pkg;
         request.may_full = reads_open >= TRACKER_MIN;
         reads_open++;
         // either read of one cycle may lose the last free entry
-        if (request.port == 1 && port0_edge == stamp && is_read(port0_request.op))
+        if (request.port == 1 && port0_edge == stamp && is_read(port0_request.op) && !port0_request.loses_same_cycle)
           port0_request.may_full |= request.may_full;
       end
 
@@ -1455,7 +1459,8 @@ package prs_model_pkg;
       foreach (by_route[route]) begin
         txn request = by_route[route];
         if (request.kind == KIND_DEAD && is_read(request.op) && !request.retry_seen && !request.grant_seen) begin
-          reads_open--;
+          if (!request.loses_same_cycle)
+            reads_open--;
           request.drained = 1;
         end
       end
@@ -1562,7 +1567,7 @@ package prs_model_pkg;
         retries++;
         request.retry_seen = 1;
         request.retry_edge = stamp;
-        if (is_read(request.op)) begin
+        if (is_read(request.op) && !request.loses_same_cycle) begin
           reads_open--;
           if (request.may_full)
             full_retries++;

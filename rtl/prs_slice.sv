@@ -144,6 +144,7 @@ module prs_slice
   logic [1:0][7:0]           new_banks;
   logic [1:0]                ack_valid;
   logic [1:0]                read_search;
+  logic [1:0]                entry_search;
   logic [1:0][2:0]           search_bank;
   logic [1:0][7:0]           search_set;
   logic [1:0][25:0]          search_tag;
@@ -223,6 +224,7 @@ module prs_slice
     .collide_first     ({collide_turn, ~collide_turn}),
     .ack_valid         (ack_valid),
     .read_search       (read_search),
+    .entry_search      (entry_search),
     .search_bank       (search_bank),
     .search_set        (search_set),
     .search_tag        (search_tag),
@@ -277,6 +279,7 @@ module prs_slice
     .mask_load_central (mask_load),
     .ack_valid         (ack_valid),
     .read_search       (read_search),
+    .entry_search      (entry_search),
     .search_bank       (search_bank),
     .search_set        (search_set),
     .search_tag        (search_tag),

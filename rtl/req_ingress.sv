@@ -25,6 +25,7 @@ module req_ingress
   input  logic [7:0]    collide_first,
   output logic          ack_valid,
   output logic          read_search,
+  output logic          entry_search,
   output logic [2:0]    search_bank,
   output logic [7:0]    search_set,
   output logic [25:0]   search_tag,
@@ -131,6 +132,7 @@ module req_ingress
   // tracker search
   assign ack_valid = live & new_ack;
   assign read_search = needs_bank & new_read;
+  assign entry_search = read_search & ~collide;
   assign search_bank = bank;
   assign search_set = set;
   assign search_tag = address[TAG_LSB +: TAG_WIDTH];

@@ -8,6 +8,7 @@ module txn_tracker
   input  logic                     mask_load_central,
   input  logic [1:0]               ack_valid,
   input  logic [1:0]               read_search,
+  input  logic [1:0]               entry_search,
   input  logic [1:0][2:0]          search_bank,
   input  logic [1:0][7:0]          search_set,
   input  logic [1:0][25:0]         search_tag,
@@ -241,12 +242,14 @@ module txn_tracker
 
   // The last free entry goes to the port with priority when both search a read. The other port is retried on the
   // search alone, whatever becomes of the priority port's read, so that neither free_ok waits for the other alloc.
+  // A read that loses a same-set collision takes no part, or the two priorities could sit on opposite ports and
+  // retry both reads of a set for ever. The collision comes from the port registers and the same-set bits only.
   logic free_turn;
   logic last_contested;
 
-  assign last_contested = read_search[0] & read_search[1] & any_free & ~several_free;
-  assign free_ok[0] = several_free | (any_free & ~(free_turn & read_search[1]));
-  assign free_ok[1] = several_free | (any_free & ~(~free_turn & read_search[0]));
+  assign last_contested = entry_search[0] & entry_search[1] & any_free & ~several_free;
+  assign free_ok[0] = several_free | (any_free & ~(free_turn & entry_search[1]));
+  assign free_ok[1] = several_free | (any_free & ~(~free_turn & entry_search[0]));
 
   always_ff @(posedge clk) begin
     if (core_rst)
