@@ -150,17 +150,17 @@ them.
 Testbench runs
 --------------
 
-``make bench`` and ``make bench-verilator`` run all 20 runs of the testbench,
+``make bench`` and ``make bench-verilator`` run all 21 runs of the testbench,
 and CI runs them too. The sign-off's bench takes at most 12 runs, so
 ``design.json`` lists the runs that measure the goals (``workload``,
 ``latency``), the reset, tracker, parity and backpressure runs, one random
 seed, and the runs of the RTL fixes (``c1_stalled_poison``, ``c2_ungranted``,
-``c4_hot_bank`` and ``m2_drain_snoop``). The other eight, ``victim``,
+``c4_hot_bank`` and ``m2_drain_snoop``). The other nine, ``victim``,
 ``walker_race``, ``grant_order``, the second random seed, the three runs of
 the agent rules (``c3_evict_retry``, ``c5_ack_buffer`` and
-``c6_exclusive_clean``) and ``r7_port_share``, run only in the make targets
-and in CI, so the sign-off's coverage, mutant and gate checks do not count
-them.
+``c6_exclusive_clean``), ``r7_port_share`` and ``r8_tracker_collide``, run
+only in the make targets and in CI, so the sign-off's coverage, mutant and
+gate checks do not count them.
 
 Seven of the sign-off's mutants survive this bench (run mut-2). Two sit in the
 ring crossing's inject request, where the bank's one-shot flag hides them at
@@ -238,3 +238,19 @@ retry included and acknowledges left out. It fails when
 
 The log gives each port's share, its longest wait and the cycle of it, and its
 mean wait.
+
+Last free tracker entry
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``r8_tracker_collide`` checks that two reads colliding on one set at the last
+free tracker entry cannot both be retried. After the core reset, 31 reads hold
+their entries while the owner of their lines leaves the downgrades
+unanswered. Two evicts of bank 2 set 7 then collide, which gives port 1 the
+same-set priority of bank 2 while port 0 keeps the tracker priority. In each
+of eight rounds both ports accept a read of a different line of that set at
+one edge, each from an agent of its own port, with one entry free. A retried
+read is sent again 24 cycles after the round's last answer, at the same edge
+as the other port's read, and a granted read is followed by a new read from
+another agent. The log gives one line for each round, and the run fails when
+a round retries both reads. On the RTL before the rule that a read losing a
+collision takes no part in the tracker contest, every round retried both.

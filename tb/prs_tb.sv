@@ -18,6 +18,14 @@ module prs_tb;
   // cycles from a flit's first valid edge to its transfer, under one-bank load
   localparam int PORT_WAIT_LIMIT = 40;
 
+  // tracker collision rounds
+  localparam int TRACKER_ENTRIES = 32;
+  localparam int R8_HELD = TRACKER_ENTRIES - 1;
+  localparam int R8_ROUNDS = 8;
+
+  // cycles from a round's last answer to the reads of the next round
+  localparam int R8_GAP = 24;
+
   // ring cycles for a register write to reach the core, or for the status
   // snapshot to catch up with it
   localparam int RING_SETTLE = 20;
@@ -2413,6 +2421,153 @@ module prs_tb;
     return whole == 0 ? 0 : (part * 1000 + whole / 2) / whole;
   endfunction
 
+  // An evict collision hands the same-set priority of bank 2 to port 1
+  // while port 0 keeps the tracker priority. Then in every round both ports
+  // read bank 2 set 7 at one edge with one tracker entry free, and a retried
+  // read is sent again together with the other port's read.
+  task automatic run_r8_tracker_collide();
+    int owner = 24;
+    int reader = 25;
+    int next_agent[2] = '{0, 0};
+    int new_lines = 0;
+    int agent_of[2];
+    line_t line_of[2];
+    txn reads[2];
+    txn held[$];
+    txn evicts[2];
+    longint start_edge;
+    longint last_answer;
+    int open_held;
+    int granted_rounds = 0;
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 2;
+    source.ack_delay_high = 6;
+    source.evict_retry_delay = 8;
+
+    // one line in each way of bank 2 set 7, one agent on each port
+    read_and_wait(OP_READ_SHARED, 2, make_line(2, 7, 2100));
+    read_and_wait(OP_READ_SHARED, 3, make_line(2, 7, 2101));
+
+    // 31 entries held by downgrades that the owner leaves unanswered
+    for (int n = 0; n < R8_HELD; n++)
+      void'(issue(OP_READ_UNIQUE, owner, make_line(n % 8, 64 + n / 8, 2000)));
+    wait_all(2000);
+    source.ack_delay_low = 1000000;
+    source.ack_delay_high = 1000000;
+    for (int n = 0; n < R8_HELD; n++)
+      held.push_back(issue(OP_READ_SHARED, reader, make_line(n % 8, 64 + n / 8, 2000)));
+    for (int n = 0; n < R8_HELD; n++)
+      wait_snoop(held[n].line, owner, 500);
+    source.ack_delay_low = 2;
+    source.ack_delay_high = 6;
+
+    // evict collision on bank 2 set 7, which port 0 wins after the reset
+    evicts[0] = issue(OP_EVICT, 2, make_line(2, 7, 2100));
+    evicts[1] = issue(OP_EVICT, 3, make_line(2, 7, 2101));
+    for (int n = 0; n < 100 && !evicts[1].retry_seen; n++)
+      @(posedge clk);
+    if (evicts[0].accept < 0 || evicts[0].accept != evicts[1].accept)
+      fail("bench", $sformatf("the evicts of bank 2 set 7 were accepted at %0d and %0d, not at one edge",
+                              evicts[0].accept, evicts[1].accept));
+    if (evicts[0].retry_seen || !evicts[1].retry_seen)
+      fail("same-set priority", $sformatf("in the first collision after the reset the evict of port 0 was %s and that of port 1 %s",
+                                          evicts[0].retry_seen ? "retried" : "executed", evicts[1].retry_seen ? "retried" : "executed"));
+    $display("r8: evicts of bank 2 set 7 accepted at %0d, port 1 retried at %0d", evicts[0].accept, evicts[1].retry_edge);
+    cycles(3 * R8_GAP);
+
+    // reads are sent again only when the round starts
+    source.retry_delay_low = 1000000;
+    source.retry_delay_high = 1000000;
+    for (int round = 1; round <= R8_ROUNDS; round++) begin
+      open_held = 0;
+      foreach (held[n])
+        open_held += !held[n].grant_seen && !held[n].retry_seen;
+      if (open_held != R8_HELD || slot_full != 0 || directed_queue.size() != 0)
+        fail("bench", $sformatf("round %0d: %0d of the %0d held reads are open, port slots %b, %0d directed flits waiting",
+                                round, open_held, R8_HELD, slot_full, directed_queue.size()));
+
+      // a retried read goes out again, a granted one is followed by a new read
+      for (int p = 0; p < 2; p++)
+        if (reads[p] == null || reads[p].grant_seen) begin
+          agent_of[p] = 4 + 2 * (next_agent[p]++ % 8) + p;
+          line_of[p] = make_line(2, 7, 2200 + new_lines++);
+          reads[p] = issue(OP_READ_SHARED, agent_of[p], line_of[p]);
+        end else
+          foreach (source.retries[k])
+            if (source.retries[k].agent == agent_of[p] && source.retries[k].line == line_of[p])
+              source.retries[k].due = cycle;
+      for (int n = 0; n < 20; n++) begin
+        @(posedge clk);
+        reads[0] = sent_read(agent_of[0], line_of[0]);
+        reads[1] = sent_read(agent_of[1], line_of[1]);
+        if (reads[0] != null && reads[1] != null && reads[0].accept >= 0 && reads[1].accept >= 0)
+          break;
+      end
+      if (reads[0] == null || reads[1] == null)
+        finish_with("bench", $sformatf("round %0d: a read was not sent", round));
+      start_edge = reads[0].accept;
+      if (reads[0].accept < 0 || reads[0].accept != reads[1].accept)
+        fail("bench", $sformatf("round %0d: the reads were accepted at %0d and %0d, not at one edge",
+                                round, reads[0].accept, reads[1].accept));
+
+      // both answers, then a fixed gap
+      for (int n = 0; n < 400 && !(answered(reads[0]) && answered(reads[1])); n++)
+        @(posedge clk);
+      last_answer = -1;
+      for (int p = 0; p < 2; p++)
+        if (!answered(reads[p]))
+          fail("bench", $sformatf("round %0d: the read of port %0d had no answer 400 cycles after its accept", round, p));
+        else if (answer_edge(reads[p]) > last_answer)
+          last_answer = answer_edge(reads[p]);
+      $display("r8: round %0d, reads accepted at %0d with %0d entry free, port 0 agent %0d line %s %s, port 1 agent %0d line %s %s",
+               round, start_edge, TRACKER_ENTRIES - open_held,
+               agent_of[0], line_text(line_of[0]), answer_text(reads[0]),
+               agent_of[1], line_text(line_of[1]), answer_text(reads[1]));
+      if (reads[0].retry_seen && reads[1].retry_seen)
+        fail("tracker livelock", $sformatf("round %0d: both reads of bank 2 set 7 accepted at %0d were retried with one tracker entry free",
+                                           round, start_edge));
+      else
+        granted_rounds++;
+      while (cycle < last_answer + R8_GAP)
+        @(posedge clk);
+    end
+    $display("r8: %0d of %0d rounds granted a read", granted_rounds, R8_ROUNDS);
+
+    // the owner answers, then the retried reads go out once more
+    foreach (source.acks[k])
+      if (source.acks[k].agent == owner)
+        source.acks[k].due = cycle;
+    foreach (held[n])
+      while (!held[n].grant_seen && !held[n].retry_seen && cycle < last_answer + 2000)
+        @(posedge clk);
+    source.retry_delay_low = 2;
+    source.retry_delay_high = 8;
+    foreach (source.retries[k])
+      source.retries[k].due = cycle;
+  endtask
+
+  function automatic txn sent_read(int agent_id, line_t line);
+    return source.agents[agent_id].pending.exists(line) ? source.agents[agent_id].pending[line] : null;
+  endfunction
+
+  function automatic bit answered(txn request);
+    return request.grant_seen || request.retry_seen;
+  endfunction
+
+  function automatic longint answer_edge(txn request);
+    return request.grant_seen ? request.grant_edge : request.retry_edge;
+  endfunction
+
+  function automatic string answer_text(txn request);
+    if (request.grant_seen)
+      return $sformatf("granted at %0d", request.grant_edge);
+    if (request.retry_seen)
+      return $sformatf("retried at %0d", request.retry_edge);
+    return "unanswered";
+  endfunction
+
   // heavy snoop traffic with agents that take a snoop only while their
   // acknowledge buffer has room
   task automatic run_c5_ack_buffer();
@@ -2647,6 +2802,7 @@ module prs_tb;
       "c3_evict_retry": run_c3_evict_retry();
       "c4_hot_bank": run_c4_hot_bank();
       "r7_port_share": run_r7_port_share();
+      "r8_tracker_collide": run_r8_tracker_collide();
       "c5_ack_buffer": run_c5_ack_buffer();
       "c6_exclusive_clean": run_c6_exclusive_clean();
       "m2_drain_snoop": run_m2_drain_snoop();
