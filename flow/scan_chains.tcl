@@ -58,7 +58,8 @@ proc write_scan_chains {path chains} {
         lappend order [$inst getName]
         set net [[$inst findITerm SI] getNet]
       } else {
-        if {[string match INV* $master]} {
+        # repair can size a data inverter to a clock inverter (CKINVDC)
+        if {[regexp {^(CK)?INV} $master]} {
           incr inverters
         }
         set net [[scan_single_input $inst] getNet]
