@@ -362,7 +362,9 @@ run outside CI and are described with the models.
      - ``r8_tracker_collide``: 31 entries held, the priorities set apart by
        an evict collision, then 8 rounds of colliding reads of one set with
        one entry free, and every round grants one of the two reads
-     - pending the run
+     - pass on the fixed RTL, 8 of 8 rounds grant a read, alternating
+       between the ports (bench-6, commit f3847ef). On the RTL before the
+       fix the run fails with both reads retried in all 8 rounds
    * - R9
      - ``ring_rst_n`` is held low after ``rst_n`` rises. The core ends its
        initialization but stays not ready, since the mask copy from the ring

@@ -830,6 +830,7 @@ final-1 (09c75f1)                placed         105 mW     2.07%      2.04%
 final-1 (09c75f1)                after ECO      121 mW     2.33%      2.34%
 final-3 (2b40a7e)                routed         130 mW     2.70%      2.70%
 final-3 (2b40a7e)                after ECO      110 mW     2.68%      2.69%
+final-4 (751ba0a)                after ECO      107 mW     2.52%      2.51%
 ================================ ============== ========== ========== ==========
 
 These are the flow's own analyses, with the specification's SRAM powers and a

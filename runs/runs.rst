@@ -273,6 +273,33 @@ layout.
      -
      -
      - 20 of 20 runs pass
+   * - full-4
+     - 2b40a7e, layout final-3
+     - make signoff from a clean clone, stopped at the hand-off check; sign-off run on its build
+     - +93.4
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 103,235 cells, 50.38%
+   * - bench-6
+     - f3847ef
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - 21 of 21 runs pass
+   * - final-4
+     - 53c6025, RTL of 751ba0a
+     - routed and ECO
+     - +76.8
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 105,015 cells, 50.64%
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -301,6 +328,8 @@ Each run that decided something has a short record:
 * `full-3 <full-3.rst>`_, the whole sign-off from a clean checkout, with its
   verdict, and run rec-1
 * `gds-1 <gds-1.rst>`_, the SRAMs as empty cells in the GDS and rule M4.S.2
+* `final-4 <final-4.rst>`_, the routed layout after the port priorities, and
+  the hold margin
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
@@ -318,4 +347,4 @@ the bank compare of the walker's open-entry check (99) and the reset value
 of a poison buffer room flag (95).
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
-layout of run final-2 and the flow's static drop on each rail.
+layout of run final-4 and the flow's static drop on each rail.

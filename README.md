@@ -9,7 +9,7 @@ poison writes. It is built in the ASAP7 PDK at 900 MHz on a metal stack cut to
 M1 to M7, as one flat block with a core of 342.8 x 171.5 um and ten SRAM
 macros.
 
-![Routed layout of prs_slice, run final-2](runs/layout.png)
+![Routed layout of prs_slice, run final-4](runs/layout.png)
 
 The block is not signed off. It is signed off only when one whole run of the
 sign-off command on the final layout gives SIGNOFF PASS. The last one, run
@@ -76,16 +76,21 @@ The RTL was frozen at commit 08268d4, with `TRACKER_ENTRIES` = 32 (72,276
 instances, 22,279 flops, run synth-2, outline of commit 73c7281). Since then
 an RTL change needs a reason from a report, a review or a failing test.
 
-Two changes were made under that rule. The second reading of the plan found
-three cases that failed on the frozen RTL (review R1, R2 and R4, runs
+Three changes were made under that rule. The second reading of the plan
+found three cases that failed on the frozen RTL (review R1, R2 and R4, runs
 `c1_stalled_poison`, `c2_ungranted` and `c4_hot_bank` of run bench-2a), and
 commit 930e108 fixed them (run review-2). Review finding R7 then showed that
 request port 1 starved under one-bank load, because port 0 won every bank
 queue entry, every same-set collision and the last free tracker entry.
 Commit 98c9728 gave each of the three an alternating priority (*Interface*,
-"Port priority"), checked by run `r7_port_share` (run bench-5). Its
-synthesized netlist holds 81,250 instances besides the ten SRAMs, and 23,400
-flops, against 81,480 and 23,383 before. The outline stays the one frozen at
+"Port priority"), checked by run `r7_port_share` (run bench-5). The review of
+that change found that two reads of one set, colliding with one tracker entry
+free, could be retried together for good when the same-set and tracker
+priorities stood on different ports (R8). Commit 751ba0a leaves a read that
+loses the same-set rule out of the tracker contest, checked by run
+`r8_tracker_collide` (run bench-6). The synthesized netlist of that commit
+holds 81,317 instances besides the ten SRAMs, and 23,400 flops, against 81,480
+and 23,383 before the port priorities. The outline stays the one frozen at
 commit b161ad6 from the netlist of 930e108: a core of 342.792 x 171.450 um
 (58,772 um2) in a die of 344.952 x 173.880 um (59,980 um2), 2:1, at 47.0%
 starting utilization.
