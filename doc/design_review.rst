@@ -378,3 +378,38 @@ run outside CI and are described with the models.
        "Port priority").
      - the restated bound, with no new run
      - no run
+
+Redundant logic
+---------------
+
+Logic that no port of the slice can show, found by the sign-off's mutants
+and proved equal to the RTL without it. It stays in the RTL, which is
+frozen. Each proof runs on a unit of the slice that holds the logic, with
+every input free (the record of run proof-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Logic
+     - Proof
+     - Run
+   * - The reset value of ``pbuf_room2``, the flag of room for two poison
+       records in a bank's poison buffer. The flag is written again in the
+       first cycle after reset, and it is read only when the update stage
+       retires a lookup with two records, and that stage is empty in that
+       cycle. The banks differ only in ``BANK``, so the value is redundant
+       in each of them.
+     - ``bank_pipe`` with ``BANK`` = 6 and the reset value inverted, as in
+       the sign-off's mutant, is equal to the RTL at the ports of the bank.
+     - proof-1
+   * - The fall of the ring crossing's ``core_inject_req`` at the bank's
+       done. The request may stay high until the ring side lowers it,
+       because the reset controller's ``inject_served`` stays set as long
+       and holds every bank's arm low, so no bank injects twice.
+     - The slice cut to the banks, ring crossing, ring node and reset
+       controller, for two mutants. One keeps the request high at the done,
+       and the other sets it in every cycle that the ring's request is up.
+       The registers are paired by name and proved by induction over four
+       cycles, and the reset controller's eight arm bits without bound.
+     - proof-1

@@ -254,3 +254,44 @@ as the other port's read, and a granted read is followed by a new read from
 another agent. The log gives one line for each round, and the run fails when
 a round retries both reads. On the RTL before the rule that a read losing a
 collision takes no part in the tracker contest, every round retried both.
+Of the sign-off's mutants, 29 of the 30 drawn over all modules and 18 of the
+20 in control logic are caught by this bench (run mut-3). Four survivors of
+run mut-2 each sat in the logic of one tracker entry: the hold of a grant
+that response port 0 takes after the mask (entries 11 and 23), the owner's
+re-read of its modified line (entry 0, bank 1) and the walker's open-entry
+check (entry 7 against bank 5). The sub-cases of ``c2_ungranted`` reached
+these conditions for a few other entries only, and an entry held too early
+showed nothing at the ports, because no read arrived while its grant
+waited. Three sub-cases of ``c2_ungranted`` now sweep the entries, which
+brings the run to 2.3 s in Verilator (run bench-4b). With the mutant moved by
+hand to each of the 32 entries, or to 24 and 32 pairs of entry and bank for
+the re-read and the walker, every copy fails a run.
+
+===================== ====== ================================================
+sub-case              rounds each round
+===================== ====== ================================================
+``c2_late_grants``    12     six reads of domain 7 whose grants one response
+                             port takes after the mask, one at a time, above
+                             live misses that shift them to new entries in
+                             each round; a live read of each line that
+                             arrives while its grant waits must be retried,
+                             no line is poisoned, and each is a miss after
+``c2_owner_rereads``  8      the dead owner reads 24 of its modified lines
+                             again while both response ports are held, entry
+                             e on bank (e + round) mod 8; each line keeps its
+                             poison record
+``c2_walker_entries`` 8      every entry holds a requester of domain 7 that
+                             waits for a live owner on a low set, entry e on
+                             bank (e + round) mod 8; no line is poisoned
+===================== ====== ================================================
+
+The reference model lets a live read of a set be retried until the done
+report when a response port took the grant of a dead requester on that set
+after the mask, because the entry stays held until the scrub of its line
+retires. The three other survivors change no port, and each is proved
+equal to the RTL (the record of run proof-1). The reset value of the poison
+buffer room flag of bank 6 is written again before any lookup reads it. The
+two mutants of the ring crossing's inject request keep the request high
+after the write is done until the ring side lowers it, and the reset
+controller's one-shot flag keeps every bank disarmed meanwhile. The logic is
+listed in *Design review*, section *Redundant logic*.

@@ -300,6 +300,33 @@ layout.
      - 0
      - 0
      - 105,015 cells, 50.64%
+   * - bench-4b
+     - 77c1cd5 with the new c2 sub-cases
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - 19 of 19 runs pass in 20.6 s
+   * - mut-3
+     - 77c1cd5 with the new c2 sub-cases
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30, 18 of 20 caught
+   * - proof-1
+     - 77c1cd5 with the new c2 sub-cases
+     - mutant proofs
+     -
+     -
+     -
+     -
+     -
+     - 3 of 3 survivors proved equal, both faults found
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -330,6 +357,8 @@ Each run that decided something has a short record:
 * `gds-1 <gds-1.rst>`_, the SRAMs as empty cells in the GDS and rule M4.S.2
 * `final-4 <final-4.rst>`_, the routed layout after the port priorities, and
   the hold margin
+* `proof-1 <mutant-proofs.rst>`_, the survivors of the sign-off's mutants,
+  with runs bench-4b and mut-3
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
@@ -339,12 +368,14 @@ Run bench-3 added ``m2_drain_snoop`` to the runs of bench-2. Run func-3 ran
 the sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` on the bench
 of 12 runs: coverage left two items unreached, and 6 of the 30 mutants over
 all modules survived. Runs bench-4 and mut-2 strengthened ``c2_ungranted``
-and ``c4_hot_bank`` against the survivors. Still alive are the two mutants of
-the ring crossing's inject request, which the bank's one-shot flag masks at
-the ports, the hold of a grant accepted after the mask on response port 0
+and ``c4_hot_bank`` against the survivors. Run mut-2 left alive the two
+mutants of the ring crossing's inject request, believed masked at the ports,
+the hold of a grant accepted after the mask on response port 0
 (19 and 22 over all modules), the owner's re-read of its modified line (93),
 the bank compare of the walker's open-entry check (99) and the reset value
-of a poison buffer room flag (95).
+of a poison buffer room flag (95). Runs bench-5 and mut-3 added three sweeps
+of the tracker entries to ``c2_ungranted``, which catch 19, 22, 93 and 99.
+Run proof-1 proved 11, 95 and 97 equal to the RTL.
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
 layout of run final-4 and the flow's static drop on each rail.

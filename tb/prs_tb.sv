@@ -2156,6 +2156,12 @@ module prs_tb;
 
     c2_held_tracker();
     c2_neighbour_domain();
+    for (int round = 0; round < 12; round++)
+      c2_late_grants(round % 2, round / 2 < 5 ? 6 * (round / 2) : 0, round / 2 == 5, round);
+    for (int round = 0; round < 8; round++)
+      c2_owner_rereads(round);
+    for (int round = 0; round < 8; round++)
+      c2_walker_entries(round);
   endtask
 
   function automatic void modified_reads_used(string sub_case);
@@ -2249,6 +2255,160 @@ module prs_tb;
              $sformatf("line %s held modified by agent %0d %s a poison record in the reset of domain 6", line_text(lines[k]),
                        owners[k], dead ? "got no" : "got"));
     end
+  endtask
+
+  // Grants of dead requesters that one response port takes only after the
+  // mask. The other port is held full with two live grants, so every late
+  // grant leaves on the port under test. Live misses granted ahead of the
+  // reset take the entries below the six dead reads, which lie in two banks
+  // so that retries are not held long behind them. Over six rounds of each
+  // port every entry takes a late grant. Each late grant waits in the port
+  // register until a live read of its line has searched the tracker. The
+  // entry is still open then, so the live read must be retried.
+  task automatic c2_late_grants(int port, int first, bit from_top, int round);
+    int dead_base = from_top ? 29 : 28;
+    int filler_base = from_top ? 9 : 8;
+    int live_base = from_top ? 0 : 1;
+    int base = 104 + 6 * round;
+    line_t lines[6];
+    txn probes[6];
+    longint taken[6];
+    int late = 0;
+    logic [72:0] shown = '0;
+    longint shown_edge = 0;
+    bit released = 0;
+    foreach (probes[k]) begin
+      probes[k] = null;
+      taken[k] = 0;
+    end
+    forget_logs();
+    poison_log.delete();
+
+    // two live grants in each port register pair, then the port under test emptied
+    rsp_stall = 2'b11;
+    for (int k = 0; k < 4; k++)
+      void'(issue(OP_READ_SHARED, live_base + 2 * k, make_line(k, base + 4, 850)));
+    cycles(30);
+    rsp_stall[port] = 1'b0;
+    cycles(10);
+    rsp_stall[port] = 1'b1;
+
+    // live misses below, then misses of domain 7 in banks 6 and 7, looked up before the reset
+    for (int k = 0; k < first; k++)
+      void'(issue(OP_READ_SHARED, filler_base + 2 * (k % 4), make_line(k % 6, base + k / 6, 850)));
+    for (int k = 0; k < 6; k++) begin
+      lines[k] = make_line(6 + k % 2, base + k / 2, 850);
+      void'(issue(OP_READ_UNIQUE, dead_base + 2 * (k % 2), lines[k]));
+    end
+    cycles(40 + 2 * first);
+    request_reset(7);
+    cycles(40);
+
+    // one flit at a time; a late grant waits for the live read of its line
+    for (int n = 0; n < 2000 && late < 6; n++) begin
+      logic [72:0] now_shown = {rsp_valid[port] === 1'b1, port == 0 ? rsp0_flit : rsp1_flit};
+      response_t response = decode_response(now_shown[71:0]);
+      int found = -1;
+      bit hold;
+      if (now_shown[72] && response.op >= RSP_GRANT_SHARED && response.op <= RSP_GRANT_MODIFIED && source.dead[response.agent])
+        foreach (lines[k])
+          if (lines[k][24:0] == response.line_low)
+            found = k;
+      if (now_shown !== shown) begin
+        shown = now_shown;
+        shown_edge = cycle;
+        released = 0;
+      end
+      if (found >= 0 && cycle - shown_edge == 10)
+        probes[found] = issue(OP_READ_SHARED, 16 + found, lines[found]);
+      hold = found >= 0 && cycle - shown_edge < 80;
+      if (hold && probes[found] != null)
+        hold = probes[found].accept < 0 || cycle - probes[found].accept < 6;
+      rsp_stall[port] = released || !shown[72] || hold;
+      released = released || !rsp_stall[port];
+      @(posedge clk);
+      foreach (lines[k])
+        if (taken[k] == 0 && grant_log.exists(lines[k])) begin
+          taken[k] = grant_log[lines[k]];
+          late++;
+        end
+    end
+    rsp_stall = 2'b00;
+    wait_reset_done(6000);
+    wait_all(3000);
+
+    if (late != 6)
+      fail("bench", $sformatf("c2 late grants, port %0d: %0d of the 6 reads of domain 7 were granted after the mask", port, late));
+    foreach (lines[k]) begin
+      if (poison_log.exists(lines[k]))
+        fail("poison cause", $sformatf("line %s was poisoned, though response port %0d took its grant to domain 7 only after the mask",
+                                       line_text(lines[k]), port));
+      if (probes[k] == null)
+        fail("bench", $sformatf("c2 late grants, port %0d: the grant of line %s did not wait in the port register", port,
+                                line_text(lines[k])));
+      else if (probes[k].accept < 0 || taken[k] == 0 || probes[k].accept >= taken[k])
+        fail("bench", $sformatf("c2 late grants, port %0d: no live read of line %s came while its grant to domain 7 waited", port,
+                                line_text(lines[k])));
+      else if (!probes[k].retry_seen)
+        fail("dead requester", $sformatf("the live read of line %s accepted at %0d was not retried, though response port %0d took the grant of domain 7 for it only at %0d",
+                                         line_text(lines[k]), probes[k].accept, port, taken[k]));
+      expect_miss(lines[k]);
+    end
+  endtask
+
+  // The dead owner reads its modified lines again while both response ports
+  // are held, and the grants leave after the mask. Each line keeps its
+  // poison record. Entry e holds a line of bank (e + round) mod 8, so that
+  // over eight rounds each of the first 24 entries meets every bank.
+  task automatic c2_owner_rereads(int round);
+    line_t lines[24];
+    for (int e = 0; e < 24; e++) begin
+      lines[e] = make_line((e + round) % 8, 180 + 3 * round + e / 8, 860);
+      void'(issue(OP_READ_UNIQUE, 28 + 2 * (e % 2), lines[e]));
+    end
+    wait_all(3000);
+    poison_log.delete();
+    rsp_stall = 2'b11;
+    foreach (lines[e])
+      void'(issue(OP_READ_SHARED, 28 + 2 * (e % 2), lines[e]));
+    cycles(60);
+    request_reset(7);
+    cycles(40);
+    rsp_stall = 2'b00;
+    wait_reset_done(6000);
+    foreach (lines[e])
+      if (!poison_log.exists(lines[e]))
+        fail("poison lost", $sformatf("agent %0d held line %s modified and read it again before the reset, and no poison record came",
+                                      28 + 2 * (e % 2), line_text(lines[e])));
+  endtask
+
+  // Every entry holds a requester of domain 7 that waits for a live owner
+  // while the walkers pass the low sets where the lines lie. Entry e holds a
+  // line of bank (e + round) mod 8, so that over eight rounds every entry
+  // meets the walker of every bank.
+  task automatic c2_walker_entries(int round);
+    line_t lines[32];
+    for (int e = 0; e < 32; e++) begin
+      lines[e] = make_line((e + round) % 8, 1 + e / 8, (round + 1) << 14 | 870);
+      void'(issue(OP_READ_UNIQUE, e % 16, lines[e]));
+    end
+    wait_all(3000);
+    source.ack_delay_low = 200;
+    source.ack_delay_high = 200;
+    foreach (lines[e])
+      void'(issue(OP_READ_UNIQUE, 28 + 2 * (e % 2), lines[e]));
+    foreach (lines[e])
+      wait_snoop(lines[e], e % 16, 300);
+    poison_log.delete();
+    request_reset(7);
+    wait_reset_done(6000);
+    wait_all(3000);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    foreach (lines[e])
+      if (poison_log.exists(lines[e]))
+        fail("poison cause", $sformatf("line %s was poisoned, though its requester of domain 7 waited for a live owner and was never granted it",
+                                       line_text(lines[e])));
   endtask
 
   // An evict retried on an open set, and a read of the line accepted before

@@ -41,7 +41,7 @@ commit of that run. Slacks are the worst of both clocks.
 | walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,582 cycles | bench-5 | 2b40a7e |
 | port fairness, `r7_port_share` run | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 50.1% and 49.9%, longest wait 4 cycles | bench-5 | 2b40a7e |
 | cell count | planned 48,000 instances | 81,480 after synthesis (planned size corrected to this count), 101,523 cells routed | full-3, final-2 | 5ac2516, b161ad6 |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 (24 and 14 in full-3) | mut-2, ci-2 | 3761dc8, de9f9e4 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (24 and 14 in full-3); the three left are proved to change no port | mut-3, proof-1 | 77c1cd5 with the new c2 sub-cases |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 pass, `mutants` and `record` fail (both dealt with since), `drc` open | full-3 | 5ac2516 |
 
 Closed on the layout of run final-2, by run full-3: setup and hold at SS, TT
@@ -64,8 +64,6 @@ Open:
   change), and the mutant
   check, coverage, gate simulation and CI passed on it; `runs/signoff.csv`
   holds full-3's figures with the bench figures written again.
-- Seven mutants survive (listed in `runs/runs.rst`), three of them believed to be
-  masked at the ports.
 - The planned size: the specification's 48,000 instances is corrected to the
   81,480 that synthesis gives at the smallest tracker, and `signoff/pending`
   lists the locked count against which the size check judges.
@@ -125,6 +123,7 @@ used.
 | `make gds final-pictures` | merged GDS, layout picture and IR drop maps of the final layout |
 | `make check-floorplan check-gds check-scan check-reset-x` | the project's own checks, each with a `-fault` target |
 | `make handoff check-handoff` | the hand-off views and their read-back check |
+| `make mutant-proofs mutant-proofs-fault` | proofs that the surviving mutants change no port, and a caught mutant that must come out different (outside CI) |
 | `make signoff` | the layout to GDS and the hand-off views, the project's own checks, then the whole sign-off |
 | `make model` | the Murphi protocol models (outside CI) |
 
@@ -187,6 +186,8 @@ fails on the item that each copy breaks.
   in `tools/README.rst`.
 - OpenROAD for the layout pictures, KLayout's Python module for the GDS merge
   and check, Verilator, and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
+- Yosys, with its Python module, and ABC (`yosys-abc`) for the mutant proofs
+  that the equivalence checker leaves undecided.
 - rumur, from Debian's packages, for the Murphi models.
 - GNU make, Tcl and Python 3 with NumPy.
 
@@ -204,4 +205,4 @@ fails on the item that each copy breaks.
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, verification, protocol models and design review |
 | `runs/` | table of runs and a record of each run that decided something |
-| `tests/` | testbenches of the scan shift and four-state reset checks, and the fault patch |
+| `tests/` | testbenches of the scan shift and four-state reset checks, the fault patch, and the list of proved mutants with the scripts that copy and model them |
