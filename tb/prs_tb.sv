@@ -2369,9 +2369,12 @@ module prs_tb;
     wait_all(3000);
     poison_log.delete();
     rsp_stall = 2'b11;
+    // the re-reads break the agent rule on purpose, as in the owner's re-read above
+    source.modified_reads_allowed = 24;
     foreach (lines[e])
       void'(issue(OP_READ_SHARED, 28 + 2 * (e % 2), lines[e]));
     cycles(60);
+    modified_reads_used("the owner's re-reads of every entry");
     request_reset(7);
     cycles(40);
     rsp_stall = 2'b00;
