@@ -16,6 +16,10 @@ HANDOFF_LIBS_ss = $(LIBS_SS) $(MACRO_LIBS)
 HANDOFF_LIBS_tt = $(LIBS_TT) $(MACRO_LIBS)
 HANDOFF_LIBS_ff = $(LIBS_FF) $(MACRO_LIBS)
 HANDOFF_TOLERANCE_PS := 2
+# The model script writes a second model with the inputs of each gate timed
+# one by one, which the first command sets and the second undoes.
+HANDOFF_GATE_INPUTS_APART := set_joint_inputs 0
+HANDOFF_GATE_INPUTS_TOGETHER := set_joint_inputs 1
 
 HANDOFF_VIEW_NAMES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 SNAPSHOT_FILES := $(addprefix $(HANDOFF_SNAPSHOT)/$(TOP).,odb def v gds) $(HANDOFF_SNAPSHOT)/fabric_pins.csv
@@ -88,7 +92,8 @@ $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: flow/handoff_model.tcl flow/handoff_liberty
   $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SNAPSHOT)/$(TOP).odb
 	$$(call run_handoff_step,flow/handoff_model.tcl,$(HANDOFF_WORK)/model_$(1)_$(2).log,\
 	  MODE=$(1) CORNER=$(2) FREE_INPUTS='$(HANDOFF_FREE_INPUTS_$(1))' LIB_FILES='$(HANDOFF_LIBS_$(2))' \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_$(1).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP).spef)
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_$(1).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP).spef \
+	  GATE_INPUTS_APART='$(HANDOFF_GATE_INPUTS_APART)' GATE_INPUTS_TOGETHER='$(HANDOFF_GATE_INPUTS_TOGETHER)')
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(mode),$(corner)))))
 
@@ -172,6 +177,7 @@ $(eval $(call handoff_fault,lef_band,$(TOP).lef,close-band,structure,m7_band))
 $(eval $(call handoff_fault,liberty_arc,$(TOP)_func_ss.lib,scale-arc rsp0_valid 1.1,func_ss,outputs/func_ss))
 $(eval $(call handoff_fault,liberty_bound,$(TOP)_func_tt.lib,drop-arc clk minimum_period,func_tt,arcs/func_tt))
 $(eval $(call handoff_fault,liberty_reset,$(TOP)_shift_ff.lib,scale-arc rst_n 1.5,shift_ff,resets/shift_ff))
+$(eval $(call handoff_fault,liberty_input,$(TOP)_shift_ss.lib,scale-arc rstc_req_valid 1.1,shift_ss,inputs/shift_ss))
 $(eval $(call handoff_fault,spef,$(TOP).spef,scale-net rsp0_valid 100,func_ss,outputs/func_ss))
 $(eval $(call handoff_fault,gds_layer,$(TOP).gds,add-shape 80 0 10 10 20 20,structure,gds_layers: .*stack does not have: M8 80/0))
 $(eval $(call handoff_fault,gds_band,$(TOP).gds,add-shape 70 0 170 10 171 20,structure,gds_band))
