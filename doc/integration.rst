@@ -352,6 +352,17 @@ conventions:
   net with ``set_max_delay -ignore_clock_latency`` to these pins gets that
   internal delay added to its own. Timed against the clock edge as a plain
   setup, the arc is pessimistic by the clock insertion.
+- The router's timer counts two pins of a gate that carry one signal as
+  switching together, and its timing model writer can charge far more for
+  this than the block's own timing does. ``rstc_req_valid`` enters the domain
+  multiplexers of the reset controller directly and through an inverter, and
+  the writer added 13.9 ps for it to the setup of the rising edge at SS,
+  where the block's timing adds 0.3 ps. The model script therefore writes a second
+  model with the inputs of each gate timed one by one. Every input whose
+  setup or hold tables differ between the two models has them shifted to the
+  block's own timing at each input slew, and the writer's dependence on the
+  clock slew is kept. About 60 inputs of each view are affected, all but
+  ``rstc_req_valid`` by less than 0.3 ps.
 - In the ``func`` views ``scan_en`` has no arc, because the mode holds it low.
   The ``shift`` views are written with ``scan_en`` free of its case analysis,
   so that they time its switching. Its setup arcs are the delay of its buffer
@@ -425,6 +436,7 @@ fault                 view                       damage                         
 ``liberty_arc``       ``prs_slice_func_ss.lib``  ``rsp0_valid`` clock-to-output 10% longer    ``outputs``
 ``liberty_bound``     ``prs_slice_func_tt.lib``  minimum period of ``clk`` removed            ``arcs``
 ``liberty_reset``     ``prs_slice_shift_ff.lib`` ``rst_n`` setup 50% longer                   ``resets``
+``liberty_input``     ``prs_slice_shift_ss.lib`` ``rstc_req_valid`` setup 10% longer          ``inputs``
 ``spef``              ``prs_slice.spef``         capacitance of ``rsp0_valid`` times 100      ``outputs``
 ``gds_layer``         ``prs_slice.gds``          a box on M8                                  ``gds_layers``
 ``gds_band``          ``prs_slice.gds``          an M7 box in the band                        ``gds_band``
