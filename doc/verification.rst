@@ -162,14 +162,14 @@ the agent rules (``c3_evict_retry``, ``c5_ack_buffer`` and
 only in the make targets and in CI, so the sign-off's coverage, mutant and
 gate checks do not count them.
 
-Seven of the sign-off's mutants survive this bench (run mut-2). Two sit in the
-ring crossing's inject request, where the bank's one-shot flag hides them at
-the ports, and one is the reset value of a poison buffer room flag, which is
-written again in the first cycle after reset. The hold of a grant accepted on
-response port 0 after the mask (two mutants), the owner's re-read of its
-modified line and the bank compare of the walker's open-entry check were
-targeted by sub-cases of ``c2_ungranted`` that pass but do not catch them.
-Why they survive is not known yet.
+On the landed tree the sign-off's mutant check catches 28 of the 30 mutants
+drawn over all modules and 18 of the 20 in control logic (run mut-4, commit
+0afc2e1). Three of the four survivors are proved to change no port (run
+proof-1, described below). The fourth, mutant 10, holds bank 7's full-queue
+compare of the new queue priority (``rtl/prs_slice.sv``) at one value. No run
+of the sign-off's bench shows it, since ``r7_port_share`` is not among them
+and ``c4_hot_bank`` loads another bank. It is a listed miss and needs a better
+test.
 
 Agent rules
 ~~~~~~~~~~~

@@ -276,12 +276,12 @@ layout.
    * - full-4
      - 2b40a7e, layout final-3
      - make signoff from a clean clone, stopped at the hand-off check; sign-off run on its build
-     - +93.4
+     - +112.2
      - 0
-     - +11.9
+     - +9.3
      - 0
      - 0
-     - 103,235 cells, 50.38%
+     - SIGNOFF PASS, 28 pass; 103,235 cells, 50.38%
    * - bench-6
      - f3847ef
      - RTL simulation
@@ -327,6 +327,24 @@ layout.
      -
      -
      - 3 of 3 survivors proved equal, both faults found
+   * - bench-7
+     - 0afc2e1
+     - RTL simulation, after the mutant sub-cases joined
+     -
+     -
+     -
+     -
+     -
+     - 21 of 21 runs pass
+   * - mut-4
+     - 0afc2e1
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30, 18 of 20 caught
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -357,6 +375,8 @@ Each run that decided something has a short record:
 * `gds-1 <gds-1.rst>`_, the SRAMs as empty cells in the GDS and rule M4.S.2
 * `final-4 <final-4.rst>`_, the routed layout after the port priorities, and
   the hold margin
+* `full-4 <full-4.rst>`_, the whole build from a clean clone, the hand-off
+  check that stopped it, and the sign-off verdict
 * `proof-1 <mutant-proofs.rst>`_, the survivors of the sign-off's mutants,
   with runs bench-4b and mut-3
 
