@@ -30,9 +30,9 @@ toward memory for it.
 
 The slice is built in the ASAP7 PDK as one flat level of standard cells and
 ten SRAM macros, and runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
-Synthesis gives 72,266 standard-cell instances (run synth-2, commit 08268d4),
-and the routed layout holds 87,939 cells with its buffers, clock trees and
-hold repair (run final-1, commit 09c75f1). The planned size of 48,000
+Synthesis gives 81,317 standard-cell instances (commit 751ba0a), and the
+routed layout holds 105,015 cells with its buffers, clock trees and hold
+repair (run final-4). The planned size of 48,000
 instances is corrected to the synthesized count (see "Units"). M8 and M9 have
 been removed from the die's metal stack, so the block routes signals and
 supplies on M1 to M7. ``make tech``
