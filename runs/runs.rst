@@ -345,6 +345,15 @@ layout.
      -
      -
      - 28 of 30, 18 of 20 caught
+   * - ci-5
+     - 76324e8
+     - continuous integration, steps side by side
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 7.1 min
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after

@@ -145,8 +145,9 @@ missing, and then runs `make ci` with a fresh `HOME`, the system's `PATH`, and
 `function`, `bench` and `flow` steps run side by side, and the four steps on
 the placed design follow the flow, also side by side. A failing step fails the
 run. `make ci-STEP` runs one step alone, and `make ci BUILD=FOLDER` builds in
-another folder. From an empty build folder the run took 8.3 minutes (run
-ci-4), most of it in the sign-off's function checks and the early sign-off.
+another folder. From an empty build folder the run took 7.1 minutes on the
+landed tree (run ci-5, commit 76324e8), most of it in the bench, the
+sign-off's function checks and the early sign-off, which run side by side.
 
 | step | command | fails on |
 |---|---|---|
