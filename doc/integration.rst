@@ -436,7 +436,7 @@ fault                 view                       damage                         
 ``liberty_arc``       ``prs_slice_func_ss.lib``  ``rsp0_valid`` clock-to-output 10% longer    ``outputs``
 ``liberty_bound``     ``prs_slice_func_tt.lib``  minimum period of ``clk`` removed            ``arcs``
 ``liberty_reset``     ``prs_slice_shift_ff.lib`` ``rst_n`` setup 50% longer                   ``resets``
-``liberty_input``     ``prs_slice_shift_ss.lib`` ``rstc_req_valid`` setup 10% longer          ``inputs``
+``liberty_input``     ``prs_slice_shift_ss.lib`` ``rstc_req_valid`` setup 10 ps longer         ``inputs``
 ``spef``              ``prs_slice.spef``         capacitance of ``rsp0_valid`` times 100      ``outputs``
 ``gds_layer``         ``prs_slice.gds``          a box on M8                                  ``gds_layers``
 ``gds_band``          ``prs_slice.gds``          an M7 box in the band                        ``gds_band``

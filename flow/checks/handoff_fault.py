@@ -67,21 +67,31 @@ def close_band(arguments, text):
     return text[:start] + f"     RECT  0 0 {size.group(1)} {size.group(2)} ;\n" + text[end:]
 
 
-def scale_arc(arguments, text):
-    pin, factor = arguments.values[0], float(arguments.values[1])
+def change_arc(pin, change, text):
     for start, end in timing_groups(text, pin):
         group = text[start:end]
         late = "timing_type : rising_edge" in group and "sdf_cond" not in group
         if late or "timing_type : setup_rising" in group:
             kinds = "cell_rise|cell_fall" if late else "rise_constraint|fall_constraint"
 
-            def scaled(match):
-                numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda value: f"{float(value.group(0)) * factor:.2f}", match.group(2))
+            def changed_values(match):
+                numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda value: f"{change(float(value.group(0))):.2f}", match.group(2))
                 return match.group(1) + numbers
 
-            changed = re.sub(rf"((?:{kinds})\([^)]*\)\s*\{{\s*values)(\([^)]*\))", scaled, group)
+            changed = re.sub(rf"((?:{kinds})\([^)]*\)\s*\{{\s*values)(\([^)]*\))", changed_values, group)
             return text[:start] + changed + text[end:]
     sys.exit(f"handoff fault: {pin} has no clock-to-output or setup arc")
+
+
+def scale_arc(arguments, text):
+    factor = float(arguments.values[1])
+    return change_arc(arguments.values[0], lambda value: value * factor, text)
+
+
+# a fixed step, because a scaled setup near zero moves by less than the tolerance
+def shift_arc(arguments, text):
+    step = float(arguments.values[1])
+    return change_arc(arguments.values[0], lambda value: value + step, text)
 
 
 def drop_arc(arguments, text):
@@ -166,6 +176,7 @@ DAMAGES = {
     "rename-pin": rename_pin,
     "close-band": close_band,
     "scale-arc": scale_arc,
+    "shift-arc": shift_arc,
     "drop-arc": drop_arc,
     "swap-rows": swap_rows,
     "rename-port": rename_port,
