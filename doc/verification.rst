@@ -159,17 +159,11 @@ seed, and the runs of the RTL fixes (``c1_stalled_poison``, ``c2_ungranted``,
 ``walker_race``, ``grant_order``, the second random seed, the three runs of
 the agent rules (``c3_evict_retry``, ``c5_ack_buffer`` and
 ``c6_exclusive_clean``), ``r7_port_share`` and ``r8_tracker_collide``, run
-only in the make targets and in CI, so the sign-off's coverage, mutant and
-gate checks do not count them.
-
-On the landed tree the sign-off's mutant check catches 28 of the 30 mutants
-drawn over all modules and 18 of the 20 in control logic (run mut-4, commit
-0afc2e1). Three of the four survivors are proved to change no port (run
-proof-1, described below). The fourth, mutant 10, holds bank 7's full-queue
-compare of the new queue priority (``rtl/prs_slice.sv``) at one value. No run
-of the sign-off's bench shows it, since ``r7_port_share`` is not among them
-and ``c4_hot_bank`` loads another bank. It is a listed miss and needs a better
-test.
+only in the make targets and in CI, so the sign-off's bench, coverage, mutant
+and gate checks do not count them. The one exception is ``r7_port_share``,
+which is also given to the sign-off as an extra bench
+(``signoff/prs_slice.toml``). Its coverage and mutant checks run it beside the
+12, and a release run leaves it out.
 
 Agent rules
 ~~~~~~~~~~~
@@ -217,16 +211,20 @@ agents.
 One bank from both ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``r7_port_share`` loads bank 3 from both request ports, with no domain reset.
-All 32 agents send reads and evicts of their own lines through their own
-ports, port 0 to the even sets of the bank and port 1 to the odd ones, so that
-the ports contend for the bank queue and not for a set. Caches hold 8 lines,
-the agents acknowledge within 16 cycles and the response ports are always
-ready. After 500 cycles of warm-up, 4,000 cycles are measured.
+``r7_port_share`` loads one bank at a time from both request ports, with no
+domain reset, and takes the eight banks in turn, because the queue priority of
+each bank is separate logic. All 32 agents send reads and evicts of their own
+lines through their own ports, port 0 to the even sets of the bank and port 1
+to the odd ones, so that the ports contend for the bank queue and not for a
+set. Caches hold 8 lines, the agents acknowledge within 16 cycles and the
+response ports are always ready. Each bank starts from a power-up of both
+clock domains, and after 400 cycles of warm-up 1,400 cycles are measured. The
+traffic then drains, and the reference model and the counters are checked
+before the next bank's power-up.
 
-In that window the run counts, at each port, the accepted read shared, read
-unique and evict flits whose line is in bank 3, flits sent again after a
-retry included and acknowledges left out. It fails when
+In each window the run counts, at each port, the accepted read shared, read
+unique and evict flits whose line is in the bank, flits sent again after a
+retry included and acknowledges left out. It fails when, on any bank,
 
 * either port carries less than 45% or more than 55% of that count,
 * a flit, acknowledges included, waits longer than the bound of *Interface*,
@@ -236,8 +234,9 @@ retry included and acknowledges left out. It fails when
 * a port did not present a flit in every cycle of the window, since the bound
   assumes one on both ports in every cycle.
 
-The log gives each port's share, its longest wait and the cycle of it, and its
-mean wait.
+The log gives one line for each bank, with each port's share, its longest
+wait and the cycle of it, and its mean wait, and a last line with the range of
+the shares and the longest wait over the eight banks.
 
 Last free tracker entry
 ~~~~~~~~~~~~~~~~~~~~~~~

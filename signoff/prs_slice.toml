@@ -69,3 +69,9 @@ scheme = "qualified"
 from = ["u_ring_cdc.status_hold"]
 to = ["u_ring_cdc.ring_status"]
 reason = "the status snapshot is held while the status request is high and taken under the synchronized request"
+
+# the one-bank run of every bank, beside the twelve runs of design.json
+[[extra_bench]]
+top = "prs_tb"
+files = ["model/prs_model.sv", "tb/prs_bench_pkg.sv", "tb/prs_ring_pkg.sv", "tb/prs_tb.sv"]
+plusargs = ["+test=r7_port_share"]

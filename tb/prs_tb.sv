@@ -18,6 +18,10 @@ module prs_tb;
   // cycles from a flit's first valid edge to its transfer, under one-bank load
   localparam int PORT_WAIT_LIMIT = 40;
 
+  // one-bank load, for each bank in turn
+  localparam int R7_WARM_UP = 400;
+  localparam int R7_WINDOW = 1400;
+
   // tracker collision rounds
   localparam int TRACKER_ENTRIES = 32;
   localparam int R8_HELD = TRACKER_ENTRIES - 1;
@@ -2513,20 +2517,55 @@ module prs_tb;
     wait_reset_done(8000);
   endtask
 
-  // Both request ports offer reads and evicts to bank 3 in every cycle, with
-  // no domain reset. Port 0 keeps to the even sets and port 1 to the odd
-  // ones, so that the ports meet at the bank queue and nowhere else.
+  // Both request ports offer reads and evicts to one bank in every cycle,
+  // with no domain reset. Port 0 keeps to the even sets and port 1 to the
+  // odd ones, so that the ports meet at the bank queue and nowhere else.
+  // Every bank has a queue priority of its own, so the banks are loaded in
+  // turn, each from a fresh power-up once the last one's traffic has
+  // drained and the model and counters have been checked.
   task automatic run_r7_port_share();
+    longint share_low = 1000;
+    longint share_high = 0;
+    longint wait_worst = -1;
+    int wait_worst_bank = 0;
+    int wait_worst_port = 0;
+    run_limit = 25000;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank > 0) begin
+        quiesce(2000);
+        model.final_check(cycle);
+        check_counters();
+      end
+      r7_bank(bank);
+      for (int p = 0; p < 2; p++) begin
+        longint part = per_mille(hot_carried[p], hot_carried[0] + hot_carried[1]);
+        if (part < share_low)
+          share_low = part;
+        if (part > share_high)
+          share_high = part;
+        if (longest_wait[p] > wait_worst) begin
+          wait_worst = longest_wait[p];
+          wait_worst_bank = bank;
+          wait_worst_port = p;
+        end
+      end
+    end
+    $display("r7: 8 banks, port shares %0d.%0d%% to %0d.%0d%%, longest wait %0d cycles (bank %0d, port %0d), bound %0d",
+             share_low / 10, share_low % 10, share_high / 10, share_high % 10,
+             wait_worst, wait_worst_bank, wait_worst_port, PORT_WAIT_LIMIT);
+  endtask
+
+  // one phase: power-up, warm-up and the measured window on one bank
+  task automatic r7_bank(int bank);
     longint start_edge;
     longint span;
     longint hot_total;
-    run_limit = 20000;
     power_on();
     set_agents(8, 4);
     for (int a = 0; a < AGENTS; a++) begin
       source.agents[a].lines.delete();
       for (int n = 0; n < 512; n++)
-        source.agents[a].lines.push_back(make_line(3, 2 * ((n * 37 + a * 11) % 128) + port_of(a), 1700 + 32 * (n / 128) + a));
+        source.agents[a].lines.push_back(make_line(bank, 2 * ((n * 37 + a * 11) % 128) + port_of(a), 1700 + 32 * (n / 128) + a));
     end
     source.active = 32'hffffffff;
     source.unique_per_thousand = 300;
@@ -2536,13 +2575,21 @@ module prs_tb;
     source.ack_delay_low = 1;
     source.ack_delay_high = 16;
     feed = 1;
-    cycles(500);
+    cycles(R7_WARM_UP);
 
     // measured load
-    hot_bank = 3;
+    hot_bank = bank;
+    both_presented = 0;
+    for (int p = 0; p < 2; p++) begin
+      port_carried[p] = 0;
+      hot_carried[p] = 0;
+      longest_wait[p] = 0;
+      longest_wait_edge[p] = -1;
+      wait_total[p] = 0;
+    end
     measure_ports = 1;
     start_edge = cycle;
-    cycles(4000);
+    cycles(R7_WINDOW);
     measure_ports = 0;
     span = cycle - start_edge;
     feed = 0;
@@ -2555,30 +2602,31 @@ module prs_tb;
       end
 
     hot_total = hot_carried[0] + hot_carried[1];
-    $display("r7: %0d cycles, both ports presented a flit in %0d, ports accepted %0d and %0d flits",
-             span, both_presented, port_carried[0], port_carried[1]);
-    $display("r7: read and evict flits to bank 3, port 0 %0d (%0d.%0d%%), port 1 %0d (%0d.%0d%%)",
+    $display("r7: bank %0d, %0d cycles, both ports presented in %0d, port 0 %0d flits (%0d.%0d%%) waiting up to %0d (at %0d) and %0d.%0d on average, port 1 %0d flits (%0d.%0d%%) waiting up to %0d (at %0d) and %0d.%0d on average",
+             bank, span, both_presented,
              hot_carried[0], per_mille(hot_carried[0], hot_total) / 10, per_mille(hot_carried[0], hot_total) % 10,
-             hot_carried[1], per_mille(hot_carried[1], hot_total) / 10, per_mille(hot_carried[1], hot_total) % 10);
-    for (int p = 0; p < 2; p++)
-      $display("r7: port %0d longest wait %0d cycles (at %0d), mean %0d.%0d, bound %0d", p, longest_wait[p],
-               longest_wait_edge[p], port_carried[p] == 0 ? 0 : wait_total[p] / port_carried[p],
-               port_carried[p] == 0 ? 0 : wait_total[p] * 10 / port_carried[p] % 10, PORT_WAIT_LIMIT);
+             longest_wait[0], longest_wait_edge[0], mean_tenths(0) / 10, mean_tenths(0) % 10,
+             hot_carried[1], per_mille(hot_carried[1], hot_total) / 10, per_mille(hot_carried[1], hot_total) % 10,
+             longest_wait[1], longest_wait_edge[1], mean_tenths(1) / 10, mean_tenths(1) % 10);
 
     // the bound holds only with a flit on both ports in every cycle
     if (both_presented != span)
-      fail("bench", $sformatf("both request ports presented a flit in only %0d of %0d cycles", both_presented, span));
-    if (hot_total < 1000)
-      fail("bench", $sformatf("only %0d read and evict flits reached bank 3", hot_total));
+      fail("bench", $sformatf("bank %0d: both request ports presented a flit in only %0d of %0d cycles", bank, both_presented, span));
+    if (hot_total * 4 < span)
+      fail("bench", $sformatf("bank %0d: only %0d read and evict flits reached the bank in %0d cycles", bank, hot_total, span));
     for (int p = 0; p < 2; p++) begin
       if (hot_carried[p] * 100 < hot_total * 45 || hot_carried[p] * 100 > hot_total * 55)
-        fail("port share", $sformatf("port %0d carried %0d of the %0d read and evict flits to bank 3, outside 45%% to 55%%",
-                                     p, hot_carried[p], hot_total));
+        fail("port share", $sformatf("bank %0d: port %0d carried %0d of the %0d read and evict flits, outside 45%% to 55%%",
+                                     bank, p, hot_carried[p], hot_total));
       if (longest_wait[p] > PORT_WAIT_LIMIT)
-        fail("port wait", $sformatf("a flit waited %0d cycles at port %0d before its accept at %0d, the bound is %0d",
-                                    longest_wait[p], p, longest_wait_edge[p], PORT_WAIT_LIMIT));
+        fail("port wait", $sformatf("bank %0d: a flit waited %0d cycles at port %0d before its accept at %0d, the bound is %0d",
+                                    bank, longest_wait[p], p, longest_wait_edge[p], PORT_WAIT_LIMIT));
     end
   endtask
+
+  function automatic longint mean_tenths(int p);
+    return port_carried[p] == 0 ? 0 : wait_total[p] * 10 / port_carried[p];
+  endfunction
 
   function automatic longint per_mille(longint part, longint whole);
     return whole == 0 ? 0 : (part * 1000 + whole / 2) / whole;
