@@ -165,6 +165,15 @@ which is also given to the sign-off as an extra bench
 (``signoff/prs_slice.toml``). Its coverage and mutant checks run it beside the
 12, and a release run leaves it out.
 
+With it the sign-off's mutant check catches 29 of the 30 mutants drawn over
+all modules and 18 of the 20 in control logic (run mut-5, commit b97ba77). The
+design's own 12 runs alone, which bind at a release, catch 28 of the 30. The
+mutant that only ``r7_port_share`` catches (number 10) holds bank 7's
+full-queue compare of the queue priority at one value. With that change made
+by hand, port 1 carried 0.7% of bank 7's flits and a flit waited 905 cycles
+(run bench-8m). The three survivors (12, 95 and 97) are proved to change no
+port (run proof-1, described below, where the same text drew number 11).
+
 Agent rules
 ~~~~~~~~~~~
 

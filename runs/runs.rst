@@ -354,6 +354,51 @@ layout.
      -
      -
      - 7 of 7 steps pass in 7.1 min
+   * - full-5
+     - a7699c6, layout as final-4
+     - make signoff from a clean clone, stopped at the hand-off fault run
+     - +76.8
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - views equal to final-4's; 91 of 91 read-back items, fault liberty_input not caught
+   * - hofault-1
+     - fee9acb, layout final-4
+     - hand-off read-back fault run
+     -
+     -
+     -
+     -
+     -
+     - 13 of 13 damaged views caught
+   * - bench-8
+     - b97ba77
+     - RTL simulation, r7_port_share on every bank
+     -
+     -
+     -
+     -
+     -
+     - 21 of 21 runs pass in 18.3 s; shares 49.3% to 50.7%, longest wait 4 cycles
+   * - bench-8m
+     - b97ba77, bank 7's full-queue compare held by hand
+     - RTL simulation of r7_port_share
+     -
+     -
+     -
+     -
+     -
+     - fails on bank 7 alone: port 1 0.7%, a wait of 905 cycles
+   * - mut-5
+     - b97ba77
+     - sign-off mutants, with r7_port_share as extra bench
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30, 18 of 20 caught (28 of 30 by the 12 runs alone)
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -388,6 +433,8 @@ Each run that decided something has a short record:
   check that stopped it, and the sign-off verdict
 * `proof-1 <mutant-proofs.rst>`_, the survivors of the sign-off's mutants,
   with runs bench-4b and mut-3
+* `full-5 <full-5.rst>`_, the whole build of the landed tree that the
+  hand-off fault run stopped, and run hofault-1
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
@@ -405,6 +452,12 @@ the bank compare of the walker's open-entry check (99) and the reset value
 of a poison buffer room flag (95). Runs bench-5 and mut-3 added three sweeps
 of the tracker entries to ``c2_ungranted``, which catch 19, 22, 93 and 99.
 Run proof-1 proved 11, 95 and 97 equal to the RTL.
+Run mut-4 left alive mutant 10, bank 7's full-queue compare of the queue
+priority, since no run of the sign-off's bench loaded bank 7 from both
+ports. Run bench-8 made ``r7_port_share`` load the eight banks in turn, and
+run bench-8m showed it failing on bank 7 with that compare held by hand. The
+sign-off's bench holds 12 runs at most, so ``r7_port_share`` joined its
+coverage and mutant checks as an extra bench, and run mut-5 caught mutant 10.
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
 layout of run final-4 and the flow's static drop on each rail.
