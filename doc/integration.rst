@@ -402,8 +402,8 @@ item                                 fails when
                                      clock lacks period, pulse width or insertion, or a reset input
                                      has a hold arc
 ``inputs``, ``outputs``, ``resets``  an arc at zero input slew and the 10 fF load differs by more
-                                     than 2 ps from the routed timing, or a reset's bound has negative
-                                     slack
+                                     than 2 ps from the routed timing of the same port edge, or a
+                                     reset's bound has negative slack
 ``bounds``, ``insertion``            the minimum period or insertion differs by more than 2 ps from
                                      the routed timing, or a pulse width is below the routed need
 ``pins/netlist``, ``sdc``, ``spef``  the netlist's ports differ from the abstract, or the constraints
@@ -418,8 +418,11 @@ item                                 fails when
 ==================================== ===============================================================
 
 The tolerance of 2 ps is well inside the 4 to 6 ps that flat timing can lose
-at the top. The largest differences measured are 0.10 ps on the input arcs,
-0.80 ps on the output arcs and 0.01 ps on the minimum period and insertion.
+at the top. Each edge of a port is compared with its own table, since the
+worse edge alone hides a table that is wrong on the other. On the layout of
+run final-4 the largest differences are 0.37 ps on the input arcs, 1.11 ps
+on the output arcs and 0.01 ps on the minimum period and insertion (run
+hocheck-2).
 The check prints the minimum period of ``clk`` as an estimate, and prints the
 hold and setup slack of each interface under the budgets, from which the
 table in "Clock and port budgets" is taken.
@@ -437,6 +440,8 @@ fault                 view                       damage                         
 ``liberty_bound``     ``prs_slice_func_tt.lib``  minimum period of ``clk`` removed            ``arcs``
 ``liberty_reset``     ``prs_slice_shift_ff.lib`` ``rst_n`` setup 50% longer                   ``resets``
 ``liberty_input``     ``prs_slice_shift_ss.lib`` ``rstc_req_valid`` setup 10 ps longer         ``inputs``
+``liberty_edge``      ``prs_slice_func_ss.lib``  ``rstc_done_valid`` falling output 10 ps     ``outputs``
+                                                 earlier, the rising one unchanged
 ``spef``              ``prs_slice.spef``         capacitance of ``rsp0_valid`` times 100      ``outputs``
 ``gds_layer``         ``prs_slice.gds``          a box on M8                                  ``gds_layers``
 ``gds_band``          ``prs_slice.gds``          an M7 box in the band                        ``gds_band``

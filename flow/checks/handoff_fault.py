@@ -67,12 +67,12 @@ def close_band(arguments, text):
     return text[:start] + f"     RECT  0 0 {size.group(1)} {size.group(2)} ;\n" + text[end:]
 
 
-def change_arc(pin, change, text):
+def change_arc(pin, change, text, edges=("rise", "fall")):
     for start, end in timing_groups(text, pin):
         group = text[start:end]
         late = "timing_type : rising_edge" in group and "sdf_cond" not in group
         if late or "timing_type : setup_rising" in group:
-            kinds = "cell_rise|cell_fall" if late else "rise_constraint|fall_constraint"
+            kinds = "|".join(f"cell_{edge}" if late else f"{edge}_constraint" for edge in edges)
 
             def changed_values(match):
                 numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda value: f"{change(float(value.group(0))):.2f}", match.group(2))
@@ -92,6 +92,13 @@ def scale_arc(arguments, text):
 def shift_arc(arguments, text):
     step = float(arguments.values[1])
     return change_arc(arguments.values[0], lambda value: value + step, text)
+
+
+def shift_edge(arguments, text):
+    pin, edge, step = arguments.values[0], arguments.values[1], float(arguments.values[2])
+    if edge not in ("rise", "fall"):
+        sys.exit(f"handoff fault: no edge {edge}")
+    return change_arc(pin, lambda value: value + step, text, (edge,))
 
 
 def drop_arc(arguments, text):
@@ -177,6 +184,7 @@ DAMAGES = {
     "close-band": close_band,
     "scale-arc": scale_arc,
     "shift-arc": shift_arc,
+    "shift-edge": shift_edge,
     "drop-arc": drop_arc,
     "swap-rows": swap_rows,
     "rename-port": rename_port,

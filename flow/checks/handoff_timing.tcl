@@ -228,8 +228,9 @@ verdict arcs/$view [expr {![llength $missing] && [dict size $counts] > 0}] \
 # The slack of a port against one clock is taken from that clock's path
 # group alone, so that paths under the exceptions between the clocks (such as
 # scan_en into the other clock's flops) do not stand in for the arc.
-proc port_slack {port clock delay} {
-  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+proc port_slack {port clock delay {edge ""}} {
+  set side [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+  set side [expr {$edge eq "" ? "-$side" : "-${edge}_$side"}]
   set paths [find_timing_paths $side $port -path_delay $delay -path_group $clock -group_path_count 1]
   if {![llength $paths]} {
     return INF
@@ -301,40 +302,48 @@ dict for {name related} $timed {
     set add -add_delay
   }
 }
+# Each edge of the port is compared with its own table, because the worse
+# of the two edges alone can hide a table that is far off on the other.
 dict for {name related} $timed {
   set port [get_ports $name]
   set group [expr {[get_property $port direction] eq "input" ? "inputs" : "outputs"}]
   foreach pin $related {
     set clock [dict get $clock_of_port $pin]
     set cycle [dict get $period $clock]
-    set max [port_slack $port $clock max]
-    set min [port_slack $port $clock min]
-    foreach kind [expr {$group eq "inputs" ? {setup hold} : {late early}}] {
-      set label [expr {[llength $related] > 1 ? "$kind to $pin" : $kind}]
-      if {![dict exists [arcs_of $name $kind] $pin]} {
-        dict lappend results $group [list $name $label "" ""]
-        continue
+    foreach edge {rise fall} {
+      set max [port_slack $port $clock max $edge]
+      set min [port_slack $port $clock min $edge]
+      foreach kind [expr {$group eq "inputs" ? {setup hold} : {late early}}] {
+        set label [expr {[llength $related] > 1 ? "$kind $edge to $pin" : "$kind $edge"}]
+        if {![dict exists [arcs_of $name $kind] $pin]} {
+          dict lappend results $group [list $name $label "" ""]
+          continue
+        }
+        set entry [dict get [arcs_of $name $kind] $pin]
+        if {![llength [dict get $entry $edge]]} {
+          dict lappend results $group [list $name $label "" ""]
+          continue
+        }
+        switch $kind {
+          setup {
+            set value [worst $entry $edge max]
+            set routed [expr {$max eq "INF" ? "INF" : $cycle - $setup_margin - $max}]
+          }
+          hold {
+            set value [worst $entry $edge max]
+            set routed [expr {$min eq "INF" ? "INF" : -$min - $hold_margin}]
+          }
+          late {
+            set value [expr {[worst $entry $edge max] * [dict get $derate late]}]
+            set routed [expr {$max eq "INF" ? "INF" : $cycle - $setup_margin - $max}]
+          }
+          early {
+            set value [expr {[worst $entry $edge min] * [dict get $derate early]}]
+            set routed [expr {$min eq "INF" ? "INF" : $min + $hold_margin}]
+          }
+        }
+        dict lappend results $group [list $name $label $value $routed]
       }
-      set entry [dict get [arcs_of $name $kind] $pin]
-      switch $kind {
-        setup {
-          set value [worst $entry {rise fall} max]
-          set routed [expr {$max eq "INF" ? "INF" : $cycle - $setup_margin - $max}]
-        }
-        hold {
-          set value [worst $entry {rise fall} max]
-          set routed [expr {$min eq "INF" ? "INF" : -$min - $hold_margin}]
-        }
-        late {
-          set value [expr {[worst $entry {rise fall} max] * [dict get $derate late]}]
-          set routed [expr {$max eq "INF" ? "INF" : $cycle - $setup_margin - $max}]
-        }
-        early {
-          set value [expr {[worst $entry {rise fall} min] * [dict get $derate early]}]
-          set routed [expr {$min eq "INF" ? "INF" : $min + $hold_margin}]
-        }
-      }
-      dict lappend results $group [list $name $label $value $routed]
     }
   }
 }
