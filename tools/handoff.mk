@@ -178,6 +178,7 @@ $(eval $(call handoff_fault,liberty_arc,$(TOP)_func_ss.lib,scale-arc rsp0_valid 
 $(eval $(call handoff_fault,liberty_bound,$(TOP)_func_tt.lib,drop-arc clk minimum_period,func_tt,arcs/func_tt))
 $(eval $(call handoff_fault,liberty_reset,$(TOP)_shift_ff.lib,scale-arc rst_n 1.5,shift_ff,resets/shift_ff))
 $(eval $(call handoff_fault,liberty_input,$(TOP)_shift_ss.lib,shift-arc rstc_req_valid 10,shift_ss,inputs/shift_ss))
+$(eval $(call handoff_fault,liberty_edge,$(TOP)_func_ss.lib,shift-edge rstc_done_valid fall -10,func_ss,outputs/func_ss))
 $(eval $(call handoff_fault,spef,$(TOP).spef,scale-net rsp0_valid 100,func_ss,outputs/func_ss))
 $(eval $(call handoff_fault,gds_layer,$(TOP).gds,add-shape 80 0 10 10 20 20,structure,gds_layers: .*stack does not have: M8 80/0))
 $(eval $(call handoff_fault,gds_band,$(TOP).gds,add-shape 70 0 170 10 171 20,structure,gds_band))
