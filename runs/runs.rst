@@ -399,6 +399,42 @@ layout.
      -
      -
      - 29 of 30, 18 of 20 caught (28 of 30 by the 12 runs alone)
+   * - hocheck-2
+     - d786afe, layout final-4
+     - hand-off read-back, each port edge against its own table
+     -
+     -
+     -
+     -
+     -
+     - 91 of 91 items; largest difference 0.37 ps on inputs, 1.11 ps on outputs
+   * - hofault-2
+     - fce4423, layout final-4
+     - hand-off read-back fault run
+     -
+     -
+     -
+     -
+     -
+     - 14 of 14 damaged views caught
+   * - full-6
+     - b97ba77, layout as final-4
+     - make signoff from a clean clone, with --record
+     - +72.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 pass; 105,015 cells, 50.64%
+   * - ci-6
+     - fce4423
+     - continuous integration from a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 7.1 min
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -435,6 +471,8 @@ Each run that decided something has a short record:
   with runs bench-4b and mut-3
 * `full-5 <full-5.rst>`_, the whole build of the landed tree that the
   hand-off fault run stopped, and run hofault-1
+* `full-6 <full-6.rst>`_, the whole sign-off of the landed tree from a clean
+  clone, with its verdict
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the

@@ -11,69 +11,60 @@ macros.
 
 ![Routed layout of prs_slice, run final-4](runs/layout.png)
 
-The sign-off command gave SIGNOFF PASS, 28 checks passed, on the layout of
-commit 2b40a7e (run full-4). The block is still not signed off as landed,
-for two reasons. `make signoff` from that clean clone stopped at the project's
-own hand-off read-back check, on one input arc that the timing model writer
-overstated, and the verdict comes from the command run by hand on the same
-build; the views have been fixed since. And the RTL changed after that run
-(review R8, commit 751ba0a), so the landed layout (run final-4) has passed the
-project's checks but no whole sign-off run.
+`make signoff` from a clean clone of commit b97ba77 gave SIGNOFF PASS, with
+28 checks passed and no pending item of the sign-off command (run full-6).
+The block is signed off at 900 MHz on the frozen outline, with no shape on M8,
+M9 or the reserved M7 band, and the workload meets its throughput and walk
+goals. The release run of 1.0 is described under "Release".
 
 ## Targets and results
 
 Each figure names the run that measured it, recorded in `runs/`, and the
 commit of that run. Slacks are the worst of both clocks. Sign-off figures are
-those of run full-4, on the layout of run final-3.
+those of run full-6, whose layout is the same as that of run final-4.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +112.2 ps at SS, +292.1 ps at FF (sign-off); +76.8 ps at SS on final-4 (flow) | full-4, final-4 | 2b40a7e, 53c6025 |
-| hold | slack at least 0 at SS and FF | +24.5 ps at SS, +9.3 ps at FF (sign-off); +11.9 ps at FF on final-4 (flow) | full-4, final-4 | 2b40a7e, 53c6025 |
-| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +777.5 ps at SS and +875.7 ps at FF | full-4 | 2b40a7e |
-| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-4 | 2b40a7e |
-| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; port registers within 9.5 ps of the `clk` mean at SS and 9.1 ps at FF; `clocks`, `sdc` and `constrained` pass | full-4 | 2b40a7e |
-| SLVT share | at most 35% of instances | 2.2% after synthesis | final-4 | 53c6025 |
-| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 50.38% routed | full-4 | 2b40a7e |
-| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-4 | 2b40a7e |
-| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-4, final-4 | 2b40a7e, 53c6025 |
-| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-4 | 2b40a7e |
-| static IR drop at SS | at most 3% per rail | 1.61% VDD, 1.66% VSS at 85.1 mW with the workload activity (estimate, typical-only SRAM views) | full-4 | 2b40a7e |
-| lookup latency, `latency` run | at most 8 cycles | 7 cycles | full-4 | 2b40a7e |
-| throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | full-4 | 2b40a7e |
-| walk time, `workload` run | at most 1,600 cycles | 1,226 cycles | full-4 | 2b40a7e |
-| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,582 cycles | bench-7 | 0afc2e1 |
-| port fairness, `r7_port_share` run | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 50.1% and 49.9%, longest wait 4 cycles | bench-7 | 0afc2e1 |
-| cell count | planned 48,000 instances | 81,317 after synthesis (planned size corrected to this count), 105,015 cells routed | final-4 | 53c6025 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20; three of the four left are proved to change no port | mut-4, proof-1 | 0afc2e1 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass, on the layout before R8 | full-4 | 2b40a7e |
+| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +72.6 ps at SS, +221.2 ps at TT, +291.7 ps at FF | full-6 | b97ba77 |
+| hold | slack at least 0 at SS and FF | +22.9 ps at SS, +13.8 ps at TT, +9.1 ps at FF | full-6 | b97ba77 |
+| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +826.3 ps at SS and +908.3 ps at FF | full-6 | b97ba77 |
+| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-6 | b97ba77 |
+| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; port registers within 9.4 ps of the `clk` mean at SS and 9.9 ps at FF; `clocks`, `sdc` and `constrained` pass | full-6 | b97ba77 |
+| SLVT share | at most 35% of instances | 2.2% after synthesis, 3.0% after placement | full-6 | b97ba77 |
+| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 50.64% routed | full-6 | b97ba77 |
+| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-6 | b97ba77 |
+| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-6 | b97ba77 |
+| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-6 | b97ba77 |
+| static IR drop at SS | at most 3% per rail | 1.61% VDD, 1.66% VSS at 85.5 mW with the workload activity (estimate, typical-only SRAM views) | full-6 | b97ba77 |
+| lookup latency, `latency` run | at most 8 cycles | 7 cycles | full-6 | b97ba77 |
+| throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | full-6 | b97ba77 |
+| walk time, `workload` run | at most 1,600 cycles | 1,226 cycles | full-6 | b97ba77 |
+| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,582 cycles | full-6 | b97ba77 |
+| port fairness, `r7_port_share` run | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 49.3% to 50.7% on each of the eight banks, longest wait 4 cycles | bench-8 | b97ba77 |
+| cell count | planned 48,000 instances | 81,317 after synthesis (planned size corrected to this count), 105,015 cells routed | full-6 | b97ba77 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 with `r7_port_share` as extra bench (28 of 30 by the 12 runs alone); the three left are proved to change no port | full-6, proof-1 | b97ba77 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | full-6 | b97ba77 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass | full-6 | b97ba77 |
 
-Closed on the layout of run final-3, by run full-4: setup and hold at SS, TT
-and FF in both modes, clocks and port skew, the constraints' audits
-(`sdc`, `constrained`, `exceptions`), routing, slew and capacitance,
-crossings, DRC, LVS as far as the kit allows (metal traced to the cells'
-pins), equivalence, gate simulation, coverage, mutants, power, IR drop and
-the goals. By the project's own checks: the outline, pins, macro placement
-and reserved M7 band, the scan chains, the four-state reset check and, after
-the views were fixed, the hand-off read-back. By the testbench: latency,
-throughput, walk time, port fairness and the cases of all plan reviews.
+Closed by run full-6: setup and hold at SS, TT and FF in both modes, clocks
+and port skew, the constraints' audits (`sdc`, `constrained`,
+`exceptions`), routing, slew and capacitance, crossings, DRC, LVS as far as
+the kit allows (metal traced to the cells' pins), equivalence, gate
+simulation, coverage, mutants, power, IR drop and the goals. By the
+project's own checks in the same run: the outline, pins, macro placement and
+reserved M7 band, the scan chains, the four-state reset check and the
+hand-off read-back. By the testbench: latency, throughput, walk time, port
+fairness and the cases of all plan reviews.
 
 Open:
 
-- No whole `make signoff` has passed end to end, and none has run on the
-  landed tree. The next one must run from a clean clone of the landed
-  commit, with `--record`, and then the release run.
-- Mutant 10 of the last draw survives: bank 7's full-queue compare in the new
-  queue priority (`rtl/prs_slice.sv`), which the sign-off's bench does not
-  reach because `r7_port_share` is not among its 12 runs. It needs a better
-  test. The other three survivors are proved to change no port (run proof-1).
-- The flow's own drop estimate at the default toggle rate reads 2.5% to 2.7%,
-  over the grid's 2% design target, with the worst point beside the core
-  clock's root buffers under the reserved band. Sign-off, with the workload's
-  activity, reads 1.66%.
 - The planned size: the specification's 48,000 instances is corrected to the
   81,317 that synthesis gives at the smallest tracker, and `signoff/pending`
   lists the locked count against which the size check judges.
+- The flow's own drop estimate at the default toggle rate reads 2.5% on
+  both rails, over the grid's 2% design target, with the worst point beside
+  the core clock's root buffers under the reserved band. Sign-off, with the
+  workload's activity, reads 1.66%, within the 2% target and the 3% limit.
 
 ## RTL freeze
 
@@ -145,14 +136,14 @@ missing, and then runs `make ci` with a fresh `HOME`, the system's `PATH`, and
 `function`, `bench` and `flow` steps run side by side, and the four steps on
 the placed design follow the flow, also side by side. A failing step fails the
 run. `make ci-STEP` runs one step alone, and `make ci BUILD=FOLDER` builds in
-another folder. From an empty build folder the run took 7.1 minutes on the
-landed tree (run ci-5, commit 76324e8), most of it in the bench, the
-sign-off's function checks and the early sign-off, which run side by side.
+another folder. From an empty build folder the run took 7.1 minutes (run
+ci-6, commit fce4423), most of it in the bench, the sign-off's function checks
+and the early sign-off, which run side by side.
 
 | step | command | fails on |
 |---|---|---|
 | `function` | `signoff run signoff/prs_slice.toml --only lock,design,bench,mutants` | a FAIL or ERROR verdict, such as a changed locked file, a failing bench run or too few mutants caught |
-| `bench` | `make bench-verilator` | any of the 20 testbench runs failing, among them the eight that the sign-off's bench of 12 runs leaves out |
+| `bench` | `make bench-verilator` | any of the 21 testbench runs failing, among them the nine that the sign-off's bench of 12 runs leaves out |
 | `flow` | `make tech synth floorplan pdn place` | a stage that stops with an error |
 | `gate` | `make place-gate check-place-gate-fault` | an item of the placement gate, or a damaged input that the gate passes |
 | `floorplan` | `make check-floorplan check-floorplan-fault` | an item of the floorplan check, or a damaged layout that the check passes |
