@@ -435,6 +435,15 @@ layout.
      -
      -
      - 7 of 7 steps pass in 7.1 min
+   * - release-1.0
+     - 0df61f1, layout as final-4
+     - make signoff from a clean clone, with --release
+     - +72.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 pass, record 21 of 21; 105,015 cells, 50.64%
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -473,6 +482,8 @@ Each run that decided something has a short record:
   hand-off fault run stopped, and run hofault-1
 * `full-6 <full-6.rst>`_, the whole sign-off of the landed tree from a clean
   clone, with its verdict
+* `release-1.0 <release-1.0.rst>`_, the release run of 1.0 with the release
+  bars, and the checksums of its hand-off views
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
@@ -498,4 +509,5 @@ sign-off's bench holds 12 runs at most, so ``r7_port_share`` joined its
 coverage and mutant checks as an extra bench, and run mut-5 caught mutant 10.
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
-layout of run final-4 and the flow's static drop on each rail.
+layout of run final-4 and the flow's static drop on each rail. Runs full-6
+and release-1.0 rebuilt that layout, and drew the same picture.

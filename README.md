@@ -9,13 +9,13 @@ poison writes. It is built in the ASAP7 PDK at 900 MHz on a metal stack cut to
 M1 to M7, as one flat block with a core of 342.8 x 171.5 um and ten SRAM
 macros.
 
-![Routed layout of prs_slice, run final-4](runs/layout.png)
+![Routed layout of prs_slice, run final-4, rebuilt by runs full-6 and release-1.0](runs/layout.png)
 
 `make signoff` from a clean clone of commit b97ba77 gave SIGNOFF PASS, with
 28 checks passed and no pending item of the sign-off command (run full-6).
 The block is signed off at 900 MHz on the frozen outline, with no shape on M8,
 M9 or the reserved M7 band, and the workload meets its throughput and walk
-goals. The release run of 1.0 is described under "Release".
+goals. Release 1.0 is commit 0df61f1, described under "Release".
 
 ## Targets and results
 
@@ -65,6 +65,20 @@ Open:
   both rails, over the grid's 2% design target, with the worst point beside
   the core clock's root buffers under the reserved band. Sign-off, with the
   workload's activity, reads 1.66%, within the 2% target and the 3% limit.
+
+## Release
+
+Release 1.0 of `prs_slice` is commit 0df61f1. `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it built the layout and the
+hand-off views, passed the project's own checks with their fault runs and
+the hand-off read-back (91 of 91 items, 14 of 14 damaged views), and gave
+SIGNOFF PASS with 29 checks passed under the release bars, its figures equal
+to those recorded by run full-6 (run release-1.0, `runs/release-1.0.rst`,
+which also lists the checksums of the views). Nothing of the sign-off
+command stands open. Two items of the project stay listed: the planned size
+in `signoff/pending`, and mutant 10, which only the extra bench
+`r7_port_share` catches, so that a release, which counts the design's own 12
+runs alone, catches 28 of the 30 mutants.
 
 ## RTL freeze
 
