@@ -61,8 +61,8 @@ Open:
 - The planned size: the specification's 48,000 instances is corrected to the
   81,317 that synthesis gives at the smallest tracker, and `signoff/pending`
   lists the locked count against which the size check judges.
-- The flow's own drop estimate at the default toggle rate reads 2.5% on
-  both rails, over the grid's 2% design target, with the worst point beside
+- The flow's own drop estimate at the default toggle rate reads 2.52% on VDD
+  and 2.51% on VSS (run final-4, rebuilt unchanged by full-6), over the grid's 2% design target, with the worst point beside
   the core clock's root buffers under the reserved band. Sign-off, with the
   workload's activity, reads 1.66%, within the 2% target and the 3% limit.
 
