@@ -18,8 +18,7 @@ check's fault run, before the sign-off command:
 The damage was too small to be seen. In the shift view at SS the setup of
 ``rstc_req_valid`` is -10.04 ps, so lengthening it by 10% moved it by 1.0 ps,
 under the check's 2 ps tolerance. On the layout of run full-4 (final-3), where
-this fault was written and caught, the setup was large enough for 10% to show,
-and the fault run was not repeated on final-4. The fault now
+this fault was written and caught, the setup was large enough for 10% to show. The fault now
 adds a fixed 10 ps to the arc's values (commits 52ad53b and fee9acb), and on
 the same layout the check fails as it must:
 
