@@ -59,7 +59,11 @@ def main():
     if empty != sorted(arguments.black_boxes):
         sys.exit(f"gds: cells without layout are {' '.join(empty[:5]) or 'none'}, expected {' '.join(arguments.black_boxes)}")
     print(f"gds: {' '.join(empty)} left as empty cells")
-    merged.write(arguments.out)
+    # The stream carries no write time, so that the same layout always gives
+    # the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(arguments.out, options)
     print(f"gds: {arguments.out} written, {merged.cells()} cells")
 
 
