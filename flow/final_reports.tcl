@@ -11,13 +11,8 @@ proc drc_count {report} {
   return $count
 }
 
-proc final_figures {reports} {
-  set figures {}
-  lappend figures slew_violations [sta::max_slew_violation_count]
-  lappend figures capacitance_violations [sta::max_capacitance_violation_count]
-  lappend figures fanout_violations [sta::max_fanout_violation_count]
-
-  # static drop with the SRAM powers of the specification
+# static drop with the SRAM powers of the specification
+proc ir_setup {} {
   foreach inst [[ord::get_db_block] getInsts] {
     switch [[$inst getMaster] getName] {
       fakeram_256x128 { set_pdnsim_inst_power -inst [$inst getName] -power 5e-3 }
@@ -29,6 +24,15 @@ proc final_figures {reports} {
   set_pdnsim_net_voltage -net VDD -voltage 0.63 -corner func_ss
   set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner func_ss
   set_pdnsim_source_settings -strap_track_pitch 2
+}
+
+proc final_figures {reports} {
+  set figures {}
+  lappend figures slew_violations [sta::max_slew_violation_count]
+  lappend figures capacitance_violations [sta::max_capacitance_violation_count]
+  lappend figures fanout_violations [sta::max_fanout_violation_count]
+
+  ir_setup
   foreach net {VDD VSS} {
     set name [string tolower $net]
     tee -variable text -quiet [list analyze_power_grid -net $net -corner func_ss -source_type STRAPS \
