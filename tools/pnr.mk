@@ -196,3 +196,16 @@ check-floorplan-fault: $(PLACE_DIR)/$(TOP).odb
 pnr-force:
 
 .PHONY: outline floorplan pdn place picture scan cts route eco gds final-pictures check-gds check-gds-fault check-floorplan check-floorplan-fault pnr-force
+
+# drop by cell class and by supply path, on the final layout or another given
+IR_CAUSES_DB ?= $(FINAL_DIR)/$(TOP).odb
+IR_CAUSES_SPEF ?= $(FINAL_DIR)/$(TOP).spef
+IR_CAUSES_DIR ?= $(BUILD)/ir_causes
+
+# The layout is read as it stands, and never rebuilt for this.
+ir-causes:
+	@test -s $(IR_CAUSES_DB) && test -s $(IR_CAUSES_SPEF)
+	@mkdir -p $(IR_CAUSES_DIR)
+	$(call run_stage,flow/ir_causes.tcl,$(IR_CAUSES_DIR),ir_causes,STAGE_DB=$(IR_CAUSES_DB) ROUTED_SPEF=$(IR_CAUSES_SPEF))
+
+.PHONY: ir-causes
