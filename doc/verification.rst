@@ -165,14 +165,28 @@ which is also given to the sign-off as an extra bench
 (``signoff/prs_slice.toml``). Its coverage and mutant checks run it beside the
 12, and a release run leaves it out.
 
-With it the sign-off's mutant check catches 29 of the 30 mutants drawn over
-all modules and 18 of the 20 in control logic (run mut-5, commit b97ba77). The
-design's own 12 runs alone, which bind at a release, catch 28 of the 30. The
-mutant that only ``r7_port_share`` catches (number 10) holds bank 7's
+A release counts the design's own 12 runs alone. Mutant 10 holds bank 7's
 full-queue compare of the queue priority at one value. With that change made
-by hand, port 1 carried 0.7% of bank 7's flits and a flit waited 905 cycles
-(run bench-8m). The three survivors (12, 95 and 97) are proved to change no
-port (run proof-1, described below, where the same text drew number 11).
+by hand, port 1 carried 0.7% of bank 7's flits in ``r7_port_share`` and a flit
+waited 905 cycles (run bench-8m), but no run of the 12 loaded bank 7 from both
+ports, so the mutant survived them. ``c4_hot_bank`` ends with the same
+sweep of the eight banks (see "One bank from both ports" below), and the 12
+runs alone catch it.
+
+======= ================================================ ============ =============
+run     bench                                            all modules  control logic
+======= ================================================ ============ =============
+mut-5   the 12 runs and ``r7_port_share``                29 of 30     18 of 20
+mut-6   the 12 runs, ``c4_hot_bank`` without the sweep   28 of 30     18 of 20
+mut-7   the 12 runs, ``c4_hot_bank`` with the sweep      29 of 30     18 of 20
+======= ================================================ ============ =============
+
+The sign-off command refuses ``--only`` together with ``--release``. Runs
+mut-6 and mut-7 therefore ran its mutant check alone, with a copy of
+``signoff/prs_slice.toml`` in the build folder that leaves out the extra
+bench. Both drew the same 50 mutants, and in mut-7 ``c4_hot_bank`` caught
+mutant 10. The three survivors (12, 95 and 97) are proved to change no port
+(run proof-1, described below, where the same text drew number 11).
 
 Agent rules
 ~~~~~~~~~~~
@@ -246,6 +260,20 @@ retry included and acknowledges left out. It fails when, on any bank,
 The log gives one line for each bank, with each port's share, its longest
 wait and the cycle of it, and its mean wait, and a last line with the range of
 the shares and the longest wait over the eight banks.
+
+``c4_hot_bank`` runs the same sweep with the same bounds once its walk is
+done, after its traffic has drained and the model and counters have been
+checked. Its earlier checks and its walk figure are unchanged (8,582 cycles
+from the accept to the done report). The run grows from 9,814 to 28,986
+simulated cycles, and its watchdog from 40,000 to 45,000 cycles. In the
+sign-off's bench it took 2.5 s in Verilator against 1.5 s before, and the 12
+runs together 12.2 s, within the 40 s that the sign-off allows. On the
+unmodified RTL all 12 runs pass, ``c4_hot_bank`` with shares of 49.7% to
+50.3% and a longest wait of 4 cycles on every bank, and ``r7_port_share``
+passes with its figures of run bench-8, as do the other eight runs of
+``make bench-verilator`` (run bench-9). With mutant 10 made by
+hand, ``c4_hot_bank`` fails on bank 7 alone, where port 1 carried 3 of 719
+flits (0.4%) and a flit waited 1,002 cycles (run bench-9m).
 
 Last free tracker entry
 ~~~~~~~~~~~~~~~~~~~~~~~

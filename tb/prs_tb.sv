@@ -2471,11 +2471,14 @@ module prs_tb;
   // Both request ports feed bank 5 with reads and evicts to ever
   // different sets while domain 7 is reset. Port 0 keeps to the even sets
   // and port 1 to the odd ones, because a flit that waits at one port may
-  // reach the bank after later flits of the other.
+  // reach the bank after later flits of the other. The eight banks are then
+  // loaded in turn as in r7_port_share, because a release leaves that run
+  // out and no other run of the sign-off's bench loads every bank from both
+  // ports.
   task automatic run_c4_hot_bank();
     longint accept_edge;
     longint span;
-    run_limit = 40000;
+    run_limit = 45000;
     power_on();
     set_agents(8, 4);
     for (int n = 0; n < 64; n++)
@@ -2515,6 +2518,12 @@ module prs_tb;
     if (both_presented * 100 < span * 95)
       fail("bench", $sformatf("both request ports presented a flit in only %0d of %0d cycles", both_presented, span));
     wait_reset_done(8000);
+
+    // every bank from both ports
+    quiesce(8000);
+    model.final_check(cycle);
+    check_counters();
+    port_share_sweep();
   endtask
 
   // Both request ports offer reads and evicts to one bank in every cycle,
@@ -2524,12 +2533,17 @@ module prs_tb;
   // turn, each from a fresh power-up once the last one's traffic has
   // drained and the model and counters have been checked.
   task automatic run_r7_port_share();
+    run_limit = 25000;
+    port_share_sweep();
+  endtask
+
+  // the eight banks in turn, and the range over them
+  task automatic port_share_sweep();
     longint share_low = 1000;
     longint share_high = 0;
     longint wait_worst = -1;
     int wait_worst_bank = 0;
     int wait_worst_port = 0;
-    run_limit = 25000;
     for (int bank = 0; bank < 8; bank++) begin
       if (bank > 0) begin
         quiesce(2000);
