@@ -15,7 +15,29 @@ set dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*]
 set_dont_use [concat $dont_use SDF*_ASAP7_75t_SL CKINVDC*_ASAP7_75t_SL SDFL* DFF* DHL* DLL*]
 
 # placement
+# The cells under the middle of the M7 band draw their current along M6 for
+# up to 57 um to the nearest M7 strap, and the crossbar and the banks' front
+# ends gather there. A screen of 40% over the middle of the band below the
+# macros spreads them towards the band edges while the cells are spread. It
+# is lifted before legalization, which would fail on the tap cells under it.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    set band_left [expr {double([$box xMin]) / $dbu}]
+    set band_right [expr {double([$box xMax]) / $dbu}]
+  }
+}
+set macro_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  expr {double([[$inst getBBox] yMin]) / $dbu}
+}]]
+set screen_inset 25.0
+set screen [create_blockage -max_density 40 -region [list [expr {$band_left + $screen_inset}] \
+  [expr {double([[$block getCoreArea] yMin]) / $dbu}] [expr {$band_right - $screen_inset}] $macro_bottom]]
 global_placement -timing_driven -density 0.55
+odb::dbBlockage_destroy $screen
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -64,6 +64,18 @@ foreach {west east} [lmap entry $banks { lindex $entry 0 }] {
     [expr {$x0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y / $dbu}] [join [mouth_usage {*}$region] {; }]]
   incr channel
 }
+
+# The south strip under the M7 band has no M6 tracks left between the wide
+# supply straps, so its horizontal signals go to M4 and M2.
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    set band_box [list [$box xMin] [[$block getCoreArea] yMin] [$box xMax] [[[lindex $banks 0 0] getBBox] yMin]]
+  }
+}
+lappend lines [format "band strip, x %.1f to %.1f um, y %.1f to %.1f um: %s" \
+  [expr {[lindex $band_box 0] / $dbu}] [expr {[lindex $band_box 2] / $dbu}] [expr {[lindex $band_box 1] / $dbu}] \
+  [expr {[lindex $band_box 3] / $dbu}] [join [mouth_usage {*}$band_box] {; }]]
 set mouths [open $reports/channel_mouths.rpt w]
 puts $mouths [join $lines \n]
 close $mouths
