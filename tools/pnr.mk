@@ -57,7 +57,7 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/floorplan.inputs
 	$(call run_stage,flow/floorplan.tcl,$(FLOORPLAN_DIR),floorplan)
 	@grep '^floorplan:' $(FLOORPLAN_DIR)/floorplan.log
 
-$(PDN_DIR)/pdn.inputs: flow/pdn.tcl $(FLOORPLAN_DIR)/$(TOP).odb pnr-force
+$(PDN_DIR)/pdn.inputs: flow/pdn.tcl flow/pdn_grid.tcl flow/pdn_band.tcl $(FLOORPLAN_DIR)/$(TOP).odb pnr-force
 	$(pnr_inputs)
 
 $(PDN_DIR)/$(TOP).odb: $(PDN_DIR)/pdn.inputs
