@@ -12,10 +12,15 @@ read_spef $::env(ROUTED_SPEF)
 
 # violations left after routing
 set scenes {func_ss func_ff shift_ss shift_ff}
-set setup_misses [tcl::mathop::+ {*}[lmap scene $scenes { expr {[sta::worst_slack -max -scene $scene] < 0} }]]
-# Hold is kept 8 ps above zero at every corner, because flat timing at the top
-# reads hold at the port registers a few picoseconds worse than the block alone.
-set hold_target 8.0
+# Setup is kept 66 ps above zero, so that sign-off, which read setup 4 ps
+# worse than the flow on final-4, finds at least the 60 ps that the block
+# keeps for the top's clock and supply.
+set setup_target 66.0
+set setup_misses [tcl::mathop::+ {*}[lmap scene $scenes { expr {[sta::worst_slack -max -scene $scene] < $setup_target} }]]
+# Hold is kept 12 ps above zero at every corner, because flat timing at the top
+# reads hold at the port registers a few picoseconds worse than the block
+# alone, and sign-off read hold at FF 2.8 ps worse than the flow on final-4.
+set hold_target 12.0
 set hold_misses [tcl::mathop::+ {*}[lmap scene $scenes { expr {[sta::worst_slack -min -scene $scene] < $hold_target} }]]
 # Case analysis holds scan_en constant in both modes, which hides the slew of
 # its buffer tree from the count and the repair, while sign-off still judges
@@ -25,7 +30,7 @@ foreach mode {func shift} {
   unset_case_analysis [get_ports scan_en]
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: setup missed in $setup_misses scenes, hold under $hold_target ps in $hold_misses, $electrical slew and capacitance violations"
+puts "eco: setup under $setup_target ps in $setup_misses scenes, hold under $hold_target ps in $hold_misses, $electrical slew and capacitance violations"
 
 set rounds 0
 if {$setup_misses || $hold_misses || $electrical} {
@@ -52,8 +57,8 @@ if {$setup_misses || $hold_misses || $electrical} {
     set_mode $mode
     set_case_analysis $level [get_ports scan_en]
   }
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 10
+  repair_timing -setup -setup_margin [expr {$setup_target + 4}]
+  repair_timing -hold -hold_margin [expr {$hold_target + 3}]
 
   # Cells that the repair left alone are locked while the new and resized
   # ones are legalized, so that only those move.
