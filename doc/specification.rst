@@ -31,8 +31,8 @@ toward memory for it.
 The slice is built in the ASAP7 PDK as one flat level of standard cells and
 ten SRAM macros, and runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
 Synthesis gives 81,317 standard-cell instances (commit 751ba0a), and the
-routed layout holds 105,015 cells with its buffers, clock trees and hold
-repair (run final-4). The planned size of 48,000
+routed layout holds 110,865 cells with its buffers, clock trees and hold
+repair (run final-5, commit 2b2f8a7). The planned size of 48,000
 instances is corrected to the synthesized count (see "Units"). M8 and M9 have
 been removed from the die's metal stack, so the block routes signals and
 supplies on M1 to M7. ``make tech``
@@ -517,11 +517,11 @@ with repeaters and the round-robin selection takes about half the cycle
 (estimate).
 
 In the routed design the worst setup paths at SS are not in cycle 5. They run
-from a bank's poison buffer into the poison queue (+70.2 ps) and from the
-tracker's snoop buffer through the crossbar into a response port register
-(+79.9 ps) (run final-1, commit 09c75f1). SLVT cells make up 2.7% of the
-instances after synthesis (run synth-2) and 1.0% after placement (run
-final-1).
+from the set counter of bank 2's walker into the request stage of bank 7's
+pipeline (+67.5 ps) and from a bank's poison buffer through the crossbar into
+a response port register (+71.4 ps) (run final-5, commit 2b2f8a7). SLVT cells
+make up 2.2% of the instances after synthesis (commit 751ba0a) and 3.7% after
+placement (run final-5).
 
 Memories
 --------
@@ -551,14 +551,29 @@ ring         ``ring_clk`` 10 ns (100 MHz), asynchronous to clk    10 ns     ring
 
 Both clocks have 30 ps of setup and 8 ps of hold uncertainty. Hold is also
 met at the fast corner. The routed design meets setup and hold at both
-corners in both modes (run final-1, commit 09c75f1):
+corners in both modes (run final-5, commit 2b2f8a7):
 
-====== ============= ============= ========== ==========
-mode   setup SS (ps) setup FF (ps) hold SS    hold FF
-====== ============= ============= ========== ==========
-func   +70.2         +317.5        +14.7      +8.2
-shift  +815.0        +902.0        +14.7      +8.2
-====== ============= ============= ========== ==========
+====== ============= ============= ============ ============
+mode   setup SS (ps) setup FF (ps) hold SS (ps) hold FF (ps)
+====== ============= ============= ============ ============
+func   +67.5         +288.1        +28.1        +15.1
+shift  +812.3        +900.7        +28.1        +15.1
+====== ============= ============= ============ ============
+
+The ``func`` slacks after each stage of the same run are listed below. The
+placement and scan stages are timed with ideal clocks, so hold is repaired
+from the clock-tree stage on. The ECO repairs whenever setup at a corner is
+under 66 ps or hold under 12 ps, because sign-off has read both a few
+picoseconds worse than the flow.
+
+=================== ============= ============= ============ ============
+stage               setup SS (ps) setup FF (ps) hold SS (ps) hold FF (ps)
+=================== ============= ============= ============ ============
+scan stitching      +11.2         +214.7        +12.4        -8.6
+clock trees         +60.7         +281.7        +13.2        +10.0
+routing             +48.1         +288.2        +8.1         +4.0
+ECO                 +67.5         +288.1        +28.1        +15.1
+=================== ============= ============= ============ ============
 
 The paths between the clocks are the handshakes in
 ``ring_cdc``. They are bounded by a maximum delay of 1.0 ns with no hold
@@ -573,8 +588,8 @@ eight on ``clk`` and one on ``ring_clk`` (``scan_in[8:0]``,
 ``scan_out[8:0]``, ``scan_en``). Clock gates are ICG cells behind
 ``clock_gate`` with their test enable on ``scan_en``. Pipeline registers are
 gated by stage valid, queue and tracker entries by their write enable, and
-ring registers by their write strobe. Synthesis keeps 311 clock gates (run
-synth-2).
+ring registers by their write strobe. Synthesis keeps 344 clock gates (run
+final-5, commit 751ba0a).
 
 Clock trees
 ~~~~~~~~~~~
@@ -583,40 +598,45 @@ Each clock has its own tree from its pin, built after scan stitching with a
 skew target of 25 ps, BUFx4 to BUFx12f buffers and clock wires on M4 to M7.
 The ``clk`` tree enters in the middle of the south edge and ``ring_clk`` on
 the west edge. The SRAM clock pins stay sinks of the tree builder's own net
-for ``clk``, which balances them against the flops around them. Hanging them
-on the register tree instead clocked them about 100 ps late, left -144 ps of
-hold at the SRAM data pins and took about 18,800 cells of hold repair (run
-route-1).
+for ``clk``, which balances them against the flops around them. In run
+route-1, with the SRAM clock pins hung on the register tree instead, they
+were clocked about 100 ps late, hold at the SRAM data pins missed by 144 ps
+and hold repair took about 18,800 cells.
 
-After the clock-tree stage, with placement parasitics (run final-1):
+After the clock-tree stage, with placement parasitics (run final-5):
 
-============== ======= ================ ============== =========== ==================
-clock          corner  insertion (ps)   range (ps)     skew (ps)   port registers
-============== ======= ================ ============== =========== ==================
-``clk``        SS      318.6            309.1 to 329.0  19.9        8.9
-``clk``        FF      188.7            181.1 to 199.2  18.1        9.9
-``ring_clk``   SS      210.9            209.8 to 213.0  3.1         2.1
-``ring_clk``   FF      124.2            122.5 to 128.5  5.9         4.2
-============== ======= ================ ============== =========== ==================
+============== ======= ================ =============== =========== ==================
+clock          corner  insertion (ps)   range (ps)      skew (ps)   port registers
+============== ======= ================ =============== =========== ==================
+``clk``        SS      343.7            335.0 to 355.1  20.1        9.4
+``clk``        FF      202.8            194.4 to 212.7  18.3        7.3
+``ring_clk``   SS      187.4            185.6 to 189.9  4.2         2.5
+``ring_clk``   FF      111.2            109.6 to 113.6  4.0         2.4
+============== ======= ================ =============== =========== ==================
 
 Insertion is the mean over the registers. The last column is the largest
 distance of a port register from that mean, which the port budgets count
-from. The SRAM clock pins lie within 10.4 ps of the register mean at SS.
+from. The SRAM clock pins lie within 11.4 ps of the register mean at SS.
+
+Hold is repaired with 10 ps of margin after the clock trees and again on the
+global routes, and the ECO repairs to 15 ps. The final layout holds 15,126
+hold buffers, 6,760 from the clock-tree stage, 4,063 from routing and 4,303
+from the ECO (run final-5).
 
 Scan chains
 ~~~~~~~~~~~
 
-The nine chains hold all 22,279 flops (run final-1). Chains 0 to 7 on ``clk``
-hold 2,698 or 2,697 flops each, and chain 8 holds the 699 flops on
+The nine chains hold all 23,400 flops (run final-5). Chains 0 to 7 on ``clk``
+hold 2,838 or 2,837 flops each, and chain 8 holds the 699 flops on
 ``ring_clk``. The ``clk`` flops are cut by height into eight strips of equal
 count, one for each chain, in the order of the ``scan_in`` pins on the west
 edge. Each chain runs east through the upper half of its strip in tiles 20 um
 wide and comes back west through the lower half, so that both of its ends
 lie near the scan pins. Inside a tile the flops behind one clock gate follow
-each other. Neighbours in a chain then share most of their clock path, which
-brought shift hold repair from about 18,800 to about 5,100 cells (run
-route-1). No chain ends on a synchronizer flop. ``scan_en`` drives a buffer
-tree of 502 buffers, 21 levels deep.
+each other. Neighbours in a chain then share most of their clock path. In
+run route-1 this order brought shift hold repair from about 18,800 to about
+5,100 cells. No chain ends on a synchronizer flop. ``scan_en`` drives a
+buffer tree of 605 buffers, 24 levels deep (run final-5).
 
 Floorplan
 ---------
@@ -641,12 +661,18 @@ fakeram_256x64, 16.72 x 42.0 um                 2       1,404.5
 total                                                   26,339.8
 =============================================== ======= ===========
 
-At 47% the core needs 56,042 um2, which is 334.8 x 167.4 um at 2:1 (620 rows
-of 0.27 um), and the outline gives 47.00%. The plan's estimate of 14,000
-flops and 34,000 other cells had given 303 x 152 um. On the final layout the
-floorplan check counts 47.05% at the floorplan with the taps as inserted,
-48.05% after placement, and the routed design fills 49.74% after its buffers,
-clock trees and hold repair (run final-1).
+At 47% the core needed 56,042 um2, which is 334.8 x 167.4 um at 2:1 (620 rows
+of 0.27 um), and the outline gave 47.00%. The plan's estimate of 14,000
+flops and 34,000 other cells had given 303 x 152 um. After the review
+changes the outline was derived again in the same way from the netlist of
+commit 930e108 (81,480 cells, 23,383 flops) and frozen at commit b161ad6. The
+core is now 342.792 x 171.450 um (635 rows), and the figures below are for
+that core.
+
+The floorplan check counts 47.03% at the floorplan with the taps as inserted
+(run full-6). The cells fill 48.29% after placement and scan stitching,
+50.32% after the clock trees, 50.85% routed and 51.28% after the ECO (run
+final-5).
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -660,18 +686,18 @@ cycle 5 short. Pairs stand back to back. Any sliver between them, set by the
 placement grid, is covered by a placement blockage, because rows narrower than
 14 um beside a macro get no tap cells.
 
-The channel width follows from the width of the core. Of its 334.8 um, the
+The channel width follows from the width of the core. Of its 342.8 um, the
 west corner takes 30.0 um and the nine macro widths across the row (eight
 banks and the poison stack) take 150.48 um. The four back gaps, between the
 pairs and between bank 7 and the poison stack, take 1.08 um each. The east
 strip needs 14 um of rows beyond a 2 um halo and 0.5 um of margin, 16.5 um in
-all. That leaves 133.5 um, or 33.37 um for each of the four channels once
+all. That leaves 141.5 um, or 35.32 um for each of the four channels once
 rounded down to the 0.108 um grid. Each micrometre of gap between macros takes
 a quarter micrometre from each channel.
 
 After the positions are snapped to the grid, the final layout has channels
-of 33.39 um, back gaps of 1.10 um and an east strip of 16.33 um (run
-final-1). In the table the west edge of each macro is measured from the west
+of 35.34 um, back gaps of 1.10 um and an east strip of 16.54 um (run
+final-5). In the table the west edge of each macro is measured from the west
 edge of the core. FN is the orientation that the floorplan script names MY,
 and N is R0.
 
@@ -679,19 +705,19 @@ and N is R0.
 instance              x (um)   orientation    pins face
 ===================== ======== ============== ===========
 ``u_bank[0].u_ram``   30.02    FN             east
-``u_bank[1].u_ram``   80.14    N              west
-``u_bank[2].u_ram``   97.96    FN             east
-``u_bank[3].u_ram``   148.07   N              west
-``u_bank[4].u_ram``   165.89   FN             east
-``u_bank[5].u_ram``   216.00   N              west
-``u_bank[6].u_ram``   233.82   FN             east
-``u_bank[7].u_ram``   283.93   N              west
-``u_poison.u_ram[j]`` 301.75   FN             east
+``u_bank[1].u_ram``   82.08    N              west
+``u_bank[2].u_ram``   99.90    FN             east
+``u_bank[3].u_ram``   151.96   N              west
+``u_bank[4].u_ram``   169.78   FN             east
+``u_bank[5].u_ram``   221.83   N              west
+``u_bank[6].u_ram``   239.65   FN             east
+``u_bank[7].u_ram``   291.71   N              west
+``u_poison.u_ram[j]`` 309.53   FN             east
 ===================== ======== ============== ===========
 
-A channel offers 33.4 x 84 um, or 2,805 um2, to two banks. Each bank channel
+A channel offers 35.3 x 84 um, or 2,968 um2, to two banks. Each bank channel
 holds 1,779 flops and about 980 um2 of cells at scan-flop area (run synth-2),
-so the two banks would fill the channel to 70%. The placement density is
+so the two banks would fill the channel to 66%. The placement density is
 held at 55%, and part of each bank's logic therefore stands in the south
 strip below the mouth of its channel. About 460 nets pass the mouth of each
 channel (the two request buses in, two banks' responses and tracker hand-off
@@ -699,16 +725,18 @@ out), and the poison records add about 90 (estimate). The channels of banks 2
 and 3 and of banks 4 and 5 lie wholly under the band and have no M7.
 
 The routing stage reports the use of the gcells 10 um either side of each
-mouth after global routing (run final-1):
+mouth after global routing, and that of the south strip under the band (run
+final-5):
 
-======= ============= ======= ======= ======= ======= =======
-channel banks         M3      M4      M5      M6      M7
-======= ============= ======= ======= ======= ======= =======
-0       0 and 1       36%     49%     41%     78%     38%
-1       2 and 3       53%     71%     55%     82%     blocked
-2       4 and 5       53%     67%     54%     80%     blocked
-3       6 and 7       42%     56%     43%     78%     40%
-======= ============= ======= ======= ======= ======= =======
+============ ============= ======= ======= ======= ======= ======= =======
+region       banks         M2      M3      M4      M5      M6      M7
+============ ============= ======= ======= ======= ======= ======= =======
+channel 0    0 and 1       52%     52%     54%     53%     81%     44%
+channel 1    2 and 3       68%     72%     71%     70%     92%     blocked
+channel 2    4 and 5       66%     74%     69%     71%     91%     blocked
+channel 3    6 and 7       57%     55%     58%     53%     81%     44%
+band strip                 67%     50%     74%     52%     83%     blocked
+============ ============= ======= ======= ======= ======= ======= =======
 
 The two channels under the band are the most used, and the global route of
 the whole block ends with no overflow.
@@ -716,7 +744,7 @@ the whole block ends with no overflow.
 South strip
 ~~~~~~~~~~~
 
-Below the macro row a strip of 334.8 x 83.4 um holds the two request
+Below the macro row a strip of 342.8 x 87.5 um holds the two request
 ingresses, the tracker in the middle between them and the response crossbar.
 Each ingress stands above its request pins and each response port register
 above its response pins. The request and response buses run east and west
@@ -732,7 +760,7 @@ back with bank 7 and flipped (FN) so that their pins face east. The upper one
 is flush with the north edge, and the lower one stands 2.16 um below it. That
 gap is a multiple of both the row height and the M4 pitch, so the pins of the
 lower macro also lie on M4 tracks (runs route-1 and route-2). The poison queue
-and the poison port registers stand in the 16.33 um strip between the macros
+and the poison port registers stand in the 16.54 um strip between the macros
 and the east edge, next to the ``psn_*`` pins. Records from the banks reach
 the corner along the south strip. This arrangement keeps the poison macros
 out of the mouth of the fourth channel (*Design review*, B3).
@@ -766,72 +794,109 @@ Reserved M7 band
 
 The top level reserves one third of the M7 tracks over the block for the
 node's coherence ring. This is the contiguous band of M7 tracks over the
-middle third of the die's width, 1,755 of the 5,265 tracks (tracks 1755 to
-3509), from 112.304 um to 224.624 um measured from the die's west edge. It
-covers banks 3 and 4, 3.5 um of bank 2 and 7.5 um of bank 5. The floorplan
-holds it as a routing blockage on M7 for all nets, supply nets included, so
-no shape of the block lies in it. M8 and M9 do not exist in the derived
-technology. The GDS of the final layout has no shape on M8, M9, V7 or V8 and
-no M7 shape in the band (run final-1).
+middle third of the die's width, 1,796 of the 5,390 tracks (tracks 1797 to
+3592), from 114.992 um to 229.936 um measured from the die's west edge (run
+final-5). It covers banks 3 and 4, 2.7 um of bank 2 and 7.0 um of bank 5. The
+floorplan holds it as a routing blockage on M7 for all nets, supply nets
+included, so no shape of the block lies in it. M8 and M9 do not exist in the
+derived technology. The GDS of the final layout has no shape on M8, M9, V7 or
+V8 and no M7 shape in the band (run final-1).
 
 Power grid
 ----------
 
 The grid is on M1 to M7. Under the reserved band there is no M7, so the
 current drawn in the middle third of the block flows along M6 to the nearest
-M7 strap outside the band, up to 56 um away. M6 is therefore the layer that
+M7 strap outside the band, up to 57 um away. M6 is therefore the layer that
 sets the drop, and it carries dense straps over the whole core.
 
 ============ =========== =========== ====================== =====================================
 layer        direction   width (um)  pitch                  use
 ============ =========== =========== ====================== =====================================
 M1, M2       horizontal  0.018       every row              standard-cell rails
-M5           vertical    0.12        1.8 um for each net    over the core, VDD and VSS 0.072 um
+M5           vertical    0.216       1.8 um for each net    over the core, VDD and VSS 0.072 um
                                                             apart
 M5           vertical    0.12        2.16 um                over each macro, tied to its M4
                                                             supply pins
-M6           horizontal  0.288       1.2 um for each net    over the whole core
+M6           horizontal  0.288       1.28 um for each net   over the whole core
+M6           horizontal  0.544       every other pair       over the macros in the band, out to
+                                                            the nearest M7 strap on each side
 M7           vertical    0.288       4.0 um for each net    west and east of the band only, the
                                                             block's supply pins
 ============ =========== =========== ====================== =====================================
 
 The M5 straps at a third of the usual pitch shorten the run of current along
-the thin M1 and M2 rails. The M6 straps are 0.288 um wide because the kit's
-via rules give bar vias to M5 and M7 for that width only. Straps of 0.54 um
-were measured worse, and straps of 0.288 um at 1.2 um per net took the routed
-drop from about 2.2% to 1.9% against 1.5 um (run route-1, commit 008f1dc).
-They leave two fifths of the M6 tracks to signals. The M6 straps keep clear
-of the macro edges, so that none is cut short where a macro grid begins. The
-vias from M6 to M7 are bars of cuts at an 80 nm pitch, which keeps the kit's
-45 nm cut spacing. The M7 straps stay clear of the band edges.
+the thin M1 and M2 rails, and at 0.216 um they spread the current of the cells
+under the band over more of the M6 straps above them. The M6 straps are
+0.288 um wide because the kit's via rules give bar vias to M5 and M7 for that
+width only. In run route-1 uniform straps of 0.54 um measured worse, and
+straps of 0.288 um at 1.2 um per net took the routed drop from about 2.2% to
+1.9% against 1.5 um (commit 008f1dc). Over the macros in the band every other
+pair is widened to 0.544 um after the grid is built, on the centre line of the
+narrow strap, so the wide strap keeps the vias that the grid made. The kit
+allows M6 only as rectangles, so the narrow strap is cut back 0.2 um from each
+end of the wide one, and the vias over the cuts are removed. A wide pair with
+the kit's 0.072 um spacing of wide M6 takes 1.232 um, and the pitch is the
+next multiple of the M6 track, 1.28 um. The narrow pairs between the wide ones
+leave M6 tracks to the signals that cross the macro row. The M6 straps keep
+clear of the macro edges, so that none is cut short where a macro grid begins.
+The vias from M6 to M7 are bars of cuts at an 80 nm pitch, which keeps the
+kit's 45 nm cut spacing. The M7 straps stay clear of the band edges.
 
 The specification's limit is a static drop of 3% per rail at the slow corner,
 18.9 mV of 0.63 V, with 5 mW for each fakeram_256x128 and 3 mW for each
 fakeram_256x64. The macros draw 46 mW, or 73 mA on each rail. The grid is
 designed for 2%, or 12.6 mV, and the rest is margin.
 
-The band covers banks 3 and 4 and parts of banks 2 and 5, about 14 mW of macro
-power. The lateral M6 drop under the band can be estimated from the kit's M6
-resistance of about 0.38 ohm per square (estimate). With about 139 straps of
-0.288 um per net across the 167.4 um height, the M6 of one net has about
-1.07 ohm over the 112.3 um of the band. With the macro current placed where
-the macros stand, and fed from both sides of the band, the drop in the middle
-is about 3.7 mV (0.6%) (estimate). The rest comes from the cells under the
-band, and the measured drops show that this is the larger part. The worst
-drop of the final layout lies in the middle of the band over the south strip,
-where the tracker and the crossbar stand, not under the macros.
+The layout of run final-4 had M5 straps of 0.12 um and M6 straps of 0.288 um
+at 1.2 um per net over the whole core, and missed the 2% target. Its drop
+analysis put the worst point in the middle of the band over the south strip,
+at x = 171 um, y = 58 um (run ir-1). The M6 run to the nearest M7 strap
+carried 78% of the 16.1 mV worst drop, the M5 straps 11% and the rails 10%.
+The cells within 25 um of the worst point drew 8.3 mW, of which the clock
+buffers of all levels drew about 0.4 mW. Most of the rest came from the
+crossbar and the front ends of the eight banks, which gather there because the
+requests from the south ports fan out to the banks at that point. The current
+of the cells under the band, not that of the macros, therefore sets the drop.
 
-================================ ============== ========== ========== ==========
-run                              stage          power      VDD        VSS
-================================ ============== ========== ========== ==========
-place-1 (M6 at 1.5 um, 3298a0b)  placed         130 mW     3.07%      3.20%
-route-1 (M6 at 1.2 um, 008f1dc)  routed         107 mW     1.91%      1.95%
-final-1 (09c75f1)                placed         105 mW     2.07%      2.04%
-final-1 (09c75f1)                after ECO      121 mW     2.33%      2.34%
-final-3 (2b40a7e)                routed         130 mW     2.70%      2.70%
-final-3 (2b40a7e)                after ECO      110 mW     2.68%      2.69%
-final-4 (751ba0a)                after ECO      107 mW     2.52%      2.51%
-================================ ============== ========== ========== ==========
+The grid above lowers the resistance of the M6 run over the macros, and the
+placement lowers the current under the band. During global placement a
+screen holds the density to 40% over the middle 65 um of the band below the
+macros (x = 140 to 205 um), which spreads the crossbar and the banks' front
+ends towards the band edges. The screen is lifted before legalization, which
+would fail on the tap cells under it. On the same grid the screen took the
+placement stage's drop from 1.96% to 1.35% (run ir-1). On final-5 the cells
+in the south strip under the band draw 21.7 mW, against 28.1 mW on final-4,
+and those within 25 um of the worst point 2.8 mW.
+
+Under the south strip the M6 straps stay narrow, because the request buses
+from the tracker to the banks and the poison gather from the banks to the
+east corner cross the band there on M6. With every strap there widened to
+0.544 um at 1.28 um (run grid-1) the drop was met at 1.52%, but global
+routing used 100% of the strip's M6, setup fell to -6.4 ps after the ECO,
+and the router left 800 Rect Only markers at the ends of the wide straps.
+With every other pair widened there too and the straps cut free (run
+grid-2), the strip's M6 was still 96% used. That layout routed with +12.6 ps
+of setup and a drop of 1.87%, but the ECO's router left 27 markers and no
+final layout was made. On final-5 the strip's M6 is 83% used (see "Macro row
+and channels").
+
+================================== ============== ========== ========== ==========
+run                                stage          power      VDD        VSS
+================================== ============== ========== ========== ==========
+place-1 (M6 at 1.5 um, 3298a0b)    placed         130 mW     3.07%      3.20%
+route-1 (M6 at 1.2 um, 008f1dc)    routed         107 mW     1.91%      1.95%
+final-1 (09c75f1)                  placed         105 mW     2.07%      2.04%
+final-1 (09c75f1)                  after ECO      121 mW     2.33%      2.34%
+final-3 (2b40a7e)                  routed         130 mW     2.70%      2.70%
+final-3 (2b40a7e)                  after ECO      110 mW     2.68%      2.69%
+final-4 (751ba0a)                  after ECO      107 mW     2.52%      2.51%
+grid-1 (strip straps widened)      after ECO      110 mW     1.52%      1.52%
+grid-2 (every other pair widened)  routed         129 mW     1.87%      1.86%
+grid-3 (69292dc)                   routed         132 mW     1.70%      1.70%
+grid-3 (69292dc)                   after ECO      112 mW     1.63%      1.63%
+final-5 (2b2f8a7)                  after ECO      113 mW     1.63%      1.63%
+================================== ============== ========== ========== ==========
 
 These are the flow's own analyses, with the specification's SRAM powers and a
 default toggle rate for the cells. They are estimates, because the SRAMs have
@@ -839,13 +904,14 @@ no power model beyond those figures. Until final-2 the analysis took its
 supply from the SRAM Liberty, the first library read, and gave the drop as a
 share of 0.7 V. From final-3 on the supply is set for the slow corner, so the
 figures are shares of 0.63 V and about a tenth higher than before for the same
-drop. The worst point of final-3 lies at x = 174 um, y = 49 um, in the middle
-of the band over the south strip, beside the root buffers of the core clock
-tree. At the default toggle rate the grid therefore misses its 2% design
-target and keeps 0.3 points of the 3% limit. The sign-off IR check takes its activity
-from the ``workload`` run instead and measures 1.57% on VDD and 1.64% on VSS
-at 83.1 mW (run full-1, commit 09c75f1), also an estimate for the same
-reason.
+drop. Run final-5 meets the 2% design target at the default toggle rate with
+1.63% on each rail, which leaves 1.37 points of the 3% limit to the node's
+grid. The drop analysis, which reads the layout afresh, gives 10.7 mV (1.70%)
+on final-5, with the worst point at x = 170 um, y = 86 um, in the middle of
+the band just below the macro row. The M6 run still carries four fifths of it.
+The sign-off IR check takes its activity from the ``workload`` run instead and
+measures 1.57% on VDD and 1.64% on VSS at 83.1 mW (run full-1, commit
+09c75f1), also an estimate for the same reason.
 
 The block's 3% is measured from its supply pins. The drop in the top
 level's grid adds to it (*Integration notes*, "Metal stack and supply").

@@ -65,8 +65,8 @@ foreach {west east} [lmap entry $banks { lindex $entry 0 }] {
   incr channel
 }
 
-# The south strip under the M7 band has no M6 tracks left between the wide
-# supply straps, so its horizontal signals go to M4 and M2.
+# The signals that cross the band under the south strip need its M6 tracks,
+# so the use of each layer there is reported.
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] eq "M7"} {
