@@ -8,8 +8,8 @@ to M1 to M7. These notes give what the chip team must provide around it and
 what the hand-off views contain. The ports and messages are specified in
 *Interface*, and the block itself in *Specification*.
 
-Figures marked as measured come from ``make handoff check-handoff`` on the
-layout of run gds-1, which is that of run final-2 built again. The outline,
+Figures marked as measured come from ``make handoff check-handoff`` in run
+full-7, whose layout is that of run final-5 built again. The outline,
 the pins and the M7 band follow the outline frozen at RTL freeze and do not
 move with a new layout of the same RTL interface.
 
@@ -45,8 +45,8 @@ must not route there.
 The supply pins are the block's vertical M7 straps in the west and east
 thirds, 0.288 um wide at a pitch of 4.0 um for each net. Each of ``VDD`` and
 ``VSS`` has 28 straps in the west third and 28 in the east third. They run from
-1.341 um above the south edge to 0.996 um below the north edge (``VSS`` to
-1.071 um below it), so the top level's M7 straps, in line with them, must be
+1.341 um above the south edge to 1.071 um below the north edge (``VSS`` to
+1.016 um below it), so the top level's M7 straps, in line with them, must be
 extended that far into the outline to meet their ends. The abstract's M7
 obstruction covers that margin, and the top's supply router must therefore be
 allowed to draw its supply wires onto the pins there.
@@ -60,6 +60,12 @@ from the bumps leaves the top 1.38% (8.7 mV of 0.63 V) up to the ``VDD`` pins
 and 1.34% (8.4 mV) up to the ``VSS`` pins. If the node gives the block its
 whole 3% from its pins instead, the drop in the top's grid must be budgeted
 on top of it.
+
+With the default toggle rate of the flow's own analysis, the vectorless check
+that a chip team commonly runs on a block, the block's drop is 1.63% on each
+rail (run final-5). This leaves the node's grid 1.37 points of the
+specification's 3%. The figure is an estimate, because the SRAMs have power
+figures only from the specification.
 
 Fabric pins
 -----------
@@ -106,17 +112,19 @@ The top level must treat the two clocks as asynchronous. All paths between
 them are inside the block, in its handshakes. ``clk`` enters in the middle of
 the south edge and ``ring_clk`` on the west edge, and the top balances each
 against the block's insertion delay. The insertion below is that of the
-block's registers with its own derates (measured).
+block's registers with its own derates (measured). It is read from the
+views' clock tree arcs at zero input slew at every corner, with the earliest
+arc scaled by 0.95 and the latest by 1.05.
 
 ============ ======== ========================= =========================
 clock        corner   insertion, rising edge    minimum period (func)
 ============ ======== ========================= =========================
-``clk``      SS       277.7 to 384.7 ps         1,028.2 ps (estimate)
-``clk``      TT       206.2 to 292.8 ps         752.5 ps (estimate)
-``clk``      FF       166.0 to 240.9 ps         624.7 ps (estimate)
-``ring_clk`` SS       144.7 to 176.8 ps         905.2 ps
-``ring_clk`` TT       109.1 to 131.6 ps         663.0 ps
-``ring_clk`` FF       88.1 to 106.9 ps          528.1 ps
+``clk``      SS       298.7 to 394.6 ps         1,043.6 ps (estimate)
+``clk``      TT       221.1 to 295.5 ps         786.5 ps (estimate)
+``clk``      FF       177.4 to 239.9 ps         656.7 ps (estimate)
+``ring_clk`` SS       155.8 to 189.6 ps         772.7 ps
+``ring_clk`` TT       116.2 to 140.0 ps         567.0 ps
+``ring_clk`` FF       93.2 to 112.4 ps          462.9 ps
 ============ ======== ========================= =========================
 
 The minimum period of ``clk`` includes paths through the SRAMs, whose Liberty
@@ -155,21 +163,22 @@ mode).
 =================== =========== =========== ============ ============
 interface           inputs SS   inputs FF   outputs SS   outputs FF
 =================== =========== =========== ============ ============
-request 0           31.6 ps     11.4 ps     127.1 ps     54.0 ps
-request 1           22.0 ps     20.9 ps     135.8 ps     61.9 ps
-response 0          96.1 ps     55.2 ps     184.3 ps     98.7 ps
-response 1          70.3 ps     44.4 ps     136.4 ps     67.9 ps
-poison              64.9 ps     29.7 ps     87.4 ps      44.4 ps
-reset request       49.9 ps     23.0 ps     112.4 ps     51.9 ps
-reset done          56.5 ps     28.9 ps     98.2 ps      44.2 ps
-ring                26.9 ps     9.0 ps      113.9 ps     56.8 ps
-scan chains         27.8 ps     8.8 ps      131.0 ps     60.9 ps
+request 0           9.1 ps      5.9 ps      150.9 ps     72.0 ps
+request 1           21.8 ps     13.7 ps     192.8 ps     89.1 ps
+response 0          65.7 ps     38.8 ps     164.5 ps     78.8 ps
+response 1          27.5 ps     20.0 ps     129.3 ps     64.4 ps
+poison              57.3 ps     30.5 ps     110.8 ps     56.9 ps
+reset request       52.4 ps     26.9 ps     101.4 ps     45.4 ps
+reset done          65.4 ps     32.8 ps     96.6 ps      41.9 ps
+ring                42.5 ps     19.8 ps     114.7 ps     56.4 ps
+scan chains         47.5 ps     21.5 ps     98.7 ps      43.9 ps
 =================== =========== =========== ============ ============
 
-The smallest margin, 8.8 ps at the scan inputs and 9.0 ps at the ring inputs
-at FF, leaves room for 6 ps. Inside the block the worst hold slack is +6.1 ps
-at FF (run full-3), so internal paths read flat at the top can come near zero,
-and the block's own sign-off stays the reference for them.
+The smallest margin, 5.9 ps at the request 0 inputs at FF, is 0.1 ps short
+of the 6 ps that flat timing can lose, and every other margin leaves room for
+it. Inside the block the worst hold slack is +6.1 ps at FF (run full-3), so
+internal paths read flat at the top can come near zero, and the block's own
+sign-off stays the reference for them.
 
 Reset sequencing
 ----------------
@@ -179,7 +188,7 @@ active low and may change at any time relative to the clock, because each is
 sampled by a two-flop synchronizer. Its clock must run while it is asserted,
 and it must be held low for at least four cycles of that clock. Inside the
 block the path from each pin to its synchronizer is bounded to 1.0 ns, and
-with the flop's setup it takes 45 to 51 ps at SS. The top treats both pins as
+with the flop's setup it takes 53 to 93 ps at SS. The top treats both pins as
 asynchronous inputs and bounds its own reset net to them as it needs.
 
 After ``rst_n`` rises, the core initializes the directory for 256 cycles and
@@ -340,13 +349,13 @@ conventions:
   instance by 0.95 early and 1.05 late on cell delays, as a top with those
   derates on every cell does, and the views then give the block's own timing.
   Without it the late clock-to-output arcs read about 5% short and the early
-  ones about 5% long, by up to 35 ps at SS, which hides setup and hold misses
+  ones about 5% long, by up to 39 ps at SS, which hides setup and hold misses
   at the top.
 - The pulse widths leave out the clock tree's reconvergence credit and are
-  up to 33 ps above what the block needs at SS. The minimum period is the
+  up to 30 ps above what the block needs at SS. The minimum period is the
   block's own.
 - ``rst_n`` and ``ring_rst_n`` have a setup arc to their clock that is the
-  delay from the pin to the synchronizer with its setup, 45.2 ps and 51.3 ps
+  delay from the pin to the synchronizer with its setup, 93.5 ps and 52.6 ps
   at SS with an ideal input edge, taken without clock latency as the 1.0 ns
   bound of the constraints is, and no hold arc. A top that bounds its reset
   net with ``set_max_delay -ignore_clock_latency`` to these pins gets that
@@ -356,17 +365,18 @@ conventions:
   switching together, and its timing model writer can charge far more for
   this than the block's own timing does. ``rstc_req_valid`` enters the domain
   multiplexers of the reset controller directly and through an inverter, and
-  the writer added 13.9 ps for it to the setup of the rising edge at SS,
-  where the block's timing adds 0.3 ps. The model script therefore writes a second
-  model with the inputs of each gate timed one by one. Every input whose
-  setup or hold tables differ between the two models has them shifted to the
-  block's own timing at each input slew, and the writer's dependence on the
-  clock slew is kept. About 60 inputs of each view are affected, all but
-  ``rstc_req_valid`` by less than 0.3 ps.
+  on the layout of run full-4 the writer added 13.9 ps for it to the setup of
+  the rising edge at SS, where the block's timing adds 0.3 ps. The model
+  script therefore writes a second model with the inputs of each gate timed
+  one by one. Every input whose setup or hold tables differ between the two
+  models has them shifted to the block's own timing at each input slew, and
+  the writer's dependence on the clock slew is kept. About 60 inputs of each
+  view are affected. In run full-7 none of them changes by more than 0.4 ps,
+  ``rstc_req_valid`` included.
 - In the ``func`` views ``scan_en`` has no arc, because the mode holds it low.
   The ``shift`` views are written with ``scan_en`` free of its case analysis,
   so that they time its switching. Its setup arcs are the delay of its buffer
-  tree, 2,137.5 ps to ``clk`` and 1,173.1 ps to ``ring_clk`` at SS, and
+  tree, 2,065.9 ps to ``clk`` and 1,068.6 ps to ``ring_clk`` at SS, and
   ``scan_en`` must be stable that long before the first edge that must see it.
   The other scan pins have arcs in both modes.
 - The ``func`` and ``shift`` views must be loaded in separate timer sessions
@@ -419,17 +429,17 @@ item                                 fails when
 
 The tolerance of 2 ps is well inside the 4 to 6 ps that flat timing can lose
 at the top. Each edge of a port is compared with its own table, since the
-worse edge alone hides a table that is wrong on the other. On the layout of
-run final-4 the largest differences are 0.37 ps on the input arcs, 1.11 ps
-on the output arcs and 0.01 ps on the minimum period and insertion (run
-hocheck-2).
+worse edge alone hides a table that is wrong on the other. In run full-7 all
+91 items pass, and the largest differences are 0.31 ps on the input arcs,
+1.30 ps on the output arcs and 0.05 ps on the minimum period and insertion.
 The check prints the minimum period of ``clk`` as an estimate, and prints the
 hold and setup slack of each interface under the budgets, from which the
 table in "Clock and port budgets" is taken.
 
 ``make check-handoff-fault`` damages one view at a time in a folder that links
 to all the others, runs the parts of the check that read it, and passes only
-when each part ran to its end and the check failed on the item named.
+when each part ran to its end and the check failed on the item named. In run
+full-7 the check failed as required on all 14 damaged views below.
 
 ===================== ========================== ============================================ ==================
 fault                 view                       damage                                       item

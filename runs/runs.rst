@@ -444,6 +444,96 @@ layout.
      - 0
      - 0
      - SIGNOFF PASS, 29 pass, record 21 of 21; 105,015 cells, 50.64%
+   * - mut-6
+     - f5465fd
+     - the sign-off's mutant check on the 12 runs alone
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30, 18 of 20; mutant 10 survives
+   * - bench-9
+     - ed692d9
+     - the 12 runs and the extra runs in Verilator
+     -
+     -
+     -
+     -
+     -
+     - 21 of 21 pass; sweep in c4_hot_bank 49.7% to 50.3%, wait 4
+   * - bench-9m
+     - ed692d9, bank 7 compare held
+     - c4_hot_bank and r7_port_share in Verilator
+     -
+     -
+     -
+     -
+     -
+     - both fail on bank 7 (0.4%, wait 1,002 cycles)
+   * - mut-7
+     - ed692d9
+     - the sign-off's mutant check on the 12 runs alone
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30, 18 of 20; mutant 10 caught
+   * - ir-1
+     - 44d84cc, layout of final-4
+     - drop analysis and trial grids
+     -
+     -
+     -
+     -
+     -
+     - M6 run 78% of 16.1 mV
+   * - grid-1
+     - 161b325 and trial K grid
+     - ECO
+     - -6.4
+     - -6.4
+     - +10.5
+     - 0
+     - 800
+     - drop 1.52%; 104,334 cells
+   * - grid-2
+     - 161b325 and trial M grid
+     - route; the ECO left 27 markers
+     - +12.6
+     - 0
+     - +5.3
+     - 0
+     - 0 (27 after ECO)
+     - drop 1.87% routed; 102,659 cells
+   * - grid-3
+     - 69292dc
+     - ECO
+     - +48.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - drop 1.63%; 108,844 cells
+   * - final-5
+     - 2b2f8a7, routed layout of grid-3
+     - ECO
+     - +67.5
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - drop 1.63%; 110,865 cells, 51.28%
+   * - ci-7
+     - b0bdd2e
+     - continuous integration from a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 9.1 min
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -484,6 +574,12 @@ Each run that decided something has a short record:
   clone, with its verdict
 * `release-1.0 <release-1.0.rst>`_, the release run of 1.0 with the release
   bars, and the checksums of its hand-off views
+* `ir-1 <ir-1.rst>`_, the cause of the drop under the M7 band, with trial grids
+  and placement screens
+* `grid-1 <grid-1.rst>`_ and `grid-2 <grid-2.rst>`_, wide M6 straps under the
+  band, which met the drop and failed on timing and routing
+* `grid-3 <grid-3.rst>`_, the placement screen, and final-5, its layout after
+  the ECO
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the

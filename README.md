@@ -150,9 +150,10 @@ missing, and then runs `make ci` with a fresh `HOME`, the system's `PATH`, and
 `function`, `bench` and `flow` steps run side by side, and the four steps on
 the placed design follow the flow, also side by side. A failing step fails the
 run. `make ci-STEP` runs one step alone, and `make ci BUILD=FOLDER` builds in
-another folder. From an empty build folder the run took 7.1 minutes (run
-ci-6, commit fce4423), most of it in the bench, the sign-off's function checks
-and the early sign-off, which run side by side.
+another folder. From an empty build folder the run took 9.1 minutes (run
+ci-7, commit b0bdd2e, beside a whole sign-off run on the same machine), most
+of it in the bench, the sign-off's function checks and the early sign-off,
+which run side by side.
 
 | step | command | fails on |
 |---|---|---|
@@ -164,8 +165,8 @@ and the early sign-off, which run side by side.
 | `equiv` | `make equiv NETLIST=build/place/prs_slice.v` | any result of the equivalence check other than a proof |
 | `early` | `signoff run signoff/prs_slice.toml --early build/place/prs_slice.def` | a FAIL or ERROR verdict on the constraints of both modes or on the taps |
 
-A check that `signoff/pending` lists leaves the sign-off verdict OPEN or
-PARTIAL, and the step passes. The sign-off runs write to
+A check that a `signoff/pending` file lists leaves the sign-off verdict OPEN
+or PARTIAL, and the step passes. No such file stands at present. The sign-off runs write to
 `build/signoff/ci-function` and `build/signoff/ci-early`, and the gate to
 `build/ci_gate`.
 
