@@ -52,12 +52,12 @@ obstruction covers that margin, and the top's supply router must therefore be
 allowed to draw its supply wires onto the pins there.
 
 The specification's limit is a static drop of 3% per rail at SS, measured from
-these pins. The block's own drop is 1.62% on ``VDD`` and 1.66% on ``VSS`` with
-the workload's activity (run full-3, an estimate, because the SRAMs have power
+these pins. The block's own drop is 1.31% on ``VDD`` and 1.29% on ``VSS`` with
+the workload's activity (run full-7, an estimate, because the SRAMs have power
 figures only from the specification). The drop in the top's grid up to the
 pins adds to it. A node budget that holds every cell of the block within 3%
-from the bumps leaves the top 1.38% (8.7 mV of 0.63 V) up to the ``VDD`` pins
-and 1.34% (8.4 mV) up to the ``VSS`` pins. If the node gives the block its
+from the bumps leaves the top 1.69% (10.6 mV of 0.63 V) up to the ``VDD`` pins
+and 1.71% (10.8 mV) up to the ``VSS`` pins. If the node gives the block its
 whole 3% from its pins instead, the drop in the top's grid must be budgeted
 on top of it.
 
@@ -176,9 +176,9 @@ scan chains         47.5 ps     21.5 ps     98.7 ps      43.9 ps
 
 The smallest margin, 5.9 ps at the request 0 inputs at FF, is 0.1 ps short
 of the 6 ps that flat timing can lose, and every other margin leaves room for
-it. Inside the block the worst hold slack is +6.1 ps at FF (run full-3), so
-internal paths read flat at the top can come near zero, and the block's own
-sign-off stays the reference for them.
+it. Inside the block the worst hold slack is +10.5 ps at FF (run full-7), so
+internal paths read flat at the top keep at least about 4 ps, and the block's
+own sign-off stays the reference for them.
 
 Reset sequencing
 ----------------

@@ -670,7 +670,7 @@ core is now 342.792 x 171.450 um (635 rows), and the figures below are for
 that core.
 
 The floorplan check counts 47.03% at the floorplan with the taps as inserted
-(run full-6). The cells fill 48.29% after placement and scan stitching,
+(run full-7). The cells fill 48.29% after placement and scan stitching,
 50.32% after the clock trees, 50.85% routed and 51.28% after the ECO (run
 final-5).
 
@@ -800,7 +800,7 @@ final-5). It covers banks 3 and 4, 2.7 um of bank 2 and 7.0 um of bank 5. The
 floorplan holds it as a routing blockage on M7 for all nets, supply nets
 included, so no shape of the block lies in it. M8 and M9 do not exist in the
 derived technology. The GDS of the final layout has no shape on M8, M9, V7 or
-V8 and no M7 shape in the band (run final-1).
+V8 and no M7 shape in the band (run full-7).
 
 Power grid
 ----------
@@ -910,8 +910,9 @@ grid. The drop analysis, which reads the layout afresh, gives 10.7 mV (1.70%)
 on final-5, with the worst point at x = 170 um, y = 86 um, in the middle of
 the band just below the macro row. The M6 run still carries four fifths of it.
 The sign-off IR check takes its activity from the ``workload`` run instead and
-measures 1.57% on VDD and 1.64% on VSS at 83.1 mW (run full-1, commit
-09c75f1), also an estimate for the same reason.
+measures 1.31% on VDD and 1.29% on VSS at 86.8 mW, with the worst points
+at banks 4 and 3 under the band, against 1.61% and 1.66% on final-4 (runs
+full-7 and full-6), also an estimate for the same reason.
 
 The block's 3% is measured from its supply pins. The drop in the top
 level's grid adds to it (*Integration notes*, "Metal stack and supply").

@@ -534,6 +534,15 @@ layout.
      -
      -
      - 7 of 7 steps pass in 9.1 min
+   * - full-7
+     - 2b2f8a7, layout as final-5
+     - make signoff from a clean clone, with --record
+     - +83.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 pass; 110,865 cells, 51.28%
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -580,6 +589,8 @@ Each run that decided something has a short record:
   band, which met the drop and failed on timing and routing
 * `grid-3 <grid-3.rst>`_, the placement screen, and final-5, its layout after
   the ECO
+* `full-7 <full-7.rst>`_, the whole sign-off of the new grid from a clean
+  clone, with its verdict
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
@@ -605,5 +616,6 @@ sign-off's bench holds 12 runs at most, so ``r7_port_share`` joined its
 coverage and mutant checks as an extra bench, and run mut-5 caught mutant 10.
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
-layout of run final-4 and the flow's static drop on each rail. Runs full-6
-and release-1.0 rebuilt that layout, and drew the same picture.
+layout of run final-5 and the flow's static drop on each rail. Run full-7
+rebuilt that layout byte for byte. The drop maps of final-4, which runs
+full-6 and release-1.0 rebuilt, are in ``final-4/``.

@@ -9,76 +9,77 @@ poison writes. It is built in the ASAP7 PDK at 900 MHz on a metal stack cut to
 M1 to M7, as one flat block with a core of 342.8 x 171.5 um and ten SRAM
 macros.
 
-![Routed layout of prs_slice, run final-4, rebuilt by runs full-6 and release-1.0](runs/layout.png)
+![Routed layout of prs_slice, run final-5, rebuilt by run full-7](runs/layout.png)
 
-`make signoff` from a clean clone of commit b97ba77 gave SIGNOFF PASS, with
-28 checks passed and no pending item of the sign-off command (run full-6).
-The block is signed off at 900 MHz on the frozen outline, with no shape on M8,
-M9 or the reserved M7 band, and the workload meets its throughput and walk
-goals. Release 1.0 is commit 0df61f1, described under "Release".
+`make signoff` from a clean clone of commit 2b2f8a7 gave SIGNOFF PASS, with
+28 checks passed and no pending item (run full-7). The block is signed off at
+900 MHz on the frozen outline, with no shape on M8, M9 or the reserved M7
+band, and the workload meets its throughput and walk goals. Release 1.0 is
+described under "Release".
 
 ## Targets and results
 
 Each figure names the run that measured it, recorded in `runs/`, and the
 commit of that run. Slacks are the worst of both clocks. Sign-off figures are
-those of run full-6, whose layout is the same as that of run final-4.
+those of run full-7, whose layout is that of run final-5.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +72.6 ps at SS, +221.2 ps at TT, +291.7 ps at FF | full-6 | b97ba77 |
-| hold | slack at least 0 at SS and FF | +22.9 ps at SS, +13.8 ps at TT, +9.1 ps at FF | full-6 | b97ba77 |
-| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +826.3 ps at SS and +908.3 ps at FF | full-6 | b97ba77 |
-| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-6 | b97ba77 |
-| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; port registers within 9.4 ps of the `clk` mean at SS and 9.9 ps at FF; `clocks`, `sdc` and `constrained` pass | full-6 | b97ba77 |
-| SLVT share | at most 35% of instances | 2.2% after synthesis, 3.0% after placement | full-6 | b97ba77 |
-| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 50.64% routed | full-6 | b97ba77 |
-| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-6 | b97ba77 |
-| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-6 | b97ba77 |
-| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-6 | b97ba77 |
-| static IR drop at SS | at most 3% per rail | 1.61% VDD, 1.66% VSS at 85.5 mW with the workload activity (estimate, typical-only SRAM views) | full-6 | b97ba77 |
-| lookup latency, `latency` run | at most 8 cycles | 7 cycles | full-6 | b97ba77 |
-| throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | full-6 | b97ba77 |
-| walk time, `workload` run | at most 1,600 cycles | 1,226 cycles | full-6 | b97ba77 |
-| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,582 cycles | full-6 | b97ba77 |
-| port fairness, `r7_port_share` run | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 49.3% to 50.7% on each of the eight banks, longest wait 4 cycles | bench-8 | b97ba77 |
-| cell count | planned 48,000 instances | 81,317 after synthesis (planned size corrected to this count), 105,015 cells routed | full-6 | b97ba77 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 with `r7_port_share` as extra bench (28 of 30 by the 12 runs alone); the three left are proved to change no port | full-6, proof-1 | b97ba77 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | full-6 | b97ba77 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass | full-6 | b97ba77 |
+| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +83.2 ps at SS, +233.8 ps at TT, +289.4 ps at FF | full-7 | 2b2f8a7 |
+| hold | slack at least 0 at SS and FF | +19.0 ps at SS, +17.1 ps at TT, +10.5 ps at FF, in both modes | full-7 | 2b2f8a7 |
+| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +815.4 ps at SS and +902.0 ps at FF | full-7 | 2b2f8a7 |
+| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-7 | 2b2f8a7 |
+| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; port registers within 19.0 ps of the `clk` mean at SS and 13.5 ps at FF; `clocks`, `sdc` and `constrained` pass | full-7 | 2b2f8a7 |
+| SLVT share | at most 35% of instances | 2.2% after synthesis, 3.7% after placement | final-5 | 2b2f8a7 |
+| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 51.28% routed | full-7 | 2b2f8a7 |
+| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-7 | 2b2f8a7 |
+| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-7 | 2b2f8a7 |
+| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-7 | 2b2f8a7 |
+| static IR drop at SS | at most 3% per rail | 1.31% VDD, 1.29% VSS at 86.8 mW with the workload activity (estimate, typical-only SRAM views) | full-7 | 2b2f8a7 |
+| grid design target | 2% per rail, the rest of the 3% left to the node's grid | 1.63% on each rail at the flow's default toggle rate, 1.37 points left to the node | final-5 | 2b2f8a7 |
+| lookup latency, `latency` run | at most 8 cycles | 7 cycles | full-7 | 2b2f8a7 |
+| throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | full-7 | 2b2f8a7 |
+| walk time, `workload` run | at most 1,600 cycles | 1,226 cycles | full-7 | 2b2f8a7 |
+| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,582 cycles | full-7 | 2b2f8a7 |
+| port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 49.7% to 50.3% on each of the eight banks in `c4_hot_bank`, longest wait 4 cycles | bench-9 | ed692d9 |
+| cell count | planned 48,000 instances | 81,317 after synthesis (planned size corrected to this count in the specification, "Units"), 110,865 cells routed | full-7 | 2b2f8a7 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 by the design's own 12 runs, which bind at a release; the three left are proved to change no port | full-7, proof-1 | 2b2f8a7 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches, by the design's own bench | full-7 | 2b2f8a7 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass | full-7 | 2b2f8a7 |
 
-Closed by run full-6: setup and hold at SS, TT and FF in both modes, clocks
+Closed by run full-7: setup and hold at SS, TT and FF in both modes, clocks
 and port skew, the constraints' audits (`sdc`, `constrained`,
 `exceptions`), routing, slew and capacitance, crossings, DRC, LVS as far as
 the kit allows (metal traced to the cells' pins), equivalence, gate
 simulation, coverage, mutants, power, IR drop and the goals. By the
 project's own checks in the same run: the outline, pins, macro placement and
 reserved M7 band, the scan chains, the four-state reset check and the
-hand-off read-back. By the testbench: latency, throughput, walk time, port
-fairness and the cases of all plan reviews.
+hand-off read-back. By the flow's own analysis on final-5: the grid's 2%
+design target at the default toggle rate. By the testbench: latency,
+throughput, walk time, port fairness and the cases of all plan reviews.
 
-Open:
+The power grid and placement under the band were reworked for the grid's
+design target (runs ir-1, grid-1 to grid-3, and *Specification*, "Power
+grid"). The drop at the default toggle rate fell from 2.52% to 1.63%, and
+the sign-off drop from 1.66% to 1.31%.
 
-- The planned size: the specification's 48,000 instances is corrected to the
-  81,317 that synthesis gives at the smallest tracker, and `signoff/pending`
-  lists the locked count against which the size check judges.
-- The flow's own drop estimate at the default toggle rate reads 2.52% on VDD
-  and 2.51% on VSS (run final-4, rebuilt unchanged by full-6), over the grid's 2% design target, with the worst point beside
-  the core clock's root buffers under the reserved band. Sign-off, with the
-  workload's activity, reads 1.66%, within the 2% target and the 3% limit.
+Open and noticed:
+
+- The hold margin under the port budgets at the request 0 inputs is 5.9 ps
+  at FF (run full-7), 0.1 ps short of the 6 ps that flat timing at the top
+  can lose (*Integration notes*). On release 1.0 it was 4.4 ps, while its
+  notes still gave an older layout's 11.4 ps.
+- The drop analysis script reads final-5 at 1.70%, against the ECO stage's
+  1.63%, because it reads the layout afresh. Both are within the 2% target.
 
 ## Release
 
-Release 1.0 of `prs_slice` is commit 0df61f1. `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of it built the layout and the
-hand-off views, passed the project's own checks with their fault runs and
-the hand-off read-back (91 of 91 items, 14 of 14 damaged views), and gave
-SIGNOFF PASS with 29 checks passed under the release bars, its figures equal
-to those recorded by run full-6 (run release-1.0, `runs/release-1.0.rst`,
-which also lists the checksums of the views). Nothing of the sign-off
-command stands open. Two items of the project stay listed: the planned size
-in `signoff/pending`, and mutant 10, which only the extra bench
-`r7_port_share` catches, so that a release, which counts the design's own 12
-runs alone, catches 28 of the 30 mutants.
+Release 1.0 is commit 0df61f1. `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of it gave SIGNOFF PASS with 29 checks passed under the release
+bars, its figures equal to those recorded by run full-6 (run release-1.0,
+`runs/release-1.0.rst`). It rebuilds from its commit. At that release the
+flow's drop at the default toggle rate was 2.52%, over the grid's 2% design
+target, and the design's own bench caught 28 of the 30 mutants.
 
 ## RTL freeze
 
@@ -216,7 +217,7 @@ fails on the item that each copy breaks.
 | `flow/` | derived technology, floorplan to ECO scripts, GDS merge, hand-off views and the project's checks |
 | `mk/` | make includes for the kit, CI, the models and the whole sign-off |
 | `tools/` | everything specific to the EDA tools |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, verification, protocol models and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | testbenches of the scan shift and four-state reset checks, the fault patch, and the list of proved mutants with the scripts that copy and model them |
