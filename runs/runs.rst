@@ -543,6 +543,15 @@ layout.
      - 0
      - 0
      - SIGNOFF PASS, 28 pass; 110,865 cells, 51.28%
+   * - release-1.1
+     - 3537364, layout as final-5
+     - make signoff from a clean clone, with --release
+     - +83.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 pass, record 21 of 21; 13 views equal to full-7's
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -591,6 +600,8 @@ Each run that decided something has a short record:
   the ECO
 * `full-7 <full-7.rst>`_, the whole sign-off of the new grid from a clean
   clone, with its verdict
+* `release-1.1 <release-1.1.rst>`_, the release run of 1.1 with the release
+  bars, and the checksums of its hand-off views
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the

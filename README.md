@@ -14,8 +14,8 @@ macros.
 `make signoff` from a clean clone of commit 2b2f8a7 gave SIGNOFF PASS, with
 28 checks passed and no pending item (run full-7). The block is signed off at
 900 MHz on the frozen outline, with no shape on M8, M9 or the reserved M7
-band, and the workload meets its throughput and walk goals. Release 1.0 is
-described under "Release".
+band, and the workload meets its throughput and walk goals. Release 1.1 is
+commit 3537364 (run release-1.1), described with release 1.0 under "Release".
 
 ## Targets and results
 
@@ -73,6 +73,20 @@ Open and noticed:
   1.63%, because it reads the layout afresh. Both are within the 2% target.
 
 ## Release
+
+Release 1.1 of `prs_slice` is commit 3537364. It changes the power grid under
+the M7 band, the placement and the ECO's margins, so that the flow's drop at
+the default toggle rate meets the grid's 2% design target, and
+`c4_hot_bank` loads every bank from both ports, so that the design's own
+bench catches mutant 10. The GDS is written without time stamps and
+rebuilds byte for byte. `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of it built the layout and the hand-off views, passed the
+project's own checks with their fault runs and the hand-off read-back (91 of
+91 items, 14 of 14 damaged views), and gave SIGNOFF PASS with 29 checks
+passed under the release bars, its figures equal to those recorded by run
+full-7 and its 13 views, the GDS among them, equal to full-7's (run
+release-1.1, `runs/release-1.1.rst`). Nothing of the sign-off command and no
+pending row stands open. The items under "Open and noticed" stay listed.
 
 Release 1.0 is commit 0df61f1. `make signoff SIGNOFF_FLAGS=--release` from a
 clean clone of it gave SIGNOFF PASS with 29 checks passed under the release
