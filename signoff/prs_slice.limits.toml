@@ -96,3 +96,14 @@ max = 8
 [[goal]]
 figure = "die_area_um2"
 max = 59981
+
+# power target of release 1.2: the workload's power at SS was 86.8 mW at release 1.1, the ten macros' fixed
+# 46 mW among it; at least 4.3 mW less, over a tenth of what the standard cells draw
+[[goal]]
+figure = "power_mw"
+max = 82.5
+
+# the standard cells' share, recorded beside it
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
