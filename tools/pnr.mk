@@ -209,3 +209,10 @@ ir-causes:
 	$(call run_stage,flow/ir_causes.tcl,$(IR_CAUSES_DIR),ir_causes,STAGE_DB=$(IR_CAUSES_DB) ROUTED_SPEF=$(IR_CAUSES_SPEF))
 
 .PHONY: ir-causes
+
+# instances of each stage database, for the power tables
+$(BUILD)/power/%.cells: $(BUILD)/%/$(TOP).odb flow/stage_cells.tcl
+	@mkdir -p $(@D)
+	@STAGE_DB=$< STAGE_CELLS_OUT=$@.new $(PNR) flow/stage_cells.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
+	@test -s $@.new || { echo "stage cells: $@ is empty"; exit 1; }
+	@mv $@.new $@
