@@ -12,15 +12,30 @@ read_spef $::env(ROUTED_SPEF)
 
 # violations left after routing
 set scenes {func_ss func_ff shift_ss shift_ff}
-# Setup is kept 66 ps above zero, so that sign-off, which read setup 4 ps
-# worse than the flow on final-4, finds at least the 60 ps that the block
-# keeps for the top's clock and supply.
+# Setup is kept 66 ps above zero. Sign-off extracts about a fifth less
+# capacitance than this flow, which mostly reads setup better there, but it
+# read a path 4.2 ps worse on final-4, and it must find at least 50 ps.
 set setup_target 66.0
 set setup_misses [tcl::mathop::+ {*}[lmap scene $scenes { expr {[sta::worst_slack -max -scene $scene] < $setup_target} }]]
-# Hold is kept 12 ps above zero at every corner, because flat timing at the top
-# reads hold at the port registers a few picoseconds worse than the block
-# alone, and sign-off read hold at FF 2.8 ps worse than the flow on final-4.
+# Hold is kept 12 ps above zero at every corner and repaired up to 15 ps.
+# With less capacitance sign-off reads hold at FF 3.7 to 4.6 ps worse than
+# this flow, and the block keeps 9 ps for flat timing at the top.
 set hold_target 12.0
+
+# The hand-off model read hold at the request 0 inputs 14.4 ps worse than the
+# block's own timing at FF on final-5, and flat timing at the top can take
+# 6 ps more. Input ports are therefore repaired against a minimum delay of
+# -12 ps in func mode, and given back their zero afterwards.
+set input_hold_extra 12.0
+set_mode func
+set inputs_by_clock [dict create \
+  clk [get_ports {req0_valid req0_flit[*] req1_valid req1_flit[*] rsp0_ready rsp1_ready psn_ready
+                  rstc_req_valid rstc_req_domain[*] rstc_done_ready scan_in[0] scan_in[1] scan_in[2]
+                  scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+  ring_clk [get_ports {ring_in_valid ring_in_data[*] scan_in[8]}]]
+dict for {clock ports} $inputs_by_clock {
+  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$input_hold_extra}] $ports
+}
 set hold_misses [tcl::mathop::+ {*}[lmap scene $scenes { expr {[sta::worst_slack -min -scene $scene] < $hold_target} }]]
 # Case analysis holds scan_en constant in both modes, which hides the slew of
 # its buffer tree from the count and the repair, while sign-off still judges
@@ -108,6 +123,10 @@ if {$setup_misses || $hold_misses || $electrical} {
 foreach {mode level} {func 0 shift 1} {
   set_mode $mode
   set_case_analysis $level [get_ports scan_en]
+}
+set_mode func
+dict for {clock ports} $inputs_by_clock {
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 $ports
 }
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 set drc [drc_count $reports/drc_final.rpt]
