@@ -1,5 +1,6 @@
 module dir_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -7,8 +8,19 @@ module dir_ram (
   output logic [127:0] read_data
 );
 
+  logic macro_clk;
+
+  // The macro's clock pin draws its full energy at every edge, selected or
+  // not, so the clock runs only in cycles that read or write.
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

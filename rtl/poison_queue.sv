@@ -140,6 +140,7 @@ module poison_queue
 
   poison_ram u_ram [1:0] (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (ram_chip_enable),
     .write_enable (ram_write_enable),
     .address      (ram_address),

@@ -408,6 +408,7 @@ module prs_slice
 
     dir_ram u_ram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (ram_chip_enable),
       .write_enable (ram_write_enable),
       .address      (ram_address),
