@@ -22,20 +22,7 @@ set setup_misses [tcl::mathop::+ {*}[lmap scene $scenes { expr {[sta::worst_slac
 # this flow, and the block keeps 9 ps for flat timing at the top.
 set hold_target 12.0
 
-# The hand-off model read hold at the request 0 inputs 14.4 ps worse than the
-# block's own timing at FF on final-5, and flat timing at the top can take
-# 6 ps more. Input ports are therefore repaired against a minimum delay of
-# -12 ps in func mode, and given back their zero afterwards.
-set input_hold_extra 12.0
-set_mode func
-set inputs_by_clock [dict create \
-  clk [get_ports {req0_valid req0_flit[*] req1_valid req1_flit[*] rsp0_ready rsp1_ready psn_ready
-                  rstc_req_valid rstc_req_domain[*] rstc_done_ready scan_in[0] scan_in[1] scan_in[2]
-                  scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
-  ring_clk [get_ports {ring_in_valid ring_in_data[*] scan_in[8]}]]
-dict for {clock ports} $inputs_by_clock {
-  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$input_hold_extra}] $ports
-}
+input_hold_delay -12
 set hold_misses [tcl::mathop::+ {*}[lmap scene $scenes { expr {[sta::worst_slack -min -scene $scene] < $hold_target} }]]
 # Case analysis holds scan_en constant in both modes, which hides the slew of
 # its buffer tree from the count and the repair, while sign-off still judges
@@ -116,6 +103,7 @@ if {$setup_misses || $hold_misses || $electrical} {
   global_route -end_incremental
 
   detailed_route -output_drc $reports/drc.rpt -verbose 1
+
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   check_placement
   global_connect
@@ -124,10 +112,7 @@ foreach {mode level} {func 0 shift 1} {
   set_mode $mode
   set_case_analysis $level [get_ports scan_en]
 }
-set_mode func
-dict for {clock ports} $inputs_by_clock {
-  set_input_delay {*}[at_mean_arrival $clock] -min 0 $ports
-}
+input_hold_delay 0
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 set drc [drc_count $reports/drc_final.rpt]
 

@@ -49,3 +49,19 @@ proc final_figures {reports} {
   lappend figures power_mw [format %.1f [expr {$power * 1000}]]
   return $figures
 }
+
+# The hand-off model read hold at the request 0 inputs 14.4 ps worse than the
+# block's own timing at FF on final-5, and flat timing at the top can take
+# 6 ps more. Hold repair therefore takes the input ports against a minimum
+# delay of -12 ps in func mode, and they get their zero back afterwards.
+proc input_hold_delay {delay} {
+  set_mode func
+  set inputs_by_clock [dict create \
+    clk [get_ports {req0_valid req0_flit[*] req1_valid req1_flit[*] rsp0_ready rsp1_ready psn_ready
+                    rstc_req_valid rstc_req_domain[*] rstc_done_ready scan_in[0] scan_in[1] scan_in[2]
+                    scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+    ring_clk [get_ports {ring_in_valid ring_in_data[*] scan_in[8]}]]
+  dict for {clock ports} $inputs_by_clock {
+    set_input_delay {*}[at_mean_arrival $clock] -min $delay $ports
+  }
+}

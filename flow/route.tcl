@@ -86,7 +86,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+input_hold_delay -12
 repair_timing -hold -hold_margin 10
+input_hold_delay 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
