@@ -90,7 +90,7 @@ $(SCAN_DIR)/$(TOP).odb $(SCAN_DIR)/scan_chains.txt &: $(SCAN_DIR)/scan.inputs
 	$(call run_stage,flow/scan_stitch.tcl,$(SCAN_DIR),scan,STAGE_DB=$(PLACE_DIR)/$(TOP).odb)
 	@cat $(SCAN_DIR)/reports/summary.rpt
 
-$(CTS_DIR)/cts.inputs: flow/cts.tcl flow/scan_chains.tcl $(STAGE_SCRIPTS) $(SCAN_DIR)/$(TOP).odb \
+$(CTS_DIR)/cts.inputs: flow/cts.tcl flow/scan_reorder.tcl flow/scan_chains.tcl $(STAGE_SCRIPTS) $(SCAN_DIR)/$(TOP).odb \
   $(PNR_SDC) $(SHIFT_SDC) $(PNR_LIBS) $(LIBS_FF) $(SET_RC) pnr-force
 	$(pnr_inputs)
 
