@@ -216,3 +216,11 @@ $(BUILD)/power/%.cells: $(BUILD)/%/$(TOP).odb flow/stage_cells.tcl
 	@STAGE_DB=$< STAGE_CELLS_OUT=$@.new $(PNR) flow/stage_cells.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
 	@test -s $@.new || { echo "stage cells: $@ is empty"; exit 1; }
 	@mv $@.new $@
+
+# clock arrival of the port registers against the mean, on the final layout
+port-skew: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef
+	@mkdir -p $(BUILD)/port_skew
+	$(call run_stage,flow/port_skew.tcl,$(BUILD)/port_skew,port_skew,STAGE_DB=$(FINAL_DIR)/$(TOP).odb ROUTED_SPEF=$(FINAL_DIR)/$(TOP).spef)
+	@grep '^port skew:' $(BUILD)/port_skew/port_skew.log
+
+.PHONY: port-skew
