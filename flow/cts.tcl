@@ -14,7 +14,6 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew 25 -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 report_cts -out_file $::env(RESULTS_DIR)/cts.rpt
-source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # port budgets against the tree
 estimate_parasitics -placement

@@ -82,6 +82,18 @@ proc chain_order {flops} {
   concat [snake [lrange $flops $half end] 1] [snake [lrange $flops 0 $half-1] 0]
 }
 
+# The crossings check fails a chain whose last flop is a synchronizer's, so
+# such a flop is taken back into the chain and the nearest plain flop ends it.
+proc end_clear_of_synchronizers {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![regexp {(^|\.)u_sync_\w+\.} [[lindex $order $index 0] getName]]} break
+  }
+  if {$index < 0} {
+    error "scan stitch: a chain holds synchronizer flops alone"
+  }
+  concat [lreplace $order $index $index] [list [lindex $order $index]]
+}
+
 # eight strips of equal count on clk, in the order of the scan_in pins
 set core_chains 8
 set ring_chain 8
