@@ -34,10 +34,21 @@ set macro_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
   expr {double([[$inst getBBox] yMin]) / $dbu}
 }]]
 set screen_inset 25.0
-set screen [create_blockage -max_density 40 -region [list [expr {$band_left + $screen_inset}] \
-  [expr {double([[$block getCoreArea] yMin]) / $dbu}] [expr {$band_right - $screen_inset}] $macro_bottom]]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set screens [list [create_blockage -max_density 40 -region [list [expr {$band_left + $screen_inset}] \
+  $core_bottom [expr {$band_right - $screen_inset}] $macro_bottom]]]
+# The cells that the screen moves out gathered at the band's edges, below the
+# mouths of the two channels under the band, where M7 is barred and M6 is
+# nearly full. Global routing was tightest there on final-5, and on final-6
+# the ECO's router left shorts there. A second screen of 50% over each edge
+# strip sends them on past the band, where M7 is free.
+foreach {left right} [list $band_left [expr {$band_left + $screen_inset}] [expr {$band_right - $screen_inset}] $band_right] {
+  lappend screens [create_blockage -max_density 50 -region [list $left $core_bottom $right $macro_bottom]]
+}
 global_placement -timing_driven -density 0.55
-odb::dbBlockage_destroy $screen
+foreach screen $screens {
+  odb::dbBlockage_destroy $screen
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
