@@ -54,13 +54,21 @@ if {$setup_misses || $hold_misses || $electrical} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
+  # The rerouted nets come out a little slower than estimated, so slew and
+  # capacitance are repaired with a fifth to spare.
+  repair_design -slew_margin 20 -cap_margin 20
   foreach {mode level} {func 0 shift 1} {
     set_mode $mode
     set_case_analysis $level [get_ports scan_en]
   }
-  repair_timing -setup -setup_margin [expr {$setup_target + 4}]
-  repair_timing -hold -hold_margin [expr {$hold_target + 3}]
+  # Each repair runs only where its target is missed, since the hold repair
+  # pads every path under its margin, thousands of them near 15 ps.
+  if {$setup_misses} {
+    repair_timing -setup -setup_margin [expr {$setup_target + 4}]
+  }
+  if {$hold_misses} {
+    repair_timing -hold -hold_margin [expr {$hold_target + 3}]
+  }
 
   # Cells that the repair left alone are locked while the new and resized
   # ones are legalized, so that only those move.

@@ -20,7 +20,7 @@ signoff: tech synth floorplan pdn place scan cts route eco gds final-pictures ha
 POWER_OUT ?= $(BUILD)/signoff/power
 POWER_TABLES ?= $(BUILD)/power/tables.rst
 POWER_TITLE ?= Power of the layout in $(BUILD)
-POWER_STAGES := floorplan place scan cts route final
+POWER_STAGES := floorplan place scan cts route eco final
 POWER_STAGE_CELLS := $(foreach stage,$(POWER_STAGES),$(BUILD)/power/$(stage).cells)
 
 power-run:
