@@ -90,7 +90,7 @@ $(SCAN_DIR)/$(TOP).odb $(SCAN_DIR)/scan_chains.txt &: $(SCAN_DIR)/scan.inputs
 	$(call run_stage,flow/scan_stitch.tcl,$(SCAN_DIR),scan,STAGE_DB=$(PLACE_DIR)/$(TOP).odb)
 	@cat $(SCAN_DIR)/reports/summary.rpt
 
-$(CTS_DIR)/cts.inputs: flow/cts.tcl flow/scan_reorder.tcl flow/scan_chains.tcl $(STAGE_SCRIPTS) $(SCAN_DIR)/$(TOP).odb \
+$(CTS_DIR)/cts.inputs: flow/cts.tcl flow/scan_chains.tcl $(STAGE_SCRIPTS) $(SCAN_DIR)/$(TOP).odb \
   $(PNR_SDC) $(SHIFT_SDC) $(PNR_LIBS) $(LIBS_FF) $(SET_RC) pnr-force
 	$(pnr_inputs)
 
@@ -111,12 +111,25 @@ $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef &: $(ROUTE_DIR)/route.inputs
 	$(call run_stage,flow/route.tcl,$(ROUTE_DIR),route,STAGE_DB=$(CTS_DIR)/$(TOP).odb FINAL_DIR=$(FINAL_DIR) RCX_RULES=$(RCX_RULES),$(PNR_ROUTE))
 	@cat $(ROUTE_DIR)/reports/summary.rpt
 
-$(FINAL_DIR)/eco.inputs: flow/eco.tcl $(FINAL_STAGE_SCRIPTS) $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef \
+# The ECO runs twice, the second time on the first one's extracted layout,
+# since rerouted nets can lose what the first repair gained. A round that
+# finds nothing to repair keeps its layout as it is.
+ECO_DIR := $(BUILD)/eco
+
+$(ECO_DIR)/eco.inputs: flow/eco.tcl $(FINAL_STAGE_SCRIPTS) $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef \
+  $(PNR_SDC) $(SHIFT_SDC) $(PNR_LIBS) $(LIBS_FF) $(SET_RC) $(RCX_RULES) pnr-force
+	$(pnr_inputs)
+
+$(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).spef &: $(ECO_DIR)/eco.inputs
+	$(call run_stage,flow/eco.tcl,$(ECO_DIR),eco,STAGE_DB=$(ROUTE_DIR)/$(TOP).odb ROUTED_SPEF=$(ROUTE_DIR)/$(TOP).spef RCX_RULES=$(RCX_RULES),$(PNR_ROUTE))
+	@cat $(ECO_DIR)/reports/summary.rpt
+
+$(FINAL_DIR)/eco.inputs: flow/eco.tcl $(FINAL_STAGE_SCRIPTS) $(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).spef \
   $(PNR_SDC) $(SHIFT_SDC) $(PNR_LIBS) $(LIBS_FF) $(SET_RC) $(RCX_RULES) pnr-force
 	$(pnr_inputs)
 
 $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v &: $(FINAL_DIR)/eco.inputs
-	$(call run_stage,flow/eco.tcl,$(FINAL_DIR),eco,STAGE_DB=$(ROUTE_DIR)/$(TOP).odb ROUTED_SPEF=$(ROUTE_DIR)/$(TOP).spef RCX_RULES=$(RCX_RULES),$(PNR_ROUTE))
+	$(call run_stage,flow/eco.tcl,$(FINAL_DIR),eco,STAGE_DB=$(ECO_DIR)/$(TOP).odb ROUTED_SPEF=$(ECO_DIR)/$(TOP).spef RCX_RULES=$(RCX_RULES),$(PNR_ROUTE))
 	@cat $(FINAL_DIR)/reports/summary.rpt
 
 # GDS, drop maps and picture of the final layout
