@@ -5,6 +5,47 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] final_reports.tcl]
 
 set block [ord::get_db_block]
+
+# input ports whose net reaches a cell that is no buffer
+proc unbuffered_inputs {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {clk ring_clk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A buffer between each such port and all its loads, placed at the port.
+proc buffer_inputs {bterms master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  foreach bterm $bterms {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    set suffix [regsub -all {[^A-Za-z0-9]} $name _]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$suffix"]
+    set output [odb::dbNet_create $block "port_net_$suffix"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -32,7 +73,12 @@ foreach mode {func shift} {
   unset_case_analysis [get_ports scan_en]
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: setup under $setup_target ps in $setup_misses scenes, hold under $hold_target ps in $hold_misses, $electrical slew and capacitance violations"
+# Repair can take out the buffer that the scan stage put behind an input
+# port and leave the port on logic, which sign-off fails. On final-7 the
+# route stage left ring_in_data[4] so.
+set unbuffered [unbuffered_inputs]
+incr electrical [llength $unbuffered]
+puts "eco: setup under $setup_target ps in $setup_misses scenes, hold under $hold_target ps in $hold_misses, $electrical slew, capacitance and port buffer violations"
 
 set rounds 0
 if {$setup_misses || $hold_misses || $electrical} {
@@ -54,6 +100,7 @@ if {$setup_misses || $hold_misses || $electrical} {
 
   remove_fillers
   global_route -start_incremental
+  buffer_inputs $unbuffered BUFx2_ASAP7_75t_L
   # The rerouted nets come out a little slower than estimated, so slew and
   # capacitance are repaired with a fifth to spare.
   repair_design -slew_margin 20 -cap_margin 20
