@@ -14,14 +14,14 @@ themselves. The synthesizer's own estimate of the worst slack fell from
 -22.3 ps to -109.2 ps, on a path from a tracker entry's bank field through
 bank 2's arbitration to ``s1_request``, and the netlist grew by 790 cells:
 
-==================== ============ ============
+==================== =============== ===============
 synthesis            commit 751ba0a  commit fb7dafe
-==================== ============ ============
-cells                81,327       82,117
-clock gates          344          354
-worst slack (est.)   -22.3 ps     -109.2 ps
-total negative slack -113 ps      -7,860 ps
-==================== ============ ============
+==================== =============== ===============
+cells                81,327          82,117
+clock gates          344             354
+worst slack (est.)   -22.3 ps        -109.2 ps
+total negative slack -113 ps         -7,860 ps
+==================== =============== ===============
 
 Placement repaired the difference (setup +43.8 ps after the clock trees,
 against +60.7 ps on final-5), but the layout was more crowded. Global

@@ -1,5 +1,5 @@
 power-1: where the power of release 1.1 goes
-===========================================
+============================================
 
 Run power-1 is ``signoff run --only power`` on the layout of release 1.1
 (commit 3537364, the layout of final-5, byte for byte that of full-7 and
