@@ -82,7 +82,7 @@ utilization                          50.64%         51.28%
 The sign-off figures of final-4 are those of run full-6 and those of final-5
 those of run full-7. The drop maps are ``runs/grid-3/ir_vdd.png`` and
 ``ir_vss.png`` against ``runs/final-4/``, on the same colour scale, and
-``runs/ir_vdd.png`` and ``ir_vss.png`` are now those of final-5. Sign-off
+those of final-5 are ``runs/final-5/ir_vdd.png`` and ``ir_vss.png``. Sign-off
 reads setup 15.7 ps better than the flow on final-5, where it read 4.2 ps
 worse on final-4, and hold at FF 4.6 ps worse, against 2.8 ps. The ECO's
 targets of 66 and 12 ps were set from final-4's differences. Not checked:
