@@ -9,7 +9,7 @@ same review, and their findings join this table. Findings R1 to R6 come from
 a second reading of the plan. R3, R5 and R6 are settled as rules on the agents,
 with no change to the RTL. R7 comes from the port counts of the testbench run
 ``c4_hot_bank``, and R8 and R9 from a review of the port priorities of R7 and
-of their wait bound.
+of their wait bound. R10 comes from a review of the SRAM clock gates.
 
 The result column gives the outcome of the covering test or run, with the
 run that measured it. The runs are recorded in ``runs/``. The Murphi models
@@ -378,6 +378,26 @@ run outside CI and are described with the models.
        "Port priority").
      - the restated bound, with no new run
      - no run
+   * - R10
+     - The SRAMs are clocked only in cycles that select them (run power-1).
+       The fakeram model drives its read data unknown after an edge without
+       select, while a gated macro gets no edge and keeps its last word. A
+       read register that loads after a cycle without a read of its own
+       would now take that stale word silently, where the four-state runs
+       showed an unknown before. In shift mode ``scan_en`` opens the gate,
+       so the macros see every edge with whatever select the chains hold.
+     - medium
+     - None needed. The read register loads only on ``s1_advance``, which
+       is true only in the cycle after the stage's own read or its re-read
+       after a lost cycle, so the word it takes is always from an edge with
+       select. In shift mode the macros were clocked at every edge before
+       the change as well. The gate's enable is the select itself, whose
+       setup at the gate is timed at SS with the same uncertainty.
+     - the 21 bench runs on the RTL, equivalence and gate simulation of the
+       final netlist in the sign-off run
+     - pass with the same figures as before the change: latency 7 cycles,
+       2,000 requests per 1,000 cycles, walk 1,226 cycles, one-bank walk
+       8,582 cycles (commit fb7dafe)
 
 Redundant logic
 ---------------

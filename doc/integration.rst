@@ -8,8 +8,9 @@ to M1 to M7. These notes give what the chip team must provide around it and
 what the hand-off views contain. The ports and messages are specified in
 *Interface*, and the block itself in *Specification*.
 
-Figures marked as measured come from ``make handoff check-handoff`` in run
-full-7, whose layout is that of run final-5 built again. The outline,
+Figures marked as measured come from ``make handoff check-handoff`` and
+``signoff run --only timing,power,ir`` on the layout of run final-8, outside
+a whole sign-off. The outline,
 the pins and the M7 band follow the outline frozen at RTL freeze and do not
 move with a new layout of the same RTL interface.
 
@@ -51,19 +52,26 @@ extended that far into the outline to meet their ends. The abstract's M7
 obstruction covers that margin, and the top's supply router must therefore be
 allowed to draw its supply wires onto the pins there.
 
+With the workload's activity the block draws 71.3 mW at SS (run final-8):
+the 46 mW that the specification gives the ten SRAMs, 11.0 mW that their
+Liberty adds at the clock and data pins, and 14.3 mW of standard cells. Each
+SRAM is clocked only in the cycles that select it, so the figure follows the
+traffic.
+
 The specification's limit is a static drop of 3% per rail at SS, measured from
-these pins. The block's own drop is 1.31% on ``VDD`` and 1.29% on ``VSS`` with
-the workload's activity (run full-7, an estimate, because the SRAMs have power
-figures only from the specification). The drop in the top's grid up to the
-pins adds to it. A node budget that holds every cell of the block within 3%
-from the bumps leaves the top 1.69% (10.6 mV of 0.63 V) up to the ``VDD`` pins
-and 1.71% (10.8 mV) up to the ``VSS`` pins. If the node gives the block its
+these pins. The block's own drop is 1.14% on ``VDD`` and 1.12% on ``VSS`` with
+the workload's activity at 71.3 mW (run final-8, an estimate, because the
+SRAMs have power figures only from the specification and their Liberty). The
+drop in the top's grid up to the pins adds to it. A node budget that holds
+every cell of the block within 3% from the bumps leaves the top 1.86%
+(11.7 mV of 0.63 V) up to the ``VDD`` pins and 1.88% (11.8 mV) up to the
+``VSS`` pins. If the node gives the block its
 whole 3% from its pins instead, the drop in the top's grid must be budgeted
 on top of it.
 
 With the default toggle rate of the flow's own analysis, the vectorless check
-that a chip team commonly runs on a block, the block's drop is 1.63% on each
-rail (run final-5). This leaves the node's grid 1.37 points of the
+that a chip team commonly runs on a block, the block's drop is 1.56% on each
+rail (run final-8). This leaves the node's grid 1.44 points of the
 specification's 3%. The figure is an estimate, because the SRAMs have power
 figures only from the specification.
 
@@ -119,12 +127,12 @@ arc scaled by 0.95 and the latest by 1.05.
 ============ ======== ========================= =========================
 clock        corner   insertion, rising edge    minimum period (func)
 ============ ======== ========================= =========================
-``clk``      SS       298.7 to 394.6 ps         1,043.6 ps (estimate)
-``clk``      TT       221.1 to 295.5 ps         786.5 ps (estimate)
-``clk``      FF       177.4 to 239.9 ps         656.7 ps (estimate)
-``ring_clk`` SS       155.8 to 189.6 ps         772.7 ps
-``ring_clk`` TT       116.2 to 140.0 ps         567.0 ps
-``ring_clk`` FF       93.2 to 112.4 ps          462.9 ps
+``clk``      SS       296.1 to 389.6 ps         1,038.7 ps (estimate)
+``clk``      TT       218.2 to 296.1 ps         769.0 ps (estimate)
+``clk``      FF       174.9 to 243.9 ps         637.4 ps (estimate)
+``ring_clk`` SS       136.4 to 168.4 ps         736.8 ps
+``ring_clk`` TT       101.6 to 123.9 ps         528.5 ps
+``ring_clk`` FF       81.9 to 99.3 ps           411.7 ps
 ============ ======== ========================= =========================
 
 The minimum period of ``clk`` includes paths through the SRAMs, whose Liberty
@@ -163,22 +171,58 @@ mode).
 =================== =========== =========== ============ ============
 interface           inputs SS   inputs FF   outputs SS   outputs FF
 =================== =========== =========== ============ ============
-request 0           9.1 ps      5.9 ps      150.9 ps     72.0 ps
-request 1           21.8 ps     13.7 ps     192.8 ps     89.1 ps
-response 0          65.7 ps     38.8 ps     164.5 ps     78.8 ps
-response 1          27.5 ps     20.0 ps     129.3 ps     64.4 ps
-poison              57.3 ps     30.5 ps     110.8 ps     56.9 ps
-reset request       52.4 ps     26.9 ps     101.4 ps     45.4 ps
-reset done          65.4 ps     32.8 ps     96.6 ps      41.9 ps
-ring                42.5 ps     19.8 ps     114.7 ps     56.4 ps
-scan chains         47.5 ps     21.5 ps     98.7 ps      43.9 ps
+request 0           59.3 ps     32.6 ps     181.4 ps     87.0 ps
+request 1           73.7 ps     36.0 ps     162.3 ps     76.5 ps
+response 0          39.7 ps     28.9 ps     98.6 ps      43.0 ps
+response 1          67.2 ps     41.4 ps     167.9 ps     80.0 ps
+poison              111.1 ps    49.2 ps     98.8 ps      51.9 ps
+reset request       92.0 ps     45.4 ps     146.4 ps     67.7 ps
+reset done          91.1 ps     63.1 ps     124.8 ps     58.5 ps
+ring                59.7 ps     31.4 ps     115.4 ps     57.0 ps
+scan chains         58.1 ps     31.1 ps     110.6 ps     48.6 ps
 =================== =========== =========== ============ ============
 
-The smallest margin, 5.9 ps at the request 0 inputs at FF, is 0.1 ps short
-of the 6 ps that flat timing can lose, and every other margin leaves room for
-it. Inside the block the worst hold slack is +10.5 ps at FF (run full-7), so
-internal paths read flat at the top keep at least about 4 ps, and the block's
-own sign-off stays the reference for them.
+The input ports are repaired against a minimum external delay of -12 ps,
+because the hand-off model of release 1.1 read hold at the request 0 inputs
+14.4 ps worse than the block's own timing and left them 5.9 ps, short of the
+6 ps that flat timing can lose. The smallest margin is now 28.9 ps, at the
+response 0 inputs at FF. Inside the block the worst hold slack is
++11.6 ps at FF (run final-8), so internal paths read flat at the top keep at
+least about 4 ps, and the block's own sign-off stays the reference for them.
+
+The port registers are not all clocked at the mean. Sign-off finds them
+within 21.0 ps of the ``clk`` mean at SS and 17.5 ps at FF (run final-8), and
+the top must budget that spread on top of the external delays above. The
+late end is the poison port's ``u_poison.out_valid`` registers on leaf
+buffer ``clkbuf_leaf_273_clk``, and the early end the ingress 0 request
+registers behind ``u_ingress[0].u_gate_new`` and the status registers behind
+``u_reset_ctrl.u_gate_status``, about 11 ps before the mean with the flow's
+parasitics (``make port-skew``). The poison port is on the east edge, the
+farthest from the clock root in the middle of the south edge, and the tree
+builder balances gated branches against free ones only to its 25 ps skew
+target. On release 1.1 sign-off read 19.0 ps, against 9.4 ps on the layout
+before, on the poison output register ``u_poison.g_out[0].stored[53]``
+behind ``u_poison.g_out[0].u_gate_out``, with the reset controller's
+registers at the early end. The spread stands, since it is under two fifths
+of the 55.6 ps that the specification allows and the top budgets it from
+these figures.
+
+Parasitics and timing correlation
+---------------------------------
+
+The block's flow and its sign-off time a layout alike when they read the
+same parasitics: on the layout of release 1.1 the flow's timer with
+sign-off's SPEF read setup at SS within 0.1 ps of sign-off (run corr-1).
+Their extractors differ. Sign-off extracts with the machine's own OpenROAD
+build, the flow with the router's, from the same rules and via
+resistances, and the router's build reads 16% more capacitance over all
+nets (a fifth more at the median net, up to three fifths more on a clock
+trunk). Sign-off therefore reads most setup paths faster and hold a few
+picoseconds worse: on final-5 setup at SS 15.7 ps better and hold at FF
+4.6 ps worse. A path whose capture clock loses more capacitance than its
+launch side can still read worse at sign-off, as one did by 4.2 ps on
+final-4. The hand-off views and SPEF are the router's (see "Hand-off
+views"), so a top timed with them sees the flow's more pessimistic setup.
 
 Reset sequencing
 ----------------
@@ -278,8 +322,11 @@ and the merged layout must have its pins and supply stripes where the kit's
 abstracts (``fakeram_256x128.lef`` and ``fakeram_256x64.lef`` of the ASAP7
 platform) put them. Those abstracts place each M4 signal pin 24 nm from the M4
 supply stripe of its track, where the DRC deck asks 40 nm (rule M4.S.2). With
-the cells empty the block's GDS has no such marker (run gds-1), so the merged
-layout must be checked against that rule where it is filled. The SRAMs'
+the cells empty the block's GDS had no such marker in run gds-1, which
+checked the layout of final-2 in the 126 of 630 windows that sign-off's DRC
+draws. The layouts since then were checked for that rule only in the
+windows of their own sign-off DRC runs, which found no marker of any rule.
+The merged layout must be checked against that rule where it is filled. The SRAMs'
 timing in the views rests on their typical view with a 10% derate either
 way.
 
@@ -355,7 +402,7 @@ conventions:
   up to 30 ps above what the block needs at SS. The minimum period is the
   block's own.
 - ``rst_n`` and ``ring_rst_n`` have a setup arc to their clock that is the
-  delay from the pin to the synchronizer with its setup, 93.5 ps and 52.6 ps
+  delay from the pin to the synchronizer with its setup, 45.7 ps and 52.1 ps
   at SS with an ideal input edge, taken without clock latency as the 1.0 ns
   bound of the constraints is, and no hold arc. A top that bounds its reset
   net with ``set_max_delay -ignore_clock_latency`` to these pins gets that
@@ -371,12 +418,12 @@ conventions:
   one by one. Every input whose setup or hold tables differ between the two
   models has them shifted to the block's own timing at each input slew, and
   the writer's dependence on the clock slew is kept. About 60 inputs of each
-  view are affected. In run full-7 none of them changes by more than 0.4 ps,
+  view are affected. In run final-8 none of them changes by more than 0.2 ps,
   ``rstc_req_valid`` included.
 - In the ``func`` views ``scan_en`` has no arc, because the mode holds it low.
   The ``shift`` views are written with ``scan_en`` free of its case analysis,
   so that they time its switching. Its setup arcs are the delay of its buffer
-  tree, 2,065.9 ps to ``clk`` and 1,068.6 ps to ``ring_clk`` at SS, and
+  tree, 2,189.9 ps to ``clk`` and 1,093.9 ps to ``ring_clk`` at SS, and
   ``scan_en`` must be stable that long before the first edge that must see it.
   The other scan pins have arcs in both modes.
 - The ``func`` and ``shift`` views must be loaded in separate timer sessions
@@ -429,9 +476,9 @@ item                                 fails when
 
 The tolerance of 2 ps is well inside the 4 to 6 ps that flat timing can lose
 at the top. Each edge of a port is compared with its own table, since the
-worse edge alone hides a table that is wrong on the other. In run full-7 all
-91 items pass, and the largest differences are 0.31 ps on the input arcs,
-1.30 ps on the output arcs and 0.05 ps on the minimum period and insertion.
+worse edge alone hides a table that is wrong on the other. In run final-8 all
+91 items pass, and the largest differences are 0.33 ps on the input arcs,
+1.24 ps on the output arcs and 0.05 ps on the minimum period and insertion.
 The check prints the minimum period of ``clk`` as an estimate, and prints the
 hold and setup slack of each interface under the budgets, from which the
 table in "Clock and port budgets" is taken.
@@ -439,7 +486,8 @@ table in "Clock and port budgets" is taken.
 ``make check-handoff-fault`` damages one view at a time in a folder that links
 to all the others, runs the parts of the check that read it, and passes only
 when each part ran to its end and the check failed on the item named. In run
-full-7 the check failed as required on all 14 damaged views below.
+full-8, on the views of final-7, the check failed as required on all 14
+damaged views below.
 
 ===================== ========================== ============================================ ==================
 fault                 view                       damage                                       item

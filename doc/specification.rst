@@ -30,9 +30,9 @@ toward memory for it.
 
 The slice is built in the ASAP7 PDK as one flat level of standard cells and
 ten SRAM macros, and runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
-Synthesis gives 81,317 standard-cell instances (commit 751ba0a), and the
-routed layout holds 110,865 cells with its buffers, clock trees and hold
-repair (run final-5, commit 2b2f8a7). The planned size of 48,000
+Synthesis gives 82,117 standard-cell instances (commit fb7dafe), and the
+routed layout holds 111,890 cells with its buffers, clock trees and hold
+repair (run final-8, commit adbeeb9). The planned size of 48,000
 instances is corrected to the synthesized count (see "Units"). M8 and M9 have
 been removed from the die's metal stack, so the block routes signals and
 supplies on M1 to M7. ``make tech``
@@ -410,8 +410,8 @@ module                instance                       count function
                                                            (``ring_clk``)
 ``ring_cdc``          ``u_ring_cdc``                 1     mask transfer, mask refresh and status snapshot between the
                                                            clocks
-``dir_ram``           ``u_bank[i].u_ram``            8     fakeram_256x128 wrapper
-``poison_ram``        ``u_poison.u_ram[j]``          2     fakeram_256x64 wrapper
+``dir_ram``           ``u_bank[i].u_ram``            8     fakeram_256x128 wrapper, clock gated by the select
+``poison_ram``        ``u_poison.u_ram[j]``          2     fakeram_256x64 wrapper, clock gated by the select
 ``sync_cell``         ``u_sync_core``,               2     two-flop reset synchronizers
                       ``u_sync_ring``
 ``clock_gate``        in all units                         ICG cell wrapper
@@ -517,11 +517,10 @@ with repeaters and the round-robin selection takes about half the cycle
 (estimate).
 
 In the routed design the worst setup paths at SS are not in cycle 5. They run
-from the set counter of bank 2's walker into the request stage of bank 7's
-pipeline (+67.5 ps) and from a bank's poison buffer through the crossbar into
-a response port register (+71.4 ps) (run final-5, commit 2b2f8a7). SLVT cells
-make up 2.2% of the instances after synthesis (commit 751ba0a) and 3.7% after
-placement (run final-5).
+from ``psn_ready`` to the enable of a poison output gate (+70.4 ps) and from
+bank 4's read register into its update register (+72.3 ps) (run final-8,
+commit adbeeb9). SLVT cells make up 2.0% of the instances after synthesis
+(commit fb7dafe) and 4.5% after placement (run final-7).
 
 Memories
 --------
@@ -539,6 +538,14 @@ single typical view (0.7 V, 25 C), which gives 218 ps from clock to read data
 and 50 ps of setup. Slack on paths through them is therefore an estimate, and
 those arcs carry a 10% derate.
 
+The same Liberty charges 1.345 pJ for every edge at the clock pin, whether
+the macro is selected or not. Each wrapper therefore clocks its macro through
+a clock gate whose enable is the select, with ``scan_en`` as test enable, so
+that the macro sees an edge only in a cycle that reads or writes it. The
+select still drives ``ce_in``. A read register loads only in the cycle after
+its own read, so the word it takes always comes from a selected edge
+(*Design review*, R10).
+
 Clocks and modes
 ----------------
 
@@ -551,28 +558,33 @@ ring         ``ring_clk`` 10 ns (100 MHz), asynchronous to clk    10 ns     ring
 
 Both clocks have 30 ps of setup and 8 ps of hold uncertainty. Hold is also
 met at the fast corner. The routed design meets setup and hold at both
-corners in both modes (run final-5, commit 2b2f8a7):
+corners in both modes (run final-8, commit adbeeb9):
 
 ====== ============= ============= ============ ============
 mode   setup SS (ps) setup FF (ps) hold SS (ps) hold FF (ps)
 ====== ============= ============= ============ ============
-func   +67.5         +288.1        +28.1        +15.1
-shift  +812.3        +900.7        +28.1        +15.1
+func   +70.4         +264.8        +28.2        +15.2
+shift  +653.8        +787.7        +28.2        +15.2
 ====== ============= ============= ============ ============
 
-The ``func`` slacks after each stage of the same run are listed below. The
+The ``func`` slacks after each stage are listed below, up to routing from run
+final-7, whose routed layout final-8 takes over. The
 placement and scan stages are timed with ideal clocks, so hold is repaired
-from the clock-tree stage on. The ECO repairs whenever setup at a corner is
-under 66 ps or hold under 12 ps, because sign-off has read both a few
-picoseconds worse than the flow.
+from the clock-tree stage on. The ECO runs in two rounds, the second on the
+first one's extracted layout. Each round repairs setup where a corner is
+under 66 ps and hold where it is under 12 ps, the reasons being those of run
+corr-1: sign-off extracts about a fifth less capacitance, which can read a
+path's setup a few picoseconds worse and reads hold at FF 3.7 to 4.6 ps
+worse.
 
 =================== ============= ============= ============ ============
 stage               setup SS (ps) setup FF (ps) hold SS (ps) hold FF (ps)
 =================== ============= ============= ============ ============
-scan stitching      +11.2         +214.7        +12.4        -8.6
-clock trees         +60.7         +281.7        +13.2        +10.0
-routing             +48.1         +288.2        +8.1         +4.0
-ECO                 +67.5         +288.1        +28.1        +15.1
+scan stitching      +17.4         +245.6        +12.9        -9.0
+clock trees         +46.7         +274.4        +15.4        +10.0
+routing             -9.5          +265.2        +21.1        +7.8
+ECO, first round    +70.4         +265.2        +28.3        +15.2
+ECO, second round   +70.4         +264.8        +28.2        +15.2
 =================== ============= ============= ============ ============
 
 The paths between the clocks are the handshakes in
@@ -588,8 +600,8 @@ eight on ``clk`` and one on ``ring_clk`` (``scan_in[8:0]``,
 ``scan_out[8:0]``, ``scan_en``). Clock gates are ICG cells behind
 ``clock_gate`` with their test enable on ``scan_en``. Pipeline registers are
 gated by stage valid, queue and tracker entries by their write enable, and
-ring registers by their write strobe. Synthesis keeps 344 clock gates (run
-final-5, commit 751ba0a).
+ring registers by their write strobe, and each SRAM by its select.
+Synthesis keeps 354 clock gates (commit fb7dafe).
 
 Clock trees
 ~~~~~~~~~~~
@@ -597,36 +609,42 @@ Clock trees
 Each clock has its own tree from its pin, built after scan stitching with a
 skew target of 25 ps, BUFx4 to BUFx12f buffers and clock wires on M4 to M7.
 The ``clk`` tree enters in the middle of the south edge and ``ring_clk`` on
-the west edge. The SRAM clock pins stay sinks of the tree builder's own net
-for ``clk``, which balances them against the flops around them. In run
+the west edge. Each SRAM clock pin hangs on its own clock gate, which the
+tree builder balances against the flops around it. In run
 route-1, with the SRAM clock pins hung on the register tree instead, they
 were clocked about 100 ps late, hold at the SRAM data pins missed by 144 ps
 and hold repair took about 18,800 cells.
 
-After the clock-tree stage, with placement parasitics (run final-5):
+After the clock-tree stage, with placement parasitics (run final-7):
 
 ============== ======= ================ =============== =========== ==================
 clock          corner  insertion (ps)   range (ps)      skew (ps)   port registers
 ============== ======= ================ =============== =========== ==================
-``clk``        SS      343.7            335.0 to 355.1  20.1        9.4
-``clk``        FF      202.8            194.4 to 212.7  18.3        7.3
-``ring_clk``   SS      187.4            185.6 to 189.9  4.2         2.5
-``ring_clk``   FF      111.2            109.6 to 113.6  4.0         2.4
+``clk``        SS      340.9            332.7 to 354.6  21.9        10.9
+``clk``        FF      202.3            192.6 to 215.9  23.3        7.4
+``ring_clk``   SS      170.2            168.8 to 172.6  3.8         2.3
+``ring_clk``   FF      99.9             98.4 to 102.2   3.8         2.3
 ============== ======= ================ =============== =========== ==================
 
 Insertion is the mean over the registers. The last column is the largest
 distance of a port register from that mean, which the port budgets count
-from. The SRAM clock pins lie within 11.4 ps of the register mean at SS.
+from. The SRAM clock pins lie within 12.9 ps of the register mean at SS.
 
 Hold is repaired with 10 ps of margin after the clock trees and again on the
-global routes, and the ECO repairs to 15 ps. The final layout holds 15,126
-hold buffers, 6,760 from the clock-tree stage, 4,063 from routing and 4,303
-from the ECO (run final-5).
+global routes, and each ECO round repairs to 15 ps where a corner is under
+12 ps. The input ports are repaired against a minimum external delay of
+-12 ps at routing and in the ECO, so that the hand-off model keeps the hold
+margin that flat timing needs (*Integration notes*, "Clock and port
+budgets"). The final layout holds 15,267 hold buffers, 6,682 from the
+clock-tree stage, 4,316 from routing and 4,269 from the ECO's first round
+(run final-8). Run power-1 found that they draw 0.20 mW of the
+block's power, and that three quarters of them pad hops between flops on
+different leaf nets of the tree.
 
 Scan chains
 ~~~~~~~~~~~
 
-The nine chains hold all 23,400 flops (run final-5). Chains 0 to 7 on ``clk``
+The nine chains hold all 23,400 flops (run final-7). Chains 0 to 7 on ``clk``
 hold 2,838 or 2,837 flops each, and chain 8 holds the 699 flops on
 ``ring_clk``. The ``clk`` flops are cut by height into eight strips of equal
 count, one for each chain, in the order of the ``scan_in`` pins on the west
@@ -636,7 +654,10 @@ lie near the scan pins. Inside a tile the flops behind one clock gate follow
 each other. Neighbours in a chain then share most of their clock path. In
 run route-1 this order brought shift hold repair from about 18,800 to about
 5,100 cells. No chain ends on a synchronizer flop. ``scan_en`` drives a
-buffer tree of 605 buffers, 24 levels deep (run final-5).
+buffer tree of 292 buffers, 25 levels deep (run final-7). Ordering each chain
+by leaf net after the tree was built cut the hops between leaf nets by
+three fifths, but it lengthened the scan nets by a third and overflowed the
+global routes (run final-6).
 
 Floorplan
 ---------
@@ -670,9 +691,9 @@ core is now 342.792 x 171.450 um (635 rows), and the figures below are for
 that core.
 
 The floorplan check counts 47.03% at the floorplan with the taps as inserted
-(run full-7). The cells fill 48.29% after placement and scan stitching,
-50.32% after the clock trees, 50.85% routed and 51.28% after the ECO (run
-final-5).
+(run full-7). The cells fill 48.51% after placement and scan stitching,
+50.21% after the clock trees, 50.88% routed (run final-7) and 51.33% after
+the ECO (run final-8).
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -726,16 +747,16 @@ and 3 and of banks 4 and 5 lie wholly under the band and have no M7.
 
 The routing stage reports the use of the gcells 10 um either side of each
 mouth after global routing, and that of the south strip under the band (run
-final-5):
+final-7):
 
 ============ ============= ======= ======= ======= ======= ======= =======
 region       banks         M2      M3      M4      M5      M6      M7
 ============ ============= ======= ======= ======= ======= ======= =======
-channel 0    0 and 1       52%     52%     54%     53%     81%     44%
-channel 1    2 and 3       68%     72%     71%     70%     92%     blocked
-channel 2    4 and 5       66%     74%     69%     71%     91%     blocked
-channel 3    6 and 7       57%     55%     58%     53%     81%     44%
-band strip                 67%     50%     74%     52%     83%     blocked
+channel 0    0 and 1       61%     59%     64%     57%     81%     49%
+channel 1    2 and 3       63%     76%     68%     73%     91%     blocked
+channel 2    4 and 5       66%     73%     70%     70%     92%     blocked
+channel 3    6 and 7       48%     65%     58%     63%     81%     57%
+band strip                 63%     45%     71%     49%     81%     blocked
 ============ ============= ======= ======= ======= ======= ======= =======
 
 The two channels under the band are the most used, and the global route of
@@ -867,7 +888,13 @@ ends towards the band edges. The screen is lifted before legalization, which
 would fail on the tap cells under it. On the same grid the screen took the
 placement stage's drop from 1.96% to 1.35% (run ir-1). On final-5 the cells
 in the south strip under the band draw 21.7 mW, against 28.1 mW on final-4,
-and those within 25 um of the worst point 2.8 mW.
+and those within 25 um of the worst point 2.8 mW. The cells that this screen
+moves out gathered at the band's edges, below the mouths of the two
+channels under the band, where global routing was tightest. Two more
+screens of 50% over the 25 um edge strips below the macros send them on
+past the band, where M7 is free. With them the tightest global-routing area
+fell from 126% to 118% and the share of the die over 100% from 10.5% to
+5.7% on the netlist with the SRAM clock gates (runs final-6 and final-7).
 
 Under the south strip the M6 straps stay narrow, because the request buses
 from the tracker to the banks and the poison gather from the banks to the
@@ -896,6 +923,8 @@ grid-2 (every other pair widened)  routed         129 mW     1.87%      1.86%
 grid-3 (69292dc)                   routed         132 mW     1.70%      1.70%
 grid-3 (69292dc)                   after ECO      112 mW     1.63%      1.63%
 final-5 (2b2f8a7)                  after ECO      113 mW     1.63%      1.63%
+final-7 (c93bcb0)                  placed         no figure  1.38%      1.41%
+final-8 (adbeeb9)                  after ECO      134 mW     1.56%      1.56%
 ================================== ============== ========== ========== ==========
 
 These are the flow's own analyses, with the specification's SRAM powers and a
@@ -910,12 +939,48 @@ grid. The drop analysis, which reads the layout afresh, gives 10.7 mV (1.70%)
 on final-5, with the worst point at x = 170 um, y = 86 um, in the middle of
 the band just below the macro row. The M6 run still carries four fifths of it.
 The sign-off IR check takes its activity from the ``workload`` run instead and
-measures 1.31% on VDD and 1.29% on VSS at 86.8 mW, with the worst points
-at banks 4 and 3 under the band, against 1.61% and 1.66% on final-4 (runs
-full-7 and full-6), also an estimate for the same reason.
+measured 1.31% on VDD and 1.29% on VSS at 86.8 mW on final-5, with the worst
+points at banks 4 and 3 under the band, against 1.61% and 1.66% on final-4
+(runs full-7 and full-6), also an estimate for the same reason. On final-8
+the flow's analysis gives 1.56% on each rail at the default toggle rate,
+within the 2% target, and sign-off measures 1.14% on VDD and 1.12% on VSS at
+71.3 mW, the SRAMs now drawing only in the cycles that select them. Its placement stage no longer prints the power it used.
 
 The block's 3% is measured from its supply pins. The drop in the top
 level's grid adds to it (*Integration notes*, "Metal stack and supply").
+
+Power
+-----
+
+Sign-off computes the power at SS from the ``workload`` run's activity on
+the routed netlist, with the parasitics it extracts, and adds 5 mW for each
+directory SRAM and 3 mW for each poison SRAM to the instances' own power.
+``make power-run power-tables`` repeats that computation for the current
+layout and sorts its instance table by unit, cell class, threshold flavour,
+the stage that added each cell and the pin each hold cell pads.
+
+On release 1.1 (run power-1) the macros' Liberty drew 25.7 mW of the
+40.8 mW of the instances, 24.3 mW of it at their clock pins, which the
+Liberty charges 1.345 pJ for every edge. Each SRAM is therefore clocked
+only in the cycles that select it (see "Memories"):
+
+====================================== ============ ============ ============
+figure                                 power-1      power-2      final layout
+====================================== ============ ============ ============
+power at SS                            86.8 mW      71.3 mW      71.3 mW
+the macros' Liberty                    25.7 mW      11.0 mW      11.0 mW
+standard cells                         15.1 mW      14.3 mW      14.3 mW
+leakage of all instances               3.2 mW       3.0 mW       3.3 mW
+====================================== ============ ============ ============
+
+Run power-2 is the routed layout of final-6 before its ECO, and the last
+column that of final-8, from ``signoff run --only timing,power,ir`` on it.
+Of the standard cells' power the flops take about a third and the clock buffers nearly as much, almost all at
+their clock pins and in the tree's wires. The 15,267 hold cells draw
+0.2 mW. The leakage of the LVT and SLVT cells is about 2 mW at SS, of which
+a swap to RVT where setup allows could save some 1.3 mW (estimate). That
+swap and a leaf-net order of the scan chains were not made, since neither
+is needed for the power target.
 
 Throughput and walk time
 ------------------------

@@ -552,6 +552,69 @@ layout.
      - 0
      - 0
      - SIGNOFF PASS, 29 pass, record 21 of 21; 13 views equal to full-7's
+   * - power-1
+     - 3537364, layout of final-5
+     - sign-off power alone
+     -
+     -
+     -
+     -
+     -
+     - 86.78 mW, macros' clock pins 24.27 mW
+   * - corr-1
+     - 3537364, layout of final-5
+     - flow timing with sign-off's parasitics
+     - +83.3
+     -
+     - +11.4
+     -
+     -
+     - 16% less capacitance at sign-off
+   * - final-6
+     - fb7dafe with aecae37
+     - route; the ECO left 8 shorts
+     - +22.9
+     - 0
+     - +4.5
+     - 0
+     - 0 (8 after ECO)
+     - 107,917 cells routed
+   * - power-2
+     - fb7dafe, routed layout of final-6
+     - sign-off power and drop alone
+     -
+     -
+     -
+     -
+     -
+     - 71.31 mW; drop 1.13%
+   * - final-7
+     - c93bcb0
+     - ECO, two rounds
+     - +70.0
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 114,996 cells; electrical fails on one port
+   * - final-8
+     - adbeeb9, routed layout of final-7
+     - ECO, two rounds
+     - +70.4
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 111,890 cells, 51.33%
+   * - ci-8
+     - c93bcb0
+     - continuous integration from a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 9.9 min
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -602,6 +665,15 @@ Each run that decided something has a short record:
   clone, with its verdict
 * `release-1.1 <release-1.1.rst>`_, the release run of 1.1 with the release
   bars, and the checksums of its hand-off views
+* `power-1 <power-1.rst>`_, where the power of release 1.1 goes, with its
+  tables
+* `corr-1 <corr-1.rst>`_, why sign-off and the flow read different slacks
+* `final-6 <final-6.rst>`_, the first layout with the SRAM clock gates, and
+  the attempts at its ECO
+* `power-2 <power-2.rst>`_, the SRAM clock gates judged by their own power run
+* `final-7 <final-7.rst>`_, edge screens and two ECO rounds, with its power
+  tables
+* `final-8 <final-8.rst>`_, a buffer behind every input port
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
@@ -627,6 +699,7 @@ sign-off's bench holds 12 runs at most, so ``r7_port_share`` joined its
 coverage and mutant checks as an extra bench, and run mut-5 caught mutant 10.
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
-layout of run final-5 and the flow's static drop on each rail. Run full-7
-rebuilt that layout byte for byte. The drop maps of final-4, which runs
-full-6 and release-1.0 rebuilt, are in ``final-4/``.
+layout of run final-7 and the flow's static drop on each rail. Run full-8
+rebuilt that layout byte for byte. The pictures of final-5, which runs
+full-7 and release-1.1 rebuilt, are in ``final-5/``, and the drop maps of
+final-4, which runs full-6 and release-1.0 rebuilt, in ``final-4/``.
