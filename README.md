@@ -9,13 +9,15 @@ poison writes. It is built in the ASAP7 PDK at 900 MHz on a metal stack cut to
 M1 to M7, as one flat block with a core of 342.8 x 171.5 um and ten SRAM
 macros.
 
-![Routed layout of prs_slice, run final-5, rebuilt by run full-7](runs/layout.png)
+![Routed layout of prs_slice, run final-5, rebuilt by run full-7](runs/final-5/layout.png)
 
 `make signoff` from a clean clone of commit 2b2f8a7 gave SIGNOFF PASS, with
 28 checks passed and no pending item (run full-7). The block is signed off at
 900 MHz on the frozen outline, with no shape on M8, M9 or the reserved M7
 band, and the workload meets its throughput and walk goals. Release 1.1 is
 commit 3537364 (run release-1.1), described with release 1.0 under "Release".
+Release 1.2, a power recovery, is under way and not yet signed off (see
+"Release 1.2, under way").
 
 ## Targets and results
 
@@ -65,12 +67,48 @@ the sign-off drop from 1.66% to 1.31%.
 
 Open and noticed:
 
-- The hold margin under the port budgets at the request 0 inputs is 5.9 ps
-  at FF (run full-7), 0.1 ps short of the 6 ps that flat timing at the top
-  can lose (*Integration notes*). On release 1.0 it was 4.4 ps, while its
-  notes still gave an older layout's 11.4 ps.
+- On release 1.1 the hold margin under the port budgets at the request 0
+  inputs is 5.9 ps at FF (run full-7), 0.1 ps short of the 6 ps that flat
+  timing at the top can lose (*Integration notes*). On release 1.0 it was
+  4.4 ps, while its notes still gave an older layout's 11.4 ps. The layout
+  of final-8 has 32.6 ps there, but it is not yet signed off as a whole.
 - The drop analysis script reads final-5 at 1.70%, against the ECO stage's
   1.63%, because it reads the layout afresh. Both are within the 2% target.
+- On final-8 one net, from channel 1 to channel 2 over banks 3 and 4, reads
+  339 ps of slew against 320 ps in the flow's timing. Sign-off's parasitics
+  pass it.
+- Cells with setup to spare are not moved to RVT (at most about 1.3 mW of
+  leakage), and the scan chains are not ordered by leaf net (run final-6).
+
+## Release 1.2, under way
+
+Release 1.2 must bring the workload's power at SS from 86.8 mW to at most
+82.5 mW with every margin of 1.1 kept. Run power-1 found that the SRAMs'
+clock pins drew 24.3 mW because their Liberty charges every edge, selected
+or not, so each SRAM is now clocked only in the cycles that select it
+(commit fb7dafe, *Design review* R10). The layout of that RTL needed three
+more changes to close: placement screens over the band's edge strips, an
+ECO in two rounds that repairs only what misses its target, and a buffer
+put back behind every input port (runs final-6 to final-8).
+
+| figure | release 1.1 (full-7) | final-8 | bar for 1.2 |
+|---|---|---|---|
+| power at SS, workload | 86.8 mW | 71.3 mW | at most 82.5 mW |
+| standard cells' share | 15.1 mW | 14.3 mW | recorded |
+| setup at SS, `func` | +83.2 ps | +81.0 ps | at least +50 ps |
+| hold at FF, both modes | +10.5 ps | +11.6 ps | at least +9 ps |
+| hold under the port budgets, request 0 inputs, FF | 5.9 ps | 32.6 ps | at least 6 ps |
+| sign-off drop, workload | 1.31% VDD, 1.29% VSS | 1.14% VDD, 1.12% VSS | no higher than 1.1's |
+| flow drop, default toggle rate | 1.63% | 1.56% | at most 2.0% |
+
+The final-8 figures come from `signoff run --only timing,power,ir` and `make
+handoff check-handoff` on that layout, outside a whole sign-off. The whole
+sign-off run full-8, from a clean clone of commit c93bcb0, built the layout
+of final-7 byte for byte and ended in SIGNOFF FAIL, with 27 checks passed
+and one item failed: `ring_in_data[4]` reached logic without a buffer, which
+final-8 mends (runs full-8 and final-8). The record run of final-8 and
+the release run of 1.2 are still to be made, so 1.1 stays the current
+release.
 
 ## Release
 
@@ -101,7 +139,7 @@ The RTL was frozen at commit 08268d4, with `TRACKER_ENTRIES` = 32 (72,276
 instances, 22,279 flops, run synth-2, outline of commit 73c7281). Since then
 an RTL change needs a reason from a report, a review or a failing test.
 
-Three changes were made under that rule. The second reading of the plan
+Four changes were made under that rule. The second reading of the plan
 found three cases that failed on the frozen RTL (review R1, R2 and R4, runs
 `c1_stalled_poison`, `c2_ungranted` and `c4_hot_bank` of run bench-2a), and
 commit 930e108 fixed them (run review-2). Review finding R7 then showed that
@@ -119,6 +157,13 @@ and 23,383 before the port priorities. The outline stays the one frozen at
 commit b161ad6 from the netlist of 930e108: a core of 342.792 x 171.450 um
 (58,772 um2) in a die of 344.952 x 173.880 um (59,980 um2), 2:1, at 47.0%
 starting utilization.
+
+The fourth change has its reason in the power report of release 1.1 (run
+power-1): the SRAMs' Liberty charges every clock edge whether the macro is
+selected or not, and their clock pins drew 24.3 mW of the 86.8 mW. Commit
+fb7dafe clocks each SRAM through a clock gate enabled by its select
+(*Design review*, R10). The 21 bench runs give the same figures as before,
+and the synthesized netlist holds 82,117 instances and 354 clock gates.
 
 ## Deliverables
 
