@@ -210,8 +210,8 @@ missing, and then runs `make ci` with a fresh `HOME`, the system's `PATH`, and
 `function`, `bench` and `flow` steps run side by side, and the four steps on
 the placed design follow the flow, also side by side. A failing step fails the
 run. `make ci-STEP` runs one step alone, and `make ci BUILD=FOLDER` builds in
-another folder. From an empty build folder the run took 9.1 minutes (run
-ci-7, commit b0bdd2e, beside a whole sign-off run on the same machine), most
+another folder. From an empty build folder the run took 9.9 minutes (run
+ci-8, commit c93bcb0, beside a whole sign-off run on the same machine), most
 of it in the bench, the sign-off's function checks and the early sign-off,
 which run side by side.
 
