@@ -397,7 +397,8 @@ run outside CI and are described with the models.
        final netlist in the sign-off run
      - pass with the same figures as before the change: latency 7 cycles,
        2,000 requests per 1,000 cycles, walk 1,226 cycles, one-bank walk
-       8,582 cycles (commit fb7dafe)
+       8,582 cycles (commit fb7dafe); equivalence and 24 of 24 gate
+       simulations pass on the layout of final-7 (run full-8)
 
 Redundant logic
 ---------------
