@@ -5,9 +5,8 @@ This run took the netlist of commit 08268d4 (run synth-2) through the whole
 flow with the layout scripts of commit 09c75f1. Its layout is the one that
 the sign-off run full-1 checked.
 
-.. image:: layout.png
-   :width: 100%
-   :alt: routed layout of prs_slice
+Its picture is ``runs/layout.png`` as committed in 575cb8d. That file now
+shows a later layout.
 
 Floorplan
 ---------
@@ -95,8 +94,7 @@ SRAM powers and a default toggle rate, is 2.33% on VDD and 2.34% on VSS at
 121 mW (14.7 mV worst, 2.2 mV mean). The worst drop lies in the middle of the
 reserved band, over the south strip.
 
-.. image:: ir_vss.png
-   :alt: static drop on VSS, red at 18.9 mV
+The drop map is ``runs/ir_vss.png`` as committed in 575cb8d.
 
 Own checks
 ----------

@@ -7,9 +7,8 @@ again at 47% from its netlist. The layout scripts are unchanged since commit
 f9fcbb5 but for the outline and the drop map. The release run full-3 built
 the same layout from a clean clone: its DEF has the same checksum.
 
-.. image:: layout.png
-   :width: 100%
-   :alt: routed layout of prs_slice
+Its picture is ``runs/layout.png`` as committed in 34c5707. That file now
+shows a later layout.
 
 Floorplan
 ---------
