@@ -82,3 +82,29 @@ covered for them. The ring clock is taken as a clock of its own beside
 ``clk``, with its registers enabled by a free input in the open tools'
 models, and crossings are left to the sign-off. The proof of 95 holds for
 bank 6, where the mutant lies, and the other banks differ only in ``BANK``.
+
+proof-2: the same proofs on the RTL with the SRAM clock gates
+--------------------------------------------------------------
+
+The RTL of commit fb7dafe clocks each SRAM through a clock gate and passes
+``scan_en`` through the slice, the poison queue and the SRAM wrappers. The
+survivors of runs full-7 and full-8 (12, 95 and 97 in the sign-off's draw)
+lie in the lines that the changes ``room2_reset``, ``inject_fall`` and
+``inject_held`` of the tests' mutant list model, as in proof-1, and none of
+those lines changed. ``make mutant-proofs mutant-proofs-fault``
+ran again on commit c401470, whose RTL is that of fb7dafe, with a build
+folder of its own (6.1 minutes). Every proof and both faults give the
+verdicts of proof-1:
+
+.. code-block:: text
+
+   mutant proof room2_reset: equivalent, unit bank_pipe BANK=6, 0 blocks cut out, 4 s
+   mutant proof inject_fall: equivalent, unit prs_slice, 9 blocks cut out, 8 pairs left after the induction, 128 s
+   mutant proof inject_held: equivalent, unit prs_slice, 9 blocks cut out, 8 pairs left after the induction, 113 s
+   mutant proof response_stuck: not equivalent, unit bank_pipe BANK=4, 0 blocks cut out, 1 s
+   mutant proof response_stuck_slice: not equivalent, unit prs_slice, 9 blocks cut out, 1 pairs left after the induction, 114 s
+   mutant proofs fault: response_stuck is found different, as it must be
+   mutant proofs fault: response_stuck_slice is found different, as it must be
+
+The SRAM wrappers and the poison queue are among the blocks that the slice
+proofs cut out, so the clock gates themselves play no part in them.

@@ -615,6 +615,15 @@ layout.
      -
      -
      - 7 of 7 steps pass in 9.9 min
+   * - proof-2
+     - c401470, RTL of fb7dafe
+     - mutant proofs
+     -
+     -
+     -
+     -
+     -
+     - 3 of 3 survivors proved equal, both faults found
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -690,7 +699,9 @@ the hold of a grant accepted after the mask on response port 0
 the bank compare of the walker's open-entry check (99) and the reset value
 of a poison buffer room flag (95). Runs bench-5 and mut-3 added three sweeps
 of the tracker entries to ``c2_ungranted``, which catch 19, 22, 93 and 99.
-Run proof-1 proved 11, 95 and 97 equal to the RTL.
+Run proof-1 proved 11, 95 and 97 equal to the RTL, and run proof-2 proved
+the same three changes equal on the RTL with the SRAM clock gates, whose
+sign-off draw leaves 12, 95 and 97 alive in the same lines.
 Run mut-4 left alive mutant 10, bank 7's full-queue compare of the queue
 priority, since no run of the sign-off's bench loaded bank 7 from both
 ports. Run bench-8 made ``r7_port_share`` load the eight banks in turn, and
