@@ -710,7 +710,8 @@ sign-off's bench holds 12 runs at most, so ``r7_port_share`` joined its
 coverage and mutant checks as an extra bench, and run mut-5 caught mutant 10.
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
-layout of run final-7 and the flow's static drop on each rail. Run full-8
-rebuilt that layout byte for byte. The pictures of final-5, which runs
-full-7 and release-1.1 rebuilt, are in ``final-5/``, and the drop maps of
-final-4, which runs full-6 and release-1.0 rebuilt, in ``final-4/``.
+layout of run final-8 and the flow's static drop on each rail, drawn in
+run full-9, which rebuilt that layout byte for byte. Those of final-7,
+which run full-8 rebuilt, are in ``final-7/``, those of final-5, which
+runs full-7 and release-1.1 rebuilt, in ``final-5/``, and the drop maps
+of final-4, which runs full-6 and release-1.0 rebuilt, in ``final-4/``.
