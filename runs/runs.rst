@@ -624,6 +624,15 @@ layout.
      -
      -
      - 3 of 3 survivors proved equal, both faults found
+   * - full-9
+     - c9aa67a, layout of final-8
+     - whole sign-off with --record; stopped with its machine after 19 checks
+     -
+     -
+     -
+     -
+     -
+     - GDS equal to final-8's; no verdict
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -683,6 +692,8 @@ Each run that decided something has a short record:
 * `final-7 <final-7.rst>`_, edge screens and two ECO rounds, with its power
   tables
 * `final-8 <final-8.rst>`_, a buffer behind every input port
+* `full-9 <full-9.rst>`_, the whole sign-off of final-8, stopped with its
+  machine
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
