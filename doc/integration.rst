@@ -9,8 +9,9 @@ what the hand-off views contain. The ports and messages are specified in
 *Interface*, and the block itself in *Specification*.
 
 Figures marked as measured come from ``make handoff check-handoff`` and
-``signoff run --only timing,power,ir`` on the layout of run final-8, outside
-a whole sign-off. The outline,
+``signoff run --only timing,power,ir`` on the layout of run final-8. The
+whole sign-off run full-10 rebuilt that layout byte for byte from a clean
+clone and passed, with the same slacks, power and drop. The outline,
 the pins and the M7 band follow the outline frozen at RTL freeze and do not
 move with a new layout of the same RTL interface.
 

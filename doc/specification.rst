@@ -30,9 +30,10 @@ toward memory for it.
 
 The slice is built in the ASAP7 PDK as one flat level of standard cells and
 ten SRAM macros, and runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
-Synthesis gives 82,117 standard-cell instances (commit fb7dafe), and the
-routed layout holds 111,890 cells with its buffers, clock trees and hold
-repair (run final-8, commit adbeeb9). The planned size of 48,000
+Synthesis gives 82,107 standard-cell instances besides the ten SRAMs
+(commit fb7dafe, run full-10), and the routed layout holds 111,890 cells
+with its buffers, clock trees and hold repair (run final-8, commit
+adbeeb9). The planned size of 48,000
 instances is corrected to the synthesized count (see "Units"). M8 and M9 have
 been removed from the die's metal stack, so the block routes signals and
 supplies on M1 to M7. ``make tech``

@@ -36,3 +36,7 @@ nets were rerouted, so the second round added no hold cell. The layout holds
 stage and 4,269 from the ECO, against 15,126 on final-5. The one slew
 violation in the flow's timing is that of final-7, on the net that the
 router took round banks 3 and 4.
+
+Run full-10 rebuilt this layout byte for byte in a whole sign-off, which
+passed. Its power tables by unit, class, flavour, stage, hold pin, clock gate
+and macro are in `full-10/power-tables.rst <full-10/power-tables.rst>`_.

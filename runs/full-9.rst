@@ -16,7 +16,7 @@ crossings, lvs, gatesim (24 of 24), grid, rtl, mutants, drc, power, macros
 and ir. The checks electrical, parasitics, slack, corners, exceptions,
 clocks, constrained, sdc, routing, goals and record had not run, so the run
 has no verdict and wrote no ``runs/signoff.csv``. The build folder went with
-the machine. Run full-10 repeated the run on the next commit.
+the machine. Run full-10 repeated the run on commit 7ce8ce6.
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` were drawn from
 this run's layout before the machine stopped.

@@ -633,6 +633,24 @@ layout.
      -
      -
      - GDS equal to final-8's; no verdict
+   * - full-10
+     - 7ce8ce6, layout of final-8
+     - whole sign-off with --record; SIGNOFF PASS, 28 passed
+     - +81.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 111,890 cells; 71.3 mW
+   * - ci-9
+     - eac8c42
+     - continuous integration from a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 16.5 min
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -694,6 +712,8 @@ Each run that decided something has a short record:
 * `final-8 <final-8.rst>`_, a buffer behind every input port
 * `full-9 <full-9.rst>`_, the whole sign-off of final-8, stopped with its
   machine
+* `full-10 <full-10.rst>`_, the whole sign-off of final-8 from a clean clone,
+  recorded, with its power tables and run ci-9
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the

@@ -5,16 +5,17 @@ prs_slice,bench_lookup_latency_cycles,7
 prs_slice,bench_requests_per_kcycle,2000
 prs_slice,bench_response_occupancy_pct,57
 prs_slice,bench_walk_cycles,1226
-prs_slice,cell_area_um2,17281
+prs_slice,cell_area_um2,17313
+prs_slice,cell_power_mw,14.345
 prs_slice,core_area_um2,58771.7
 prs_slice,die_area_um2,59980.3
 prs_slice,excepted_endpoints,1532
 prs_slice,exceptions,18
-prs_slice,hold_slack_ns,0.010493
+prs_slice,hold_slack_ns,0.011603
 prs_slice,max_delays_ns,1
 prs_slice,period_ns,1.111
-prs_slice,power_mw,86.7797
-prs_slice,setup_slack_ns,0.083201
-prs_slice,synth_cells,81317
-prs_slice,timed_endpoints,96932
-prs_slice,wire_length_um,1.18416e+06
+prs_slice,power_mw,71.3113
+prs_slice,setup_slack_ns,0.080976
+prs_slice,synth_cells,82107
+prs_slice,timed_endpoints,96952
+prs_slice,wire_length_um,1.25795e+06

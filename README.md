@@ -9,55 +9,58 @@ poison writes. It is built in the ASAP7 PDK at 900 MHz on a metal stack cut to
 M1 to M7, as one flat block with a core of 342.8 x 171.5 um and ten SRAM
 macros.
 
-![Routed layout of prs_slice, run final-5, rebuilt by run full-7](runs/final-5/layout.png)
+![Routed layout of prs_slice, run final-8, rebuilt by runs full-9 and full-10](runs/layout.png)
 
-`make signoff` from a clean clone of commit 2b2f8a7 gave SIGNOFF PASS, with
-28 checks passed and no pending item (run full-7). The block is signed off at
+`make signoff` from a clean clone of commit 7ce8ce6 gave SIGNOFF PASS, with
+28 checks passed and no pending item (run full-10), on the layout of the
+power recovery that is to become release 1.2. The block is signed off at
 900 MHz on the frozen outline, with no shape on M8, M9 or the reserved M7
-band, and the workload meets its throughput and walk goals. Release 1.1 is
-commit 3537364 (run release-1.1), described with release 1.0 under "Release".
-Release 1.2, a power recovery, is under way and not yet signed off (see
-"Release 1.2, under way").
+band, the workload meets its throughput and walk goals, and it draws 71.3 mW
+at SS against the 82.5 mW goal. Release 1.1 is commit 3537364 (run
+release-1.1), described with release 1.0 under "Release", and stays the
+current release until the release run of 1.2 passes (see "Release 1.2,
+recorded").
 
 ## Targets and results
 
 Each figure names the run that measured it, recorded in `runs/`, and the
 commit of that run. Slacks are the worst of both clocks. Sign-off figures are
-those of run full-7, whose layout is that of run final-5.
+those of run full-10, whose layout is that of run final-8.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +83.2 ps at SS, +233.8 ps at TT, +289.4 ps at FF | full-7 | 2b2f8a7 |
-| hold | slack at least 0 at SS and FF | +19.0 ps at SS, +17.1 ps at TT, +10.5 ps at FF, in both modes | full-7 | 2b2f8a7 |
-| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +815.4 ps at SS and +902.0 ps at FF | full-7 | 2b2f8a7 |
-| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-7 | 2b2f8a7 |
-| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; port registers within 19.0 ps of the `clk` mean at SS and 13.5 ps at FF; `clocks`, `sdc` and `constrained` pass | full-7 | 2b2f8a7 |
-| SLVT share | at most 35% of instances | 2.2% after synthesis, 3.7% after placement | final-5 | 2b2f8a7 |
-| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 51.28% routed | full-7 | 2b2f8a7 |
-| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-7 | 2b2f8a7 |
-| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-7 | 2b2f8a7 |
-| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-7 | 2b2f8a7 |
-| static IR drop at SS | at most 3% per rail | 1.31% VDD, 1.29% VSS at 86.8 mW with the workload activity (estimate, typical-only SRAM views) | full-7 | 2b2f8a7 |
-| grid design target | 2% per rail, the rest of the 3% left to the node's grid | 1.63% on each rail at the flow's default toggle rate, 1.37 points left to the node | final-5 | 2b2f8a7 |
-| lookup latency, `latency` run | at most 8 cycles | 7 cycles | full-7 | 2b2f8a7 |
-| throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | full-7 | 2b2f8a7 |
-| walk time, `workload` run | at most 1,600 cycles | 1,226 cycles | full-7 | 2b2f8a7 |
-| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,582 cycles | full-7 | 2b2f8a7 |
+| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +81.0 ps at SS, +216.0 ps at TT, +277.7 ps at FF | full-10 | 7ce8ce6 |
+| hold | slack at least 0 at SS and FF | +15.9 ps at SS, +16.9 ps at TT, +11.6 ps at FF, in both modes | full-10 | 7ce8ce6 |
+| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +684.8 ps at SS and +809.1 ps at FF | full-10 | 7ce8ce6 |
+| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-10 | 7ce8ce6 |
+| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; `clocks`, `sdc` and `constrained` pass; port registers within 21.0 ps of the `clk` mean at SS and 17.5 ps at FF (final-8); hold under the budgets at least 28.9 ps at FF | full-10, final-8 | 7ce8ce6 |
+| power at SS, workload | at most 82.5 mW (release 1.2) | 71.3 mW, 14.3 mW of it in the standard cells (estimate, typical-only SRAM views) | full-10 | 7ce8ce6 |
+| SLVT share | at most 35% of instances | 2.0% after synthesis, 4.5% after placement (final-7), 6.0% routed | full-10 | 7ce8ce6 |
+| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 51.33% after the ECO | full-10 | 7ce8ce6 |
+| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-10 | 7ce8ce6 |
+| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-10 | 7ce8ce6 |
+| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-10 | 7ce8ce6 |
+| static IR drop at SS | at most 3% per rail | 1.14% VDD, 1.12% VSS at 71.3 mW with the workload activity (estimate, typical-only SRAM views) | full-10 | 7ce8ce6 |
+| grid design target | 2% per rail, the rest of the 3% left to the node's grid | 1.56% on each rail at the flow's default toggle rate, 1.44 points left to the node | full-10 | 7ce8ce6 |
+| lookup latency, `latency` run | at most 8 cycles | 7 cycles | full-10 | 7ce8ce6 |
+| throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | full-10 | 7ce8ce6 |
+| walk time, `workload` run | at most 1,600 cycles | 1,226 cycles | full-10 | 7ce8ce6 |
+| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,582 cycles | full-10 | 7ce8ce6 |
 | port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 49.7% to 50.3% on each of the eight banks in `c4_hot_bank`, longest wait 4 cycles | bench-9 | ed692d9 |
-| cell count | planned 48,000 instances | 81,317 after synthesis (planned size corrected to this count in the specification, "Units"), 110,865 cells routed | full-7 | 2b2f8a7 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 by the design's own 12 runs, which bind at a release; the three left are proved to change no port | full-7, proof-1 | 2b2f8a7 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches, by the design's own bench | full-7 | 2b2f8a7 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass | full-7 | 2b2f8a7 |
+| cell count | planned 48,000 instances | 82,107 standard cells and the ten SRAMs after synthesis (planned size corrected to the synthesized count in the specification, "Units"), 111,890 standard cells routed | full-10 | 7ce8ce6 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 by the design's own 12 runs, which bind at a release; the three left are proved to change no port | full-10, proof-2 | 7ce8ce6 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches, by the design's own bench | full-10 | 7ce8ce6 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass | full-10 | 7ce8ce6 |
 
-Closed by run full-7: setup and hold at SS, TT and FF in both modes, clocks
+Closed by run full-10: setup and hold at SS, TT and FF in both modes, clocks
 and port skew, the constraints' audits (`sdc`, `constrained`,
 `exceptions`), routing, slew and capacitance, crossings, DRC, LVS as far as
 the kit allows (metal traced to the cells' pins), equivalence, gate
 simulation, coverage, mutants, power, IR drop and the goals. By the
 project's own checks in the same run: the outline, pins, macro placement and
 reserved M7 band, the scan chains, the four-state reset check and the
-hand-off read-back. By the flow's own analysis on final-5: the grid's 2%
-design target at the default toggle rate. By the testbench: latency,
+hand-off read-back. By the flow's own analysis on final-8, rebuilt in the
+same run: the grid's 2% design target at the default toggle rate. By the testbench: latency,
 throughput, walk time, port fairness and the cases of all plan reviews.
 
 The power grid and placement under the band were reworked for the grid's
@@ -71,7 +74,7 @@ Open and noticed:
   inputs is 5.9 ps at FF (run full-7), 0.1 ps short of the 6 ps that flat
   timing at the top can lose (*Integration notes*). On release 1.0 it was
   4.4 ps, while its notes still gave an older layout's 11.4 ps. The layout
-  of final-8 has 32.6 ps there, but it is not yet signed off as a whole.
+  of final-8, signed off as a whole in run full-10, has 32.6 ps there.
 - The drop analysis script reads final-5 at 1.70%, against the ECO stage's
   1.63%, because it reads the layout afresh. Both are within the 2% target.
 - On final-8 one net, from channel 1 to channel 2 over banks 3 and 4, reads
@@ -79,8 +82,15 @@ Open and noticed:
   pass it.
 - Cells with setup to spare are not moved to RVT (at most about 1.3 mW of
   leakage), and the scan chains are not ordered by leaf net (run final-6).
+- The clock tree of `clk` on final-8 has 1,997 leaf buffers and 2,779
+  buffers in all against 2,824 and 4,105 on final-5, for the same 22,711
+  sinks and the same settings, and wire of 121,145 um against 121,801 um
+  (clock-tree stage logs of runs full-10 and full-7). Its leaves drive 9 to
+  16 sinks where those of final-5 drove 5 to 9, and its skew is 19.4 ps
+  against 17.3 ps. Why the tree builder made larger leaf clusters on this
+  netlist was not found.
 
-## Release 1.2, under way
+## Release 1.2, recorded
 
 Release 1.2 must bring the workload's power at SS from 86.8 mW to at most
 82.5 mW with every margin of 1.1 kept. Run power-1 found that the SRAMs'
@@ -91,24 +101,35 @@ more changes to close: placement screens over the band's edge strips, an
 ECO in two rounds that repairs only what misses its target, and a buffer
 put back behind every input port (runs final-6 to final-8).
 
-| figure | release 1.1 (full-7) | final-8 | bar for 1.2 |
+| figure | release 1.1 (full-7) | full-10 | bar for 1.2 |
 |---|---|---|---|
 | power at SS, workload | 86.8 mW | 71.3 mW | at most 82.5 mW |
 | standard cells' share | 15.1 mW | 14.3 mW | recorded |
 | setup at SS, `func` | +83.2 ps | +81.0 ps | at least +50 ps |
+| setup at SS, `shift` | +815.4 ps | +684.8 ps | positive |
 | hold at FF, both modes | +10.5 ps | +11.6 ps | at least +9 ps |
 | hold under the port budgets, request 0 inputs, FF | 5.9 ps | 32.6 ps | at least 6 ps |
 | sign-off drop, workload | 1.31% VDD, 1.29% VSS | 1.14% VDD, 1.12% VSS | no higher than 1.1's |
 | flow drop, default toggle rate | 1.63% | 1.56% | at most 2.0% |
+| SLVT share | 3.7% after placement | 4.5% after placement, 6.0% routed | at most 35% |
+| mutants, design's own bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | no lower than 1.1's |
+| coverage, lines and branches | 99.9%, 99.5% | 99.9%, 99.5% | no lower than 1.1's |
 
-The final-8 figures come from `signoff run --only timing,power,ir` and `make
-handoff check-handoff` on that layout, outside a whole sign-off. The whole
-sign-off run full-8, from a clean clone of commit c93bcb0, built the layout
-of final-7 byte for byte and ended in SIGNOFF FAIL, with 27 checks passed
-and one item failed: `ring_in_data[4]` reached logic without a buffer, which
-final-8 mends (runs full-8 and final-8). The record run of final-8 and
-the release run of 1.2 are still to be made, so 1.1 stays the current
-release.
+The whole sign-off run full-9, from a clean clone of commit c9aa67a, built
+the layout of final-8 byte for byte and passed 19 checks before its machine
+was shut down. Run full-10 repeated it from a clean clone of commit 7ce8ce6
+with `--record`: it built final-8 byte for byte again, passed the project's
+own checks with their fault runs and the hand-off read-back, and gave
+SIGNOFF PASS with 28 checks passed. Its figures are in `runs/signoff.csv`,
+and its power tables by unit, class, flavour, stage, hold pin, clock gate
+and macro in `runs/full-10/power-tables.rst`. The SRAM clock gates give
+14.7 mW of the 15.5 mW saved, and the smaller clock trees 0.68 mW (run
+full-10).
+
+The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+of the commit that records run full-10, is still to be made: a whole
+sign-off takes four hours on the machine of run full-10. Until that run
+passes, 1.1 stays the current release.
 
 ## Release
 
@@ -163,7 +184,8 @@ power-1): the SRAMs' Liberty charges every clock edge whether the macro is
 selected or not, and their clock pins drew 24.3 mW of the 86.8 mW. Commit
 fb7dafe clocks each SRAM through a clock gate enabled by its select
 (*Design review*, R10). The 21 bench runs give the same figures as before,
-and the synthesized netlist holds 82,117 instances and 354 clock gates.
+and the synthesized netlist holds 82,117 instances, the ten SRAMs among
+them, and 354 clock gates.
 
 ## Deliverables
 
@@ -210,8 +232,8 @@ missing, and then runs `make ci` with a fresh `HOME`, the system's `PATH`, and
 `function`, `bench` and `flow` steps run side by side, and the four steps on
 the placed design follow the flow, also side by side. A failing step fails the
 run. `make ci-STEP` runs one step alone, and `make ci BUILD=FOLDER` builds in
-another folder. From an empty build folder the run took 9.9 minutes (run
-ci-8, commit c93bcb0, beside a whole sign-off run on the same machine), most
+another folder. From an empty build folder the run took 16.5 minutes (run
+ci-9, commit eac8c42, beside a whole sign-off run on the same machine), most
 of it in the bench, the sign-off's function checks and the early sign-off,
 which run side by side.
 
