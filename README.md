@@ -60,8 +60,9 @@ simulation, coverage, mutants, power, IR drop and the goals. By the
 project's own checks in the same run: the outline, pins, macro placement and
 reserved M7 band, the scan chains, the four-state reset check and the
 hand-off read-back. By the flow's own analysis on final-8, rebuilt in the
-same run: the grid's 2% design target at the default toggle rate. By the testbench: latency,
-throughput, walk time, port fairness and the cases of all plan reviews.
+same run: the grid's 2% design target at the default toggle rate. By the
+testbench: latency, throughput, walk time, port fairness and the cases of
+all plan reviews.
 
 The power grid and placement under the band were reworked for the grid's
 design target (runs ir-1, grid-1 to grid-3, and *Specification*, "Power
