@@ -651,6 +651,15 @@ layout.
      -
      -
      - 7 of 7 steps pass in 16.5 min
+   * - cts-1
+     - 3537364 and 7e39ff0, crossed
+     - clock trees of both RTLs under both layout scripts
+     -
+     -
+     -
+     -
+     -
+     - 4,105, 3,100, 3,098 and 2,779 clock buffers
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -714,6 +723,8 @@ Each run that decided something has a short record:
   machine
 * `full-10 <full-10.rst>`_, the whole sign-off of final-8 from a clean clone,
   recorded, with its power tables and run ci-9
+* `cts-1 <cts-1.rst>`_, why the clock tree of final-8 has fewer buffers than
+  release 1.1's
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the

@@ -88,8 +88,10 @@ Open and noticed:
   sinks and the same settings, and wire of 121,145 um against 121,801 um
   (clock-tree stage logs of runs full-10 and full-7). Its leaves drive 9 to
   16 sinks where those of final-5 drove 5 to 9, and its skew is 19.4 ps
-  against 17.3 ps. Why the tree builder made larger leaf clusters on this
-  netlist was not found.
+  against 17.3 ps. Run cts-1 built the tree with each change alone: the
+  SRAM clock gates or the placement screens each take about 1,000 buffers
+  out, so the count follows the placement of the flops, and no setting
+  explains it.
 
 ## Release 1.2, recorded
 
