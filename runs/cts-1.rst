@@ -28,6 +28,6 @@ flops, which each change moves, and the tree of release 1.1 lay at the high
 end. The counts are those of the clock-tree stage; the hold cells and the
 repair that follow were not compared.
 
-The first row rebuilt the tree of release 1.1 with the buffer count, leaf
-count, wire and latency recorded for it, so the build of 1.1 from its
-commit reaches the same tree.
+The first row has the buffer count, leaf count, wire, skew and latency of
+the clock-tree stage log of run full-7, the record run of release 1.1, so
+the build of 1.1 from its commit still reaches the same tree.
