@@ -130,7 +130,7 @@ and macro in `runs/full-10/power-tables.rst`. The SRAM clock gates give
 full-10).
 
 The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone
-of the commit that records run full-10, is still to be made: a whole
+of commit 7e39ff0, which records run full-10, is still to be made: a whole
 sign-off takes four hours on the machine of run full-10. Until that run
 passes, 1.1 stays the current release.
 
