@@ -12,29 +12,33 @@ MODEL_FAULTS := \
 	messages.EarlyClose \
 	messages.TrackerWait \
 	messages.StaleVector \
-	messages.EvictResent \
+	messages.EvictRetried \
 	messages.RequestsUnordered \
 	messages.SilentUpgrade \
 	messages.PoisonNotAwaited \
 	messages.UngrantedPoisoned \
+	messages.PoisonUngated \
 	pipeline.WalkerIgnoresInterlock \
 	pipeline.TrackerMasksOnce \
 	pipeline.PoisonNotAwaited \
-	pipeline.UngrantedPoisoned
+	pipeline.UngrantedPoisoned \
+	pipeline.PoisonUngated
 
 expect.messages.VictimRace := invariant "one open transaction per set" failed
 expect.messages.EarlyClose := poison record for a line its agent was never granted
 expect.messages.TrackerWait := deadlock
 expect.messages.StaleVector := deadlock
-expect.messages.EvictResent := invariant "directory lists every copy" failed
+expect.messages.EvictRetried := poison record for a line its agent wrote back
 expect.messages.RequestsUnordered := invariant "directory lists every copy" failed
 expect.messages.SilentUpgrade := invariant "no invalidation without poison loses dirty data" failed
 expect.messages.PoisonNotAwaited := live grant of a line whose poison record is unsent
 expect.messages.UngrantedPoisoned := poison record for a line its agent was never granted
+expect.messages.PoisonUngated := poison record for a line its agent wrote back
 expect.pipeline.WalkerIgnoresInterlock := invariant "no read of a set between its read and write-back" failed
 expect.pipeline.TrackerMasksOnce := deadlock
 expect.pipeline.PoisonNotAwaited := live grant of a line whose poison record is unsent
 expect.pipeline.UngrantedPoisoned := poison record for a line its agent was never granted
+expect.pipeline.PoisonUngated := poison record for a line its agent was never granted
 
 model: $(addprefix model-run-,$(MODEL_NAMES))
 

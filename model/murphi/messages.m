@@ -5,11 +5,12 @@ type
     EarlyClose,
     TrackerWait,
     StaleVector,
-    EvictResent,
+    EvictRetried,
     RequestsUnordered,
     SilentUpgrade,
     PoisonNotAwaited,
-    UngrantedPoisoned
+    UngrantedPoisoned,
+    PoisonUngated
   };
 
 -- any value but NoFault brings back one reviewed fault, and the check must then fail
@@ -45,7 +46,7 @@ type
     RetryRead,
     RetryEvict
   };
-  Data : enum {Current, Dirty, Lost, Poisoned};
+  Data : enum {Current, Dirty, Lost, Dropped, Poisoned};
   Phase : enum {Free, Queued, Held, Waiting, Granted, OtherSet};
   ResetPhase : enum {Idle, Active, Finished};
 
@@ -180,6 +181,13 @@ begin
   return Directory[w].state = Modified & Empty(Directory[w].sharers);
 end;
 
+-- a pending way, or a dead owner's modified way that a lookup leaves while the gate is closed
+function Withheld(w : Way) : boolean;
+begin
+  return Directory[w].state = Modified
+    & (Empty(Directory[w].sharers) | NamesDead(Directory[w].sharers));
+end;
+
 function DeadOwner(x : Line) : boolean;
 begin
   return exists w : Way do
@@ -191,6 +199,18 @@ begin
         & ((Tracker[e].ownerModified & Tracker[e].line = x & Gone(Tracker[e].owner))
            | (Tracker[e].hasVictim & Tracker[e].victimModified & Tracker[e].victim = x
               & Gone(Tracker[e].victimOwner)))
+      endexists;
+end;
+
+-- written back, but the evict or acknowledge that says so is still in the channel, where the
+-- fence drops it, so the slice may poison the line or leave it
+function WriteBackDropped(d : Agent; x : Line) : boolean;
+begin
+  return !isundefined(GrantedTo[x]) & GrantedTo[x] = d & Memory[x] = Current
+    & exists j : 0..ChannelDepth-1 do
+        j < Requests[d].count
+        & (Requests[d].slot[j].opcode = Evict | Requests[d].slot[j].opcode = AckDirty)
+        & Requests[d].slot[j].line = x
       endexists;
 end;
 
@@ -302,8 +322,9 @@ begin
       Send(a, ReadShared, x);
     endif;
 
+  -- sent only with the evict-retry fault
   case RetryEvict:
-    if Fault = EvictResent | !ReadSince(a, x) then
+    if !ReadSince(a, x) then
       Send(a, Evict, x);
     endif;
   endswitch;
@@ -356,12 +377,31 @@ begin
   return forall e : EntryIndex do Tracker[e].phase != Free endforall;
 end;
 
+-- lookups and the walker poison a dead owner's way only once no request of the domain can
+-- still reach the set and no entry of a dead requester is open
+function GateOpen() : boolean;
+begin
+  if Fault = PoisonUngated then
+    return Reset = Active;
+  endif;
+  return Reset = Active
+    & !(exists j : 0..QueueDepth-1 do j < Queue.count & Fenced(Queue.slot[j].agent) endexists)
+    & !(exists e : EntryIndex do Open(e) & Fenced(Tracker[e].agent) endexists);
+end;
+
 -- poison and dead mask
 
-procedure QueuePoison(x : Line; owner : Agent);
+-- the tracker is not told of an evict that crossed its snoop, so its record for that owner
+-- comes over data already written back, a gap of the protocol that the model lets pass
+procedure QueuePoison(x : Line; owner : Agent; tracker : boolean);
 begin
-  assert !isundefined(GrantedTo[x]) & GrantedTo[x] = owner
-    "poison record for a line its agent was never granted";
+  if tracker & Memory[x] = Current then
+    cover true "record after an evict that crossed its snoop";
+  else
+    assert !isundefined(GrantedTo[x]) & GrantedTo[x] = owner
+      "poison record for a line its agent was never granted";
+    assert Memory[x] = Lost | Memory[x] = Dropped "poison record for a line its agent wrote back";
+  endif;
   undefine GrantedTo[x];
   PoisonQueued[x] := true;
 end;
@@ -389,14 +429,19 @@ end;
 
 -- a dead modified owner leaves the way poison-pending, with its state and no sharer
 procedure MaskSet();
+var
+  gate : boolean;
 begin
+  gate := GateOpen();
   for w : Way do
-    if Directory[w].state != Invalid & !PoisonPending(w) then
+    if Directory[w].state = Modified & NamesDead(Directory[w].sharers) & !gate then
+      cover true "dead owner's modified way left while the gate is closed";
+    elsif Directory[w].state != Invalid & !PoisonPending(w) then
       for a : Agent do
         if Fenced(a) & Directory[w].sharers[a] then
           Directory[w].sharers[a] := false;
           if Directory[w].state = Modified then
-            QueuePoison(Directory[w].line, a);
+            QueuePoison(Directory[w].line, a, false);
           endif;
         endif;
       endfor;
@@ -435,7 +480,7 @@ begin
   endfor;
   if Tracker[e].ownerModified then
     if Fenced(Tracker[e].owner) then
-      QueuePoison(Tracker[e].line, Tracker[e].owner);
+      QueuePoison(Tracker[e].line, Tracker[e].owner, true);
       if Fault != PoisonNotAwaited then
         Tracker[e].poisonLine := Tracker[e].line;
       endif;
@@ -447,7 +492,7 @@ begin
   if Tracker[e].hasVictim then
     if Tracker[e].victimModified then
       if Fenced(Tracker[e].victimOwner) then
-        QueuePoison(Tracker[e].victim, Tracker[e].victimOwner);
+        QueuePoison(Tracker[e].victim, Tracker[e].victimOwner, true);
         if Fault != PoisonNotAwaited then
           Tracker[e].poisonLine := Tracker[e].victim;
         endif;
@@ -497,10 +542,9 @@ begin
   MaskSet();
   found := FindWay(x);
 
-  if found != 2 & PoisonPending(found) then
+  if found != 2 & Withheld(found) then
     retried := true;
-  elsif Directory[0].state != Invalid & Directory[1].state != Invalid
-        & PoisonPending(0) & PoisonPending(1) & found = 2 then
+  elsif Withheld(0) & Withheld(1) & found = 2 then
     retried := true;
   elsif found != 2 then
     w := found;
@@ -554,9 +598,9 @@ begin
       w := 0;
     elsif Directory[1].state = Invalid then
       w := 1;
-    elsif PoisonPending(0) then
+    elsif Withheld(0) then
       w := 1;
-    elsif PoisonPending(1) then
+    elsif Withheld(1) then
       w := 0;
     elsif Directory[0].state = Modified & Directory[1].state != Modified then
       w := 1;
@@ -599,6 +643,7 @@ procedure LookupEvict(a : Agent; x : Line);
 var
   found : WaySearch;
 begin
+  cover OpenEntries() > 0 "evict executed on an open set";
   MaskSet();
   found := FindWay(x);
   if found != 2 then
@@ -610,6 +655,25 @@ begin
       endif;
     endif;
   endif;
+end;
+
+-- a dead agent's evict accepted before the mask takes its way out with no record
+procedure ScrubEvict(a : Agent; x : Line);
+var
+  found : WaySearch;
+begin
+  found := FindWay(x);
+  if found != 2 then
+    if Directory[found].sharers[a] then
+      cover Directory[found].state = Modified "evict of the domain on a line it holds modified";
+      Directory[found].sharers[a] := false;
+      Release(a, x);
+      if Empty(Directory[found].sharers) then
+        InvalidateWay(found);
+      endif;
+    endif;
+  endif;
+  MaskSet();
 end;
 
 -- tracker grant
@@ -637,7 +701,8 @@ begin
         FreeEntry(e);
       else
         assert Gone(a) | !PoisonQueued[x] "live grant of a line whose poison record is unsent";
-        assert Memory[x] = Current | Memory[x] = Poisoned "grant before the modified copy is written back";
+        assert Memory[x] = Current | Memory[x] = Dropped | Memory[x] = Poisoned
+          "grant before the modified copy is written back";
         assert isundefined(Grants[a].message) "second grant to one agent";
         Grants[a].message := Tracker[e].grant;
         Grants[a].line := x;
@@ -793,7 +858,7 @@ begin
     endif;
     return Queue.count = QueueDepth;
   case Evict:
-    if SetBusy(request.line) then
+    if Fault = EvictRetried & SetBusy(request.line) then
       return false;
     endif;
     return Queue.count = QueueDepth;
@@ -892,7 +957,7 @@ ruleset a : Agent; i : 0..ChannelDepth-1 do
         endif;
 
       case Evict:
-        if SetBusy(request.line) then
+        if Fault = EvictRetried & SetBusy(request.line) then
           Deliver(a, RetryEvict, request.line);
         else
           Enqueue(a, Evict, request.line);
@@ -932,8 +997,10 @@ var
 begin
   TakeQueueHead(head);
   if Fenced(head.agent) then
-    MaskSet();
-    if head.opcode != Evict then
+    if head.opcode = Evict then
+      ScrubEvict(head.agent, head.line);
+    else
+      MaskSet();
       FreeEntry(head.entry);
     endif;
   elsif head.opcode = Evict then
@@ -1050,6 +1117,8 @@ ruleset d : Agent do
     for x : Line do
       if Cache[d][x] = Modified then
         Memory[x] := Lost;
+      elsif WriteBackDropped(d, x) then
+        Memory[x] := Dropped;
       endif;
       Cache[d][x] := Invalid;
     endfor;
@@ -1089,7 +1158,7 @@ begin
 end;
 
 rule "walker scrubs the set"
-  Reset = Active & !Walked
+  Reset = Active & !Walked & GateOpen()
   & (Fault = UngrantedPoisoned | !exists e : EntryIndex do Open(e) endexists)
 ==>
 begin

@@ -1,5 +1,12 @@
 type
-  FaultKind : enum {NoFault, WalkerIgnoresInterlock, TrackerMasksOnce, PoisonNotAwaited, UngrantedPoisoned};
+  FaultKind : enum {
+    NoFault,
+    WalkerIgnoresInterlock,
+    TrackerMasksOnce,
+    PoisonNotAwaited,
+    UngrantedPoisoned,
+    PoisonUngated
+  };
 
 -- any value but NoFault brings back one reviewed fault, and the check must then fail
 const
@@ -60,6 +67,7 @@ type
   Result : record
     op : Op;
     masked : boolean;
+    gate : boolean;
     unsent : boolean;
     content : Content;
     write : boolean;
@@ -103,6 +111,7 @@ var
   ScrubRequest : Op;
 
   Reset : ResetPhase;
+  PoisonGate : boolean;
   WalkerActive : boolean;
   WalkerNext : 0..SetCount;
   Visited : array [SetIndex] of boolean;
@@ -159,10 +168,12 @@ begin
 end;
 
 -- dead mask on a set, the step the walker and every lookup share
-procedure Mask(var c : Content; var poison : boolean);
+procedure Mask(var c : Content; gate : boolean; var poison : boolean);
 begin
   poison := false;
-  if c.state != Invalid & !Pending(c) then
+  if c.state = Modified & c.sharers[DeadAgent] & !gate then
+    cover true "dead owner's modified set left while the gate is closed";
+  elsif c.state != Invalid & !Pending(c) then
     if c.sharers[DeadAgent] then
       c.sharers[DeadAgent] := false;
       poison := c.state = Modified;
@@ -173,8 +184,14 @@ begin
   endif;
 end;
 
+function SetOpen(s : SetIndex) : boolean;
+begin
+  return exists e : EntryIndex do Tracker[e].phase != Free & Tracker[e].set = s endexists;
+end;
+
 -- update function, applied to the read data and to the reference alike
-procedure Apply(op : Op; masked : boolean; unsent : boolean; var c : Content; var result : Result);
+procedure Apply(op : Op; masked : boolean; gate : boolean; unsent : boolean; var c : Content;
+                var result : Result);
 var
   owner : Agent;
   others : Vector;
@@ -183,6 +200,7 @@ begin
   undefine result;
   result.op := op;
   result.masked := masked;
+  result.gate := gate;
   result.unsent := unsent;
   result.respond := false;
   result.poison := false;
@@ -197,18 +215,29 @@ begin
       ClearContent(c);
     endif;
   endif;
+  -- a dead agent's evict accepted before the mask takes its set out with no record
+  if masked & op.kind = Evict & op.agent = DeadAgent then
+    if c.state != Invalid & c.sharers[DeadAgent] then
+      cover c.state = Modified "evict of the domain on a set it holds modified";
+      c.sharers[DeadAgent] := false;
+      if Empty(c.sharers) then
+        ClearContent(c);
+      endif;
+    endif;
+  endif;
   if masked then
-    Mask(c, poison);
+    Mask(c, gate, poison);
     result.poison := poison;
   endif;
 
   if op.kind = Walk | op.kind = Scrub | (masked & op.agent = DeadAgent) then
     -- walk or scrub, no response
 
-  elsif Pending(c) then
+  elsif Pending(c) | (masked & c.state = Modified & c.sharers[DeadAgent]) then
     -- retry of a read, and an evict that changes nothing
 
   elsif op.kind = Evict then
+    cover SetOpen(op.set) "evict executed on an open set";
     if c.state != Invalid then
       if c.sharers[op.agent] then
         c.sharers[op.agent] := false;
@@ -290,11 +319,6 @@ function Busy(s : SetIndex) : boolean;
 begin
   return (!isundefined(ReadRegister.kind) & ReadRegister.set = s)
     | (!isundefined(UpdateRegister.op.kind) & UpdateRegister.op.set = s);
-end;
-
-function SetOpen(s : SetIndex) : boolean;
-begin
-  return exists e : EntryIndex do Tracker[e].phase != Free & Tracker[e].set = s endexists;
 end;
 
 function TrackerFull() : boolean;
@@ -398,6 +422,16 @@ begin
   return !isundefined(op.kind) & op.kind != Walk & op.agent = DeadAgent;
 end;
 
+-- no request of the domain short of the SRAM read and no entry of a dead requester; a request
+-- already issued cannot be overtaken by a lookup of its set, so the gate does not wait for it
+function GateReady() : boolean;
+begin
+  return (isundefined(IngressFlit.kind) | IngressFlit.agent != DeadAgent)
+    & !DeadRequest(IngressStage)
+    & !(exists j : 0..QueueDepth-1 do j < Queue.count & DeadRequest(Queue.slot[j]) endexists)
+    & !(exists e : EntryIndex do Tracker[e].phase != Free & Tracker[e].agent = DeadAgent endexists);
+end;
+
 -- an entry whose grant may leave
 function Granted(e : EntryIndex) : boolean;
 begin
@@ -466,7 +500,8 @@ begin
       endif;
 
       content := Reference[s];
-      Apply(UpdateRegister.op, UpdateRegister.masked, UpdateRegister.unsent, content, result);
+      Apply(UpdateRegister.op, UpdateRegister.masked, UpdateRegister.gate, UpdateRegister.unsent,
+            content, result);
       Reference[s] := content;
 
       if UpdateRegister.op.kind = Walk then
@@ -494,7 +529,7 @@ begin
   -- update stage
   if isundefined(UpdateRegister.op.kind) & !isundefined(ReadRegister.kind) then
     content := ReadRegister.data;
-    Apply(ReadRegister, MaskActive(), Unsent(ReadRegister.set), content, result);
+    Apply(ReadRegister, MaskActive(), PoisonGate, Unsent(ReadRegister.set), content, result);
     result.content := content;
     result.write := !Same(content, ReadRegister.data);
     UpdateRegister := result;
@@ -532,7 +567,7 @@ begin
         picked := true;
       endif;
     endif;
-    if !picked & WalkerActive & WalkerNext < SetCount then
+    if !picked & WalkerActive & PoisonGate & WalkerNext < SetCount then
       if (!Busy(WalkerNext) | Fault = WalkerIgnoresInterlock)
          & (!SetOpen(WalkerNext) | Fault = UngrantedPoisoned) then
         undefine Address;
@@ -555,8 +590,6 @@ begin
   if !isundefined(IngressFlit.kind) & isundefined(IngressStage.kind) then
     if MaskActive() & IngressFlit.agent = DeadAgent then
       undefine IngressFlit;
-    elsif SetOpen(IngressFlit.set) then
-      undefine IngressFlit;
     elsif IngressFlit.kind = Evict then
       if !isundefined(Dirty[IngressFlit.set]) then
         if Dirty[IngressFlit.set] = IngressFlit.agent then
@@ -568,7 +601,7 @@ begin
       IngressStage.agent := IngressFlit.agent;
       IngressStage.set := IngressFlit.set;
       undefine IngressFlit;
-    elsif TrackerFull() then
+    elsif SetOpen(IngressFlit.set) | TrackerFull() then
       undefine IngressFlit;
     else
       issued := false;
@@ -687,6 +720,11 @@ begin
     Reset := Accepted;
   endif;
 
+  -- poison gate
+  if Reset = Active & !PoisonGate & (Fault = PoisonUngated | GateReady()) then
+    PoisonGate := true;
+  endif;
+
   -- walker done, then drain and done
   if WalkerActive & WalkerNext = SetCount
      & !Holds(Address, Walk) & !Holds(ReadRegister, Walk) & !Holds(UpdateRegister.op, Walk) then
@@ -709,6 +747,7 @@ begin
       isundefined(Dirty[t]) | Dirty[t] != DeadAgent
     endforall "done with lost data not poisoned";
     Reset := Finished;
+    PoisonGate := false;
   endif;
 end;
 
@@ -824,6 +863,7 @@ ruleset first : 0..13; second : 0..13 do
     endfor;
     PoisonRecords := 0;
     Reset := Idle;
+    PoisonGate := false;
     WalkerActive := false;
     WalkerNext := 0;
     Budget := RequestBudget;
@@ -859,7 +899,7 @@ invariant "one open transaction per set"
 
 -- stalls and races the run must reach
 cover "walker held by the set interlock"
-  WalkerActive & WalkerNext < SetCount & Busy(WalkerNext);
+  WalkerActive & PoisonGate & WalkerNext < SetCount & Busy(WalkerNext);
 
 cover "live request held by the set interlock"
   Queue.count > 0 & Busy(Queue.slot[0].set);
