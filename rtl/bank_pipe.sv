@@ -9,6 +9,8 @@ module bank_pipe
   input  logic [31:0]   dead_mask_central,
   input  logic          mask_load_central,
   input  logic          walk_start_central,
+  input  logic          poison_open_central,
+  output logic          queue_mark,
   input  logic          head_valid,
   input  bank_request_t head,
   output logic          pop,
@@ -48,6 +50,7 @@ module bank_pipe
   // local mask copy
   logic [31:0] dead_mask;
   logic        walk_start;
+  logic        poison_open;
   logic        mask_clk;
 
   clock_gate u_gate_mask (
@@ -65,10 +68,13 @@ module bank_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst)
+    if (core_rst) begin
       walk_start <= 1'b0;
-    else
+      poison_open <= 1'b0;
+    end else begin
       walk_start <= walk_start_central;
+      poison_open <= poison_open_central;
+    end
   end
 
   // pipeline state
@@ -138,6 +144,7 @@ module bank_pipe
     .domain         (s2_request.domain),
     .tag            (s2_request.tag),
     .dead_mask      (dead_mask),
+    .poison_open    (poison_open),
     .record_left    (s2_left),
     .tag_matched    (s2_match),
     .new_way0       (update_way0),
@@ -163,6 +170,7 @@ module bank_pipe
   // walker
   logic       init_active;
   logic       walk_request;
+  logic       walk_wanted;
   logic       walk_issue;
   logic       walk_retire;
 
@@ -250,7 +258,9 @@ module bank_pipe
   assign scrub_issue = issue_allowed & scrub_ready;
   assign head_first = head_ready & ~walk_first & ~scrub_ready;
   assign live_issue = issue_allowed & head_first;
-  assign walk_issue = issue_allowed & ~live_issue & ~scrub_ready & walk_request & ~walk_blocked & ~walk_open & walk_room;
+  // the walker starts reading once the poison gate is open
+  assign walk_wanted = walk_request & poison_open;
+  assign walk_issue = issue_allowed & ~live_issue & ~scrub_ready & walk_wanted & ~walk_blocked & ~walk_open & walk_room;
   assign pop = live_issue;
   assign scrub_taken = scrub_issue;
 
@@ -260,12 +270,12 @@ module bank_pipe
   logic                           walk_urgent;
 
   assign walk_urgent = walk_wait[$clog2(WALK_PATIENCE)];
-  assign walk_first = walk_urgent & walk_request & ~walk_blocked & ~walk_open & walk_room;
+  assign walk_first = walk_urgent & walk_wanted & ~walk_blocked & ~walk_open & walk_room;
 
   always_ff @(posedge clk) begin
     if (core_rst | walk_issue)
       walk_wait <= '0;
-    else if (walk_request & ~walk_urgent)
+    else if (walk_wanted & ~walk_urgent)
       walk_wait <= walk_wait + 1'b1;
   end
 
@@ -698,6 +708,7 @@ module bank_pipe
                       + {3'b0, s2_valid & (s2_request.kind != KIND_WALK)}
                       + {3'b0, s3_valid & (s3_request.kind != KIND_WALK)};
   assign old_window = old_arm | (old_pending != 4'd0);
+  assign queue_mark = old_arm;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

@@ -10,9 +10,11 @@ module bank_queue
   input  bank_request_t data1,
   input  logic          write1_first,
   input  logic          pop,
+  input  logic          mark,
   output logic          head_valid,
   output bank_request_t head,
-  output logic [3:0]    count
+  output logic [3:0]    count,
+  output logic          dead_queued
 );
 
   bank_request_t entries [QUEUE_DEPTH];
@@ -22,6 +24,9 @@ module bank_queue
   logic [2:0]    slot0;
   logic [2:0]    slot1;
   logic [QUEUE_DEPTH-1:0] entry_clk;
+  logic [QUEUE_DEPTH-1:0] occupied;
+  logic [QUEUE_DEPTH-1:0] old;
+  logic [QUEUE_DEPTH-1:0] dead;
 
   assign tail = head_index + count[2:0];
   assign second = tail + {2'b0, write1_first ? write1 : write0};
@@ -54,6 +59,26 @@ module bank_queue
     end
 
     assign entries[k] = stored;
+    assign occupied[k] = 4'(3'(k) - head_index) < count;
+    assign dead[k] = stored.dead;
+  end
+
+  // An entry written before the ingress had the new mask carries a stale dead bit, so every entry present at the
+  // mark counts as dead until it leaves.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (core_rst | (pop & (head_index == 3'(k))))
+        old[k] <= 1'b0;
+      else if (mark)
+        old[k] <= occupied[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      dead_queued <= 1'b0;
+    else
+      dead_queued <= |(occupied & (old | dead));
   end
 
   // pointers

@@ -8,6 +8,7 @@ module dir_update
   input  logic [2:0]   domain,
   input  logic [25:0]  tag,
   input  logic [31:0]  dead_mask,
+  input  logic         poison_open,
   input  logic [1:0]   record_left,
   input  logic [1:0]   tag_matched,
   output logic [63:1]  new_way0,
@@ -51,6 +52,9 @@ module dir_update
   logic [1:0]  tag_match;
   logic [1:0]  hit;
   logic [1:0]  scrub_hit;
+  logic [1:0]  evict_hit;
+  logic [1:0]  lost;
+  logic [1:0]  kept_dead;
   logic [1:0]  holds_way;
   logic [31:0] others_way [2];
   logic [1:0]  others_any;
@@ -87,13 +91,18 @@ module dir_update
       gone[w] = pending_code[w] & record_left[w];
       valid_raw[w] = (way_state[w] != ST_INVALID) & ~pending_code[w];
       valid_live[w] = valid_raw[w] & (|live_sharers[w]);
-      mask_changed[w] = (valid_raw[w] & ((|dead_sharers[w]) | ~(|way_sharers[w]))) | (gone[w] & (kind == KIND_WALK));
       tag_match[w] = tag_matched[w];
-      // The requester is dead while its line is scrubbed, so the mask makes the line invalid, and the scrub only holds
-      // back the poison record. The open entry keeps every other request off the set, so a modified line is still the
-      // requester's.
+      // The tracker's scrub of a dead requester's line and a dead holder's own evict both make the line invalid with
+      // no record, since the requester was never granted it and an evicting owner has written its data back.
       scrub_hit[w] = scrub & tag_match[w];
-      poison[w] = valid_raw[w] & (way_state[w] == ST_MODIFIED) & (|dead_sharers[w]) & ~scrub_hit[w];
+      evict_hit[w] = (kind == KIND_EVICT) & tag_match[w] & way_sharers[w][agent];
+      lost[w] = valid_raw[w] & (way_state[w] == ST_MODIFIED) & (|dead_sharers[w]) & ~scrub_hit[w] & ~evict_hit[w];
+      // A dead owner's line is left as it is until the poison gate opens, since an evict of it or the scrub of a held
+      // entry can still be on its way to this set.
+      poison[w] = lost[w] & poison_open;
+      kept_dead[w] = lost[w] & ~poison_open;
+      mask_changed[w] = (valid_raw[w] & ((|dead_sharers[w]) | ~(|way_sharers[w])) & ~kept_dead[w])
+                      | (gone[w] & (kind == KIND_WALK));
       free[w] = (way_state[w] == ST_INVALID) | gone[w] | ((way_state[w] != ST_MODIFIED) & ~(|live_sharers[w]));
       held[w] = ~free[w] & ~valid_live[w];
       hit[w] = valid_live[w] & tag_match[w];
@@ -102,7 +111,7 @@ module dir_update
         masked_way[w] = {way_tag[w], way_state[w], way_domain[w], live_sharers[w]};
       else if (poison[w])
         masked_way[w] = {way_tag[w], ST_MODIFIED, way_domain[w], 32'b11};
-      else if (pending[w])
+      else if (pending[w] | kept_dead[w])
         masked_way[w] = way_raw[w][63:1];
       else
         masked_way[w] = '0;

@@ -22,6 +22,9 @@ module domain_reset_ctrl
   output logic [31:0]     dead_mask,
   output logic            mask_load,
   output logic            walk_start,
+  output logic            poison_open,
+  input  logic [1:0]      ingress_dead,
+  input  logic [7:0]      queue_dead,
   output logic [2:0]      domain,
   input  logic [7:0]      bank_init_done,
   input  logic [7:0]      bank_walk_done,
@@ -141,6 +144,7 @@ module domain_reset_ctrl
       settle <= '0;
       walkers_done <= 1'b0;
       quiet_before <= 1'b0;
+      poison_open <= 1'b0;
     end else begin
       mask_load <= accept | done_transfer;
       walk_start <= accept;
@@ -156,6 +160,10 @@ module domain_reset_ctrl
           end
         end
         ACTIVE: begin
+          // Lookups and walkers poison a dead owner's line only from here on, once no evict of the domain is still
+          // on its way to a bank and no tracker entry of the domain holds a line for its scrub.
+          if ((settle == 3'd0) & ~(|ingress_dead) & ~(|queue_dead) & ~tracker_domain_busy)
+            poison_open <= 1'b1;
           if (settle != 3'd0)
             settle <= settle - 3'd1;
           else if (&bank_walk_done)
@@ -168,6 +176,7 @@ module domain_reset_ctrl
             state <= IDLE;
             ready <= 1'b1;
             walkers_done <= 1'b0;
+            poison_open <= 1'b0;
           end
         end
       endcase

@@ -8,6 +8,7 @@ package prs_pkg;
   localparam int ENTRY_WIDTH = $clog2(TRACKER_ENTRIES);
   localparam int QUEUE_DEPTH = 8;
   localparam int POISON_BUFFER_DEPTH = 4;
+  localparam int RETRY_DEPTH = 4;
   localparam int POISON_QUEUE_DEPTH = 512;
   localparam int INIT_CYCLES = 256;
 
@@ -65,6 +66,7 @@ package prs_pkg;
   // request held in a bank queue and pipeline
   typedef struct packed {
     logic [1:0]  kind;
+    logic        dead;
     logic [4:0]  agent;
     logic [2:0]  domain;
     logic [9:0]  txn_tag;

@@ -76,6 +76,9 @@ module prs_slice
   logic [31:0]    dead_mask;
   logic           mask_load;
   logic           walk_start;
+  logic           poison_open;
+  logic [1:0]     ingress_dead;
+  logic [7:0]     queue_dead;
   logic [2:0]     reset_domain;
   logic [7:0]     bank_init_done;
   logic [7:0]     bank_walk_done;
@@ -115,6 +118,9 @@ module prs_slice
     .dead_mask           (dead_mask),
     .mask_load           (mask_load),
     .walk_start          (walk_start),
+    .poison_open         (poison_open),
+    .ingress_dead        (ingress_dead),
+    .queue_dead          (queue_dead),
     .domain              (reset_domain),
     .bank_init_done      (bank_init_done),
     .bank_walk_done      (bank_walk_done),
@@ -240,7 +246,8 @@ module prs_slice
     .retry_flit        (retry_flit),
     .retry_taken       (retry_taken),
     .fence_drop        (fence_drop),
-    .reserved_drop     (reserved_drop)
+    .reserved_drop     (reserved_drop),
+    .dead_held         (ingress_dead)
   );
 
   // transaction tracker
@@ -340,6 +347,7 @@ module prs_slice
     logic          head_valid;
     bank_request_t head;
     logic          pop;
+    logic          queue_mark;
     logic          ram_chip_enable;
     logic          ram_write_enable;
     logic [7:0]    ram_address;
@@ -356,9 +364,11 @@ module prs_slice
       .data1        (stage_request[1]),
       .write1_first (queue_turn[i]),
       .pop          (pop),
+      .mark         (queue_mark),
       .head_valid   (head_valid),
       .head         (head),
-      .count        (queue_count[i])
+      .count        (queue_count[i]),
+      .dead_queued  (queue_dead[i])
     );
 
     bank_pipe #(
@@ -370,6 +380,8 @@ module prs_slice
       .dead_mask_central  (dead_mask),
       .mask_load_central  (mask_load),
       .walk_start_central (walk_start),
+      .poison_open_central (poison_open),
+      .queue_mark         (queue_mark),
       .head_valid         (head_valid),
       .head               (head),
       .pop                (pop),

@@ -41,7 +41,8 @@ module req_ingress
   output logic [71:0]   retry_flit,
   input  logic          retry_taken,
   output logic          fence_drop,
-  output logic          reserved_drop
+  output logic          reserved_drop,
+  output logic          dead_held
 );
 
   // local mask copy
@@ -123,10 +124,12 @@ module req_ingress
   assign live = new_valid & ~new_dead;
   assign needs_bank = live & (new_read | new_evict);
 
-  assign present = needs_bank;
+  // An evict is never retried, because it tells that memory holds the good data, and an agent whose domain is being
+  // reset may never send a retried evict again. Only two reads of one set collide.
+  assign present = needs_bank & new_read;
   assign present_index = {set, bank};
   assign collide = other_present & (other_index == present_index) & ~collide_first[bank];
-  assign retry = needs_bank & (open_hit | collide | (new_read & ~free_ok));
+  assign retry = present & (open_hit | collide | ~free_ok);
   assign alloc = read_search & ~retry;
 
   // tracker search
@@ -205,7 +208,7 @@ module req_ingress
   logic       ahead;
   logic [4:0] used;
   logic       room;
-  logic [1:0] retry_count;
+  logic [2:0] retry_count;
   logic       retry_full;
 
   assign queued = queue_counts[4*candidate_bank +: 4];
@@ -213,7 +216,7 @@ module req_ingress
   assign ahead = other_new_banks[candidate_bank] & ~queue_first[candidate_bank];
   assign used = {1'b0, queued} + {3'b0, staged} + {4'b0, ahead};
   assign room = used < 5'(QUEUE_DEPTH);
-  assign retry_full = retry_count == 2'd2;
+  assign retry_full = retry_count == 3'(RETRY_DEPTH);
   assign new_banks = candidate_valid ? (8'd1 << candidate_bank) : 8'd0;
 
   // hold advance
@@ -256,6 +259,7 @@ module req_ingress
     request.kind = (candidate_opcode == OP_EVICT) ? KIND_EVICT
                  : ((candidate_opcode == OP_READ_UNIQUE) ? KIND_READ_UNIQUE : KIND_READ_SHARED);
     request.agent = candidate_agent;
+    request.dead = dead_mask[candidate_agent];
     request.domain = agent_domains[3*candidate_agent +: 3];
     request.txn_tag = candidate_flit[REQ_TAG_LSB +: TXN_TAG_WIDTH];
     request.route = candidate_flit[REQ_ROUTE_LSB +: ROUTE_WIDTH];
@@ -283,26 +287,26 @@ module req_ingress
   end
 
   // retry buffer
-  logic [71:0] retry_slot [2];
-  logic        retry_head;
-  logic        retry_tail;
-  logic        retry_pop;
-  logic [71:0] retry_new;
-  logic [1:0]  retry_clk;
+  logic [71:0]      retry_slot [RETRY_DEPTH];
+  logic [1:0]       retry_head;
+  logic [1:0]       retry_tail;
+  logic             retry_pop;
+  logic [71:0]      retry_new;
+  logic [RETRY_DEPTH-1:0] retry_clk;
 
-  assign retry_tail = retry_head ^ retry_count[0];
-  assign retry_pop = retry_taken & (retry_count != 2'd0);
-  assign retry_valid = retry_count != 2'd0;
+  assign retry_tail = retry_head + retry_count[1:0];
+  assign retry_pop = retry_taken & (retry_count != 3'd0);
+  assign retry_valid = retry_count != 3'd0;
   assign retry_flit = retry_slot[retry_head];
   assign retry_new = {RSP_RETRY, candidate_agent, candidate_flit[REQ_TAG_LSB +: TXN_TAG_WIDTH],
                       candidate_flit[REQ_ROUTE_LSB +: ROUTE_WIDTH], 1'b0, candidate_opcode, candidate_address[24:0]};
 
-  for (genvar k = 0; k < 2; k++) begin : g_retry
+  for (genvar k = 0; k < RETRY_DEPTH; k++) begin : g_retry
     logic [71:0] stored;
 
     clock_gate u_gate_retry (
       .clk       (clk),
-      .enable    (candidate_valid & ~retry_full & (retry_tail == 1'(k))),
+      .enable    (candidate_valid & ~retry_full & (retry_tail == 2'(k))),
       .scan_en   (scan_en),
       .gated_clk (retry_clk[k])
     );
@@ -317,12 +321,34 @@ module req_ingress
   always_ff @(posedge clk) begin
     if (core_rst) begin
       retry_count <= '0;
-      retry_head <= 1'b0;
+      retry_head <= '0;
     end else begin
-      retry_count <= retry_count + {1'b0, retry_push} - {1'b0, retry_pop};
+      retry_count <= retry_count + {2'b0, retry_push} - {2'b0, retry_pop};
       if (retry_pop)
-        retry_head <= ~retry_head;
+        retry_head <= retry_head + 2'd1;
     end
+  end
+
+  // flits of dead agents that are still ahead of their bank queue
+  logic [4:0] port_agent;
+  logic [4:0] hold_agent [2];
+  logic [1:0] hold_valid;
+  logic       stage_dead;
+
+  assign port_agent = new_flit[REQ_AGENT_LSB +: 5];
+  assign hold_agent[0] = hold_flit[0][REQ_AGENT_LSB +: 5];
+  assign hold_agent[1] = hold_flit[1][REQ_AGENT_LSB +: 5];
+  assign hold_valid[0] = (hold_count == 2'd2) | ((hold_count == 2'd1) & ~hold_head);
+  assign hold_valid[1] = (hold_count == 2'd2) | ((hold_count == 2'd1) & hold_head);
+  assign stage_dead = (|stage_banks) & stage_request.dead;
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      dead_held <= 1'b0;
+    else
+      dead_held <= (needs_bank & dead_mask[port_agent])
+                 | (hold_valid[0] & dead_mask[hold_agent[0]])
+                 | (hold_valid[1] & dead_mask[hold_agent[1]])
+                 | stage_dead;
   end
 
   // drop counts
