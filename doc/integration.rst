@@ -290,9 +290,12 @@ The protocol rests on these rules for the agents, which *Interface*, section
   one for each tracker entry (*Design review*, R5).
 - An exclusive copy is clean and read-only. An agent writes a line only while
   it holds it modified.
-- The agents of a domain under reset send nothing from the accept on, and the
-  reset controller names the domain only after the fabric has delivered all
-  that they sent before.
+- The agents of a domain stop sending reads and evicts before the reset
+  controller names the domain, which it does once the fabric has delivered
+  them all. They answer every snoop until the reset is accepted, also while
+  the reset of their domain waits for that of another domain, and send
+  nothing from the accept on. The controller takes the done report only after
+  the fabric has delivered every acknowledge that they sent.
 
 Register ring
 -------------

@@ -182,8 +182,10 @@ Transactions
 
 The slice is a blocking directory. One transaction can be open for each bank
 and set. A read allocates a tracker entry, which stays open until a response
-port has accepted the read's grant. A read or evict is answered with a retry,
-and is not executed, when
+port has accepted the read's grant. A flit accepted at the clock edge at which
+a response port accepts the read's grant or retry still finds the entry in use
+and its set open, and a flit accepted at a later edge does not. A read or
+evict is answered with a retry, and is not executed, when
 
 * its set has an open transaction,
 * it is a read and every tracker entry is in use, or exactly one entry is
@@ -266,9 +268,12 @@ protocol models check it against:
 * an exclusive copy is clean and read-only. An agent writes a line only while
   it holds it modified, and an agent that holds a line exclusive sends read
   unique before it writes it, and is then granted modified at once;
-* the agents of a domain under reset send nothing from the accept on, and the
-  reset controller names the domain only after the fabric has delivered all
-  that they sent before.
+* the agents of a domain stop sending reads and evicts before the reset
+  controller names the domain, and the controller names it once the fabric
+  has delivered all of them. The agents answer every snoop until the reset is
+  accepted, also while the reset of their domain waits for that of another
+  domain, and send nothing from the accept on. The controller takes the done
+  report only after the fabric has delivered every acknowledge that they sent.
 
 A conflict-free lookup is answered within eight cycles: a flit accepted at
 clock edge 0 has its response accepted at edge 7 at the earliest, when the
@@ -395,7 +400,12 @@ masks at the accept. From the accept on, in this order:
    record has left on the poison port.
 7. Done. ``rstc_done_valid`` rises with ``rstc_done_domain``, and is held until
    ``rstc_done_ready``. The fence and mask are lifted at that transfer, and
-   ``rstc_req_ready`` rises in the next cycle.
+   ``rstc_req_ready`` rises in the next cycle. Retries and snoops for the
+   domain's agents that were made before the mask can still leave after the
+   done report while a response port stalls. They change neither the
+   directory nor the tracker, although a retry still counts in RETRIES. After
+   their reset the domain's agents discard a retry or grant that answers no
+   request they have sent since.
 
 The fence and the mask take effect together, at most three cycles after the
 accept. A flit of the domain accepted before that is treated as accepted
@@ -465,7 +475,10 @@ address name              type  contents
 0x01    CONTROL           RW    [0] commit, [1] parity inject, [6:4] inject bank
 0x02    STATUS            RO    snapshot of the core's state, below
 0x03    FENCE_DROPS       RO    [15:0] flits dropped by the fence, [31:16] flits with a reserved opcode
+                                that the fence did not drop
 0x04    PARITY            RO    [15:0] parity errors, [16] an error was seen, [19:17] bank, [27:20] set, [28] way of the last
+                                error. Of the errors of one cycle, the last is the one in the highest-numbered bank,
+                                and in way 1 when both ways of that bank have one.
 0x05    POISON            RO    [15:0] poison records sent, [31:16] acknowledges that matched nothing
 0x06    RETRIES           RO    [15:0] retry responses sent
 0x10+d  MASK_SHADOW[d]    RW    agent mask of domain d (0 to 7), written by software
@@ -478,16 +491,22 @@ and [6] a commit is in progress. Other bits read as zero. Counters saturate at
 their maximum and are cleared by a core reset.
 
 Writing 1 to CONTROL[0] copies every MASK_SHADOW into MASK_COMMITTED and sends
-the committed masks to the core, where they take effect in one cycle.
-CONTROL[0] reads 1 until the core has taken them. Writing 1 to CONTROL[1]
-inverts the parity bit of the first way that the next lookup or walker write
-changes in the bank that CONTROL[6:4] names (the initialization writes never
-take it). CONTROL[1] reads 1 until that write has happened, and a second
-inject written meanwhile is ignored. Every lookup or walker read of a way with
-bad parity counts once, and the way is not rewritten only to mend its
-parity. A write to
-a read-only or unused address is ignored, and a read of an unused address
-returns zero.
+the committed masks to the core, where they take effect in one cycle. A commit
+written while the crossing is busy, with an earlier commit or with the core's
+request for a copy, waits until the crossing is free and copies the shadows as
+they are then. CONTROL[0] reads 1 until the core has taken the last copy.
+Writing 1 to CONTROL[1] inverts the parity bit of the first way that the next
+lookup or walker write changes in the bank that CONTROL[6:4] names, way 0 when
+the write changes both (the initialization writes never take it). The inject
+applies to the writes from three ``ring_clk`` cycles after the node's answer to
+the CONTROL write, or four when the node answered at its first ``ring_clk``
+edge after a ring reset. A write between the answer and then may take it or
+not, and exactly one way takes it. CONTROL[1] reads 1 until that write has
+happened. An inject written meanwhile is ignored and leaves the bank of the one
+in progress, while CONTROL[6:4] reads back the value last written. Every lookup
+or walker read of a way with bad parity counts once, and the way is not
+rewritten only to mend its parity. A write to a read-only or unused address is
+ignored, and a read of an unused address returns zero.
 
 After a ring reset MASK_SHADOW[d] and MASK_COMMITTED[d] hold 0xF shifted left by
 4d (domain d holds agents 4d to 4d+3), and CONTROL is zero. The status
