@@ -11,6 +11,7 @@ module bank_pipe
   input  logic          walk_start_central,
   input  logic          poison_open_central,
   output logic          queue_mark,
+  output logic          dead_in_pipe,
   input  logic          head_valid,
   input  bank_request_t head,
   output logic          pop,
@@ -108,6 +109,7 @@ module bank_pipe
   logic          s3_owner_kept;
   logic [31:0]   s3_snoop_vector;
   logic [25:0]   s3_snoop_tag;
+  logic          s3_notice;
   logic [1:0]    s3_poison;
   logic [1:0]    s3_numbered;
   logic [4:0]    s3_poison_agent0;
@@ -131,6 +133,7 @@ module bank_pipe
   logic        update_owner_kept;
   logic [31:0] update_snoop_vector;
   logic [25:0] update_snoop_tag;
+  logic        update_notice;
   logic [1:0]  update_poison;
   logic [4:0]  update_poison_agent0;
   logic [4:0]  update_poison_agent1;
@@ -161,6 +164,7 @@ module bank_pipe
     .owner_kept     (update_owner_kept),
     .snoop_vector   (update_snoop_vector),
     .snoop_tag      (update_snoop_tag),
+    .evict_notice   (update_notice),
     .poison         (update_poison),
     .poison_agent0  (update_poison_agent0),
     .poison_agent1  (update_poison_agent1),
@@ -212,7 +216,7 @@ module bank_pipe
   logic s1_free;
   logic freeze;
 
-  assign s3_has_result = s3_result_wait | s3_result_free;
+  assign s3_has_result = s3_result_wait | s3_result_free | s3_notice;
   assign s3_retire = s3_valid
                    & ~(s3_grant_now & obuf_full)
                    & ~(s3_has_result & result_valid)
@@ -444,6 +448,7 @@ module bank_pipe
       s3_grant_now <= 1'b0;
       s3_result_wait <= 1'b0;
       s3_result_free <= 1'b0;
+      s3_notice <= 1'b0;
       s3_poison <= '0;
       s3_parity_error <= '0;
     end else begin
@@ -451,6 +456,7 @@ module bank_pipe
       s3_grant_now <= update_grant_now;
       s3_result_wait <= update_result_wait;
       s3_result_free <= update_result_free;
+      s3_notice <= update_notice;
       s3_poison <= update_poison;
       s3_parity_error <= update_parity_error;
     end
@@ -589,6 +595,9 @@ module bank_pipe
 
   always_ff @(posedge result_clk) begin
     result.free <= s3_result_free;
+    result.notice <= s3_notice;
+    result.dead <= s3_request.dead;
+    result.agent <= s3_request.agent;
     result.entry <= s3_request.entry;
     result.grant_opcode <= s3_grant_opcode;
     result.poisoned <= s3_poisoned;
@@ -709,6 +718,15 @@ module bank_pipe
                       + {3'b0, s3_valid & (s3_request.kind != KIND_WALK)};
   assign old_window = old_arm | (old_pending != 4'd0);
   assign queue_mark = old_arm;
+
+  // requests of dead agents between the queue and the tracker, whose evicts can still clear an entry's modified owner
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      dead_in_pipe <= 1'b0;
+    else
+      dead_in_pipe <= (s1_valid & s1_request.dead) | (s2_valid & s2_request.dead) | (s3_valid & s3_request.dead)
+                    | (result_valid & result.dead);
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

@@ -33,7 +33,11 @@ module bank_queue
   assign slot0 = write1_first ? second : tail;
   assign slot1 = write1_first ? tail : second;
   assign head_valid = count != 4'd0;
-  assign head = entries[head_index];
+  // an entry that was present at the mark leaves with its dead bit set
+  always_comb begin
+    head = entries[head_index];
+    head.dead = entries[head_index].dead | old[head_index];
+  end
 
   // entries, the port with priority first
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry

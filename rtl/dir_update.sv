@@ -25,6 +25,7 @@ module dir_update
   output logic         owner_kept,
   output logic [31:0]  snoop_vector,
   output logic [25:0]  snoop_tag,
+  output logic         evict_notice,
   output logic [1:0]   poison,
   output logic [4:0]   poison_agent0,
   output logic [4:0]   poison_agent1,
@@ -122,6 +123,9 @@ module dir_update
       end
     end
   end
+
+  // an evict of a line that the agent no longer holds is told to the tracker, whose open entry may wait for it
+  assign evict_notice = (kind == KIND_EVICT) & ~(|evict_hit);
 
   assign poison_agent0 = dead_agent[0];
   assign poison_agent1 = dead_agent[1];

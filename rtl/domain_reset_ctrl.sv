@@ -23,8 +23,11 @@ module domain_reset_ctrl
   output logic            mask_load,
   output logic            walk_start,
   output logic            poison_open,
+  output logic            evicts_settled,
   input  logic [1:0]      ingress_dead,
   input  logic [7:0]      queue_dead,
+  input  logic [7:0]      pipe_dead,
+  input  logic            tracker_notice_busy,
   output logic [2:0]      domain,
   input  logic [7:0]      bank_init_done,
   input  logic [7:0]      bank_walk_done,
@@ -145,6 +148,7 @@ module domain_reset_ctrl
       walkers_done <= 1'b0;
       quiet_before <= 1'b0;
       poison_open <= 1'b0;
+      evicts_settled <= 1'b0;
     end else begin
       mask_load <= accept | done_transfer;
       walk_start <= accept;
@@ -160,9 +164,12 @@ module domain_reset_ctrl
           end
         end
         ACTIVE: begin
-          // Lookups and walkers poison a dead owner's line only from here on, once no evict of the domain is still
-          // on its way to a bank and no tracker entry of the domain holds a line for its scrub.
-          if ((settle == 3'd0) & ~(|ingress_dead) & ~(|queue_dead) & ~tracker_domain_busy)
+          // Every request of the domain accepted before the mask has then been looked up and told to the tracker, which
+          // decides on its dead modified owners from here on. Lookups and walkers poison a dead owner's line only
+          // once, in addition, no tracker entry of the domain holds a line for its scrub.
+          if ((settle == 3'd0) & ~(|ingress_dead) & ~(|queue_dead) & ~(|pipe_dead) & ~tracker_notice_busy)
+            evicts_settled <= 1'b1;
+          if (evicts_settled & ~tracker_domain_busy)
             poison_open <= 1'b1;
           if (settle != 3'd0)
             settle <= settle - 3'd1;
@@ -177,6 +184,7 @@ module domain_reset_ctrl
             ready <= 1'b1;
             walkers_done <= 1'b0;
             poison_open <= 1'b0;
+            evicts_settled <= 1'b0;
           end
         end
       endcase

@@ -79,6 +79,9 @@ package prs_pkg;
   // lookup outcome handed from a bank to the tracker
   typedef struct packed {
     logic        free;
+    logic        notice;
+    logic        dead;
+    logic [4:0]  agent;
     logic [ENTRY_WIDTH-1:0] entry;
     logic [2:0]  grant_opcode;
     logic        poisoned;

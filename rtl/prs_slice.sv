@@ -77,8 +77,11 @@ module prs_slice
   logic           mask_load;
   logic           walk_start;
   logic           poison_open;
+  logic           evicts_settled;
   logic [1:0]     ingress_dead;
   logic [7:0]     queue_dead;
+  logic [7:0]     pipe_dead;
+  logic           tracker_notice_busy;
   logic [2:0]     reset_domain;
   logic [7:0]     bank_init_done;
   logic [7:0]     bank_walk_done;
@@ -119,8 +122,11 @@ module prs_slice
     .mask_load           (mask_load),
     .walk_start          (walk_start),
     .poison_open         (poison_open),
+    .evicts_settled      (evicts_settled),
     .ingress_dead        (ingress_dead),
     .queue_dead          (queue_dead),
+    .pipe_dead           (pipe_dead),
+    .tracker_notice_busy (tracker_notice_busy),
     .domain              (reset_domain),
     .bank_init_done      (bank_init_done),
     .bank_walk_done      (bank_walk_done),
@@ -284,6 +290,7 @@ module prs_slice
     .scan_en           (scan_en),
     .dead_mask_central (dead_mask),
     .mask_load_central (mask_load),
+    .evicts_settled    (evicts_settled),
     .ack_valid         (ack_valid),
     .read_search       (read_search),
     .entry_search      (entry_search),
@@ -327,7 +334,8 @@ module prs_slice
     .poison_taken      (tracker_poison_taken),
     .poison_accepted   (tracker_poison_accepted),
     .domain_busy       (tracker_domain_busy),
-    .poison_busy       (tracker_poison_busy)
+    .poison_busy       (tracker_poison_busy),
+    .notice_busy       (tracker_notice_busy)
   );
 
   // bank channels
@@ -382,6 +390,7 @@ module prs_slice
       .walk_start_central (walk_start),
       .poison_open_central (poison_open),
       .queue_mark         (queue_mark),
+      .dead_in_pipe       (pipe_dead[i]),
       .head_valid         (head_valid),
       .head               (head),
       .pop                (pop),

@@ -6,6 +6,7 @@ module txn_tracker
   input  logic                     scan_en,
   input  logic [31:0]              dead_mask_central,
   input  logic                     mask_load_central,
+  input  logic                     evicts_settled,
   input  logic [1:0]               ack_valid,
   input  logic [1:0]               read_search,
   input  logic [1:0]               entry_search,
@@ -49,7 +50,8 @@ module txn_tracker
   input  logic                     poison_taken,
   input  logic                     poison_accepted,
   output logic                     domain_busy,
-  output logic                     poison_busy
+  output logic                     poison_busy,
+  output logic                     notice_busy
 );
 
   localparam int N = TRACKER_ENTRIES;
@@ -92,6 +94,8 @@ module txn_tracker
   logic [N-1:0] poison_pending;
   logic [N-1:0] record_wait;
   logic [N-1:0] owner_modified;
+  logic [N-1:0] owner_doubt;
+  logic [N-1:0] notice_hit;
   logic [N-1:0] poisoned;
   logic [N-1:0] dead_requester;
   logic [N-1:0] held;
@@ -465,7 +469,8 @@ module txn_tracker
 
   always_comb begin
     for (int i = 0; i < N; i++)
-      grant_ready[i] = valid[i] & waiting[i] & ~sent[i] & ~poison_pending[i] & ~record_wait[i] & ~(|vector[i]);
+      grant_ready[i] = valid[i] & waiting[i] & ~sent[i] & ~poison_pending[i] & ~record_wait[i] & ~(|vector[i])
+                     & ~(owner_doubt[i] & owner_modified[i]);
   end
 
   assign grant_pick = lowest_set(grant_ready & ~dead_requester);
@@ -508,7 +513,10 @@ module txn_tracker
       alloc0_write[i] = alloc[0] & lowest_free[i];
       alloc1_write[i] = alloc[1] & highest_free[i];
       fields_write[i] = (read_search[0] & lowest_free[i]) | (read_search[1] & highest_free[i]);
-      result_write[i] = result_accept & (taken_result.entry == ENTRY_WIDTH'(i));
+      result_write[i] = result_accept & ~taken_result.notice & (taken_result.entry == ENTRY_WIDTH'(i));
+      notice_hit[i] = result_accept & taken_result.notice & valid[i] & waiting[i] & (entry_bank[i] == staged_bank)
+                    & (entry_set[i] == taken_result.set) & (snoop_tag[i] == taken_result.tag)
+                    & (owner[i] == taken_result.agent);
       port_free[i] = (free_valid[0] & (free_entry[0] == ENTRY_WIDTH'(i))) | (free_valid[1] & (free_entry[1] == ENTRY_WIDTH'(i)));
     end
   end
@@ -537,6 +545,7 @@ module txn_tracker
     logic        result_clk;
     logic [31:0] clear;
     logic        owner_lost;
+    logic        owner_decided;
     logic [2:0]  stored_bank;
     logic [7:0]  stored_set;
     logic [13:0] stored_tag_low;
@@ -567,6 +576,9 @@ module txn_tracker
 
     assign clear = ({32{ack_clear[0][i]}} & agent_bit[0]) | ({32{ack_clear[1][i]}} & agent_bit[1]);
     assign owner_lost = waiting[i] & owner_modified[i] & (|(stored_vector & dead_mask));
+    // A dead modified owner's data counts as lost only once every evict of the domain has been looked up, since an
+    // evict that crossed the snoop tells that the owner wrote its data back.
+    assign owner_decided = owner_doubt[i] & owner_modified[i] & evicts_settled & ~notice_hit[i];
 
     // request fields, written at allocation
     clock_gate u_gate_alloc (
@@ -649,29 +661,38 @@ module txn_tracker
         sent[i] <= 1'b0;
         poison_pending[i] <= 1'b0;
         owner_modified[i] <= 1'b0;
+        owner_doubt[i] <= 1'b0;
         poisoned[i] <= 1'b0;
       end else if (result_write[i]) begin
         if (~taken_result.free) begin
           waiting[i] <= 1'b1;
-          owner_modified[i] <= taken_result.owner_modified & ~staged_lost;
-          poison_pending[i] <= staged_lost;
-          poisoned[i] <= taken_result.poisoned | (staged_lost & ~taken_result.victim);
+          owner_modified[i] <= taken_result.owner_modified;
+          owner_doubt[i] <= staged_lost;
+          poison_pending[i] <= 1'b0;
+          poisoned[i] <= taken_result.poisoned;
         end else begin
           waiting[i] <= 1'b0;
           sent[i] <= 1'b0;
           owner_modified[i] <= 1'b0;
+          owner_doubt[i] <= 1'b0;
         end
       end else begin
         if (entry_free) begin
           waiting[i] <= 1'b0;
           sent[i] <= 1'b0;
           owner_modified[i] <= 1'b0;
+          owner_doubt[i] <= 1'b0;
         end
         if (grant_load & grant_pick[i])
           sent[i] <= 1'b1;
-        if (owner_lost) begin
+        if (owner_lost)
+          owner_doubt[i] <= 1'b1;
+        if (notice_hit[i])
+          owner_modified[i] <= 1'b0;
+        if (owner_decided) begin
           poison_pending[i] <= 1'b1;
           owner_modified[i] <= 1'b0;
+          owner_doubt[i] <= 1'b0;
           if (~entry_victim[i])
             poisoned[i] <= 1'b1;
         end
@@ -841,9 +862,11 @@ module txn_tracker
     if (core_rst) begin
       domain_busy <= 1'b0;
       poison_busy <= 1'b0;
+      notice_busy <= 1'b0;
     end else begin
       domain_busy <= scanning | (|(valid & dead_requester));
-      poison_busy <= (|poison_pending) | poison_valid;
+      poison_busy <= (|poison_pending) | (|(owner_doubt & owner_modified)) | poison_valid;
+      notice_busy <= staged_valid & taken_result.dead;
     end
   end
 
