@@ -6,10 +6,13 @@ alone, before any design work, by working concrete cases through it and
 recomputing its budgets. Each finding below is shown by its failing case, and
 the plan was fixed for each of them. Later changes to the architecture get the
 same review, and their findings join this table. Findings R1 to R6 come from
-a second reading of the plan. R3, R5 and R6 are settled as rules on the agents,
-with no change to the RTL. R7 comes from the port counts of the testbench run
+a second reading of the plan. R5 and R6 are settled as rules on the agents,
+with no change to the RTL, and the rule that settled R3 is superseded by the
+fix of D1. R7 comes from the port counts of the testbench run
 ``c4_hot_bank``, and R8 and R9 from a review of the port priorities of R7 and
-of their wait bound. R10 comes from a review of the SRAM clock gates.
+of their wait bound. R10 comes from a review of the SRAM clock gates. D1 to
+D4 were found after release 1.2 was laid out, D1 to D3 at the ports of the
+laid-out design and D4 in a simulation of ``ring_cdc`` with delays.
 
 The result column gives the outcome of the covering test or run, with the
 run that measured it. The runs are recorded in ``runs/``. The Murphi models
@@ -202,13 +205,11 @@ run outside CI and are described with the models.
        evict removes A from the directory while A holds X, and a later read
        unique never snoops A.
      - high
-     - Settled by the agent rule of R3. An evict on an open set is still
-       retried, and the agent discards the retry when it has sent a read of
-       the line since. Integration delivers one agent's requests in order
-       through one request port.
-     - ``c3_evict_retry``, and the message model with the fault switch
-       ``EvictResent``, counterexamples 6 and 7 of the models' description
-     - pass, as R3
+     - As R3: an evict is never retried, so it is never sent again after a
+       read. Integration delivers one agent's requests in order through one
+       request port.
+     - as R3
+     - as R3
    * - M2
      - Found by the message model. A lookup for a live requester leaves a
        downgrade for a dead modified owner in a bank output stage while the
@@ -263,13 +264,12 @@ run outside CI and are described with the models.
        resent evict then removes A from the sharers while A holds X. This is
        M1.
      - high
-     - An agent that gets a retry for an evict discards it when it has sent
-       a read of the line since, and otherwise sends it again (an assumption
-       of the interface). No RTL change.
-     - ``c3_evict_retry``, and the message model with evicts retried on an
-       open set and the fault switch ``EvictResent``
-     - pass: ``c3_evict_retry`` passes and fails with ``+break_c3``
-       (bench-2); the message model passes and the fault fails (model-2)
+     - Superseded by the fix of D1. An evict is never retried, and an evict
+       on an open set is executed in its bank's order, so no evict is sent
+       again after a read of its line.
+     - ``c3_evict_retry``, which now checks that an evict on an open set is
+       executed, and the message model in ``make model``
+     - pending
    * - R4
      - Two request ports send reads and evicts to ever different sets of one
        bank and keep each of its SRAM cycles busy. Live requests rank above
@@ -399,6 +399,70 @@ run outside CI and are described with the models.
        2,000 requests per 1,000 cycles, walk 1,226 cycles, one-bank walk
        8,582 cycles (commit fb7dafe); equivalence and 24 of 24 gate
        simulations pass on the layout of final-7 (run full-8)
+   * - D1
+     - A dead agent's written-back line gets a poison record. (a) Agent 14
+       of domain 3 holds line 0xfa628 (bank 0, set 197) modified, writes it
+       back and sends evict, which port 0 accepts one edge before the reset
+       of domain 3 is accepted. The evict is looked up as a scrub, and about
+       10 cycles later a record for 0xfa628 naming agent 14 leaves. (b)
+       Agent 3's evict of 0x7d0058 meets a set held open by a live read and
+       is retried. The retry reaches agent 3 after the reset of domain 0 is
+       accepted, the evict is never sent again, and the line is poisoned
+       once the set closes. (c) Agent 21's evict of 0x7d0a00 is queued
+       behind live agent 9's evict of another line of bank 0 set 64, and
+       domain 5 is reset before either is looked up. The lookup of agent 9's
+       evict poisons 0x7d0a00.
+     - high
+     - An evict is never retried, also on an open set, and only two reads
+       collide in the same-set rule. A dead agent's own evict makes its way
+       invalid with no record. A lookup or walker poisons a dead owner's way
+       only once the poison gate is open, when no request of a dead agent is
+       left in an ingress or a bank queue and the tracker holds no entry of
+       a dead requester. The walkers start when the gate opens.
+     - ``d1_evict_scrub``, ``d1_evict_retried`` and ``d1_evict_queued`` for
+       cases a to c, and the message and pipeline models in ``make model``
+     - pending
+   * - D2
+     - Live agent 8 holds X (0xbb8018, bank 0, set 3) modified. Agent 4 of
+       domain 1 reads X unique, and live agent 9's evict of another line of
+       the set, decided with the set closed, is queued behind it. X becomes
+       modified for agent 4 and agent 8 is snooped. Domain 1 is reset before
+       agent 8 acknowledges, and the lookup of agent 9's evict poisons X as
+       agent 4's line, though agent 8 then writes its good data back.
+     - high
+     - The poison gate of D1 stays closed while the tracker holds an entry
+       of a dead requester, so no lookup poisons the line of a held entry.
+       The tracker's scrub makes it invalid with no record.
+     - ``d2_held_line``, and the message and pipeline models in ``make
+       model``
+     - pending
+   * - D3
+     - Under the acceptance workload port 0 accepts two evicts of open sets
+       at consecutive edges and retries both, which fills its retry buffer
+       of two flits. The flits accepted at the next two edges fill the hold
+       behind it, and ``req0_ready`` is low for a cycle. Over 60,000 cycles
+       119,999 flits were accepted on three of four seeds.
+     - medium
+     - The retry buffer of each ingress holds four flits, so a decided flit
+       waits behind it only when four retries are waiting. Evicts are not
+       retried at all (D1).
+     - ``d3_retry_pair``, and the ready check of the ``workload`` run
+     - pending
+   * - D4
+     - ``rst_n`` is held low for 4 to 16 cycles of ``clk`` just after the
+       core has raised a status request and before the ring side has
+       acknowledged it. The core reloads ``status_hold`` in its first cycle
+       after the reset while the ring side can still capture it under the
+       old request. In a simulation with delays the capture came 20 ps after
+       the reload at 6 of 332 start points. STATUS and the counter registers
+       can then read values that never existed for about six ring cycles.
+     - medium
+     - After a core reset ``ring_cdc`` reloads ``status_hold`` only once the
+       ring side's synchronized status request has fallen and its
+       acknowledge is low again, so the snapshot never changes while that
+       request is high and not yet acknowledged.
+     - ``d4_status_reset``
+     - pending
 
 Redundant logic
 ---------------

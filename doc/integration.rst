@@ -283,9 +283,8 @@ The protocol rests on these rules for the agents, which *Interface*, section
 - An agent answers every snoop with an acknowledge, also for a line that it
   has already evicted, and takes snoops and grants without waiting for its
   requests to move.
-- An agent that is answered with a retry sends the request again. For a
-  retried evict it first checks whether it has sent a read of that line since,
-  and discards the evict if it has (*Design review*, R3).
+- An agent that is answered with a retry sends the read again. The slice
+  never retries an evict.
 - An agent can buffer an acknowledge for every snoop it can have outstanding,
   one for each tracker entry (*Design review*, R5).
 - An exclusive copy is clean and read-only. An agent writes a line only while

@@ -184,21 +184,24 @@ The slice is a blocking directory. One transaction can be open for each bank
 and set. A read allocates a tracker entry, which stays open until a response
 port has accepted the read's grant. A flit accepted at the clock edge at which
 a response port accepts the read's grant or retry still finds the entry in use
-and its set open, and a flit accepted at a later edge does not. A read or
-evict is answered with a retry, and is not executed, when
+and its set open, and a flit accepted at a later edge does not. A read is
+answered with a retry, and is not executed, when
 
 * its set has an open transaction,
-* it is a read and every tracker entry is in use, or exactly one entry is
-  free and a read of the other port takes part in the tracker contest in the
-  same cycle while that port holds the tracker priority (a read that loses the
-  same-set rule takes no part),
-* the other port presents a read or evict to the same bank and set in the same
-  cycle while it holds the same-set priority of that bank, or
-* it is a read whose lookup finds its line poison-pending, or misses in a set
-  whose two ways are both poison-pending (see "Domain reset").
+* every tracker entry is in use, or exactly one entry is free and a read of
+  the other port takes part in the tracker contest in the same cycle while
+  that port holds the tracker priority (a read that loses the same-set rule
+  takes no part),
+* the other port presents a read to the same bank and set in the same cycle
+  while it holds the same-set priority of that bank, or
+* its lookup finds its line poison-pending or waiting for the poison gate, or
+  misses in a set whose two ways are both pending or waiting (see "Domain
+  reset").
 
-Acknowledges need no entry and are never retried. The priorities between the
-ports are described in "Port priority".
+An evict is never retried. It is executed in its bank's order also when its
+set has an open transaction, with the outcome given below, and it never gets
+a response. Acknowledges need no entry and are never retried. The priorities
+between the ports are described in "Port priority".
 
 ============================= =================================================================
 request and directory state   outcome
@@ -225,11 +228,11 @@ ack, ack dirty                clears the agent in the waiting entry, with no res
 A miss fills an invalid way, way 0 first. A poison-pending way whose record
 has left counts as invalid here. With both ways valid, a miss takes way 0 as
 the victim, unless way 0 is modified and way 1 is not, in which case way 1 is.
-A poison-pending way is never the victim, so a miss into a set with one pending
-way takes the other way, and a miss into a set with two pending ways is
-retried. The victim's sharers get one snoop invalidate for the victim line,
-and the read's grant waits for their acknowledges too. One lookup sends at
-most one snoop.
+A way that is poison-pending or waits for the poison gate is never the
+victim, so a miss into a set with one such way takes the other way, and a
+miss into a set with two is retried. The victim's sharers get one snoop
+invalidate for the victim line, and the read's grant waits for their
+acknowledges too. One lookup sends at most one snoop.
 
 An acknowledge is matched to the open entry of its bank and set, and to the
 line that the entry snooped (the requested line or the victim). An
@@ -253,9 +256,6 @@ protocol models check it against:
 
 * one agent's requests reach the slice in the order it sent them, through one
   request port;
-* an agent that receives a retry for an evict discards the evict if it has
-  sent a read of that line since the evict, and otherwise sends the evict
-  again;
 * an agent takes snoops and grants on the response ports without waiting for
   any progress of its requests, and answers a snoop for a line it no longer
   holds with an ack;
@@ -288,27 +288,30 @@ between them, and it passes to the other port whenever both contend, so that
 every port makes progress. After a core reset port 0 holds every priority.
 
 Each ingress keeps up to two decided reads and evicts in order behind its port
-register and passes the oldest one on, to its bank queue or, when the flit is
-retried, to the ingress's retry buffer. A queue entry counts as taken from the
-cycle in which a flit is passed to the queue. Each bank has a queue priority.
-In a cycle in which the oldest flits of both ingresses are for the same bank,
-the port without that bank's queue priority counts the other port's flit as
-one taken entry, also when that flit goes to the retry buffer. The flit of the
-priority port therefore takes the first free entry, and the other port's flit
-the next one if there is one. Two flits that enter in the same cycle are
-queued priority port first. The queue priority passes to the other port after
-every cycle in which both oldest flits are for the bank and exactly one entry
-is free, whether or not the priority port's flit takes it. It does not move
-when more entries or none are free, or when only one port has a flit for the
-bank. While the oldest flits of both ports wait for the queue of one bank,
-they therefore enter it in turn, one flit of each port.
+register and passes the oldest one on, to its bank queue or, when the read is
+retried, to the ingress's retry buffer, which holds four flits. A retried read
+waits only while four retries are waiting in that buffer. A queue entry
+counts as taken from the cycle in which a flit is passed to the queue. Each
+bank has a queue priority. In a cycle in which the oldest flits of both
+ingresses are for the same bank, the port without that bank's queue priority
+counts the other port's flit as one taken entry, also when that flit goes to
+the retry buffer. The flit of the priority port therefore takes the first free
+entry, and the other port's flit the next one if there is one. Two flits that
+enter in the same cycle are queued priority port first. The queue priority
+passes to the other port after every cycle in which both oldest flits are for
+the bank and exactly one entry is free, whether or not the priority port's
+flit takes it. It does not move when more entries or none are free, or when
+only one port has a flit for the bank. While the oldest flits of both ports
+wait for the queue of one bank, they therefore enter it in turn, one flit of
+each port.
 
-A read or evict meets the same-set rule in the cycle after its accept. Two
-flits collide when both ports accept a read or evict of the same bank and set
-at one clock edge and the fence drops neither of them. Each bank has a
-same-set priority of its own. In a collision the flit of the port that holds
-it goes on, the other flit is retried, and the priority passes to the other
-port. It is kept apart from the queue priority because the contests for a
+A read meets the same-set rule in the cycle after its accept. Only two reads
+collide, when both ports accept a read of the same bank and set at one clock
+edge and the fence drops neither of them. An evict takes no part in the rule
+and never moves the same-set priority. Each bank has a same-set priority of
+its own. In a collision the read of the port that holds it goes on, the other
+read is retried, and the priority passes to the other port. The same-set
+priority is kept apart from the queue priority because the contests for a
 queue cannot be seen at the ports, while every collision can, so a reference
 model can follow the same-set priority from the accepted flits alone.
 
@@ -350,19 +353,30 @@ masks at the accept. From the accept on, in this order:
 
 1. Fence. Every flit from an agent in the dead mask is accepted and dropped,
    and counted, a flit with a reserved opcode included. A read or evict of the
-   domain accepted earlier that is still
-   queued or in a bank pipeline is executed as a scrub of its set, with no
-   response and no sharer added, and its tracker entry is freed.
+   domain accepted earlier that is still in an ingress, queued or in a bank
+   pipeline is executed as a scrub of its set, with no response and no sharer
+   added, and a read's tracker entry is freed. Such an evict makes the way
+   that its agent holds invalid with no poison record, also when the agent
+   holds it modified, since the agent has written the data back.
 2. Mask. Every lookup clears the dead agents from the sharer vector it reads
    before it decides anything. A live request never snoops a dead agent. A
    way left with no sharer becomes invalid, except a modified way whose owner
-   is dead. That way produces a poison record and becomes poison-pending. It
-   keeps state modified with no real sharer until the poison port has
-   accepted its record, and counts as invalid from then on. While it is
-   pending, a read of its line is retried, an evict of it changes nothing and
-   has no response, and the way is never chosen as a victim. A walker, or a
-   lookup that changes the set, writes a pending way whose record has left
-   back as invalid.
+   is dead. Such a way produces its poison record only once the poison gate
+   is open. The gate opens when no request of a dead agent is left in an
+   ingress or a bank queue, and the tracker has ended its scan of the entries
+   for dead requesters and holds no entry whose requester is dead. It then
+   stays open until the done report. While the gate is closed, a lookup
+   leaves the way exactly as it is, with no record and not pending, and the
+   way waits for the gate: a read of its line is retried and the way is never
+   a victim. Once the gate is open, the next lookup of the set or the
+   walker's read of it gives the way its record and makes it poison-pending,
+   so a line that a dead agent was granted modified and never evicted gets
+   exactly one record. A pending way keeps state modified with no real sharer
+   until the poison port has accepted its record, and counts as invalid from
+   then on. While it is pending, a read of its line is retried, an evict of it
+   changes nothing and has no response, and the way is never chosen as a
+   victim. A walker, or a lookup that changes the set, writes a pending way
+   whose record has left back as invalid.
 3. Tracker. Dead agents are cleared in every acknowledge vector. An entry that
    waits for a modified owner's acknowledge, whose owner is dead, queues a
    poison record, and its grant has the poisoned bit set. When the dead
@@ -381,16 +395,17 @@ masks at the accept. From the accept on, in this order:
    directory still records its requested line modified or exclusive by that
    requester, the line is made invalid with no poison record, by a scrub of
    that one line in its bank. The entry is freed when that scrub has retired.
-   A grant that a response port accepts after the mask has taken effect
-   counts as not accepted. A read by the line's modified owner is granted at
-   once and changes nothing, so that line keeps its poison record even when
-   the grant was not yet accepted. A scrub takes the next SRAM slot ahead of
-   live requests.
+   No lookup poisons the line of a held entry, since the poison gate stays
+   closed while the entry is open. A grant that a response port accepts after
+   the mask has taken effect counts as not accepted. A read by the line's
+   modified owner is granted at once and changes nothing, so that line keeps
+   its poison record even when the grant was not yet accepted. A scrub takes
+   the next SRAM slot ahead of live requests.
 5. Walk. A walker in each bank reads its 256 sets in SRAM cycles that live
    requests leave free, applies the same update as a lookup, and writes back
-   only sets that change. A live request to the set being rewritten waits. The
-   walker does not read a set while the tracker holds an open entry of that
-   bank and set, so it never poisons the line of an entry held in step 4.
+   only sets that change. The walkers start reading when the poison gate
+   opens. A live request to the set being rewritten waits. The walker does not
+   read a set while the tracker holds an open entry of that bank and set.
    A walker that has waited 32 cycles in which it wanted an SRAM read and did
    not get one takes the next issue slot ahead of a live request, which waits
    that one slot. The count restarts when the walker issues. Write-backs keep

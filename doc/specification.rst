@@ -81,17 +81,25 @@ Protocol
 One transaction can be open in each set of each bank. A read allocates a
 tracker entry, which records the bank and set and stays open until a response
 port has accepted the read's grant. Evictions and acknowledges need no entry.
-The ingress answers a read or an eviction with a retry when
+The ingress answers a read with a retry when
 
 * its set already has an open transaction,
-* it is a read and no tracker entry is free, or the last free entry goes to
-  a read of the other port in the same cycle, or
-* a read or eviction of the same set came on the other port in the same
-  cycle, and that port held the bank's same-set priority.
+* no tracker entry is free, or the last free entry goes to a read of the
+  other port in the same cycle, or
+* a read of the same set came on the other port in the same cycle, and that
+  port held the bank's same-set priority.
 
 A read can also be retried after its lookup, when the line is poison-pending
-or both ways of a missing set are (see "Domain reset"). The bank then answers
-with a retry instead of a grant, and its tracker entry is freed.
+or waits for the poison gate, or both ways of a missing set do (see "Domain
+reset"). The bank then answers with a retry instead of a grant, and its
+tracker entry is freed.
+
+An eviction is never retried. The ingress passes it to its bank queue also
+when its set has an open transaction, and it is executed in the bank's order
+with no response. An eviction says that memory already holds the line's data,
+and an agent whose domain is being reset might never send a retried eviction
+again, so its line would be poisoned though nothing was lost (*Design review*,
+D1).
 
 The ingress does not wait for the tracker, and acknowledges are not retried.
 An acknowledge can therefore always reach the tracker, and each entry can
@@ -129,13 +137,9 @@ agent in the order in which the two ports accepted them (*Integration notes*,
 been accepted, this keeps a snoop from overtaking the grant it depends on.
 
 An agent answers each snoop with an acknowledge, also for a line that it has
-already evicted. This is needed because an eviction that meets an open
-transaction in its set is retried, so that transaction's snoop can reach an
-agent that no longer holds the line. An agent that is told to retry an
-eviction discards it when it has sent a read of the line since, and otherwise
-sends it again. The read may already have been granted with the agent still
-listed, and a late eviction would then remove a holder from the directory
-(*Design review*, R3).
+already evicted. An eviction can cross a snoop of its line that was sent
+before the eviction was looked up, so the snoop reaches an agent that no
+longer holds the line.
 
 Agents also take snoops and grants without waiting for their requests to move,
 and buffer one acknowledge for each snoop they can have outstanding, at most
@@ -226,8 +230,9 @@ of cycle c comes in cycle c + m at the latest.
    the source that response port 0 takes. Under this load only five sources can hold a
    flit: bank b, the tracker's grant and snoop registers and the two retry
    buffers. A source that holds a flit is therefore taken within 5 cycles.
-3. Retry buffer. An oldest flit that is retried leaves in the cycle after its
-   full retry buffer has given a flit to the crossbar, within 6 cycles.
+3. Retry buffer. An oldest flit that is retried waits only while its retry
+   buffer is full with four retries. It leaves at the latest in the cycle
+   after the buffer has given a flit to the crossbar, within 6 cycles.
 4. Queue. An oldest flit bound for the queue enters in every cycle in which
    its port holds the priority and an entry is free, or two entries are
    free. Without the priority, the first cycle with one free entry passes the
@@ -271,19 +276,35 @@ follows.
    take effect in the same cycle. The update stage of a bank uses its local
    copy and not a wire from the reset control.
 2. Fence. Flits from dead agents are accepted, dropped and counted. A
-   read or eviction of the domain that was accepted earlier and is still
-   queued or in a bank pipeline is executed as a scrub of its set, with no
-   response and no sharer added, and its tracker entry is freed.
+   read or eviction of the domain that was accepted earlier and is still in
+   an ingress, queued or in a bank pipeline is executed as a scrub of its
+   set, with no response and no sharer added, and a read's tracker entry is
+   freed. Such an eviction makes the way that its agent holds invalid with no
+   poison record, also when the agent holds it modified, because the data
+   was written back before the eviction was sent (*Design review*, D1).
 3. Mask. Each lookup removes the dead agents from the sharer vector it reads
    before it decides anything, so live traffic does not snoop a dead agent. A
-   modified way whose owner is dead becomes poison-pending, with its poison
+   modified way whose owner is dead gets its poison record only once the
+   poison gate is open, and then becomes poison-pending, with its poison
    record's bank number in the way (*Interface*, "Directory entry"). The
-   update function tests each way for the pending encoding before it applies
-   the mask, because the mask would clear the marker bits when agent 0 or 1
-   is dead. A pending way turns invalid when its record has left, which the
-   bank tells by comparing the number with its count of accepted records. A
-   lookup retries a read of the pending line, and the victim choice passes
-   over pending ways. The
+   gate is one register in the reset control, copied into each bank. It
+   opens when no request of a dead agent is left in an ingress (port
+   register, hold or transport register) or in a bank queue, and the tracker
+   has ended its scan of step 4 and holds no entry whose requester is dead.
+   It stays open until the done report is taken. Each bank queue entry
+   carries the dead bit that the ingress found when the flit left it, and
+   every entry present two cycles after the mask load counts as dead until it
+   leaves, because it may have left the ingress before the ingress's copy of
+   the mask changed. While the gate is closed the update function leaves
+   such a way exactly as it was read, neither invalid nor pending, so that a
+   dead agent's eviction queued behind another lookup of the set, or the
+   tracker's scrub of a held line, reaches the line first (*Design review*,
+   D1 and D2). The update function tests each way for the pending encoding
+   before it applies the mask, because the mask would clear the marker bits
+   when agent 0 or 1 is dead. A pending way turns invalid when its record has
+   left, which the bank tells by comparing the number with its count of
+   accepted records. A lookup retries a read of a line that is pending or
+   waits for the gate, and the victim choice passes over such ways. The
    tracker ANDs its copy of the mask into each acknowledge vector when the
    vector is written, and again in each cycle while the fence holds. This
    also catches a vector that was still in a stalled pipeline stage when the
@@ -305,14 +326,16 @@ follows.
    poison record when it still records the line modified or exclusive by
    that requester, and the entry is freed when the scrub has retired. The
    requester never held the line, and the previous owner may have written
-   good data back (*Design review*, R2).
+   good data back (*Design review*, R2). The poison gate stays closed while
+   a marked entry is open, so no lookup poisons a held line before its scrub.
 5. Walk. A walker in each bank steps through the 256 sets in the SRAM cycles
-   that live traffic leaves free. The walker and the lookups share one update
-   function. A way left with no sharer becomes invalid, a modified way whose
-   owner is dead becomes poison-pending, and a pending way whose record has
-   left is written invalid. A set that does not change is not written back.
-   The walker skips no set, but waits before a set in which the tracker has
-   an open entry, so a line held in step 4 is scrubbed before it is walked.
+   that live traffic leaves free. The walkers start issuing when the poison
+   gate opens. The walker and the lookups share one update function. A way
+   left with no sharer becomes invalid, a modified way whose owner is dead
+   becomes poison-pending, and a pending way whose record has left is
+   written invalid. A set that does not change is not written back. The
+   walker skips no set, but waits before a set in which the tracker has an
+   open entry.
 6. Drain. When all eight walkers are done, the slice waits until the
    tracker has finished its scan of the entries, no tracker entry or pipeline
    stage holds a transaction of the domain, and the bank poison buffers and
@@ -406,7 +429,8 @@ module                instance                       count function
                                                            register with a second entry
 ``poison_queue``      ``u_poison``                   1     record gathering and numbering, 512-entry FIFO, poison port,
                                                            acceptance reports to the sources
-``domain_reset_ctrl`` ``u_reset_ctrl``               1     reset handshake, mask broadcast, walk start, drain and done
+``domain_reset_ctrl`` ``u_reset_ctrl``               1     reset handshake, mask broadcast, walk start, poison gate, drain
+                                                           and done
 ``ring_node``         ``u_ring``                     1     ring protocol, mask shadow and commit, status registers
                                                            (``ring_clk``)
 ``ring_cdc``          ``u_ring_cdc``                 1     mask transfer, mask refresh and status snapshot between the
@@ -428,7 +452,7 @@ output buffer            each bank    2       responses answered at once, while 
                                               ports are busy
 outcome register         each bank    1       the lookup outcome handed to the tracker
 poison buffer            each bank    4       poison records on their way to the poison queue
-retry buffer             each ingress 2       retries waiting for a response port
+retry buffer             each ingress 4       retries waiting for a response port
 outcome stage            tracker      1       the bank outcome being written into its entry
 snoop buffer             tracker      2       snoops waiting for a response port
 ======================== ============ ======= ================================================
