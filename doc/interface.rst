@@ -362,10 +362,10 @@ masks at the accept. From the accept on, in this order:
    before it decides anything. A live request never snoops a dead agent. A
    way left with no sharer becomes invalid, except a modified way whose owner
    is dead. Such a way produces its poison record only once the poison gate
-   is open. The gate opens when no request of a dead agent is left in an
-   ingress or a bank queue, and the tracker has ended its scan of the entries
-   for dead requesters and holds no entry whose requester is dead. It then
-   stays open until the done report. While the gate is closed, a lookup
+   is open. The gate opens when every request of a dead agent accepted before
+   the mask has been looked up, and the tracker has ended its scan of the
+   entries for dead requesters and holds no entry whose requester is dead. It
+   then stays open until the done report. While the gate is closed, a lookup
    leaves the way exactly as it is, with no record and not pending, and the
    way waits for the gate: a read of its line is retried and the way is never
    a victim. Once the gate is open, the next lookup of the set or the
@@ -379,7 +379,12 @@ masks at the accept. From the accept on, in this order:
    whose record has left back as invalid.
 3. Tracker. Dead agents are cleared in every acknowledge vector. An entry that
    waits for a modified owner's acknowledge, whose owner is dead, queues a
-   poison record, and its grant has the poisoned bit set. When the dead
+   poison record, and its grant has the poisoned bit set, unless the slice
+   accepted an evict of that line from the owner before the mask. Such an
+   evict crossed the snoop, and the owner had written its data back, so the
+   grant then leaves with no record and is not poisoned. The entry sends no
+   grant until every request of the domain accepted before the mask has been
+   looked up, which decides between the two cases. When the dead
    modified owner held the victim line, the record is queued and the grant is
    not poisoned, since the requested line's data is not affected. In both
    cases the entry keeps its set open and sends its grant only after the

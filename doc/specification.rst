@@ -288,10 +288,13 @@ follows.
    poison gate is open, and then becomes poison-pending, with its poison
    record's bank number in the way (*Interface*, "Directory entry"). The
    gate is one register in the reset control, copied into each bank. It
-   opens when no request of a dead agent is left in an ingress (port
-   register, hold or transport register) or in a bank queue, and the tracker
-   has ended its scan of step 4 and holds no entry whose requester is dead.
-   It stays open until the done report is taken. Each bank queue entry
+   opens in two steps. The first comes when no request of a dead agent is
+   left in an ingress (port register, hold or transport register), a bank
+   queue, a bank pipeline stage, a bank's result register or the tracker's
+   register stage, and lets the tracker decide on its dead modified owners
+   (below). The gate opens when, in addition, the tracker has ended
+   its scan of step 4 and holds no entry whose requester is dead. Both stay
+   set until the done report is taken. Each bank queue entry
    carries the dead bit that the ingress found when the flit left it, and
    every entry present two cycles after the mask load counts as dead until it
    leaves, because it may have left the ingress before the ingress's copy of
@@ -311,7 +314,15 @@ follows.
    mask arrived. An outcome waiting in the tracker's register stage is judged
    against the mask before it is written, and judged again when the mask
    changes under it. An entry records whether it waits for a modified owner.
-   When the mask removes that owner, the tracker queues a poison record for
+   An evict of a line that its agent no longer holds in the directory leaves
+   the bank as a notice on the result path, in lookup order, and clears the
+   modified owner of the entry of that bank and set that snooped that agent
+   for that line, since the evict crossed the snoop and the owner wrote its
+   data back. When the mask removes a modified owner, the entry withholds its
+   grant until the reset control reports that no request of a dead agent is
+   left in an ingress, a bank queue, a bank pipeline or the tracker's
+   register stage, so every notice of the domain has arrived. If the entry
+   still has its modified owner then, the tracker queues a poison record for
    the line and the grant is marked poisoned, unless the owner held the
    victim line. Either way the entry keeps its set open and holds its grant
    until the poison queue reports that the port has accepted that record.
