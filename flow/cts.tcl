@@ -7,9 +7,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
 # trees for clk and ring_clk
-# The SRAM clock pins stay on the net. This tree builder takes them as sinks
-# of the register tree and clocks them within a few picoseconds of the flops
-# around them, which the report below keeps in view.
+# Each SRAM clock pin hangs on its own clock gate, whose clock pin the tree
+# builder takes as a sink of the register tree, so the macros are clocked
+# within a few picoseconds of the mean register arrival. The report below
+# keeps that offset in view.
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 25 -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
