@@ -414,7 +414,10 @@ request again.
 The mask transfer, the mask refresh and the status snapshot cross between the
 clocks in ``ring_cdc`` as four-phase handshakes. A handshake returns to idle
 when either side is reset, so a reset of one side alone cannot leave it
-looking complete (*Design review*, L4).
+looking complete (*Design review*, L4). After a core reset the core neither
+reloads the status snapshot nor raises a new status request for 32 cycles,
+because until the ring side's handshake has returned to idle it can still
+take the snapshot under the request that the reset dropped.
 
 Units
 -----

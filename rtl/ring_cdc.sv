@@ -169,9 +169,21 @@ module ring_cdc (
   end
 
   // status snapshot, core side
-  // the held snapshot has no reset: a core reset leaves it unchanged while
-  // the ring side may still be capturing it
-  assign status_load = ~status_req & ~status_ack_core & ~core_rst;
+  // the held snapshot has no reset. For two ring cycles and 1.0 ns of wire
+  // after a core reset drops the request, the ring side can still capture
+  // under it, and its acknowledge then takes three cycles to reach the core.
+  // The snapshot is therefore not reloaded for 32 cycles (35.6 ns) after the
+  // reset.
+  logic [4:0] status_settle;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      status_settle <= '1;
+    else if (status_settle != '0)
+      status_settle <= status_settle - 5'd1;
+  end
+
+  assign status_load = ~status_req & ~status_ack_core & ~core_rst & (status_settle == '0);
 
   always_ff @(posedge clk) begin
     if (core_rst)
