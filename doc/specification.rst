@@ -417,7 +417,10 @@ when either side is reset, so a reset of one side alone cannot leave it
 looking complete (*Design review*, L4). After a core reset the core neither
 reloads the status snapshot nor raises a new status request for 32 cycles,
 because until the ring side's handshake has returned to idle it can still
-take the snapshot under the request that the reset dropped.
+take the snapshot under the request that the reset dropped. A core reset that
+ends within about 1 ns of a ring reset's first edge while masks are being
+transferred can take a mix of the old and the default masks into the core,
+which then uses them until software commits again, as after any ring reset.
 
 Units
 -----

@@ -105,9 +105,11 @@ module ring_cdc (
   assign ring_mask_busy = mask_req | mask_ack_ring;
 
   // mask transfer, core side
-  // a ring reset reloads ring_masks as the request falls. No capture can
-  // race that, because the core takes the masks within three core cycles of
-  // the request rising, well inside one ring cycle.
+  // a ring reset reloads ring_masks as the request falls. A ring reset alone
+  // cannot race the capture, because the core takes the masks within three
+  // core cycles of the request rising, well inside one ring cycle. A core
+  // reset that ends within about 1 ns of that ring edge, during a transfer,
+  // can, and the core then keeps torn masks until software commits again.
   assign mask_capture = mask_req_core & ~mask_ack;
 
   always_ff @(posedge clk) begin
