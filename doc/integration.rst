@@ -283,16 +283,18 @@ The protocol rests on these rules for the agents, which *Interface*, section
 - An agent answers every snoop with an acknowledge, also for a line that it
   has already evicted, and takes snoops and grants without waiting for its
   requests to move.
-- An agent that is answered with a retry sends the request again. For a
-  retried evict it first checks whether it has sent a read of that line since,
-  and discards the evict if it has (*Design review*, R3).
+- An agent that is answered with a retry sends the read again. The slice
+  never retries an evict.
 - An agent can buffer an acknowledge for every snoop it can have outstanding,
   one for each tracker entry (*Design review*, R5).
 - An exclusive copy is clean and read-only. An agent writes a line only while
   it holds it modified.
-- The agents of a domain under reset send nothing from the accept on, and the
-  reset controller names the domain only after the fabric has delivered all
-  that they sent before.
+- The agents of a domain stop sending reads and evicts before the reset
+  controller names the domain, which it does once the fabric has delivered
+  them all. They answer every snoop until the reset is accepted, also while
+  the reset of their domain waits for that of another domain, and send
+  nothing from the accept on. The controller takes the done report only after
+  the fabric has delivered every acknowledge that they sent.
 
 Register ring
 -------------

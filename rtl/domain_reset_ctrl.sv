@@ -22,6 +22,12 @@ module domain_reset_ctrl
   output logic [31:0]     dead_mask,
   output logic            mask_load,
   output logic            walk_start,
+  output logic            poison_open,
+  output logic            evicts_settled,
+  input  logic [1:0]      ingress_dead,
+  input  logic [7:0]      queue_dead,
+  input  logic [7:0]      pipe_dead,
+  input  logic            tracker_notice_busy,
   output logic [2:0]      domain,
   input  logic [7:0]      bank_init_done,
   input  logic [7:0]      bank_walk_done,
@@ -141,6 +147,8 @@ module domain_reset_ctrl
       settle <= '0;
       walkers_done <= 1'b0;
       quiet_before <= 1'b0;
+      poison_open <= 1'b0;
+      evicts_settled <= 1'b0;
     end else begin
       mask_load <= accept | done_transfer;
       walk_start <= accept;
@@ -156,6 +164,13 @@ module domain_reset_ctrl
           end
         end
         ACTIVE: begin
+          // Every request of the domain accepted before the mask has then been looked up and told to the tracker, which
+          // decides on its dead modified owners from here on. Lookups and walkers poison a dead owner's line only
+          // once, in addition, no tracker entry of the domain holds a line for its scrub.
+          if ((settle == 3'd0) & ~(|ingress_dead) & ~(|queue_dead) & ~(|pipe_dead) & ~tracker_notice_busy)
+            evicts_settled <= 1'b1;
+          if (evicts_settled & ~tracker_domain_busy)
+            poison_open <= 1'b1;
           if (settle != 3'd0)
             settle <= settle - 3'd1;
           else if (&bank_walk_done)
@@ -168,6 +183,8 @@ module domain_reset_ctrl
             state <= IDLE;
             ready <= 1'b1;
             walkers_done <= 1'b0;
+            poison_open <= 1'b0;
+            evicts_settled <= 1'b0;
           end
         end
       endcase

@@ -76,6 +76,12 @@ module prs_slice
   logic [31:0]    dead_mask;
   logic           mask_load;
   logic           walk_start;
+  logic           poison_open;
+  logic           evicts_settled;
+  logic [1:0]     ingress_dead;
+  logic [7:0]     queue_dead;
+  logic [7:0]     pipe_dead;
+  logic           tracker_notice_busy;
   logic [2:0]     reset_domain;
   logic [7:0]     bank_init_done;
   logic [7:0]     bank_walk_done;
@@ -115,6 +121,12 @@ module prs_slice
     .dead_mask           (dead_mask),
     .mask_load           (mask_load),
     .walk_start          (walk_start),
+    .poison_open         (poison_open),
+    .evicts_settled      (evicts_settled),
+    .ingress_dead        (ingress_dead),
+    .queue_dead          (queue_dead),
+    .pipe_dead           (pipe_dead),
+    .tracker_notice_busy (tracker_notice_busy),
     .domain              (reset_domain),
     .bank_init_done      (bank_init_done),
     .bank_walk_done      (bank_walk_done),
@@ -240,7 +252,8 @@ module prs_slice
     .retry_flit        (retry_flit),
     .retry_taken       (retry_taken),
     .fence_drop        (fence_drop),
-    .reserved_drop     (reserved_drop)
+    .reserved_drop     (reserved_drop),
+    .dead_held         (ingress_dead)
   );
 
   // transaction tracker
@@ -277,6 +290,7 @@ module prs_slice
     .scan_en           (scan_en),
     .dead_mask_central (dead_mask),
     .mask_load_central (mask_load),
+    .evicts_settled    (evicts_settled),
     .ack_valid         (ack_valid),
     .read_search       (read_search),
     .entry_search      (entry_search),
@@ -320,7 +334,8 @@ module prs_slice
     .poison_taken      (tracker_poison_taken),
     .poison_accepted   (tracker_poison_accepted),
     .domain_busy       (tracker_domain_busy),
-    .poison_busy       (tracker_poison_busy)
+    .poison_busy       (tracker_poison_busy),
+    .notice_busy       (tracker_notice_busy)
   );
 
   // bank channels
@@ -340,6 +355,7 @@ module prs_slice
     logic          head_valid;
     bank_request_t head;
     logic          pop;
+    logic          queue_mark;
     logic          ram_chip_enable;
     logic          ram_write_enable;
     logic [7:0]    ram_address;
@@ -356,9 +372,11 @@ module prs_slice
       .data1        (stage_request[1]),
       .write1_first (queue_turn[i]),
       .pop          (pop),
+      .mark         (queue_mark),
       .head_valid   (head_valid),
       .head         (head),
-      .count        (queue_count[i])
+      .count        (queue_count[i]),
+      .dead_queued  (queue_dead[i])
     );
 
     bank_pipe #(
@@ -370,6 +388,9 @@ module prs_slice
       .dead_mask_central  (dead_mask),
       .mask_load_central  (mask_load),
       .walk_start_central (walk_start),
+      .poison_open_central (poison_open),
+      .queue_mark         (queue_mark),
+      .dead_in_pipe       (pipe_dead[i]),
       .head_valid         (head_valid),
       .head               (head),
       .pop                (pop),
