@@ -18,6 +18,7 @@ MODEL_FAULTS := \
 	messages.PoisonNotAwaited \
 	messages.UngrantedPoisoned \
 	messages.PoisonUngated \
+	messages.NoticeIgnored \
 	pipeline.WalkerIgnoresInterlock \
 	pipeline.TrackerMasksOnce \
 	pipeline.PoisonNotAwaited \
@@ -34,6 +35,7 @@ expect.messages.SilentUpgrade := invariant "no invalidation without poison loses
 expect.messages.PoisonNotAwaited := live grant of a line whose poison record is unsent
 expect.messages.UngrantedPoisoned := poison record for a line its agent was never granted
 expect.messages.PoisonUngated := poison record for a line its agent wrote back
+expect.messages.NoticeIgnored := poison record for a line its agent wrote back
 expect.pipeline.WalkerIgnoresInterlock := invariant "no read of a set between its read and write-back" failed
 expect.pipeline.TrackerMasksOnce := deadlock
 expect.pipeline.PoisonNotAwaited := live grant of a line whose poison record is unsent

@@ -10,7 +10,8 @@ type
     SilentUpgrade,
     PoisonNotAwaited,
     UngrantedPoisoned,
-    PoisonUngated
+    PoisonUngated,
+    NoticeIgnored
   };
 
 -- any value but NoFault brings back one reviewed fault, and the check must then fail
@@ -377,6 +378,15 @@ begin
   return forall e : EntryIndex do Tracker[e].phase != Free endforall;
 end;
 
+-- every request of the domain accepted before the mask has been looked up and has reached
+-- the tracker
+function EvictsSettled() : boolean;
+begin
+  return Reset = Active
+    & !(exists j : 0..QueueDepth-1 do j < Queue.count & Fenced(Queue.slot[j].agent) endexists)
+    & (isundefined(OutputStage) | !Fenced(Tracker[OutputStage].agent));
+end;
+
 -- lookups and the walker poison a dead owner's way only once no request of the domain can
 -- still reach the set and no entry of a dead requester is open
 function GateOpen() : boolean;
@@ -384,24 +394,17 @@ begin
   if Fault = PoisonUngated then
     return Reset = Active;
   endif;
-  return Reset = Active
-    & !(exists j : 0..QueueDepth-1 do j < Queue.count & Fenced(Queue.slot[j].agent) endexists)
+  return EvictsSettled()
     & !(exists e : EntryIndex do Open(e) & Fenced(Tracker[e].agent) endexists);
 end;
 
 -- poison and dead mask
 
--- the tracker is not told of an evict that crossed its snoop, so its record for that owner
--- comes over data already written back, a gap of the protocol that the model lets pass
-procedure QueuePoison(x : Line; owner : Agent; tracker : boolean);
+procedure QueuePoison(x : Line; owner : Agent);
 begin
-  if tracker & Memory[x] = Current then
-    cover true "record after an evict that crossed its snoop";
-  else
-    assert !isundefined(GrantedTo[x]) & GrantedTo[x] = owner
-      "poison record for a line its agent was never granted";
-    assert Memory[x] = Lost | Memory[x] = Dropped "poison record for a line its agent wrote back";
-  endif;
+  assert !isundefined(GrantedTo[x]) & GrantedTo[x] = owner
+    "poison record for a line its agent was never granted";
+  assert Memory[x] = Lost | Memory[x] = Dropped "poison record for a line its agent wrote back";
   undefine GrantedTo[x];
   PoisonQueued[x] := true;
 end;
@@ -441,7 +444,7 @@ begin
         if Fenced(a) & Directory[w].sharers[a] then
           Directory[w].sharers[a] := false;
           if Directory[w].state = Modified then
-            QueuePoison(Directory[w].line, a, false);
+            QueuePoison(Directory[w].line, a);
           endif;
         endif;
       endfor;
@@ -468,6 +471,51 @@ begin
   endif;
 end;
 
+function OwnerDead(e : EntryIndex) : boolean;
+begin
+  if Tracker[e].ownerModified then
+    return Fenced(Tracker[e].owner);
+  endif;
+  return false;
+end;
+
+function VictimOwnerDead(e : EntryIndex) : boolean;
+begin
+  if Tracker[e].hasVictim then
+    if Tracker[e].victimModified then
+      return Fenced(Tracker[e].victimOwner);
+    endif;
+  endif;
+  return false;
+end;
+
+-- a dead modified owner whose data the tracker has not yet judged lost
+function Undecided(e : EntryIndex) : boolean;
+begin
+  return Tracker[e].phase = Waiting & (OwnerDead(e) | VictimOwnerDead(e));
+end;
+
+procedure DecideOwner(e : EntryIndex);
+begin
+  if OwnerDead(e) then
+    QueuePoison(Tracker[e].line, Tracker[e].owner);
+    if Fault != PoisonNotAwaited then
+      Tracker[e].poisonLine := Tracker[e].line;
+    endif;
+    Tracker[e].poisoned := true;
+    Tracker[e].ownerModified := false;
+    undefine Tracker[e].owner;
+  endif;
+  if VictimOwnerDead(e) then
+    QueuePoison(Tracker[e].victim, Tracker[e].victimOwner);
+    if Fault != PoisonNotAwaited then
+      Tracker[e].poisonLine := Tracker[e].victim;
+    endif;
+    Tracker[e].victimModified := false;
+    undefine Tracker[e].victimOwner;
+  endif;
+end;
+
 procedure MaskEntry(e : EntryIndex);
 begin
   for a : Agent do
@@ -478,28 +526,8 @@ begin
       endif;
     endif;
   endfor;
-  if Tracker[e].ownerModified then
-    if Fenced(Tracker[e].owner) then
-      QueuePoison(Tracker[e].line, Tracker[e].owner, true);
-      if Fault != PoisonNotAwaited then
-        Tracker[e].poisonLine := Tracker[e].line;
-      endif;
-      Tracker[e].poisoned := true;
-      Tracker[e].ownerModified := false;
-      undefine Tracker[e].owner;
-    endif;
-  endif;
-  if Tracker[e].hasVictim then
-    if Tracker[e].victimModified then
-      if Fenced(Tracker[e].victimOwner) then
-        QueuePoison(Tracker[e].victim, Tracker[e].victimOwner, true);
-        if Fault != PoisonNotAwaited then
-          Tracker[e].poisonLine := Tracker[e].victim;
-        endif;
-        Tracker[e].victimModified := false;
-        undefine Tracker[e].victimOwner;
-      endif;
-    endif;
+  if EvictsSettled() | Fault = NoticeIgnored then
+    DecideOwner(e);
   endif;
 end;
 
@@ -639,43 +667,6 @@ begin
   endif;
 end;
 
-procedure LookupEvict(a : Agent; x : Line);
-var
-  found : WaySearch;
-begin
-  cover OpenEntries() > 0 "evict executed on an open set";
-  MaskSet();
-  found := FindWay(x);
-  if found != 2 then
-    if Directory[found].sharers[a] then
-      Directory[found].sharers[a] := false;
-      Release(a, x);
-      if Empty(Directory[found].sharers) then
-        InvalidateWay(found);
-      endif;
-    endif;
-  endif;
-end;
-
--- a dead agent's evict accepted before the mask takes its way out with no record
-procedure ScrubEvict(a : Agent; x : Line);
-var
-  found : WaySearch;
-begin
-  found := FindWay(x);
-  if found != 2 then
-    if Directory[found].sharers[a] then
-      cover Directory[found].state = Modified "evict of the domain on a line it holds modified";
-      Directory[found].sharers[a] := false;
-      Release(a, x);
-      if Empty(Directory[found].sharers) then
-        InvalidateWay(found);
-      endif;
-    endif;
-  endif;
-  MaskSet();
-end;
-
 -- tracker grant
 
 procedure SendGrant(e : EntryIndex);
@@ -683,7 +674,7 @@ var
   a : Agent;
   x : Line;
 begin
-  if Tracker[e].phase = Waiting then
+  if Tracker[e].phase = Waiting & !Undecided(e) then
     if Tracker[e].hasVictim then
       if Empty(Tracker[e].victimWaiting) then
         Tracker[e].hasVictim := false;
@@ -704,6 +695,10 @@ begin
         assert Memory[x] = Current | Memory[x] = Dropped | Memory[x] = Poisoned
           "grant before the modified copy is written back";
         assert isundefined(Grants[a].message) "second grant to one agent";
+        if !Tracker[e].ownerModified & !isundefined(Tracker[e].owner) then
+          cover Gone(Tracker[e].owner) & !Tracker[e].poisoned & !PoisonQueued[x]
+            & Memory[x] = Current "grant after a dead owner's evict crossed its snoop";
+        endif;
         Grants[a].message := Tracker[e].grant;
         Grants[a].line := x;
         Grants[a].poisoned := Tracker[e].poisoned;
@@ -744,6 +739,91 @@ begin
     MaskEntry(e);
   endif;
   SendGrant(e);
+end;
+
+-- evict lookup
+
+-- an evict of a line that its agent does not hold in the directory crossed a snoop, and the
+-- tracker hears of it behind every lookup before it
+procedure Notice(a : Agent; x : Line);
+var
+  cleared : boolean;
+begin
+  if Fault != NoticeIgnored then
+    for e : EntryIndex do
+      cleared := false;
+      if Tracker[e].phase = Held | Tracker[e].phase = Waiting then
+        if Tracker[e].ownerModified & Tracker[e].line = x then
+          if Tracker[e].owner = a then
+            -- the owner stays named, so that the grant can tell that the evict came first
+            Tracker[e].ownerModified := false;
+            cleared := true;
+          endif;
+        endif;
+        if Tracker[e].hasVictim then
+          if Tracker[e].victimModified & Tracker[e].victim = x then
+            if Tracker[e].victimOwner = a then
+              cover Fenced(a) "evict of a dead victim owner that crossed its snoop";
+              Tracker[e].victimModified := false;
+              undefine Tracker[e].victimOwner;
+              cleared := true;
+            endif;
+          endif;
+        endif;
+      endif;
+      if cleared then
+        Release(a, x);
+        SendGrant(e);
+      endif;
+    endfor;
+  endif;
+end;
+
+procedure LookupEvict(a : Agent; x : Line);
+var
+  found : WaySearch;
+  held : boolean;
+begin
+  cover OpenEntries() > 0 "evict executed on an open set";
+  MaskSet();
+  found := FindWay(x);
+  held := false;
+  if found != 2 then
+    held := Directory[found].sharers[a];
+  endif;
+  if held then
+    Directory[found].sharers[a] := false;
+    Release(a, x);
+    if Empty(Directory[found].sharers) then
+      InvalidateWay(found);
+    endif;
+  else
+    Notice(a, x);
+  endif;
+end;
+
+-- a dead agent's evict accepted before the mask takes its way out with no record
+procedure ScrubEvict(a : Agent; x : Line);
+var
+  found : WaySearch;
+  held : boolean;
+begin
+  found := FindWay(x);
+  held := false;
+  if found != 2 then
+    held := Directory[found].sharers[a];
+  endif;
+  if held then
+    cover Directory[found].state = Modified "evict of the domain on a line it holds modified";
+    Directory[found].sharers[a] := false;
+    Release(a, x);
+    if Empty(Directory[found].sharers) then
+      InvalidateWay(found);
+    endif;
+  else
+    Notice(a, x);
+  endif;
+  MaskSet();
 end;
 
 -- agents
@@ -1157,6 +1237,16 @@ begin
   Walked := false;
 end;
 
+ruleset e : EntryIndex do
+  rule "tracker decides on a dead modified owner"
+    Undecided(e) & EvictsSettled()
+  ==>
+  begin
+    DecideOwner(e);
+    SendGrant(e);
+  end;
+end;
+
 rule "walker scrubs the set"
   Reset = Active & !Walked & GateOpen()
   & (Fault = UngrantedPoisoned | !exists e : EntryIndex do Open(e) endexists)
@@ -1318,6 +1408,9 @@ cover "lookup held across the mask"
 
 cover "poison-pending way"
   exists w : Way do PoisonPending(w) endexists;
+
+cover "dead owner judged only after the domain's evicts"
+  exists e : EntryIndex do Undecided(e) & !EvictsSettled() endexists;
 
 cover "grant held for its poison record"
   exists e : EntryIndex do

@@ -72,6 +72,7 @@ type
     content : Content;
     write : boolean;
     poison : boolean;
+    notice : boolean;
     respond : boolean;
     response : Response;
   end;
@@ -111,6 +112,7 @@ var
   ScrubRequest : Op;
 
   Reset : ResetPhase;
+  Settled : boolean;
   PoisonGate : boolean;
   WalkerActive : boolean;
   WalkerNext : 0..SetCount;
@@ -204,7 +206,16 @@ begin
   result.unsent := unsent;
   result.respond := false;
   result.poison := false;
+  result.notice := false;
   poison := false;
+
+  -- an evict of a set its agent does not hold, judged on the set as read
+  if op.kind = Evict then
+    result.notice := true;
+    if c.state != Invalid then
+      result.notice := !c.sharers[op.agent];
+    endif;
+  endif;
 
   -- pending test on the way as read, before the mask
   if Pending(c) & !unsent then
@@ -355,10 +366,20 @@ begin
   endif;
 end;
 
+function OwnerDead(e : EntryIndex) : boolean;
+begin
+  if Tracker[e].ownerModified then
+    return Tracker[e].owner = DeadAgent & MaskActive();
+  endif;
+  return false;
+end;
+
+-- a dead modified owner is judged only once every request of the domain has reached the
+-- tracker, since an evict that crossed the snoop tells that the owner wrote its data back
 procedure MaskEntry(e : EntryIndex);
 begin
   Tracker[e].waiting[DeadAgent] := false;
-  if Tracker[e].ownerModified then
+  if Tracker[e].ownerModified & Settled then
     if Tracker[e].owner = DeadAgent then
       assert DeadGranted[Tracker[e].set] "poison record for a line its agent was never granted";
       Tracker[e].ownerModified := false;
@@ -368,6 +389,23 @@ begin
       TrackerRecord[Tracker[e].set] := true;
     endif;
   endif;
+end;
+
+-- an evict of a set its agent does not hold clears the modified owner of the entry of that set
+-- that snooped the agent
+procedure Notice(a : Agent; s : SetIndex);
+begin
+  for e : EntryIndex do
+    if Tracker[e].phase = Waiting & Tracker[e].set = s then
+      if Tracker[e].ownerModified then
+        if Tracker[e].owner = a then
+          cover MaskActive() & a = DeadAgent "evict of a dead owner that crossed its snoop";
+          Tracker[e].ownerModified := false;
+          undefine Tracker[e].owner;
+        endif;
+      endif;
+    endif;
+  endfor;
 end;
 
 -- the response leaves the bank, and a snoop hands its vector to the tracker
@@ -422,20 +460,34 @@ begin
   return !isundefined(op.kind) & op.kind != Walk & op.agent = DeadAgent;
 end;
 
--- no request of the domain short of the SRAM read and no entry of a dead requester; a request
--- already issued cannot be overtaken by a lookup of its set, so the gate does not wait for it
-function GateReady() : boolean;
+function LiveRequest(op : Op) : boolean;
+begin
+  if isundefined(op.kind) then
+    return true;
+  endif;
+  return op.kind = Walk | op.kind = Scrub | op.agent != DeadAgent;
+end;
+
+-- no read or evict of the domain left in the ingress, the queue or the pipeline, and no snoop
+-- for a dead requester on its way to the tracker
+function SettledReady() : boolean;
 begin
   return (isundefined(IngressFlit.kind) | IngressFlit.agent != DeadAgent)
-    & !DeadRequest(IngressStage)
+    & LiveRequest(IngressStage)
     & !(exists j : 0..QueueDepth-1 do j < Queue.count & DeadRequest(Queue.slot[j]) endexists)
-    & !(exists e : EntryIndex do Tracker[e].phase != Free & Tracker[e].agent = DeadAgent endexists);
+    & LiveRequest(Address) & LiveRequest(ReadRegister) & LiveRequest(UpdateRegister.op)
+    & (isundefined(BankOutput.kind) | Granting(BankOutput.kind) | BankOutput.agent != DeadAgent);
+end;
+
+function DeadEntry() : boolean;
+begin
+  return exists e : EntryIndex do Tracker[e].phase != Free & Tracker[e].agent = DeadAgent endexists;
 end;
 
 -- an entry whose grant may leave
 function Granted(e : EntryIndex) : boolean;
 begin
-  return Tracker[e].phase = Waiting & Empty(Tracker[e].waiting)
+  return Tracker[e].phase = Waiting & Empty(Tracker[e].waiting) & !OwnerDead(e)
     & (!TrackerRecord[Tracker[e].set] | Fault = PoisonNotAwaited)
     & (Tracker[e].agent != DeadAgent | !MaskActive() | Fault = UngrantedPoisoned);
 end;
@@ -486,6 +538,12 @@ begin
     if UpdateRegister.respond & !portFree & !isundefined(BankOutput.kind) then
       leaves := false;
     endif;
+    -- the tracker takes a snoop's vector from the port, so a notice waits behind a held snoop
+    if UpdateRegister.notice & !isundefined(BankOutput.kind) then
+      if !Granting(BankOutput.kind) then
+        leaves := false;
+      endif;
+    endif;
     if leaves then
       s := UpdateRegister.op.set;
       if UpdateRegister.poison then
@@ -497,6 +555,9 @@ begin
       if UpdateRegister.write then
         Sram[s] := UpdateRegister.content;
         writing := true;
+      endif;
+      if UpdateRegister.notice then
+        Notice(UpdateRegister.op.agent, s);
       endif;
 
       content := Reference[s];
@@ -720,9 +781,12 @@ begin
     Reset := Accepted;
   endif;
 
-  -- poison gate
-  if Reset = Active & !PoisonGate & (Fault = PoisonUngated | GateReady()) then
+  -- evicts settled, and one edge later the poison gate
+  if Reset = Active & !PoisonGate & (Fault = PoisonUngated | (Settled & !DeadEntry())) then
     PoisonGate := true;
+  endif;
+  if Reset = Active & !Settled & SettledReady() then
+    Settled := true;
   endif;
 
   -- walker done, then drain and done
@@ -731,7 +795,7 @@ begin
     WalkerActive := false;
     assert forall t : SetIndex do Visited[t] endforall "walker missed a set";
   elsif Reset = Active & !WalkerActive
-     & !(exists e : EntryIndex do Tracker[e].phase != Free & Tracker[e].agent = DeadAgent endexists)
+     & !DeadEntry()
      & !DeadRequest(IngressStage) & !DeadRequest(Address) & !DeadRequest(ReadRegister)
      & !DeadRequest(UpdateRegister.op)
      & !(exists j : 0..QueueDepth-1 do j < Queue.count & DeadRequest(Queue.slot[j]) endexists)
@@ -747,6 +811,7 @@ begin
       isundefined(Dirty[t]) | Dirty[t] != DeadAgent
     endforall "done with lost data not poisoned";
     Reset := Finished;
+    Settled := false;
     PoisonGate := false;
   endif;
 end;
@@ -863,6 +928,7 @@ ruleset first : 0..13; second : 0..13 do
     endfor;
     PoisonRecords := 0;
     Reset := Idle;
+    Settled := false;
     PoisonGate := false;
     WalkerActive := false;
     WalkerNext := 0;
@@ -923,6 +989,9 @@ cover "walker poisons a line"
 
 cover "tracker poisons a line"
   exists t : SetIndex do TrackerRecord[t] endexists;
+
+cover "dead owner judged only after the domain's evicts"
+  !Settled & exists e : EntryIndex do Tracker[e].phase = Waiting & OwnerDead(e) endexists;
 
 cover "read of a poison-pending line"
   !isundefined(UpdateRegister.op.kind)
