@@ -208,8 +208,12 @@ run outside CI and are described with the models.
      - As R3: an evict is never retried, so it is never sent again after a
        read. Integration delivers one agent's requests in order through one
        request port.
-     - as R3
-     - as R3
+     - as R3, and the message model with the fault switch
+       ``RequestsUnordered`` for the order of one agent's requests
+       (counterexample 7 of the models' description)
+     - as R3. The run of ``RequestsUnordered`` reaches counterexample 16 of
+       the models' description before its own failure, and fails
+       (``make model-faults``, commit 66fe869)
    * - M2
      - Found by the message model. A lookup for a live requester leaves a
        downgrade for a dead modified owner in a bank output stage while the
@@ -268,8 +272,12 @@ run outside CI and are described with the models.
        on an open set is executed in its bank's order, so no evict is sent
        again after a read of its line.
      - ``c3_evict_retry``, which now checks that an evict on an open set is
-       executed, and the message model in ``make model``
-     - pending
+       executed, and the message model with the fault switch
+       ``EvictRetried`` (counterexample 6 of the models' description)
+     - pending for ``c3_evict_retry``. The fault ``EvictRetried`` fails as
+       listed, and the message model without a fault switch fails on an
+       evict that crossed a downgrade, counterexample 16 of the models'
+       description (``make model`` and ``make model-faults``, commit 66fe869)
    * - R4
      - Two request ports send reads and evicts to ever different sets of one
        bank and keep each of its SRAM cycles busy. Live requests rank above

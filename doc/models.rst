@@ -50,14 +50,15 @@ every lookup, the tracker mask, the walk of the set, the drain and the done
 report follow the order of *Interface*, section "Domain reset". Poison records
 wait in a queue until the poison port takes them.
 
-The poison gate is open when no request of the dead agent waits in the bank
-queue and the tracker holds no open entry of it. Once open it stays open, since
-the fence keeps the dead agent's later flits out of the queue. While it is
-closed, a lookup leaves a modified way whose owner is dead exactly as it is.
-Once it is open, the lookup makes such a way poison-pending. A dead agent's
-evict that was queued before the reset takes the agent out of its way, which
-becomes invalid with no record when no sharer is left, also when the way is
-modified. The walker runs once the gate is open and the tracker has no open
+The requests of the domain have settled when no request of the dead agent waits
+in the bank queue or the bank output stage. The poison gate is open when they
+have settled and the tracker holds no open entry of the dead agent. Once open it
+stays open, since the fence keeps the dead agent's later flits out of the queue.
+While it is closed, a lookup leaves a modified way whose owner is dead exactly
+as it is. Once it is open, the lookup makes such a way poison-pending. A dead
+agent's evict that was queued before the reset takes the agent out of its way,
+which becomes invalid with no record when no sharer is left, also when the way
+is modified. The walker runs once the gate is open and the tracker has no open
 entry.
 
 The model keeps a pending way as a modified way with no sharer and writes it
@@ -73,17 +74,26 @@ still records it modified or exclusive by that requester.
 To judge each poison record the model keeps, for each line, the agent last
 granted it modified. The slice's view of that grant ends when the agent's
 evict is looked up or its acknowledge clears it as the modified owner, and a
-record must name the agent whose grant is still in force. A record must also be
-made over data that is lost or dropped. Current data at a record means that the
-slice accepted the agent's evict before the reset, so that memory holds good
-data.
+record must name the agent whose grant is still in force. Every record, the
+tracker's included, must also be made over data that is lost or dropped.
+Current data at a record means that the slice accepted the agent's evict before
+the reset, so that memory holds good data.
 
-The tracker is not told of an evict that crosses its snoop. When a modified
-owner evicts the line while a read's snoop to it is on the way, and its domain
-is reset before it acknowledges, the tracker's record for that owner comes over
-data that the evict wrote back, and the read's grant is poisoned. This gap is
-known and not mended. The model lets a tracker record over current data pass
-without the two checks on records, and a cover shows that it is reached.
+An evict looked up on a line that its agent does not hold in the directory
+crossed a snoop. The bank tells the tracker of it behind every lookup before
+it, also when the evict of a dead agent is looked up after the mask, and the
+notice clears the modified owner of the open entry of the set that snooped
+that agent for that line. When the mask removes an entry's modified owner, of
+the requested line or of the victim, the tracker judges the owner's data lost
+only once the requests of the domain have settled, and the entry sends no grant
+until then. If the owner is still recorded at that point, the tracker queues
+its record and holds the grant for it, and the grant of a requested line is
+poisoned. Otherwise the grant leaves with no record and not poisoned.
+
+A downgrade leaves the modified owner in the way as a sharer, beside the
+reader. An owner's evict that crossed a downgrade therefore finds its agent in
+the way, and the bank sends no notice for it, as in the slice. The model fails
+on this case (counterexample 16).
 
 =========================== ======================================================
 item                        size
@@ -118,8 +128,9 @@ unsent
 every poison record names a line its agent was      assertion at every record: the
 granted                                             agent's modified grant of the line
                                                     is still in force
-no poison record for data its agent wrote back      assertion at every record: memory
-                                                    holds the line lost or dropped
+no poison record for data its agent wrote back      assertion at every record, the
+                                                    tracker's included: memory holds
+                                                    the line lost or dropped
 no invalidation without poison loses dirty data     invariant: dirty memory data has a
                                                     modified copy, and lost data has a
                                                     record queued or a dead modified
@@ -140,19 +151,21 @@ entry free. Any other state with no transition that changes it is reported as a
 deadlock. A reset that names a domain with no agent gives the same drain for
 every state without removing an agent.
 
-Fourteen cover properties and four cover statements make sure that the run
+Fifteen cover properties and five cover statements make sure that the run
 reaches the collision cases: a victim invalidation outstanding, a downgrade
 waiting at a port, an upgrade of a shared copy, a snoop crossing an evict, a
 grant waiting while another read is presented, modified data lost with the
 domain, a poisoned grant, a read of the domain queued at the reset, an
 acknowledge of the domain in flight, a lookup held across the arrival of the
-mask, a poison-pending way, a grant held for its poison record, a line recorded
-modified for a dead requester that was never granted, a read of a line queued
-behind its own evict while the set is open, an evict executed on an open set,
-an evict of the domain looked up after the mask on a line it holds modified, a
-lookup that leaves a dead owner's modified way while the gate is closed, and a
-tracker record after an evict that crossed its snoop. A cover that is never
-reached fails the run.
+mask, a poison-pending way, an entry that waits for the requests of the domain
+before it judges a dead owner, a grant held for its poison record, a line
+recorded modified for a dead requester that was never granted, a read of a line
+queued behind its own evict while the set is open, an evict executed on an open
+set, an evict of the domain looked up after the mask on a line it holds
+modified, a lookup that leaves a dead owner's modified way while the gate is
+closed, a grant after a dead owner's evict crossed its snoop, with no record and
+not poisoned, and a dead victim owner's evict that crossed its snoop. A cover
+that is never reached fails the run.
 
 What the message model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,8 +206,9 @@ gives is never exceeded, and no fault switch brings back the small buffer. A
 walker that starves (R4) needs unbounded traffic to one bank and is not
 modeled either.
 
-The run has 3.2 million states and ends well within the 300 s limit on two
-threads, so the sizes above are kept.
+The run stops at counterexample 16 within a second. With the notice sent for
+every evict it has 3.1 million states and ends in about 130 s on two threads,
+well within the 300 s limit, so the sizes above are kept.
 
 Pipeline model
 --------------
@@ -236,25 +250,34 @@ frees its entry with no response, which stands for its retry, and an evict of it
 changes nothing. An evict of agent 2 accepted before the mask takes agent 2 out
 of its set with no record, also when the set is modified. The update stage
 decides once whether the gate is open and whether the record of a pending set
-has left, and a stalled update keeps those decisions. A tracker entry that
-queued a record holds its grant until the record has left. A grant that the port
-takes for the dead agent after the mask does not count as granted. Its entry is
-held, and the tracker sends a scrub of its set into the arbitration, after live
-requests and before the walker. The scrub makes the set invalid with no record
-where it is still recorded modified or exclusive by that requester, and the
-entry is freed when the scrub is written back. The walker waits before a set
-with an open entry.
+has left, and a stalled update keeps those decisions.
+
+An evict of a set that its agent does not hold, judged on the set as read, tells
+the tracker when it leaves the update register, and clears the modified owner of
+the entry of that set that snooped that agent. The tracker takes a snoop's
+vector only from the port, so such an evict stays in the update register while
+the bank output register holds a snoop. An entry whose modified owner is agent 2
+queues its record, and is poisoned, only once the requests of the domain have
+settled, and sends no grant until then. A tracker entry that queued a record
+holds its grant until the record has left. A grant that the port takes for the
+dead agent after the mask does not count as granted. Its entry is held, and the
+tracker sends a scrub of its set into the arbitration, after live requests and
+before the walker. The scrub makes the set invalid with no record where it is
+still recorded modified or exclusive by that requester, and the entry is freed
+when the scrub is written back. The walker waits before a set with an open
+entry.
 
 The reset controller can be accepted at any edge. The dead mask takes effect at
-the next edge in the ingress, the bank and the tracker together. The poison gate
-opens at the first edge from then on at which no request of agent 2 is in the
-ingress register, the ingress stage or the bank queue and no tracker entry of
-agent 2 is open, and stays open until done. It does not wait for a request
-already issued to the SRAM, since the set interlock keeps every other lookup of
-that set behind it. The walker starts when the gate opens. It reads set 0 and
-then set 1 in SRAM cycles that live requests leave free. Done follows when the
-walker is done and no stage, entry or held response belongs to the domain, and
-the poison records have left.
+the next edge in the ingress, the bank and the tracker together. The requests of
+the domain have settled at the first edge from then on at which no read or evict
+of agent 2 is in the ingress register, the ingress stage, the bank queue or the
+SRAM address, read or update register, and no snoop for a read of agent 2 waits
+in the bank output register. The poison gate opens at a later edge at which, in
+addition, no tracker entry of agent 2 is open. Both stay set until done. The
+walker starts when the gate opens. It reads set 0 and then set 1 in SRAM cycles
+that live requests leave free. Done follows when the walker is done and no
+stage, entry or held response belongs to the domain, and the poison records have
+left.
 
 A run starts from any contents of the two sets and presents at most two
 requests (read shared, read unique or evict from any agent to any set). A cycle
@@ -283,14 +306,17 @@ done never early                                       assertions at the done re
 deadlock freedom                                       stuttering deadlock detection
 ====================================================== ===================================
 
-Twelve cover properties and three cover statements make sure that the run
+Thirteen cover properties and four cover statements make sure that the run
 reaches the walker and a live request held by the interlock, an update held by
 the response path and by a full poison buffer, a snoop to the domain held across
-the mask, a scrub, poison from the walker and from the tracker, both sets open
+the mask, a scrub, poison from the walker and from the tracker, an entry that
+waits for the requests of the domain before it judges agent 2, both sets open
 at once, a read of a pending set, a grant held for its poison record, the scrub
 of a dead requester's line, an evict executed on an open set, an evict of the
-domain looked up after the mask on a set it holds modified, and an update that
-leaves a set modified by the dead agent unchanged while the gate is closed.
+domain looked up after the mask on a set it holds modified, an update that
+leaves a set modified by the dead agent unchanged while the gate is closed, and
+an evict of agent 2 after the mask that clears it as an entry's modified
+owner.
 
 What the pipeline model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,7 +330,8 @@ the record numbers, and the tracker holds at most one record for each set. Two
 requests cannot keep the SRAM busy long enough to starve the walker, so the
 walker's priority after 32 lost cycles is not modeled. A record is judged by the
 dead agent's grant alone. Whether the agent wrote the data back is judged in the
-message model.
+message model, so the pipeline model passes an evict that crossed a downgrade
+(counterexample 16).
 
 Running the models
 ------------------
@@ -316,16 +343,21 @@ deadlock is found, and when a run has no verdict within 300 s, the limit for one
 model. ``make model-faults`` sets each fault switch in a copy of the model, runs
 it on one thread so that the search order and the first failure stay the same,
 and fails unless the run reports the failure listed for that fault. Neither
-target runs in CI. The figures below are those that ``make model`` and ``make
-model-faults`` printed for the models of commit 995bc8d. The times depend on the
-load of the machine.
+target runs in CI. The figures below are those that ``make -k model`` and
+``make -k model-faults`` printed for the models of commit 66fe869. The times
+depend on the load of the machine, and the state count of a run that fails on
+two threads changes from run to run.
 
-========== ============ ============== ======== ========
+========== ============ ============== ======== ===============================
 model      states       rules fired    time (s) verdict
-========== ============ ============== ======== ========
-messages   3,196,388    11,126,691     127      no error
-pipeline   3,299,245    7,780,283      100      no error
-========== ============ ============== ======== ========
+========== ============ ============== ======== ===============================
+messages   8,700        16,813         0        error, counterexample 16
+pipeline   3,704,858    8,619,757      116      no error
+========== ============ ============== ======== ===============================
+
+The message model fails with "poison record for a line its agent was never
+granted", since the evict's lookup ended the slice's view of the owner's grant
+before the tracker made its record.
 
 ======== ====================== ====== ==================================================== ========= ========
 model    fault                  review failure reported                                     states    time (s)
@@ -333,18 +365,19 @@ model    fault                  review failure reported                         
 messages VictimRace             O1, L1 one open transaction per set                         198       0
 messages EarlyClose             O2     poison record for a line its agent was never granted 351       0
 messages TrackerWait            O4     deadlock                                             2,511     0
-messages StaleVector            L2     deadlock                                             10,898    0
-messages EvictRetried           (none) poison record for a line its agent wrote back        13,020    1
-messages RequestsUnordered      (none) directory lists every copy                           17,728    1
+messages StaleVector            L2     deadlock                                             10,900    1
+messages EvictRetried           (none) poison record for a line its agent wrote back        13,010    1
+messages RequestsUnordered      (none) poison record for a line its agent was never granted 14,619    1
 messages SilentUpgrade          R6     no invalidation without poison loses dirty data      489       0
 messages PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   1,871     0
 messages UngrantedPoisoned      R2     poison record for a line its agent was never granted 597       0
-messages PoisonUngated          (none) poison record for a line its agent wrote back        2,759     1
-pipeline WalkerIgnoresInterlock O3     no read of a set between its read and write-back     466,920   13
-pipeline TrackerMasksOnce       L2     deadlock                                             2,378,864 122
-pipeline PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   1,786,495 60
-pipeline UngrantedPoisoned      R2     poison record for a line its agent was never granted 3,093,990 187
-pipeline PoisonUngated          (none) poison record for a line its agent was never granted 3,070,915 182
+messages PoisonUngated          (none) poison record for a line its agent wrote back        2,759     0
+messages NoticeIgnored          (none) poison record for a line its agent wrote back        7,592     0
+pipeline WalkerIgnoresInterlock O3     no read of a set between its read and write-back     496,824   12
+pipeline TrackerMasksOnce       L2     deadlock                                             2,635,595 145
+pipeline PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   2,003,813 68
+pipeline UngrantedPoisoned      R2     poison record for a line its agent was never granted 3,456,980 229
+pipeline PoisonUngated          (none) poison record for a line its agent was never granted 3,104,691 207
 ======== ====================== ====== ==================================================== ========= ========
 
 EvictRetried retries an evict on an open set, and its agent sends the evict
@@ -352,12 +385,16 @@ again unless it has sent a read of the line since, as before decision 1.
 PoisonUngated lets lookups and the walker poison from the mask on, as before
 decision 12. It fails in the message model on a line whose evict is still
 queued and in the pipeline model on the held line of a dead requester
-(counterexamples 13 and 14). RequestsUnordered brings back the interface as it
-stood before decision 2. SilentUpgrade, PoisonNotAwaited and UngrantedPoisoned
-bring back the rules as they stood before decisions 10, 8 and 9. EarlyClose is
-caught first at a domain reset. StaleVector and TrackerMasksOnce end in a
-deadlock instead of an early done report, because the walker waits before a
-set with an open entry (counterexamples 2, 4 and 9).
+(counterexamples 13 and 14). NoticeIgnored lets the tracker judge a dead
+modified owner at the mask and ignore the notice of an evict, as before
+decision 13 (counterexample 15). RequestsUnordered brings back the interface as
+it stood before decision 2. Its run reaches counterexample 16 before the
+failure listed for it, so ``make model-faults`` fails on it. SilentUpgrade,
+PoisonNotAwaited and UngrantedPoisoned bring back the rules as they stood
+before decisions 10, 8 and 9. EarlyClose is caught first at a domain reset.
+StaleVector and TrackerMasksOnce end in a deadlock instead of an early done
+report, because the walker waits before a set with an open entry
+(counterexamples 2, 4 and 9).
 
 Decisions for the specification
 -------------------------------
@@ -375,9 +412,9 @@ otherwise.
    the agent's evict of the same line (counterexample 7).
 3. The drain waits until no bank pipeline stage or output register holds a
    request of the domain or a snoop vector that names one of its agents. The
-   poison decision for a dead modified owner is made when the tracker receives
-   the vector, so a done report before that handoff can come without the record
-   (counterexample 5).
+   poison decision for a dead modified owner is made only once the tracker has
+   received the vector, so a done report before that handoff can come without
+   the record (counterexample 5).
 4. The tracker masks a vector when it receives it and in every cycle while the
    fence holds, not only when the mask arrives (counterexamples 4 and 9).
 5. The grant of a read carries the poisoned bit only when the modified owner of
@@ -413,12 +450,21 @@ otherwise.
     evict accepted before the mask makes the way it holds invalid with no
     record, also when the way is modified. From the mask on, a lookup or the
     walker makes a record for a modified way whose owner is dead only once the
-    poison gate is open, which is when no request of the domain is in an
-    ingress or a bank queue and no tracker entry of a dead requester is open.
+    poison gate is open, which is when the requests of the domain have settled
+    (decision 13) and no tracker entry of a dead requester is open.
     Until then a lookup leaves such a way as it is, a read of its line is
     retried, the way is never a victim, and the walker does not start. A line
     whose evict waits behind another lookup of its set, and the held line of a
     dead requester, would otherwise be poisoned (counterexamples 13 and 14).
+13. The tracker judges a dead modified owner's data lost only once every
+    request of the domain accepted before the mask has been looked up and has
+    reached it, and the entry sends no grant until then. An evict from the
+    owner that crossed the snoop clears the entry's modified owner, in lookup
+    order, and the grant then leaves with no record and not poisoned. This
+    holds for every such evict, also one that finds its agent in the way,
+    where a downgrade left it as a sharer. A record made at the mask, or one
+    made after such an evict, would come over data that the owner wrote back
+    (counterexamples 15 and 16).
 
 Counterexamples
 ---------------
@@ -427,7 +473,7 @@ The sequences use the default masks, so agents 1, 2 and 3 are in domain 0 and
 agent 4 is in domain 1, the domain that is reset. Lines X, Y and Z are in bank 0,
 set 16 (addresses ``0x880``, ``0x1080`` and ``0x1880``). Each sequence states
 what the slice must do. The failure describes what the model found with the
-fault switch set.
+fault switch set, or with none set for counterexample 16.
 
 1. Victim of a line with an open read (VictimRace, O1 and L1). Agent 1 reads X
    unique and takes its grant modified. With both response ports not ready,
@@ -475,26 +521,26 @@ fault switch set.
    X. The evict must never be retried. It waits for room in the bank queue and
    is executed when it is looked up. Failure: the evict is accepted and retried
    while agent 1's read holds the set open, and agent 4 discards it, since it
-   has sent a read of X since. Domain 1 is named before agent 4's read is
-   accepted, and agent 1's lookup queues a record for X with agent 4 over the
-   data that agent 4 wrote back.
+   has sent a read of X since. Agent 1's lookup sends a downgrade to agent 4,
+   and domain 1 is named before agent 4's read is accepted. The tracker queues
+   a record for X with agent 4 over the data that agent 4 wrote back.
 7. Read ahead of evict (RequestsUnordered, decision 2). Agent 1 holds X
    exclusive and sends an evict of X and then a read shared of X on one port. A
    read unique of X by agent 2 afterwards must send a snoop invalidate to
    agent 1. Failure: the read is looked up first and granted exclusive with no
    change, and the evict then invalidates the way, so agent 1 holds X with no
-   entry and a later read unique by agent 2 is granted with no snoop.
-8. Walker against a live read (WalkerIgnoresInterlock, O3). Agent 4 reads X
-   shared and takes its grant exclusive. Agent 1's read shared of X is accepted
-   at edge 0 and the reset request for domain 1 at edge 2, so the mask takes
-   effect at edge 3, the live read issues to the SRAM at edge 3 and the walker
-   is ready for set 16 at edge 4. The walker must wait until the live
-   write-back at edge 6. Agent 1 is granted exclusive, and after done a read
-   unique of X by agent 2 must snoop agent 1. Failure: the walker reads set 16
-   at edge 4, the live update writes exclusive for agent 1 at edge 6, and the
-   walker writes the set invalid at edge 7 from its stale copy, so agent 1 is
-   lost. With the interlock property set aside, the run reports no lost sharer
-   at that write.
+   entry and a later read unique by agent 2 is granted with no snoop. The run
+   with the fault switch reaches counterexample 16 before this failure.
+8. Walker against a live lookup (WalkerIgnoresInterlock, O3). Agent 1's evict
+   of X, a line that it does not hold, is accepted at edge 0, and the reset
+   request for domain 1 at edge 1. The mask takes effect at edge 2, when the
+   requests of the domain have settled, and the poison gate opens at edge 3,
+   when the evict issues to the SRAM. The walker is ready for set 16 at edge 4
+   and must not read the set until the evict has left the update register.
+   Failure: the walker reads set 16 at edge 4 with the evict in the read
+   register. A lookup that changes the set would be undone when the walker
+   writes back its stale copy. A read cannot take the evict's place here,
+   since the walker also waits before a set with an open entry.
 9. Tracker masks once (TrackerMasksOnce, L2). Agent 4 reads Y shared and takes
    its grant exclusive. With both response ports not ready, agent 1's read
    unique of Y is accepted at edge 0, and the reset request for domain 1 at edge
@@ -547,3 +593,22 @@ fault switch set.
     invalid with no record. Failure: the lookup poisons X at edge 9, and a
     record for X with agent 4, which was never granted X, leaves the bank at
     edge 10.
+15. Evict behind the tracker's decision (NoticeIgnored, decision 13). Agent 4
+    reads X unique and takes its grant modified. Agent 1 reads X shared, and
+    its lookup sends a downgrade to agent 4, which waits at a response port.
+    Agent 4 writes X back and sends an evict of X, which is accepted and
+    queued, and domain 1 is named. The tracker must wait for the evict's
+    lookup, and agent 1 must then be granted X shared with no record and not
+    poisoned. Failure: the tracker queues a record for X with agent 4 at the
+    mask, over the data that agent 4 wrote back. Without the fault switch the
+    record waits for the evict, which sends no notice (counterexample 16).
+16. Evict that crossed a downgrade (no fault switch, decision 13). Agent 4
+    reads X unique and takes its grant modified. Agent 1 reads X shared, and
+    its lookup makes X shared by agents 4 and 1 and sends a downgrade to agent
+    4, which waits at a response port. Agent 4 writes X back and sends an
+    evict of X, which is looked up while the downgrade waits, and domain 1 is
+    named before agent 4 acknowledges. Agent 1 must be granted X shared with
+    no record and not poisoned. Failure: the evict finds agent 4 in X's way,
+    takes it out and sends no notice, so the tracker queues a record for X
+    with agent 4 over the data that agent 4 wrote back and poisons agent 1's
+    grant.

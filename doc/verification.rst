@@ -127,12 +127,15 @@ failure listed for that switch. Neither runs in CI.
 =========== ============================================ =========================================
 model       covers                                       leaves out
 =========== ============================================ =========================================
-messages    single writer, written-back data, one open   data values, parity, more than one set,
-            transaction per set, retried evicts, the     the pending encoding and record
-            poison-pending way and the wait for its      numbers, a small acknowledge buffer,
-            record, lines of dead requesters that were   a starved walker, core and ring resets
-            never granted, clean exclusive copies,
-            drain, done and deadlock
+messages    single writer, written-back data in every    data values, parity, more than one set,
+            poison record, one open transaction per      the pending encoding and record
+            set, evicts executed on an open set, the     numbers, a small acknowledge buffer,
+            poison gate, the tracker's wait for the      a starved walker, core and ring resets
+            domain's evicts and an evict that crossed
+            a snoop, the poison-pending way and the
+            wait for its record, lines of dead
+            requesters that were never granted, clean
+            exclusive copies, drain, done and deadlock
 pipeline    the set interlock, the walker, the           victims, the second request port, more
             tracker's scrub and its handoff in one bank  than two requests, the retry responses,
             cycle by cycle, the update stage's decision  record numbers, the walker's priority
