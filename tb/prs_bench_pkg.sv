@@ -114,7 +114,6 @@ package prs_bench_pkg;
     txn pending[line_t];
     bit evicting[line_t];
     txn evict_sent[line_t];
-    bit read_since_evict[line_t];
     int reads_out;
     int acks_owed;
     bit always_unique;
@@ -148,7 +147,6 @@ package prs_bench_pkg;
       pending.delete();
       evicting.delete();
       evict_sent.delete();
-      read_since_evict.delete();
       reads_out = 0;
       acks_owed = 0;
     endfunction
@@ -192,13 +190,10 @@ package prs_bench_pkg;
     int ack_delay_high = 16;
     int retry_delay_low = 2;
     int retry_delay_high = 8;
-    int evict_retry_delay = 0;
 
     // deliberate breaches of the agent rules, to show what each rule prevents
-    bit break_evict_retry;
     bit break_exclusive_write;
     bit break_modified_read;
-    int discarded_evict_retries;
 
     // reads of modified lines that a directed sub-case sends on purpose
     int modified_reads_allowed;
@@ -209,7 +204,6 @@ package prs_bench_pkg;
     int acks_sent;
     int upgrades_sent;
     int reads_resent;
-    int evicts_resent;
     int copies_invalidated;
 
     function new(longint seed);
@@ -243,13 +237,10 @@ package prs_bench_pkg;
       if (op == OP_READ_SHARED || op == OP_READ_UNIQUE) begin
         a.pending[line] = request;
         a.reads_out++;
-        if (a.evicting.exists(line))
-          a.read_since_evict[line] = 1;
       end else if (op == OP_EVICT) begin
         release_line(agent_id, line);
         a.evicting[line] = 1;
         a.evict_sent[line] = request;
-        a.read_since_evict.delete(line);
       end
       return request;
     endfunction
@@ -299,56 +290,22 @@ package prs_bench_pkg;
       hold(request.agent, request.line, state);
     endfunction
 
-    // An evict is dropped instead of sent again when the agent has read the
-    // line since, because a late evict would remove the copy that the read
-    // brought. The agent decides when the evict would go out again.
-    function bit drop_evict(int agent_id, line_t line, bit sending);
-      cache_agent a = agents[agent_id];
-      if (!a.read_since_evict.exists(line))
-        return 0;
-      if (break_evict_retry) begin
-        if (sending)
-          bench_log::fail("agent evict retry", $sformatf("agent %0d sends its evict of line %s again, though it has read the line since",
-                                                         agent_id, line_text(line)));
-        return 0;
-      end
-      a.evict_sent.delete(line);
-      a.evicting.delete(line);
-      a.read_since_evict.delete(line);
-      discarded_evict_retries++;
-      return 1;
-    endfunction
-
-    // the request goes out again after a pause; until then it stays pending
+    // a retried read goes out again after a pause, and stays pending until then
     function void deliver_retry(txn request, longint now);
       cache_agent a = agents[request.agent];
       retry_due again;
-      if (request.op == OP_EVICT) begin
-        if (!a.evict_sent.exists(request.line) || a.evict_sent[request.line] != request)
-          return;
-        if (dead[request.agent]) begin
-          a.evict_sent.delete(request.line);
-          a.evicting.delete(request.line);
-          return;
-        end
-        if (drop_evict(request.agent, request.line, 0))
-          return;
-      end else begin
-        if (!a.pending.exists(request.line) || a.pending[request.line] != request)
-          return;
-        if (dead[request.agent]) begin
-          a.pending.delete(request.line);
-          a.reads_out--;
-          return;
-        end
+      if (!a.pending.exists(request.line) || a.pending[request.line] != request)
+        return;
+      if (dead[request.agent]) begin
+        a.pending.delete(request.line);
+        a.reads_out--;
+        return;
       end
       again = new();
       again.agent = request.agent;
       again.op = request.op;
       again.line = request.line;
       again.due = now + random.between(retry_delay_low, retry_delay_high);
-      if (request.op == OP_EVICT && evict_retry_delay > 0)
-        again.due = now + evict_retry_delay;
       retries.push_back(again);
     endfunction
 
@@ -431,26 +388,14 @@ package prs_bench_pkg;
     endfunction
 
     function txn next_retry(longint now, int port);
-      for (int k = retries.size() - 1; k >= 0; k--)
-        if (retries[k].due <= now && port_of(retries[k].agent) == port && retries[k].op == OP_EVICT
-            && drop_evict(retries[k].agent, retries[k].line, 1))
-          retries.delete(k);
       foreach (retries[k])
         if (retries[k].due <= now && port_of(retries[k].agent) == port) begin
           retry_due again = retries[k];
           txn request = make(again.op, again.agent, again.line);
-          if (again.op == OP_EVICT)
-            agents[again.agent].evict_sent[again.line] = request;
-          else
-            agents[again.agent].pending[again.line] = request;
+          agents[again.agent].pending[again.line] = request;
           retries.delete(k);
-          if (again.op == OP_EVICT) begin
-            evicts_sent++;
-            evicts_resent++;
-          end else begin
-            reads_sent++;
-            reads_resent++;
-          end
+          reads_sent++;
+          reads_resent++;
           return request;
         end
       return null;
@@ -536,13 +481,11 @@ package prs_bench_pkg;
       for (int i = 0; i < AGENTS; i++) begin
         line_t done_lines[$];
         foreach (agents[i].evicting[line])
-          if (!agents[i].evict_sent.exists(line)
-              || agents[i].evict_sent[line].committed && !agents[i].evict_sent[line].retry_seen)
+          if (!agents[i].evict_sent.exists(line) || agents[i].evict_sent[line].committed)
             done_lines.push_back(line);
         foreach (done_lines[k]) begin
           agents[i].evicting.delete(done_lines[k]);
           agents[i].evict_sent.delete(done_lines[k]);
-          agents[i].read_since_evict.delete(done_lines[k]);
         end
       end
     endfunction

@@ -622,8 +622,12 @@ module prs_tb;
           end
         end
         RSP_GRANT_SHARED, RSP_GRANT_EXCLUSIVE, RSP_GRANT_MODIFIED, RSP_RETRY: begin
-          txn request = model.grant_or_retry(response.op, response.agent, response.tag, response.route, response.poisoned,
-                                             response.request_op, response.line_low, cycle);
+          txn request;
+          if (response.op == RSP_RETRY && response.request_op == OP_EVICT)
+            fail("evict retry", $sformatf("agent %0d got a retry for its evict of line %07h (low bits), route %06h",
+                                          response.agent, response.line_low, response.route));
+          request = model.grant_or_retry(response.op, response.agent, response.tag, response.route, response.poisoned,
+                                         response.request_op, response.line_low, cycle);
           if (request != null) begin
             if (measure_latency && response.op != RSP_RETRY) begin
               int latency = int'(cycle - request.accept);
@@ -1118,7 +1122,6 @@ module prs_tb;
     int invalidated;
     int upgrades;
     int reads_resent;
-    int evicts_resent;
     run_limit = 30000;
     power_on();
     for (int d = 0; d < 8; d++)
@@ -1175,7 +1178,6 @@ module prs_tb;
     invalidated = source.copies_invalidated;
     upgrades = source.upgrades_sent;
     reads_resent = source.reads_resent;
-    evicts_resent = source.evicts_resent;
     cycles(600);
     request_reset(1);
     source.active &= ~32'h00000ff0;
@@ -1190,9 +1192,8 @@ module prs_tb;
     $display("workload: window of %0d cycles, %0d flits accepted, response ports %0d and %0d flits, reads %0d%% evicts %0d%% acknowledges %0d%% others %0d%%",
              length, window_flits, window_responses[0], window_responses[1],
              share(0), share(1), share(2), share(3));
-    $display("workload: in the window %0d copies invalidated by snoops, %0d upgrades, %0d reads and %0d evicts sent again after a retry",
-             source.copies_invalidated - invalidated, source.upgrades_sent - upgrades,
-             source.reads_resent - reads_resent, source.evicts_resent - evicts_resent);
+    $display("workload: in the window %0d copies invalidated by snoops, %0d upgrades, %0d reads sent again after a retry",
+             source.copies_invalidated - invalidated, source.upgrades_sent - upgrades, source.reads_resent - reads_resent);
     if (walk_cycles > WALK_LIMIT)
       fail("walk time", $sformatf("done report %0d cycles after the accept, the specification's limit is %0d", walk_cycles, WALK_LIMIT));
   endtask
@@ -2418,9 +2419,10 @@ module prs_tb;
                                        line_text(lines[e])));
   endtask
 
-  // An evict retried on an open set, and a read of the line accepted before
-  // the retry arrives. The read is retried until the set closes and then
-  // executed, and only after that would the evict go out again.
+  // The owner evicts its line while a downgrade holds the set open, and
+  // reads the line again at once. The evict is executed, and the read is
+  // retried until the set closes. Its retry is sent again only after another
+  // agent's read unique of the line, which must find the owner gone.
   task automatic run_c3_evict_retry();
     int owner = 1;
     int writer = 2;
@@ -2428,6 +2430,7 @@ module prs_tb;
     int later = 4;
     line_t line = make_line(3, 90, 900);
     line_t other = make_line(3, 90, 901);
+    txn opener;
     txn evict;
     txn read;
     run_limit = 20000;
@@ -2441,31 +2444,47 @@ module prs_tb;
     // the set is held open by a downgrade answered after 60 cycles
     source.ack_delay_low = 60;
     source.ack_delay_high = 60;
-    source.evict_retry_delay = 200;
-    void'(issue(OP_READ_SHARED, reader, other));
+    source.retry_delay_low = 300;
+    source.retry_delay_high = 300;
+    opener = issue(OP_READ_SHARED, reader, other);
     wait_snoop(other, writer, 200);
-
     evict = issue(OP_EVICT, owner, line);
     read = issue(OP_READ_SHARED, owner, line);
-    for (int n = 0; n < 200 && !evict.retry_seen; n++)
+    for (int n = 0; n < 200 && !opener.grant_seen; n++)
       @(posedge clk);
-    if (!evict.retry_seen || read.accept < 0 || read.accept >= evict.retry_edge)
-      finish_with("bench", $sformatf("the sequence was not arranged: evict %s, read accepted at %0d",
-                                     evict.retry_seen ? $sformatf("retried at %0d", evict.retry_edge) : "not retried", read.accept));
-    wait_line(owner, line, 1000);
-    if (!grant_log.exists(line) || grant_log[line] < evict.retry_edge)
-      fail("bench", $sformatf("the owner's read of line %s was not executed after the set closed", line_text(line)));
-    cycles(300);
-    $display("c3: evict retried at %0d, read accepted at %0d and granted at %0d, %0d evict retries discarded",
-             evict.retry_edge, read.accept, grant_log[line], source.discarded_evict_retries);
+    if (!opener.grant_seen || evict.accept < 0 || read.accept < evict.accept || read.accept >= opener.grant_edge)
+      finish_with("bench", $sformatf("the sequence was not arranged: evict accepted at %0d, read at %0d, set closed at %0d",
+                                     evict.accept, read.accept, opener.grant_seen ? opener.grant_edge : -1));
+    if (!read.retry_seen || read.retry_edge >= opener.grant_edge || read.grant_seen)
+      fail("open set", $sformatf("the owner's read of line %s, accepted at %0d while its set was open until %0d, got %s",
+                                 line_text(line), read.accept, opener.grant_edge, answer_text(read)));
+    cycles(8);
 
-    // a writer must find the owner listed
+    // the evict was executed: no snoop to the owner
     source.ack_delay_low = 4;
     source.ack_delay_high = 8;
+    snoop_log.delete(line);
+    read_and_wait(OP_READ_UNIQUE, later, line);
+    if (snoop_log.exists(line) && snoop_log[line][owner])
+      fail("evict on open set", $sformatf("agent %0d evicted line %s at %0d, and agent %0d's read unique of it snooped agent %0d",
+                                          owner, line_text(line), evict.accept, later, owner));
+    if (!source.agents[owner].pending.exists(line) || source.agents[owner].pending[line] != read)
+      fail("bench", $sformatf("the owner's read of line %s went out again before agent %0d's read unique", line_text(line), later));
+
+    // the owner's read is granted after the set closed, and a writer finds it listed
+    for (int n = 0; n < 1000 && source.agents[owner].pending.exists(line); n++)
+      @(posedge clk);
+    if (source.agents[owner].pending.exists(line) || !grant_log.exists(line) || grant_log[line] <= opener.grant_edge)
+      fail("open set", $sformatf("the owner's read of line %s was not granted after the set closed", line_text(line)));
+    $display("c3: evict accepted at %0d on the open set, read accepted at %0d, retried at %0d and granted at %0d, set closed at %0d",
+             evict.accept, read.accept, read.retry_edge, grant_log[line], opener.grant_edge);
+    source.retry_delay_low = 2;
+    source.retry_delay_high = 8;
+    snoop_log.delete(line);
     read_and_wait(OP_READ_UNIQUE, later, line);
     if (!snoop_log.exists(line) || !snoop_log[line][owner])
-      fail("evict retry", $sformatf("agent %0d holds line %s, and agent %0d read it unique without a snoop to it",
-                                    owner, line_text(line), later));
+      fail("evict on open set", $sformatf("agent %0d holds line %s again, and agent %0d read it unique without a snoop to it",
+                                          owner, line_text(line), later));
   endtask
 
   // Both request ports feed bank 5 with reads and evicts to ever
@@ -2646,7 +2665,7 @@ module prs_tb;
     return whole == 0 ? 0 : (part * 1000 + whole / 2) / whole;
   endfunction
 
-  // An evict collision hands the same-set priority of bank 2 to port 1
+  // A read collision hands the same-set priority of bank 2 to port 1
   // while port 0 keeps the tracker priority. Then in every round both ports
   // read bank 2 set 7 at one edge with one tracker entry free, and a retried
   // read is sent again together with the other port's read.
@@ -2659,7 +2678,7 @@ module prs_tb;
     line_t line_of[2];
     txn reads[2];
     txn held[$];
-    txn evicts[2];
+    txn first[2];
     longint start_edge;
     longint last_answer;
     int open_held;
@@ -2669,7 +2688,6 @@ module prs_tb;
     set_agents(256, 8);
     source.ack_delay_low = 2;
     source.ack_delay_high = 6;
-    source.evict_retry_delay = 8;
 
     // one line in each way of bank 2 set 7, one agent on each port
     read_and_wait(OP_READ_SHARED, 2, make_line(2, 7, 2100));
@@ -2688,18 +2706,24 @@ module prs_tb;
     source.ack_delay_low = 2;
     source.ack_delay_high = 6;
 
-    // evict collision on bank 2 set 7, which port 0 wins after the reset
-    evicts[0] = issue(OP_EVICT, 2, make_line(2, 7, 2100));
-    evicts[1] = issue(OP_EVICT, 3, make_line(2, 7, 2101));
-    for (int n = 0; n < 100 && !evicts[1].retry_seen; n++)
+    // The two agents read their own lines of bank 2 set 7 again at one edge,
+    // so that no victim is snooped. Port 0 wins after the reset and takes the
+    // last entry alone, so the tracker priority stays with it.
+    first[0] = issue(OP_READ_SHARED, 2, make_line(2, 7, 2100));
+    first[1] = issue(OP_READ_SHARED, 3, make_line(2, 7, 2101));
+    for (int n = 0; n < 100 && !(answered(first[0]) && answered(first[1])); n++)
       @(posedge clk);
-    if (evicts[0].accept < 0 || evicts[0].accept != evicts[1].accept)
-      fail("bench", $sformatf("the evicts of bank 2 set 7 were accepted at %0d and %0d, not at one edge",
-                              evicts[0].accept, evicts[1].accept));
-    if (evicts[0].retry_seen || !evicts[1].retry_seen)
-      fail("same-set priority", $sformatf("in the first collision after the reset the evict of port 0 was %s and that of port 1 %s",
-                                          evicts[0].retry_seen ? "retried" : "executed", evicts[1].retry_seen ? "retried" : "executed"));
-    $display("r8: evicts of bank 2 set 7 accepted at %0d, port 1 retried at %0d", evicts[0].accept, evicts[1].retry_edge);
+    if (first[0].accept < 0 || first[0].accept != first[1].accept)
+      fail("bench", $sformatf("the reads of bank 2 set 7 were accepted at %0d and %0d, not at one edge",
+                              first[0].accept, first[1].accept));
+    if (!first[0].grant_seen || !first[1].retry_seen)
+      fail("same-set priority", $sformatf("in the first collision after the reset the read of port 0 was %s and that of port 1 %s",
+                                          answer_text(first[0]), answer_text(first[1])));
+    $display("r8: reads of bank 2 set 7 accepted at %0d, port 0 %s, port 1 %s", first[0].accept,
+             answer_text(first[0]), answer_text(first[1]));
+
+    // the retried read is granted before the rounds
+    wait_line(3, make_line(2, 7, 2101), 200);
     cycles(3 * R8_GAP);
 
     // reads are sent again only when the round starts
@@ -3006,7 +3030,6 @@ module prs_tb;
     break_c6 = $test$plusargs("break_c6");
     break_m2 = $test$plusargs("break_m2");
     source = new(seed * 7919 + test.len());
-    source.break_evict_retry = $test$plusargs("break_c3");
     source.break_exclusive_write = break_c6;
     source.break_modified_read = $test$plusargs("break_reread");
     $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period);
