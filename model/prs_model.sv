@@ -34,8 +34,8 @@ package prs_model_pkg;
   localparam int FREE_EARLY = 2;
   localparam int FREE_LATE = 2;
 
-  // an evict that no retry has answered after this many cycles was executed
-  localparam int RETRY_WAIT = 4000;
+  // a settled request keeps its route this long, so that a second response is caught
+  localparam int ROUTE_KEEP = 8000;
   // a lookup has happened this many cycles after its accept
   localparam int SETTLE = 200;
   localparam int MAX_COMBINATIONS = 4096;
@@ -59,12 +59,15 @@ package prs_model_pkg;
   typedef bit [36:0] line_t;
 
   // A poison-pending way is modified with no sharer, and names the domain
-  // reset whose record it waits for.
+  // reset whose record it waits for and the dead agent that owned it. Until
+  // the poison gate opens the way is held with no record, which the ports
+  // cannot tell from a pending way whose record has not left.
   typedef struct packed {
     bit [25:0] tag;
     bit [1:0] state;
     bit [31:0] sharers;
     bit [15:0] pending_epoch;
+    bit [4:0] pending_owner;
   } way_t;
 
   typedef struct packed {
@@ -539,6 +542,8 @@ package prs_model_pkg;
       outcome_t outcome_of[txn];
       bit claimed[txn];
       bit needs_claim[txn];
+      txn written_back[$];
+      poison_expect spared[$];
 
       int reached = -1;
 
@@ -629,6 +634,7 @@ package prs_model_pkg;
               expected.push_back(wanted);
               entry.sharers = 0;
               entry.pending_epoch = mask.epoch[15:0];
+              entry.pending_owner = wanted.agent[4:0];
               state = put_way(state, w, entry);
               continue;
             end
@@ -654,7 +660,21 @@ package prs_model_pkg;
               longint acked = -1;
               if (answered != null)
                 acked = answered.ack_edge[result.owner];
-              if (acked < 0 || acked > mask.accept - 3) begin
+
+              // the owner's evict crossed the snoop, so memory holds its data
+              if (crossed_snoop(order, choice, k, last, result)) begin
+                poison_expect written = new();
+                written.line = result.snoop_line;
+                written.agent = result.owner;
+                spared.push_back(written);
+                if (last.grant_seen && last.grant_poisoned) begin
+                  if (verbose)
+                    reason = $sformatf("grant of txn %0d (%s by agent %0d, line %s) is poisoned, though its modified owner %0d evicted line %s before the mask",
+                                       last.id, op_name(last.op), last.agent, line_text(last.line), result.owner,
+                                       line_text(result.snoop_line));
+                  return 0;
+                end
+              end else if (acked < 0 || acked > mask.accept - 3) begin
                 wanted = new();
                 wanted.line = result.snoop_line;
                 wanted.agent = result.owner;
@@ -695,11 +715,12 @@ package prs_model_pkg;
           continue;
         end
 
-        // retried: no lookup, or for a read that the bank retried, a lookup that holds its entry until the retry
+        // A read retried: no lookup, or for a read that the bank retried, a
+        // lookup that holds its entry until the retry. An evict is never retried.
         if (c == CHOICE_RETRIED || c == CHOICE_HELD) begin
           if (request.kind == KIND_LIVE) begin
             bit allowed = request.loses_same_cycle
-                          || (read_op(request.op) && request.may_full)
+                          || request.may_full
                           || openness(last, request.accept, now) != 0;
             if (c == CHOICE_HELD) begin
               if (request.loses_same_cycle || openness(last, request.accept, now) == 1)
@@ -708,7 +729,7 @@ package prs_model_pkg;
               if (!result.retry)
                 return 0;
               last = request;
-            end else if (!allowed && read_op(request.op)) begin
+            end else if (!allowed) begin
               void'(lookup(state, request.op, request.agent, request.line, result, left_view(state, request, 0, now)));
               allowed = result.retry;
               if (allowed)
@@ -720,7 +741,7 @@ package prs_model_pkg;
                                    request.id, op_name(request.op), request.agent, line_text(request.line), request.accept);
               return 0;
             end
-            if (!request.retry_seen && (final_pass || request.op == OP_EVICT && now - request.accept > RETRY_WAIT)) begin
+            if (!request.retry_seen && final_pass) begin
               if (verbose)
                 reason = $sformatf("txn %0d (%s by agent %0d, line %s, accepted at %0d) had to be retried, and no retry came",
                                    request.id, op_name(request.op), request.agent, line_text(request.line), request.accept);
@@ -731,12 +752,27 @@ package prs_model_pkg;
           continue;
         end
 
-        // scrubbed after the mask: no change, no response
+        // Scrubbed after the mask, with no response. The dead agent's own evict
+        // of a way it held modified leaves it invalid with no record, because
+        // memory already holds the data.
         if (c == CHOICE_SCRUBBED) begin
           if (mask == null || mask.epoch != request.epoch)
             return 0;
           if (read_op(request.op))
             last = request;
+          else
+            for (int w = 0; w < 2; w++) begin
+              way_t entry = get_way(state, w);
+              if (pending_way(entry) && entry.pending_epoch == request.epoch[15:0] && entry.pending_owner == request.agent[4:0]
+                  && {entry.tag, index[10:0]} == request.line) begin
+                state = put_way(state, w, '0);
+                for (int e = expected.size() - 1; e >= 0; e--)
+                  if (expected[e].line == request.line && expected[e].agent == request.agent && expected[e].source == index[2:0]
+                      && expected[e].epoch == request.epoch)
+                    expected.delete(e);
+                written_back.push_back(request);
+              end
+            end
           keep_step(keep, i, state, last, used);
           continue;
         end
@@ -758,7 +794,7 @@ package prs_model_pkg;
                                  request.id, op_name(request.op), request.agent, line_text(request.line), request.grant_edge, last.id);
             return 0;
           end
-          if (c != CHOICE_SLIP && openness(last, request.accept, now) == 1) begin
+          if (c != CHOICE_SLIP && read_op(request.op) && openness(last, request.accept, now) == 1) begin
             if (verbose)
               reason = $sformatf("txn %0d (%s by agent %0d, line %s, accepted at %0d) was executed while txn %0d (%s by agent %0d, accepted at %0d, %s) held its set open",
                                  request.id, op_name(request.op), request.agent, line_text(request.line), request.accept, last.id,
@@ -876,9 +912,19 @@ package prs_model_pkg;
             expected[e].required = 0;
           end
         if (!found) begin
-          if (verbose)
+          if (verbose) begin
             reason = $sformatf("poison record for line %s, agent %0d, source %0d is not expected",
                                line_text(poisons[p].line), poisons[p].agent, poisons[p].source);
+            foreach (written_back[k])
+              if (written_back[k].line == poisons[p].line && written_back[k].agent == poisons[p].agent)
+                reason = $sformatf("poison record for line %s, agent %0d, source %0d at %0d, though the agent's evict of it (txn %0d) was accepted at %0d, before the mask",
+                                   line_text(poisons[p].line), poisons[p].agent, poisons[p].source, poisons[p].stamp,
+                                   written_back[k].id, written_back[k].accept);
+            foreach (spared[k])
+              if (spared[k].line == poisons[p].line && spared[k].agent == poisons[p].agent && poisons[p].source == 8)
+                reason = $sformatf("tracker poison record for line %s, agent %0d at %0d, though the agent's evict of the line crossed its snoop",
+                                   line_text(poisons[p].line), poisons[p].agent, poisons[p].stamp);
+          end
           return 0;
         end
       end
@@ -890,6 +936,26 @@ package prs_model_pkg;
           return 0;
         end
       return 1;
+    endfunction
+
+    // An evict of the snooped line by its snooped owner, looked up after the
+    // read and before a later read holds the set, crossed the snoop.
+    function bit crossed_snoop(int order[$], int choice[], int at, txn read, outcome_t result);
+      for (int s = at - 1; s >= 0 && ops[order[s]] != read; s--)
+        if (crossing(ops[order[s]], result))
+          return 1;
+      for (int s = at + 1; s < order.size(); s++) begin
+        txn next = ops[order[s]];
+        if (read_op(next.op) && choice[order[s]] != CHOICE_RETRIED)
+          break;
+        if (crossing(next, result))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit crossing(txn request, outcome_t result);
+      return request.op == OP_EVICT && request.agent == result.owner && request.line == result.snoop_line;
     endfunction
 
     function void choices_of(txn request, int index_in_ops, longint now, ref int list[$]);
@@ -913,7 +979,8 @@ package prs_model_pkg;
           list.push_back(CHOICE_SLIP);
         return;
       end
-      list.push_back(CHOICE_RETRIED);
+      if (read_op(request.op))
+        list.push_back(CHOICE_RETRIED);
       if (read_op(request.op) && request.may_full && request.kind == KIND_LIVE)
         list.push_back(CHOICE_HELD);
       list.push_back(CHOICE_EXECUTED);
@@ -931,14 +998,18 @@ package prs_model_pkg;
 
     // The next request of the set, from the other port, that a request may
     // be looked up after: a flit held at one port can reach its bank after
-    // later flits of the other. A request answered before that one was
-    // accepted cannot, and one of the same port keeps its place.
+    // later flits of the other, and two flits of one edge that did not
+    // collide are queued in the order of the bank's queue priority. A request
+    // answered before that one was accepted cannot, and one of the same port
+    // keeps its place.
     function int next_other_port(int i);
       txn request = ops[i];
       for (int j = i + 1; j < ops.size(); j++) begin
         if (ops[j].op == OP_MASK)
           continue;
-        if (ops[j].port == request.port || ops[j].accept <= request.accept)
+        if (ops[j].port == request.port)
+          return -1;
+        if (ops[j].accept == request.accept && (request.loses_same_cycle || ops[j].loses_same_cycle))
           return -1;
         if (request.grant_seen && request.grant_edge <= ops[j].accept
             || request.retry_seen && request.retry_edge <= ops[j].accept)
@@ -1072,8 +1143,10 @@ package prs_model_pkg;
         if (furthest >= 0 && furthest < ops.size())
           void'(replay(furthest_choice, mask_list, furthest_position, now, final_pass, 1, null));
         closest = reason;
-        foreach (ops[i])
-          choice[i] = lists[i][lists[i].size() > 1 ? 1 : 0];
+        foreach (ops[i]) begin
+          int executed[$] = lists[i].find_first_index(x) with (x == CHOICE_EXECUTED);
+          choice[i] = executed.size() > 0 ? CHOICE_EXECUTED : lists[i][lists[i].size() > 1 ? 1 : 0];
+        end
         position = mask_list;
         for (int j = masks; j >= 0; j--) begin
           reason = "";
@@ -1170,12 +1243,10 @@ package prs_model_pkg;
     function longint next_wake(longint now);
       longint wake = -1;
       foreach (ops[i])
-        if (ops[i].op == OP_EVICT && ops[i].kind == KIND_LIVE && !ops[i].retry_seen) begin
+        if (ops[i].op == OP_EVICT && ops[i].kind == KIND_LIVE) begin
           longint settle = ops[i].accept + SETTLE + 1;
-          longint give_up = ops[i].accept + RETRY_WAIT + 1;
-          longint next = settle > now ? settle : give_up > now ? give_up : -1;
-          if (next >= 0 && (wake < 0 || next < wake))
-            wake = next;
+          if (settle > now && (wake < 0 || settle < wake))
+            wake = settle;
         end
       return wake;
     endfunction
@@ -1241,6 +1312,7 @@ package prs_model_pkg;
     // entries that reads may hold, as an upper bound
     int reads_open;
     longint free_at[$];
+    int held_reads;
     int full_retries;
 
     longint now;
@@ -1284,6 +1356,7 @@ package prs_model_pkg;
       unmatched_high = 0;
       reads_open = 0;
       free_at.delete();
+      held_reads = 0;
       port0_edge = -1;
       port0_request = null;
       foreach (collide_turn[b])
@@ -1335,15 +1408,16 @@ package prs_model_pkg;
       if (request.kind == KIND_FENCED)
         return;
 
-      // same-set rule: the port without the bank's priority is retried, and the priority passes
+      // Same-set rule: of two reads of one set, the port without the bank's
+      // priority is retried, and the priority passes. An evict never collides.
       if (request.port == 0) begin
         port0_edge = stamp;
         port0_request = request;
-      end else if (port0_edge == stamp && port0_request.line[10:0] == request.line[10:0]) begin
+      end else if (port0_edge == stamp && port0_request.line[10:0] == request.line[10:0]
+                   && is_read(port0_request.op) && is_read(request.op)) begin
         if (collide_turn[request.line[2:0]]) begin
           port0_request.loses_same_cycle = 1;
-          if (is_read(port0_request.op))
-            reads_open--;
+          reads_open--;
         end else
           request.loses_same_cycle = 1;
         collide_turn[request.line[2:0]] = !collide_turn[request.line[2:0]];
@@ -1464,6 +1538,8 @@ package prs_model_pkg;
           request.drained = 1;
         end
       end
+      reads_open -= held_reads;
+      held_reads = 0;
     endfunction
 
     // the done report is taken: fence and mask are lifted
@@ -1534,6 +1610,12 @@ package prs_model_pkg;
       end
     endfunction
 
+    // A response taken for a dead requester after the mask leaves its entry
+    // held for the scrub of its line, which ends before the done report.
+    function bit held_after_mask(txn request, longint stamp);
+      return request.kind == KIND_DEAD && reset_active && request.epoch == epoch && stamp > reset_accept;
+    endfunction
+
     function txn grant_or_retry(int op, int agent, bit [9:0] tag, bit [23:0] route, bit poisoned, int request_op,
                                 bit [24:0] line_low, longint stamp);
       txn request;
@@ -1563,12 +1645,22 @@ package prs_model_pkg;
         by_route.delete(route);
         return null;
       end
+      if (op == RSP_RETRY && request.op == OP_EVICT) begin
+        retries++;
+        bench_log::fail("response", $sformatf("retry for evict txn %0d (agent %0d, line %s, accepted at %0d), and an evict is never retried",
+                                              request.id, request.agent, line_text(request.line), request.accept));
+        by_route.delete(route);
+        return null;
+      end
       if (op == RSP_RETRY) begin
         retries++;
         request.retry_seen = 1;
         request.retry_edge = stamp;
         if (is_read(request.op) && !request.loses_same_cycle) begin
-          reads_open--;
+          if (held_after_mask(request, stamp))
+            held_reads++;
+          else
+            reads_open--;
           if (request.may_full)
             full_retries++;
         end
@@ -1582,7 +1674,10 @@ package prs_model_pkg;
         request.grant_edge = stamp;
         request.grant_op = op;
         request.grant_poisoned = poisoned;
-        free_at.push_back(stamp);
+        if (held_after_mask(request, stamp))
+          held_reads++;
+        else
+          free_at.push_back(stamp);
         check_grant_after_acks(request, stamp);
       end
       by_route.delete(route);
@@ -1642,7 +1737,7 @@ package prs_model_pkg;
         last_prune = now;
         foreach (by_route[route])
           if ((by_route[route].committed || by_route[route].kind == KIND_FENCED || by_route[route].drained)
-              && by_route[route].accept < now - 2 * RETRY_WAIT)
+              && by_route[route].accept < now - ROUTE_KEEP)
             stale.push_back(route);
         foreach (stale[i])
           by_route.delete(stale[i]);
