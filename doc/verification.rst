@@ -192,14 +192,20 @@ Agent rules
 ~~~~~~~~~~~
 
 The agent models follow the agent rules of *Interface*, section
-"Transactions", and check three of them as they act. An evict sent again
-after a read of its line, a write to an exclusive copy and a read of a line
-that the agent holds modified are errors. The switches ``+break_c3``,
-``+break_c6`` and ``+break_reread`` make the agents break these rules on
-purpose. With ``+break_reread`` the agents of the random traffic also read
+"Transactions", and check two of them as they act. A write to an exclusive
+copy and a read of a line that the agent holds modified are errors. The
+switches ``+break_c6`` and ``+break_reread`` make the agents break these rules
+on purpose. With ``+break_reread`` the agents of the random traffic also read
 lines that they hold modified again. The eight runs whose random traffic reads
 held lines again (``core_reset``, ``ring_reset``, ``victim``, ``grant_order``,
 ``parity``, ``backpressure`` and both random seeds) then fail on the check.
+
+An evict is never retried, and the reference model fails a run on a retry
+for an evict. ``c3_evict_retry`` has an agent evict a line of a set that a
+downgrade holds open and read the line again right behind the evict, through
+the same port. The evict is executed in its bank's order, the read is retried
+until the set closes and is then granted, and a read unique by another agent
+must snoop the first one.
 
 Two directed sub-cases send a read of a modified line on purpose. In
 ``latency`` the owner reads its lines again to time a hit, and eight of them
@@ -281,8 +287,10 @@ Last free tracker entry
 ``r8_tracker_collide`` checks that two reads colliding on one set at the last
 free tracker entry cannot both be retried. After the core reset, 31 reads hold
 their entries while the owner of their lines leaves the downgrades
-unanswered. Two evicts of bank 2 set 7 then collide, which gives port 1 the
-same-set priority of bank 2 while port 0 keeps the tracker priority. In each
+unanswered. The sharers of the two lines of bank 2 set 7 then read them again
+at one edge. Port 0's read wins the collision and takes the last entry alone,
+which gives port 1 the same-set priority of bank 2 while port 0 keeps the
+tracker priority. In each
 of eight rounds both ports accept a read of a different line of that set at
 one edge, each from an agent of its own port, with one entry free. A retried
 read is sent again 24 cycles after the round's last answer, at the same edge
@@ -324,7 +332,8 @@ sub-case              rounds each round
 The reference model lets a live read of a set be retried until the done
 report when a response port took the grant of a dead requester on that set
 after the mask, because the entry stays held until the scrub of its line
-retires. The three other survivors change no port, and each is proved
+retires. For the same reason it counts that entry as in use until the done
+report when it decides whether the tracker can have been full. The three other survivors change no port, and each is proved
 equal to the RTL (the record of run proof-1). The reset value of the poison
 buffer room flag of bank 6 is written again before any lookup reads it. The
 two mutants of the ring crossing's inject request keep the request high

@@ -2418,9 +2418,9 @@ module prs_tb;
                                        line_text(lines[e])));
   endtask
 
-  // An evict retried on an open set, and a read of the line accepted before
-  // the retry arrives. The read is retried until the set closes and then
-  // executed, and only after that would the evict go out again.
+  // An evict on an open set, and a read of the line by the same agent right
+  // after it. The evict is executed in its bank's order and never retried,
+  // and the read is retried until the set closes and then executed.
   task automatic run_c3_evict_retry();
     int owner = 1;
     int writer = 2;
@@ -2428,6 +2428,7 @@ module prs_tb;
     int later = 4;
     line_t line = make_line(3, 90, 900);
     line_t other = make_line(3, 90, 901);
+    txn opener;
     txn evict;
     txn read;
     run_limit = 20000;
@@ -2441,23 +2442,22 @@ module prs_tb;
     // the set is held open by a downgrade answered after 60 cycles
     source.ack_delay_low = 60;
     source.ack_delay_high = 60;
-    source.evict_retry_delay = 200;
-    void'(issue(OP_READ_SHARED, reader, other));
+    opener = issue(OP_READ_SHARED, reader, other);
     wait_snoop(other, writer, 200);
 
     evict = issue(OP_EVICT, owner, line);
     read = issue(OP_READ_SHARED, owner, line);
-    for (int n = 0; n < 200 && !evict.retry_seen; n++)
-      @(posedge clk);
-    if (!evict.retry_seen || read.accept < 0 || read.accept >= evict.retry_edge)
-      finish_with("bench", $sformatf("the sequence was not arranged: evict %s, read accepted at %0d",
-                                     evict.retry_seen ? $sformatf("retried at %0d", evict.retry_edge) : "not retried", read.accept));
     wait_line(owner, line, 1000);
-    if (!grant_log.exists(line) || grant_log[line] < evict.retry_edge)
-      fail("bench", $sformatf("the owner's read of line %s was not executed after the set closed", line_text(line)));
+    if (evict.accept < 0 || read.accept < 0 || !opener.grant_seen || read.accept >= opener.grant_edge)
+      finish_with("bench", $sformatf("the sequence was not arranged: evict accepted at %0d, read at %0d, the set closed at %0d",
+                                     evict.accept, read.accept, opener.grant_seen ? opener.grant_edge : -1));
+    if (!retry_log.exists(line) || !grant_log.exists(line) || grant_log[line] < opener.grant_edge)
+      fail("bench", $sformatf("the owner's read of line %s was not retried while its set was open and executed after it closed",
+                              line_text(line)));
     cycles(300);
-    $display("c3: evict retried at %0d, read accepted at %0d and granted at %0d, %0d evict retries discarded",
-             evict.retry_edge, read.accept, grant_log[line], source.discarded_evict_retries);
+    $display("c3: evict accepted at %0d on the open set, read accepted at %0d, retried %0d times and granted at %0d, the set closed at %0d",
+             evict.accept, read.accept, retry_log.exists(line) ? retry_log[line] : 0,
+             grant_log.exists(line) ? grant_log[line] : -1, opener.grant_edge);
 
     // a writer must find the owner listed
     source.ack_delay_low = 4;
@@ -2646,7 +2646,7 @@ module prs_tb;
     return whole == 0 ? 0 : (part * 1000 + whole / 2) / whole;
   endfunction
 
-  // An evict collision hands the same-set priority of bank 2 to port 1
+  // A read collision hands the same-set priority of bank 2 to port 1
   // while port 0 keeps the tracker priority. Then in every round both ports
   // read bank 2 set 7 at one edge with one tracker entry free, and a retried
   // read is sent again together with the other port's read.
@@ -2659,7 +2659,7 @@ module prs_tb;
     line_t line_of[2];
     txn reads[2];
     txn held[$];
-    txn evicts[2];
+    txn collided[2];
     longint start_edge;
     longint last_answer;
     int open_held;
@@ -2669,7 +2669,6 @@ module prs_tb;
     set_agents(256, 8);
     source.ack_delay_low = 2;
     source.ack_delay_high = 6;
-    source.evict_retry_delay = 8;
 
     // one line in each way of bank 2 set 7, one agent on each port
     read_and_wait(OP_READ_SHARED, 2, make_line(2, 7, 2100));
@@ -2688,18 +2687,22 @@ module prs_tb;
     source.ack_delay_low = 2;
     source.ack_delay_high = 6;
 
-    // evict collision on bank 2 set 7, which port 0 wins after the reset
-    evicts[0] = issue(OP_EVICT, 2, make_line(2, 7, 2100));
-    evicts[1] = issue(OP_EVICT, 3, make_line(2, 7, 2101));
-    for (int n = 0; n < 100 && !evicts[1].retry_seen; n++)
+    // The sharers read their lines of bank 2 set 7 again at one edge. Port 0
+    // wins the collision after the reset and takes the last entry alone, so
+    // the tracker priority stays with it.
+    collided[0] = issue(OP_READ_SHARED, 2, make_line(2, 7, 2100));
+    collided[1] = issue(OP_READ_SHARED, 3, make_line(2, 7, 2101));
+    for (int n = 0; n < 100 && !(answered(collided[0]) && answered(collided[1])); n++)
       @(posedge clk);
-    if (evicts[0].accept < 0 || evicts[0].accept != evicts[1].accept)
-      fail("bench", $sformatf("the evicts of bank 2 set 7 were accepted at %0d and %0d, not at one edge",
-                              evicts[0].accept, evicts[1].accept));
-    if (evicts[0].retry_seen || !evicts[1].retry_seen)
-      fail("same-set priority", $sformatf("in the first collision after the reset the evict of port 0 was %s and that of port 1 %s",
-                                          evicts[0].retry_seen ? "retried" : "executed", evicts[1].retry_seen ? "retried" : "executed"));
-    $display("r8: evicts of bank 2 set 7 accepted at %0d, port 1 retried at %0d", evicts[0].accept, evicts[1].retry_edge);
+    if (collided[0].accept < 0 || collided[0].accept != collided[1].accept)
+      fail("bench", $sformatf("the reads of bank 2 set 7 were accepted at %0d and %0d, not at one edge",
+                              collided[0].accept, collided[1].accept));
+    if (!collided[0].grant_seen || !collided[1].retry_seen)
+      fail("same-set priority", $sformatf("in the first collision after the reset the read of port 0 was %s and that of port 1 %s",
+                                          answer_text(collided[0]), answer_text(collided[1])));
+    $display("r8: reads of bank 2 set 7 accepted at %0d, port 0 %s, port 1 %s", collided[0].accept,
+             answer_text(collided[0]), answer_text(collided[1]));
+    wait_line(3, make_line(2, 7, 2101), 200);
     cycles(3 * R8_GAP);
 
     // reads are sent again only when the round starts
