@@ -2993,6 +2993,269 @@ module prs_tb;
     m2_case(5, OP_READ_SHARED, 31, 5, make_line(7, 126, 1600), fillers, 450, 250, 2'b11);
   endtask
 
+  // The domain reset is wanted from the falling edge that lies `offset`
+  // cycles after the current one. Flits queued at the current falling edge
+  // go out at the next rising edge and are accepted at the one after, so the
+  // reset is accepted `offset` edges after the first of them.
+  task automatic reset_after(int domain, int offset);
+    repeat (offset)
+      @(negedge clk);
+    reset_wanted_domain = domain;
+    reset_wanted = 1;
+    for (int n = 0; n < 100 && reset_wanted; n++)
+      @(posedge clk);
+    if (reset_wanted)
+      finish_with("domain reset", $sformatf("the reset of domain %0d was not accepted", domain));
+  endtask
+
+  function automatic void clear_records();
+    poison_log.delete();
+    record_log.delete();
+    record_edge_log.delete();
+  endfunction
+
+  function automatic int count_records(line_t line);
+    int count = 0;
+    foreach (record_log[k])
+      count += record_log[k].line == line;
+    return count;
+  endfunction
+
+  // the done report of the reset came, and no record for the line left in it
+  function automatic void expect_no_record(string name, line_t line, string why);
+    if (done_edge <= reset_accept_edge)
+      fail("domain reset", $sformatf("%s: no done report for the reset accepted at %0d", name, reset_accept_edge));
+    foreach (record_log[k])
+      if (record_log[k].line == line && record_edge_log[k] > reset_accept_edge)
+        fail("poison cause", $sformatf("%s: poison record for line %s naming agent %0d, source %0d, left at %0d, %0d edges after the reset of domain %0d was accepted, though %s",
+                                       name, line_text(line), record_log[k].agent, record_log[k].source, record_edge_log[k],
+                                       record_edge_log[k] - reset_accept_edge, record_log[k].domain, why));
+  endfunction
+
+  // Agent 14 of domain 3 evicts its modified line, and the reset of domain 3
+  // is accepted one, two and three edges after the evict. The evict is
+  // looked up as a scrub, and the line must become invalid with no record.
+  task automatic run_d1_evict_scrub();
+    int owner = 14;
+    int reader = 16;
+    line_t line = 37'h00000fa628;
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+
+    for (int offset = 1; offset <= 3; offset++) begin
+      txn evict;
+      read_and_wait(OP_READ_UNIQUE, owner, line);
+      if (!source.agents[owner].state_of.exists(line) || source.agents[owner].state_of[line] != STATE_MODIFIED)
+        fail("bench", $sformatf("d1 scrub, offset %0d: agent %0d does not hold line %s modified", offset, owner, line_text(line)));
+      forget_logs();
+      clear_records();
+
+      @(negedge clk);
+      evict = issue(OP_EVICT, owner, line, 0);
+      reset_after(3, offset);
+      if (evict.accept < 0 || reset_accept_edge != evict.accept + offset)
+        fail("bench", $sformatf("d1 scrub, offset %0d: evict accepted at %0d, reset at %0d", offset, evict.accept, reset_accept_edge));
+      wait_reset_done(4000);
+      expect_no_record("d1_evict_scrub", line, $sformatf("agent %0d wrote it back and its evict was accepted at %0d", owner, evict.accept));
+      $display("d1 scrub: evict accepted at %0d, reset at %0d, done at %0d, %0d records for line %s",
+               evict.accept, reset_accept_edge, done_edge, count_records(line), line_text(line));
+
+      // the line is invalid, so a live read misses
+      read_and_wait(OP_READ_SHARED, reader, line);
+      expect_miss(line);
+    end
+  endtask
+
+  // Agent 3 of domain 0 evicts its modified line while agent 25's read
+  // unique of the other line of the set waits for agent 29. Both response
+  // ports are held, so that a retry of the evict could reach agent 3 only
+  // after the reset of domain 0, accepted at the edge after the evict, and
+  // agent 3 would never send it again.
+  task automatic run_d1_evict_retried();
+    int owner = 3;
+    int holder = 29;
+    int reader = 25;
+    line_t line = 37'h00007d0058;
+    line_t other = 37'h00009c4058;
+    bit [41:0] ack_key = {5'd29, other};
+    txn evict;
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    read_and_wait(OP_READ_UNIQUE, owner, line);
+    read_and_wait(OP_READ_UNIQUE, holder, other);
+
+    // the set is held open by agent 29's slow acknowledge
+    source.ack_delay_low = 30;
+    source.ack_delay_high = 30;
+    void'(issue(OP_READ_UNIQUE, reader, other));
+    wait_snoop(other, holder, 200);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    forget_logs();
+    clear_records();
+
+    rsp_stall = 2'b11;
+    @(negedge clk);
+    evict = issue(OP_EVICT, owner, line, 1);
+    reset_after(0, 1);
+    cycles(6);
+    rsp_stall = 2'b00;
+    wait_reset_done(4000);
+    wait_all(2000);
+
+    if (evict.accept < 0 || reset_accept_edge != evict.accept + 1)
+      fail("bench", $sformatf("d1 retried: evict accepted at %0d, reset at %0d", evict.accept, reset_accept_edge));
+    if (evict.retry_seen && evict.retry_edge <= reset_accept_edge)
+      fail("bench", $sformatf("d1 retried: the retry of the evict left at %0d, before the reset accepted at %0d",
+                              evict.retry_edge, reset_accept_edge));
+    if (!ack_log.exists(ack_key) || ack_log[ack_key] <= reset_accept_edge)
+      fail("bench", $sformatf("d1 retried: agent %0d acknowledged line %s %s, not after the reset accepted at %0d", holder,
+                              line_text(other), ack_log.exists(ack_key) ? $sformatf("at %0d", ack_log[ack_key]) : "never",
+                              reset_accept_edge));
+    expect_no_record("d1_evict_retried", line, $sformatf("agent %0d wrote it back and its evict was accepted at %0d", owner, evict.accept));
+    $display("d1 retried: evict accepted at %0d and %s, reset at %0d, acknowledge of agent %0d at %0d, done at %0d, %0d records for line %s",
+             evict.accept, evict.retry_seen ? $sformatf("retried at %0d", evict.retry_edge) : "not retried", reset_accept_edge,
+             holder, ack_log.exists(ack_key) ? ack_log[ack_key] : -1, done_edge, count_records(line), line_text(line));
+  endtask
+
+  // Live agent 9 evicts a line of set 64 of bank 0 at edge e, agent 21 of
+  // domain 5 evicts its modified line of the same set at e + 1, and the reset
+  // of domain 5 is accepted at e + 2.
+  task automatic run_d1_evict_queued();
+    int owner = 21;
+    int live = 9;
+    line_t line = 37'h00007d0a00;
+    line_t other = 37'h00009c4a00;
+    txn first;
+    txn evict;
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    read_and_wait(OP_READ_UNIQUE, owner, line);
+    read_and_wait(OP_READ_SHARED, live, other);
+    forget_logs();
+    clear_records();
+
+    @(negedge clk);
+    first = issue(OP_EVICT, live, other, 1);
+    evict = issue(OP_EVICT, owner, line, 1);
+    reset_after(5, 2);
+    if (first.accept < 0 || evict.accept != first.accept + 1 || reset_accept_edge != first.accept + 2)
+      fail("bench", $sformatf("d1 queued: evicts accepted at %0d and %0d, reset at %0d", first.accept, evict.accept, reset_accept_edge));
+    wait_reset_done(4000);
+    expect_no_record("d1_evict_queued", line, $sformatf("agent %0d wrote it back and its evict was accepted at %0d", owner, evict.accept));
+    $display("d1 queued: evicts accepted at %0d and %0d, reset at %0d, done at %0d, %0d records for line %s",
+             first.accept, evict.accept, reset_accept_edge, done_edge, count_records(line), line_text(line));
+  endtask
+
+  // Live agent 8 holds line X of bank 0 set 3 modified, and live agent 9
+  // line Z of the same set. Both response ports are held while 17 read
+  // misses of port 1 fill bank 0, the last of them waiting in port 1's
+  // ingress. Port 1 accepts agent 9's evict of Z at edge e, and port 0 agent
+  // 4's read unique of X at e + 1, both with the set closed. Once the
+  // response ports are ready again the read is queued ahead of the evict, X
+  // becomes modified for agent 4 and agent 8 is snooped, and agent 8
+  // acknowledges dirty long after the reset of domain 1. Each round starts
+  // from a reset of the core, so that every port priority is back at port
+  // 0, and the reset of domain 1 is accepted one edge later than in the
+  // round before, from e + 27 to e + 38. In some rounds the evict is then
+  // looked up after the mask while the read's entry is open. No round may
+  // make a record for X.
+  task automatic run_d2_held_line();
+    int owner = 8;
+    int evicter = 9;
+    int dead = 4;
+    int reader = 10;
+    line_t held = 37'h0000bb8018;
+    line_t other = 37'h0000dac018;
+    bit [41:0] ack_key = {5'd8, held};
+    int entries_held = 0;
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+
+    for (int offset = 27; offset <= 38; offset++) begin
+      txn fillers[$];
+      txn evict;
+      txn read;
+      bit snooped;
+      if (offset > 27) begin
+        quiesce(4000);
+        model.final_check(cycle);
+        core_reset_pulse(8);
+        wait_ready(4000);
+      end
+      source.ack_delay_low = 4;
+      source.ack_delay_high = 8;
+      read_and_wait(OP_READ_UNIQUE, owner, held);
+      read_and_wait(OP_READ_SHARED, evicter, other);
+      forget_logs();
+      clear_records();
+      ack_log.delete(ack_key);
+
+      // bank 0 full behind held response ports
+      source.ack_delay_low = 60;
+      source.ack_delay_high = 60;
+      rsp_stall = 2'b11;
+      for (int k = 0; k < 17; k++)
+        fillers.push_back(issue(OP_READ_SHARED, 11 + 2 * (k % 7), make_line(0, 100 + k, 3000), 1));
+      for (int n = 0; n < 100 && fillers[16].accept < 0; n++)
+        @(posedge clk);
+      cycles(4);
+
+      // evict at e, read at e + 1, response ports ready from e + 10
+      @(negedge clk);
+      evict = issue(OP_EVICT, evicter, other, 1);
+      @(negedge clk);
+      read = issue(OP_READ_UNIQUE, dead, held, 0);
+      repeat (9)
+        @(negedge clk);
+      rsp_stall = 2'b00;
+      reset_after(1, offset - 10);
+      if (fillers[16].accept < 0 || fillers[16].accept >= evict.accept || evict.accept < 0 || read.accept != evict.accept + 1
+          || reset_accept_edge != evict.accept + offset)
+        fail("bench", $sformatf("d2 offset %0d: last miss accepted at %0d, evict at %0d, read at %0d, reset at %0d", offset,
+                                fillers[16].accept, evict.accept, read.accept, reset_accept_edge));
+      wait_reset_done(4000);
+      wait_all(2000);
+
+      // agent 8's written-back data is good, so no record may cover X
+      snooped = snoop_log.exists(held) && snoop_log[held][owner];
+      if (snooped && (!ack_log.exists(ack_key) || ack_log[ack_key] <= reset_accept_edge))
+        fail("bench", $sformatf("d2 offset %0d: agent %0d was snooped for line %s and acknowledged %s, not after the reset accepted at %0d",
+                                offset, owner, line_text(held), ack_log.exists(ack_key) ? $sformatf("at %0d", ack_log[ack_key]) : "never",
+                                reset_accept_edge));
+      expect_no_record("d2_held_line", held, snooped
+                       ? $sformatf("agent %0d of domain 1 was never granted it and live agent %0d acknowledged dirty at %0d", dead, owner, ack_log[ack_key])
+                       : $sformatf("live agent %0d holds it modified", owner));
+      $display("d2: offset %0d, evict accepted at %0d, read at %0d, reset at %0d, agent %0d %s, done at %0d, %0d records for line %s",
+               offset, evict.accept, read.accept, reset_accept_edge, owner,
+               snooped ? $sformatf("snooped and acknowledged dirty at %0d", ack_log[ack_key]) : "not snooped",
+               done_edge, count_records(held), line_text(held));
+
+      // the held line is invalid, so a live read misses
+      if (snooped) begin
+        entries_held++;
+        source.ack_delay_low = 4;
+        source.ack_delay_high = 8;
+        read_and_wait(OP_READ_SHARED, reader, held);
+        expect_miss(held);
+      end
+    end
+    $display("d2: %0d of 12 rounds held agent %0d's entry for line %s under the mask", entries_held, dead, line_text(held));
+    if (entries_held == 0)
+      fail("bench", $sformatf("d2: in no round was agent %0d snooped for line %s, so no read of agent %0d was open under the mask",
+                              owner, line_text(held), dead));
+  endtask
+
   initial begin
     model = new();
     registers = new();
@@ -3031,6 +3294,10 @@ module prs_tb;
       "c5_ack_buffer": run_c5_ack_buffer();
       "c6_exclusive_clean": run_c6_exclusive_clean();
       "m2_drain_snoop": run_m2_drain_snoop();
+      "d1_evict_scrub": run_d1_evict_scrub();
+      "d1_evict_retried": run_d1_evict_retried();
+      "d1_evict_queued": run_d1_evict_queued();
+      "d2_held_line": run_d2_held_line();
       default: finish_with("bench", $sformatf("no run is named %s", test));
     endcase
     if (!finished) begin
