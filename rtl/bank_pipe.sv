@@ -9,6 +9,9 @@ module bank_pipe
   input  logic [31:0]   dead_mask_central,
   input  logic          mask_load_central,
   input  logic          walk_start_central,
+  input  logic          poison_open_central,
+  output logic          queue_mark,
+  output logic          dead_in_pipe,
   input  logic          head_valid,
   input  bank_request_t head,
   output logic          pop,
@@ -48,6 +51,7 @@ module bank_pipe
   // local mask copy
   logic [31:0] dead_mask;
   logic        walk_start;
+  logic        poison_open;
   logic        mask_clk;
 
   clock_gate u_gate_mask (
@@ -65,10 +69,13 @@ module bank_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst)
+    if (core_rst) begin
       walk_start <= 1'b0;
-    else
+      poison_open <= 1'b0;
+    end else begin
       walk_start <= walk_start_central;
+      poison_open <= poison_open_central;
+    end
   end
 
   // pipeline state
@@ -102,6 +109,7 @@ module bank_pipe
   logic          s3_owner_kept;
   logic [31:0]   s3_snoop_vector;
   logic [25:0]   s3_snoop_tag;
+  logic          s3_notice;
   logic [1:0]    s3_poison;
   logic [1:0]    s3_numbered;
   logic [4:0]    s3_poison_agent0;
@@ -125,6 +133,7 @@ module bank_pipe
   logic        update_owner_kept;
   logic [31:0] update_snoop_vector;
   logic [25:0] update_snoop_tag;
+  logic        update_notice;
   logic [1:0]  update_poison;
   logic [4:0]  update_poison_agent0;
   logic [4:0]  update_poison_agent1;
@@ -138,6 +147,7 @@ module bank_pipe
     .domain         (s2_request.domain),
     .tag            (s2_request.tag),
     .dead_mask      (dead_mask),
+    .poison_open    (poison_open),
     .record_left    (s2_left),
     .tag_matched    (s2_match),
     .new_way0       (update_way0),
@@ -154,6 +164,7 @@ module bank_pipe
     .owner_kept     (update_owner_kept),
     .snoop_vector   (update_snoop_vector),
     .snoop_tag      (update_snoop_tag),
+    .evict_notice   (update_notice),
     .poison         (update_poison),
     .poison_agent0  (update_poison_agent0),
     .poison_agent1  (update_poison_agent1),
@@ -163,6 +174,7 @@ module bank_pipe
   // walker
   logic       init_active;
   logic       walk_request;
+  logic       walk_wanted;
   logic       walk_issue;
   logic       walk_retire;
 
@@ -204,7 +216,7 @@ module bank_pipe
   logic s1_free;
   logic freeze;
 
-  assign s3_has_result = s3_result_wait | s3_result_free;
+  assign s3_has_result = s3_result_wait | s3_result_free | s3_notice;
   assign s3_retire = s3_valid
                    & ~(s3_grant_now & obuf_full)
                    & ~(s3_has_result & result_valid)
@@ -250,7 +262,9 @@ module bank_pipe
   assign scrub_issue = issue_allowed & scrub_ready;
   assign head_first = head_ready & ~walk_first & ~scrub_ready;
   assign live_issue = issue_allowed & head_first;
-  assign walk_issue = issue_allowed & ~live_issue & ~scrub_ready & walk_request & ~walk_blocked & ~walk_open & walk_room;
+  // the walker starts reading once the poison gate is open
+  assign walk_wanted = walk_request & poison_open;
+  assign walk_issue = issue_allowed & ~live_issue & ~scrub_ready & walk_wanted & ~walk_blocked & ~walk_open & walk_room;
   assign pop = live_issue;
   assign scrub_taken = scrub_issue;
 
@@ -260,12 +274,12 @@ module bank_pipe
   logic                           walk_urgent;
 
   assign walk_urgent = walk_wait[$clog2(WALK_PATIENCE)];
-  assign walk_first = walk_urgent & walk_request & ~walk_blocked & ~walk_open & walk_room;
+  assign walk_first = walk_urgent & walk_wanted & ~walk_blocked & ~walk_open & walk_room;
 
   always_ff @(posedge clk) begin
     if (core_rst | walk_issue)
       walk_wait <= '0;
-    else if (walk_request & ~walk_urgent)
+    else if (walk_wanted & ~walk_urgent)
       walk_wait <= walk_wait + 1'b1;
   end
 
@@ -434,6 +448,7 @@ module bank_pipe
       s3_grant_now <= 1'b0;
       s3_result_wait <= 1'b0;
       s3_result_free <= 1'b0;
+      s3_notice <= 1'b0;
       s3_poison <= '0;
       s3_parity_error <= '0;
     end else begin
@@ -441,6 +456,7 @@ module bank_pipe
       s3_grant_now <= update_grant_now;
       s3_result_wait <= update_result_wait;
       s3_result_free <= update_result_free;
+      s3_notice <= update_notice;
       s3_poison <= update_poison;
       s3_parity_error <= update_parity_error;
     end
@@ -579,6 +595,9 @@ module bank_pipe
 
   always_ff @(posedge result_clk) begin
     result.free <= s3_result_free;
+    result.notice <= s3_notice;
+    result.dead <= s3_request.dead;
+    result.agent <= s3_request.agent;
     result.entry <= s3_request.entry;
     result.grant_opcode <= s3_grant_opcode;
     result.poisoned <= s3_poisoned;
@@ -698,6 +717,16 @@ module bank_pipe
                       + {3'b0, s2_valid & (s2_request.kind != KIND_WALK)}
                       + {3'b0, s3_valid & (s3_request.kind != KIND_WALK)};
   assign old_window = old_arm | (old_pending != 4'd0);
+  assign queue_mark = old_arm;
+
+  // requests of dead agents between the queue and the tracker, whose evicts can still clear an entry's modified owner
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      dead_in_pipe <= 1'b0;
+    else
+      dead_in_pipe <= (s1_valid & s1_request.dead) | (s2_valid & s2_request.dead) | (s3_valid & s3_request.dead)
+                    | (result_valid & result.dead);
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
