@@ -201,11 +201,15 @@ held lines again (``core_reset``, ``ring_reset``, ``victim``, ``grant_order``,
 ``parity``, ``backpressure`` and both random seeds) then fail on the check.
 
 An evict is never retried, and the reference model fails a run on a retry
-for an evict. ``c3_evict_retry`` has an agent evict a line of a set that a
-downgrade holds open and read the line again right behind the evict, through
-the same port. The evict is executed in its bank's order, the read is retried
-until the set closes and is then granted, and a read unique by another agent
-must snoop the first one.
+for an evict. ``c3_evict_retry`` holds a set open with a downgrade that is
+answered after 60 cycles, and has the owner of a line of that set evict it
+and read it again right behind the evict, through the same port. The read is
+retried while the set is open, and the owner sends it again only 300 cycles
+later. In between, another agent's read unique of the line must be granted
+with no snoop to the owner, since the evict was executed. The owner's read is
+then granted, and a second read unique by the other agent must snoop the
+owner. On the RTL before evicts were executed on open sets, the evict was
+retried and the first read unique snooped the owner.
 
 Two directed sub-cases send a read of a modified line on purpose. In
 ``latency`` the owner reads its lines again to time a hit, and eight of them
@@ -290,9 +294,10 @@ their entries while the owner of their lines leaves the downgrades
 unanswered. The sharers of the two lines of bank 2 set 7 then read them again
 at one edge. Port 0's read wins the collision and takes the last entry alone,
 which gives port 1 the same-set priority of bank 2 while port 0 keeps the
-tracker priority. In each
-of eight rounds both ports accept a read of a different line of that set at
-one edge, each from an agent of its own port, with one entry free. A retried
+tracker priority. Port 1's read is retried, and it is sent again and granted
+before the first round. In each of eight rounds both ports accept a read of a
+different line of that set at one edge, each from an agent of its own port,
+with one entry free. A retried
 read is sent again 24 cycles after the round's last answer, at the same edge
 as the other port's read, and a granted read is followed by a new read from
 another agent. The log gives one line for each round, and the run fails when

@@ -622,12 +622,8 @@ module prs_tb;
           end
         end
         RSP_GRANT_SHARED, RSP_GRANT_EXCLUSIVE, RSP_GRANT_MODIFIED, RSP_RETRY: begin
-          txn request;
-          if (response.op == RSP_RETRY && response.request_op == OP_EVICT)
-            fail("evict retry", $sformatf("agent %0d got a retry for its evict of line %07h (low bits), route %06h",
-                                          response.agent, response.line_low, response.route));
-          request = model.grant_or_retry(response.op, response.agent, response.tag, response.route, response.poisoned,
-                                         response.request_op, response.line_low, cycle);
+          txn request = model.grant_or_retry(response.op, response.agent, response.tag, response.route, response.poisoned,
+                                             response.request_op, response.line_low, cycle);
           if (request != null) begin
             if (measure_latency && response.op != RSP_RETRY) begin
               int latency = int'(cycle - request.accept);
@@ -3135,17 +3131,13 @@ module prs_tb;
 
     if (evict.accept < 0 || reset_accept_edge != evict.accept + 1)
       fail("bench", $sformatf("d1 retried: evict accepted at %0d, reset at %0d", evict.accept, reset_accept_edge));
-    if (evict.retry_seen && evict.retry_edge <= reset_accept_edge)
-      fail("bench", $sformatf("d1 retried: the retry of the evict left at %0d, before the reset accepted at %0d",
-                              evict.retry_edge, reset_accept_edge));
     if (!ack_log.exists(ack_key) || ack_log[ack_key] <= reset_accept_edge)
       fail("bench", $sformatf("d1 retried: agent %0d acknowledged line %s %s, not after the reset accepted at %0d", holder,
                               line_text(other), ack_log.exists(ack_key) ? $sformatf("at %0d", ack_log[ack_key]) : "never",
                               reset_accept_edge));
     expect_no_record("d1_evict_retried", line, $sformatf("agent %0d wrote it back and its evict was accepted at %0d", owner, evict.accept));
-    $display("d1 retried: evict accepted at %0d and %s, reset at %0d, acknowledge of agent %0d at %0d, done at %0d, %0d records for line %s",
-             evict.accept, evict.retry_seen ? $sformatf("retried at %0d", evict.retry_edge) : "not retried", reset_accept_edge,
-             holder, ack_log.exists(ack_key) ? ack_log[ack_key] : -1, done_edge, count_records(line), line_text(line));
+    $display("d1 retried: evict accepted at %0d, reset at %0d, acknowledge of agent %0d at %0d, done at %0d, %0d records for line %s",
+             evict.accept, reset_accept_edge, holder, ack_log.exists(ack_key) ? ack_log[ack_key] : -1, done_edge, count_records(line), line_text(line));
   endtask
 
   // Live agent 9 evicts a line of set 64 of bank 0 at edge e, agent 21 of
