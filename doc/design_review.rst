@@ -341,11 +341,11 @@ run outside CI and are described with the models.
        ``victim``, ``backpressure``, ``random2`` and ``c5_ack_buffer`` on the
        RTL before the fix
    * - R8
-     - 31 of the 32 tracker entries are held open. An evict collision in
-       bank 2 set 7 passes bank 2's same-set priority to port 1, and the
-       tracker priority stays with port 0. Both ports then accept a read of
-       bank 2 set 7, with different tags, at one edge while one entry is
-       free. Port 0's read loses the same-set rule, and port 1's read loses
+     - A read collision in bank 2 set 7 while many tracker entries are free
+       passes bank 2's same-set priority to port 1, and the tracker priority
+       stays with port 0. 31 of the 32 tracker entries are then held open.
+       Both ports accept a read of bank 2 set 7, with different tags, at one
+       edge while one entry is free. Port 0's read loses the same-set rule, and port 1's read loses
        the tracker contest, which was decided on port 0's search alone. Both
        are retried, the entry stays free, and both priorities pass, to
        opposite ports again. Agents that send their reads again in step are
@@ -359,9 +359,10 @@ run outside CI and are described with the models.
        the tracker priority does not move (*Interface*, "Port priority"). The
        reference model leaves a read that loses a collision out of its count
        of open reads.
-     - ``r8_tracker_collide``: 31 entries held, the priorities set apart by
-       an evict collision, then 8 rounds of colliding reads of one set with
-       one entry free, and every round grants one of the two reads
+     - ``r8_tracker_collide``: the priorities set apart by a read collision
+       while entries are free, 31 entries held, then 8 rounds of colliding
+       reads of one set with one entry free, and every round grants one of
+       the two reads
      - pass on the fixed RTL, 8 of 8 rounds grant a read, alternating
        between the ports (bench-6, commit f3847ef). On the RTL before the
        fix the run fails with both reads retried in all 8 rounds

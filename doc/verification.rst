@@ -289,19 +289,19 @@ Last free tracker entry
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``r8_tracker_collide`` checks that two reads colliding on one set at the last
-free tracker entry cannot both be retried. After the core reset, 31 reads hold
-their entries while the owner of their lines leaves the downgrades
-unanswered. The sharers of the two lines of bank 2 set 7 then read them again
-at one edge. Port 0's read wins the collision and takes the last entry alone,
-which gives port 1 the same-set priority of bank 2 while port 0 keeps the
-tracker priority. Port 1's read is retried, and it is sent again and granted
-before the first round. In each of eight rounds both ports accept a read of a
-different line of that set at one edge, each from an agent of its own port,
-with one entry free. A retried
-read is sent again 24 cycles after the round's last answer, at the same edge
-as the other port's read, and a granted read is followed by a new read from
-another agent. The log gives one line for each round, and the run fails when
-a round retries both reads. On the RTL before the rule that a read losing a
+free tracker entry cannot both be retried. After the core reset, the two
+agents that hold the lines of bank 2 set 7 read them again at one edge. Port
+0's read wins the collision and port 1's read is retried, which gives port 1
+the same-set priority of bank 2, and port 1's read is then sent again and
+granted. Many entries are free at that time, so the tracker priority stays
+with port 0, also on an ingress that lets the losing read contend for an
+entry. Then 31 reads hold their entries while the owner of their lines leaves
+the downgrades unanswered. In each of eight rounds both ports accept a read of
+a different line of that set at one edge, each from an agent of its own port,
+with one entry free. A retried read is sent again 24 cycles after the round's
+last answer, at the same edge as the other port's read, and a granted read is
+followed by a new read from another agent. The log gives one line for each
+round, and the run fails when a round retries both reads. On the RTL before the rule that a read losing a
 collision takes no part in the tracker contest, every round retried both.
 Of the sign-off's mutants, 29 of the 30 drawn over all modules and 18 of the
 20 in control logic are caught by this bench (run mut-3). Four survivors of

@@ -2689,22 +2689,11 @@ module prs_tb;
     read_and_wait(OP_READ_SHARED, 2, make_line(2, 7, 2100));
     read_and_wait(OP_READ_SHARED, 3, make_line(2, 7, 2101));
 
-    // 31 entries held by downgrades that the owner leaves unanswered
-    for (int n = 0; n < R8_HELD; n++)
-      void'(issue(OP_READ_UNIQUE, owner, make_line(n % 8, 64 + n / 8, 2000)));
-    wait_all(2000);
-    source.ack_delay_low = 1000000;
-    source.ack_delay_high = 1000000;
-    for (int n = 0; n < R8_HELD; n++)
-      held.push_back(issue(OP_READ_SHARED, reader, make_line(n % 8, 64 + n / 8, 2000)));
-    for (int n = 0; n < R8_HELD; n++)
-      wait_snoop(held[n].line, owner, 500);
-    source.ack_delay_low = 2;
-    source.ack_delay_high = 6;
-
-    // The two agents read their own lines of bank 2 set 7 again at one edge,
-    // so that no victim is snooped. Port 0 wins after the reset and takes the
-    // last entry alone, so the tracker priority stays with it.
+    // The two agents read their own lines again at one edge, so that no
+    // victim is snooped, and port 0 wins after the reset. This comes before
+    // the entries are held, because a contest for the last entry would move
+    // the tracker priority along on an ingress that lets the losing read
+    // contend, and the rounds would then pass on it.
     first[0] = issue(OP_READ_SHARED, 2, make_line(2, 7, 2100));
     first[1] = issue(OP_READ_SHARED, 3, make_line(2, 7, 2101));
     for (int n = 0; n < 100 && !(answered(first[0]) && answered(first[1])); n++)
@@ -2717,9 +2706,20 @@ module prs_tb;
                                           answer_text(first[0]), answer_text(first[1])));
     $display("r8: reads of bank 2 set 7 accepted at %0d, port 0 %s, port 1 %s", first[0].accept,
              answer_text(first[0]), answer_text(first[1]));
-
-    // the retried read is granted before the rounds
     wait_line(3, make_line(2, 7, 2101), 200);
+
+    // 31 entries held by downgrades that the owner leaves unanswered
+    for (int n = 0; n < R8_HELD; n++)
+      void'(issue(OP_READ_UNIQUE, owner, make_line(n % 8, 64 + n / 8, 2000)));
+    wait_all(2000);
+    source.ack_delay_low = 1000000;
+    source.ack_delay_high = 1000000;
+    for (int n = 0; n < R8_HELD; n++)
+      held.push_back(issue(OP_READ_SHARED, reader, make_line(n % 8, 64 + n / 8, 2000)));
+    for (int n = 0; n < R8_HELD; n++)
+      wait_snoop(held[n].line, owner, 500);
+    source.ack_delay_low = 2;
+    source.ack_delay_high = 6;
     cycles(3 * R8_GAP);
 
     // reads are sent again only when the round starts
