@@ -3272,6 +3272,124 @@ module prs_tb;
                               owner, line_text(held), dead));
   endtask
 
+  // One round of an evict that crosses the snoop of its line. Agent 14 of
+  // domain 3 holds the line modified, and agent 4 of domain 1 reads it unique
+  // while both response ports are held, so the snoop for agent 14 waits at
+  // them. The evict of agent 14 is accepted at edge e, after the read and
+  // behind it on port 0, and the reset of domain 3 at edge e + delay. In the
+  // control round agent 14 sends no evict and its data is lost.
+  task automatic d1_round(int round, bit evicts, int delay);
+    int owner = 14;
+    int reader = 4;
+    int domain = 3;
+    line_t line = make_line(0, 180 + 4 * round, 1700);
+    txn read;
+    txn evict;
+    longint evict_edge = -1;
+    longint record_edge = -1;
+    int record_source = -1;
+    int found = 0;
+    string granted;
+
+    read_and_wait(OP_READ_UNIQUE, owner, line);
+    if (source.agents[owner].state_of[line] != STATE_MODIFIED)
+      finish_with("bench", $sformatf("d1 round %0d: agent %0d does not hold line %s modified", round, owner, line_text(line)));
+    forget_logs();
+    poison_log.delete();
+    record_log.delete();
+    record_edge_log.delete();
+
+    // read unique with the response ports held
+    rsp_stall = 2'b11;
+    cycles(2);
+    read = issue(OP_READ_UNIQUE, reader, line, 0);
+    while (read.accept < 0)
+      @(posedge clk);
+    cycles(12);
+
+    // evict at e, reset accepted at e + delay
+    @(negedge clk);
+    if (evicts)
+      evict = issue(OP_EVICT, owner, line, 0);
+    repeat (delay)
+      @(negedge clk);
+    request_reset(domain);
+    if (evicts) begin
+      evict_edge = evict.accept;
+      if (evict_edge < 0 || reset_accept_edge != evict_edge + delay)
+        finish_with("bench", $sformatf("d1 round %0d: evict accepted at %0d and reset at %0d, not %0d edges apart",
+                                       round, evict_edge, reset_accept_edge, delay));
+    end
+    if (snoop_log.exists(line) || read.grant_seen || read.retry_seen)
+      finish_with("bench", $sformatf("d1 round %0d: line %s was answered before the reset was accepted", round, line_text(line)));
+
+    // the snoop waits past the accept
+    cycles(40);
+    rsp_stall = 2'b00;
+    wait_reset_done(6000);
+    wait_all(3000);
+    if (!snoop_log.exists(line) || !snoop_log[line][owner])
+      fail("bench", $sformatf("d1 round %0d: no snoop of line %s for agent %0d left, so the read was not looked up before the mask",
+                              round, line_text(line), owner));
+
+    foreach (record_log[k])
+      if (record_log[k].line == line && record_log[k].agent == owner) begin
+        found++;
+        record_edge = record_edge_log[k];
+        record_source = record_log[k].source;
+      end
+    granted = read.grant_seen ? response_name(read.grant_op) : "no grant";
+    if (read.grant_poisoned)
+      granted = {granted, " poisoned"};
+
+    // written back: no record and a clean grant
+    if (evicts) begin
+      if (found > 0)
+        fail("poison cause", $sformatf("d1 round %0d: poison record for line %s naming agent %0d left at %0d, though its evict was accepted at %0d, before the reset at %0d",
+                                       round, line_text(line), owner, record_edge, evict_edge, reset_accept_edge));
+      if (!read.grant_seen || read.retry_seen)
+        fail("poison cause", $sformatf("d1 round %0d: the read unique of line %s by agent %0d got %s", round, line_text(line), reader,
+                                       read.retry_seen ? "a retry" : "no grant"));
+      else if (read.grant_op != RSP_GRANT_MODIFIED || read.grant_poisoned)
+        fail("poison cause", $sformatf("d1 round %0d: the read unique of line %s got %s, though agent %0d had written the data back",
+                                       round, line_text(line), granted, owner));
+    end
+
+    // lost: one tracker record, then a poisoned grant
+    else begin
+      if (found != 1 || record_source != 8)
+        fail("poison lost", $sformatf("d1 round %0d: %0d poison records for line %s naming agent %0d, source %0d, expected one from the tracker",
+                                      round, found, line_text(line), owner, record_source));
+      if (!read.grant_seen || read.retry_seen)
+        fail("poison order", $sformatf("d1 round %0d: the read unique of line %s by agent %0d got %s", round, line_text(line), reader,
+                                       read.retry_seen ? "a retry" : "no grant"));
+      else begin
+        if (read.grant_op != RSP_GRANT_MODIFIED || !read.grant_poisoned)
+          fail("poison order", $sformatf("d1 round %0d: the read unique of line %s got %s, its modified owner %0d was reset unacknowledged",
+                                         round, line_text(line), granted, owner));
+        if (found > 0 && read.grant_edge <= record_edge)
+          fail("poison order", $sformatf("d1 round %0d: line %s was granted at %0d, before its poison record left at %0d",
+                                         round, line_text(line), read.grant_edge, record_edge));
+      end
+    end
+    $display("d1 round %0d: %s, reset accepted at %0d, %0d records for the line, %0d in the reset, %s at %0d, done at %0d",
+             round, evicts ? $sformatf("evict accepted at %0d", evict_edge) : "no evict", reset_accept_edge, found,
+             record_log.size(), granted, read.grant_edge, done_edge);
+  endtask
+
+  // the reset accepted one to three edges after the evict, then a control
+  // round without it
+  task automatic run_d1_evict_snooped();
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 2;
+    source.ack_delay_high = 6;
+    for (int delay = 1; delay <= 3; delay++)
+      d1_round(delay - 1, 1, delay);
+    d1_round(3, 0, 2);
+  endtask
+
   initial begin
     model = new();
     registers = new();
@@ -3313,6 +3431,7 @@ module prs_tb;
       "d1_evict_retried": run_d1_evict_retried();
       "d1_evict_queued": run_d1_evict_queued();
       "d2_held_line": run_d2_held_line();
+      "d1_evict_snooped": run_d1_evict_snooped();
       default: finish_with("bench", $sformatf("no run is named %s", test));
     endcase
     if (!finished) begin
