@@ -30,6 +30,9 @@ module prs_tb;
   // cycles from a round's last answer to the reads of the next round
   localparam int R8_GAP = 24;
 
+  // cycles for grants of port 1 to reach the response port registers
+  localparam int D3_FILL = 12;
+
   // ring cycles for a register write to reach the core, or for the status
   // snapshot to catch up with it
   localparam int RING_SETTLE = 20;
@@ -208,6 +211,12 @@ module prs_tb;
   logic [63:0] psn_waiting_data = 0;
   bit done_waiting = 0;
   logic [2:0] done_waiting_domain = 0;
+
+  // request ports not ready while the core is ready
+  bit watch_ready = 0;
+  longint not_ready_cycles = 0;
+  longint not_ready_port[2] = '{0, 0};
+  longint first_not_ready = -1;
 
   // figures
   longint window_start = -1;
@@ -521,6 +530,16 @@ module prs_tb;
       core_ready_edge = cycle;
       if (watch_first_access && req_valid != 2'b11)
         fail("reset", "the held flits were not presented when the ports became ready");
+    end
+
+    if (watch_ready && rst_n && core_ready_edge >= 0 && req_ready !== 2'b11) begin
+      if (first_not_ready < 0)
+        first_not_ready = cycle;
+      not_ready_cycles++;
+      for (int p = 0; p < 2; p++)
+        not_ready_port[p] += req_ready[p] !== 1'b1;
+      if (trace)
+        $display("%0d: request ports ready %b", cycle, req_ready);
     end
 
     // request ports, and how long each flit waited from its first valid cycle
@@ -1118,7 +1137,13 @@ module prs_tb;
     int invalidated;
     int upgrades;
     int reads_resent;
+    int window = 0;
+    int before_reset = 600;
     run_limit = 30000;
+    if ($value$plusargs("window=%d", window) && window > 2400) begin
+      before_reset = (window - 1200) / 2;
+      run_limit = window + 10000;
+    end
     power_on();
     for (int d = 0; d < 8; d++)
       masks[d] = default_mask(d);
@@ -1174,12 +1199,16 @@ module prs_tb;
     invalidated = source.copies_invalidated;
     upgrades = source.upgrades_sent;
     reads_resent = source.reads_resent;
-    cycles(600);
+    watch_ready = 1;
+    cycles(before_reset);
     request_reset(1);
     source.active &= ~32'h00000ff0;
     wait_reset_done(4000);
     cycles(600);
+    while (cycle - window_start < window)
+      @(posedge clk);
     window_end = cycle;
+    watch_ready = 0;
     length = window_end - window_start;
 
     print_figure("requests_per_kcycle", window_flits * 1000 / length);
@@ -1190,6 +1219,11 @@ module prs_tb;
              share(0), share(1), share(2), share(3));
     $display("workload: in the window %0d copies invalidated by snoops, %0d upgrades, %0d reads sent again after a retry",
              source.copies_invalidated - invalidated, source.upgrades_sent - upgrades, source.reads_resent - reads_resent);
+    $display("workload: %0d cycles in the window with a request port not ready, port 0 in %0d and port 1 in %0d",
+             not_ready_cycles, not_ready_port[0], not_ready_port[1]);
+    if (not_ready_cycles > 0)
+      fail("throughput", $sformatf("a request port was not ready in %0d cycles of the sustained window, the first at %0d",
+                                   not_ready_cycles, first_not_ready));
     if (walk_cycles > WALK_LIMIT)
       fail("walk time", $sformatf("done report %0d cycles after the accept, the specification's limit is %0d", walk_cycles, WALK_LIMIT));
   endtask
@@ -3390,6 +3424,95 @@ module prs_tb;
     d1_round(3, 0, 2);
   endtask
 
+  // Two flits of port 0 whose sets are open are accepted at consecutive
+  // edges and retried, and reads of four other banks follow at once. The
+  // sets are held open by downgrades that their owners answer late. Grants
+  // of port 1 fill both response port registers first, and the ports are
+  // held until the given edge after the pair, so that the retries wait.
+  task automatic d3_round(int op, int round, int hold);
+    int bank = round % 8;
+    int set = 20 + round;
+    int tag = 1700 + 8 * round;
+    line_t held[2];
+    line_t owned[2];
+    txn pair[2];
+    txn after[4];
+    longint first_edge;
+    longint not_ready_before = not_ready_cycles;
+
+    // each set holds a shared line of a port 0 agent and a modified line of a port 1 agent
+    for (int k = 0; k < 2; k++) begin
+      held[k] = make_line((bank + k) % 8, set, tag);
+      owned[k] = make_line((bank + k) % 8, set, tag + 1);
+      void'(issue(OP_READ_SHARED, 2 * k, held[k]));
+      void'(issue(OP_READ_UNIQUE, 1 + 2 * k, owned[k]));
+    end
+    wait_all(2000);
+    source.ack_delay_low = 400;
+    source.ack_delay_high = 400;
+    for (int k = 0; k < 2; k++)
+      void'(issue(OP_READ_SHARED, 5 + 2 * k, owned[k]));
+    for (int k = 0; k < 2; k++)
+      wait_snoop(owned[k], 1 + 2 * k, 200);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    cycles(8);
+
+    // port registers full, then the pair and the reads behind it
+    first_not_ready = -1;
+    watch_ready = 1;
+    rsp_stall = 2'b11;
+    for (int k = 0; k < 4; k++)
+      void'(issue(OP_READ_SHARED, 9 + 2 * k, make_line((bank + 6 + k % 2) % 8, set + 8 * (k / 2 + 1), tag + 4), 1));
+    cycles(D3_FILL);
+    for (int k = 0; k < 2; k++)
+      pair[k] = issue(op, 2 * k, op == OP_EVICT ? held[k] : make_line((bank + k) % 8, set, tag + 2), 0);
+    for (int k = 0; k < 4; k++)
+      after[k] = issue(OP_READ_SHARED, 4 + 2 * k, make_line((bank + 2 + k) % 8, set, tag + 3), 0);
+    while (pair[0].accept < 0)
+      @(posedge clk);
+    first_edge = pair[0].accept;
+    while (cycle < first_edge + hold)
+      @(posedge clk);
+    rsp_stall = 2'b00;
+    cycles(8);
+    if (pair[1].accept != first_edge + 1)
+      fail("bench", $sformatf("d3 round %0d: the second %s was accepted at %0d, the first at %0d", round, op_name(op),
+                              pair[1].accept, first_edge));
+    foreach (after[k])
+      if (after[k].accept < 0 || after[k].accept > first_edge + 6 + k)
+        fail("bench", $sformatf("d3 round %0d: read %0d behind the pair was accepted at %0d, the pair at %0d", round, k,
+                                after[k].accept, first_edge));
+
+    // the owners answer, and every request is served
+    foreach (source.acks[k])
+      source.acks[k].due = cycle;
+    wait_all(3000);
+    watch_ready = 0;
+    if (op != OP_EVICT && !(pair[0].retry_seen && pair[1].retry_seen))
+      fail("bench", $sformatf("d3 round %0d: the reads of the open sets were %s and %s", round, answer_text(pair[0]),
+                              answer_text(pair[1])));
+    $display("d3: round %0d, %ss accepted at %0d and %0d, %s and %s, response ports held to edge %0d, %0d cycles with a request port not ready",
+             round, op_name(op), pair[0].accept, pair[1].accept, answer_text(pair[0]), answer_text(pair[1]),
+             first_edge + hold, not_ready_cycles - not_ready_before);
+    if (not_ready_cycles > not_ready_before)
+      fail("throughput", $sformatf("d3 round %0d: a request port was not ready in %0d cycles, the first at edge e+%0d after the %ss accepted at e = %0d and e+1",
+                                   round, not_ready_cycles - not_ready_before, first_not_ready - first_edge, op_name(op), first_edge));
+  endtask
+
+  task automatic run_d3_retry_pair();
+    int round = 0;
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    for (int hold = 0; hold <= 8; hold++)
+      d3_round(OP_READ_SHARED, round++, hold);
+    for (int hold = 0; hold <= 8; hold++)
+      d3_round(OP_EVICT, round++, hold);
+    $display("d3: %0d rounds, %0d cycles with a request port not ready, port 0 in %0d and port 1 in %0d", round,
+             not_ready_cycles, not_ready_port[0], not_ready_port[1]);
+  endtask
+
   initial begin
     model = new();
     registers = new();
@@ -3432,6 +3555,7 @@ module prs_tb;
       "d1_evict_queued": run_d1_evict_queued();
       "d2_held_line": run_d2_held_line();
       "d1_evict_snooped": run_d1_evict_snooped();
+      "d3_retry_pair": run_d3_retry_pair();
       default: finish_with("bench", $sformatf("no run is named %s", test));
     endcase
     if (!finished) begin
