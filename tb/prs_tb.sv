@@ -30,6 +30,10 @@ module prs_tb;
   // cycles from a round's last answer to the reads of the next round
   localparam int R8_GAP = 24;
 
+  // core reset start points over 8 ring cycles, more than one status handshake
+  localparam int D4_POINTS = 332;
+  localparam real D4_SPAN = 80.0;
+
   // cycles for grants of port 1 to reach the response port registers
   localparam int D3_FILL = 12;
 
@@ -3513,6 +3517,135 @@ module prs_tb;
              not_ready_cycles, not_ready_port[0], not_ready_port[1]);
   endtask
 
+  // The ring side captures status_hold at the ring edge after its
+  // synchronized request rises, so status_hold must stay unchanged from that
+  // rise to the acknowledge. A change at the very edge of the capture counts,
+  // whichever of the two events the simulator takes first.
+  bit watch_status = 0;
+  realtime hold_change_time = -1.0;
+  realtime capture_time = -1.0;
+  bit tear_pending = 0;
+  realtime tear_reload_time = 0.0;
+  realtime reset_start_time = 0.0;
+  int reset_low_cycles = 0;
+  int status_captures = 0;
+  int status_tears = 0;
+  int status_tears_close = 0;
+  int d4_torn_points = 0;
+  realtime clk_edge_time = 0.0;
+
+  function automatic bit capture_open();
+    return dut.u_ring_cdc.status_req_ring === 1'b1 && dut.u_ring_cdc.status_ack === 1'b0;
+  endfunction
+
+  always @(dut.u_ring_cdc.status_hold)
+    if (watch_status) begin
+      hold_change_time = $realtime;
+      if ((capture_open() || capture_time == $realtime) && !tear_pending) begin
+        tear_pending = 1;
+        tear_reload_time = $realtime;
+      end
+    end
+
+  always @(posedge ring_clk)
+    if (watch_status && capture_open()) begin
+      status_captures++;
+      capture_time = $realtime;
+      if (hold_change_time == $realtime && !tear_pending) begin
+        tear_pending = 1;
+        tear_reload_time = $realtime;
+      end
+      if (tear_pending) begin
+        status_tears++;
+        if ($realtime - tear_reload_time < 1.0)
+          status_tears_close++;
+        $display("d4: status_hold reloaded at %0d ps and captured at %0d ps, %0d ps later, after a core reset of %0d cycles from %0d ps",
+                 longint'(tear_reload_time * 1000.0), longint'($realtime * 1000.0),
+                 longint'(($realtime - tear_reload_time) * 1000.0), reset_low_cycles, longint'(reset_start_time * 1000.0));
+      end
+      tear_pending = 0;
+    end
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  // A pin change at a clk edge races the synchronizer against the bench's
+  // count of low edges, so it is moved 5 ps later.
+  task automatic clear_of_clk_edge();
+    if ($realtime - clk_edge_time < 0.003 || $realtime - clk_edge_time > period - 0.003)
+      #0.005;
+  endtask
+
+  // STATUS after a core reset: no domain reset, and the mask copy, which
+  // shows as a commit, ended before the core is ready
+  function automatic bit status_possible(bit [31:0] value);
+    return value[3:0] == 0 && value[31:7] == 0 && !(value[6] && value[5]);
+  endfunction
+
+  task automatic d4_point(int point, realtime offset, int low_cycles);
+    bit [31:0] value;
+    int tears_before = status_tears;
+    @(posedge dut.u_ring_cdc.status_req_ring);
+    #(offset);
+    clear_of_clk_edge();
+    reset_start_time = $realtime;
+    reset_low_cycles = low_cycles;
+    rst_n = 0;
+    #(low_cycles * period);
+    clear_of_clk_edge();
+    rst_n = 1;
+    for (int poll = 0; poll < 40; poll++) begin
+      ring_read(ADDRESS_STATUS, value);
+      if (!status_possible(value))
+        fail("status snapshot", $sformatf("point %0d: STATUS reads %08h after a core reset of %0d cycles from %0d ps",
+                                          point, value, low_cycles, longint'(reset_start_time * 1000.0)));
+      if (value[5])
+        break;
+      if (poll == 39)
+        fail("status snapshot", $sformatf("point %0d: STATUS[5] did not come back after a core reset of %0d cycles from %0d ps",
+                                          point, low_cycles, longint'(reset_start_time * 1000.0)));
+    end
+    wait_ready(400);
+    if (status_tears > tears_before)
+      d4_torn_points++;
+  endtask
+
+  task automatic run_d4_status_reset();
+    realtime first_rise;
+    int points = D4_POINTS;
+    int torn_before;
+    int close_before;
+    if ($value$plusargs("points=%d", points) && points < 1)
+      points = 1;
+    run_limit = 10000000;
+    power_on();
+    watch_status = 1;
+    @(posedge dut.u_ring_cdc.status_req_ring);
+    first_rise = $realtime;
+    repeat (4)
+      @(posedge dut.u_ring_cdc.status_req_ring);
+    $display("d4: status handshake of %0.3f ns, start points every %0.3f ns over %0.1f ns from a rise of the ring side's request",
+             ($realtime - first_rise) / 4, D4_SPAN / points, D4_SPAN);
+
+    for (int low_cycles = 4; low_cycles <= 16; low_cycles++) begin
+      torn_before = d4_torn_points;
+      close_before = status_tears_close;
+      for (int point = 0; point < points; point++)
+        d4_point(point, D4_SPAN * point / points, low_cycles);
+      $display("d4: core reset of %0d cycles at %0d start points, status_hold changed under a capture after %0d, %0d of them within 1.0 ns of the capture",
+               low_cycles, points, d4_torn_points - torn_before, status_tears_close - close_before);
+    end
+    watch_status = 0;
+
+    $display("d4: %0d core resets, %0d captures, status_hold changed under a capture after %0d", 13 * points, status_captures,
+             d4_torn_points);
+    if (status_captures < 13 * points)
+      fail("bench", $sformatf("the ring side captured the status snapshot %0d times in %0d core resets", status_captures, 13 * points));
+    if (d4_torn_points > 0)
+      fail("status snapshot", $sformatf("status_hold changed while the ring side's synchronized request was high and not acknowledged, after %0d of %0d core resets of 4 to 16 cycles, %0d of them within 1.0 ns of the capture",
+                                        d4_torn_points, 13 * points, status_tears_close));
+  endtask
+
   initial begin
     model = new();
     registers = new();
@@ -3556,6 +3689,7 @@ module prs_tb;
       "d2_held_line": run_d2_held_line();
       "d1_evict_snooped": run_d1_evict_snooped();
       "d3_retry_pair": run_d3_retry_pair();
+      "d4_status_reset": run_d4_status_reset();
       default: finish_with("bench", $sformatf("no run is named %s", test));
     endcase
     if (!finished) begin
