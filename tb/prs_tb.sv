@@ -3576,14 +3576,15 @@ module prs_tb;
       #0.005;
   endtask
 
-  // STATUS after a core reset: no domain reset, and the mask copy, which
-  // shows as a commit, ended before the core is ready
+  // STATUS after a core reset: no domain reset. Bit 6 is the ring node's
+  // own and shows the mask copy, also beside a snapshot that still lags.
   function automatic bit status_possible(bit [31:0] value);
-    return value[3:0] == 0 && value[31:7] == 0 && !(value[6] && value[5]);
+    return value[3:0] == 0 && value[31:7] == 0;
   endfunction
 
   task automatic d4_point(int point, realtime offset, int low_cycles);
     bit [31:0] value;
+    bit seen_low = 0;
     int tears_before = status_tears;
     @(posedge dut.u_ring_cdc.status_req_ring);
     #(offset);
@@ -3594,16 +3595,21 @@ module prs_tb;
     #(low_cycles * period);
     clear_of_clk_edge();
     rst_n = 1;
+
+    // The initialization outlasts the snapshot's lag, so bit 5 must read 0
+    // before it reads 1 again.
     for (int poll = 0; poll < 40; poll++) begin
       ring_read(ADDRESS_STATUS, value);
       if (!status_possible(value))
         fail("status snapshot", $sformatf("point %0d: STATUS reads %08h after a core reset of %0d cycles from %0d ps",
                                           point, value, low_cycles, longint'(reset_start_time * 1000.0)));
-      if (value[5])
+      seen_low |= !value[5];
+      if (value[5] && seen_low)
         break;
       if (poll == 39)
-        fail("status snapshot", $sformatf("point %0d: STATUS[5] did not come back after a core reset of %0d cycles from %0d ps",
-                                          point, low_cycles, longint'(reset_start_time * 1000.0)));
+        fail("status snapshot", $sformatf("point %0d: STATUS[5] %s after a core reset of %0d cycles from %0d ps", point,
+                                          seen_low ? "did not come back" : "never read 0", low_cycles,
+                                          longint'(reset_start_time * 1000.0)));
     end
     wait_ready(400);
     if (status_tears > tears_before)
