@@ -3616,9 +3616,15 @@ module prs_tb;
       d4_torn_points++;
   endtask
 
+  // Resets of 4 cycles, the shortest, are placed at every start point, the
+  // longer ones at every fourth, each length at its own share of them.
+  // +full_sweep places every length at every start point.
   task automatic run_d4_status_reset();
     realtime first_rise;
     int points = D4_POINTS;
+    bit full_sweep = $test$plusargs("full_sweep");
+    int resets = 0;
+    int placed;
     int torn_before;
     int close_before;
     if ($value$plusargs("points=%d", points) && points < 1)
@@ -3634,22 +3640,27 @@ module prs_tb;
              ($realtime - first_rise) / 4, D4_SPAN / points, D4_SPAN);
 
     for (int low_cycles = 4; low_cycles <= 16; low_cycles++) begin
+      int stride = full_sweep || low_cycles == 4 ? 1 : 4;
+      placed = 0;
       torn_before = d4_torn_points;
       close_before = status_tears_close;
-      for (int point = 0; point < points; point++)
+      for (int point = low_cycles % stride; point < points; point += stride) begin
         d4_point(point, D4_SPAN * point / points, low_cycles);
+        placed++;
+      end
+      resets += placed;
       $display("d4: core reset of %0d cycles at %0d start points, status_hold changed under a capture after %0d, %0d of them within 1.0 ns of the capture",
-               low_cycles, points, d4_torn_points - torn_before, status_tears_close - close_before);
+               low_cycles, placed, d4_torn_points - torn_before, status_tears_close - close_before);
     end
     watch_status = 0;
 
-    $display("d4: %0d core resets, %0d captures, status_hold changed under a capture after %0d", 13 * points, status_captures,
+    $display("d4: %0d core resets, %0d captures, status_hold changed under a capture after %0d", resets, status_captures,
              d4_torn_points);
-    if (status_captures < 13 * points)
-      fail("bench", $sformatf("the ring side captured the status snapshot %0d times in %0d core resets", status_captures, 13 * points));
+    if (status_captures < resets)
+      fail("bench", $sformatf("the ring side captured the status snapshot %0d times in %0d core resets", status_captures, resets));
     if (d4_torn_points > 0)
       fail("status snapshot", $sformatf("status_hold changed while the ring side's synchronized request was high and not acknowledged, after %0d of %0d core resets of 4 to 16 cycles, %0d of them within 1.0 ns of the capture",
-                                        d4_torn_points, 13 * points, status_tears_close));
+                                        d4_torn_points, resets, status_tears_close));
   endtask
 
   initial begin
