@@ -3534,37 +3534,8 @@ module prs_tb;
   int d4_torn_points = 0;
   realtime clk_edge_time = 0.0;
 
-  function automatic bit capture_open();
-    return dut.u_ring_cdc.status_req_ring === 1'b1 && dut.u_ring_cdc.status_ack === 1'b0;
-  endfunction
-
-  always @(dut.u_ring_cdc.status_hold)
-    if (watch_status) begin
-      hold_change_time = $realtime;
-      if ((capture_open() || capture_time == $realtime) && !tear_pending) begin
-        tear_pending = 1;
-        tear_reload_time = $realtime;
-      end
-    end
-
-  always @(posedge ring_clk)
-    if (watch_status && capture_open()) begin
-      status_captures++;
-      capture_time = $realtime;
-      if (hold_change_time == $realtime && !tear_pending) begin
-        tear_pending = 1;
-        tear_reload_time = $realtime;
-      end
-      if (tear_pending) begin
-        status_tears++;
-        if ($realtime - tear_reload_time < 1.0)
-          status_tears_close++;
-        $display("d4: status_hold reloaded at %0d ps and captured at %0d ps, %0d ps later, after a core reset of %0d cycles from %0d ps",
-                 longint'(tear_reload_time * 1000.0), longint'($realtime * 1000.0),
-                 longint'(($realtime - tear_reload_time) * 1000.0), reset_low_cycles, longint'(reset_start_time * 1000.0));
-      end
-      tear_pending = 0;
-    end
+  // the probe bound into ring_cdc counts each rise of its synchronized status request
+  int status_request_count = 0;
 
   always @(posedge clk)
     clk_edge_time = $realtime;
@@ -3582,11 +3553,21 @@ module prs_tb;
     return value[3:0] == 0 && value[31:7] == 0;
   endfunction
 
+  // The probe is not part of the sign-off's bench, which keeps out of the
+  // design, so a run without it fails here instead of waiting for ever.
+  task automatic wait_status_request();
+    int count = status_request_count;
+    for (int n = 0; n < 2000 && status_request_count == count; n++)
+      @(posedge clk);
+    if (status_request_count == count)
+      finish_with("bench", "no status request of ring_cdc seen in 2000 cycles: the status probe is not bound");
+  endtask
+
   task automatic d4_point(int point, realtime offset, int low_cycles);
     bit [31:0] value;
     bit seen_low = 0;
     int tears_before = status_tears;
-    @(posedge dut.u_ring_cdc.status_req_ring);
+    wait_status_request();
     #(offset);
     clear_of_clk_edge();
     reset_start_time = $realtime;
@@ -3632,10 +3613,10 @@ module prs_tb;
     run_limit = 10000000;
     power_on();
     watch_status = 1;
-    @(posedge dut.u_ring_cdc.status_req_ring);
+    wait_status_request();
     first_rise = $realtime;
     repeat (4)
-      @(posedge dut.u_ring_cdc.status_req_ring);
+      wait_status_request();
     $display("d4: status handshake of %0.3f ns, start points every %0.3f ns over %0.1f ns from a rise of the ring side's request",
              ($realtime - first_rise) / 4, D4_SPAN / points, D4_SPAN);
 
