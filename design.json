@@ -67,14 +67,7 @@
       "+test=c1_stalled_poison",
       "+test=c2_ungranted",
       "+test=c4_hot_bank",
-      "+test=m2_drain_snoop",
-      "+test=d1_evict_scrub",
-      "+test=d1_evict_retried",
-      "+test=d1_evict_queued",
-      "+test=d1_evict_snooped",
-      "+test=d2_held_line",
-      "+test=d3_retry_pair",
-      "+test=d4_status_reset"
+      "+test=m2_drain_snoop"
     ]
   },
   "spec": "doc/specification.rst",

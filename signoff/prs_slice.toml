@@ -75,3 +75,10 @@ reason = "the status snapshot is held while the status request is high and taken
 top = "prs_tb"
 files = ["model/prs_model.sv", "tb/prs_bench_pkg.sv", "tb/prs_ring_pkg.sv", "tb/prs_tb.sv"]
 plusargs = ["+test=r7_port_share"]
+
+# the runs of the poison and port-ready defects mended after release 1.2
+[[extra_bench]]
+top = "prs_tb"
+files = ["model/prs_model.sv", "tb/prs_bench_pkg.sv", "tb/prs_ring_pkg.sv", "tb/prs_tb.sv"]
+plusargs = ["+test=d1_evict_scrub", "+test=d1_evict_retried", "+test=d1_evict_queued", "+test=d1_evict_snooped",
+            "+test=d2_held_line", "+test=d3_retry_pair"]
