@@ -150,7 +150,7 @@ them.
 Testbench runs
 --------------
 
-``make bench`` and ``make bench-verilator`` run all 21 runs of the testbench,
+``make bench`` and ``make bench-verilator`` run all 28 runs of the testbench,
 and CI runs them too. The sign-off's bench takes at most 12 runs, so
 ``design.json`` lists the runs that measure the goals (``workload``,
 ``latency``), the reset, tracker, parity and backpressure runs, one random
@@ -163,7 +163,12 @@ only in the make targets and in CI, so the sign-off's bench, coverage, mutant
 and gate checks do not count them. The one exception is ``r7_port_share``,
 which is also given to the sign-off as an extra bench
 (``signoff/prs_slice.toml``). Its coverage and mutant checks run it beside the
-12, and a release run leaves it out.
+12, and a release run leaves it out. A second extra bench holds the runs of the
+defects mended after release 1.2 (``d1_evict_scrub``, ``d1_evict_retried``,
+``d1_evict_queued``, ``d1_evict_snooped``, ``d2_held_line`` and
+``d3_retry_pair``, below). ``d4_status_reset`` runs only in the make targets
+and in CI, because its probe sits inside the design, which the sign-off's
+bench may not reach.
 
 A release counts the design's own 12 runs alone. Mutant 10 holds bank 7's
 full-queue compare of the queue priority at one value. With that change made
@@ -284,6 +289,53 @@ passes with its figures of run bench-8, as do the other eight runs of
 ``make bench-verilator`` (run bench-9). With mutant 10 made by
 hand, ``c4_hot_bank`` fails on bank 7 alone, where port 1 carried 3 of 719
 flits (0.4%) and a flit waited 1,002 cycles (run bench-9m).
+
+Poison records and resets after release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four defects were found at the ports of the laid-out release 1.2 (*Design
+review*, D1 to D4). Each has a run that fails on the RTL of that release and
+passes on the mended one.
+
+===================== =========================================================
+run                   case and check
+===================== =========================================================
+``d1_evict_scrub``    agent 14 evicts its modified line 0xfa628 at edge e and
+                      the reset of its domain is accepted at e + 1, e + 2 and
+                      e + 3 in three rounds; no record for the line, which a
+                      later live read must miss
+``d1_evict_retried``  agent 3 evicts 0x7d0058 on a set held open by another
+                      read, with both response ports stalled, and its domain
+                      is accepted at e + 1; no record for the line
+``d1_evict_queued``   agent 9's evict of 0x9c4a00 at e and agent 21's evict of
+                      0x7d0a00 at e + 1 on port 1, the reset of agent 21's
+                      domain at e + 2; no record for 0x7d0a00
+``d1_evict_snooped``  agent 14's evict of its modified line crosses the snoop
+                      of agent 4's read unique, and its domain is accepted
+                      at e + 1 to e + 3; no record and an unpoisoned grant,
+                      and in a control round with no evict one tracker record
+                      and a poisoned grant
+``d2_held_line``      agent 4's read unique of 0xbb8018 is open when its
+                      domain is reset, and a live evict of the same set is
+                      looked up after the mask; no record for the line in 12
+                      rounds, and a live read misses afterwards
+``d3_retry_pair``     two flits of port 0 whose sets are open, read and then
+                      evict rounds, with the response ports held for 0 to 8
+                      cycles; the request port must stay ready in every cycle
+``d4_status_reset``   1,328 core resets of 4 to 16 cycles placed over every
+                      phase of the status handshake; ``status_hold`` must not
+                      change while the ring side's synchronized request is
+                      high and not acknowledged, and STATUS must read back
+                      values that the core could hold
+===================== =========================================================
+
+``workload`` also fails on any cycle of its window in which a request port is
+not ready while the slice is out of reset, and prints the count.
+``d4_status_reset`` watches ``ring_cdc`` through ``prs_status_probe``
+(``tb/prs_status_probe.sv``), bound into the design for the make targets only,
+and fails at once when the probe is missing. On the RTL of release 1.2 it
+found 146 of the 1,328 resets with the snapshot reloaded under a capture, 21
+of them within 1.0 ns of it.
 
 Last free tracker entry
 ~~~~~~~~~~~~~~~~~~~~~~~
