@@ -412,17 +412,25 @@ run outside CI and are described with the models.
        once the set closes. (c) Agent 21's evict of 0x7d0a00 is queued
        behind live agent 9's evict of another line of bank 0 set 64, and
        domain 5 is reset before either is looked up. The lookup of agent 9's
-       evict poisons 0x7d0a00.
+       evict poisons 0x7d0a00. (d) Agent 14's evict of its modified line
+       crosses the snoop of agent 4's read unique, and domain 3 is reset
+       before agent 14 acknowledges. The tracker queues a record and
+       poisons agent 4's grant.
      - high
      - An evict is never retried, also on an open set, and only two reads
        collide in the same-set rule. A dead agent's own evict makes its way
        invalid with no record. A lookup or walker poisons a dead owner's way
-       only once the poison gate is open, when no request of a dead agent is
-       left in an ingress or a bank queue and the tracker holds no entry of
-       a dead requester. The walkers start when the gate opens.
-     - ``d1_evict_scrub``, ``d1_evict_retried`` and ``d1_evict_queued`` for
-       cases a to c, and the message and pipeline models in ``make model``
-     - pending
+       only once the poison gate is open, when every request of a dead agent
+       accepted before the mask has been looked up and the tracker holds no
+       entry of a dead requester. The walkers start when the gate opens. An
+       evict of a line that its agent no longer holds clears the modified
+       owner of the entry that snooped it, and the tracker decides on a dead
+       owner only once the domain's requests have reached it.
+     - ``d1_evict_scrub``, ``d1_evict_retried``, ``d1_evict_queued`` and
+       ``d1_evict_snooped`` for cases a to d, and the message and pipeline
+       models in ``make model``
+     - pass: the four runs pass (run bench-10) and fail on the RTL of
+       release 1.2 (run bench-10m)
    * - D2
      - Live agent 8 holds X (0xbb8018, bank 0, set 3) modified. Agent 4 of
        domain 1 reads X unique, and live agent 9's evict of another line of
@@ -436,7 +444,8 @@ run outside CI and are described with the models.
        The tracker's scrub makes it invalid with no record.
      - ``d2_held_line``, and the message and pipeline models in ``make
        model``
-     - pending
+     - pass: ``d2_held_line`` passes (run bench-10) and fails on the RTL of
+       release 1.2 (run bench-10m)
    * - D3
      - Under the acceptance workload port 0 accepts two evicts of open sets
        at consecutive edges and retries both, which fills its retry buffer
@@ -448,7 +457,11 @@ run outside CI and are described with the models.
        waits behind it only when four retries are waiting. Evicts are not
        retried at all (D1).
      - ``d3_retry_pair``, and the ready check of the ``workload`` run
-     - pending
+     - pass: ``d3_retry_pair`` and the ``workload`` run pass (run bench-10),
+       and ``d3_retry_pair`` fails on the RTL of release 1.2 (run
+       bench-10m). Miss: over 60,000-cycle windows, seeds 3 and 6 of 8 still
+       show 3 and 2 cycles with a request port not ready, with no retry
+       near, when a burst fills a bank queue (run bench-10w)
    * - D4
      - ``rst_n`` is held low for 4 to 16 cycles of ``clk`` just after the
        core has raised a status request and before the ring side has
@@ -458,12 +471,15 @@ run outside CI and are described with the models.
        the reload at 6 of 332 start points. STATUS and the counter registers
        can then read values that never existed for about six ring cycles.
      - medium
-     - After a core reset ``ring_cdc`` reloads ``status_hold`` only once the
-       ring side's synchronized status request has fallen and its
-       acknowledge is low again, so the snapshot never changes while that
-       request is high and not yet acknowledged.
+     - After a core reset ``ring_cdc`` neither reloads ``status_hold`` nor
+       raises a status request for 32 cycles, which outlasts the ring side's
+       capture under the dropped request and the return of its
+       acknowledge, so the snapshot never changes while that request is
+       high and not yet acknowledged.
      - ``d4_status_reset``
-     - pending
+     - pass: ``d4_status_reset`` passes (run bench-10) and, on the RTL of
+       release 1.2, finds 146 of 1,328 resets with the snapshot reloaded
+       under a capture (run bench-10m)
 
 Redundant logic
 ---------------
