@@ -100,29 +100,7 @@ if {$antennas_global} {
 
 # detailed route
 detailed_route -output_drc $reports/drc.rpt -verbose 1
-set antennas [check_antennas -report_file $reports/antenna.rpt]
 
 # fill
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement
-global_connect
-set drc [drc_count $reports/drc_final.rpt]
-
-# The database and the DEF are written ahead of extraction, which drops the
-# router's patches.
-set cells_out {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-foreach folder [list $::env(RESULTS_DIR) $::env(FINAL_DIR)] {
-  file mkdir $folder
-  write_db $folder/$::env(DESIGN_NAME).odb
-  write_def $folder/$::env(DESIGN_NAME).def
-  write_verilog -remove_cells $cells_out $folder/$::env(DESIGN_NAME).v
-  write_scan_chains $folder/scan_chains.txt 9
-}
-
-# final timing on extracted parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
-read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
-file copy -force $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef $::env(FINAL_DIR)/$::env(DESIGN_NAME).spef
-
-stage_report route [concat [list overflow 0 drc $drc antennas $antennas] [final_figures $reports]]
+source [file join [file dirname [info script]] route_close.tcl]
