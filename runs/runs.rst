@@ -660,6 +660,51 @@ layout.
      -
      -
      - 4,105, 3,100, 3,098 and 2,779 clock buffers
+   * - bench-10
+     - 5fca850
+     - all 28 runs in the simulator
+     -
+     -
+     -
+     -
+     -
+     - 28 of 28 pass; workload 2,000, walk 1,246
+   * - bench-10m
+     - 4bfc365 RTL, 5fca850 bench
+     - the eight runs of the mends in the simulator
+     -
+     -
+     -
+     -
+     -
+     - all eight fail, as they must
+   * - bench-10w
+     - 5fca850
+     - workload over 60,000 cycles, seeds 1 to 8
+     -
+     -
+     -
+     -
+     -
+     - 6 of 8 pass; seeds 3 and 6 have 3 and 2 cycles not ready
+   * - func-4
+     - 963567a
+     - the sign-off's lock, design, bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - 5 pass; 99.9% and 99.6% covered; 29 of 30, 17 of 20
+   * - proof-3
+     - 5fca850
+     - make mutant-proofs mutant-proofs-fault
+     -
+     -
+     -
+     -
+     -
+     - 3 of 3 proved equal, faults found
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -725,6 +770,9 @@ Each run that decided something has a short record:
   recorded, with its power tables and run ci-9
 * `cts-1 <cts-1.rst>`_, why the clock tree of final-8 has fewer buffers than
   release 1.1's
+* `bench-10 <bench-10.rst>`_, the runs of the defects found after release
+  1.2, on the RTL before and after the mends, with runs bench-10m,
+  bench-10w, func-4 and proof-3
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
