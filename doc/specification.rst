@@ -30,11 +30,11 @@ toward memory for it.
 
 The slice is built in the ASAP7 PDK as one flat level of standard cells and
 ten SRAM macros, and runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
-Synthesis gives 82,107 standard-cell instances besides the ten SRAMs
-(commit fb7dafe, run full-10), and the routed layout holds 111,890 cells
-with its buffers, clock trees and hold repair (run final-8, commit
-adbeeb9). The planned size of 48,000
-instances is corrected to the synthesized count (see "Units"). M8 and M9 have
+Synthesis gives 86,246 standard-cell instances besides the ten SRAMs
+(commit f2a463e, run final-9). The routed layout of the RTL before the mends
+of *Design review*, D1 to D4, held 111,890 cells with its buffers, clock
+trees and hold repair (run final-8). The planned size of 48,000 instances is
+corrected to the synthesized count (see "Units"). M8 and M9 have
 been removed from the die's metal stack, so the block routes signals and
 supplies on M1 to M7. ``make tech``
 derives the technology LEF and the RC set-up from those of the kit by deleting

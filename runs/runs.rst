@@ -705,6 +705,15 @@ layout.
      -
      -
      - 3 of 3 proved equal, faults found
+   * - final-9
+     - f2a463e, RTL of the mends
+     - route stage, not closed
+     - +39.0
+     - 0
+     - +10.0
+     - 0
+     - 87, then 71
+     - 86,256 instances; 106,781 cells after the trees
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -773,6 +782,8 @@ Each run that decided something has a short record:
 * `bench-10 <bench-10.rst>`_, the runs of the defects found after release
   1.2, on the RTL before and after the mends, with runs bench-10m,
   bench-10w, func-4 and proof-3
+* `final-9 <final-9.rst>`_, the layout of the mended RTL, whose route did not
+  close at the east edge of the M7 band
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the

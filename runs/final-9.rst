@@ -1,0 +1,64 @@
+final-9: the layout of the mended RTL, not routed clean
+=======================================================
+
+Run final-9 built the layout of the RTL that mends D1 to D4 (*Design review*)
+from a clean clone of commit f2a463e, with ``make tech synth floorplan pdn
+place scan cts route``, on the outline frozen at RTL freeze. It stopped in
+the route stage with router markers left, so it has no ECO, GDS or sign-off.
+
+======================= ==================== ====================
+figure                  final-8 (full-10)    final-9
+======================= ==================== ====================
+synthesis cells         82,107 and 10 SRAMs  86,256 in all
+synthesis worst slack   -109 ps              -87.7 ps
+placement WNS, hold     not kept             -13.3 ps, -7.8 ps
+SLVT after placement    4.5% (final-7)       3.8%
+flow drop after place   not kept             1.44% VDD, 1.50% VSS
+after the clock trees   not kept             +39.0 ps setup, +10.0 ps hold
+cells after the trees   not kept             106,781
+global route            0 overflow           0 overflow, 1,625,089 um
+router markers          0                    87, then 71
+======================= ==================== ====================
+
+The mends added logic in every bank channel (a dead bit in each bank queue
+entry, the marks of the entries present at the mask, the evict notice in the
+pipes) and in the tracker (the notice compare over its 32 entries), about
+4,100 cells in all. Global routing fitted, with channels 1 and 2 under the
+band at 91% and 92% of M6 near their mouths:
+
+.. code-block:: text
+
+   channel 1, x 117.7 to 153.0 um, 10 um either side of y 88.8 um: M2 67%; M3 76%; M4 69%; M5 74%; M6 92%; M7 100%
+   channel 2, x 187.6 to 222.9 um, 10 um either side of y 88.8 um: M2 65%; M3 81%; M4 68%; M5 79%; M6 91%; M7 100%
+
+Detailed routing went from 39,585 markers to 87 in 14 rounds and 57
+minutes, and stopped there, because its count no longer fell:
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 87 violations are left after 14 rounds; this call does not close the route.
+   [ERROR RCX-0577] 69 faults of the layout; no parasitics are kept.
+
+The stage then failed at extraction. The router takes up from the wires that
+a call leaves, so commit 4c98dac moved the stage's part from the filled
+layout on into ``flow/route_close.tcl``, which calls the router again while
+markers are left, up to three more calls. That part was run by hand on the
+database that the stage had written after its fill, with the stage's own
+setup lines, to save the first call's hour. The second call ended at 71
+markers after 12 minutes, and the third swung between 58 and 316 and was
+stopped. The route of this layout is therefore not closed.
+
+Nearly all markers lie in two places at the east edge of the M7 band
+(229.9 um), where channel 2 meets bank 5's pin edge: at the top of the die
+(x 220 to 240 um, y 160 to 174 um, 234 of the 306 markers of the last
+round, on M2, M4 and M6) and at the channel's mouth (x 220 to 230 um, y 80
+to 90 um, 32 markers). The cells at the top are 152 of bank 5's queue, 51 of bank 5's
+pipeline, and 82 of bank 6's queue, whose bank stands in channel 3. Bank 6's
+queue has spilled round its macro into channel 2, so its wires to its
+pipeline cross banks 5 and 6 on M5 and M6 just where the band bars M7.
+
+Not done: the next layout keeps each bank's queue in its own channel, or
+screens the tops of the channels at the band's edges, judged at global and
+detailed routing, before the ECO and a whole sign-off of the mended RTL. The
+route stage's second and later calls have not yet run in one session with
+the first.

@@ -11,21 +11,26 @@ macros.
 
 ![Routed layout of prs_slice, run final-8, rebuilt by runs full-9 and full-10](runs/layout.png)
 
-`make signoff` from a clean clone of commit 7ce8ce6 gave SIGNOFF PASS, with
-28 checks passed and no pending item (run full-10), on the layout of the
-power recovery that is to become release 1.2. The block is signed off at
-900 MHz on the frozen outline, with no shape on M8, M9 or the reserved M7
-band, the workload meets its throughput and walk goals, and it draws 71.3 mW
-at SS against the 82.5 mW goal. Release 1.1 is commit 3537364 (run
-release-1.1), described with release 1.0 under "Release", and stays the
-current release until the release run of 1.2 passes (see "Release 1.2,
-recorded").
+The RTL now mends four defects found at the ports of the laid-out release
+1.2 (*Design review*, D1 to D4): poison records for data that was written
+back, a request port not ready under the acceptance workload, and a STATUS
+snapshot torn by a short core reset. Each has a testbench run that fails on
+the RTL before the mend and passes after it (run bench-10). **The mended RTL
+is not signed off.** Its layout (run final-9) did not route clean: 71 router
+markers stay at the east edge of the M7 band, where bank 6's queue spilled
+into channel 2. The last SIGNOFF PASS, with 28 checks passed (run full-10,
+`make signoff` from a clean clone of commit 7ce8ce6), is that of the layout
+before the mends, which still holds D1 to D4. Release 1.1 is commit 3537364
+(run release-1.1), described with release 1.0 under "Release", and stays the
+current release (see "After release 1.2").
 
 ## Targets and results
 
 Each figure names the run that measured it, recorded in `runs/`, and the
 commit of that run. Slacks are the worst of both clocks. Sign-off figures are
-those of run full-10, whose layout is that of run final-8.
+those of run full-10, whose layout is that of run final-8 and whose RTL is
+that before the mends, so they do not describe the current RTL. The figures
+of the testbench, the mutants and the coverage are those of the mended RTL.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -42,17 +47,17 @@ those of run full-10, whose layout is that of run final-8.
 | DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-10 | 7ce8ce6 |
 | static IR drop at SS | at most 3% per rail | 1.14% VDD, 1.12% VSS at 71.3 mW with the workload activity (estimate, typical-only SRAM views) | full-10 | 7ce8ce6 |
 | grid design target | 2% per rail, the rest of the 3% left to the node's grid | 1.56% on each rail at the flow's default toggle rate, 1.44 points left to the node | full-10 | 7ce8ce6 |
-| lookup latency, `latency` run | at most 8 cycles | 7 cycles | full-10 | 7ce8ce6 |
-| throughput, `workload` run | 2,000 request flits per 1,000 cycles | 2,000 | full-10 | 7ce8ce6 |
-| walk time, `workload` run | at most 1,600 cycles | 1,226 cycles | full-10 | 7ce8ce6 |
-| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,582 cycles | full-10 | 7ce8ce6 |
+| lookup latency, `latency` run | at most 8 cycles | 7 cycles | bench-10 | 5fca850 |
+| throughput, `workload` run | 2,000 request flits per 1,000 cycles, no cycle with a request port not ready | 2,000, and no such cycle in the window; over 60,000-cycle windows 2 of 8 seeds have 3 and 2 such cycles (run bench-10w, listed below) | bench-10 | 5fca850 |
+| walk time, `workload` run | at most 1,600 cycles | 1,246 cycles (1,226 before the mends) | bench-10 | 5fca850 |
+| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,562 cycles | func-4 | 963567a |
 | port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 49.7% to 50.3% on each of the eight banks in `c4_hot_bank`, longest wait 4 cycles | bench-9 | ed692d9 |
-| cell count | planned 48,000 instances | 82,107 standard cells and the ten SRAMs after synthesis (planned size corrected to the synthesized count in the specification, "Units"), 111,890 standard cells routed | full-10 | 7ce8ce6 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 by the design's own 12 runs, which bind at a release; the three left are proved to change no port | full-10, proof-2 | 7ce8ce6 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches, by the design's own bench | full-10 | 7ce8ce6 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass | full-10 | 7ce8ce6 |
+| cell count | planned 48,000 instances | 86,256 cells after synthesis of the mended RTL, the ten SRAMs among them (82,107 and the SRAMs before the mends, 111,890 routed, run full-10); planned size corrected to the synthesized count in the specification, "Units" | final-9 | f2a463e |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 by the design's own 12 runs, which bind at a release; three of the four left are proved to change no port, and the fourth changes only when a walk ends | func-4, proof-3 | 963567a |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches, by the design's own bench | func-4 | 963567a |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass, on the layout before the mends; the mended RTL has no routed layout yet (final-9) | full-10 | 7ce8ce6 |
 
-Closed by run full-10: setup and hold at SS, TT and FF in both modes, clocks
+Closed by run full-10, on the layout before the mends: setup and hold at SS, TT and FF in both modes, clocks
 and port skew, the constraints' audits (`sdc`, `constrained`,
 `exceptions`), routing, slew and capacitance, crossings, DRC, LVS as far as
 the kit allows (metal traced to the cells' pins), equivalence, gate
@@ -71,6 +76,29 @@ the sign-off drop from 1.66% to 1.31%.
 
 Open and noticed:
 
+- The mended RTL is laid out only to the route stage (run final-9). Its
+  router left 71 markers at the east edge of the M7 band, at the top and the
+  mouth of channel 2, where bank 6's queue spilled round its macro. The next
+  layout must keep each bank's queue in its channel before the ECO and a
+  whole sign-off. The route stage's further router calls
+  (`flow/route_close.tcl`) ran by hand on that stage's database and did not
+  close it.
+- Over 60,000-cycle windows of the workload, seeds 3 and 6 of 8 have 3 and 2
+  cycles in which a request port is not ready, after bursts of flits that
+  fill one bank queue (run bench-10w). The bench's agents keep their lines
+  in one bank each. The default window of the sign-off's bench has none.
+- The walk takes 1,246 cycles against 1,226 before the mends, because the
+  walkers wait for the poison gate, which waits for the tracker's scan of its
+  32 entries after the mask.
+- Mutant 100, the bank compare of the walker's wait before a set with an
+  open entry, survives. With the poison gate no entry of a dead requester is
+  left when the walkers start, so that wait now changes only when a walk
+  ends, and the logic is kept in the RTL of this layout.
+- A core reset that ends within about 1 ns of a ring reset's first edge,
+  while masks cross to the core, can leave the core with a mix of old and
+  default masks until software commits again (*Specification*,
+  "Clock-domain resets"). Mending it needs a change of the mask handshake,
+  which was not made.
 - On release 1.1 the hold margin under the port budgets at the request 0
   inputs is 5.9 ps at FF (run full-7), 0.1 ps short of the 6 ps that flat
   timing at the top can lose (*Integration notes*). On release 1.0 it was
@@ -93,9 +121,9 @@ Open and noticed:
   out, so the count follows the placement of the flops, and no setting
   explains it.
 
-## Release 1.2, recorded
+## After release 1.2
 
-Release 1.2 must bring the workload's power at SS from 86.8 mW to at most
+Release 1.2 was to bring the workload's power at SS from 86.8 mW to at most
 82.5 mW with every margin of 1.1 kept. Run power-1 found that the SRAMs'
 clock pins drew 24.3 mW because their Liberty charges every edge, selected
 or not, so each SRAM is now clocked only in the cycles that select it
@@ -129,10 +157,28 @@ and macro in `runs/full-10/power-tables.rst`. The SRAM clock gates give
 14.7 mW of the 15.5 mW saved, and the smaller clock trees 0.68 mW (run
 full-10).
 
-The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone
-of commit 7e39ff0, which records run full-10, is still to be made: a whole
-sign-off takes four hours on the machine of run full-10. Until that run
-passes, 1.1 stays the current release.
+No release run of 1.2 was made. Four defects were then found at its ports
+(*Design review*, D1 to D4), and the RTL was mended instead:
+
+- An evict is never retried, because it tells that memory holds the good
+  data, and an agent whose domain is being reset may never send it again.
+  Only two reads of one set collide between the ports (commit 6f20e4b).
+- A dead agent's own evict makes its modified line invalid with no record.
+  Lookups and walkers poison a dead owner's line only once the poison gate
+  opens: every request of the domain accepted before the mask has been
+  looked up, and the tracker holds no entry of a dead requester. The walkers
+  start then (6f20e4b).
+- An evict that crossed the snoop of its line tells the tracker, in lookup
+  order, so that the entry neither queues a record nor poisons its grant.
+  The tracker decides on a dead modified owner only once the domain's
+  requests have reached it (f6c405a).
+- The retry buffer of each ingress holds four flits (6f20e4b), and
+  `ring_cdc` reloads the STATUS snapshot no sooner than 32 cycles after a
+  core reset (4f07e29).
+
+The protocol models check the new rules, with fault switches that bring back
+the old ones (*Protocol models*). The mended RTL is not yet laid out to a
+clean route (run final-9), so 1.1 stays the current release.
 
 ## Release
 
@@ -190,6 +236,12 @@ fb7dafe clocks each SRAM through a clock gate enabled by its select
 and the synthesized netlist holds 82,117 instances, the ten SRAMs among
 them, and 354 clock gates.
 
+The fifth change mends D1 to D4 of *Design review*, found at the ports of
+the laid-out release 1.2 (runs bench-10 and bench-10m, described above under
+"After release 1.2"). The synthesized netlist holds 86,256 instances, the
+ten SRAMs among them, and 23,983 flops (run final-9), on the same frozen
+outline.
+
 ## Deliverables
 
 Every hand-off file is built by make from the committed sources, into
@@ -243,7 +295,7 @@ which run side by side.
 | step | command | fails on |
 |---|---|---|
 | `function` | `signoff run signoff/prs_slice.toml --only lock,design,bench,mutants` | a FAIL or ERROR verdict, such as a changed locked file, a failing bench run or too few mutants caught |
-| `bench` | `make bench-verilator` | any of the 21 testbench runs failing, among them the nine that the sign-off's bench of 12 runs leaves out |
+| `bench` | `make bench-verilator` | any of the 28 testbench runs failing, among them the sixteen that the sign-off's bench of 12 runs leaves out |
 | `flow` | `make tech synth floorplan pdn place` | a stage that stops with an error |
 | `gate` | `make place-gate check-place-gate-fault` | an item of the placement gate, or a damaged input that the gate passes |
 | `floorplan` | `make check-floorplan check-floorplan-fault` | an item of the floorplan check, or a damaged layout that the check passes |
