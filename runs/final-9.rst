@@ -52,13 +52,36 @@ Nearly all markers lie in two places at the east edge of the M7 band
 (229.9 um), where channel 2 meets bank 5's pin edge: at the top of the die
 (x 220 to 240 um, y 160 to 174 um, 234 of the 306 markers of the last
 round, on M2, M4 and M6) and at the channel's mouth (x 220 to 230 um, y 80
-to 90 um, 32 markers). The cells at the top are 152 of bank 5's queue, 51 of bank 5's
-pipeline, and 82 of bank 6's queue, whose bank stands in channel 3. Bank 6's
-queue has spilled round its macro into channel 2, so its wires to its
-pipeline cross banks 5 and 6 on M5 and M6 just where the band bars M7.
+to 90 um, 32 markers). The cells at the top (x 210 to 225 um, y 155 to 174 um) are 152 of bank 5's
+queue, 51 of bank 5's pipeline, and 82 of bank 6's queue, whose bank stands
+in channel 3, so the wires of those queue entries to bank 6's pipeline cross
+banks 5 and 6 on M5 and M6 just where the band bars M7.
 
-Not done: the next layout keeps each bank's queue in its own channel, or
-screens the tops of the channels at the band's edges, judged at global and
-detailed routing, before the ECO and a whole sign-off of the mended RTL. The
-route stage's second and later calls have not yet run in one session with
-the first.
+The placer does not keep the bank queues in their channels, as the plan
+has them. Counted in the routed DEF (cells below the macro row, y < 88 um,
+count as the south strip):
+
+========= ================ =============================================
+bank      queue cells      where
+========= ================ =============================================
+0         1,511            all in the south strip, mean x 216 um (its
+                           channel lies at x 48 to 83 um)
+2         1,501            1,128 south (mean x 261 um), 368 in channel 1
+4         1,498            940 south, 436 in channel 2, 122 in channel 3
+5         1,497            988 south, 317 in channel 2, 192 in channel 3
+6         1,507            894 south, 122 in channel 2, 491 in channel 3
+7         1,514            all in the south strip, mean x 279 um
+========= ================ =============================================
+
+The pipelines stand in their channels with about a third of their cells in
+the south strip. Two banks' logic takes about 1,850 um2 of a channel's
+3,000 um2, before clock and hold buffers, so the queues cannot all move into
+the channels. Whether the queues lay the same way on final-8 was not
+checked.
+
+Not done: a layout that takes the wires of the queues in channels 2 and 3
+off the band's east edge (a screen over the tops of the channels there, or
+regions that keep each bank's queue south of its own channel), judged at
+global and detailed routing, then the ECO and a whole sign-off of the mended
+RTL. The route stage's second and later calls have not yet run in one
+session with the first.

@@ -17,8 +17,8 @@ back, a request port not ready under the acceptance workload, and a STATUS
 snapshot torn by a short core reset. Each has a testbench run that fails on
 the RTL before the mend and passes after it (run bench-10). **The mended RTL
 is not signed off.** Its layout (run final-9) did not route clean: 71 router
-markers stay at the east edge of the M7 band, where bank 6's queue spilled
-into channel 2. The last SIGNOFF PASS, with 28 checks passed (run full-10,
+markers stay at the east edge of the M7 band, where wires of the bank
+queues in channels 2 and 3 cross to their pipelines. The last SIGNOFF PASS, with 28 checks passed (run full-10,
 `make signoff` from a clean clone of commit 7ce8ce6), is that of the layout
 before the mends, which still holds D1 to D4. Release 1.1 is commit 3537364
 (run release-1.1), described with release 1.0 under "Release", and stays the
@@ -78,9 +78,10 @@ Open and noticed:
 
 - The mended RTL is laid out only to the route stage (run final-9). Its
   router left 71 markers at the east edge of the M7 band, at the top and the
-  mouth of channel 2, where bank 6's queue spilled round its macro. The next
-  layout must keep each bank's queue in its channel before the ECO and a
-  whole sign-off. The route stage's further router calls
+  mouth of channel 2, where wires of the queues of banks 5 and 6 cross to
+  their pipelines. The placer leaves most of each bank queue in the south
+  strip, some far from its channel. The next layout must take those wires
+  off the band's edge before the ECO and a whole sign-off. The route stage's further router calls
   (`flow/route_close.tcl`) ran by hand on that stage's database and did not
   close it.
 - Over 60,000-cycle windows of the workload, seeds 3 and 6 of 8 have 3 and 2
