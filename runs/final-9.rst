@@ -85,3 +85,6 @@ regions that keep each bank's queue south of its own channel), judged at
 global and detailed routing, then the ECO and a whole sign-off of the mended
 RTL. The route stage's second and later calls have not yet run in one
 session with the first.
+
+``final-9/route.png`` shows the layout as the route stage's first call left
+it, drawn from its DEF with ``flow/picture.tcl``.
