@@ -54,6 +54,7 @@ module dir_update
   logic [1:0]  hit;
   logic [1:0]  scrub_hit;
   logic [1:0]  evict_hit;
+  logic [1:0]  evict_shared;
   logic [1:0]  lost;
   logic [1:0]  kept_dead;
   logic [1:0]  holds_way;
@@ -97,6 +98,7 @@ module dir_update
       // no record, since the requester was never granted it and an evicting owner has written its data back.
       scrub_hit[w] = scrub & tag_match[w];
       evict_hit[w] = (kind == KIND_EVICT) & tag_match[w] & way_sharers[w][agent];
+      evict_shared[w] = way_state[w] == ST_SHARED;
       lost[w] = valid_raw[w] & (way_state[w] == ST_MODIFIED) & (|dead_sharers[w]) & ~scrub_hit[w] & ~evict_hit[w];
       // A dead owner's line is left as it is until the poison gate opens, since an evict of it or the scrub of a held
       // entry can still be on its way to this set.
@@ -124,8 +126,10 @@ module dir_update
     end
   end
 
-  // an evict of a line that the agent no longer holds is told to the tracker, whose open entry may wait for it
-  assign evict_notice = (kind == KIND_EVICT) & ~(|evict_hit);
+  // An evict is told to the tracker, whose open entry may wait for the agent as the line's modified owner, unless the
+  // agent holds the line exclusive or modified here. A downgrade leaves the old owner among the sharers, so an evict
+  // that crossed it still hits a shared way.
+  assign evict_notice = (kind == KIND_EVICT) & ~(|(evict_hit & ~evict_shared));
 
   assign poison_agent0 = dead_agent[0];
   assign poison_agent1 = dead_agent[1];
