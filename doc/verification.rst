@@ -153,7 +153,7 @@ them.
 Testbench runs
 --------------
 
-``make bench`` and ``make bench-verilator`` run all 21 runs of the testbench,
+``make bench`` and ``make bench-verilator`` run all 28 runs of the testbench,
 and CI runs them too. The sign-off's bench takes at most 12 runs, so
 ``design.json`` lists the runs that measure the goals (``workload``,
 ``latency``), the reset, tracker, parity and backpressure runs, one random
@@ -166,7 +166,12 @@ only in the make targets and in CI, so the sign-off's bench, coverage, mutant
 and gate checks do not count them. The one exception is ``r7_port_share``,
 which is also given to the sign-off as an extra bench
 (``signoff/prs_slice.toml``). Its coverage and mutant checks run it beside the
-12, and a release run leaves it out.
+12, and a release run leaves it out. A second extra bench holds the runs of the
+defects mended after release 1.2 (``d1_evict_scrub``, ``d1_evict_retried``,
+``d1_evict_queued``, ``d1_evict_snooped``, ``d2_held_line`` and
+``d3_retry_pair``, below). ``d4_status_reset`` runs only in the make targets
+and in CI, because its probe sits inside the design, which the sign-off's
+bench may not reach.
 
 A release counts the design's own 12 runs alone. Mutant 10 holds bank 7's
 full-queue compare of the queue priority at one value. With that change made
@@ -195,14 +200,24 @@ Agent rules
 ~~~~~~~~~~~
 
 The agent models follow the agent rules of *Interface*, section
-"Transactions", and check three of them as they act. An evict sent again
-after a read of its line, a write to an exclusive copy and a read of a line
-that the agent holds modified are errors. The switches ``+break_c3``,
-``+break_c6`` and ``+break_reread`` make the agents break these rules on
-purpose. With ``+break_reread`` the agents of the random traffic also read
+"Transactions", and check two of them as they act. A write to an exclusive
+copy and a read of a line that the agent holds modified are errors. The
+switches ``+break_c6`` and ``+break_reread`` make the agents break these rules
+on purpose. With ``+break_reread`` the agents of the random traffic also read
 lines that they hold modified again. The eight runs whose random traffic reads
 held lines again (``core_reset``, ``ring_reset``, ``victim``, ``grant_order``,
 ``parity``, ``backpressure`` and both random seeds) then fail on the check.
+
+An evict is never retried, and the reference model fails a run on a retry
+for an evict. ``c3_evict_retry`` holds a set open with a downgrade that is
+answered after 60 cycles, and has the owner of a line of that set evict it
+and read it again right behind the evict, through the same port. The read is
+retried while the set is open, and the owner sends it again only 300 cycles
+later. In between, another agent's read unique of the line must be granted
+with no snoop to the owner, since the evict was executed. The owner's read is
+then granted, and a second read unique by the other agent must snoop the
+owner. On the RTL before evicts were executed on open sets, the evict was
+retried and the first read unique snooped the owner.
 
 Two directed sub-cases send a read of a modified line on purpose. In
 ``latency`` the owner reads its lines again to time a hit, and eight of them
@@ -278,20 +293,70 @@ passes with its figures of run bench-8, as do the other eight runs of
 hand, ``c4_hot_bank`` fails on bank 7 alone, where port 1 carried 3 of 719
 flits (0.4%) and a flit waited 1,002 cycles (run bench-9m).
 
+Poison records and resets after release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four defects were found at the ports of the laid-out release 1.2 (*Design
+review*, D1 to D4). Each has a run that fails on the RTL of that release and
+passes on the mended one.
+
+===================== =========================================================
+run                   case and check
+===================== =========================================================
+``d1_evict_scrub``    agent 14 evicts its modified line 0xfa628 at edge e and
+                      the reset of its domain is accepted at e + 1, e + 2 and
+                      e + 3 in three rounds; no record for the line, which a
+                      later live read must miss
+``d1_evict_retried``  agent 3 evicts 0x7d0058 on a set held open by another
+                      read, with both response ports stalled, and its domain
+                      is accepted at e + 1; no record for the line
+``d1_evict_queued``   agent 9's evict of 0x9c4a00 at e and agent 21's evict of
+                      0x7d0a00 at e + 1 on port 1, the reset of agent 21's
+                      domain at e + 2; no record for 0x7d0a00
+``d1_evict_snooped``  agent 14's evict of its modified line crosses the snoop
+                      of agent 4's read unique, and its domain is accepted
+                      at e + 1 to e + 3; no record and an unpoisoned grant,
+                      and in a control round with no evict one tracker record
+                      and a poisoned grant
+``d2_held_line``      agent 4's read unique of 0xbb8018 is open when its
+                      domain is reset, and a live evict of the same set is
+                      looked up after the mask; no record for the line in 12
+                      rounds, and a live read misses afterwards
+``d3_retry_pair``     two flits of port 0 whose sets are open, read and then
+                      evict rounds, with the response ports held for 0 to 8
+                      cycles; the request port must stay ready in every cycle
+``d4_status_reset``   1,328 core resets of 4 to 16 cycles placed over every
+                      phase of the status handshake; ``status_hold`` must not
+                      change while the ring side's synchronized request is
+                      high and not acknowledged, and STATUS must read back
+                      values that the core could hold
+===================== =========================================================
+
+``workload`` also fails on any cycle of its window in which a request port is
+not ready while the slice is out of reset, and prints the count.
+``d4_status_reset`` watches ``ring_cdc`` through ``prs_status_probe``
+(``tb/prs_status_probe.sv``), bound into the design for the make targets only,
+and fails at once when the probe is missing. On the RTL of release 1.2 it
+found 146 of the 1,328 resets with the snapshot reloaded under a capture, 21
+of them within 1.0 ns of it.
+
 Last free tracker entry
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``r8_tracker_collide`` checks that two reads colliding on one set at the last
-free tracker entry cannot both be retried. After the core reset, 31 reads hold
-their entries while the owner of their lines leaves the downgrades
-unanswered. Two evicts of bank 2 set 7 then collide, which gives port 1 the
-same-set priority of bank 2 while port 0 keeps the tracker priority. In each
-of eight rounds both ports accept a read of a different line of that set at
-one edge, each from an agent of its own port, with one entry free. A retried
-read is sent again 24 cycles after the round's last answer, at the same edge
-as the other port's read, and a granted read is followed by a new read from
-another agent. The log gives one line for each round, and the run fails when
-a round retries both reads. On the RTL before the rule that a read losing a
+free tracker entry cannot both be retried. After the core reset, the two
+agents that hold the lines of bank 2 set 7 read them again at one edge. Port
+0's read wins the collision and port 1's read is retried, which gives port 1
+the same-set priority of bank 2, and port 1's read is then sent again and
+granted. Many entries are free at that time, so the tracker priority stays
+with port 0, also on an ingress that lets the losing read contend for an
+entry. Then 31 reads hold their entries while the owner of their lines leaves
+the downgrades unanswered. In each of eight rounds both ports accept a read of
+a different line of that set at one edge, each from an agent of its own port,
+with one entry free. A retried read is sent again 24 cycles after the round's
+last answer, at the same edge as the other port's read, and a granted read is
+followed by a new read from another agent. The log gives one line for each
+round, and the run fails when a round retries both reads. On the RTL before the rule that a read losing a
 collision takes no part in the tracker contest, every round retried both.
 Of the sign-off's mutants, 29 of the 30 drawn over all modules and 18 of the
 20 in control logic are caught by this bench (run mut-3). Four survivors of
@@ -327,7 +392,8 @@ sub-case              rounds each round
 The reference model lets a live read of a set be retried until the done
 report when a response port took the grant of a dead requester on that set
 after the mask, because the entry stays held until the scrub of its line
-retires. The three other survivors change no port, and each is proved
+retires. For the same reason it counts that entry as in use until the done
+report when it decides whether the tracker can have been full. The three other survivors change no port, and each is proved
 equal to the RTL (the record of run proof-1). The reset value of the poison
 buffer room flag of bank 6 is written again before any lookup reads it. The
 two mutants of the ring crossing's inject request keep the request high

@@ -30,6 +30,13 @@ module prs_tb;
   // cycles from a round's last answer to the reads of the next round
   localparam int R8_GAP = 24;
 
+  // core reset start points over 8 ring cycles, more than one status handshake
+  localparam int D4_POINTS = 332;
+  localparam real D4_SPAN = 80.0;
+
+  // cycles for grants of port 1 to reach the response port registers
+  localparam int D3_FILL = 12;
+
   // ring cycles for a register write to reach the core, or for the status
   // snapshot to catch up with it
   localparam int RING_SETTLE = 20;
@@ -208,6 +215,12 @@ module prs_tb;
   logic [63:0] psn_waiting_data = 0;
   bit done_waiting = 0;
   logic [2:0] done_waiting_domain = 0;
+
+  // request ports not ready while the core is ready
+  bit watch_ready = 0;
+  longint not_ready_cycles = 0;
+  longint not_ready_port[2] = '{0, 0};
+  longint first_not_ready = -1;
 
   // figures
   longint window_start = -1;
@@ -521,6 +534,16 @@ module prs_tb;
       core_ready_edge = cycle;
       if (watch_first_access && req_valid != 2'b11)
         fail("reset", "the held flits were not presented when the ports became ready");
+    end
+
+    if (watch_ready && rst_n && core_ready_edge >= 0 && req_ready !== 2'b11) begin
+      if (first_not_ready < 0)
+        first_not_ready = cycle;
+      not_ready_cycles++;
+      for (int p = 0; p < 2; p++)
+        not_ready_port[p] += req_ready[p] !== 1'b1;
+      if (trace)
+        $display("%0d: request ports ready %b", cycle, req_ready);
     end
 
     // request ports, and how long each flit waited from its first valid cycle
@@ -1118,8 +1141,13 @@ module prs_tb;
     int invalidated;
     int upgrades;
     int reads_resent;
-    int evicts_resent;
+    int window = 0;
+    int before_reset = 600;
     run_limit = 30000;
+    if ($value$plusargs("window=%d", window) && window > 2400) begin
+      before_reset = (window - 1200) / 2;
+      run_limit = window + 10000;
+    end
     power_on();
     for (int d = 0; d < 8; d++)
       masks[d] = default_mask(d);
@@ -1175,13 +1203,16 @@ module prs_tb;
     invalidated = source.copies_invalidated;
     upgrades = source.upgrades_sent;
     reads_resent = source.reads_resent;
-    evicts_resent = source.evicts_resent;
-    cycles(600);
+    watch_ready = 1;
+    cycles(before_reset);
     request_reset(1);
     source.active &= ~32'h00000ff0;
     wait_reset_done(4000);
     cycles(600);
+    while (cycle - window_start < window)
+      @(posedge clk);
     window_end = cycle;
+    watch_ready = 0;
     length = window_end - window_start;
 
     print_figure("requests_per_kcycle", window_flits * 1000 / length);
@@ -1190,9 +1221,13 @@ module prs_tb;
     $display("workload: window of %0d cycles, %0d flits accepted, response ports %0d and %0d flits, reads %0d%% evicts %0d%% acknowledges %0d%% others %0d%%",
              length, window_flits, window_responses[0], window_responses[1],
              share(0), share(1), share(2), share(3));
-    $display("workload: in the window %0d copies invalidated by snoops, %0d upgrades, %0d reads and %0d evicts sent again after a retry",
-             source.copies_invalidated - invalidated, source.upgrades_sent - upgrades,
-             source.reads_resent - reads_resent, source.evicts_resent - evicts_resent);
+    $display("workload: in the window %0d copies invalidated by snoops, %0d upgrades, %0d reads sent again after a retry",
+             source.copies_invalidated - invalidated, source.upgrades_sent - upgrades, source.reads_resent - reads_resent);
+    $display("workload: %0d cycles in the window with a request port not ready, port 0 in %0d and port 1 in %0d",
+             not_ready_cycles, not_ready_port[0], not_ready_port[1]);
+    if (not_ready_cycles > 0)
+      fail("throughput", $sformatf("a request port was not ready in %0d cycles of the sustained window, the first at %0d",
+                                   not_ready_cycles, first_not_ready));
     if (walk_cycles > WALK_LIMIT)
       fail("walk time", $sformatf("done report %0d cycles after the accept, the specification's limit is %0d", walk_cycles, WALK_LIMIT));
   endtask
@@ -2418,9 +2453,10 @@ module prs_tb;
                                        line_text(lines[e])));
   endtask
 
-  // An evict retried on an open set, and a read of the line accepted before
-  // the retry arrives. The read is retried until the set closes and then
-  // executed, and only after that would the evict go out again.
+  // The owner evicts its line while a downgrade holds the set open, and
+  // reads the line again at once. The evict is executed, and the read is
+  // retried until the set closes. Its retry is sent again only after another
+  // agent's read unique of the line, which must find the owner gone.
   task automatic run_c3_evict_retry();
     int owner = 1;
     int writer = 2;
@@ -2428,6 +2464,7 @@ module prs_tb;
     int later = 4;
     line_t line = make_line(3, 90, 900);
     line_t other = make_line(3, 90, 901);
+    txn opener;
     txn evict;
     txn read;
     run_limit = 20000;
@@ -2441,31 +2478,47 @@ module prs_tb;
     // the set is held open by a downgrade answered after 60 cycles
     source.ack_delay_low = 60;
     source.ack_delay_high = 60;
-    source.evict_retry_delay = 200;
-    void'(issue(OP_READ_SHARED, reader, other));
+    source.retry_delay_low = 300;
+    source.retry_delay_high = 300;
+    opener = issue(OP_READ_SHARED, reader, other);
     wait_snoop(other, writer, 200);
-
     evict = issue(OP_EVICT, owner, line);
     read = issue(OP_READ_SHARED, owner, line);
-    for (int n = 0; n < 200 && !evict.retry_seen; n++)
+    for (int n = 0; n < 200 && !opener.grant_seen; n++)
       @(posedge clk);
-    if (!evict.retry_seen || read.accept < 0 || read.accept >= evict.retry_edge)
-      finish_with("bench", $sformatf("the sequence was not arranged: evict %s, read accepted at %0d",
-                                     evict.retry_seen ? $sformatf("retried at %0d", evict.retry_edge) : "not retried", read.accept));
-    wait_line(owner, line, 1000);
-    if (!grant_log.exists(line) || grant_log[line] < evict.retry_edge)
-      fail("bench", $sformatf("the owner's read of line %s was not executed after the set closed", line_text(line)));
-    cycles(300);
-    $display("c3: evict retried at %0d, read accepted at %0d and granted at %0d, %0d evict retries discarded",
-             evict.retry_edge, read.accept, grant_log[line], source.discarded_evict_retries);
+    if (!opener.grant_seen || evict.accept < 0 || read.accept < evict.accept || read.accept >= opener.grant_edge)
+      finish_with("bench", $sformatf("the sequence was not arranged: evict accepted at %0d, read at %0d, set closed at %0d",
+                                     evict.accept, read.accept, opener.grant_seen ? opener.grant_edge : -1));
+    if (!read.retry_seen || read.retry_edge >= opener.grant_edge || read.grant_seen)
+      fail("open set", $sformatf("the owner's read of line %s, accepted at %0d while its set was open until %0d, got %s",
+                                 line_text(line), read.accept, opener.grant_edge, answer_text(read)));
+    cycles(8);
 
-    // a writer must find the owner listed
+    // the evict was executed: no snoop to the owner
     source.ack_delay_low = 4;
     source.ack_delay_high = 8;
+    snoop_log.delete(line);
+    read_and_wait(OP_READ_UNIQUE, later, line);
+    if (snoop_log.exists(line) && snoop_log[line][owner])
+      fail("evict on open set", $sformatf("agent %0d evicted line %s at %0d, and agent %0d's read unique of it snooped agent %0d",
+                                          owner, line_text(line), evict.accept, later, owner));
+    if (!source.agents[owner].pending.exists(line) || source.agents[owner].pending[line] != read)
+      fail("bench", $sformatf("the owner's read of line %s went out again before agent %0d's read unique", line_text(line), later));
+
+    // the owner's read is granted after the set closed, and a writer finds it listed
+    for (int n = 0; n < 1000 && source.agents[owner].pending.exists(line); n++)
+      @(posedge clk);
+    if (source.agents[owner].pending.exists(line) || !grant_log.exists(line) || grant_log[line] <= opener.grant_edge)
+      fail("open set", $sformatf("the owner's read of line %s was not granted after the set closed", line_text(line)));
+    $display("c3: evict accepted at %0d on the open set, read accepted at %0d, retried at %0d and granted at %0d, set closed at %0d",
+             evict.accept, read.accept, read.retry_edge, grant_log[line], opener.grant_edge);
+    source.retry_delay_low = 2;
+    source.retry_delay_high = 8;
+    snoop_log.delete(line);
     read_and_wait(OP_READ_UNIQUE, later, line);
     if (!snoop_log.exists(line) || !snoop_log[line][owner])
-      fail("evict retry", $sformatf("agent %0d holds line %s, and agent %0d read it unique without a snoop to it",
-                                    owner, line_text(line), later));
+      fail("evict on open set", $sformatf("agent %0d holds line %s again, and agent %0d read it unique without a snoop to it",
+                                          owner, line_text(line), later));
   endtask
 
   // Both request ports feed bank 5 with reads and evicts to ever
@@ -2646,7 +2699,7 @@ module prs_tb;
     return whole == 0 ? 0 : (part * 1000 + whole / 2) / whole;
   endfunction
 
-  // An evict collision hands the same-set priority of bank 2 to port 1
+  // A read collision hands the same-set priority of bank 2 to port 1
   // while port 0 keeps the tracker priority. Then in every round both ports
   // read bank 2 set 7 at one edge with one tracker entry free, and a retried
   // read is sent again together with the other port's read.
@@ -2659,7 +2712,7 @@ module prs_tb;
     line_t line_of[2];
     txn reads[2];
     txn held[$];
-    txn evicts[2];
+    txn first[2];
     longint start_edge;
     longint last_answer;
     int open_held;
@@ -2669,11 +2722,29 @@ module prs_tb;
     set_agents(256, 8);
     source.ack_delay_low = 2;
     source.ack_delay_high = 6;
-    source.evict_retry_delay = 8;
 
     // one line in each way of bank 2 set 7, one agent on each port
     read_and_wait(OP_READ_SHARED, 2, make_line(2, 7, 2100));
     read_and_wait(OP_READ_SHARED, 3, make_line(2, 7, 2101));
+
+    // The two agents read their own lines again at one edge, so that no
+    // victim is snooped, and port 0 wins after the reset. This comes before
+    // the entries are held, because a contest for the last entry would move
+    // the tracker priority along on an ingress that lets the losing read
+    // contend, and the rounds would then pass on it.
+    first[0] = issue(OP_READ_SHARED, 2, make_line(2, 7, 2100));
+    first[1] = issue(OP_READ_SHARED, 3, make_line(2, 7, 2101));
+    for (int n = 0; n < 100 && !(answered(first[0]) && answered(first[1])); n++)
+      @(posedge clk);
+    if (first[0].accept < 0 || first[0].accept != first[1].accept)
+      fail("bench", $sformatf("the reads of bank 2 set 7 were accepted at %0d and %0d, not at one edge",
+                              first[0].accept, first[1].accept));
+    if (!first[0].grant_seen || !first[1].retry_seen)
+      fail("same-set priority", $sformatf("in the first collision after the reset the read of port 0 was %s and that of port 1 %s",
+                                          answer_text(first[0]), answer_text(first[1])));
+    $display("r8: reads of bank 2 set 7 accepted at %0d, port 0 %s, port 1 %s", first[0].accept,
+             answer_text(first[0]), answer_text(first[1]));
+    wait_line(3, make_line(2, 7, 2101), 200);
 
     // 31 entries held by downgrades that the owner leaves unanswered
     for (int n = 0; n < R8_HELD; n++)
@@ -2687,19 +2758,6 @@ module prs_tb;
       wait_snoop(held[n].line, owner, 500);
     source.ack_delay_low = 2;
     source.ack_delay_high = 6;
-
-    // evict collision on bank 2 set 7, which port 0 wins after the reset
-    evicts[0] = issue(OP_EVICT, 2, make_line(2, 7, 2100));
-    evicts[1] = issue(OP_EVICT, 3, make_line(2, 7, 2101));
-    for (int n = 0; n < 100 && !evicts[1].retry_seen; n++)
-      @(posedge clk);
-    if (evicts[0].accept < 0 || evicts[0].accept != evicts[1].accept)
-      fail("bench", $sformatf("the evicts of bank 2 set 7 were accepted at %0d and %0d, not at one edge",
-                              evicts[0].accept, evicts[1].accept));
-    if (evicts[0].retry_seen || !evicts[1].retry_seen)
-      fail("same-set priority", $sformatf("in the first collision after the reset the evict of port 0 was %s and that of port 1 %s",
-                                          evicts[0].retry_seen ? "retried" : "executed", evicts[1].retry_seen ? "retried" : "executed"));
-    $display("r8: evicts of bank 2 set 7 accepted at %0d, port 1 retried at %0d", evicts[0].accept, evicts[1].retry_edge);
     cycles(3 * R8_GAP);
 
     // reads are sent again only when the round starts
@@ -3111,17 +3169,13 @@ module prs_tb;
 
     if (evict.accept < 0 || reset_accept_edge != evict.accept + 1)
       fail("bench", $sformatf("d1 retried: evict accepted at %0d, reset at %0d", evict.accept, reset_accept_edge));
-    if (evict.retry_seen && evict.retry_edge <= reset_accept_edge)
-      fail("bench", $sformatf("d1 retried: the retry of the evict left at %0d, before the reset accepted at %0d",
-                              evict.retry_edge, reset_accept_edge));
     if (!ack_log.exists(ack_key) || ack_log[ack_key] <= reset_accept_edge)
       fail("bench", $sformatf("d1 retried: agent %0d acknowledged line %s %s, not after the reset accepted at %0d", holder,
                               line_text(other), ack_log.exists(ack_key) ? $sformatf("at %0d", ack_log[ack_key]) : "never",
                               reset_accept_edge));
     expect_no_record("d1_evict_retried", line, $sformatf("agent %0d wrote it back and its evict was accepted at %0d", owner, evict.accept));
-    $display("d1 retried: evict accepted at %0d and %s, reset at %0d, acknowledge of agent %0d at %0d, done at %0d, %0d records for line %s",
-             evict.accept, evict.retry_seen ? $sformatf("retried at %0d", evict.retry_edge) : "not retried", reset_accept_edge,
-             holder, ack_log.exists(ack_key) ? ack_log[ack_key] : -1, done_edge, count_records(line), line_text(line));
+    $display("d1 retried: evict accepted at %0d, reset at %0d, acknowledge of agent %0d at %0d, done at %0d, %0d records for line %s",
+             evict.accept, reset_accept_edge, holder, ack_log.exists(ack_key) ? ack_log[ack_key] : -1, done_edge, count_records(line), line_text(line));
   endtask
 
   // Live agent 9 evicts a line of set 64 of bank 0 at edge e, agent 21 of
@@ -3256,6 +3310,340 @@ module prs_tb;
                               owner, line_text(held), dead));
   endtask
 
+  // One round of an evict that crosses the snoop of its line. Agent 14 of
+  // domain 3 holds the line modified, and agent 4 of domain 1 reads it unique
+  // while both response ports are held, so the snoop for agent 14 waits at
+  // them. The evict of agent 14 is accepted at edge e, after the read and
+  // behind it on port 0, and the reset of domain 3 at edge e + delay. In the
+  // control round agent 14 sends no evict and its data is lost.
+  task automatic d1_round(int round, bit evicts, int delay);
+    int owner = 14;
+    int reader = 4;
+    int domain = 3;
+    line_t line = make_line(0, 180 + 4 * round, 1700);
+    txn read;
+    txn evict;
+    longint evict_edge = -1;
+    longint record_edge = -1;
+    int record_source = -1;
+    int found = 0;
+    string granted;
+
+    read_and_wait(OP_READ_UNIQUE, owner, line);
+    if (source.agents[owner].state_of[line] != STATE_MODIFIED)
+      finish_with("bench", $sformatf("d1 round %0d: agent %0d does not hold line %s modified", round, owner, line_text(line)));
+    forget_logs();
+    poison_log.delete();
+    record_log.delete();
+    record_edge_log.delete();
+
+    // read unique with the response ports held
+    rsp_stall = 2'b11;
+    cycles(2);
+    read = issue(OP_READ_UNIQUE, reader, line, 0);
+    while (read.accept < 0)
+      @(posedge clk);
+    cycles(12);
+
+    // evict at e, reset accepted at e + delay
+    @(negedge clk);
+    if (evicts)
+      evict = issue(OP_EVICT, owner, line, 0);
+    repeat (delay)
+      @(negedge clk);
+    request_reset(domain);
+    if (evicts) begin
+      evict_edge = evict.accept;
+      if (evict_edge < 0 || reset_accept_edge != evict_edge + delay)
+        finish_with("bench", $sformatf("d1 round %0d: evict accepted at %0d and reset at %0d, not %0d edges apart",
+                                       round, evict_edge, reset_accept_edge, delay));
+    end
+    if (snoop_log.exists(line) || read.grant_seen || read.retry_seen)
+      finish_with("bench", $sformatf("d1 round %0d: line %s was answered before the reset was accepted", round, line_text(line)));
+
+    // the snoop waits past the accept
+    cycles(40);
+    rsp_stall = 2'b00;
+    wait_reset_done(6000);
+    wait_all(3000);
+    if (!snoop_log.exists(line) || !snoop_log[line][owner])
+      fail("bench", $sformatf("d1 round %0d: no snoop of line %s for agent %0d left, so the read was not looked up before the mask",
+                              round, line_text(line), owner));
+
+    foreach (record_log[k])
+      if (record_log[k].line == line && record_log[k].agent == owner) begin
+        found++;
+        record_edge = record_edge_log[k];
+        record_source = record_log[k].source;
+      end
+    granted = read.grant_seen ? response_name(read.grant_op) : "no grant";
+    if (read.grant_poisoned)
+      granted = {granted, " poisoned"};
+
+    // written back: no record and a clean grant
+    if (evicts) begin
+      if (found > 0)
+        fail("poison cause", $sformatf("d1 round %0d: poison record for line %s naming agent %0d left at %0d, though its evict was accepted at %0d, before the reset at %0d",
+                                       round, line_text(line), owner, record_edge, evict_edge, reset_accept_edge));
+      if (!read.grant_seen || read.retry_seen)
+        fail("poison cause", $sformatf("d1 round %0d: the read unique of line %s by agent %0d got %s", round, line_text(line), reader,
+                                       read.retry_seen ? "a retry" : "no grant"));
+      else if (read.grant_op != RSP_GRANT_MODIFIED || read.grant_poisoned)
+        fail("poison cause", $sformatf("d1 round %0d: the read unique of line %s got %s, though agent %0d had written the data back",
+                                       round, line_text(line), granted, owner));
+    end
+
+    // lost: one tracker record, then a poisoned grant
+    else begin
+      if (found != 1 || record_source != 8)
+        fail("poison lost", $sformatf("d1 round %0d: %0d poison records for line %s naming agent %0d, source %0d, expected one from the tracker",
+                                      round, found, line_text(line), owner, record_source));
+      if (!read.grant_seen || read.retry_seen)
+        fail("poison order", $sformatf("d1 round %0d: the read unique of line %s by agent %0d got %s", round, line_text(line), reader,
+                                       read.retry_seen ? "a retry" : "no grant"));
+      else begin
+        if (read.grant_op != RSP_GRANT_MODIFIED || !read.grant_poisoned)
+          fail("poison order", $sformatf("d1 round %0d: the read unique of line %s got %s, its modified owner %0d was reset unacknowledged",
+                                         round, line_text(line), granted, owner));
+        if (found > 0 && read.grant_edge <= record_edge)
+          fail("poison order", $sformatf("d1 round %0d: line %s was granted at %0d, before its poison record left at %0d",
+                                         round, line_text(line), read.grant_edge, record_edge));
+      end
+    end
+    $display("d1 round %0d: %s, reset accepted at %0d, %0d records for the line, %0d in the reset, %s at %0d, done at %0d",
+             round, evicts ? $sformatf("evict accepted at %0d", evict_edge) : "no evict", reset_accept_edge, found,
+             record_log.size(), granted, read.grant_edge, done_edge);
+  endtask
+
+  // the reset accepted one to three edges after the evict, then a control
+  // round without it
+  task automatic run_d1_evict_snooped();
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 2;
+    source.ack_delay_high = 6;
+    for (int delay = 1; delay <= 3; delay++)
+      d1_round(delay - 1, 1, delay);
+    d1_round(3, 0, 2);
+  endtask
+
+  // Two flits of port 0 whose sets are open are accepted at consecutive
+  // edges and retried, and reads of four other banks follow at once. The
+  // sets are held open by downgrades that their owners answer late. Grants
+  // of port 1 fill both response port registers first, and the ports are
+  // held until the given edge after the pair, so that the retries wait.
+  task automatic d3_round(int op, int round, int hold);
+    int bank = round % 8;
+    int set = 20 + round;
+    int tag = 1700 + 8 * round;
+    line_t held[2];
+    line_t owned[2];
+    txn pair[2];
+    txn after[4];
+    longint first_edge;
+    longint not_ready_before = not_ready_cycles;
+
+    // each set holds a shared line of a port 0 agent and a modified line of a port 1 agent
+    for (int k = 0; k < 2; k++) begin
+      held[k] = make_line((bank + k) % 8, set, tag);
+      owned[k] = make_line((bank + k) % 8, set, tag + 1);
+      void'(issue(OP_READ_SHARED, 2 * k, held[k]));
+      void'(issue(OP_READ_UNIQUE, 1 + 2 * k, owned[k]));
+    end
+    wait_all(2000);
+    source.ack_delay_low = 400;
+    source.ack_delay_high = 400;
+    for (int k = 0; k < 2; k++)
+      void'(issue(OP_READ_SHARED, 5 + 2 * k, owned[k]));
+    for (int k = 0; k < 2; k++)
+      wait_snoop(owned[k], 1 + 2 * k, 200);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    cycles(8);
+
+    // port registers full, then the pair and the reads behind it
+    first_not_ready = -1;
+    watch_ready = 1;
+    rsp_stall = 2'b11;
+    for (int k = 0; k < 4; k++)
+      void'(issue(OP_READ_SHARED, 9 + 2 * k, make_line((bank + 6 + k % 2) % 8, set + 8 * (k / 2 + 1), tag + 4), 1));
+    cycles(D3_FILL);
+    for (int k = 0; k < 2; k++)
+      pair[k] = issue(op, 2 * k, op == OP_EVICT ? held[k] : make_line((bank + k) % 8, set, tag + 2), 0);
+    for (int k = 0; k < 4; k++)
+      after[k] = issue(OP_READ_SHARED, 4 + 2 * k, make_line((bank + 2 + k) % 8, set, tag + 3), 0);
+    while (pair[0].accept < 0)
+      @(posedge clk);
+    first_edge = pair[0].accept;
+    while (cycle < first_edge + hold)
+      @(posedge clk);
+    rsp_stall = 2'b00;
+    cycles(8);
+    if (pair[1].accept != first_edge + 1)
+      fail("bench", $sformatf("d3 round %0d: the second %s was accepted at %0d, the first at %0d", round, op_name(op),
+                              pair[1].accept, first_edge));
+    foreach (after[k])
+      if (after[k].accept < 0 || after[k].accept > first_edge + 6 + k)
+        fail("bench", $sformatf("d3 round %0d: read %0d behind the pair was accepted at %0d, the pair at %0d", round, k,
+                                after[k].accept, first_edge));
+
+    // the owners answer, and every request is served
+    foreach (source.acks[k])
+      source.acks[k].due = cycle;
+    wait_all(3000);
+    watch_ready = 0;
+    if (op != OP_EVICT && !(pair[0].retry_seen && pair[1].retry_seen))
+      fail("bench", $sformatf("d3 round %0d: the reads of the open sets were %s and %s", round, answer_text(pair[0]),
+                              answer_text(pair[1])));
+    $display("d3: round %0d, %ss accepted at %0d and %0d, %s and %s, response ports held to edge %0d, %0d cycles with a request port not ready",
+             round, op_name(op), pair[0].accept, pair[1].accept, answer_text(pair[0]), answer_text(pair[1]),
+             first_edge + hold, not_ready_cycles - not_ready_before);
+    if (not_ready_cycles > not_ready_before)
+      fail("throughput", $sformatf("d3 round %0d: a request port was not ready in %0d cycles, the first at edge e+%0d after the %ss accepted at e = %0d and e+1",
+                                   round, not_ready_cycles - not_ready_before, first_not_ready - first_edge, op_name(op), first_edge));
+  endtask
+
+  task automatic run_d3_retry_pair();
+    int round = 0;
+    run_limit = 20000;
+    power_on();
+    set_agents(256, 8);
+    for (int hold = 0; hold <= 8; hold++)
+      d3_round(OP_READ_SHARED, round++, hold);
+    for (int hold = 0; hold <= 8; hold++)
+      d3_round(OP_EVICT, round++, hold);
+    $display("d3: %0d rounds, %0d cycles with a request port not ready, port 0 in %0d and port 1 in %0d", round,
+             not_ready_cycles, not_ready_port[0], not_ready_port[1]);
+  endtask
+
+  // The ring side captures status_hold at the ring edge after its
+  // synchronized request rises, so status_hold must stay unchanged from that
+  // rise to the acknowledge. A change at the very edge of the capture counts,
+  // whichever of the two events the simulator takes first.
+  bit watch_status = 0;
+  realtime hold_change_time = -1.0;
+  realtime capture_time = -1.0;
+  bit tear_pending = 0;
+  realtime tear_reload_time = 0.0;
+  realtime reset_start_time = 0.0;
+  int reset_low_cycles = 0;
+  int status_captures = 0;
+  int status_tears = 0;
+  int status_tears_close = 0;
+  int d4_torn_points = 0;
+  realtime clk_edge_time = 0.0;
+
+  // the probe bound into ring_cdc counts each rise of its synchronized status request
+  int status_request_count = 0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  // A pin change at a clk edge races the synchronizer against the bench's
+  // count of low edges, so it is moved 5 ps later.
+  task automatic clear_of_clk_edge();
+    if ($realtime - clk_edge_time < 0.003 || $realtime - clk_edge_time > period - 0.003)
+      #0.005;
+  endtask
+
+  // STATUS after a core reset: no domain reset. Bit 6 is the ring node's
+  // own and shows the mask copy, also beside a snapshot that still lags.
+  function automatic bit status_possible(bit [31:0] value);
+    return value[3:0] == 0 && value[31:7] == 0;
+  endfunction
+
+  // The probe is not part of the sign-off's bench, which keeps out of the
+  // design, so a run without it fails here instead of waiting for ever.
+  task automatic wait_status_request();
+    int count = status_request_count;
+    for (int n = 0; n < 2000 && status_request_count == count; n++)
+      @(posedge clk);
+    if (status_request_count == count)
+      finish_with("bench", "no status request of ring_cdc seen in 2000 cycles: the status probe is not bound");
+  endtask
+
+  task automatic d4_point(int point, realtime offset, int low_cycles);
+    bit [31:0] value;
+    bit seen_low = 0;
+    int tears_before = status_tears;
+    wait_status_request();
+    #(offset);
+    clear_of_clk_edge();
+    reset_start_time = $realtime;
+    reset_low_cycles = low_cycles;
+    rst_n = 0;
+    #(low_cycles * period);
+    clear_of_clk_edge();
+    rst_n = 1;
+
+    // The initialization outlasts the snapshot's lag, so bit 5 must read 0
+    // before it reads 1 again.
+    for (int poll = 0; poll < 40; poll++) begin
+      ring_read(ADDRESS_STATUS, value);
+      if (!status_possible(value))
+        fail("status snapshot", $sformatf("point %0d: STATUS reads %08h after a core reset of %0d cycles from %0d ps",
+                                          point, value, low_cycles, longint'(reset_start_time * 1000.0)));
+      seen_low |= !value[5];
+      if (value[5] && seen_low)
+        break;
+      if (poll == 39)
+        fail("status snapshot", $sformatf("point %0d: STATUS[5] %s after a core reset of %0d cycles from %0d ps", point,
+                                          seen_low ? "did not come back" : "never read 0", low_cycles,
+                                          longint'(reset_start_time * 1000.0)));
+    end
+    wait_ready(400);
+    if (status_tears > tears_before)
+      d4_torn_points++;
+  endtask
+
+  // Resets of 4 cycles, the shortest, are placed at every start point, the
+  // longer ones at every fourth, each length at its own share of them.
+  // +full_sweep places every length at every start point.
+  task automatic run_d4_status_reset();
+    realtime first_rise;
+    int points = D4_POINTS;
+    bit full_sweep = $test$plusargs("full_sweep");
+    int resets = 0;
+    int placed;
+    int torn_before;
+    int close_before;
+    if ($value$plusargs("points=%d", points) && points < 1)
+      points = 1;
+    run_limit = 10000000;
+    power_on();
+    watch_status = 1;
+    wait_status_request();
+    first_rise = $realtime;
+    repeat (4)
+      wait_status_request();
+    $display("d4: status handshake of %0.3f ns, start points every %0.3f ns over %0.1f ns from a rise of the ring side's request",
+             ($realtime - first_rise) / 4, D4_SPAN / points, D4_SPAN);
+
+    for (int low_cycles = 4; low_cycles <= 16; low_cycles++) begin
+      int stride = full_sweep || low_cycles == 4 ? 1 : 4;
+      placed = 0;
+      torn_before = d4_torn_points;
+      close_before = status_tears_close;
+      for (int point = low_cycles % stride; point < points; point += stride) begin
+        d4_point(point, D4_SPAN * point / points, low_cycles);
+        placed++;
+      end
+      resets += placed;
+      $display("d4: core reset of %0d cycles at %0d start points, status_hold changed under a capture after %0d, %0d of them within 1.0 ns of the capture",
+               low_cycles, placed, d4_torn_points - torn_before, status_tears_close - close_before);
+    end
+    watch_status = 0;
+
+    $display("d4: %0d core resets, %0d captures, status_hold changed under a capture after %0d", resets, status_captures,
+             d4_torn_points);
+    if (status_captures < resets)
+      fail("bench", $sformatf("the ring side captured the status snapshot %0d times in %0d core resets", status_captures, resets));
+    if (d4_torn_points > 0)
+      fail("status snapshot", $sformatf("status_hold changed while the ring side's synchronized request was high and not acknowledged, after %0d of %0d core resets of 4 to 16 cycles, %0d of them within 1.0 ns of the capture",
+                                        d4_torn_points, resets, status_tears_close));
+  endtask
+
   initial begin
     model = new();
     registers = new();
@@ -3269,7 +3657,6 @@ module prs_tb;
     break_c6 = $test$plusargs("break_c6");
     break_m2 = $test$plusargs("break_m2");
     source = new(seed * 7919 + test.len());
-    source.break_evict_retry = $test$plusargs("break_c3");
     source.break_exclusive_write = break_c6;
     source.break_modified_read = $test$plusargs("break_reread");
     $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period);
@@ -3298,6 +3685,9 @@ module prs_tb;
       "d1_evict_retried": run_d1_evict_retried();
       "d1_evict_queued": run_d1_evict_queued();
       "d2_held_line": run_d2_held_line();
+      "d1_evict_snooped": run_d1_evict_snooped();
+      "d3_retry_pair": run_d3_retry_pair();
+      "d4_status_reset": run_d4_status_reset();
       default: finish_with("bench", $sformatf("no run is named %s", test));
     endcase
     if (!finished) begin
