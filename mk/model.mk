@@ -19,6 +19,7 @@ MODEL_FAULTS := \
 	messages.UngrantedPoisoned \
 	messages.PoisonUngated \
 	messages.NoticeIgnored \
+	messages.SharedEvictSilent \
 	pipeline.WalkerIgnoresInterlock \
 	pipeline.TrackerMasksOnce \
 	pipeline.PoisonNotAwaited \
@@ -36,6 +37,7 @@ expect.messages.PoisonNotAwaited := live grant of a line whose poison record is 
 expect.messages.UngrantedPoisoned := poison record for a line its agent was never granted
 expect.messages.PoisonUngated := poison record for a line its agent wrote back
 expect.messages.NoticeIgnored := poison record for a line its agent wrote back
+expect.messages.SharedEvictSilent := poison record for a line its agent was never granted
 expect.pipeline.WalkerIgnoresInterlock := invariant "no read of a set between its read and write-back" failed
 expect.pipeline.TrackerMasksOnce := deadlock
 expect.pipeline.PoisonNotAwaited := live grant of a line whose poison record is unsent

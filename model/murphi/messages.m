@@ -11,7 +11,8 @@ type
     PoisonNotAwaited,
     UngrantedPoisoned,
     PoisonUngated,
-    NoticeIgnored
+    NoticeIgnored,
+    SharedEvictSilent
   };
 
 -- any value but NoFault brings back one reviewed fault, and the check must then fail
@@ -743,9 +744,10 @@ end;
 
 -- evict lookup
 
--- an evict of a line that its agent does not hold in the directory crossed a snoop, and the
--- tracker hears of it behind every lookup before it
-procedure Notice(a : Agent; x : Line);
+-- An evict tells the tracker, behind every lookup before it, unless its agent holds the line
+-- exclusive or modified. A downgrade leaves the old owner among the sharers, so an evict that
+-- crossed it finds its agent in a shared way.
+procedure Notice(a : Agent; x : Line; sharer : boolean);
 var
   cleared : boolean;
 begin
@@ -755,6 +757,7 @@ begin
       if Tracker[e].phase = Held | Tracker[e].phase = Waiting then
         if Tracker[e].ownerModified & Tracker[e].line = x then
           if Tracker[e].owner = a then
+            cover sharer "evict of an owner that crossed a downgrade";
             -- the owner stays named, so that the grant can tell that the evict came first
             Tracker[e].ownerModified := false;
             cleared := true;
@@ -783,13 +786,16 @@ procedure LookupEvict(a : Agent; x : Line);
 var
   found : WaySearch;
   held : boolean;
+  shared : boolean;
 begin
   cover OpenEntries() > 0 "evict executed on an open set";
   MaskSet();
   found := FindWay(x);
   held := false;
+  shared := false;
   if found != 2 then
     held := Directory[found].sharers[a];
+    shared := Directory[found].state = Shared;
   endif;
   if held then
     Directory[found].sharers[a] := false;
@@ -797,8 +803,9 @@ begin
     if Empty(Directory[found].sharers) then
       InvalidateWay(found);
     endif;
-  else
-    Notice(a, x);
+  endif;
+  if !held | (shared & Fault != SharedEvictSilent) then
+    Notice(a, x, held);
   endif;
 end;
 
@@ -807,11 +814,14 @@ procedure ScrubEvict(a : Agent; x : Line);
 var
   found : WaySearch;
   held : boolean;
+  shared : boolean;
 begin
   found := FindWay(x);
   held := false;
+  shared := false;
   if found != 2 then
     held := Directory[found].sharers[a];
+    shared := Directory[found].state = Shared;
   endif;
   if held then
     cover Directory[found].state = Modified "evict of the domain on a line it holds modified";
@@ -820,8 +830,9 @@ begin
     if Empty(Directory[found].sharers) then
       InvalidateWay(found);
     endif;
-  else
-    Notice(a, x);
+  endif;
+  if !held | (shared & Fault != SharedEvictSilent) then
+    Notice(a, x, held);
   endif;
   MaskSet();
 end;

@@ -209,10 +209,10 @@ begin
   result.notice := false;
   poison := false;
 
-  -- an evict of a set its agent does not hold, judged on the set as read
+  -- every evict but one of a set its agent holds exclusive or modified, judged on the set as read
   if op.kind = Evict then
     result.notice := true;
-    if c.state != Invalid then
+    if c.state = Exclusive | c.state = Modified then
       result.notice := !c.sharers[op.agent];
     endif;
   endif;
@@ -391,8 +391,8 @@ begin
   endif;
 end;
 
--- an evict of a set its agent does not hold clears the modified owner of the entry of that set
--- that snooped the agent
+-- the notice of an evict clears the modified owner of the entry of that set that snooped the
+-- agent, and the reference still holds the set as the evict read it
 procedure Notice(a : Agent; s : SetIndex);
 begin
   for e : EntryIndex do
@@ -400,6 +400,8 @@ begin
       if Tracker[e].ownerModified then
         if Tracker[e].owner = a then
           cover MaskActive() & a = DeadAgent "evict of a dead owner that crossed its snoop";
+          cover Reference[s].state = Shared & Reference[s].sharers[a]
+            "evict of an owner that crossed a downgrade";
           Tracker[e].ownerModified := false;
           undefine Tracker[e].owner;
         endif;
