@@ -211,9 +211,9 @@ run outside CI and are described with the models.
      - as R3, and the message model with the fault switch
        ``RequestsUnordered`` for the order of one agent's requests
        (counterexample 7 of the models' description)
-     - as R3. The run of ``RequestsUnordered`` reaches counterexample 16 of
-       the models' description before its own failure, and fails
-       (``make model-faults``, commit 66fe869)
+     - as R3. The fault ``RequestsUnordered`` fails as listed, on a copy
+       that the directory no longer lists (``make model-faults``, commit
+       3f04fa1)
    * - M2
      - Found by the message model. A lookup for a live requester leaves a
        downgrade for a dead modified owner in a bank output stage while the
@@ -274,10 +274,10 @@ run outside CI and are described with the models.
      - ``c3_evict_retry``, which now checks that an evict on an open set is
        executed, and the message model with the fault switch
        ``EvictRetried`` (counterexample 6 of the models' description)
-     - pending for ``c3_evict_retry``. The fault ``EvictRetried`` fails as
-       listed, and the message model without a fault switch fails on an
-       evict that crossed a downgrade, counterexample 16 of the models'
-       description (``make model`` and ``make model-faults``, commit 66fe869)
+     - pending for ``c3_evict_retry``. The message model passes with
+       3,138,731 states in 133 s on two threads, and the fault
+       ``EvictRetried`` fails as listed (``make model`` and ``make
+       model-faults``, commit 3f04fa1)
    * - R4
      - Two request ports send reads and evicts to ever different sets of one
        bank and keep each of its SRAM cycles busy. Live requests rank above

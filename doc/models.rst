@@ -79,21 +79,25 @@ tracker's included, must also be made over data that is lost or dropped.
 Current data at a record means that the slice accepted the agent's evict before
 the reset, so that memory holds good data.
 
-An evict looked up on a line that its agent does not hold in the directory
-crossed a snoop. The bank tells the tracker of it behind every lookup before
-it, also when the evict of a dead agent is looked up after the mask, and the
-notice clears the modified owner of the open entry of the set that snooped
-that agent for that line. When the mask removes an entry's modified owner, of
-the requested line or of the victim, the tracker judges the owner's data lost
-only once the requests of the domain have settled, and the entry sends no grant
-until then. If the owner is still recorded at that point, the tracker queues
-its record and holds the grant for it, and the grant of a requested line is
-poisoned. Otherwise the grant leaves with no record and not poisoned.
+Every evict tells the tracker of its lookup, behind every lookup before it,
+unless its agent holds the line exclusive or modified in the directory. This
+holds for an evict that misses, one that finds a line its agent does not hold,
+and one that finds its agent among the sharers of a shared line, and also for
+the evict of a dead agent looked up after the mask. The notice clears the
+modified owner of the open entry of the set that snooped that agent for that
+line, since the evict crossed the snoop and the owner wrote its data back. A
+downgrade leaves the modified owner in the way as a sharer beside the reader,
+so an owner's evict that crossed a downgrade takes its agent out of a shared
+way and tells the tracker as well. An agent that holds the line exclusive or
+modified has no entry waiting for it as the line's modified owner, so its
+evict sends no notice.
 
-A downgrade leaves the modified owner in the way as a sharer, beside the
-reader. An owner's evict that crossed a downgrade therefore finds its agent in
-the way, and the bank sends no notice for it, as in the slice. The model fails
-on this case (counterexample 16).
+When the mask removes an entry's modified owner, of the requested line or of
+the victim, the tracker judges the owner's data lost only once the requests of
+the domain have settled, and the entry sends no grant until then. If the owner
+is still recorded at that point, the tracker queues its record and holds the
+grant for it, and the grant of a requested line is poisoned. Otherwise the
+grant leaves with no record and not poisoned.
 
 =========================== ======================================================
 item                        size
@@ -151,7 +155,7 @@ entry free. Any other state with no transition that changes it is reported as a
 deadlock. A reset that names a domain with no agent gives the same drain for
 every state without removing an agent.
 
-Fifteen cover properties and five cover statements make sure that the run
+Fifteen cover properties and six cover statements make sure that the run
 reaches the collision cases: a victim invalidation outstanding, a downgrade
 waiting at a port, an upgrade of a shared copy, a snoop crossing an evict, a
 grant waiting while another read is presented, modified data lost with the
@@ -164,7 +168,8 @@ queued behind its own evict while the set is open, an evict executed on an open
 set, an evict of the domain looked up after the mask on a line it holds
 modified, a lookup that leaves a dead owner's modified way while the gate is
 closed, a grant after a dead owner's evict crossed its snoop, with no record and
-not poisoned, and a dead victim owner's evict that crossed its snoop. A cover
+not poisoned, an owner's evict that crossed a downgrade and clears the entry's
+modified owner, and a dead victim owner's evict that crossed its snoop. A cover
 that is never reached fails the run.
 
 What the message model leaves out
@@ -206,9 +211,8 @@ gives is never exceeded, and no fault switch brings back the small buffer. A
 walker that starves (R4) needs unbounded traffic to one bank and is not
 modeled either.
 
-The run stops at counterexample 16 within a second. With the notice sent for
-every evict it has 3.1 million states and ends in about 130 s on two threads,
-well within the 300 s limit, so the sizes above are kept.
+The run has 3.1 million states and ends in about 130 s on two threads, within
+the 300 s limit, so the sizes above are kept.
 
 Pipeline model
 --------------
@@ -252,11 +256,12 @@ of its set with no record, also when the set is modified. The update stage
 decides once whether the gate is open and whether the record of a pending set
 has left, and a stalled update keeps those decisions.
 
-An evict of a set that its agent does not hold, judged on the set as read, tells
-the tracker when it leaves the update register, and clears the modified owner of
-the entry of that set that snooped that agent. The tracker takes a snoop's
-vector only from the port, so such an evict stays in the update register while
-the bank output register holds a snoop. An entry whose modified owner is agent 2
+An evict tells the tracker when it leaves the update register, unless the set as
+read is exclusive or modified with its agent as a sharer, and clears the
+modified owner of the entry of that set that snooped that agent. An owner's
+evict that crossed a downgrade finds the set shared and tells the tracker. The
+tracker takes a snoop's vector only from the port, so an evict with a notice
+stays in the update register while the bank output register holds a snoop. An entry whose modified owner is agent 2
 queues its record, and is poisoned, only once the requests of the domain have
 settled, and sends no grant until then. A tracker entry that queued a record
 holds its grant until the record has left. A grant that the port takes for the
@@ -306,7 +311,7 @@ done never early                                       assertions at the done re
 deadlock freedom                                       stuttering deadlock detection
 ====================================================== ===================================
 
-Thirteen cover properties and four cover statements make sure that the run
+Thirteen cover properties and five cover statements make sure that the run
 reaches the walker and a live request held by the interlock, an update held by
 the response path and by a full poison buffer, a snoop to the domain held across
 the mask, a scrub, poison from the walker and from the tracker, an entry that
@@ -314,9 +319,9 @@ waits for the requests of the domain before it judges agent 2, both sets open
 at once, a read of a pending set, a grant held for its poison record, the scrub
 of a dead requester's line, an evict executed on an open set, an evict of the
 domain looked up after the mask on a set it holds modified, an update that
-leaves a set modified by the dead agent unchanged while the gate is closed, and
-an evict of agent 2 after the mask that clears it as an entry's modified
-owner.
+leaves a set modified by the dead agent unchanged while the gate is closed, an
+evict of agent 2 after the mask that clears it as an entry's modified owner,
+and an owner's evict that crossed a downgrade and clears it the same way.
 
 What the pipeline model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,9 +334,8 @@ pending set is kept as a modified set with no sharer, without the encoding or
 the record numbers, and the tracker holds at most one record for each set. Two
 requests cannot keep the SRAM busy long enough to starve the walker, so the
 walker's priority after 32 lost cycles is not modeled. A record is judged by the
-dead agent's grant alone. Whether the agent wrote the data back is judged in the
-message model, so the pipeline model passes an evict that crossed a downgrade
-(counterexample 16).
+dead agent's grant alone, and whether the agent wrote the data back is judged in
+the message model.
 
 Running the models
 ------------------
@@ -344,20 +348,16 @@ model. ``make model-faults`` sets each fault switch in a copy of the model, runs
 it on one thread so that the search order and the first failure stay the same,
 and fails unless the run reports the failure listed for that fault. Neither
 target runs in CI. The figures below are those that ``make -k model`` and
-``make -k model-faults`` printed for the models of commit 66fe869. The times
-depend on the load of the machine, and the state count of a run that fails on
-two threads changes from run to run.
+``make -k model-faults`` printed for the models of commit 3f04fa1. Both models
+pass, and every fault run fails as listed. The times depend on the load of the
+machine.
 
 ========== ============ ============== ======== ===============================
 model      states       rules fired    time (s) verdict
 ========== ============ ============== ======== ===============================
-messages   8,700        16,813         0        error, counterexample 16
-pipeline   3,704,858    8,619,757      116      no error
+messages   3,138,731    10,940,829     133      no error
+pipeline   3,701,438    8,611,439      115      no error
 ========== ============ ============== ======== ===============================
-
-The message model fails with "poison record for a line its agent was never
-granted", since the evict's lookup ended the slice's view of the owner's grant
-before the tracker made its record.
 
 ======== ====================== ====== ==================================================== ========= ========
 model    fault                  review failure reported                                     states    time (s)
@@ -365,19 +365,20 @@ model    fault                  review failure reported                         
 messages VictimRace             O1, L1 one open transaction per set                         198       0
 messages EarlyClose             O2     poison record for a line its agent was never granted 351       0
 messages TrackerWait            O4     deadlock                                             2,511     0
-messages StaleVector            L2     deadlock                                             10,900    1
-messages EvictRetried           (none) poison record for a line its agent wrote back        13,010    1
-messages RequestsUnordered      (none) poison record for a line its agent was never granted 14,619    1
+messages StaleVector            L2     deadlock                                             10,900    0
+messages EvictRetried           (none) poison record for a line its agent wrote back        13,010    0
+messages RequestsUnordered      (none) directory lists every copy                           17,726    1
 messages SilentUpgrade          R6     no invalidation without poison loses dirty data      489       0
 messages PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   1,871     0
 messages UngrantedPoisoned      R2     poison record for a line its agent was never granted 597       0
 messages PoisonUngated          (none) poison record for a line its agent wrote back        2,759     0
-messages NoticeIgnored          (none) poison record for a line its agent wrote back        7,592     0
-pipeline WalkerIgnoresInterlock O3     no read of a set between its read and write-back     496,824   12
-pipeline TrackerMasksOnce       L2     deadlock                                             2,635,595 145
-pipeline PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   2,003,813 68
-pipeline UngrantedPoisoned      R2     poison record for a line its agent was never granted 3,456,980 229
-pipeline PoisonUngated          (none) poison record for a line its agent was never granted 3,104,691 207
+messages NoticeIgnored          (none) poison record for a line its agent wrote back        7,592     1
+messages SharedEvictSilent      (none) poison record for a line its agent was never granted 13,893    1
+pipeline WalkerIgnoresInterlock O3     no read of a set between its read and write-back     496,824   11
+pipeline TrackerMasksOnce       L2     deadlock                                             2,635,595 122
+pipeline PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   2,003,813 61
+pipeline UngrantedPoisoned      R2     poison record for a line its agent was never granted 3,457,628 185
+pipeline PoisonUngated          (none) poison record for a line its agent was never granted 3,104,691 168
 ======== ====================== ====== ==================================================== ========= ========
 
 EvictRetried retries an evict on an open set, and its agent sends the evict
@@ -387,13 +388,14 @@ decision 12. It fails in the message model on a line whose evict is still
 queued and in the pipeline model on the held line of a dead requester
 (counterexamples 13 and 14). NoticeIgnored lets the tracker judge a dead
 modified owner at the mask and ignore the notice of an evict, as before
-decision 13 (counterexample 15). RequestsUnordered brings back the interface as
-it stood before decision 2. Its run reaches counterexample 16 before the
-failure listed for it, so ``make model-faults`` fails on it. SilentUpgrade,
-PoisonNotAwaited and UngrantedPoisoned bring back the rules as they stood
-before decisions 10, 8 and 9. EarlyClose is caught first at a domain reset.
-StaleVector and TrackerMasksOnce end in a deadlock instead of an early done
-report, because the walker waits before a set with an open entry
+decision 13 (counterexample 15). SharedEvictSilent sends no notice for an evict
+that finds its agent among the sharers of a shared line, against decision 13
+(counterexample 16). RequestsUnordered brings back the interface as it stood
+before decision 2, and fails on a copy that the directory no longer lists.
+SilentUpgrade, PoisonNotAwaited and UngrantedPoisoned bring back the rules as
+they stood before decisions 10, 8 and 9. EarlyClose is caught first at a domain
+reset. StaleVector and TrackerMasksOnce end in a deadlock instead of an early
+done report, because the walker waits before a set with an open entry
 (counterexamples 2, 4 and 9).
 
 Decisions for the specification
@@ -458,13 +460,14 @@ otherwise.
     dead requester, would otherwise be poisoned (counterexamples 13 and 14).
 13. The tracker judges a dead modified owner's data lost only once every
     request of the domain accepted before the mask has been looked up and has
-    reached it, and the entry sends no grant until then. An evict from the
-    owner that crossed the snoop clears the entry's modified owner, in lookup
-    order, and the grant then leaves with no record and not poisoned. This
-    holds for every such evict, also one that finds its agent in the way,
-    where a downgrade left it as a sharer. A record made at the mask, or one
-    made after such an evict, would come over data that the owner wrote back
-    (counterexamples 15 and 16).
+    reached it, and the entry sends no grant until then. Every evict tells the
+    tracker, in lookup order, unless its agent holds the line exclusive or
+    modified in the directory. An evict from the owner that crossed the snoop
+    clears the entry's modified owner, and the grant then leaves with no
+    record and not poisoned. This includes an evict that finds its agent
+    among the sharers of a shared line, where a downgrade left the old owner.
+    A record made at the mask, or one made after such an evict, would come
+    over data that the owner wrote back (counterexamples 15 and 16).
 
 Counterexamples
 ---------------
@@ -473,7 +476,7 @@ The sequences use the default masks, so agents 1, 2 and 3 are in domain 0 and
 agent 4 is in domain 1, the domain that is reset. Lines X, Y and Z are in bank 0,
 set 16 (addresses ``0x880``, ``0x1080`` and ``0x1880``). Each sequence states
 what the slice must do. The failure describes what the model found with the
-fault switch set, or with none set for counterexample 16.
+fault switch set.
 
 1. Victim of a line with an open read (VictimRace, O1 and L1). Agent 1 reads X
    unique and takes its grant modified. With both response ports not ready,
@@ -529,8 +532,7 @@ fault switch set, or with none set for counterexample 16.
    read unique of X by agent 2 afterwards must send a snoop invalidate to
    agent 1. Failure: the read is looked up first and granted exclusive with no
    change, and the evict then invalidates the way, so agent 1 holds X with no
-   entry and a later read unique by agent 2 is granted with no snoop. The run
-   with the fault switch reaches counterexample 16 before this failure.
+   entry, and a later read unique by agent 2 would be granted with no snoop.
 8. Walker against a live lookup (WalkerIgnoresInterlock, O3). Agent 1's evict
    of X, a line that it does not hold, is accepted at edge 0, and the reset
    request for domain 1 at edge 1. The mask takes effect at edge 2, when the
@@ -600,15 +602,17 @@ fault switch set, or with none set for counterexample 16.
     queued, and domain 1 is named. The tracker must wait for the evict's
     lookup, and agent 1 must then be granted X shared with no record and not
     poisoned. Failure: the tracker queues a record for X with agent 4 at the
-    mask, over the data that agent 4 wrote back. Without the fault switch the
-    record waits for the evict, which sends no notice (counterexample 16).
-16. Evict that crossed a downgrade (no fault switch, decision 13). Agent 4
+    mask, over the data that agent 4 wrote back. The evict is still queued at
+    the mask, so this trace is not that of counterexample 16.
+16. Evict that crossed a downgrade (SharedEvictSilent, decision 13). Agent 4
     reads X unique and takes its grant modified. Agent 1 reads X shared, and
     its lookup makes X shared by agents 4 and 1 and sends a downgrade to agent
     4, which waits at a response port. Agent 4 writes X back and sends an
     evict of X, which is looked up while the downgrade waits, and domain 1 is
-    named before agent 4 acknowledges. Agent 1 must be granted X shared with
-    no record and not poisoned. Failure: the evict finds agent 4 in X's way,
-    takes it out and sends no notice, so the tracker queues a record for X
-    with agent 4 over the data that agent 4 wrote back and poisons agent 1's
-    grant.
+    named before agent 4 acknowledges. The evict must take agent 4 out of X's
+    way and tell the tracker, and agent 1 must be granted X shared with no
+    record and not poisoned. Failure: the evict finds agent 4 among the
+    sharers and sends no notice, so the tracker queues a record for X with
+    agent 4 over the data that agent 4 wrote back. The evict's lookup has
+    already ended agent 4's grant of X, so the model reports a record for a
+    line its agent was never granted.

@@ -124,23 +124,30 @@ unreached cover, deadlock or time-out. ``make model-faults`` runs each model
 again with one fault switch set and passes only when the run reports the
 failure listed for that switch. Neither runs in CI.
 
-=========== ============================================ =========================================
-model       covers                                       leaves out
-=========== ============================================ =========================================
-messages    single writer, written-back data in every    data values, parity, more than one set,
-            poison record, one open transaction per      the pending encoding and record
-            set, evicts executed on an open set, the     numbers, a small acknowledge buffer,
-            poison gate, the tracker's wait for the      a starved walker, core and ring resets
-            domain's evicts and an evict that crossed
-            a snoop, the poison-pending way and the
-            wait for its record, lines of dead
-            requesters that were never granted, clean
-            exclusive copies, drain, done and deadlock
-pipeline    the set interlock, the walker, the           victims, the second request port, more
-            tracker's scrub and its handoff in one bank  than two requests, the retry responses,
-            cycle by cycle, the update stage's decision  record numbers, the walker's priority
-            on a pending set, the wait for records, done
-=========== ============================================ =========================================
+=========== ======================================== ===================================== ==================
+model       covers                                   leaves out                            result
+=========== ======================================== ===================================== ==================
+messages    single writer, written-back data in      data values, parity, more than one    pass, 3,138,731
+            every poison record, one open            set, the pending encoding and record  states in 133 s
+            transaction per set, evicts executed on  numbers, a small acknowledge buffer,
+            an open set, the poison gate, the        a starved walker, core and ring
+            tracker's wait for the domain's evicts   resets
+            and the notice of an evict that crossed
+            a snoop or a downgrade, the
+            poison-pending way and the wait for its
+            record, lines of dead requesters that
+            were never granted, clean exclusive
+            copies, drain, done and deadlock
+pipeline    the set interlock, the walker, the       victims, the second request port,     pass, 3,701,438
+            tracker's scrub and its handoff in one   more than two requests, the retry     states in 115 s
+            bank cycle by cycle, the update stage's  responses, record numbers, the
+            decision on a pending set, the notice    walker's priority
+            of an evict, the wait for records, done
+=========== ======================================== ===================================== ==================
+
+The results are those of ``make model`` on two threads for the models of commit
+3f04fa1. ``make model-faults`` on the same commit reports the listed failure
+for each of the 17 fault switches.
 
 The six cases R1 to R6 of *Design review* each have a directed testbench run,
 ``c1_stalled_poison``, ``c2_ungranted``, ``c3_evict_retry``, ``c4_hot_bank``,
