@@ -423,9 +423,10 @@ run outside CI and are described with the models.
        only once the poison gate is open, when every request of a dead agent
        accepted before the mask has been looked up and the tracker holds no
        entry of a dead requester. The walkers start when the gate opens. An
-       evict of a line that its agent no longer holds clears the modified
-       owner of the entry that snooped it, and the tracker decides on a dead
-       owner only once the domain's requests have reached it.
+       evict, unless its agent holds the line exclusive or modified, clears
+       the modified owner of the entry that snooped it, and the tracker
+       decides on a dead owner only once the domain's requests have reached
+       it.
      - ``d1_evict_scrub``, ``d1_evict_retried``, ``d1_evict_queued`` and
        ``d1_evict_snooped`` for cases a to d, and the message and pipeline
        models in ``make model``

@@ -314,11 +314,12 @@ follows.
    mask arrived. An outcome waiting in the tracker's register stage is judged
    against the mask before it is written, and judged again when the mask
    changes under it. An entry records whether it waits for a modified owner.
-   An evict of a line that its agent no longer holds in the directory leaves
-   the bank as a notice on the result path, in lookup order, and clears the
-   modified owner of the entry of that bank and set that snooped that agent
-   for that line, since the evict crossed the snoop and the owner wrote its
-   data back. When the mask removes a modified owner, the entry withholds its
+   Every evict leaves the bank as a notice on the result path, in lookup
+   order, unless its agent holds the line exclusive or modified in the
+   directory, and clears the modified owner of the entry of that bank and set
+   that snooped that agent for that line, since the evict crossed the snoop
+   and the owner wrote its data back. A downgrade leaves the old owner among
+   the sharers, so such an evict can find its agent in a shared way. When the mask removes a modified owner, the entry withholds its
    grant until the reset control reports that no request of a dead agent is
    left in an ingress, a bank queue, a bank pipeline or the tracker's
    register stage, so every notice of the domain has arrived. If the entry
