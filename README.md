@@ -172,7 +172,8 @@ No release run of 1.2 was made. Four defects were then found at its ports
 - An evict that crossed the snoop of its line tells the tracker, in lookup
   order, so that the entry neither queues a record nor poisons its grant.
   The tracker decides on a dead modified owner only once the domain's
-  requests have reached it (f6c405a).
+  requests have reached it (f6c405a). An evict of a shared line also tells
+  it, since a downgrade leaves the old owner among the sharers (a646078).
 - The retry buffer of each ingress holds four flits (6f20e4b), and
   `ring_cdc` reloads the STATUS snapshot no sooner than 32 cycles after a
   core reset (4f07e29).
