@@ -310,11 +310,12 @@ run                   case and check
 ``d1_evict_queued``   agent 9's evict of 0x9c4a00 at e and agent 21's evict of
                       0x7d0a00 at e + 1 on port 1, the reset of agent 21's
                       domain at e + 2; no record for 0x7d0a00
-``d1_evict_snooped``  agent 14's evict of its modified line crosses the snoop
-                      of agent 4's read unique, and its domain is accepted
-                      at e + 1 to e + 3; no record and an unpoisoned grant,
-                      and in a control round with no evict one tracker record
-                      and a poisoned grant
+``d1_evict_snooped``  agent 14's evict of its modified line crosses the
+                      invalidate of agent 4's read unique, or the downgrade
+                      of its read shared, and its domain is accepted at
+                      e + 1 to e + 3; no record and an unpoisoned grant, and
+                      in a control round of each read with no evict one
+                      tracker record and a poisoned grant
 ``d2_held_line``      agent 4's read unique of 0xbb8018 is open when its
                       domain is reset, and a live evict of the same set is
                       looked up after the mask; no record for the line in 12

@@ -3312,15 +3312,19 @@ module prs_tb;
 
   // One round of an evict that crosses the snoop of its line. Agent 14 of
   // domain 3 holds the line modified, and agent 4 of domain 1 reads it unique
-  // while both response ports are held, so the snoop for agent 14 waits at
-  // them. The evict of agent 14 is accepted at edge e, after the read and
-  // behind it on port 0, and the reset of domain 3 at edge e + delay. In the
-  // control round agent 14 sends no evict and its data is lost.
-  task automatic d1_round(int round, bit evicts, int delay);
+  // or shared while both response ports are held, so the invalidate or
+  // downgrade for agent 14 waits at them. After a read shared the way stays
+  // shared by both agents, and the evict finds agent 14 among its sharers.
+  // The evict of agent 14 is accepted at edge e, after the read and behind it
+  // on port 0, and the reset of domain 3 at edge e + delay. In the control
+  // round agent 14 sends no evict and its data is lost.
+  task automatic d1_round(int round, int op, bit evicts, int delay);
     int owner = 14;
     int reader = 4;
     int domain = 3;
     line_t line = make_line(0, 180 + 4 * round, 1700);
+    int grant_op = op == OP_READ_SHARED ? RSP_GRANT_SHARED : RSP_GRANT_MODIFIED;
+    string read_name = op_name(op);
     txn read;
     txn evict;
     longint evict_edge = -1;
@@ -3337,10 +3341,10 @@ module prs_tb;
     record_log.delete();
     record_edge_log.delete();
 
-    // read unique with the response ports held
+    // the read with the response ports held
     rsp_stall = 2'b11;
     cycles(2);
-    read = issue(OP_READ_UNIQUE, reader, line, 0);
+    read = issue(op, reader, line, 0);
     while (read.accept < 0)
       @(posedge clk);
     cycles(12);
@@ -3386,11 +3390,11 @@ module prs_tb;
         fail("poison cause", $sformatf("d1 round %0d: poison record for line %s naming agent %0d left at %0d, though its evict was accepted at %0d, before the reset at %0d",
                                        round, line_text(line), owner, record_edge, evict_edge, reset_accept_edge));
       if (!read.grant_seen || read.retry_seen)
-        fail("poison cause", $sformatf("d1 round %0d: the read unique of line %s by agent %0d got %s", round, line_text(line), reader,
+        fail("poison cause", $sformatf("d1 round %0d: the %s of line %s by agent %0d got %s", round, read_name, line_text(line), reader,
                                        read.retry_seen ? "a retry" : "no grant"));
-      else if (read.grant_op != RSP_GRANT_MODIFIED || read.grant_poisoned)
-        fail("poison cause", $sformatf("d1 round %0d: the read unique of line %s got %s, though agent %0d had written the data back",
-                                       round, line_text(line), granted, owner));
+      else if (read.grant_op != grant_op || read.grant_poisoned)
+        fail("poison cause", $sformatf("d1 round %0d: the %s of line %s got %s, though agent %0d had written the data back",
+                                       round, read_name, line_text(line), granted, owner));
     end
 
     // lost: one tracker record, then a poisoned grant
@@ -3399,24 +3403,24 @@ module prs_tb;
         fail("poison lost", $sformatf("d1 round %0d: %0d poison records for line %s naming agent %0d, source %0d, expected one from the tracker",
                                       round, found, line_text(line), owner, record_source));
       if (!read.grant_seen || read.retry_seen)
-        fail("poison order", $sformatf("d1 round %0d: the read unique of line %s by agent %0d got %s", round, line_text(line), reader,
+        fail("poison order", $sformatf("d1 round %0d: the %s of line %s by agent %0d got %s", round, read_name, line_text(line), reader,
                                        read.retry_seen ? "a retry" : "no grant"));
       else begin
-        if (read.grant_op != RSP_GRANT_MODIFIED || !read.grant_poisoned)
-          fail("poison order", $sformatf("d1 round %0d: the read unique of line %s got %s, its modified owner %0d was reset unacknowledged",
-                                         round, line_text(line), granted, owner));
+        if (read.grant_op != grant_op || !read.grant_poisoned)
+          fail("poison order", $sformatf("d1 round %0d: the %s of line %s got %s, its modified owner %0d was reset unacknowledged",
+                                         round, read_name, line_text(line), granted, owner));
         if (found > 0 && read.grant_edge <= record_edge)
           fail("poison order", $sformatf("d1 round %0d: line %s was granted at %0d, before its poison record left at %0d",
                                          round, line_text(line), read.grant_edge, record_edge));
       end
     end
-    $display("d1 round %0d: %s, reset accepted at %0d, %0d records for the line, %0d in the reset, %s at %0d, done at %0d",
-             round, evicts ? $sformatf("evict accepted at %0d", evict_edge) : "no evict", reset_accept_edge, found,
+    $display("d1 round %0d: %s, %s, reset accepted at %0d, %0d records for the line, %0d in the reset, %s at %0d, done at %0d",
+             round, read_name, evicts ? $sformatf("evict accepted at %0d", evict_edge) : "no evict", reset_accept_edge, found,
              record_log.size(), granted, read.grant_edge, done_edge);
   endtask
 
   // the reset accepted one to three edges after the evict, then a control
-  // round without it
+  // round without it, first under a read unique and then under a read shared
   task automatic run_d1_evict_snooped();
     run_limit = 20000;
     power_on();
@@ -3424,8 +3428,11 @@ module prs_tb;
     source.ack_delay_low = 2;
     source.ack_delay_high = 6;
     for (int delay = 1; delay <= 3; delay++)
-      d1_round(delay - 1, 1, delay);
-    d1_round(3, 0, 2);
+      d1_round(delay - 1, OP_READ_UNIQUE, 1, delay);
+    d1_round(3, OP_READ_UNIQUE, 0, 2);
+    for (int delay = 1; delay <= 3; delay++)
+      d1_round(delay + 3, OP_READ_SHARED, 1, delay);
+    d1_round(7, OP_READ_SHARED, 0, 2);
   endtask
 
   // Two flits of port 0 whose sets are open are accepted at consecutive
