@@ -430,8 +430,9 @@ run outside CI and are described with the models.
      - ``d1_evict_scrub``, ``d1_evict_retried``, ``d1_evict_queued`` and
        ``d1_evict_snooped`` for cases a to d, and the message and pipeline
        models in ``make model``
-     - pass: the four runs pass (run bench-10) and fail on the RTL of
-       release 1.2 (run bench-10m)
+     - pass: the four runs pass (run bench-11) and fail on the RTL of
+       release 1.2, the downgrade rounds of ``d1_evict_snooped`` also on
+       that of commit f6c405a (run bench-11m)
    * - D2
      - Live agent 8 holds X (0xbb8018, bank 0, set 3) modified. Agent 4 of
        domain 1 reads X unique, and live agent 9's evict of another line of
@@ -445,8 +446,8 @@ run outside CI and are described with the models.
        The tracker's scrub makes it invalid with no record.
      - ``d2_held_line``, and the message and pipeline models in ``make
        model``
-     - pass: ``d2_held_line`` passes (run bench-10) and fails on the RTL of
-       release 1.2 (run bench-10m)
+     - pass: ``d2_held_line`` passes (run bench-11) and fails on the RTL of
+       release 1.2 (run bench-11m)
    * - D3
      - Under the acceptance workload port 0 accepts two evicts of open sets
        at consecutive edges and retries both, which fills its retry buffer
@@ -458,11 +459,12 @@ run outside CI and are described with the models.
        waits behind it only when four retries are waiting. Evicts are not
        retried at all (D1).
      - ``d3_retry_pair``, and the ready check of the ``workload`` run
-     - pass: ``d3_retry_pair`` and the ``workload`` run pass (run bench-10),
+     - pass: ``d3_retry_pair`` and the ``workload`` run pass (run bench-11),
        and ``d3_retry_pair`` fails on the RTL of release 1.2 (run
-       bench-10m). Miss: over 60,000-cycle windows, seeds 3 and 6 of 8 still
-       show 3 and 2 cycles with a request port not ready, with no retry
-       near, when a burst fills a bank queue (run bench-10w)
+       bench-11m). Miss: over 60,000-cycle windows, 4 of 8 seeds still show
+       1 to 5 cycles with a request port not ready, with no retry near,
+       while the port's oldest flit waits for one full bank queue (run
+       bench-11w)
    * - D4
      - ``rst_n`` is held low for 4 to 16 cycles of ``clk`` just after the
        core has raised a status request and before the ring side has
@@ -478,9 +480,9 @@ run outside CI and are described with the models.
        acknowledge, so the snapshot never changes while that request is
        high and not yet acknowledged.
      - ``d4_status_reset``
-     - pass: ``d4_status_reset`` passes (run bench-10) and, on the RTL of
+     - pass: ``d4_status_reset`` passes (run bench-11) and, on the RTL of
        release 1.2, finds 146 of 1,328 resets with the snapshot reloaded
-       under a capture (run bench-10m)
+       under a capture (runs bench-10m and bench-11m)
 
 Redundant logic
 ---------------

@@ -8,7 +8,8 @@ another lookup of its set, an evict that crossed the snoop of its line), a
 record for the held line of a dead requester, a request port not ready for a
 cycle under the acceptance workload, and a STATUS snapshot torn by a short
 core reset. The testbench gained a run for each, written from the failing
-cases, and the RTL was mended (commits 6f20e4b, f6c405a, 4f07e29).
+cases, and the RTL was mended (commits 6f20e4b, f6c405a, 4f07e29, and
+a646078 after these runs, described at the end).
 
 Runs
 ----
@@ -99,3 +100,40 @@ inject_fall equivalent, the slice with 9 blocks cut out, 205 s
 inject_held equivalent, the slice with 9 blocks cut out, 207 s
 fault       both faults found different
 =========== ================================================
+
+The evict that crossed a downgrade
+----------------------------------
+
+The protocol model then found a case that commit f6c405a left open: a read
+shared of a modified line leaves the old owner among the sharers, so the
+owner's evict that crossed the downgrade hit a shared way and told the
+tracker nothing, and a reset of the owner's domain before it acknowledged
+still gave a record and a poisoned grant. Commit a646078 makes every evict
+tell the tracker unless its agent holds the line exclusive or modified, and
+``d1_evict_snooped`` gained three rounds with a read shared and a control
+round. The runs were repeated on commit 60a5883:
+
+=========== ================================================================
+run         result
+=========== ================================================================
+bench-11    all 28 runs of ``make bench`` pass; ``workload`` 2,000 requests
+            per 1,000 cycles, walk 1,213 cycles, no cycle with a port not
+            ready; ``latency`` 7 cycles
+bench-11m   the eight runs of the mends fail on the RTL of release 1.2, and
+            the new rounds of ``d1_evict_snooped`` on that of f6c405a (a
+            record and a poisoned grant shared in each)
+bench-11w   ``workload`` with ``+window=60000``, seeds 1 to 8: seeds 1, 2, 4
+            and 8 have 1, 1, 1 and 5 cycles with a request port not ready;
+            the others pass
+func-5      lock, design, bench, coverage and mutants pass: 99.9% and 99.6%
+            covered, 29 of 30 and 17 of 20 mutants, the same four survivors
+=========== ================================================================
+
+A probe of the first such cycle of seed 8 (cycle 21,559, well away from the
+domain reset) read bank 0's queue at 7 entries and the other seven queues
+empty, with port 1's oldest flit bound for bank 0 in its hold. The port waits
+at the head of its line for one full bank queue while the others are idle.
+The bench's agents keep their lines in one bank each, so four agents that
+send together fill one queue. The count differs from bench-10w's (two seeds)
+because every change of the RTL moves the random traffic, and the cause is
+the same.

@@ -1,8 +1,8 @@
 final-9: the layout of the mended RTL, not routed clean
 =======================================================
 
-Run final-9 built the layout of the RTL that mends D1 to D4 (*Design review*)
-from a clean clone of commit f2a463e, with ``make tech synth floorplan pdn
+Run final-9 built the layout of the RTL that mends D1 to D4 (*Design review*),
+without the last mend of commit a646078, from a clean clone of commit f2a463e, with ``make tech synth floorplan pdn
 place scan cts route``, on the outline frozen at RTL freeze. It stopped in
 the route stage with router markers left, so it has no ECO, GDS or sign-off.
 

@@ -705,8 +705,17 @@ layout.
      -
      -
      - 3 of 3 proved equal, faults found
+   * - ci-10
+     - e20e8f2
+     - continuous integration, beside the route of final-9
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 26.2 min
    * - final-9
-     - f2a463e, RTL of the mends
+     - f2a463e, RTL of the mends but a646078
      - route stage, not closed
      - +39.0
      - 0
@@ -714,6 +723,42 @@ layout.
      - 0
      - 87, then 71
      - 86,256 instances; 106,781 cells after the trees
+   * - bench-11
+     - 60a5883
+     - all 28 runs in the simulator
+     -
+     -
+     -
+     -
+     -
+     - 28 of 28 pass; workload 2,000, walk 1,213
+   * - bench-11m
+     - 4bfc365 and f6c405a RTL, 60a5883 bench
+     - the runs of the mends in the simulator
+     -
+     -
+     -
+     -
+     -
+     - all fail, as they must
+   * - bench-11w
+     - 60a5883
+     - workload over 60,000 cycles, seeds 1 to 8
+     -
+     -
+     -
+     -
+     -
+     - 4 of 8 pass; 1, 1, 1 and 5 cycles not ready
+   * - func-5
+     - 60a5883
+     - the sign-off's lock, design, bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - 5 pass; 99.9% and 99.6% covered; 29 of 30, 17 of 20
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -781,7 +826,7 @@ Each run that decided something has a short record:
   release 1.1's
 * `bench-10 <bench-10.rst>`_, the runs of the defects found after release
   1.2, on the RTL before and after the mends, with runs bench-10m,
-  bench-10w, func-4 and proof-3
+  bench-10w, func-4, proof-3, and bench-11 to func-5 on the last mend
 * `final-9 <final-9.rst>`_, the layout of the mended RTL, whose route did not
   close at the east edge of the M7 band
 

@@ -15,7 +15,7 @@ The RTL now mends four defects found at the ports of the laid-out release
 1.2 (*Design review*, D1 to D4): poison records for data that was written
 back, a request port not ready under the acceptance workload, and a STATUS
 snapshot torn by a short core reset. Each has a testbench run that fails on
-the RTL before the mend and passes after it (run bench-10). **The mended RTL
+the RTL before the mend and passes after it (run bench-11). **The mended RTL
 is not signed off.** Its layout (run final-9) did not route clean: 71 router
 markers stay at the east edge of the M7 band, where wires of the bank
 queues in channels 2 and 3 cross to their pipelines. The last SIGNOFF PASS, with 28 checks passed (run full-10,
@@ -47,14 +47,14 @@ of the testbench, the mutants and the coverage are those of the mended RTL.
 | DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-10 | 7ce8ce6 |
 | static IR drop at SS | at most 3% per rail | 1.14% VDD, 1.12% VSS at 71.3 mW with the workload activity (estimate, typical-only SRAM views) | full-10 | 7ce8ce6 |
 | grid design target | 2% per rail, the rest of the 3% left to the node's grid | 1.56% on each rail at the flow's default toggle rate, 1.44 points left to the node | full-10 | 7ce8ce6 |
-| lookup latency, `latency` run | at most 8 cycles | 7 cycles | bench-10 | 5fca850 |
-| throughput, `workload` run | 2,000 request flits per 1,000 cycles, no cycle with a request port not ready | 2,000, and no such cycle in the window; over 60,000-cycle windows 2 of 8 seeds have 3 and 2 such cycles (run bench-10w, listed below) | bench-10 | 5fca850 |
-| walk time, `workload` run | at most 1,600 cycles | 1,246 cycles (1,226 before the mends) | bench-10 | 5fca850 |
-| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,562 cycles | func-4 | 963567a |
+| lookup latency, `latency` run | at most 8 cycles | 7 cycles | bench-11 | 60a5883 |
+| throughput, `workload` run | 2,000 request flits per 1,000 cycles, no cycle with a request port not ready | 2,000, and no such cycle in the window; over 60,000-cycle windows 4 of 8 seeds have 1 to 5 such cycles (run bench-11w, listed below) | bench-11 | 60a5883 |
+| walk time, `workload` run | at most 1,600 cycles | 1,213 cycles (1,226 before the mends, 1,246 on commit 5fca850) | bench-11 | 60a5883 |
+| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,562 cycles | func-5 | 60a5883 |
 | port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 49.7% to 50.3% on each of the eight banks in `c4_hot_bank`, longest wait 4 cycles | bench-9 | ed692d9 |
 | cell count | planned 48,000 instances | 86,256 cells after synthesis of the mended RTL, the ten SRAMs among them (82,107 and the SRAMs before the mends, 111,890 routed, run full-10); planned size corrected to the synthesized count in the specification, "Units" | final-9 | f2a463e |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 by the design's own 12 runs, which bind at a release; three of the four left are proved to change no port, and the fourth changes only when a walk ends | func-4, proof-3 | 963567a |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches, by the design's own bench | func-4 | 963567a |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 by the design's own 12 runs, which bind at a release; three of the four left are proved to change no port, and the fourth changes only when a walk ends | func-5, proof-3 | 60a5883 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches, by the design's own bench | func-5 | 60a5883 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass, on the layout before the mends; the mended RTL has no routed layout yet (final-9) | full-10 | 7ce8ce6 |
 
 Closed by run full-10, on the layout before the mends: setup and hold at SS, TT and FF in both modes, clocks
@@ -84,13 +84,17 @@ Open and noticed:
   off the band's edge before the ECO and a whole sign-off. The route stage's further router calls
   (`flow/route_close.tcl`) ran by hand on that stage's database and did not
   close it.
-- Over 60,000-cycle windows of the workload, seeds 3 and 6 of 8 have 3 and 2
-  cycles in which a request port is not ready, after bursts of flits that
-  fill one bank queue (run bench-10w). The bench's agents keep their lines
-  in one bank each. The default window of the sign-off's bench has none.
-- The walk takes 1,246 cycles against 1,226 before the mends, because the
-  walkers wait for the poison gate, which waits for the tracker's scan of its
-  32 entries after the mask.
+- Over 60,000-cycle windows of the workload, 4 of 8 seeds have 1 to 5
+  cycles in which a request port is not ready (run bench-11w). The port's
+  oldest flit then waits for one full bank queue while the other seven are
+  empty. The bench's agents keep their lines in one bank each, so four
+  agents that send together fill one queue. The default window of the
+  sign-off's bench has none. Deeper queues or a hold that lets later flits
+  pass were not tried.
+- The walkers wait for the poison gate, which waits for the tracker's scan
+  of its 32 entries after the mask. The walk took 1,246 cycles on commit
+  5fca850 and 1,213 on 60a5883, against 1,226 before the mends, as the
+  random traffic moves with each change of the RTL.
 - Mutant 100, the bank compare of the walker's wait before a set with an
   open entry, survives. With the poison gate no entry of a dead requester is
   left when the walkers start, so that wait now changes only when a walk
@@ -239,7 +243,7 @@ and the synthesized netlist holds 82,117 instances, the ten SRAMs among
 them, and 354 clock gates.
 
 The fifth change mends D1 to D4 of *Design review*, found at the ports of
-the laid-out release 1.2 (runs bench-10 and bench-10m, described above under
+the laid-out release 1.2 (runs bench-10 to bench-11m, described above under
 "After release 1.2"). The synthesized netlist holds 86,256 instances, the
 ten SRAMs among them, and 23,983 flops (run final-9), on the same frozen
 outline.
