@@ -274,7 +274,9 @@ run outside CI and are described with the models.
      - ``c3_evict_retry``, which now checks that an evict on an open set is
        executed, and the message model with the fault switch
        ``EvictRetried`` (counterexample 6 of the models' description)
-     - pending for ``c3_evict_retry``. The message model passes with
+     - pass: ``c3_evict_retry`` passes (run bench-11) and fails on the RTL
+       of release 1.2, where the evict is retried (run bench-11m). The
+       message model passes with
        3,138,731 states in 133 s on two threads, and the fault
        ``EvictRetried`` fails as listed (``make model`` and ``make
        model-faults``, commit 3f04fa1)
