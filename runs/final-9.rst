@@ -79,6 +79,15 @@ the south strip. Two banks' logic takes about 1,850 um2 of a channel's
 the channels. Whether the queues lay the same way on final-8 was not
 checked.
 
+A global route of the clock-tree stage's database, read gcell by gcell in
+10 um boxes, shows where the room goes. Over the macros under the band, where
+M7 is barred and the macros take M1 to M4, M6 is the only layer that runs
+east and west, and it is 96% to 99% used in every box from y 90 to 170 um
+between x 160 and 230 um (99% at x 220 to 230, y 160 to 170 um, where the
+router left most markers). M5 there is below 50%. Wires that cross the band
+above the south strip have no other layer, so any growth of the traffic
+between the channels meets the router at the band's east edge.
+
 Not done: a layout that takes the wires of the queues in channels 2 and 3
 off the band's east edge (a screen over the tops of the channels there, or
 regions that keep each bank's queue south of its own channel), judged at
