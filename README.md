@@ -17,10 +17,11 @@ back, a request port not ready under the acceptance workload, and a STATUS
 snapshot torn by a short core reset. Each has a testbench run that fails on
 the RTL before the mend and passes after it (run bench-11). **The mended RTL
 is not signed off.** Its layout (run final-9) did not route clean: 71 router
-markers stay at the east edge of the M7 band, where wires of the bank
-queues in channels 2 and 3 cross to their pipelines. The last SIGNOFF PASS, with 28 checks passed (run full-10,
-`make signoff` from a clean clone of commit 7ce8ce6), is that of the layout
-before the mends, which still holds D1 to D4. Release 1.1 is commit 3537364
+markers stay at the east edge of the M7 band, where M6 is the only
+east-west layer over the macros and is nearly full. The last SIGNOFF PASS,
+with 28 checks passed (run full-10, `make signoff` from a clean clone of
+commit 7ce8ce6), is that of the layout before the mends, which still holds
+D1 to D4. Release 1.1 is commit 3537364
 (run release-1.1), described with release 1.0 under "Release", and stays the
 current release (see "After release 1.2").
 
