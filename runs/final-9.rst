@@ -88,12 +88,28 @@ router left most markers). M5 there is below 50%. Wires that cross the band
 above the south strip have no other layer, so any growth of the traffic
 between the channels meets the router at the band's east edge.
 
-Not done: a layout that takes the wires of the queues in channels 2 and 3
-off the band's east edge (a screen over the tops of the channels there, or
-regions that keep each bank's queue south of its own channel), judged at
-global and detailed routing, then the ECO and a whole sign-off of the mended
-RTL. The route stage's second and later calls have not yet run in one
-session with the first.
+Run place-2 tried the first idea at global routing, on a clean clone of
+commit b504a58 with a trial change of ``flow/place.tcl`` that was not
+committed: the queues of each bank pair were kept in a region of 35 x 48 um
+just south of their channel's mouth during global placement. Setup after the
+clock trees improved from +39.0 ps to +61.6 ps, with 109,309 cells against
+106,781, but global routing did not fit:
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 1659 nets must cross the edge of the area from (116.8, 88.9) to (153.3, 173.9) um, but at these settings the router counts 1579 tracks across it, so the route can't finish.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+It began with 82,496 tracks short against 47,083 and ended with 4,326 short,
+with 1,953,729 um of wire against 1,625,089 um. Each queue takes the flits of
+both ingresses, so queues spread under the four channels pull both ingress
+buses along the whole south strip and into each mouth. The queues are not to
+be pinned under their channels.
+
+Not done: a layout that frees M6 over the band's east edge, judged at global
+and detailed routing, then the ECO and a whole sign-off of the mended RTL.
+The route stage's second and later calls have not yet run in one session
+with the first.
 
 ``final-9/route.png`` shows the layout as the route stage's first call left
 it, drawn from its DEF with ``flow/picture.tcl``.

@@ -759,6 +759,15 @@ layout.
      -
      -
      - 5 pass; 99.9% and 99.6% covered; 29 of 30, 17 of 20
+   * - place-2
+     - b504a58 and a trial placement script
+     - global route after the trees, bank queues held under their channels
+     - +61.6
+     - 0
+     - +10.0
+     - 4,326 tracks
+     -
+     - 109,309 cells after the trees
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
