@@ -759,6 +759,15 @@ layout.
      -
      -
      - 5 pass; 99.9% and 99.6% covered; 29 of 30, 17 of 20
+   * - ci-11
+     - df2b6af
+     - continuous integration from an empty build folder
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 23.7 min
    * - place-2
      - b504a58 and a trial placement script
      - global route after the trees, bank queues held under their channels

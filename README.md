@@ -294,10 +294,10 @@ missing, and then runs `make ci` with a fresh `HOME`, the system's `PATH`, and
 `function`, `bench` and `flow` steps run side by side, and the four steps on
 the placed design follow the flow, also side by side. A failing step fails the
 run. `make ci-STEP` runs one step alone, and `make ci BUILD=FOLDER` builds in
-another folder. From an empty build folder the run took 16.5 minutes (run
-ci-9, commit eac8c42, beside a whole sign-off run on the same machine), most
-of it in the bench, the sign-off's function checks and the early sign-off,
-which run side by side.
+another folder. From an empty build folder the run took 23.7 minutes (run
+ci-11, commit df2b6af), most of it in the Verilator build of the bench, the
+sign-off's function checks and the early sign-off, which run side by side.
+That is over the 20 minutes aimed at, since the bench grew to 28 runs.
 
 | step | command | fails on |
 |---|---|---|
