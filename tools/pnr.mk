@@ -1,5 +1,5 @@
 PNR := laypnr -threads 4 -no_init -exit
-PNR_ROUTE := laypnr -threads 8 -no_init -exit
+PNR_ROUTE := laypnr -threads 7 -no_init -exit
 PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -105,8 +105,9 @@ $(ROUTE_DIR)/route.inputs: flow/route.tcl flow/route_close.tcl $(FINAL_STAGE_SCR
   $(PNR_SDC) $(SHIFT_SDC) $(PNR_LIBS) $(LIBS_FF) $(SET_RC) $(RCX_RULES) pnr-force
 	$(pnr_inputs)
 
-# Detailed routing takes eight threads, and nothing else of this size should
-# run beside it.
+# Detailed routing takes seven threads, so that the routes of two trial
+# layouts fit side by side on the machine's fifteen cores. Nothing else of
+# this size should run beside it.
 $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef &: $(ROUTE_DIR)/route.inputs
 	$(call run_stage,flow/route.tcl,$(ROUTE_DIR),route,STAGE_DB=$(CTS_DIR)/$(TOP).odb FINAL_DIR=$(FINAL_DIR) RCX_RULES=$(RCX_RULES),$(PNR_ROUTE))
 	@cat $(ROUTE_DIR)/reports/summary.rpt
