@@ -224,6 +224,18 @@ ir-causes:
 
 .PHONY: ir-causes
 
+# global routing of the clock-tree stage alone, to judge a floorplan or grid
+# change before detailed routing; the database is read as it stands
+GR_USAGE_DIR ?= $(BUILD)/gr_usage
+
+gr-usage:
+	@test -s $(CTS_DIR)/$(TOP).odb
+	@mkdir -p $(GR_USAGE_DIR)
+	$(call run_stage,flow/gr_usage.tcl,$(GR_USAGE_DIR),gr_usage,STAGE_DB=$(CTS_DIR)/$(TOP).odb)
+	@cat $(GR_USAGE_DIR)/usage_map.txt
+
+.PHONY: gr-usage
+
 # instances of each stage database, for the power tables
 $(BUILD)/power/%.cells: $(BUILD)/%/$(TOP).odb flow/stage_cells.tcl
 	@mkdir -p $(@D)
