@@ -777,6 +777,51 @@ layout.
      - 4,326 tracks
      -
      - 109,309 cells after the trees
+   * - grid-4a
+     - 796f0cf, every other pair of M6 straps widened over the macros
+     - routed, route stage on eight threads
+     - -131.5
+     - -1,973.5
+     - +3.9
+     - 0
+     - 0
+     - 111,349 cells; 16 slew misses
+   * - grid-4b
+     - 796f0cf with the grid of 64de139, every fourth pair widened
+     - routed, ECO
+     - +91.0
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 114,785 cells; M6 over the macros under the band 89% after global route
+   * - grid-4c
+     - 796f0cf and a trial grid with no strap widened
+     - routed
+     - +51.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 111,947 cells; 9 slew misses
+   * - final-10
+     - 5deb9da, mended RTL and the grid of 64de139
+     - ECO, one round and a second that kept the layout
+     - +91.0
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 114,785 cells, 52.27%
+   * - full-11
+     - 5deb9da, layout of final-10
+     - whole sign-off with --record; SIGNOFF PASS, 28 passed
+     - +100.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 114,785 cells; 71.6 mW
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -847,6 +892,11 @@ Each run that decided something has a short record:
   bench-10w, func-4, proof-3, and bench-11 to func-5 on the last mend
 * `final-9 <final-9.rst>`_, the layout of the mended RTL, whose route did not
   close at the east edge of the M7 band
+* `grid-4 <grid-4.rst>`_, the M6 straps over the macros under the band three
+  ways, runs grid-4a to grid-4c
+* `final-10 <final-10.rst>`_, the layout of the mended RTL, routed clean
+* `full-11 <full-11.rst>`_, the whole sign-off of final-10 from a clean
+  clone, recorded, with its power tables
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
@@ -874,8 +924,9 @@ sign-off's bench holds 12 runs at most, so ``r7_port_share`` joined its
 coverage and mutant checks as an extra bench, and run mut-5 caught mutant 10.
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
-layout of run final-8 and the flow's static drop on each rail, drawn in
-run full-9, which rebuilt that layout byte for byte. Those of final-7,
+layout of run final-10 and the flow's static drop on each rail, drawn in
+run full-11, which built that layout. Those of final-8, drawn in run
+full-9, which rebuilt it byte for byte, are in ``final-8/``. Those of final-7,
 which run full-8 rebuilt, are in ``final-7/``, those of final-5, which
 runs full-7 and release-1.1 rebuilt, in ``final-5/``, and the drop maps
 of final-4, which runs full-6 and release-1.0 rebuilt, in ``final-4/``.
