@@ -167,7 +167,10 @@ run outside CI and are described with the models.
      - pass: 1.57% on VDD and 1.64% on VSS in the sign-off IR check (run
        full-1), after a miss of 3.07% and 3.20% on the first floorplan (run
        place-1). The M6 straps are built 0.288 um wide at 1.2 um per net, since
-       the kit has bar vias for that width only
+       the kit has bar vias for that width only. On the mended RTL every fourth
+       pair over the macros under the band is widened to 0.544 um, which
+       leaves M6 to the wires that cross the macro row there, and sign-off
+       measures 1.29% on VDD and 1.27% on VSS (runs grid-4 and full-11)
    * - B3
      - Placed side by side in the south strip, the poison macros stood under
        the mouth of the fourth channel and left 22 um there for about 460

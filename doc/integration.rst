@@ -9,9 +9,8 @@ what the hand-off views contain. The ports and messages are specified in
 *Interface*, and the block itself in *Specification*.
 
 Figures marked as measured come from ``make handoff check-handoff`` and
-``signoff run --only timing,power,ir`` on the layout of run final-8. The
-whole sign-off run full-10 rebuilt that layout byte for byte from a clean
-clone and passed, with the same slacks, power and drop. The outline,
+the whole sign-off run full-11 on the layout of run final-10, which that run
+built from a clean clone and signed off. The outline,
 the pins and the M7 band follow the outline frozen at RTL freeze and do not
 move with a new layout of the same RTL interface.
 
@@ -53,26 +52,26 @@ extended that far into the outline to meet their ends. The abstract's M7
 obstruction covers that margin, and the top's supply router must therefore be
 allowed to draw its supply wires onto the pins there.
 
-With the workload's activity the block draws 71.3 mW at SS (run final-8):
+With the workload's activity the block draws 71.6 mW at SS (run full-11):
 the 46 mW that the specification gives the ten SRAMs, 11.0 mW that their
-Liberty adds at the clock and data pins, and 14.3 mW of standard cells. Each
+Liberty adds at the clock and data pins, and 14.6 mW of standard cells. Each
 SRAM is clocked only in the cycles that select it, so the figure follows the
 traffic.
 
 The specification's limit is a static drop of 3% per rail at SS, measured from
-these pins. The block's own drop is 1.14% on ``VDD`` and 1.12% on ``VSS`` with
-the workload's activity at 71.3 mW (run final-8, an estimate, because the
+these pins. The block's own drop is 1.29% on ``VDD`` and 1.27% on ``VSS`` with
+the workload's activity at 71.6 mW (run full-11, an estimate, because the
 SRAMs have power figures only from the specification and their Liberty). The
 drop in the top's grid up to the pins adds to it. A node budget that holds
-every cell of the block within 3% from the bumps leaves the top 1.86%
-(11.7 mV of 0.63 V) up to the ``VDD`` pins and 1.88% (11.8 mV) up to the
+every cell of the block within 3% from the bumps leaves the top 1.71%
+(10.8 mV of 0.63 V) up to the ``VDD`` pins and 1.73% (10.9 mV) up to the
 ``VSS`` pins. If the node gives the block its
 whole 3% from its pins instead, the drop in the top's grid must be budgeted
 on top of it.
 
 With the default toggle rate of the flow's own analysis, the vectorless check
-that a chip team commonly runs on a block, the block's drop is 1.56% on each
-rail (run final-8). This leaves the node's grid 1.44 points of the
+that a chip team commonly runs on a block, the block's drop is 1.66% on
+``VDD`` and 1.67% on ``VSS`` (run final-10). This leaves the node's grid 1.33 points of the
 specification's 3%. The figure is an estimate, because the SRAMs have power
 figures only from the specification.
 
@@ -128,12 +127,12 @@ arc scaled by 0.95 and the latest by 1.05.
 ============ ======== ========================= =========================
 clock        corner   insertion, rising edge    minimum period (func)
 ============ ======== ========================= =========================
-``clk``      SS       296.1 to 389.6 ps         1,038.7 ps (estimate)
-``clk``      TT       218.2 to 296.1 ps         769.0 ps (estimate)
-``clk``      FF       174.9 to 243.9 ps         637.4 ps (estimate)
-``ring_clk`` SS       136.4 to 168.4 ps         736.8 ps
-``ring_clk`` TT       101.6 to 123.9 ps         528.5 ps
-``ring_clk`` FF       81.9 to 99.3 ps           411.7 ps
+``clk``      SS       270.5 to 360.3 ps         1,020.0 ps (estimate)
+``clk``      TT       198.2 to 270.0 ps         769.8 ps (estimate)
+``clk``      FF       158.5 to 220.3 ps         633.5 ps (estimate)
+``ring_clk`` SS       136.2 to 167.7 ps         985.6 ps
+``ring_clk`` TT       101.0 to 124.4 ps         719.8 ps
+``ring_clk`` FF       80.8 to 100.5 ps          572.4 ps
 ============ ======== ========================= =========================
 
 The minimum period of ``clk`` includes paths through the SRAMs, whose Liberty
@@ -172,41 +171,41 @@ mode).
 =================== =========== =========== ============ ============
 interface           inputs SS   inputs FF   outputs SS   outputs FF
 =================== =========== =========== ============ ============
-request 0           59.3 ps     32.6 ps     181.4 ps     87.0 ps
-request 1           73.7 ps     36.0 ps     162.3 ps     76.5 ps
-response 0          39.7 ps     28.9 ps     98.6 ps      43.0 ps
-response 1          67.2 ps     41.4 ps     167.9 ps     80.0 ps
-poison              111.1 ps    49.2 ps     98.8 ps      51.9 ps
-reset request       92.0 ps     45.4 ps     146.4 ps     67.7 ps
-reset done          91.1 ps     63.1 ps     124.8 ps     58.5 ps
-ring                59.7 ps     31.4 ps     115.4 ps     57.0 ps
-scan chains         58.1 ps     31.1 ps     110.6 ps     48.6 ps
+request 0           57.3 ps     31.2 ps     136.7 ps     73.0 ps
+request 1           38.4 ps     28.7 ps     132.7 ps     66.1 ps
+response 0          81.7 ps     42.3 ps     157.8 ps     85.9 ps
+response 1          46.5 ps     25.7 ps     115.4 ps     51.6 ps
+poison              86.3 ps     40.6 ps     85.7 ps      40.4 ps
+reset request       89.6 ps     38.0 ps     131.6 ps     67.0 ps
+reset done          107.3 ps    46.1 ps     121.8 ps     62.0 ps
+ring                69.8 ps     31.8 ps     113.5 ps     57.0 ps
+scan chains         81.0 ps     34.6 ps     128.3 ps     63.5 ps
 =================== =========== =========== ============ ============
 
 The input ports are repaired against a minimum external delay of -12 ps,
 because the hand-off model of release 1.1 read hold at the request 0 inputs
 14.4 ps worse than the block's own timing and left them 5.9 ps, short of the
-6 ps that flat timing can lose. The smallest margin is now 28.9 ps, at the
-response 0 inputs at FF. Inside the block the worst hold slack is
-+11.6 ps at FF (run final-8), so internal paths read flat at the top keep at
-least about 4 ps, and the block's own sign-off stays the reference for them.
+6 ps that flat timing can lose. The smallest margin is now 25.7 ps, at the
+response 1 inputs at FF (run full-11). Inside the block the worst hold slack is
++9.5 ps at FF (run full-11), so internal paths read flat at the top keep at
+least about 3.5 ps, and the block's own sign-off stays the reference for them.
 
 The port registers are not all clocked at the mean. Sign-off finds them
-within 21.0 ps of the ``clk`` mean at SS and 17.5 ps at FF (run final-8), and
-the top must budget that spread on top of the external delays above. The
-late end is the poison port's ``u_poison.out_valid`` registers on leaf
-buffer ``clkbuf_leaf_273_clk``, and the early end the ingress 0 request
-registers behind ``u_ingress[0].u_gate_new`` and the status registers behind
-``u_reset_ctrl.u_gate_status``, about 11 ps before the mean with the flow's
-parasitics (``make port-skew``). The poison port is on the east edge, the
-farthest from the clock root in the middle of the south edge, and the tree
-builder balances gated branches against free ones only to its 25 ps skew
-target. On release 1.1 sign-off read 19.0 ps, against 9.4 ps on the layout
-before, on the poison output register ``u_poison.g_out[0].stored[53]``
-behind ``u_poison.g_out[0].u_gate_out``, with the reset controller's
-registers at the early end. The spread stands, since it is under two fifths
-of the 55.6 ps that the specification allows and the top budgets it from
-these figures.
+within 17.9 ps of the ``clk`` mean at SS, 18.5 ps at TT and 18.2 ps at FF
+(run full-11), and the top must budget that spread on top of the external
+delays above. Sign-off's farthest register is the ingress 0 request register
+``u_ingress[0].new_flit[76]``, 17.9 ps before the mean at SS. With the flow's
+parasitics (``make port-skew``) the port registers lie from 12.5 ps before
+the mean, the poison port's ``u_poison.out_valid`` registers on leaf buffer
+``clkbuf_leaf_242_clk`` and its output registers behind
+``u_poison.g_out[0].u_gate_out``, to 9.3 ps after it, the ingress 1 request
+registers behind ``u_ingress[1].u_gate_new``. The poison port is on the east
+edge, the farthest from the clock root in the middle of the south edge, and
+the tree builder balances gated branches against free ones only to its
+25 ps skew target. On release 1.1 sign-off read 19.0 ps, on the poison
+output register ``u_poison.g_out[0].stored[53]``, and on final-8 21.0 ps.
+The spread stands, since it is under a third of the 55.6 ps that the
+specification allows and the top budgets it from these figures.
 
 Parasitics and timing correlation
 ---------------------------------
@@ -421,8 +420,8 @@ conventions:
   one by one. Every input whose setup or hold tables differ between the two
   models has them shifted to the block's own timing at each input slew, and
   the writer's dependence on the clock slew is kept. About 60 inputs of each
-  view are affected. In run final-8 none of them changes by more than 0.2 ps,
-  ``rstc_req_valid`` included.
+  view are affected. In run final-10 the largest change is that of the rising
+  setup of ``rstc_req_valid``: 10.0 ps at SS, 7.7 ps at TT and 6.6 ps at FF.
 - In the ``func`` views ``scan_en`` has no arc, because the mode holds it low.
   The ``shift`` views are written with ``scan_en`` free of its case analysis,
   so that they time its switching. Its setup arcs are the delay of its buffer
@@ -479,9 +478,9 @@ item                                 fails when
 
 The tolerance of 2 ps is well inside the 4 to 6 ps that flat timing can lose
 at the top. Each edge of a port is compared with its own table, since the
-worse edge alone hides a table that is wrong on the other. In run final-8 all
-91 items pass, and the largest differences are 0.33 ps on the input arcs,
-1.24 ps on the output arcs and 0.05 ps on the minimum period and insertion.
+worse edge alone hides a table that is wrong on the other. In run final-10 all
+91 items pass, and the largest differences are 0.27 ps on the input arcs,
+0.76 ps on the output arcs and 0.01 ps on the minimum period and insertion.
 The check prints the minimum period of ``clk`` as an estimate, and prints the
 hold and setup slack of each interface under the budgets, from which the
 table in "Clock and port budgets" is taken.

@@ -30,10 +30,9 @@ toward memory for it.
 
 The slice is built in the ASAP7 PDK as one flat level of standard cells and
 ten SRAM macros, and runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
-Synthesis gives 86,246 standard-cell instances besides the ten SRAMs
-(commit f2a463e, run final-9). The routed layout of the RTL before the mends
-of *Design review*, D1 to D4, held 111,890 cells with its buffers, clock
-trees and hold repair (run final-8). The planned size of 48,000 instances is
+Synthesis gives 86,332 standard-cell instances besides the ten SRAMs
+(commit 5deb9da, run final-10), and the routed layout holds 114,785 cells
+with its buffers, clock trees and hold repair (run final-10). The planned size of 48,000 instances is
 corrected to the synthesized count (see "Units"). M8 and M9 have
 been removed from the die's metal stack, so the block routes signals and
 supplies on M1 to M7. ``make tech``
@@ -560,10 +559,11 @@ with repeaters and the round-robin selection takes about half the cycle
 (estimate).
 
 In the routed design the worst setup paths at SS are not in cycle 5. They run
-from ``psn_ready`` to the enable of a poison output gate (+70.4 ps) and from
-bank 4's read register into its update register (+72.3 ps) (run final-8,
-commit adbeeb9). SLVT cells make up 2.0% of the instances after synthesis
-(commit fb7dafe) and 4.5% after placement (run final-7).
+from ``req0_flit``, under its 500 ps port budget, to the dead flag of
+ingress 0 (+100.0 ps), and from a tracker entry's bank field to bank 0's
+stage 1 request register (+112.3 ps) (run full-11, commit 5deb9da). SLVT
+cells make up 3.4% of the instances after placement and 4.6% routed (run
+final-10).
 
 Memories
 --------
@@ -601,33 +601,35 @@ ring         ``ring_clk`` 10 ns (100 MHz), asynchronous to clk    10 ns     ring
 
 Both clocks have 30 ps of setup and 8 ps of hold uncertainty. Hold is also
 met at the fast corner. The routed design meets setup and hold at both
-corners in both modes (run final-8, commit adbeeb9):
+corners in both modes (run full-11, commit 5deb9da):
 
 ====== ============= ============= ============ ============
 mode   setup SS (ps) setup FF (ps) hold SS (ps) hold FF (ps)
 ====== ============= ============= ============ ============
-func   +70.4         +264.8        +28.2        +15.2
-shift  +653.8        +787.7        +28.2        +15.2
+func   +100.0        +301.9        +29.9        +9.5
+shift  +772.2        +879.1        +29.9        +9.5
 ====== ============= ============= ============ ============
 
-The ``func`` slacks after each stage are listed below, up to routing from run
-final-7, whose routed layout final-8 takes over. The
+The ``func`` slacks after each stage are listed below, from the flow's own
+reports of run final-10 with its own parasitics. The
 placement and scan stages are timed with ideal clocks, so hold is repaired
 from the clock-tree stage on. The ECO runs in two rounds, the second on the
 first one's extracted layout. Each round repairs setup where a corner is
 under 66 ps and hold where it is under 12 ps, the reasons being those of run
 corr-1: sign-off extracts about a fifth less capacitance, which can read a
 path's setup a few picoseconds worse and reads hold at FF 3.7 to 4.6 ps
-worse.
+worse. On final-10 the second round found nothing under its targets and kept
+the layout, and sign-off read hold at FF 6.2 ps below the flow's +15.7 ps,
+on a scan input in bank 3's queue (run full-11).
 
 =================== ============= ============= ============ ============
 stage               setup SS (ps) setup FF (ps) hold SS (ps) hold FF (ps)
 =================== ============= ============= ============ ============
-scan stitching      +17.4         +245.6        +12.9        -9.0
-clock trees         +46.7         +274.4        +15.4        +10.0
-routing             -9.5          +265.2        +21.1        +7.8
-ECO, first round    +70.4         +265.2        +28.3        +15.2
-ECO, second round   +70.4         +264.8        +28.2        +15.2
+scan stitching      -8.7          +191.2        +12.8        -8.4
+clock trees         +56.4         +265.3        +17.5        +10.0
+routing             +91.4         +301.0        +14.8        +7.6
+ECO, first round    +91.0         +300.9        +30.8        +15.7
+ECO, second round   +91.0         +300.9        +30.8        +15.7
 =================== ============= ============= ============ ============
 
 The paths between the clocks are the handshakes in
@@ -658,37 +660,38 @@ route-1, with the SRAM clock pins hung on the register tree instead, they
 were clocked about 100 ps late, hold at the SRAM data pins missed by 144 ps
 and hold repair took about 18,800 cells.
 
-After the clock-tree stage, with placement parasitics (run final-7):
+After the clock-tree stage, with placement parasitics (run final-10):
 
 ============== ======= ================ =============== =========== ==================
 clock          corner  insertion (ps)   range (ps)      skew (ps)   port registers
 ============== ======= ================ =============== =========== ==================
-``clk``        SS      340.9            332.7 to 354.6  21.9        10.9
-``clk``        FF      202.3            192.6 to 215.9  23.3        7.4
-``ring_clk``   SS      170.2            168.8 to 172.6  3.8         2.3
-``ring_clk``   FF      99.9             98.4 to 102.2   3.8         2.3
+``clk``        SS      312.2            301.8 to 325.6  23.8        9.7
+``clk``        FF      185.8            174.4 to 198.0  23.6        10.6
+``ring_clk``   SS      166.9            165.6 to 170.8  5.3         4.0
+``ring_clk``   FF      99.2             96.8 to 102.6   5.8         3.3
 ============== ======= ================ =============== =========== ==================
 
 Insertion is the mean over the registers. The last column is the largest
 distance of a port register from that mean, which the port budgets count
-from. The SRAM clock pins lie within 12.9 ps of the register mean at SS.
+from. The SRAM clock pins lay within 12.9 ps of the register mean at SS on
+final-7.
 
 Hold is repaired with 10 ps of margin after the clock trees and again on the
 global routes, and each ECO round repairs to 15 ps where a corner is under
 12 ps. The input ports are repaired against a minimum external delay of
 -12 ps at routing and in the ECO, so that the hand-off model keeps the hold
 margin that flat timing needs (*Integration notes*, "Clock and port
-budgets"). The final layout holds 15,267 hold buffers, 6,682 from the
-clock-tree stage, 4,316 from routing and 4,269 from the ECO's first round
-(run final-8). Run power-1 found that they draw 0.20 mW of the
+budgets"). The final layout holds 14,298 hold buffers, 6,148 from the
+clock-tree stage, 4,036 from routing and 4,114 from the ECO's first round
+(run final-10), drawing 0.17 mW (run full-11). Run power-1 found that they draw 0.20 mW of the
 block's power, and that three quarters of them pad hops between flops on
 different leaf nets of the tree.
 
 Scan chains
 ~~~~~~~~~~~
 
-The nine chains hold all 23,400 flops (run final-7). Chains 0 to 7 on ``clk``
-hold 2,838 or 2,837 flops each, and chain 8 holds the 699 flops on
+The nine chains hold all 23,983 flops (run final-10). Chains 0 to 7 on ``clk``
+hold 2,911 or 2,910 flops each, and chain 8 holds the 699 flops on
 ``ring_clk``. The ``clk`` flops are cut by height into eight strips of equal
 count, one for each chain, in the order of the ``scan_in`` pins on the west
 edge. Each chain runs east through the upper half of its strip in tiles 20 um
@@ -697,7 +700,8 @@ lie near the scan pins. Inside a tile the flops behind one clock gate follow
 each other. Neighbours in a chain then share most of their clock path. In
 run route-1 this order brought shift hold repair from about 18,800 to about
 5,100 cells. No chain ends on a synchronizer flop. ``scan_en`` drives a
-buffer tree of 292 buffers, 25 levels deep (run final-7). Ordering each chain
+buffer tree, of 505 buffers and 20 levels after scan stitching (run final-10)
+and up to 21 buffers deep on the final layout (run full-11). Ordering each chain
 by leaf net after the tree was built cut the hops between leaf nets by
 three fifths, but it lengthened the scan nets by a third and overflowed the
 global routes (run final-6).
@@ -734,9 +738,9 @@ core is now 342.792 x 171.450 um (635 rows), and the figures below are for
 that core.
 
 The floorplan check counts 47.03% at the floorplan with the taps as inserted
-(run full-7). The cells fill 48.51% after placement and scan stitching,
-50.21% after the clock trees, 50.88% routed (run final-7) and 51.33% after
-the ECO (run final-8).
+(runs full-7 and full-11). The cells fill 49.73% after placement and scan
+stitching, 51.30% after the clock trees, 51.85% routed and 52.27% after the
+ECO (run final-10).
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -790,16 +794,16 @@ and 3 and of banks 4 and 5 lie wholly under the band and have no M7.
 
 The routing stage reports the use of the gcells 10 um either side of each
 mouth after global routing, and that of the south strip under the band (run
-final-7):
+final-10):
 
 ============ ============= ======= ======= ======= ======= ======= =======
 region       banks         M2      M3      M4      M5      M6      M7
 ============ ============= ======= ======= ======= ======= ======= =======
-channel 0    0 and 1       61%     59%     64%     57%     81%     49%
-channel 1    2 and 3       63%     76%     68%     73%     91%     blocked
-channel 2    4 and 5       66%     73%     70%     70%     92%     blocked
-channel 3    6 and 7       48%     65%     58%     63%     81%     57%
-band strip                 63%     45%     71%     49%     81%     blocked
+channel 0    0 and 1       54%     56%     59%     57%     81%     47%
+channel 1    2 and 3       66%     72%     70%     69%     88%     blocked
+channel 2    4 and 5       67%     75%     69%     72%     88%     blocked
+channel 3    6 and 7       61%     58%     63%     55%     81%     46%
+band strip                 63%     44%     71%     47%     81%     blocked
 ============ ============= ======= ======= ======= ======= ======= =======
 
 The two channels under the band are the most used, and the global route of
@@ -883,7 +887,7 @@ M5           vertical    0.216       1.8 um for each net    over the core, VDD a
 M5           vertical    0.12        2.16 um                over each macro, tied to its M4
                                                             supply pins
 M6           horizontal  0.288       1.28 um for each net   over the whole core
-M6           horizontal  0.544       every other pair       over the macros in the band, out to
+M6           horizontal  0.544       every fourth pair      over the macros in the band, out to
                                                             the nearest M7 strap on each side
 M7           vertical    0.288       4.0 um for each net    west and east of the band only, the
                                                             block's supply pins
@@ -895,14 +899,20 @@ under the band over more of the M6 straps above them. The M6 straps are
 0.288 um wide because the kit's via rules give bar vias to M5 and M7 for that
 width only. In run route-1 uniform straps of 0.54 um measured worse, and
 straps of 0.288 um at 1.2 um per net took the routed drop from about 2.2% to
-1.9% against 1.5 um (commit 008f1dc). Over the macros in the band every other
+1.9% against 1.5 um (commit 008f1dc). Over the macros in the band every fourth
 pair is widened to 0.544 um after the grid is built, on the centre line of the
 narrow strap, so the wide strap keeps the vias that the grid made. The kit
 allows M6 only as rectangles, so the narrow strap is cut back 0.2 um from each
 end of the wide one, and the vias over the cuts are removed. A wide pair with
 the kit's 0.072 um spacing of wide M6 takes 1.232 um, and the pitch is the
 next multiple of the M6 track, 1.28 um. The narrow pairs between the wide ones
-leave M6 tracks to the signals that cross the macro row. The M6 straps keep
+leave M6 tracks to the signals that cross the macro row. Under the band M6
+is the one layer on which they cross it from east to west, since the macros
+take M1 to M4 and M7 is barred. With every other pair widened, global routing
+of the mended RTL used 95% of M6 over the macros under the band and the routed
+layout missed setup by 131.5 ps with 16 slew misses; with every fourth pair it
+used 89%, and the layout met setup by 91.4 ps with none, for 0.05 and 0.10
+points more of the flow's drop on VDD and VSS (run grid-4). The M6 straps keep
 clear of the macro edges, so that none is cut short where a macro grid begins.
 The vias from M6 to M7 are bars of cuts at an 80 nm pitch, which keeps the
 kit's 45 nm cut spacing. The M7 straps stay clear of the band edges.
@@ -948,7 +958,7 @@ and the router left 800 Rect Only markers at the ends of the wide straps.
 With every other pair widened there too and the straps cut free (run
 grid-2), the strip's M6 was still 96% used. That layout routed with +12.6 ps
 of setup and a drop of 1.87%, but the ECO's router left 27 markers and no
-final layout was made. On final-5 the strip's M6 is 83% used (see "Macro row
+final layout was made. On final-10 the strip's M6 is 81% used (see "Macro row
 and channels").
 
 ================================== ============== ========== ========== ==========
@@ -968,6 +978,7 @@ grid-3 (69292dc)                   after ECO      112 mW     1.63%      1.63%
 final-5 (2b2f8a7)                  after ECO      113 mW     1.63%      1.63%
 final-7 (c93bcb0)                  placed         no figure  1.38%      1.41%
 final-8 (adbeeb9)                  after ECO      134 mW     1.56%      1.56%
+final-10 (5deb9da)                 after ECO      129 mW     1.66%      1.67%
 ================================== ============== ========== ========== ==========
 
 These are the flow's own analyses, with the specification's SRAM powers and a
@@ -988,6 +999,10 @@ points at banks 4 and 3 under the band, against 1.61% and 1.66% on final-4
 the flow's analysis gives 1.56% on each rail at the default toggle rate,
 within the 2% target, and sign-off measures 1.14% on VDD and 1.12% on VSS at
 71.3 mW, the SRAMs now drawing only in the cycles that select them. Its placement stage no longer prints the power it used.
+On final-10, whose M6 straps over the macros under the band are widened one
+pair in four instead of one in two, the flow gives 1.66% on ``VDD`` and
+1.67% on ``VSS``, and sign-off measures 1.29% and 1.27% at 71.6 mW (run
+full-11).
 
 The block's 3% is measured from its supply pins. The drop in the top
 level's grid adds to it (*Integration notes*, "Metal stack and supply").
@@ -1010,17 +1025,17 @@ only in the cycles that select it (see "Memories"):
 ====================================== ============ ============ ============
 figure                                 power-1      power-2      final layout
 ====================================== ============ ============ ============
-power at SS                            86.8 mW      71.3 mW      71.3 mW
+power at SS                            86.8 mW      71.3 mW      71.6 mW
 the macros' Liberty                    25.7 mW      11.0 mW      11.0 mW
-standard cells                         15.1 mW      14.3 mW      14.3 mW
-leakage of all instances               3.2 mW       3.0 mW       3.3 mW
+standard cells                         15.1 mW      14.3 mW      14.6 mW
+leakage of all instances               3.2 mW       3.0 mW       3.2 mW
 ====================================== ============ ============ ============
 
 Run power-2 is the routed layout of final-6 before its ECO, and the last
-column that of final-8, from ``signoff run --only timing,power,ir`` on it.
+column that of final-10, from the whole sign-off run full-11.
 Of the standard cells' power the flops take about a third and the clock buffers nearly as much, almost all at
-their clock pins and in the tree's wires. The 15,267 hold cells draw
-0.2 mW. The leakage of the LVT and SLVT cells is about 2 mW at SS, of which
+their clock pins and in the tree's wires. The 14,298 hold cells draw
+0.17 mW. The leakage of the LVT and SLVT cells is about 2 mW at SS, of which
 a swap to RVT where setup allows could save some 1.3 mW (estimate). That
 swap and a leaf-net order of the scan chains were not made, since neither
 is needed for the power target.
