@@ -9,63 +9,61 @@ poison writes. It is built in the ASAP7 PDK at 900 MHz on a metal stack cut to
 M1 to M7, as one flat block with a core of 342.8 x 171.5 um and ten SRAM
 macros.
 
-![Routed layout of prs_slice, run final-8, rebuilt by runs full-9 and full-10](runs/layout.png)
+![Routed layout of prs_slice, run final-10, built by run full-11](runs/layout.png)
 
-The RTL now mends four defects found at the ports of the laid-out release
-1.2 (*Design review*, D1 to D4): poison records for data that was written
-back, a request port not ready under the acceptance workload, and a STATUS
+The RTL mends four defects found at the ports of the laid-out release 1.2
+(*Design review*, D1 to D4): poison records for data that was written back,
+a request port not ready under the acceptance workload, and a STATUS
 snapshot torn by a short core reset. Each has a testbench run that fails on
-the RTL before the mend and passes after it (run bench-11). **The mended RTL
-is not signed off.** Its layout (run final-9) did not route clean: 71 router
-markers stay at the east edge of the M7 band, where M6 is the only
-east-west layer over the macros and is nearly full. The last SIGNOFF PASS,
-with 28 checks passed (run full-10, `make signoff` from a clean clone of
-commit 7ce8ce6), is that of the layout before the mends, which still holds
-D1 to D4. Release 1.1 is commit 3537364
-(run release-1.1), described with release 1.0 under "Release", and stays the
-current release (see "After release 1.2").
+the RTL before the mend and passes after it (run bench-11). The mended RTL
+is laid out (run final-10) and signed off: `make signoff` from a clean clone
+of commit 5deb9da gave SIGNOFF PASS with 28 checks passed (run full-11). Its
+layout widens every fourth pair of M6 supply straps over the macros under
+the M7 band, not every other pair, so that the wires crossing the macro row
+there on M6 have room (run grid-4). No release run of the mended RTL was
+made, so release 1.1 (commit 3537364, run release-1.1), described with
+release 1.0 under "Release", stays the current release (see "After release
+1.2").
 
 ## Targets and results
 
 Each figure names the run that measured it, recorded in `runs/`, and the
 commit of that run. Slacks are the worst of both clocks. Sign-off figures are
-those of run full-10, whose layout is that of run final-8 and whose RTL is
-that before the mends, so they do not describe the current RTL. The figures
-of the testbench, the mutants and the coverage are those of the mended RTL.
+those of run full-11 on the layout of run final-10, of the mended RTL.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +81.0 ps at SS, +216.0 ps at TT, +277.7 ps at FF | full-10 | 7ce8ce6 |
-| hold | slack at least 0 at SS and FF | +15.9 ps at SS, +16.9 ps at TT, +11.6 ps at FF, in both modes | full-10 | 7ce8ce6 |
-| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +684.8 ps at SS and +809.1 ps at FF | full-10 | 7ce8ce6 |
-| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-10 | 7ce8ce6 |
-| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; `clocks`, `sdc` and `constrained` pass; port registers within 21.0 ps of the `clk` mean at SS and 17.5 ps at FF (final-8); hold under the budgets at least 28.9 ps at FF | full-10, final-8 | 7ce8ce6 |
-| power at SS, workload | at most 82.5 mW (release 1.2) | 71.3 mW, 14.3 mW of it in the standard cells (estimate, typical-only SRAM views) | full-10 | 7ce8ce6 |
-| SLVT share | at most 35% of instances | 2.0% after synthesis, 4.5% after placement (final-7), 6.0% routed | full-10 | 7ce8ce6 |
-| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 51.33% after the ECO | full-10 | 7ce8ce6 |
-| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-10 | 7ce8ce6 |
-| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-10 | 7ce8ce6 |
-| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-10 | 7ce8ce6 |
-| static IR drop at SS | at most 3% per rail | 1.14% VDD, 1.12% VSS at 71.3 mW with the workload activity (estimate, typical-only SRAM views) | full-10 | 7ce8ce6 |
-| grid design target | 2% per rail, the rest of the 3% left to the node's grid | 1.56% on each rail at the flow's default toggle rate, 1.44 points left to the node | full-10 | 7ce8ce6 |
-| lookup latency, `latency` run | at most 8 cycles | 7 cycles | bench-11 | 60a5883 |
+| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +100.0 ps at SS, +230.4 ps at TT, +301.9 ps at FF | full-11 | 5deb9da |
+| hold | slack at least 0 at SS and FF | +29.9 ps at SS, +20.1 ps at TT, +9.5 ps at FF, in both modes | full-11 | 5deb9da |
+| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +772.2 ps at SS and +879.1 ps at FF | full-11 | 5deb9da |
+| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-11 | 5deb9da |
+| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; `clocks`, `sdc` and `constrained` pass; port registers within 17.9 ps of the `clk` mean at SS and 18.2 ps at FF; hold under the budgets at least 25.7 ps at FF | full-11 | 5deb9da |
+| power at SS, workload | at most 82.5 mW (release 1.2) | 71.6 mW, 14.6 mW of it in the standard cells (estimate, typical-only SRAM views) | full-11 | 5deb9da |
+| SLVT share | at most 35% of instances | 3.4% after placement, 4.6% routed (final-10) | full-11 | 5deb9da |
+| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 52.27% after the ECO | full-11 | 5deb9da |
+| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-11 | 5deb9da |
+| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-11 | 5deb9da |
+| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-11 | 5deb9da |
+| static IR drop at SS | at most 3% per rail | 1.29% VDD, 1.27% VSS at 71.6 mW with the workload activity (estimate, typical-only SRAM views) | full-11 | 5deb9da |
+| grid design target | 2% per rail, the rest of the 3% left to the node's grid | 1.66% VDD, 1.67% VSS at the flow's default toggle rate, 1.33 points left to the node | final-10 | 5deb9da |
+| lookup latency, `latency` run | at most 8 cycles | 7 cycles, also in the sign-off's bench | bench-11, full-11 | 60a5883, 5deb9da |
 | throughput, `workload` run | 2,000 request flits per 1,000 cycles, no cycle with a request port not ready | 2,000, and no such cycle in the window; over 60,000-cycle windows 4 of 8 seeds have 1 to 5 such cycles (run bench-11w, listed below) | bench-11 | 60a5883 |
-| walk time, `workload` run | at most 1,600 cycles | 1,213 cycles (1,226 before the mends, 1,246 on commit 5fca850) | bench-11 | 60a5883 |
-| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,562 cycles | func-5 | 60a5883 |
+| walk time, `workload` run | at most 1,600 cycles | 1,213 cycles, also in the sign-off's bench (1,226 before the mends, 1,246 on commit 5fca850) | bench-11, full-11 | 60a5883, 5deb9da |
+| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,562 cycles | full-11 | 5deb9da |
 | port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 49.7% to 50.3% on each of the eight banks in `c4_hot_bank`, longest wait 4 cycles | bench-9 | ed692d9 |
-| cell count | planned 48,000 instances | 86,256 cells after synthesis of the mended RTL, the ten SRAMs among them (82,107 and the SRAMs before the mends, 111,890 routed, run full-10); planned size corrected to the synthesized count in the specification, "Units" | final-9 | f2a463e |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 by the design's own 12 runs, which bind at a release; three of the four left are proved to change no port, and the fourth changes only when a walk ends | func-5, proof-3 | 60a5883 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches, by the design's own bench | func-5 | 60a5883 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass, on the layout before the mends; the mended RTL has no routed layout yet (final-9) | full-10 | 7ce8ce6 |
+| cell count | planned 48,000 instances | 86,332 cells after synthesis besides the ten SRAMs (82,107 before the mends), 114,785 after the ECO; planned size corrected to the synthesized count in the specification, "Units" | full-11 | 5deb9da |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 by the design's own 12 runs, which bind at a release; three of the four left are proved to change no port (proof-3), and the fourth changes only when a walk ends | full-11 | 5deb9da |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches, by the design's own bench | full-11 | 5deb9da |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass, on the layout of the mended RTL | full-11 | 5deb9da |
 
-Closed by run full-10, on the layout before the mends: setup and hold at SS, TT and FF in both modes, clocks
+Closed by run full-11, on the layout of the mended RTL: setup and hold at SS, TT and FF in both modes, clocks
 and port skew, the constraints' audits (`sdc`, `constrained`,
 `exceptions`), routing, slew and capacitance, crossings, DRC, LVS as far as
 the kit allows (metal traced to the cells' pins), equivalence, gate
 simulation, coverage, mutants, power, IR drop and the goals. By the
 project's own checks in the same run: the outline, pins, macro placement and
 reserved M7 band, the scan chains, the four-state reset check and the
-hand-off read-back. By the flow's own analysis on final-8, rebuilt in the
+hand-off read-back. By the flow's own analysis on final-10, built in the
 same run: the grid's 2% design target at the default toggle rate. By the
 testbench: latency, throughput, walk time, port fairness and the cases of
 all plan reviews.
@@ -77,14 +75,15 @@ the sign-off drop from 1.66% to 1.31%.
 
 Open and noticed:
 
-- The mended RTL is laid out only to the route stage (run final-9). Its
-  router left 71 markers at the east edge of the M7 band, at the top and the
-  mouth of channel 2, where wires of the queues of banks 5 and 6 cross to
-  their pipelines. The placer leaves most of each bank queue in the south
-  strip, some far from its channel. The next layout must take those wires
-  off the band's edge before the ECO and a whole sign-off. The route stage's further router calls
-  (`flow/route_close.tcl`) ran by hand on that stage's database and did not
-  close it.
+- The layout of the mended RTL widens every fourth pair of M6 straps over
+  the macros under the band instead of every other pair (commit 64de139, run
+  grid-4). That freed M6 there, where it is the one east-west layer, from
+  95% to 89% in global routing, and the route closed with +91.4 ps of setup.
+  It costs 0.05 to 0.10 points of the flow's drop; the sign-off drop rose
+  from 1.14% to 1.29% on VDD, within the 3% limit and under 1.1's 1.31%. The
+  router also closed the old grid with no marker in run grid-4a, where run
+  final-9 stopped at 87, but that layout missed setup by 131.5 ps. Why the
+  router took minutes there and an hour on final-9 was not looked into.
 - Over 60,000-cycle windows of the workload, 4 of 8 seeds have 1 to 5
   cycles in which a request port is not ready (run bench-11w). The port's
   oldest flit then waits for one full bank queue while the other seven are
@@ -109,12 +108,13 @@ Open and noticed:
   inputs is 5.9 ps at FF (run full-7), 0.1 ps short of the 6 ps that flat
   timing at the top can lose (*Integration notes*). On release 1.0 it was
   4.4 ps, while its notes still gave an older layout's 11.4 ps. The layout
-  of final-8, signed off as a whole in run full-10, has 32.6 ps there.
+  of final-10, signed off in run full-11, has 31.2 ps there and 25.7 ps at
+  the smallest, at the response 1 inputs.
+- The worst hold slack inside the block is +9.5 ps at FF (run full-11), a
+  scan input in bank 3's queue, against +11.6 ps on final-8. Flat timing at
+  the top can read 4 to 6 ps worse, which leaves about 3.5 ps.
 - The drop analysis script reads final-5 at 1.70%, against the ECO stage's
   1.63%, because it reads the layout afresh. Both are within the 2% target.
-- On final-8 one net, from channel 1 to channel 2 over banks 3 and 4, reads
-  339 ps of slew against 320 ps in the flow's timing. Sign-off's parasitics
-  pass it.
 - Cells with setup to spare are not moved to RVT (at most about 1.3 mW of
   leakage), and the scan chains are not ordered by leaf net (run final-6).
 - The clock tree of `clk` on final-8 has 1,997 leaf buffers and 2,779
@@ -138,30 +138,29 @@ more changes to close: placement screens over the band's edge strips, an
 ECO in two rounds that repairs only what misses its target, and a buffer
 put back behind every input port (runs final-6 to final-8).
 
-| figure | release 1.1 (full-7) | full-10 | bar for 1.2 |
-|---|---|---|---|
-| power at SS, workload | 86.8 mW | 71.3 mW | at most 82.5 mW |
-| standard cells' share | 15.1 mW | 14.3 mW | recorded |
-| setup at SS, `func` | +83.2 ps | +81.0 ps | at least +50 ps |
-| setup at SS, `shift` | +815.4 ps | +684.8 ps | positive |
-| hold at FF, both modes | +10.5 ps | +11.6 ps | at least +9 ps |
-| hold under the port budgets, request 0 inputs, FF | 5.9 ps | 32.6 ps | at least 6 ps |
-| sign-off drop, workload | 1.31% VDD, 1.29% VSS | 1.14% VDD, 1.12% VSS | no higher than 1.1's |
-| flow drop, default toggle rate | 1.63% | 1.56% | at most 2.0% |
-| SLVT share | 3.7% after placement | 4.5% after placement, 6.0% routed | at most 35% |
-| mutants, design's own bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | no lower than 1.1's |
-| coverage, lines and branches | 99.9%, 99.5% | 99.9%, 99.5% | no lower than 1.1's |
+| figure | release 1.1 (full-7) | full-10 | full-11, mended RTL | bar for 1.2 |
+|---|---|---|---|---|
+| power at SS, workload | 86.8 mW | 71.3 mW | 71.6 mW | at most 82.5 mW |
+| standard cells' share | 15.1 mW | 14.3 mW | 14.6 mW | recorded |
+| setup at SS, `func` | +83.2 ps | +81.0 ps | +100.0 ps | at least +50 ps |
+| setup at SS, `shift` | +815.4 ps | +684.8 ps | +772.2 ps | positive |
+| hold at FF, both modes | +10.5 ps | +11.6 ps | +9.5 ps | at least +9 ps |
+| hold under the port budgets, request 0 inputs, FF | 5.9 ps | 32.6 ps | 31.2 ps | at least 6 ps |
+| sign-off drop, workload | 1.31% VDD, 1.29% VSS | 1.14% VDD, 1.12% VSS | 1.29% VDD, 1.27% VSS | no higher than 1.1's |
+| flow drop, default toggle rate | 1.63% | 1.56% | 1.66% VDD, 1.67% VSS | at most 2.0% |
+| SLVT share | 3.7% after placement | 4.5% after placement, 6.0% routed | 3.4% after placement, 4.6% routed | at most 35% |
+| mutants, design's own bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | no lower than 1.1's |
+| coverage, lines and branches | 99.9%, 99.5% | 99.9%, 99.5% | 99.9%, 99.6% | no lower than 1.1's |
 
 The whole sign-off run full-9, from a clean clone of commit c9aa67a, built
 the layout of final-8 byte for byte and passed 19 checks before its machine
 was shut down. Run full-10 repeated it from a clean clone of commit 7ce8ce6
 with `--record`: it built final-8 byte for byte again, passed the project's
 own checks with their fault runs and the hand-off read-back, and gave
-SIGNOFF PASS with 28 checks passed. Its figures are in `runs/signoff.csv`,
-and its power tables by unit, class, flavour, stage, hold pin, clock gate
-and macro in `runs/full-10/power-tables.rst`. The SRAM clock gates give
-14.7 mW of the 15.5 mW saved, and the smaller clock trees 0.68 mW (run
-full-10).
+SIGNOFF PASS with 28 checks passed. Its power tables by unit, class,
+flavour, stage, hold pin, clock gate and macro are in
+`runs/full-10/power-tables.rst`. The SRAM clock gates give 14.7 mW of the
+15.5 mW saved, and the smaller clock trees 0.68 mW (run full-10).
 
 No release run of 1.2 was made. Four defects were then found at its ports
 (*Design review*, D1 to D4), and the RTL was mended instead:
@@ -184,8 +183,18 @@ No release run of 1.2 was made. Four defects were then found at its ports
   core reset (4f07e29).
 
 The protocol models check the new rules, with fault switches that bring back
-the old ones (*Protocol models*). The mended RTL is not yet laid out to a
-clean route (run final-9), so 1.1 stays the current release.
+the old ones (*Protocol models*). The first layout of the mended RTL did not
+route clean (run final-9). With every fourth pair of M6 straps over the
+macros under the band widened instead of every other pair (run grid-4), the
+whole sign-off run full-11 built the layout of run final-10 from a clean
+clone of commit 5deb9da with `--record`, passed the project's own checks
+with their fault runs and the hand-off read-back (91 of 91 items, 14 of 14
+damaged views), and gave SIGNOFF PASS with 28 checks passed, in 1 hour
+43 minutes. Its figures are in `runs/signoff.csv` and in the column
+full-11 above, and its power tables in `runs/full-11/power-tables.rst`.
+Every bar for 1.2 is met but the mutants of the control logic: 17 of 20
+against 1.1's 18, since mutant 100 survives (see "Open and noticed"). No
+release run of the mended RTL was made, so 1.1 stays the current release.
 
 ## Release
 
@@ -245,8 +254,8 @@ them, and 354 clock gates.
 
 The fifth change mends D1 to D4 of *Design review*, found at the ports of
 the laid-out release 1.2 (runs bench-10 to bench-11m, described above under
-"After release 1.2"). The synthesized netlist holds 86,256 instances, the
-ten SRAMs among them, and 23,983 flops (run final-9), on the same frozen
+"After release 1.2"). The synthesized netlist holds 86,332 instances besides
+the ten SRAMs, and 23,983 flops (run final-10), on the same frozen
 outline.
 
 ## Deliverables
