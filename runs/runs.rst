@@ -822,6 +822,15 @@ layout.
      - 0
      - 0
      - 114,785 cells; 71.6 mW
+   * - bench-12
+     - c8b2159
+     - ``c4_hot_bank`` in the simulator
+     -
+     -
+     -
+     -
+     -
+     - pass; port shares 49.8% to 50.2% on the eight banks, longest wait 4 cycles
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after

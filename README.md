@@ -50,7 +50,7 @@ those of run full-11 on the layout of run final-10, of the mended RTL.
 | throughput, `workload` run | 2,000 request flits per 1,000 cycles, no cycle with a request port not ready | 2,000, and no such cycle in the window; over 60,000-cycle windows 4 of 8 seeds have 1 to 5 such cycles (run bench-11w, listed below) | bench-11 | 60a5883 |
 | walk time, `workload` run | at most 1,600 cycles | 1,213 cycles, also in the sign-off's bench (1,226 before the mends, 1,246 on commit 5fca850) | bench-11, full-11 | 60a5883, 5deb9da |
 | walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,562 cycles | full-11 | 5deb9da |
-| port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 49.7% to 50.3% on each of the eight banks in `c4_hot_bank`, longest wait 4 cycles | bench-9 | ed692d9 |
+| port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 49.8% to 50.2% on each of the eight banks in `c4_hot_bank`, longest wait 4 cycles | bench-12 | c8b2159 |
 | cell count | planned 48,000 instances | 86,332 cells after synthesis besides the ten SRAMs (82,107 before the mends), 114,785 after the ECO; planned size corrected to the synthesized count in the specification, "Units" | full-11 | 5deb9da |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 by the design's own 12 runs, which bind at a release; three of the four left are proved to change no port (proof-3), and the fourth changes only when a walk ends | full-11 | 5deb9da |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches, by the design's own bench | full-11 | 5deb9da |
