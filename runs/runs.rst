@@ -831,6 +831,15 @@ layout.
      -
      -
      - pass; port shares 49.8% to 50.2% on the eight banks, longest wait 4 cycles
+   * - ci-12
+     - c8b2159
+     - continuous integration from an empty build folder, empty ``HOME``
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 10.9 min
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
