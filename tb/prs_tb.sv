@@ -2106,7 +2106,7 @@ module prs_tb;
     line_t stalled[8];
     txn during[$];
     bit [41:0] ack_key = {5'd0, owned};
-    run_limit = 30000;
+    run_limit = 200000;
     power_on();
     set_agents(256, 8);
     read_and_wait(OP_READ_UNIQUE, live, owned);
@@ -2201,6 +2201,8 @@ module prs_tb;
       c2_owner_rereads(round);
     for (int round = 0; round < 8; round++)
       c2_walker_entries(round);
+    for (int round = 0; round < 64; round++)
+      c2_other_walks(round);
   endtask
 
   function automatic void modified_reads_used(string sub_case);
@@ -2451,6 +2453,65 @@ module prs_tb;
       if (poison_log.exists(lines[e]))
         fail("poison cause", $sformatf("line %s was poisoned, though its requester of domain 7 waited for a live owner and was never granted it",
                                        line_text(lines[e])));
+  endtask
+
+  // A live read unique of a line in set 2 of one bank waits for a slow
+  // acknowledge while domain 7 is reset. A walker waits only before an open
+  // set of its own bank, so the records of the other banks leave before
+  // that acknowledge, and the record of the waiting bank after it. From 0 to
+  // 31 other reads of that bank, in higher sets, are open before it, so that
+  // the read takes each tracker entry in turn, and each entry is seen from
+  // two banks.
+  task automatic c2_other_walks(int round);
+    int held_bank = round < 32 ? round % 8 : (round + 4) % 8;
+    int others = round % 32;
+    int owner = 4;
+    int reader = 5;
+    line_t held = make_line(held_bank, 2, 1000 + round);
+    line_t open_lines[$];
+    line_t dead_lines[8];
+    bit [41:0] ack_key = {5'(owner), held};
+
+    void'(issue(OP_READ_UNIQUE, owner, held));
+    for (int n = 0; n < others; n++) begin
+      open_lines.push_back(make_line(held_bank, 100 + n, 1000 + round));
+      void'(issue(OP_READ_UNIQUE, 8 + n % 8, open_lines[n]));
+    end
+    foreach (dead_lines[b]) begin
+      dead_lines[b] = make_line(b, 200, 1000 + round);
+      void'(issue(OP_READ_UNIQUE, 28 + b % 4, dead_lines[b]));
+    end
+    wait_all(3000);
+
+    source.ack_delay_low = 1000;
+    source.ack_delay_high = 1000;
+    foreach (open_lines[n])
+      void'(issue(OP_READ_UNIQUE, 16 + n % 8, open_lines[n], 0));
+    void'(issue(OP_READ_UNIQUE, reader, held, 0));
+    wait_snoop(held, owner, 300);
+    poison_log.delete();
+    request_reset(7);
+    wait_reset_done(8000);
+    wait_all(3000);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+
+    if (!ack_log.exists(ack_key)) begin
+      fail("bench", $sformatf("agent %0d never acknowledged the snoop for line %s", owner, line_text(held)));
+      return;
+    end
+    if (done_edge <= ack_log[ack_key])
+      fail("walk", $sformatf("done report at %0d, before the acknowledge at %0d that closed set 2 of bank %0d",
+                             done_edge, ack_log[ack_key], held_bank));
+    foreach (dead_lines[b])
+      if (!poison_log.exists(dead_lines[b]))
+        fail("poison lost", $sformatf("line %s of domain 7 got no poison record", line_text(dead_lines[b])));
+      else if (b != held_bank && poison_log[dead_lines[b]] >= ack_log[ack_key])
+        fail("walk", $sformatf("the record for line %s left at %0d, after the acknowledge at %0d, so the walker of bank %0d waited for the open set of bank %0d (%0d other reads open)",
+                               line_text(dead_lines[b]), poison_log[dead_lines[b]], ack_log[ack_key], b, held_bank, others));
+      else if (b == held_bank && poison_log[dead_lines[b]] <= ack_log[ack_key])
+        fail("walk", $sformatf("the record for line %s left at %0d, before the acknowledge at %0d, so the walker of bank %0d passed its open set 2",
+                               line_text(dead_lines[b]), poison_log[dead_lines[b]], ack_log[ack_key], b));
   endtask
 
   // The owner evicts its line while a downgrade holds the set open, and
