@@ -368,10 +368,15 @@ round, and the run fails when a round retries both reads. On the RTL before the 
 collision takes no part in the tracker contest, every round retried both.
 Of the sign-off's mutants, 29 of the 30 drawn over all modules and 18 of the
 20 in control logic are caught by this bench (run mut-3). On the mended RTL
-it catches 29 of 30 and 17 of 20 (runs func-5 and full-11): mutant 100, the
-bank compare of the walker's wait before a set with an open entry, survives,
-since with the poison gate no entry of a dead requester is left when the
-walkers start and that wait changes only when a walk ends. Four survivors of
+it caught 29 of 30 and 17 of 20 (runs func-5 and full-11), since mutant 100,
+the bank compare of the walker's wait before a set with an open entry,
+survived. That mutant makes one bank's walker wait for an open set of
+another bank. The sub-case ``c2_other_walks`` holds a live read unique open
+in set 2 of one bank for 1,000 cycles during a reset, with 0 to 31 other
+reads of that bank open first so that it takes each tracker entry in turn,
+and fails unless the other banks' records leave before its acknowledge and
+that bank's own record after it. The bench then catches 29 of 30 and 18 of
+20 (run func-8). Four survivors of
 run mut-2 each sat in the logic of one tracker entry: the hold of a grant
 that response port 0 takes after the mask (entries 11 and 23), the owner's
 re-read of its modified line (entry 0, bank 1) and the walker's open-entry

@@ -759,6 +759,16 @@ layout.
      -
      -
      - 5 pass; 99.9% and 99.6% covered; 29 of 30, 17 of 20
+   * - func-8
+     - 9a596f9
+     - the sign-off's bench and mutants, with ``c2_other_walks``
+     -
+     -
+     -
+     -
+     -
+     - 2 pass; 29 of 30, 18 of 20; mutant 100 caught by ``c2_ungranted``
+       (func-7, with the held read in entry 0 only, had not caught it)
    * - ci-11
      - df2b6af
      - continuous integration from an empty build folder

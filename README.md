@@ -52,7 +52,7 @@ those of run full-11 on the layout of run final-10, of the mended RTL.
 | walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,562 cycles | full-11 | 5deb9da |
 | port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 49.8% to 50.2% on each of the eight banks in `c4_hot_bank`, longest wait 4 cycles | bench-12 | c8b2159 |
 | cell count | planned 48,000 instances | 86,332 cells after synthesis besides the ten SRAMs (82,107 before the mends), 114,785 after the ECO; planned size corrected to the synthesized count in the specification, "Units" | full-11 | 5deb9da |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 by the design's own 12 runs, which bind at a release; three of the four left are proved to change no port (proof-3), and the fourth changes only when a walk ends | full-11 | 5deb9da |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 by the design's own 12 runs, which bind at a release; the three left are proved to change no port (proof-3) | func-8 (full-11 gave 17 of 20 on the earlier bench) | 9a596f9 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches, by the design's own bench | full-11 | 5deb9da |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass, on the layout of the mended RTL | full-11 | 5deb9da |
 
@@ -96,9 +96,11 @@ Open and noticed:
   5fca850 and 1,213 on 60a5883, against 1,226 before the mends, as the
   random traffic moves with each change of the RTL.
 - Mutant 100, the bank compare of the walker's wait before a set with an
-  open entry, survives. With the poison gate no entry of a dead requester is
-  left when the walkers start, so that wait now changes only when a walk
-  ends, and the logic is kept in the RTL of this layout.
+  open entry, survived runs func-5 and full-11. It makes one bank's walker
+  wait for an open set of another bank. The sub-case `c2_other_walks` of
+  `c2_ungranted` now holds a live read open in each tracker entry in turn
+  and checks that the other banks' records leave before its acknowledge
+  (run func-8). The sign-off record full-11 is of the earlier bench.
 - A core reset that ends within about 1 ns of a ring reset's first edge,
   while masks cross to the core, can leave the core with a mix of old and
   default masks until software commits again (*Specification*,
@@ -192,9 +194,10 @@ with their fault runs and the hand-off read-back (91 of 91 items, 14 of 14
 damaged views), and gave SIGNOFF PASS with 28 checks passed, in 1 hour
 43 minutes. Its figures are in `runs/signoff.csv` and in the column
 full-11 above, and its power tables in `runs/full-11/power-tables.rst`.
-Every bar for 1.2 is met but the mutants of the control logic: 17 of 20
-against 1.1's 18, since mutant 100 survives (see "Open and noticed"). No
-release run of the mended RTL was made, so 1.1 stays the current release.
+Run full-11 caught 17 of 20 control mutants against 1.1's 18. A later
+sub-case of `c2_ungranted` catches mutant 100 (run func-8, 18 of 20), but no
+whole sign-off or release run was made with it, so 1.1 stays the current
+release.
 
 ## Release
 
