@@ -37,18 +37,19 @@ The bank looks up the queue head with the outcomes of *Interface*, section
 Snoops and grants then wait at the response ports, which accept them in any
 order, and an agent acts on a response in the order the ports accepted it.
 Memory holds a data state per line (current, dirty, lost with the domain,
-dropped, poisoned), so the model can tell whether a grant reads data that a
-cache still holds modified, or data that a dead agent lost and whose poison
-write has not yet landed. A line becomes poisoned when the poison port accepts
-its record.
+poisoned), so the model can tell whether a grant reads data that a cache still
+holds modified, or data that a dead agent lost and whose poison write has not
+yet landed. A line becomes poisoned when the poison port accepts its record.
 
-A domain reset can start in any state. The named agent loses its cache, and its
-modified lines become lost. A line that it wrote back, and whose evict or dirty
-acknowledge is still in its channel, becomes dropped. The fence drops that
-flit, so the slice may poison the line or leave it. The fence, the dead mask at
-every lookup, the tracker mask, the walk of the set, the drain and the done
-report follow the order of *Interface*, section "Domain reset". Poison records
-wait in a queue until the poison port takes them.
+A domain reset can start in any state in which no evict of the named agent is
+still in its channel, since the agents stop sending reads and evicts before the
+controller names their domain and the controller waits until the fabric has
+delivered them. A read still in the channel is dropped by the fence, which
+leaves the slice as if it had not been sent. The named agent loses its cache,
+and its modified lines become lost. The fence, the dead mask at every lookup,
+the tracker mask, the walk of the set, the drain and the done report follow the
+order of *Interface*, section "Domain reset". Poison records wait in a queue
+until the poison port takes them.
 
 The requests of the domain have settled when no request of the dead agent waits
 in the bank queue or the bank output stage. The poison gate is open when they
@@ -75,9 +76,10 @@ To judge each poison record the model keeps, for each line, the agent last
 granted it modified. The slice's view of that grant ends when the agent's
 evict is looked up or its acknowledge clears it as the modified owner, and a
 record must name the agent whose grant is still in force. Every record, the
-tracker's included, must also be made over data that is lost or dropped.
-Current data at a record means that the slice accepted the agent's evict before
-the reset, so that memory holds good data.
+tracker's included, must also be made over data that is lost. Current data at a
+record means that the agent wrote the line back with an evict or an ack dirty
+before the reset, so that memory holds good data. A grant with the poisoned bit
+must read poisoned memory.
 
 Every evict tells the tracker of its lookup, behind every lookup before it,
 unless its agent holds the line exclusive or modified in the directory. This
@@ -92,12 +94,24 @@ way and tells the tracker as well. An agent that holds the line exclusive or
 modified has no entry waiting for it as the line's modified owner, so its
 evict sends no notice.
 
+From the accept on, the fence drops every flit of the dead agent except an
+acknowledge, which goes on to the tracker. The mask has cleared the agent from
+every vector, so the tracker matches its acknowledge by the modified owner of
+the entry that snooped the line, of the requested line or of the victim, and
+drops any other as unmatched. A match tells that memory holds the good data,
+and clears the owner as a live agent's acknowledge does. The agents send
+nothing from the accept on, so every acknowledge of the dead agent still in its
+channel was sent before the accept. The model has no time, and stands for the
+window of decision 14 by holding the decision until the dead agent's channel
+holds no acknowledge.
+
 When the mask removes an entry's modified owner, of the requested line or of
 the victim, the tracker judges the owner's data lost only once the requests of
-the domain have settled, and the entry sends no grant until then. If the owner
-is still recorded at that point, the tracker queues its record and holds the
-grant for it, and the grant of a requested line is poisoned. Otherwise the
-grant leaves with no record and not poisoned.
+the domain have settled and the dead agent's acknowledges have been delivered,
+and the entry sends no grant until then. If the owner is still recorded at that
+point, the tracker queues its record and holds the grant for it, and the grant
+of a requested line is poisoned. Otherwise the grant leaves with no record and
+not poisoned.
 
 =========================== ======================================================
 item                        size
@@ -121,7 +135,10 @@ property                                            checked as
 single writer                                       invariant: an agent in exclusive or
                                                     modified excludes every other copy
 no grant before the modified copy is written back   assertion at every grant: memory is
-(or poisoned)                                       current, dropped or poisoned
+(or poisoned)                                       current or poisoned
+no poisoned grant of good data                      assertion at every grant: a grant
+                                                    with the poisoned bit reads
+                                                    poisoned memory
 at most one open transaction per set                invariant
 every copy is listed in the directory               invariant: a copy is in its way or
                                                     is being invalidated by an open entry
@@ -134,7 +151,7 @@ granted                                             agent's modified grant of th
                                                     is still in force
 no poison record for data its agent wrote back      assertion at every record, the
                                                     tracker's included: memory holds
-                                                    the line lost or dropped
+                                                    the line lost
 no invalidation without poison loses dirty data     invariant: dirty memory data has a
                                                     modified copy, and lost data has a
                                                     record queued or a dead modified
@@ -155,22 +172,24 @@ entry free. Any other state with no transition that changes it is reported as a
 deadlock. A reset that names a domain with no agent gives the same drain for
 every state without removing an agent.
 
-Fifteen cover properties and six cover statements make sure that the run
+Sixteen cover properties and eight cover statements make sure that the run
 reaches the collision cases: a victim invalidation outstanding, a downgrade
 waiting at a port, an upgrade of a shared copy, a snoop crossing an evict, a
 grant waiting while another read is presented, modified data lost with the
 domain, a poisoned grant, a read of the domain queued at the reset, an
 acknowledge of the domain in flight, a lookup held across the arrival of the
 mask, a poison-pending way, an entry that waits for the requests of the domain
-before it judges a dead owner, a grant held for its poison record, a line
+before it judges a dead owner, an entry that waits for the dead agent's
+acknowledges before it judges it, a grant held for its poison record, a line
 recorded modified for a dead requester that was never granted, a read of a line
 queued behind its own evict while the set is open, an evict executed on an open
 set, an evict of the domain looked up after the mask on a line it holds
 modified, a lookup that leaves a dead owner's modified way while the gate is
 closed, a grant after a dead owner's evict crossed its snoop, with no record and
 not poisoned, an owner's evict that crossed a downgrade and clears the entry's
-modified owner, and a dead victim owner's evict that crossed its snoop. A cover
-that is never reached fails the run.
+modified owner, a dead victim owner's evict that crossed its snoop, and a dead
+owner's ack dirty taken after the mask, of the requested line and of the
+victim. A cover that is never reached fails the run.
 
 What the message model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +230,7 @@ gives is never exceeded, and no fault switch brings back the small buffer. A
 walker that starves (R4) needs unbounded traffic to one bank and is not
 modeled either.
 
-The run has 3.1 million states and ends in about 130 s on two threads, within
+The run has 2.3 million states and ends in about 60 s on two threads, within
 the 300 s limit, so the sizes above are kept.
 
 Pipeline model
@@ -261,9 +280,10 @@ read is exclusive or modified with its agent as a sharer, and clears the
 modified owner of the entry of that set that snooped that agent. An owner's
 evict that crossed a downgrade finds the set shared and tells the tracker. The
 tracker takes a snoop's vector only from the port, so an evict with a notice
-stays in the update register while the bank output register holds a snoop. An entry whose modified owner is agent 2
-queues its record, and is poisoned, only once the requests of the domain have
-settled, and sends no grant until then. A tracker entry that queued a record
+stays in the update register while the bank output register holds a snoop. An
+entry whose modified owner is agent 2 queues its record, and is poisoned, only
+once the requests of the domain have settled and the acknowledge window has
+closed, and sends no grant until then. A tracker entry that queued a record
 holds its grant until the record has left. A grant that the port takes for the
 dead agent after the mask does not count as granted. Its entry is held, and the
 tracker sends a scrub of its set into the arbitration, after live requests and
@@ -273,16 +293,22 @@ when the scrub is written back. The walker waits before a set with an open
 entry.
 
 The reset controller can be accepted at any edge. The dead mask takes effect at
-the next edge in the ingress, the bank and the tracker together. The requests of
-the domain have settled at the first edge from then on at which no read or evict
-of agent 2 is in the ingress register, the ingress stage, the bank queue or the
-SRAM address, read or update register, and no snoop for a read of agent 2 waits
-in the bank output register. The poison gate opens at a later edge at which, in
-addition, no tracker entry of agent 2 is open. Both stay set until done. The
-walker starts when the gate opens. It reads set 0 and then set 1 in SRAM cycles
-that live requests leave free. Done follows when the walker is done and no
-stage, entry or held response belongs to the domain, and the poison records have
-left.
+the next edge in the ingress, the bank and the tracker together. Agent 2 answers
+a snoop that the port accepted before the edge of the accept, and its
+acknowledge can arrive until the second edge after the accept, which ends the
+first cycle of the mask. This window is shorter than that of decision 14, and
+still lets an acknowledge meet the mask. From the mask on, the tracker matches
+agent 2's acknowledge by the entry's modified owner and takes it ahead of the
+mask in the same cycle, so the acknowledge clears the modified owner and no
+record follows. The requests of the domain have settled at the first edge from
+then on at which no read or evict of agent 2 is in the ingress register, the
+ingress stage, the bank queue or the SRAM address, read or update register, and
+no snoop for a read of agent 2 waits in the bank output register. The poison
+gate opens at a later edge at which, in addition, no tracker entry of agent 2 is
+open. Both stay set until done. The walker starts when the gate opens. It reads
+set 0 and then set 1 in SRAM cycles that live requests leave free. Done follows
+when the walker is done and no stage, entry or held response belongs to the
+domain, and the poison records have left.
 
 A run starts from any contents of the two sets and presents at most two
 requests (read shared, read unique or evict from any agent to any set). A cycle
@@ -307,21 +333,26 @@ no live grant of a line whose poison record is unsent  assertion at every grant
 every poison record names a line its agent was         assertion at every record: the dead
 granted                                                agent was granted the set modified
                                                        before the mask
+no poison record for data its agent wrote back         assertion at every record: agent 2
+                                                       has not acknowledged as the set's
+                                                       modified owner since its grant
 done never early                                       assertions at the done report
 deadlock freedom                                       stuttering deadlock detection
 ====================================================== ===================================
 
-Thirteen cover properties and five cover statements make sure that the run
+Fourteen cover properties and six cover statements make sure that the run
 reaches the walker and a live request held by the interlock, an update held by
 the response path and by a full poison buffer, a snoop to the domain held across
 the mask, a scrub, poison from the walker and from the tracker, an entry that
-waits for the requests of the domain before it judges agent 2, both sets open
-at once, a read of a pending set, a grant held for its poison record, the scrub
-of a dead requester's line, an evict executed on an open set, an evict of the
-domain looked up after the mask on a set it holds modified, an update that
-leaves a set modified by the dead agent unchanged while the gate is closed, an
-evict of agent 2 after the mask that clears it as an entry's modified owner,
-and an owner's evict that crossed a downgrade and clears it the same way.
+waits for the requests of the domain before it judges agent 2, one that waits
+for the acknowledge window, an acknowledge of agent 2 as the modified owner in
+the first cycle of the mask, both sets open at once, a read of a pending set, a
+grant held for its poison record, the scrub of a dead requester's line, an evict
+executed on an open set, an evict of the domain looked up after the mask on a
+set it holds modified, an update that leaves a set modified by the dead agent
+unchanged while the gate is closed, an evict of agent 2 after the mask that
+clears it as an entry's modified owner, and an owner's evict that crossed a
+downgrade and clears it the same way.
 
 What the pipeline model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,8 +365,8 @@ pending set is kept as a modified set with no sharer, without the encoding or
 the record numbers, and the tracker holds at most one record for each set. Two
 requests cannot keep the SRAM busy long enough to starve the walker, so the
 walker's priority after 32 lost cycles is not modeled. A record is judged by the
-dead agent's grant alone, and whether the agent wrote the data back is judged in
-the message model.
+dead agent's grant and by its acknowledges as the modified owner, and whether an
+evict wrote the data back is judged in the message model.
 
 Running the models
 ------------------
@@ -348,15 +379,15 @@ model. ``make model-faults`` sets each fault switch in a copy of the model, runs
 it on one thread so that the search order and the first failure stay the same,
 and fails unless the run reports the failure listed for that fault. Neither
 target runs in CI. The figures below are those that ``make -k model`` and
-``make -k model-faults`` printed for the models of commit 3f04fa1. Both models
+``make -k model-faults`` printed for the models described above. Both models
 pass, and every fault run fails as listed. The times depend on the load of the
 machine.
 
 ========== ============ ============== ======== ===============================
 model      states       rules fired    time (s) verdict
 ========== ============ ============== ======== ===============================
-messages   3,138,731    10,940,829     133      no error
-pipeline   3,701,438    8,611,439      115      no error
+messages   2,310,484    7,973,560      59       no error
+pipeline   3,969,699    9,124,754      81       no error
 ========== ============ ============== ======== ===============================
 
 ======== ====================== ====== ==================================================== ========= ========
@@ -364,38 +395,45 @@ model    fault                  review failure reported                         
 ======== ====================== ====== ==================================================== ========= ========
 messages VictimRace             O1, L1 one open transaction per set                         198       0
 messages EarlyClose             O2     poison record for a line its agent was never granted 351       0
-messages TrackerWait            O4     deadlock                                             2,511     0
-messages StaleVector            L2     deadlock                                             10,900    0
-messages EvictRetried           (none) poison record for a line its agent wrote back        13,010    0
-messages RequestsUnordered      (none) directory lists every copy                           17,726    1
-messages SilentUpgrade          R6     no invalidation without poison loses dirty data      489       0
-messages PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   1,871     0
-messages UngrantedPoisoned      R2     poison record for a line its agent was never granted 597       0
-messages PoisonUngated          (none) poison record for a line its agent wrote back        2,759     0
-messages NoticeIgnored          (none) poison record for a line its agent wrote back        7,592     1
-messages SharedEvictSilent      (none) poison record for a line its agent was never granted 13,893    1
-pipeline WalkerIgnoresInterlock O3     no read of a set between its read and write-back     496,824   11
-pipeline TrackerMasksOnce       L2     deadlock                                             2,635,595 122
-pipeline PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   2,003,813 61
-pipeline UngrantedPoisoned      R2     poison record for a line its agent was never granted 3,457,628 185
-pipeline PoisonUngated          (none) poison record for a line its agent was never granted 3,104,691 168
+messages TrackerWait            O4     deadlock                                             2,492     0
+messages StaleVector            L2     deadlock                                             9,906     1
+messages EvictRetried           (none) poison record for a line its agent wrote back        11,817    0
+messages RequestsUnordered      (none) directory lists every copy                           16,185    1
+messages SilentUpgrade          R6     no invalidation without poison loses dirty data      488       0
+messages PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   1,816     0
+messages UngrantedPoisoned      R2     poison record for a line its agent was never granted 595       0
+messages PoisonUngated          (none) poison record for a line its agent wrote back        2,659     0
+messages NoticeIgnored          (none) poison record for a line its agent wrote back        6,982     0
+messages SharedEvictSilent      (none) poison record for a line its agent was never granted 12,656    0
+messages FenceDropsAck          (none) poison record for a line its agent wrote back        12,704    1
+messages AckNotAwaited          (none) poison record for a line its agent wrote back        3,883     0
+pipeline WalkerIgnoresInterlock O3     no read of a set between its read and write-back     517,408   6
+pipeline TrackerMasksOnce       L2     deadlock                                             2,745,508 84
+pipeline PoisonNotAwaited       R1     live grant of a line whose poison record is unsent   2,061,336 42
+pipeline UngrantedPoisoned      R2     poison record for a line its agent was never granted 3,618,365 127
+pipeline PoisonUngated          (none) poison record for a line its agent was never granted 3,370,321 119
+pipeline FenceDropsAck          (none) poison record for a line its agent wrote back        3,300,669 112
 ======== ====================== ====== ==================================================== ========= ========
 
 EvictRetried retries an evict on an open set, and its agent sends the evict
 again unless it has sent a read of the line since, as before decision 1.
 PoisonUngated lets lookups and the walker poison from the mask on, as before
-decision 12. It fails in the message model on a line whose evict is still
-queued and in the pipeline model on the held line of a dead requester
-(counterexamples 13 and 14). NoticeIgnored lets the tracker judge a dead
-modified owner at the mask and ignore the notice of an evict, as before
-decision 13 (counterexample 15). SharedEvictSilent sends no notice for an evict
-that finds its agent among the sharers of a shared line, against decision 13
-(counterexample 16). RequestsUnordered brings back the interface as it stood
-before decision 2, and fails on a copy that the directory no longer lists.
-SilentUpgrade, PoisonNotAwaited and UngrantedPoisoned bring back the rules as
-they stood before decisions 10, 8 and 9. EarlyClose is caught first at a domain
-reset. StaleVector and TrackerMasksOnce end in a deadlock instead of an early
-done report, because the walker waits before a set with an open entry
+decision 12. It fails in the message model on a line whose evict is still queued
+and in the pipeline model on the held line of a dead requester (counterexamples
+13 and 14). NoticeIgnored lets the tracker judge a dead modified owner at the
+mask and ignore the notice of an evict, as before decision 13 (counterexample
+15). SharedEvictSilent sends no notice for an evict that finds its agent among
+the sharers of a shared line, against decision 13 (counterexample 16).
+FenceDropsAck makes the fence drop a dead agent's acknowledge, and AckNotAwaited
+lets the tracker judge a dead owner before the acknowledges that it sent before
+the accept have arrived, both against decision 14 (counterexample 17). In the
+pipeline model FenceDropsAck drops agent 2's acknowledge from the mask on and
+judges agent 2 without the window. RequestsUnordered brings back the interface
+as it stood before decision 2, and fails on a copy that the directory no longer
+lists. SilentUpgrade, PoisonNotAwaited and UngrantedPoisoned bring back the
+rules as they stood before decisions 10, 8 and 9. EarlyClose is caught first at
+a domain reset. StaleVector and TrackerMasksOnce end in a deadlock instead of an
+early done report, because the walker waits before a set with an open entry
 (counterexamples 2, 4 and 9).
 
 Decisions for the specification
@@ -468,6 +506,15 @@ otherwise.
     among the sharers of a shared line, where a downgrade left the old owner.
     A record made at the mask, or one made after such an evict, would come
     over data that the owner wrote back (counterexamples 15 and 16).
+14. A dead agent's acknowledge passes the fence. An ack or ack dirty from the
+    modified owner of the line that an entry snooped tells that memory holds
+    the good data, so the entry queues no record and its grant is not
+    poisoned, also when the owner is dead by then. The tracker judges a dead
+    owner's data lost only once a window of 32 cycles after the accept has
+    closed, and integration must deliver within it every acknowledge that an
+    agent sent before the accept. A fence that drops the acknowledge, or a
+    decision made before it arrives, would queue a record over data that the
+    owner wrote back with ack dirty (counterexample 17).
 
 Counterexamples
 ---------------
@@ -616,3 +663,15 @@ fault switch set.
     agent 4 over the data that agent 4 wrote back. The evict's lookup has
     already ended agent 4's grant of X, so the model reports a record for a
     line its agent was never granted.
+17. Acknowledge of a dead owner after the accept (FenceDropsAck and
+    AckNotAwaited, decision 14). Agent 4 holds X modified. Agent 1's read
+    shared of X is accepted at edge 0, and the downgrade for agent 4 is
+    accepted by a response port at edge 6. Agent 4 writes X back and answers
+    with ack dirty. The reset request for domain 1 is accepted at edge 7, the
+    mask takes effect at edge 8, and the ack dirty reaches the tracker at edge
+    9, in the first cycle of the mask. The tracker must take it as agent 4's
+    answer, and agent 1 must be granted X shared with no record and not
+    poisoned. Failure: the fence drops the ack dirty, and the tracker queues a
+    record for X with agent 4 at edge 9 over the data that agent 4 wrote back.
+    With AckNotAwaited the ack dirty passes the fence, but the record has
+    already been queued at the mask.

@@ -20,11 +20,14 @@ MODEL_FAULTS := \
 	messages.PoisonUngated \
 	messages.NoticeIgnored \
 	messages.SharedEvictSilent \
+	messages.FenceDropsAck \
+	messages.AckNotAwaited \
 	pipeline.WalkerIgnoresInterlock \
 	pipeline.TrackerMasksOnce \
 	pipeline.PoisonNotAwaited \
 	pipeline.UngrantedPoisoned \
-	pipeline.PoisonUngated
+	pipeline.PoisonUngated \
+	pipeline.FenceDropsAck
 
 expect.messages.VictimRace := invariant "one open transaction per set" failed
 expect.messages.EarlyClose := poison record for a line its agent was never granted
@@ -38,11 +41,14 @@ expect.messages.UngrantedPoisoned := poison record for a line its agent was neve
 expect.messages.PoisonUngated := poison record for a line its agent wrote back
 expect.messages.NoticeIgnored := poison record for a line its agent wrote back
 expect.messages.SharedEvictSilent := poison record for a line its agent was never granted
+expect.messages.FenceDropsAck := poison record for a line its agent wrote back
+expect.messages.AckNotAwaited := poison record for a line its agent wrote back
 expect.pipeline.WalkerIgnoresInterlock := invariant "no read of a set between its read and write-back" failed
 expect.pipeline.TrackerMasksOnce := deadlock
 expect.pipeline.PoisonNotAwaited := live grant of a line whose poison record is unsent
 expect.pipeline.UngrantedPoisoned := poison record for a line its agent was never granted
 expect.pipeline.PoisonUngated := poison record for a line its agent was never granted
+expect.pipeline.FenceDropsAck := poison record for a line its agent wrote back
 
 model: $(addprefix model-run-,$(MODEL_NAMES))
 

@@ -12,7 +12,9 @@ type
     UngrantedPoisoned,
     PoisonUngated,
     NoticeIgnored,
-    SharedEvictSilent
+    SharedEvictSilent,
+    FenceDropsAck,
+    AckNotAwaited
   };
 
 -- any value but NoFault brings back one reviewed fault, and the check must then fail
@@ -48,7 +50,7 @@ type
     RetryRead,
     RetryEvict
   };
-  Data : enum {Current, Dirty, Lost, Dropped, Poisoned};
+  Data : enum {Current, Dirty, Lost, Poisoned};
   Phase : enum {Free, Queued, Held, Waiting, Granted, OtherSet};
   ResetPhase : enum {Idle, Active, Finished};
 
@@ -204,18 +206,6 @@ begin
       endexists;
 end;
 
--- written back, but the evict or acknowledge that says so is still in the channel, where the
--- fence drops it, so the slice may poison the line or leave it
-function WriteBackDropped(d : Agent; x : Line) : boolean;
-begin
-  return !isundefined(GrantedTo[x]) & GrantedTo[x] = d & Memory[x] = Current
-    & exists j : 0..ChannelDepth-1 do
-        j < Requests[d].count
-        & (Requests[d].slot[j].opcode = Evict | Requests[d].slot[j].opcode = AckDirty)
-        & Requests[d].slot[j].line = x
-      endexists;
-end;
-
 procedure Release(a : Agent; x : Line);
 begin
   if !isundefined(GrantedTo[x]) then
@@ -233,6 +223,13 @@ begin
   Requests[a].slot[Requests[a].count].opcode := opcode;
   Requests[a].slot[Requests[a].count].line := x;
   Requests[a].count := Requests[a].count + 1;
+end;
+
+function EvictInChannel(a : Agent) : boolean;
+begin
+  return exists j : 0..ChannelDepth-1 do
+    j < Requests[a].count & Requests[a].slot[j].opcode = Evict
+  endexists;
 end;
 
 procedure TakeRequest(a : Agent; i : 0..ChannelDepth-1);
@@ -388,6 +385,21 @@ begin
     & (isundefined(OutputStage) | !Fenced(Tracker[OutputStage].agent));
 end;
 
+-- integration delivers every acknowledge that the dead agent sent before the accept within the
+-- tracker's window, so none is still in its channel when the tracker judges that agent's data
+function AcksDelivered() : boolean;
+begin
+  if Fault = AckNotAwaited | isundefined(Dead) then
+    return true;
+  endif;
+  return AcksQueued(Dead) = 0;
+end;
+
+function OwnerDecidable() : boolean;
+begin
+  return (EvictsSettled() | Fault = NoticeIgnored) & AcksDelivered();
+end;
+
 -- lookups and the walker poison a dead owner's way only once no request of the domain can
 -- still reach the set and no entry of a dead requester is open
 function GateOpen() : boolean;
@@ -405,7 +417,7 @@ procedure QueuePoison(x : Line; owner : Agent);
 begin
   assert !isundefined(GrantedTo[x]) & GrantedTo[x] = owner
     "poison record for a line its agent was never granted";
-  assert Memory[x] = Lost | Memory[x] = Dropped "poison record for a line its agent wrote back";
+  assert Memory[x] = Lost "poison record for a line its agent wrote back";
   undefine GrantedTo[x];
   PoisonQueued[x] := true;
 end;
@@ -527,7 +539,7 @@ begin
       endif;
     endif;
   endfor;
-  if EvictsSettled() | Fault = NoticeIgnored then
+  if OwnerDecidable() then
     DecideOwner(e);
   endif;
 end;
@@ -693,8 +705,10 @@ begin
         FreeEntry(e);
       else
         assert Gone(a) | !PoisonQueued[x] "live grant of a line whose poison record is unsent";
-        assert Memory[x] = Current | Memory[x] = Dropped | Memory[x] = Poisoned
+        assert Memory[x] = Current | Memory[x] = Poisoned
           "grant before the modified copy is written back";
+        assert !Tracker[e].poisoned | Memory[x] = Poisoned
+          "poisoned grant of a line that memory holds good";
         assert isundefined(Grants[a].message) "second grant to one agent";
         if !Tracker[e].ownerModified & !isundefined(Tracker[e].owner) then
           cover Gone(Tracker[e].owner) & !Tracker[e].poisoned & !PoisonQueued[x]
@@ -1002,6 +1016,35 @@ begin
   assert matched "acknowledge that matches no entry";
 end;
 
+-- The mask has cleared a dead agent from every vector, so its acknowledge is matched by the
+-- entry's modified owner alone, and any other is dropped as unmatched.
+procedure DeadAcknowledge(a : Agent; x : Line; dirty : boolean);
+begin
+  for f : EntryIndex do
+    if Tracker[f].phase = Waiting then
+      if Tracker[f].ownerModified & Tracker[f].line = x then
+        if Tracker[f].owner = a then
+          cover dirty "dead owner's ack dirty taken after the mask";
+          Tracker[f].ownerModified := false;
+          undefine Tracker[f].owner;
+          Release(a, x);
+        endif;
+      endif;
+      if Tracker[f].hasVictim then
+        if Tracker[f].victimModified & Tracker[f].victim = x then
+          if Tracker[f].victimOwner = a then
+            cover dirty "dead victim owner's ack dirty taken after the mask";
+            Tracker[f].victimModified := false;
+            undefine Tracker[f].victimOwner;
+            Release(a, x);
+          endif;
+        endif;
+      endif;
+      SendGrant(f);
+    endif;
+  endfor;
+end;
+
 ruleset a : Agent; i : 0..ChannelDepth-1 do
   rule "ingress accepts a request"
     i < Requests[a].count & (i = 0 | Fault = RequestsUnordered)
@@ -1014,7 +1057,12 @@ ruleset a : Agent; i : 0..ChannelDepth-1 do
     request := Requests[a].slot[i];
     TakeRequest(a, i);
 
-    if !Fenced(a) then
+    -- the fence passes a dead agent's acknowledge and drops every other flit
+    if Fenced(a) then
+      if (request.opcode = Ack | request.opcode = AckDirty) & Fault != FenceDropsAck then
+        DeadAcknowledge(a, request.line, request.opcode = AckDirty);
+      endif;
+    else
       switch request.opcode
       case Ack, AckDirty:
         Acknowledge(a, request.line);
@@ -1201,15 +1249,14 @@ end;
 -- domain reset
 
 ruleset d : Agent do
+  -- the domain's evicts have all reached the slice
   rule "reset controller names the domain"
-    Reset = Idle
+    Reset = Idle & !EvictInChannel(d)
   ==>
   begin
     for x : Line do
       if Cache[d][x] = Modified then
         Memory[x] := Lost;
-      elsif WriteBackDropped(d, x) then
-        Memory[x] := Dropped;
       endif;
       Cache[d][x] := Invalid;
     endfor;
@@ -1250,7 +1297,7 @@ end;
 
 ruleset e : EntryIndex do
   rule "tracker decides on a dead modified owner"
-    Undecided(e) & EvictsSettled()
+    Undecided(e) & OwnerDecidable()
   ==>
   begin
     DecideOwner(e);
@@ -1422,6 +1469,9 @@ cover "poison-pending way"
 
 cover "dead owner judged only after the domain's evicts"
   exists e : EntryIndex do Undecided(e) & !EvictsSettled() endexists;
+
+cover "dead owner judged only after the domain's acknowledges"
+  exists e : EntryIndex do Undecided(e) & EvictsSettled() & !AcksDelivered() endexists;
 
 cover "grant held for its poison record"
   exists e : EntryIndex do

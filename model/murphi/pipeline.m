@@ -5,7 +5,8 @@ type
     TrackerMasksOnce,
     PoisonNotAwaited,
     UngrantedPoisoned,
-    PoisonUngated
+    PoisonUngated,
+    FenceDropsAck
   };
 
 -- any value but NoFault brings back one reviewed fault, and the check must then fail
@@ -20,6 +21,8 @@ const
   QueueDepth : 2;
   PoisonDepth : 1;
   RequestBudget : 2;
+  -- edges after the accept in which an acknowledge of the domain can still arrive, 32 cycles in the slice
+  AckWindow : 2;
 
 type
   Agent : 0..AgentCount-1;
@@ -86,6 +89,7 @@ type
     ownerModified : boolean;
     owner : Agent;
     poisoned : boolean;
+    owed : boolean;
   end;
 
 var
@@ -109,10 +113,12 @@ var
   BankRecord : SetIndex;
   TrackerRecord : array [SetIndex] of boolean;
   DeadGranted : array [SetIndex] of boolean;
+  WrittenBack : array [SetIndex] of boolean;
   ScrubRequest : Op;
 
   Reset : ResetPhase;
   Settled : boolean;
+  Window : 0..AckWindow;
   PoisonGate : boolean;
   WalkerActive : boolean;
   WalkerNext : 0..SetCount;
@@ -341,6 +347,7 @@ procedure FreeEntry(e : EntryIndex);
 begin
   undefine Tracker[e];
   Tracker[e].phase := Free;
+  Tracker[e].owed := false;
 end;
 
 -- grant at a port
@@ -351,6 +358,7 @@ begin
   assert isundefined(Dirty[s]) | Dirty[s] = r "grant before the modified owner's acknowledge";
   if kind = GrantModified & r = DeadAgent then
     DeadGranted[s] := true;
+    WrittenBack[s] := false;
   endif;
   if kind = GrantModified & r != DeadAgent then
     Dirty[s] := r;
@@ -375,18 +383,47 @@ begin
 end;
 
 -- a dead modified owner is judged only once every request of the domain has reached the
--- tracker, since an evict that crossed the snoop tells that the owner wrote its data back
+-- tracker and the acknowledge window has closed, since an evict that crossed the snoop or an
+-- acknowledge sent before the accept tells that the owner wrote its data back
 procedure MaskEntry(e : EntryIndex);
 begin
   Tracker[e].waiting[DeadAgent] := false;
-  if Tracker[e].ownerModified & Settled then
+  if Tracker[e].ownerModified & Settled & (Window = 0 | Fault = FenceDropsAck) then
     if Tracker[e].owner = DeadAgent then
       assert DeadGranted[Tracker[e].set] "poison record for a line its agent was never granted";
+      assert !WrittenBack[Tracker[e].set] "poison record for a line its agent wrote back";
       Tracker[e].ownerModified := false;
       undefine Tracker[e].owner;
       Tracker[e].poisoned := true;
       undefine Dirty[Tracker[e].set];
       TrackerRecord[Tracker[e].set] := true;
+    endif;
+  endif;
+end;
+
+-- agent 2's acknowledge of a snoop it took before the accept, matched by the modified owner
+-- once the mask has cleared the vector
+procedure DeadAnswer(e : EntryIndex);
+var
+  taken : boolean;
+begin
+  if Tracker[e].owed then
+    Tracker[e].owed := false;
+    taken := !MaskActive() | Fault != FenceDropsAck;
+    if taken then
+      Tracker[e].waiting[DeadAgent] := false;
+    endif;
+    if Tracker[e].ownerModified then
+      if Tracker[e].owner = DeadAgent then
+        WrittenBack[Tracker[e].set] := true;
+        if taken then
+          cover MaskActive() & Window = AckWindow - 1
+            "dead owner's acknowledge in the first cycle of the mask";
+          Acknowledged(DeadAgent, Tracker[e].set);
+          Tracker[e].ownerModified := false;
+          undefine Tracker[e].owner;
+        endif;
+      endif;
     endif;
   endif;
 end;
@@ -523,6 +560,13 @@ var
 begin
   Rest := false;
 
+  -- snoops that agent 2 took before the accept, and may still answer
+  if acceptReset then
+    for e : EntryIndex do
+      Tracker[e].owed := Tracker[e].phase = Waiting & Tracker[e].waiting[DeadAgent];
+    endfor;
+  endif;
+
   -- response path and write-back
   portFree := port = PortBank;
   if !isundefined(BankOutput.kind) & portFree then
@@ -550,6 +594,7 @@ begin
       s := UpdateRegister.op.set;
       if UpdateRegister.poison then
         assert DeadGranted[s] "poison record for a line its agent was never granted";
+        assert !WrittenBack[s] "poison record for a line its agent wrote back";
         PoisonRecords := PoisonRecords + 1;
         BankRecord := s;
         undefine Dirty[s];
@@ -697,7 +742,9 @@ begin
   if ack > 0 then
     for e : EntryIndex do
       if Tracker[e].phase = Waiting then
-        if Tracker[e].waiting[ack-1] then
+        if ack-1 = DeadAgent & (Reset = Accepted | Reset = Active) then
+          DeadAnswer(e);
+        elsif Tracker[e].waiting[ack-1] then
           Tracker[e].waiting[ack-1] := false;
           Acknowledged(ack-1, Tracker[e].set);
           if Tracker[e].ownerModified then
@@ -767,6 +814,16 @@ begin
     endif;
   endif;
 
+  -- acknowledge window
+  if Window > 0 then
+    Window := Window - 1;
+    if Window = 0 then
+      for e : EntryIndex do
+        Tracker[e].owed := false;
+      endfor;
+    endif;
+  endif;
+
   -- reset controller and mask copies
   if Reset = Accepted then
     Reset := Active;
@@ -781,6 +838,7 @@ begin
   endif;
   if acceptReset then
     Reset := Accepted;
+    Window := AckWindow;
   endif;
 
   -- evicts settled, and one edge later the poison gate
@@ -857,8 +915,11 @@ end;
 ruleset port : Port; agent : Agent do
   rule "cycle with an acknowledge"
     PortUsable(port)
-    & exists e : EntryIndex do Tracker[e].phase = Waiting & Tracker[e].waiting[agent] endexists
-    & (agent != DeadAgent | Reset != Active)
+    & exists e : EntryIndex do
+        Tracker[e].phase = Waiting
+        & ((agent = DeadAgent & Tracker[e].owed)
+           | (Tracker[e].waiting[agent] & (agent != DeadAgent | Reset = Idle | Reset = Finished)))
+      endexists
   ==>
   begin
     Edge(false, ReadShared, 0, 0, port, agent + 1, false, false);
@@ -914,6 +975,7 @@ ruleset first : 0..13; second : 0..13 do
       Visited[t] := false;
       TrackerRecord[t] := false;
       DeadGranted[t] := Sram[t].state = Modified & Sram[t].sharers[DeadAgent];
+      WrittenBack[t] := false;
     endfor;
     undefine BankRecord;
     undefine ScrubRequest;
@@ -931,6 +993,7 @@ ruleset first : 0..13; second : 0..13 do
     PoisonRecords := 0;
     Reset := Idle;
     Settled := false;
+    Window := 0;
     PoisonGate := false;
     WalkerActive := false;
     WalkerNext := 0;
@@ -994,6 +1057,9 @@ cover "tracker poisons a line"
 
 cover "dead owner judged only after the domain's evicts"
   !Settled & exists e : EntryIndex do Tracker[e].phase = Waiting & OwnerDead(e) endexists;
+
+cover "dead owner judged only after the acknowledge window"
+  Settled & Window > 0 & exists e : EntryIndex do Tracker[e].phase = Waiting & OwnerDead(e) endexists;
 
 cover "read of a poison-pending line"
   !isundefined(UpdateRegister.op.kind)
