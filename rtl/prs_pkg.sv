@@ -9,6 +9,7 @@ package prs_pkg;
   localparam int QUEUE_DEPTH = 8;
   localparam int POISON_BUFFER_DEPTH = 4;
   localparam int RETRY_DEPTH = 4;
+  localparam int HOLD_DEPTH = 16;
   localparam int POISON_QUEUE_DEPTH = 512;
   localparam int INIT_CYCLES = 256;
 

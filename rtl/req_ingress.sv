@@ -132,8 +132,9 @@ module req_ingress
   assign retry = present & (open_hit | collide | ~free_ok);
   assign alloc = read_search & ~retry;
 
-  // tracker search
-  assign ack_valid = live & new_ack;
+  // tracker search; an acknowledge passes the fence, since a dead owner's acknowledge sent before the accept tells
+  // that its data was written back
+  assign ack_valid = new_valid & new_ack;
   assign read_search = needs_bank & new_read;
   assign entry_search = read_search & ~collide;
   assign search_bank = bank;
@@ -145,29 +146,31 @@ module req_ingress
   assign search_unique = new_unique;
 
   // decided flits that wait for queue or retry room, in order
-  logic [79:0]            hold_flit [2];
-  logic [1:0]             hold_retry;
-  logic [ENTRY_WIDTH-1:0] hold_entry [2];
-  logic [1:0]             hold_count;
-  logic                   hold_head;
-  logic                   hold_tail;
+  localparam int HOLD_WIDTH = $clog2(HOLD_DEPTH);
+
+  logic [79:0]            hold_flit [HOLD_DEPTH];
+  logic [HOLD_DEPTH-1:0]  hold_retry;
+  logic [ENTRY_WIDTH-1:0] hold_entry [HOLD_DEPTH];
+  logic [HOLD_WIDTH:0]    hold_count;
+  logic [HOLD_WIDTH-1:0]  hold_head;
+  logic [HOLD_WIDTH-1:0]  hold_tail;
   logic                   hold_empty;
   logic                   push_bound;
-  logic [1:0]             hold_clk;
+  logic [HOLD_DEPTH-1:0]  hold_clk;
 
-  assign hold_empty = hold_count == 2'd0;
-  assign hold_tail = hold_head ^ hold_count[0];
+  assign hold_empty = hold_count == '0;
+  assign hold_tail = hold_head + hold_count[HOLD_WIDTH-1:0];
 
-  // A flit in the port register finds the hold at most half full, so its tail slot is written whenever the flit
-  // may have to wait, before the decision is known.
-  for (genvar k = 0; k < 2; k++) begin : g_hold
+  // A flit in the port register always finds the tail slot free, so the slot is written whenever the flit may have
+  // to wait, before the decision is known.
+  for (genvar k = 0; k < HOLD_DEPTH; k++) begin : g_hold
     logic [79:0]            stored_flit;
     logic                   stored_retry;
     logic [ENTRY_WIDTH-1:0] stored_entry;
 
     clock_gate u_gate_hold (
       .clk       (clk),
-      .enable    (push_bound & (hold_tail == 1'(k))),
+      .enable    (push_bound & (hold_tail == HOLD_WIDTH'(k))),
       .scan_en   (scan_en),
       .gated_clk (hold_clk[k])
     );
@@ -225,7 +228,7 @@ module req_ingress
   logic retry_push;
   logic hold_push;
   logic hold_pop;
-  logic [1:0] hold_bound;
+  logic [HOLD_WIDTH:0] hold_bound;
 
   assign fire = candidate_valid & (candidate_retry ? ~retry_full : room);
   assign enqueue = fire & ~candidate_retry;
@@ -236,18 +239,19 @@ module req_ingress
   // Ready leaves a hold slot for the flit now in the port register and one for a flit accepted in this cycle. The
   // push is bounded without the search result, which keeps the tracker out of the ready path.
   assign push_bound = needs_bank & ~(hold_empty & room & ~retry_full);
-  assign hold_bound = hold_count - {1'b0, hold_pop} + {1'b0, push_bound};
+  assign hold_bound = hold_count - (HOLD_WIDTH+1)'(hold_pop) + (HOLD_WIDTH+1)'(push_bound);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       hold_count <= '0;
-      hold_head <= 1'b0;
+      hold_head <= '0;
       ready <= 1'b0;
     end else begin
-      hold_count <= hold_count + {1'b0, hold_push} - {1'b0, hold_pop};
+      hold_count <= hold_count + (HOLD_WIDTH+1)'(hold_push) - (HOLD_WIDTH+1)'(hold_pop);
       if (hold_pop)
-        hold_head <= ~hold_head;
-      ready <= core_ready & ((hold_bound == 2'd0) | ((hold_bound == 2'd1) & ~accept));
+        hold_head <= hold_head + 1'b1;
+      ready <= core_ready & ((hold_bound < (HOLD_WIDTH+1)'(HOLD_DEPTH - 1))
+                             | ((hold_bound == (HOLD_WIDTH+1)'(HOLD_DEPTH - 1)) & ~accept));
     end
   end
 
@@ -330,25 +334,27 @@ module req_ingress
   end
 
   // flits of dead agents that are still ahead of their bank queue
-  logic [4:0] port_agent;
-  logic [4:0] hold_agent [2];
-  logic [1:0] hold_valid;
-  logic       stage_dead;
+  logic [4:0]            port_agent;
+  logic [HOLD_DEPTH-1:0] hold_valid;
+  logic [HOLD_DEPTH-1:0] hold_dead;
+  logic                  stage_dead;
 
   assign port_agent = new_flit[REQ_AGENT_LSB +: 5];
-  assign hold_agent[0] = hold_flit[0][REQ_AGENT_LSB +: 5];
-  assign hold_agent[1] = hold_flit[1][REQ_AGENT_LSB +: 5];
-  assign hold_valid[0] = (hold_count == 2'd2) | ((hold_count == 2'd1) & ~hold_head);
-  assign hold_valid[1] = (hold_count == 2'd2) | ((hold_count == 2'd1) & hold_head);
+
+  always_comb begin
+    for (int k = 0; k < HOLD_DEPTH; k++) begin
+      hold_valid[k] = (HOLD_WIDTH+1)'(HOLD_WIDTH'(k - int'(hold_head))) < hold_count;
+      hold_dead[k] = hold_valid[k] & dead_mask[hold_flit[k][REQ_AGENT_LSB +: 5]];
+    end
+  end
+
   assign stage_dead = (|stage_banks) & stage_request.dead;
+
   always_ff @(posedge clk) begin
     if (core_rst)
       dead_held <= 1'b0;
     else
-      dead_held <= (needs_bank & dead_mask[port_agent])
-                 | (hold_valid[0] & dead_mask[hold_agent[0]])
-                 | (hold_valid[1] & dead_mask[hold_agent[1]])
-                 | stage_dead;
+      dead_held <= (needs_bank & dead_mask[port_agent]) | (|hold_dead) | stage_dead;
   end
 
   // drop counts
@@ -357,7 +363,7 @@ module req_ingress
       fence_drop <= 1'b0;
       reserved_drop <= 1'b0;
     end else begin
-      fence_drop <= new_valid & new_dead;
+      fence_drop <= new_valid & new_dead & ~new_ack;
       reserved_drop <= live & ~new_read & ~new_evict & ~new_ack;
     end
   end

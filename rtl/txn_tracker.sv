@@ -179,12 +179,15 @@ module txn_tracker
   // acknowledge matching
   logic [1:0][N-1:0] ack_hit;
   logic [1:0][N-1:0] ack_clear;
+  logic [1:0][N-1:0] owner_answer;
   logic [1:0][25:0]  hit_tag;
   logic [1:0][31:0]  hit_vector;
   logic [1:0][31:0]  agent_bit;
   logic [1:0]        same_line;
   logic [1:0]        matched;
 
+  // An acknowledge from the modified owner tells that memory holds the good data, also when the owner is dead by now,
+  // so it is matched by the entry's owner as well as by the vector that the mask clears.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       agent_bit[p] = 32'd1 << ack_agent[p];
@@ -197,7 +200,9 @@ module txn_tracker
       end
       same_line[p] = hit_tag[p] == ack_tag[p];
       ack_clear[p] = ack_hit[p] & {N{same_line[p]}};
-      matched[p] = (|ack_hit[p]) & same_line[p] & hit_vector[p][ack_agent[p]];
+      for (int i = 0; i < N; i++)
+        owner_answer[p][i] = ack_clear[p][i] & owner_modified[i] & (owner[i] == ack_agent[p]);
+      matched[p] = ((|ack_hit[p]) & same_line[p] & hit_vector[p][ack_agent[p]]) | (|owner_answer[p]);
     end
   end
 
@@ -544,6 +549,7 @@ module txn_tracker
     logic        vector_clk;
     logic        result_clk;
     logic [31:0] clear;
+    logic        owner_acked;
     logic        owner_lost;
     logic        owner_decided;
     logic [2:0]  stored_bank;
@@ -575,10 +581,13 @@ module txn_tracker
     assign vector[i] = stored_vector;
 
     assign clear = ({32{ack_clear[0][i]}} & agent_bit[0]) | ({32{ack_clear[1][i]}} & agent_bit[1]);
+    assign owner_acked = owner_answer[0][i] | owner_answer[1][i];
     assign owner_lost = waiting[i] & owner_modified[i] & (|(stored_vector & dead_mask));
     // A dead modified owner's data counts as lost only once every evict of the domain has been looked up, since an
-    // evict that crossed the snoop tells that the owner wrote its data back.
-    assign owner_decided = owner_doubt[i] & owner_modified[i] & evicts_settled & ~notice_hit[i];
+    // evict that crossed the snoop tells that the owner wrote its data back. The decision also waits for the end of
+    // the scan, 32 cycles after the mask, for an acknowledge that the owner sent before the accept.
+    assign owner_decided = owner_doubt[i] & owner_modified[i] & evicts_settled & ~scanning & ~notice_hit[i]
+                         & ~owner_acked;
 
     // request fields, written at allocation
     clock_gate u_gate_alloc (
@@ -689,6 +698,10 @@ module txn_tracker
           owner_doubt[i] <= 1'b1;
         if (notice_hit[i])
           owner_modified[i] <= 1'b0;
+        if (owner_acked) begin
+          owner_modified[i] <= 1'b0;
+          owner_doubt[i] <= 1'b0;
+        end
         if (owner_decided) begin
           poison_pending[i] <= 1'b1;
           owner_modified[i] <= 1'b0;
