@@ -38,6 +38,13 @@ package prs_model_pkg;
   localparam int ROUTE_KEEP = 8000;
   // a lookup has happened this many cycles after its accept
   localparam int SETTLE = 200;
+
+  // The tracker takes a dead modified owner's acknowledge for this many
+  // cycles after the reset accept before it decides that the data is lost.
+  localparam int OWNER_ACK_WINDOW = 32;
+
+  // the fence and the mask take effect at most this many cycles after the accept
+  localparam int MASK_DELAY = 3;
   localparam int MAX_COMBINATIONS = 4096;
 
   // how a request may have been handled
@@ -674,14 +681,16 @@ package prs_model_pkg;
                                        line_text(result.snoop_line));
                   return 0;
                 end
-              end else if (acked < 0 || acked > mask.accept - 3) begin
+              // An acknowledge up to the tracker's decision leaves memory with
+              // the data. One after it may find the record queued.
+              end else if (acked < 0 || acked > mask.accept + OWNER_ACK_WINDOW) begin
                 wanted = new();
                 wanted.line = result.snoop_line;
                 wanted.agent = result.owner;
                 wanted.source = 8;
                 wanted.epoch = mask.epoch;
                 wanted.finished = mask.finished;
-                wanted.required = acked < 0 || acked > mask.accept;
+                wanted.required = acked < 0;
                 if (last.grant_seen && last.grant_poisoned)
                   claimed[last] = 1;
                 if (!result.victim && last.grant_seen) begin
@@ -1385,8 +1394,8 @@ package prs_model_pkg;
         return;
       end
 
-      // fence
-      if (reset_active && dead[request.agent]) begin
+      // fence: a dead agent's acknowledge still goes to the tracker
+      if (reset_active && dead[request.agent] && request.op != OP_ACK && request.op != OP_ACK_DIRTY) begin
         if (stamp > reset_accept) begin
           request.kind = KIND_FENCED;
           fence_drops_low++;
@@ -1450,16 +1459,18 @@ package prs_model_pkg;
     function void acknowledge(txn request);
       set_track track = sets[request.line[10:0]];
       bit uncertain = request.kind != KIND_LIVE;
+      bit from_dead = reset_active && dead[request.agent];
+      snoop_seen answered = null;
 
-      // the snoop it answers, for the grant-order check
-      if (request.kind != KIND_FENCED)
-        for (int i = track.history.size() - 1; i >= 0; i--) begin
-          snoop_seen seen = track.history[i];
-          if (seen.line == request.line && seen.vector[request.agent] && seen.ack_edge[request.agent] < 0) begin
-            seen.ack_edge[request.agent] = request.accept;
-            break;
-          end
+      // the snoop it answers, for the grant-order check and the dead owner's record
+      for (int i = track.history.size() - 1; i >= 0; i--) begin
+        snoop_seen seen = track.history[i];
+        if (seen.line == request.line && seen.vector[request.agent] && seen.ack_edge[request.agent] < 0) begin
+          seen.ack_edge[request.agent] = request.accept;
+          answered = seen;
+          break;
         end
+      end
 
       // an acknowledge for a read of the reset domain may find its entry freed
       if (reset_active && !uncertain)
@@ -1467,9 +1478,21 @@ package prs_model_pkg;
           if (track.ops[i].kind == KIND_DEAD && is_read(track.ops[i].op))
             uncertain = 1;
 
-      if (request.kind == KIND_FENCED)
-        return;
-      if (!request.answers_snoop) begin
+      // A dead agent's acknowledge is matched only as the modified owner's.
+      // The owner's dirty answer is, up to the tracker's decision. A clean
+      // answer may come from an owner whose evict crossed the snoop, and a
+      // sharer's may still find itself in the vector before the mask.
+      if (from_dead) begin
+        bit owner_answer = answered != null && request.answers_snoop && request.op == OP_ACK_DIRTY && !uncertain
+                           && request.accept <= reset_accept + OWNER_ACK_WINDOW;
+        bit sharer_answer = answered != null && request.answers_snoop && request.op == OP_ACK && !uncertain
+                            && request.accept > reset_accept + MASK_DELAY && !$onehot(answered.vector);
+        if (answered == null || sharer_answer) begin
+          unmatched_low++;
+          unmatched_high++;
+        end else if (!owner_answer)
+          unmatched_high++;
+      end else if (!request.answers_snoop) begin
         unmatched_low++;
         unmatched_high++;
       end else if (uncertain)
@@ -1513,9 +1536,19 @@ package prs_model_pkg;
           by_route[route].kind = KIND_DEAD;
           by_route[route].epoch = epoch;
         end
+      // A dead sharer's acknowledge just before the mask may find itself
+      // cleared from its vector. A modified owner's is matched.
       foreach (recent_acks[i])
-        if (dead_mask[recent_acks[i].agent] && recent_acks[i].accept >= stamp - 4)
+        if (dead_mask[recent_acks[i].agent] && recent_acks[i].accept >= stamp - 4
+            && !(recent_acks[i].answers_snoop && recent_acks[i].op == OP_ACK_DIRTY && !dead_read_in(recent_acks[i].line)))
           unmatched_high++;
+    endfunction
+
+    function bit dead_read_in(line_t line);
+      foreach (sets[line[10:0]].ops[k])
+        if (sets[line[10:0]].ops[k].kind == KIND_DEAD && is_read(sets[line[10:0]].ops[k].op))
+          return 1;
+      return 0;
     endfunction
 
     // the done report is presented: every record of the domain has left
@@ -1532,7 +1565,8 @@ package prs_model_pkg;
       end
       foreach (by_route[route]) begin
         txn request = by_route[route];
-        if (request.kind == KIND_DEAD && is_read(request.op) && !request.retry_seen && !request.grant_seen) begin
+        if (request.kind == KIND_DEAD && is_read(request.op) && !request.retry_seen && !request.grant_seen
+            && !request.drained) begin
           if (!request.loses_same_cycle)
             reads_open--;
           request.drained = 1;

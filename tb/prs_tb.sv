@@ -18,6 +18,9 @@ module prs_tb;
   // cycles from a flit's first valid edge to its transfer, under one-bank load
   localparam int PORT_WAIT_LIMIT = 40;
 
+  // decided flits that an ingress keeps behind its port register
+  localparam int INGRESS_HOLD = 16;
+
   // one-bank load, for each bank in turn
   localparam int R7_WARM_UP = 400;
   localparam int R7_WINDOW = 1400;
@@ -182,7 +185,6 @@ module prs_tb;
   bit lost_surely[bit [41:0]];
   bit lost_maybe[bit [41:0]];
   bit recorded[bit [41:0]];
-  txn recent_dirty_acks[$];
 
   // what the ports showed of each line, for the directed runs
   longint grant_log[line_t];
@@ -221,6 +223,10 @@ module prs_tb;
   longint not_ready_cycles = 0;
   longint not_ready_port[2] = '{0, 0};
   longint first_not_ready = -1;
+  logic [1:0] first_not_ready_value;
+  longint unpresented_cycles = 0;
+  longint fill_cycles = 0;
+  longint fill_not_ready = 0;
 
   // figures
   longint window_start = -1;
@@ -415,7 +421,8 @@ module prs_tb;
   endfunction
 
   // Lines whose modified data the reset may lose: held modified at the
-  // accept (surely), or on the way back in an evict or dirty acknowledge.
+  // accept (surely), or on the way back in an evict or in a dirty
+  // acknowledge still to be accepted.
   function automatic void note_lost_lines(bit [31:0] mask);
     lost_surely.delete();
     lost_maybe.delete();
@@ -436,9 +443,6 @@ module prs_tb;
     for (int p = 0; p < 2; p++)
       if (slot_full[p] && mask[slot[p].agent] && (slot[p].op == OP_ACK_DIRTY || slot[p].op == OP_EVICT))
         lost_maybe[{slot[p].agent[4:0], slot[p].line}] = 1;
-    foreach (recent_dirty_acks[k])
-      if (mask[recent_dirty_acks[k].agent] && recent_dirty_acks[k].accept >= cycle - 4)
-        lost_maybe[{recent_dirty_acks[k].agent[4:0], recent_dirty_acks[k].line}] = 1;
   endfunction
 
   function automatic void note_wait(int p, longint length);
@@ -537,14 +541,18 @@ module prs_tb;
     end
 
     if (watch_ready && rst_n && core_ready_edge >= 0 && req_ready !== 2'b11) begin
-      if (first_not_ready < 0)
+      if (first_not_ready < 0) begin
         first_not_ready = cycle;
+        first_not_ready_value = req_ready;
+      end
       not_ready_cycles++;
       for (int p = 0; p < 2; p++)
         not_ready_port[p] += req_ready[p] !== 1'b1;
       if (trace)
         $display("%0d: request ports ready %b", cycle, req_ready);
     end
+    if (watch_ready && rst_n && core_ready_edge >= 0 && req_valid != 2'b11)
+      unpresented_cycles++;
 
     // request ports, and how long each flit waited from its first valid cycle
     accepted = req_valid & req_ready;
@@ -588,11 +596,6 @@ module prs_tb;
           if (request.answers_snoop && source.agents[request.agent].acks_owed > 0)
             source.agents[request.agent].acks_owed--;
           ack_log[{request.agent[4:0], request.line}] = cycle;
-          if (request.op == OP_ACK_DIRTY) begin
-            recent_dirty_acks.push_back(request);
-            while (recent_dirty_acks.size() > 0 && recent_dirty_acks[0].accept < cycle - 4)
-              void'(recent_dirty_acks.pop_front());
-          end
         end
         if (watch_first_access) begin
           if (cycle != core_ready_edge)
@@ -1137,10 +1140,6 @@ module prs_tb;
   task automatic run_workload();
     bit [31:0] masks[8];
     longint length;
-    int held;
-    int invalidated;
-    int upgrades;
-    int reads_resent;
     int window = 0;
     int before_reset = 600;
     run_limit = 30000;
@@ -1154,7 +1153,17 @@ module prs_tb;
     masks[1] = 32'h00000ff0;
     masks[2] = 32'h0;
     commit_masks(masks);
+    workload_traffic();
+    workload_window(window, before_reset, length);
+    if (not_ready_cycles > 0)
+      fail("throughput", $sformatf("a request port was not ready in %0d cycles of the sustained window, the first at %0d",
+                                   not_ready_cycles, first_not_ready));
+    if (walk_cycles > WALK_LIMIT)
+      fail("walk time", $sformatf("done report %0d cycles after the accept, the specification's limit is %0d", walk_cycles, WALK_LIMIT));
+  endtask
 
+  // 32 agents with 64-line caches, and 512 modified lines in domain 1
+  task automatic workload_traffic();
     set_agents(64, 4);
     fill_pool(3, 1000, 1);
     for (int a = 4; a < 12; a++) begin
@@ -1181,8 +1190,18 @@ module prs_tb;
     source.ack_delay_low = 1;
     source.ack_delay_high = 16;
     feed = 1;
+  endtask
+
+  // caches filled, then the sustained window with the reset of domain 1
+  task automatic workload_window(int window, int before_reset, output longint length);
+    int held;
+    int invalidated;
+    int upgrades;
+    int reads_resent;
+    longint fill_start = cycle;
 
     // fill every cache
+    fill_not_ready = not_ready_cycles;
     for (int n = 0; n < 200; n++) begin
       cycles(32);
       held = 0;
@@ -1197,9 +1216,18 @@ module prs_tb;
     // Sustained window with the reset in its middle. The agents of domain 1
     // stay idle after their reset, because the refill of their empty caches
     // is no steady state.
+    fill_cycles = cycle - fill_start;
+    fill_not_ready = not_ready_cycles - fill_not_ready;
     window_start = cycle;
+    window_end = -1;
     window_flits = 0;
     window_ops.delete();
+    window_responses = '{0, 0};
+    not_ready_cycles = 0;
+    not_ready_port = '{0, 0};
+    first_not_ready = -1;
+    unpresented_cycles = 0;
+    walk_cycles = 0;
     invalidated = source.copies_invalidated;
     upgrades = source.upgrades_sent;
     reads_resent = source.reads_resent;
@@ -1225,11 +1253,6 @@ module prs_tb;
              source.copies_invalidated - invalidated, source.upgrades_sent - upgrades, source.reads_resent - reads_resent);
     $display("workload: %0d cycles in the window with a request port not ready, port 0 in %0d and port 1 in %0d",
              not_ready_cycles, not_ready_port[0], not_ready_port[1]);
-    if (not_ready_cycles > 0)
-      fail("throughput", $sformatf("a request port was not ready in %0d cycles of the sustained window, the first at %0d",
-                                   not_ready_cycles, first_not_ready));
-    if (walk_cycles > WALK_LIMIT)
-      fail("walk time", $sformatf("done report %0d cycles after the accept, the specification's limit is %0d", walk_cycles, WALK_LIMIT));
   endtask
 
   function automatic int share(int group);
@@ -3712,6 +3735,248 @@ module prs_tb;
                                         d4_torn_points, resets, status_tears_close));
   endtask
 
+  // One round of a dead owner's acknowledge around the reset accept. Agent
+  // 14 (port 0) or 15 (port 1) of domain 3 holds the line modified, and live
+  // agent 25 or 24 reads it, so the owner is snooped. The owner answers
+  // before the reset, and the fabric delivers the acknowledge `offset` edges
+  // after the reset accept (-1 is the edge before it). In the control round
+  // the owner never answers, and its data is lost.
+  task automatic d5_round(int round, int op, int port, bit answers, int offset);
+    int owner = port == 0 ? 14 : 15;
+    int reader = port == 0 ? 25 : 24;
+    int domain = 3;
+    line_t line = make_line(round % 8, 5 + round / 8, 'h251c + round);
+    int grant_op = op == OP_READ_SHARED ? RSP_GRANT_SHARED : RSP_GRANT_MODIFIED;
+    string name = $sformatf("d5 round %0d", round);
+    string answer = answers ? $sformatf("ack dirty at A%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset)
+                            : "no acknowledge";
+    string granted;
+    int held_ack = -1;
+    int found = 0;
+    int record_agent = -1;
+    int record_source = -1;
+    longint record_edge = -1;
+    txn read;
+    txn ack;
+
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    read_and_wait(OP_READ_UNIQUE, owner, line);
+    if (!source.agents[owner].state_of.exists(line) || source.agents[owner].state_of[line] != STATE_MODIFIED) begin
+      finish_with("bench", $sformatf("%s: agent %0d does not hold line %s modified", name, owner, line_text(line)));
+      return;
+    end
+    forget_logs();
+    clear_records();
+
+    // the owner's answer is kept off the port
+    source.ack_delay_low = 5000;
+    source.ack_delay_high = 5000;
+    read = issue(op, reader, line);
+    wait_snoop(line, owner, 200);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    foreach (source.acks[k])
+      if (source.acks[k].agent == owner && source.acks[k].line == line)
+        held_ack = k;
+    if (held_ack < 0 || !source.acks[held_ack].dirty) begin
+      finish_with("bench", $sformatf("%s: agent %0d owes no dirty acknowledge for line %s", name, owner, line_text(line)));
+      return;
+    end
+    if (answers) begin
+      ack = source.make(OP_ACK_DIRTY, owner, line);
+      ack.answers_snoop = 1;
+      ack.port = port;
+      source.acks.delete(held_ack);
+      source.acks_sent++;
+    end
+    cycles(4);
+
+    // reset accepted at A, the acknowledge at A + offset
+    @(negedge clk);
+    fork
+      reset_after(domain, offset < 0 ? -offset : 0);
+      if (answers) begin
+        repeat (offset > 0 ? offset : 0)
+          @(negedge clk);
+        directed_queue.push_back(ack);
+      end
+    join
+    wait_reset_done(6000);
+    wait_all(3000);
+    if (answers && (ack.accept < 0 || ack.accept != reset_accept_edge + offset))
+      finish_with("bench", $sformatf("%s: the ack dirty was accepted at %0d and the reset at %0d, not %0d edges apart",
+                                     name, ack.accept, reset_accept_edge, offset));
+    if (done_edge <= reset_accept_edge)
+      fail("domain reset", $sformatf("%s: no done report for the reset of domain %0d accepted at %0d", name, domain, reset_accept_edge));
+
+    foreach (record_log[k])
+      if (record_log[k].line == line) begin
+        found++;
+        record_agent = record_log[k].agent;
+        record_source = record_log[k].source;
+        record_edge = record_edge_log[k];
+      end
+    granted = read.grant_seen ? response_name(read.grant_op) : read.retry_seen ? "retry" : "no grant";
+    if (read.grant_poisoned)
+      granted = {granted, " poisoned"};
+    if (!read.grant_seen || read.retry_seen || read.grant_op != grant_op)
+      fail("poison order", $sformatf("%s: the %s of line %s by agent %0d got %s, expected %s", name, op_name(op),
+                                     line_text(line), reader, granted, response_name(grant_op)));
+
+    // written back: no record, and a clean grant after the acknowledge
+    if (answers) begin
+      if (found > 0)
+        fail("poison cause", $sformatf("%s: poison record for line %s naming agent %0d, source %0d, left at %0d, though its owner %0d sent ack dirty, accepted at %0d (A%s%0d), and the reset of domain %0d was accepted at A = %0d",
+                                       name, line_text(line), record_agent, record_source, record_edge, owner, ack.accept,
+                                       offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, domain, reset_accept_edge));
+      if (read.grant_seen && read.grant_poisoned)
+        fail("poison cause", $sformatf("%s: the %s of line %s got %s at %0d, though its modified owner %0d wrote the data back, ack dirty accepted at %0d with the reset at %0d",
+                                       name, op_name(op), line_text(line), granted, read.grant_edge, owner, ack.accept, reset_accept_edge));
+      if (read.grant_seen && read.grant_edge <= ack.accept)
+        fail("grant order", $sformatf("%s: line %s was granted at %0d, before its owner's ack dirty at %0d", name,
+                                      line_text(line), read.grant_edge, ack.accept));
+    end
+
+    // lost: one tracker record, then a poisoned grant
+    else begin
+      if (found != 1 || record_agent != owner || record_source != 8)
+        fail("poison lost", $sformatf("%s: %0d poison records for line %s, the last naming agent %0d with source %0d, expected one from the tracker naming agent %0d",
+                                      name, found, line_text(line), record_agent, record_source, owner));
+      if (read.grant_seen && !read.grant_poisoned)
+        fail("poison order", $sformatf("%s: the %s of line %s got %s, though its modified owner %0d was reset without acknowledging",
+                                       name, op_name(op), line_text(line), granted, owner));
+      if (read.grant_seen && found > 0 && read.grant_edge <= record_edge)
+        fail("poison order", $sformatf("%s: line %s was granted at %0d, before its poison record left at %0d", name,
+                                       line_text(line), read.grant_edge, record_edge));
+    end
+    $display("d5 round %0d: %s of line %s by agent %0d, owner %0d on port %0d, %s, reset accepted at %0d, %0d records for the line, %s at %0d, done at %0d",
+             round, op_name(op), line_text(line), reader, owner, port, answers ? $sformatf("%s (edge %0d)", answer, ack.accept) : answer,
+             reset_accept_edge, found, granted, read.grant_edge, done_edge);
+  endtask
+
+  // every delivery point of the acknowledge, then the control round, for
+  // each read and owner port
+  task automatic run_d5_ack_dirty_reset();
+    int offsets[] = '{0, -1, 1, 2, 3, 4, 5, 6, 7, 8, 16, 32};
+    int ops[] = '{OP_READ_UNIQUE, OP_READ_SHARED};
+    int round = 0;
+    run_limit = 200000;
+    power_on();
+    set_agents(256, 8);
+    foreach (ops[o])
+      for (int port = 0; port < 2; port++) begin
+        foreach (offsets[k])
+          d5_round(round++, ops[o], port, 1, offsets[k]);
+        d5_round(round++, ops[o], port, 0, 0);
+      end
+  endtask
+
+  // Both response ports are held, so that bank 3's grants fill the response
+  // side and its pipeline stops. Evicts of port 1 then fill bank 3's queue
+  // and port 1's ingress. Port 0 sends evicts for bank 3 and then reads and
+  // evicts of other banks, which all wait behind its oldest flit.
+  task automatic d6_held_queue();
+    int bank = 3;
+    int sent = INGRESS_HOLD + 8;
+    txn waiting[$];
+    int taken = 0;
+    longint first_low = -1;
+    longint last_accept = -1;
+    rsp_stall = 2'b11;
+    for (int k = 0; k < 20; k++)
+      void'(issue(OP_READ_SHARED, 2 * (k % 16) + 1, make_line(bank, 100 + k, 2300 + k / 16), 1));
+    cycles(60);
+    for (int k = 0; k < INGRESS_HOLD + 32; k++)
+      void'(issue(OP_EVICT, 2 * (k % 16) + 1, make_line(bank, 140 + k, 2310), 1));
+    cycles(150);
+    if (req_ready[1] !== 1'b0)
+      finish_with("bench", $sformatf("d6 held queue: port 1 is still ready after %0d evicts for bank 3 with both response ports held, so bank 3's queue did not fill",
+                                     INGRESS_HOLD + 32));
+
+    for (int k = 0; k < sent; k++) begin
+      int other = (bank + 1 + k % 7) % 8;
+      waiting.push_back(issue(k >= 4 && k < 12 ? OP_READ_SHARED : OP_EVICT, 2 * (k % 16),
+                              make_line(k < 4 ? bank : other, 200 + k, 2320), 0));
+    end
+    for (int n = 0; n < 100; n++) begin
+      @(negedge clk);
+      if (first_low < 0 && waiting[0].accept >= 0 && req_ready[0] === 1'b0)
+        first_low = cycle;
+    end
+    foreach (waiting[k])
+      if (waiting[k].accept >= 0) begin
+        taken++;
+        last_accept = waiting[k].accept;
+      end
+    $display("d6 held queue: port 0 took %0d of %0d flits from edge %0d to %0d with bank 3's queue full, ready low from edge %0d",
+             taken, sent, waiting[0].accept, last_accept, first_low + 1);
+    if (taken < INGRESS_HOLD)
+      fail("throughput", $sformatf("d6 held queue: port 0 was not ready from edge %0d after taking %0d flits behind an evict for bank 3, whose queue was full; ready must stay high until %0d flits wait behind the port register",
+                                   first_low + 1, taken, INGRESS_HOLD));
+    if (taken > INGRESS_HOLD || req_ready[0] !== 1'b0)
+      fail("throughput", $sformatf("d6 held queue: port 0 took %0d flits behind an evict for bank 3, whose queue was full, and its ready is %b; %0d can wait behind the port register, and no more",
+                                   taken, req_ready[0], INGRESS_HOLD));
+
+    rsp_stall = 2'b00;
+    wait_all(4000);
+  endtask
+
+  // The held queue, then the acceptance workload in passes of 60,000-cycle
+  // windows, each after a core reset and with its own random stream.
+  task automatic run_d6_ready_workload();
+    bit [31:0] masks[8];
+    int window = 60000;
+    int passes = 4;
+    int passes_not_ready = 0;
+    longint length;
+    void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("passes=%d", passes));
+    if (window < 2400)
+      window = 2400;
+    run_limit = 20000 + passes * (window + 15000);
+    power_on();
+    set_agents(256, 8);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    d6_held_queue();
+
+    for (int d = 0; d < 8; d++)
+      masks[d] = default_mask(d);
+    masks[1] = 32'h00000ff0;
+    masks[2] = 32'h0;
+    commit_masks(masks);
+    for (int pass = 0; pass < passes; pass++) begin
+      quiesce(8000);
+      model.final_check(cycle);
+      check_counters();
+      core_reset_pulse(8);
+      wait_ready(4000);
+      if (pass > 0)
+        source.random = new(seed * 7919 + test.len() + 65537 * pass);
+      workload_traffic();
+      watch_ready = 1;
+      workload_window(window, (window - 1200) / 2, length);
+      $display("d6 pass %0d: %0d flits per 1000 cycles over %0d cycles, walk of %0d cycles, %0d cycles with a request port not ready (port 0 in %0d, port 1 in %0d), %0d cycles with a port given no flit",
+               pass, window_flits * 1000 / length, length, walk_cycles, not_ready_cycles, not_ready_port[0], not_ready_port[1],
+               unpresented_cycles);
+      $display("d6 pass %0d: %0d cycles with a request port not ready in the %0d cycles that filled the caches, before the window",
+               pass, fill_not_ready, fill_cycles);
+      if (not_ready_cycles > 0) begin
+        passes_not_ready++;
+        fail("throughput", $sformatf("d6 pass %0d: a request port was not ready in %0d cycles of the sustained window while the core was ready, the first at %0d with req_ready %b",
+                                     pass, not_ready_cycles, first_not_ready, first_not_ready_value));
+      end
+      if (window_flits < 2 * length)
+        fail("throughput", $sformatf("d6 pass %0d: %0d request flits accepted in %0d cycles, fewer than 2,000 per 1,000 cycles, with %0d cycles in which the bench gave a port no flit",
+                                     pass, window_flits, length, unpresented_cycles));
+      if (walk_cycles == 0 || walk_cycles > WALK_LIMIT)
+        fail("walk time", $sformatf("d6 pass %0d: done report %0d cycles after the accept, the specification's limit is %0d",
+                                    pass, walk_cycles, WALK_LIMIT));
+    end
+    $display("d6: %0d passes of %0d cycles, %0d of them with a request port not ready", passes, window, passes_not_ready);
+  endtask
+
   initial begin
     model = new();
     registers = new();
@@ -3756,6 +4021,8 @@ module prs_tb;
       "d1_evict_snooped": run_d1_evict_snooped();
       "d3_retry_pair": run_d3_retry_pair();
       "d4_status_reset": run_d4_status_reset();
+      "d5_ack_dirty_reset": run_d5_ack_dirty_reset();
+      "d6_ready_workload": run_d6_ready_workload();
       default: finish_with("bench", $sformatf("no run is named %s", test));
     endcase
     if (!finished) begin
