@@ -82,3 +82,9 @@ top = "prs_tb"
 files = ["model/prs_model.sv", "tb/prs_bench_pkg.sv", "tb/prs_ring_pkg.sv", "tb/prs_tb.sv"]
 plusargs = ["+test=d1_evict_scrub", "+test=d1_evict_retried", "+test=d1_evict_queued", "+test=d1_evict_snooped",
             "+test=d2_held_line", "+test=d3_retry_pair"]
+
+# the runs of the acknowledge and port-ready defects mended on the layout of the mended RTL
+[[extra_bench]]
+top = "prs_tb"
+files = ["model/prs_model.sv", "tb/prs_bench_pkg.sv", "tb/prs_ring_pkg.sv", "tb/prs_tb.sv"]
+plusargs = ["+test=d5_ack_dirty_reset", "+test=d6_ready_workload"]
