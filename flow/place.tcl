@@ -45,7 +45,10 @@ set screens [list [create_blockage -max_density 40 -region [list [expr {$band_le
 foreach {left right} [list $band_left [expr {$band_left + $screen_inset}] [expr {$band_right - $screen_inset}] $band_right] {
   lappend screens [create_blockage -max_density 50 -region [list $left $core_bottom $right $macro_bottom]]
 }
-global_placement -timing_driven -density 0.55
+# The target density leaves room above the 52% that the cells fill with the
+# 16-flit ingress holds. At 0.55 the router stopped at 38 shorts, most on M6
+# at the band's edges and channel 3; at 0.52 it closes.
+global_placement -timing_driven -density 0.52
 foreach screen $screens {
   odb::dbBlockage_destroy $screen
 }
