@@ -12,7 +12,8 @@ fix of D1. R7 comes from the port counts of the testbench run
 ``c4_hot_bank``, and R8 and R9 from a review of the port priorities of R7 and
 of their wait bound. R10 comes from a review of the SRAM clock gates. D1 to
 D4 were found after release 1.2 was laid out, D1 to D3 at the ports of the
-laid-out design and D4 in a simulation of ``ring_cdc`` with delays.
+laid-out design and D4 in a simulation of ``ring_cdc`` with delays. D5 and D6
+were found at the ports of the layout of the mended RTL.
 
 The result column gives the outcome of the covering test or run, with the
 run that measured it. The runs are recorded in ``runs/``. The Murphi models
@@ -216,7 +217,7 @@ run outside CI and are described with the models.
        (counterexample 7 of the models' description)
      - as R3. The fault ``RequestsUnordered`` fails as listed, on a copy
        that the directory no longer lists (``make model-faults``, commit
-       3f04fa1)
+       e270f24)
    * - M2
      - Found by the message model. A lookup for a live requester leaves a
        downgrade for a dead modified owner in a bank output stage while the
@@ -280,9 +281,9 @@ run outside CI and are described with the models.
      - pass: ``c3_evict_retry`` passes (run bench-11) and fails on the RTL
        of release 1.2, where the evict is retried (run bench-11m). The
        message model passes with
-       3,138,731 states in 133 s on two threads, and the fault
+       2,310,484 states in 59 s on two threads, and the fault
        ``EvictRetried`` fails as listed (``make model`` and ``make
-       model-faults``, commit 3f04fa1)
+       model-faults``, commit e270f24)
    * - R4
      - Two request ports send reads and evicts to ever different sets of one
        bank and keep each of its SRAM cycles busy. Live requests rank above
@@ -474,10 +475,9 @@ run outside CI and are described with the models.
      - ``d3_retry_pair``, and the ready check of the ``workload`` run
      - pass: ``d3_retry_pair`` and the ``workload`` run pass (run bench-11),
        and ``d3_retry_pair`` fails on the RTL of release 1.2 (run
-       bench-11m). Miss: over 60,000-cycle windows, 4 of 8 seeds still show
-       1 to 5 cycles with a request port not ready, with no retry near,
-       while the port's oldest flit waits for one full bank queue (run
-       bench-11w)
+       bench-11m). Over 60,000-cycle windows 4 of 8 seeds still showed 1
+       to 5 cycles with a request port not ready, with no retry near (run
+       bench-11w), which D6 mends
    * - D4
      - ``rst_n`` is held low for 4 to 16 cycles of ``clk`` just after the
        core has raised a status request and before the ring side has
@@ -496,6 +496,38 @@ run outside CI and are described with the models.
      - pass: ``d4_status_reset`` passes (run bench-11) and, on the RTL of
        release 1.2, finds 146 of 1,328 resets with the snapshot reloaded
        under a capture (runs bench-10m and bench-11m)
+
+   * - D5
+     - Agent 14 holds 0x128e028 (bank 0, set 5) modified. Live agent 25's
+       read unique of the line snoops agent 14, which writes the data back
+       and sends ack dirty. Port 0 accepts the ack dirty at the edge at
+       which the reset of domain 3 is accepted, or the fabric delivers it 1
+       to 8 cycles later. The tracker queues a poison record for the line
+       and agent 25's grant is poisoned, although memory holds the good
+       data. The same holds for read shared.
+     - high
+     - A dead agent's acknowledge passes the fence. An acknowledge from an
+       entry's modified owner clears the owner, matched by the owner's
+       number because the mask clears the vector, and wins over the mask in
+       the same cycle. The tracker decides on a dead owner only after its
+       scan, so an acknowledge accepted by edge 32 after the accept counts.
+       Integration delivers the acknowledges sent before the accept by then.
+     - ``d5_ack_dirty_reset``, and the message and pipeline models with the
+       faults ``FenceDropsAck`` and ``AckNotAwaited``
+     - see *Verification*, "Testbench runs", and the models' results there
+   * - D6
+     - Under the acceptance workload a burst of reads and evicts to one
+       bank keeps its queue full for about 20 cycles, since each lookup
+       that changes its set takes two SRAM cycles. The ingress kept two
+       decided flits behind its port register, so a port was not ready for
+       a cycle on some seeds over 60,000-cycle windows.
+     - medium
+     - Each ingress keeps up to 16 decided flits in order behind its port
+       register, and ``ready`` is low only when the hold cannot take the
+       flit in the port register and one more. A hold of 8 still failed
+       on 1 of 100 seeds, where the hold of a port reached 7 flits.
+     - ``d6_ready_workload``, and the ready check of the ``workload`` run
+     - see *Verification*, "Testbench runs"
 
 Redundant logic
 ---------------

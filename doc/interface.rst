@@ -273,7 +273,9 @@ protocol models check it against:
   has delivered all of them. The agents answer every snoop until the reset is
   accepted, also while the reset of their domain waits for that of another
   domain, and send nothing from the accept on. The controller takes the done
-  report only after the fabric has delivered every acknowledge that they sent.
+  report only after the fabric has delivered every acknowledge that they sent,
+  and the fabric delivers each of them at edge 32 after the accept at the
+  latest (see "Domain reset").
 
 A conflict-free lookup is answered within eight cycles: a flit accepted at
 clock edge 0 has its response accepted at edge 7 at the earliest, when the
@@ -287,10 +289,13 @@ rule and at the last free tracker entry. In each place a priority decides
 between them, and it passes to the other port whenever both contend, so that
 every port makes progress. After a core reset port 0 holds every priority.
 
-Each ingress keeps up to two decided reads and evicts in order behind its port
-register and passes the oldest one on, to its bank queue or, when the read is
+Each ingress keeps up to sixteen decided reads and evicts in order behind
+its port register and passes the oldest one on, to its bank queue or, when the read is
 retried, to the ingress's retry buffer, which holds four flits. A retried read
-waits only while four retries are waiting in that buffer. A queue entry
+waits only while four retries are waiting in that buffer. The port's
+``ready`` is low in a cycle only when, at the edge that starts it, the hold
+has 15 flits and a flit is accepted, or has 16, so that a flit waiting
+for a full bank queue keeps its port ready while later flits fill the hold. A queue entry
 counts as taken from the cycle in which a flit is passed to the queue. Each
 bank has a queue priority. In a cycle in which the oldest flits of both
 ingresses are for the same bank, the port without that bank's queue priority
@@ -351,8 +356,10 @@ holds every agent that belongs to the named domain (see "Ring registers" for
 how a mask gives an agent its domain), taken from the core's copy of the
 masks at the accept. From the accept on, in this order:
 
-1. Fence. Every flit from an agent in the dead mask is accepted and dropped,
-   and counted, a flit with a reserved opcode included. A read or evict of the
+1. Fence. Every flit from an agent in the dead mask other than an
+   acknowledge is accepted and dropped, and counted, a flit with a reserved
+   opcode included. A dead agent's acknowledge goes on to the tracker (step
+   3). A read or evict of the
    domain accepted earlier that is still in an ingress, queued or in a bank
    pipeline is executed as a scrub of its set, with no response and no sharer
    added, and a read's tracker entry is freed. Such an evict makes the way
@@ -382,9 +389,17 @@ masks at the accept. From the accept on, in this order:
    poison record, and its grant has the poisoned bit set, unless the slice
    accepted an evict of that line from the owner before the mask. Such an
    evict crossed the snoop, and the owner had written its data back, so the
-   grant then leaves with no record and is not poisoned. The entry sends no
+   grant then leaves with no record and is not poisoned. The same holds when
+   the slice accepts the owner's ack or ack dirty for the snooped line at
+   edge 32 after the accept at the latest, also from the accept on, since the
+   owner sent it before the accept and memory holds its data. Such an
+   acknowledge is matched as in "Transactions" although the mask has cleared
+   the owner from the vector. An acknowledge of a dead agent that matches no
+   entry in this way, or that comes after the record was queued, is dropped
+   and counted as unmatched. The entry sends no
    grant until every request of the domain accepted before the mask has been
-   looked up, which decides between the two cases. When the dead
+   looked up and edge 33 after the accept has passed, which decides between
+   the cases. When the dead
    modified owner held the victim line, the record is queued and the grant is
    not poisoned, since the requested line's data is not affected. In both
    cases the entry keeps its set open and sends its grant only after the

@@ -219,7 +219,7 @@ of cycle c comes in cycle c + m at the latest.
 
 1. Ingress. A port's ready is registered. While a flit waits at the port no
    other flit is accepted, and ready stays low only as long as the hold of
-   two decided flits behind the port register is full. The flit therefore
+   16 decided flits behind the port register is full. The flit therefore
    waits for the oldest decided flit of its port to leave. When
    that flit leaves in cycle k, ready is high in cycle k + 1 and the transfer
    takes place at edge k + 1, which ends that cycle. The wait is therefore one
@@ -274,7 +274,8 @@ follows.
    copies it into each bank, each ingress and the tracker, so that all copies
    take effect in the same cycle. The update stage of a bank uses its local
    copy and not a wire from the reset control.
-2. Fence. Flits from dead agents are accepted, dropped and counted. A
+2. Fence. Flits from dead agents are accepted, dropped and counted, except
+   acknowledges, which go on to the tracker (step 3). A
    read or eviction of the domain that was accepted earlier and is still in
    an ingress, queued or in a bank pipeline is executed as a scrub of its
    set, with no response and no sharer added, and a read's tracker entry is
@@ -318,10 +319,20 @@ follows.
    directory, and clears the modified owner of the entry of that bank and set
    that snooped that agent for that line, since the evict crossed the snoop
    and the owner wrote its data back. A downgrade leaves the old owner among
-   the sharers, so such an evict can find its agent in a shared way. When the mask removes a modified owner, the entry withholds its
-   grant until the reset control reports that no request of a dead agent is
-   left in an ingress, a bank queue, a bank pipeline or the tracker's
-   register stage, so every notice of the domain has arrived. If the entry
+   the sharers, so such an evict can find its agent in a shared way. An
+   acknowledge from the entry's modified owner for the snooped line also
+   clears the modified owner, since the owner wrote its data back or no
+   longer held the line. It is matched by the owner's number that the entry
+   keeps, because the mask may already have cleared the owner from the
+   vector, and it wins over the mask in the cycle in which both arrive. When
+   the mask removes a modified owner, the entry withholds its grant until the
+   reset control reports that no request of a dead agent is left in an
+   ingress, a bank queue, a bank pipeline or the tracker's register stage, so
+   every notice of the domain has arrived, and until the tracker has ended
+   its scan of step 4, 32 cycles after its copy of the mask changed. An
+   acknowledge that the owner sent before the accept, and that the fabric
+   delivers by edge 32 after the accept, is therefore matched in time
+   (*Interface*, "Domain reset"). If the entry
    still has its modified owner then, the tracker queues a poison record for
    the line and the grant is marked poisoned, unless the owner held the
    victim line. Either way the entry keeps its set open and holds its grant

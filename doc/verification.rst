@@ -127,27 +127,30 @@ failure listed for that switch. Neither runs in CI.
 =========== ======================================== ===================================== ==================
 model       covers                                   leaves out                            result
 =========== ======================================== ===================================== ==================
-messages    single writer, written-back data in      data values, parity, more than one    pass, 3,138,731
-            every poison record, one open            set, the pending encoding and record  states in 133 s
+messages    single writer, written-back data in      data values, parity, more than one    pass, 2,310,484
+            every poison record, one open            set, the pending encoding and record  states in 59 s
             transaction per set, evicts executed on  numbers, a small acknowledge buffer,
             an open set, the poison gate, the        a starved walker, core and ring
             tracker's wait for the domain's evicts   resets
             and the notice of an evict that crossed
-            a snoop or a downgrade, the
+            a snoop or a downgrade, a dead owner's
+            acknowledge after the accept, the
             poison-pending way and the wait for its
             record, lines of dead requesters that
             were never granted, clean exclusive
             copies, drain, done and deadlock
-pipeline    the set interlock, the walker, the       victims, the second request port,     pass, 3,701,438
-            tracker's scrub and its handoff in one   more than two requests, the retry     states in 115 s
+pipeline    the set interlock, the walker, the       victims, the second request port,     pass, 3,969,699
+            tracker's scrub and its handoff in one   more than two requests, the retry     states in 81 s
             bank cycle by cycle, the update stage's  responses, record numbers, the
             decision on a pending set, the notice    walker's priority
-            of an evict, the wait for records, done
+            of an evict, an owner's acknowledge in
+            the cycle of the mask, the wait for
+            records, done
 =========== ======================================== ===================================== ==================
 
 The results are those of ``make model`` on two threads for the models of commit
-3f04fa1. ``make model-faults`` on the same commit reports the listed failure
-for each of the 17 fault switches.
+e270f24. ``make model-faults`` on the same commit reports the listed failure
+for each of the 20 fault switches.
 
 The six cases R1 to R6 of *Design review* each have a directed testbench run,
 ``c1_stalled_poison``, ``c2_ungranted``, ``c3_evict_retry``, ``c4_hot_bank``,
