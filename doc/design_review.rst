@@ -514,7 +514,10 @@ run outside CI and are described with the models.
        Integration delivers the acknowledges sent before the accept by then.
      - ``d5_ack_dirty_reset``, and the message and pipeline models with the
        faults ``FenceDropsAck`` and ``AckNotAwaited``
-     - see *Verification*, "Testbench runs", and the models' results there
+     - pass: ``d5_ack_dirty_reset`` passes (run bench-13) and fails on the
+       RTL of commit b2c5b37 from the acknowledge at the accept on (run
+       bench-13m). Both models pass and the three faults fail as listed
+       (run model-3)
    * - D6
      - Under the acceptance workload a burst of reads and evicts to one
        bank keeps its queue full for about 20 cycles, since each lookup
@@ -527,7 +530,9 @@ run outside CI and are described with the models.
        flit in the port register and one more. A hold of 8 still failed
        on 1 of 100 seeds, where the hold of a port reached 7 flits.
      - ``d6_ready_workload``, and the ready check of the ``workload`` run
-     - see *Verification*, "Testbench runs"
+     - pass: ``d6_ready_workload`` passes on seeds 1 to 8 (run bench-13), and
+       on the RTL of commit b2c5b37 its held-queue part fails on every seed
+       and its windows on 7 of 8 (run bench-13m)
 
 Redundant logic
 ---------------

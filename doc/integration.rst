@@ -294,6 +294,11 @@ The protocol rests on these rules for the agents, which *Interface*, section
   the reset of their domain waits for that of another domain, and send
   nothing from the accept on. The controller takes the done report only after
   the fabric has delivered every acknowledge that they sent.
+- The fabric delivers an acknowledge that an agent sent before its domain's
+  reset was accepted by edge 32 after that accept. The slice takes a dead
+  modified owner's ack or ack dirty up to then as proof that memory holds the
+  line, and poisons neither the line nor the waiting grant. A later one may
+  find the record queued.
 
 Register ring
 -------------

@@ -30,9 +30,9 @@ toward memory for it.
 
 The slice is built in the ASAP7 PDK as one flat level of standard cells and
 ten SRAM macros, and runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
-Synthesis gives 86,332 standard-cell instances besides the ten SRAMs
-(commit 5deb9da, run final-10), and the routed layout holds 114,785 cells
-with its buffers, clock trees and hold repair (run final-10). The planned size of 48,000 instances is
+Synthesis gives 91,658 standard-cell instances besides the ten SRAMs
+(commit 9716001, run final-11), and the routed layout holds 125,271 cells
+with its buffers, clock trees and hold repair (run final-11). The planned size of 48,000 instances is
 corrected to the synthesized count (see "Units"). M8 and M9 have
 been removed from the die's metal stack, so the block routes signals and
 supplies on M1 to M7. ``make tech``
@@ -439,8 +439,8 @@ Units
 ===================== ============================== ===== ===============================================================
 module                instance                       count function
 ===================== ============================== ===== ===============================================================
-``req_ingress``       ``u_ingress[0..1]``            2     port register, decode, fence, tracker search, retry buffer,
-                                                           steering
+``req_ingress``       ``u_ingress[0..1]``            2     port register, decode, fence, tracker search, hold of decided
+                                                           flits, retry buffer, steering
 ``txn_tracker``       ``u_tracker``                  1     CAM on bank and set, two search ports, outcome register
                                                            stage, acknowledge vector and snooped tag per entry, snoop
                                                            buffer, dead-requester scan and scrub, poison-record wait,
@@ -480,6 +480,8 @@ output buffer            each bank    2       responses answered at once, while 
                                               ports are busy
 outcome register         each bank    1       the lookup outcome handed to the tracker
 poison buffer            each bank    4       poison records on their way to the poison queue
+hold                     each ingress 16      decided reads and evicts waiting for their bank
+                                              queue or the retry buffer, in order
 retry buffer             each ingress 4       retries waiting for a response port
 outcome stage            tracker      1       the bank outcome being written into its entry
 snoop buffer             tracker      2       snoops waiting for a response port
@@ -1071,7 +1073,13 @@ Each bank therefore gets 2 x 0.9 / 8, about 0.23 lookups a cycle. A lookup
 takes two SRAM cycles, a read and a write-back, so live traffic uses about
 45% of a bank's SRAM cycles. The response ports carry about 1.2 flits a cycle,
 60% of their capacity. Eight-entry bank queues keep the request ports from
-waiting on a busy bank (*Design review*, B1).
+waiting on a busy bank (*Design review*, B1). A burst of several agents to
+one bank can still fill its queue for about 20 cycles, because a lookup that
+changes its set serves at most one request in two cycles. The flits behind
+it wait in the ingress hold, which drains in the cycles whose flit needs no
+bank, mostly acknowledges. Over 60,000-cycle windows the hold of a port
+reached 7 flits, a hold of 8 lowered ready on 1 of 100 seeds and a hold of
+16 on none of 200 (run bench-13w, *Design review*, D6).
 
 A walker needs at most two SRAM cycles per set, 512 for the 256 sets. In the
 55% of SRAM cycles left over that takes about 930 cycles, or about 1,000 with

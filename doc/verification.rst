@@ -343,6 +343,32 @@ run                   case and check
                       values that the core could hold
 ===================== =========================================================
 
+Two more defects were found at the ports of the layout of the mended RTL
+(*Design review*, D5 and D6). Their runs fail on the RTL of commit b2c5b37 and
+pass on the mended one.
+
+====================== ========================================================
+run                    case and check
+====================== ========================================================
+``d5_ack_dirty_reset`` 52 rounds of a live read of a line that a domain-3
+                       agent holds modified, read unique and read shared, the
+                       owner on either port. The owner's ack dirty is accepted
+                       at A - 1, A, A + 1 to A + 8, A + 16 or A + 32 of the
+                       reset accept A; no record for the line, an unpoisoned
+                       grant after the acknowledge, and the done report. In a
+                       control round of each read and port the owner never
+                       answers; exactly one tracker record and a poisoned
+                       grant after it
+``d6_ready_workload``  bank 3's queue held full by stalled response ports
+                       while port 0 sends 4 evicts for bank 3 and 20 flits for
+                       other banks; exactly 16 flits taken with ready high,
+                       then ready low. Then four 60,000-cycle windows of the
+                       acceptance workload, each with its own random stream
+                       and a domain reset; no cycle with a request port not
+                       ready, 2,000 flits per 1,000 cycles and a walk within
+                       1,600 cycles in each
+====================== ========================================================
+
 ``workload`` also fails on any cycle of its window in which a request port is
 not ready while the slice is out of reset, and prints the count.
 ``d4_status_reset`` watches ``ring_cdc`` through ``prs_status_probe``

@@ -850,6 +850,96 @@ layout.
      -
      -
      - 7 of 7 steps pass in 10.9 min
+   * - model-3
+     - e270f24
+     - both protocol models and their 20 fault runs
+     -
+     -
+     -
+     -
+     -
+     - pass; 2,310,484 and 3,969,699 states
+   * - bench-13
+     - ec05cf4
+     - every testbench run in Verilator, with ``d5_ack_dirty_reset`` and ``d6_ready_workload``
+     -
+     -
+     -
+     -
+     -
+     - 30 of 30 pass
+   * - bench-13m
+     - b2c5b37
+     - the new bench on the RTL before the mends
+     -
+     -
+     -
+     -
+     -
+     - ``d5_ack_dirty_reset`` and ``d6_ready_workload`` fail
+   * - bench-13w
+     - b2c5b37, 9716001
+     - ``workload`` over 60,000-cycle windows with holds of 2 to 16 flits
+     -
+     -
+     -
+     -
+     -
+     - hold of 16: 0 of 200 seeds with a port not ready
+   * - func-9
+     - f1025eb
+     - the sign-off's lock, design and bench
+     -
+     -
+     -
+     -
+     -
+     - 16 of 16 bench items pass
+   * - route-3a
+     - hold of 8
+     - route, target density 0.55
+     -
+     -
+     -
+     - 0
+     - 14
+     - stopped in its fourth router call
+   * - route-3b
+     - 9716001
+     - route, target density 0.55
+     - +30.3 (trees)
+     -
+     -
+     - 0
+     - 38
+     - after four router calls
+   * - route-3c
+     - 9716001
+     - route, target density 0.50
+     - +29.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - routed
+   * - route-3d
+     - 9716001, f307c8b
+     - route, target density 0.52
+     - +73.4
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 120,578 cells
+   * - final-11
+     - f3f3fac
+     - ECO, built by full-12
+     - +73.7
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 125,271 cells, 55.10%
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -925,6 +1015,10 @@ Each run that decided something has a short record:
 * `final-10 <final-10.rst>`_, the layout of the mended RTL, routed clean
 * `full-11 <full-11.rst>`_, the whole sign-off of final-10 from a clean
   clone, recorded, with its power tables
+* `bench-13 <bench-13.rst>`_, a dead owner's acknowledge at the reset and
+  the port hold, with runs bench-13m, bench-13w, model-3 and func-9
+* `final-11 <final-11.rst>`_, the layout with the 16-flit holds, and the
+  route trials route-3a to route-3d
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
