@@ -3133,6 +3133,18 @@ module prs_tb;
     fillers.push_back(make_line(0, 125, 1600));
     fillers.push_back(make_line(7, 125, 1600));
     m2_case(5, OP_READ_SHARED, 31, 5, make_line(7, 126, 1600), fillers, 450, 250, 2'b11);
+
+    // A dead modified owner's snoop in each tracker entry: with 0 to 31
+    // reads open before it on its port, the read takes every entry in turn,
+    // whichever end of the free entries that port takes. The owner's ack
+    // dirty, accepted 16 edges after the reset accept, keeps the line
+    // unpoisoned; with no acknowledge, the line gets its one record and the
+    // grant is poisoned.
+    run_limit = 400000;
+    for (int e = 0; e < 32; e++) begin
+      d5_round(100 + 2 * e, OP_READ_UNIQUE, 0, 1, 16, e);
+      d5_round(101 + 2 * e, OP_READ_SHARED, 1, 0, 0, e);
+    end
   endtask
 
   // The domain reset is wanted from the falling edge that lies `offset`
@@ -3741,7 +3753,12 @@ module prs_tb;
   // before the reset, and the fabric delivers the acknowledge `offset` edges
   // after the reset accept (-1 is the edge before it). In the control round
   // the owner never answers, and its data is lost.
-  task automatic d5_round(int round, int op, int port, bit answers, int offset);
+  // With fillers of 0 or more, that many live reads unique of lines that
+  // other live agents own are open on the same request port as the read,
+  // with acknowledges 150 cycles after their snoops, so that the read takes
+  // the tracker entry after theirs; the read then leaves on that port. Below
+  // zero, no fillers, and the read may take either port.
+  task automatic d5_round(int round, int op, int port, bit answers, int offset, int fillers = -1);
     int owner = port == 0 ? 14 : 15;
     int reader = port == 0 ? 25 : 24;
     int domain = 3;
@@ -3758,10 +3775,20 @@ module prs_tb;
     longint record_edge = -1;
     txn read;
     txn ack;
+    line_t filler_lines[$];
 
     source.ack_delay_low = 4;
     source.ack_delay_high = 8;
     read_and_wait(OP_READ_UNIQUE, owner, line);
+    // Each filler line is first owned by one of agents 0 to 7. The lines are
+    // the same in every round, each alone in its set, since a set takes one
+    // open read at a time and holds two ways.
+    for (int n = 0; n < fillers; n++) begin
+      filler_lines.push_back(make_line(n % 8, 128 + n / 8, 'h3000));
+      void'(issue(OP_READ_UNIQUE, n % 8, filler_lines[n]));
+    end
+    if (fillers > 0)
+      wait_all(3000);
     if (!source.agents[owner].state_of.exists(line) || source.agents[owner].state_of[line] != STATE_MODIFIED) begin
       finish_with("bench", $sformatf("%s: agent %0d does not hold line %s modified", name, owner, line_text(line)));
       return;
@@ -3769,10 +3796,20 @@ module prs_tb;
     forget_logs();
     clear_records();
 
+    // the fillers take their tracker entries first
+    if (fillers > 0) begin
+      source.ack_delay_low = 150;
+      source.ack_delay_high = 150;
+      foreach (filler_lines[n])
+        void'(issue(OP_READ_UNIQUE, 16 + n % 8, filler_lines[n], port));
+      foreach (filler_lines[n])
+        wait_snoop(filler_lines[n], n % 8, 200);
+    end
+
     // the owner's answer is kept off the port
     source.ack_delay_low = 5000;
     source.ack_delay_high = 5000;
-    read = issue(op, reader, line);
+    read = issue(op, reader, line, fillers >= 0 ? port : -1);
     wait_snoop(line, owner, 200);
     source.ack_delay_low = 4;
     source.ack_delay_high = 8;
@@ -3850,9 +3887,14 @@ module prs_tb;
         fail("poison order", $sformatf("%s: line %s was granted at %0d, before its poison record left at %0d", name,
                                        line_text(line), read.grant_edge, record_edge));
     end
-    $display("d5 round %0d: %s of line %s by agent %0d, owner %0d on port %0d, %s, reset accepted at %0d, %0d records for the line, %s at %0d, done at %0d",
+    // the fillers' owners are live and answered
+    foreach (filler_lines[n])
+      if (poison_log.exists(filler_lines[n]))
+        fail("poison cause", $sformatf("%s: line %s was poisoned, though its owner %0d of a live domain answered its snoop",
+                                       name, line_text(filler_lines[n]), n % 8));
+    $display("d5 round %0d: %s of line %s by agent %0d, owner %0d on port %0d, %s, %0d fillers, reset accepted at %0d, %0d records for the line, %s at %0d, done at %0d",
              round, op_name(op), line_text(line), reader, owner, port, answers ? $sformatf("%s (edge %0d)", answer, ack.accept) : answer,
-             reset_accept_edge, found, granted, read.grant_edge, done_edge);
+             fillers > 0 ? fillers : 0, reset_accept_edge, found, granted, read.grant_edge, done_edge);
   endtask
 
   // every delivery point of the acknowledge, then the control round, for
