@@ -512,12 +512,14 @@ run outside CI and are described with the models.
        the same cycle. The tracker decides on a dead owner only after its
        scan, so an acknowledge accepted by edge 32 after the accept counts.
        Integration delivers the acknowledges sent before the accept by then.
-     - ``d5_ack_dirty_reset``, and the message and pipeline models with the
-       faults ``FenceDropsAck`` and ``AckNotAwaited``
+     - ``d5_ack_dirty_reset``, the last 64 rounds of ``m2_drain_snoop``
+       (the same case in each tracker entry), and the message and pipeline
+       models with the faults ``FenceDropsAck`` and ``AckNotAwaited``
      - pass: ``d5_ack_dirty_reset`` passes (run bench-13) and fails on the
        RTL of commit b2c5b37 from the acknowledge at the accept on (run
-       bench-13m). Both models pass and the three faults fail as listed
-       (run model-3)
+       bench-13m). ``m2_drain_snoop`` passes and fails on that RTL (run
+       mut-9). Both models pass and the three faults fail as listed (run
+       model-3)
    * - D6
      - Under the acceptance workload a burst of reads and evicts to one
        bank keeps its queue full for about 20 cycles, since each lookup

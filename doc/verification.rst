@@ -163,12 +163,12 @@ them.
 Testbench runs
 --------------
 
-``make bench`` and ``make bench-verilator`` run all 28 runs of the testbench,
+``make bench`` and ``make bench-verilator`` run all 30 runs of the testbench,
 and CI runs them too. The sign-off's bench takes at most 12 runs, so
 ``design.json`` lists the runs that measure the goals (``workload``,
 ``latency``), the reset, tracker, parity and backpressure runs, one random
 seed, and the runs of the RTL fixes (``c1_stalled_poison``, ``c2_ungranted``,
-``c4_hot_bank`` and ``m2_drain_snoop``). The other nine, ``victim``,
+``c4_hot_bank`` and ``m2_drain_snoop``). Nine of the other 18, ``victim``,
 ``walker_race``, ``grant_order``, the second random seed, the three runs of
 the agent rules (``c3_evict_retry``, ``c5_ack_buffer`` and
 ``c6_exclusive_clean``), ``r7_port_share`` and ``r8_tracker_collide``, run
@@ -179,7 +179,9 @@ which is also given to the sign-off as an extra bench
 12, and a release run leaves it out. A second extra bench holds the runs of the
 defects mended after release 1.2 (``d1_evict_scrub``, ``d1_evict_retried``,
 ``d1_evict_queued``, ``d1_evict_snooped``, ``d2_held_line`` and
-``d3_retry_pair``, below). ``d4_status_reset`` runs only in the make targets
+``d3_retry_pair``, below), and a third those of the defects found on the
+layout of the mended RTL (``d5_ack_dirty_reset`` and ``d6_ready_workload``).
+``d4_status_reset`` runs only in the make targets
 and in CI, because its probe sits inside the design, which the sign-off's
 bench may not reach.
 
@@ -369,6 +371,17 @@ run                    case and check
                        1,600 cycles in each
 ====================== ========================================================
 
+``m2_drain_snoop`` ends with the case of ``d5_ack_dirty_reset`` in each
+tracker entry, since the dead-owner decision is made in each entry's own
+logic. In 64 rounds, 0 to 31 live reads unique of lines that other live
+agents own are open on the read's port before it, with acknowledges 150
+cycles after their snoops, so that the read takes every entry in turn,
+whichever end of the free entries its port takes. In the rounds of a read
+unique on port 0 the owner's ack dirty is accepted at A + 16, and the line
+must keep no record and get an unpoisoned grant. In the rounds of a read
+shared on port 1 the owner never answers, and the line must get its one
+record and a poisoned grant. The fillers' lines must not be poisoned.
+
 ``workload`` also fails on any cycle of its window in which a request port is
 not ready while the slice is out of reset, and prints the count.
 ``d4_status_reset`` watches ``ring_cdc`` through ``prs_status_probe``
@@ -405,7 +418,14 @@ in set 2 of one bank for 1,000 cycles during a reset, with 0 to 31 other
 reads of that bank open first so that it takes each tracker entry in turn,
 and fails unless the other banks' records leave before its acknowledge and
 that bank's own record after it. The bench then catches 29 of 30 and 18 of
-20 (run func-8). Four survivors of
+20 (run func-8). On the RTL with the mends of D5 and D6 it caught 27 of 30
+and 19 of 20 (run mut-8). Mutants 17 and 19 invert the end-of-scan and the
+owner's-acknowledge terms of the dead-owner decision in entries 17 and 21,
+which ``d5_ack_dirty_reset`` reaches only in low entries and the 12 runs
+not at all. With the sweep of the entries at the end of
+``m2_drain_snoop`` the 12 runs catch 29 of 30 and 19 of 20 (run mut-9);
+copies of the two mutants made by hand fail that run, the first with a
+poisoned grant in entry 17 and the second with no done report. Four survivors of
 run mut-2 each sat in the logic of one tracker entry: the hold of a grant
 that response port 0 takes after the mask (entries 11 and 23), the owner's
 re-read of its modified line (entry 0, bank 1) and the walker's open-entry

@@ -933,13 +933,31 @@ layout.
      - 120,578 cells
    * - final-11
      - f3f3fac
-     - ECO, built by full-12
+     - ECO, built by full-12 and again by full-13
      - +73.7
      - 0
      - +15.5
      - 0
      - 0
      - 125,271 cells, 55.10%
+   * - mut-8
+     - 10f22cb
+     - the sign-off's mutant check alone
+     -
+     -
+     -
+     -
+     -
+     - pass; 27 of 30 and 19 of 20 by the design's own bench
+   * - mut-9
+     - ad8407d
+     - the sign-off's bench, coverage and mutants, and ``m2_drain_snoop`` on three other RTL trees
+     -
+     -
+     -
+     -
+     -
+     - pass; 29 of 30 and 19 of 20 by the design's own bench
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -1019,6 +1037,8 @@ Each run that decided something has a short record:
   the port hold, with runs bench-13m, bench-13w, model-3 and func-9
 * `final-11 <final-11.rst>`_, the layout with the 16-flit holds, and the
   route trials route-3a to route-3d
+* `mut-9 <mut-9.rst>`_, the dead-owner decision in each tracker entry, with
+  run mut-8
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
