@@ -41,7 +41,9 @@ band, in place of every fourth, was stopped once route-3d had closed, and
 is not recorded.
 
 Run final-11 is the layout that the whole sign-off run full-12 built from a
-clean clone of commit f3f3fac, equal in its stage figures to route-3d:
+clean clone of commit f3f3fac, equal in its stage figures to route-3d. Runs
+full-13 and full-14 built it again from clean clones of commits 10f22cb and
+989aad9, with the same stage figures and the same pictures byte for byte:
 
 ======================= ==================== ====================
 figure                  final-10             final-11

@@ -933,13 +933,31 @@ layout.
      - 120,578 cells
    * - final-11
      - f3f3fac
-     - ECO, built by full-12 and again by full-13
+     - ECO, built by full-12, full-13 and full-14
      - +73.7
      - 0
      - +15.5
      - 0
      - 0
      - 125,271 cells, 55.10%
+   * - full-12
+     - f3f3fac, layout of final-11
+     - whole sign-off with --record, stopped with its machine in the routing check
+     - +71.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 26 checks passed before the stop
+   * - full-13
+     - 10f22cb, layout of final-11
+     - whole sign-off with --record; SIGNOFF PASS, 28 passed
+     - +71.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 125,271 cells; 73.2 mW; mutants 27 of 30 by the design's own bench
    * - mut-8
      - 10f22cb
      - the sign-off's mutant check alone
@@ -958,6 +976,15 @@ layout.
      -
      -
      - pass; 29 of 30 and 19 of 20 by the design's own bench
+   * - full-14
+     - 989aad9, layout of final-11
+     - whole sign-off with --record; SIGNOFF PASS, 28 passed
+     - +71.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 125,271 cells; 73.2 mW; mutants 29 of 30 by the design's own bench
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -1039,6 +1066,8 @@ Each run that decided something has a short record:
   route trials route-3a to route-3d
 * `mut-9 <mut-9.rst>`_, the dead-owner decision in each tracker entry, with
   run mut-8
+* `full-14 <full-14.rst>`_, the whole sign-off of final-11 from a clean
+  clone, recorded, with its power tables, and runs full-12 and full-13
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
@@ -1066,8 +1095,10 @@ sign-off's bench holds 12 runs at most, so ``r7_port_share`` joined its
 coverage and mutant checks as an extra bench, and run mut-5 caught mutant 10.
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
-layout of run final-10 and the flow's static drop on each rail, drawn in
-run full-11, which built that layout. Those of final-8, drawn in run
+layout of run final-11 and the flow's static drop on each rail, drawn in
+run full-14, which built that layout; runs full-12 and full-13 drew the same
+files byte for byte. Those of final-10, drawn in run full-11, are in
+``final-10/``. Those of final-8, drawn in run
 full-9, which rebuilt it byte for byte, are in ``final-8/``. Those of final-7,
 which run full-8 rebuilt, are in ``final-7/``, those of final-5, which
 runs full-7 and release-1.1 rebuilt, in ``final-5/``, and the drop maps
