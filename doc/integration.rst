@@ -9,7 +9,7 @@ what the hand-off views contain. The ports and messages are specified in
 *Interface*, and the block itself in *Specification*.
 
 Figures marked as measured come from ``make handoff check-handoff`` and
-the whole sign-off run full-11 on the layout of run final-10, which that run
+the whole sign-off run full-14 on the layout of run final-11, which that run
 built from a clean clone and signed off. The outline,
 the pins and the M7 band follow the outline frozen at RTL freeze and do not
 move with a new layout of the same RTL interface.
@@ -52,26 +52,26 @@ extended that far into the outline to meet their ends. The abstract's M7
 obstruction covers that margin, and the top's supply router must therefore be
 allowed to draw its supply wires onto the pins there.
 
-With the workload's activity the block draws 71.6 mW at SS (run full-11):
+With the workload's activity the block draws 73.2 mW at SS (run full-14):
 the 46 mW that the specification gives the ten SRAMs, 11.0 mW that their
-Liberty adds at the clock and data pins, and 14.6 mW of standard cells. Each
+Liberty adds at the clock and data pins, and 16.1 mW of standard cells. Each
 SRAM is clocked only in the cycles that select it, so the figure follows the
 traffic.
 
 The specification's limit is a static drop of 3% per rail at SS, measured from
-these pins. The block's own drop is 1.29% on ``VDD`` and 1.27% on ``VSS`` with
-the workload's activity at 71.6 mW (run full-11, an estimate, because the
+these pins. The block's own drop is 1.30% on ``VDD`` and 1.28% on ``VSS`` with
+the workload's activity at 73.2 mW (run full-14, an estimate, because the
 SRAMs have power figures only from the specification and their Liberty). The
 drop in the top's grid up to the pins adds to it. A node budget that holds
-every cell of the block within 3% from the bumps leaves the top 1.71%
-(10.8 mV of 0.63 V) up to the ``VDD`` pins and 1.73% (10.9 mV) up to the
+every cell of the block within 3% from the bumps leaves the top 1.70%
+(10.7 mV of 0.63 V) up to the ``VDD`` pins and 1.72% (10.8 mV) up to the
 ``VSS`` pins. If the node gives the block its
 whole 3% from its pins instead, the drop in the top's grid must be budgeted
 on top of it.
 
 With the default toggle rate of the flow's own analysis, the vectorless check
-that a chip team commonly runs on a block, the block's drop is 1.66% on
-``VDD`` and 1.67% on ``VSS`` (run final-10). This leaves the node's grid 1.33 points of the
+that a chip team commonly runs on a block, the block's drop is 1.65% on
+``VDD`` and 1.65% on ``VSS`` (run final-11). This leaves the node's grid 1.35 points of the
 specification's 3%. The figure is an estimate, because the SRAMs have power
 figures only from the specification.
 
@@ -171,39 +171,40 @@ mode).
 =================== =========== =========== ============ ============
 interface           inputs SS   inputs FF   outputs SS   outputs FF
 =================== =========== =========== ============ ============
-request 0           57.3 ps     31.2 ps     136.7 ps     73.0 ps
-request 1           38.4 ps     28.7 ps     132.7 ps     66.1 ps
-response 0          81.7 ps     42.3 ps     157.8 ps     85.9 ps
-response 1          46.5 ps     25.7 ps     115.4 ps     51.6 ps
-poison              86.3 ps     40.6 ps     85.7 ps      40.4 ps
-reset request       89.6 ps     38.0 ps     131.6 ps     67.0 ps
-reset done          107.3 ps    46.1 ps     121.8 ps     62.0 ps
-ring                69.8 ps     31.8 ps     113.5 ps     57.0 ps
-scan chains         81.0 ps     34.6 ps     128.3 ps     63.5 ps
+request 0           10.2 ps     19.1 ps     107.1 ps     51.1 ps
+request 1           53.5 ps     33.0 ps     239.5 ps     115.3 ps
+response 0          81.2 ps     48.6 ps     117.4 ps     52.9 ps
+response 1          50.8 ps     29.1 ps     135.0 ps     69.7 ps
+poison              86.1 ps     38.4 ps     89.9 ps      43.2 ps
+reset request       79.2 ps     35.9 ps     128.6 ps     64.1 ps
+reset done          83.5 ps     37.4 ps     140.4 ps     72.1 ps
+ring                72.0 ps     31.4 ps     115.9 ps     57.4 ps
+scan chains         73.6 ps     34.8 ps     89.8 ps      39.1 ps
 =================== =========== =========== ============ ============
 
 The input ports are repaired against a minimum external delay of -12 ps,
 because the hand-off model of release 1.1 read hold at the request 0 inputs
 14.4 ps worse than the block's own timing and left them 5.9 ps, short of the
-6 ps that flat timing can lose. The smallest margin is now 25.7 ps, at the
-response 1 inputs at FF (run full-11). Inside the block the worst hold slack is
-+9.5 ps at FF (run full-11), so internal paths read flat at the top keep at
-least about 3.5 ps, and the block's own sign-off stays the reference for them.
+6 ps that flat timing can lose. The smallest margins are now 10.2 ps at SS
+and 19.1 ps at FF, both at the request 0 inputs (run full-14), which keep at
+least 4.2 ps after what flat timing can lose. Inside the block the worst hold
+slack is +10.3 ps at FF (run full-14), so internal paths read flat at the top
+keep at least about 4.3 ps, and the block's own sign-off stays the reference
+for them.
 
 The port registers are not all clocked at the mean. Sign-off finds them
-within 17.9 ps of the ``clk`` mean at SS, 18.5 ps at TT and 18.2 ps at FF
-(run full-11), and the top must budget that spread on top of the external
-delays above. Sign-off's farthest register is the ingress 0 request register
-``u_ingress[0].new_flit[76]``, 17.9 ps before the mean at SS. With the flow's
-parasitics (``make port-skew``) the port registers lie from 12.5 ps before
-the mean, the poison port's ``u_poison.out_valid`` registers on leaf buffer
-``clkbuf_leaf_242_clk`` and its output registers behind
-``u_poison.g_out[0].u_gate_out``, to 9.3 ps after it, the ingress 1 request
-registers behind ``u_ingress[1].u_gate_new``. The poison port is on the east
-edge, the farthest from the clock root in the middle of the south edge, and
-the tree builder balances gated branches against free ones only to its
-25 ps skew target. On release 1.1 sign-off read 19.0 ps, on the poison
-output register ``u_poison.g_out[0].stored[53]``, and on final-8 21.0 ps.
+within 16.9 ps of the ``clk`` mean at SS, 15.9 ps at TT and 17.2 ps at FF
+(run full-14), and the top must budget that spread on top of the external
+delays above. Sign-off's farthest register at SS is the ingress 1 request
+register ``u_ingress[1].new_flit[66]``, 16.9 ps before the mean. With the
+flow's parasitics (``make port-skew`` on final-11) the port registers lie
+from 18.9 ps before the mean at SS, the same register behind the clock gate
+``u_ingress[1].u_gate_new``, to 15.4 ps after it, the register of bank 6's
+pipeline that ends a scan chain at ``scan_out``. The tree builder balances
+gated branches against free ones only to its 25 ps skew target. On release
+1.1 sign-off read 19.0 ps, on the poison output register
+``u_poison.g_out[0].stored[53]``, on final-8 21.0 ps and on final-10
+17.9 ps.
 The spread stands, since it is under a third of the 55.6 ps that the
 specification allows and the top budgets it from these figures.
 
@@ -425,8 +426,10 @@ conventions:
   one by one. Every input whose setup or hold tables differ between the two
   models has them shifted to the block's own timing at each input slew, and
   the writer's dependence on the clock slew is kept. About 60 inputs of each
-  view are affected. In run final-10 the largest change is that of the rising
-  setup of ``rstc_req_valid``: 10.0 ps at SS, 7.7 ps at TT and 6.6 ps at FF.
+  view are affected. In run final-10 the largest change was that of the
+  rising setup of ``rstc_req_valid``: 10.0 ps at SS, 7.7 ps at TT and 6.6 ps
+  at FF. On final-11 (run full-14) it is the falling setup of the same input,
+  0.45 ps at SS.
 - In the ``func`` views ``scan_en`` has no arc, because the mode holds it low.
   The ``shift`` views are written with ``scan_en`` free of its case analysis,
   so that they time its switching. Its setup arcs are the delay of its buffer
@@ -483,9 +486,10 @@ item                                 fails when
 
 The tolerance of 2 ps is well inside the 4 to 6 ps that flat timing can lose
 at the top. Each edge of a port is compared with its own table, since the
-worse edge alone hides a table that is wrong on the other. In run final-10 all
-91 items pass, and the largest differences are 0.27 ps on the input arcs,
-0.76 ps on the output arcs and 0.01 ps on the minimum period and insertion.
+worse edge alone hides a table that is wrong on the other. On final-11 (run
+full-14) all 91 items pass, and the largest differences are 0.51 ps on the
+input arcs, 1.05 ps on the output arcs and 0.01 ps on the minimum period and
+insertion.
 The check prints the minimum period of ``clk`` as an estimate, and prints the
 hold and setup slack of each interface under the budgets, from which the
 table in "Clock and port budgets" is taken.

@@ -32,10 +32,10 @@ The slice is built in the ASAP7 PDK as one flat level of standard cells and
 ten SRAM macros, and runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
 Synthesis gives 91,658 standard-cell instances besides the ten SRAMs
 (commit 9716001, run final-11), and the routed layout holds 125,271 cells
-with its buffers, clock trees and hold repair (run final-11). The planned size of 48,000 instances is
-corrected to the synthesized count (see "Units"). M8 and M9 have
-been removed from the die's metal stack, so the block routes signals and
-supplies on M1 to M7. ``make tech``
+with its buffers, clock trees and hold repair (run final-11). The planned
+size of 48,000 instances is corrected to the synthesized count (see
+"Units"). M8 and M9 have been removed from the die's metal stack, so the
+block routes signals and supplies on M1 to M7. ``make tech``
 derives the technology LEF and the RC set-up from those of the kit by deleting
 M8, M9 and their vias, and changes nothing else. The top level also reserves a
 band of M7 over the block for the node's coherence ring.
@@ -573,10 +573,10 @@ with repeaters and the round-robin selection takes about half the cycle
 
 In the routed design the worst setup paths at SS are not in cycle 5. They run
 from ``req0_flit``, under its 500 ps port budget, to the dead flag of
-ingress 0 (+100.0 ps), and from a tracker entry's bank field to bank 0's
-stage 1 request register (+112.3 ps) (run full-11, commit 5deb9da). SLVT
-cells make up 3.4% of the instances after placement and 4.6% routed (run
-final-10).
+ingress 0 (+71.2 ps), and from bank 6's update register to the write data
+of its SRAM (+98.2 ps) (run full-14, commit 989aad9). SLVT cells make up
+4.4% of the instances after placement (run final-11) and 5.2% on the final
+layout (run full-14).
 
 Memories
 --------
@@ -614,35 +614,36 @@ ring         ``ring_clk`` 10 ns (100 MHz), asynchronous to clk    10 ns     ring
 
 Both clocks have 30 ps of setup and 8 ps of hold uncertainty. Hold is also
 met at the fast corner. The routed design meets setup and hold at both
-corners in both modes (run full-11, commit 5deb9da):
+corners in both modes (run full-14, commit 989aad9):
 
 ====== ============= ============= ============ ============
 mode   setup SS (ps) setup FF (ps) hold SS (ps) hold FF (ps)
 ====== ============= ============= ============ ============
-func   +100.0        +301.9        +29.9        +9.5
-shift  +772.2        +879.1        +29.9        +9.5
+func   +71.2         +298.1        +31.9        +10.3
+shift  +788.9        +890.4        +31.9        +10.3
 ====== ============= ============= ============ ============
 
 The ``func`` slacks after each stage are listed below, from the flow's own
-reports of run final-10 with its own parasitics. The
+reports of run final-11 with its own parasitics. The
 placement and scan stages are timed with ideal clocks, so hold is repaired
 from the clock-tree stage on. The ECO runs in two rounds, the second on the
 first one's extracted layout. Each round repairs setup where a corner is
 under 66 ps and hold where it is under 12 ps, the reasons being those of run
 corr-1: sign-off extracts about a fifth less capacitance, which can read a
 path's setup a few picoseconds worse and reads hold at FF 3.7 to 4.6 ps
-worse. On final-10 the second round found nothing under its targets and kept
-the layout, and sign-off read hold at FF 6.2 ps below the flow's +15.7 ps,
-on a scan input in bank 3's queue (run full-11).
+worse. On final-11 the second round found nothing under its targets and kept
+the layout, and sign-off read hold at FF 5.2 ps below the flow's +15.5 ps,
+at the inputs of poison SRAM 0 from the poison gather register (run
+full-14).
 
 =================== ============= ============= ============ ============
 stage               setup SS (ps) setup FF (ps) hold SS (ps) hold FF (ps)
 =================== ============= ============= ============ ============
-scan stitching      -8.7          +191.2        +12.8        -8.4
-clock trees         +56.4         +265.3        +17.5        +10.0
-routing             +91.4         +301.0        +14.8        +7.6
-ECO, first round    +91.0         +300.9        +30.8        +15.7
-ECO, second round   +91.0         +300.9        +30.8        +15.7
+scan stitching      -38.9         +262.3        +12.3        -8.3
+clock trees         +53.0         +265.5        +14.8        +10.0
+routing             +73.4         +290.4        +19.3        +7.3
+ECO, first round    +73.7         +291.6        +34.7        +15.5
+ECO, second round   +73.7         +291.6        +34.7        +15.5
 =================== ============= ============= ============ ============
 
 The paths between the clocks are the handshakes in
@@ -673,15 +674,15 @@ route-1, with the SRAM clock pins hung on the register tree instead, they
 were clocked about 100 ps late, hold at the SRAM data pins missed by 144 ps
 and hold repair took about 18,800 cells.
 
-After the clock-tree stage, with placement parasitics (run final-10):
+After the clock-tree stage, with placement parasitics (run final-11):
 
 ============== ======= ================ =============== =========== ==================
 clock          corner  insertion (ps)   range (ps)      skew (ps)   port registers
 ============== ======= ================ =============== =========== ==================
-``clk``        SS      312.2            301.8 to 325.6  23.8        9.7
-``clk``        FF      185.8            174.4 to 198.0  23.6        10.6
-``ring_clk``   SS      166.9            165.6 to 170.8  5.3         4.0
-``ring_clk``   FF      99.2             96.8 to 102.6   5.8         3.3
+``clk``        SS      344.6            334.0 to 356.1  22.2        9.2
+``clk``        FF      204.1            194.2 to 215.8  21.6        11.7
+``ring_clk``   SS      174.3            171.9 to 177.7  5.8         3.4
+``ring_clk``   FF      98.6             96.4 to 102.6   6.2         4.1
 ============== ======= ================ =============== =========== ==================
 
 Insertion is the mean over the registers. The last column is the largest
@@ -694,30 +695,28 @@ global routes, and each ECO round repairs to 15 ps where a corner is under
 12 ps. The input ports are repaired against a minimum external delay of
 -12 ps at routing and in the ECO, so that the hand-off model keeps the hold
 margin that flat timing needs (*Integration notes*, "Clock and port
-budgets"). The final layout holds 14,298 hold buffers, 6,148 from the
-clock-tree stage, 4,036 from routing and 4,114 from the ECO's first round
-(run final-10), drawing 0.17 mW (run full-11). Run power-1 found that they draw 0.20 mW of the
-block's power, and that three quarters of them pad hops between flops on
-different leaf nets of the tree.
+budgets"). The final layout holds 16,334 hold buffers, 6,910 from the
+clock-tree stage, 4,750 from routing and 4,674 from the ECO's first round,
+drawing 0.20 mW (run full-14). On release 1.1, run power-1 found that three
+quarters of them pad hops between flops on different leaf nets of the tree.
 
 Scan chains
 ~~~~~~~~~~~
 
-The nine chains hold all 23,983 flops (run final-10). Chains 0 to 7 on ``clk``
-hold 2,911 or 2,910 flops each, and chain 8 holds the 699 flops on
-``ring_clk``. The ``clk`` flops are cut by height into eight strips of equal
-count, one for each chain, in the order of the ``scan_in`` pins on the west
-edge. Each chain runs east through the upper half of its strip in tiles 20 um
-wide and comes back west through the lower half, so that both of its ends
-lie near the scan pins. Inside a tile the flops behind one clock gate follow
-each other. Neighbours in a chain then share most of their clock path. In
-run route-1 this order brought shift hold repair from about 18,800 to about
-5,100 cells. No chain ends on a synchronizer flop. ``scan_en`` drives a
-buffer tree, of 505 buffers and 20 levels after scan stitching (run final-10)
-and up to 21 buffers deep on the final layout (run full-11). Ordering each chain
-by leaf net after the tree was built cut the hops between leaf nets by
-three fifths, but it lengthened the scan nets by a third and overflowed the
-global routes (run final-6).
+The nine chains hold all 26,403 flops (run final-11). Chains 0 to 7 on ``clk``
+hold 3,213 flops each, and chain 8 holds the 699 flops on ``ring_clk``. The
+``clk`` flops are cut by height into eight strips of equal count, one for each
+chain, in the order of the ``scan_in`` pins on the west edge. Each chain runs
+east through the upper half of its strip in tiles 20 um wide and comes back
+west through the lower half, so that both of its ends lie near the scan pins.
+Inside a tile the flops behind one clock gate follow each other. Neighbours in
+a chain then share most of their clock path. In run route-1 this order brought
+shift hold repair from about 18,800 to about 5,100 cells. No chain ends on a
+synchronizer flop. ``scan_en`` drives a buffer tree, of 739 buffers and 21
+levels after scan stitching (run final-11). Ordering each chain by leaf net after
+the tree was built cut the hops between leaf nets by three fifths, but it
+lengthened the scan nets by a third and overflowed the global routes (run
+final-6).
 
 Floorplan
 ---------
@@ -751,9 +750,9 @@ core is now 342.792 x 171.450 um (635 rows), and the figures below are for
 that core.
 
 The floorplan check counts 47.03% at the floorplan with the taps as inserted
-(runs full-7 and full-11). The cells fill 49.73% after placement and scan
-stitching, 51.30% after the clock trees, 51.85% routed and 52.27% after the
-ECO (run final-10).
+(runs full-7 and final-11). The cells fill 51.99% after placement, 52.06%
+after scan stitching, 54.00% after the clock trees, 54.63% routed and 55.10%
+after the ECO (run final-11).
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -807,16 +806,16 @@ and 3 and of banks 4 and 5 lie wholly under the band and have no M7.
 
 The routing stage reports the use of the gcells 10 um either side of each
 mouth after global routing, and that of the south strip under the band (run
-final-10):
+final-11):
 
 ============ ============= ======= ======= ======= ======= ======= =======
 region       banks         M2      M3      M4      M5      M6      M7
 ============ ============= ======= ======= ======= ======= ======= =======
-channel 0    0 and 1       54%     56%     59%     57%     81%     47%
-channel 1    2 and 3       66%     72%     70%     69%     88%     blocked
-channel 2    4 and 5       67%     75%     69%     72%     88%     blocked
-channel 3    6 and 7       61%     58%     63%     55%     81%     46%
-band strip                 63%     44%     71%     47%     81%     blocked
+channel 0    0 and 1       64%     63%     68%     62%     81%     57%
+channel 1    2 and 3       64%     79%     69%     77%     87%     blocked
+channel 2    4 and 5       67%     81%     70%     77%     88%     blocked
+channel 3    6 and 7       59%     62%     61%     61%     81%     54%
+band strip                 65%     44%     72%     48%     82%     blocked
 ============ ============= ======= ======= ======= ======= ======= =======
 
 The two channels under the band are the most used, and the global route of
@@ -971,7 +970,7 @@ and the router left 800 Rect Only markers at the ends of the wide straps.
 With every other pair widened there too and the straps cut free (run
 grid-2), the strip's M6 was still 96% used. That layout routed with +12.6 ps
 of setup and a drop of 1.87%, but the ECO's router left 27 markers and no
-final layout was made. On final-10 the strip's M6 is 81% used (see "Macro row
+final layout was made. On final-11 the strip's M6 is 82% used (see "Macro row
 and channels").
 
 ================================== ============== ========== ========== ==========
@@ -992,6 +991,7 @@ final-5 (2b2f8a7)                  after ECO      113 mW     1.63%      1.63%
 final-7 (c93bcb0)                  placed         no figure  1.38%      1.41%
 final-8 (adbeeb9)                  after ECO      134 mW     1.56%      1.56%
 final-10 (5deb9da)                 after ECO      129 mW     1.66%      1.67%
+final-11 (f3f3fac)                 after ECO      132 mW     1.65%      1.65%
 ================================== ============== ========== ========== ==========
 
 These are the flow's own analyses, with the specification's SRAM powers and a
@@ -1012,10 +1012,10 @@ points at banks 4 and 3 under the band, against 1.61% and 1.66% on final-4
 the flow's analysis gives 1.56% on each rail at the default toggle rate,
 within the 2% target, and sign-off measures 1.14% on VDD and 1.12% on VSS at
 71.3 mW, the SRAMs now drawing only in the cycles that select them. Its placement stage no longer prints the power it used.
-On final-10, whose M6 straps over the macros under the band are widened one
-pair in four instead of one in two, the flow gives 1.66% on ``VDD`` and
-1.67% on ``VSS``, and sign-off measures 1.29% and 1.27% at 71.6 mW (run
-full-11).
+From final-10 on, the M6 straps over the macros under the band are widened
+one pair in four instead of one in two. On final-11 the flow gives 1.65% on
+each rail, and sign-off measures 1.30% on ``VDD`` and 1.28% on ``VSS`` at
+73.2 mW (run full-14).
 
 The block's 3% is measured from its supply pins. The drop in the top
 level's grid adds to it (*Integration notes*, "Metal stack and supply").
@@ -1038,17 +1038,17 @@ only in the cycles that select it (see "Memories"):
 ====================================== ============ ============ ============
 figure                                 power-1      power-2      final layout
 ====================================== ============ ============ ============
-power at SS                            86.8 mW      71.3 mW      71.6 mW
+power at SS                            86.8 mW      71.3 mW      73.2 mW
 the macros' Liberty                    25.7 mW      11.0 mW      11.0 mW
-standard cells                         15.1 mW      14.3 mW      14.6 mW
-leakage of all instances               3.2 mW       3.0 mW       3.2 mW
+standard cells                         15.1 mW      14.3 mW      16.1 mW
+leakage of all instances               3.2 mW       3.0 mW       3.5 mW
 ====================================== ============ ============ ============
 
 Run power-2 is the routed layout of final-6 before its ECO, and the last
-column that of final-10, from the whole sign-off run full-11.
+column that of final-11, from the whole sign-off run full-14.
 Of the standard cells' power the flops take about a third and the clock buffers nearly as much, almost all at
-their clock pins and in the tree's wires. The 14,298 hold cells draw
-0.17 mW. The leakage of the LVT and SLVT cells is about 2 mW at SS, of which
+their clock pins and in the tree's wires. The 16,334 hold cells draw
+0.20 mW. The leakage of the LVT and SLVT cells is about 2 mW at SS, of which
 a swap to RVT where setup allows could save some 1.3 mW (estimate). That
 swap and a leaf-net order of the scan chains were not made, since neither
 is needed for the power target.
