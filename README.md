@@ -9,61 +9,62 @@ poison writes. It is built in the ASAP7 PDK at 900 MHz on a metal stack cut to
 M1 to M7, as one flat block with a core of 342.8 x 171.5 um and ten SRAM
 macros.
 
-![Routed layout of prs_slice, run final-10, built by run full-11](runs/layout.png)
+![Routed layout of prs_slice, run final-11, built by run full-14](runs/layout.png)
 
 The RTL mends four defects found at the ports of the laid-out release 1.2
-(*Design review*, D1 to D4): poison records for data that was written back,
-a request port not ready under the acceptance workload, and a STATUS
-snapshot torn by a short core reset. Each has a testbench run that fails on
-the RTL before the mend and passes after it (run bench-11). The mended RTL
-is laid out (run final-10) and signed off: `make signoff` from a clean clone
-of commit 5deb9da gave SIGNOFF PASS with 28 checks passed (run full-11). Its
-layout widens every fourth pair of M6 supply straps over the macros under
-the M7 band, not every other pair, so that the wires crossing the macro row
-there on M6 have room (run grid-4). No release run of the mended RTL was
-made, so release 1.1 (commit 3537364, run release-1.1), described with
-release 1.0 under "Release", stays the current release (see "After release
-1.2").
+(*Design review*, D1 to D4) and two found at the ports of the layout of that
+mended RTL (D5 and D6): poison records over data that was written back, by
+an evict or by an acknowledge around the reset accept, a request port not
+ready under the acceptance workload, and a STATUS snapshot torn by a short
+core reset. Each has a testbench run that fails on the RTL before its mend
+and passes after it (runs bench-11 and bench-13). Each ingress now holds 16
+decided flits, which adds about 5,300 cells, and the placement's target
+density is 0.52 so that the route closes (run final-11). That layout is
+signed off: `make signoff` from a clean clone of commit 989aad9 gave
+SIGNOFF PASS with 28 checks passed (run full-14). No release run of the
+mended RTL was made, so release 1.1 (commit 3537364, run release-1.1),
+described with release 1.0 under "Release", stays the current release (see
+"After release 1.2").
 
 ## Targets and results
 
 Each figure names the run that measured it, recorded in `runs/`, and the
 commit of that run. Slacks are the worst of both clocks. Sign-off figures are
-those of run full-11 on the layout of run final-10, of the mended RTL.
+those of run full-14 on the layout of run final-11, of the mended RTL.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +100.0 ps at SS, +230.4 ps at TT, +301.9 ps at FF | full-11 | 5deb9da |
-| hold | slack at least 0 at SS and FF | +29.9 ps at SS, +20.1 ps at TT, +9.5 ps at FF, in both modes | full-11 | 5deb9da |
-| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +772.2 ps at SS and +879.1 ps at FF | full-11 | 5deb9da |
-| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-11 | 5deb9da |
-| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; `clocks`, `sdc` and `constrained` pass; port registers within 17.9 ps of the `clk` mean at SS and 18.2 ps at FF; hold under the budgets at least 25.7 ps at FF | full-11 | 5deb9da |
-| power at SS, workload | at most 82.5 mW (release 1.2) | 71.6 mW, 14.6 mW of it in the standard cells (estimate, typical-only SRAM views) | full-11 | 5deb9da |
-| SLVT share | at most 35% of instances | 3.4% after placement, 4.6% routed (final-10) | full-11 | 5deb9da |
-| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 52.27% after the ECO | full-11 | 5deb9da |
-| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-11 | 5deb9da |
-| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-11 | 5deb9da |
-| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-11 | 5deb9da |
-| static IR drop at SS | at most 3% per rail | 1.29% VDD, 1.27% VSS at 71.6 mW with the workload activity (estimate, typical-only SRAM views) | full-11 | 5deb9da |
-| grid design target | 2% per rail, the rest of the 3% left to the node's grid | 1.66% VDD, 1.67% VSS at the flow's default toggle rate, 1.33 points left to the node | final-10 | 5deb9da |
-| lookup latency, `latency` run | at most 8 cycles | 7 cycles, also in the sign-off's bench | bench-11, full-11 | 60a5883, 5deb9da |
-| throughput, `workload` run | 2,000 request flits per 1,000 cycles, no cycle with a request port not ready | 2,000, and no such cycle in the window; over 60,000-cycle windows 4 of 8 seeds have 1 to 5 such cycles (run bench-11w, listed below) | bench-11 | 60a5883 |
-| walk time, `workload` run | at most 1,600 cycles | 1,213 cycles, also in the sign-off's bench (1,226 before the mends, 1,246 on commit 5fca850) | bench-11, full-11 | 60a5883, 5deb9da |
-| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 8,562 cycles | full-11 | 5deb9da |
-| port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | 49.8% to 50.2% on each of the eight banks in `c4_hot_bank`, longest wait 4 cycles | bench-12 | c8b2159 |
-| cell count | planned 48,000 instances | 86,332 cells after synthesis besides the ten SRAMs (82,107 before the mends), 114,785 after the ECO; planned size corrected to the synthesized count in the specification, "Units" | full-11 | 5deb9da |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 by the design's own 12 runs, which bind at a release; the three left are proved to change no port (proof-3) | func-8 (full-11 gave 17 of 20 on the earlier bench) | 9a596f9 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches, by the design's own bench | full-11 | 5deb9da |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass, on the layout of the mended RTL | full-11 | 5deb9da |
+| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +71.2 ps at SS, +221.1 ps at TT, +298.1 ps at FF | full-14 | 989aad9 |
+| hold | slack at least 0 at SS and FF | +31.9 ps at SS, +20.7 ps at TT, +10.3 ps at FF, in both modes | full-14 | 989aad9 |
+| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +788.9 ps at SS and +890.4 ps at FF | full-14 | 989aad9 |
+| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-14 | 989aad9 |
+| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; `clocks`, `sdc` and `constrained` pass; port registers within 16.9 ps of the `clk` mean at SS and 17.2 ps at FF; hold under the budgets at least 10.2 ps at SS and 19.1 ps at FF, both at the request 0 inputs | full-14 | 989aad9 |
+| power at SS, workload | at most 82.5 mW (release 1.2) | 73.2 mW, 16.1 mW of it in the standard cells (estimate, typical-only SRAM views) | full-14 | 989aad9 |
+| SLVT share | at most 35% of instances | 4.4% after placement | full-14 | 989aad9 |
+| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 51.99% placed, 55.10% after the ECO | full-14 | 989aad9 |
+| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-14 | 989aad9 |
+| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-14 | 989aad9 |
+| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-14 | 989aad9 |
+| static IR drop at SS | at most 3% per rail | 1.30% VDD, 1.28% VSS with the workload activity (estimate, typical-only SRAM views) | full-14 | 989aad9 |
+| grid design target | 2% per rail, the rest of the 3% left to the node's grid | 1.65% on each rail at the flow's default toggle rate, 1.35 points left to the node | final-11 | f3f3fac |
+| lookup latency, `latency` run | at most 8 cycles | 7 cycles, also in the sign-off's bench | full-14 | 989aad9 |
+| throughput, `workload` and `d6_ready_workload` runs | 2,000 request flits per 1,000 cycles, no cycle with a request port not ready | 2,000 in every window; no such cycle in the `workload` window, in four 60,000-cycle windows of `d6_ready_workload` on each of seeds 1 to 8, or in 200 seeds of 60,000-cycle `workload` windows | full-14, bench-13, bench-13w | 989aad9, ec05cf4, 9716001 |
+| walk time, `workload` run | at most 1,600 cycles | 1,213 cycles in the sign-off's bench, at most 1,315 over the 200 long windows | full-14, bench-13w | 989aad9, 9716001 |
+| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 9,333 cycles | full-14 | 989aad9 |
+| port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | pass in the sign-off's bench; 49.8% to 50.2% and a longest wait of 4 cycles before the 16-flit hold (bench-12) | full-14 | 989aad9 |
+| cell count | planned 48,000 instances | 91,658 cells after synthesis besides the ten SRAMs (86,332 before the hold of D6), 125,271 after the ECO; planned size corrected to the synthesized count in the specification, "Units" | full-14 | 989aad9 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 by the design's own 12 runs, which bind at a release; survivors 12 and 97 are proved to change no port (proof-3) | full-14, mut-9 | 989aad9, ad8407d |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches, by the design's own bench | full-14 | 989aad9 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass, on the layout of the mended RTL | full-14 | 989aad9 |
 
-Closed by run full-11, on the layout of the mended RTL: setup and hold at SS, TT and FF in both modes, clocks
+Closed by run full-14, on the layout of the mended RTL: setup and hold at SS, TT and FF in both modes, clocks
 and port skew, the constraints' audits (`sdc`, `constrained`,
 `exceptions`), routing, slew and capacitance, crossings, DRC, LVS as far as
 the kit allows (metal traced to the cells' pins), equivalence, gate
 simulation, coverage, mutants, power, IR drop and the goals. By the
 project's own checks in the same run: the outline, pins, macro placement and
 reserved M7 band, the scan chains, the four-state reset check and the
-hand-off read-back. By the flow's own analysis on final-10, built in the
+hand-off read-back. By the flow's own analysis on final-11, built in the
 same run: the grid's 2% design target at the default toggle rate. By the
 testbench: latency, throughput, walk time, port fairness and the cases of
 all plan reviews.
@@ -84,23 +85,23 @@ Open and noticed:
   router also closed the old grid with no marker in run grid-4a, where run
   final-9 stopped at 87, but that layout missed setup by 131.5 ps. Why the
   router took minutes there and an hour on final-9 was not looked into.
-- Over 60,000-cycle windows of the workload, 4 of 8 seeds have 1 to 5
-  cycles in which a request port is not ready (run bench-11w). The port's
-  oldest flit then waits for one full bank queue while the other seven are
-  empty. The bench's agents keep their lines in one bank each, so four
-  agents that send together fill one queue. The default window of the
-  sign-off's bench has none. Deeper queues or a hold that lets later flits
-  pass were not tried.
+- The 16-flit holds (D6) add about 5,300 cells, and the cells fill 52% of
+  the frozen core after placement. At the placement's old target density of
+  0.55 the router stopped at 38 markers; at 0.52 it closes, and setup at SS
+  fell from +91.0 ps on final-10 to +73.7 ps after the ECO (runs route-3a to
+  route-3d, final-11). The route is close to the limit of this outline.
+- A hold of 16 flits passed 200 of 200 seeds of 60,000-cycle workload
+  windows, where the fullest hold held 7 flits (run bench-13w). A burst that
+  is longer than the hold can absorb would still lower a ready; no bound on
+  such bursts under the acceptance workload is derived.
+- An acknowledge that a dead modified owner sent before its domain's reset
+  is taken up to edge 32 after the accept. The fabric must deliver it by
+  then (*Integration notes*). No run sends one later, so the rule that a late
+  one is counted as unmatched and may find the record queued is not tested.
 - The walkers wait for the poison gate, which waits for the tracker's scan
   of its 32 entries after the mask. The walk took 1,246 cycles on commit
   5fca850 and 1,213 on 60a5883, against 1,226 before the mends, as the
   random traffic moves with each change of the RTL.
-- Mutant 100, the bank compare of the walker's wait before a set with an
-  open entry, survived runs func-5 and full-11. It makes one bank's walker
-  wait for an open set of another bank. The sub-case `c2_other_walks` of
-  `c2_ungranted` now holds a live read open in each tracker entry in turn
-  and checks that the other banks' records leave before its acknowledge
-  (run func-8). The sign-off record full-11 is of the earlier bench.
 - A core reset that ends within about 1 ns of a ring reset's first edge,
   while masks cross to the core, can leave the core with a mix of old and
   default masks until software commits again (*Specification*,
@@ -109,12 +110,15 @@ Open and noticed:
 - On release 1.1 the hold margin under the port budgets at the request 0
   inputs is 5.9 ps at FF (run full-7), 0.1 ps short of the 6 ps that flat
   timing at the top can lose (*Integration notes*). On release 1.0 it was
-  4.4 ps, while its notes still gave an older layout's 11.4 ps. The layout
-  of final-10, signed off in run full-11, has 31.2 ps there and 25.7 ps at
-  the smallest, at the response 1 inputs.
-- The worst hold slack inside the block is +9.5 ps at FF (run full-11), a
-  scan input in bank 3's queue, against +11.6 ps on final-8. Flat timing at
-  the top can read 4 to 6 ps worse, which leaves about 3.5 ps.
+  4.4 ps, while its notes still gave an older layout's 11.4 ps. On
+  final-11 the request 0 inputs keep 19.1 ps at FF but only 10.2 ps at SS,
+  the smallest margin of all ports (hand-off read-back of run full-14),
+  against 31.2 ps and 57.3 ps on final-10. Why the 16-flit holds cut the SS
+  margin there was not looked into.
+- The worst hold slack inside the block is +10.3 ps at FF (run full-14), at
+  the poison SRAM 0's inputs from the poison gather register, against +9.5
+  ps on final-10. Flat timing at the top can read 4 to 6 ps worse, which
+  leaves about 4.3 ps.
 - The drop analysis script reads final-5 at 1.70%, against the ECO stage's
   1.63%, because it reads the layout afresh. Both are within the 2% target.
 - Cells with setup to spare are not moved to RVT (at most about 1.3 mW of
@@ -140,19 +144,19 @@ more changes to close: placement screens over the band's edge strips, an
 ECO in two rounds that repairs only what misses its target, and a buffer
 put back behind every input port (runs final-6 to final-8).
 
-| figure | release 1.1 (full-7) | full-10 | full-11, mended RTL | bar for 1.2 |
-|---|---|---|---|---|
-| power at SS, workload | 86.8 mW | 71.3 mW | 71.6 mW | at most 82.5 mW |
-| standard cells' share | 15.1 mW | 14.3 mW | 14.6 mW | recorded |
-| setup at SS, `func` | +83.2 ps | +81.0 ps | +100.0 ps | at least +50 ps |
-| setup at SS, `shift` | +815.4 ps | +684.8 ps | +772.2 ps | positive |
-| hold at FF, both modes | +10.5 ps | +11.6 ps | +9.5 ps | at least +9 ps |
-| hold under the port budgets, request 0 inputs, FF | 5.9 ps | 32.6 ps | 31.2 ps | at least 6 ps |
-| sign-off drop, workload | 1.31% VDD, 1.29% VSS | 1.14% VDD, 1.12% VSS | 1.29% VDD, 1.27% VSS | no higher than 1.1's |
-| flow drop, default toggle rate | 1.63% | 1.56% | 1.66% VDD, 1.67% VSS | at most 2.0% |
-| SLVT share | 3.7% after placement | 4.5% after placement, 6.0% routed | 3.4% after placement, 4.6% routed | at most 35% |
-| mutants, design's own bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | no lower than 1.1's |
-| coverage, lines and branches | 99.9%, 99.5% | 99.9%, 99.5% | 99.9%, 99.6% | no lower than 1.1's |
+| figure | release 1.1 (full-7) | full-10 | full-11, mended RTL | full-14, D5 and D6 mended | bar for 1.2 |
+|---|---|---|---|---|---|
+| power at SS, workload | 86.8 mW | 71.3 mW | 71.6 mW | 73.2 mW | at most 82.5 mW |
+| standard cells' share | 15.1 mW | 14.3 mW | 14.6 mW | 16.1 mW | recorded |
+| setup at SS, `func` | +83.2 ps | +81.0 ps | +100.0 ps | +71.2 ps | at least +50 ps |
+| setup at SS, `shift` | +815.4 ps | +684.8 ps | +772.2 ps | +788.9 ps | positive |
+| hold at FF, both modes | +10.5 ps | +11.6 ps | +9.5 ps | +10.3 ps | at least +9 ps |
+| hold under the port budgets, request 0 inputs, FF | 5.9 ps | 32.6 ps | 31.2 ps | 19.1 ps | at least 6 ps |
+| sign-off drop, workload | 1.31% VDD, 1.29% VSS | 1.14% VDD, 1.12% VSS | 1.29% VDD, 1.27% VSS | 1.30% VDD, 1.28% VSS | no higher than 1.1's |
+| flow drop, default toggle rate | 1.63% | 1.56% | 1.66% VDD, 1.67% VSS | 1.65% on each rail | at most 2.0% |
+| SLVT share | 3.7% after placement | 4.5% after placement, 6.0% routed | 3.4% after placement, 4.6% routed | 4.4% after placement | at most 35% |
+| mutants, design's own bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 19 of 20 | no lower than 1.1's |
+| coverage, lines and branches | 99.9%, 99.5% | 99.9%, 99.5% | 99.9%, 99.6% | 99.9%, 99.6% | no lower than 1.1's |
 
 The whole sign-off run full-9, from a clean clone of commit c9aa67a, built
 the layout of final-8 byte for byte and passed 19 checks before its machine
@@ -195,9 +199,32 @@ damaged views), and gave SIGNOFF PASS with 28 checks passed, in 1 hour
 43 minutes. Its figures are in `runs/signoff.csv` and in the column
 full-11 above, and its power tables in `runs/full-11/power-tables.rst`.
 Run full-11 caught 17 of 20 control mutants against 1.1's 18. A later
-sub-case of `c2_ungranted` catches mutant 100 (run func-8, 18 of 20), but no
-whole sign-off or release run was made with it, so 1.1 stays the current
-release.
+sub-case of `c2_ungranted` catches mutant 100 (run func-8, 18 of 20).
+
+Two more defects were then found at the ports of final-10 (*Design review*,
+D5 and D6). A dead modified owner's acknowledge, sent before its domain's
+reset and accepted at the accept or after it, now passes the fence and
+clears the owner, and the tracker decides on a dead owner only after its
+scan, so that an acknowledge accepted by edge 32 after the accept counts
+(commit 9716001). Each ingress keeps 16 decided flits behind its port
+register instead of 2, so that a burst to one bank no longer lowers a ready
+(9716001), and the placement's target density is 0.52 so that the route
+closes (f307c8b, run final-11). The whole sign-off run full-12 built that
+layout from a clean clone of commit f3f3fac and was stopped with its machine
+during the sign-off's routing check. Run full-13 repeated it from a clean
+clone of commit 10f22cb, with the same stage figures, and gave SIGNOFF PASS
+with 28 checks passed in 1 hour 49 minutes; but its mutant check caught only
+27 of 30 by the design's own 12 runs. Mutants 17 and 19 invert two terms of
+the dead-owner decision in tracker entries 17 and 21, which no run of the 12
+reached, and the end of `m2_drain_snoop` now repeats the case of D5 in each
+tracker entry (commit ad8407d, run mut-9). The whole sign-off run full-14
+built the layout of final-11 again from a clean clone of commit 989aad9
+with `--record`, passed the project's own checks with their fault runs and
+the hand-off read-back, and gave SIGNOFF PASS with 28 checks passed, in
+1 hour 41 minutes. Its figures are in `runs/signoff.csv` and in the column full-14
+above, and its power tables in `runs/full-14/power-tables.rst`. It meets
+every bar of 1.2 in the table. No release run was made, so 1.1 stays the
+current release.
 
 ## Release
 
@@ -261,6 +288,10 @@ the laid-out release 1.2 (runs bench-10 to bench-11m, described above under
 the ten SRAMs, and 23,983 flops (run final-10), on the same frozen
 outline.
 
+The sixth change mends D5 and D6, found at the ports of the layout of the
+fifth (run bench-13). The synthesized netlist holds 91,658 instances besides
+the ten SRAMs, and 26,403 flops (run final-11), on the same frozen outline.
+
 ## Deliverables
 
 Every hand-off file is built by make from the committed sources, into
@@ -315,7 +346,7 @@ machine's, since the steps are the same.
 | step | command | fails on |
 |---|---|---|
 | `function` | `signoff run signoff/prs_slice.toml --only lock,design,bench,mutants` | a FAIL or ERROR verdict, such as a changed locked file, a failing bench run or too few mutants caught |
-| `bench` | `make bench-verilator` | any of the 28 testbench runs failing, among them the sixteen that the sign-off's bench of 12 runs leaves out |
+| `bench` | `make bench-verilator` | any of the 30 testbench runs failing, among them the eighteen that the sign-off's bench of 12 runs leaves out |
 | `flow` | `make tech synth floorplan pdn place` | a stage that stops with an error |
 | `gate` | `make place-gate check-place-gate-fault` | an item of the placement gate, or a damaged input that the gate passes |
 | `floorplan` | `make check-floorplan check-floorplan-fault` | an item of the floorplan check, or a damaged layout that the check passes |
