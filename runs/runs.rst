@@ -985,6 +985,15 @@ layout.
      - 0
      - 0
      - 125,271 cells; 73.2 mW; mutants 29 of 30 by the design's own bench
+   * - ci-13
+     - 4e54845
+     - continuous integration from an empty build folder, empty ``HOME``
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 15.5 min
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after

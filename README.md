@@ -337,11 +337,12 @@ missing, and then runs `make ci` with a fresh `HOME`, the system's `PATH`, and
 `function`, `bench` and `flow` steps run side by side, and the four steps on
 the placed design follow the flow, also side by side. A failing step fails the
 run. `make ci-STEP` runs one step alone, and `make ci BUILD=FOLDER` builds in
-another folder. From an empty build folder the run took 10.9 minutes (run
-ci-12, commit c8b2159), most of it in the Verilator build of the bench, the
-sign-off's function checks and the early sign-off, which run side by side.
-Run ci-11 took 23.7 minutes on commit df2b6af; the difference is the
-machine's, since the steps are the same.
+another folder. From an empty build folder the run took 15.5 minutes (run
+ci-13, commit 4e54845), most of it in the Verilator build of the bench and
+its 30 runs, beside which the sign-off's function checks and the early
+sign-off run. Run ci-12 took 10.9 minutes on commit c8b2159, before the
+16-flit holds and the runs of D5 and D6, and run ci-11 23.7 minutes on
+commit df2b6af, on a slower machine.
 
 | step | command | fails on |
 |---|---|---|
