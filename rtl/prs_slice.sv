@@ -291,6 +291,7 @@ module prs_slice
     .dead_mask_central (dead_mask),
     .mask_load_central (mask_load),
     .evicts_settled    (evicts_settled),
+    .port_ready        (req_ready),
     .ack_valid         (ack_valid),
     .read_search       (read_search),
     .entry_search      (entry_search),

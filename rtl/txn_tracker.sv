@@ -7,6 +7,7 @@ module txn_tracker
   input  logic [31:0]              dead_mask_central,
   input  logic                     mask_load_central,
   input  logic                     evicts_settled,
+  input  logic [1:0]               port_ready,
   input  logic [1:0]               ack_valid,
   input  logic [1:0]               read_search,
   input  logic [1:0]               entry_search,
@@ -63,6 +64,24 @@ module txn_tracker
     for (int step = 1; step < N; step = step * 2)
       below = below | (below << step);
     return bits & ~below;
+  endfunction
+
+  // entries above a one-hot pick
+  function automatic logic [N-1:0] above_pick(input logic [N-1:0] pick);
+    logic [N-1:0] above;
+    above = pick << 1;
+    for (int step = 1; step < N; step = step * 2)
+      above = above | (above << step);
+    return above;
+  endfunction
+
+  // rotating priority, the lowest request above the last pick first
+  function automatic logic [N-1:0] rotate_pick(input logic [N-1:0] bits, input logic [N-1:0] above);
+    logic [N-1:0] upper_pick;
+    logic [N-1:0] any_pick;
+    upper_pick = lowest_set(bits & above);
+    any_pick = lowest_set(bits);
+    return (|(bits & above)) ? upper_pick : any_pick;
   endfunction
 
   // local mask copy
@@ -463,6 +482,34 @@ module txn_tracker
     end
   end
 
+  // A dead owner's acknowledge can wait at a request port that the slice itself holds not ready, so the window for
+  // it closes only once each port has been ready at 32 edges after the accept. The transfer edge in the cycle of the
+  // mask load counts.
+  logic [1:0][5:0] ready_edges;
+  logic [1:0]      ready_enough;
+  logic            window_closed;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      ready_enough[p] = ready_edges[p] == 6'd32;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ready_edges <= '0;
+      window_closed <= 1'b0;
+    end else if (mask_load_central) begin
+      for (int p = 0; p < 2; p++)
+        ready_edges[p] <= {5'd0, port_ready[p]};
+      window_closed <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++)
+        if (port_ready[p] & ~ready_enough[p])
+          ready_edges[p] <= ready_edges[p] + 6'd1;
+      window_closed <= &ready_enough;
+    end
+  end
+
   // grant and poison selection
   logic [N-1:0] grant_ready;
   logic [N-1:0] grant_pick;
@@ -478,12 +525,32 @@ module txn_tracker
                      & ~(owner_doubt[i] & owner_modified[i]);
   end
 
-  assign grant_pick = lowest_set(grant_ready & ~dead_requester);
-  assign poison_pick = lowest_set(poison_pending);
+  // each choice rotates past its last pick, so no waiting entry is passed over more than N - 1 times
+  logic [N-1:0] grant_above;
+  logic [N-1:0] poison_above;
+  logic [N-1:0] scrub_above;
+
+  assign grant_pick = rotate_pick(grant_ready & ~dead_requester, grant_above);
+  assign poison_pick = rotate_pick(poison_pending, poison_above);
   assign grant_load = (~grant_valid | grant_taken) & (|grant_pick);
   assign poison_load = (~poison_valid | poison_taken) & (|poison_pick);
-  assign scrub_pick = lowest_set(held & ~offered);
+  assign scrub_pick = rotate_pick(held & ~offered, scrub_above);
   assign scrub_load = (~scrub_valid | scrub_taken) & (|scrub_pick);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      grant_above <= '0;
+      poison_above <= '0;
+      scrub_above <= '0;
+    end else begin
+      if (grant_load)
+        grant_above <= above_pick(grant_pick);
+      if (poison_load)
+        poison_above <= above_pick(poison_pick);
+      if (scrub_load)
+        scrub_above <= above_pick(scrub_pick);
+    end
+  end
 
   // Records are numbered in the order they leave the poison register. An entry holds at most one record in flight,
   // so the numbers of the records in flight differ modulo the entry count.
@@ -584,9 +651,9 @@ module txn_tracker
     assign owner_acked = owner_answer[0][i] | owner_answer[1][i];
     assign owner_lost = waiting[i] & owner_modified[i] & (|(stored_vector & dead_mask));
     // A dead modified owner's data counts as lost only once every evict of the domain has been looked up, since an
-    // evict that crossed the snoop tells that the owner wrote its data back. The decision also waits for the end of
-    // the scan, 32 cycles after the mask, for an acknowledge that the owner sent before the accept.
-    assign owner_decided = owner_doubt[i] & owner_modified[i] & evicts_settled & ~scanning & ~notice_hit[i]
+    // evict that crossed the snoop tells that the owner wrote its data back. The decision also waits for the
+    // acknowledge window, for an acknowledge that the owner sent before the accept.
+    assign owner_decided = owner_doubt[i] & owner_modified[i] & evicts_settled & window_closed & ~notice_hit[i]
                          & ~owner_acked;
 
     // request fields, written at allocation
