@@ -15,6 +15,14 @@ module prs_tb;
   // a walk under any traffic: 256 sets of about 40 cycles, and the drain
   localparam int HOT_WALK_LIMIT = 256 * 40 + 2000;
 
+  // cycles from a read's accept to its grant or retry, under full load with
+  // every output ready and snoops answered within 16 cycles
+  localparam int READ_ANSWER_LIMIT = 1000;
+
+  // edges at which a request port is ready after a reset accept, by which
+  // the fabric delivers every acknowledge of the reset domain
+  localparam int ACK_READY_EDGES = 32;
+
   // cycles from a flit's first valid edge to its transfer, under one-bank load
   localparam int PORT_WAIT_LIMIT = 40;
 
@@ -194,6 +202,7 @@ module prs_tb;
   bit [31:0] snoop_log[line_t];
   longint poison_log[line_t];
   longint ack_log[bit [41:0]];
+  int ack_ready_log[bit [41:0]];
   record_t record_log[$];
   longint record_edge_log[$];
 
@@ -243,6 +252,17 @@ module prs_tb;
   bit measure_latency = 0;
   int latency_max = 0;
   int latency_count = 0;
+
+  // edges after the last reset accept at which each request port was ready
+  int ready_since_accept[2] = '{0, 0};
+  longint window_close_edge = -1;
+
+  // accept-to-answer time of every live read
+  bit watch_answers = 0;
+  txn watched_reads[$];
+  txn late_reads[$];
+  txn slowest_read;
+  longint answers_timed = 0;
 
   // ring master
   packet_t ring_queue[$];
@@ -486,6 +506,42 @@ module prs_tb;
                                       key[41:37], line_text(key[36:0])));
   endfunction
 
+  function automatic void note_slowest(txn read);
+    if (slowest_read == null || answer_edge(read) - read.accept > answer_edge(slowest_read) - slowest_read.accept)
+      slowest_read = read;
+  endfunction
+
+  // A read that the fence dropped is never answered, and neither is one of
+  // the reset domain that was scrubbed because the reset came within its
+  // bound.
+  function automatic bit may_go_unanswered(txn read);
+    return read.kind != KIND_LIVE
+           || (reset_accept_edge >= read.accept && reset_accept_edge < read.accept + READ_ANSWER_LIMIT
+               && core_masks[reset_domain_now][read.agent]);
+  endfunction
+
+  // reads are timed oldest first
+  function automatic void time_answers();
+    while (watched_reads.size() > 0) begin
+      txn read = watched_reads[0];
+      if (answered(read)) begin
+        answers_timed++;
+        note_slowest(read);
+        void'(watched_reads.pop_front());
+      end else if (may_go_unanswered(read))
+        void'(watched_reads.pop_front());
+      else if (cycle - read.accept > READ_ANSWER_LIMIT) begin
+        if (late_reads.size() < 4)
+          fail("read answer", $sformatf("the %s of line %s by agent %0d, accepted on port %0d at %0d, has no grant or retry %0d cycles later",
+                                        op_name(read.op), line_text(read.line), read.agent, read.port, read.accept,
+                                        cycle - read.accept));
+        late_reads.push_back(read);
+        void'(watched_reads.pop_front());
+      end else
+        break;
+    end
+  endfunction
+
   // every clk edge: sample, check, feed the model, drive
   task automatic core_edge();
     bit [1:0] accepted;
@@ -556,6 +612,12 @@ module prs_tb;
 
     // request ports, and how long each flit waited from its first valid cycle
     accepted = req_valid & req_ready;
+    if (reset_busy && cycle > reset_accept_edge)
+      for (int p = 0; p < 2; p++)
+        ready_since_accept[p] += req_ready[p] === 1'b1;
+    if (reset_busy && window_close_edge < 0 && ready_since_accept[0] >= ACK_READY_EDGES
+        && ready_since_accept[1] >= ACK_READY_EDGES)
+      window_close_edge = cycle;
     if (measure_ports) begin
       both_presented += req_valid == 2'b11;
       port_carried[0] += accepted[0];
@@ -579,6 +641,8 @@ module prs_tb;
                    request.agent, line_text(request.line));
         model.accept(request, cycle);
         accepted_flits++;
+        if (watch_answers && (request.op == OP_READ_SHARED || request.op == OP_READ_UNIQUE))
+          watched_reads.push_back(request);
         if (measure_ports && request.line[2:0] == hot_bank
             && (request.op == OP_READ_SHARED || request.op == OP_READ_UNIQUE || request.op == OP_EVICT))
           hot_carried[p]++;
@@ -596,6 +660,7 @@ module prs_tb;
           if (request.answers_snoop && source.agents[request.agent].acks_owed > 0)
             source.agents[request.agent].acks_owed--;
           ack_log[{request.agent[4:0], request.line}] = cycle;
+          ack_ready_log[{request.agent[4:0], request.line}] = ready_since_accept[p];
         end
         if (watch_first_access) begin
           if (cycle != core_ready_edge)
@@ -708,6 +773,8 @@ module prs_tb;
       reset_accept_edge = cycle;
       done_presented = 0;
       poison_this_reset = 0;
+      ready_since_accept = '{0, 0};
+      window_close_edge = -1;
       bench_log::note($sformatf("domain reset of domain %0d accepted, dead agents %08h, %0d modified lines held",
                                 rstc_req_domain, core_masks[rstc_req_domain], source.modified_lines(core_masks[rstc_req_domain])));
       model.open_reset(rstc_req_domain, core_masks[rstc_req_domain], cycle);
@@ -746,6 +813,8 @@ module prs_tb;
     end
 
     // settle and watch
+    if (watch_answers)
+      time_answers();
     if (cycle % 16 == 0) begin
       model.tick(cycle);
       source.settle_evicts();
@@ -4019,6 +4088,307 @@ module prs_tb;
     $display("d6: %0d passes of %0d cycles, %0d of them with a request port not ready", passes, window, passes_not_ready);
   endtask
 
+  // A dead modified owner's ack dirty waits at a request port that the
+  // slice itself holds not ready. Agent 21 of domain 5 holds line 0x1770981
+  // (bank 1, set 48) modified, and live agent 11 reads it on port 1, so
+  // agent 21 is snooped and the set stays open. Both response ports are
+  // then held, and reads of other lines of the set fill port 1's retry
+  // buffer and hold. The ack dirty is queued first on port 1 in the cycle
+  // in which the reset of domain 5 is wanted, and the response ports are
+  // released 60 edges after the accept. In the control round agent 21
+  // never answers, and its data is lost.
+  task automatic d7_round(int round, int op, bit answers);
+    int owner = 21;
+    int reader = 11;
+    int domain = 5;
+    int port = 1;
+    // live agents of port 1 besides the reader
+    int senders[] = '{1, 3, 5, 7, 9, 13, 15, 17, 19, 25, 27, 29, 31};
+    int fill_reads = 28;
+    line_t line = 37'h1770981;
+    int grant_op = op == OP_READ_SHARED ? RSP_GRANT_SHARED : RSP_GRANT_MODIFIED;
+    string name = $sformatf("d7 round %0d", round);
+    string granted;
+    string answer = "no acknowledge";
+    string record_text = "none";
+    int held_ack = -1;
+    int found = 0;
+    int record_agent = -1;
+    int record_source = -1;
+    longint record_edge = -1;
+    longint accept_edge;
+    txn read;
+    txn ack;
+
+    // agent 21 holds the line modified
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    read_and_wait(OP_READ_UNIQUE, owner, line);
+    if (!source.agents[owner].state_of.exists(line) || source.agents[owner].state_of[line] != STATE_MODIFIED) begin
+      finish_with("bench", $sformatf("%s: agent %0d does not hold line %s modified", name, owner, line_text(line)));
+      return;
+    end
+    forget_logs();
+    clear_records();
+
+    // the read opens the set, and the owner's answer is kept off the port
+    source.ack_delay_low = 5000;
+    source.ack_delay_high = 5000;
+    read = issue(op, reader, line, port);
+    wait_snoop(line, owner, 200);
+    source.ack_delay_low = 4;
+    source.ack_delay_high = 8;
+    foreach (source.acks[k])
+      if (source.acks[k].agent == owner && source.acks[k].line == line)
+        held_ack = k;
+    if (held_ack < 0 || !source.acks[held_ack].dirty) begin
+      finish_with("bench", $sformatf("%s: agent %0d owes no dirty acknowledge for line %s", name, owner, line_text(line)));
+      return;
+    end
+    if (answers) begin
+      ack = source.make(OP_ACK_DIRTY, owner, line);
+      ack.answers_snoop = 1;
+      ack.port = port;
+      source.acks.delete(held_ack);
+      source.acks_sent++;
+    end
+    cycles(3);
+    rsp_stall = 2'b11;
+
+    // Retries of the open set cannot leave, and port 1 fills with a read
+    // still presented and more queued. They are sent again far apart, so
+    // that the model follows the set.
+    source.retry_delay_low = 100;
+    source.retry_delay_high = 400;
+    for (int k = 0; k < fill_reads; k++)
+      void'(issue(OP_READ_SHARED, senders[k % senders.size()], make_line(1, 48, 'h3100 + 32 * round + k), port));
+    for (int n = 0; n < 100 && req_ready[port] !== 1'b0; n++)
+      @(negedge clk);
+    if (req_ready[port] !== 1'b0) begin
+      finish_with("bench", $sformatf("%s: request port %0d is still ready after %0d reads of the open set with both response ports held",
+                                     name, port, fill_reads));
+      return;
+    end
+    if (!slot_full[port] || slot[port].op != OP_READ_SHARED) begin
+      finish_with("bench", $sformatf("%s: request port %0d presents no read once it is not ready", name, port));
+      return;
+    end
+
+    // the ack dirty goes first on port 1 in the cycle in which the reset is wanted
+    fork
+      reset_after(domain, 0);
+      if (answers)
+        directed_queue.push_front(ack);
+    join
+    accept_edge = reset_accept_edge;
+
+    // both response ports ready again at A + 60
+    while (cycle < accept_edge + 58)
+      @(negedge clk);
+    rsp_stall = 2'b00;
+    wait_reset_done(6000);
+    wait_all(3000);
+    source.retry_delay_low = 2;
+    source.retry_delay_high = 8;
+    if (done_edge <= accept_edge)
+      fail("domain reset", $sformatf("%s: no done report for the reset of domain %0d accepted at %0d", name, domain, accept_edge));
+
+    // the ack dirty came after edge A+32, but by port 1's 32nd ready edge after A
+    if (answers) begin
+      int ready_edges;
+      if (ack.accept < 0) begin
+        finish_with("bench", $sformatf("%s: the ack dirty of agent %0d was never accepted", name, owner));
+        return;
+      end
+      ready_edges = ack_ready_log[{owner[4:0], line}];
+      answer = $sformatf("ack dirty accepted at %0d (A+%0d, port %0d ready at %0d edges since A)", ack.accept,
+                         ack.accept - accept_edge, port, ready_edges);
+      if (ack.accept <= accept_edge + ACK_READY_EDGES)
+        finish_with("bench", $sformatf("%s: the ack dirty was accepted at %0d, within %0d edges of the reset accept at %0d, so port %0d did not hold it back",
+                                       name, ack.accept, ACK_READY_EDGES, accept_edge, port));
+      if (ready_edges > ACK_READY_EDGES)
+        finish_with("bench", $sformatf("%s: the ack dirty was accepted after port %0d had been ready at %0d edges since the reset accept, more than the %0d by which the fabric delivers it",
+                                       name, port, ready_edges, ACK_READY_EDGES));
+    end
+
+    foreach (record_log[k])
+      if (record_log[k].line == line) begin
+        found++;
+        record_agent = record_log[k].agent;
+        record_source = record_log[k].source;
+        record_edge = record_edge_log[k];
+      end
+    if (found > 0)
+      record_text = $sformatf("%0d, the last from source %0d naming agent %0d at %0d (A+%0d)", found, record_source,
+                              record_agent, record_edge, record_edge - accept_edge);
+    granted = read.grant_seen ? response_name(read.grant_op) : read.retry_seen ? "retry" : "no grant";
+    if (read.grant_poisoned)
+      granted = {granted, " poisoned"};
+    if (!read.grant_seen || read.retry_seen || read.grant_op != grant_op)
+      fail("poison order", $sformatf("%s: the %s of line %s by agent %0d got %s, expected %s", name, op_name(op),
+                                     line_text(line), reader, granted, response_name(grant_op)));
+
+    // written back: no record, and a clean grant after the ack dirty
+    if (answers) begin
+      if (found > 0)
+        fail("poison cause", $sformatf("%s: poison record for line %s naming agent %0d, source %0d, left at %0d (A+%0d), though its owner %0d sent ack dirty, which port %0d held back while not ready and accepted at %0d (A+%0d)",
+                                       name, line_text(line), record_agent, record_source, record_edge, record_edge - accept_edge,
+                                       owner, port, ack.accept, ack.accept - accept_edge));
+      if (read.grant_seen && read.grant_poisoned)
+        fail("poison cause", $sformatf("%s: the %s of line %s got %s at %0d, though its modified owner %0d wrote the data back, ack dirty accepted at %0d (A+%0d)",
+                                       name, op_name(op), line_text(line), granted, read.grant_edge, owner, ack.accept,
+                                       ack.accept - accept_edge));
+      if (read.grant_seen && read.grant_edge <= ack.accept)
+        fail("grant order", $sformatf("%s: line %s was granted at %0d, before its owner's ack dirty at %0d", name,
+                                      line_text(line), read.grant_edge, ack.accept));
+    end
+
+    // lost: one tracker record, then a poisoned grant
+    else begin
+      if (found != 1 || record_agent != owner || record_source != 8)
+        fail("poison lost", $sformatf("%s: %0d poison records for line %s, the last naming agent %0d with source %0d, expected one from the tracker naming agent %0d",
+                                      name, found, line_text(line), record_agent, record_source, owner));
+      if (read.grant_seen && !read.grant_poisoned)
+        fail("poison order", $sformatf("%s: the %s of line %s got %s, though its modified owner %0d was reset without acknowledging",
+                                       name, op_name(op), line_text(line), granted, owner));
+      if (read.grant_seen && found > 0 && read.grant_edge <= record_edge)
+        fail("poison order", $sformatf("%s: line %s was granted at %0d, before its poison record left at %0d", name,
+                                       line_text(line), read.grant_edge, record_edge));
+    end
+
+    // with no answer, the decision waits until both ports have been ready at 32 edges after A
+    if (!answers && read.grant_seen && (window_close_edge < 0 || read.grant_edge <= window_close_edge))
+      fail("poison order", $sformatf("%s: line %s was granted at %0d (A+%0d), before both request ports had been ready at %0d edges since the reset accept (%s)",
+                                     name, line_text(line), read.grant_edge, read.grant_edge - accept_edge, ACK_READY_EDGES,
+                                     window_close_edge < 0 ? "not yet" : $sformatf("edge %0d", window_close_edge)));
+    $display("d7 round %0d: %s of line %s by agent %0d, owner %0d, reset accepted at A = %0d, %s, records %s, %s at %0d (A+%0d), done at %0d after %0d cycles",
+             round, op_name(op), line_text(line), reader, owner, accept_edge, answer, record_text, granted, read.grant_edge,
+             read.grant_edge - accept_edge, done_edge, walk_cycles);
+  endtask
+
+  // each read, with the owner's ack dirty held at the port and with none
+  task automatic run_d7_ack_port_held();
+    run_limit = 40000;
+    power_on();
+    set_agents(256, 8);
+    d7_round(0, OP_READ_UNIQUE, 1);
+    d7_round(1, OP_READ_SHARED, 1);
+    d7_round(2, OP_READ_UNIQUE, 0);
+    d7_round(3, OP_READ_SHARED, 0);
+  endtask
+
+  function automatic int unanswered(txn reads[$]);
+    int count = 0;
+    foreach (reads[k])
+      count += !answered(reads[k]);
+    return count;
+  endfunction
+
+  function automatic bit holds_flit_of(bit [31:0] mask);
+    for (int p = 0; p < 2; p++)
+      if (slot_full[p] && mask[slot[p].agent] && slot[p].op != OP_ACK && slot[p].op != OP_ACK_DIRTY)
+        return 1;
+    return 0;
+  endfunction
+
+  // agents that stop send no retried read again
+  function automatic void drop_retries(bit [31:0] mask);
+    for (int k = source.retries.size() - 1; k >= 0; k--)
+      if (mask[source.retries[k].agent])
+        source.retries.delete(k);
+  endfunction
+
+  // Every agent keeps four reads outstanding over 8,192 lines, four tags in
+  // every set of every bank, so that both request ports carry a flit in
+  // nearly every cycle and the tracker stays full. Nine reads in ten are
+  // read unique, one flit in twenty is an evict, and a retried read goes
+  // out again 1 to 10 cycles later. The agents of domain 0 stop at edge
+  // 8,300 and their domain is reset under the load of the others. Every
+  // read must be answered within READ_ANSWER_LIMIT cycles of its accept,
+  // and the done report must come within HOT_WALK_LIMIT cycles of the reset
+  // accept.
+  task automatic run_d8_grant_rotation();
+    bit [31:0] stopped = core_masks[0];
+    longint start_edge;
+    longint accept_edge;
+    longint span;
+    run_limit = 26000;
+    power_on();
+    set_agents(8192, 4);
+    fill_pool(4, 4, 0);
+    source.active = 32'hffffffff;
+    source.unique_per_thousand = 947;
+    source.upgrade_per_thousand = 0;
+    source.repeat_per_thousand = 0;
+    source.evict_per_thousand = 50;
+    source.ack_delay_low = 1;
+    source.ack_delay_high = 16;
+    source.retry_delay_low = 1;
+    source.retry_delay_high = 10;
+    both_presented = 0;
+    measure_ports = 1;
+    watch_answers = 1;
+    start_edge = cycle;
+    feed = 1;
+    while (cycle < 8300)
+      @(posedge clk);
+
+    // domain 0 stops, and its reset is wanted once the ports hold none of its reads or evicts
+    source.active &= ~stopped;
+    for (int n = 0; n < 200 && holds_flit_of(stopped); n++) begin
+      drop_retries(stopped);
+      @(posedge clk);
+    end
+    reset_wanted_domain = 0;
+    reset_wanted = 1;
+    for (int n = 0; n < 200 && reset_wanted; n++) begin
+      drop_retries(stopped);
+      @(posedge clk);
+    end
+    if (reset_wanted) begin
+      finish_with("domain reset", "the reset of domain 0 was not accepted");
+      return;
+    end
+    accept_edge = reset_accept_edge;
+
+    // the walk under the load of the other domains
+    while (reset_busy && !done_presented && cycle - accept_edge <= HOT_WALK_LIMIT)
+      @(posedge clk);
+    if (!done_presented) begin
+      finish_with("walk time", $sformatf("d8: no done report within %0d cycles of the reset of domain 0, accepted at %0d; %0d reads were not answered within %0d cycles of their accept, %0d of them are still unanswered",
+                                         HOT_WALK_LIMIT, accept_edge, late_reads.size(), READ_ANSWER_LIMIT,
+                                         unanswered(late_reads)));
+      return;
+    end
+    cycles(1000);
+    measure_ports = 0;
+    span = cycle - start_edge;
+    quiesce(4000);
+    watch_answers = 0;
+    foreach (late_reads[k])
+      if (answered(late_reads[k])) begin
+        answers_timed++;
+        note_slowest(late_reads[k]);
+      end
+
+    if (slowest_read != null)
+      $display("d8: %0d reads answered, the longest %0d cycles from accept to response, the %s of line %s by agent %0d accepted at %0d and %s, bound %0d",
+               answers_timed, answer_edge(slowest_read) - slowest_read.accept, op_name(slowest_read.op),
+               line_text(slowest_read.line), slowest_read.agent, slowest_read.accept, answer_text(slowest_read),
+               READ_ANSWER_LIMIT);
+    $display("d8: reset of domain 0 accepted at %0d, done report after %0d cycles, bound %0d", accept_edge, walk_cycles,
+             HOT_WALK_LIMIT);
+    $display("d8: both request ports presented a flit in %0d of %0d cycles, %0d reads, %0d evicts, %0d acknowledges, %0d retries, %0d of them while the tracker could be full",
+             both_presented, span, source.reads_sent, source.evicts_sent, source.acks_sent, model.retries, model.full_retries);
+    if (late_reads.size() > 0)
+      $display("d8: %0d reads had no answer within %0d cycles of their accept, %0d of them answered later", late_reads.size(),
+               READ_ANSWER_LIMIT, late_reads.size() - unanswered(late_reads));
+    if (walk_cycles > HOT_WALK_LIMIT)
+      fail("walk time", $sformatf("d8: done report %0d cycles after the accept, the bound is %0d", walk_cycles, HOT_WALK_LIMIT));
+    if (both_presented * 100 < span * 95)
+      fail("bench", $sformatf("d8: both request ports presented a flit in only %0d of %0d cycles", both_presented, span));
+  endtask
+
   initial begin
     model = new();
     registers = new();
@@ -4065,6 +4435,8 @@ module prs_tb;
       "d4_status_reset": run_d4_status_reset();
       "d5_ack_dirty_reset": run_d5_ack_dirty_reset();
       "d6_ready_workload": run_d6_ready_workload();
+      "d7_ack_port_held": run_d7_ack_port_held();
+      "d8_grant_rotation": run_d8_grant_rotation();
       default: finish_with("bench", $sformatf("no run is named %s", test));
     endcase
     if (!finished) begin
