@@ -1,7 +1,7 @@
 # testbench runs: Poppy for the team, Verilator as sign-off runs it
 
 SIM_BUILD := $(BUILD)/tb
-SIM_RUNS := workload latency core_reset ring_reset victim walker_race grant_order tracker_full parity backpressure random1 random2 c1_stalled_poison c2_ungranted c3_evict_retry c4_hot_bank r7_port_share r8_tracker_collide c5_ack_buffer c6_exclusive_clean m2_drain_snoop d1_evict_scrub d1_evict_retried d1_evict_queued d1_evict_snooped d2_held_line d3_retry_pair d4_status_reset d5_ack_dirty_reset d6_ready_workload
+SIM_RUNS := workload latency core_reset ring_reset victim walker_race grant_order tracker_full parity backpressure random1 random2 c1_stalled_poison c2_ungranted c3_evict_retry c4_hot_bank r7_port_share r8_tracker_collide c5_ack_buffer c6_exclusive_clean m2_drain_snoop d1_evict_scrub d1_evict_retried d1_evict_queued d1_evict_snooped d2_held_line d3_retry_pair d4_status_reset d5_ack_dirty_reset d6_ready_workload d7_ack_port_held d8_grant_rotation
 SIM_PERIOD := 1.111
 SIM_THREADS := $(if $(filter-out 1 2 3 4,$(THREADS)),4,$(THREADS))
 SIM_RTL := $(if $(wildcard rtl/files.f),-f rtl/files.f,$(SIM_BUILD)/prs_slice_stub.sv)
