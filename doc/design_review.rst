@@ -510,8 +510,9 @@ run outside CI and are described with the models.
        entry's modified owner clears the owner, matched by the owner's
        number because the mask clears the vector, and wins over the mask in
        the same cycle. The tracker decides on a dead owner only after its
-       scan, so an acknowledge accepted by edge 32 after the accept counts.
-       Integration delivers the acknowledges sent before the accept by then.
+       acknowledge window (D7), so an acknowledge accepted by the 32nd edge
+       after the accept at which its port is ready counts. Integration
+       delivers the acknowledges sent before the accept by then.
      - ``d5_ack_dirty_reset``, the last 64 rounds of ``m2_drain_snoop``
        (the same case in each tracker entry), and the message and pipeline
        models with the faults ``FenceDropsAck`` and ``AckNotAwaited``
@@ -535,6 +536,40 @@ run outside CI and are described with the models.
      - pass: ``d6_ready_workload`` passes on seeds 1 to 8 (run bench-13), and
        on the RTL of commit b2c5b37 its held-queue part fails on every seed
        and its windows on 7 of 8 (run bench-13m)
+   * - D7
+     - Agent 21 holds 0x1770981 (bank 1, set 48) modified, and live agent
+       11's read unique of it on port 1 snoops agent 21. Both response
+       ports stall, and reads of other lines of the open set fill port 1's
+       retry buffer and hold, so ``req1_ready`` is low. Agent 21's ack dirty
+       waits first at port 1 as the reset of domain 5 is accepted at A. The
+       tracker decided at A + 33, queued a record for the line and poisoned
+       the grant, and port 1 took the ack dirty at A + 64.
+     - high
+     - The acknowledge window counts, for each request port, the edges
+       after the accept at which the port is ready, and closes one edge
+       after both counts reach 32. Integration delivers an acknowledge sent
+       before the accept by the 32nd edge at which its port is ready.
+     - ``d7_ack_port_held``
+     - pass: ``d7_ack_port_held`` passes (run bench-14) and fails in all four
+       rounds on the RTL of commit 8acf695 (run bench-14m)
+   * - D8
+     - 32 agents keep four reads each outstanding over 8,192 lines, so the
+       tracker holds 32 entries most of the time with several grants ready.
+       The grant register took the lowest-numbered ready entry, and entries
+       28 to 31 were passed over for thousands of cycles. Their reads got no
+       response, and a domain reset had no done report 12,240 cycles after
+       its accept, since the walker keeps off the sets of open entries.
+     - high
+     - The grant, poison and scrub registers of the tracker load by a
+       priority that rotates past the entry loaded last, so a waiting entry
+       is passed over at most 31 times. The other choices between waiting
+       requesters (bank results, response ports, poison sources) were
+       already round robin, and those between the ports alternate.
+     - ``d8_grant_rotation``
+     - pass: ``d8_grant_rotation`` passes with the longest response 98
+       cycles after its read's accept and a walk of 675 cycles (run
+       bench-14), and fails on the RTL of commit 8acf695 with reads not
+       answered after 1,000 cycles and no done report (run bench-14m)
 
 Redundant logic
 ---------------

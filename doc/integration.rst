@@ -296,10 +296,12 @@ The protocol rests on these rules for the agents, which *Interface*, section
   nothing from the accept on. The controller takes the done report only after
   the fabric has delivered every acknowledge that they sent.
 - The fabric delivers an acknowledge that an agent sent before its domain's
-  reset was accepted by edge 32 after that accept. The slice takes a dead
-  modified owner's ack or ack dirty up to then as proof that memory holds the
-  line, and poisons neither the line nor the waiting grant. A later one may
-  find the record queued.
+  reset was accepted by the 32nd edge after that accept at which the
+  ``ready`` of the agent's request port is high. Edges at which the slice
+  holds the port not ready do not count. The slice takes a dead modified
+  owner's ack or ack dirty up to then as proof that memory holds the line,
+  and poisons neither the line nor the waiting grant. A later one may find
+  the record queued.
 
 Register ring
 -------------

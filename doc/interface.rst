@@ -238,7 +238,11 @@ An acknowledge is matched to the open entry of its bank and set, and to the
 line that the entry snooped (the requested line or the victim). An
 acknowledge that matches no entry, names another line, or comes from an agent
 that the entry is not waiting for, is dropped and counted as unmatched. The
-grant is sent when every snooped agent has acknowledged.
+grant is sent when every snooped agent has acknowledged. Entries whose grants
+are ready take the grant register in turn, by a priority that rotates past
+the last entry chosen, so no ready grant waits for more than 31 others. With
+both response ports ready in every cycle and every snoop acknowledged within
+16 cycles, each read gets its response within 1,000 cycles of its accept.
 
 A lookup, like the walker, writes nothing back when the set is unchanged. A
 flit that the fence drops does not take part in the same-set rule between the
@@ -274,8 +278,8 @@ protocol models check it against:
   accepted, also while the reset of their domain waits for that of another
   domain, and send nothing from the accept on. The controller takes the done
   report only after the fabric has delivered every acknowledge that they sent,
-  and the fabric delivers each of them at edge 32 after the accept at the
-  latest (see "Domain reset").
+  and the fabric delivers each of them by the 32nd edge after the accept at
+  which the ``ready`` of its request port is high (see "Domain reset").
 
 A conflict-free lookup is answered within eight cycles: a flit accepted at
 clock edge 0 has its response accepted at edge 7 at the earliest, when the
@@ -390,16 +394,21 @@ masks at the accept. From the accept on, in this order:
    accepted an evict of that line from the owner before the mask. Such an
    evict crossed the snoop, and the owner had written its data back, so the
    grant then leaves with no record and is not poisoned. The same holds when
-   the slice accepts the owner's ack or ack dirty for the snooped line at
-   edge 32 after the accept at the latest, also from the accept on, since the
-   owner sent it before the accept and memory holds its data. Such an
+   the slice accepts the owner's ack or ack dirty for the snooped line by the
+   32nd edge after the accept at which its request port is ready, also from
+   the accept on, since the owner sent it before the accept and memory holds
+   its data. Such an
    acknowledge is matched as in "Transactions" although the mask has cleared
    the owner from the vector. An acknowledge of a dead agent that matches no
    entry in this way, or that comes after the record was queued, is dropped
-   and counted as unmatched. The entry sends no
-   grant until every request of the domain accepted before the mask has been
-   looked up and edge 33 after the accept has passed, which decides between
-   the cases. When the dead
+   and counted as unmatched. Until the owner's acknowledge is matched, the
+   entry sends no grant before every request of the domain accepted before
+   the mask has been looked up and both request ports have been ready at 32
+   edges after the accept, with one edge more, which decides between the
+   cases. With both
+   ports ready throughout, that is edge 33 after the accept. A port that the
+   slice holds not ready, for example while its retries wait for a response
+   port, keeps the decision open for as long. When the dead
    modified owner held the victim line, the record is queued and the grant is
    not poisoned, since the requested line's data is not affected. In both
    cases the entry keeps its set open and sends its grant only after the

@@ -297,7 +297,9 @@ the next edge in the ingress, the bank and the tracker together. Agent 2 answers
 a snoop that the port accepted before the edge of the accept, and its
 acknowledge can arrive until the second edge after the accept, which ends the
 first cycle of the mask. This window is shorter than that of decision 14, and
-still lets an acknowledge meet the mask. From the mask on, the tracker matches
+still lets an acknowledge meet the mask. The model's request port is never
+held not ready, so its window counts every cycle, where the RTL counts only
+the edges at which each port is ready. From the mask on, the tracker matches
 agent 2's acknowledge by the entry's modified owner and takes it ahead of the
 mask in the same cycle, so the acknowledge clears the modified owner and no
 record follows. The requests of the domain have settled at the first edge from
@@ -510,11 +512,13 @@ otherwise.
     modified owner of the line that an entry snooped tells that memory holds
     the good data, so the entry queues no record and its grant is not
     poisoned, also when the owner is dead by then. The tracker judges a dead
-    owner's data lost only once a window of 32 cycles after the accept has
-    closed, and integration must deliver within it every acknowledge that an
-    agent sent before the accept. A fence that drops the acknowledge, or a
-    decision made before it arrives, would queue a record over data that the
-    owner wrote back with ack dirty (counterexample 17).
+    owner's data lost only once a window after the accept has closed, and
+    integration must deliver within it every acknowledge that an agent sent
+    before the accept. The window counts only the edges at which a request
+    port is ready, 32 for each port, so that the slice cannot close it while
+    it keeps such an acknowledge out itself. A fence that drops the
+    acknowledge, or a decision made before it arrives, would queue a record
+    over data that the owner wrote back with ack dirty (counterexample 17).
 
 Counterexamples
 ---------------

@@ -124,7 +124,11 @@ and set in the cycle of its tracker search. The entry found, the line tag and
 the agent are registered, and in the next cycle the acknowledge clears its
 agent from the vector if the tag is that of the snooped line and the entry
 waits for that agent. Any other acknowledge is dropped and counted as
-unmatched. The grant leaves when the vector is empty.
+unmatched. The grant leaves when the vector is empty. The tracker's grant,
+poison and scrub registers each load from the entries that want them by a
+priority that rotates past the entry loaded last, so an entry waits for at
+most 31 others. A fixed priority by entry number let the lowest entries hold
+the highest out for good under steady load.
 
 Requests to one bank are looked up in the order of the bank queue, and two
 requests that reach one bank in the same cycle are queued in the order of the
@@ -328,10 +332,14 @@ follows.
    the mask removes a modified owner, the entry withholds its grant until the
    reset control reports that no request of a dead agent is left in an
    ingress, a bank queue, a bank pipeline or the tracker's register stage, so
-   every notice of the domain has arrived, and until the tracker has ended
-   its scan of step 4, 32 cycles after its copy of the mask changed. An
-   acknowledge that the owner sent before the accept, and that the fabric
-   delivers by edge 32 after the accept, is therefore matched in time
+   every notice of the domain has arrived, and until the acknowledge window
+   has closed. The window counts, for each request port, the edges after the
+   accept at which the port's ``ready`` is high, the transfer edge of the
+   mask-load cycle included, and closes one edge after both counts have
+   reached 32. With both ports ready it closes at edge 33, as the scan of
+   step 4 ends. An acknowledge that the owner sent before the accept, and
+   that the fabric delivers by the 32nd edge at which its port is ready, is
+   therefore matched in time also while the slice holds that port not ready
    (*Interface*, "Domain reset"). If the entry
    still has its modified owner then, the tracker queues a poison record for
    the line and the grant is marked poisoned, unless the owner held the

@@ -181,6 +181,8 @@ defects mended after release 1.2 (``d1_evict_scrub``, ``d1_evict_retried``,
 ``d1_evict_queued``, ``d1_evict_snooped``, ``d2_held_line`` and
 ``d3_retry_pair``, below), and a third those of the defects found on the
 layout of the mended RTL (``d5_ack_dirty_reset`` and ``d6_ready_workload``).
+A fourth holds those of the defects found on the layout of final-11
+(``d7_ack_port_held`` and ``d8_grant_rotation``).
 ``d4_status_reset`` runs only in the make targets
 and in CI, because its probe sits inside the design, which the sign-off's
 bench may not reach.
@@ -369,6 +371,36 @@ run                    case and check
                        and a domain reset; no cycle with a request port not
                        ready, 2,000 flits per 1,000 cycles and a walk within
                        1,600 cycles in each
+====================== ========================================================
+
+Two more defects were found at the ports of the layout of final-11
+(*Design review*, D7 and D8). Their runs fail on the RTL of commit 8acf695
+and pass on the mended one.
+
+====================== ========================================================
+run                    case and check
+====================== ========================================================
+``d7_ack_port_held``   agent 21 of domain 5 holds line 0x1770981 modified and
+                       live agent 11 reads it on port 1. Both response ports
+                       then stall, and 28 reads of other lines of the open set
+                       fill port 1's retry buffer and hold until ``req1_ready``
+                       is low. The owner's ack dirty is queued first on port 1
+                       as the reset of domain 5 is requested, and the response
+                       ports are released at A + 60. For read unique and read
+                       shared: the ack dirty must be accepted after A + 32 and
+                       by port 1's 32nd ready edge, with no record for the line
+                       and an unpoisoned grant after it. In a control round of
+                       each read the owner never answers; exactly one tracker
+                       record, and a poisoned grant after it and after both
+                       ports have been ready at 32 edges since A
+``d8_grant_rotation``  32 agents keep four reads each outstanding over four
+                       tags in every set of every bank (8,192 lines), mostly
+                       read unique, with retried reads sent again 1 to 10
+                       cycles later and snoops acknowledged within 16 cycles.
+                       Domain 0's reset is requested at edge 8,300. Every live
+                       read must get its response within 1,000 cycles of its
+                       accept, and the done report must come within 12,240
+                       cycles of the accept
 ====================== ========================================================
 
 ``m2_drain_snoop`` ends with the case of ``d5_ack_dirty_reset`` in each

@@ -994,6 +994,33 @@ layout.
      -
      -
      - 7 of 7 steps pass in 15.5 min
+   * - bench-14
+     - d6950dd
+     - every testbench run in the simulator and in Verilator, with ``d7_ack_port_held`` and ``d8_grant_rotation``
+     -
+     -
+     -
+     -
+     -
+     - 32 of 32 pass in both; ``d8_grant_rotation`` seeds 2 to 8 pass
+   * - bench-14m
+     - 8acf695
+     - the new bench on the RTL before the mends
+     -
+     -
+     -
+     -
+     -
+     - ``d7_ack_port_held`` fails in 4 of 4 rounds, ``d8_grant_rotation`` on seeds 1 to 8
+   * - mut-10
+     - 290bcbc
+     - the sign-off's bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - pass; 29 of 30 and 18 of 20 by the design's own bench, 19 of 20 with the extra benches
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -1077,6 +1104,9 @@ Each run that decided something has a short record:
   run mut-8
 * `full-14 <full-14.rst>`_, the whole sign-off of final-11 from a clean
   clone, recorded, with its power tables, and runs full-12 and full-13
+* `bench-14 <bench-14.rst>`_, a dead owner's acknowledge kept out by a
+  port that the slice holds not ready, and grants passed over for good, with
+  runs bench-14m and mut-10
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the

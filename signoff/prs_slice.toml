@@ -88,3 +88,9 @@ plusargs = ["+test=d1_evict_scrub", "+test=d1_evict_retried", "+test=d1_evict_qu
 top = "prs_tb"
 files = ["model/prs_model.sv", "tb/prs_bench_pkg.sv", "tb/prs_ring_pkg.sv", "tb/prs_tb.sv"]
 plusargs = ["+test=d5_ack_dirty_reset", "+test=d6_ready_workload"]
+
+# the runs of the acknowledge-window and grant-rotation defects
+[[extra_bench]]
+top = "prs_tb"
+files = ["model/prs_model.sv", "tb/prs_bench_pkg.sv", "tb/prs_ring_pkg.sv", "tb/prs_tb.sv"]
+plusargs = ["+test=d7_ack_port_held", "+test=d8_grant_rotation"]
