@@ -108,13 +108,16 @@ if {$setup_misses || $hold_misses || $electrical} {
     set_mode $mode
     set_case_analysis $level [get_ports scan_en]
   }
-  # Each repair runs only where its target is missed, since the hold repair
-  # pads every path under its margin, thousands of them near 15 ps.
+  # Each repair runs only where its target is missed. The hold repair pads
+  # only the ends under 12 ps, up to 15 ps. Padded up to 15 ps, every end
+  # under it took hold cells, and the 1,150 shift paths between 12 and 15 ps
+  # took 4,600 of them, which the ECO's router could not wire without shorts
+  # at the band's edges on the layouts of commit 93ba826.
   if {$setup_misses} {
     repair_timing -setup -setup_margin [expr {$setup_target + 4}]
   }
   if {$hold_misses} {
-    repair_timing -hold -hold_margin [expr {$hold_target + 3}]
+    repair_hold_misses $hold_target 3
   }
 
   # Cells that the repair left alone are locked while the new and resized

@@ -1,11 +1,11 @@
 # wider M6 straps over the M7 band
-# One pair of M6 supply straps in each `every` between bottom and top is
-# drawn 0.544 um wide from left to right, on the same centre line, so that
+# One pair of M6 supply straps in each `every`, counted from `first`, between
+# bottom and top is drawn 0.544 um wide from left to right, on the same centre line, so that
 # the vias to M5 and M7 stay as the grid made them. The kit allows M6 only as
 # rectangles, so the narrow strap is cut back on both sides of the wide one,
 # and the vias over the cuts are removed. The narrow pairs between the wide
 # ones leave M6 tracks to signals.
-proc widen_band_straps {width pitch every left right bottom top} {
+proc widen_band_straps {width pitch every first left right bottom top} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
@@ -36,7 +36,7 @@ proc widen_band_straps {width pitch every left right bottom top} {
   set count 0
   foreach strap $straps {
     lassign $strap centre swire box
-    if {int(($centre - $origin) / ($pitch * $dbu)) % $every != 0} continue
+    if {(int(($centre - $origin) / ($pitch * $dbu)) - $first) % $every != 0} continue
     set narrow_bottom [$box yMin]
     set narrow_top [$box yMax]
     set strap_left [$box xMin]

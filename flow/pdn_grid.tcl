@@ -81,16 +81,21 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen -failed_via_report $::env(RESULTS_DIR)/failed_vias.rpt
 
 # wider M6 straps over the band
-# Over the macros every fourth pair of straps is widened across the band and
-# out to the nearest M7 strap of each net on both sides, which lowers the
-# drop at the SRAMs under the band. Under the band M6 is the one layer on
-# which wires cross the macro row from east to west. With every other pair
-# widened, global routing used 95% of M6 over the macros under the band, and
-# run final-9 left router markers at the band's east edge; with every fourth
-# pair it used 89% (run grid-4). Under the south strip the straps stay narrow,
-# because the tracker's request buses and the poison gather cross the band
-# there on M6. With every other pair widened there too, global routing filled
-# 96% of the strip's M6 and the ECO's router left shorts.
+# Over the macros every fourth pair of straps is widened across the band,
+# which lowers the drop at the SRAMs under the band. Under the band M6 is the
+# one layer on which wires cross the macro row from east to west. With every
+# other pair widened, global routing used 95% of M6 over the macros under the
+# band, and run final-9 left router markers at the band's east edge; with
+# every fourth pair it used 89% (run grid-4). Wires on M7 outside the band
+# turn down to M6 at its edges, and there the router and the ECO's router left
+# M6 shorts on the layouts of commit 93ba826, 10 um to either side of each
+# edge. Half of the wide pairs therefore run out to the nearest M7 strap of
+# each net on both sides, and the other half stop 10 um inside the band, so
+# that the edges keep the M6 tracks of every eighth pair widened. Under the
+# south strip the straps stay narrow, because the tracker's request buses and
+# the poison gather cross the band there on M6. With every other pair widened
+# there too, global routing filled 96% of the strip's M6 and the ECO's router
+# left shorts.
 source [file join [file dirname [info script]] pdn_band.tcl]
 set west_reach $band_left
 set east_reach $band_right
@@ -113,6 +118,12 @@ foreach name {VDD VSS} {
 }
 set core_top [expr {double([$core yMax]) / $dbu}]
 set band_strap_width 0.544
-set count [widen_band_straps $band_strap_width $m6_pitch 4 $west_reach $east_reach $macro_bottom $core_top]
+set count [widen_band_straps $band_strap_width $m6_pitch 8 0 $west_reach $east_reach $macro_bottom $core_top]
 puts [format "pdn: %d M6 straps over the macros widened to %.3f um from x = %.3f to %.3f um" \
   $count $band_strap_width $west_reach $east_reach]
+set edge_zone 10.0
+set inner_left [expr {$band_left + $edge_zone}]
+set inner_right [expr {$band_right - $edge_zone}]
+set count [widen_band_straps $band_strap_width $m6_pitch 8 4 $inner_left $inner_right $macro_bottom $core_top]
+puts [format "pdn: %d M6 straps over the macros widened to %.3f um from x = %.3f to %.3f um" \
+  $count $band_strap_width $inner_left $inner_right]

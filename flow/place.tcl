@@ -47,8 +47,10 @@ foreach {left right} [list $band_left [expr {$band_left + $screen_inset}] [expr 
 }
 # The target density leaves room above the 52% that the cells fill with the
 # 16-flit ingress holds. At 0.55 the router stopped at 38 shorts, most on M6
-# at the band's edges and channel 3; at 0.52 it closes.
-global_placement -timing_driven -density 0.52
+# at the band's edges and channel 3, and at 0.52 it closed (run final-11).
+# With the rotating tracker choices at 0.52 the ECO's router stalled at about
+# 50 shorts on M6 at the top of the band, and at 0.50 it closes (run route-4).
+global_placement -timing_driven -density 0.50
 foreach screen $screens {
   odb::dbBlockage_destroy $screen
 }

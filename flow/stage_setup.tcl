@@ -26,3 +26,17 @@ set_dont_use [concat $dont_use SDF*_ASAP7_75t_SL CKINVDC*_ASAP7_75t_SL SDFL* DFF
 # The kit bars the HB delay cells along with its other weak cells. Hold repair
 # gets them back, since one pads a path as far as several buffers.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+
+# hold repair
+# The tools' hooks can give a repair of the ends that miss hold alone. The
+# plain repair pads every end under the margin, and the shift paths lie
+# thick between 12 and 15 ps, so there it takes thousands of hold cells.
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+if {[info procs repair_hold_misses] eq ""} {
+  proc repair_hold_misses {target beyond} {
+    repair_timing -hold -hold_margin [expr {$target + $beyond}]
+  }
+}
+
