@@ -21,7 +21,7 @@ PNR_LIBS := $(LIBS_SS) $(MACRO_LIBS)
 PNR_ENV = DESIGN_NAME=$(TOP) TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEFS)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
   LIB_FILES='$(PNR_LIBS)' SET_RC_TCL=$(SET_RC) SDC_FILE=$(PNR_SDC) DONT_USE_CELLS='$(KIT_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) OUTLINE_FILE=$(OUTLINE_FILE) FAST_LIB_FILES='$(LIBS_FF) $(MACRO_LIBS)' \
-  SHIFT_SDC_FILE=$(SHIFT_SDC)
+  SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOKS=tools/pnr_hooks.tcl
 
 # A stage runs again only when the checksum of its inputs changes, and the
 # command line counts as an input.
@@ -80,7 +80,7 @@ $(PLACE_DIR)/layout.png: $(PLACE_DIR)/picture.inputs
 	  $(PICTURE_TOOL) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -n 20 $(PLACE_DIR)/picture.log; exit 1; }
 	@test -s $@
 
-STAGE_SCRIPTS := flow/stage_setup.tcl flow/stage_report.tcl
+STAGE_SCRIPTS := flow/stage_setup.tcl flow/stage_report.tcl tools/pnr_hooks.tcl
 
 $(SCAN_DIR)/scan.inputs: flow/scan_stitch.tcl flow/scan_chains.tcl $(STAGE_SCRIPTS) $(PLACE_DIR)/$(TOP).odb \
   $(PNR_SDC) $(SHIFT_SDC) $(PNR_LIBS) $(LIBS_FF) $(SET_RC) pnr-force
