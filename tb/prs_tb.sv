@@ -2119,6 +2119,9 @@ module prs_tb;
     line_t tracker_victim = make_line(6, 50, 700);
     line_t tracker_other = make_line(6, 50, 701);
     line_t tracker_new = make_line(6, 50, 702);
+    line_t pair_first[8];
+    line_t pair_second[8];
+    int pair_records = 0;
     run_limit = 20000;
     power_on();
     set_agents(256, 8);
@@ -2134,6 +2137,17 @@ module prs_tb;
     read_and_wait(OP_READ_UNIQUE, dead, snooped);
     read_and_wait(OP_READ_UNIQUE, dead, tracker_victim);
     read_and_wait(OP_READ_UNIQUE, other, tracker_other);
+
+    // Both ways of one more set in every other bank are modified by domain 7,
+    // so that each bank's walker retires a set with two records at once.
+    for (int b = 0; b < 8; b++) begin
+      if (b == 4)
+        continue;
+      pair_first[b] = make_line(b, 70 + b, 710);
+      pair_second[b] = make_line(b, 70 + b, 711);
+      read_and_wait(OP_READ_UNIQUE, dead, pair_first[b]);
+      read_and_wait(OP_READ_UNIQUE, dead + 1, pair_second[b]);
+    end
 
     // snoops to the dead owner that it never answers
     source.ack_delay_low = 100;
@@ -2180,8 +2194,19 @@ module prs_tb;
     expect_grant_after(tracker_new, tracker_victim, 0);
     $display("c1: %0d poison records, %0d and %0d retries of the reads that waited for them", poison_this_reset,
              retry_log.exists(direct) ? retry_log[direct] : 0, retry_log.exists(both_new) ? retry_log[both_new] : 0);
-    if (poison_this_reset != 6)
-      fail("poison", $sformatf("%0d poison records in the reset of domain 7, which lost 6 modified lines", poison_this_reset));
+    for (int b = 0; b < 8; b++) begin
+      if (b == 4)
+        continue;
+      if (poison_log.exists(pair_first[b]) && poison_log.exists(pair_second[b]))
+        pair_records += 2;
+      else
+        fail("poison", $sformatf("both ways of set %0d of bank %0d were modified by domain 7, and lines %s and %s got %0d and %0d records",
+                                 70 + b, b, line_text(pair_first[b]), line_text(pair_second[b]),
+                                 poison_log.exists(pair_first[b]), poison_log.exists(pair_second[b])));
+    end
+    $display("c1: %0d records for the sets of two lost lines in banks 0 to 3 and 5 to 7", pair_records);
+    if (poison_this_reset != 20)
+      fail("poison", $sformatf("%0d poison records in the reset of domain 7, which lost 20 modified lines", poison_this_reset));
   endtask
 
   // requesters of domain 7 that were never granted: a read unique that
