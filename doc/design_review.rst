@@ -591,7 +591,11 @@ every input free (the record of run proof-1).
        first cycle after reset, and it is read only when the update stage
        retires a lookup with two records, and that stage is empty in that
        cycle. The banks differ only in ``BANK``, so the value is redundant
-       in each of them.
+       in each of them. The sign-off's mutant 95 of this line is another
+       change, which holds the flag at its reset value outside reset and
+       stops the bank at a set whose two ways hold lost lines. It was taken
+       for this one until run mut-10, and ``c1_stalled_poison`` catches it
+       in every bank since commit 4a1c0fa.
      - ``bank_pipe`` with ``BANK`` = 6 and the reset value inverted, as in
        the sign-off's mutant, is equal to the RTL at the ports of the bank.
      - proof-1

@@ -907,8 +907,10 @@ M5           vertical    0.216       1.8 um for each net    over the core, VDD a
 M5           vertical    0.12        2.16 um                over each macro, tied to its M4
                                                             supply pins
 M6           horizontal  0.288       1.28 um for each net   over the whole core
-M6           horizontal  0.544       every fourth pair      over the macros in the band, out to
-                                                            the nearest M7 strap on each side
+M6           horizontal  0.544       every fourth pair      over the macros in the band, every
+                                                            other one of them out to the nearest
+                                                            M7 strap on each side and the rest to
+                                                            10 um inside the band's edges
 M7           vertical    0.288       4.0 um for each net    west and east of the band only, the
                                                             block's supply pins
 ============ =========== =========== ====================== =====================================
@@ -932,7 +934,12 @@ take M1 to M4 and M7 is barred. With every other pair widened, global routing
 of the mended RTL used 95% of M6 over the macros under the band and the routed
 layout missed setup by 131.5 ps with 16 slew misses; with every fourth pair it
 used 89%, and the layout met setup by 91.4 ps with none, for 0.05 and 0.10
-points more of the flow's drop on VDD and VSS (run grid-4). The M6 straps keep
+points more of the flow's drop on VDD and VSS (run grid-4). Wires that run on
+M7 outside the band come down to M6 at its edges, and with the rotating
+tracker choices the router and the ECO's router left M6 shorts there, 10 um
+either side of each edge (run route-4). Every other wide pair therefore stops
+10 um inside the band, so that the edges keep the tracks of every eighth pair
+widened and the interior those of every fourth. The M6 straps keep
 clear of the macro edges, so that none is cut short where a macro grid begins.
 The vias from M6 to M7 are bars of cuts at an 80 nm pitch, which keeps the
 kit's 45 nm cut spacing. The M7 straps stay clear of the band edges.

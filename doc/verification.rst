@@ -207,8 +207,13 @@ The sign-off command refuses ``--only`` together with ``--release``. Runs
 mut-6 and mut-7 therefore ran its mutant check alone, with a copy of
 ``signoff/prs_slice.toml`` in the build folder that leaves out the extra
 bench. Both drew the same 50 mutants, and in mut-7 ``c4_hot_bank`` caught
-mutant 10. The three survivors (12, 95 and 97) are proved to change no port
-(run proof-1, described below, where the same text drew number 11).
+mutant 10. The survivors 12 and 97 are proved to change no port (run
+proof-1, described below, where the same text drew number 11). Survivor 95
+was taken there for the reset value of bank 6's ``pbuf_room2``, which is
+redundant, but the sign-off's change holds that flag at its reset value
+outside reset, so that the bank stops at a set whose two ways hold lost
+lines (run mut-10, *bench-14* in ``runs/``). ``c1_stalled_poison`` gives
+every bank such a set since commit 4a1c0fa.
 
 Agent rules
 ~~~~~~~~~~~

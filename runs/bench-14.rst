@@ -116,14 +116,26 @@ bench,coverage,mutants`` on commit 290bcbc. The mended RTL gives a new draw:
            note: survivor 97 (control): rtl/ring_cdc.sv:162: ... in the logic of u_ring_cdc.core_inject_req
 
 Survivors 12 and 97 are those of the ring crossing's inject request, proved
-to change no port (run proof-3). Control mutant 95, described as the reset
-value of bank 6's ``pbuf_room2`` inverted, is caught only by
-``d8_grant_rotation``, which the design's own 12 runs do not hold, so the
-design's own bench catches 18 of 20. With it, bank 6 stops answering reads
-after the reset of domain 0 and the run ends on no transfer for 6,000
-cycles, for every Verilator seed tried (1 to 3). The same change made by
-hand in the RTL (``pbuf_room2 <= BANK == 3'd6`` in the reset branch, as in
-run proof-1) passes ``d8_grant_rotation`` in the simulator, and run proof-1
-proved it equal at the ports of the bank. The sign-off's mutant therefore
-changes more than that reset value in its netlist, or the two simulators
-differ on it. The cause was not looked into.
+to change no port (run proof-3). Control mutant 95, described as the value
+after ``if (core_rst)`` inverted in the logic of bank 6's ``pbuf_room2``, is
+caught only by ``d8_grant_rotation``, which the design's own 12 runs do not
+hold, so the design's own bench catches 18 of 20. With it, bank 6 stops
+answering reads after the reset of domain 0 and the run ends on no transfer
+for 6,000 cycles, for every Verilator seed tried (1 to 3).
+
+Run proof-1 had taken this mutant for the flag's reset value set to 1, which
+is redundant, and *Design review* listed it so. That change made by hand
+passes ``d8_grant_rotation`` in the simulator. The flag held at its reset
+value outside reset, made by hand in bank 6, fails the run at the same
+cycles and lines as the sign-off's mutant:
+
+.. code-block:: text
+
+   ERROR cycle 9346 [read answer] the read unique of line 0x00000033a6 (bank 6 set 116) by agent 18,
+     accepted on port 0 at 8345, has no grant or retry 1001 cycles later
+
+So mutant 95 was a fault in every draw since release 1.0: a bank that never
+has room for two records stops at the first set whose two ways hold lost
+lines. ``c1_stalled_poison`` had such a set in bank 4 alone. Commit 4a1c0fa
+gives it one in every bank, and the change made by hand in banks 0, 4 and 6
+then fails that run with no done report.

@@ -108,3 +108,9 @@ verdicts of proof-1:
 
 The SRAM wrappers and the poison queue are among the blocks that the slice
 proofs cut out, so the clock gates themselves play no part in them.
+
+Later finding: the sign-off's mutant 95 is not the change ``room2_reset``
+that these proofs model. It holds ``pbuf_room2`` at its reset value outside
+reset, which is a fault of the bank, and run mut-10 found it caught by
+``d8_grant_rotation`` (record *bench-14*). The proof of ``room2_reset``
+stands for that change alone.

@@ -1021,6 +1021,78 @@ layout.
      -
      -
      - pass; 29 of 30 and 18 of 20 by the design's own bench, 19 of 20 with the extra benches
+   * - route-4a
+     - 290bcbc
+     - route, settings of final-11; stopped in the first router call
+     - +50.0 after the trees
+     -
+     - +10.0 after the trees
+     - 7% of the die, 12% after hold repair
+     - 213 at the 13th iteration
+     - 93,754 synthesized cells
+   * - route-4b
+     - 290bcbc, every eighth pair widened
+     - ECO; stopped in the ECO's router
+     - +0.4
+     - 0
+     - +3.9
+     -
+     - 0 routed, 28 in the ECO
+     - drop 2.04%
+   * - route-4c
+     - 290bcbc, density 0.50
+     - ECO; stopped in the ECO's router
+     - -39.6
+     - -75.8
+     - +1.4
+     -
+     - 0 routed, 57 in the ECO
+     - drop 1.91%
+   * - route-4d
+     - 290bcbc, route hold margin 20 ps
+     - route; stopped after its hold repair
+     -
+     -
+     -
+     -
+     -
+     - 21,004 hold cells
+   * - route-4e
+     - edge zone of 91742fa, density 0.52
+     - ECO; stopped in the ECO's router
+     - -68.3
+     -
+     - +0.7
+     -
+     - 0 routed, 28 to 149 in the ECO
+     - drop 2.00%
+   * - route-4f
+     - edge zone, density 0.50
+     - ECO, both rounds
+     - +37.2
+     - 0
+     - +15.4
+     -
+     - 0
+     - 13 slew misses, drop 2.06%
+   * - route-4g
+     - 91742fa on route-4f's route
+     - ECO, both rounds
+     - +41.3
+     - 0
+     - +12.0
+     -
+     - 0
+     - 124,974 cells, 12 slew misses
+   * - route-4h
+     - 91742fa on route-4e's route
+     - ECO; stopped in the ECO's router
+     -
+     -
+     -
+     -
+     - 37 to 205 in the ECO
+     -
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -1107,6 +1179,8 @@ Each run that decided something has a short record:
 * `bench-14 <bench-14.rst>`_, a dead owner's acknowledge kept out by a
   port that the slice holds not ready, and grants passed over for good, with
   runs bench-14m and mut-10
+* `route-4 <route-4.rst>`_, the layout of the rotating tracker choices,
+  runs route-4a to route-4h
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
