@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] stage_setup.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] final_reports.tcl]
+source [file join [file dirname [info script]] channel_bridges.tcl]
 
 set block [ord::get_db_block]
 
@@ -81,6 +82,7 @@ incr electrical [llength $unbuffered]
 puts "eco: setup under $setup_target ps in $setup_misses scenes, hold under $hold_target ps in $hold_misses, $electrical slew, capacitance and port buffer violations"
 
 set rounds 0
+set bridge_repeaters 0
 if {$setup_misses || $hold_misses || $electrical} {
   incr rounds
 
@@ -101,6 +103,12 @@ if {$setup_misses || $hold_misses || $electrical} {
   remove_fillers
   global_route -start_incremental
   buffer_inputs $unbuffered BUFx2_ASAP7_75t_L
+  # Nets that join two channels above the macros and have a slew over 240 ps,
+  # three quarters of the limit, get repeaters in the south strip
+  # (flow/channel_bridges.tcl), which the repair below sizes.
+  set bridges [repeat_channel_bridges 8 10 240 BUFx4f_ASAP7_75t_L]
+  puts "eco: [lindex $bridges 0] pins over the slew limit, [lindex $bridges 1] nets between channels, [lindex $bridges 2] of them over 240 ps, [lindex $bridges 3] repeaters"
+  set bridge_repeaters [lindex $bridges 3]
   # The rerouted nets come out a little slower than estimated, so slew and
   # capacitance are repaired with a fifth to spare.
   repair_design -slew_margin 20 -cap_margin 20
@@ -188,4 +196,4 @@ if {$rounds} {
   file copy -force $::env(ROUTED_SPEF) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
 }
 
-stage_report eco [concat [list eco_rounds $rounds drc $drc antennas $antennas] [final_figures $reports]]
+stage_report eco [concat [list eco_rounds $rounds bridge_repeaters $bridge_repeaters drc $drc antennas $antennas] [final_figures $reports]]
