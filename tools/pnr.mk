@@ -99,7 +99,7 @@ $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/cts.inputs
 	@cat $(CTS_DIR)/reports/summary.rpt
 
 RCX_RULES := $(KIT_DIR)/rcx_patterns.rules
-FINAL_STAGE_SCRIPTS := $(STAGE_SCRIPTS) flow/scan_chains.tcl flow/final_reports.tcl
+FINAL_STAGE_SCRIPTS := $(STAGE_SCRIPTS) flow/scan_chains.tcl flow/final_reports.tcl flow/channel_bridges.tcl
 
 $(ROUTE_DIR)/route.inputs: flow/route.tcl flow/route_close.tcl $(FINAL_STAGE_SCRIPTS) $(CTS_DIR)/$(TOP).odb \
   $(PNR_SDC) $(SHIFT_SDC) $(PNR_LIBS) $(LIBS_FF) $(SET_RC) $(RCX_RULES) pnr-force
