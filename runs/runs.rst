@@ -1093,6 +1093,78 @@ layout.
      -
      - 37 to 205 in the ECO
      -
+   * - full-16
+     - a39be51
+     - whole sign-off, stopped after ``coverage`` when route-5g was taken
+     - +41.3
+     - 0
+     - +12.0
+     -
+     - 0
+     - 124,974 cells, 12 slew misses in the flow; lock to coverage passed
+   * - route-5a
+     - a39be51, cells swapped out of the channels
+     - placement
+     - -670.9
+     - -337,118
+     -
+     -
+     -
+     -
+   * - route-5b
+     - a39be51, a region for the units other than the banks
+     - placement
+     - -781.4
+     - -20,389
+     -
+     -
+     -
+     - banks in the channels at 89%, drop 3.12%
+   * - route-5c
+     - a39be51, cells on nets between channels moved down
+     - global route; overflow
+     - +27.0 after the trees
+     - 0
+     - +10.0 after the trees
+     - channel 2's mouth, 1,875 nets on 1,824 tracks
+     -
+     - 1,640 cells moved
+   * - route-5d
+     - a39be51, as route-5c, moved into their banks' channels
+     - placement
+     - -891.7
+     - -92,683
+     -
+     -
+     -
+     - 759 nets between channels left
+   * - route-5e
+     - a39be51, ECO repeaters on nets over the slew limit
+     - ECO, both rounds, on full-16's route
+     - +66.2
+     - 0
+     - +11.4
+     -
+     - 0
+     - 36 repeaters, 1 slew miss
+   * - route-5f
+     - a39be51, ECO repeaters also on nets routed over 150 um
+     - ECO; stopped in its router
+     -
+     -
+     -
+     -
+     - 160 at the 12th iteration
+     - 107 repeaters
+   * - route-5g
+     - 5379aa8 on full-16's route
+     - ECO, both rounds
+     - +70.6
+     - 0
+     - +12.0
+     -
+     - 0
+     - 124,997 cells, 64 repeaters, no slew miss
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -1181,6 +1253,8 @@ Each run that decided something has a short record:
   runs bench-14m and mut-10
 * `route-4 <route-4.rst>`_, the layout of the rotating tracker choices,
   runs route-4a to route-4h
+* `route-5 <route-5.rst>`_, nets between two channels above the SRAMs,
+  runs route-5a to route-5g and full-16
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
