@@ -9,7 +9,7 @@ from netlist_graph import connectivity, read_netlist
 
 CLOCK_PERIOD_NS = 1.111
 PHYSICAL = re.compile(r'(FILLER|DECAP|TAPCELL)')
-ADDED = re.compile(r'^(hold|rebuffer|load_slew|input|output|remap|clkbuf|clkload|split|wire)\d*|^_\d+_$')
+ADDED = re.compile(r'^(hold|rebuffer|load_slew|input|output|remap|clkbuf|clkload|split|wire)\d*|^_\d+_$|^bridge_')
 
 
 def read_instances(path):
@@ -107,7 +107,7 @@ def cell_class(name, master, clock_cells):
         return 'clock buffers and inverters'
     if name.startswith('hold'):
         return 'hold cells'
-    if re.match(r'(rebuffer|load_slew|input|output|remap)\d', name):
+    if re.match(r'(rebuffer|load_slew|input|output|remap)\d|bridge_', name):
         return 'repair buffers and resized cells'
     return 'other logic'
 
