@@ -9,7 +9,7 @@ what the hand-off views contain. The ports and messages are specified in
 *Interface*, and the block itself in *Specification*.
 
 Figures marked as measured come from ``make handoff check-handoff`` and
-the whole sign-off run full-14 on the layout of run final-11, which that run
+the whole sign-off run full-17 on the layout of run final-13, which that run
 built from a clean clone and signed off. The outline,
 the pins and the M7 band follow the outline frozen at RTL freeze and do not
 move with a new layout of the same RTL interface.
@@ -52,27 +52,28 @@ extended that far into the outline to meet their ends. The abstract's M7
 obstruction covers that margin, and the top's supply router must therefore be
 allowed to draw its supply wires onto the pins there.
 
-With the workload's activity the block draws 73.2 mW at SS (run full-14):
-the 46 mW that the specification gives the ten SRAMs, 11.0 mW that their
-Liberty adds at the clock and data pins, and 16.1 mW of standard cells. Each
+With the workload's activity the block draws 73.7 mW at SS (run full-17):
+the 46 mW that the specification gives the ten SRAMs, 11.1 mW that their
+Liberty adds at the clock and data pins, and 16.6 mW of standard cells. Each
 SRAM is clocked only in the cycles that select it, so the figure follows the
 traffic.
 
 The specification's limit is a static drop of 3% per rail at SS, measured from
-these pins. The block's own drop is 1.30% on ``VDD`` and 1.28% on ``VSS`` with
-the workload's activity at 73.2 mW (run full-14, an estimate, because the
+these pins. The block's own drop is 1.37% on ``VDD`` and 1.35% on ``VSS`` with
+the workload's activity at 73.7 mW (run full-17, an estimate, because the
 SRAMs have power figures only from the specification and their Liberty). The
 drop in the top's grid up to the pins adds to it. A node budget that holds
-every cell of the block within 3% from the bumps leaves the top 1.70%
-(10.7 mV of 0.63 V) up to the ``VDD`` pins and 1.72% (10.8 mV) up to the
+every cell of the block within 3% from the bumps leaves the top 1.63%
+(10.3 mV of 0.63 V) up to the ``VDD`` pins and 1.65% (10.4 mV) up to the
 ``VSS`` pins. If the node gives the block its
 whole 3% from its pins instead, the drop in the top's grid must be budgeted
 on top of it.
 
 With the default toggle rate of the flow's own analysis, the vectorless check
-that a chip team commonly runs on a block, the block's drop is 1.65% on
-``VDD`` and 1.65% on ``VSS`` (run final-11). This leaves the node's grid 1.35 points of the
-specification's 3%. The figure is an estimate, because the SRAMs have power
+that a chip team commonly runs on a block, the block's drop is 2.06% on
+``VDD`` and 2.05% on ``VSS`` at 150 mW (run final-13). This leaves the node's
+grid 0.94 points of the specification's 3%, and misses the block's own design
+target of 2% (*Specification*, "Power grid"). The figure is an estimate, because the SRAMs have power
 figures only from the specification.
 
 Fabric pins
@@ -166,37 +167,37 @@ driving cell out, since the top drives the pins with its own cells.
 Flat timing of a top with the block inside can read hold 4 to 6 ps worse
 than the block alone, and that room must be left at the ports. The hold slack
 at the port registers under the budgets is the following (measured, ``func``
-mode).
+mode, by the hand-off read-back of run full-17).
 
 =================== =========== =========== ============ ============
 interface           inputs SS   inputs FF   outputs SS   outputs FF
 =================== =========== =========== ============ ============
-request 0           10.2 ps     19.1 ps     107.1 ps     51.1 ps
-request 1           53.5 ps     33.0 ps     239.5 ps     115.3 ps
-response 0          81.2 ps     48.6 ps     117.4 ps     52.9 ps
-response 1          50.8 ps     29.1 ps     135.0 ps     69.7 ps
-poison              86.1 ps     38.4 ps     89.9 ps      43.2 ps
-reset request       79.2 ps     35.9 ps     128.6 ps     64.1 ps
-reset done          83.5 ps     37.4 ps     140.4 ps     72.1 ps
-ring                72.0 ps     31.4 ps     115.9 ps     57.4 ps
-scan chains         73.6 ps     34.8 ps     89.8 ps      39.1 ps
+request 0           39.8 ps     24.6 ps     179.7 ps     97.8 ps
+request 1           34.5 ps     25.0 ps     168.1 ps     101.5 ps
+response 0          52.6 ps     34.6 ps     145.8 ps     77.0 ps
+response 1          52.3 ps     31.5 ps     121.2 ps     56.1 ps
+poison              73.5 ps     31.0 ps     78.4 ps      38.2 ps
+reset request       78.1 ps     34.9 ps     150.5 ps     83.7 ps
+reset done          170.7 ps    66.4 ps     164.7 ps     92.9 ps
+ring                55.3 ps     24.4 ps     114.2 ps     56.6 ps
+scan chains         49.2 ps     25.6 ps     118.7 ps     54.6 ps
 =================== =========== =========== ============ ============
 
 The input ports are repaired against a minimum external delay of -12 ps,
 because the hand-off model of release 1.1 read hold at the request 0 inputs
 14.4 ps worse than the block's own timing and left them 5.9 ps, short of the
-6 ps that flat timing can lose. The smallest margins are now 10.2 ps at SS
-and 19.1 ps at FF, both at the request 0 inputs (run full-14), which keep at
-least 4.2 ps after what flat timing can lose. Inside the block the worst hold
-slack is +10.3 ps at FF (run full-14), so internal paths read flat at the top
-keep at least about 4.3 ps, and the block's own sign-off stays the reference
-for them.
+6 ps that flat timing can lose. The smallest margins are now 34.5 ps at SS,
+at the request 1 inputs, and 24.4 ps at FF, at the ring inputs (run
+full-17), which keep at least 18.4 ps after what flat timing can lose.
+Inside the block the worst hold slack is +7.3 ps at FF (run full-17), so
+internal paths read flat at the top keep at least about 1.3 ps, and the
+block's own sign-off stays the reference for them.
 
 The port registers are not all clocked at the mean. Sign-off finds them
-within 16.9 ps of the ``clk`` mean at SS, 15.9 ps at TT and 17.2 ps at FF
-(run full-14), and the top must budget that spread on top of the external
-delays above. Sign-off's farthest register at SS is the ingress 1 request
-register ``u_ingress[1].new_flit[66]``, 16.9 ps before the mean. With the
+within 23.2 ps of the ``clk`` mean at SS, 24.1 ps at TT and 23.5 ps at FF
+(run full-17), and the top must budget that spread on top of the external
+delays above. Sign-off's farthest register at SS is the reset controller's
+``u_reset_ctrl.state[1]``, 23.2 ps after the mean. With the
 flow's parasitics (``make port-skew`` on final-11) the port registers lie
 from 18.9 ps before the mean at SS, the same register behind the clock gate
 ``u_ingress[1].u_gate_new``, to 15.4 ps after it, the register of bank 6's
@@ -427,11 +428,11 @@ conventions:
   script therefore writes a second model with the inputs of each gate timed
   one by one. Every input whose setup or hold tables differ between the two
   models has them shifted to the block's own timing at each input slew, and
-  the writer's dependence on the clock slew is kept. About 60 inputs of each
-  view are affected. In run final-10 the largest change was that of the
+  the writer's dependence on the clock slew is kept. On final-13, 52 to 57
+  inputs of each view are affected (run full-18). In run final-10 the largest change was that of the
   rising setup of ``rstc_req_valid``: 10.0 ps at SS, 7.7 ps at TT and 6.6 ps
-  at FF. On final-11 (run full-14) it is the falling setup of the same input,
-  0.45 ps at SS.
+  at FF. On final-13 (run full-18) it is the rising setup of
+  ``ring_in_valid``, 0.44 ps at SS.
 - In the ``func`` views ``scan_en`` has no arc, because the mode holds it low.
   The ``shift`` views are written with ``scan_en`` free of its case analysis,
   so that they time its switching. Its setup arcs are the delay of its buffer
@@ -488,10 +489,10 @@ item                                 fails when
 
 The tolerance of 2 ps is well inside the 4 to 6 ps that flat timing can lose
 at the top. Each edge of a port is compared with its own table, since the
-worse edge alone hides a table that is wrong on the other. On final-11 (run
-full-14) all 91 items pass, and the largest differences are 0.51 ps on the
-input arcs, 1.05 ps on the output arcs and 0.01 ps on the minimum period and
-insertion.
+worse edge alone hides a table that is wrong on the other. On final-13 (run
+full-18) all 91 items pass, and the largest differences are 0.25 ps on the
+input arcs, 0.76 ps on the output arcs, 0.18 ps on the minimum period of
+``ring_clk`` and 0.01 ps on the insertion.
 The check prints the minimum period of ``clk`` as an estimate, and prints the
 hold and setup slack of each interface under the budgets, from which the
 table in "Clock and port budgets" is taken.

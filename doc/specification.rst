@@ -30,9 +30,10 @@ toward memory for it.
 
 The slice is built in the ASAP7 PDK as one flat level of standard cells and
 ten SRAM macros, and runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
-Synthesis gives 91,658 standard-cell instances besides the ten SRAMs
-(commit 9716001, run final-11), and the routed layout holds 125,271 cells
-with its buffers, clock trees and hold repair (run final-11). The planned
+Synthesis gives 93,744 standard-cell instances besides the ten SRAMs
+(commit d84fccc, run route-4), and the routed layout holds 124,997 cells
+with its buffers, clock trees, hold repair and channel repeaters (run
+final-13). The planned
 size of 48,000 instances is corrected to the synthesized count (see
 "Units"). M8 and M9 have been removed from the die's metal stack, so the
 block routes signals and supplies on M1 to M7. ``make tech``
@@ -579,12 +580,11 @@ register on the south edge. The longest such route is about 340 um, which
 with repeaters and the round-robin selection takes about half the cycle
 (estimate).
 
-In the routed design the worst setup paths at SS are not in cycle 5. They run
-from ``req0_flit``, under its 500 ps port budget, to the dead flag of
-ingress 0 (+71.2 ps), and from bank 6's update register to the write data
-of its SRAM (+98.2 ps) (run full-14, commit 989aad9). SLVT cells make up
-4.4% of the instances after placement (run final-11) and 5.2% on the final
-layout (run full-14).
+In the routed design the worst setup path at SS is not in cycle 5. It runs
+from the ring node's ``ring_inject_bank`` to ``u_ring_cdc.core_inject_bank``,
+under the crossing's 1.0 ns maximum delay (+71.1 ps, run full-17, commit
+3833523). SLVT cells make up 5.3% of the instances after placement and 10.5%
+on the final layout (run final-13).
 
 Memories
 --------
@@ -622,36 +622,34 @@ ring         ``ring_clk`` 10 ns (100 MHz), asynchronous to clk    10 ns     ring
 
 Both clocks have 30 ps of setup and 8 ps of hold uncertainty. Hold is also
 met at the fast corner. The routed design meets setup and hold at both
-corners in both modes (run full-14, commit 989aad9):
+corners in both modes (run full-17, commit 3833523):
 
 ====== ============= ============= ============ ============
 mode   setup SS (ps) setup FF (ps) hold SS (ps) hold FF (ps)
 ====== ============= ============= ============ ============
-func   +71.2         +298.1        +31.9        +10.3
-shift  +788.9        +890.4        +31.9        +10.3
+func   +71.1         +280.5        +23.3        +7.3
+shift  +767.7        +878.5        +23.3        +7.3
 ====== ============= ============= ============ ============
 
 The ``func`` slacks after each stage are listed below, from the flow's own
-reports of run final-11 with its own parasitics. The
+reports of run final-13 with its own parasitics. The
 placement and scan stages are timed with ideal clocks, so hold is repaired
 from the clock-tree stage on. The ECO runs in two rounds, the second on the
 first one's extracted layout. Each round repairs setup where a corner is
 under 66 ps and hold where it is under 12 ps, the reasons being those of run
 corr-1: sign-off extracts about a fifth less capacitance, which can read a
 path's setup a few picoseconds worse and reads hold at FF 3.7 to 4.6 ps
-worse. On final-11 the second round found nothing under its targets and kept
-the layout, and sign-off read hold at FF 5.2 ps below the flow's +15.5 ps,
-at the inputs of poison SRAM 0 from the poison gather register (run
-full-14).
+worse. On final-13 the first round left setup at +58.8 ps and hold at FF at
++11.7 ps, and the second repaired both.
 
 =================== ============= ============= ============ ============
 stage               setup SS (ps) setup FF (ps) hold SS (ps) hold FF (ps)
 =================== ============= ============= ============ ============
-scan stitching      -38.9         +262.3        +12.3        -8.3
-clock trees         +53.0         +265.5        +14.8        +10.0
-routing             +73.4         +290.4        +19.3        +7.3
-ECO, first round    +73.7         +291.6        +34.7        +15.5
-ECO, second round   +73.7         +291.6        +34.7        +15.5
+scan stitching      -12.1         +232.4        +12.3        -7.6
+clock trees         +51.3         +269.7        +17.8        +10.0
+routing             -61.3         +288.6        +14.6        +1.5
+ECO, first round    +58.8         +288.6        +21.7        +11.7
+ECO, second round   +70.6         +288.6        +21.7        +12.0
 =================== ============= ============= ============ ============
 
 The paths between the clocks are the handshakes in
@@ -682,37 +680,41 @@ route-1, with the SRAM clock pins hung on the register tree instead, they
 were clocked about 100 ps late, hold at the SRAM data pins missed by 144 ps
 and hold repair took about 18,800 cells.
 
-After the clock-tree stage, with placement parasitics (run final-11):
+After the clock-tree stage, with placement parasitics (run final-13):
 
 ============== ======= ================ =============== =========== ==================
 clock          corner  insertion (ps)   range (ps)      skew (ps)   port registers
 ============== ======= ================ =============== =========== ==================
-``clk``        SS      344.6            334.0 to 356.1  22.2        9.2
-``clk``        FF      204.1            194.2 to 215.8  21.6        11.7
-``ring_clk``   SS      174.3            171.9 to 177.7  5.8         3.4
-``ring_clk``   FF      98.6             96.4 to 102.6   6.2         4.1
+``clk``        SS      327.0            319.2 to 338.8  19.6        9.9
+``clk``        FF      193.9            182.8 to 205.8  23.1        12.0
+``ring_clk``   SS      175.1            173.7 to 177.5  3.8         2.4
+``ring_clk``   FF      99.6             98.0 to 102.1   4.2         2.3
 ============== ======= ================ =============== =========== ==================
 
 Insertion is the mean over the registers. The last column is the largest
 distance of a port register from that mean, which the port budgets count
-from. The SRAM clock pins lay within 12.9 ps of the register mean at SS on
-final-7.
+from. The SRAM clock pins lie within 10.1 ps of the register mean at SS and 8.3 ps
+at FF on final-13.
 
 Hold is repaired with 10 ps of margin after the clock trees and again on the
-global routes, and each ECO round repairs to 15 ps where a corner is under
-12 ps. The input ports are repaired against a minimum external delay of
--12 ps at routing and in the ECO, so that the hand-off model keeps the hold
-margin that flat timing needs (*Integration notes*, "Clock and port
-budgets"). The final layout holds 16,334 hold buffers, 6,910 from the
-clock-tree stage, 4,750 from routing and 4,674 from the ECO's first round,
-drawing 0.20 mW (run full-14). On release 1.1, run power-1 found that three
-quarters of them pad hops between flops on different leaf nets of the tree.
+global routes, and each ECO round pads the ends under 12 ps up to 15 ps. The
+input ports are repaired against a minimum external delay of -12 ps at
+routing and in the ECO, so that the hand-off model keeps the hold margin that
+flat timing needs (*Integration notes*, "Clock and port budgets"). The final
+layout holds 12,964 hold buffers; the clock-tree stage put in 6,644, routing
+6,224 and the ECO 166 (run final-13). On final-11 the ECO padded every end
+under 15 ps, and its first round took 4,674 of the layout's 16,334 (run
+full-14): the shift paths between flops on one leaf of the tree meet hold by
+about 13.4 ps at FF, between the two targets (run route-4). On
+release 1.1, run power-1 found that three quarters of them pad hops between
+flops on different leaf nets of the tree.
 
 Scan chains
 ~~~~~~~~~~~
 
-The nine chains hold all 26,403 flops (run final-11). Chains 0 to 7 on ``clk``
-hold 3,213 flops each, and chain 8 holds the 699 flops on ``ring_clk``. The
+The nine chains hold all 26,512 flops (run final-13). Chains 0 to 7 on ``clk``
+hold 3,226 or 3,227 flops each, and chain 8 holds the 699 flops on
+``ring_clk``. The
 ``clk`` flops are cut by height into eight strips of equal count, one for each
 chain, in the order of the ``scan_in`` pins on the west edge. Each chain runs
 east through the upper half of its strip in tiles 20 um wide and comes back
@@ -720,8 +722,8 @@ west through the lower half, so that both of its ends lie near the scan pins.
 Inside a tile the flops behind one clock gate follow each other. Neighbours in
 a chain then share most of their clock path. In run route-1 this order brought
 shift hold repair from about 18,800 to about 5,100 cells. No chain ends on a
-synchronizer flop. ``scan_en`` drives a buffer tree, of 739 buffers and 21
-levels after scan stitching (run final-11). Ordering each chain by leaf net after
+synchronizer flop. ``scan_en`` drives a buffer tree, of 662 buffers and 25
+levels after scan stitching (run final-13). Ordering each chain by leaf net after
 the tree was built cut the hops between leaf nets by three fifths, but it
 lengthened the scan nets by a third and overflowed the global routes (run
 final-6).
@@ -758,9 +760,9 @@ core is now 342.792 x 171.450 um (635 rows), and the figures below are for
 that core.
 
 The floorplan check counts 47.03% at the floorplan with the taps as inserted
-(runs full-7 and final-11). The cells fill 51.99% after placement, 52.06%
-after scan stitching, 54.00% after the clock trees, 54.63% routed and 55.10%
-after the ECO (run final-11).
+(runs full-7 and final-13). The cells fill 52.22% after placement, 52.28%
+after scan stitching, 54.39% after the clock trees, 55.44% routed and 55.48%
+after the ECO (run final-13).
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -805,8 +807,8 @@ instance              x (um)   orientation    pins face
 
 A channel offers 35.3 x 84 um, or 2,968 um2, to two banks. Each bank channel
 holds 1,779 flops and about 980 um2 of cells at scan-flop area (run synth-2),
-so the two banks would fill the channel to 66%. The placement density is
-held at 55%, and part of each bank's logic therefore stands in the south
+so the two banks would fill the channel to 66%. The placement's target
+density is 50%, and part of each bank's logic therefore stands in the south
 strip below the mouth of its channel. About 460 nets pass the mouth of each
 channel (the two request buses in, two banks' responses and tracker hand-off
 out), and the poison records add about 90 (estimate). The channels of banks 2
@@ -814,20 +816,33 @@ and 3 and of banks 4 and 5 lie wholly under the band and have no M7.
 
 The routing stage reports the use of the gcells 10 um either side of each
 mouth after global routing, and that of the south strip under the band (run
-final-11):
+final-13):
 
 ============ ============= ======= ======= ======= ======= ======= =======
 region       banks         M2      M3      M4      M5      M6      M7
 ============ ============= ======= ======= ======= ======= ======= =======
-channel 0    0 and 1       64%     63%     68%     62%     81%     57%
-channel 1    2 and 3       64%     79%     69%     77%     87%     blocked
-channel 2    4 and 5       67%     81%     70%     77%     88%     blocked
-channel 3    6 and 7       59%     62%     61%     61%     81%     54%
-band strip                 65%     44%     72%     48%     82%     blocked
+channel 0    0 and 1       51%     63%     57%     63%     81%     56%
+channel 1    2 and 3       64%     76%     68%     74%     87%     blocked
+channel 2    4 and 5       63%     81%     70%     79%     87%     blocked
+channel 3    6 and 7       60%     64%     63%     62%     81%     56%
+band strip                 63%     44%     70%     48%     81%     blocked
 ============ ============= ======= ======= ======= ======= ======= =======
 
 The two channels under the band are the most used, and the global route of
 the whole block ends with no overflow.
+
+A net with pins in the upper parts of two channels is routed down one,
+along the south strip and up the other, because over the macros the grid
+takes M5 and M6 and, under the band, M7. The placer and the repairs judge it
+by a straight estimate over the macros, so they leave it. On the layout of
+the rotating tracker choices twelve such nets, with up to about 300 um of
+wire, missed the slew limit by up to 545 ps (run route-5). Each ECO round
+therefore gives every net between two channels whose slew exceeds 240 ps,
+three quarters of the limit, a repeater 3 um below the mouth of each channel
+that it joins (``flow/channel_bridges.tcl``). Moving the cells of such nets
+out of the channels after placement was tried and dropped: their nets then
+passed through the channel mouths, and global routing overflowed at that of
+channel 2 (run route-5).
 
 South strip
 ~~~~~~~~~~~
@@ -985,7 +1000,7 @@ and the router left 800 Rect Only markers at the ends of the wide straps.
 With every other pair widened there too and the straps cut free (run
 grid-2), the strip's M6 was still 96% used. That layout routed with +12.6 ps
 of setup and a drop of 1.87%, but the ECO's router left 27 markers and no
-final layout was made. On final-11 the strip's M6 is 82% used (see "Macro row
+final layout was made. On final-13 the strip's M6 is 81% used (see "Macro row
 and channels").
 
 ================================== ============== ========== ========== ==========
@@ -1007,6 +1022,8 @@ final-7 (c93bcb0)                  placed         no figure  1.38%      1.41%
 final-8 (adbeeb9)                  after ECO      134 mW     1.56%      1.56%
 final-10 (5deb9da)                 after ECO      129 mW     1.66%      1.67%
 final-11 (f3f3fac)                 after ECO      132 mW     1.65%      1.65%
+final-13 (3833523)                 placed         no figure  1.68%      1.70%
+final-13 (3833523)                 after ECO      150 mW     2.06%      2.05%
 ================================== ============== ========== ========== ==========
 
 These are the flow's own analyses, with the specification's SRAM powers and a
@@ -1030,7 +1047,12 @@ within the 2% target, and sign-off measures 1.14% on VDD and 1.12% on VSS at
 From final-10 on, the M6 straps over the macros under the band are widened
 one pair in four instead of one in two. On final-11 the flow gives 1.65% on
 each rail, and sign-off measures 1.30% on ``VDD`` and 1.28% on ``VSS`` at
-73.2 mW (run full-14).
+73.2 mW (run full-14). On final-13 the flow's vectorless analysis rises to
+150 mW and gives 2.06% on ``VDD`` and 2.05% on ``VSS``, so the 2% design
+target is missed by 0.06 points; what raised the vectorless power from
+132 mW was not found. Sign-off, from the ``workload`` activity, measures
+1.37% on ``VDD`` and 1.35% on ``VSS`` at 73.7 mW (run full-17), within the
+3% limit.
 
 The block's 3% is measured from its supply pins. The drop in the top
 level's grid adds to it (*Integration notes*, "Metal stack and supply").
@@ -1053,17 +1075,17 @@ only in the cycles that select it (see "Memories"):
 ====================================== ============ ============ ============
 figure                                 power-1      power-2      final layout
 ====================================== ============ ============ ============
-power at SS                            86.8 mW      71.3 mW      73.2 mW
-the macros' Liberty                    25.7 mW      11.0 mW      11.0 mW
-standard cells                         15.1 mW      14.3 mW      16.1 mW
-leakage of all instances               3.2 mW       3.0 mW       3.5 mW
+power at SS                            86.8 mW      71.3 mW      73.7 mW
+the macros' Liberty                    25.7 mW      11.0 mW      11.1 mW
+standard cells                         15.1 mW      14.3 mW      16.6 mW
+leakage of all instances               3.2 mW       3.0 mW       3.9 mW
 ====================================== ============ ============ ============
 
 Run power-2 is the routed layout of final-6 before its ECO, and the last
-column that of final-11, from the whole sign-off run full-14.
+column that of final-13, from the whole sign-off run full-17.
 Of the standard cells' power the flops take about a third and the clock buffers nearly as much, almost all at
-their clock pins and in the tree's wires. The 16,334 hold cells draw
-0.20 mW. The leakage of the LVT and SLVT cells is about 2 mW at SS, of which
+their clock pins and in the tree's wires. The 12,964 hold cells draw
+0.20 mW. The leakage of the LVT and SLVT cells is 2.6 mW at SS (run full-17), of which
 a swap to RVT where setup allows could save some 1.3 mW (estimate). That
 swap and a leaf-net order of the scan chains were not made, since neither
 is needed for the power target.
@@ -1094,7 +1116,8 @@ changes its set serves at most one request in two cycles. The flits behind
 it wait in the ingress hold, which drains in the cycles whose flit needs no
 bank, mostly acknowledges. Over 60,000-cycle windows the hold of a port
 reached 7 flits, a hold of 8 lowered ready on 1 of 100 seeds and a hold of
-16 on none of 200 (run bench-13w, *Design review*, D6).
+16 on none of 200 (run bench-13w, *Design review*, D6), also on the RTL
+with the rotating tracker choices (run bench-15w).
 
 A walker needs at most two SRAM cycles per set, 512 for the 256 sets. In the
 55% of SRAM cycles left over that takes about 930 cycles, or about 1,000 with

@@ -163,12 +163,12 @@ them.
 Testbench runs
 --------------
 
-``make bench`` and ``make bench-verilator`` run all 30 runs of the testbench,
+``make bench`` and ``make bench-verilator`` run all 32 runs of the testbench,
 and CI runs them too. The sign-off's bench takes at most 12 runs, so
 ``design.json`` lists the runs that measure the goals (``workload``,
 ``latency``), the reset, tracker, parity and backpressure runs, one random
 seed, and the runs of the RTL fixes (``c1_stalled_poison``, ``c2_ungranted``,
-``c4_hot_bank`` and ``m2_drain_snoop``). Nine of the other 18, ``victim``,
+``c4_hot_bank`` and ``m2_drain_snoop``). Nine of the other 20, ``victim``,
 ``walker_race``, ``grant_order``, the second random seed, the three runs of
 the agent rules (``c3_evict_retry``, ``c5_ack_buffer`` and
 ``c6_exclusive_clean``), ``r7_port_share`` and ``r8_tracker_collide``, run

@@ -1165,6 +1165,69 @@ layout.
      -
      - 0
      - 124,997 cells, 64 repeaters, no slew miss
+   * - full-15
+     - 5628b77
+     - whole sign-off; stopped with its machine after ``lock``, ``structure`` and ``design``
+     -
+     -
+     -
+     -
+     -
+     - no record left
+   * - final-13
+     - 3833523, RTL d6950dd; built by run full-17
+     - ECO, both rounds
+     - +70.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 124,997 cells, 64 repeaters, no slew miss; 55.48%; drop 2.06% and 2.05% at 150 mW
+   * - full-17
+     - 3833523, layout of final-13
+     - whole sign-off with --record; SIGNOFF PASS, 28 passed
+     - +71.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 124,997 cells; 73.7 mW; drop 1.37% and 1.35%; mutants 29 of 30 and 19 of 20 by the design's own bench
+   * - ci-14
+     - 9b336dd
+     - continuous integration from an empty build folder, empty ``HOME``; stopped with its machine
+     -
+     -
+     -
+     -
+     -
+     - the flow, the floorplan check, the placement gate, the equivalence and the early sign-off passed; ``function`` and ``bench`` were still running
+   * - full-18
+     - 9b336dd, layout of final-13
+     - whole sign-off with --record; the flow, the hand-off views and the project's own checks
+     - +70.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - final-13 again, stage for stage; hand-off read-back 91 of 91
+   * - ci-15
+     - 9b336dd
+     - continuous integration from an empty build folder, empty ``HOME``, beside run full-18
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 20.4 min; the 32 bench runs take 59.1 s
+   * - bench-15w
+     - 9b336dd (RTL of d6950dd)
+     - ``workload +window=60000``, seeds 1 to 200, the Verilator build of run ci-15
+     -
+     -
+     -
+     -
+     -
+     - 200 of 200 pass: 2,000 flits per 1,000 cycles, no cycle with a request port not ready, walks 1,034 to 1,346 cycles
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -1255,6 +1318,8 @@ Each run that decided something has a short record:
   runs route-4a to route-4h
 * `route-5 <route-5.rst>`_, nets between two channels above the SRAMs,
   runs route-5a to route-5g and full-16
+* `full-17 <full-17.rst>`_, the whole sign-off of final-13, the layout of the
+  D7 and D8 mends
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
@@ -1282,9 +1347,10 @@ sign-off's bench holds 12 runs at most, so ``r7_port_share`` joined its
 coverage and mutant checks as an extra bench, and run mut-5 caught mutant 10.
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
-layout of run final-11 and the flow's static drop on each rail, drawn in
-run full-14, which built that layout; runs full-12 and full-13 drew the same
-files byte for byte. Those of final-10, drawn in run full-11, are in
+layout of run final-13 and the flow's static drop on each rail, drawn in
+run full-17, which built that layout. Those of final-11, drawn in run
+full-14, which built that layout, are in ``final-11/``; runs full-12 and
+full-13 drew the same files byte for byte. Those of final-10, drawn in run full-11, are in
 ``final-10/``. Those of final-8, drawn in run
 full-9, which rebuilt it byte for byte, are in ``final-8/``. Those of final-7,
 which run full-8 rebuilt, are in ``final-7/``, those of final-5, which

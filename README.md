@@ -9,70 +9,78 @@ poison writes. It is built in the ASAP7 PDK at 900 MHz on a metal stack cut to
 M1 to M7, as one flat block with a core of 342.8 x 171.5 um and ten SRAM
 macros.
 
-![Routed layout of prs_slice, run final-11, built by run full-14](runs/layout.png)
+![Routed layout of prs_slice, run final-13, built by run full-17](runs/layout.png)
 
 The RTL mends four defects found at the ports of the laid-out release 1.2
-(*Design review*, D1 to D4) and two found at the ports of the layout of that
-mended RTL (D5 and D6): poison records over data that was written back, by
-an evict or by an acknowledge around the reset accept, a request port not
-ready under the acceptance workload, and a STATUS snapshot torn by a short
-core reset. Each has a testbench run that fails on the RTL before its mend
-and passes after it (runs bench-11 and bench-13). Each ingress now holds 16
-decided flits, which adds about 5,300 cells, and the placement's target
-density is 0.52 so that the route closes (run final-11). That layout is
-signed off: `make signoff` from a clean clone of commit 989aad9 gave
-SIGNOFF PASS with 28 checks passed (run full-14). No release run of the
-mended RTL was made, so release 1.1 (commit 3537364, run release-1.1),
-described with release 1.0 under "Release", stays the current release (see
-"After release 1.2").
+(*Design review*, D1 to D4), two found at the ports of the layout of that
+mended RTL (D5 and D6), and two more found at the ports of the layout of the
+D5 and D6 mends (D7 and D8): a dead modified owner's acknowledge that the
+slice's own request port kept out past edge 32 after the reset accept was
+poisoned over, and the tracker's fixed priorities could pass over a ready
+grant for good. The tracker now counts its dead-owner window in edges at
+which the request ports are ready, and its grant, poison and scrub choices
+rotate over the entries. Each defect has a testbench run that fails on the
+RTL before its mend and passes after it (runs bench-11, bench-13 and
+bench-14). The layout of the D7 and D8 mends keeps M6 tracks at the band's
+edges, places at a target density of 0.50, lets the ECO pad only the hold
+ends that miss, and gives the nets between two channels repeaters in the
+south strip (runs route-4 and route-5). That layout is signed off:
+`make signoff` from a clean clone of commit 3833523 gave SIGNOFF PASS
+with 28 checks passed (run full-17). No release run of the mended RTL was made, so release 1.1
+(commit 3537364, run release-1.1), described with release 1.0 under
+"Release", stays the current release (see "After release 1.2").
 
 ## Targets and results
 
 Each figure names the run that measured it, recorded in `runs/`, and the
 commit of that run. Slacks are the worst of both clocks. Sign-off figures are
-those of run full-14 on the layout of run final-11, of the mended RTL.
+those of run full-17 on the layout of run final-13, of the RTL with the D7
+and D8 mends.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +71.2 ps at SS, +221.1 ps at TT, +298.1 ps at FF | full-14 | 989aad9 |
-| hold | slack at least 0 at SS and FF | +31.9 ps at SS, +20.7 ps at TT, +10.3 ps at FF, in both modes | full-14 | 989aad9 |
-| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +788.9 ps at SS and +890.4 ps at FF | full-14 | 989aad9 |
-| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-14 | 989aad9 |
-| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; `clocks`, `sdc` and `constrained` pass; port registers within 16.9 ps of the `clk` mean at SS and 17.2 ps at FF; hold under the budgets at least 10.2 ps at SS and 19.1 ps at FF, both at the request 0 inputs | full-14 | 989aad9 |
-| power at SS, workload | at most 82.5 mW (release 1.2) | 73.2 mW, 16.1 mW of it in the standard cells (estimate, typical-only SRAM views) | full-14 | 989aad9 |
-| SLVT share | at most 35% of instances | 4.4% after placement | full-14 | 989aad9 |
-| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 51.99% placed, 55.10% after the ECO | full-14 | 989aad9 |
-| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-14 | 989aad9 |
-| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-14 | 989aad9 |
-| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-14 | 989aad9 |
-| static IR drop at SS | at most 3% per rail | 1.30% VDD, 1.28% VSS with the workload activity (estimate, typical-only SRAM views) | full-14 | 989aad9 |
-| grid design target | 2% per rail, the rest of the 3% left to the node's grid | 1.65% on each rail at the flow's default toggle rate, 1.35 points left to the node | final-11 | f3f3fac |
-| lookup latency, `latency` run | at most 8 cycles | 7 cycles, also in the sign-off's bench | full-14 | 989aad9 |
-| throughput, `workload` and `d6_ready_workload` runs | 2,000 request flits per 1,000 cycles, no cycle with a request port not ready | 2,000 in every window; no such cycle in the `workload` window, in four 60,000-cycle windows of `d6_ready_workload` on each of seeds 1 to 8, or in 200 seeds of 60,000-cycle `workload` windows | full-14, bench-13, bench-13w | 989aad9, ec05cf4, 9716001 |
-| walk time, `workload` run | at most 1,600 cycles | 1,213 cycles in the sign-off's bench, at most 1,315 over the 200 long windows | full-14, bench-13w | 989aad9, 9716001 |
-| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 9,333 cycles | full-14 | 989aad9 |
-| port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | pass in the sign-off's bench; 49.8% to 50.2% and a longest wait of 4 cycles before the 16-flit hold (bench-12) | full-14 | 989aad9 |
-| cell count | planned 48,000 instances | 91,658 cells after synthesis besides the ten SRAMs (86,332 before the hold of D6), 125,271 after the ECO; planned size corrected to the synthesized count in the specification, "Units" | full-14 | 989aad9 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 by the design's own 12 runs, which bind at a release; survivors 12 and 97 are proved to change no port (proof-3) | full-14, mut-9 | 989aad9, ad8407d |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches, by the design's own bench | full-14 | 989aad9 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass, on the layout of the mended RTL | full-14 | 989aad9 |
+| core clock, setup | 900 MHz (1.111 ns), slack at least 0 at SS and FF | +71.1 ps at SS, +207.4 ps at TT, +280.5 ps at FF | full-17 | 3833523 |
+| hold | slack at least 0 at SS and FF | +23.3 ps at SS, +15.9 ps at TT, +7.3 ps at FF, in both modes | full-17 | 3833523 |
+| ring clock and shift mode | 100 MHz `ring_clk`, shift at 10 ns | met in `func` above, shift setup +767.7 ps at SS and +878.5 ps at FF | full-17 | 3833523 |
+| uncertainty | 30 ps setup, 8 ps hold on both clocks | applied in every slack above, 36 of 36 slack items pass | full-17 | 3833523 |
+| port budgets | 500 ps outside on requests and responses, 550 ps poison, 450 ps reset handshake, 4.5 ns ring | met; `clocks`, `sdc` and `constrained` pass; port registers within 23.2 ps of the `clk` mean at SS and 23.5 ps at FF; hold under the budgets at least 34.5 ps at SS, at the request 1 inputs, and 24.4 ps at FF, at the ring inputs | full-17 | 3833523 |
+| power at SS, workload | at most 82.5 mW (release 1.2) | 73.7 mW, 16.6 mW of it in the standard cells (estimate, typical-only SRAM views) | full-17 | 3833523 |
+| SLVT share | at most 35% of instances | 5.3% after placement, 10.5% on the final layout | final-13, full-17 | 3833523 |
+| outline | about 2:1, 47% utilization | 342.792 x 171.450 um, die 59,980 um2 (goal at most 59,981), 47.03% at the floorplan, 52.22% placed, 55.48% after the ECO | full-17 | 3833523 |
+| pins by edge | fabric on the south edge in order, poison east, ring, reset and scan west | 314 south pins in order, 0 ports off their edge | full-17 | 3833523 |
+| layers | M1 to M7, no shape in the reserved M7 band | 0 shapes on M8, M9, V7, V8 and in the band (114.992 to 229.936 um) | full-17 | 3833523 |
+| slew and capacitance | within the Liberty limits | 0 violations, 13 of 13 electrical items pass; 64 repeaters on 32 nets between two channels (ECO) | full-17 | 3833523 |
+| DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-17 | 3833523 |
+| static IR drop at SS | at most 3% per rail | 1.37% VDD, 1.35% VSS with the workload activity (estimate, typical-only SRAM views) | full-17 | 3833523 |
+| grid design target | 2% per rail, the rest of the 3% left to the node's grid | **missed**: 2.06% VDD, 2.05% VSS at the flow's default toggle rate (see "Open and noticed") | final-13 | 3833523 |
+| lookup latency, `latency` run | at most 8 cycles | 7 cycles, also in the sign-off's bench | full-17 | 3833523 |
+| throughput, `workload` and `d6_ready_workload` runs | 2,000 request flits per 1,000 cycles, no cycle with a request port not ready | 2,000 in every window and no such cycle in the `workload` window; `d6_ready_workload` passes (bench-14); 200 of 200 seeds of 60,000-cycle `workload` windows carry 2,000 flits per 1,000 cycles with no such cycle, walks 1,034 to 1,346 cycles (bench-15w) | full-17, bench-14, bench-15w | 3833523, d6950dd, 9b336dd |
+| walk time, `workload` run | at most 1,600 cycles | 1,158 cycles in the sign-off's bench | full-17 | 3833523 |
+| walk under one-bank load, `c4_hot_bank` run | done within 12,240 cycles (interface) | 9,333 cycles; `d8_grant_rotation` ends each walk within 740 cycles on seeds 1 to 8 (bench-14) | full-17, bench-14 | 3833523, d6950dd |
+| port fairness, `c4_hot_bank` and `r7_port_share` runs | each port 45% to 55% of the flits to one bank, wait at most 40 cycles (interface) | pass in the sign-off's bench | full-17 | 3833523 |
+| cell count | planned 48,000 instances | 93,744 cells after synthesis besides the ten SRAMs, 124,997 after the ECO; planned size corrected to the synthesized count in the specification, "Units" | full-17 | 3833523 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 by the design's own 12 runs, which bind at a release; survivors 12 and 97 are proved to change no port (proof-3) | full-17 | 3833523 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches, by the design's own bench | full-17 | 3833523 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 pass | full-17 | 3833523 |
 
-Closed by run full-14, on the layout of the mended RTL: setup and hold at SS, TT and FF in both modes, clocks
-and port skew, the constraints' audits (`sdc`, `constrained`,
-`exceptions`), routing, slew and capacitance, crossings, DRC, LVS as far as
-the kit allows (metal traced to the cells' pins), equivalence, gate
-simulation, coverage, mutants, power, IR drop and the goals. By the
-project's own checks in the same run: the outline, pins, macro placement and
-reserved M7 band, the scan chains, the four-state reset check and the
-hand-off read-back. By the flow's own analysis on final-11, built in the
-same run: the grid's 2% design target at the default toggle rate. By the
+Closed by run full-17, on the layout of the D7 and D8 mends: setup and hold
+at SS, TT and FF in both modes, clocks and port skew, the constraints'
+audits (`sdc`, `constrained`, `exceptions`), routing, slew and capacitance,
+crossings, DRC, LVS as far as the kit allows (metal traced to the cells'
+pins), equivalence, gate simulation, coverage, mutants, power, IR drop and
+the goals. By the project's own checks in the same run, each with its fault
+run: the outline, pins, macro placement and reserved M7 band, the GDS, the
+scan shift through the nine chains, the four-state reset check and the
+hand-off read-back (91 of 91 items, 14 of 14 damaged views). By the
 testbench: latency, throughput, walk time, port fairness and the cases of
-all plan reviews.
+all plan reviews. Missed: the grid's 2% design target at the flow's default
+toggle rate, which the flow's own analysis on final-13 reads at 2.06%.
 
 The power grid and placement under the band were reworked for the grid's
 design target (runs ir-1, grid-1 to grid-3, and *Specification*, "Power
 grid"). The drop at the default toggle rate fell from 2.52% to 1.63%, and
-the sign-off drop from 1.66% to 1.31%.
+the sign-off drop from 1.66% to 1.31%. On the layout of the D7 and D8 mends
+it is 2.06% again (run route-4, "Open and noticed").
 
 Open and noticed:
 
@@ -89,15 +97,50 @@ Open and noticed:
   the frozen core after placement. At the placement's old target density of
   0.55 the router stopped at 38 markers; at 0.52 it closes, and setup at SS
   fell from +91.0 ps on final-10 to +73.7 ps after the ECO (runs route-3a to
-  route-3d, final-11). The route is close to the limit of this outline.
+  route-3d, final-11). With the D7 and D8 mends (1,324 more tracker cells)
+  the ECO's router stalled at 0.52 on M6 at the band's edges, and the layout
+  closed only with the M6 edge zone, a density of 0.50 and an ECO that pads
+  only the hold ends that miss (run route-4). The route is at the limit of
+  this outline: the first ECO round of final-13 needed 52 router iterations
+  to reach no marker.
+- The grid's 2% design target at the flow's default toggle rate is missed
+  on final-13: 2.06% on VDD and 2.05% on VSS, against 1.65% on final-11. The
+  flow's power at that rate rose from 132 mW to 150 mW, and the timer's
+  power at SS on the routed layout rose by 15% to 21% in every group, the
+  SRAMs' internal power included (run route-4); the cause of that rise was
+  not found. Six grid and density trials of route-4 read 1.91% to 2.06%, and
+  the one under 2% (route-4c) did not route. The sign-off drop with the
+  workload's activity is 1.37% on VDD and 1.35% on VSS (run full-17), within
+  the 3% limit, but above 1.1's 1.31% and 1.29%, the bar of release 1.2.
+- Twelve nets between the upper parts of channels 1 and 2 ran round the
+  macros, about 300 um, and missed the slew limit by up to 545 ps, because
+  the placer and the repairs judge them by a straight estimate over the
+  macros (run route-5). The ECO now gives each such net over 240 ps a
+  repeater below each channel mouth it joins (64 on final-13). The cause,
+  cells that the placer sets in a channel not their bank's (on final-13's
+  placement 2,049 tracker cells stand in the west corner and about 1,000
+  cells on such nets in other banks' channels), stays: moving them after
+  placement cost 239 to 892 ps of setup at placement, and the one trial that
+  recovered after the clock trees overflowed global routing at channel 2's
+  mouth (runs route-5a to route-5d). No placement region for the tracker
+  alone was tried.
 - A hold of 16 flits passed 200 of 200 seeds of 60,000-cycle workload
-  windows, where the fullest hold held 7 flits (run bench-13w). A burst that
-  is longer than the hold can absorb would still lower a ready; no bound on
-  such bursts under the acceptance workload is derived.
+  windows, where the fullest hold held 7 flits (run bench-13w), and again on
+  the RTL of the D7 and D8 mends (run bench-15w, the hold's fill not
+  probed). A burst that is longer than the hold can absorb would still lower
+  a ready; no bound on such bursts under the acceptance workload is
+  derived.
 - An acknowledge that a dead modified owner sent before its domain's reset
-  is taken up to edge 32 after the accept. The fabric must deliver it by
-  then (*Integration notes*). No run sends one later, so the rule that a late
-  one is counted as unmatched and may find the record queued is not tested.
+  is taken up to the 32nd edge after the accept at which the agent's request
+  port is ready (D7). The fabric must deliver it by then (*Integration
+  notes*, "Agents"). `d7_ack_port_held` holds a port not ready past edge 32
+  after the accept; no run sends an acknowledge later than the rule allows,
+  so the rule that a late one may find the record queued is not tested.
+- With the rotating choices (D8) every grant of `d8_grant_rotation` left
+  within 130 cycles of its read's accept on seeds 1 to 8 (run bench-14), and
+  that run fails a read not answered within 1,000 cycles. No bound on the
+  wait for a grant under every traffic is derived: the 1,000-cycle bound in
+  *Interface* rests on these runs.
 - The walkers wait for the poison gate, which waits for the tracker's scan
   of its 32 entries after the mask. The walk took 1,246 cycles on commit
   5fca850 and 1,213 on 60a5883, against 1,226 before the mends, as the
@@ -114,13 +157,26 @@ Open and noticed:
   final-11 the request 0 inputs keep 19.1 ps at FF but only 10.2 ps at SS,
   the smallest margin of all ports (hand-off read-back of run full-14),
   against 31.2 ps and 57.3 ps on final-10. Why the 16-flit holds cut the SS
-  margin there was not looked into.
-- The worst hold slack inside the block is +10.3 ps at FF (run full-14), at
-  the poison SRAM 0's inputs from the poison gather register, against +9.5
-  ps on final-10. Flat timing at the top can read 4 to 6 ps worse, which
-  leaves about 4.3 ps.
+  margin there was not looked into. On final-13 the smallest margins are
+  34.5 ps at SS and 24.4 ps at FF (run full-17).
+- The worst hold slack inside the block is +7.3 ps at FF (run full-17), at
+  the poison SRAM 1's inputs from the poison gather register, against +10.3
+  ps on final-11 and the bar of +9 ps for release 1.2. The flow read +12.0
+  ps there, 4.7 ps better, where earlier layouts read 3.7 to 4.6 ps. Flat
+  timing at the top can read 4 to 6 ps worse, which leaves about 1.3 ps.
 - The drop analysis script reads final-5 at 1.70%, against the ECO stage's
-  1.63%, because it reads the layout afresh. Both are within the 2% target.
+  1.63%, because it reads the layout afresh.
+- SLVT cells are 10.5% of final-13's instances against 5.2% on final-11
+  (runs full-17 and full-14), within the 35% limit; the repairs after
+  placement chose them, and where was not looked into.
+- Mutant 95 (a bank's poison buffer room flag held at its reset value) was
+  caught on the mended RTL only by `d8_grant_rotation`, outside the design's
+  own 12 runs, before `c1_stalled_poison` gave every bank a set that the
+  reset domain held modified (commit 4a1c0fa); run full-17 catches 19 of 20
+  control mutants by the 12 runs.
+- No ECO script or metal patch of an earlier layout is left outside the
+  build: every layout since release 1.1 was built by the flow of its own
+  commit.
 - Cells with setup to spare are not moved to RVT (at most about 1.3 mW of
   leakage), and the scan chains are not ordered by leaf net (run final-6).
 - The clock tree of `clk` on final-8 has 1,997 leaf buffers and 2,779
@@ -144,19 +200,19 @@ more changes to close: placement screens over the band's edge strips, an
 ECO in two rounds that repairs only what misses its target, and a buffer
 put back behind every input port (runs final-6 to final-8).
 
-| figure | release 1.1 (full-7) | full-10 | full-11, mended RTL | full-14, D5 and D6 mended | bar for 1.2 |
-|---|---|---|---|---|---|
-| power at SS, workload | 86.8 mW | 71.3 mW | 71.6 mW | 73.2 mW | at most 82.5 mW |
-| standard cells' share | 15.1 mW | 14.3 mW | 14.6 mW | 16.1 mW | recorded |
-| setup at SS, `func` | +83.2 ps | +81.0 ps | +100.0 ps | +71.2 ps | at least +50 ps |
-| setup at SS, `shift` | +815.4 ps | +684.8 ps | +772.2 ps | +788.9 ps | positive |
-| hold at FF, both modes | +10.5 ps | +11.6 ps | +9.5 ps | +10.3 ps | at least +9 ps |
-| hold under the port budgets, request 0 inputs, FF | 5.9 ps | 32.6 ps | 31.2 ps | 19.1 ps | at least 6 ps |
-| sign-off drop, workload | 1.31% VDD, 1.29% VSS | 1.14% VDD, 1.12% VSS | 1.29% VDD, 1.27% VSS | 1.30% VDD, 1.28% VSS | no higher than 1.1's |
-| flow drop, default toggle rate | 1.63% | 1.56% | 1.66% VDD, 1.67% VSS | 1.65% on each rail | at most 2.0% |
-| SLVT share | 3.7% after placement | 4.5% after placement, 6.0% routed | 3.4% after placement, 4.6% routed | 4.4% after placement | at most 35% |
-| mutants, design's own bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 19 of 20 | no lower than 1.1's |
-| coverage, lines and branches | 99.9%, 99.5% | 99.9%, 99.5% | 99.9%, 99.6% | 99.9%, 99.6% | no lower than 1.1's |
+| figure | release 1.1 (full-7) | full-10 | full-11, mended RTL | full-14, D5 and D6 mended | full-17, D7 and D8 mended | bar for 1.2 |
+|---|---|---|---|---|---|---|
+| power at SS, workload | 86.8 mW | 71.3 mW | 71.6 mW | 73.2 mW | 73.7 mW | at most 82.5 mW |
+| standard cells' share | 15.1 mW | 14.3 mW | 14.6 mW | 16.1 mW | 16.6 mW | recorded |
+| setup at SS, `func` | +83.2 ps | +81.0 ps | +100.0 ps | +71.2 ps | +71.1 ps | at least +50 ps |
+| setup at SS, `shift` | +815.4 ps | +684.8 ps | +772.2 ps | +788.9 ps | +767.7 ps | positive |
+| hold at FF, both modes | +10.5 ps | +11.6 ps | +9.5 ps | +10.3 ps | **+7.3 ps** | at least +9 ps |
+| hold under the port budgets, request 0 inputs, FF | 5.9 ps | 32.6 ps | 31.2 ps | 19.1 ps | 24.6 ps | at least 6 ps |
+| sign-off drop, workload | 1.31% VDD, 1.29% VSS | 1.14% VDD, 1.12% VSS | 1.29% VDD, 1.27% VSS | 1.30% VDD, 1.28% VSS | **1.37% VDD, 1.35% VSS** | no higher than 1.1's |
+| flow drop, default toggle rate | 1.63% | 1.56% | 1.66% VDD, 1.67% VSS | 1.65% on each rail | **2.06% VDD, 2.05% VSS** | at most 2.0% |
+| SLVT share | 3.7% after placement | 4.5% after placement, 6.0% routed | 3.4% after placement, 4.6% routed | 4.4% after placement | 5.3% after placement, 10.5% routed | at most 35% |
+| mutants, design's own bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | no lower than 1.1's |
+| coverage, lines and branches | 99.9%, 99.5% | 99.9%, 99.5% | 99.9%, 99.6% | 99.9%, 99.6% | 99.9%, 99.6% | no lower than 1.1's |
 
 The whole sign-off run full-9, from a clean clone of commit c9aa67a, built
 the layout of final-8 byte for byte and passed 19 checks before its machine
@@ -226,6 +282,18 @@ above, and its power tables in `runs/full-14/power-tables.rst`. It meets
 every bar of 1.2 in the table. No release run was made, so 1.1 stays the
 current release.
 
+Two more defects were then found at the ports of final-11 (*Design review*,
+D7 and D8), and the RTL was mended again (commit d84fccc, run bench-14).
+Its layout needed the changes of runs route-4 and route-5 to close. The
+whole sign-off run full-17 built it (final-13) from a clean clone of commit
+3833523 with `--record`, passed the project's own checks with their fault
+runs and the hand-off read-back, and gave SIGNOFF PASS with 28 checks
+passed, in 1 hour 50 minutes. Its figures are in `runs/signoff.csv` and in
+the column full-17 above, and its power tables in
+`runs/full-17/power-tables.rst`. It misses three bars of 1.2, in bold: hold
+at FF, the sign-off drop against 1.1's, and the flow's drop (see "Open and
+noticed"). No release run was made, so 1.1 stays the current release.
+
 ## Release
 
 Release 1.1 of `prs_slice` is commit 3537364. It changes the power grid under
@@ -255,7 +323,7 @@ The RTL was frozen at commit 08268d4, with `TRACKER_ENTRIES` = 32 (72,276
 instances, 22,279 flops, run synth-2, outline of commit 73c7281). Since then
 an RTL change needs a reason from a report, a review or a failing test.
 
-Four changes were made under that rule. The second reading of the plan
+Seven changes were made under that rule. The second reading of the plan
 found three cases that failed on the frozen RTL (review R1, R2 and R4, runs
 `c1_stalled_poison`, `c2_ungranted` and `c4_hot_bank` of run bench-2a), and
 commit 930e108 fixed them (run review-2). Review finding R7 then showed that
@@ -291,6 +359,13 @@ outline.
 The sixth change mends D5 and D6, found at the ports of the layout of the
 fifth (run bench-13). The synthesized netlist holds 91,658 instances besides
 the ten SRAMs, and 26,403 flops (run final-11), on the same frozen outline.
+
+The seventh change mends D7 and D8, found at the ports of the layout of the
+sixth (run bench-14): the tracker counts its dead-owner window in edges at
+which the request ports are ready, and its grant, poison and scrub choices
+rotate over the entries. The synthesized netlist holds 93,744 instances
+besides the ten SRAMs, and 26,512 flops (run route-4), on the same frozen
+outline.
 
 ## Deliverables
 
@@ -337,17 +412,17 @@ missing, and then runs `make ci` with a fresh `HOME`, the system's `PATH`, and
 `function`, `bench` and `flow` steps run side by side, and the four steps on
 the placed design follow the flow, also side by side. A failing step fails the
 run. `make ci-STEP` runs one step alone, and `make ci BUILD=FOLDER` builds in
-another folder. From an empty build folder the run took 15.5 minutes (run
-ci-13, commit 4e54845), most of it in the Verilator build of the bench and
-its 30 runs, beside which the sign-off's function checks and the early
-sign-off run. Run ci-12 took 10.9 minutes on commit c8b2159, before the
-16-flit holds and the runs of D5 and D6, and run ci-11 23.7 minutes on
-commit df2b6af, on a slower machine.
+another folder. From an empty build folder the run took 20.4 minutes (run
+ci-15, commit 9b336dd), most of it in the Verilator build of the bench and
+its 32 runs, beside which the sign-off's function checks and the early
+sign-off run; a whole sign-off run shared the machine's cores with it. Run
+ci-13 took 15.5 minutes on commit 4e54845, with the machine to itself and
+before the runs of D7 and D8.
 
 | step | command | fails on |
 |---|---|---|
 | `function` | `signoff run signoff/prs_slice.toml --only lock,design,bench,mutants` | a FAIL or ERROR verdict, such as a changed locked file, a failing bench run or too few mutants caught |
-| `bench` | `make bench-verilator` | any of the 30 testbench runs failing, among them the eighteen that the sign-off's bench of 12 runs leaves out |
+| `bench` | `make bench-verilator` | any of the 32 testbench runs failing, among them the twenty that the sign-off's bench of 12 runs leaves out |
 | `flow` | `make tech synth floorplan pdn place` | a stage that stops with an error |
 | `gate` | `make place-gate check-place-gate-fault` | an item of the placement gate, or a damaged input that the gate passes |
 | `floorplan` | `make check-floorplan check-floorplan-fault` | an item of the floorplan check, or a damaged layout that the check passes |
