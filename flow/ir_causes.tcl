@@ -53,7 +53,7 @@ proc rail_drop {net {file ""}} {
   return [expr {$drop * 1000.0}]
 }
 
-# a change of the grid to be judged, drawn on this layout only
+# a change of the grid or of the activity to be judged, on this layout only
 if {[info exists ::env(IR_TRIAL)] && $::env(IR_TRIAL) ne ""} {
   source $::env(IR_TRIAL)
 }
