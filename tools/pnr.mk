@@ -224,6 +224,18 @@ ir-causes:
 
 .PHONY: ir-causes
 
+# the timer's power under three activity settings, on a stage's layout
+POWER_STAGE ?= final
+POWER_ACTIVITY_DIR ?= $(BUILD)/power_activity
+
+power-activity:
+	@test -s $(BUILD)/$(POWER_STAGE)/$(TOP).odb
+	@mkdir -p $(POWER_ACTIVITY_DIR)
+	$(call run_stage,flow/power_activity.tcl,$(POWER_ACTIVITY_DIR),$(POWER_STAGE),STAGE_DB=$(BUILD)/$(POWER_STAGE)/$(TOP).odb ROUTED_SPEF=$(BUILD)/$(POWER_STAGE)/$(TOP).spef POWER_STAGE=$(POWER_STAGE))
+	@grep '^power_activity' $(POWER_ACTIVITY_DIR)/$(POWER_STAGE).log
+
+.PHONY: power-activity
+
 # global routing of the clock-tree stage alone, to judge a floorplan or grid
 # change before detailed routing; the database is read as it stands
 GR_USAGE_DIR ?= $(BUILD)/gr_usage
