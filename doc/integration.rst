@@ -71,10 +71,14 @@ on top of it.
 
 With the default toggle rate of the flow's own analysis, the vectorless check
 that a chip team commonly runs on a block, the block's drop is 2.06% on
-``VDD`` and 2.05% on ``VSS`` at 150 mW (run final-13). This leaves the node's
-grid 0.94 points of the specification's 3%, and misses the block's own design
-target of 2% (*Specification*, "Power grid"). The figure is an estimate, because the SRAMs have power
-figures only from the specification.
+``VDD`` and 2.05% on ``VSS`` at 150 mW (run final-13). That analysis gives
+``scan_en`` the default activity, because it does not follow the case
+analysis of the ``func`` mode, and so counts every clock gate open and every
+scan flop loading from its chain half of the time. With ``scan_en`` held low
+the drop is 1.17% on ``VDD`` and 1.15% on ``VSS`` (run power-3), and a
+vectorless check at the top should hold it low in the same way. The
+figures are estimates, because the SRAMs have power figures only from the
+specification.
 
 Fabric pins
 -----------
@@ -198,16 +202,18 @@ within 23.2 ps of the ``clk`` mean at SS, 24.1 ps at TT and 23.5 ps at FF
 (run full-17), and the top must budget that spread on top of the external
 delays above. Sign-off's farthest register at SS is the reset controller's
 ``u_reset_ctrl.state[1]``, 23.2 ps after the mean. With the
-flow's parasitics (``make port-skew`` on final-11) the port registers lie
-from 18.9 ps before the mean at SS, the same register behind the clock gate
-``u_ingress[1].u_gate_new``, to 15.4 ps after it, the register of bank 6's
-pipeline that ends a scan chain at ``scan_out``. The tree builder balances
+flow's parasitics (``make port-skew`` on final-13, run full-18) the port
+registers lie from 14.5 ps before the mean at SS, the poison output register
+``u_poison.g_out[0].stored[12]`` behind the clock gate
+``u_poison.g_out[0].u_gate_out``, to 40.2 ps after it, the poison queue's
+``u_poison.bank_sent[3]``, which ``psn_ready`` reaches through logic, and
+``u_reset_ctrl.state[1]`` lies 18.7 ps after it. The tree builder balances
 gated branches against free ones only to its 25 ps skew target. On release
 1.1 sign-off read 19.0 ps, on the poison output register
 ``u_poison.g_out[0].stored[53]``, on final-8 21.0 ps and on final-10
 17.9 ps.
-The spread stands, since it is under a third of the 55.6 ps that the
-specification allows and the top budgets it from these figures.
+The spread stands, since it is within the 55.6 ps that the specification
+allows, and the top budgets it from these figures.
 
 Parasitics and timing correlation
 ---------------------------------

@@ -1047,12 +1047,18 @@ within the 2% target, and sign-off measures 1.14% on VDD and 1.12% on VSS at
 From final-10 on, the M6 straps over the macros under the band are widened
 one pair in four instead of one in two. On final-11 the flow gives 1.65% on
 each rail, and sign-off measures 1.30% on ``VDD`` and 1.28% on ``VSS`` at
-73.2 mW (run full-14). On final-13 the flow's vectorless analysis rises to
-150 mW and gives 2.06% on ``VDD`` and 2.05% on ``VSS``, so the 2% design
-target is missed by 0.06 points; what raised the vectorless power from
-132 mW was not found. Sign-off, from the ``workload`` activity, measures
-1.37% on ``VDD`` and 1.35% on ``VSS`` at 73.7 mW (run full-17), within the
-3% limit.
+73.2 mW (run full-14). On final-13 the flow's analysis rises to 150 mW and
+gives 2.06% on ``VDD`` and 2.05% on ``VSS``, over the 2% design target.
+The power analysis does not follow the case analysis that holds ``scan_en``
+low in the ``func`` mode, and at the default activity ``scan_en`` opens
+every clock gate and selects every scan input half of the time. The chains
+are stitched by location, so the propagated activities move with the
+placement, and final-13 reads 17 mW more than final-11 from scan stitching
+on. With ``scan_en`` held low the analysis reads 1.17% on ``VDD`` and 1.15%
+on ``VSS`` on final-13 (run power-3). The flow's stage figures above keep
+the default activity on ``scan_en``, so that they compare from layout to
+layout. Sign-off, from the ``workload`` activity, measures 1.37% on ``VDD``
+and 1.35% on ``VSS`` at 73.7 mW (run full-17), within the 3% limit.
 
 The block's 3% is measured from its supply pins. The drop in the top
 level's grid adds to it (*Integration notes*, "Metal stack and supply").

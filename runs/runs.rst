@@ -1203,13 +1203,13 @@ layout.
      - the flow, the floorplan check, the placement gate, the equivalence and the early sign-off passed; ``function`` and ``bench`` were still running
    * - full-18
      - 9b336dd, layout of final-13
-     - whole sign-off with --record; the flow, the hand-off views and the project's own checks
-     - +70.6
+     - whole sign-off with --record; SIGNOFF PASS, 28 passed
+     - +71.1
      - 0
-     - +12.0
+     - +7.3
      - 0
      - 0
-     - final-13 again, stage for stage; hand-off read-back 91 of 91
+     - final-13 again, stage for stage; figures and pictures equal to full-17's
    * - ci-15
      - 9b336dd
      - continuous integration from an empty build folder, empty ``HOME``, beside run full-18
@@ -1228,6 +1228,15 @@ layout.
      -
      -
      - 200 of 200 pass: 2,000 flits per 1,000 cycles, no cycle with a request port not ready, walks 1,034 to 1,346 cycles
+   * - power-3
+     - 0c30fb7 on full-18's layout, and on final-11 built again from 989aad9
+     - ``make power-activity`` at every stage, ``make ir-causes`` with ``scan_en`` held low
+     - +73.7 on final-11 again
+     -
+     - +15.5
+     -
+     -
+     - power parts at scan stitching, 110.0 against 93.3 mW; with ``scan_en`` low 33.4 against 33.8 mW and a drop of 1.17% against 1.11%
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after
@@ -1320,6 +1329,10 @@ Each run that decided something has a short record:
   runs route-5a to route-5g and full-16
 * `full-17 <full-17.rst>`_, the whole sign-off of final-13, the layout of the
   D7 and D8 mends
+* `full-18 <full-18.rst>`_, the whole sign-off of final-13 again, from
+  commit 9b336dd
+* `power-3 <power-3.rst>`_, why the flow's drop rose from final-11 to
+  final-13: ``scan_en`` at the default activity
 
 Run synth-2 is described with synth-1, and run bench-1 ran the twelve
 testbench runs of commit 08268d4 in Verilator and in the simulator, and the
@@ -1348,7 +1361,8 @@ coverage and mutant checks as an extra bench, and run mut-5 caught mutant 10.
 
 The pictures ``layout.png``, ``ir_vdd.png`` and ``ir_vss.png`` show the routed
 layout of run final-13 and the flow's static drop on each rail, drawn in
-run full-17, which built that layout. Those of final-11, drawn in run
+run full-17, which built that layout; run full-18 drew the same files byte
+for byte. Those of final-11, drawn in run
 full-14, which built that layout, are in ``final-11/``; runs full-12 and
 full-13 drew the same files byte for byte. Those of final-10, drawn in run full-11, are in
 ``final-10/``. Those of final-8, drawn in run

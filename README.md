@@ -26,7 +26,8 @@ edges, places at a target density of 0.50, lets the ECO pad only the hold
 ends that miss, and gives the nets between two channels repeaters in the
 south strip (runs route-4 and route-5). That layout is signed off:
 `make signoff` from a clean clone of commit 3833523 gave SIGNOFF PASS
-with 28 checks passed (run full-17). No release run of the mended RTL was made, so release 1.1
+with 28 checks passed (run full-17), and again from commit 9b336dd with the
+same figures (run full-18). No release run of the mended RTL was made, so release 1.1
 (commit 3537364, run release-1.1), described with release 1.0 under
 "Release", stays the current release (see "After release 1.2").
 
@@ -52,7 +53,7 @@ and D8 mends.
 | slew and capacitance | within the Liberty limits | 0 violations, 13 of 13 electrical items pass; 64 repeaters on 32 nets between two channels (ECO) | full-17 | 3833523 |
 | DRC and LVS | no marker beyond a stock block's | 0 markers; SRAM cells empty in the GDS, judged as black boxes | full-17 | 3833523 |
 | static IR drop at SS | at most 3% per rail | 1.37% VDD, 1.35% VSS with the workload activity (estimate, typical-only SRAM views) | full-17 | 3833523 |
-| grid design target | 2% per rail, the rest of the 3% left to the node's grid | **missed**: 2.06% VDD, 2.05% VSS at the flow's default toggle rate (see "Open and noticed") | final-13 | 3833523 |
+| grid design target | 2% per rail, the rest of the 3% left to the node's grid | **missed** by the flow's own figure, 2.06% VDD and 2.05% VSS, whose default activity toggles `scan_en`; 1.17% VDD and 1.15% VSS at the default toggle rate with `scan_en` held low, as the functional mode holds it (see "Open and noticed") | final-13, power-3 | 3833523, 0c30fb7 |
 | lookup latency, `latency` run | at most 8 cycles | 7 cycles, also in the sign-off's bench | full-17 | 3833523 |
 | throughput, `workload` and `d6_ready_workload` runs | 2,000 request flits per 1,000 cycles, no cycle with a request port not ready | 2,000 in every window and no such cycle in the `workload` window; `d6_ready_workload` passes (bench-14); 200 of 200 seeds of 60,000-cycle `workload` windows carry 2,000 flits per 1,000 cycles with no such cycle, walks 1,034 to 1,346 cycles (bench-15w) | full-17, bench-14, bench-15w | 3833523, d6950dd, 9b336dd |
 | walk time, `workload` run | at most 1,600 cycles | 1,158 cycles in the sign-off's bench | full-17 | 3833523 |
@@ -73,8 +74,10 @@ run: the outline, pins, macro placement and reserved M7 band, the GDS, the
 scan shift through the nine chains, the four-state reset check and the
 hand-off read-back (91 of 91 items, 14 of 14 damaged views). By the
 testbench: latency, throughput, walk time, port fairness and the cases of
-all plan reviews. Missed: the grid's 2% design target at the flow's default
-toggle rate, which the flow's own analysis on final-13 reads at 2.06%.
+all plan reviews. Missed: the grid's 2% design target by the flow's own
+analysis, which reads 2.06% on final-13 because it toggles `scan_en` at the
+default rate. With `scan_en` held low, as in functional operation, the same
+analysis reads 1.17% (run power-3).
 
 The power grid and placement under the band were reworked for the grid's
 design target (runs ir-1, grid-1 to grid-3, and *Specification*, "Power
@@ -103,15 +106,22 @@ Open and noticed:
   only the hold ends that miss (run route-4). The route is at the limit of
   this outline: the first ECO round of final-13 needed 52 router iterations
   to reach no marker.
-- The grid's 2% design target at the flow's default toggle rate is missed
-  on final-13: 2.06% on VDD and 2.05% on VSS, against 1.65% on final-11. The
-  flow's power at that rate rose from 132 mW to 150 mW, and the timer's
-  power at SS on the routed layout rose by 15% to 21% in every group, the
-  SRAMs' internal power included (run route-4); the cause of that rise was
-  not found. Six grid and density trials of route-4 read 1.91% to 2.06%, and
-  the one under 2% (route-4c) did not route. The sign-off drop with the
-  workload's activity is 1.37% on VDD and 1.35% on VSS (run full-17), within
-  the 3% limit, but above 1.1's 1.31% and 1.29%, the bar of release 1.2.
+- The flow's own drop analysis misses the grid's 2% design target on
+  final-13: 2.06% on VDD and 2.05% on VSS, against 1.65% on final-11, at
+  150 mW against 132 mW. The power analysis does not follow the case
+  analysis that holds `scan_en` low in the `func` mode. It gives `scan_en`
+  the default activity, which opens every clock gate by its test enable
+  and loads every scan flop from its chain neighbour half of the time. The
+  chains are stitched by location, so the propagated activities move with
+  each placement. The two layouts part at scan stitching (93.3 against
+  110.0 mW); with `scan_en` held low they agree within 1 mW at every stage,
+  and the analysis reads 1.17% on VDD and 1.15% on VSS on final-13, 1.11%
+  and 1.10% on final-11 (run power-3). The flow's stage figures still
+  toggle `scan_en`, so that they compare with earlier layouts; changing them
+  reruns the route of the signed-off layout, which was not done. The
+  sign-off drop with the workload's activity is 1.37% on VDD and 1.35% on
+  VSS (run full-17), within the 3% limit, but above 1.1's 1.31% and 1.29%,
+  the bar of release 1.2.
 - Twelve nets between the upper parts of channels 1 and 2 ran round the
   macros, about 300 um, and missed the slew limit by up to 545 ps, because
   the placer and the repairs judge them by a straight estimate over the
@@ -290,9 +300,12 @@ whole sign-off run full-17 built it (final-13) from a clean clone of commit
 runs and the hand-off read-back, and gave SIGNOFF PASS with 28 checks
 passed, in 1 hour 50 minutes. Its figures are in `runs/signoff.csv` and in
 the column full-17 above, and its power tables in
-`runs/full-17/power-tables.rst`. It misses three bars of 1.2, in bold: hold
-at FF, the sign-off drop against 1.1's, and the flow's drop (see "Open and
-noticed"). No release run was made, so 1.1 stays the current release.
+`runs/full-17/power-tables.rst`. Run full-18 repeated it from a clean clone
+of commit 9b336dd on a new machine, in 1 hour 52 minutes, with the same
+recorded figures and the same pictures byte for byte. It misses three bars
+of 1.2, in bold: hold at FF, the sign-off drop against 1.1's, and the flow's
+drop, which counts `scan_en` toggling (see "Open and noticed"). No release
+run was made, so 1.1 stays the current release.
 
 ## Release
 
@@ -398,6 +411,8 @@ used.
 | `make check-floorplan check-gds check-scan check-reset-x` | the project's own checks, each with a `-fault` target |
 | `make handoff check-handoff` | the hand-off views and their read-back check |
 | `make mutant-proofs mutant-proofs-fault` | proofs that the surviving mutants change no port, and a caught mutant that must come out different (outside CI) |
+| `make ir-causes` | the drop of the final layout by cell class and supply path; `IR_TRIAL=flow/ir_scan_held.tcl` holds `scan_en` low |
+| `make power-activity POWER_STAGE=STAGE` | the timer's power on a stage's layout with the default activity, with `scan_en` held low, and with 0.1 on every net |
 | `make signoff` | the layout to GDS and the hand-off views, the project's own checks, then the whole sign-off |
 | `make model` | the Murphi protocol models (outside CI) |
 
