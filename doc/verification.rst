@@ -150,7 +150,9 @@ pipeline    the set interlock, the walker, the       victims, the second request
 
 The results are those of ``make model`` on two threads for the models of commit
 e270f24. ``make model-faults`` on the same commit reports the listed failure
-for each of the 20 fault switches.
+for each of the 20 fault switches. The models are unchanged since, and both
+commands gave the same state counts and failures on commit 06f9718 (run
+model-4).
 
 The six cases R1 to R6 of *Design review* each have a directed testbench run,
 ``c1_stalled_poison``, ``c2_ungranted``, ``c3_evict_retry``, ``c4_hot_bank``,

@@ -1237,6 +1237,24 @@ layout.
      -
      -
      - power parts at scan stitching, 110.0 against 93.3 mW; with ``scan_en`` low 33.4 against 33.8 mW and a drop of 1.17% against 1.11%
+   * - model-4
+     - 06f9718 (models of e270f24)
+     - ``make model`` and ``make model-faults``
+     -
+     -
+     -
+     -
+     -
+     - both models pass, 2,310,484 states in 58 s and 3,969,699 in 85 s; 20 of 20 fault runs fail as listed
+   * - ci-16
+     - 06f9718
+     - continuous integration from an empty build folder, empty ``HOME``, beside ``make model-faults``
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 steps pass in 24.3 min; the 32 bench runs take 88.8 s
 
 The placement of place-1 and route-2 is timed at SS alone with ideal clocks,
 and its hold is repaired only after the clock trees. The cell counts after

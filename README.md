@@ -431,8 +431,9 @@ another folder. From an empty build folder the run took 20.4 minutes (run
 ci-15, commit 9b336dd), most of it in the Verilator build of the bench and
 its 32 runs, beside which the sign-off's function checks and the early
 sign-off run; a whole sign-off run shared the machine's cores with it. Run
-ci-13 took 15.5 minutes on commit 4e54845, with the machine to itself and
-before the runs of D7 and D8.
+ci-16 took 24.3 minutes on commit 06f9718 beside the protocol models' fault
+runs, and run ci-13 15.5 minutes on commit 4e54845, with the machine to
+itself and before the runs of D7 and D8.
 
 | step | command | fails on |
 |---|---|---|
